@@ -1,0 +1,24 @@
+# Top-level targets. Each part of the project keeps its rules in mk/.
+SHELL := /bin/bash
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+PYTHON ?= $(BUILD)/venv/bin/python
+NUM_CORES ?= $(shell nproc)
+
+.PHONY: all help
+all: help
+help:
+	@echo "make venv       Python environment in build/venv"
+	@echo "make test       unit tests"
+	@echo "make model      Murphi models of the memory controller (outside CI)"
+	@echo "make memctl     full-size memory controller start, judged"
+	@echo "make ci         what CI runs"
+
+$(BUILD)/venv/.done: requirements.txt
+	python3 -m venv $(BUILD)/venv
+	$(BUILD)/venv/bin/pip install -q -r requirements.txt
+	touch $@
+.PHONY: venv
+venv: $(BUILD)/venv/.done
+
+-include mk/*.mk

@@ -1,0 +1,223 @@
+Data formats
+============
+
+Every step of a pardalote pass reads and writes plain files in its work
+folder, so a step can be rerun and its result inspected on its own. All
+lengths in files written by the tool are integer database units (DBU, 1000 a
+micron on IHP SG13G2) unless a key ends in ``_um``. Paths in the block
+configuration are relative to the folder that holds the configuration, and
+may use ``$PDK_ROOT`` and ``$FLOW_HOME``.
+
+Block configuration
+-------------------
+
+One TOML file a block. Unknown keys are an error.
+
+.. code-block:: toml
+
+   [block]
+   name = "memctl"
+   odb = "../build/memctl/start/6_final.odb"     # routed, fill cells, no metal fill
+   tech_lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
+   lefs = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+           "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"]
+   rcx_rules = "$FLOW_HOME/platforms/ihp-sg13g2/IHP_rcx_patterns.rules"
+   supply = { VDD = 1.2, VSS = 0.0 }
+
+   [corner.slow]
+   liberty = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+   spef = "../build/memctl/start/slow.spef"
+   [corner.fast]
+   liberty = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+   spef = "../build/memctl/start/fast.spef"
+
+   [[mode]]
+   name = "func"
+   sdc = "../flow/memctl/func.sdc"
+   [[mode]]
+   name = "bypass"
+   sdc = "../flow/memctl/bypass.sdc"
+
+   [power]
+   instances = "../build/signoff/memctl/power/instances.tsv"
+   workload = "host traffic at the rate of the specification's workload run"
+
+   [pads]
+   plan = "../blocks/memctl.pads"
+   domain = "CORE"              # the block's power domain in the pad plan
+   feed_step_um = 5.0           # spacing of the feed points along a span
+
+   [ring]                        # IO ring of the pad-limited die
+   io_width_um = 80.0
+   io_depth_um = 180.0
+   pitch_um = 100.0
+   corner_um = 180.0
+   core_gap_um = 45.0
+   split_gap_um = 10.0
+
+   [policy]
+   target_share = 0.70          # or target_mv; working target = min(class budget, target)
+   timing_guard_ns = 0.010
+   dont_touch = []              # net names, * allowed
+   keepout_um = 1.0             # around protected nets, on their own layer
+   max_pass_minutes = 30
+
+   [[policy.layer]]
+   name = "TopMetal1"
+   direction = "vertical"
+   width_um = 2.2
+   [[policy.layer]]
+   name = "TopMetal2"
+   direction = "horizontal"
+   width_um = 2.2
+
+   [[policy.budget]]
+   class = "sram"
+   masters = ["RM_IHPSG13_*"]
+   net = "*"
+   budget_mv = 45.0
+   [[policy.budget]]
+   class = "stdcell"
+   masters = ["*"]
+   net = "*"
+   budget_mv = 59.0
+
+The first ``[[policy.budget]]`` whose ``masters`` and ``net`` match an
+instance gives its class and budget.
+
+Pad plan
+--------
+
+A text file in the entry syntax of the PREP-IC pad ring planner (its README,
+section "Entry syntax"). A side starts with a heading line ``[top]``,
+``[right]``, ``[bottom]`` or ``[left]``, each once. Entries follow in
+physical order as seen on the die: top and bottom from left to right, left
+and right from top to bottom. An empty line is a spacer of one standard
+pitch, also at the end of a side. A line that starts with ``#`` is a comment
+and not an entry. ``=== NAME`` starts power domain NAME; walking the ring
+clockwise from the top-left corner (top left to right, right top to bottom,
+bottom right to left, left bottom to top), pads before the first split belong
+to the last domain named, and a plan with no split has the one domain given
+by ``pads.domain``. RF groups (``[gsg]`` and the like) are refused as
+unsupported.
+
+A core supply pad is one whose IO function is ``vdd`` or ``vss``, by tag or,
+without a tag, by name (``VDD*`` and ``VSS*``, but not ``IOVDD*`` and
+``IOVSS*``). Its net is ``VDD`` or ``VSS`` of the block.
+
+Grid dump
+---------
+
+``pardalote/tcl/dump.tcl`` runs in OpenROAD on the routed database and writes
+four tab-separated files into ``WORK/dump/``. The first field of each row is
+its kind.
+
+``block.tsv``
+
+=========  ==========================================================
+Row        Fields
+=========  ==========================================================
+``dbu``    DBU a micron
+``die``    x1 y1 x2 y2
+``core``   x1 y1 x2 y2
+``fill``   number of metal fill shapes (dbFill and FILL wires)
+``track``  layer, ``x`` or ``y``, origin, step, count (one row a grid)
+``net``    name, signal type, ``clock`` or ``-``, ``dont_touch`` or ``-``
+=========  ==========================================================
+
+``net`` rows are written for supply nets and for every clock net (the clock
+flag comes from the database's signal type and from nets that the SDCs'
+clocks reach, written by the timing step).
+
+``pg.tsv``: the special wiring of every supply net.
+
+=====  ===============================================================
+Row    Fields
+=====  ===============================================================
+``W``  net, layer, x1, y1, x2, y2, shape type (STRIPE, FOLLOWPIN, RING, ...)
+``V``  net, cut layer, bottom layer, top layer, x, y, cuts, bottom x1 y1 x2 y2,
+       top x1 y1 x2 y2, cut width, cut height
+=====  ===============================================================
+
+``V`` rows give one via (all its cuts). x, y is the via's centre.
+
+``insts.tsv``
+
+=====  ===============================================================
+Row    Fields
+=====  ===============================================================
+``I``  instance, master, ``core``, ``block`` (a macro) or ``pad``, x1 y1 x2 y2,
+       orientation, placement status
+``P``  instance, net, layer, x1, y1, x2, y2 (one supply pin shape, placed)
+=====  ===============================================================
+
+``nets.txt``: the name of every net in the block, one a line, as the
+database spells it.
+
+``shapes.tsv``: everything else on the routing and cut layers, for the
+free-track maps and the coupling estimate.
+
+=====  ===============================================================
+Row    Fields
+=====  ===============================================================
+``S``  net, layer, x1, y1, x2, y2 (a signal wire, or one layer of a signal via)
+``O``  instance, layer, x1, y1, x2, y2 (an obstruction or a non-supply pin shape)
+``B``  layer, x1, y1, x2, y2 (a routing blockage)
+=====  ===============================================================
+
+Change list
+-----------
+
+JSON, written by ``pardalote fix`` and read by ``pardalote apply``.
+
+.. code-block:: json
+
+   {"format": "pardalote-changes/1",
+    "tool_version": "0.1.0",
+    "dbu": 1000,
+    "inputs": {"odb": "<sha256>", "config": "<sha256>", "pad_plan": "<sha256>",
+               "power": "<sha256>", "spef_slow": "<sha256>", "spef_fast": "<sha256>",
+               "sdc_func": "<sha256>"},
+    "settings": "<sha256 of the resolved configuration>",
+    "shapes": [
+      {"id": 1, "candidate": 7, "hotspot": "VDD-2", "net": "VDD", "kind": "wire",
+       "layer": "TopMetal1", "rect": [100000, 20000, 102200, 980000], "shape": "STRIPE"},
+      {"id": 2, "candidate": 7, "hotspot": "VDD-2", "net": "VDD", "kind": "via",
+       "cut_layer": "TopVia2", "bottom": "TopMetal1", "top": "TopMetal2",
+       "center": [101100, 500000], "cut": [900, 900], "rows": 2, "cols": 2,
+       "spacing": [1060, 1060], "enclosure_bottom": [100, 100],
+       "enclosure_top": [100, 100]}
+    ]}
+
+Shapes are listed in the order in which they were applied. ``apply`` refuses a
+list whose ``odb`` hash differs from the database given to it.
+
+Report
+------
+
+``report.json`` holds the same content as the text report ``report.txt``:
+
+=================  ==========================================================
+Key                Content
+=================  ==========================================================
+``status``         ``met``, ``open`` (some instance above target) or ``error``
+``target``         working target per net and class, in mV
+``hotspots``       one record each: id, net, region (um), class, worst
+                   instance, drop before and after (mV), cause shares,
+                   shapes added, status (``closed`` or ``left``), reason
+``current``        every segment and via over its limit, before and after
+``timing``         WNS, TNS and worst hold per mode and corner, start and result
+``steps``          wall time of each step in seconds
+=================  ==========================================================
+
+Exit status
+-----------
+
+======  =======================================================
+Status  Meaning
+======  =======================================================
+0       done, every instance at or under target
+1       internal error, nothing written
+2       bad or unsupported input, nothing written
+3       done, some instance above target (listed in the report)
+======  =======================================================
