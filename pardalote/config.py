@@ -1,0 +1,374 @@
+"""Block configuration: one TOML file a block."""
+
+import fnmatch
+import hashlib
+import json
+import math
+import os
+import re
+import tomllib
+from dataclasses import asdict, dataclass, field
+
+from .errors import InputError
+
+# A budget may take at most this share of the nominal supply.
+DROP_LIMIT = 0.05
+
+DIRECTIONS = ("horizontal", "vertical")
+
+
+@dataclass
+class Block:
+    name: str
+    odb: str
+    tech_lef: str
+    lefs: list
+    rcx_rules: str
+    supply: dict
+
+
+@dataclass
+class Corner:
+    name: str
+    liberty: list
+    spef: str
+
+
+@dataclass
+class Mode:
+    name: str
+    sdc: str
+
+
+@dataclass
+class Power:
+    instances: str
+    workload: str
+
+
+@dataclass
+class Pads:
+    plan: str
+    domain: str
+    feed_step_um: float = 5.0
+
+
+@dataclass
+class Ring:
+    io_width_um: float = 80.0
+    io_depth_um: float = 180.0
+    pitch_um: float = 100.0
+    corner_um: float = 180.0
+    core_gap_um: float = 45.0
+    split_gap_um: float = 10.0
+
+
+@dataclass
+class Layer:
+    name: str
+    direction: str
+    width_um: float
+
+
+@dataclass
+class Budget:
+    class_: str
+    masters: list
+    net: str
+    budget_mv: float
+
+    def matches(self, master, net):
+        return (fnmatch.fnmatchcase(net, self.net)
+                and any(fnmatch.fnmatchcase(master, pattern) for pattern in self.masters))
+
+
+@dataclass
+class Policy:
+    target_mv: float | None
+    target_share: float | None
+    timing_guard_ns: float = 0.010
+    dont_touch: list = field(default_factory=list)
+    keepout_um: float = 1.0
+    max_pass_minutes: float = 30.0
+    layers: list = field(default_factory=list)
+    budgets: list = field(default_factory=list)
+
+
+@dataclass
+class Config:
+    path: str
+    block: Block
+    corners: dict
+    modes: list
+    power: Power
+    pads: Pads
+    ring: Ring
+    policy: Policy
+
+    @property
+    def folder(self):
+        return os.path.dirname(self.path)
+
+    @property
+    def power_net(self):
+        return next(net for net, volts in self.block.supply.items() if volts > 0)
+
+    @property
+    def ground_net(self):
+        return next(net for net, volts in self.block.supply.items() if volts == 0)
+
+    @property
+    def nominal_v(self):
+        return max(self.block.supply.values())
+
+    def budget_for(self, master, net):
+        for budget in self.policy.budgets:
+            if budget.matches(master, net):
+                return budget
+        return None
+
+    def settings(self):
+        """Every resolved setting, as plain data."""
+        data = asdict(self)
+        del data["path"]
+        return data
+
+    @property
+    def sha256(self):
+        text = json.dumps(self.settings(), sort_keys=True, separators=(",", ":"))
+        return hashlib.sha256(text.encode()).hexdigest()
+
+
+def _show(value):
+    if isinstance(value, bool):
+        return "true" if value else "false"
+    return repr(value)
+
+
+class _Reader:
+    """Takes keys out of one TOML table and checks each as it goes."""
+
+    def __init__(self, path, table, where):
+        self.path = path
+        self.table = dict(table)
+        self.where = where
+
+    def fault(self, key, text):
+        name = f"{self.where}.{key}" if self.where else key
+        raise InputError(self.path, f"{name} {text}")
+
+    def take(self, key, kind, default=...):
+        if key not in self.table:
+            if default is ...:
+                self.fault(key, "is missing")
+            return default
+        value = self.table.pop(key)
+        if kind == "number":
+            if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+                self.fault(key, f"must be a number, not {_show(value)}")
+            return float(value)
+        if kind == "string":
+            if not isinstance(value, str) or not value:
+                self.fault(key, f"must be a non-empty string, not {_show(value)}")
+            return value
+        if kind == "strings":
+            if not isinstance(value, list) or not all(isinstance(item, str) and item for item in value):
+                self.fault(key, f"must be a list of strings, not {_show(value)}")
+            return value
+        if kind == "table":
+            if not isinstance(value, dict):
+                self.fault(key, f"must be a table, not {_show(value)}")
+            return value
+        if kind == "tables":
+            if not isinstance(value, list) or not all(isinstance(item, dict) for item in value):
+                self.fault(key, "must be an array of tables")
+            return value
+        raise AssertionError(kind)
+
+    def positive(self, key, default=..., zero=False):
+        value = self.take(key, "number", default)
+        if value is not None and (value < 0 or (value == 0 and not zero)):
+            self.fault(key, f"must be {'zero or more' if zero else 'above zero'}, not {value:g}")
+        return value
+
+    def done(self):
+        if self.table:
+            key = sorted(self.table)[0]
+            self.fault(key, "is not a known key")
+
+
+_VARIABLE = re.compile(r"\$(\{(\w+)\}|(\w+))")
+_EXPANDED = ("PDK_ROOT", "FLOW_HOME")
+
+
+def _resolve(path, folder, value, key):
+    def expand(match):
+        name = match.group(2) or match.group(3)
+        if name not in _EXPANDED:
+            raise InputError(path, f"{key} uses ${name}; only $PDK_ROOT and $FLOW_HOME are expanded")
+        if not os.environ.get(name):
+            raise InputError(path, f"{key} uses ${name}, which is not set")
+        return os.environ[name]
+
+    text = _VARIABLE.sub(expand, value)
+    return os.path.normpath(os.path.join(folder, text))
+
+
+def _existing(path, folder, value, key, required=True):
+    resolved = _resolve(path, folder, value, key)
+    if required and not os.path.isfile(resolved):
+        raise InputError(resolved, f"no such file (named by {key} in {path})")
+    return resolved
+
+
+def _read_block(path, folder, table):
+    reader = _Reader(path, table, "block")
+    name = reader.take("name", "string")
+    odb = _existing(path, folder, reader.take("odb", "string"), "block.odb")
+    tech_lef = _existing(path, folder, reader.take("tech_lef", "string"), "block.tech_lef")
+    lefs = [_existing(path, folder, item, "block.lefs")
+            for item in reader.take("lefs", "strings", [])]
+    rcx_rules = _existing(path, folder, reader.take("rcx_rules", "string"), "block.rcx_rules")
+
+    supply = reader.take("supply", "table")
+    for net, volts in supply.items():
+        if isinstance(volts, bool) or not isinstance(volts, (int, float)) or not math.isfinite(volts) or volts < 0:
+            raise InputError(path, f"block.supply.{net} must be a voltage of zero or more, not {_show(volts)}")
+    supply = {net: float(volts) for net, volts in supply.items()}
+    powers = [net for net, volts in supply.items() if volts > 0]
+    grounds = [net for net, volts in supply.items() if volts == 0]
+    if len(powers) != 1 or len(grounds) != 1:
+        raise InputError(path, "block.supply must name exactly one power net (above 0 V) "
+                               "and one ground net (0 V)")
+    reader.done()
+    return Block(name, odb, tech_lef, lefs, rcx_rules, supply)
+
+
+def _read_corners(path, folder, table, derived):
+    if not table:
+        raise InputError(path, "corner is missing (at least one [corner.NAME])")
+    corners = {}
+    for name, body in table.items():
+        if not isinstance(body, dict):
+            raise InputError(path, f"corner.{name} must be a table")
+        reader = _Reader(path, body, f"corner.{name}")
+        liberty = reader.take("liberty", "strings")
+        if not liberty:
+            reader.fault("liberty", "is empty")
+        liberty = [_existing(path, folder, item, f"corner.{name}.liberty") for item in liberty]
+        spef = _existing(path, folder, reader.take("spef", "string"), f"corner.{name}.spef", derived)
+        reader.done()
+        corners[name] = Corner(name, liberty, spef)
+    return corners
+
+
+def _read_modes(path, folder, tables):
+    if not tables:
+        raise InputError(path, "mode is missing (at least one [[mode]])")
+    modes = []
+    for index, body in enumerate(tables):
+        reader = _Reader(path, body, f"mode[{index}]")
+        name = reader.take("name", "string")
+        if not re.fullmatch(r"\w+", name):
+            reader.fault("name", f"must be a plain word, not {name!r}")
+        if any(mode.name == name for mode in modes):
+            reader.fault("name", f"repeats the mode {name}")
+        sdc = _existing(path, folder, reader.take("sdc", "string"), f"mode[{index}].sdc")
+        reader.done()
+        modes.append(Mode(name, sdc))
+    return modes
+
+
+def _read_policy(path, table, supply):
+    reader = _Reader(path, table, "policy")
+    target_mv = reader.positive("target_mv", None)
+    target_share = reader.positive("target_share", None)
+    if (target_mv is None) == (target_share is None):
+        raise InputError(path, "policy must give exactly one of target_mv and target_share")
+    if target_share is not None and target_share > 1:
+        reader.fault("target_share", f"must be at most 1, not {target_share:g}")
+    guard = reader.positive("timing_guard_ns", 0.010, zero=True)
+    dont_touch = reader.take("dont_touch", "strings", [])
+    keepout = reader.positive("keepout_um", 1.0, zero=True)
+    minutes = reader.positive("max_pass_minutes", 30.0)
+
+    layers = []
+    for index, body in enumerate(reader.take("layer", "tables")):
+        item = _Reader(path, body, f"policy.layer[{index}]")
+        name = item.take("name", "string")
+        if any(layer.name == name for layer in layers):
+            item.fault("name", f"repeats the layer {name}")
+        direction = item.take("direction", "string")
+        if direction not in DIRECTIONS:
+            item.fault("direction", f"must be horizontal or vertical, not {direction!r}")
+        width = item.positive("width_um")
+        item.done()
+        layers.append(Layer(name, direction, width))
+    if not layers:
+        raise InputError(path, "policy.layer is empty")
+
+    # The drop limit is a share of the nominal supply, on the ground net too.
+    nominal = max(supply.values())
+    budgets = []
+    for index, body in enumerate(reader.take("budget", "tables")):
+        item = _Reader(path, body, f"policy.budget[{index}]")
+        name = item.take("class", "string")
+        masters = item.take("masters", "strings")
+        if not masters:
+            item.fault("masters", "is empty")
+        net = item.take("net", "string")
+        if not any(fnmatch.fnmatchcase(supply_net, net) for supply_net in supply):
+            item.fault("net", f"{net!r} matches no supply net of block.supply")
+        budget = item.positive("budget_mv")
+        if budget > DROP_LIMIT * nominal * 1000:
+            item.fault("budget_mv", f"is {budget:g} mV, above the drop limit of "
+                                    f"{DROP_LIMIT * nominal * 1000:g} mV (5% of {nominal:g} V)")
+        item.done()
+        budgets.append(Budget(name, masters, net, budget))
+    if not budgets:
+        raise InputError(path, "policy.budget is empty")
+    reader.done()
+    return Policy(target_mv, target_share, guard, dont_touch, keepout, minutes, layers, budgets)
+
+
+def load(path, derived=True):
+    # The parasitics and the instance power come from the judged start, which
+    # needs the feed points first, so `feeds` loads with derived=False.
+    path = os.path.abspath(str(path))
+    folder = os.path.dirname(path)
+    try:
+        with open(path, "rb") as stream:
+            data = tomllib.load(stream)
+    except FileNotFoundError:
+        raise InputError(path, "no such file") from None
+    except (OSError, UnicodeDecodeError) as error:
+        raise InputError(path, f"cannot be read ({error.strerror if isinstance(error, OSError) else error})") from None
+    except tomllib.TOMLDecodeError as error:
+        raise InputError(path, f"not valid TOML ({error})") from None
+
+    top = _Reader(path, data, "")
+    block = _read_block(path, folder, top.take("block", "table"))
+    corners = _read_corners(path, folder, top.take("corner", "table"), derived)
+    modes = _read_modes(path, folder, top.take("mode", "tables"))
+
+    power_table = _Reader(path, top.take("power", "table"), "power")
+    instances = _existing(path, folder, power_table.take("instances", "string"), "power.instances",
+                          derived)
+    power = Power(instances, power_table.take("workload", "string"))
+    power_table.done()
+
+    pads_table = _Reader(path, top.take("pads", "table"), "pads")
+    plan = _existing(path, folder, pads_table.take("plan", "string"), "pads.plan")
+    pads = Pads(plan, pads_table.take("domain", "string"), pads_table.positive("feed_step_um", 5.0))
+    pads_table.done()
+
+    ring_table = _Reader(path, top.take("ring", "table", {}), "ring")
+    defaults = Ring()
+    ring = Ring(**{key: ring_table.positive(key, getattr(defaults, key), zero=key == "split_gap_um")
+                   for key in ("io_width_um", "io_depth_um", "pitch_um", "corner_um",
+                               "core_gap_um", "split_gap_um")})
+    ring_table.done()
+
+    policy = _read_policy(path, top.take("policy", "table"), block.supply)
+    top.done()
+    return Config(path, block, corners, modes, power, pads, ring, policy)
