@@ -96,8 +96,11 @@ def instance_power(path):
             watts = float(fields[power_at])
         except ValueError:
             raise InputError(path, f"line {number}: power {fields[power_at]!r} of {name} is not a number") from None
-        if not math.isfinite(watts) or watts < 0:
+        # The timer gives some antenna and tie cells a power of a few
+        # picowatts below zero. The judge counts those as zero, and so do we.
+        if not math.isfinite(watts) or watts < -1e-9:
             raise InputError(path, f"line {number}: power {fields[power_at]} of {name} is not a power")
+        watts = max(watts, 0.0)
         if name in power:
             raise InputError(path, f"line {number}: instance {name} is listed twice")
         power[name] = watts

@@ -1,0 +1,165 @@
+"""Each supply segment's and via's current, from the judge's ir current files, against the LEF's limit."""
+
+import argparse
+import csv
+import os
+import re
+import subprocess
+import sys
+import tempfile
+from collections import defaultdict
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+
+
+def fail(message):
+    print(f"current: FAIL: {message}")
+    sys.exit(1)
+
+
+def read_limits(lef):
+    # DCCURRENTDENSITY AVERAGE in mA per um of width, or mA per cut
+    limits, widths, layer = {}, {}, None
+    for line in Path(lef).read_text().splitlines():
+        words = line.split("#")[0].split()
+        if len(words) >= 2 and words[0] == "LAYER" and words[-1] != ";":
+            layer = words[1]
+        elif words[:1] == ["WIDTH"] and layer and len(words) == 3 and words[2] == ";":
+            widths.setdefault(layer, float(words[1]))
+        elif words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
+            limits[layer] = float(words[2])
+        elif words[:1] == ["END"] and len(words) == 2 and words[1] == layer:
+            layer = None
+    if not limits:
+        fail(f"{lef} has no DCCURRENTDENSITY")
+    return limits, widths
+
+
+class Buckets:
+    """Rectangles binned on a square grid, for point and near queries."""
+
+    def __init__(self, size):
+        self.size = size
+        self.bins = defaultdict(list)
+
+    def add(self, rect, item):
+        for bx in range(rect[0] // self.size, rect[2] // self.size + 1):
+            for by in range(rect[1] // self.size, rect[3] // self.size + 1):
+                self.bins[(bx, by)].append((rect, item))
+
+    def near(self, point, reach=0):
+        found = {}
+        for bx in range((point[0] - reach) // self.size, (point[0] + reach) // self.size + 1):
+            for by in range((point[1] - reach) // self.size, (point[1] + reach) // self.size + 1):
+                for rect, item in self.bins.get((bx, by), ()):
+                    found[rect] = item
+        return found.items()
+
+
+def read_shapes(odb):
+    with tempfile.TemporaryDirectory(prefix="current-") as scratch:
+        out = Path(scratch) / "shapes.tsv"
+        env = dict(os.environ, ODB=str(odb), OUT=str(out))
+        result = subprocess.run(["openroad", "-no_init", "-exit", str(HERE / "pg_shapes.tcl")],
+                                env=env, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if result.returncode or not out.exists():
+            fail(f"the shape query on {odb} failed:\n{result.stdout[-2000:]}")
+        rows = [line.split("\t") for line in out.read_text().splitlines()]
+    dbu = int(rows[0][1])
+    wires = defaultdict(lambda: Buckets(20 * dbu))
+    vias = defaultdict(lambda: Buckets(20 * dbu))
+    for row in rows[1:]:
+        rect = tuple(int(value) for value in row[3:7])
+        if row[0] == "W":
+            wires[(row[1], row[2])].add(rect, None)
+        else:
+            vias[(row[1], row[2])].add(rect, int(row[7]))
+    return dbu, wires, vias
+
+
+NEAR_UM = 5.0
+
+
+def gap(a, b):
+    dx = max(a[0] - b[2], b[0] - a[2], 0)
+    dy = max(a[1] - b[3], b[1] - a[3], 0)
+    return max(dx, dy)
+
+
+def inside(point, rect):
+    return rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("judged", help="the judge's output folder (holds ir/ and layout/)")
+    parser.add_argument("--lef", required=True, help="the technology LEF")
+    parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    args = parser.parse_args()
+
+    judged = Path(args.judged)
+    limits, min_widths = read_limits(args.lef)
+    cut_of = {}
+    order = [name for name in re.findall(r"^LAYER (\S+)\s*$", Path(args.lef).read_text(), re.M)]
+    for index, name in enumerate(order[1:-1], 1):
+        if name.startswith(("Via", "TopVia")):
+            cut_of[(order[index - 1], order[index + 1])] = name
+    dbu, wires, vias = read_shapes(judged / "layout" / "final.odb")
+
+    over, total = [], 0
+    for net in args.nets:
+        path = judged / "ir" / f"{net}.current.csv"
+        if not path.exists():
+            fail(f"{path} is missing")
+        worst = (0.0, "")
+        with open(path) as stream:
+            for row in csv.reader(stream):
+                if row[0].startswith("Node0"):
+                    continue
+                layer_a, layer_b = row[0], row[3]
+                a = (round(float(row[1]) * dbu), round(float(row[2]) * dbu))
+                b = (round(float(row[4]) * dbu), round(float(row[5]) * dbu))
+                try:
+                    amps = abs(float(row[6]))
+                except ValueError:
+                    fail(f"{path}: unparsed current {row[6]!r}")
+                total += 1
+                if layer_a == layer_b:
+                    # The solver joins cell pins along a rail in a zigzag, so a
+                    # segment off every supply shape is held to the layer's
+                    # minimum width, the strictest case.
+                    widths = [min(r[2] - r[0], r[3] - r[1])
+                              for point in (a, b) for r, _ in wires[(net, layer_a)].near(point)
+                              if inside(point, r)]
+                    width = max(widths) if widths else round(min_widths[layer_a] * dbu)
+                    limit = limits[layer_a] * 1e-3 * width / dbu
+                    place = f"{layer_a} ({a[0] / dbu:g}, {a[1] / dbu:g})-({b[0] / dbu:g}, {b[1] / dbu:g})"
+                else:
+                    cut = cut_of.get((layer_a, layer_b)) or cut_of.get((layer_b, layer_a))
+                    # The solver's via nodes sit near, not always on, the via.
+                    span = (min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1]))
+                    reach = round(NEAR_UM * dbu)
+                    near = sorted((gap(span, rect), cuts) for point in (a, b)
+                                  for rect, cuts in vias[(net, cut)].near(point, reach))
+                    if cut is None or not near or near[0][0] > NEAR_UM * dbu:
+                        fail(f"{path}: no {cut or 'via'} of {net} at the segment {row[:6]}")
+                    cuts = near[0][1]
+                    limit = limits[cut] * 1e-3 * cuts
+                    place = f"{cut} ({a[0] / dbu:g}, {a[1] / dbu:g}) {cuts} cuts"
+                worst = max(worst, (amps / limit, place))
+                if amps > limit:
+                    over.append((net, place, amps * 1e3, limit * 1e3))
+        print(f"{net}: worst {100 * worst[0]:.0f}% of its limit at {worst[1]}")
+
+    if not total:
+        fail("the current files hold no segment")
+    for net, place, amps, limit in over[:50]:
+        print(f"over {net} {place} {amps:.3f} mA > {limit:.3f} mA")
+    if over:
+        fail(f"{len(over)} segments or vias over their limit")
+    print("current: PASS")
+
+
+if __name__ == "__main__":
+    main()
