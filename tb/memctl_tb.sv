@@ -1,0 +1,977 @@
+// Testbench of the memory controller: host-order reference model, register
+// bus driver and a behavioural memory device on the mem_* pins
+`timescale 1ns/1ps
+
+module memctl_tb;
+
+`ifdef MEMCTL_SMALL
+  localparam int ROW_W = 2, BANK_W = 1, COL_W = 4, QDEPTH = 4, RDEPTH = 8, LINE = 32;
+`else
+  localparam int ROW_W = 8, BANK_W = 3, COL_W = 4, QDEPTH = 16, RDEPTH = 64, LINE = 128;
+`endif
+  localparam int AW     = ROW_W + BANK_W + COL_W;
+  localparam int NBANK  = 1 << BANK_W;
+  localparam int HB     = (AW + 1) / 4;
+  localparam int BEATS  = LINE / 4;
+  localparam int ROWN   = (ROW_W + 3) / 4;
+  localparam int COLN   = (COL_W + 3) / 4;
+  localparam int CL     = 4;
+  localparam int LINES  = 1 << AW;
+
+  localparam logic [2:0] NOP = 0, ACT = 1, RD = 2, WR = 3, PRE = 4, PREA = 5, REF = 6;
+
+  // clocks and resets
+  real  ctl_ns = 10.0, mem_ns = 8.0, reg_ns = 20.0;
+  logic clk_ctl = 0, clk_mem = 0, clk_reg = 0;
+  logic rst_ctl_n = 1, rst_mem_n = 1, rst_reg_n = 1;
+  logic bypass = 0;
+
+  logic       host_valid = 0, host_ready, host_rvalid;
+  logic [3:0] host_data = 0, host_rdata;
+  logic       reg_valid = 0, reg_write = 0, reg_ready;
+  logic [3:0] reg_data = 0, reg_rdata;
+  logic [2:0] mem_cmd;
+  logic [3:0] mem_data, mem_rdata = 0;
+  logic       mem_clk;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", ctl_ns)) ;
+    if ($value$plusargs("mem_ns=%f", mem_ns)) ;
+    forever #(ctl_ns / 2) clk_ctl = !clk_ctl;
+  end
+  initial forever #(mem_ns / 2) clk_mem = !clk_mem;
+  initial forever #(reg_ns / 2) clk_reg = !clk_reg;
+
+  // The device runs on whichever clock the board selects with bypass.
+  assign mem_clk = bypass ? clk_ctl : clk_mem;
+
+`ifdef MEMCTL_SMALL
+  memctl_small dut (.*);
+`else
+  memctl dut (.*);
+`endif
+
+  // failures
+  int errors = 0;
+  string test = "workload";
+  string case_name = "";
+
+  task automatic fail(input string what);
+    $display("BENCH FAIL %s%s at %0t: %s", test, case_name == "" ? "" : {"/", case_name}, $realtime, what);
+    errors++;
+    if (trace && case_name != "")
+      for (int i = mark; i < commands.size(); i++)
+        $display("  %0d: cmd %0d bank %0d addr %0h", i - mark, commands[i].code, commands[i].bank, commands[i].addr);
+    if (errors > 5) $finish;
+  endtask
+
+  function automatic logic [LINE-1:0] fresh_line(input int addr);
+    logic [LINE-1:0] line;
+    for (int i = 0; i < LINE / 32; i++)
+      line[32*i +: 32] = 32'h5a000000 ^ (addr << 8) ^ i;
+    return line;
+  endfunction
+
+  function automatic logic [LINE-1:0] random_line();
+    logic [LINE-1:0] line;
+    for (int i = 0; i < LINE / 32; i++)
+      line[32*i +: 32] = $urandom;
+    return line;
+  endfunction
+
+  // reference model
+  typedef struct {
+    logic            write;
+    int              addr;
+    logic [LINE-1:0] line;
+  } request_t;
+
+  typedef struct {
+    int              addr;
+    logic            known;
+    logic [LINE-1:0] line;
+  } expect_t;
+
+  logic [LINE-1:0] shadow [int];
+  logic            unknown [int];
+  expect_t         expected [$];
+  request_t        pending [$];
+  int              accepted = 0, returned = 0, flushed_reads = 0;
+
+  // memory device
+  logic [LINE-1:0] device_mem [int];
+  logic            bank_open [NBANK];
+  int              bank_row  [NBANK];
+  int              device_count [8];
+  int              mem_cycle = 0;
+  int              frame_beats = 0, frame_index = 0;
+  logic [2:0]      frame_code;
+  logic [3:0]      frame_nibble [64];
+  int              burst_start = -1000, next_start = -1000;
+  logic [LINE-1:0] burst_line, next_line;
+
+  // command log, for the directed cases
+  typedef struct {
+    logic [2:0]      code;
+    int              bank;
+    int              addr;
+    logic [LINE-1:0] line;
+  } command_t;
+
+  command_t commands [$];
+
+  function automatic logic [LINE-1:0] device_read(input int addr);
+    return device_mem.exists(addr) ? device_mem[addr] : fresh_line(addr);
+  endfunction
+
+  task automatic device_execute();
+    int bank, field, addr;
+    bank = frame_nibble[0] & (NBANK - 1);
+    field = 0;
+    case (frame_code)
+      ACT: for (int i = 0; i < ROWN; i++) field = (field << 4) | frame_nibble[1+i];
+      RD, WR: for (int i = 0; i < COLN; i++) field = (field << 4) | frame_nibble[1+i];
+      default: ;
+    endcase
+    device_count[frame_code]++;
+    begin
+      command_t entry;
+      entry.code = frame_code;
+      entry.bank = bank;
+      entry.addr = (frame_code == RD || frame_code == WR)
+                   ? (bank_row[bank] << (BANK_W + COL_W)) | (bank << COL_W) | field : field;
+      for (int i = 0; i < BEATS; i++) entry.line[4*i +: 4] = frame_nibble[1+COLN+i];
+      commands.push_back(entry);
+    end
+    case (frame_code)
+      ACT: begin
+        if (bank_open[bank]) fail($sformatf("ACT to open bank %0d", bank));
+        bank_open[bank] = 1;
+        bank_row[bank]  = field;
+      end
+      RD, WR: begin
+        if (!bank_open[bank]) fail($sformatf("column command to idle bank %0d", bank));
+        addr = (bank_row[bank] << (BANK_W + COL_W)) | (bank << COL_W) | field;
+        if (frame_code == WR) begin
+          logic [LINE-1:0] line;
+          for (int i = 0; i < BEATS; i++) line[4*i +: 4] = frame_nibble[1+COLN+i];
+          device_mem[addr] = line;
+          // A write that outlived a flush makes its line known again if it
+          // was the last one the host sent.
+          if (unknown.exists(addr) && shadow.exists(addr) && shadow[addr] === line)
+            unknown.delete(addr);
+        end
+      end
+      PRE: begin
+        if (!bank_open[bank]) fail($sformatf("PRE to idle bank %0d", bank));
+        bank_open[bank] = 0;
+      end
+      PREA: for (int b = 0; b < NBANK; b++) bank_open[b] = 0;
+      REF: for (int b = 0; b < NBANK; b++)
+             if (bank_open[b]) fail($sformatf("REF with bank %0d open", b));
+      default: fail($sformatf("unknown command %0d", frame_code));
+    endcase
+  endtask
+
+  // The device samples and drives on the falling edge, half a cycle away
+  // from the controller's edge.
+  always @(negedge mem_clk) begin
+    mem_cycle++;
+    if (!rst_mem_n) begin
+      frame_beats = 0;
+      burst_start = -1000;
+      next_start  = -1000;
+      for (int b = 0; b < NBANK; b++) bank_open[b] = 0;
+    end else begin
+      if (frame_index < frame_beats) begin
+        if (mem_cmd != NOP) fail("command inside a frame");
+        frame_nibble[frame_index] = mem_data;
+        frame_index++;
+      end else if (mem_cmd != NOP) begin
+        frame_code = mem_cmd;
+        frame_nibble[0] = mem_data;
+        frame_index = 1;
+        case (mem_cmd)
+          ACT:     frame_beats = 1 + ROWN;
+          RD:      frame_beats = 1 + COLN;
+          WR:      frame_beats = 1 + COLN + BEATS;
+          default: frame_beats = 1;
+        endcase
+        if (mem_cmd == RD) begin
+          if (mem_cycle + CL < next_start + BEATS)
+            fail("read bursts overlap");
+          next_start = mem_cycle + CL;
+        end
+      end
+      if (frame_beats != 0 && frame_index == frame_beats) begin
+        device_execute();
+        if (frame_code == RD) begin
+          int bank, addr;
+          bank = frame_nibble[0] & (NBANK - 1);
+          addr = (bank_row[bank] << (BANK_W + COL_W)) | (bank << COL_W) | frame_nibble[1];
+          for (int i = 2; i <= COLN; i++) addr = (addr << 4) | frame_nibble[i];
+          next_line = device_read(addr);
+        end
+        frame_beats = 0;
+        frame_index = 0;
+      end
+    end
+    if (mem_cycle == next_start) begin
+      burst_start = next_start;
+      burst_line  = next_line;
+    end
+    if (mem_cycle >= burst_start && mem_cycle < burst_start + BEATS)
+      mem_rdata <= burst_line[4*(mem_cycle - burst_start) +: 4];
+    else
+      mem_rdata <= 4'hx;
+  end
+
+  function automatic logic [LINE-1:0] shadow_read(input int addr);
+    return shadow.exists(addr) ? shadow[addr] : fresh_line(addr);
+  endfunction
+
+  logic trace = 0;
+
+  task automatic model_accept(input request_t request);
+    accepted++;
+    if (trace) $display("%0t accept %s %0h %h", $realtime, request.write ? "W" : "R", request.addr, request.line);
+    if (request.write) begin
+      shadow[request.addr] = request.line;
+      unknown.delete(request.addr);
+    end else begin
+      expect_t entry;
+      entry.addr  = request.addr;
+      entry.known = !unknown.exists(request.addr);
+      entry.line  = shadow_read(request.addr);
+      expected.push_back(entry);
+    end
+  endtask
+
+  // A flush loses every request not yet returned. A write that the device
+  // has not applied leaves its line unknown until it is written again.
+  task automatic model_flush();
+    if (trace) $display("%0t flush", $realtime);
+    flushed_reads += expected.size();
+    expected.delete();
+    foreach (shadow[addr])
+      if (device_read(addr) !== shadow[addr]) unknown[addr] = 1;
+  endtask
+
+  // host driver
+  logic [3:0] frame [$];
+  request_t   current;
+  logic       busy = 0;
+  int         frame_length = 0, full_stalls = 0;
+  logic       just_reset = 0;
+  int         stall_pct = 0;
+  int         ctl_cycle = 0;
+
+  function automatic void build_frame(input request_t request);
+    logic [AW-1:0] addr;
+    addr = AW'(request.addr);
+    frame.delete();
+    frame.push_back({request.write, addr[AW-1 -: 3]});
+    for (int i = HB - 2; i >= 0; i--) frame.push_back(addr[4*i +: 4]);
+    if (request.write)
+      for (int i = 0; i < BEATS; i++) frame.push_back(request.line[4*i +: 4]);
+    frame_length = frame.size();
+  endfunction
+
+  // Beats are driven on the falling edge. host_ready is then settled for the
+  // rising edge that follows, so a beat is counted as taken when it is driven.
+  always @(negedge clk_ctl) begin
+    ctl_cycle++;
+    if ((!rst_ctl_n || !rst_mem_n) && busy)
+      build_frame(current);
+    if (!busy && pending.size() != 0) begin
+      current = pending.pop_front();
+      build_frame(current);
+      busy = 1;
+    end
+    // The first cycle after a reset ends always offers a beat.
+    if (busy && (just_reset || ($urandom % 100) >= stall_pct)) begin
+      host_valid = 1;
+      host_data  = frame[0];
+    end else begin
+      host_valid = 0;
+      host_data  = 4'($urandom);
+    end
+    if (host_valid && !host_ready && rst_ctl_n && rst_mem_n && frame.size() == frame_length)
+      full_stalls++;
+    just_reset = !rst_ctl_n || !rst_mem_n;
+    if (host_valid && host_ready) begin
+      void'(frame.pop_front());
+      if (frame.size() == 0) begin
+        model_accept(current);
+        busy = 0;
+      end
+    end
+  end
+
+  // read return checker, from the second edge in the first reset on. It
+  // samples on the falling edge, half a cycle away from every change.
+  logic            started = 0;
+  logic [LINE-1:0] gathered;
+  int              gathered_beats = 0;
+
+  always @(negedge clk_ctl) begin
+    if (!started) begin
+      gathered_beats = 0;
+    end else if (!rst_ctl_n || !rst_mem_n) begin
+      if (host_ready) fail("host_ready high in reset");
+      if (host_rvalid) fail("host_rvalid high in reset");
+      gathered_beats = 0;
+    end else if (host_rvalid) begin
+      gathered = {host_rdata, gathered[LINE-1:4]};
+      gathered_beats++;
+      if (gathered_beats == BEATS) begin
+        gathered_beats = 0;
+        returned++;
+        if (expected.size() == 0) begin
+          fail("read data with no read outstanding");
+        end else begin
+          expect_t entry;
+          entry = expected.pop_front();
+          if (entry.known && gathered !== entry.line)
+            fail($sformatf("read of line %0h returned %h, expected %h", entry.addr, gathered, entry.line));
+        end
+      end
+    end
+  end
+
+  always @(negedge clk_reg)
+    if (started && !rst_reg_n && reg_ready) fail("reg_ready high in reset");
+
+  // After a controller reset host_ready must stay low while any read sent
+  // before it is still on its way back from the device.
+  logic watch_drain = 0;
+
+  always @(negedge clk_ctl)
+    if (watch_drain && rst_ctl_n && host_ready) begin
+      if (mem_cycle < burst_start + BEATS || next_start > burst_start)
+        fail("host_ready rose while old read data was still on its way");
+      watch_drain = 0;
+    end
+
+  // register bus driver, one operation at a time from a queue
+  typedef struct {
+    logic       write;
+    logic [3:0] addr;
+    logic [7:0] data;
+    logic       check;
+  } reg_op_t;
+
+  reg_op_t    reg_ops [$];
+  reg_op_t    reg_current;
+  logic       reg_busy = 0, reg_taking = 0;
+  logic [3:0] reg_seen;
+  logic [7:0] reg_result;
+  int         reg_index = 0, reg_posted = 0, reg_finished = 0;
+
+  always @(negedge clk_reg) begin
+    if (reg_taking) begin
+      if (reg_index == 1) reg_result[3:0] = reg_seen;
+      if (reg_index == 2) reg_result[7:4] = reg_seen;
+      reg_index++;
+      if (reg_index == 3) begin
+        if (reg_current.check && reg_result !== reg_current.data)
+          fail($sformatf("register %0h reads %h, expected %h", reg_current.addr, reg_result, reg_current.data));
+        reg_busy = 0;
+        reg_finished++;
+      end
+    end
+    if (!rst_reg_n && reg_busy) begin
+      reg_busy = 0;
+      reg_finished++;
+    end
+    if (!reg_busy && reg_ops.size() != 0 && rst_reg_n) begin
+      reg_current = reg_ops.pop_front();
+      reg_busy    = 1;
+      reg_index   = 0;
+    end
+    reg_valid = reg_busy;
+    reg_write = reg_current.write;
+    case (reg_index)
+      0:       reg_data = reg_current.addr;
+      1:       reg_data = reg_current.data[3:0];
+      default: reg_data = reg_current.data[7:4];
+    endcase
+    reg_taking = reg_valid && reg_ready;
+    reg_seen   = reg_rdata;
+  end
+
+  task automatic reg_post(input logic write, input logic [3:0] addr, input logic [7:0] data);
+    reg_op_t op;
+    op.write = write;
+    op.addr  = addr;
+    op.data  = data;
+    op.check = !write;
+    reg_ops.push_back(op);
+    reg_posted++;
+  endtask
+
+  task automatic reg_wait();
+    while (reg_finished < reg_posted) @(posedge clk_reg);
+  endtask
+
+  task automatic reg_set(input logic [3:0] addr, input logic [7:0] value);
+    reg_post(1, addr, value);
+    reg_wait();
+  endtask
+
+  task automatic reg_check(input logic [3:0] addr, input logic [7:0] value);
+    reg_post(0, addr, value);
+    reg_wait();
+  endtask
+
+  // traffic
+  int window = LINES;
+  int base = 0;
+  int read_pct = 50;
+
+  function automatic request_t make_request(input logic write, input int addr);
+    request_t request;
+    request.write = write;
+    request.addr  = addr & (LINES - 1);
+    request.line  = random_line();
+    return request;
+  endfunction
+
+  function automatic request_t random_request();
+    return make_request(($urandom % 100) >= read_pct, base + ($urandom % window));
+  endfunction
+
+  task automatic send(input request_t request);
+    pending.push_back(request);
+  endtask
+
+  task automatic wait_idle(input int limit = 200000);
+    int start;
+    start = ctl_cycle;
+    while (pending.size() != 0 || busy || expected.size() != 0) begin
+      @(posedge clk_ctl);
+      if (ctl_cycle - start > limit) begin
+        fail($sformatf("no progress: %0d requests waiting, %0d reads outstanding",
+                       pending.size(), expected.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic traffic(input int count, input int gap);
+    for (int i = 0; i < count; i++) begin
+      send(random_request());
+      if (gap != 0) repeat (gap) @(posedge clk_ctl);
+      else while (pending.size() > 2) @(posedge clk_ctl);
+    end
+  endtask
+
+  task automatic ctl_cycles(input int count);
+    repeat (count) @(posedge clk_ctl);
+  endtask
+
+  // resets, asserted just after a rising edge and released on a falling one
+  task automatic pulse_reset(input int which, input int cycles);
+    @(posedge clk_ctl);
+    #1;
+    case (which)
+      0: rst_ctl_n = 0;
+      1: rst_mem_n = 0;
+      default: rst_reg_n = 0;
+    endcase
+    if (which != 2) begin
+      model_flush();
+      if (pending.size() == 0) send(random_request());
+    end
+    if (which == 0) reg_post(1, 4'h1, 8'd7);
+    ctl_cycles(cycles);
+    @(negedge clk_ctl);
+    rst_ctl_n = 1;
+    rst_mem_n = 1;
+    rst_reg_n = 1;
+  endtask
+
+  // directed cases of the ordering model
+  int mark = 0;
+
+  function automatic int line_at(input int row, input int bank, input int col);
+    return (row << (BANK_W + COL_W)) | ((bank % NBANK) << COL_W) | col;
+  endfunction
+
+  function automatic int find(input int from, input logic [2:0] code, input int addr);
+    for (int i = from; i < commands.size(); i++)
+      if (commands[i].code == code && commands[i].addr == addr) return i;
+    return -1;
+  endfunction
+
+  task automatic begin_case(input string name);
+    case_name = name;
+    $display("CASE %s", name);
+    mark = commands.size();
+  endtask
+
+  task automatic act_bypass();
+    int a;
+    begin_case("act_bypass");
+    a = line_at(1, 0, 3);
+    send(make_request(0, a));
+    wait_idle();
+    ctl_cycles(20);
+    if (commands.size() != mark + 2 || commands[mark].code != ACT || commands[mark + 1].code != RD
+        || commands[mark + 1].addr != a)
+      fail("one read to an idle bank did not give exactly one ACT and one RD");
+  endtask
+
+  // The read's RD is moved across the write's acceptance by its tRCD.
+  task automatic accept_beside_retire();
+    int a;
+    begin_case("accept_beside_retire");
+    for (int delay = 0; delay < 24; delay++) begin
+      a = line_at(2 + delay % 2, 1, delay % 16);
+      reg_set(4'h0, 8'(20 + delay));
+      send(make_request(0, a));
+      send(make_request(1, a));
+      send(make_request(0, a));
+      wait_idle(5000);
+    end
+    reg_set(4'h0, 8'd3);
+  endtask
+
+  task automatic raw_queued();
+    request_t write;
+    int       a;
+    begin_case("raw_queued");
+    a = line_at(3, 0, 7);
+    reg_set(4'h0, 8'd60);
+    write = make_request(1, a);
+    send(write);
+    send(make_request(0, a));
+    wait_idle();
+    reg_set(4'h0, 8'd3);
+    if (find(mark, WR, a) < 0 || find(mark, RD, a) < find(mark, WR, a))
+      fail("RD went out before the WR it follows");
+  endtask
+
+  task automatic war_queued();
+    int a;
+    begin_case("war_queued");
+    a = line_at(1, 0, 8);
+    reg_set(4'h0, 8'd60);
+    send(make_request(0, a));
+    send(make_request(1, a));
+    wait_idle();
+    reg_set(4'h0, 8'd3);
+    if (find(mark, RD, a) < 0 || find(mark, WR, a) < find(mark, RD, a))
+      fail("WR went out before the RD it follows");
+  endtask
+
+  task automatic waw_queued();
+    request_t first, second;
+    int       a, one, two;
+    begin_case("waw_queued");
+    a = line_at(2, 1, 9);
+    first = make_request(1, a);
+    second = make_request(1, a);
+    send(first);
+    send(second);
+    send(make_request(0, a));
+    wait_idle();
+    one = find(mark, WR, a);
+    two = one < 0 ? -1 : find(one + 1, WR, a);
+    if (two < 0 || commands[one].line !== first.line || commands[two].line !== second.line)
+      fail("the two writes did not reach the memory in host order");
+  endtask
+
+  // The write's WR is moved across the read's acceptance by its tRCD.
+  task automatic raw_same_cycle();
+    int a;
+    begin_case("raw_same_cycle");
+    for (int delay = 0; delay < 12; delay++) begin
+      a = line_at(delay % 2, 0, 10);
+      reg_set(4'h0, 8'(delay / 2));
+      send(make_request(1, a));
+      send(make_request(0, a));
+      wait_idle(5000);
+    end
+    reg_set(4'h0, 8'd3);
+  endtask
+
+  // A fresh ACT with a long tRAS keeps the row open while the miss and the
+  // hit are both queued.
+  task automatic open_row_held(input int row, input int bank);
+    send(make_request(0, line_at(row ^ 1, bank, 0)));
+    wait_idle();
+    reg_set(4'h2, 8'd20);
+    send(make_request(0, line_at(row, bank, 0)));
+  endtask
+
+  task automatic reads_out_of_order();
+    int miss, hit;
+    begin_case("reads_out_of_order");
+    miss = line_at(2, 0, 3);
+    hit  = line_at(1, 0, 4);
+    open_row_held(1, 0);
+    send(make_request(0, miss));
+    send(make_request(0, hit));
+    wait_idle();
+    reg_set(4'h2, 8'd6);
+    if (find(mark, RD, hit) < 0 || find(mark, RD, miss) < find(mark, RD, hit))
+      fail("the row hit did not pass the older miss");
+  endtask
+
+  // The stream is kept shorter than the ROB: the miss's slot at the ROB
+  // head would otherwise stop the host, and with it the stream.
+  localparam int STREAM = RDEPTH - 4 < 12 ? RDEPTH - 4 : 12;
+
+  task automatic hit_stream();
+    int miss, last;
+    begin_case("hit_stream");
+    miss = line_at(2, 1, 5);
+    open_row_held(1, 1);
+    send(make_request(0, miss));
+    for (int i = 0; i < STREAM; i++) send(make_request(0, line_at(1, 1, i + 1)));
+    wait_idle();
+    reg_set(4'h2, 8'd6);
+    last = -1;
+    for (int i = mark; i < commands.size(); i++)
+      if (commands[i].code == RD && commands[i].addr != miss) last = i;
+    if (find(mark, RD, miss) < last)
+      fail("the miss issued before the row hits stopped");
+  endtask
+
+  // Some reads of the stream are queued ahead of the write, so that the
+  // open row always has a hit waiting when the write looks for its PRE.
+  task automatic write_starved_by_reads();
+    int a, last, write_at, read_at;
+    begin_case("write_starved_by_reads");
+    a = line_at(2, 0, 1);
+    send(make_request(0, line_at(1, 0, 0)));
+    wait_idle();
+    mark = commands.size();
+    for (int i = 0; i < STREAM * 2 / 3; i++) send(make_request(0, line_at(1, 0, 2 + i)));
+    send(make_request(1, a));
+    send(make_request(0, a));
+    for (int i = STREAM * 2 / 3; i < STREAM - 1; i++) send(make_request(0, line_at(1, 0, 2 + i % 14)));
+    wait_idle();
+    last = -1;
+    for (int i = mark; i < commands.size(); i++)
+      if (commands[i].code == RD && commands[i].addr != a) last = i;
+    write_at = find(mark, WR, a);
+    read_at  = find(mark, RD, a);
+    if (write_at < last) fail("the write did not wait for the read stream");
+    if (read_at < write_at) fail("the read of the written line went out before its write");
+    if (write_at > last + 3 || read_at > write_at + 1)
+      fail("the write and its read did not issue right after the stream");
+  endtask
+
+  // With the write queue at its watermark, writes go first until it falls
+  // below it. One bank, so stage 1 never picks beside stage 2.
+  task automatic watermark_drain();
+    int marks, writes, seen;
+    begin_case("watermark_drain");
+    marks  = QDEPTH / 2;
+    writes = marks + 2;
+    send(make_request(0, line_at(1, 0, 0)));
+    wait_idle();
+    mark = commands.size();
+    reg_set(4'h6, 8'(marks));
+    reg_set(4'h1, 8'd255);
+    reg_set(4'h0, 8'd255);
+    send(make_request(0, line_at(3, 0, 0)));
+    for (int i = 1; i <= 2; i++) send(make_request(0, line_at(3, 0, i)));
+    for (int i = 0; i < writes; i++) send(make_request(1, line_at(3, 0, 4 + i)));
+    wait (pending.size() == 0 && !busy);
+    reg_set(4'h1, 8'd3);
+    reg_set(4'h0, 8'd3);
+    wait_idle();
+    reg_set(4'h6, 8'(QDEPTH * 3 / 4));
+    seen = 0;
+    for (int i = mark; i < commands.size() && commands[i].code != RD; i++)
+      if (commands[i].code == WR) seen++;
+    if (seen != writes - marks + 1)
+      fail($sformatf("%0d writes went ahead of the reads, expected %0d", seen, writes - marks + 1));
+  endtask
+
+  // Sweep the start against the refresh period until an ACT is closed by
+  // refresh before its RD.
+  task automatic refresh_after_activate();
+    int found;
+    begin_case("refresh_after_activate");
+    reg_set(4'h0, 8'd30);
+    reg_set(4'h5, 8'd3);
+    found = 0;
+    for (int offset = 0; offset < 120 && found == 0; offset += 5) begin
+      mark = commands.size();
+      ctl_cycles(offset);
+      send(make_request(0, line_at(2 + offset % 2, 0, 1)));
+      send(make_request(0, line_at(2 + offset % 2, 1, 2)));
+      wait_idle(5000);
+      for (int i = mark; i < commands.size(); i++)
+        if (commands[i].code == REF) begin
+          int closed;
+          closed = 0;
+          for (int j = i - 1; j >= mark && commands[j].code == PRE; j--)
+            for (int k = j - 1; k >= mark; k--) begin
+              if (commands[k].bank == commands[j].bank && commands[k].code != ACT) break;
+              if (commands[k].bank == commands[j].bank && commands[k].code == ACT) begin
+                closed++;
+                break;
+              end
+            end
+          if (closed == 2) found = 1;
+        end
+    end
+    reg_set(4'h5, 8'd0);
+    reg_set(4'h0, 8'd3);
+    if (found == 0) fail("refresh never closed two freshly opened rows");
+  endtask
+
+  // The oldest read waits out long tRP and tRCD while younger reads and
+  // dependent writes fill the queues.
+  task automatic full_oldest_timer();
+    int oldest, stalls_before;
+    begin_case("full_oldest_timer");
+    for (int b = 0; b < NBANK; b++) send(make_request(0, line_at(1, b, 0)));
+    wait_idle();
+    stalls_before = full_stalls;
+    reg_set(4'h1, 8'd255);
+    reg_set(4'h0, 8'd255);
+    oldest = line_at(2, 0, 6);
+    send(make_request(0, oldest));
+    send(make_request(1, oldest));
+    send(make_request(0, oldest));
+    for (int i = 0; i < 2 * QDEPTH + 8; i++) send(make_request(0, line_at(1, 1 + i % (NBANK - 1 > 0 ? NBANK - 1 : 1), i % 16)));
+    while (pending.size() != 0) @(posedge clk_ctl);
+    reg_set(4'h1, 8'd3);
+    reg_set(4'h0, 8'd3);
+    wait_idle();
+    if (full_stalls == stalls_before) fail("host_ready never fell");
+  endtask
+
+  // The host drains the ROB slower than the memory fills it.
+  task automatic rob_full_in_flight();
+    int stalls_before;
+    begin_case("rob_full_in_flight");
+    stalls_before = full_stalls;
+    for (int i = 0; i < 8 * RDEPTH; i++) send(make_request(0, line_at(1, i % NBANK, i % 16)));
+    send(make_request(1, line_at(3, 0, 0)));
+    wait_idle();
+    if (full_stalls == stalls_before) fail("host_ready never fell");
+  endtask
+
+  task automatic wait_device(input int from, input logic [2:0] code);
+    int start;
+    start = ctl_cycle;
+    while (find_code(from, code) < 0 && ctl_cycle - start < 5000) @(posedge clk_ctl);
+  endtask
+
+  function automatic int find_code(input int from, input logic [2:0] code);
+    for (int i = from; i < commands.size(); i++)
+      if (commands[i].code == code) return i;
+    return -1;
+  endfunction
+
+  task automatic epoch_double_reset();
+    int after;
+    begin_case("epoch_double_reset");
+    send(make_request(0, line_at(1, 0, 1)));
+    send(make_request(0, line_at(1, 0, 2)));
+    wait_device(mark, ACT);
+    pulse_reset(0, 2);
+    ctl_cycles(1);
+    pulse_reset(0, 2);
+    watch_drain = 1;
+    send(make_request(0, line_at(2, 1, 3)));
+    wait_idle();
+    if (watch_drain) fail("host_ready never rose after the resets");
+  endtask
+
+  task automatic ctl_reset_mid_traffic();
+    request_t write;
+    int       early;
+    begin_case("ctl_reset_mid_traffic");
+    reg_set(4'h0, 8'd60);
+    for (int i = 1; i <= 3; i++) send(make_request(0, line_at(2, 0, i)));
+    write = make_request(1, line_at(2, 0, 4));
+    send(write);
+    for (int i = 0; i < 4; i++) send(make_request(i % 2, line_at(3, 1, i)));
+    wait_device(mark, RD);
+    ctl_cycles(2);
+    early = commands.size();
+    pulse_reset(0, 4);
+    watch_drain = 1;
+    send(make_request(0, write.addr));
+    wait_idle();
+    if (find(early, WR, write.addr) < 0) fail("the write already in the command FIFO was lost");
+  endtask
+
+  task automatic mem_reset_mid_traffic();
+    begin_case("mem_reset_mid_traffic");
+    reg_set(4'h0, 8'd40);
+    for (int i = 0; i < 8; i++) send(make_request(i % 3 == 0, line_at(1 + i % 2, i % NBANK, i)));
+    wait_device(mark, RD);
+    ctl_cycles(3);
+    pulse_reset(1, 5);
+    reg_set(4'h0, 8'd3);
+    send(make_request(0, line_at(1, 0, 0)));
+    wait_idle();
+    if (flushed_reads == 0) fail("the reset met no read in flight");
+  endtask
+
+  // watchdog
+  initial begin
+    #50ms;
+    fail("watchdog");
+    $finish;
+  end
+
+  initial begin
+    int seed;
+    logic [7:0] value;
+
+    if ($value$plusargs("test=%s", test)) ;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if ($test$plusargs("bypass")) bypass = 1;
+    if ($test$plusargs("trace")) trace = 1;
+
+    #1;
+    rst_ctl_n = 0;
+    rst_mem_n = 0;
+    rst_reg_n = 0;
+    #(reg_ns);
+    started = 1;
+    #(2 * reg_ns);
+    @(negedge clk_ctl);
+    rst_ctl_n = 1;
+    rst_mem_n = 1;
+    rst_reg_n = 1;
+    ctl_cycles(10);
+
+    case (test)
+      "workload": begin
+        int start;
+        window = 256;
+        read_pct = 67;
+        reg_set(4'h5, 8'd16);
+        start = ctl_cycle;
+        traffic(`ifdef MEMCTL_SMALL 200 `else 300 `endif, 40);
+        wait_idle();
+        $display("FIGURE cycles %0d", ctl_cycle - start);
+      end
+
+      "random": begin
+        stall_pct = 20;
+        window = 48;
+        base = $urandom;
+        reg_set(4'h0, 8'($urandom_range(1, 6)));
+        reg_set(4'h1, 8'($urandom_range(1, 6)));
+        reg_set(4'h2, 8'($urandom_range(2, 10)));
+        reg_set(4'h3, 8'($urandom_range(1, 6)));
+        reg_set(4'h5, 8'd2);
+        traffic(400, 0);
+        wait_idle();
+      end
+
+      "full": begin
+        // Slow bank timing lets the queues and the reorder buffer fill.
+        reg_set(4'h0, 8'd60);
+        reg_set(4'h1, 8'd60);
+        reg_set(4'h2, 8'd80);
+        window = 16;
+        read_pct = 80;
+        traffic(3 * (QDEPTH + RDEPTH), 0);
+        ctl_cycles(200);
+        if (full_stalls == 0) fail("the queues never filled");
+        reg_set(4'h0, 8'd2);
+        reg_set(4'h1, 8'd2);
+        reg_set(4'h2, 8'd4);
+        wait_idle();
+      end
+
+      "reset_ctl", "reset_mem": begin
+        int which;
+        which = (test == "reset_ctl") ? 0 : 1;
+        stall_pct = 10;
+        window = 32;
+        for (int round = 0; round < 3; round++) begin
+          for (int i = 0; i < 60; i++) send(random_request());
+          ctl_cycles(300 + 150 * round);
+          pulse_reset(which, 5 + round);
+          wait_idle();
+        end
+        if (flushed_reads == 0) fail("no reset met a read in flight");
+        reg_check(4'h0, 8'd3);
+        reg_check(4'h1, which == 0 ? 8'd7 : 8'd3);
+      end
+
+      "reset_reg": begin
+        reg_set(4'h0, 8'd5);
+        for (int i = 0; i < 80; i++) send(random_request());
+        reg_set(4'h1, 8'd4);
+        reg_post(1, 4'h2, 8'd9);
+        repeat (3) @(posedge clk_reg);
+        if (reg_finished == reg_posted) fail("the register write ended before the reset");
+        pulse_reset(2, 4);
+        reg_check(4'h0, 8'd5);
+        reg_check(4'h1, 8'd4);
+        wait_idle();
+      end
+
+      "regs": begin
+        for (int addr = 0; addr < 7; addr++) begin
+          value = 8'($urandom_range(1, addr == 6 ? QDEPTH : 20));
+          reg_post(1, 4'(addr), value);
+          reg_post(0, 4'(addr), value);
+        end
+        reg_wait();
+        reg_set(4'h5, 8'd4);
+        window = 64;
+        traffic(100, 0);
+        wait_idle();
+        reg_set(4'h5, 8'd0);
+        ctl_cycles(100);
+        reg_check(4'h8, 8'(device_count[RD]));
+        reg_check(4'ha, 8'(device_count[WR]));
+        reg_check(4'hc, 8'(device_count[ACT]));
+        reg_check(4'he, 8'(device_count[REF]));
+        reg_check(4'h7, 8'd0);
+      end
+
+      "directed": begin
+        reg_set(4'h5, 8'd0);
+        act_bypass();
+        accept_beside_retire();
+        raw_queued();
+        war_queued();
+        waw_queued();
+        raw_same_cycle();
+        reads_out_of_order();
+        hit_stream();
+        write_starved_by_reads();
+        watermark_drain();
+        refresh_after_activate();
+        full_oldest_timer();
+        rob_full_in_flight();
+      end
+
+      "directed_reset": begin
+        reg_set(4'h5, 8'd0);
+        epoch_double_reset();
+        ctl_reset_mid_traffic();
+        mem_reset_mid_traffic();
+      end
+
+      default: fail({"unknown test ", test});
+    endcase
+
+    ctl_cycles(20);
+    if (expected.size() != 0) fail("reads still outstanding at the end");
+    if (accepted == 0) fail("no request was accepted");
+    $display("accepted %0d requests, %0d reads returned, device %0d ACT %0d RD %0d WR %0d PRE %0d REF",
+             accepted, returned, device_count[ACT], device_count[RD], device_count[WR],
+             device_count[PRE], device_count[REF]);
+    if (errors == 0) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
