@@ -10,6 +10,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
+ROOT = HERE.parent
 FIELDS = ["setup_wns", "setup_tns", "hold_wns", "hold_tns", "endpoints"]
 
 
@@ -39,13 +40,16 @@ def views(config_path, judged):
 
 def time_view(view, odb):
     mode, corner, libs, sdc, spef = view
-    env = dict(os.environ, LIBS=" ".join(libs), SDC=sdc, SPEF=spef, ODB=str(odb))
+    env = dict(os.environ, LIBS=" ".join(libs), SDC=sdc, SPEF=spef, ODB=str(odb), ROOT=str(ROOT),
+               SIGNOFF_MODE=mode, SIGNOFF_CORNER=Path(spef).stem, SIGNOFF_ROLE=corner)
     result = subprocess.run(["openroad", "-no_init", "-exit", str(HERE / "timing.tcl")], env=env,
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=3600)
     found = re.search(r"^RESULT (.+)$", result.stdout, re.M)
     if result.returncode or not found:
         fail(f"{mode} {corner}: the timer failed:\n{result.stdout[-2000:]}")
-    values = [float(value) for value in found.group(1).split()]
+    # the timer answers in seconds
+    fields = found.group(1).split()
+    values = [round(float(value) * 1e9, 6) for value in fields[:4]] + [int(fields[4])]
     return mode, corner, dict(zip(FIELDS, values))
 
 
@@ -77,7 +81,7 @@ def main():
 
     lines = ["mode\tcorner\t" + "\t".join(FIELDS)]
     for mode, corner, values in results:
-        lines.append(f"{mode}\t{corner}\t" + "\t".join(f"{values[key]:.6g}" for key in FIELDS))
+        lines.append(f"{mode}\t{corner}\t" + "\t".join(f"{values[key]:.6f}" if key != "endpoints" else str(values[key]) for key in FIELDS))
         print(f"{mode} {corner}: setup WNS {values['setup_wns']:.4f} TNS {values['setup_tns']:.4f} "
               f"hold WNS {values['hold_wns']:.4f} TNS {values['hold_tns']:.4f} ns")
     Path(args.out).write_text("\n".join(lines) + "\n")
