@@ -1,0 +1,416 @@
+Hot spots and selection
+=======================
+
+Once both supply nets are solved, the pass has to decide where the grid is
+too weak, why, and which of the shapes that the track maps can offer will
+fix it for the least timing risk. This document covers those decisions: the
+working targets, the tiles and hot spots, the split of a drop into causes,
+the candidates and their ranking, the selection loop with its fresh solves,
+the whole ``fix`` pass with its time budget, and the report. The code is in
+``hotspots.py``, ``select.py``, ``analyze.py``, ``fix.py`` and ``report.py``.
+
+Working targets
+---------------
+
+Every instance gets one working target per net, fixed from the start solve
+and kept for the whole pass:
+
+.. code-block:: text
+
+   target = min(class budget, policy target)
+   policy target = target_mv, or target_share * (worst start drop on that net)
+
+The class budget is the ``budget_mv`` of the first ``[[policy.budget]]`` that
+matches the instance's master and the net. The policy target is needed
+because a grid that only just meets its budget gives no margin and cannot
+show the cut that the drop bar asks for. As an example, a net whose worst
+start drop is 6.4 mV, with ``target_share = 0.70`` and a 59 mV budget, is
+worked down to 4.46 mV on every instance. An instance is above target when
+its solved drop (the worst of its supply nodes) exceeds its working target.
+The report lists the working target of each class on each net.
+
+Tiles and hot spots
+-------------------
+
+Instances above target are collected into square tiles one top strap pitch
+across. The pitch is measured from the grid rather than configured. For each
+strap layer and net, we take the centres of the ``STRIPE`` wires across
+their length and the median gap between neighbours, and the tile size is
+the largest such median over all layers. The stock grid has TopMetal1 and
+TopMetal2 straps of each net every 75.6 um, so the tiles are 75.6 um across.
+A grid with no two straps of a net on any layer falls back to 75.6 um. Tiles
+start at the lower left corner of the core and are cut back to the core at
+its upper and right edges.
+
+An instance belongs to the tile that holds its worst node. Tiles that touch,
+corners included, form one hot spot of their net. Each tile keeps its own
+worst instance, worst node, drop and cause, so a large hot spot is never
+judged from one node only. Every shape whose current exceeds its limit in
+some edge is a hot spot of its own, of cause ``current``, at the edge with
+the highest ratio of current to limit.
+
+Hot spots are named ``NET-N`` in the order in which they are found. The set
+is kept across the pass. After every fresh solve, every instance and every
+edge, old and new, is scanned again. A tile above target joins the hot spot
+that owns it, or a neighbouring one, or starts a new hot spot marked as
+opened during selection. A hot spot with no tile above target is closed,
+and a closed one whose tiles rise above target again is reopened.
+
+Causes
+------
+
+For the worst node n of a tile we solve the adjoint system G·λ = e_n on the
+free nodes, with λ zero at the feeds. The drop at n then splits exactly into
+one term per edge,
+
+.. code-block:: text
+
+   drop(n) = sum over edges of g * (λa - λb) * (va - vb)
+
+and the terms are summed by cause:
+
+==========  ===========================================================
+Cause       Edges
+==========  ===========================================================
+feed        core ring, and TopMetal straps and TopVia2 outside the region
+mesh        TopMetal straps and TopVia2 inside the region
+stack       Via1 to TopVia1 and their landing pads
+rail        Metal1 rails, and middle-layer straps outside SRAMs
+macro       Metal5 straps and Via4 over an SRAM, and its pin shapes
+current     any edge over its current limit, whatever its layer
+==========  ===========================================================
+
+The region of a tile is the tile grown by half a pitch on every side, so
+that the straps along its edges count as its mesh. The largest sum names the
+tile's cause, and the report gives every sum in millivolts.
+
+Two checks guard the split, with a tolerance of 1 uV plus 1e-4 of the drop.
+The edge terms must add up to the solved drop, which catches a wrong adjoint
+or an edge that was lost or counted twice. The loads seen through the
+adjoint (λ·i) must also equal the solved drop, which catches a solution that
+does not belong to its grid. Either failure stops the run as an internal
+error (exit 1). Both were seen to fire on the development database: an
+adjoint taken at the wrong node gave shares summing to 1.86 mV against
+6.37 mV, and a solution with 1 mV added at the node gave 6.37 mV through
+the loads against 7.37 mV.
+
+Candidates
+----------
+
+A candidate is one strap with every via that joins it to its net above and
+below, or one via stack, as the track maps offer them. Each worked tile
+asks for the remedy of its cause, and also for the remedy of any other cause
+holding at least a quarter of its drop, because the largest share alone can
+point at a remedy that has no room:
+
+========  ================================================================
+Cause     Candidates
+========  ================================================================
+feed      TopMetal straps in a band through the region, running from it to
+          the side of the core that faces the nearest feed point
+mesh      TopMetal straps within the region
+stack     stacks at rail crossings of existing TopMetal1 straps that have
+          none, and upright straps with stacks down to the rails
+rail      upright straps on the permitted middle layers and TopMetal1, with
+          stacks down to every rail they cross
+macro     Metal5 straps across the SRAM's supply pins within the region,
+          with their Via4 and TopVia1
+current   within the region of the tile that holds the shape: on a
+          permitted layer, straps beside it; on a rail, stacks and strapped
+          stacks; on a via, a copy of the via beside it inside the crossing
+          of its two wires
+========  ================================================================
+
+Note that every crossing of the stock grid already has its stack, so more
+stacks mostly come with new straps. Building the stacks of a strap costs a
+search on every layer, so a strap is first ranked as if it had one stack at
+each rail it crosses, and its stacks are only built when it reaches the
+head of the queue. Its gain is then computed again on the stacks that were
+found, and it goes back into the queue if it no longer leads. At most nine
+straps are built in one batch. The share of stack sites found free is kept
+for each tile, and the assumed stacks are weakened by it.
+
+The answers of the track maps are kept for each net, layer and region until
+a candidate is claimed or released within 10 um of the region, since the
+maps change nowhere else. The final rules pass checks every added shape
+again in any case.
+
+Ranking
+-------
+
+The gain of a candidate is the cut it makes in the drops of every open tile
+of its net. One solve gives it for all tiles at once. With w the vector
+holding 1 at each open tile's worst node, we solve G·μ = w, and a candidate
+whose own metal reduces to the conductance matrix K between the grid points
+p that it touches is credited with
+
+.. code-block:: text
+
+   gain = μ(p)ᵀ · K · v(p)
+
+K comes from a Kron reduction of the candidate's own network: its wire
+pieces, its via stacks and the points where they land, each landing taken
+on the wire edge under it with linear weights. This is the first-order
+term, which overstates every strap that parallels a path already there
+(see the design review, D6). A candidate with exactly two landing points,
+such as a single stack, gets the exact rank-one update instead,
+
+.. code-block:: text
+
+   gain = g (uᵀμ)(uᵀv) / (1 + g uᵀG⁻¹u),   u = e_a - e_b
+
+for the four best stacks of each round. For a current hot spot, w is the
+overloaded edge's own row (g on one end and -g on the other), so the gain is
+the predicted cut in that edge's current.
+
+Predictions only rank. Each fresh solve compares the cut it shows in the
+worked nodes' drops with the cut the batch predicted, and the ratio (kept
+between 0.02 and 1.5) is averaged into an efficiency for each kind of
+candidate (kind, layer, and whether it reaches the rails). Later gains of
+that kind are scaled by it.
+
+The cost of a candidate is 1, plus its added metal in um² over 2000, plus
+the length of signal shapes within one track pitch of its wires, on its own
+layer and the layers above and below, over 200 um. Clock shapes count ten
+times. Candidates are ranked by gain over cost.
+
+Selection
+---------
+
+Current hot spots are worked first, since their bar is absolute, and then
+drop hot spots in order of worst drop. A round on one hot spot goes as
+follows:
+
+1. Its two worst open tiles get fresh adjoints, shares and causes, and
+   their candidates are gathered. The other tiles still take part through
+   the ranking, which credits every open tile.
+2. The best candidates by gain over cost are taken, up to three, or until
+   their predicted gain at the hot spot's own worst node is 1.5 times its
+   excess over target there. A
+   candidate that clashes with one already in the batch is skipped. The
+   timing guard admits each one first. A refused candidate is barred for
+   the rest of the pass and its reason kept.
+3. Taken candidates are claimed on the track maps and charged to the
+   guard, and the net is solved afresh with every shape taken so far.
+4. If the fresh solve puts an instance that was within its class budget
+   past it, or a segment or via that was within its current limit over it,
+   the batch is released and its candidates are tried one at a time, each
+   with its own solve. An instance that only crosses its working target is
+   not refused, since the rescan opens a hot spot for it. One that still does harm is barred. A wire edge that lies
+   on a stretch of its shape which was already over its limit is not new,
+   because new nodes split old edges.
+5. Every instance and edge is scanned again, and hot spots are opened,
+   reopened or closed.
+6. If the hot spot is still open and its worst drop fell by less than 2%
+   of its excess, the round counts as a stall, and after four stalls in a
+   row the hot spot is left. A batch that gained less than 0.5% of the
+   excess is also taken back and barred, since it is metal and timing risk
+   for nothing.
+
+Then the next hot spot is picked on the fresh solution. A hot spot is
+closed only on its solved drop. One that is left gets exactly one reason:
+
+================================================  =============================================
+Reason                                            When
+================================================  =============================================
+drop in the feed beyond what added straps can     the core ring alone gives at least the target
+lower                                             at the worst node, or the cause is feed and
+                                                  no further candidate helps
+candidates refused for timing                     none was taken and the guard refused some; the
+                                                  first refusal names the endpoint, view and nets
+every candidate pushes a passing place over its   none was taken and candidates were barred in
+limit                                             step 4; the first one is named
+via sites blocked on the cut layers               no candidate was found and stack sites were
+                                                  tried and blocked
+no free stretch within reach on the permitted     no candidate was found at all
+layers
+current limit on a shape the tool may not change  a current hot spot with no candidate
+no further candidate lowers the solved drop       candidates ran out or stalled
+its candidates were removed after the timing      the timing check took its shapes out after
+check on the written result                       the third round
+the selection's share of the pass time was spent  the deadline came first
+================================================  =============================================
+
+Removal
+-------
+
+Each candidate names, in ``depends_on``, the candidates whose added shapes
+its vias land on. Removing a set of candidates takes every dependant along,
+repeated until nothing more depends on a removed one, so no via is left
+without metal above or below it (design review, D9). Removed candidates are
+released on the track maps, taken back from the guard and barred, the nets
+they were on are solved again, and their hot spots are reopened for rework
+or left, as the caller asks.
+
+The fix pass
+------------
+
+``pardalote fix CONFIG --out DIR`` runs these steps, and the time of each
+goes into the report:
+
+==============  =============================================================
+Step            Work
+==============  =============================================================
+check           every input, as ``pardalote check`` does, before anything is
+                written
+dump            the grid dump of the routed database
+tech            the technology LEF
+feeds           the feed points of both nets (given in um, passed to the
+                grid in DBU)
+power           the instance power, as amperes at the nominal supply
+solve           both grids built and solved
+timing start    the guard: start extraction and the eight views, with floors
+tracks          the track maps, with clock and dont-touch nets protected
+selection       hot spots, causes and the selection loop above
+rules           the track maps' check of every added shape, offenders removed
+                with their dependants until it is clean
+apply           the change list written, and replayed on a copy of the input
+                database
+timing check    OpenRCX and the eight views on that copy
+final solve     both nets solved on the shapes that were written
+write           ``changes.json`` and ``result.odb`` into DIR
+==============  =============================================================
+
+When the timing check finds endpoints below their floors, the guard names
+the candidates to remove. They are removed with their dependants, their hot
+spots are reworked with a short selection, and the rules pass, apply and
+check run again. After the third round, offenders are removed without
+rework, and the check repeats until it is clean. Since removal only ever
+shrinks the set, this ends at the start grid at worst, so a result is
+always written and never with an endpoint below its floor. The input
+database is never written. DIR holds ``result.odb``, ``changes.json``,
+``report.json``, ``report.txt`` and ``work/``, which keeps the dump, the
+change list and database of each round and the guard's files.
+
+Time budget
+-----------
+
+A pass on the 32,000-cell block must fit in ``max_pass_minutes`` (30). The
+plan splits it as follows, and the selection deadlines follow from it:
+
+============================  =======  ===========  =====================================
+Stage                         Minutes  Ends by      Enforced by
+============================  =======  ===========  =====================================
+read, dump and track maps     5        5
+both solves                   2        7
+selection with fresh solves   10       17 (17/30)   selection deadline
+timing loop with rework       12       26 (26/30)   rework deadline, 2 minutes a round
+rules, writing and margin     4        30
+============================  =======  ===========  =====================================
+
+The selection stops at 17/30 of the budget after the pass started, and the
+hot spots still open are left with that reason. Each rework round gets two
+minutes at most and ends by 26/30 of the budget. The timing checks
+themselves are not cut short, because a result must never be written
+unchecked.
+
+Measured figures
+----------------
+
+The reduced memory controller (``blocks/memctl_small.toml``: 6,058 placed
+instances and two SRAMs, with fill cells about 201,000 instances, on a
+1010 um die) was run with every module in place, on at most four threads:
+
+.. code-block:: text
+
+   pardalote analyze blocks/memctl_small.toml --out build/select/runs/small_analyze
+   pardalote fix blocks/memctl_small.toml --out build/select/runs/small_fix
+
+=====================================  ============  ============
+Figure                                 VDD           VSS
+=====================================  ============  ============
+grid nodes, edges                      74833, 90272  72428, 86697
+worst start drop (mV)                  5.55          3.78
+working target (mV, share 0.70)        3.88          2.65
+instances above target                 27736         13552
+tiles in the one hot spot              44            39
+cause shares at the worst node (mV)    feed 3.31,    feed 1.91,
+                                       mesh 0.13,    mesh 0.07,
+                                       stack 0.99,   stack 1.05,
+                                       rail 1.11,    rail 0.74,
+                                       macro 0.01    macro 0.01
+=====================================  ============  ============
+
+``analyze`` took 148 s of wall time (dump 47 s, both grids built and solved
+69 s, hot spots and causes 5 s). Building one grid took 30 s, its
+factorization 2.2 s, an adjoint solve 0.02 s, and a fresh solve after
+``grid.add`` 3.3 s.
+
+In ``fix``, the first selection took VDD from 5.55 to 4.70 mV with ten
+candidates and VSS from 3.78 to 3.69 mV in 198 s. The timing check then
+flagged every round. In rounds 1 and 2 it found a slew limit passed on an
+SRAM's write net with no candidate near it, and removed every candidate.
+From round 3 it found 582 endpoints below their setup floors in the four
+setup views (161 in func/slow, 149 in bypass/slow, 119 in func/fast and 153
+in bypass/fast), with no candidate near their paths, and this stayed so once
+every candidate was gone. The result is therefore the start database, and the report's result
+timing, taken on the unchanged start, shows a slow-corner setup WNS near
+0.92 ns against 1.92 ns at the start. The check reads the start differently
+from the start views, so no selection figure from this run reaches the
+written result. The pass took 16.3 minutes (selection 583 s over four
+selections, timing check 158 s over six rounds, check and dump 83 s, grids
+60 s, start views 30 s).
+
+The flow's gcd example served for development before the test blocks were
+built, with a stand-in feed (one 80 um span on the bottom ring of each net)
+and synthetic power spread by cell area. Its start fails setup at the slow
+corner (-0.74 ns), so every failing endpoint's floor is its start slack, and
+the guard refused the best candidates there. With a guard that admits
+everything, the same run closed VSS, from 6.63 mV to its target of 4.64 mV,
+and took VDD from 6.37 to 6.29 mV, whose worst tile sits in the dense centre
+where most stack sites were blocked. It took 26 candidates in 0.9 minutes.
+
+The routed full memory controller was not built in time for this document,
+so the 30-minute budget has not been measured on its signed-off start. As a
+measure of scale, the pass was run on its placed database (``3_place.odb``:
+41,336 cells and eight SRAMs on a 1210 um die, with the grid but no signal
+routing) with synthetic power (65 mW spread by cell area, 1 mW an SRAM) and
+a guard that admits everything. The grids had 168,608 (VDD) and 150,032
+(VSS) nodes and took 36 s to build and solve. Selection ran to its deadline
+(998 s, 44 fresh solves, about 20 s a round, most of it in the track maps'
+strap search) and took 120 candidates with 3,389 shapes. VDD went from 6.00
+to 4.99 mV against a target of 4.20 mV and was left with the feed reason
+(4.79 mV of its start drop lay in the feed). VSS went from 5.21 to 4.62 mV
+against 3.64 mV and was cut off by the deadline. The pass took 18.3 minutes
+without any timing work, which leaves about 12 minutes for the start views
+and the timing rounds.
+
+Report
+------
+
+``report.json`` and ``report.txt`` hold the same content. Besides the keys
+of the report format (``status``, ``target``, ``hotspots``, ``current``,
+``timing``, ``steps``), the JSON carries ``worst`` (worst drop and instance
+per net, before and after, with the count of instances still above target),
+``block`` and ``tool_version``, and after ``fix`` also ``timing_rounds``,
+``candidates``, ``shapes``, ``solves``, ``pass_seconds``,
+``pass_budget_seconds`` and ``notes`` (such as a timing check that flagged
+the unchanged start).
+
+=================  ==========================================================
+Hot spot key       Content
+=================  ==========================================================
+``id``             ``NET-N``
+``kind``           ``drop`` or ``current``
+``region_um``      bounding box of its tiles, or of the reach around a shape
+``class``          class of the worst instance
+``worst_instance`` worst instance at the start
+``target_mv``      its working target
+``drop_before_mv`` its start drop
+``drop_after_mv``  worst drop over the hot spot's tiles in the written result
+``cause``          cause at the worst tile
+``causes_mv``      every cause's share at the worst tile
+``tiles``          each tile's region, worst instance, drop, count over
+                   target and causes
+``shapes_added``   shapes of the candidates taken for it
+``status``         ``closed`` or ``left``
+``reason``         one reason when left
+=================  ==========================================================
+
+A current hot spot gives ``layer``, ``shape``, ``at_um``, ``limit_ma``,
+``current_before_ma`` and ``current_after_ma`` in place of the drop keys.
+``current`` lists every segment and via that is over its limit at the start
+or in the result. ``status`` is ``open`` when any instance is above target
+or any segment or via is over its limit in the written result, and the exit
+status is then 3. ``analyze`` marks its hot spots as left, since it changes
+nothing, and reports no timing.

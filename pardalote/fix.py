@@ -1,0 +1,143 @@
+"""pardalote fix: the whole pass, from the routed database to a new one."""
+
+import fnmatch
+import shutil
+import sys
+import time
+import traceback
+from pathlib import Path
+
+from pardalote import changes, check, report, timing
+from pardalote import config as config_module
+from pardalote.analyze import Steps, discard, log_line, prepare
+from pardalote.errors import InputError
+from pardalote.select import Selector
+from pardalote.tracks import TrackMaps
+
+# Shares of the pass time by the end of each stage (read, solves, selection)
+SELECTION_END = 17 / 30
+REWORK_END = 26 / 30
+REWORK_MINUTES = 2.0
+
+# Timing rounds that rework the hot spots of removed candidates
+REWORK_ROUNDS = 3
+
+
+def protected_nets(config, dump, guard):
+    protected = {name for name, info in dump.nets.items()
+                 if getattr(info, "clock", False) or getattr(info, "dont_touch", False)}
+    protected |= set(getattr(guard, "clock_nets", ()) or ())
+    for pattern in config.policy.dont_touch:
+        protected |= {name for name in dump.all_nets if fnmatch.fnmatchcase(name, pattern)}
+    return protected
+
+
+def rules_pass(selector, tracks, log):
+    """Remove every candidate with a shape that is unconnected or breaks a
+    rule, with its dependants, until the check is clean."""
+    removed = set()
+    for _ in range(len(selector.taken) + 1):
+        faults = tracks.check(list(selector.taken))
+        if not faults:
+            return removed
+        owners = set()
+        for shape, fault in faults:
+            owner = next((c for c in selector.taken if any(s is shape or s == shape for s in c.shapes)), None)
+            if owner is None:
+                raise RuntimeError(f"the rules pass names a shape that no candidate holds: {shape}")
+            owners.add(owner.id)
+            log(f"rules: candidate {owner.id} ({owner.hotspot}): {fault}")
+        removed |= selector.remove(owners, rework=False)
+    raise RuntimeError("the rules pass did not settle")
+
+
+def main(args):
+    steps = Steps(log_line)
+    started = time.monotonic()
+    out = Path(args.out).resolve()
+    fresh = not out.exists()
+    try:
+        with steps("check"):
+            config = config_module.load(args.config)
+            check.run(config)
+        budget = float(config.policy.max_pass_minutes) * 60.0
+        work = out / "work"
+        design = prepare(config, work, steps, log_line)
+
+        with steps("timing start"):
+            guard = timing.Guard(config, design.dump, work / "timing")
+
+        with steps("tracks"):
+            tracks = TrackMaps(design.tech, design.dump, config, protected_nets(config, design.dump, guard))
+
+        with steps("selection"):
+            selector = Selector(design, tracks, guard, log_line)
+            selector.run(started + SELECTION_END * budget)
+
+        with steps("rules"):
+            rules_pass(selector, tracks, log_line)
+
+        odb = None
+        rounds = 0
+        notes = []
+        while True:
+            rounds += 1
+            with steps("apply"):
+                listing = work / f"changes-{rounds}.json"
+                changes.write(listing, config, design.dump, selector.taken)
+                odb = work / f"result-{rounds}.odb"
+                changes.apply(listing, config.block.odb, odb)
+            with steps("timing check"):
+                offenders = set(guard.verify(odb, list(selector.taken)))
+            if not offenders:
+                break
+
+            # With nothing added the result is the start, whose slacks are the
+            # floors by definition, so a flag here is the check's own noise
+            if not selector.taken:
+                notes.append(f"the timing check flagged the unchanged start in round {rounds}; "
+                             f"the start grid is written")
+                log_line(f"timing round {rounds}: {notes[-1]}")
+                break
+
+            # An offender that is no longer held cannot be taken out, so the
+            # only safe result left is the start grid
+            if not offenders & {candidate.id for candidate in selector.taken}:
+                offenders = {candidate.id for candidate in selector.taken}
+            rework = rounds <= REWORK_ROUNDS
+            removed = selector.remove(offenders, rework=rework)
+            log_line(f"timing round {rounds}: removed {len(removed)} candidates"
+                     f"{', reworking their hot spots' if rework else ''}")
+            if rework:
+                with steps("selection"):
+                    deadline = min(time.monotonic() + REWORK_MINUTES * 60, started + REWORK_END * budget)
+                    selector.run(deadline)
+                with steps("rules"):
+                    rules_pass(selector, tracks, log_line)
+
+        with steps("final solve"):
+            selector.finish()
+
+        with steps("write"):
+            changes.write(out / "changes.json", config, design.dump, selector.taken)
+            shutil.copyfile(odb, out / "result.odb")
+
+        elapsed = time.monotonic() - started
+        extra = {"timing_rounds": rounds, "candidates": len(selector.taken),
+                 "shapes": sum(len(c.shapes) for c in selector.taken), "solves": selector.solves,
+                 "pass_seconds": round(elapsed, 1), "pass_budget_seconds": budget, "notes": notes}
+        record = report.build(selector, steps.seconds, guard.summary(), extra)
+        report.write(out, record)
+    except InputError as error:
+        discard(out, fresh)
+        print(f"pardalote: {error}", file=sys.stderr)
+        return 2
+    except Exception as error:
+        traceback.print_exc()
+        print(f"pardalote: internal error: {error}", file=sys.stderr)
+        for name in ("result.odb", "changes.json", "report.json", "report.txt"):
+            (out / name).unlink(missing_ok=True)
+        return 1
+    log_line(f"status {record['status']}: {record['candidates']} candidates, {record['shapes']} shapes, "
+             f"{rounds} timing rounds, {elapsed / 60:.1f} min; report in {out}")
+    return 0 if record["status"] == "met" else 3

@@ -1,0 +1,257 @@
+"""report.json and report.txt of a pass."""
+
+import json
+import math
+from pathlib import Path
+
+import numpy as np
+
+from pardalote import __version__, hotspots
+
+
+def _um(value, dbu):
+    return round(value / dbu, 3)
+
+
+def _mv(volts):
+    return None if volts is None else round(volts * 1e3, 4)
+
+
+def _region(rect, dbu):
+    return [_um(value, dbu) for value in rect]
+
+
+def _final_tiles(network, frame):
+    """Worst instance of each tile in a network's current solution."""
+    worst = {}
+    grid = network.grid
+    solution = network.solution
+    for inst, drop in solution.inst_drop.items():
+        node = hotspots.worst_node(grid, solution, inst)
+        key = frame.key(*grid.xy[node])
+        if key not in worst or drop > worst[key][1]:
+            worst[key] = (inst, drop)
+    return worst
+
+
+def hotspot_records(selector):
+    design = selector.design
+    dbu = design.dump.dbu
+    frame = design.frame
+    finals = {net: _final_tiles(network, frame) for net, network in selector.networks.items()}
+    taken = {candidate.id: candidate for candidate in selector.taken}
+    records = []
+    for spot in selector.hotspots:
+        shapes = sum(len(taken[cid].shapes) for cid in spot.taken if cid in taken)
+        record = {"id": spot.id, "net": spot.net, "kind": spot.kind,
+                  "region_um": _region(selector.region_of(spot), dbu)}
+        if spot.kind == "drop":
+            before = spot.before
+            after = [finals[spot.net][key] for key in spot.tiles if key in finals[spot.net]]
+            worst_after = max(after, key=lambda item: item[1], default=(None, 0.0))
+            record.update({
+                "class": before.get("class"),
+                "worst_instance": before.get("inst"),
+                "target_mv": _mv(before.get("target")),
+                "drop_before_mv": _mv(before.get("start_drop", before.get("drop"))),
+                "drop_after_mv": _mv(worst_after[1]),
+                "worst_instance_after": worst_after[0],
+                "cause": before.get("cause"),
+                "causes_mv": {name: _mv(value) for name, value in before.get("shares", {}).items()},
+                "tiles": [{"region_um": _region(frame.rect(key), dbu),
+                           "worst_instance": tile.worst_inst,
+                           "drop_mv": _mv(tile.drop),
+                           "instances_over": len(tile.insts),
+                           "cause": tile.cause,
+                           "causes_mv": {name: _mv(value) for name, value in tile.shares.items()}}
+                          for key, tile in sorted(spot.before_tiles.items())],
+                "opened": spot.opened,
+            })
+        else:
+            finding = spot.finding
+            after = spot.finding_after
+            record.update({
+                "layer": finding.layer,
+                "shape": finding.kind,
+                "at_um": [_um(finding.xy[0], dbu), _um(finding.xy[1], dbu)],
+                "limit_ma": round(finding.limit * 1e3, 4),
+                "current_before_ma": round(finding.current * 1e3, 4),
+                "current_after_ma": round(after.current * 1e3, 4) if after else None,
+                "cause": "current",
+                "opened": spot.opened,
+            })
+        record.update({"candidates": len(spot.taken), "shapes_added": shapes,
+                       "status": spot.status, "reason": spot.reason})
+        records.append(record)
+    return records
+
+
+def current_records(selector):
+    """Every segment and via over its limit at the start or in the result."""
+    design = selector.design
+    dbu = design.dump.dbu
+    rows = {}
+    for net, network in selector.networks.items():
+        for finding in hotspots.current_findings(design.grids[net], design.solutions[net], design.tech, net):
+            rows[(net, finding.place)] = {"before": finding, "after": None}
+        for finding in hotspots.current_findings(network.grid, network.solution, design.tech, net):
+            rows.setdefault((net, finding.place), {"before": None})["after"] = finding
+    records = []
+    for (net, _), pair in sorted(rows.items(), key=lambda item: (item[0][0], str(item[0][1]))):
+        finding = pair["after"] or pair["before"]
+        layer, xy = finding.layer, finding.xy
+        records.append({"net": net, "layer": layer, "shape": finding.kind,
+                        "at_um": [_um(xy[0], dbu), _um(xy[1], dbu)],
+                        "limit_ma": round(finding.limit * 1e3, 4),
+                        "before_ma": round(pair["before"].current * 1e3, 4) if pair["before"] else None,
+                        "after_ma": round(pair["after"].current * 1e3, 4) if pair["after"] else None})
+    return records
+
+
+def worst_drops(selector):
+    design = selector.design
+    result = {}
+    for net, network in selector.networks.items():
+        start = design.solutions[net].inst_drop
+        final = network.solution.inst_drop
+        start_inst = max(start, key=start.get) if start else None
+        final_inst = max(final, key=final.get) if final else None
+        over = sum(1 for inst, drop in final.items() if drop > selector.targets.of(net, inst))
+        result[net] = {"before_mv": _mv(start.get(start_inst, 0.0)), "before_instance": start_inst,
+                       "after_mv": _mv(final.get(final_inst, 0.0)), "after_instance": final_inst,
+                       "instances_over_target": over}
+    return result
+
+
+def build(selector, steps, timing=None, extra=None):
+    spots = hotspot_records(selector)
+    current = current_records(selector)
+    drops = worst_drops(selector)
+    above = any(row["instances_over_target"] for row in drops.values())
+    over_limit = any(row["after_ma"] is not None for row in current)
+    target = {net: {name: round(entry["target_mv"], 4) for name, entry in table.items()}
+              for net, table in selector.targets.table.items()}
+    record = {
+        "status": "open" if above or over_limit else "met",
+        "target": target,
+        "worst": drops,
+        "hotspots": spots,
+        "current": current,
+        "timing": timing if timing is not None else {},
+        "steps": {name: round(seconds, 2) for name, seconds in steps.items()},
+        "block": selector.design.config.block.name,
+        "tool_version": __version__,
+    }
+    if extra:
+        record.update(extra)
+    return record
+
+
+def error_record(steps, message):
+    return {"status": "error", "target": {}, "hotspots": [], "current": [], "timing": {},
+            "steps": {name: round(seconds, 2) for name, seconds in steps.items()}, "error": message}
+
+
+def _fmt(value, digits=2):
+    if value is None:
+        return "-"
+    if isinstance(value, float):
+        if math.isinf(value):
+            return "inf"
+        return f"{value:.{digits}f}"
+    return str(value)
+
+
+def _table(headers, rows):
+    widths = [len(h) for h in headers]
+    cells = [[_fmt(value) for value in row] for row in rows]
+    for row in cells:
+        widths = [max(w, len(c)) for w, c in zip(widths, row)]
+    lines = ["  ".join(h.ljust(w) for h, w in zip(headers, widths)),
+             "  ".join("-" * w for w in widths)]
+    lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)) for row in cells]
+    return lines
+
+
+def text(record):
+    lines = [f"pardalote {record.get('tool_version', __version__)} report for block "
+             f"{record.get('block', '?')}: {record['status']}", ""]
+    if record.get("error"):
+        lines += [f"error: {record['error']}", ""]
+
+    lines.append("Working targets (mV)")
+    rows = [(net, name, value) for net, table in record["target"].items() for name, value in table.items()]
+    lines += _table(["net", "class", "target"], rows) + [""]
+
+    if record.get("worst"):
+        lines.append("Worst drop (mV)")
+        rows = [(net, row["before_mv"], row["before_instance"], row["after_mv"], row["after_instance"],
+                 row["instances_over_target"]) for net, row in record["worst"].items()]
+        lines += _table(["net", "before", "instance", "after", "instance", "over target"], rows) + [""]
+
+    spots = record["hotspots"]
+    lines.append(f"Hot spots ({len(spots)})")
+    rows = []
+    for spot in spots:
+        if spot["kind"] == "drop":
+            rows.append((spot["id"], spot["net"], spot["class"], spot["worst_instance"],
+                         spot["drop_before_mv"], spot["drop_after_mv"], spot["target_mv"], spot["cause"],
+                         spot["shapes_added"], spot["status"]))
+        else:
+            rows.append((spot["id"], spot["net"], spot["layer"], spot["shape"],
+                         spot["current_before_ma"], spot["current_after_ma"], spot["limit_ma"], "current",
+                         spot["shapes_added"], spot["status"]))
+    lines += _table(["id", "net", "class", "worst", "before", "after", "target", "cause", "shapes",
+                     "status"], rows) + [""]
+
+    for spot in spots:
+        lines.append(f"{spot['id']}  region {spot['region_um']} um")
+        if spot["kind"] == "drop":
+            shares = "  ".join(f"{name} {_fmt(value, 3)}" for name, value in spot["causes_mv"].items())
+            lines.append(f"  causes (mV): {shares}")
+            for tile in spot["tiles"]:
+                lines.append(f"  tile {tile['region_um']}: {tile['worst_instance']} {_fmt(tile['drop_mv'], 3)} mV, "
+                             f"{tile['instances_over']} over, cause {tile['cause']}")
+        if spot["reason"]:
+            lines.append(f"  reason: {spot['reason']}")
+    lines.append("")
+
+    lines.append("Segments and vias over their current limit (mA)")
+    rows = [(row["net"], row["layer"], row["shape"], row["at_um"], row["limit_ma"], row["before_ma"],
+             row["after_ma"]) for row in record["current"]]
+    lines += (_table(["net", "layer", "shape", "at (um)", "limit", "before", "after"], rows)
+              if rows else ["none"]) + [""]
+
+    lines.append("Timing (ns)")
+    timing = record["timing"]
+    if timing:
+        rows = []
+        for view, row in sorted(timing.items()):
+            rows.append((view, *[row.get(key) for key in
+                                 ("start_wns", "start_tns", "start_hold", "result_wns", "result_tns", "result_hold")]))
+        lines += _table(["view", "start WNS", "start TNS", "start hold", "WNS", "TNS", "hold"], rows)
+    else:
+        lines.append("not timed")
+    lines.append("")
+
+    lines.append("Steps (s)")
+    lines += _table(["step", "seconds"], list(record["steps"].items()))
+    lines.append(f"total {sum(record['steps'].values()):.1f} s")
+    return "\n".join(lines) + "\n"
+
+
+def write(folder, record):
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "report.json").write_text(json.dumps(record, indent=1, default=_plain) + "\n")
+    (folder / "report.txt").write_text(text(record))
+
+
+def _plain(value):
+    if isinstance(value, (np.integer,)):
+        return int(value)
+    if isinstance(value, (np.floating,)):
+        return float(value)
+    if isinstance(value, (set, tuple)):
+        return list(value)
+    return str(value)

@@ -1,0 +1,1195 @@
+"""Candidate ranking and worst-first selection with fresh solves."""
+
+import copy
+import heapq
+import time
+from dataclasses import dataclass, field
+
+import numpy as np
+from scipy.spatial import cKDTree
+
+from pardalote import hotspots
+from pardalote import solve as solver
+from pardalote.shapes import Candidate, Via, Wire
+
+# Candidates taken for one hot spot before the network is solved again
+BATCH = 3
+
+# Straps whose stacks are built in one batch; each stack search costs about
+# as much as ranking every candidate
+BUILD_LIMIT = 3 * BATCH
+
+# Stop a batch once its predicted gain is this many times the hot spot's excess,
+# because first-order gains of parallel straps overlap.
+BATCH_GAIN_FACTOR = 1.5
+
+# A batch that lowers its hot spot's worst drop by less than the first share
+# of the excess is taken back. One that gains less than the second counts as
+# a stall, and a hot spot is given up after this many stalls in a row.
+UNDO_SHARE = 0.005
+STALL_SHARE = 0.02
+STALL_LIMIT = 4
+
+# Tiles of a hot spot whose causes are worked in one round, worst first
+TILES_PER_ROUND = 2
+
+# A cause's remedy is tried when it holds at least this share of the drop
+SECOND_CAUSE_SHARE = 0.25
+
+# Lowest share of its predicted gain that a kind of candidate is credited with
+EFFICIENCY_FLOOR = 0.02
+
+# Stack candidates given the exact rank-one gain
+EXACT_STACKS = 4
+
+# Nodes farther than this from a via are not taken as its landing (um)
+LANDING_REACH_UM = 8.0
+
+# Cost weights: a candidate costs 1, plus its metal and its coupling to signals
+METAL_COST_UM2 = 2000.0
+COUPLING_COST_UM = 200.0
+CLOCK_WEIGHT = 10.0
+
+
+# Kept answers of the track maps are dropped within this distance of a claim
+# or a release, which covers the spacing of every permitted layer
+CACHE_MARGIN_UM = 10.0
+
+# Ids of candidates made here rather than by the track maps
+OWN_IDS = 10 ** 6
+
+
+class Network:
+    """One supply net: its start grid, the grid with the taken shapes, and
+    the solution of that grid."""
+
+    def __init__(self, net, base, solution, tech):
+        self.net = net
+        self.base = base
+        self.tech = tech
+        self.grid = base
+        self.solution = solution
+        self._reset()
+
+    def _reset(self):
+        self._classes = None
+        self._adjoints = {}
+        self._trees = {}
+        self.names = hotspots.layer_names(self.grid, self.tech)
+
+    def resolve(self, shapes):
+        self.grid = self.base.add(list(shapes)) if shapes else self.base
+        self.solution = solver.solve(self.grid)
+        self._reset()
+
+    def trial(self, shapes):
+        grid = self.base.add(list(shapes)) if shapes else self.base
+        return grid, solver.solve(grid)
+
+    def adopt(self, grid, solution):
+        self.grid = grid
+        self.solution = solution
+        self._reset()
+
+    @property
+    def classes(self):
+        if self._classes is None:
+            self._classes = hotspots.EdgeClasses(self.grid, self.tech)
+        return self._classes
+
+    def adjoint(self, node):
+        if node not in self._adjoints:
+            self._adjoints[node] = hotspots.adjoint_vector(solver, self.grid, node)
+        return self._adjoints[node]
+
+    def solve_for(self, rhs):
+        """G^-1 rhs on the current grid, through the solver's own entry."""
+        probe = copy.copy(self.grid)
+        probe.load = np.asarray(rhs, dtype=float)
+        result = np.nan_to_num(np.asarray(solver.solve(probe).drop, dtype=float))
+        fixed = np.asarray(self.grid.fixed)
+        if fixed.dtype == bool:
+            result[fixed] = 0.0
+        elif len(fixed):
+            result[fixed.astype(np.int64)] = 0.0
+        return result
+
+    def landing(self, layer, x, y):
+        """The point (x, y) on a layer of the grid, as the two ends of the
+        wire edge under it with weights for linear interpolation, or None."""
+        if layer not in self.names:
+            return None
+        index = self.names.index(layer)
+        if index not in self._trees:
+            grid = self.grid
+            node_layer = np.asarray(grid.layer)
+            a, b = np.asarray(grid.edge_a), np.asarray(grid.edge_b)
+            wire = np.nonzero((node_layer[a] == index) & (node_layer[b] == index))[0]
+            xy = np.asarray(grid.xy, dtype=float)
+            ends = (a[wire], b[wire], xy[a[wire]], xy[b[wire]])
+            tree = cKDTree((ends[2] + ends[3]) / 2.0) if len(wire) else None
+            lone = np.nonzero(node_layer == index)[0]
+            lone_tree = cKDTree(xy[lone]) if len(lone) else None
+            self._trees[index] = (tree, ends, lone_tree, lone)
+        tree, (a, b, pa, pb), lone_tree, lone = self._trees[index]
+        reach = LANDING_REACH_UM * self.tech.dbu
+        point = np.array([x, y], dtype=float)
+        if tree is not None:
+            count = min(16, len(a))
+            _, near = tree.query(point, k=count)
+            near = np.atleast_1d(near)
+            span = pb[near] - pa[near]
+            length2 = np.maximum((span ** 2).sum(axis=1), 1e-9)
+            t = np.clip(((point - pa[near]) * span).sum(axis=1) / length2, 0.0, 1.0)
+            distance = np.hypot(*(pa[near] + t[:, None] * span - point).T)
+            best = int(np.argmin(distance))
+            if distance[best] <= reach:
+                share = float(t[best])
+                return (np.array([a[near[best]], b[near[best]]]), np.array([1.0 - share, share]))
+        if lone_tree is not None:
+            distance, where = lone_tree.query(point)
+            if distance <= reach:
+                return (np.array([lone[where]]), np.array([1.0]))
+        return None
+
+
+def via_resistance(tech, via):
+    layer = tech.layers[via.cut_layer]
+    return layer.cut_resistance / max(via.cuts, 1)
+
+
+def wire_resistance(tech, layer, length, width):
+    return tech.layers[layer].rpersq * length / max(width, 1)
+
+
+def _stack_groups(vias):
+    groups = {}
+    for via in vias:
+        groups.setdefault((via.x, via.y), []).append(via)
+    return groups
+
+
+class Model:
+    """A candidate reduced to a conductance matrix between the grid points
+    that it touches, enough for a first-order gain."""
+
+    def __init__(self, network, candidate, stack_ohms=0.0, success=lambda x, y: 1.0):
+        tech = network.tech
+        wires = [shape for shape in candidate.shapes if isinstance(shape, Wire)]
+        vias = [shape for shape in candidate.shapes if isinstance(shape, Via)]
+        new_layers = {wire.layer for wire in wires}
+        self.points = []
+        links = []                      # (point, point, siemens)
+        hooks = []                      # (point, x, y, ohms) onto a new wire
+
+        # Each stack of vias reaches down or up to metal already in the grid
+        for (x, y), group in _stack_groups(vias).items():
+            resistance = sum(via_resistance(tech, via) for via in group)
+            layers = [via.bottom for via in group] + [via.top for via in group]
+            ends = sorted(set(layers), key=lambda name: tech.layers[name].index)
+            lower, upper = ends[0], ends[-1]
+            on_new = [end for end in (lower, upper) if end in new_layers]
+            if not on_new:
+                a = network.landing(upper, x, y)
+                b = network.landing(lower, x, y)
+                if a is not None and b is not None:
+                    self.points += [a, b]
+                    links.append((len(self.points) - 2, len(self.points) - 1, 1.0 / resistance))
+                continue
+            existing = lower if on_new[0] == upper else upper
+            point = network.landing(existing, x, y)
+            if point is not None:
+                self.points.append(point)
+                hooks.append((len(self.points) - 1, x, y, resistance))
+
+        # Stacks still to be built, one at each rail the strap crosses, each
+        # weakened by the share of stack sites found free nearby so far
+        for y in getattr(candidate, "rails", None) or ():
+            for wire in wires:
+                x = (wire.x1 + wire.x2) // 2
+                if wire.y1 <= y <= wire.y2:
+                    point = network.landing(tech.routing[0], x, y)
+                    if point is not None:
+                        self.points.append(point)
+                        hooks.append((len(self.points) - 1, x, y, stack_ohms / success(x, y)))
+
+        # Inner nodes where the hooks meet each new wire, joined by its pieces
+        count = len(self.points)
+        inner = {}
+        for index, wire in enumerate(wires):
+            vertical = (wire.y2 - wire.y1) >= (wire.x2 - wire.x1)
+            along = []
+            for point, x, y, ohms in hooks:
+                if wire.x1 <= x <= wire.x2 and wire.y1 <= y <= wire.y2:
+                    position = y if vertical else x
+                    key = (index, position)
+                    if key not in inner:
+                        inner[key] = count + len(inner)
+                        along.append(position)
+                    links.append((point, inner[key], 1.0 / max(ohms, 1e-6)))
+            along.sort()
+            for p0, p1 in zip(along, along[1:]):
+                piece = max(wire_resistance(tech, wire.layer, p1 - p0, wire.width), 1e-6)
+                links.append((inner[(index, p0)], inner[(index, p1)], 1.0 / piece))
+
+        # Kron reduction onto the grid points
+        size = count + len(inner)
+        full = np.zeros((size, size))
+        for a, b, g in links:
+            full[a, a] += g
+            full[b, b] += g
+            full[a, b] -= g
+            full[b, a] -= g
+        if inner:
+            reach = full[count:, count:]
+            keep = np.abs(np.diag(reach)) > 0
+            inside = np.arange(count, size)[keep]
+            coupling = full[:count][:, inside]
+            self.reduced = full[:count, :count] - coupling @ np.linalg.solve(full[inside][:, inside], coupling.T)
+        else:
+            self.reduced = full
+
+    def _values(self, vector):
+        return np.array([vector[nodes] @ weights for nodes, weights in self.points])
+
+    def first_order(self, weights, drop):
+        """Predicted cut (volts) in the weighted sum of drops."""
+        if not self.points:
+            return 0.0
+        return float(self._values(weights) @ self.reduced @ self._values(drop))
+
+    @property
+    def two_ended(self):
+        return len(self.points) == 2
+
+    def exact_single(self, network, weights, drop):
+        """Exact cut for a candidate with two ends, by the rank-one update."""
+        g = -self.reduced[0, 1]
+        u = np.zeros(len(drop))
+        (a_nodes, a_weights), (b_nodes, b_weights) = self.points
+        np.add.at(u, a_nodes, a_weights)
+        np.add.at(u, b_nodes, -b_weights)
+        x = network.solve_for(u)
+        resistance = float(u @ x)
+        return g * float(u @ weights) * float(u @ drop) / (1.0 + g * resistance)
+
+
+@dataclass
+class HotSpot:
+    id: str
+    net: str
+    kind: str                                  # drop or current
+    tiles: set = field(default_factory=set)
+    open_tiles: dict = field(default_factory=dict)
+    before: dict = field(default_factory=dict)
+    before_tiles: dict = field(default_factory=dict)
+    finding: object = None                     # CurrentFinding of a current hot spot
+    finding_after: object = None
+    status: str = "open"                       # open, closed or left
+    reason: str = ""
+    taken: list = field(default_factory=list)
+    generated: int = 0
+    blocked_sites: int = 0
+    refused: list = field(default_factory=list)
+    rejected: list = field(default_factory=list)
+    stalls: int = 0
+    opened: str = "start"
+
+    @property
+    def worst(self):
+        if self.kind == "current":
+            finding = self.finding_after or self.finding
+            return finding.current / finding.limit
+        return max((tile.drop for tile in self.open_tiles.values()), default=0.0)
+
+    @property
+    def is_open(self):
+        if self.kind == "current":
+            return self.finding_after is not None
+        return bool(self.open_tiles)
+
+
+def _edge_place(grid, edge):
+    """The shape an edge belongs to, and the stretch of it that the edge spans."""
+    shape = grid.shapes[int(grid.edge_shape[edge])]
+    a, b = grid.xy[grid.edge_a[edge]], grid.xy[grid.edge_b[edge]]
+    if isinstance(shape, Via):
+        return ("V", shape.cut_layer, shape.x, shape.y), (0, 0)
+    axis = 0 if (shape.x2 - shape.x1) >= (shape.y2 - shape.y1) else 1
+    low, high = sorted((int(a[axis]), int(b[axis])))
+    return ("W", shape.layer, shape.rect), (low, high)
+
+
+def _finding_key(finding):
+    return (finding.net, finding.place)
+
+
+def _overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def _grow(rect, margin):
+    return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
+
+
+def _kind(candidate):
+    joins_rails = bool(getattr(candidate, "rails", None)) or any(
+        isinstance(s, Via) and s.cut_layer == "Via1" for s in candidate.shapes)
+    return (candidate.kind, candidate.layer, joins_rails)
+
+
+def _signature(candidate):
+    """What identifies a candidate across calls: its wires, or its vias when it
+    has no wire, because stacks are added to a strap after it is proposed."""
+    parts = []
+    wires = [shape for shape in candidate.shapes if isinstance(shape, Wire)]
+    for shape in wires or candidate.shapes:
+        if isinstance(shape, Wire):
+            parts.append(("W", shape.layer, shape.rect))
+        else:
+            parts.append(("V", shape.cut_layer, shape.x, shape.y, shape.rows, shape.cols))
+    return (candidate.net, tuple(sorted(parts)))
+
+
+class Selector:
+    """Worst-first selection over both nets."""
+
+    def __init__(self, design, tracks, guard, log=print):
+        self.design = design
+        self.tech = design.tech
+        self.dump = design.dump
+        self.config = design.config
+        self.frame = design.frame
+        self.targets = design.targets
+        self.tracks = tracks
+        self.guard = guard
+        self.log = log
+        self.networks = {net: Network(net, design.grids[net], design.solutions[net], design.tech)
+                         for net in design.grids}
+        self.hotspots = []
+        self.taken = []
+        self.banned = set()
+        self.held = set()
+        self.counter = {net: 0 for net in self.networks}
+        self.solves = 0
+        self.own_ids = OWN_IDS
+        self._stack_ohms = None
+        self.efficiency = {}
+        self.stack_success = {}
+        self._objective = None
+        self.layers = {layer.name: layer for layer in self.config.policy.layers}
+        self._coupling = None
+        self._strap_cache = {}
+        for net in self.networks:
+            self.rescan(net, first=True)
+
+    # Hot spot registry
+
+    def _new_id(self, net):
+        self.counter[net] += 1
+        return f"{net}-{self.counter[net]}"
+
+    def rescan(self, net, first=False):
+        network = self.networks[net]
+        tiles = hotspots.tiles_over(network.grid, network.solution, self.targets, net, self.frame)
+        mine = [spot for spot in self.hotspots if spot.net == net and spot.kind == "drop"]
+        owner = {}
+        for spot in mine:
+            spot.open_tiles = {key: tiles[key] for key in spot.tiles if key in tiles}
+            for key in spot.tiles:
+                owner[key] = spot
+        loose = [key for key in tiles if key not in owner]
+        groups = hotspots.neighbour_groups(loose)
+        groups.sort(key=lambda group: -max(tiles[key].drop for key in group))
+        for group in groups:
+            near = None
+            for key in group:
+                for dx in (-1, 0, 1):
+                    for dy in (-1, 0, 1):
+                        spot = owner.get((key[0] + dx, key[1] + dy))
+                        if spot is not None and (near is None or spot.worst > near.worst):
+                            near = spot
+            if near is None:
+                near = HotSpot(self._new_id(net), net, "drop", opened="start" if first else "selection")
+                self.hotspots.append(near)
+            for key in group:
+                near.tiles.add(key)
+                near.open_tiles[key] = tiles[key]
+                owner[key] = near
+                if key not in near.before_tiles:
+                    near.before_tiles[key] = copy.copy(tiles[key])
+                    if near.before:
+                        self._tile_causes(network, tiles[key])
+                        near.before_tiles[key].shares = tiles[key].shares
+                        near.before_tiles[key].cause = tiles[key].cause
+        for spot in [s for s in self.hotspots if s.net == net and s.kind == "drop"]:
+            if not spot.before and spot.open_tiles:
+                self._describe_before(spot)
+            if spot.is_open and spot.status == "closed":
+                spot.status = "open"
+            elif not spot.is_open and spot.status != "closed":
+                spot.status = "closed"
+                spot.reason = ""
+
+        findings = hotspots.current_findings(network.grid, network.solution, self.tech, net)
+        current = {_finding_key(finding): finding for finding in findings}
+        known = {}
+        for spot in self.hotspots:
+            if spot.net == net and spot.kind == "current":
+                spot.finding_after = current.get(_finding_key(spot.finding))
+                known[_finding_key(spot.finding)] = spot
+                if spot.is_open and spot.status == "closed":
+                    spot.status = "open"
+                elif not spot.is_open:
+                    spot.status = "closed"
+                    spot.reason = ""
+        for key, finding in current.items():
+            if key not in known:
+                spot = HotSpot(self._new_id(net), net, "current", finding=finding, finding_after=finding,
+                               opened="start" if first else "selection")
+                spot.before = {"current_ma": finding.current * 1e3, "limit_ma": finding.limit * 1e3,
+                               "layer": finding.layer, "kind": finding.kind}
+                self.hotspots.append(spot)
+
+    def _describe_before(self, spot):
+        worst = max(spot.open_tiles.values(), key=lambda tile: tile.drop)
+        network = self.networks[spot.net]
+        la = network.adjoint(worst.worst_node)
+        region = self.frame.region(worst.key)
+        shares = hotspots.split_drop(network.grid, network.solution, worst.worst_node, la,
+                                     network.classes, region)
+        worst.shares = shares
+        worst.cause = hotspots.main_cause(shares)
+        start = self.design.solutions[spot.net].inst_drop.get(worst.worst_inst, worst.drop)
+        spot.before = {"drop": worst.drop, "start_drop": start, "inst": worst.worst_inst, "target": worst.target,
+                       "class": self.targets.class_of(spot.net, worst.worst_inst),
+                       "shares": shares, "cause": worst.cause,
+                       "ring": hotspots.ring_drop(network.grid, network.solution, la)}
+        for key, tile in spot.open_tiles.items():
+            if key in spot.before_tiles and not spot.before_tiles[key].shares:
+                self._tile_causes(network, tile)
+                spot.before_tiles[key].shares = tile.shares
+                spot.before_tiles[key].cause = tile.cause
+
+    def _tile_causes(self, network, tile):
+        la = network.adjoint(tile.worst_node)
+        tile.shares = hotspots.split_drop(network.grid, network.solution, tile.worst_node, la,
+                                          network.classes, self.frame.region(tile.key))
+        tile.cause = hotspots.main_cause(tile.shares)
+        return la
+
+    def region_of(self, spot):
+        if spot.kind == "current":
+            x, y = spot.finding.xy
+            margin = self.frame.pitch // 4
+            return (x - margin, y - margin, x + margin, y + margin)
+        rects = [self.frame.rect(key) for key in spot.tiles]
+        return (min(r[0] for r in rects), min(r[1] for r in rects),
+                max(r[2] for r in rects), max(r[3] for r in rects))
+
+    # Candidate generation
+
+    def _permitted(self, names):
+        return [name for name in names if name in self.layers]
+
+    def _straps(self, net, layer, region):
+        # The track maps only change where a candidate is claimed or released,
+        # so their answers are kept until then
+        key = (net, layer, tuple(int(v) for v in region))
+        if key not in self._strap_cache:
+            self._strap_cache[key] = self.tracks.straps(net, layer, region) or []
+        found = []
+        for candidate in self._strap_cache[key]:
+            if self._fresh(candidate):
+                copy_of = copy.copy(candidate)
+                copy_of.shapes = list(candidate.shapes)
+                copy_of.depends_on = set(candidate.depends_on)
+                found.append(copy_of)
+        return found
+
+    def _forget(self, candidate):
+        """Drop the kept strap answers whose region the candidate touches."""
+        box = _grow(candidate.bbox(), CACHE_MARGIN_UM * self.tech.dbu)
+        for key in [key for key in self._strap_cache if _overlap(key[2], box)]:
+            del self._strap_cache[key]
+
+    def _fresh(self, candidate):
+        signature = _signature(candidate)
+        return signature not in self.banned and signature not in self.held
+
+    def _rails(self, net, region):
+        rows = []
+        for wire in self.dump.pg_wires:
+            if wire.net == net and wire.layer == self.tech.routing[0] and \
+                    wire.y1 <= region[3] and wire.y2 >= region[1]:
+                rows.append((wire.y1 + wire.y2) // 2)
+        return sorted(set(rows))
+
+    def _net_wires(self, net, layer):
+        wires = [w for w in self.dump.pg_wires if w.net == net and w.layer == layer]
+        for candidate in self.taken:
+            if candidate.net == net:
+                wires += [s for s in candidate.shapes if isinstance(s, Wire) and s.layer == layer]
+        return wires
+
+    def _with_stacks(self, net, candidate, region, spot):
+        """Stacks from a new strap down to the rails it crosses."""
+        if any(isinstance(s, Via) and s.bottom == self.tech.routing[0] for s in candidate.shapes):
+            return candidate
+        wire = next((s for s in candidate.shapes if isinstance(s, Wire)), None)
+        if wire is None or (wire.y2 - wire.y1) < (wire.x2 - wire.x1):
+            return candidate
+        x = (wire.x1 + wire.x2) // 2
+        added = []
+        tried = 0
+        for y in self._rails(net, (wire.x1, max(wire.y1, region[1]), wire.x2, min(wire.y2, region[3]))):
+            if not wire.y1 <= y <= wire.y2:
+                continue
+            tried += 1
+            stack = self.tracks.stacks(net, x, y, wire.layer)
+            if stack is None:
+                spot.blocked_sites += 1
+                continue
+            added += [s for s in stack.shapes if isinstance(s, Via)]
+            candidate.depends_on |= set(stack.depends_on)
+        if tried:
+            key = self.frame.key(x, (wire.y1 + wire.y2) // 2)
+            built = len({(v.x, v.y) for v in added}) / tried
+            self.stack_success[key] = 0.5 * self.stack_success.get(key, 1.0) + 0.5 * built
+        if not added:
+            return None
+        candidate.shapes = list(candidate.shapes) + added
+        return candidate
+
+    def _feed_region(self, net, tile_region, layer):
+        """A band through the tile's region along the layer, from the region
+        to the side of the core that faces the nearest feed point."""
+        core = self.frame.core
+        x = (tile_region[0] + tile_region[2]) // 2
+        y = (tile_region[1] + tile_region[3]) // 2
+        points = self.design.feed_points.get(net) or []
+        nearest = min(points, key=lambda p: abs(p[1] - x) + abs(p[2] - y)) if points else None
+        if self.layers[layer].direction.startswith("v"):
+            if nearest is None:
+                return (tile_region[0], core[1], tile_region[2], core[3])
+            if nearest[2] < y:
+                return (tile_region[0], core[1], tile_region[2], tile_region[3])
+            return (tile_region[0], tile_region[1], tile_region[2], core[3])
+        if nearest is None:
+            return (core[0], tile_region[1], core[2], tile_region[3])
+        if nearest[1] < x:
+            return (core[0], tile_region[1], tile_region[2], tile_region[3])
+        return (tile_region[0], tile_region[1], core[2], tile_region[3])
+
+    def _remedy(self, spot, tile, cause):
+        net = spot.net
+        top_layers = self._permitted(self.tech.routing[-2:])
+        region = self.frame.region(tile.key)
+        found = []
+        if cause in ("feed", "mesh"):
+            for layer in top_layers:
+                area = self._feed_region(net, region, layer) if cause == "feed" else region
+                found += self._straps(net, layer, area)
+        elif cause == "stack":
+            # Every crossing of the stock grid has its stack already, so more
+            # stacks mostly come with new straps
+            found += self._stacks_under(spot, net, region)
+            found += self._rail_straps(spot, net, region)
+        elif cause == "rail":
+            found += self._rail_straps(spot, net, region)
+        elif cause == "macro":
+            found += self._macro(spot, net, region)
+        return found
+
+    def _rail_straps(self, spot, net, region):
+        """Upright straps that will take stacks down to the rails. The stacks
+        are only built for candidates that rank well, since each one costs a
+        search on every layer; until then the model assumes one at each rail."""
+        found = []
+        for layer in self._permitted(self.tech.routing[1:-1]):
+            if not self.layers[layer].direction.startswith("v"):
+                continue
+            for candidate in self._straps(net, layer, region):
+                if not any(isinstance(s, Via) and s.bottom == self.tech.routing[0] for s in candidate.shapes):
+                    candidate.rails = [y for y in self._rails(net, region)]
+                found.append(candidate)
+        return found
+
+    def _success(self, x, y):
+        return max(self.stack_success.get(self.frame.key(x, y), 1.0), 0.05)
+
+    def stack_resistance(self):
+        """Typical resistance of a stack from a rail to the top strap layer,
+        from the stacks already in the grid."""
+        if self._stack_ohms is None:
+            groups = {}
+            for via in self.dump.pg_vias:
+                groups.setdefault((via.net, via.x, via.y), []).append(via)
+            rail = self.tech.routing[0]
+            values = [sum(via_resistance(self.tech, via) for via in group)
+                      for group in groups.values() if any(via.bottom == rail for via in group)]
+            if values:
+                self._stack_ohms = float(np.median(values))
+            else:
+                cuts = [layer for layer in self.tech.layers.values() if layer.kind == "cut"]
+                self._stack_ohms = float(sum(layer.cut_resistance for layer in cuts))
+        return self._stack_ohms
+
+    def _stacks_under(self, spot, net, region):
+        top = self.tech.routing[-2]
+        taken = {(via.x, via.y) for via in self.dump.pg_vias if via.net == net}
+        found = []
+        for strap in self._net_wires(net, top):
+            if strap.x2 < region[0] or strap.x1 > region[2]:
+                continue
+            if (strap.y2 - strap.y1) < (strap.x2 - strap.x1):
+                continue
+            x = (strap.x1 + strap.x2) // 2
+            for y in self._rails(net, region):
+                if not (strap.y1 <= y <= strap.y2) or (x, y) in taken:
+                    continue
+                stack = self.tracks.stacks(net, x, y, top)
+                if stack is None:
+                    spot.blocked_sites += 1
+                elif self._fresh(stack):
+                    found.append(stack)
+        return found
+
+    def _macro(self, spot, net, region):
+        macro_layer = self.tech.routing[4] if len(self.tech.routing) > 4 else None
+        if macro_layer not in self.layers:
+            return []
+        pins = [rect for inst, pin_net, layer, rect in self.dump.pins
+                if pin_net == net and self.dump.insts[inst].kind == "block" and _overlap(rect, region)]
+        if not pins:
+            return []
+        area = (min(r[0] for r in pins), min(r[1] for r in pins),
+                max(r[2] for r in pins), max(r[3] for r in pins))
+        area = (max(area[0], region[0]), max(area[1], region[1]), min(area[2], region[2]), min(area[3], region[3]))
+        return self._straps(net, macro_layer, area)
+
+    def _current_remedy(self, spot):
+        finding = spot.finding
+        net = spot.net
+        x, y = finding.xy
+        region = self.frame.region(self.frame.key(x, y))
+        found = []
+        if finding.kind == "wire":
+            if finding.layer in self.layers:
+                found += self._straps(net, finding.layer, region)
+            elif finding.layer == self.tech.routing[0]:
+                # A rail over its limit is relieved by new stacks that share its current
+                found += self._stacks_under(spot, net, region)
+                found += self._rail_straps(spot, net, region)
+            return found
+        via = self._via_at(net, finding.layer, x, y)
+        if via is not None:
+            found += self._more_cuts(spot, via)
+        return found
+
+    def _via_at(self, net, cut_layer, x, y):
+        best = None
+        for via in self.dump.pg_vias:
+            if via.net == net and via.cut_layer == cut_layer:
+                distance = abs(via.x - x) + abs(via.y - y)
+                if best is None or distance < best[0]:
+                    best = (distance, via)
+        return best[1] if best else None
+
+    def _more_cuts(self, spot, via):
+        """A copy of a via beside it, inside the crossing of its two wires."""
+        width, height = via.cut_array()
+        found = []
+        for dx, dy in ((width + via.spacing_x, 0), (-width - via.spacing_x, 0),
+                       (0, height + via.spacing_y), (0, -height - via.spacing_y)):
+            extra = Via(via.net, via.cut_layer, via.bottom, via.top, via.x + dx, via.y + dy,
+                        via.cut_w, via.cut_h, via.rows, via.cols, via.spacing_x, via.spacing_y,
+                        via.enclosure_bottom, via.enclosure_top)
+            if not (self._on_net_metal(via.net, via.bottom, extra.bottom_rect)
+                    and self._on_net_metal(via.net, via.top, extra.top_rect)):
+                continue
+            self.own_ids += 1
+            candidate = Candidate(self.own_ids, via.net, "vias", via.cut_layer, [extra])
+            if not self.tracks.check([candidate]) and self._fresh(candidate):
+                found.append(candidate)
+        if not found:
+            spot.blocked_sites += 1
+        return found
+
+    def _on_net_metal(self, net, layer, rect):
+        for wire in self._net_wires(net, layer):
+            if wire.x1 <= rect[0] and wire.y1 <= rect[1] and wire.x2 >= rect[2] and wire.y2 >= rect[3]:
+                return True
+        return False
+
+    def candidates(self, spot):
+        network = self.networks[spot.net]
+        if spot.kind == "current":
+            found = self._current_remedy(spot)
+        else:
+            found = []
+            tiles = sorted(spot.open_tiles.values(), key=lambda tile: -tile.drop)[:TILES_PER_ROUND]
+            for tile in tiles:
+                self._tile_causes(network, tile)
+                total = max(tile.drop, 1e-12)
+                causes = [name for name in hotspots.CAUSES
+                          if name == tile.cause or tile.shares.get(name, 0.0) >= SECOND_CAUSE_SHARE * total]
+                for cause in causes:
+                    found += self._remedy(spot, tile, cause)
+        unique = {}
+        for candidate in found:
+            unique.setdefault(_signature(candidate), candidate)
+        spot.generated += len(unique)
+        return list(unique.values())
+
+    # Ranking
+
+    def _weights(self, spot):
+        """G^-1 applied to what the hot spot measures. For drop, that is the
+        worst node of every open tile of the net, so one product credits a
+        candidate with every hot spot it serves. For current, it is the
+        overloaded edge, so the gain is the cut in that edge's current."""
+        net = spot.net
+        network = self.networks[net]
+        rhs = np.zeros(len(network.solution.drop))
+        self._objective = None
+        if spot.kind == "current":
+            edge = self._edge_of(network, spot.finding)
+            if edge is None:
+                return None
+            grid = network.grid
+            a, b = grid.edge_a[edge], grid.edge_b[edge]
+            sign = 1.0 if network.solution.drop[a] >= network.solution.drop[b] else -1.0
+            rhs[a] += sign * grid.conductance[edge]
+            rhs[b] -= sign * grid.conductance[edge]
+            return network.solve_for(rhs)
+        for spot in self.hotspots:
+            if spot.net == net and spot.kind == "drop" and spot.status != "left":
+                for tile in spot.open_tiles.values():
+                    rhs[tile.worst_node] += 1.0
+        if not rhs.any():
+            return None
+        self._objective = rhs
+        return network.solve_for(rhs)
+
+    def _edge_of(self, network, finding):
+        """The edge of the network's current grid that a finding names."""
+        for other in hotspots.current_findings(network.grid, network.solution, self.tech, network.net):
+            if _finding_key(other) == _finding_key(finding):
+                return other.edge
+        return None
+
+    def _coupling_index(self):
+        if self._coupling is None:
+            index = {}
+            clocks = {name for name, info in self.dump.nets.items() if getattr(info, "clock", False)}
+            for layer, entry in self.dump.shapes.items():
+                if isinstance(entry, tuple):
+                    rects, owners = entry
+                else:
+                    rects, owners = entry, getattr(self.dump, "shape_owners", {}).get(layer)
+                rects = np.asarray(rects, dtype=np.int64).reshape(-1, 4)
+                clock = np.zeros(len(rects), dtype=bool)
+                if owners is not None:
+                    clock = np.array([owner in clocks for owner in owners], dtype=bool)
+                index[layer] = (rects, clock)
+            self._coupling = index
+        return self._coupling
+
+    def cost(self, candidate):
+        metal = 0.0
+        coupled = 0.0
+        index = self._coupling_index()
+        dbu = self.tech.dbu
+        for shape in candidate.shapes:
+            if not isinstance(shape, Wire):
+                continue
+            metal += (shape.x2 - shape.x1) * (shape.y2 - shape.y1) / dbu ** 2
+            position = self.tech.routing.index(shape.layer) if shape.layer in self.tech.routing else -1
+            near = self.tech.routing[max(position - 1, 0):position + 2] if position >= 0 else []
+            halo = int(self.tech.layers[shape.layer].pitch) if shape.layer in self.tech.layers else 0
+            box = _grow(shape.rect, halo)
+            for layer in near:
+                if layer not in index:
+                    continue
+                rects, clock = index[layer]
+                if not len(rects):
+                    continue
+                hit = (rects[:, 0] < box[2]) & (rects[:, 2] > box[0]) & \
+                      (rects[:, 1] < box[3]) & (rects[:, 3] > box[1])
+                if not hit.any():
+                    continue
+                lengths = np.maximum(rects[hit, 2] - rects[hit, 0], rects[hit, 3] - rects[hit, 1]) / dbu
+                weight = np.where(clock[hit], CLOCK_WEIGHT, 1.0)
+                coupled += float((lengths * weight).sum())
+        return 1.0 + metal / METAL_COST_UM2 + coupled / COUPLING_COST_UM
+
+    def _score(self, spot, candidate):
+        network = self.networks[spot.net]
+        weights, drop = self._ranking
+        candidate._model = Model(network, candidate, self.stack_resistance(), self._success)
+        candidate.predicted = candidate._model.first_order(weights, drop)
+        candidate.benefit = candidate.predicted * self.efficiency.get(_kind(candidate), 1.0)
+        candidate.cost = self.cost(candidate)
+
+    def calibrate(self, batch, realized):
+        """Scale later predictions for candidates of the batch's kinds by how
+        much of its predicted gain the fresh solve showed."""
+        predicted = sum(getattr(c, "predicted", 0.0) for c in batch)
+        if predicted <= 0.0:
+            return
+        ratio = min(max(realized / predicted, EFFICIENCY_FLOOR), 1.5)
+        for kind in {_kind(c) for c in batch}:
+            self.efficiency[kind] = 0.5 * self.efficiency.get(kind, 1.0) + 0.5 * ratio
+
+    def rank(self, spot, found):
+        network = self.networks[spot.net]
+        weights = self._weights(spot)
+        if weights is None:
+            return []
+        drop = np.nan_to_num(np.asarray(network.solution.drop, dtype=float))
+        self._ranking = (weights, drop)
+        scored = []
+        for candidate in found:
+            model = Model(network, candidate, self.stack_resistance(), self._success)
+            candidate.predicted = model.first_order(weights, drop)
+            candidate._model = model
+        stacks = [c for c in found if c._model.two_ended]
+        stacks.sort(key=lambda c: -c.predicted)
+        for candidate in stacks[:EXACT_STACKS]:
+            candidate.predicted = candidate._model.exact_single(network, weights, drop)
+        for candidate in found:
+            candidate.benefit = candidate.predicted * self.efficiency.get(_kind(candidate), 1.0)
+            if candidate.benefit <= 0.0:
+                continue
+            candidate.cost = self.cost(candidate)
+            scored.append(candidate)
+        scored.sort(key=lambda c: -c.benefit / c.cost)
+        return scored
+
+    # Selection
+
+    def _conflicts(self, candidate, chosen):
+        for other in chosen:
+            for shape in candidate.shapes:
+                for mine in other.shapes:
+                    if _shapes_clash(self.tech, shape, mine):
+                        return True
+        return False
+
+    def _violations(self, network, grid, solution):
+        """Instances within their class budget, and segments and vias within
+        their current limit, in the network's solution that are past them in
+        the given one. An instance that only crosses its working target is
+        not refused here, because the rescan opens a hot spot for it."""
+        net = network.net
+        budgets = self.targets.budgets[net]
+        before = network.solution.inst_drop
+        found = []
+        for inst, drop in solution.inst_drop.items():
+            budget = budgets.get(inst)
+            if budget is not None and drop > budget and before.get(inst, 0.0) <= budget:
+                found.append(f"instance {inst} to {drop * 1e3:.2f} mV, past its budget of {budget * 1e3:.1f} mV")
+        # An edge counts as newly over its limit unless it lies on a stretch of
+        # its shape that was already over, since new nodes split old edges.
+        old = {}
+        for edge in hotspots.over_limit_edges(network.solution):
+            key, span = _edge_place(network.grid, edge)
+            old.setdefault(key, []).append(span)
+        for edge in hotspots.over_limit_edges(solution):
+            key, span = _edge_place(grid, edge)
+            if any(span[0] < other[1] and other[0] < span[1] or span == other for other in old.get(key, ())):
+                continue
+            x, y = (np.asarray(grid.xy[grid.edge_a[edge]]) + np.asarray(grid.xy[grid.edge_b[edge]])) / 2
+            found.append(f"the {key[1]} {'via' if key[0] == 'V' else 'wire'} at "
+                         f"({x / self.tech.dbu:.1f}, {y / self.tech.dbu:.1f}) um over its current limit")
+        return found
+
+    def _net_shapes(self, net, extra=()):
+        shapes = []
+        for candidate in self.taken + list(extra):
+            if candidate.net == net:
+                shapes += candidate.shapes
+        return shapes
+
+    def _take(self, candidate, spot):
+        self.tracks.claim(candidate)
+        self._forget(candidate)
+        self.guard.commit(candidate)
+        candidate.hotspot = spot.id
+        self.taken.append(candidate)
+        self.held.add(_signature(candidate))
+        spot.taken.append(candidate.id)
+
+    def _drop(self, candidate):
+        self.tracks.release(candidate)
+        self._forget(candidate)
+        self.guard.remove(candidate)
+        self.taken.remove(candidate)
+        self.held.discard(_signature(candidate))
+        for spot in self.hotspots:
+            if candidate.id in spot.taken:
+                spot.taken.remove(candidate.id)
+
+    def step(self, spot):
+        """One batch for one hot spot. Returns the candidates that stay."""
+        found = self.candidates(spot)
+        ranked = self.rank(spot, found)
+        if not ranked:
+            return False
+        # The batch stops once its gain at the hot spot's own worst node
+        # would cover the excess there with margin
+        need = None
+        if spot.kind == "drop":
+            worst = max(spot.open_tiles.values(), key=lambda tile: tile.drop)
+            need = worst.drop - worst.target
+            own = self.networks[spot.net].adjoint(worst.worst_node)
+            drop = self._ranking[1]
+        chosen = []
+        predicted = 0.0
+        built = 0
+        queue = [(-c.benefit / c.cost, order, c) for order, c in enumerate(ranked)]
+        heapq.heapify(queue)
+        while queue:
+            if len(chosen) >= BATCH:
+                break
+            if need is not None and chosen and predicted > BATCH_GAIN_FACTOR * need:
+                break
+            _, order, candidate = heapq.heappop(queue)
+
+            # Build the stacks of a strap that ranked on assumed ones, score it
+            # again, and put it back if it no longer leads
+            if getattr(candidate, "rails", None):
+                if built >= BUILD_LIMIT:
+                    continue
+                built += 1
+                region = (candidate.bbox()[0], min(candidate.rails), candidate.bbox()[2], max(candidate.rails))
+                candidate.rails = None
+                if self._with_stacks(spot.net, candidate, region, spot) is None:
+                    continue
+                self._score(spot, candidate)
+                if candidate.benefit <= 0.0:
+                    continue
+                if queue and -candidate.benefit / candidate.cost > queue[0][0]:
+                    heapq.heappush(queue, (-candidate.benefit / candidate.cost, order, candidate))
+                    continue
+            if self._conflicts(candidate, chosen):
+                continue
+            admitted, reason = self.guard.admit(candidate)
+            if not admitted:
+                spot.refused.append(reason)
+                self.banned.add(_signature(candidate))
+                continue
+            self._take(candidate, spot)
+            chosen.append(candidate)
+            if need is not None:
+                predicted += candidate._model.first_order(own, drop) * self.efficiency.get(_kind(candidate), 1.0)
+        if not chosen:
+            return []
+
+        network = self.networks[spot.net]
+        self._previous = (network.grid, network.solution)
+        grid, solution = network.trial(self._net_shapes(spot.net))
+        self.solves += 1
+        harm = self._violations(network, grid, solution)
+        if not harm:
+            self._learn(chosen, solution)
+            network.adopt(grid, solution)
+            self.rescan(spot.net)
+            return chosen
+
+        # Something passing now fails: try the batch one candidate at a time
+        for candidate in chosen:
+            self._drop(candidate)
+        kept = []
+        for candidate in chosen:
+            self._take(candidate, spot)
+            grid, solution = network.trial(self._net_shapes(spot.net))
+            self.solves += 1
+            harm = self._violations(network, grid, solution)
+            if harm:
+                self._drop(candidate)
+                self.banned.add(_signature(candidate))
+                spot.rejected.append(harm[0])
+            else:
+                network.adopt(grid, solution)
+                kept.append(candidate)
+        self.rescan(spot.net)
+        return kept
+
+    def _learn(self, batch, solution):
+        old = self._previous[1].drop
+        new = np.asarray(solution.drop)
+        if self._objective is None or len(new) < len(old):
+            return
+        realized = float(self._objective @ np.nan_to_num(np.asarray(old) - new[:len(old)]))
+        self.calibrate(batch, realized)
+
+    def undo(self, spot, batch):
+        """Take back a batch that did not help, and bar its candidates."""
+        for candidate in batch:
+            self._drop(candidate)
+            self.banned.add(_signature(candidate))
+        self.networks[spot.net].adopt(*self._previous)
+        self.solves += 1
+        self.rescan(spot.net)
+
+    def next_spot(self):
+        waiting = [spot for spot in self.hotspots if spot.status == "open"]
+        if not waiting:
+            return None
+        current = [spot for spot in waiting if spot.kind == "current"]
+        if current:
+            return max(current, key=lambda spot: spot.worst)
+        return max(waiting, key=lambda spot: spot.worst)
+
+    def run(self, deadline):
+        while True:
+            spot = self.next_spot()
+            if spot is None:
+                return True
+            if time.monotonic() > deadline:
+                for spot in self.hotspots:
+                    if spot.status == "open":
+                        spot.status = "left"
+                        spot.reason = "the selection's share of the pass time was spent before this hot spot was reached" \
+                            if not spot.taken else "the selection's share of the pass time was spent"
+                return False
+            before = spot.worst
+            if spot.kind == "drop":
+                excess = before - min(t.target for t in spot.open_tiles.values())
+            else:
+                excess = before - 1.0
+            batch = self.step(spot)
+            if not batch:
+                if spot.status == "open":
+                    self.leave(spot)
+                continue
+            gain = before - spot.worst if spot.is_open else excess
+            self.log(f"{spot.id}: {self._show(spot, before)} -> {self._show(spot, spot.worst)} "
+                     f"with {len(batch)} candidates ({len(self.taken)} taken, {self.solves} solves)")
+
+            # A batch that gains next to nothing is metal and timing risk for
+            # nothing, so it is taken back and the next candidates tried
+            if spot.is_open and gain < STALL_SHARE * max(excess, 1e-9):
+                if gain < UNDO_SHARE * max(excess, 1e-9):
+                    self.undo(spot, batch)
+                spot.stalls += 1
+                if spot.stalls >= STALL_LIMIT:
+                    self.leave(spot)
+            else:
+                spot.stalls = 0
+
+    def _show(self, spot, value):
+        return f"{value * 1e3:.3f} mV" if spot.kind == "drop" else f"{value:.3f} of its limit"
+
+    # Reasons
+
+    def leave(self, spot):
+        spot.status = "left"
+        spot.reason = self.reason(spot)
+        self.log(f"{spot.id} left: {spot.reason}")
+
+    def reason(self, spot):
+        names = ", ".join(self.layers) or "none"
+        if spot.kind == "current":
+            finding = spot.finding
+            if spot.generated == 0:
+                return (f"current limit on the {finding.layer} {finding.kind} at "
+                        f"({finding.xy[0] / self.tech.dbu:.1f}, {finding.xy[1] / self.tech.dbu:.1f}) um, "
+                        f"a shape the tool may not change")
+        else:
+            before = spot.before
+            if before.get("ring", 0.0) >= before.get("target", 1.0):
+                return (f"drop in the feed beyond what added straps can lower: the core ring alone gives "
+                        f"{before['ring'] * 1e3:.2f} mV against a target of {before['target'] * 1e3:.2f} mV")
+        if spot.refused and not spot.taken:
+            count = len(spot.refused)
+            return (f"{count} candidate{'s' if count > 1 else ''} refused for timing, the first because "
+                    f"{spot.refused[0]}")
+        if spot.rejected and not spot.taken:
+            return "every candidate pushes a passing place over its limit: " + spot.rejected[0]
+        if spot.generated == 0:
+            if spot.blocked_sites:
+                cuts = [layer.name for layer in self.tech.layers.values()
+                        if getattr(layer, "kind", "") == "cut"]
+                return f"via sites blocked on {', '.join(cuts) or 'the cut layers'}"
+            return f"no free stretch within reach on the permitted layers ({names})"
+        if spot.kind == "drop" and spot.before.get("cause") == "feed":
+            return "drop in the feed beyond what added straps can lower"
+        if spot.refused:
+            return ("no further candidate lowers the solved drop, and others were refused for timing, "
+                    f"the first because {spot.refused[0]}")
+        return "no further candidate lowers the solved drop"
+
+    # Removal
+
+    def dependants(self, ids):
+        removing = set(ids)
+        grew = True
+        while grew:
+            grew = False
+            for candidate in self.taken:
+                if candidate.id not in removing and candidate.depends_on & removing:
+                    removing.add(candidate.id)
+                    grew = True
+        return removing
+
+    def remove(self, ids, rework):
+        """Remove candidates with their dependants. Returns the ids removed."""
+        removing = self.dependants(ids)
+        nets = set()
+        spots = set()
+        for candidate in [c for c in self.taken if c.id in removing]:
+            self._drop(candidate)
+            self.banned.add(_signature(candidate))
+            nets.add(candidate.net)
+            spots.add(candidate.hotspot)
+        for net in nets:
+            network = self.networks[net]
+            network.resolve(self._net_shapes(net))
+            self.solves += 1
+            self.rescan(net)
+        for spot in self.hotspots:
+            if spot.id in spots and spot.is_open:
+                if rework:
+                    spot.status = "open"
+                    spot.stalls = 0
+                else:
+                    spot.status = "left"
+                    spot.reason = "its candidates were removed after the timing check on the written result"
+        return removing
+
+    def finish(self):
+        """Solve both nets on the taken shapes, as written."""
+        for net, network in self.networks.items():
+            network.resolve(self._net_shapes(net))
+            self.solves += 1
+            self.rescan(net)
+        for spot in self.hotspots:
+            if spot.status == "open":
+                spot.status = "left"
+                spot.reason = spot.reason or self.reason(spot)
+
+
+def _shapes_clash(tech, a, b):
+    rects_a = _layer_rects(a)
+    rects_b = _layer_rects(b)
+    for layer, rect in rects_a:
+        for other_layer, other in rects_b:
+            if layer != other_layer:
+                continue
+            spacing = 0
+            try:
+                spacing = tech.layers[layer].spacing(min(rect[2] - rect[0], rect[3] - rect[1]), 0)
+            except Exception:
+                spacing = 0
+            if _overlap(_grow(rect, spacing), other):
+                return True
+    return False
+
+
+def _layer_rects(shape):
+    if isinstance(shape, Wire):
+        return [(shape.layer, shape.rect)]
+    return [(shape.bottom, shape.bottom_rect), (shape.top, shape.top_rect)]
