@@ -14,7 +14,7 @@ from draw import ROOT, OPERATORS, read_table, replace  # noqa: E402
 PYTHON = os.environ.get("PYTHON", str(ROOT / "build" / "venv" / "bin" / "python"))
 
 CATCHES = {
-    "unit": [PYTHON, "-m", "pytest", "-q", "-x", "-p", "no:cacheprovider", "tests/unit"],
+    "unit": [PYTHON, "-m", "pytest", "-q", "-x", "-p", "no:cacheprovider", "-m", "not needs_build", "tests/unit"],
     "sdc": ["signoff", "run", "signoff/memctl_small.toml", "--only", "sdc", "--out", "{out}"],
 }
 

@@ -147,6 +147,28 @@ def _check_budgets(config, dump):
                                           f"is the first match of no instance in the database")
 
 
+DERATE = 0.05
+
+
+def _check_derates(path):
+    # The floors are only as good as the views, and sign-off times with a 5% derate.
+    found = {}
+    for number, line in enumerate(open(path, encoding="utf-8").read().splitlines(), 1):
+        words = line.split("#")[0].split()
+        if words[:1] != ["set_timing_derate"]:
+            continue
+        factor = [word for word in words[1:] if not word.startswith("-")]
+        try:
+            value = float(factor[0])
+        except (IndexError, ValueError):
+            raise InputError(path, f"line {number}: set_timing_derate without a plain factor") from None
+        for side in ("-early", "-late"):
+            if side in words:
+                found[side] = value
+    if found.get("-early", 1.0) > 1 - DERATE + 1e-9 or found.get("-late", 1.0) < 1 + DERATE - 1e-9:
+        raise InputError(path, f"sets no {100 * DERATE:g}% timing derate, early and late")
+
+
 def run(config):
     """Check every input; returns lines of a short summary."""
     plan = padplan.read(config.pads.plan)
@@ -163,6 +185,8 @@ def run(config):
 
     tech = lef.read_tech(config.block.tech_lef)
     _check_layers(config, tech)
+    for mode in config.modes:
+        _check_derates(mode.sdc)
 
     with tempfile.TemporaryDirectory(prefix="pardalote-check-") as work:
         dump_module.write(config, work)

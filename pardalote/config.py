@@ -244,11 +244,17 @@ def _read_block(path, folder, table):
     return Block(name, odb, tech_lef, lefs, rcx_rules, supply)
 
 
+CORNERS = ("slow", "fast")
+
+
 def _read_corners(path, folder, table, derived):
     if not table:
         raise InputError(path, "corner is missing (at least one [corner.NAME])")
     corners = {}
     for name, body in table.items():
+        # sign-off scales extracted capacitance by corner role, and knows only these two
+        if name not in CORNERS:
+            raise InputError(path, f"corner.{name} is not a corner the tool times; give slow and fast")
         if not isinstance(body, dict):
             raise InputError(path, f"corner.{name} must be a table")
         reader = _Reader(path, body, f"corner.{name}")
@@ -259,6 +265,9 @@ def _read_corners(path, folder, table, derived):
         spef = _existing(path, folder, reader.take("spef", "string"), f"corner.{name}.spef", derived)
         reader.done()
         corners[name] = Corner(name, liberty, spef)
+    for name in CORNERS:
+        if name not in corners:
+            raise InputError(path, f"corner.{name} is missing")
     return corners
 
 

@@ -1,0 +1,322 @@
+Unit tests
+==========
+
+The unit tests pin pardalote's behaviour to its documents. Every expected
+value comes from a document or from hand working, never from running the
+code, and the arithmetic sits in a comment block above the test that uses it.
+Inputs that we wrote are in ``tests/cases``: block configurations, pad plans,
+small grid dumps in the layout of the Data formats document (section "Grid
+dump"), and an OpenROAD script for the solver agreement case. The tests run
+with::
+
+   build/venv/bin/python -m pytest -q tests/unit
+
+They need the project's venv, OpenROAD on the path, and ``$FLOW_HOME`` for
+the technology LEF and Liberty of IHP SG13G2. A missing tool or file fails
+the test that needs it. The 336 tests that need no build take about 80 s on
+two cores.
+
+Tests marked ``needs_build`` work on the routed reduced memory controller
+through its configuration ``blocks/memctl_small.toml``. They look for its
+start in ``build/memctl_small/start`` (``6_final.odb``, ``slow.spef``,
+``fast.spef`` and ``instances.tsv``), and when a file is missing they fail
+with a line that names it and the make targets that build it (``make
+memctl-small memctl-small-judge``). They are never skipped. CI runs them
+with ``-m needs_build`` after the build, and the rest with ``-m "not
+needs_build"`` before it. One fix pass is shared by every test that needs
+its output, and the R2 test runs one of its own. On the reduced block the
+16 of them take about 50 minutes on two cores.
+
+Inputs
+------
+
+==================================  =========================================  ========================================
+Test                                Pins                                       Source
+==================================  =========================================  ========================================
+``test_config_fault_refused``       70 faults in the configuration, one at a   Inputs, "Block configuration" and
+                                    time: unknown keys, wrong types, booleans  "Errors and exit status"
+                                    as numbers, missing keys, supply nets,
+                                    ranges, both or neither target, budgets
+                                    over 5% of VDD, variables, TOML syntax.
+                                    Each gives status 2, one line naming the
+                                    configuration, nothing written, and
+                                    ``InputError`` with its path
+``test_missing_file_named``         a missing referenced file is the one       Inputs, "Errors and exit status"
+                                    named
+``test_usage_fault``                an unknown command or a missing argument   Inputs, "Errors and exit status"
+                                    gives status 2 and one line
+``test_edge_values_accepted``       60 mV at 1.2 V, zero split gap, guard and  Inputs, "Block configuration"
+                                    keep-out, a share of 1.0, integers
+``test_drop_limit_follows_supply``  the limit is 5% of the power net's volts   Inputs, "Block configuration"
+``test_budget_*``                   first match, per net, case-sensitive       Inputs, "Block configuration"
+``test_hash_*``                     the settings hash ignores comments,        Inputs, "Block configuration"
+                                    order, spelling and written-out defaults
+``test_policy_layer_against_lef``   a layer the LEF lacks, a cut layer, a      Inputs, "Checks against the database"
+                                    wrong direction
+``test_empty_*``,                   empty SDC and Liberty, a broken LEF        Inputs, "Checks against the database"
+``test_not_a_lef``
+``test_refused_plan``,              21 plans in ``tests/cases/pads/refused``,  Inputs, "Pad plan"
+``test_refused_plan_by_check``      one fault each, refused with the plan and
+                                    its line named, directly and by ``check``
+``test_no_core_supply_*``           no core supply pad of the block's domain   Inputs, "Pad plan"; design review D4
+                                    for VDD (an ``[iovdd]`` tag, another
+                                    domain) or for VSS
+``test_worked_*``                   the worked example, figure by figure       Inputs, "Worked example"; design review D4
+``test_domains_*``                  pads before the first split on the walk    Inputs, "Domains"
+                                    take the last domain named; the feeds
+                                    follow ``pads.domain``
+``test_functions``                  IO functions by tag and name, tags over    Inputs, "Lines" and "Pad plan"
+                                    names, ``[nc]`` and ``NC``
+``test_own_pitch_sets_run`` and     own pitches, spacers, blank lines, side    Inputs, "Die and outline"
+others                              order, 100·N - 90, corner pads, the
+                                    ring's geometry from the configuration
+``test_worked_points``              feed points of the worked plan on a hand   Inputs, "Feed points"
+                                    dump: 57 on VDD and 49 on VSS, with a
+                                    clipped 45 um stretch and a 3 um one
+``test_span_without_ring_wire``     the database is named                      Inputs, "Feed points"
+``test_sources_file``               the judge's TOML fragment                  Inputs, "Feed points"
+``test_power_*``, ``test_spef_*``   instance power faults and SPEF net names   Inputs, "Instance power"
+``test_outline_disagrees_*``        one more pad on top and bottom is refused  Inputs, "Pad plan" (``needs_build``)
+``test_*_not_in_database``          a SPEF net and a power instance that the   Inputs, "Checks against the database"
+                                    database lacks                             (``needs_build``)
+==================================  =========================================  ========================================
+
+The case of design review D4, with unequal sides and a power split, is the
+worked plan (``tests/cases/pads/worked.pads``). Its runs are 1400, 1200,
+1000 and 1020 um, so the die is 1760 by 1380 um and the outline 1310 by
+930 um from (225, 225). The comment block in ``test_padplan.py`` works every
+cell and span, and the one in ``test_feeds.py`` every feed point.
+
+Grid, solver and technology
+---------------------------
+
+==================================  =========================================  ========================================
+Test                                Pins                                       Source
+==================================  =========================================  ========================================
+``test_strap_drop``                 a 10,000 um by 1 um Metal1 rail fed at     Grid model, "Network" and "Feeds"
+                                    one end: 1349.92 ohm, 13.4992 mV at 10 uA
+``test_strap_on_metal4_*``          the same on Metal4 with a macro pin        Grid model, "Network"
+``test_parallel_*``                 straps of 1 and 3 um in parallel: 3.376    Grid model, "Network"
+                                    mV, and a quarter of the current in the
+                                    narrow one
+``test_via_array_*``                Via1 arrays of 1 to 9 cuts: 20/n ohm,      Grid model, "Network" and "Grid dump"
+                                    with and without the dump's array fields
+``test_wire_limit``,                1 mA/um on Metal1 and 0.4 mA a Via1 cut,   Grid model, "Current density"
+``test_via_limit``                  each loaded 1% under and 1% over
+``test_adjoint_*``,                 the adjoint at the load is the driving     Grid model, "Solver"
+``test_cause_shares_sum``           point resistance and zero at feeds, and
+                                    the shares add up to the node's drop
+``test_add_*``                      ``grid.add`` of a third strap: 1.930 mV,   Grid model, "Network"
+                                    the old grid unchanged, a fresh build
+                                    within 2e-8 V
+``test_strap_can_raise_*``          joining two rails lowers one cell's drop   design review R1
+                                    from 13.50 to 8.13 mV and raises the
+                                    other's from 2.70 to 8.07 mV
+``test_floating_instance``,         an open rail, a feed on no wire, a cell    Grid model, "Network" and "Feeds"
+``test_feed_on_no_wire``,           without a pin on the net, unplaced cells
+``test_instance_without_pin``,
+``test_unplaced_*``
+``test_routing_layer``,             the LEF's figures as the reader returns    Grid model, "Technology"
+``test_cut_layer``,                 them, the spacing table's strict
+``test_spacing_table``              thresholds
+``test_broken_lef``                 five broken statements, each refused with  Grid model, "Technology"
+                                    file and line
+``test_every_instance_within_*``,   our solver against ``analyze_power_grid``  Grid model, "Agreement"; design review
+``test_worst_drop_within_*``        on the case of ``tests/cases/grid`` fed    D3
+                                    through one 80 um span a net, at ten
+                                    times its power: every instance within
+                                    0.5 mV, worst within 5%
+==================================  =========================================  ========================================
+
+The agreement test builds the case block itself (0.3 s) and runs
+``analyze_power_grid`` through its own script,
+``tests/cases/agreement/psm.tcl``, not through the package, with feed squares
+made as the Grid model document says the judge makes them. At the case's own
+power the worst drop is under 0.5 mV, so no difference could fail the
+instance bound, and the test runs at ten times that power. There the worst
+drops were 4.432 mV (ours) and 4.427 mV (OpenROAD) on VDD, 4.145 and 4.123
+mV on VSS, with the largest instance difference 0.038 mV.
+
+Selection
+---------
+
+The selection tests run the real selector, grid and solver on hand-made
+networks, with track maps that offer a fixed list of candidates and a timing
+guard that admits everything, both through the interfaces of the Code
+structure document.
+
+==================================  =========================================  ========================================
+Test                                Pins                                       Source
+==================================  =========================================  ========================================
+``test_d2_*``                       a 13.5 mV start under a 59 mV budget: a    Hot spots and selection, "Working
+                                    20 mV target flags nothing, 0.70 of the    targets"; design review D2
+                                    start (9.45 mV) flags the cell, and the
+                                    budget caps a share above it
+``test_tile_size*``,                the tile is the largest median strap gap   Hot spots and selection, "Tiles and
+``test_hot_spots_join_at_corners``  (100 um here, 75.6 um with no gap), cut    hot spots"
+                                    back to the core; tiles that touch at a
+                                    corner form one hot spot
+``test_current_hot_spot``,          a rail 1% over its limit is a hot spot of  Hot spots and selection, "Tiles and
+``test_no_current_hot_spot_*``      its own, 1% under it is not                hot spots"
+``test_d6_causes``,                 feed and mesh split by the region, shares  Hot spots and selection, "Causes"
+``test_split_guard_*``              that add up, and both guards of the split
+                                    (a wrong adjoint, a foreign solution)
+``test_d6_closes_only_on_*``        a parallel TopMetal2 strap credited 10.27  Hot spots and selection, "Ranking";
+                                    mV at first order cuts the drop from       design review D6
+                                    10.54 to 5.44 mV, over the 4.74 mV
+                                    target, so the hot spot is left, not
+                                    closed
+``test_r1_*``                       a strap that cures m_a (11.50 to 7.00 mV)  Hot spots and selection, "Selection",
+                                    is refused when it takes m_b from 1.05 to  step 4; design review R1
+                                    3.01 mV over a 2.5 mV budget, or, at 19
+                                    times the load, m_b's vias from 3.8 to
+                                    10.2 mA over 10 mA; with a loose budget
+                                    it is taken, and when m_b only crosses
+                                    its working target, J is taken and m_b's
+                                    tile joins the hot spot
+``test_d9_dependants``              removing a strap removes the two that      Hot spots and selection, "Removal";
+                                    land on it, releases and uncharges all     design review D9
+                                    three, solves again and leaves the hot
+                                    spot with the removal reason
+``test_r2_removal_until_clean``     with the real guard reporting one more     Hot spots and selection, "The fix
+                                    offender in each of the first four         pass"; design review R2
+                                    rounds, fix goes on past the third round   (``needs_build``)
+                                    until a check is clean, writes none of
+                                    the offenders, and its drop after the
+                                    pass is that of ``analyze`` on the
+                                    written database
+==================================  =========================================  ========================================
+
+Timing
+------
+
+==================================  =========================================  ========================================
+Test                                Pins                                       Source
+==================================  =========================================  ========================================
+``test_floors_*``                   min(start slack, guard + max(0, WNS)) in   Timing guard, "Floors"
+                                    passing and failing views
+``test_d1_*``                       six 5 ps nets on one path are refused      Timing guard, "Test cases"; design
+                                    together, and one at a time at the third   review D1
+``test_d7_*``                       a strap over a clock net is refused for    Timing guard, "Test cases"; design
+                                    the hold endpoint it captures, and         review D7
+                                    charged to every linked endpoint in every
+                                    view
+``test_cap_margin_*``,              capacitance and slew margins at both       Timing guard, "Admission"; design
+``test_d7_slew_margin``,            corners, scaled by 1.12 and 0.88, and      review D8
+``test_margins_add_up``             adding up over candidates
+``test_horizon``                    no net takes more than 50 ps between       Timing guard, "Admission"
+                                    retimes
+``test_derates_*``                  exactly 5% early and late on cell and net  Timing guard, "Views"
+                                    delays
+``test_check_of_start_is_clean``    the check of the start database itself     Timing guard, "Check loop"
+                                    finds no endpoint below its floor          (``needs_build``)
+``test_unknown_corner_refused``,    fix refuses a corner named neither slow    Timing guard, "Views" and "Parasitics";
+``test_sdc_without_derate_*``       nor fast and an SDC without the derates,   Inputs, "Checks against the
+                                    with one line and nothing written, and     database" (``needs_build``)
+                                    ``check`` refuses them as well
+==================================  =========================================  ========================================
+
+Free tracks and change list
+---------------------------
+
+==================================  =========================================  ========================================
+Test                                Pins                                       Source
+==================================  =========================================  ========================================
+``test_strap_spacing``              which TopMetal1 tracks are free beside a   Free tracks, "Track maps"
+                                    signal wire, a strap of the other net and
+                                    a clock wire
+``test_keepout_wider_*``            a 4 um keep-out around a clock wire        Free tracks, "Track maps"
+``test_strap_vias``                 a TopVia2 array of 2 by 1 cuts             Free tracks, "Vias"
+``test_stack_under_strap``          Via1 to Via4 as 1 by 5, two TopVia1 cuts   Free tracks, "Via stacks"
+``test_claim_*``                    a claim refuses a neighbour 80 nm away     Free tracks, "Claims"
+                                    and frees it on release
+``test_dependant_*``                a Metal5 strap depends on the TopMetal1    Free tracks, "Claims"; design review D9
+                                    strap it lands on, and its via is
+                                    reported after that strap is released
+``test_short_*`` and others         rules pass faults: short, via in the air,  Free tracks, "Rules pass"
+                                    keep-out, table spacing, density, grid,
+                                    adjacent cuts
+``test_document``,                  the change list's fields, round trip,      Data formats, "Change list"
+``test_round_trip``,                header hashes, refusals
+``test_header_*``,
+``test_read_refuses``
+``test_apply_refuses_*``            a list made for another database gives     Data formats, "Change list"
+                                    status 2, one line, and nothing written
+``test_replay_matches_fix``         replaying fix's list on the start gives    Free tracks, "Replay" (``needs_build``)
+                                    the same SPECIALNETS in DEF
+``test_replay_refuses_shape``       a signal net, a missing layer, a cut       Free tracks, "Replay" (``needs_build``)
+                                    layer between other metals
+``test_fix_report``                 the report's sections and hot spot keys,   Data formats, "Report" and "Exit
+                                    status against exit status, a reason for   status"; Hot spots and selection,
+                                    every hot spot left, the steps and the     "Report" (``needs_build``)
+                                    output folder
+==================================  =========================================  ========================================
+
+Seen to fail
+------------
+
+Each test file was run on a scratch copy in ``build/tests/mutants`` with one
+expectation or input broken, and failed as it should:
+
+==================  ==================================================  ================================
+File                Change                                              Result
+==================  ==================================================  ================================
+test_config.py      the base configuration's SRAM budget set to 70 mV   20 failed (0 before)
+test_config.py      the over-limit budget case set to 59.5 mV            1 failed (0 before)
+test_padplan.py     VDD_T moved one slot left in the worked plan         3 failed (1 before)
+test_padplan.py     ``T0 [d] [c]`` made a legal pad                      3 failed (1 before)
+test_feeds.py       the top VDD ring wire moved up 1 um                  3 failed (0 before)
+test_power_spef.py  a negative power made positive                       1 failed (0 before)
+test_grid.py        the strap rail widened to 2 um                       14 failed (8 before)
+test_grid.py        u_a's pin moved 10 um along its rail                 1 failed (0 before)
+test_lef.py         Metal2 pitch expected at 420                         1 failed (0 before)
+test_agreement.py   OpenROAD given 1.2 times the power                   4 failed (0 before)
+test_selection.py   the share target expected at 9.0 mV                  1 failed (0 before)
+test_timing.py      the D1 floor expected at 20 ps                       2 failed (1 before)
+test_tracks.py      the signal wire n1 widened 4 um to the left          2 failed (0 before)
+test_tracks.py      the stack's lower vias expected as 1 by 4            1 failed (0 before)
+test_tracks.py      the adjacent-cut array spaced at 0.30 um             1 failed (0 before)
+test_changes.py     the strap rectangle expected 0.2 um narrower         2 failed (1 before)
+test_cli.py         ``--help`` given as a usage fault                    1 failed (0 before)
+test_selection.py   m_b's tight budget raised to 3.5 mV                  1 failed (0 before)
+test_selection.py   the D6 target share raised to 0.60                   1 failed (0 before)
+test_selection.py   S4's dependence on S3 dropped                        1 failed (0 before)
+test_selection.py   the crossing case's share raised to 0.30             1 failed (0 before)
+test_fix.py         drop after the pass compared with the drop before    1 failed (0 before)
+test_changes.py     the Metal9 wire of a refused list made TopMetal1     1 failed (0 before)
+test_padplan.py     the outline test's plan left as the block's own      1 failed (0 before)
+test_fix.py         the clock cut to 1.5 ns after the start views        1 failed (0 before)
+==================  ==================================================  ================================
+
+The ``needs_build`` tests were also run on a scratch copy whose built block
+was the flow's gcd design (with a power table whose names carry the
+database's escapes, and two SDCs with a 10 ns clock so that timing admits a
+strap). Of the fifteen written by then, thirteen passed there, and two
+failed only at the ``check`` step noted below. The replay gave identical
+SPECIALNETS, and the R2 run injected four offenders, went to five timing
+rounds and left the hot spot of the last with the removal reason. The last
+four rows of the table above were seen on that copy.
+
+Failing now
+-----------
+
+Every test that needs no build passes against the code as it stands. The
+``needs_build`` tests were run once on the reduced memory controller (its
+start was rebuilt by the flow while they ran, so they saw two versions of
+it), on two cores, in 51 minutes. Twelve passed and three failed:
+
+* ``test_replay_matches_fix``: the fix pass wrote no shape, so there was
+  nothing to replay. Its report leaves both hot spots (VDD at 5.59 mV and VSS
+  at 3.58 mV against targets of 3.91 and 2.51 mV) with the reason that their
+  candidates were removed after the timing check on the written result. This
+  is the state of the tool on that block, not a fault of the test.
+* ``test_unknown_corner_refused`` and ``test_sdc_without_derate_refused``,
+  at their last step. ``fix`` refuses both inputs with one line and writes
+  nothing, but only after the dump and both solves, and ``pardalote check``
+  passes them ("inputs are consistent"). The Inputs document's list of
+  checks has neither the corner names nor the derates, while ``check`` is
+  meant to read and check every input before any step runs. This is a gap
+  between the Inputs and Timing guard documents, and in the code.
+
+``test_check_of_start_is_clean``, added after that run, passed on the
+reduced block alone in 2.5 minutes.

@@ -1,0 +1,118 @@
+import json
+from argparse import Namespace
+
+import pytest
+
+from conftest import assert_refused, assert_refused_late, built, built_config, relocated_config, run_pardalote
+from pardalote import fix, timing
+
+
+def change_list(folder):
+    return json.loads((folder / "changes.json").read_text())
+
+
+# Removal after the third timing round (R2)
+# The guard is the real one, except that its check also reports the first
+# candidate still taken as below its floor, in each of the first four
+# rounds. Rounds one to three rework the hot spots of what they remove. The
+# fourth removes without rework, and must be followed by further checks
+# until one is clean. The grid is then solved again, so the report's drop
+# after the pass is the drop of the written database.
+
+class LateOffenders(timing.Guard):
+    injected = []
+
+    def verify(self, odb, candidates):
+        found = set(super().verify(odb, candidates))
+        taken = sorted(candidate.id for candidate in candidates)
+        if len(type(self).injected) < 4 and taken:
+            type(self).injected.append(taken[0])
+            found.add(taken[0])
+        return sorted(found)
+
+
+@pytest.mark.needs_build
+def test_r2_removal_until_clean(tmp_path, monkeypatch):
+    config = built_config("memctl_small")
+    start = built("memctl_small")
+    LateOffenders.injected = []
+    monkeypatch.setattr(timing, "Guard", LateOffenders)
+    out = tmp_path / "fix"
+
+    status = fix.main(Namespace(config=str(config), out=str(out)))
+
+    assert status in (0, 3)
+    report = json.loads((out / "report.json").read_text())
+    assert LateOffenders.injected, "fix took no candidate, so nothing could be removed"
+    assert report["timing_rounds"] >= len(LateOffenders.injected) + 1
+    written = {shape["candidate"] for shape in change_list(out)["shapes"]}
+    assert not written & set(LateOffenders.injected)
+    if len(LateOffenders.injected) == 4:
+        reasons = [spot.get("reason", "") for spot in report["hotspots"]]
+        assert "its candidates were removed after the timing check on the written result" in reasons
+
+    # The written database, analyzed afresh, shows the drop that the report gives after the pass.
+    copy = relocated_config(config, tmp_path, odb=out / "result.odb")
+    result = run_pardalote("analyze", copy, "--out", tmp_path / "again", timeout=1800)
+    assert result.returncode in (0, 3), result.stderr
+    again = json.loads((tmp_path / "again" / "report.json").read_text())
+    for net, worst in report["worst"].items():
+        assert again["worst"][net]["before_mv"] == pytest.approx(worst["after_mv"], abs=2e-4), net
+    assert start.exists()
+
+
+# Timing inputs refused by the pass
+
+@pytest.mark.needs_build
+def test_unknown_corner_refused(tmp_path):
+    # Sign-off scales capacitance by 1.12 at slow and 0.88 at fast; a third name has no scale.
+    config = built_config("memctl_small")
+    copy = relocated_config(config, tmp_path)
+    text = copy.read_text()
+    assert "[corner.fast]" in text
+    copy.write_text(text.replace("[corner.fast]", "[corner.typical]"))
+    out = tmp_path / "fix"
+    result = run_pardalote("fix", copy, "--out", out, timeout=1800)
+    assert_refused_late(result, copy, out, "typical")
+
+    # check reads every input, so it refuses the same configuration.
+    assert_refused(run_pardalote("check", copy), copy, "typical")
+
+
+@pytest.mark.needs_build
+def test_sdc_without_derate_refused(tmp_path):
+    from pardalote import config as config_module
+    config = built_config("memctl_small")
+    sdc = config_module.load(config).modes[0].sdc
+    stripped = tmp_path / "no_derate.sdc"
+    lines = open(sdc).read().splitlines(keepends=True)
+    kept = [line for line in lines if not line.lstrip().startswith("set_timing_derate")]
+    assert len(kept) < len(lines), f"{sdc} sets no derate to take out"
+    stripped.write_text("".join(kept))
+    copy = relocated_config(config, tmp_path, sdc=stripped)
+    out = tmp_path / "fix"
+    result = run_pardalote("fix", copy, "--out", out, timeout=1800)
+    assert_refused_late(result, stripped, out, "derate")
+
+    # check reads every input, so it refuses the same configuration.
+    assert_refused(run_pardalote("check", copy), stripped, "derate")
+
+
+# The check on the unchanged start
+# Start views and check are extracted and timed the same way, so the check of
+# the start database itself, with no candidate taken, finds no endpoint below
+# its floor.
+
+@pytest.mark.needs_build
+def test_check_of_start_is_clean(tmp_path):
+    from pardalote import config as config_module
+    from pardalote import dump as dump_module
+    config = config_module.load(built_config("memctl_small"))
+    dump_module.write(config, tmp_path / "dump")
+    dump = dump_module.read(tmp_path / "dump")
+    guard = timing.Guard(config, dump, tmp_path / "timing")
+    assert list(guard.verify(config.block.odb, [])) == []
+    below = sorted((tmp_path / "timing").glob("verify-*/below.tsv"))
+    assert below, "the check wrote no below.tsv"
+    rows = [line for line in below[-1].read_text().splitlines()[1:] if line.strip()]
+    assert rows == [], f"{len(rows)} rows below their floors on the start, first {rows[:2]}"

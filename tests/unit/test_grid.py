@@ -1,0 +1,331 @@
+import shutil
+
+import numpy as np
+import pytest
+
+from conftest import CASES
+from pardalote import dump as dump_module
+from pardalote import grid as grid_module
+from pardalote import lef
+from pardalote import solve as solve_module
+from pardalote.errors import InputError
+from pardalote.shapes import Wire
+
+DUMPS = CASES / "dumps"
+
+
+@pytest.fixture(scope="module")
+def tech(tech_lef):
+    return lef.read_tech(str(tech_lef))
+
+
+def network(tech, folder, feed, current, net="VDD"):
+    dump = dump_module.read(str(folder))
+    grid = grid_module.build(tech, dump, net, [feed], current)
+    return grid, solve_module.solve(grid)
+
+
+def over_limit(solution):
+    flags = np.asarray(solution.over_limit)
+    if flags.dtype == bool:
+        return set(np.nonzero(flags)[0].tolist())
+    return set(flags.tolist())
+
+
+def edges_of(grid, match):
+    shapes = [index for index, shape in enumerate(grid.shapes) if match(shape)]
+    assert len(shapes) == 1, f"{len(shapes)} shapes match"
+    return np.nonzero(np.asarray(grid.edge_shape) == shapes[0])[0]
+
+
+def edit_rows(source, target, file, edit):
+    shutil.copytree(source, target)
+    path = target / file
+    path.write_text("".join(edit(line) for line in path.read_text().splitlines(keepends=True)))
+    return target
+
+
+# Single strap
+# strap: a 10,000 um by 1 um Metal1 rail, fed at its left end (x = 0), with
+# one inverter whose VDD pin covers the last 0.2 um at the right end. Metal1
+# is built as the judge builds it: the rail is one rectangle, with nodes at
+# its centre, at the centre of the feed square (as wide as the rail, pushed
+# inside it, so at x = 0.5 um) and at the pin's centre (x = 9999.9 um).
+# R = 0.135 x 9999.4 / 1 = 1349.92 ohm, and at 10 uA the drop is 13.4992 mV.
+
+STRAP_FEED = ("Metal1", 0, 50500)
+
+
+def test_strap_drop(tech):
+    grid, solution = network(tech, DUMPS / "strap", STRAP_FEED, {"u1": 10e-6})
+    assert solution.inst_drop["u1"] == pytest.approx(13.4992e-3, rel=1e-4)
+    assert np.nanmax(solution.drop) == pytest.approx(13.4992e-3, rel=1e-4)
+
+
+def test_strap_drop_is_linear(tech):
+    _, low = network(tech, DUMPS / "strap", STRAP_FEED, {"u1": 10e-6})
+    _, high = network(tech, DUMPS / "strap", STRAP_FEED, {"u1": 30e-6})
+    assert high.inst_drop["u1"] == pytest.approx(3 * low.inst_drop["u1"], rel=1e-9)
+
+
+def test_strap_ground_net(tech, tmp_path):
+    # The same rail as VSS: the drop (a rise above 0 V) is positive and alike.
+    folder = tmp_path / "vss"
+    shutil.copytree(DUMPS / "strap", folder)
+    for name in ["pg.tsv", "insts.tsv"]:
+        path = folder / name
+        path.write_text(path.read_text().replace("\tVDD\t", "\tVSS\t"))
+    _, solution = network(tech, folder, STRAP_FEED, {"u1": 10e-6}, net="VSS")
+    assert solution.inst_drop["u1"] == pytest.approx(13.4992e-3, rel=1e-4)
+
+
+def test_strap_on_metal4_with_macro(tech, tmp_path):
+    # Metal4 at 0.103 ohm a square, with a macro's pin as the load: the pin's
+    # node is its centre, so R = 0.103 x 9999.4 = 1029.94 ohm, 10.2994 mV.
+    def to_metal4(line):
+        line = line.replace("Metal1", "Metal4").replace("FOLLOWPIN", "STRIPE")
+        return line.replace("sg13g2_inv_1\tcore", "RM_IHPSG13_1P_256x32_c2_bm_bist\tblock")
+    folder = edit_rows(DUMPS / "strap", tmp_path / "metal4", "pg.tsv", to_metal4)
+    path = folder / "insts.tsv"
+    path.write_text("".join(to_metal4(line) for line in path.read_text().splitlines(keepends=True)))
+    _, solution = network(tech, folder, ("Metal4", 0, 50500), {"u1": 10e-6})
+    assert solution.inst_drop["u1"] == pytest.approx(10.2994e-3, rel=1e-4)
+
+
+# Two parallel straps
+# parallel: Metal1 straps 1 um and 3 um wide, from x = 10 to 10,030 um,
+# joined at both ends by 20 x 20 um Metal1 blocks. Metal1 is cut into
+# rectangles where its cross-section changes, at x = 20 and 10,020 um, so
+# the straps are two rectangles 10,000 um long that meet the blocks at nodes
+# in the middle of their common edges. The feed square (20 um, the left
+# block's width) holds the left block. R1 = 0.135 x 10,000 = 1350 ohm, R3 =
+# 450 ohm, together 0.135 x 10,000 / 4 = 337.5 ohm. In the right block the
+# current runs 6, 10 and 6 um across a 20 um rectangle to the pin, another
+# 0.108 ohm. At 10 uA the drop is 3.376 mV, and the narrow strap carries a
+# quarter of the current.
+
+PARALLEL_FEED = ("Metal1", 5000, 56000)
+
+
+def test_parallel_drop(tech):
+    grid, solution = network(tech, DUMPS / "parallel", PARALLEL_FEED, {"u1": 10e-6})
+    assert solution.inst_drop["u1"] == pytest.approx(3.376e-3, rel=5e-4)
+
+
+def test_parallel_split(tech):
+    grid, solution = network(tech, DUMPS / "parallel", PARALLEL_FEED, {"u1": 10e-6})
+    narrow = edges_of(grid, lambda shape: getattr(shape, "y1", None) == 45000)
+    wide = edges_of(grid, lambda shape: getattr(shape, "y1", None) == 50000)
+    current = np.abs(np.asarray(solution.current))
+    assert current[narrow].max() == pytest.approx(2.5e-6, rel=1e-2)
+    assert current[wide].max() == pytest.approx(7.5e-6, rel=1e-2)
+
+
+# Via arrays
+# via: a Metal2 plate fed at the via's centre, a Via1 array of n cuts, and an
+# inverter pin at the same centre on a Metal1 pad. Only the via lies between
+# feed and load, so R = 20 / n ohm. At 100 uA: 2 mV, 1 mV, 0.5 mV, 0.222 mV.
+
+VIA_FEED = ("Metal2", 10000, 10000)
+
+
+def via_with_cuts(tmp_path, cuts):
+    def set_cuts(line):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "V":
+            fields[7] = str(cuts)
+        return "\t".join(fields) + "\n"
+    return edit_rows(DUMPS / "via", tmp_path / f"via{cuts}", "pg.tsv", set_cuts)
+
+
+@pytest.mark.parametrize("cuts", [1, 2, 4, 9])
+def test_via_array_drop(tech, tmp_path, cuts):
+    _, solution = network(tech, via_with_cuts(tmp_path, cuts), VIA_FEED, {"u1": 100e-6})
+    assert solution.inst_drop["u1"] == pytest.approx(100e-6 * 20 / cuts, rel=1e-3)
+
+
+def test_via_cause_is_stack(tech):
+    grid, solution = network(tech, DUMPS / "via", VIA_FEED, {"u1": 100e-6})
+    node = int(np.nanargmax(solution.drop))
+    shares = solve_module.cause_shares(grid, solution, node)
+    assert shares["stack"] == pytest.approx(0.5e-3, rel=1e-3)
+    assert sum(shares.values()) == pytest.approx(solution.drop[node], rel=1e-9)
+
+
+# Current against the limit
+# A 1 um Metal1 wire may carry 1 mA, a Metal4 wire 2 mA, and a Via1 array
+# 0.4 mA a cut. Each is loaded 1% under and 1% over.
+
+@pytest.mark.parametrize("current, over", [(0.99e-3, False), (1.01e-3, True)])
+def test_wire_limit(tech, current, over):
+    grid, solution = network(tech, DUMPS / "strap", STRAP_FEED, {"u1": current})
+    rail = edges_of(grid, lambda shape: getattr(shape, "layer", None) == "Metal1"
+                    and getattr(shape, "x2", None) == 10000000)
+    assert np.asarray(grid.edge_limit)[rail] == pytest.approx(1e-3, rel=1e-6)
+    flagged = over_limit(solution) & set(rail.tolist())
+    assert bool(flagged) == over
+
+
+@pytest.mark.parametrize("current, over", [(0.79e-3, False), (0.81e-3, True)])
+def test_via_limit(tech, tmp_path, current, over):
+    grid, solution = network(tech, via_with_cuts(tmp_path, 2), VIA_FEED, {"u1": current})
+    via = edges_of(grid, lambda shape: getattr(shape, "cut_layer", None) == "Via1")
+    assert np.asarray(grid.edge_limit)[via] == pytest.approx(0.8e-3, rel=1e-6)
+    assert bool(over_limit(solution) & set(via.tolist())) == over
+
+
+# Adjoint
+# The adjoint of the load node is its driving-point resistance, and the edge
+# terms g (la_i - la_j)(v_i - v_j) add up to the node's drop.
+
+def test_adjoint_strap(tech):
+    grid, solution = network(tech, DUMPS / "strap", STRAP_FEED, {"u1": 10e-6})
+    node = int(np.nanargmax(solution.drop))
+    la = np.asarray(solve_module.adjoint(grid, node))
+    assert la[node] == pytest.approx(1350.0, rel=5e-3)
+    assert solution.drop[node] == pytest.approx(10e-6 * la[node], rel=1e-9)
+
+
+@pytest.mark.parametrize("case, feed", [("parallel", PARALLEL_FEED), ("strap", STRAP_FEED),
+                                        ("via", VIA_FEED)])
+def test_cause_shares_sum(tech, case, feed):
+    grid, solution = network(tech, DUMPS / case, feed, {"u1": 10e-6})
+    for node in np.nonzero(np.nan_to_num(np.asarray(solution.drop)) > 0)[0][:20]:
+        shares = solve_module.cause_shares(grid, solution, int(node))
+        assert set(shares) == set(grid_module.GROUPS)
+        assert sum(shares.values()) == pytest.approx(solution.drop[node], rel=1e-6)
+
+
+# Adding shapes
+# A third Metal1 strap, 3 um wide, between the parallel network's blocks:
+# R = 0.135 x 10,000 / (1 + 3 + 3) = 192.86 ohm, and with the right block
+# 1.930 mV at 10 uA. The network it was added to is left as it was, and a
+# fresh build with the strap in the dump gives the same drop within 2e-8 V.
+
+def test_add_parallel_strap(tech):
+    grid, before = network(tech, DUMPS / "parallel", PARALLEL_FEED, {"u1": 10e-6})
+    added = grid.add([Wire("VDD", "Metal1", 10000, 55000, 10030000, 58000)])
+    after = solve_module.solve(added)
+    assert after.inst_drop["u1"] == pytest.approx(1.930e-3, rel=5e-4)
+    assert solve_module.solve(grid).inst_drop["u1"] == pytest.approx(before.inst_drop["u1"], rel=1e-12)
+
+
+def test_add_matches_fresh_build(tech, tmp_path):
+    strap = Wire("VDD", "Metal1", 10000, 55000, 10030000, 58000)
+    grid, _ = network(tech, DUMPS / "parallel", PARALLEL_FEED, {"u1": 10e-6})
+    added = solve_module.solve(grid.add([strap]))
+
+    folder = tmp_path / "fresh"
+    shutil.copytree(DUMPS / "parallel", folder)
+    with open(folder / "pg.tsv", "a") as stream:
+        stream.write("W\tVDD\tMetal1\t10000\t55000\t10030000\t58000\tSTRIPE\n")
+    _, fresh = network(tech, folder, PARALLEL_FEED, {"u1": 10e-6})
+    assert added.inst_drop["u1"] == pytest.approx(fresh.inst_drop["u1"], abs=2e-8)
+
+
+# Via rows with their array
+# The dump may give a via's rows, columns and gaps after the cut height.
+
+@pytest.mark.parametrize("rows, cols", [(1, 1), (1, 2), (2, 2), (3, 3)])
+def test_via_array_with_shape(tech, tmp_path, rows, cols):
+    def set_array(line):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "V":
+            fields[7] = str(rows * cols)
+            fields = fields[:18] + [str(rows), str(cols), "220", "220"]
+        return "\t".join(fields) + "\n"
+    folder = edit_rows(DUMPS / "via", tmp_path / "array", "pg.tsv", set_array)
+    _, solution = network(tech, folder, VIA_FEED, {"u1": 100e-6})
+    assert solution.inst_drop["u1"] == pytest.approx(100e-6 * 20 / (rows * cols), rel=1e-3)
+
+
+# Open grid and bad feeds
+
+def test_floating_instance(tech, tmp_path):
+    # A second rail with its own cell and no path to the feed.
+    folder = tmp_path / "open"
+    shutil.copytree(DUMPS / "strap", folder)
+    with open(folder / "pg.tsv", "a") as stream:
+        stream.write("W\tVDD\tMetal1\t0\t80000\t1000000\t81000\tFOLLOWPIN\n")
+    with open(folder / "insts.tsv", "a") as stream:
+        stream.write("I\tu2\tsg13g2_inv_1\tcore\t500000\t77220\t500200\t81000\tR0\tPLACED\n")
+        stream.write("P\tu2\tVDD\tMetal1\t500000\t80000\t500200\t81000\n")
+    grid, solution = network(tech, folder, STRAP_FEED, {"u1": 10e-6, "u2": 10e-6})
+    assert "u2" in grid.unconnected
+    assert "u2" in solution.unconnected
+    assert "u2" not in solution.inst_drop
+    assert solution.inst_drop["u1"] == pytest.approx(13.4992e-3, rel=1e-4)
+    assert np.isnan(np.asarray(solution.drop)[np.asarray(grid.floating, dtype=bool)]).all() \
+        if np.asarray(grid.floating).dtype == bool else \
+        np.isnan(np.asarray(solution.drop)[np.asarray(grid.floating)]).all()
+
+
+def test_feed_on_no_wire(tech):
+    dump = dump_module.read(str(DUMPS / "strap"))
+    with pytest.raises(InputError):
+        grid_module.build(tech, dump, "VDD", [("Metal2", 0, 50500)], {"u1": 10e-6})
+    with pytest.raises(InputError):
+        grid_module.build(tech, dump, "VDD", [("Metal1", 0, 70000)], {"u1": 10e-6})
+
+
+def test_instance_without_pin(tech, tmp_path):
+    # u3 has a VSS pin and none on VDD: its current is not drawn from VDD.
+    folder = tmp_path / "nopin"
+    shutil.copytree(DUMPS / "strap", folder)
+    with open(folder / "insts.tsv", "a") as stream:
+        stream.write("I\tu3\tsg13g2_inv_1\tcore\t500000\t47220\t500200\t51000\tR0\tPLACED\n")
+        stream.write("P\tu3\tVSS\tMetal1\t500000\t47220\t500200\t47660\n")
+    grid, _ = network(tech, folder, STRAP_FEED, {"u1": 10e-6, "u3": 5e-6})
+    assert "u3" in grid.model.missing
+    assert float(np.sum(grid.load)) == pytest.approx(10e-6, rel=1e-12)
+
+
+def test_adjoint_zero_at_feeds(tech):
+    grid, solution = network(tech, DUMPS / "parallel", PARALLEL_FEED, {"u1": 10e-6})
+    node = int(np.nanargmax(solution.drop))
+    la = np.asarray(solve_module.adjoint(grid, node))
+    assert len(grid.fixed) >= 2
+    assert np.all(la[np.asarray(grid.fixed)] == 0)
+    assert np.all(la[np.isfinite(la)] >= 0)
+
+
+# A strap that raises another cell's drop
+# r1: two 10,000 um Metal1 rails, each fed at its left end, with u_b (2 uA)
+# at the right end of the lower one and u_a (10 uA) at the right end of the
+# upper one. Apart they see 2.70 and 13.50 mV. A 1 um Metal1 strap joins the
+# right ends, 100 um apart (13.5 ohm), so with R = 1350 ohm a rail, g = 1/R
+# and s = 1/13.5:
+#   (g + s) vb - s va = 2 uA,  -s vb + (g + s) va = 10 uA
+#   vb + va = 12 uA / g = 16.2 mV,  va - vb = 8 uA / (g + 2s) = 0.054 mV
+# so va = 8.127 mV and vb = 8.073 mV: the strap cures u_a and triples u_b.
+# Cut into rectangles, the rails end at x = 9999 um and the pins move onto
+# the joints within 0.9 um, which changes R by under 0.01%.
+
+R1_FEEDS = [("Metal1", 0, 50500), ("Metal1", 0, 150500)]
+R1_CURRENT = {"u_a": 10e-6, "u_b": 2e-6}
+
+
+def test_strap_can_raise_another_drop(tech):
+    dump = dump_module.read(str(DUMPS / "r1"))
+    grid = grid_module.build(tech, dump, "VDD", R1_FEEDS, R1_CURRENT)
+    before = solve_module.solve(grid)
+    assert before.inst_drop["u_a"] == pytest.approx(13.4992e-3, rel=1e-3)
+    assert before.inst_drop["u_b"] == pytest.approx(2.6998e-3, rel=1e-3)
+
+    after = solve_module.solve(grid.add([Wire("VDD", "Metal1", 9999000, 50000, 10000000, 151000)]))
+    assert after.inst_drop["u_a"] == pytest.approx(8.127e-3, rel=2e-3)
+    assert after.inst_drop["u_b"] == pytest.approx(8.073e-3, rel=2e-3)
+
+
+@pytest.mark.parametrize("status", ["NONE", "UNPLACED", "SUGGESTED"])
+def test_unplaced_instance_left_out(tech, tmp_path, status):
+    # An unplaced cell on the rail draws nothing and has no drop.
+    folder = tmp_path / "unplaced"
+    shutil.copytree(DUMPS / "strap", folder)
+    with open(folder / "insts.tsv", "a") as stream:
+        stream.write(f"I\tu4\tsg13g2_inv_1\tcore\t5000000\t47220\t5000200\t51000\tR0\t{status}\n")
+        stream.write("P\tu4\tVDD\tMetal1\t5000000\t50000\t5000200\t51000\n")
+    grid, solution = network(tech, folder, STRAP_FEED, {"u1": 10e-6, "u4": 10e-6})
+    assert "u4" not in solution.inst_drop
+    assert solution.inst_drop["u1"] == pytest.approx(13.4992e-3, rel=1e-4)
+    assert float(np.sum(grid.load)) == pytest.approx(10e-6, rel=1e-12)

@@ -1,0 +1,251 @@
+import math
+
+import numpy as np
+import pytest
+
+from pardalote import timing
+from pardalote.errors import InputError
+
+PS = 1e-3     # ns
+FF = 1e-3     # pF
+
+
+def view(mode, corner, check, slacks, guard=10 * PS, links=()):
+    names = list(slacks)
+    slack = np.array([slacks[name] for name in names], dtype=float)
+    result = timing.View(mode, corner, check, names, slack, timing.floors(slack, guard))
+    for endpoint, nets in links:
+        result.link(endpoint, nets)
+    result.freeze()
+    return result
+
+
+# Floors
+# floor = min(start slack, guard + max(0, start WNS)), one view at a time.
+
+def test_floors_passing_view():
+    # Guard 10 ps, WNS +15 ps: the worst endpoint keeps 15 ps, the others may
+    # fall to 25 ps.
+    floor = timing.floors([15 * PS, 35 * PS, 100 * PS, 25 * PS], 10 * PS)
+    assert floor == pytest.approx([15 * PS, 25 * PS, 25 * PS, 25 * PS])
+
+
+def test_floors_failing_view():
+    # WNS -20 ps: failing endpoints keep their slack, and the rest may fall to
+    # the guard above zero.
+    floor = timing.floors([-20 * PS, -5 * PS, 3 * PS, 40 * PS], 10 * PS)
+    assert floor == pytest.approx([-20 * PS, -5 * PS, 3 * PS, 10 * PS])
+
+
+def test_floors_zero_guard():
+    floor = timing.floors([15 * PS, 35 * PS], 0.0)
+    assert floor == pytest.approx([15 * PS, 15 * PS])
+
+
+def test_floors_unconstrained():
+    # An unconstrained endpoint does not set the WNS.
+    floor = timing.floors([math.inf, 15 * PS, 35 * PS], 10 * PS)
+    assert floor[1:] == pytest.approx([15 * PS, 25 * PS])
+
+
+# Several nets on one path (D1)
+# A setup view at the slow corner with wns/D at 15 ps and path/D at 35 ps,
+# guard 10 ps: floors 15 and 25 ps. Six nets n0 to n5 on path/D, 5 ns/pF
+# each, corner scale 1. 1 fF on a net costs 5 ps.
+
+NETS = [f"n{k}" for k in range(6)]
+
+
+def d1_ledger():
+    setup = view("func", "slow", "setup", {"wns/D": 15 * PS, "path/D": 35 * PS},
+                 links=[("path/D", NETS)])
+    nets = {"slow": {net: timing.NetTiming(delay=5.0, transition=0.0) for net in NETS}}
+    return timing.Ledger([setup], nets, scale={"slow": 1.0})
+
+
+def test_d1_floors():
+    setup = d1_ledger().views[0]
+    assert setup.floor == pytest.approx([15 * PS, 25 * PS])
+
+
+@pytest.mark.parametrize("net", NETS)
+def test_d1_one_net_passes(net):
+    admitted, reason = d1_ledger().check({net: 1 * FF})
+    assert admitted, reason
+
+
+def test_d1_six_nets_refused():
+    admitted, reason = d1_ledger().check({net: 1 * FF for net in NETS})
+    assert not admitted
+    assert "path/D" in reason
+    assert "func/slow/setup" in reason
+    assert "wns/D" not in reason
+
+
+def test_d1_charges_add_up():
+    # 35 - 5 = 30, 35 - 10 = 25 (at the floor, so admitted), then 20: refused.
+    ledger = d1_ledger()
+    for k in range(2):
+        admitted, reason = ledger.check({NETS[k]: 1 * FF})
+        assert admitted, reason
+        ledger.commit(k, {NETS[k]: 1 * FF})
+    admitted, reason = ledger.check({NETS[2]: 1 * FF})
+    assert not admitted
+    assert "path/D" in reason
+
+
+def test_d1_remove_takes_charge_back():
+    ledger = d1_ledger()
+    ledger.commit("a", {"n0": 1 * FF})
+    ledger.commit("b", {"n1": 1 * FF})
+    assert not ledger.check({"n2": 1 * FF})[0]
+    ledger.remove("a")
+    assert ledger.check({"n2": 1 * FF})[0]
+
+
+def test_d1_endpoint_without_nets_untouched():
+    # A net that no tracked path of wns/D uses never charges it.
+    setup = view("func", "slow", "setup", {"wns/D": 15 * PS, "other/D": 200 * PS},
+                 links=[("other/D", ["x"])])
+    ledger = timing.Ledger([setup], {"slow": {"x": timing.NetTiming(delay=5.0, transition=0.0)}},
+                           scale={"slow": 1.0})
+    assert ledger.check({"x": 10 * FF})[0]
+
+
+# A strap over a clock net (D7)
+# Hold at the fast corner: r1/D at 20 ps, captured through clk_leaf
+# (2 ns/pF), so its floor is its own slack. Setup at the slow corner: r2/D at
+# 300 ps, launched through clk_leaf, and r3/D at 100 ps, so WNS is 100 ps
+# and r2/D may fall to 110 ps. d1 is the data net of r2/D's path.
+
+def d7_ledger(slew_margin=math.inf):
+    hold = view("func", "fast", "hold", {"r1/D": 20 * PS}, links=[("r1/D", ["clk_leaf"])])
+    setup = view("func", "slow", "setup", {"r2/D": 300 * PS, "r3/D": 100 * PS},
+                 links=[("r2/D", ["clk_leaf", "d1"])])
+    nets = {corner: {"clk_leaf": timing.NetTiming(delay=2.0, transition=0.0),
+                     "d1": timing.NetTiming(delay=2.0, transition=10.0, slew_margin=slew_margin)}
+            for corner in ("fast", "slow")}
+    return timing.Ledger([hold, setup], nets, scale={"fast": 1.0, "slow": 1.0})
+
+
+def test_d7_clock_strap_refused():
+    admitted, reason = d7_ledger().check({"clk_leaf": 1 * FF}, clock_nets={"clk_leaf"})
+    assert not admitted
+    assert "r1/D" in reason
+    assert "func/fast/hold" in reason
+    assert "clk_leaf" in reason
+
+
+def test_d7_data_net_passes():
+    admitted, reason = d7_ledger().check({"d1": 1 * FF}, clock_nets={"clk_leaf"})
+    assert admitted, reason
+
+
+def test_d7_slew_margin():
+    # 10 ns/pF x 1 fF = 10 ps of slew against a 5 ps margin.
+    admitted, reason = d7_ledger(slew_margin=5 * PS).check({"d1": 1 * FF}, clock_nets={"clk_leaf"})
+    assert not admitted
+    assert "d1" in reason
+    # 0.4 fF adds 4 ps, inside the margin.
+    admitted, reason = d7_ledger(slew_margin=5 * PS).check({"d1": 0.4 * FF}, clock_nets={"clk_leaf"})
+    assert admitted, reason
+
+
+def test_d7_clock_charged_in_every_view():
+    # With r1/D given 50 ps of room, the clock strap passes hold and is
+    # charged to the setup endpoint it launches as well.
+    hold = view("func", "fast", "hold", {"r1/D": 20 * PS, "r4/D": 100 * PS}, guard=40 * PS,
+                links=[("r4/D", ["clk_leaf"])])
+    setup = view("func", "slow", "setup", {"r2/D": 300 * PS, "r3/D": 100 * PS},
+                 links=[("r2/D", ["clk_leaf"])])
+    nets = {corner: {"clk_leaf": timing.NetTiming(delay=2.0, transition=0.0)}
+            for corner in ("fast", "slow")}
+    ledger = timing.Ledger([hold, setup], nets, scale={"fast": 1.0, "slow": 1.0})
+    # r4/D: floor min(100, 40 + 20) = 60 ps; 20 fF costs 40 ps, so 60 ps: admitted.
+    assert ledger.check({"clk_leaf": 20 * FF}, clock_nets={"clk_leaf"})[0]
+    ledger.commit("strap", {"clk_leaf": 20 * FF})
+    assert hold.charge[hold.index["r4/D"]] == pytest.approx(40 * PS)
+    assert setup.charge[setup.index["r2/D"]] == pytest.approx(40 * PS)
+    assert setup.charge[setup.index["r3/D"]] == pytest.approx(0)
+    # One more femtofarad takes r4/D below its floor.
+    admitted, reason = ledger.check({"clk_leaf": 1 * FF}, clock_nets={"clk_leaf"})
+    assert not admitted and "r4/D" in reason
+
+
+# Electrical margins (D8)
+# Added load is scaled to the corner: 1.12 at slow and 0.88 at fast.
+
+def margin_ledger(timing_by_corner):
+    views = [view("func", corner, "setup", {"e/D": 1.0}) for corner in timing_by_corner]
+    nets = {corner: {"net": entry} for corner, entry in timing_by_corner.items()}
+    return timing.Ledger(views, nets)
+
+
+def test_cap_margin_scaled_by_corner():
+    # 1 fF nominal is 1.12 fF at slow, over a 1.1 fF margin, and 0.88 fF at fast.
+    ledger = margin_ledger({"slow": timing.NetTiming(0.0, 0.0, cap_margin=1.1 * FF),
+                            "fast": timing.NetTiming(0.0, 0.0, cap_margin=1.1 * FF)})
+    admitted, reason = ledger.check({"net": 1 * FF})
+    assert not admitted and "net" in reason
+    ledger = margin_ledger({"slow": timing.NetTiming(0.0, 0.0, cap_margin=1.2 * FF),
+                            "fast": timing.NetTiming(0.0, 0.0, cap_margin=1.2 * FF)})
+    assert ledger.check({"net": 1 * FF})[0]
+
+
+def test_cap_margin_fast_only():
+    ledger = margin_ledger({"slow": timing.NetTiming(0.0, 0.0, cap_margin=2 * FF),
+                            "fast": timing.NetTiming(0.0, 0.0, cap_margin=0.85 * FF)})
+    assert not ledger.check({"net": 1 * FF})[0]
+
+
+def test_net_over_limit_takes_nothing():
+    ledger = margin_ledger({"slow": timing.NetTiming(0.0, 0.0, slew_margin=-1 * PS)})
+    assert not ledger.check({"net": 0.001 * FF})[0]
+    ledger = margin_ledger({"slow": timing.NetTiming(0.0, 0.0, cap_margin=-0.1 * FF)})
+    assert not ledger.check({"net": 0.001 * FF})[0]
+
+
+def test_margins_add_up():
+    # Two candidates of 0.5 fF each against a 0.8 fF margin at scale 1.
+    views = [view("func", "slow", "setup", {"e/D": 1.0})]
+    ledger = timing.Ledger(views, {"slow": {"net": timing.NetTiming(0.0, 0.0, cap_margin=0.8 * FF)}},
+                           scale={"slow": 1.0})
+    assert ledger.check({"net": 0.5 * FF})[0]
+    ledger.commit(1, {"net": 0.5 * FF})
+    assert not ledger.check({"net": 0.5 * FF})[0]
+
+
+def test_horizon():
+    # No endpoint is linked, but a net may not take more than 50 ps between retimes.
+    views = [view("func", "slow", "setup", {"e/D": 1.0})]
+    nets = {"slow": {"net": timing.NetTiming(delay=10.0, transition=0.0)}}
+    ledger = timing.Ledger(views, nets, scale={"slow": 1.0})
+    assert ledger.check({"net": 4 * FF})[0]          # 40 ps
+    assert not ledger.check({"net": 6 * FF})[0]      # 60 ps
+
+
+# Derates
+# Sign-off times with a 5% derate, early and late, on cell and net delays.
+
+FULL_DERATE = "set_timing_derate -early 0.9500\nset_timing_derate -late 1.0500\n"
+
+
+def test_derates_present():
+    timing.check_derates("create_clock -period 5 [get_ports clk]\n" + FULL_DERATE, "func.sdc")
+    timing.check_derates("set_timing_derate -cell_delay -early 0.9500\n"
+                         "set_timing_derate -net_delay -early 0.9500\n"
+                         "set_timing_derate -cell_delay -late 1.0500\n"
+                         "set_timing_derate -net_delay -late 1.0500\n", "func.sdc")
+
+
+@pytest.mark.parametrize("text, missing", [
+    ("set_timing_derate -early 0.9500\nset_timing_derate -cell_delay -late 1.0500\n", "late net delay"),
+    ("set_timing_derate -late 1.0500\n", "early cell delay"),
+    ("create_clock -period 5 [get_ports clk]\n", "late cell delay"),
+    ("set_timing_derate -early 0.9500\nset_timing_derate -late 1.1000\n", "late"),
+])
+def test_derates_missing(text, missing):
+    with pytest.raises(InputError) as caught:
+        timing.check_derates(text, "build/mode/func.sdc")
+    assert caught.value.path == "build/mode/func.sdc"
+    assert missing in str(caught.value)
