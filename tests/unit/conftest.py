@@ -78,6 +78,12 @@ def fixed_block(tmp_path_factory):
     """One fix pass on the built reduced block: (start database, output folder, result)."""
     start = built("memctl_small")
     config = built_config("memctl_small")
+    # CI has just run this pass; its output folder and status are reused
+    shared = os.environ.get("PARDALOTE_FIXED")
+    if shared:
+        out = Path(shared)
+        status = int((out / "status").read_text())
+        return start, out, subprocess.CompletedProcess(["pardalote", "fix"], status, "", "")
     out = tmp_path_factory.mktemp("fix") / "out"
     result = run_pardalote("fix", config, "--out", out, timeout=3600)
     return start, out, result

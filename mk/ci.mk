@@ -1,0 +1,42 @@
+# What CI runs: unit tests, the reduced memory controller built and judged once,
+# pardalote end to end on it, the project's own checks on the judged result,
+# the tests that need the built block, and the planted faults.
+
+CI_SMALL = $(BUILD)/memctl_small
+CI_JUDGED_START = $(BUILD)/signoff/memctl_small-start
+CI_JUDGED_FIX = $(BUILD)/signoff/memctl_small-fix
+CI_FIX_CHECKS ?= placement,grid,routing,ir,power,frozen,timing
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+.PHONY: ci unit test-built ci-fix ci-judge-fix ci-checks faults
+ci: unit memctl-small memctl-small-judge ci-fix ci-judge-fix ci-checks test-built faults
+
+unit:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit -m "not needs_build"
+
+# The pass writes into fix_pass; the judge reads fix/6_final.odb and its GDS.
+# Exit 3 means hot spots were left above target, which the report lists.
+ci-fix:
+	rm -rf $(CI_SMALL)/fix_pass $(CI_SMALL)/fix
+	status=0; bin/pardalote fix blocks/memctl_small.toml --out $(CI_SMALL)/fix_pass || status=$$?; \
+	  echo $$status > $(CI_SMALL)/fix_pass/status; test $$status -eq 0 -o $$status -eq 3
+	$(PYTHON) checks/fix_report.py $(CI_SMALL)/fix_pass/report.json --modes func bypass
+	mkdir -p $(CI_SMALL)/fix
+	cp $(CI_SMALL)/fix_pass/result.odb $(CI_SMALL)/fix/6_final.odb
+	$(MAKE) --no-print-directory memctl-small-gds ODB=$(CI_SMALL)/fix/6_final.odb OUT=$(CI_SMALL)/fix
+
+ci-judge-fix:
+	signoff run signoff/memctl_small.toml -D result=fix --only $(CI_FIX_CHECKS) --out $(CI_JUDGED_FIX)
+
+ci-checks:
+	$(PYTHON) checks/drop.py $(CI_JUDGED_FIX) blocks/memctl_small.toml
+	$(PYTHON) checks/current.py $(CI_JUDGED_FIX) --lef $(TECH_LEF)
+	$(PYTHON) checks/timing.py $(CI_JUDGED_START) blocks/memctl_small.toml --out $(CI_SMALL)/start_timing.tsv
+	$(PYTHON) checks/timing.py $(CI_JUDGED_FIX) blocks/memctl_small.toml --out $(CI_SMALL)/fix_timing.tsv \
+	  --against $(CI_SMALL)/start_timing.tsv
+
+test-built:
+	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit -m needs_build
+
+faults:
+	$(PYTHON) faults/run.py
