@@ -1,6 +1,7 @@
 """Plant each fault of faults/table.tsv in a copy of the project and run its catch."""
 
 import argparse
+import re
 import os
 import shutil
 import subprocess
@@ -33,7 +34,7 @@ def plant(copy, row):
         raise SystemExit(f"faults: row {row['id']}: line not found in {row['file']}: {row['line']}")
     pattern, replacement = None, None
     for name, _, op_pattern, op_replacement in OPERATORS:
-        if name != row["operator"]:
+        if name != row["operator"] or len(re.findall(op_pattern, row["line"])) <= int(row["occurrence"]):
             continue
         original, new, _ = replace(row["line"], op_pattern, op_replacement, int(row["occurrence"]))
         if original == row["original"] and new == row["replacement"]:

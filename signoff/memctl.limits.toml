@@ -30,6 +30,10 @@ output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
+[[timing.port]]
+name = ["clk_ctl", "clk_mem", "clk_reg", "rst_ctl_n", "rst_mem_n", "rst_reg_n", "bypass"]
+driver = "sg13g2_buf_4"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_ctl_n", "rst_mem_n", "rst_reg_n"]

@@ -166,6 +166,16 @@ def test_wire_limit(tech, current, over):
     assert bool(flagged) == over
 
 
+def test_current_at_limit_is_not_over(tech):
+    # Bar 2 forbids exceeding the limit, so a piece that carries exactly its
+    # 1 mA is not flagged. At 1 mA the rail's first piece does, to the bit.
+    grid, solution = network(tech, DUMPS / "strap", STRAP_FEED, {"u1": 1e-3})
+    current = np.abs(np.asarray(solution.current))
+    at_limit = np.nonzero(current == np.asarray(grid.edge_limit))[0]
+    assert at_limit.size, "no edge carries exactly its limit, so the case no longer pins the boundary"
+    assert not over_limit(solution) & set(at_limit.tolist())
+
+
 @pytest.mark.parametrize("current, over", [(0.79e-3, False), (0.81e-3, True)])
 def test_via_limit(tech, tmp_path, current, over):
     grid, solution = network(tech, via_with_cuts(tmp_path, 2), VIA_FEED, {"u1": current})
