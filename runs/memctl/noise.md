@@ -1,0 +1,28 @@
+# Noise band of an unedited ECO round
+
+A flow that reroutes after an edit moves timing even where nothing was edited, because the detailed router rips up and reroutes nets around its own markers. We measure that motion by running the stock ECO round on the start with no edit at all and judging the result for timing. Whatever the round changes in setup WNS, TNS and hold is the noise band of a rerouting flow. A change in the baseline's timing smaller than this band cannot be told apart from the reroute itself. pardalote reroutes nothing, so its own band is zero.
+
+The round is the same one that the baseline runs after its straps (baseline/straps.tcl without layers): the design's global-route settings from flow/memctl/fastroute.tcl, `global_route -start_incremental`, `global_route -end_incremental`, `detailed_route -droute_end_iter 64`, and `global_connect`. The result goes through the flow's DEF and GDS scripts and a judge run with `--only timing`. Setup and hold WNS and TNS in each mode and corner come from checks/timing.py on the judge's parasitics, against the same figures from the start's own judge run.
+
+```
+make memctl-noise            # build/baseline/memctl/noise/, judge in build/signoff/memctl-noise/
+```
+
+## Full-size memory controller
+
+Not run yet. When this record was written the full-size flow had stopped in its clock-tree step (DPL-0036, detailed placement failed), so there was no start (build/memctl/start/6_final.odb) for the round to run on.
+
+## Reduced block
+
+The same round was run on the reduced block's start while the full one was being built. Its router reported 34 spacing markers after its first pass (28 on Metal1, 6 on Metal2) and none at the end. The judge counts 237,784 um of signal wire and 39,784 vias on the start, and the router counts 237,779 um and 39,783 vias after the round.
+
+| View | Start setup WNS | Change | Start hold WNS | Change |
+|---|---|---|---|---|
+| func, slow | 0.929 | −0.0004 | 0.069 | +0.0019 |
+| func, fast | 3.870 | −0.0005 | 0.134 | +0.0011 |
+| bypass, slow | 0.910 | −0.0001 | 0.087 | +0.0016 |
+| bypass, fast | 3.864 | −0.0007 | 0.118 | −0.0002 |
+
+All figures are in ns, and TNS is zero in every view before and after. On this block the band is under 1 ps of setup and 2 ps of hold. Note that the reduced block has 6,000 placed cells in a core that is 20% used, so its router has little to repair, and the full block's band is expected to be wider.
+
+The same steps are `make memctl-noise-small`, with the result in build/baseline/memctl_small/noise/ and the judge run in build/signoff/memctl_small-noise/.
