@@ -1,0 +1,303 @@
+"""Change list: write, read and replay onto a database."""
+
+import hashlib
+import json
+import os
+import shutil
+import subprocess
+import tempfile
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from . import __version__
+from .errors import InputError
+from .shapes import Candidate, Via, Wire
+
+FORMAT = "pardalote-changes/1"
+SCRIPT = Path(__file__).parent / "tcl" / "apply.tcl"
+
+# Shape types of special wires that a change list may name
+WIRE_SHAPES = ("STRIPE", "RING", "FOLLOWPIN", "COREWIRE", "BLOCKWIRE", "PADRING", "BLOCKRING", "IOWIRE")
+
+# OpenROAD gets this long to replay a list before the step is called failed (s)
+APPLY_TIMEOUT = 1800
+
+_hash_cache = {}
+
+
+@dataclass
+class Record:
+    id: int
+    candidate: int
+    hotspot: str
+    shape: object
+
+
+@dataclass
+class ChangeList:
+    path: str
+    tool_version: str
+    dbu: int
+    inputs: dict
+    settings: str
+    records: list = field(default_factory=list)
+
+    @property
+    def shapes(self):
+        return [record.shape for record in self.records]
+
+
+def sha256(path):
+    """Hash of a file, remembered while its size and time stay the same."""
+    path = os.path.abspath(str(path))
+    try:
+        status = os.stat(path)
+    except OSError:
+        raise InputError(path, "cannot be read for its hash")
+    key = (path, status.st_size, status.st_mtime_ns)
+    if key not in _hash_cache:
+        digest = hashlib.sha256()
+        with open(path, "rb") as stream:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                digest.update(block)
+        _hash_cache[key] = digest.hexdigest()
+    return _hash_cache[key]
+
+
+def input_hashes(config):
+    """Hashes of every input file that the configuration names."""
+    hashes = {"odb": sha256(config.block.odb), "config": sha256(config.path),
+              "pad_plan": sha256(config.pads.plan), "power": sha256(config.power.instances)}
+    for name, corner in sorted(config.corners.items()):
+        hashes[f"spef_{name}"] = sha256(corner.spef)
+    for mode in config.modes:
+        hashes[f"sdc_{mode.name}"] = sha256(mode.sdc)
+    return hashes
+
+
+def _records(items):
+    """(candidate id, hot spot, shape) in order, from candidates or bare shapes."""
+    found = []
+    for item in items:
+        if isinstance(item, Candidate):
+            found += [(item.id, item.hotspot, shape) for shape in item.shapes]
+        elif isinstance(item, (Wire, Via)):
+            found.append((0, "", item))
+        elif isinstance(item, Record):
+            found.append((item.candidate, item.hotspot, item.shape))
+        elif isinstance(item, tuple) and len(item) == 3:
+            found.append(item)
+        else:
+            raise TypeError(f"not a candidate or shape: {item!r}")
+    return found
+
+
+def _entry(number, candidate, hotspot, shape):
+    entry = {"id": number, "candidate": candidate, "hotspot": hotspot, "net": shape.net}
+    if isinstance(shape, Wire):
+        entry.update(kind="wire", layer=shape.layer, rect=list(shape.rect), shape=shape.shape)
+    else:
+        entry.update(kind="via", cut_layer=shape.cut_layer, bottom=shape.bottom, top=shape.top,
+                     center=[shape.x, shape.y], cut=[shape.cut_w, shape.cut_h], rows=shape.rows,
+                     cols=shape.cols, spacing=[shape.spacing_x, shape.spacing_y],
+                     enclosure_bottom=list(shape.enclosure_bottom), enclosure_top=list(shape.enclosure_top))
+    return entry
+
+
+def write(path, *args):
+    """Write a change list. The arguments after the path, in any order, are the
+    shapes (candidates in the order they were taken, or bare shapes), the
+    configuration, and the dump or a dict of input hashes that replaces or
+    adds to those of the configuration's files."""
+    config = next((arg for arg in args if hasattr(arg, "policy")), None)
+    hashes = next((arg for arg in args if isinstance(arg, dict)), {})
+    dump = next((arg for arg in args if hasattr(arg, "pg_wires")), None)
+    items = next((arg for arg in args if isinstance(arg, (list, tuple))), [])
+    if config is None and "odb" not in hashes:
+        raise TypeError("changes.write needs the configuration or the database hash")
+    inputs = input_hashes(config) if config is not None else {}
+    inputs.update(hashes)
+    settings = config.sha256 if config is not None else ""
+    dbu = getattr(dump, "dbu", 0) or 1000
+    entries = [_entry(number, candidate, hotspot, shape)
+               for number, (candidate, hotspot, shape) in enumerate(_records(items), 1)]
+    document = {"format": FORMAT, "tool_version": __version__, "dbu": dbu, "inputs": inputs,
+                "settings": settings, "shapes": entries}
+    path = Path(path)
+    path.parent.mkdir(parents=True, exist_ok=True)
+    scratch = path.with_name(path.name + ".part")
+    with open(scratch, "w") as stream:
+        # One shape a line keeps the list readable and easy to compare.
+        stream.write("{" + ",\n ".join(f"{json.dumps(key)}: {json.dumps(document[key])}"
+                                        for key in ("format", "tool_version", "dbu", "inputs", "settings")))
+        stream.write(',\n "shapes": [\n  ' + ",\n  ".join(json.dumps(entry) for entry in entries) + "\n ]}\n")
+    os.replace(scratch, path)
+    return path
+
+
+def _pair(entry, key, path, number):
+    value = entry.get(key)
+    if not (isinstance(value, list) and len(value) == 2 and all(_integer(item) for item in value)):
+        raise InputError(path, f"shape {number}: {key} must be two integers")
+    return tuple(value)
+
+
+def _integer(value):
+    return isinstance(value, int) and not isinstance(value, bool)
+
+
+def _text(entry, key, path, number):
+    value = entry.get(key)
+    if not isinstance(value, str) or not value or any(c in value for c in "\t\n"):
+        raise InputError(path, f"shape {number}: {key} must be a name")
+    return value
+
+
+def read(path):
+    path = str(path)
+    try:
+        with open(path) as stream:
+            document = json.load(stream)
+    except FileNotFoundError:
+        raise InputError(path, "no such file")
+    except (OSError, UnicodeDecodeError) as error:
+        raise InputError(path, f"cannot be read ({error})")
+    except json.JSONDecodeError as error:
+        raise InputError(path, f"is not valid JSON (line {error.lineno}: {error.msg})")
+    if not isinstance(document, dict) or document.get("format") != FORMAT:
+        raise InputError(path, f"is not a change list (format must be {FORMAT})")
+    for key in ("tool_version", "dbu", "inputs", "settings", "shapes"):
+        if key not in document:
+            raise InputError(path, f"has no {key}")
+    inputs = document["inputs"]
+    if not isinstance(inputs, dict) or not isinstance(inputs.get("odb"), str):
+        raise InputError(path, "inputs has no odb hash")
+    if not _integer(document["dbu"]) or document["dbu"] <= 0:
+        raise InputError(path, "dbu must be a positive integer")
+    if not isinstance(document["shapes"], list):
+        raise InputError(path, "shapes must be a list")
+
+    changes = ChangeList(path, str(document["tool_version"]), document["dbu"], inputs,
+                         str(document["settings"]))
+    for number, entry in enumerate(document["shapes"], 1):
+        if not isinstance(entry, dict):
+            raise InputError(path, f"shape {number} is not an object")
+        net = _text(entry, "net", path, number)
+        kind = entry.get("kind")
+        if kind == "wire":
+            rect = entry.get("rect")
+            if not (isinstance(rect, list) and len(rect) == 4 and all(_integer(v) for v in rect)
+                    and rect[0] < rect[2] and rect[1] < rect[3]):
+                raise InputError(path, f"shape {number}: rect must be four integers x1 y1 x2 y2 "
+                                       f"with x1 < x2 and y1 < y2")
+            kind_of_wire = _text(entry, "shape", path, number) if "shape" in entry else "STRIPE"
+            if kind_of_wire not in WIRE_SHAPES:
+                raise InputError(path, f"shape {number}: {kind_of_wire} is not a special wire shape")
+            shape = Wire(net, _text(entry, "layer", path, number), *rect, shape=kind_of_wire)
+        elif kind == "via":
+            rows, cols = entry.get("rows"), entry.get("cols")
+            if not (_integer(rows) and _integer(cols) and rows > 0 and cols > 0):
+                raise InputError(path, f"shape {number}: rows and cols must be positive integers")
+            cut = _pair(entry, "cut", path, number)
+            spacing = _pair(entry, "spacing", path, number)
+            if min(cut) <= 0 or min(spacing) < 0:
+                raise InputError(path, f"shape {number}: cut size must be positive and spacing not negative")
+            enclosure_bottom = _pair(entry, "enclosure_bottom", path, number)
+            enclosure_top = _pair(entry, "enclosure_top", path, number)
+            if min(enclosure_bottom + enclosure_top) < 0:
+                raise InputError(path, f"shape {number}: enclosures must not be negative")
+            x, y = _pair(entry, "center", path, number)
+            shape = Via(net, _text(entry, "cut_layer", path, number), _text(entry, "bottom", path, number),
+                        _text(entry, "top", path, number), x, y, cut[0], cut[1], rows, cols,
+                        spacing[0], spacing[1], enclosure_bottom, enclosure_top)
+        else:
+            raise InputError(path, f"shape {number}: kind must be wire or via, not {kind!r}")
+        candidate = entry.get("candidate", 0)
+        hotspot = entry.get("hotspot", "")
+        if not _integer(candidate) or not isinstance(hotspot, str):
+            raise InputError(path, f"shape {number}: candidate must be an integer and hotspot a string")
+        record_id = entry.get("id", number)
+        changes.records.append(Record(record_id if _integer(record_id) else number, candidate, hotspot, shape))
+    return changes
+
+
+def _line(shape):
+    if isinstance(shape, Wire):
+        fields = ["W", shape.net, shape.layer, *shape.rect, shape.shape]
+    else:
+        fields = ["V", shape.net, shape.cut_layer, shape.bottom, shape.top, shape.x, shape.y,
+                  shape.cut_w, shape.cut_h, shape.rows, shape.cols, shape.spacing_x, shape.spacing_y,
+                  *shape.enclosure_bottom, *shape.enclosure_top, "STRIPE"]
+    return "\t".join(str(field) for field in fields)
+
+
+def apply(changes, db_in, db_out, def_out=None):
+    """Replay a change list onto db_in and write db_out. The input is never written."""
+    if not isinstance(changes, ChangeList):
+        changes = read(changes)
+    db_in, db_out = Path(db_in).resolve(), Path(db_out).resolve()
+    if not db_in.is_file():
+        raise InputError(db_in, "no such database")
+    if db_in == db_out:
+        raise InputError(db_out, "is the input database; apply never writes its input")
+    found = sha256(db_in)
+    if found != changes.inputs["odb"]:
+        raise InputError(changes.path, f"was made for a database with hash {changes.inputs['odb'][:12]}, "
+                                       f"and {db_in} has {found[:12]}")
+    openroad = shutil.which("openroad")
+    if openroad is None:
+        raise RuntimeError("openroad is not on PATH, so the change list cannot be applied")
+
+    db_out.parent.mkdir(parents=True, exist_ok=True)
+    with tempfile.TemporaryDirectory(prefix="apply-", dir=db_out.parent) as folder:
+        shapes = Path(folder) / "shapes.tsv"
+        shapes.write_text("".join(_line(shape) + "\n" for shape in changes.shapes))
+        partial = Path(folder) / db_out.name
+        environment = dict(os.environ, PARDALOTE_DB_IN=str(db_in), PARDALOTE_DB_OUT=str(partial),
+                           PARDALOTE_SHAPES=str(shapes), PARDALOTE_DEF_OUT=str(def_out or ""))
+        try:
+            result = subprocess.run([openroad, "-exit", "-no_init", "-no_splash", str(SCRIPT)],
+                                    capture_output=True, text=True, env=environment, cwd=folder,
+                                    timeout=APPLY_TIMEOUT)
+        except subprocess.TimeoutExpired:
+            raise RuntimeError(f"replay of {changes.path} took over {APPLY_TIMEOUT} s")
+        log = result.stdout + result.stderr
+        faults = [line[len("apply: "):] for line in log.splitlines() if line.startswith("apply: shape")]
+        if result.returncode == 2 and faults:
+            raise InputError(changes.path, faults[0])
+        if result.returncode != 0 or not partial.is_file():
+            tail = " | ".join(log.strip().splitlines()[-4:])
+            raise RuntimeError(f"replay of {changes.path} failed (exit {result.returncode}): {tail}")
+        os.replace(partial, db_out)
+    return db_out
+
+
+def apply_main(args):
+    apply(args.changes, args.db, args.out)
+    print(f"pardalote: applied {args.changes} to {args.db}, wrote {args.out}")
+    return 0
+
+
+def write_def(odb, def_path):
+    """Write the DEF of a database, so that two results can be compared."""
+    openroad = shutil.which("openroad")
+    if openroad is None:
+        raise RuntimeError("openroad is not on PATH, so no DEF can be written")
+    with tempfile.TemporaryDirectory(prefix="def-") as folder:
+        script = Path(folder) / "def.tcl"
+        script.write_text(f"read_db {{{Path(odb).resolve()}}}\nwrite_def {{{Path(def_path).resolve()}}}\n")
+        result = subprocess.run([openroad, "-exit", "-no_init", "-no_splash", str(script)],
+                                capture_output=True, text=True, timeout=APPLY_TIMEOUT)
+    if result.returncode != 0 or not Path(def_path).is_file():
+        raise RuntimeError(f"DEF of {odb} failed (exit {result.returncode})")
+    return def_path
+
+
+def specialnets(def_path):
+    """The SPECIALNETS section of a DEF file, for comparing two replays."""
+    text = Path(def_path).read_text()
+    start = text.find("\nSPECIALNETS ")
+    end = text.find("\nEND SPECIALNETS", start)
+    if start < 0 or end < 0:
+        raise InputError(def_path, "has no SPECIALNETS section")
+    return text[start + 1:end + len("\nEND SPECIALNETS")]
