@@ -1,0 +1,384 @@
+Timing guard
+============
+
+The timing guard keeps every new strap and via from making sign-off timing
+worse. It times the start database in eight views, gives every endpoint a
+floor in each view, and admits a candidate only while no endpoint it can
+reach would fall below its floor. After selection it checks the estimate with
+OpenRCX and the timer, and names the candidates to take out wherever an
+endpoint did fall below. The guard lives in ``pardalote/timing.py`` with two
+scripts, ``tcl/timing.tcl`` (the timing sessions) and ``tcl/extract.tcl``
+(OpenRCX).
+
+The figures below were measured on three routed designs, each with a
+configuration of our own in the build folder:
+
+=============  ==========  =========  =========================================
+Design         Cells       Nets       Notes
+=============  ==========  =========  =========================================
+gcd            577         608        the flow's own example, slow and fast
+                                      corners, no metal fill
+mac            27,969      27,917     a multiply-accumulate array of our own,
+                                      with detailed routing cut short, so it
+                                      still has router markers
+memctl_small   6,117       5,712      the reduced memory controller with its
+                                      two SRAMs and its own SDCs
+=============  ==========  =========  =========================================
+
+gcd and mac have one clock, so we gave them a second SDC as mode ``bypass``
+with a longer period and other port delays. Every SDC sets the sign-off
+derates. The mac design stands in for the full memory controller, which was
+not yet built, at the size that the pass is budgeted for.
+
+Views
+-----
+
+A view is one mode, one corner and one check. With the two modes of the
+memory controller (``func`` and ``bypass``) and the corners ``slow`` and
+``fast`` there are eight: setup and hold in each mode at each corner. Each
+mode and corner is timed in an OpenROAD session of its own, as sign-off does,
+because with several corners loaded a generated clock's latency mixes them.
+The four sessions run side by side, one core each.
+
+A session reads the corner's Liberty, the database and the corner's SPEF,
+then the mode's SDC from the project's root folder, and reads the SPEF once
+more because the SDC may have asked for arrivals. Every clock that is not
+virtual is propagated, the analysis is on-chip variation, and recovery,
+removal and clock gating checks are on. A clock latency that the SDC sets on
+a pin is dropped, as sign-off drops it, since it is a target for the tree
+builder and would make the clock ideal from that pin on.
+
+Sign-off times with a 5% derate, early and late, on cell and net delays. We
+do not add it ourselves. The session writes the constraints back with
+``write_sdc``, and the guard checks that the SDC derates the whole design by
+exactly 5% early and late, on cell and net delays, for clock and data paths
+and both edges. The bars are stated at 5%, so another figure is refused as
+well. If a derate is missing the run stops with an input error that names the
+SDC, for example::
+
+   build/timing/gcd/nolate.sdc: sets no 5% timing derate for late cell delay, late net delay
+
+Each session writes these files into ``WORK/timing/start/MODE_CORNER/``:
+
+==================  ==========================================================
+File                Content
+==================  ==========================================================
+``constraints.sdc`` the constraints as the timer holds them
+``endpoints.tsv``   every endpoint with its setup and hold slack (ns)
+``nets.tsv``        every driven net: driver pin, cell and port, load (pF),
+                    capacitance margin (pF), worst slew and slew margin (ns)
+``clock_nets.txt``  every net of the clock network in this mode
+``paths.tsv``       the tracked paths (see Admission)
+==================  ==========================================================
+
+The margins come from the timer's own limit report, so Liberty's limits and
+the SDC's ``set_max_transition`` and ``set_max_capacitance`` are combined
+exactly as the timer combines them. A net's slew margin is the smallest over
+its pins. The clock nets of both modes together are the guard's
+``clock_nets``, which the track maps treat as protected.
+
+Parasitics
+----------
+
+Sign-off does not time the flow's SPEF. It extracts the final database afresh
+with OpenRCX and the kit's nominal IHP rules, then scales every capacitance by
+1.12 at the slow corner (max RC) and by 0.88 at the fast one (min RC). The
+guard extracts the same way: ``extract.tcl`` reads the database, sets each cut
+layer's resistance from the technology LEF (a flow's ``set_layer_rc`` may have
+changed the database's), runs ``define_process_corner -ext_model_index 0 X``
+and ``extract_parasitics -ext_model_file`` with ``block.rcx_rules``, and
+writes one nominal SPEF. Python writes the two corner files from it by
+changing ``*C_UNIT``, which is exactly what sign-off changes. A corner that
+is neither ``slow`` nor ``fast`` is refused, since its scale is unknown.
+
+We base the floors on this extraction of the start database and not on the
+flow's SPEF. The flow extracts once and gives the same nominal SPEF to both
+corners, so its slow corner is 12% light and its fast corner 12% heavy
+against sign-off. Comparing a result extracted one way with a start
+extracted another would show that difference on every endpoint. On gcd the
+two starts differ like this, from
+``python -m pardalote.timing compare build/timing/gcd/gcd.toml --work build/timing/gcd/compare``:
+
+============  ==============  ==============  ===============  ===============
+View          WNS, own (ns)   WNS, flow (ns)  TNS, own (ns)    TNS, flow (ns)
+============  ==============  ==============  ===============  ===============
+func/slow     -0.7365         -0.6690         -22.2546         -19.9969
+func/fast     1.0553          1.0299          0               0
+bypass/slow   -0.2035         -0.1513         -3.9642          -2.3677
+bypass/fast   1.7153          1.6899          0               0
+============  ==============  ==============  ===============  ===============
+
+Floors
+------
+
+Each endpoint gets a floor in each view::
+
+   floor = min(start slack, guard + max(0, start WNS of the view))
+
+where the guard is ``policy.timing_guard_ns``. An endpoint that fails at the
+start therefore may not get worse at all, and neither may the view's WNS or
+TNS. An endpoint with slack to spare may lose it down to the guard above the
+view's WNS when the view passes, or down to the guard when it fails. For
+example, with a guard of 10 ps and a view whose WNS is +15 ps, the worst
+endpoint keeps 15 ps and an endpoint at 35 ps may fall to 25 ps. Unconstrained endpoints get no floor.
+The floors are written to ``WORK/timing/floors.tsv``.
+
+Coupling model
+--------------
+
+New metal adds capacitance to every signal net that runs beside it on its own
+layer, or above or below it on other layers, clock nets included. We estimate
+that capacitance from the OpenRCX rules that the flow names
+(``block.rcx_rules``), on the signal shapes of the grid dump. The rules give,
+for each metal and each pattern of planes below and above, the capacitance
+per micron of a minimum-width wire at a set of spacings to its neighbours
+(coupling plus fringe). We use two quantities from them.
+
+* Beside, on the same layer: for a neighbour at spacing s, the added
+  capacitance per micron of parallel run is the table's total at s minus its
+  total at the largest spacing, the worst over all the patterns of that
+  metal. Beyond the largest spacing of the tables (2.52 um on Metal2 to
+  Metal5, 13 um on TopMetal1) nothing is added.
+* Above or below: a victim wire covered by a plane on another layer gains
+  the difference between the isolated totals of the two patterns, for
+  example ``Metal 4 OVER 3 UNDER 6`` against ``Metal 4 OVER 3``, per micron
+  of the victim's length that the new shape covers. We multiply that by
+  ``VERTICAL_SCALE`` (1.5), because it fell short on crossings under wide
+  straps. The new shape is widened on every side by ``REACH_UM`` (1.0 um)
+  for the next layer, and by ``REACH_PER_LAYER_UM`` (0.5 um) more for each
+  layer between.
+
+Every other layer is included and intermediate metal is not taken as a
+shield, because OpenRCX charges a TopMetal1 strap to a Metal2 wire wherever
+the layers between are empty. On a dense block that overstates the load. Via
+landing pads count as small wires on their layers. Shapes of instances
+(obstructions and pins) and supply nets are not victims.
+
+We calibrated the model against OpenRCX. For each design, eight straps a
+layer were put on free stretches of Metal2 to TopMetal1 (policy widths where
+given, else four times the minimum width), 30 to 80 um long, in a copy of
+the database, and every net's total capacitance was compared with the
+extraction without them. The command was, for gcd,
+``python -m pardalote.timing coupling build/timing/gcd/gcd.toml --work build/timing/gcd/coupling --dump build/timing/gcd/dump --trials 8``,
+and the same for the other two.
+
+=====================================  ==========  ==========  =============
+Figure                                 gcd         mac         memctl_small
+=====================================  ==========  ==========  =============
+capacitance added by OpenRCX (fF)      13.55       11.92       7.66
+capacitance added by the model (fF)    52.22       37.94       16.29
+nets that gained more than 0.03 fF     110         114         45
+model at or above OpenRCX              108         103         40
+model at or above 0.8 of OpenRCX       109         111         44
+nets the model missed                  0           0           0
+=====================================  ==========  ==========  =============
+
+With only the layers next to the strap and one table for lateral coupling,
+the model had missed 15 nets of gcd and 4 of mac, and fallen short on a
+Metal2 wire 1.5 um beside a Metal2 strap in memctl_small, where the table
+of the layer below gives no gain at that spacing.
+
+Delay and slew model
+--------------------
+
+A net that takes added load ΔC (pF, scaled to the corner) slows its driver,
+and the driver's slower transition slows the cells it drives. We read both
+slopes from Liberty: for the driving cell and output pin, over every timing
+arc, the rise and fall delay slope and transition slope against load at the
+net's present load, taking the worst over the table rows with an input slew
+up to 0.7 ns. The added delay charged to the net is::
+
+   Δd = DELAY_SCALE × (delay slope + SLEW_WEIGHT × transition slope) × ΔC
+
+with ``DELAY_SCALE`` 1.1 and ``SLEW_WEIGHT`` 0.5, and its added slew is the
+transition slope times ΔC. A cell without tables is given the worst slopes of
+its corner's libraries. Wire resistance is ignored, because the added load is
+put at the driver.
+
+The constants come from the timer. For 60 nets a view, drawn from the
+tracked paths, we added 5 fF (nominal) at the driver in a one-net SPEF, read
+it into the session, and took the slack change of an endpoint whose tracked
+path uses the net. The command was, for gcd,
+``python -m pardalote.timing delay build/timing/gcd/gcd.toml --work build/timing/gcd/delay --trials 60``.
+
+=====================================  ==========  ==========
+Figure                                 gcd         mac
+=====================================  ==========  ==========
+trials                                 240         240
+trials that lost slack                 224         181
+loss over the model's, median          0.53        0.55
+loss over the model's, 90%             0.75        0.81
+loss over the model's, largest         0.94        0.92
+=====================================  ==========  ==========
+
+The model covered every trial. With the transition slope left out, the
+largest ratio on gcd was 1.66. Together with the coupling model, a typical
+estimate is three to six times what the timer will see, which costs
+candidates but no floors.
+
+Admission
+---------
+
+``admit(candidate)`` estimates the candidate's added capacitance to every
+signal net near its shapes and refuses it if any of the following holds.
+
+1. A dont-touch net (``policy.dont_touch`` patterns, or the database's flag)
+   is among them, on any layer.
+2. A touched net would pass its capacitance limit, or its slew limit by the
+   added slew, at either corner, counting what earlier candidates added. A
+   net that already breaks a limit takes nothing.
+3. A touched net would take more added delay than the horizon (below).
+4. Any endpoint that a touched net reaches would fall below its floor in
+   any view, counting the charges of every candidate committed so far.
+
+Charges add up along a path as they will in sign-off. For each view we
+track the paths whose slack is within ``guard + max(0, WNS) + HORIZON_NS``
+(``HORIZON_NS`` is 50 ps), from ``find_timing_paths``. A setup path is
+charged the added delay of its data nets and its launch clock nets, and up to
+eight setup paths to each endpoint are tracked. A hold path is charged that
+of its capture clock nets alone, since added delay on the data or the launch
+clock only helps hold, and two hold paths an endpoint are enough because
+they share the capture clock. The capture clock's help to setup and the
+launch clock's help to hold are never credited. Each net's added delay is charged in full to every
+endpoint whose tracked paths use it, even where those are different paths,
+which can only overstate. A strap over a clock net is so charged to every
+tracked endpoint that the clock reaches, launch and capture, in every view
+(design review D7). Endpoints outside the horizon have at least 50 ps to
+spare, and rule 3 keeps any single net from spending that between retimes.
+
+``commit(candidate)`` adds its charges and its load. ``remove(candidate)``
+takes them back, except for a candidate whose load the timer already holds
+(below), which stays charged until the next retime.
+
+The reason for a refusal names the endpoint, the view and the nets, for
+example::
+
+   endpoint acc[9][31]$_SDFF_PP0_/D in func/slow/setup would reach 2.2849 ns, below its floor
+   2.2851 ns, through clock nets clknet_4_8__leaf_clk; nets net3996, net3997
+
+After 24 commits the guard retimes, but never sooner after the last retime
+than four times that retime's duration, so retimes take at most a fifth of
+the selection's time. It writes, for each corner, a SPEF of only the touched
+nets, each with its added load as a capacitor at its driver, and reads it
+into the four live sessions. OpenSTA replaces the parasitics of those nets
+and keeps every other net, so the timer then holds
+the load of every committed candidate. The views, margins and tracked paths
+are written again, and charging starts afresh from the new slacks against
+the same floors. The port budgets that the SDC set at the start are kept,
+so only the check loop sees them move.
+
+Check loop
+----------
+
+``verify(odb, candidates)`` extracts the given database with
+``extract.tcl`` exactly as the start was extracted, opens four fresh
+sessions on it and writes every view. Every endpoint is compared with its
+floor (to within 2 fs, twice the timer's print resolution), and every net's
+capacitance and slew slack with the lower of zero and its start slack. For
+each endpoint below its floor the session reports up to eight paths to it
+that are below the floor, with the nets of their data, launch clock and
+capture clock. A
+candidate is returned when the coupling model puts any load on one of those
+nets, or on a net past its limit. Where no candidate is near, candidates
+within four times the coupling distance are taken. If there is still none,
+the candidates that load any clock net are taken, because a port budget set
+from the mean clock arrival (``at_mean_arrival``) moves with any load on the
+clock network, far from the path. On memctl_small that was the only cause
+seen: a path from the input ``host_valid`` lost 12 fs. If no candidate loads
+a clock net either, every candidate is returned and the log says so, because
+the tool must never write a result with an endpoint below its floor. The
+endpoints and nets below are written to ``WORK/timing/verify-N/below.tsv``.
+
+``summary()`` gives, for each mode and corner, WNS, TNS, worst hold and hold
+TNS of the start and of the last verified result (``start_wns``,
+``result_wns`` and so on).
+
+Speed
+-----
+
+The timing loop has 12 minutes of a 30-minute pass on a 32,000-cell block
+with two modes. The figures, in seconds, came from
+``python -m pardalote.timing start CONFIG --work DIR``, from ``verify`` in
+the same form, and from the trial runs below. Other jobs shared the machine,
+so they vary by a fifth or so between runs.
+
+==========================================  =======  =============  =========
+Step                                        gcd      memctl_small   mac
+==========================================  =======  =============  =========
+start extraction                            0.5      3.8            12 to 20
+start views, four sessions, tracked paths   2.1      16 to 18       33 to 42
+retime                                      1 to 4   3.7            16 to 19
+verify, extraction and four sessions        2 to 3   18 to 21       42 to 62
+==========================================  =======  =============  =========
+
+On mac the whole start took 55 s. With retimes held to a fifth of the
+10-minute selection and four check rounds at about a minute each, the loop
+comes to about 7 minutes at that size. The memory controller's SDCs cost
+more than mac's: on memctl_small, sourcing one (twelve ``at_mean_arrival``
+calls) took 12 s of a session's 25 s load, and that part grows with the
+number of registers. The full memory controller had not been built, so its
+figures are still open.
+
+Test cases
+----------
+
+The pure part of the guard, ``Ledger`` with ``View`` and ``NetTiming``,
+needs no database, and ``floors`` is a plain function. Two cases cover the
+design review's findings.
+
+*Several nets on one path (D1).* A setup view at the slow corner has two
+endpoints, ``wns/D`` at 15 ps and ``path/D`` at 35 ps, and a guard of 10 ps,
+so the floors are 15 ps and 25 ps. Six nets ``n0`` to ``n5`` are linked to
+``path/D``, each with a delay slope of 5 ns/pF, and the corner scale is 1. A
+candidate adding 1 fF to any one net passes (30 ps). A candidate adding
+1 fF to all six is refused with ``path/D`` reaching 5 ps. Six candidates of
+one net each are admitted in turn until the third, which is refused at
+20 ps.
+
+*A strap over a clock net (D7).* A hold view at the fast corner has
+``r1/D`` at 20 ps, whose capture clock runs through ``clk_leaf`` (2 ns/pF),
+and a setup view has ``r2/D`` at 300 ps launched through ``clk_leaf``. A
+candidate adding 1 fF to ``clk_leaf`` is refused, ``r1/D`` reaching 18 ps
+against its floor of 20 ps, through clock net ``clk_leaf``. A candidate on
+the data net ``d1`` of the setup path passes. With a slew margin of 5 ps and
+a transition slope of 10 ns/pF, 1 fF on ``d1`` is refused for slew.
+
+*On a real database.* The 40 calibration straps of each design were offered
+as single candidates in order, then the check loop ran as the pass runs it:
+verify, remove what it names, verify again.
+
+==============================  ==========  ==========  =============
+Figure                          gcd         mac         memctl_small
+==============================  ==========  ==========  =============
+admitted                        14          33          37
+refused                         26          7           3
+below the floor, first check    4           0           2
+candidates removed              3           0           3
+below the floor, second check   0           none run    0
+kept                            11          33          34
+==============================  ==========  ==========  =============
+
+On gcd most refusals were for endpoints that fail at the start and may not
+get worse. Its first check found four endpoints 5 to 8 fs below their
+floors, on nets that the model had not loaded, and the second check found
+none. On memctl_small the two endpoints were the ``host_valid`` path above.
+In every case the kept straps left each view's WNS, TNS and worst hold
+exactly as at the start (for example memctl_small func/slow: 1.1346 ns,
+0 ns and 0.2057 ns). With all 40 straps of mac in, refused ones included,
+the check found three endpoints below their floor and named candidates 8,
+19, 29 and 33, all four among the seven that admission had refused.
+
+What is not covered
+-------------------
+
+* Intermediate metal is not taken as a shield, and coupling between two
+  signal nets that a new strap separates is not taken off, so the estimate
+  is high on dense blocks.
+* A path outside the horizon that runs through several loaded nets could
+  lose more than 50 ps before the next retime. The retime and the check loop
+  catch it.
+* The timer does not model crosstalk, so neither does the guard.
+* The full memory controller's figures (views, extraction, one verify, and
+  the rate of refusals) have not been measured yet.
+* Sign-off's clock-pin slew limit at the typical corner is not guarded,
+  since the configuration names no typical corner.

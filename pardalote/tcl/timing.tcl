@@ -1,0 +1,264 @@
+# Timing session of the guard: one mode at one corner, driven over stdin
+
+namespace eval pardalote {
+    variable here [pwd]
+}
+
+# A SPEF may use | as divider where names hold a slash, so take it from the file
+proc pardalote::read_parasitics {path} {
+    set divider /
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+        if {[string match "*D_NET*" $line]} break
+    }
+    close $file
+    sta::set_path_divider $divider
+    read_spef $path
+    sta::set_path_divider /
+}
+
+# A file that the timer cannot read is bad input, and the message says which
+proc pardalote::input {path script} {
+    if {[catch {uplevel 1 $script} message]} {
+        error "input\t$path\t$message"
+    }
+}
+
+proc pardalote::load {odb libs spef sdcs root} {
+    suppress_message STA 1212
+    foreach lib $libs {
+        pardalote::input $lib { read_liberty $lib }
+    }
+    pardalote::input $odb { read_db $odb }
+    pardalote::input $spef { pardalote::read_parasitics $spef }
+    set ::clock_tree_built 1
+
+    # A latency on a pin is a target for the tree builder. Sign-off drops it,
+    # because left in it would make the clock ideal from that pin on.
+    rename ::sta::set_clock_latency_cmd ::sta::pardalote_clock_latency_cmd
+    proc ::sta::set_clock_latency_cmd {clock pin args} {
+        if {$pin eq "NULL"} {
+            ::sta::pardalote_clock_latency_cmd $clock $pin {*}$args
+        }
+    }
+
+    # A load on a supply port crashes the timer, and get_ports * holds them
+    foreach command {set_port_ext_pin_cap set_port_ext_wire_cap} {
+        rename ::sta::$command ::sta::pardalote_$command
+        proc ::sta::$command {port args} [format {
+            if {[sta::port_direction $port] ni {power ground}} {
+                ::sta::pardalote_%s $port {*}$args
+            }
+        } $command]
+    }
+
+    cd $root
+    foreach sdc $sdcs {
+        set failed [catch {uplevel #0 [list source $sdc]} message]
+        if {$failed} {
+            set line ?
+            regexp {\(file "[^"]*" line (\d+)\)} $::errorInfo -> line
+            cd $pardalote::here
+            error "input\t$sdc\tline $line: $message"
+        }
+    }
+    cd $pardalote::here
+    foreach clock [all_clocks] {
+        if {![$clock is_virtual]} {
+            set_propagated_clock $clock
+        }
+    }
+    sta::set_analysis_type_cmd on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+
+    # The SDC may have asked for arrivals, which fixes each net's reduced
+    # model, so the parasitics are read once more as sign-off does.
+    pardalote::read_parasitics $spef
+}
+
+proc pardalote::net_of {pin} {
+    set net [$pin net]
+    if {$net eq "NULL"} {
+        set term [$pin term]
+        if {$term ne "NULL"} {
+            set net [$term net]
+        }
+    }
+    return $net
+}
+
+proc pardalote::path_nets {path} {
+    set nets {}
+    if {$path eq "NULL"} {
+        return $nets
+    }
+    foreach pin [$path pins] {
+        set net [pardalote::net_of $pin]
+        if {$net ne "NULL"} {
+            set name [get_full_name $net]
+            if {[lindex $nets end] ne $name} {
+                lappend nets $name
+            }
+        }
+    }
+    return $nets
+}
+
+proc pardalote::write_endpoints {path} {
+    set file [open $path w]
+    foreach pin [sta::endpoints] {
+        puts $file "[get_full_name $pin]\t[get_property $pin slack_max]\t[get_property $pin slack_min]"
+    }
+    close $file
+}
+
+proc pardalote::write_clock_nets {path} {
+    set file [open $path w]
+    foreach net [sta::find_all_clk_nets] {
+        puts $file [$net getName]
+    }
+    close $file
+}
+
+# Margins come from the timer's own limit checks, so Liberty's and the
+# SDC's limits are combined exactly as sign-off combines them.
+proc pardalote::write_nets {path} {
+    set pin_net [dict create]
+    set drivers [dict create]
+    foreach net [get_nets *] {
+        set name [get_full_name $net]
+        set pins [$net pin_iterator]
+        while {[$pins has_next]} {
+            set pin [$pins next]
+            dict set pin_net [get_full_name $pin] $name
+        }
+        $pins finish
+        dict set drivers $name [list - - -]
+        foreach pin [sta::net_driver_pins $net] {
+            set port [$pin liberty_port]
+            if {$port eq "NULL"} {
+                dict set drivers $name [list [get_full_name $pin] - -]
+            } else {
+                dict set drivers $name [list [get_full_name $pin] [get_name [$port cell]] [$port name]]
+            }
+            break
+        }
+    }
+
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_count 100000000 -digits 6
+    set text [sta::redirect_string_end]
+
+    set slew [dict create]
+    set cap [dict create]
+    set section ""
+    foreach line [split $text "\n"] {
+        if {[string match "max slew*" $line]} {
+            set section slew
+            continue
+        }
+        if {[string match "max capacitance*" $line]} {
+            set section cap
+            continue
+        }
+        if {$section eq "" || ![regexp {^(\S+)\s+(-?[0-9.eE+-]+)\s+(-?[0-9.eE+-]+)\s+(-?[0-9.eE+-]+)} $line -> pin limit value slack]} {
+            continue
+        }
+        if {[dict exists $pin_net $pin]} {
+            set name [dict get $pin_net $pin]
+        } elseif {[get_nets -quiet $pin] ne ""} {
+            set name $pin
+        } else {
+            continue
+        }
+        if {$section eq "slew"} {
+            if {![dict exists $slew $name] || $slack < [lindex [dict get $slew $name] 1]} {
+                dict set slew $name [list $value $slack]
+            }
+        } elseif {![dict exists $cap $name] || $slack < [lindex [dict get $cap $name] 1]} {
+            dict set cap $name [list $value $slack]
+        }
+    }
+
+    set file [open $path w]
+    dict for {name driver} $drivers {
+        lassign $driver pin cell port
+        lassign [expr {[dict exists $cap $name] ? [dict get $cap $name] : {- inf}}] load load_margin
+        lassign [expr {[dict exists $slew $name] ? [dict get $slew $name] : {- inf}}] transition slew_margin
+        puts $file [join [list $name $pin $cell $port $load $load_margin $transition $slew_margin] "\t"]
+    }
+    close $file
+}
+
+# One row a path: check, endpoint, slack, the launch clock and data nets,
+# a lone |, then the capture clock nets
+proc pardalote::write_path_row {file check path_end} {
+    set row [list $check [get_full_name [$path_end pin]] [format %.6f [expr {[$path_end slack] * 1e9}]]]
+    lappend row {*}[pardalote::path_nets [$path_end path]] |
+    lappend row {*}[pardalote::path_nets [$path_end target_clk_path]]
+    puts $file [join $row "\t"]
+}
+
+proc pardalote::write_paths {path setup_bound setup_count hold_bound hold_count} {
+    set file [open $path w]
+    foreach {check bound count} [list max $setup_bound $setup_count min $hold_bound $hold_count] {
+        set ends [find_timing_paths -path_delay $check -group_path_count 100000000 \
+                      -endpoint_path_count $count -unique_paths_to_endpoint -slack_max $bound]
+        foreach path_end $ends {
+            pardalote::write_path_row $file [expr {$check eq "max" ? "setup" : "hold"}] $path_end
+        }
+    }
+    close $file
+}
+
+# Paths below their floor, for endpoints listed as check, pin, floor
+proc pardalote::write_failing_paths {path failing per_endpoint} {
+    set file [open $path w]
+    foreach {check name floor} $failing {
+        # By name and not by pattern, since names hold brackets
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            puts $file "missing\t$name"
+            continue
+        }
+        set ends [find_timing_paths -path_delay [expr {$check eq "setup" ? "max" : "min"}] -to $pin \
+                      -group_path_count $per_endpoint -endpoint_path_count $per_endpoint \
+                      -unique_paths_to_endpoint -slack_max $floor]
+        foreach path_end $ends {
+            pardalote::write_path_row $file $check $path_end
+        }
+    }
+    close $file
+}
+
+proc pardalote::views {folder} {
+    file mkdir $folder
+    write_sdc -no_timestamp $folder/constraints.sdc
+    pardalote::write_endpoints $folder/endpoints.tsv
+    pardalote::write_clock_nets $folder/clock_nets.txt
+    pardalote::write_nets $folder/nets.tsv
+}
+
+# Added capacitance: a SPEF holding only the changed nets replaces their
+# parasitics and leaves every other net as it was
+proc pardalote::annotate {spef folder} {
+    pardalote::read_parasitics $spef
+    pardalote::views $folder
+}
+
+# Slack of chosen endpoints as one net at a time takes extra load
+proc pardalote::probe {trials path} {
+    set file [open $path w]
+    foreach {net endpoint check spef restore} $trials {
+        set pin [sta::find_pin $endpoint]
+        set property [expr {$check eq "setup" ? "slack_max" : "slack_min"}]
+        set before [get_property $pin $property]
+        pardalote::read_parasitics $spef
+        set after [get_property $pin $property]
+        pardalote::read_parasitics $restore
+        puts $file "$net\t$endpoint\t$check\t$before\t$after"
+    }
+    close $file
+}

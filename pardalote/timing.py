@@ -1,0 +1,1507 @@
+"""Timing guard: start views, endpoint floors, admission and the OpenRCX check."""
+
+import argparse
+import bisect
+import fnmatch
+import math
+import os
+import re
+import select
+import shutil
+import subprocess
+import sys
+import time
+from collections import defaultdict
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+from . import lef
+from .errors import InputError
+from .shapes import Wire
+
+TCL = Path(__file__).parent / "tcl"
+
+# Sign-off scales the nominal IHP extraction rules by the kit's spread, max RC
+# at the slow corner and min RC at the fast one. We extract the same way, so
+# floors and checks see the capacitance that sign-off will see.
+CAP_SCALE = {"slow": 1.12, "fast": 0.88}
+
+# Sign-off times with 5% derates, early and late, on cells and nets
+DERATE = 0.05
+
+# Paths whose slack lies more than this above their floor are not tracked
+# between retimes.
+HORIZON_NS = 0.05
+PATHS_PER_ENDPOINT = 8
+
+# Hold is charged on the capture clock alone, which the paths to one
+# endpoint share, so fewer are needed.
+HOLD_PATHS_PER_ENDPOINT = 2
+
+# Commits between two retimes with the added load annotated. Retimes are
+# also spaced so that they take at most a fifth of the selection's time.
+BATCH = 24
+RETIME_SHARE = 0.2
+
+# Delay model, fitted to the timer: added delay is
+# DELAY_SCALE * (delay slope + SLEW_WEIGHT * transition slope) * added load
+DELAY_SCALE = 1.1
+SLEW_WEIGHT = 0.5
+
+# Capacitance model, fitted to OpenRCX. Every other layer couples, because
+# the rules see through a layer that is empty at that place, and the fringe
+# reaches further the more layers lie between.
+REACH_UM = 1.0
+REACH_PER_LAYER_UM = 0.5
+VERTICAL_SCALE = 1.5
+
+# Input slews above this are rare on a repaired block, so their table rows
+# do not set the delay slope.
+SLEW_ROW_LIMIT_NS = 0.7
+
+SESSION_SECONDS = 3600
+TOLERANCE_NS = 2e-6
+
+
+# Extraction rules
+
+class Rules:
+    """Per-length capacitance tables of an OpenRCX rules file, in pF/um."""
+
+    def __init__(self, path):
+        self.path = str(path)
+        self.tables = {}
+        try:
+            lines = Path(path).read_text().splitlines()
+        except OSError as error:
+            raise InputError(path, f"cannot be read ({error.strerror})") from None
+        key = None
+        rows = None
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "Metal" and len(words) >= 4 and words[2] in ("OVER", "UNDER"):
+                key = self._key(words, path, number)
+                continue
+            if words[0] == "Metal":
+                key = None
+                continue
+            if words[:2] == ["DIST", "count"]:
+                rows = [] if key else None
+                continue
+            if words[:2] == ["END", "DIST"]:
+                if key and rows:
+                    self.tables[key] = np.array(rows, dtype=float)
+                key = None
+                rows = None
+                continue
+            if rows is not None:
+                try:
+                    spacing, coupling, fringe = (float(word) for word in words[:3])
+                except ValueError:
+                    raise InputError(path, f"line {number}: expected spacing, coupling and fringe") from None
+                rows.append((spacing, coupling + fringe))
+        if not self.tables:
+            raise InputError(path, "holds no OVER or UNDER capacitance table")
+
+    @staticmethod
+    def _key(words, path, number):
+        try:
+            metal = int(words[1])
+            if words[2] == "OVER" and len(words) == 4:
+                return (metal, int(words[3]), 0)
+            if words[2] == "UNDER" and len(words) == 4:
+                return (metal, 0, int(words[3]))
+            if words[2] == "OVER" and len(words) == 6 and words[4] == "UNDER":
+                return (metal, int(words[3]), int(words[5]))
+        except ValueError:
+            pass
+        raise InputError(path, f"line {number}: cannot read pattern {' '.join(words)!r}")
+
+    def _table(self, metal, over, under):
+        table = self.tables.get((metal, over, under))
+        if table is None and over:
+            table = self.tables.get((metal, over - 1, under)) if over > 1 else None
+        return table
+
+    def _isolated(self, metal, over, under):
+        table = self._table(metal, over, under)
+        return None if table is None else float(table[-1, 1])
+
+    def lateral(self, metal):
+        """(spacings in um, added pF/um) for a new neighbour on the same layer,
+        the worst over every pattern of planes below and above."""
+        tables = [table for (victim, _, _), table in self.tables.items() if victim == metal]
+        if not tables:
+            return np.array([0.0]), np.array([0.0])
+        spacings = np.unique(np.concatenate([table[:, 0] for table in tables]))
+        added = np.zeros(len(spacings))
+        for table in tables:
+            gain = np.maximum(table[:, 1] - table[-1, 1], 0.0)
+            added = np.maximum(added, np.interp(spacings, table[:, 0], gain, right=0.0))
+        return spacings, added
+
+    def vertical(self, victim, aggressor):
+        """Added pF/um of victim length under or over a plane of the aggressor's layer."""
+        below = max(victim - 1, 0)
+        if aggressor > victim:
+            covered = self._isolated(victim, below, aggressor)
+            open_ = self._isolated(victim, below, 0)
+        elif aggressor < victim:
+            covered = self._isolated(victim, aggressor, 0)
+            open_ = self._isolated(victim, 0, 0)
+            if open_ is None:
+                open_ = min((float(table[-1, 1]) for (metal, _, _), table in self.tables.items()
+                             if metal == victim), default=None)
+        else:
+            return 0.0
+        if covered is None or open_ is None:
+            return 0.0
+        return max(covered - open_, 0.0)
+
+
+# Coupling of new metal to signal nets
+
+class Coupling:
+    """Added capacitance of candidate shapes to the signal nets beside, above and below them."""
+
+    BIN = 20000
+
+    def __init__(self, rules, dump, routing):
+        self.rules = rules
+        self.routing = list(routing)
+        self.metal = {name: index + 1 for index, name in enumerate(self.routing)}
+        self.dbu = dump.dbu or 1000
+        self.names = []
+        number = {}
+        self.layers = {}
+        owners_by_layer = getattr(dump, "shape_owners", {}) or {}
+        for layer, rects in (dump.shapes or {}).items():
+            if layer not in self.metal:
+                continue
+            owners = owners_by_layer.get(layer, [])
+            keep = [i for i, owner in enumerate(owners) if not owner.startswith("inst:")]
+            if not keep:
+                continue
+            ids = np.array([number.setdefault(_plain(owners[i]), len(number)) for i in keep],
+                           dtype=np.int64)
+            self.layers[layer] = self._index(np.asarray(rects)[keep], ids)
+        self.names = [None] * len(number)
+        for name, index in number.items():
+            self.names[index] = name
+        self.spacing = {}
+        for layer, metal in self.metal.items():
+            spacings, added = rules.lateral(metal)
+            self.spacing[layer] = (spacings, added)
+
+    def _index(self, rects, ids):
+        low = rects[:, :2] // self.BIN
+        high = rects[:, 2:] // self.BIN
+        spans = (high[:, 0] - low[:, 0] + 1) * (high[:, 1] - low[:, 1] + 1)
+        rows = np.repeat(np.arange(len(rects)), spans)
+        start = np.repeat(np.cumsum(spans) - spans, spans)
+        offset = np.arange(len(rows)) - start
+        width = (high[:, 0] - low[:, 0] + 1)[rows]
+        bx = low[rows, 0] + offset % width
+        by = low[rows, 1] + offset // width
+        keys = bx * 1_000_003 + by
+        order = np.argsort(keys, kind="stable")
+        return rects, ids, keys[order], rows[order]
+
+    def _near(self, layer, box):
+        entry = self.layers.get(layer)
+        if entry is None:
+            return None
+        rects, ids, keys, rows = entry
+        x1, y1, x2, y2 = (int(v) // self.BIN for v in box)
+        wanted = (np.arange(x1, x2 + 1)[:, None] * 1_000_003 + np.arange(y1, y2 + 1)[None, :]).ravel()
+        left = np.searchsorted(keys, wanted, side="left")
+        right = np.searchsorted(keys, wanted, side="right")
+        if not np.any(right > left):
+            return None
+        found = np.unique(np.concatenate([rows[a:b] for a, b in zip(left, right) if b > a]))
+        near = rects[found]
+        inside = ((near[:, 0] < box[2]) & (near[:, 2] > box[0]) & (near[:, 1] < box[3]) & (near[:, 3] > box[1]))
+        if not np.any(inside):
+            return None
+        return near[inside], ids[found[inside]]
+
+    def metal_rects(self, shapes):
+        for shape in shapes:
+            if isinstance(shape, Wire):
+                yield shape.layer, shape.rect
+            else:
+                yield shape.bottom, shape.bottom_rect
+                yield shape.top, shape.top_rect
+
+    def estimate(self, shapes, widen=1.0):
+        """Added capacitance in pF (nominal rules) for each signal net, and the layers where it arises."""
+        added = defaultdict(float)
+        where = defaultdict(set)
+        for layer, rect in self.metal_rects(shapes):
+            metal = self.metal.get(layer)
+            if metal is None:
+                continue
+            rect = np.array(rect, dtype=np.int64)
+            spacings, per_um = self.spacing[layer]
+            reach = int(max(spacings[per_um > 0].max(initial=0.0), REACH_UM) * self.dbu * widen)
+            self._lateral(layer, rect, reach, spacings, per_um, added, where)
+            for other in range(1, len(self.routing) + 1):
+                if other != metal:
+                    self._vertical(self.routing[other - 1], other, metal, rect, widen, added, where)
+        return dict(added), {net: sorted(layers) for net, layers in where.items()}
+
+    def _lateral(self, layer, rect, reach, spacings, per_um, added, where):
+        found = self._near(layer, (rect[0] - reach, rect[1] - reach, rect[2] + reach, rect[3] + reach))
+        if found is None:
+            return
+        near, ids = found
+        overlap_x = np.minimum(near[:, 2], rect[2]) - np.maximum(near[:, 0], rect[0])
+        overlap_y = np.minimum(near[:, 3], rect[3]) - np.maximum(near[:, 1], rect[1])
+        gap_y = np.maximum(near[:, 1] - rect[3], rect[1] - near[:, 3])
+        gap_x = np.maximum(near[:, 0] - rect[2], rect[0] - near[:, 2])
+        beside_y = overlap_x > 0
+        run = np.where(beside_y, overlap_x, np.maximum(overlap_y, 0))
+        gap = np.where(beside_y, gap_y, gap_x)
+        keep = (run > 0) & (gap <= reach)
+        if not np.any(keep):
+            return
+        gap_um = np.maximum(gap[keep], 0) / self.dbu
+        per = np.interp(gap_um, spacings, per_um, right=0.0)
+        if per_um.max(initial=0.0) == 0.0:
+            per = np.zeros_like(gap_um)
+        values = per * run[keep] / self.dbu
+        for net, value in zip(ids[keep], values):
+            name = self.names[net]
+            added[name] += float(value)
+            where[name].add(layer)
+
+    def _vertical(self, layer, victim, aggressor, rect, widen, added, where):
+        per = VERTICAL_SCALE * self.rules.vertical(victim, aggressor)
+        reach = int((REACH_UM + REACH_PER_LAYER_UM * (abs(victim - aggressor) - 1)) * self.dbu * widen)
+        box = (rect[0] - reach, rect[1] - reach, rect[2] + reach, rect[3] + reach)
+        found = self._near(layer, box)
+        if found is None:
+            return
+        near, ids = found
+        cover_x = np.minimum(near[:, 2], box[2]) - np.maximum(near[:, 0], box[0])
+        cover_y = np.minimum(near[:, 3], box[3]) - np.maximum(near[:, 1], box[1])
+        horizontal = (near[:, 2] - near[:, 0]) >= (near[:, 3] - near[:, 1])
+        covered = np.where(horizontal, cover_x, cover_y)
+        keep = (cover_x > 0) & (cover_y > 0)
+        values = per * covered[keep] / self.dbu
+        for net, value in zip(ids[keep], values):
+            name = self.names[net]
+            added[name] += float(value)
+            where[name].add(layer)
+
+
+# Liberty drive tables
+
+_COMMENT = re.compile(r"/\*.*?\*/", re.S)
+_TOKEN = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|(\w+)\s*\(([^)]*)\)\s*;|(\w+)\s*:\s*("[^"]*"|[^;\n]*?)\s*;|(\})')
+_TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
+
+
+def _numbers(text):
+    return [float(value) for value in re.findall(r"-?[0-9.]+(?:[eE][-+]?[0-9]+)?", text)]
+
+
+class Drives:
+    """Delay and transition slopes against load of every output arc in a set of Liberty files."""
+
+    def __init__(self, paths):
+        self.arcs = defaultdict(list)
+        self.cache = {}
+        for path in paths:
+            self._read(path)
+
+    def _read(self, path):
+        try:
+            text = Path(path).read_text(errors="replace")
+        except OSError as error:
+            raise InputError(path, f"cannot be read ({error.strerror})") from None
+        text = _COMMENT.sub(" ", text.replace("\\\n", " "))
+        templates = {}
+        stack = []
+        cell = pin = None
+        table = None
+        for match in _TOKEN.finditer(text):
+            group, argument, complex_, values, simple, value, close = match.groups()
+            if close:
+                if not stack:
+                    continue
+                name, arg = stack.pop()
+                if name in _TABLES and table is not None and cell and pin:
+                    self._store(cell, pin, name, table, templates)
+                    table = None
+                elif name in ("pin", "bus") and stack and stack[-1][0] == "cell":
+                    pin = None
+                elif name == "cell":
+                    cell = None
+                elif name == "lu_table_template" and table is not None:
+                    templates[arg] = table
+                    table = None
+                continue
+            if group:
+                argument = argument.strip().strip('"')
+                stack.append((group, argument))
+                if group == "cell":
+                    cell = argument
+                elif group in ("pin", "bus") and cell and stack[-2][0] == "cell":
+                    pin = argument
+                elif group in _TABLES or group == "lu_table_template":
+                    table = {"template": argument}
+                continue
+            if complex_ and table is not None:
+                table[complex_] = values
+            elif simple and table is not None and stack and stack[-1][0] == "lu_table_template":
+                table[simple] = value.strip().strip('"')
+
+    def _store(self, cell, pin, kind, table, templates):
+        template = templates.get(table["template"], {})
+        variables = [template.get("variable_1", ""), template.get("variable_2", "")]
+        index_1 = _numbers(table.get("index_1", template.get("index_1", "")))
+        index_2 = _numbers(table.get("index_2", template.get("index_2", "")))
+        values = _numbers(table.get("values", ""))
+        if not index_1 or not index_2 or len(values) != len(index_1) * len(index_2):
+            return
+        grid = np.array(values).reshape(len(index_1), len(index_2))
+        if "capacitance" in variables[0]:
+            loads, slews, grid = np.array(index_1), np.array(index_2), grid.T
+        else:
+            loads, slews = np.array(index_2), np.array(index_1)
+        self.arcs[(cell, pin)].append((kind.endswith("transition"), slews, loads, grid))
+
+    def slopes(self, cell, pin, load):
+        """(delay slope, transition slope) in ns/pF at the given load, worst over arcs."""
+        key = (cell, pin)
+        if key not in self.cache:
+            self.cache[key] = self._intervals(cell, pin)
+        intervals = self.cache[key]
+        if intervals is None:
+            return None
+        found = []
+        for loads, slopes in intervals:
+            if not loads:
+                found.append(0.0)
+                continue
+            j = min(max(bisect.bisect_left(loads, load) - 1, 0), len(slopes) - 1)
+            found.append(slopes[j])
+        return found[0], found[1]
+
+    def _intervals(self, cell, pin):
+        """For delay and transition: the load breakpoints and the worst slope in each interval."""
+        arcs = self.arcs.get((cell, pin)) or self.arcs.get((cell, re.sub(r"\[\d+\]$", "", pin or "")))
+        if not arcs:
+            return None
+        merged = {False: {}, True: {}}
+        for is_transition, slews, loads, grid in arcs:
+            if len(loads) < 2:
+                continue
+            slope = np.diff(grid, axis=1) / np.diff(loads)
+            rows = slews <= max(SLEW_ROW_LIMIT_NS, slews[0])
+            worst = slope[rows].max(axis=0)
+            key = tuple(loads)
+            old = merged[is_transition].get(key)
+            merged[is_transition][key] = worst if old is None else np.maximum(old, worst)
+        result = []
+        for is_transition in (False, True):
+            tables = merged[is_transition]
+            if not tables:
+                result.append(([], []))
+                continue
+            # Arcs on different load grids are folded onto the finest one
+            loads = sorted(set().union(*tables))
+            middle = [(a + b) / 2 for a, b in zip(loads, loads[1:])]
+            slopes = np.zeros(len(middle))
+            for grid, values in tables.items():
+                at = np.clip(np.searchsorted(grid, middle) - 1, 0, len(values) - 1)
+                slopes = np.maximum(slopes, np.asarray(values)[at])
+            result.append((loads, slopes.tolist()))
+        return result
+
+    def worst(self):
+        delay = transition = 0.0
+        for (cell, pin), arcs in self.arcs.items():
+            found = self.slopes(cell, pin, 0.0)
+            if found:
+                delay, transition = max(delay, found[0]), max(transition, found[1])
+        return delay, transition
+
+
+# Floors and charging
+
+def floors(slack, guard):
+    """Floor of each endpoint: the lower of its start slack and the guard above max(0, WNS)."""
+    slack = np.asarray(slack, dtype=float)
+    finite = slack[np.isfinite(slack)]
+    wns = float(finite.min()) if finite.size else 0.0
+    return np.minimum(slack, guard + max(0.0, wns))
+
+
+def net_delay(sensitivity, added_pf):
+    return sensitivity * added_pf
+
+
+@dataclass
+class NetTiming:
+    """A net at one corner: delay and transition slopes, and what is left of its limits."""
+    delay: float                # ns/pF, calibrated
+    transition: float           # ns/pF
+    slew_margin: float = math.inf
+    cap_margin: float = math.inf
+
+
+@dataclass
+class View:
+    mode: str
+    corner: str
+    check: str                  # setup or hold
+    endpoints: list
+    slack: np.ndarray
+    floor: np.ndarray
+    nets: dict = field(default_factory=dict)      # net to endpoint indices whose tracked paths use it
+    charge: np.ndarray = None
+
+    def __post_init__(self):
+        self.index = {name: i for i, name in enumerate(self.endpoints)}
+        if self.charge is None:
+            self.charge = np.zeros(len(self.endpoints))
+
+    @property
+    def name(self):
+        return f"{self.mode}/{self.corner}/{self.check}"
+
+    def link(self, endpoint, nets):
+        i = self.index.get(endpoint)
+        if i is None:
+            return
+        for net in nets:
+            self.nets.setdefault(net, set()).add(i)
+
+    def freeze(self):
+        self.nets = {net: np.array(sorted(indices), dtype=np.int64) for net, indices in self.nets.items()}
+
+
+def _listing(what, names, most=5):
+    if not names:
+        return ""
+    return f"{what} {', '.join(names[:most])}" + (f" and {len(names) - most} more" if len(names) > most else "")
+
+
+class Ledger:
+    """Admission bookkeeping over the views, without any timer: the pure part of the guard."""
+
+    def __init__(self, views, nets, scale=None):
+        self.views = views
+        self.nets = nets                  # corner to net name to NetTiming
+        self.scale = scale or {corner: CAP_SCALE.get(corner, 1.0) for corner in nets}
+        self.added = {corner: defaultdict(float) for corner in nets}
+        self.records = {}
+
+    def effects(self, caps):
+        """Added delay per corner and net for nominal added capacitance caps (pF)."""
+        found = {}
+        for corner, table in self.nets.items():
+            scale = self.scale.get(corner, 1.0)
+            found[corner] = {net: (cap * scale, table[net]) for net, cap in caps.items() if net in table}
+        return found
+
+    def check(self, caps, clock_nets=frozenset()):
+        """(True, None) or (False, reason) for a candidate that adds caps (pF by net)."""
+        effects = self.effects(caps)
+        for corner, found in effects.items():
+            for net, (cap, timing) in sorted(found.items()):
+                if cap <= 0:
+                    continue
+                total = self.added[corner][net] + cap
+                if total > timing.cap_margin or timing.cap_margin < 0:
+                    return False, (f"net {net} at {corner}: {total * 1e3:.2f} fF added against "
+                                   f"{timing.cap_margin * 1e3:.2f} fF left below its capacitance limit")
+                if timing.transition * total > timing.slew_margin or timing.slew_margin < 0:
+                    return False, (f"net {net} at {corner}: slew would rise {timing.transition * total * 1e3:.1f} ps "
+                                   f"against {timing.slew_margin * 1e3:.1f} ps left below its limit")
+                # Paths beyond the horizon are not tracked, so no single net may
+                # take more delay than the horizon between two retimes.
+                if net_delay(timing.delay, total) > HORIZON_NS:
+                    kind = "clock net" if net in clock_nets else "net"
+                    return False, (f"{kind} {net} at {corner}: {net_delay(timing.delay, total) * 1e3:.1f} ps "
+                                   f"added, more than the {HORIZON_NS * 1e3:.0f} ps that untracked paths "
+                                   "are known to have")
+        for view in self.views:
+            delta = np.zeros(len(view.endpoints))
+            touched = []
+            for net, (cap, timing) in effects.get(view.corner, {}).items():
+                indices = view.nets.get(net)
+                if indices is None or cap <= 0:
+                    continue
+                np.add.at(delta, indices, net_delay(timing.delay, cap))
+                touched.append(net)
+            if not touched:
+                continue
+            after = view.slack - view.charge - delta
+            below = np.flatnonzero((delta > 0) & (after < view.floor - TOLERANCE_NS))
+            if below.size:
+                worst = below[np.argmin(after[below] - view.floor[below])]
+                nets = sorted(net for net in touched if worst in set(view.nets[net].tolist()))
+                clocks = [net for net in nets if net in clock_nets]
+                others = [net for net in nets if net not in clock_nets]
+                through = "; ".join(part for part in (
+                    _listing("clock nets", clocks), _listing("nets", others)) if part)
+                return False, (f"endpoint {view.endpoints[worst]} in {view.name} would reach "
+                               f"{after[worst]:.4f} ns, below its floor {view.floor[worst]:.4f} ns, "
+                               f"through {through}"
+                               + (f" ({below.size} endpoints in all)" if below.size > 1 else ""))
+        return True, None
+
+    def commit(self, key, caps):
+        self.records[key] = caps
+        for corner, effects in self.effects(caps).items():
+            for net, (cap, timing) in effects.items():
+                self.added[corner][net] += cap
+        for view in self.views:
+            for net, (cap, timing) in self.effects(caps).get(view.corner, {}).items():
+                indices = view.nets.get(net)
+                if indices is not None:
+                    np.add.at(view.charge, indices, net_delay(timing.delay, cap))
+
+    def remove(self, key):
+        caps = self.records.pop(key, None)
+        if caps is None:
+            return
+        for corner, effects in self.effects(caps).items():
+            for net, (cap, timing) in effects.items():
+                self.added[corner][net] -= cap
+        for view in self.views:
+            for net, (cap, timing) in self.effects(caps).get(view.corner, {}).items():
+                indices = view.nets.get(net)
+                if indices is not None:
+                    np.add.at(view.charge, indices, -net_delay(timing.delay, cap))
+
+
+# OpenROAD sessions
+
+def _tcl_word(value):
+    text = str(value)
+    if re.fullmatch(r"[\w./:+\-]+", text):
+        return text
+    if "{" in text or "}" in text or "\\" in text:
+        raise ValueError(f"cannot pass {text!r} to Tcl")
+    return "{" + text + "}"
+
+
+def _tcl_list(values):
+    return "{" + " ".join(_tcl_word(value) for value in values) + "}"
+
+
+class Session:
+    """One openroad process that takes Tcl commands on stdin and keeps its design loaded."""
+
+    def __init__(self, name, log_path):
+        openroad = shutil.which("openroad")
+        if openroad is None:
+            raise RuntimeError("openroad is not on PATH, so timing cannot run")
+        self.name = name
+        self.log = open(log_path, "w")
+        self.process = subprocess.Popen([openroad, "-no_init", "-no_splash"], stdin=subprocess.PIPE,
+                                        stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
+        self.buffer = b""
+        try:
+            self.send(f"source {_tcl_word(TCL / 'timing.tcl')}")
+            self.wait()
+        except Exception:
+            self.close()
+            raise
+
+    def send(self, command):
+        self.log.write(f"% {command[:2000]}\n")
+        self.log.flush()
+        wrapped = (f"if {{[catch {{{command}}} pardalote_message]}} "
+                   "{ puts \"\\n@@error [string map {\\n { }} $pardalote_message]\" } "
+                   "else { puts \"\\n@@done\" }\nflush stdout\n")
+        self.process.stdin.write(wrapped.encode())
+        self.process.stdin.flush()
+
+    def wait(self, seconds=SESSION_SECONDS):
+        deadline = time.monotonic() + seconds
+        output = []
+        fd = self.process.stdout.fileno()
+        while True:
+            while b"\n" in self.buffer:
+                line, self.buffer = self.buffer.split(b"\n", 1)
+                text = line.decode(errors="replace")
+                if text.startswith("@@done"):
+                    return "\n".join(output)
+                if text.startswith("@@error input\t"):
+                    _, path, fault = text.split("\t", 2)
+                    raise InputError(path, f"the timer cannot use it ({fault.strip()})")
+                if text.startswith("@@error"):
+                    raise RuntimeError(f"timing session {self.name} failed: {text[8:]} (see {self.log.name})")
+                output.append(text)
+                self.log.write(text + "\n")
+            left = deadline - time.monotonic()
+            if left <= 0:
+                self.close()
+                raise RuntimeError(f"timing session {self.name} timed out after {seconds} s (see {self.log.name})")
+            ready, _, _ = select.select([fd], [], [], min(left, 5.0))
+            if ready:
+                chunk = os.read(fd, 1 << 16)
+                if not chunk:
+                    self.log.flush()
+                    raise RuntimeError(f"timing session {self.name} ended unexpectedly "
+                                       f"(exit {self.process.wait()}, see {self.log.name})")
+                self.buffer += chunk
+
+    def close(self):
+        if self.process.poll() is None:
+            try:
+                self.process.stdin.write(b"exit\n")
+                self.process.stdin.flush()
+                self.process.wait(timeout=30)
+            except (OSError, subprocess.TimeoutExpired):
+                self.process.kill()
+                self.process.wait()
+        self.log.close()
+
+
+def run_all(sessions, commands, seconds=SESSION_SECONDS):
+    """Send one command to each session, then wait for all of them."""
+    for session, command in zip(sessions, commands):
+        session.send(command)
+    return [session.wait(seconds) for session in sessions]
+
+
+# Files written by the sessions
+
+def _float(text):
+    text = text.strip()
+    if text in ("-", "", "INF", "inf"):
+        return math.inf
+    if text in ("-INF", "-inf"):
+        return -math.inf
+    return float(text)
+
+
+def read_endpoints(path):
+    names, setup, hold = [], [], []
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                raise RuntimeError(f"{path}: line {number}: expected pin, setup and hold slack")
+            try:
+                names.append(fields[0])
+                setup.append(_float(fields[1]))
+                hold.append(_float(fields[2]))
+            except ValueError:
+                raise RuntimeError(f"{path}: line {number}: slack is not a number") from None
+    if not names:
+        raise RuntimeError(f"{path}: the timer found no endpoint")
+    return names, np.array(setup), np.array(hold)
+
+
+def read_nets(path):
+    found = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 8:
+                raise RuntimeError(f"{path}: line {number}: expected 8 fields, found {len(fields)}")
+            name, pin, cell, port, load, load_margin, transition, slew_margin = fields
+            try:
+                found[name] = (pin, cell, port, _float(load), _float(load_margin), _float(transition),
+                               _float(slew_margin))
+            except ValueError:
+                raise RuntimeError(f"{path}: line {number}: a margin is not a number") from None
+    return found
+
+
+def read_paths(path):
+    """Rows of (check, endpoint, slack, launch and data nets, capture clock nets)."""
+    rows = []
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "missing":
+                raise RuntimeError(f"{path}: line {number}: endpoint {fields[1]} is not in the design")
+            if len(fields) < 4 or "|" not in fields[3:]:
+                raise RuntimeError(f"{path}: line {number}: cannot read path row")
+            split = fields.index("|", 3)
+            rows.append((fields[0], fields[1], float(fields[2]), fields[3:split], fields[split + 1:]))
+    return rows
+
+
+_DERATE = re.compile(r"^set_timing_derate\s+(.*)$", re.M)
+
+
+def check_derates(sdc_text, source):
+    """The design-wide derates of sign-off are all present: 5%, early and late,
+    on cell and net delays, for clock and data paths and both edges."""
+    have = set()
+    for match in _DERATE.finditer(sdc_text):
+        words = match.group(1).split()
+        if any(word.startswith("[") for word in words):
+            continue
+        try:
+            factor = float(words[-1])
+        except (ValueError, IndexError):
+            continue
+        kinds = [kind for kind in ("cell_delay", "net_delay") if f"-{kind}" in words] or ["cell_delay", "net_delay"]
+        paths = [path for path in ("clock", "data") if f"-{path}" in words] or ["clock", "data"]
+        edges = [edge for edge in ("rise", "fall") if f"-{edge}" in words] or ["rise", "fall"]
+        for side, wanted in (("early", 1 - DERATE), ("late", 1 + DERATE)):
+            if f"-{side}" in words and abs(factor - wanted) < 1e-6:
+                have.update((side, kind, path, edge) for kind in kinds for path in paths for edge in edges)
+    missing = []
+    for side in ("early", "late"):
+        for kind in ("cell_delay", "net_delay"):
+            if any((side, kind, path, edge) not in have for path in ("clock", "data") for edge in ("rise", "fall")):
+                missing.append(f"{side} {kind.replace('_', ' ')}")
+    if missing:
+        raise InputError(source, f"sets no {DERATE:.0%} timing derate for {', '.join(missing)}")
+
+
+# Extraction
+
+def _cut_resistances(config):
+    tech = lef.read_tech(config.block.tech_lef)
+    return {name: layer.cut_resistance for name, layer in tech.layers.items()
+            if layer.kind == "cut" and layer.cut_resistance}
+
+
+def extract(config, odb, folder, wires=None):
+    """OpenRCX on odb, written as one SPEF per corner. Returns (paths by corner, seconds)."""
+    folder = Path(folder).resolve()
+    odb = Path(odb).resolve()
+    folder.mkdir(parents=True, exist_ok=True)
+    openroad = shutil.which("openroad")
+    if openroad is None:
+        raise RuntimeError("openroad is not on PATH, so extraction cannot run")
+    raw = folder / "nominal.spef"
+    raw.unlink(missing_ok=True)
+    environment = dict(os.environ)
+    environment.update({
+        "PARDALOTE_ODB": str(odb), "PARDALOTE_RULES": str(config.block.rcx_rules),
+        "PARDALOTE_SPEF": str(raw), "PARDALOTE_WIRES": str(wires or ""),
+        "PARDALOTE_CUTS": " ".join(f"{name} {ohms}" for name, ohms in _cut_resistances(config).items()),
+    })
+    start = time.monotonic()
+    with open(folder / "extract.log", "w") as log:
+        result = subprocess.run([openroad, "-no_init", "-no_splash", "-exit", str(TCL / "extract.tcl")],
+                                stdout=log, stderr=subprocess.STDOUT, env=environment, cwd=folder,
+                                timeout=SESSION_SECONDS)
+    seconds = time.monotonic() - start
+    text = raw.read_text(errors="replace") if raw.exists() else ""
+    if result.returncode != 0 or "*D_NET" not in text or "*C_UNIT 1 PF" not in text:
+        raise RuntimeError(f"extraction of {odb} failed (exit {result.returncode}); see {folder / 'extract.log'}")
+    header = text[:text.index("*D_NET")]
+    if re.search(r"^\*\d+ \S*[^\\\s]/", header, re.M):
+        # The netlist is flat, so a slash belongs to a name and not to a hierarchy
+        text = text.replace("*DIVIDER /", "*DIVIDER |", 1)
+    paths = {}
+    for corner in config.corners:
+        scale = CAP_SCALE.get(corner, 1.0)
+        paths[corner] = folder / f"{corner}.spef"
+        paths[corner].write_text(text.replace("*C_UNIT 1 PF", f"*C_UNIT {scale} PF", 1))
+    raw.unlink()
+    return paths, seconds
+
+
+class Parasitics:
+    """The D_NET sections of one SPEF, to write copies of single nets with added load."""
+
+    def __init__(self, path, same=None):
+        self.path = Path(path)
+        if same is not None:
+            # Corner files differ only in their header, so the sections are shared
+            with open(path, errors="replace") as file:
+                head = file.read(1 << 16)
+            self.header = head[:head.index("*NAME_MAP")] if "*NAME_MAP" in head else same.header
+            self.text, self.names, self.sections, self.by_name = same.text, same.names, same.sections, same.by_name
+            return
+        self.text = self.path.read_text(errors="replace")
+        start = self.text.index("*NAME_MAP") if "*NAME_MAP" in self.text else self.text.index("*D_NET")
+        first = self.text.index("*D_NET")
+        self.header = self.text[:start]
+        self.names = dict(re.findall(r"^\*(\d+) (\S+)$", self.text[start:first], re.M))
+        self.sections = {}
+        for match in re.finditer(r"^\*D_NET (\S+) ", self.text, re.M):
+            self.sections[match.group(1)] = match.start()
+        self.by_name = {}
+        for key in self.sections:
+            name = self.names.get(key[1:], key) if key.startswith("*") else key
+            self.by_name[_plain(name)] = key
+
+    def section(self, net):
+        key = self.by_name.get(net)
+        if key is None:
+            return None
+        begin = self.sections[key]
+        end = self.text.index("*END", begin) + len("*END\n")
+        return self.text[begin:end]
+
+    def write(self, path, added):
+        """A SPEF of the nets in added (net to nominal pF), each with the extra load at its driver."""
+        sections = []
+        used = set()
+        for net, cap in sorted(added.items()):
+            body = self.section(net)
+            if body is None:
+                continue
+            driver = re.search(r"^\*I (\S+) O\b", body, re.M) or re.search(r"^\*P (\S+) I\b", body, re.M)
+            if driver is None or "*CAP" not in body:
+                continue
+            head = re.match(r"\*D_NET (\S+) (\S+)", body)
+            total = float(head.group(2)) + cap
+            body = body.replace(head.group(0), f"*D_NET {head.group(1)} {total:.6g}", 1)
+            numbers = [int(n) for n in re.findall(r"^(\d+) ", body[body.index("*CAP"):body.index("*RES")
+                                                           if "*RES" in body else None], re.M)]
+            line = f"{max(numbers, default=0) + 1} {driver.group(1)} {cap:.6g}\n"
+            at = body.index("*RES") if "*RES" in body else body.index("*END")
+            body = body[:at] + line + body[at:]
+            sections.append(body)
+            used.update(re.findall(r"\*(\d+)", body))
+        names = "".join(f"*{key} {self.names[key]}\n" for key in sorted(used, key=int) if key in self.names)
+        Path(path).write_text(self.header + ("*NAME_MAP\n" + names + "\n" if self.names else "")
+                              + "".join(sections))
+        return len(sections)
+
+
+# The guard
+
+def _plain(name):
+    """A net name as the timer spells it: the database escapes brackets that are not bus bits."""
+    return name.replace("\\", "")
+
+
+def _project_root(path):
+    folder = Path(path).resolve().parent
+    for parent in (folder, *folder.parents):
+        if (parent / ".git").exists():
+            return parent
+    return folder
+
+
+class Guard:
+    """Start views, floors, admission of candidates and the check after OpenRCX."""
+
+    def __init__(self, config, dump, folder, log=None):
+        self.config = config
+        self.dump = dump
+        self.folder = Path(folder).resolve()
+        self.folder.mkdir(parents=True, exist_ok=True)
+        self.log = log or (lambda text: print(f"timing: {text}", file=sys.stderr))
+        self.guard = float(config.policy.timing_guard_ns)
+        self.seconds = {}
+        self.rounds = 0
+        self.result = None
+        self._check_inputs()
+
+        self.spef, self.seconds["start extraction"] = extract(config, config.block.odb, self.folder / "start")
+        first = Parasitics(next(iter(self.spef.values())))
+        self.parasitics = {corner: Parasitics(path, first) for corner, path in self.spef.items()}
+
+        started = time.monotonic()
+        self.sessions = self._open(config.block.odb, self.spef, "start")
+        try:
+            self.start = self._views(self.sessions, self.folder / "start", first=True)
+        except Exception:
+            self.close()
+            raise
+        self.seconds["start views"] = time.monotonic() - started
+        self.clock_nets = set().union(*(table["clock_nets"] for table in self.start.values()))
+        self.clock_nets |= {_plain(name) for name, info in (getattr(dump, "nets", None) or {}).items()
+                            if getattr(info, "clock", False)}
+        self.dont_touch = self._dont_touch()
+
+        self.floors = {}
+        for (mode, corner), table in self.start.items():
+            for check in ("setup", "hold"):
+                names, slack = table["endpoints"][0], table[check]
+                self.floors[(mode, corner, check)] = (names, slack, floors(slack, self.guard))
+        self._write_floors()
+
+        self.drives = {corner: Drives(self.config.corners[corner].liberty) for corner in config.corners}
+        self.ledger = self._ledger(self.start)
+        self.coupling = None
+        self.pending = 0
+        self.annotated = {}
+        self.caps = {}
+        self.wide = {}
+        self.retimes = 0
+        self.last_retime = (time.monotonic(), 0.0)
+
+    # inputs and sessions
+
+    def _check_inputs(self):
+        config = self.config
+        for path, what in [(config.block.odb, "block database"), (config.block.rcx_rules, "extraction rules")] + \
+                [(lib, f"liberty of corner {name}") for name, corner in config.corners.items() for lib in corner.liberty] + \
+                [(mode.sdc, f"SDC of mode {mode.name}") for mode in config.modes]:
+            if not Path(path).is_file():
+                raise InputError(path, f"no such file ({what})")
+        unknown = [name for name in config.corners if name not in CAP_SCALE]
+        if unknown:
+            raise InputError(config.path, f"corner {unknown[0]} is neither slow nor fast, "
+                                          "so its extraction scale is unknown")
+        self.rules = Rules(config.block.rcx_rules)
+
+    def _open(self, odb, spefs, label):
+        sessions = []
+        root = _project_root(self.config.path)
+        commands = []
+        try:
+            for mode in self.config.modes:
+                for corner in self.config.corners:
+                    name = f"{mode.name}/{corner}"
+                    log_path = self.folder / label / f"{mode.name}_{corner}.log"
+                    log_path.parent.mkdir(parents=True, exist_ok=True)
+                    session = Session(name, log_path)
+                    session.key = (mode.name, corner)
+                    sessions.append(session)
+                    commands.append("pardalote::load " + " ".join([
+                        _tcl_word(odb), _tcl_list(self.config.corners[corner].liberty), _tcl_word(spefs[corner]),
+                        _tcl_list([mode.sdc]), _tcl_word(root)]))
+            run_all(sessions, commands)
+        except Exception:
+            for session in sessions:
+                session.close()
+            raise
+        return sessions
+
+    def close(self):
+        for session in getattr(self, "sessions", []):
+            session.close()
+        self.sessions = []
+
+    def __del__(self):
+        try:
+            self.close()
+        except Exception:
+            pass
+
+    def _view_folder(self, base, key):
+        return Path(base) / f"{key[0]}_{key[1]}"
+
+    def _views(self, sessions, base, first=False, paths=True):
+        folders = [self._view_folder(base, session.key) for session in sessions]
+        for folder in folders:
+            for name in ("endpoints.tsv", "nets.tsv", "clock_nets.txt", "paths.tsv"):
+                (folder / name).unlink(missing_ok=True)
+        run_all(sessions, [f"pardalote::views {_tcl_word(folder)}" for folder in folders])
+        tables = {}
+        for session, folder in zip(sessions, folders):
+            mode = next(m for m in self.config.modes if m.name == session.key[0])
+            if first:
+                check_derates((folder / "constraints.sdc").read_text(errors="replace"), mode.sdc)
+            names, setup, hold = read_endpoints(folder / "endpoints.tsv")
+            tables[session.key] = {
+                "endpoints": (names, setup, hold), "setup": setup, "hold": hold,
+                "nets": read_nets(folder / "nets.tsv"),
+                "clock_nets": set((folder / "clock_nets.txt").read_text().split()),
+            }
+        if paths:
+            commands = []
+            for session, folder in zip(sessions, folders):
+                bounds = []
+                for check in ("setup", "hold"):
+                    slack = tables[session.key][check]
+                    finite = slack[np.isfinite(slack)]
+                    wns = float(finite.min()) if finite.size else 0.0
+                    bounds.append(self.guard + max(0.0, wns) + HORIZON_NS)
+                commands.append(f"pardalote::write_paths {_tcl_word(folder / 'paths.tsv')} "
+                                f"{bounds[0]:.6f} {PATHS_PER_ENDPOINT} {bounds[1]:.6f} {HOLD_PATHS_PER_ENDPOINT}")
+            run_all(sessions, commands)
+            for session, folder in zip(sessions, folders):
+                tables[session.key]["paths"] = read_paths(folder / "paths.tsv")
+        return tables
+
+    def _dont_touch(self):
+        names = {_plain(name) for name, info in (getattr(self.dump, "nets", None) or {}).items()
+                 if getattr(info, "dont_touch", False)}
+        patterns = list(self.config.policy.dont_touch)
+        if patterns:
+            every = {_plain(name) for name in getattr(self.dump, "all_nets", None) or ()}
+            for table in self.start.values():
+                every |= set(table["nets"])
+            names |= {name for name in every if any(fnmatch.fnmatchcase(name, p) for p in patterns)}
+        return names
+
+    def _write_floors(self):
+        with open(self.folder / "floors.tsv", "w") as file:
+            file.write("# mode\tcorner\tcheck\tendpoint\tstart slack (ns)\tfloor (ns)\n")
+            for (mode, corner, check), (names, slack, floor) in sorted(self.floors.items()):
+                for name, value, low in zip(names, slack, floor):
+                    if math.isfinite(value):
+                        file.write(f"{mode}\t{corner}\t{check}\t{name}\t{value:.6f}\t{low:.6f}\n")
+
+    def _ledger(self, tables):
+        nets = {}
+        for corner in self.config.corners:
+            drives = self.drives[corner]
+            fallback = drives.worst()
+            merged = {}
+            for (mode, view_corner), table in tables.items():
+                if view_corner != corner:
+                    continue
+                for name, (pin, cell, port, load, load_margin, transition, slew_margin) in table["nets"].items():
+                    if pin == "-":
+                        slopes = (0.0, 0.0)
+                    else:
+                        slopes = drives.slopes(cell, port, load if math.isfinite(load) else 0.0) or fallback
+                    delay = DELAY_SCALE * (slopes[0] + SLEW_WEIGHT * slopes[1])
+                    entry = NetTiming(delay, slopes[1], slew_margin, load_margin)
+                    if name in merged:
+                        old = merged[name]
+                        entry = NetTiming(max(old.delay, delay), max(old.transition, slopes[1]),
+                                          min(old.slew_margin, slew_margin), min(old.cap_margin, load_margin))
+                    merged[name] = entry
+            nets[corner] = merged
+
+        views = []
+        for (mode, corner), table in tables.items():
+            index = {name: i for i, name in enumerate(table["endpoints"][0])}
+            for check in ("setup", "hold"):
+                names, start, floor = self.floors[(mode, corner, check)]
+                keep = np.flatnonzero(np.isfinite(start))
+                now = table[check]
+                # The timer drops endpoints that turn out unconstrained once it has
+                # timed the design, so the views follow the start's names.
+                slack = np.array([now[index[names[i]]] if names[i] in index else start[i] for i in keep])
+                view = View(mode, corner, check, [names[i] for i in keep],
+                            np.where(np.isfinite(slack), slack, 1e9), floor[keep])
+                for row_check, endpoint, _, data, capture in table.get("paths", []):
+                    if row_check == check:
+                        # Added load on the capture clock helps setup and hurts hold, and on
+                        # the data and launch clock the other way round.
+                        view.link(endpoint, data if check == "setup" else capture)
+                view.freeze()
+                views.append(view)
+        return Ledger(views, nets)
+
+    # admission
+
+    def _coupling(self):
+        if self.coupling is None:
+            tech = lef.read_tech(self.config.block.tech_lef)
+            self.coupling = Coupling(self.rules, self.dump, tech.routing)
+        return self.coupling
+
+    def estimate(self, candidate):
+        key = (candidate.id, tuple(candidate.shapes))
+        if key not in self.caps:
+            self.caps[key] = self._coupling().estimate(candidate.shapes)
+        return self.caps[key]
+
+    def admit(self, candidate):
+        spent = self.last_retime[1] / RETIME_SHARE
+        if self.pending >= BATCH and time.monotonic() - self.last_retime[0] >= spent:
+            self.retime()
+        caps, layers = self.estimate(candidate)
+        touched = sorted(net for net in caps if net in self.dont_touch)
+        if touched:
+            return False, (f"dont-touch net {touched[0]} lies beside the new metal on "
+                           f"{', '.join(layers[touched[0]])}")
+        unknown = sorted(net for net in caps if not any(net in table for table in self.ledger.nets.values()))
+        if unknown:
+            return False, f"net {unknown[0]} beside the new metal is unknown to the timer"
+        return self.ledger.check(caps, self.clock_nets)
+
+    def commit(self, candidate):
+        caps, _ = self.estimate(candidate)
+        self.ledger.commit(candidate.id, caps)
+        self.pending += 1
+
+    def remove(self, candidate):
+        # A candidate already annotated in the timer stays charged until the next retime
+        if candidate.id in self.annotated:
+            self.annotated.pop(candidate.id)
+            self.pending += 1
+        self.ledger.remove(candidate.id)
+
+    def retime(self):
+        """Annotate the added load of every committed candidate and time the views afresh."""
+        started = time.monotonic()
+        live = dict(self.ledger.records)
+        live.update(self.annotated)
+        totals = defaultdict(float)
+        for caps in live.values():
+            for net, cap in caps.items():
+                totals[net] += cap
+        touched = set(totals) | set(getattr(self, "_last_totals", {}))
+        commands = []
+        folder = self.folder / f"retime-{self.retimes + 1}"
+        folder.mkdir(parents=True, exist_ok=True)
+        for session in self.sessions:
+            corner = session.key[1]
+            spef = folder / f"{session.key[0]}_{corner}.spef"
+            self.parasitics[corner].write(spef, {net: totals.get(net, 0.0) for net in touched})
+            commands.append(f"pardalote::read_parasitics {_tcl_word(spef)}")
+        run_all(self.sessions, commands)
+        tables = self._views(self.sessions, folder)
+        self._last_totals = dict(totals)
+        self.annotated = live
+        self.ledger = self._ledger(tables)
+        self.pending = 0
+        self.retimes += 1
+        self.last_retime = (time.monotonic(), time.monotonic() - started)
+        self.seconds["retimes"] = self.seconds.get("retimes", 0.0) + time.monotonic() - started
+        self.log(f"retime {self.retimes}: {len(live)} candidates on {len(totals)} nets in "
+                 f"{time.monotonic() - started:.1f} s")
+
+    # check after OpenRCX
+
+    def verify(self, odb, candidates):
+        self.rounds += 1
+        label = f"verify-{self.rounds}"
+        started = time.monotonic()
+        spef, extraction = extract(self.config, odb, self.folder / label)
+        sessions = self._open(odb, spef, label)
+        try:
+            tables = self._views(sessions, self.folder / label, paths=False)
+            failing, nets = self._compare(tables)
+            self.result = tables
+            paths = {}
+            if failing:
+                commands = []
+                for session in sessions:
+                    rows = [value for (mode, corner, check, name, floor, _) in failing
+                            if (mode, corner) == session.key for value in (check, name, f"{floor:.6f}")]
+                    commands.append(f"pardalote::write_failing_paths "
+                                    f"{_tcl_word(self._view_folder(self.folder / label, session.key) / 'failing.tsv')} "
+                                    f"{_tcl_list(rows)} {PATHS_PER_ENDPOINT}")
+                run_all(sessions, commands)
+                for session in sessions:
+                    paths[session.key] = read_paths(self._view_folder(self.folder / label, session.key)
+                                                    / "failing.tsv")
+        finally:
+            for session in sessions:
+                session.close()
+        with open(self.folder / label / "below.tsv", "w") as file:
+            file.write("# mode\tcorner\tcheck\tendpoint or net\tfloor (ns)\tresult (ns)\n")
+            for mode, corner, check, name, floor, value in failing:
+                file.write(f"{mode}\t{corner}\t{check}\t{name}\t{floor:.6f}\t{value:.6f}\n")
+            for (mode, corner), name, what in nets:
+                file.write(f"{mode}\t{corner}\t{what}\t{name}\t-\t-\n")
+        offenders = self._offenders(candidates, failing, nets, paths)
+        self.seconds[f"verify {self.rounds}"] = time.monotonic() - started
+        self.log(f"verify {self.rounds}: {len(failing)} endpoints below their floor, {len(nets)} nets past "
+                 f"their limits, {len(offenders)} candidates to remove (extraction {extraction:.0f} s, "
+                 f"all {time.monotonic() - started:.0f} s)")
+        return sorted(offenders)
+
+    def _compare(self, tables):
+        failing = []
+        for (mode, corner, check), (names, slack, floor) in self.floors.items():
+            result = tables[(mode, corner)]
+            index = {name: i for i, name in enumerate(result["endpoints"][0])}
+            values = result[check]
+            for name, start, low in zip(names, slack, floor):
+                if not math.isfinite(start):
+                    continue
+                i = index.get(name)
+                if i is None:
+                    raise RuntimeError(f"endpoint {name} of the start is missing from the result in {mode}/{corner}")
+                if values[i] < low - TOLERANCE_NS:
+                    failing.append((mode, corner, check, name, low, float(values[i])))
+        nets = []
+        for key, table in tables.items():
+            start = self.start[key]["nets"]
+            for name, row in table["nets"].items():
+                before = start.get(name)
+                if before is None:
+                    continue
+                for position, what in ((4, "capacitance"), (6, "slew")):
+                    limit = min(0.0, before[position])
+                    if row[position] < limit - TOLERANCE_NS:
+                        nets.append((key, name, what))
+        return failing, nets
+
+    def _offenders(self, candidates, failing, nets, paths):
+        near = defaultdict(set)
+        for candidate in candidates:
+            caps, _ = self.estimate(candidate)
+            for net in caps:
+                near[net].add(candidate.id)
+        # Port budgets that follow the mean clock arrival move with any load on
+        # the clock network, far from the path itself.
+        clocked = set().union(*(near.get(net, set()) for net in self.clock_nets))
+        offenders = set()
+        for (mode, corner), rows in paths.items():
+            for check, endpoint, slack, data, capture in rows:
+                found = set().union(*(near.get(net, set()) for net in data + capture))
+                if not found:
+                    found = self._wide(candidates, set(data + capture))
+                if not found and clocked:
+                    self.log(f"{endpoint} in {mode}/{corner}/{check} at {slack:.6f} ns has no candidate near "
+                             f"its paths, so the {len(clocked)} candidates on clock nets are removed")
+                    found = clocked
+                if not found:
+                    self.log(f"{endpoint} in {mode}/{corner}/{check} at {slack:.6f} ns has no candidate near "
+                             "its paths, so every candidate is removed")
+                    found = {candidate.id for candidate in candidates}
+                offenders |= found
+        for key, name, what in nets:
+            found = near.get(name) or self._wide(candidates, {name})
+            if not found:
+                self.log(f"net {name} in {key[0]}/{key[1]} passed its {what} limit with no candidate near it, "
+                         "so every candidate is removed")
+                found = {candidate.id for candidate in candidates}
+            offenders |= found
+        reported = {(mode, corner, check, endpoint) for (mode, corner), rows in paths.items()
+                    for check, endpoint, *_ in rows}
+        for mode, corner, check, name, floor, value in failing:
+            if (mode, corner, check, name) not in reported:
+                self.log(f"{name} in {mode}/{corner}/{check} is below its floor but the timer reports "
+                         "no path to it, so every candidate is removed")
+                offenders |= {candidate.id for candidate in candidates}
+        return offenders
+
+    def _wide(self, candidates, nets):
+        """Candidates within four times the coupling distance of any of the nets."""
+        found = set()
+        for candidate in candidates:
+            if candidate.id not in self.wide:
+                caps, _ = self._coupling().estimate(candidate.shapes, widen=4.0)
+                self.wide[candidate.id] = set(caps)
+            if nets & self.wide[candidate.id]:
+                found.add(candidate.id)
+        return found
+
+    # figures
+
+    @staticmethod
+    def _figures(table):
+        setup = table["setup"][np.isfinite(table["setup"])]
+        hold = table["hold"][np.isfinite(table["hold"])]
+        return {"wns": float(setup.min()) if setup.size else None,
+                "tns": float(np.minimum(setup, 0).sum()),
+                "hold": float(hold.min()) if hold.size else None,
+                "hold_tns": float(np.minimum(hold, 0).sum())}
+
+    def summary(self):
+        found = {}
+        for key, table in self.start.items():
+            row = {f"start_{name}": value for name, value in self._figures(table).items()}
+            if self.result is not None and key in self.result:
+                row.update({f"result_{name}": value for name, value in self._figures(self.result[key]).items()})
+            found[f"{key[0]}/{key[1]}"] = row
+        return found
+
+
+# Calibration runs
+
+def _spef_totals(path):
+    parasitics = Parasitics(path)
+    totals = {}
+    for match in re.finditer(r"^\*D_NET (\S+) (\S+)", parasitics.text, re.M):
+        key = match.group(1)
+        name = parasitics.names.get(key[1:], key) if key.startswith("*") else key
+        totals[_plain(name)] = float(match.group(2))
+    return totals
+
+
+def _free_straps(dump, tech, net, layers, per_layer, seed=1):
+    """Supply straps of the policy's kind on stretches where they overlap nothing."""
+    generator = np.random.default_rng(seed)
+    x1, y1, x2, y2 = dump.core
+    straps = []
+    for layer, width in layers:
+        info = tech.layers[layer]
+        rects = [np.asarray(dump.shapes.get(layer, np.zeros((0, 4))))]
+        rects += [np.array([w.rect for w in dump.pg_wires if w.layer == layer]).reshape(-1, 4)]
+        rects = np.concatenate(rects)
+        spacing = int(max(info.spacing(width, 100000), info.min_width))
+        placed = 0
+        for _ in range(4000):
+            if placed >= per_layer:
+                break
+            length = int(generator.uniform(30, 80) * dump.dbu)
+            cx = int(generator.uniform(x1 + length // 2, x2 - length // 2))
+            cy = int(generator.uniform(y1 + length // 2, y2 - length // 2))
+            half = width // 2
+            if info.direction == "vertical":
+                box = (cx - half, cy - length // 2, cx + half, cy + length // 2)
+            else:
+                box = (cx - length // 2, cy - half, cx + length // 2, cy + half)
+            grown = (box[0] - spacing, box[1] - spacing, box[2] + spacing, box[3] + spacing)
+            clash = ((rects[:, 0] < grown[2]) & (rects[:, 2] > grown[0])
+                     & (rects[:, 1] < grown[3]) & (rects[:, 3] > grown[1]))
+            if clash.any():
+                continue
+            straps.append(Wire(net, layer, *box))
+            rects = np.concatenate([rects, np.array([grown])])
+            placed += 1
+    return straps
+
+
+def calibrate_coupling(config, dump, work, per_layer=8):
+    """Compare the capacitance model with OpenRCX on straps added to a copy of the block."""
+    work = Path(work).resolve()
+    tech = lef.read_tech(config.block.tech_lef)
+    widths = {layer.name: int(layer.width_um * tech.dbu) for layer in config.policy.layers}
+    layers = [(name, widths.get(name, 4 * tech.layers[name].width)) for name in tech.routing[1:-1]]
+    straps = _free_straps(dump, tech, config.power_net, layers, per_layer)
+    wires = work / "straps.tsv"
+    wires.parent.mkdir(parents=True, exist_ok=True)
+    wires.write_text("".join(f"{s.net}\t{s.layer}\t{s.x1}\t{s.y1}\t{s.x2}\t{s.y2}\n" for s in straps))
+    base, _ = extract(config, config.block.odb, work / "base")
+    added, _ = extract(config, config.block.odb, work / "straps", wires)
+    corner = next(iter(base))
+    before, after = _spef_totals(base[corner]), _spef_totals(added[corner])
+    coupling = Coupling(Rules(config.block.rcx_rules), dump, tech.routing)
+    model = defaultdict(float)
+    for strap in straps:
+        caps, _ = coupling.estimate([strap])
+        for net, cap in caps.items():
+            model[net] += cap
+    rows = []
+    for net in sorted(set(model) | {n for n in after if abs(after[n] - before.get(n, after[n])) > 1e-6}):
+        measured = after.get(net, 0.0) - before.get(net, 0.0)
+        rows.append((net, measured, model.get(net, 0.0)))
+    with open(work / "coupling.tsv", "w") as file:
+        file.write("# net\tOpenRCX added pF\tmodel pF\n")
+        for net, measured, estimate in rows:
+            file.write(f"{net}\t{measured:.6g}\t{estimate:.6g}\n")
+    return straps, rows
+
+
+def calibrate_delay(guard, work, per_view=40, added_pf=0.005, seed=1):
+    """Slack change of tracked endpoints as single nets take a known extra load."""
+    work = Path(work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    generator = np.random.default_rng(seed)
+    commands = []
+    trials = {}
+    for session in guard.sessions:
+        mode, corner = session.key
+        table = guard.start[session.key]
+        rows = []
+        for check, endpoint, slack, data, capture in table["paths"]:
+            nets = data if check == "setup" else capture
+            rows += [(net, endpoint, check) for net in nets if net in table["nets"]]
+        unique = {}
+        for row in rows:
+            unique.setdefault(row[0], row)
+        chosen = [list(unique.values())[i] for i in
+                  generator.permutation(len(unique))[:per_view]]
+        folder = work / f"{mode}_{corner}"
+        folder.mkdir(exist_ok=True)
+        words = []
+        for number, (net, endpoint, check) in enumerate(chosen):
+            loaded = folder / f"trial{number}.spef"
+            restore = folder / f"restore{number}.spef"
+            if not guard.parasitics[corner].write(loaded, {net: added_pf}):
+                continue
+            guard.parasitics[corner].write(restore, {net: 0.0})
+            words += [net, endpoint, check, str(loaded), str(restore)]
+        trials[session.key] = folder / "probe.tsv"
+        commands.append(f"pardalote::probe {_tcl_list(words)} {_tcl_word(folder / 'probe.tsv')}")
+    run_all(guard.sessions, commands)
+    results = []
+    for (mode, corner), path in trials.items():
+        nets = guard.start[(mode, corner)]["nets"]
+        drives = guard.drives[corner]
+        for line in Path(path).read_text().splitlines():
+            net, endpoint, check, before, after = line.split("\t")
+            pin, cell, port, load, *_ = nets[net]
+            slopes = drives.slopes(cell, port, load) or drives.worst()
+            cap = added_pf * CAP_SCALE.get(corner, 1.0)
+            results.append((mode, corner, check, net, cell, load, cap, float(before) - float(after),
+                            slopes[0] * cap, slopes[1] * cap))
+    with open(work / "delay.tsv", "w") as file:
+        file.write("# mode\tcorner\tcheck\tnet\tdriver\tload pF\tadded pF\tslack loss ns\t"
+                   "delay slope x added\ttransition slope x added\n")
+        for row in results:
+            file.write("\t".join(str(value) for value in row) + "\n")
+    return results
+
+
+# Command line for the calibration and measurement runs
+
+def _load(arguments):
+    from . import config as config_module
+    from . import dump as dump_module
+    config = config_module.load(arguments.config)
+    work = Path(arguments.work)
+    dump = None
+    if getattr(arguments, "dump", None):
+        dump = dump_module.read(arguments.dump)
+    return config, work, dump
+
+
+def _print_summary(guard):
+    print(f"{'view':<16}{'WNS':>10}{'TNS':>10}{'hold':>10}{'hold TNS':>10}")
+    for view, row in guard.summary().items():
+        for stage in ("start", "result"):
+            if f"{stage}_wns" in row:
+                print(f"{view + ' ' + stage:<16}" + "".join(
+                    f"{row[f'{stage}_{key}']:>10.4f}" for key in ("wns", "tns", "hold", "hold_tns")))
+
+
+def _coupling_figures(rows):
+    measured = np.array([row[1] for row in rows])
+    model = np.array([row[2] for row in rows])
+    seen = measured > 0.03e-3
+    print(f"nets {len(rows)}, added by OpenRCX {measured.sum() * 1e3:.2f} fF, by the model {model.sum() * 1e3:.2f} fF")
+    print(f"nets with more than 0.03 fF: {seen.sum()}, model at or above OpenRCX on {(model[seen] >= measured[seen]).sum()}, "
+          f"at or above 0.8 of it on {(model[seen] >= 0.8 * measured[seen]).sum()}, none on {(model[seen] == 0).sum()}")
+
+
+def _delay_figures(rows):
+    measured = np.array([row[7] for row in rows])
+    model = np.array([DELAY_SCALE * (row[8] + SLEW_WEIGHT * row[9]) for row in rows])
+    seen = measured > 1e-4
+    ratio = measured[seen] / model[seen]
+    print(f"trials {len(rows)}, with a slack loss {seen.sum()}; loss over model: median {np.median(ratio):.2f}, "
+          f"90% {np.quantile(ratio, 0.9):.2f}, largest {ratio.max():.2f}")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python -m pardalote.timing")
+    parser.add_argument("command", choices=("start", "verify", "compare", "delay", "coupling"))
+    parser.add_argument("config")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--dump", help="grid dump folder (coupling)")
+    parser.add_argument("--odb", help="database to verify (default: the block's own)")
+    parser.add_argument("--trials", type=int, default=40, help="nets a view (delay) or straps a layer (coupling)")
+    arguments = parser.parse_args(argv)
+    config, work, dump = _load(arguments)
+    started = time.monotonic()
+    if arguments.command == "coupling":
+        if dump is None:
+            raise SystemExit("coupling needs --dump")
+        straps, rows = calibrate_coupling(config, dump, work, arguments.trials)
+        print(f"{len(straps)} straps on {', '.join(sorted({strap.layer for strap in straps}))}")
+        _coupling_figures(rows)
+        return 0
+    guard = Guard(config, dump, work)
+    try:
+        if arguments.command == "verify":
+            guard.verify(arguments.odb or config.block.odb, [])
+        elif arguments.command == "delay":
+            _delay_figures(calibrate_delay(guard, work / "delay", arguments.trials))
+        elif arguments.command == "compare":
+            spefs = {name: corner.spef for name, corner in config.corners.items()}
+            sessions = guard._open(config.block.odb, spefs, "flow")
+            try:
+                guard.result = guard._views(sessions, work / "flow", paths=False)
+            finally:
+                for session in sessions:
+                    session.close()
+            print("result: the views on the flow's SPEF")
+        for step, seconds in guard.seconds.items():
+            print(f"{step}: {seconds:.1f} s")
+        print(f"all: {time.monotonic() - started:.1f} s")
+        _print_summary(guard)
+    finally:
+        guard.close()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
