@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second reading of the plan added two cases (R1 and R2). Each row gives the
+failing case, its severity, the fix and the test or run that covers it. The
+runs named here were made on the reduced memory controller only; the
+full-size runs are listed as open in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A per-net timing guard lets delays add up along a path. With a start
+       WNS of +15 ps and a 10 ps guard, six nets of one path beside one
+       Metal5 strap each pass alone at 5 ps, and WNS falls by 10 ps.
+     - high
+     - Every endpoint gets a floor in each view, the lower of its start
+       slack and the guard above max(0, start WNS). A candidate's delay is
+       charged to every endpoint it reaches, and the check loop uses the
+       same floor.
+     - unit test of charging along a path; judged timing of the memory
+       controller in all eight views
+   * - D2
+     - With four supply pads a net the start's worst drop is near 6 mV
+       against a budget near 59 mV. A target taken from the budget flags
+       nothing, and bar 1 fails for want of the 25% cut.
+     - high
+     - The working target is the lower of the class budget and the
+       policy's target (mV or a share of the start's worst). A run above
+       target says so in its report and exit status.
+     - CI end-to-end run on the reduced block, which must find hot spots
+       and add shapes; judged worst drop of the memory controller
+   * - D3
+     - A span held at supply against a judge that feeds one point reads up
+       to 4 mV better with one pad a net. The plan's 70 um pin was the
+       bond side.
+     - high
+     - The feed is the 80 um span facing the pad, held as points at a fixed
+       step on both ring layers. ``pardalote feeds`` writes exactly the
+       points that the solver holds.
+     - unit test with one supply pad a net against analyze_power_grid
+   * - D4
+     - Side lists alone do not place the pads: unequal sides, lists in
+       numbering order and power splits put feeds in the wrong place.
+     - high
+     - Physical order as seen on the die, one stated sizing and centring
+       rule, only core supply pads of the block's domain feed, and a plan
+       that disagrees with the outline is refused.
+     - unit test with unequal sides and a power split, worked by hand
+   * - D5
+     - At 65% utilization a 32-bit register bus alone needs about 76 pads,
+       and the die grows until utilization falls to 8%.
+     - medium
+     - The memory controller's ports are sized to fit 4N pads less the
+       supply pads, with N derived from cell and SRAM area.
+     - size derivation in the memory controller's floorplan document;
+       start run's outline and utilization
+   * - D6
+     - A first-order benefit credits a parallel strap with the whole drop
+       of the strap it parallels, and closes a hot spot that is still over
+       target.
+     - high
+     - Predictions only rank. The network is solved afresh every few
+       candidates, a hot spot closes only on its solved drop, and hot spots
+       are split into tiles with their own worst node and cause.
+     - unit test with a parallel strap on a known network
+   * - D7
+     - A TopMetal1 strap over a Metal4 clock trunk, or a Metal5 strap across
+       clock leaves, loads the clock from another layer.
+     - medium
+     - The coupling estimate covers nets above, below and beside, clocks
+       included, and a shape that loads a clock net is admitted only if
+       every endpoint the clock reaches keeps its floor.
+     - unit test with a strap over a clock net; judged setup and hold in
+       both modes
+   * - D8
+     - A repaired net near its slew limit takes a strap beside it and
+       breaks the judge's electrical check. Fast-corner setup and
+       slow-corner hold were not guarded.
+     - medium
+     - Eight views (two modes, two corners, setup and hold) and each net's
+       slew and capacitance margins are guarded.
+     - judged timing and electrical checks of the memory controller
+   * - D9
+     - Removing a strap leaves the vias of a later strap that landed on it
+       with nothing above them.
+     - high
+     - Each candidate records the added shapes its vias land on. Removal
+       takes the dependants along and requeues their hot spots, and a final
+       pass checks every added shape.
+     - unit test that removes a strap with a dependant; judged drc,
+       routing and grid
+   * - D10
+     - CI cannot hold 20 minutes with a flow run for each planted fault.
+     - medium
+     - CI builds the reduced block once and shares it. The fault in
+       constraints or settings is caught by a check on the built database.
+     - CI run time in the run records
+   * - R1
+     - A strap that cures region A (70 mV against 59) raises the current
+       through the feed vias of SRAM region B, which was never a hot spot,
+       and puts B over its drop budget and its vias over their limit.
+     - high
+     - After every fresh solve every instance and every edge, old and new,
+       is scanned again, and hot spots are opened or reopened from the
+       result. A candidate whose solve puts a passing instance or edge over
+       its limit is refused.
+     - unit tests of a strap refused for the drop it causes elsewhere and
+       for the via current it causes, and taken when harmless
+   * - R2
+     - After the third check round a removal for hold leaves another
+       endpoint below its floor, and the plan has no way to write a result.
+       The grid is also not solved again after the removals.
+     - high
+     - Removal, extraction and timing repeat until every endpoint meets its
+       floor, which ends at the start grid at worst. Both nets are solved
+       again before the result and report are written.
+     - unit test of a fix pass with offenders injected past the third
+       round, which must end clean with the written database's drop equal
+       to the report's

@@ -1,0 +1,194 @@
+Memory controller floorplan
+===========================
+
+The memory controller is the core of a pad-limited die. Its outline is the
+inner edge of the IO ring less the 45 µm gap to the core ring, so the pad
+count sets the die, and the block's ports must fit the pads that its area
+allows. The flow in ``flow/memctl`` builds the block inside that outline
+(``make memctl``, and ``make memctl-small`` for the reduced configuration),
+and the judge's run on the result is the start, recorded in ``runs/memctl``.
+
+Size
+----
+
+The area A is the standard-cell area after synthesis, without the buffers
+that ABC adds and the flow removes, plus the SRAMs. The flow's synthesis
+gives these figures (``synth_stat.txt`` of the synthesis step).
+
+.. list-table:: Area after synthesis
+   :header-rows: 1
+
+   * - Figure
+     - memctl
+     - memctl_small
+   * - standard cells, without buffers
+     - 459,966 µm²
+     - 71,358 µm²
+   * - SRAMs (RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 × 118.78 µm)
+     - 8 × 49,488.5 µm² = 395,908 µm²
+     - 2 × 49,488.5 µm² = 98,977 µm²
+   * - A
+     - 855,874 µm²
+     - 170,335 µm²
+
+Each side of the die holds N pad slots of 100 µm and a 180 µm corner cell at
+each end. The IO cells are 180 µm deep and the core ring lies 45 µm inside
+them, so the block outline is a square of 100 · N − 90 µm. At 65%
+utilization the core needs a side of √(A / 0.65), and
+
+    N = ceil((√(A / 0.65) + 90) / 100)
+
+For the full block √(855,874 / 0.65) = 1,147 µm, so N = ceil(12.37) = 13.
+The specification sizes the ports from the same figure: 13 slots a side give
+52 pads, of which 40 are signal ports and 12 are supplies.
+
+.. list-table:: Die, outline and core of the full block
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die (IO ring and corners)
+     - 1,660 × 1,660 µm
+   * - inner edge of the IO ring
+     - 1,300 × 1,300 µm
+   * - block outline (the flow's DIE_AREA)
+     - 1,210 × 1,210 µm
+   * - core (the flow's CORE_AREA)
+     - (17.76, 18.9) to (1,192.24, 1,191.1) µm, 1,375,787 µm² in rows
+   * - utilization after synthesis, A over the core
+     - 62.2%
+
+The core keeps the platform's margin of about 18 µm on each side for the
+TopMetal core ring, which runs along the outline. Its corners sit on the
+0.48 µm site grid and the 3.78 µm row grid. The tree and timing repair add
+15% to 20% to the cell area, so the start's utilization ends a few points
+above 65% (see the start record).
+
+SRAM placement
+--------------
+
+Every pin of the SRAM lies on its bottom edge, so each macro is turned to
+face a band of logic. The eight macros stand in four rows of two, flush with
+the core's left and right edges:
+
+.. list-table:: SRAM rows, top to bottom
+   :header-rows: 1
+
+   * - Row
+     - Orientation
+     - Pins face
+   * - 1, at the core's top edge
+     - R0
+     - down, into an 80 µm band
+   * - 2
+     - R0
+     - down, into the middle band
+   * - 3
+     - MX
+     - up, into the middle band
+   * - 4, at the core's bottom edge
+     - MX
+     - up, into an 80 µm band
+
+The middle band is 531 µm high and the gap between the two columns is
+341 µm wide, so most of the logic sits in a cross between the macros. The
+outer bands are kept narrow because they are closed but for that gap: in a
+first run with 160 µm bands the placer filled them with general logic, and
+global routing could not take its traffic through the gap at the height of
+the inner rows (see the start record). A
+placement blockage of 20 µm around each macro keeps cells clear of its pins
+and of the Metal5 grid's edge. Macros are placed before the grid, on the row
+grid, by ``flow/memctl/place_srams.tcl``. The reduced block has two macros,
+one above and one below a 120 µm band in the middle of its core.
+
+The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4.
+The stock grid does not reach them, so a macro grid lays Metal5 pairs across
+each macro, 2 µm wide with 3 µm between VDD and VSS every 10 µm, with vias
+down to the pins and up to the TopMetal1 straps that pass over the macro.
+
+Pins and pad plan
+-----------------
+
+The pad plan ``blocks/memctl.pads`` is generated from the RTL's port list by
+``blocks/make_pads.py`` (``make memctl-pads``) and lists each side in
+physical order as seen on the die, in the entry syntax of the PREP-IC pad
+ring planner (its README, section "Entry syntax"). The whole ring is the
+block's power domain CORE, so the plan has no split. Supply pads are spread
+evenly around the ring. The signal ports follow in clockwise order grouped by
+interface: host port, memory side, register bus, then clocks, resets and
+``bypass``.
+
+.. list-table:: Pads of the full block
+   :header-rows: 1
+
+   * - Side
+     - Supply pads
+     - Signal pads
+   * - top
+     - IOVSS1, VSS3, VDD0
+     - host_data, host_rdata, host_ready, host_rvalid
+   * - right
+     - IOVDD0, VSS0, VDD1
+     - host_valid, mem_cmd, mem_data, mem_rdata[1:0]
+   * - bottom
+     - IOVSS0, VSS1, VDD2
+     - mem_rdata[3:2], reg_data, reg_rdata
+   * - left
+     - IOVDD1, VSS2, VDD3
+     - the clocks, resets, bypass, reg_write, reg_valid, reg_ready
+
+Each signal pin is placed on the outline facing the centre of its pad, on
+Metal2 at the top and bottom and on Metal3 at the sides
+(``flow/memctl/pins.tcl``). With the pads of a side numbered i = 0, 1, ...
+in file order and the shorter sides centred, a top pad's pin lies at
+x = 100 · i + 5 µm. Pins closer than 20 µm to a corner are moved in to
+20 µm. The flow refuses a pad plan whose outline differs from the die and a
+port without a pad.
+
+Supply pads
+-----------
+
+Of the 12 supply slots we give two to each IO supply net (IOVDD and IOVSS),
+one on each half of the ring, and the other eight to the core: four pads for
+VDD and four for VSS, one of each on every side. The core current decides
+whether four are enough. We assume a core supply pad (sg13g2_IOPadVdd or
+sg13g2_IOPadVss) may carry 50 mA (assumed; the IO library's documents give
+no rating).
+
+CURRENT_SECTION
+
+Drop budget
+-----------
+
+The specification's limit is 5% of the 1.2 V supply, 60 mV, on each net. The
+chip level and the block share it, because their drops add. The chip level
+is the pad itself and the joint of 45 µm between the IO cell's core-side
+rail and the core ring. The pad's rail spans the whole 80 µm cell on
+TopMetal1 (0.021 Ω/□) and 65 µm on TopMetal2 (0.0145 Ω/□), so the joint is
+
+    R_joint = (0.021 · 45 / 80) ∥ (0.0145 · 45 / 65) = 0.0118 ∥ 0.0100 = 0.0054 Ω
+
+We assume 0.1 Ω for the pad from its bond pad to the core-side rail
+(assumed; the kit gives no figure). The SRAM's own supply network between its
+Metal4 pins and its bit cells also drops, and we assume 10 mV for it
+(assumed; the SRAM's datasheet gives no figure).
+
+BUDGET_SECTION
+
+A grid that only just meets its budget has no margin, and the bar asks for a
+worst drop at least 25% below the start's. The block configuration therefore
+sets the working target to 0.70 of the start's worst drop on each net
+(``policy.target_share``), which leaves 5% of the start's figure for the
+difference between the tool's solver and the judge's.
+
+Reduced configuration
+---------------------
+
+``memctl_small`` has the same 40 ports. Its area alone would need only
+N = ceil((√(170,335 / 0.65) + 90) / 100) = 7, but 40 signal pads and at
+least one pad for each of VDD, VSS, IOVDD and IOVSS need 44 slots, so its
+ring has 11 slots a side and an outline of 1,010 µm. Its core is mostly
+empty, which CI does not mind. It has one core supply pad a net, so its
+feeds are the single-pad case of the tool's unit tests.
+
+SMALL_SECTION

@@ -1,0 +1,127 @@
+# Memory controller: flows, judge runs, pad plans and the files that pardalote reads
+
+MEMCTL_FLOW_DIR := $(ROOT)/flow/memctl
+MEMCTL_STAGES = $(PYTHON) $(MEMCTL_FLOW_DIR)/stages.py --root $(ROOT)
+MEMCTL_CORES ?= 8
+MEMCTL_SMALL_CORES ?= 6
+MEMCTL_RESULTS = $(BUILD)/memctl/results/ihp-sg13g2/memctl/base
+MEMCTL_SMALL_RESULTS = $(BUILD)/memctl_small/results/ihp-sg13g2/memctl_small/base
+SIGNOFF ?= signoff
+
+# Pad plans. The slot and supply counts are derived in the floorplan document.
+MEMCTL_PAD_SLOTS = 13
+MEMCTL_CORE_SUPPLY_PADS = 4
+MEMCTL_IO_SUPPLY_PADS = 2
+MEMCTL_SMALL_PAD_SLOTS = 11
+MEMCTL_SMALL_CORE_SUPPLY_PADS = 1
+MEMCTL_SMALL_IO_SUPPLY_PADS = 1
+
+.PHONY: memctl-pads
+memctl-pads:
+	$(PYTHON) blocks/make_pads.py generate designs/memctl.json --slots $(MEMCTL_PAD_SLOTS) \
+	  --core-supply $(MEMCTL_CORE_SUPPLY_PADS) --io-supply $(MEMCTL_IO_SUPPLY_PADS) --out blocks/memctl.pads
+	$(PYTHON) blocks/make_pads.py generate designs/memctl_small.json --slots $(MEMCTL_SMALL_PAD_SLOTS) \
+	  --core-supply $(MEMCTL_SMALL_CORE_SUPPLY_PADS) --io-supply $(MEMCTL_SMALL_IO_SUPPLY_PADS) \
+	  --out blocks/memctl_small.pads
+
+# Judge's power sources: the feed points of the core supply pads
+.PHONY: memctl-sources
+memctl-sources:
+	$(PYTHON) -m pardalote feeds blocks/memctl.toml > signoff/memctl.sources.toml.new
+	mv signoff/memctl.sources.toml.new signoff/memctl.sources.toml
+	$(PYTHON) -m pardalote feeds blocks/memctl_small.toml > signoff/memctl_small.sources.toml.new
+	mv signoff/memctl_small.sources.toml.new signoff/memctl_small.sources.toml
+
+# Full size: flow, the start's copy, its judge run and the judge's files for the tool
+.PHONY: memctl memctl-flow memctl-start memctl-judge memctl-start-files
+memctl: memctl-flow memctl-start memctl-judge
+
+memctl-flow:
+	$(MEMCTL_STAGES) --config $(MEMCTL_FLOW_DIR)/config.mk --work $(BUILD)/memctl --cores $(MEMCTL_CORES) $(MEMCTL_SETTINGS)
+
+memctl-start:
+	mkdir -p $(BUILD)/memctl/start
+	cp $(MEMCTL_RESULTS)/6_final.odb $(MEMCTL_RESULTS)/6_final.gds $(MEMCTL_RESULTS)/6_final.def \
+	  $(MEMCTL_RESULTS)/1_2_yosys.v $(BUILD)/memctl/start/
+
+# A later judge run empties its folder, so the start's parasitics and power
+# are copied out even when the verdict is not a pass.
+memctl-judge:
+	status=0; $(SIGNOFF) run signoff/memctl.toml -j $(MEMCTL_CORES) -D result=start \
+	  --out $(BUILD)/signoff/memctl-start-full || status=$$?; \
+	$(MAKE) --no-print-directory memctl-start-files; exit $$status
+
+memctl-start-files:
+	cp $(BUILD)/signoff/memctl-start-full/parasitics/slow*.spef $(BUILD)/memctl/start/slow.spef
+	cp $(BUILD)/signoff/memctl-start-full/parasitics/fast*.spef $(BUILD)/memctl/start/fast.spef
+	cp $(BUILD)/signoff/memctl-start-full/power/instances.tsv $(BUILD)/memctl/start/instances.tsv
+
+# Reduced block, as CI builds and judges it
+.PHONY: memctl-small memctl-small-flow memctl-small-start memctl-small-judge memctl-small-start-files
+memctl-small: memctl-small-flow memctl-small-start
+
+memctl-small-flow:
+	$(MEMCTL_STAGES) --config $(MEMCTL_FLOW_DIR)/config_small.mk --work $(BUILD)/memctl_small \
+	  --cores $(MEMCTL_SMALL_CORES) $(MEMCTL_SMALL_SETTINGS)
+
+memctl-small-start:
+	mkdir -p $(BUILD)/memctl_small/start
+	cp $(MEMCTL_SMALL_RESULTS)/6_final.odb $(MEMCTL_SMALL_RESULTS)/6_final.gds $(MEMCTL_SMALL_RESULTS)/6_final.def \
+	  $(MEMCTL_SMALL_RESULTS)/1_2_yosys.v $(BUILD)/memctl_small/start/
+
+MEMCTL_SMALL_CHECKS ?= placement,grid,routing,ir,power,timing
+memctl-small-judge:
+	status=0; $(SIGNOFF) run signoff/memctl_small.toml -j $(MEMCTL_SMALL_CORES) -D result=start \
+	  --only $(MEMCTL_SMALL_CHECKS) --out $(BUILD)/signoff/memctl_small-start-quick || status=$$?; \
+	$(MAKE) --no-print-directory memctl-small-start-files; exit $$status
+
+memctl-small-start-files:
+	cp $(BUILD)/signoff/memctl_small-start-quick/parasitics/slow*.spef $(BUILD)/memctl_small/start/slow.spef
+	cp $(BUILD)/signoff/memctl_small-start-quick/parasitics/fast*.spef $(BUILD)/memctl_small/start/fast.spef
+	cp $(BUILD)/signoff/memctl_small-start-quick/power/instances.tsv $(BUILD)/memctl_small/start/instances.tsv
+
+# DEF and GDS of a changed routed database, by the flow's own scripts:
+#   make memctl-gds ODB=build/memctl/fix/result.odb OUT=build/memctl/fix
+MEMCTL_GDS_CONFIG ?= $(MEMCTL_FLOW_DIR)/config.mk
+MEMCTL_GDS_NICKNAME ?= memctl
+.PHONY: memctl-gds memctl-small-gds
+memctl-gds:
+	@test -n "$(ODB)" -a -n "$(OUT)" || { echo "memctl-gds: give ODB=database OUT=folder"; exit 2; }
+	@test -f "$(ODB)" || { echo "memctl-gds: $(ODB): no such database"; exit 2; }
+	rm -rf $(OUT)/orfs
+	mkdir -p $(OUT)/orfs/results/ihp-sg13g2/$(MEMCTL_GDS_NICKNAME)/gds $(OUT)/orfs/logs/ihp-sg13g2/$(MEMCTL_GDS_NICKNAME)/gds
+	MEMCTL_DATABASE=$(abspath $(ODB)) MEMCTL_DEF=$(abspath $(OUT))/orfs/results/ihp-sg13g2/$(MEMCTL_GDS_NICKNAME)/gds/6_final.def \
+	  openroad -no_splash -exit $(MEMCTL_FLOW_DIR)/write_def.tcl > $(OUT)/write_def.log 2>&1 || { tail $(OUT)/write_def.log; exit 1; }
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(MEMCTL_GDS_CONFIG) \
+	  WORK_HOME=$(abspath $(OUT))/orfs FLOW_VARIANT=gds $(MEMCTL_GDS_SETTINGS) do-gds
+	cp $(OUT)/orfs/results/ihp-sg13g2/$(MEMCTL_GDS_NICKNAME)/gds/6_final.def $(OUT)/orfs/results/ihp-sg13g2/$(MEMCTL_GDS_NICKNAME)/gds/6_final.gds $(OUT)/
+
+memctl-small-gds:
+	$(MAKE) --no-print-directory memctl-gds MEMCTL_GDS_CONFIG=$(MEMCTL_FLOW_DIR)/config_small.mk MEMCTL_GDS_NICKNAME=memctl_small ODB=$(ODB) OUT=$(OUT)
+
+# Placement picture of the start for its record
+.PHONY: memctl-picture
+memctl-picture:
+	MEMCTL_DATABASE=$(BUILD)/memctl/start/6_final.odb MEMCTL_PICTURE=$(ROOT)/runs/memctl/start_placement.png \
+	  MEMCTL_UM_PER_PIXEL=2.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/memctl/picture.tcl
+
+# Start figures, and the hashes that freeze the start once recorded
+MEMCTL_FROZEN = $(sort $(wildcard rtl/memctl/*.sv)) designs/memctl.json \
+  flow/memctl/config.mk flow/memctl/flow.sdc flow/memctl/func.sdc flow/memctl/bypass.sdc \
+  flow/memctl/make_tracks.tcl flow/memctl/fastroute.tcl flow/memctl/place_srams.tcl \
+  flow/memctl/sram_halos.tcl flow/memctl/pins.tcl flow/memctl/pdn.tcl flow/memctl/post_cts.tcl \
+  flow/memctl/pre_global_route.tcl flow/memctl/stages.py \
+  blocks/make_pads.py blocks/memctl.pads \
+  signoff/memctl.toml signoff/memctl.limits.toml signoff/memctl.sources.toml \
+  runs/memctl/start_figures.tsv runs/memctl/start.md
+.PHONY: memctl-record memctl-freeze memctl-frozen
+memctl-record:
+	$(PYTHON) flow/memctl/record.py $(BUILD)/signoff/memctl-start-full/report.json \
+	  --source build/signoff/memctl-start-full/report.json --out runs/memctl/start_figures.tsv
+
+memctl-freeze:
+	{ echo "# start of memctl, frozen; check with: make memctl-frozen (sha256sum --check runs/memctl/frozen.sha256)"; \
+	  sha256sum $(MEMCTL_FROZEN); } > runs/memctl/frozen.sha256
+
+memctl-frozen:
+	sha256sum --check --strict runs/memctl/frozen.sha256

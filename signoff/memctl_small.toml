@@ -1,0 +1,34 @@
+# Judge's configuration of the reduced memory controller, as CI judges it. One file judges
+# the start, the baseline and pardalote's result:
+#   signoff run signoff/memctl_small.toml -D result=start
+#   signoff run signoff/memctl_small.toml -D result=baseline
+#   signoff run signoff/memctl_small.toml -D result=fix
+include = ["signoff/memctl.limits.toml", "signoff/memctl_small.sources.toml"]
+name = "memctl_small-$result"
+design = "designs/memctl_small.json"
+patience = 1
+
+[vars]
+result = "start"
+
+# Each result folder under build/memctl_small holds 6_final.odb and 6_final.gds.
+# The netlist after synthesis is the start's for every result, since
+# neither the tool nor the baseline changes the logic.
+[files]
+synth = "build/memctl_small/start/1_2_yosys.v"
+odb = "build/memctl_small/$result/6_final.odb"
+gds = "build/memctl_small/$result/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/memctl/func.sdc"]
+
+[[mode]]
+name = "bypass"
+sdc = ["flow/memctl/bypass.sdc"]
+
+# The reference is the start's DEF, written with its database, because the
+# judge refuses to hold a database against itself when it judges the start.
+[frozen]
+start = "build/memctl_small/start/6_final.def"
+keep = ["netlist", "placement", "clock_tree", "ports", "pins", "outline"]
