@@ -3,7 +3,7 @@
 # the tests that need the built block, and the planted faults.
 
 CI_SMALL = $(BUILD)/memctl_small
-CI_JUDGED_START = $(BUILD)/signoff/memctl_small-start
+CI_JUDGED_START = $(BUILD)/signoff/memctl_small-start-quick
 CI_JUDGED_FIX = $(BUILD)/signoff/memctl_small-fix
 CI_FIX_CHECKS ?= placement,grid,routing,ir,power,frozen,timing
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

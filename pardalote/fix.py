@@ -11,7 +11,7 @@ from pardalote import changes, check, report, timing
 from pardalote import config as config_module
 from pardalote.analyze import Steps, discard, log_line, prepare
 from pardalote.errors import InputError
-from pardalote.select import Selector
+from pardalote.select import Selector, losing_side
 from pardalote.tracks import TrackMaps
 
 # Shares of the pass time by the end of each stage (read, solves, selection)
@@ -49,6 +49,43 @@ def rules_pass(selector, tracks, log):
             log(f"rules: candidate {owner.id} ({owner.hotspot}): {fault}")
         removed |= selector.remove(owners, rework=False)
     raise RuntimeError("the rules pass did not settle")
+
+
+def failed_paths(guard):
+    """Paths to the endpoints that the guard's last check found below their
+    floors, as the guard wrote them for each view."""
+    folder = Path(guard.folder) / f"verify-{guard.rounds}"
+    rows = []
+    for path in sorted(folder.glob("*/failing.tsv")):
+        rows += timing.read_paths(path)
+    return rows
+
+
+def narrow(guard, selector, offenders, rows):
+    """The offenders whose estimated load lies on the side of a failing path
+    that loses slack, or all of them when none does.
+
+    The guard names every candidate near any net of a failing path, clock
+    nets that both sides share included, and those cannot lower the slack.
+    A net over its slew or capacitance limit, or an endpoint with no path
+    written, has nothing to narrow by, so the guard's choice then stands."""
+    below = Path(guard.folder) / f"verify-{guard.rounds}" / "below.tsv"
+    if not rows or not below.exists():
+        return offenders
+    with open(below) as file:
+        failing = [line.rstrip("\n").split("\t") for line in file if not line.startswith("#")]
+    if any(len(fields) < 6 or fields[4] == "-" for fields in failing):
+        return offenders
+    if {fields[3] for fields in failing} - {row[1] for row in rows}:
+        return offenders
+    losing = set()
+    for check, _, _, data, capture in rows:
+        losing |= losing_side(check, data, capture)
+    kept = set()
+    for candidate in selector.taken:
+        if candidate.id in offenders and set(guard.estimate(candidate)[0]) & losing:
+            kept.add(candidate.id)
+    return kept or offenders
 
 
 def main(args):
@@ -104,6 +141,15 @@ def main(args):
             # only safe result left is the start grid
             if not offenders & {candidate.id for candidate in selector.taken}:
                 offenders = {candidate.id for candidate in selector.taken}
+            rows = failed_paths(guard)
+            narrowed = narrow(guard, selector, offenders, rows)
+            if narrowed != offenders:
+                log_line(f"timing round {rounds}: {len(narrowed)} of the {len(offenders)} candidates named "
+                         f"load the losing side of a failing path")
+                offenders = narrowed
+            learned = selector.avoid(rows)
+            if learned:
+                log_line(f"timing round {rounds}: {learned} nets on failing paths are kept clear from now on")
             rework = rounds <= REWORK_ROUNDS
             removed = selector.remove(offenders, rework=rework)
             log_line(f"timing round {rounds}: removed {len(removed)} candidates"

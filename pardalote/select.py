@@ -51,6 +51,10 @@ COUPLING_COST_UM = 200.0
 CLOCK_WEIGHT = 10.0
 
 
+# Plan-view reach around a new wire, on every layer, within which a net on a
+# path that failed a timing check refuses the candidate
+AVOID_REACH_UM = 4.0
+
 # Kept answers of the track maps are dropped within this distance of a claim
 # or a release, which covers the spacing of every permitted layer
 CACHE_MARGIN_UM = 10.0
@@ -294,6 +298,8 @@ class HotSpot:
     rejected: list = field(default_factory=list)
     stalls: int = 0
     opened: str = "start"
+    feed_left: object = None                   # feed candidates with a gain in the last round
+    feed_refused: int = 0
 
     @property
     def worst(self):
@@ -380,6 +386,8 @@ class Selector:
         self.layers = {layer.name: layer for layer in self.config.policy.layers}
         self._coupling = None
         self._strap_cache = {}
+        self.avoided = {}
+        self._avoid_index = None
         for net in self.networks:
             self.rescan(net, first=True)
 
@@ -581,11 +589,154 @@ class Selector:
             return (core[0], tile_region[1], tile_region[2], tile_region[3])
         return (tile_region[0], tile_region[1], core[2], tile_region[3])
 
+    def spans(self, net):
+        """Runs of a net's feed points along one side of the die, as (side,
+        low, high) in DBU along that side."""
+        die = self.dump.die
+        step = max(int(round(self.config.pads.feed_step_um * self.tech.dbu)), 1)
+        sides = {}
+        for _, x, y in self.design.feed_points.get(net) or []:
+            gaps = {"left": x - die[0], "right": die[2] - x, "bottom": y - die[1], "top": die[3] - y}
+            side = min(gaps, key=gaps.get)
+            sides.setdefault(side, set()).add(y if side in ("left", "right") else x)
+        found = []
+        for side, positions in sorted(sides.items()):
+            run = []
+            for value in sorted(positions):
+                if run and value - run[-1] > 2 * step:
+                    found.append((side, run[0] - step // 2, run[-1] + step // 2))
+                    run = []
+                run.append(value)
+            found.append((side, run[0] - step // 2, run[-1] + step // 2))
+        return found
+
+    def _ring_edge(self, net, side):
+        """Outer edge of the net's core ring on one side, or the die edge."""
+        die = self.dump.die
+        middle = ((die[0] + die[2]) // 2, (die[1] + die[3]) // 2)
+        rings = [w for w in self.dump.pg_wires if w.net == net and w.shape == "RING"]
+        if side == "left":
+            return min([w.x1 for w in rings if w.x2 < middle[0]] or [die[0]])
+        if side == "right":
+            return max([w.x2 for w in rings if w.x1 > middle[0]] or [die[2]])
+        if side == "bottom":
+            return min([w.y1 for w in rings if w.y2 < middle[1]] or [die[1]])
+        return max([w.y2 for w in rings if w.y1 > middle[1]] or [die[3]])
+
+    def _track_centres(self, layer):
+        axis = "x" if self.layers[layer].direction.startswith("v") else "y"
+        positions = [origin + step * np.arange(count, dtype=np.int64)
+                     for name, grid_axis, origin, step, count in self.dump.tracks
+                     if name == layer and grid_axis == axis and count > 0]
+        return np.unique(np.concatenate(positions)) if positions else np.zeros(0, dtype=np.int64)
+
+    def _span_straps(self, net):
+        """Straps that leave a feed span across the ring, on every free track
+        facing the span or within a stock pitch of it, and short straps beside
+        the ring that join them.
+
+        The stock straps cross the ring at 75.6 um, so an 80 um span hands
+        its whole current to one strap a layer and to the ring itself. The
+        track maps stop straps at the core edge, so these are cut here to
+        reach over the ring and offered to the maps for their vias and rules."""
+        found = []
+        core = self.frame.core
+        pitch = self.frame.pitch
+        for side, low, high in self.spans(net):
+            upright = side in ("top", "bottom")
+            outer = self._ring_edge(net, side)
+            for layer in self._permitted(self.tech.routing[-2:]):
+                if self.layers[layer].direction.startswith("v") != upright:
+                    if side in ("left", "right"):
+                        box = (core[0], low - pitch // 2, core[0] + pitch, high + pitch // 2) if side == "left" \
+                            else (core[2] - pitch, low - pitch // 2, core[2], high + pitch // 2)
+                    else:
+                        box = (low - pitch // 2, core[1], high + pitch // 2, core[1] + pitch) if side == "bottom" \
+                            else (low - pitch // 2, core[3] - pitch, high + pitch // 2, core[3])
+                    found += self._straps(net, layer, box)
+                    continue
+                found += self._leaving(net, layer, side, low, high, outer)
+        return found
+
+    def _leaving(self, net, layer, side, low, high, outer):
+        # Track maps that offer no free-stretch query or no single-strap build
+        # (the interface only requires straps inside the core) get none of these
+        if not hasattr(self.tracks, "free") or self._build_strap() is None:
+            return []
+        die = self.dump.die
+        width = int(round(self.layers[layer].width_um * self.tech.dbu))
+        half = width // 2
+        grid = self.tech.manufacturing_grid or 1
+        centres = self._track_centres(layer)
+        upright = side in ("top", "bottom")
+        along = (die[1], die[3]) if upright else (die[0], die[2])
+        opposite = self._ring_edge(net, {"left": "right", "right": "left", "bottom": "top", "top": "bottom"}[side])
+        stops = self._stops(net, layer, upright)
+        found = []
+        # Tracks just past the span are fed through a short stretch of ring,
+        # and they are the way round a path that the guard protects
+        reach = self.frame.pitch
+        for track in np.nonzero((centres - half >= low - reach) & (centres + half <= high + reach))[0]:
+            centre = int(centres[track])
+            for start, end in self.tracks.free(net, layer, int(track), along):
+                start = -(-start // grid) * grid
+                end = end // grid * grid
+                if not start <= outer <= end:
+                    continue
+                start, end = max(start, min(opposite, outer)), min(end, max(opposite, outer))
+                ends = [start if outer == end else end]
+                ends += [low_edge if outer > high_edge else high_edge for low_edge, high_edge in stops
+                         if start < low_edge and high_edge < end]
+                for stop in ends:
+                    first, last = sorted((stop, outer))
+                    if last - first < self.frame.pitch // 2:
+                        continue
+                    if upright:
+                        wire = Wire(net, layer, centre - half, first, centre + half, last)
+                    else:
+                        wire = Wire(net, layer, first, centre - half, last, centre + half)
+                    found += self._reaching(net, wire)
+        return found
+
+    def _stops(self, net, layer, upright):
+        """Where a strap leaving a span may end: just past each stock strap
+        of the net that it crosses on the other top layer. Shorter straps let
+        the guard take one that stops before a net it must not load."""
+        routing = self.tech.routing
+        position = routing.index(layer)
+        others = [name for name in routing[position - 1:position] + routing[position + 1:position + 2]
+                  if name in routing[-2:]]
+        stops = set()
+        for wire in self.dump.pg_wires:
+            if wire.net != net or wire.shape != "STRIPE" or wire.layer not in others:
+                continue
+            stops.add((wire.y1, wire.y2) if upright else (wire.x1, wire.x2))
+        return sorted(stops)
+
+    def _build_strap(self):
+        return getattr(self.tracks, "strap", None) or getattr(self.tracks, "_strap", None)
+
+    def _reaching(self, net, wire):
+        key = (net, wire.layer, wire.rect)
+        if key not in self._strap_cache:
+            candidate = self._build_strap()(net, wire)
+            self._strap_cache[key] = [candidate] if candidate is not None else []
+        found = []
+        for candidate in self._strap_cache[key]:
+            if self._fresh(candidate):
+                copy_of = copy.copy(candidate)
+                copy_of.shapes = list(candidate.shapes)
+                copy_of.depends_on = set(candidate.depends_on)
+                found.append(copy_of)
+        return found
+
     def _remedy(self, spot, tile, cause):
         net = spot.net
         top_layers = self._permitted(self.tech.routing[-2:])
         region = self.frame.region(tile.key)
         found = []
+        if cause == "feed":
+            found += self._span_straps(net)
         if cause in ("feed", "mesh"):
             for layer in top_layers:
                 area = self._feed_region(net, region, layer) if cause == "feed" else region
@@ -735,7 +886,9 @@ class Selector:
                 causes = [name for name in hotspots.CAUSES
                           if name == tile.cause or tile.shares.get(name, 0.0) >= SECOND_CAUSE_SHARE * total]
                 for cause in causes:
-                    found += self._remedy(spot, tile, cause)
+                    for candidate in self._remedy(spot, tile, cause):
+                        candidate.remedy = cause
+                        found.append(candidate)
         unique = {}
         for candidate in found:
             unique.setdefault(_signature(candidate), candidate)
@@ -935,6 +1088,7 @@ class Selector:
         """One batch for one hot spot. Returns the candidates that stay."""
         found = self.candidates(spot)
         ranked = self.rank(spot, found)
+        spot.feed_left = sum(1 for c in ranked if getattr(c, "remedy", "") == "feed")
         if not ranked:
             return False
         # The batch stops once its gain at the hot spot's own worst node
@@ -948,6 +1102,7 @@ class Selector:
         chosen = []
         predicted = 0.0
         built = 0
+        refused = 0
         queue = [(-c.benefit / c.cost, order, c) for order, c in enumerate(ranked)]
         heapq.heapify(queue)
         while queue:
@@ -975,15 +1130,22 @@ class Selector:
                     continue
             if self._conflicts(candidate, chosen):
                 continue
-            admitted, reason = self.guard.admit(candidate)
+            admitted, reason = self._clear_of_failed(candidate)
+            if admitted:
+                admitted, reason = self.guard.admit(candidate)
             if not admitted:
                 spot.refused.append(reason)
+                refused += 1
+                if getattr(candidate, "remedy", "") == "feed":
+                    spot.feed_refused += 1
                 self.banned.add(_signature(candidate))
                 continue
             self._take(candidate, spot)
             chosen.append(candidate)
             if need is not None:
                 predicted += candidate._model.first_order(own, drop) * self.efficiency.get(_kind(candidate), 1.0)
+        if refused:
+            self.log(f"{spot.id}: {refused} candidates refused for timing, the last because {spot.refused[-1]}")
         if not chosen:
             return []
 
@@ -1066,7 +1228,8 @@ class Selector:
                     self.leave(spot)
                 continue
             gain = before - spot.worst if spot.is_open else excess
-            self.log(f"{spot.id}: {self._show(spot, before)} -> {self._show(spot, spot.worst)} "
+            after = self._show(spot, spot.worst) if spot.is_open else "closed"
+            self.log(f"{spot.id}: {self._show(spot, before)} -> {after} "
                      f"with {len(batch)} candidates ({len(self.taken)} taken, {self.solves} solves)")
 
             # A batch that gains next to nothing is metal and timing risk for
@@ -1083,6 +1246,67 @@ class Selector:
     def _show(self, spot, value):
         return f"{value * 1e3:.3f} mV" if spot.kind == "drop" else f"{value:.3f} of its limit"
 
+    # Paths that a timing check found below their floors
+
+    def avoid(self, rows):
+        """Learn the nets of paths that the timing check found below their
+        floors, as rows of (check, endpoint, slack, data nets, capture nets).
+
+        Added load on a net that both sides of a path share cancels out, so
+        only the side that hurts is kept: the data side for setup, the
+        capture clock for hold."""
+        learned = 0
+        for check, endpoint, slack, data, capture in rows:
+            for net in losing_side(check, data, capture):
+                if net not in self.avoided:
+                    self.avoided[net] = f"{endpoint} ({check}, {slack:.4f} ns)"
+                    learned += 1
+        if learned:
+            self._avoid_index = None
+        return learned
+
+    def _avoid_rects(self):
+        if self._avoid_index is None:
+            found = []
+            owners = []
+            for layer, entry in self.dump.shapes.items():
+                if isinstance(entry, tuple):
+                    rects, names = entry
+                else:
+                    rects, names = entry, getattr(self.dump, "shape_owners", {}).get(layer)
+                if names is None:
+                    continue
+                rects = np.asarray(rects, dtype=np.int64).reshape(-1, 4)
+                keep = [i for i, name in enumerate(names) if name in self.avoided]
+                found.append(rects[keep])
+                owners += [names[i] for i in keep]
+            rects = np.concatenate(found) if found else np.zeros((0, 4), dtype=np.int64)
+            self._avoid_index = (rects, owners)
+        return self._avoid_index
+
+    def _clear_of_failed(self, candidate):
+        """Refuse a candidate whose metal comes within AVOID_REACH_UM, in plan
+        view and on any layer, of a net on a path that a timing check found
+        below its floor. The guard's own estimate missed those nets once, so
+        a wider and layer-blind test is used for them."""
+        if not self.avoided:
+            return True, None
+        rects, owners = self._avoid_rects()
+        if not len(rects):
+            return True, None
+        reach = AVOID_REACH_UM * self.tech.dbu
+        for shape in candidate.shapes:
+            if not isinstance(shape, Wire):
+                continue
+            box = _grow(shape.rect, reach)
+            hit = np.flatnonzero((rects[:, 0] < box[2]) & (rects[:, 2] > box[0]) &
+                                 (rects[:, 1] < box[3]) & (rects[:, 3] > box[1]))
+            if hit.size:
+                net = owners[int(hit[0])]
+                return False, (f"net {net} lies within {AVOID_REACH_UM:g} um of the new {shape.layer} metal "
+                               f"and is on the path to {self.avoided[net]}, below its floor after a timing check")
+        return True, None
+
     # Reasons
 
     def leave(self, spot):
@@ -1098,11 +1322,10 @@ class Selector:
                 return (f"current limit on the {finding.layer} {finding.kind} at "
                         f"({finding.xy[0] / self.tech.dbu:.1f}, {finding.xy[1] / self.tech.dbu:.1f}) um, "
                         f"a shape the tool may not change")
-        else:
-            before = spot.before
-            if before.get("ring", 0.0) >= before.get("target", 1.0):
-                return (f"drop in the feed beyond what added straps can lower: the core ring alone gives "
-                        f"{before['ring'] * 1e3:.2f} mV against a target of {before['target'] * 1e3:.2f} mV")
+        elif spot.open_tiles:
+            feed = self._feed_limit(spot)
+            if feed:
+                return feed
         if spot.refused and not spot.taken:
             count = len(spot.refused)
             return (f"{count} candidate{'s' if count > 1 else ''} refused for timing, the first because "
@@ -1115,12 +1338,27 @@ class Selector:
                         if getattr(layer, "kind", "") == "cut"]
                 return f"via sites blocked on {', '.join(cuts) or 'the cut layers'}"
             return f"no free stretch within reach on the permitted layers ({names})"
-        if spot.kind == "drop" and spot.before.get("cause") == "feed":
-            return "drop in the feed beyond what added straps can lower"
         if spot.refused:
             return ("no further candidate lowers the solved drop, and others were refused for timing, "
                     f"the first because {spot.refused[0]}")
         return "no further candidate lowers the solved drop"
+
+    def _feed_limit(self, spot):
+        """The feed reason, when it holds: in the last solve the feed has the
+        largest share at the worst node, and the last round found no feed
+        candidate with a positive gain (every track leaving the span and every
+        strap in the band toward it is taken, refused or useless)."""
+        if spot.feed_left != 0 or spot.feed_refused:
+            return None
+        network = self.networks[spot.net]
+        worst = max(spot.open_tiles.values(), key=lambda tile: tile.drop)
+        la = self._tile_causes(network, worst)
+        if worst.cause != "feed":
+            return None
+        ring = hotspots.ring_drop(network.grid, network.solution, la)
+        return (f"drop in the feed beyond what added straps can lower: {worst.shares['feed'] * 1e3:.2f} of "
+                f"{worst.drop * 1e3:.2f} mV at {worst.worst_inst} lies in the feed ({ring * 1e3:.2f} mV in the "
+                f"core ring), and no free track at the feed span or toward it gives a further gain")
 
     # Removal
 
@@ -1170,6 +1408,13 @@ class Selector:
             if spot.status == "open":
                 spot.status = "left"
                 spot.reason = spot.reason or self.reason(spot)
+
+
+def losing_side(check, data, capture):
+    """Nets of a path where added delay lowers its slack."""
+    if check == "setup":
+        return set(data) - set(capture)
+    return set(capture) - set(data)
 
 
 def _shapes_clash(tech, a, b):

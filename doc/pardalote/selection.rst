@@ -106,8 +106,10 @@ point at a remedy that has no room:
 ========  ================================================================
 Cause     Candidates
 ========  ================================================================
-feed      TopMetal straps in a band through the region, running from it to
-          the side of the core that faces the nearest feed point
+feed      straps that leave a feed span across the core ring, short straps
+          beside the ring at the span, and TopMetal straps in a band
+          through the region, running from it to the side of the core that
+          faces the nearest feed point
 mesh      TopMetal straps within the region
 stack     stacks at rail crossings of existing TopMetal1 straps that have
           none, and upright straps with stacks down to the rails
@@ -120,6 +122,30 @@ current   within the region of the tile that holds the shape: on a
           stacks; on a via, a copy of the via beside it inside the crossing
           of its two wires
 ========  ================================================================
+
+The feed span is where most of a feed drop lies. A pad's current enters the
+ring along an 80 um span, and the stock straps cross the ring every 75.6
+um, so one strap a layer (sometimes none) takes the whole current off the
+span and the rest runs along the ring to the next straps. We therefore
+offer a strap on every free track of the crossing layer that faces the span
+or lies within one stock pitch of it (TopMetal2 for a span on the left or
+right side, TopMetal1 on the top or bottom), running from the ring's outer
+edge into the core. The tracks just past the span take their current
+through a short stretch of ring, and they are often the only way round a
+path that the guard protects. Each track gets one strap for every stock
+strap of the other top layer that its free stretch reaches, ending just
+past it, and one over the whole stretch up to the opposite ring. The
+shorter straps are there for the timing guard. On the reduced memory
+controller the full-length straps cross the path to the endpoint at the
+start WNS, whose floor is its own start slack, so the guard refuses every
+one of them and takes a strap that stops short of that path instead. The
+track maps stop their own straps at the core edge, so these wires are cut
+here and the maps only add their vias (the TopVia2 onto the ring and onto
+every TopMetal1 strap crossed) and check their rules. On the other layer,
+short straps in a band one pitch deep along the ring, reaching half a pitch
+past the span at each end, join the new straps to the stock ones. On the
+reduced memory controller the span alone has room for 14 TopMetal2 straps a
+net beside the one stock strap.
 
 Note that every crossing of the stock grid already has its stack, so more
 stacks mostly come with new straps. Building the stacks of a strap costs a
@@ -188,8 +214,9 @@ follows:
    their predicted gain at the hot spot's own worst node is 1.5 times its
    excess over target there. A
    candidate that clashes with one already in the batch is skipped. The
-   timing guard admits each one first. A refused candidate is barred for
-   the rest of the pass and its reason kept.
+   timing guard admits each one first, after the test against failed paths
+   below. A refused candidate is barred for the rest of the pass and its
+   reason kept.
 3. Taken candidates are claimed on the track maps and charged to the
    guard, and the net is solved afresh with every shape taken so far.
 4. If the fresh solve puts an instance that was within its class budget
@@ -213,9 +240,10 @@ closed only on its solved drop. One that is left gets exactly one reason:
 ================================================  =============================================
 Reason                                            When
 ================================================  =============================================
-drop in the feed beyond what added straps can     the core ring alone gives at least the target
-lower                                             at the worst node, or the cause is feed and
-                                                  no further candidate helps
+drop in the feed beyond what added straps can     in the last solve the feed holds the largest
+lower                                             share at the worst node, the last round ranked
+                                                  no feed candidate with a positive gain, and
+                                                  the guard refused none of them in the pass
 candidates refused for timing                     none was taken and the guard refused some; the
                                                   first refusal names the endpoint, view and nets
 every candidate pushes a passing place over its   none was taken and candidates were barred in
@@ -275,12 +303,34 @@ When the timing check finds endpoints below their floors, the guard names
 the candidates to remove. They are removed with their dependants, their hot
 spots are reworked with a short selection, and the rules pass, apply and
 check run again. After the third round, offenders are removed without
-rework, and the check repeats until it is clean. Since removal only ever
-shrinks the set, this ends at the start grid at worst, so a result is
-always written and never with an endpoint below its floor. The input
-database is never written. DIR holds ``result.odb``, ``changes.json``,
-``report.json``, ``report.txt`` and ``work/``, which keeps the dump, the
-change list and database of each round and the guard's files.
+rework, and the check repeats until it is clean.
+
+Each check that fails also teaches the selection. The guard writes the
+paths to every endpoint below its floor, and the nets on the side of each
+path that loses slack are kept clear for the rest of the pass: the data
+nets (less any that the capture clock shares) for setup, and the capture
+clock nets that the launch path does not share for hold. A net on both
+sides of a path takes the same added delay on each, so it is left out.
+From then on a candidate whose wire comes within 4 um of a shape of such a
+net, in plan view and on any layer, is refused before the guard is asked.
+The test is deliberately wider than the guard's coupling estimate, because
+that estimate has already missed those nets once. The same losing side
+also narrows the removal. The guard names every candidate near any net of
+a failing path, shared clock nets included, and of those only the ones
+whose estimated load lies on a losing side are removed. All named ones go
+when none does, when the check also found a net past its slew or
+capacitance limit, or when an endpoint has no path written. On an earlier
+build of the reduced memory controller the flagged endpoints lost between
+0.003 and 0.28 ps, and on the rebuilt one 0.013 ps. They sit at the start
+WNS, where the floor is the start slack itself, so any load at all on
+their paths fails the check.
+
+Since removal only ever shrinks the set, this ends at the start grid at
+worst, so a result is always written and never with an endpoint below its
+floor. The input database is never written. DIR holds ``result.odb``,
+``changes.json``, ``report.json``, ``report.txt`` and ``work/``, which
+keeps the dump, the change list and database of each round and the guard's
+files.
 
 Time budget
 -----------
@@ -336,20 +386,75 @@ cause shares at the worst node (mV)    feed 3.31,    feed 1.91,
 factorization 2.2 s, an adjoint solve 0.02 s, and a fresh solve after
 ``grid.add`` 3.3 s.
 
-In ``fix``, the first selection took VDD from 5.55 to 4.70 mV with ten
-candidates and VSS from 3.78 to 3.69 mV in 198 s. The timing check then
-flagged every round. In rounds 1 and 2 it found a slew limit passed on an
-SRAM's write net with no candidate near it, and removed every candidate.
-From round 3 it found 582 endpoints below their setup floors in the four
-setup views (161 in func/slow, 149 in bypass/slow, 119 in func/fast and 153
-in bypass/fast), with no candidate near their paths, and this stayed so once
-every candidate was gone. The result is therefore the start database, and the report's result
-timing, taken on the unchanged start, shows a slow-corner setup WNS near
-0.92 ns against 1.92 ns at the start. The check reads the start differently
-from the start views, so no selection figure from this run reaches the
-written result. The pass took 16.3 minutes (selection 583 s over four
-selections, timing check 158 s over six rounds, check and dump 83 s, grids
-60 s, start views 30 s).
+The figures above and the next paragraph come from an earlier build of the
+reduced block. In ``fix``, the first selection took VDD from 5.55 to 4.70
+mV with ten candidates and VSS from 3.78 to 3.69 mV in 198 s. The timing
+check then flagged every round. In rounds 1 and 2 it found a slew limit
+passed on an SRAM's write net with no candidate near it, and removed every
+candidate. From round 3 it found 582 endpoints below their setup floors in
+the four setup views (161 in func/slow, 149 in bypass/slow, 119 in
+func/fast and 153 in bypass/fast), with no candidate near their paths, and
+this stayed so once every candidate was gone. The result is therefore the
+start database, and the report's result timing, taken on the unchanged
+start, shows a slow-corner setup WNS near 0.92 ns against 1.92 ns at the
+start. The check reads the start differently from the start views, so no
+selection figure from this run reaches the written result. The pass took
+16.3 minutes (selection 583 s over four selections, timing check 158 s over
+six rounds, check and dump 83 s, grids 60 s, start views 30 s).
+
+Feed spans on the reduced block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reduced block has one core supply pad a net, VDD on the right side and
+VSS on the left, both with their span at 465 to 545 um. Before the straps
+that leave the span were added, the pass gave up on both hot spots after a
+few batches with the feed reason. It was then run twice on the same,
+rebuilt start, once without and once with the span straps, on at most
+four threads:
+
+.. code-block:: text
+
+   pardalote fix blocks/memctl_small.toml --out build/effect/orig_fix   (without)
+   pardalote fix blocks/memctl_small.toml --out build/effect/fix5       (with)
+
+=====================================  ==============  ==============
+Figure                                 Without         With
+=====================================  ==============  ==============
+VDD worst drop, start 4.83 mV          4.68 mV         3.34 mV
+VSS worst drop, start 3.67 mV          3.67 mV         3.06 mV
+VDD instances above 3.38 mV            44,707          0
+candidates, shapes                     1, 12           30, 253
+timing checks                          3               1
+endpoints below a floor, all checks    4               0
+pass time                              5.6 min         5.2 min
+=====================================  ==============  ==============
+
+With the span straps, VDD is cut by 31% and closes with nine TopMetal2
+straps from its ring. The first four stop at the TopMetal1 strap at 597.26
+or 521.66 um, and later ones reach as far as 143.66 um. VSS took twelve
+TopMetal2 straps from its ring, none longer than to 259.26 um, and eight
+short TopMetal1 straps beside the ring. It is cut by 17% and is left open
+at 3.06 mV against its target of 2.57 mV, with the reason that no further
+candidate lowers the solved drop and others were refused for timing. The
+endpoint that refuses most of them is
+``u_memctl.u_sched.older[13]$_DFF_PN0_/D``, which sets the slow-corner
+setup WNS (1.1346 ns in func, 1.1089 ns in bypass) and so has its start
+slack as its floor. Its path runs on Metal2 to Metal5 in the box from 80 to
+246 um in x and 425 to 580 um in y, right beside the VSS span, so every
+long VSS strap that leaves the span crosses it. In the result the largest
+terms at the worst VSS node are the left ring near the span (0.40 mV), the
+TopVia2 arrays from the ring onto the new straps (0.25 mV), and the via
+stacks and rails under the hot spot near (594, 503) um, about 0.8 mV
+together. Every view's WNS, TNS and worst hold in the result are within 2
+fs of the start or better. The worst case is bypass/slow setup WNS at
+1.108916 ns against 1.108917 ns, inside the guard's 2 fs tolerance.
+
+An earlier run with the tracks limited to half a pitch past the span
+(``build/effect/fix4``) reached 3.30 and 3.23 mV. Its first check found
+``older[13]`` 13 fs below its floor in bypass/slow setup and removed 14 of
+26 candidates (nine named by the guard, five as their dependants). After
+that check the 13 data nets of the failing path were kept clear, and the
+second check passed.
 
 The flow's gcd example served for development before the test blocks were
 built, with a stand-in feed (one 80 um span on the bottom ring of each net)
