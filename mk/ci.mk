@@ -8,6 +8,11 @@ CI_JUDGED_FIX = $(BUILD)/signoff/memctl_small-fix
 CI_FIX_CHECKS ?= placement,grid,routing,ir,power,frozen,timing
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
+# Bar 3 allows the noise of an unedited rerun. An unedited ECO round on the
+# reduced block moved setup WNS by up to 0.7 ps (the noise record), and the
+# check holds every figure to that.
+CI_NOISE_NS = 0.0007
+
 .PHONY: ci unit test-built ci-fix ci-judge-fix ci-checks faults
 ci: unit memctl-small memctl-small-judge ci-fix ci-judge-fix ci-checks test-built faults
 
@@ -33,7 +38,7 @@ ci-checks:
 	$(PYTHON) checks/current.py $(CI_JUDGED_FIX) --lef $(TECH_LEF)
 	$(PYTHON) checks/timing.py $(CI_JUDGED_START) blocks/memctl_small.toml --out $(CI_SMALL)/start_timing.tsv
 	$(PYTHON) checks/timing.py $(CI_JUDGED_FIX) blocks/memctl_small.toml --out $(CI_SMALL)/fix_timing.tsv \
-	  --against $(CI_SMALL)/start_timing.tsv
+	  --against $(CI_SMALL)/start_timing.tsv --noise-ns $(CI_NOISE_NS)
 
 test-built:
 	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit -m needs_build
