@@ -64,9 +64,107 @@ want to keep stage databases across checkouts.
 
 ## Status
 
-Figures below name the run that made them.
+Figures below name the run that made them. The full-size memory controller
+has not been routed yet, so no bar has been judged at full size, and nothing
+here is a release.
+
+| Part | State |
+|---|---|
+| pardalote: inputs, feed model, grid and solver, hot spots and causes, free tracks, selection, timing guard, change list and replay | built; unit tests pass |
+| memory controller RTL, testbench, ordering models, constraints, pad plan | built; bench and models pass |
+| memory controller flow, reduced configuration | builds in about 9 minutes and is judged in CI |
+| memory controller flow, full size | not yet routed (see known issues) |
+| baseline script and noise band | built; judged on the reduced block only |
+| ECC datapath test block | not built |
+
+Solver against the judge's analyze_power_grid, worst drop on the same feed
+points (grid document, `python -m pardalote.compare`): within 0.9% on every
+case run, and within 0.1 mV on each instance. In CI's run at commit 2e5dd29
+the tool's solve of the reduced start read 4.83 mV on VDD and 3.67 mV on VSS,
+and the judge 4.85 and 3.67 mV.
+
+Reduced block, judged, in CI's run at commit 2e5dd29 (runs/memctl_small/fix.md):
+
+| Figure | Start | Tool's result |
+|---|---|---|
+| worst drop, block | 4.846 mV | 3.343 mV (−31%) |
+| worst drop, VDD and VSS | 4.85, 3.67 mV | 3.34, 3.03 mV (−31%, −17%) |
+| share of class budget, worst | | 6%, 5% |
+| share of current limit, worst | | 34%, 43% |
+| setup WNS, four views | 1.1346, 4.0173, 1.1089, 4.0087 ns | moved by 15 fs at most, 1 fs worse in bypass at slow |
+| hold WNS, TNS | 0.2057, 0.0590, 0.1994, 0.0590 ns; TNS zero | unchanged or better; TNS zero |
+| shapes added, pass time | | 253 shapes, 7.3 min |
+
+| Bar | Reduced block | Full size |
+|---|---|---|
+| 1. drop under budget, 25% below start, below baseline | under budget and 31% below the start; VSS alone 17%; baseline not judged on this start | not run |
+| 2. current limits | met | not run |
+| 3. timing no worse than start | met within the noise band of an unedited rerun | not run |
+| 4. placement, routing, frozen; DRC, LVS, equivalence | placement, routing and frozen pass; DRC, LVS and equivalence not run on the tool's result | not run |
+
+CI's run time at that commit: about 60 minutes (see known issues).
 
 ## Known issues
 
 Every missed target, failing test, part not built and weakness found stands
 here with its reason.
+
+1. The full-size memory controller has no routed start. Its flow stopped in
+   clock-tree synthesis (DPL-0036) and later needed more global-routing room
+   across the SRAM rows, and it was rerun from the floorplan. So the start's
+   judged figures, the frozen list of start hashes, the baseline's pitches,
+   the noise band and the tool's pass at full size (with its 30-minute budget)
+   are all still open.
+2. Bar 1 is not shown met on the reduced block. The block's worst drop fell
+   31%, but VSS alone fell 17%, because the path that sets the slow-corner
+   setup WNS runs beside the VSS feed span, and its floor is its own start
+   slack, so the guard refuses every long VSS strap leaving the span. The
+   owner's fixed-pitch baseline, which reroutes and gives up 56 ps of setup
+   slack, ended at 2.54 mV on an earlier start of this block (from 5.61 mV),
+   a deeper cut than the tool's. The working target of 0.70 of the start's
+   worst drop is too weak to beat it, and the block configurations do not yet
+   take their target from the baseline's judged figure.
+3. The tool's result can move setup WNS by 1 to 2 fs (1 fs in bypass at the
+   slow corner in CI's run). Port budgets follow the mean clock arrival, which new metal
+   beside a clock net moves. This is inside the 0.7 ps noise band of an
+   unedited rerun that bar 3 allows, but not inside the plan's own rule that
+   an endpoint never ends below its floor; the guard compares with a 2 fs
+   tolerance.
+4. DRC, LVS and equivalence have not been judged on a result of the tool.
+   The router's checker and the kit's main DRC rules found nothing new on gcd
+   and the reduced block (track document); the deck's extra rules did not
+   finish on the reduced block within 90 minutes.
+5. The free-track maps do not stretch signal pads under the minimum area as
+   the detailed router's checker does (found by the baseline script, which
+   met 31 markers from it). The judged routing check passed on the tool's
+   reduced-block results, so it has not bitten yet.
+6. The selection calls the track maps' private strap builder and an
+   undocumented free-stretch query, and does not check the result of a claim,
+   so a candidate that conflicts with a later claim survives until the final
+   rules pass removes it.
+7. The timing guard's list of candidates to remove after a failed check names
+   candidates near clock nets that both sides of a path share, so it removes
+   more than needed; the fix pass narrows it.
+8. A pass dumps the database twice (the input check and the pass), about 40 s
+   each on the reduced block.
+9. The pass does not hash the database again when the timer reads it, so a
+   start rebuilt during a pass mixes two databases.
+10. The judge configuration signoff/memctl.toml can only judge databases
+    under build/memctl/; the baseline writes a copy of it for its own results.
+11. checks/current.py holds a Metal1 segment that lies off every supply shape
+    (the judge's zigzag between cell pins) to the layer's minimum width, which
+    is stricter than the metal there. checks/drop.py also judges filler cells,
+    which the judge leaves out.
+12. The memory controller's specification allows one request to wait without
+    bound under continuous traffic (found by the ordering model); the
+    testbench's memory model checks command order and bank state but not the
+    bank timers at the pins, and the read-data FIFO is shallower than the
+    ordering document asks, with the issue of reads held back instead.
+13. The Murphi models run at two queue entries; three did not finish in ten
+    minutes. They leave out the full-size parameters, the separate bank
+    timings, the Gray pointers, the register bus and the bypass clock.
+14. CI takes about 60 minutes, against an aim of 20: the reduced flow 10,
+    its judge 5, the pass 7, the judge of the result 5, the tests that need
+    the built block 19 (one of them runs a second fix pass), and the planted
+    faults 5.
+15. The ECC datapath test block is not built.

@@ -1,0 +1,55 @@
+# pardalote on the reduced memory controller, as CI runs it
+
+This run is CI's own sequence, `bash .ci/run`, on a fresh clone of commit
+2e5dd29 in an empty build folder (no cached stage). The reduced block was
+built by the flow in 606 s, judged, passed to `bin/pardalote fix
+blocks/memctl_small.toml`, and the result judged again with the checks that CI
+uses (placement, grid, routing, ir, power, frozen, timing). The picture
+(placement.png, from flow/memctl/picture.tcl with MEMCTL_STRAPS set) shows the
+result, with the added TopMetal straps fanning out of the left ring, where the
+one VSS pad and the one VDD pad of this block feed it.
+
+The block has one core supply pad a net, so nearly all of the drop lies in
+the core ring and the few stock straps near each 80 um feed span. The tool's
+first versions found that cause but could not touch it, since every strap was
+clipped to the core and stopped 11 um short of the ring. With straps cut from
+the ring's outer edge at the span, VDD closed. VSS stopped at 17%, because the
+path that sets the slow-corner setup WNS (to `u_memctl.u_sched.older[13]`)
+runs beside the VSS span, and its floor is its own start slack:
+
+```
+VSS-1 left: no further candidate lowers the solved drop, and others were refused for timing,
+the first because endpoint u_memctl.u_sched.older[13]$_DFF_PN0_/D in func/slow/setup would
+reach 1.1341 ns, below its floor 1.1346 ns, through nets _1523_, net1224
+```
+
+## Drop, judged
+
+| Net | Start (mV) | Result (mV) | Change | Worst instance after |
+|---|---|---|---|---|
+| VDD | 4.85 | 3.34 | −31% | hold1752 |
+| VSS | 3.67 | 3.03 | −17% | u_memctl.u_host.filled[4] |
+| block | 4.846 | 3.343 | −31% | |
+
+The tool's own solve read 4.83 and 3.67 mV before and 3.34 and 3.06 mV
+after. Every instance is under its class budget (6% and 5% of it at worst,
+checks/drop.py), and no supply segment or via is over its limit (34% and 43%
+of it at worst, checks/current.py). The pass added 30 candidates, 253 shapes,
+took 7.3 minutes and one timing round.
+
+## Timing, judged (ns)
+
+| View | Setup WNS start | after | Hold WNS start | after |
+|---|---|---|---|---|
+| func, slow | 1.134617 | 1.134632 | 0.205660 | 0.205801 |
+| func, fast | 4.017344 | 4.017351 | 0.058964 | 0.058964 |
+| bypass, slow | 1.108917 | 1.108916 | 0.199436 | 0.199511 |
+| bypass, fast | 4.008721 | 4.008728 | 0.058964 | 0.058964 |
+
+TNS is zero in every view. The bypass slow-corner setup WNS moved by 1 fs.
+
+## Not checked
+
+DRC, LVS, antenna and equivalence were not run on this result. The owner's
+baseline was judged on an earlier start of this block (baseline record); its
+run on this start is listed in the README.
