@@ -300,23 +300,19 @@ four rows of the table above were seen on that copy.
 Failing now
 -----------
 
-Every test that needs no build passes against the code as it stands. The
-``needs_build`` tests were run once on the reduced memory controller (its
-start was rebuilt by the flow while they ran, so they saw two versions of
-it), on two cores, in 51 minutes. Twelve passed and three failed:
+None. Every test passes in CI's run at commit 2e5dd29 on a fresh clone: the
+337 that need no build, and the 16 ``needs_build`` tests on the reduced
+memory controller built in that run (19 minutes on the shared machine).
+
+The first run of the ``needs_build`` tests on the reduced block had three
+failures, and each was mended in the code, not in the test:
 
 * ``test_replay_matches_fix``: the fix pass wrote no shape, so there was
-  nothing to replay. Its report leaves both hot spots (VDD at 5.59 mV and VSS
-  at 3.58 mV against targets of 3.91 and 2.51 mV) with the reason that their
-  candidates were removed after the timing check on the written result. This
-  is the state of the tool on that block, not a fault of the test.
-* ``test_unknown_corner_refused`` and ``test_sdc_without_derate_refused``,
-  at their last step. ``fix`` refuses both inputs with one line and writes
-  nothing, but only after the dump and both solves, and ``pardalote check``
-  passes them ("inputs are consistent"). The Inputs document's list of
-  checks has neither the corner names nor the derates, while ``check`` is
-  meant to read and check every input before any step runs. This is a gap
-  between the Inputs and Timing guard documents, and in the code.
-
-``test_check_of_start_is_clean``, added after that run, passed on the
-reduced block alone in 2.5 minutes.
+  nothing to replay. Its candidates were all removed after the timing check.
+  The pass now reaches the feed span and keeps the nets that lost slack clear
+  of later candidates, and it writes 253 shapes on that block.
+* ``test_unknown_corner_refused`` and ``test_sdc_without_derate_refused``:
+  ``fix`` refused both inputs only after the dump and both solves, and
+  ``pardalote check`` passed them. The configuration now refuses a corner
+  other than slow and fast, and ``check`` refuses an SDC without the 5%
+  derate, before the database is read.

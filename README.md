@@ -97,12 +97,12 @@ Reduced block, judged, in CI's run at commit 2e5dd29 (runs/memctl_small/fix.md):
 
 | Bar | Reduced block | Full size |
 |---|---|---|
-| 1. drop under budget, 25% below start, below baseline | under budget and 31% below the start; VSS alone 17%; baseline not judged on this start | not run |
+| 1. drop under budget, 25% below start, below baseline | under budget and 31% below the start; VSS alone 17%; the baseline reaches 2.275 mV on the same start, below the tool | not run |
 | 2. current limits | met | not run |
 | 3. timing no worse than start | met within the noise band of an unedited rerun | not run |
 | 4. placement, routing, frozen; DRC, LVS, equivalence | placement, routing and frozen pass; DRC, LVS and equivalence not run on the tool's result | not run |
 
-CI's run time at that commit: about 60 minutes (see known issues).
+CI's run time at that commit: 49 minutes on a fresh clone (see known issues).
 
 ## Known issues
 
@@ -119,11 +119,11 @@ here with its reason.
    31%, but VSS alone fell 17%, because the path that sets the slow-corner
    setup WNS runs beside the VSS feed span, and its floor is its own start
    slack, so the guard refuses every long VSS strap leaving the span. The
-   owner's fixed-pitch baseline, which reroutes and gives up 56 ps of setup
-   slack, ended at 2.54 mV on an earlier start of this block (from 5.61 mV),
-   a deeper cut than the tool's. The working target of 0.70 of the start's
-   worst drop is too weak to beat it, and the block configurations do not yet
-   take their target from the baseline's judged figure.
+   owner's fixed-pitch baseline at 18.9 um, which reroutes, took the same
+   start to 2.275 mV (judged), against the tool's 3.343 mV, for 18 to 19 ps of
+   setup WNS in every view. The working target of 0.70 of the start's worst
+   drop is too weak to beat it, and the block configurations do not yet take
+   their target from the baseline's judged figure.
 3. The tool's result can move setup WNS by 1 to 2 fs (1 fs in bypass at the
    slow corner in CI's run). Port budgets follow the mean clock arrival, which new metal
    beside a clock net moves. This is inside the 0.7 ps noise band of an
@@ -163,8 +163,10 @@ here with its reason.
 13. The Murphi models run at two queue entries; three did not finish in ten
     minutes. They leave out the full-size parameters, the separate bank
     timings, the Gray pointers, the register bus and the bypass clock.
-14. CI takes about 60 minutes, against an aim of 20: the reduced flow 10,
-    its judge 5, the pass 7, the judge of the result 5, the tests that need
-    the built block 19 (one of them runs a second fix pass), and the planted
-    faults 5.
+14. CI took 49 minutes on a fresh clone at commit 2e5dd29, against an aim of
+    20: the reduced flow 10, its judge 5, the pass 7, the judge of the result
+    5, the tests that need the built block 17 (one of them runs a second fix
+    pass), and the planted faults 5.
 15. The ECC datapath test block is not built.
+16. `make memctl-baseline-small` stops after its judge run, since it has no
+    rule for the start's timing table that its timing check compares with.

@@ -50,6 +50,18 @@ TNS is zero in every view. The bypass slow-corner setup WNS moved by 1 fs.
 
 ## Not checked
 
-DRC, LVS, antenna and equivalence were not run on this result. The owner's
-baseline was judged on an earlier start of this block (baseline record); its
-run on this start is listed in the README.
+## Against the owner's baseline on the same start
+
+`make memctl-baseline-small` on the same clone and start (18.9 um pitch, the
+stock ECO round) was judged with placement, grid, routing, ir, power and
+timing. It took the block's worst drop to 2.275 mV (VDD 2.28, VSS 2.11 mV),
+53% below the start and well below the tool's 3.343 mV, and it cost 18 to
+19 ps of setup WNS in every view (func at slow 1.1346 to 1.1166 ns, checked by
+checks/timing.py against the start's table). The target's rule of the
+baseline's figure is therefore missed by the tool on this block. The make
+target stopped after the judge run, since it has no rule for the start's
+timing table, so the table was made by hand with the command above.
+
+## Not checked
+
+DRC, LVS, antenna and equivalence were not run on either result.
