@@ -506,6 +506,9 @@ class Selector:
         key = (net, layer, tuple(int(v) for v in region))
         if key not in self._strap_cache:
             self._strap_cache[key] = self.tracks.straps(net, layer, region) or []
+        return self._fresh_copies(key)
+
+    def _fresh_copies(self, key):
         found = []
         for candidate in self._strap_cache[key]:
             if self._fresh(candidate):
@@ -721,14 +724,7 @@ class Selector:
         if key not in self._strap_cache:
             candidate = self._build_strap()(net, wire)
             self._strap_cache[key] = [candidate] if candidate is not None else []
-        found = []
-        for candidate in self._strap_cache[key]:
-            if self._fresh(candidate):
-                copy_of = copy.copy(candidate)
-                copy_of.shapes = list(candidate.shapes)
-                copy_of.depends_on = set(candidate.depends_on)
-                found.append(copy_of)
-        return found
+        return self._fresh_copies(key)
 
     def _remedy(self, spot, tile, cause):
         net = spot.net
