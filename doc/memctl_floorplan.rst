@@ -67,44 +67,62 @@ above 65% (see the start record).
 SRAM placement
 --------------
 
-Every pin of the SRAM lies on its bottom edge, so each macro is turned to
-face a band of logic. The eight macros stand in four rows of two, flush with
-the core's left and right edges:
+Every pin of the SRAM lies on its bottom edge, and Metal1 to Metal4 are
+blocked over the macro, so no signal crosses a macro upright and only
+Metal5 crosses it sideways. The eight macros therefore stand in one column,
+60 µm in from the core's left edge, in pairs that face each other across a
+band. R0 macros face down and MX macros face up, and the pairs stand back to
+back:
 
-.. list-table:: SRAM rows, top to bottom
+.. list-table:: SRAM column, top to bottom
    :header-rows: 1
 
-   * - Row
+   * - Macro
      - Orientation
-     - Pins face
-   * - 1, at the core's top edge
+     - Lower left (µm)
+   * - g_wdata[0]
      - R0
-     - down, into an 80 µm band
-   * - 2
+     - (77.76, 1,069.74)
+   * - g_wdata[1]
+     - MX
+     - (77.76, 899.64)
+   * - g_wdata[2]
      - R0
-     - down, into the middle band
-   * - 3
+     - (77.76, 778.68)
+   * - g_wdata[3]
      - MX
-     - up, into the middle band
-   * - 4, at the core's bottom edge
+     - (77.76, 608.58)
+   * - u_host.g_rob[0]
+     - R0
+     - (77.76, 487.62)
+   * - u_host.g_rob[1]
      - MX
-     - up, into an 80 µm band
+     - (77.76, 317.52)
+   * - u_host.g_rob[2]
+     - R0
+     - (77.76, 196.56)
+   * - u_host.g_rob[3]
+     - MX
+     - (77.76, 26.46)
 
-The middle band is 531 µm high and the gap between the two columns is
-341 µm wide, so most of the logic sits in a cross between the macros. The
-outer bands are kept narrow because they are closed but for that gap: in a
-first run with 160 µm bands the placer filled them with general logic, and
-global routing could not take its traffic through the gap at the height of
-the inner rows (see the start record). A
-placement blockage of 20 µm around each macro keeps cells clear of its pins
-and of the Metal5 grid's edge. Macros are placed before the grid, on the row
-grid, by ``flow/memctl/place_srams.tcl``. The reduced block has two macros,
-one above and one below a 120 µm band in the middle of its core.
+Each band is about 51 µm high and opens on the right into the logic, which
+fills the 715 µm wide field to the right of the column, and on the left
+into the 60 µm channel that takes the pins of the left side to the bands. A
+placement blockage of 15 µm around each macro keeps cells clear of its pins.
+The macros are placed before the grid, on the row grid, by
+``flow/memctl/place_srams.tcl``. The reduced block has two macros, one above
+and one below a 120 µm band in the middle of its core.
+
+We came to the column after two layouts in rows of two macros, flush with
+the core's left and right edges. There every band between two rows was
+closed but for the 341 µm channel between the macros, and global routing
+could not take the traffic through it (the start record has the figures).
 
 The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4.
 The stock grid does not reach them, so a macro grid lays Metal5 pairs across
-each macro, 2 µm wide with 3 µm between VDD and VSS every 10 µm, with vias
+each macro, 2 µm wide with 3 µm between VDD and VSS every 20 µm, with vias
 down to the pins and up to the TopMetal1 straps that pass over the macro.
+The pitch leaves Metal5 tracks for the signals that cross the column.
 
 Pins and pad plan
 -----------------
@@ -191,4 +209,10 @@ ring has 11 slots a side and an outline of 1,010 µm. Its core is mostly
 empty, which CI does not mind. It has one core supply pad a net, so its
 feeds are the single-pad case of the tool's unit tests.
 
-SMALL_SECTION
+The reduced block's start, judged with the quick checks of CI (``make
+memctl-small-judge``), draws 9.53 mW at the workload, so 7.9 mA a net enter
+through its single pad of each net. Its chip-level share is then
+7.9 mA × 0.1054 Ω = 0.84 mV, which leaves 59.1 mV for standard cells and
+49.1 mV for the SRAMs. Its worst drop is 4.89 mV on VDD and 3.69 mV on VSS,
+so its working target is set by ``policy.target_share`` as for the full
+block.

@@ -103,7 +103,7 @@ memctl-small-gds:
 .PHONY: memctl-picture
 memctl-picture:
 	MEMCTL_DATABASE=$(BUILD)/memctl/start/6_final.odb MEMCTL_PICTURE=$(ROOT)/runs/memctl/start_placement.png \
-	  MEMCTL_UM_PER_PIXEL=2.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/memctl/picture.tcl
+	  MEMCTL_UM_PER_PIXEL=3.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/memctl/picture.tcl
 
 # Start figures, and the hashes that freeze the start once recorded
 MEMCTL_FROZEN = $(sort $(wildcard rtl/memctl/*.sv)) designs/memctl.json \

@@ -47,14 +47,17 @@ export MAKE_TRACKS = $(MEMCTL_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(MEMCTL_FLOW)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(MEMCTL_FLOW)/place_srams.tcl
 export POST_MACRO_PLACE_TCL = $(MEMCTL_FLOW)/sram_halos.tcl
-export MEMCTL_SRAM_HALO ?= 20
+# The SRAMs stand in one column near the core's left edge, so that their
+# pin bands open sideways into the logic. The channel between the column and
+# the core's edge takes the left side's pins to the bands.
+export MEMCTL_SRAM_LAYOUT ?= column
+export MEMCTL_SRAM_BAND ?= 50
+export MEMCTL_SRAM_SIDE ?= 60
+export MEMCTL_SRAM_HALO ?= 15
 # The macro placer runs even when every macro is fixed, and refuses a core
 # that it judges too full at the placement density, so it gets its own target.
 export MACRO_PLACE_HALO = $(MEMCTL_SRAM_HALO) $(MEMCTL_SRAM_HALO)
 export RTLMP_ARGS = -halo_width $(MEMCTL_SRAM_HALO) -halo_height $(MEMCTL_SRAM_HALO) -target_util 0.9
-# The band between two SRAM rows is enclosed but for the channel between the
-# columns, so it is kept narrow, for the macros' own pins and their logic.
-export MEMCTL_SRAM_BAND ?= 80
 export IO_CONSTRAINTS = $(MEMCTL_FLOW)/pins.tcl
 export PDN_TCL = $(MEMCTL_FLOW)/pdn.tcl
 

@@ -7,5 +7,6 @@ export MEMCTL_PADS ?= $(realpath $(dir $(realpath $(DESIGN_CONFIG)))/../..)/bloc
 # Two SRAMs face one band of logic in the middle of the core.
 export MEMCTL_SRAM_BAND ?= 120
 export PLACE_DENSITY ?= 0.60
+export MEMCTL_SRAM_HALO ?= 20
 
 include $(dir $(realpath $(DESIGN_CONFIG)))config.mk

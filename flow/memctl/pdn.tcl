@@ -28,10 +28,12 @@ add_pdn_connect -grid {grid} -layers {TopMetal1 TopMetal2}
 
 # SRAM grid
 # The macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, so
-# horizontal Metal5 pairs cross them every 10 um and reach up to the
-# TopMetal1 straps that pass over the macro.
+# horizontal Metal5 pairs cross them every 20 um and reach up to the
+# TopMetal1 straps that pass over the macro. Metal5 is the only free
+# horizontal layer over a macro, and pairs every 10 um left signals no
+# track across it.
 define_pdn_grid -macro -name {sram} -voltage_domains {CORE} -cells {RM_IHPSG13_1P_256x32_c2_bm_bist} \
   -grid_over_boundary -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid {sram} -layer {Metal5} -width {2.0} -spacing {3.0} -pitch {10.0} -offset {2.0}
+add_pdn_stripe -grid {sram} -layer {Metal5} -width {2.0} -spacing {3.0} -pitch {20.0} -offset {2.0}
 add_pdn_connect -grid {sram} -layers {Metal4 Metal5}
 add_pdn_connect -grid {sram} -layers {Metal5 TopMetal1}

@@ -1,4 +1,11 @@
-# Before global routing: SRAM input slews and antenna diodes
+# Before global routing: reserves and SRAM input slews
+
+# With the placer's reserves (fastroute.tcl) global routing ends with about 30
+# overflowing edges, and the flow's later incremental routes refuse those, so
+# the router itself keeps slightly smaller reserves.
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
 # Extraction finds the wire into an SRAM pin slower than the router's
 # estimate (0.45 ns at a nor2b_1 became 0.61 ns at A_WEN, over Liberty's
@@ -24,41 +31,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Doubled $resized drivers of SRAM inputs"
-
-# Antenna diodes
-# Nets into and out of the SRAMs are long and end at the macro's edge, so
-# every SRAM input and every gate that an SRAM output drives gets a diode
-# beside it.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set count 0
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set targets {}
-    if {[$iterm isInputSignal]} {
-      lappend targets $iterm
-    } elseif {[$iterm isOutputSignal]} {
-      foreach sink [$net getITerms] {
-        if {[$sink isInputSignal] && [$sink getInst] ne $inst} { lappend targets $sink }
-      }
-    }
-    foreach target $targets {
-      lassign [$target getAvgXY] found x y
-      if {!$found} {
-        set box [[$target getInst] getBBox]
-        set x [$box xMin]
-        set y [$box yMin]
-      }
-      set cell [odb::dbInst_create $block $diode "ANTENNA_sram_[incr count]"]
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $net
-    }
-  }
+if {[catch {detailed_placement} message]} {
+  puts "Legalising again with a longer reach: $message"
+  detailed_placement -max_displacement {2000 300}
 }
-puts "Placed $count antenna diodes at SRAM pins"
-global_connect
-detailed_placement
 check_placement -verbose
+
+# No diodes are placed at the SRAM pins ahead of routing: the kit's SRAM
+# views carry their antenna areas, so the router's own repair sees those
+# nets, and diodes beside every pin filled the pin bands and, legalised far
+# away, pulled nets across the macros.

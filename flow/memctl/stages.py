@@ -30,6 +30,8 @@ OWN_STAGES = {
     "MEMCTL_PADS": "floorplan",
     "MEMCTL_SRAM_HALO": "floorplan",
     "MEMCTL_SRAM_BAND": "floorplan",
+    "MEMCTL_SRAM_SIDE": "floorplan",
+    "MEMCTL_SRAM_LAYOUT": "floorplan",
     "SLEW_MARGIN": "place",
     "CAP_MARGIN": "place",
     # Floorplanning repairs no timing when REMOVE_ABC_BUFFERS is set, as here.
