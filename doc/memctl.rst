@@ -550,8 +550,8 @@ Clock crossings
    * - command FIFO pointers
      - clk_ctl, memory side (and back)
      - Gray code, two-flop synchroniser
-   * - read FIFO pointers
-     - memory side, clk_ctl (and back)
+   * - read FIFO write pointer
+     - memory side, clk_ctl
      - Gray code, two-flop synchroniser
    * - FIFO words
      - write side, read side
@@ -568,6 +568,11 @@ Clock crossings
    * - bypass
      - pin, clock mux
      - static
+
+The read FIFO's read pointer never crosses back, because room for read data
+is counted on the clk_ctl side, so synthesis removes it. The top bit of a
+Gray pointer equals the top bit of its binary pointer, and synthesis merges
+the two flip-flops under either name (wbin[2] or wgray[2] at full size).
 
 The bench has no assertion of a multicycle or false path inside one clock,
 because the constraints need none.

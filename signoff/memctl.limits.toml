@@ -44,10 +44,14 @@ scheme = "static"
 from = ["bypass"]
 reason = "the mode strap is set before reset ends and held for the whole run"
 
+# The top Gray bit equals the binary pointer's top bit, so synthesis merges
+# the two flip-flops and keeps either name (wbin or wgray, rbin or rgray).
+# The read FIFO's read pointer is never synchronised, because its free count
+# is unused.
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_cmd_fifo.wgray", "*u_cmd_fifo.rgray", "*u_read_fifo.wgray", "*u_read_fifo.rgray"]
-reason = "Gray-coded FIFO pointers"
+from = ["*u_cmd_fifo.w*", "*u_cmd_fifo.r*", "*u_read_fifo.w*"]
+reason = "Gray-coded FIFO pointers, whose top bit may keep the binary pointer's name"
 modes = ["func"]
 
 [[crossing]]

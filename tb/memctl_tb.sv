@@ -25,6 +25,7 @@ module memctl_tb;
   logic clk_ctl = 0, clk_mem = 0, clk_reg = 0;
   logic rst_ctl_n = 1, rst_mem_n = 1, rst_reg_n = 1;
   logic bypass = 0;
+  logic started = 0;
 
   logic       host_valid = 0, host_ready, host_rvalid;
   logic [3:0] host_data = 0, host_rdata;
@@ -120,8 +121,12 @@ module memctl_tb;
 
   command_t commands [$];
 
+  // The key is tested in an if before the array is read. In Verilator a
+  // wide ?: reads both arms first, and a read of a missing key adds it with
+  // the array's initial value, which is random in gate runs.
   function automatic logic [LINE-1:0] device_read(input int addr);
-    return device_mem.exists(addr) ? device_mem[addr] : fresh_line(addr);
+    if (device_mem.exists(addr)) return device_mem[addr];
+    return fresh_line(addr);
   endfunction
 
   task automatic device_execute();
@@ -158,8 +163,8 @@ module memctl_tb;
           device_mem[addr] = line;
           // A write that outlived a flush makes its line known again if it
           // was the last one the host sent.
-          if (unknown.exists(addr) && shadow.exists(addr) && shadow[addr] === line)
-            unknown.delete(addr);
+          if (unknown.exists(addr) && shadow.exists(addr))
+            if (shadow[addr] === line) unknown.delete(addr);
         end
       end
       PRE: begin
@@ -174,10 +179,11 @@ module memctl_tb;
   endtask
 
   // The device samples and drives on the falling edge, half a cycle away
-  // from the controller's edge.
+  // from the controller's edge. It treats the time before the first reset
+  // as reset, because mem_cmd is unknown until then.
   always @(negedge mem_clk) begin
     mem_cycle++;
-    if (!rst_mem_n) begin
+    if (!started || !rst_mem_n) begin
       frame_beats = 0;
       burst_start = -1000;
       next_start  = -1000;
@@ -227,7 +233,8 @@ module memctl_tb;
   end
 
   function automatic logic [LINE-1:0] shadow_read(input int addr);
-    return shadow.exists(addr) ? shadow[addr] : fresh_line(addr);
+    if (shadow.exists(addr)) return shadow[addr];
+    return fresh_line(addr);
   endfunction
 
   logic trace = 0;
@@ -310,7 +317,6 @@ module memctl_tb;
 
   // read return checker, from the second edge in the first reset on. It
   // samples on the falling edge, half a cycle away from every change.
-  logic            started = 0;
   logic [LINE-1:0] gathered;
   int              gathered_beats = 0;
 
