@@ -726,6 +726,11 @@ cycle (accept_beside_retire, raw_same_cycle, refresh_after_activate) sweeps
 TRCD or its start over a range, so one of its rounds meets that cycle. In
 write_starved_by_reads and hit_stream the stream is kept shorter than the
 ROB, and some reads of the stream are queued ahead of the write.
+ctl_reset_mid_traffic runs clk_mem twenty times slower until its reset, so
+that two writes wait in the command FIFO behind two reads, and it asserts
+``rst_ctl_n`` once ``write_fill`` reads zero. The case fails unless at most
+one of the writes has begun on the pins by then, and it expects both at the
+device afterwards with their data.
 
 .. list-table:: Results
    :header-rows: 1

@@ -430,6 +430,18 @@ module memctl_tb;
     reg_wait();
   endtask
 
+  task automatic reg_read(input logic [3:0] addr, output logic [7:0] value);
+    reg_op_t op;
+    op.write = 0;
+    op.addr  = addr;
+    op.data  = 0;
+    op.check = 0;
+    reg_ops.push_back(op);
+    reg_posted++;
+    reg_wait();
+    value = reg_result;
+  endtask
+
   // traffic
   int window = LINES;
   int base = 0;
@@ -792,23 +804,74 @@ module memctl_tb;
     if (watch_drain) fail("host_ready never rose after the resets");
   endtask
 
+  // WR frames begun on the pins, and their number when rst_ctl_n falls
+  int write_starts = 0, writes_at_reset = 0;
+
+  always @(mem_cmd)
+    if (started && mem_cmd == WR) write_starts++;
+
+  always @(negedge rst_ctl_n) writes_at_reset = write_starts;
+
+  // wait for an empty write queue
+  task automatic wait_write_queue(output logic [7:0] fill);
+    for (int poll = 0; poll < 500; poll++) begin
+      reg_read(4'h7, fill);
+      if (fill == 0) return;
+    end
+  endtask
+
   task automatic ctl_reset_mid_traffic();
-    request_t write;
-    int       early;
+    request_t   writes [2];
+    logic [7:0] fill;
+    int         starts;
+    logic       held;
+    real        normal_ns;
     begin_case("ctl_reset_mid_traffic");
-    reg_set(4'h0, 8'd60);
-    for (int i = 1; i <= 3; i++) send(make_request(0, line_at(2, 0, i)));
-    write = make_request(1, line_at(2, 0, 4));
-    send(write);
-    for (int i = 0; i < 4; i++) send(make_request(i % 2, line_at(3, 1, i)));
-    wait_device(mark, RD);
-    ctl_cycles(2);
-    early = commands.size();
-    pulse_reset(0, 4);
-    watch_drain = 1;
-    send(make_request(0, write.addr));
+
+    // A read sent once the write queue is empty goes out behind every
+    // earlier command, so its return leaves the command FIFO empty.
+    wait_write_queue(fill);
+    send(make_request(0, line_at(1, 1, 0)));
     wait_idle();
-    if (find(early, WR, write.addr) < 0) fail("the write already in the command FIFO was lost");
+    mark   = commands.size();
+    starts = write_starts;
+
+    // We run clk_mem twenty times slower until the reset, so that a WR frame
+    // lasts microseconds. The write queued behind it then stays in the
+    // command FIFO while write_fill is read over the register bus.
+    normal_ns = mem_ns;
+    mem_ns    = 20 * normal_ns;
+    for (int i = 0; i < 2; i++) send(make_request(0, line_at(2, 0, 6 + i)));
+    for (int i = 0; i < 2; i++) begin
+      writes[i] = make_request(1, line_at(2, 0, 4 + i));
+      send(writes[i]);
+    end
+    wait (pending.size() == 0 && !busy);
+    wait_write_queue(fill);
+
+    // reset with reads queued and offered
+    for (int i = 0; i < 4; i++) send(make_request(0, line_at(1, i % NBANK, 8 + i)));
+    pulse_reset(0, 4);
+    mem_ns = normal_ns;
+
+    held = fill == 0 && writes_at_reset - starts < 2;
+    if (fill != 0)
+      fail("the writes never left the write queue, so the reset found them in the scheduler");
+    else if (!held)
+      fail("both writes had begun on the pins before the reset, so none was held in the command FIFO");
+
+    watch_drain = 1;
+    wait_idle();
+    if (!held) return;
+    foreach (writes[i]) begin
+      int at;
+      at = find(mark, WR, writes[i].addr);
+      if (at < 0) fail($sformatf("the write of line %0h held in the command FIFO was lost", writes[i].addr));
+      else if (commands[at].line !== writes[i].line)
+        fail($sformatf("the write of line %0h reached the device with the wrong data", writes[i].addr));
+      send(make_request(0, writes[i].addr));
+    end
+    wait_idle();
   endtask
 
   task automatic mem_reset_mid_traffic();
