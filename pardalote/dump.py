@@ -68,7 +68,7 @@ def write(config, folder):
     seconds = time.monotonic() - start
     missing = [name for name in FILES if not (folder / name).is_file()]
     if result.returncode == 3:
-        # dump.tcl gives 3 for an input that OpenROAD cannot read.
+        # dump.tcl gives 3 for an input that OpenROAD cannot read or that the dump does not support.
         lines = (folder / "dump.log").read_text(errors="replace").splitlines()
         fault = next((line.split(": ", 1)[1] for line in lines if line.startswith("dump.tcl: ")),
                      "OpenROAD cannot read it")

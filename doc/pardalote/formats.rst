@@ -165,6 +165,13 @@ Row    Fields
 ``B``  layer, x1, y1, x2, y2 (a routing blockage)
 =====  ===============================================================
 
+The ``S`` rows include the detailed router's patches (``RECT`` in a DEF
+net), which pad a short wire or a via's landing up to the layer's minimum
+area. OpenDB's path walker skips them, so the dump reads them from the
+wire's own encoding. A patch whose layer cannot be told from that encoding
+(one that follows a junction) stops the dump, because leaving it out would
+let an added shape sit closer to it than the spacing rule allows.
+
 Change list
 -----------
 
