@@ -79,12 +79,12 @@ export SETUP_SLACK_MARGIN ?= 0.0
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(MEMCTL_FLOW)/pre_global_route.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# On the full block the diodes of the antenna repair, placed after the timing
-# repair's buffers, overflow a few edges, and the incremental route then stops
-# with GRT-0232. The router is allowed to hand that overflow on to detailed
-# routing, which clears it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Antennas are repaired after detailed routing only. On the full block the
+# diodes that global routing's repair placed after the timing repair's buffers
+# overflowed a few edges, and its incremental route stopped with GRT-0232,
+# with or without -allow_congestion.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS = 1
 
 # Finishing: fill cells only, since decap breaks M1.b, and no metal fill
