@@ -113,6 +113,7 @@ def main():
         if not path.exists():
             fail(f"{path} is missing")
         worst = (0.0, "")
+        before = total
         with open(path) as stream:
             for row in csv.reader(stream):
                 if row[0].startswith("Node0"):
@@ -150,6 +151,9 @@ def main():
                 worst = max(worst, (amps / limit, place))
                 if amps > limit:
                     over.append((net, place, amps * 1e3, limit * 1e3))
+        # An interrupted solve leaves an empty file, which must not pass as a clean net
+        if total == before:
+            fail(f"{path} holds no segment")
         print(f"{net}: worst {100 * worst[0]:.0f}% of its limit at {worst[1]}")
 
     if not total:

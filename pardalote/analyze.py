@@ -75,12 +75,15 @@ def feed_points_of(points, net, dbu):
     return [(layer, int(round(x * dbu)), int(round(y * dbu))) for layer, x, y in points[net]]
 
 
-def prepare(config, work, steps, log=print):
+def prepare(config, work, steps, log=print, dumped=False):
+    """Dump, read and solve the block. With dumped, WORK/dump already holds
+    the dump of this database, as the check leaves it."""
     work = Path(work)
     work.mkdir(parents=True, exist_ok=True)
 
     with steps("dump"):
-        dump_module.write(config, work / "dump")
+        if not dumped:
+            dump_module.write(config, work / "dump")
         dump = dump_module.read(work / "dump")
 
     with steps("tech"):

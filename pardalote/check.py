@@ -2,7 +2,9 @@
 
 import math
 import os
+import shutil
 import tempfile
+from pathlib import Path
 
 from . import config as config_module
 from . import dump as dump_module
@@ -169,8 +171,10 @@ def _check_derates(path):
         raise InputError(path, f"sets no {100 * DERATE:g}% timing derate, early and late")
 
 
-def run(config):
-    """Check every input; returns lines of a short summary."""
+def run(config, keep=None):
+    """Check every input; returns lines of a short summary. With keep, the
+    grid dump that the check made is moved into that folder once every
+    check has passed, so a pass need not dump the database twice."""
     plan = padplan.read(config.pads.plan)
     spans = padplan.feed_spans(plan, config.ring, config.pads.domain,
                                power=config.power_net, ground=config.ground_net)
@@ -188,10 +192,22 @@ def run(config):
     for mode in config.modes:
         _check_derates(mode.sdc)
 
-    with tempfile.TemporaryDirectory(prefix="pardalote-check-") as work:
-        dump_module.write(config, work)
-        dump = dump_module.read(work)
+    scratch = tempfile.TemporaryDirectory(prefix="pardalote-check-")
+    try:
+        dump_module.write(config, scratch.name)
+        dump = dump_module.read(scratch.name)
+        summary = _check_dump(config, plan, spans, dump)
+        if keep is not None:
+            keep = Path(keep)
+            keep.mkdir(parents=True, exist_ok=True)
+            for name in (*dump_module.FILES, "dump.log"):
+                shutil.move(os.path.join(scratch.name, name), keep / name)
+    finally:
+        scratch.cleanup()
+    return summary
 
+
+def _check_dump(config, plan, spans, dump):
     if dump.fill_count > 0:
         raise InputError(config.block.odb, f"holds {dump.fill_count} metal fill shapes; "
                                            "give the routed database before fill")

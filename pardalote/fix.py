@@ -96,10 +96,11 @@ def main(args):
     try:
         with steps("check"):
             config = config_module.load(args.config)
-            check.run(config)
+            work = out / "work"
+            shutil.rmtree(work / "dump", ignore_errors=True)
+            check.run(config, keep=work / "dump")
         budget = float(config.policy.max_pass_minutes) * 60.0
-        work = out / "work"
-        design = prepare(config, work, steps, log_line)
+        design = prepare(config, work, steps, log_line, dumped=True)
 
         with steps("timing start"):
             guard = timing.Guard(config, design.dump, work / "timing")

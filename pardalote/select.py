@@ -79,6 +79,7 @@ class Network:
         self._classes = None
         self._adjoints = {}
         self._trees = {}
+        self._landed = {}
         self.names = hotspots.layer_names(self.grid, self.tech)
 
     def resolve(self, shapes):
@@ -121,6 +122,14 @@ class Network:
     def landing(self, layer, x, y):
         """The point (x, y) on a layer of the grid, as the two ends of the
         wire edge under it with weights for linear interpolation, or None."""
+        # Straps that differ only in where they stop share most of their
+        # vias, so each point is found once per grid
+        key = (layer, x, y)
+        if key not in self._landed:
+            self._landed[key] = self._landing(layer, x, y)
+        return self._landed[key]
+
+    def _landing(self, layer, x, y):
         if layer not in self.names:
             return None
         index = self.names.index(layer)
@@ -722,9 +731,27 @@ class Selector:
     def _reaching(self, net, wire):
         key = (net, wire.layer, wire.rect)
         if key not in self._strap_cache:
-            candidate = self._build_strap()(net, wire)
+            # A block with several pads a net offers thousands of these and a
+            # batch takes three, so the rules check waits until one reaches
+            # the head of the queue
+            candidate = self._build_strap()(net, wire, check=False)
+            if candidate is not None:
+                candidate.unchecked = key
             self._strap_cache[key] = [candidate] if candidate is not None else []
         return self._fresh_copies(key)
+
+    def _fits(self, candidate):
+        """The rules check of a strap built without one. The answer is kept
+        with the strap until a claim or a release near it drops the strap."""
+        key = candidate.unchecked
+        candidate.unchecked = None
+        fits = self.tracks.fits(candidate)
+        if fits:
+            for kept in self._strap_cache.get(key, ()):
+                kept.unchecked = None
+        else:
+            self._strap_cache[key] = []
+        return fits
 
     def _remedy(self, spot, tile, cause):
         net = spot.net
@@ -1124,6 +1151,8 @@ class Selector:
                 if queue and -candidate.benefit / candidate.cost > queue[0][0]:
                     heapq.heappush(queue, (-candidate.benefit / candidate.cost, order, candidate))
                     continue
+            if getattr(candidate, "unchecked", None) and not self._fits(candidate):
+                continue
             if self._conflicts(candidate, chosen):
                 continue
             admitted, reason = self._clear_of_failed(candidate)

@@ -1,4 +1,5 @@
 from dataclasses import dataclass, field
+from functools import cached_property
 
 
 @dataclass(frozen=True)
@@ -57,15 +58,18 @@ class Via:
         half_h = height // 2 + enclosure[1]
         return (self.x - half_w, self.y - half_h, self.x + half_w, self.y + half_h)
 
-    @property
+    # The rule checks ask for the pads and cuts of one via many times, so
+    # they are worked out once. A frozen via never changes them.
+    @cached_property
     def bottom_rect(self):
         return self._pad(self.enclosure_bottom)
 
-    @property
+    @cached_property
     def top_rect(self):
         return self._pad(self.enclosure_top)
 
-    def cut_rects(self):
+    @cached_property
+    def _cuts(self):
         width, height = self.cut_array()
         x0 = self.x - width // 2
         y0 = self.y - height // 2
@@ -75,7 +79,10 @@ class Via:
                 x = x0 + col * (self.cut_w + self.spacing_x)
                 y = y0 + row * (self.cut_h + self.spacing_y)
                 rects.append((x, y, x + self.cut_w, y + self.cut_h))
-        return rects
+        return tuple(rects)
+
+    def cut_rects(self):
+        return list(self._cuts)
 
 
 @dataclass

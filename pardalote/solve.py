@@ -68,13 +68,31 @@ def solve(grid):
     current = grid.conductance * (drop[grid.edge_b] - drop[grid.edge_a])
     over = np.nonzero(np.abs(np.nan_to_num(current)) > grid.edge_limit)[0]
 
+    names, flat, starts = _inst_index(grid)
     inst_drop = {}
-    for inst, (nodes, _) in grid.inst_nodes.items():
-        values = drop[nodes]
-        values = values[~np.isnan(values)]
-        if len(values):
-            inst_drop[inst] = float(values.max())
+    if len(flat):
+        values = drop[flat]
+        worst = np.maximum.reduceat(np.where(np.isnan(values), -np.inf, values), starts)
+        inst_drop = {name: float(value) for name, value in zip(names, worst.tolist()) if value != -np.inf}
     return Solution(drop, inst_drop, current, over, list(grid.unconnected))
+
+
+def _inst_index(grid):
+    """Every instance's nodes in one array, kept on the grid, so that the
+    worst node of 100,000 instances is one reduction and not a loop."""
+    cached = getattr(grid, "_inst_index", None)
+    if cached is not None and cached[0] is grid.inst_nodes:
+        return cached[1]
+    names = []
+    parts = []
+    for inst, (nodes, _) in grid.inst_nodes.items():
+        if len(nodes):
+            names.append(inst)
+            parts.append(np.asarray(nodes, dtype=np.int64))
+    flat = np.concatenate(parts) if parts else np.zeros(0, np.int64)
+    starts = np.cumsum([0] + [len(part) for part in parts[:-1]]).astype(np.int64)
+    grid._inst_index = (grid.inst_nodes, (names, flat, starts))
+    return grid._inst_index[1]
 
 
 def adjoint(grid, node):

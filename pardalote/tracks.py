@@ -64,6 +64,10 @@ def _inside(inner, outer):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
 
 
+def _grow(rect, margin):
+    return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
+
+
 def _area(rect):
     return (rect[2] - rect[0]) * (rect[3] - rect[1])
 
@@ -412,9 +416,12 @@ class TrackMaps:
         return found
 
     def _hot(self, owners):
-        if len(self.protected_codes) == 0:
+        codes = self.protected_codes
+        if len(codes) == 0:
             return np.zeros(len(owners), dtype=bool)
-        return np.isin(owners, self.protected_codes)
+        owners = np.asarray(owners)
+        at = np.minimum(np.searchsorted(codes, owners), len(codes) - 1)
+        return codes[at] == owners
 
     # Spacing
 
@@ -589,7 +596,7 @@ class TrackMaps:
                     found.append(candidate)
         return found
 
-    def _strap(self, net, wire):
+    def _strap(self, net, wire, check=True):
         tech = self.tech
         if _area(wire.rect) < tech.layers[wire.layer].min_area:
             return None
@@ -612,9 +619,14 @@ class TrackMaps:
         if not vias and not self._merges(net, wire):
             return None
         candidate = Candidate(self._new_id(), net, "strap", wire.layer, [wire] + vias, depends)
-        if self._faults(candidate, first=True):
+        if check and self._faults(candidate, first=True):
             return None
         return candidate
+
+    def fits(self, candidate):
+        """True if no shape of the candidate breaks a rule against the
+        database and the claimed shapes."""
+        return not self._faults(candidate, first=True)
 
     def _merges(self, net, wire):
         """True if the strap overlaps a supply shape of its own net on its layer."""
@@ -701,7 +713,9 @@ class TrackMaps:
         if high_x - low_x < rule.size or high_y - low_y < rule.size:
             return None
         need = max(self._min_cuts(rule.bottom, bottom), self._min_cuts(rule.top, top))
+        reach = self._cut_reach(cut)
         extra = [rect for via in placed if isinstance(via, Via) and via.cut_layer == cut
+                 and _overlaps(_grow(via.top_rect, reach + 1), (low_x, low_y, high_x, high_y))
                  for rect in via.cut_rects()]
         claimed = self._claims().get(cut)
         if claimed is not None:
@@ -928,9 +942,10 @@ class TrackMaps:
         """Rule faults of one candidate's shapes against the database and the
         other added shapes (the claimed ones unless a table is given)."""
         others = (self._claims() if table is None else table, candidate.id)
+        own = self._own_pieces(candidate)
         faults = []
         for shape in candidate.shapes:
-            for fault in self._shape_faults(candidate, shape, others):
+            for fault in self._shape_faults(candidate, shape, others, own):
                 faults.append((shape, fault))
                 if first:
                     return faults
@@ -938,19 +953,30 @@ class TrackMaps:
             faults.append((candidate.shapes[0], "metal density over the deck's maximum"))
         return faults
 
-    def _shape_faults(self, candidate, shape, others):
+    def _own_pieces(self, candidate):
+        """Pieces of every shape of the candidate by layer, each tagged with
+        its shape, so that one table serves the check of every shape."""
+        tag = {}
+        items = {}
+        for shape in candidate.shapes:
+            number = tag.setdefault(id(shape), len(tag))
+            for layer, rect, _ in _pieces(shape):
+                items.setdefault(layer, []).append((rect, number, isinstance(shape, Wire)))
+        return tag, items, {}
+
+    def _shape_faults(self, candidate, shape, others, own=None):
         tech = self.tech
         code = self._code(shape.net)
         # The candidate's other pieces count as added metal of the same net.
-        own = {}
-        for other in candidate.shapes:
-            if other is shape:
-                continue
-            for layer, rect, _ in _pieces(other):
-                own.setdefault(layer, []).append((rect, code, isinstance(other, Wire)))
-        own = ({layer: _Pieces([item[0] for item in items], [item[1] for item in items],
-                               [SUPPLY_WIRE if item[2] else SUPPLY_PAD for item in items], np.zeros(len(items)))
-                for layer, items in own.items()}, None)
+        if own is None:
+            own = self._own_pieces(candidate)
+        tag, items, tables = own
+        if code not in tables:
+            tables[code] = {layer: _Pieces([item[0] for item in found], np.full(len(found), code),
+                                           [SUPPLY_WIRE if item[2] else SUPPLY_PAD for item in found],
+                                           [item[1] for item in found])
+                            for layer, found in items.items()}
+        own = (tables[code], tag[id(shape)])
         if isinstance(shape, Wire):
             info = tech.layers.get(shape.layer)
             if info is None or info.kind != "routing":
@@ -1024,7 +1050,8 @@ class TrackMaps:
         crowded = max(info.adjacent_cuts, default=None)
         reach = max(spacing, self.keepout, crowded[2] if crowded else 0)
         cuts = np.array(via.cut_rects(), dtype=np.int64)
-        bbox = (cuts[:, 0].min(), cuts[:, 1].min(), cuts[:, 2].max(), cuts[:, 3].max())
+        width, height = via.cut_array()
+        bbox = (via.x - width // 2, via.y - height // 2, via.x - width // 2 + width, via.y - height // 2 + height)
         index = self._layer_index(layer)
         near = index.near(bbox, reach)
         parts = [index.rects[near]]

@@ -109,6 +109,8 @@ Call                                   Returns
 ``release(candidate)``                 returns them
 ``check(candidates)``                  ``(shape, fault)`` for every added shape that
                                        is unconnected or breaks a rule
+``fits(candidate)``                    ``True`` if no shape of one candidate breaks a
+                                       rule against the database and the claims
 =====================================  ==============================================
 
 A candidate's ``depends_on`` names the candidates whose added shapes its vias

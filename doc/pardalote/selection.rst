@@ -141,7 +141,11 @@ start WNS, whose floor is its own start slack, so the guard refuses every
 one of them and takes a strap that stops short of that path instead. The
 track maps stop their own straps at the core edge, so these wires are cut
 here and the maps only add their vias (the TopVia2 onto the ring and onto
-every TopMetal1 strap crossed) and check their rules. On the other layer,
+every TopMetal1 strap crossed) and check their rules. A block with several
+pads a net is offered thousands of these straps, and a batch takes three,
+so their rules are checked only when one reaches the head of the queue
+(``TrackMaps.fits``). One that fails is skipped there and not offered again
+until a claim or a release near it. On the other layer,
 short straps in a band one pitch deep along the ring, reaching half a pitch
 past the span at each end, join the new straps to the stock ones. On the
 reduced memory controller the span alone has room for 14 TopMetal2 straps a
@@ -280,8 +284,8 @@ goes into the report:
 Step            Work
 ==============  =============================================================
 check           every input, as ``pardalote check`` does, before anything is
-                written
-dump            the grid dump of the routed database
+                written, and the check's grid dump kept in ``work/dump``
+dump            that grid dump read back
 tech            the technology LEF
 feeds           the feed points of both nets (given in um, passed to the
                 grid in DBU)

@@ -125,32 +125,26 @@ proc pardalote::write_clock_nets {path} {
 # Margins come from the timer's own limit checks, so Liberty's and the
 # SDC's limits are combined exactly as sign-off combines them.
 proc pardalote::write_nets {path} {
-    set pin_net [dict create]
     set drivers [dict create]
     foreach net [get_nets *] {
-        set name [get_full_name $net]
-        set pins [$net pin_iterator]
-        while {[$pins has_next]} {
-            set pin [$pins next]
-            dict set pin_net [get_full_name $pin] $name
-        }
-        $pins finish
-        dict set drivers $name [list - - -]
+        set driver [list - - -]
         foreach pin [sta::net_driver_pins $net] {
             set port [$pin liberty_port]
             if {$port eq "NULL"} {
-                dict set drivers $name [list [get_full_name $pin] - -]
+                set driver [list [get_full_name $pin] - -]
             } else {
-                dict set drivers $name [list [get_full_name $pin] [get_name [$port cell]] [$port name]]
+                set driver [list [get_full_name $pin] [get_name [$port cell]] [$port name]]
             }
             break
         }
+        dict set drivers [get_full_name $net] $driver
     }
 
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -max_count 100000000 -digits 6
     set text [sta::redirect_string_end]
 
+    set pin_net [dict create]
     set slew [dict create]
     set cap [dict create]
     set section ""
@@ -166,11 +160,22 @@ proc pardalote::write_nets {path} {
         if {$section eq "" || ![regexp {^(\S+)\s+(-?[0-9.eE+-]+)\s+(-?[0-9.eE+-]+)\s+(-?[0-9.eE+-]+)} $line -> pin limit value slack]} {
             continue
         }
-        if {[dict exists $pin_net $pin]} {
-            set name [dict get $pin_net $pin]
-        } elseif {[get_nets -quiet $pin] ne ""} {
-            set name $pin
-        } else {
+        if {![dict exists $pin_net $pin]} {
+            set name ""
+            set found [sta::find_pin $pin]
+            if {$found ne "NULL"} {
+                set net [pardalote::net_of $found]
+                if {$net ne "NULL"} {
+                    set name [get_full_name $net]
+                }
+            }
+            if {$name eq "" && [get_nets -quiet $pin] ne ""} {
+                set name $pin
+            }
+            dict set pin_net $pin $name
+        }
+        set name [dict get $pin_net $pin]
+        if {$name eq ""} {
             continue
         }
         if {$section eq "slew"} {
