@@ -12,6 +12,8 @@ help:
 	@echo "make test       unit tests"
 	@echo "make model      Murphi models of the memory controller (outside CI)"
 	@echo "make memctl     full-size memory controller start, judged"
+	@echo "make memctl-fix pardalote on the full-size start, judged, with the own checks"
+	@echo "make memctl-all every full-size result: start, baseline, noise round, tool"
 	@echo "make ci         what CI runs"
 
 $(BUILD)/venv/.done: requirements.txt

@@ -45,14 +45,20 @@ def read_layers(config_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("config", help="the block's pardalote configuration (policy.layer)")
-    parser.add_argument("--db", required=True, help="routed database to start from; never written")
-    parser.add_argument("--out", required=True, help="folder for 6_final.odb, the log and the summary")
+    parser.add_argument("--db", help="routed database to start from; never written")
+    parser.add_argument("--out", help="folder for 6_final.odb, the log and the summary")
+    parser.add_argument("--layers", action="store_true", help="print the permitted layers and stop")
     parser.add_argument("--pitch", type=float, help="strap pitch of each net in um")
     parser.add_argument("--unedited", action="store_true", help="the ECO round alone, with no straps")
     parser.add_argument("--fastroute", help="the flow's global-route settings, sourced before the ECO round")
     parser.add_argument("--cores", type=int, default=4)
     args = parser.parse_args()
 
+    if args.layers:
+        print("\n".join(read_layers(args.config)))
+        return
+    if not args.db or not args.out:
+        fail("give --db and --out")
     if args.unedited == (args.pitch is not None):
         fail("give either --pitch or --unedited")
     if args.pitch is not None and args.pitch <= 0:

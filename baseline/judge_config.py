@@ -16,6 +16,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("config", help="the block's judge configuration, such as signoff/memctl.toml")
     parser.add_argument("--out", required=True, help="file to write; keep the block's file name, so its pending rows apply")
+    parser.add_argument("--build", default="build", help="build folder that stands for build/ in the paths")
     args = parser.parse_args()
 
     source = Path(args.config)
@@ -30,6 +31,9 @@ def main():
     text, moved = re.subn(pattern, rf"\1build/baseline/{block}/$result/", text, flags=re.M)
     if moved != 2:
         fail(f"{source}: expected odb and gds under build/{block}/$result/, found {moved}")
+    build = args.build.rstrip("/")
+    if build != "build":
+        text = re.sub(r'^(\w+ = ")build/', lambda match: match.group(1) + build + "/", text, flags=re.M)
     text, named = re.subn(rf'^name = "{re.escape(block)}-\$result"', f'name = "{block}-baseline-$result"', text, flags=re.M)
     if named != 1:
         fail(f'{source}: expected name = "{block}-$result"')

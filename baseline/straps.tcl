@@ -541,15 +541,22 @@ if {$edit} {
             } else {
                 set found [blockers $layer $lo $along_lo $hi $along_hi]
             }
+            set merging($layer,$lo) {}
             foreach item $found {
                 lassign $item bx1 by1 bx2 by2 owner
+                set gap [spacing $layer $width [expr {min($bx2 - $bx1, $by2 - $by1)}] 1000000]
                 # A shape of the strap's own net that lies within its width
                 # merges with it, as the stock stacks' Metal5 pads do.
                 if {$owner eq $net} {
-                    if {$horizontal && $by1 >= $lo && $by2 <= $hi} continue
-                    if {!$horizontal && $bx1 >= $lo && $bx2 <= $hi} continue
+                    if {$horizontal && $by1 >= $lo && $by2 <= $hi} {
+                        lappend merging($layer,$lo) [list $bx1 $bx2 $gap]
+                        continue
+                    }
+                    if {!$horizontal && $bx1 >= $lo && $bx2 <= $hi} {
+                        lappend merging($layer,$lo) [list $by1 $by2 $gap]
+                        continue
+                    }
                 }
-                set gap [spacing $layer $width [expr {min($bx2 - $bx1, $by2 - $by1)}] 1000000]
                 if {$horizontal} {
                     lappend blocked [list [expr {$bx1 - $gap}] [expr {$bx2 + $gap}]]
                 } else {
@@ -586,6 +593,26 @@ foreach strap $straps {
     lassign $strap layer direction net lo hi start end
     set start [expr {$start + (10 - $start % 10) % 10}]
     set end [expr {$end - $end % 10}]
+    # A stretch that stops just short of a merging shape leaves a gap under
+    # the minimum spacing, which the router's checker passes and the deck
+    # flags (M5.b on the full block), so it stops a full spacing away.
+    set moved 1
+    while {$moved && $start < $end} {
+        set moved 0
+        foreach shape $merging($layer,$lo) {
+            lassign $shape shape_start shape_end gap
+            if {$shape_end < $start && $start - $shape_end < $gap} {
+                set start [expr {$shape_end + $gap}]
+                set start [expr {$start + (10 - $start % 10) % 10}]
+                set moved 1
+            }
+            if {$shape_start > $end && $shape_start - $end < $gap} {
+                set end [expr {$shape_start - $gap}]
+                set end [expr {$end - $end % 10}]
+                set moved 1
+            }
+        }
+    }
     # Shorter than two strap widths cannot carry a via array at each end
     if {$end - $start < 2 * ($hi - $lo)} continue
     set strap [list $layer $direction $net $lo $hi $start $end]

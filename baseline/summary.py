@@ -138,7 +138,11 @@ def main():
         label, _, judged = entry.partition("=")
         if not judged:
             fail(f"{entry}: give LABEL=JUDGED_FOLDER")
-        results.append(Result(label, Path(judged), folder / label))
+        result = Result(label, Path(judged), folder / label)
+        for name, figures in (("timing.tsv", result.timing), ("straps.tsv", result.straps)):
+            if not figures:
+                fail(f"{folder / label / name}: missing or empty")
+        results.append(result)
 
     def timing_rows(column):
         rows = {}

@@ -1,15 +1,20 @@
 # Block owner's baseline: supply straps at a fixed pitch in free tracks, the
 # stock ECO reroute, and a judge run of each result
-#   make memctl-baseline                every pitch of the full-size block, then the table
+#   make memctl-baseline                every pitch of the full-size block, the unedited round, then the table
 #   make memctl-baseline-18.9           one pitch
 #   make memctl-baseline-checks         the own checks and the table again, on the judge runs there are
 #   make memctl-noise                   one unedited ECO round, judged for timing
 #   make memctl-baseline-small          the reduced block at one pitch, with the judge's quicker checks
 #   make memctl-noise-small             the unedited round on the reduced block
+# A result is made again only when the content of what it reads changes, so
+# a sweep that stopped goes on from the pitch where it stopped. Remove a
+# result's folder to make it again.
 
-BASELINE_PITCHES ?= 37.8 25.2 18.9 12.6
-BASELINE_CORES ?= 6
-BASELINE_PARALLEL ?= 3
+# Two pitches at full size keep the whole sweep, judged in full, under 90
+# minutes on 8 cores (the baseline record has the times).
+BASELINE_PITCHES ?= 18.9 12.6
+BASELINE_CORES ?= 8
+BASELINE_PARALLEL ?= 2
 BASELINE_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 BASELINE_SMALL_PITCH ?= 18.9
 BASELINE_SMALL_CHECKS ?= placement,grid,routing,ir,power,timing
@@ -17,82 +22,145 @@ SIGNOFF ?= signoff
 
 BASELINE_RUN_CORES ?= $(shell echo $$(( $(BASELINE_CORES) / $(BASELINE_PARALLEL) > 0 ? $(BASELINE_CORES) / $(BASELINE_PARALLEL) : 1 )))
 
-# One result up to its judge run: block, result folder, judge's output
-# folder, straps arguments, cores, judge arguments. The judge's
-# configuration is the block's own with the result folder moved under
-# build/baseline. A FAIL verdict is a figure of the baseline and is kept;
-# a judge that cannot run (exit 2) stops the result.
-define baseline_result
-	mkdir -p $(BUILD)/baseline/$(1)/$(2)
-	$(PYTHON) baseline/judge_config.py signoff/$(1).toml --out $(BUILD)/baseline/$(1)/judge/$(1).toml
-	$(PYTHON) baseline/baseline.py blocks/$(1).toml --db $(BUILD)/$(1)/start/6_final.odb \
-	  --out $(BUILD)/baseline/$(1)/$(2) --fastroute flow/memctl/fastroute.tcl --cores $(5) $(4)
+# Start's judge runs, as make memctl-judge and make memctl-small-judge write them
+BASELINE_START_memctl = $(BUILD)/signoff/memctl-start-full
+BASELINE_START_memctl_small = $(BUILD)/signoff/memctl_small-start-quick
+
+# Flow settings that the layout step reads
+BASELINE_GDS_CONFIG_memctl = flow/memctl/config.mk
+BASELINE_GDS_CONFIG_memctl_small = flow/memctl/config.mk flow/memctl/config_small.mk
+
+# Judge's checks of a pitch, empty for a whole run
+BASELINE_ONLY_memctl ?=
+BASELINE_ONLY_memctl_small = --only $(BASELINE_SMALL_CHECKS)
+
+# Result folder names: pitch_P, or noise for the unedited round
+baseline_judged = $(BUILD)/signoff/$(1)-$(if $(filter noise,$(2)),noise,baseline-$(patsubst pitch_%,%,$(2)))
+baseline_edit = $(if $(filter noise,$(1)),--unedited,--pitch $(patsubst pitch_%,%,$(1)))
+baseline_only = $(if $(filter noise,$(2)),--only timing,$(BASELINE_ONLY_$(1)))
+
+.PHONY: FORCE
+FORCE:
+
+# The output of some commands, written only when it differs from the file
+# there, so that what depends on it sees the content and not the time
+define baseline_keep
+	mkdir -p $(@D)
+	{ $(1); } > $@.new || { rm -f $@.new; exit 1; }
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# Result's layout and judge run: block, result folder. A FAIL verdict is a
+# figure of the baseline and is kept; a judge that cannot run (exit 2)
+# stops the result.
+define baseline_judge
+	rm -f $(BUILD)/baseline/$(1)/$(2)/judged
 	$(MAKE) --no-print-directory $(subst _,-,$(1))-gds ODB=$(BUILD)/baseline/$(1)/$(2)/6_final.odb \
 	  OUT=$(BUILD)/baseline/$(1)/$(2) > $(BUILD)/baseline/$(1)/$(2)/gds.log 2>&1 \
 	  || { tail -5 $(BUILD)/baseline/$(1)/$(2)/gds.log; exit 1; }
 	status=0; /usr/bin/time -f "%e" -o $(BUILD)/baseline/$(1)/$(2)/judge.seconds \
-	  $(SIGNOFF) run $(BUILD)/baseline/$(1)/judge/$(1).toml -j $(5) -D result=$(2) $(6) \
-	  --out $(3) > $(BUILD)/baseline/$(1)/$(2)/judge.log 2>&1 || status=$$?; \
+	  $(SIGNOFF) run $(BUILD)/baseline/$(1)/judge/$(1).toml -j $(BASELINE_RUN_CORES) -D result=$(2) \
+	  $(call baseline_only,$(1),$(2)) --out $(call baseline_judged,$(1),$(2)) \
+	  > $(BUILD)/baseline/$(1)/$(2)/judge.log 2>&1 || status=$$?; \
 	  tail -1 $(BUILD)/baseline/$(1)/$(2)/judge.log; test $$status -le 1
+	touch $(BUILD)/baseline/$(1)/$(2)/judged
 endef
 
-# The own checks of one judged result: block, result folder, judge's output
-# folder, and "grid" for the drop and current checks. Their findings are
-# kept as figures; a check that leaves no figure stops the run.
+# Own checks of one judge run: block, folder for their output, judge's
+# folder, "grid" for the drop and current checks, and the start's table
+# for a result. Their findings are kept as figures; a check that leaves no
+# figure stops the run.
 define baseline_checks
-	$(MAKE) --no-print-directory $(BUILD)/baseline/$(1)/start/timing.tsv
-	-$(PYTHON) checks/timing.py $(3) blocks/$(1).toml --out $(BUILD)/baseline/$(1)/$(2)/timing.tsv \
-	  --against $(BUILD)/baseline/$(1)/start/timing.tsv > $(BUILD)/baseline/$(1)/$(2)/timing.txt 2>&1
-	grep -q "^timing: " $(BUILD)/baseline/$(1)/$(2)/timing.txt || { cat $(BUILD)/baseline/$(1)/$(2)/timing.txt; exit 1; }
-	$(if $(4),-$(PYTHON) checks/drop.py $(3) blocks/$(1).toml > $(BUILD)/baseline/$(1)/$(2)/drop.txt 2>&1)
-	$(if $(4),grep -q "^VSS: " $(BUILD)/baseline/$(1)/$(2)/drop.txt || { cat $(BUILD)/baseline/$(1)/$(2)/drop.txt; exit 1; })
-	$(if $(4),-$(PYTHON) checks/current.py $(3) --lef $(BASELINE_TECH_LEF) > $(BUILD)/baseline/$(1)/$(2)/current.txt 2>&1)
-	$(if $(4),grep -q "^VSS: " $(BUILD)/baseline/$(1)/$(2)/current.txt || { cat $(BUILD)/baseline/$(1)/$(2)/current.txt; exit 1; })
+	mkdir -p $(2)
+	rm -f $(2)/timing.tsv
+	-$(PYTHON) checks/timing.py $(3) blocks/$(1).toml --out $(2)/timing.tsv $(if $(5),--against $(5)) \
+	  > $(2)/timing.txt 2>&1
+	test -s $(2)/timing.tsv && grep -q "^timing: \(PASS\|FAIL: [0-9]* figures worse\)" $(2)/timing.txt \
+	  || { cat $(2)/timing.txt; exit 1; }
+	$(if $(4),-$(PYTHON) checks/drop.py $(3) blocks/$(1).toml > $(2)/drop.txt 2>&1)
+	$(if $(4),grep -q "^VSS: " $(2)/drop.txt || { cat $(2)/drop.txt; exit 1; })
+	$(if $(4),-$(PYTHON) checks/current.py $(3) --lef $(BASELINE_TECH_LEF) > $(2)/current.txt 2>&1)
+	$(if $(4),grep -q "^VSS: " $(2)/current.txt || { cat $(2)/current.txt; exit 1; })
 endef
 
-# Start's timing, drop and current, on the start's judge run, for the comparisons
-$(BUILD)/baseline/%/start/timing.tsv: $(BUILD)/signoff/%-start/report.json
-	mkdir -p $(@D)
-	$(PYTHON) checks/timing.py $(BUILD)/signoff/$*-start blocks/$*.toml --out $@
-	-$(PYTHON) checks/drop.py $(BUILD)/signoff/$*-start blocks/$*.toml > $(@D)/drop.txt 2>&1
-	-$(PYTHON) checks/current.py $(BUILD)/signoff/$*-start --lef $(BASELINE_TECH_LEF) > $(@D)/current.txt 2>&1
+# Rules of one block: its name and result folders. The hash lists name
+# every file that the straps, the judge and the checks read beyond the
+# result itself; anything upstream of the start reaches them through the
+# start's database.
+define baseline_block
+$(BUILD)/baseline/$(1)/straps.sha256: FORCE
+	$$(call baseline_keep,openroad -version && $(PYTHON) baseline/baseline.py blocks/$(1).toml --layers \
+	  && sha256sum $(BUILD)/$(1)/start/6_final.odb baseline/baseline.py baseline/straps.tcl flow/memctl/fastroute.tcl)
+
+$(BUILD)/baseline/$(1)/judge.sha256: FORCE
+	$$(call baseline_keep,$(SIGNOFF) --version && sha256sum baseline/judge_config.py \
+	  signoff/$(1).toml signoff/memctl.limits.toml signoff/$(1).sources.toml designs/$(1).json \
+	  $(BUILD)/$(1)/start/1_2_yosys.v $(BUILD)/$(1)/start/6_final.def \
+	  flow/memctl/func.sdc flow/memctl/bypass.sdc flow/memctl/write_def.tcl $(BASELINE_GDS_CONFIG_$(1)))
+
+$(BUILD)/baseline/$(1)/checks.sha256: FORCE
+	$$(call baseline_keep,sha256sum checks/timing.py checks/timing.tcl checks/drop.py checks/current.py \
+	  blocks/$(1).toml $(BASELINE_TECH_LEF))
+
+$(BUILD)/baseline/$(1)/judge/$(1).toml: $(BUILD)/baseline/$(1)/judge.sha256
+	$(PYTHON) baseline/judge_config.py signoff/$(1).toml --build $(BUILD) --out $$@
+
+$(BASELINE_START_$(1))/report.json:
+	@echo "$$@ is missing: judge the start first"; exit 1
+
+$(BUILD)/baseline/$(1)/start/timing.tsv: $(BASELINE_START_$(1))/report.json $(BUILD)/baseline/$(1)/checks.sha256
+	$$(call baseline_checks,$(1),$$(@D),$(BASELINE_START_$(1)),grid,)
+
+$(2:%=$(BUILD)/baseline/$(1)/%/6_final.odb): $(BUILD)/baseline/$(1)/%/6_final.odb: $(BUILD)/baseline/$(1)/straps.sha256 \
+  | $(BUILD)/baseline/$(1)/start/timing.tsv
+	$(PYTHON) baseline/baseline.py blocks/$(1).toml --db $(BUILD)/$(1)/start/6_final.odb \
+	  --out $$(@D) --fastroute flow/memctl/fastroute.tcl --cores $$(BASELINE_RUN_CORES) $$(call baseline_edit,$$*)
+
+$(2:%=$(BUILD)/baseline/$(1)/%/judged): $(BUILD)/baseline/$(1)/%/judged: \
+  $(BUILD)/baseline/$(1)/%/6_final.odb $(BUILD)/baseline/$(1)/judge/$(1).toml
+	$$(call baseline_judge,$(1),$$*)
+
+$(2:%=$(BUILD)/baseline/$(1)/%/checked): $(BUILD)/baseline/$(1)/%/checked: \
+  $(BUILD)/baseline/$(1)/start/timing.tsv $(BUILD)/baseline/$(1)/%/judged
+	$$(call baseline_checks,$(1),$$(@D),$$(call baseline_judged,$(1),$$*),$$(if $$(filter noise,$$*),,grid),$(BUILD)/baseline/$(1)/start/timing.tsv)
+	touch $$@
+endef
+
+$(eval $(call baseline_block,memctl,$(BASELINE_PITCHES:%=pitch_%) noise))
+$(eval $(call baseline_block,memctl_small,pitch_$(BASELINE_SMALL_PITCH) noise))
 
 # Full size
 MEMCTL_BASELINE_RUNS = $(addprefix memctl-baseline-,$(BASELINE_PITCHES))
-MEMCTL_BASELINE_JUDGED = $(foreach pitch,$(BASELINE_PITCHES),pitch_$(pitch)=$(BUILD)/signoff/memctl-baseline-$(pitch))
+MEMCTL_BASELINE_JUDGED = $(foreach pitch,$(BASELINE_PITCHES),pitch_$(pitch)=$(call baseline_judged,memctl,pitch_$(pitch)))
 .PHONY: memctl-baseline memctl-baseline-checks memctl-noise $(MEMCTL_BASELINE_RUNS)
 memctl-baseline:
-	$(MAKE) --no-print-directory -k -j $(BASELINE_PARALLEL) $(MEMCTL_BASELINE_RUNS)
-	$(PYTHON) baseline/summary.py $(BUILD)/baseline/memctl --start $(BUILD)/signoff/memctl-start $(MEMCTL_BASELINE_JUDGED)
+	$(MAKE) --no-print-directory -k -j $(BASELINE_PARALLEL) $(BASELINE_PITCHES:%=$(BUILD)/baseline/memctl/pitch_%/checked)
+	$(MAKE) --no-print-directory BASELINE_PARALLEL=1 $(BUILD)/baseline/memctl/noise/checked
+	$(PYTHON) baseline/summary.py $(BUILD)/baseline/memctl --start $(BASELINE_START_memctl) $(MEMCTL_BASELINE_JUDGED) \
+	  noise=$(call baseline_judged,memctl,noise)
 
-$(MEMCTL_BASELINE_RUNS): memctl-baseline-%:
-	$(call baseline_result,memctl,pitch_$*,$(BUILD)/signoff/memctl-baseline-$*,--pitch $*,$(BASELINE_RUN_CORES),)
-	$(call baseline_checks,memctl,pitch_$*,$(BUILD)/signoff/memctl-baseline-$*,grid)
+# A result made on its own gets every core
+$(MEMCTL_BASELINE_RUNS) memctl-noise memctl-baseline-small memctl-noise-small: BASELINE_PARALLEL = 1
+$(MEMCTL_BASELINE_RUNS): memctl-baseline-%: $(BUILD)/baseline/memctl/pitch_%/checked
 
 MEMCTL_BASELINE_CHECKS = $(addprefix memctl-baseline-checks-,$(BASELINE_PITCHES))
 .PHONY: $(MEMCTL_BASELINE_CHECKS)
-$(MEMCTL_BASELINE_CHECKS): memctl-baseline-checks-%:
-	$(call baseline_checks,memctl,pitch_$*,$(BUILD)/signoff/memctl-baseline-$*,grid)
+$(MEMCTL_BASELINE_CHECKS): memctl-baseline-checks-%: $(BUILD)/baseline/memctl/start/timing.tsv
+	$(call baseline_checks,memctl,$(BUILD)/baseline/memctl/pitch_$*,$(call baseline_judged,memctl,pitch_$*),grid,$<)
 
 memctl-baseline-checks: $(MEMCTL_BASELINE_CHECKS)
-	$(PYTHON) baseline/summary.py $(BUILD)/baseline/memctl --start $(BUILD)/signoff/memctl-start $(MEMCTL_BASELINE_JUDGED)
+	$(PYTHON) baseline/summary.py $(BUILD)/baseline/memctl --start $(BASELINE_START_memctl) $(MEMCTL_BASELINE_JUDGED)
 
-memctl-noise:
-	$(call baseline_result,memctl,noise,$(BUILD)/signoff/memctl-noise,--unedited,$(BASELINE_CORES),--only timing)
-	$(call baseline_checks,memctl,noise,$(BUILD)/signoff/memctl-noise,)
-	$(PYTHON) baseline/summary.py $(BUILD)/baseline/memctl --start $(BUILD)/signoff/memctl-start \
-	  noise=$(BUILD)/signoff/memctl-noise
+memctl-noise: $(BUILD)/baseline/memctl/noise/checked
+	$(PYTHON) baseline/summary.py $(BUILD)/baseline/memctl --start $(BASELINE_START_memctl) \
+	  noise=$(call baseline_judged,memctl,noise)
 
 # Reduced block
 .PHONY: memctl-baseline-small memctl-noise-small
-memctl-baseline-small:
-	$(call baseline_result,memctl_small,pitch_$(BASELINE_SMALL_PITCH),$(BUILD)/signoff/memctl_small-baseline-$(BASELINE_SMALL_PITCH),--pitch $(BASELINE_SMALL_PITCH),$(BASELINE_CORES),--only $(BASELINE_SMALL_CHECKS))
-	$(call baseline_checks,memctl_small,pitch_$(BASELINE_SMALL_PITCH),$(BUILD)/signoff/memctl_small-baseline-$(BASELINE_SMALL_PITCH),grid)
-	$(PYTHON) baseline/summary.py $(BUILD)/baseline/memctl_small --start $(BUILD)/signoff/memctl_small-start \
-	  pitch_$(BASELINE_SMALL_PITCH)=$(BUILD)/signoff/memctl_small-baseline-$(BASELINE_SMALL_PITCH)
+memctl-baseline-small: $(BUILD)/baseline/memctl_small/pitch_$(BASELINE_SMALL_PITCH)/checked
+	$(PYTHON) baseline/summary.py $(BUILD)/baseline/memctl_small --start $(BASELINE_START_memctl_small) \
+	  pitch_$(BASELINE_SMALL_PITCH)=$(call baseline_judged,memctl_small,pitch_$(BASELINE_SMALL_PITCH))
 
-memctl-noise-small:
-	$(call baseline_result,memctl_small,noise,$(BUILD)/signoff/memctl_small-noise,--unedited,$(BASELINE_CORES),--only timing)
-	$(call baseline_checks,memctl_small,noise,$(BUILD)/signoff/memctl_small-noise,)
-	$(PYTHON) baseline/summary.py $(BUILD)/baseline/memctl_small --start $(BUILD)/signoff/memctl_small-start \
-	  noise=$(BUILD)/signoff/memctl_small-noise
+memctl-noise-small: $(BUILD)/baseline/memctl_small/noise/checked
+	$(PYTHON) baseline/summary.py $(BUILD)/baseline/memctl_small --start $(BASELINE_START_memctl_small) \
+	  noise=$(call baseline_judged,memctl_small,noise)

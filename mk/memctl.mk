@@ -99,11 +99,52 @@ memctl-gds:
 memctl-small-gds:
 	$(MAKE) --no-print-directory memctl-gds MEMCTL_GDS_CONFIG=$(MEMCTL_FLOW_DIR)/config_small.mk MEMCTL_GDS_NICKNAME=memctl_small ODB=$(ODB) OUT=$(OUT)
 
-# Placement picture of the start for its record
-.PHONY: memctl-picture
+# Placement pictures of the start and of the tool's result for their records
+.PHONY: memctl-picture memctl-fix-picture
 memctl-picture:
 	MEMCTL_DATABASE=$(BUILD)/memctl/start/6_final.odb MEMCTL_PICTURE=$(ROOT)/runs/memctl/start_placement.png \
 	  MEMCTL_UM_PER_PIXEL=3.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/memctl/picture.tcl
+
+memctl-fix-picture:
+	MEMCTL_DATABASE=$(BUILD)/memctl/fix/6_final.odb MEMCTL_PICTURE=$(ROOT)/runs/memctl/fix_placement.png MEMCTL_STRAPS=1 \
+	  MEMCTL_UM_PER_PIXEL=3.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/memctl/picture.tcl
+
+# The tool's pass on the full-size start, its judge run and the own checks.
+# Exit 3 from the pass means hot spots were left above target, which the
+# report lists, and the result is still judged.
+.PHONY: memctl-fix memctl-fix-pass memctl-fix-judge memctl-fix-checks
+MEMCTL_FIX_PASS = $(BUILD)/memctl/fix_pass
+MEMCTL_JUDGED_START = $(BUILD)/signoff/memctl-start-full
+MEMCTL_JUDGED_FIX = $(BUILD)/signoff/memctl-fix
+memctl-fix: memctl-fix-pass memctl-fix-judge memctl-fix-checks
+
+memctl-fix-pass:
+	rm -rf $(MEMCTL_FIX_PASS) $(BUILD)/memctl/fix
+	status=0; /usr/bin/time -f "%e" -o $(BUILD)/memctl/fix_pass.seconds \
+	  bin/pardalote fix blocks/memctl.toml --out $(MEMCTL_FIX_PASS) || status=$$?; \
+	  echo $$status > $(MEMCTL_FIX_PASS)/status; test $$status -eq 0 -o $$status -eq 3
+	$(PYTHON) checks/fix_report.py $(MEMCTL_FIX_PASS)/report.json --modes func bypass
+	mkdir -p $(BUILD)/memctl/fix
+	cp $(MEMCTL_FIX_PASS)/result.odb $(BUILD)/memctl/fix/6_final.odb
+	$(MAKE) --no-print-directory memctl-gds ODB=$(BUILD)/memctl/fix/6_final.odb OUT=$(BUILD)/memctl/fix
+
+memctl-fix-judge:
+	status=0; $(SIGNOFF) run signoff/memctl.toml -j $(MEMCTL_CORES) -D result=fix \
+	  --out $(MEMCTL_JUDGED_FIX) || status=$$?; test $$status -le 1
+
+memctl-fix-checks:
+	$(PYTHON) checks/drop.py $(MEMCTL_JUDGED_FIX) blocks/memctl.toml
+	$(PYTHON) checks/current.py $(MEMCTL_JUDGED_FIX) --lef $(TECH_LEF)
+	$(PYTHON) checks/timing.py $(MEMCTL_JUDGED_START) blocks/memctl.toml --out $(BUILD)/memctl/start_timing.tsv
+	$(PYTHON) checks/timing.py $(MEMCTL_JUDGED_FIX) blocks/memctl.toml --out $(BUILD)/memctl/fix_timing.tsv \
+	  --against $(BUILD)/memctl/start_timing.tsv
+
+# Every full-size result from committed files: the start and its judge run,
+# the baseline's pitches with the noise round, and the tool's pass
+.PHONY: memctl-all
+memctl-all: memctl
+	$(MAKE) --no-print-directory memctl-baseline
+	$(MAKE) --no-print-directory memctl-fix
 
 # Start figures, and the hashes that freeze the start once recorded
 MEMCTL_FROZEN = $(sort $(wildcard rtl/memctl/*.sv)) designs/memctl.json \

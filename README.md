@@ -47,7 +47,7 @@ result with hot spots left, each with its reason in the report.
 |---|---|
 | `make ci` | the test command (below) |
 | `make memctl` | the full-size memory controller start, judged |
-| `make memctl-baseline` | the owner's fixed-pitch script on the full start, each pitch judged |
+| `make memctl-baseline` | the owner's fixed-pitch script on the full start, each pitch judged, and the unedited round |
 | `make memctl-small`, `make memctl-baseline-small` | the same for the reduced block |
 | `make model` | the Murphi models of the memory controller's ordering rules (outside CI) |
 
@@ -145,28 +145,24 @@ here with its reason.
 7. The timing guard's list of candidates to remove after a failed check names
    candidates near clock nets that both sides of a path share, so it removes
    more than needed; the fix pass narrows it.
-8. A pass dumps the database twice (the input check and the pass), about 40 s
-   each on the reduced block.
-9. The pass does not hash the database again when the timer reads it, so a
+8. The pass does not hash the database again when the timer reads it, so a
    start rebuilt during a pass mixes two databases.
-10. The judge configuration signoff/memctl.toml can only judge databases
+9. The judge configuration signoff/memctl.toml can only judge databases
     under build/memctl/; the baseline writes a copy of it for its own results.
-11. checks/current.py holds a Metal1 segment that lies off every supply shape
+10. checks/current.py holds a Metal1 segment that lies off every supply shape
     (the judge's zigzag between cell pins) to the layer's minimum width, which
     is stricter than the metal there. checks/drop.py also judges filler cells,
     which the judge leaves out.
-12. The memory controller's specification allows one request to wait without
+11. The memory controller's specification allows one request to wait without
     bound under continuous traffic (found by the ordering model); the
     testbench's memory model checks command order and bank state but not the
     bank timers at the pins, and the read-data FIFO is shallower than the
     ordering document asks, with the issue of reads held back instead.
-13. The Murphi models run at two queue entries; three did not finish in ten
+12. The Murphi models run at two queue entries; three did not finish in ten
     minutes. They leave out the full-size parameters, the separate bank
     timings, the Gray pointers, the register bus and the bypass clock.
-14. CI took 49 minutes on a fresh clone at commit 2e5dd29, against an aim of
+13. CI took 49 minutes on a fresh clone at commit 2e5dd29, against an aim of
     20: the reduced flow 10, its judge 5, the pass 7, the judge of the result
     5, the tests that need the built block 17 (one of them runs a second fix
     pass), and the planted faults 5.
-15. The ECC datapath test block is not built.
-16. `make memctl-baseline-small` stops after its judge run, since it has no
-    rule for the start's timing table that its timing check compares with.
+14. The ECC datapath test block is not built.

@@ -6,11 +6,11 @@ The baseline is what a block owner does today when the drop after routing is too
 
 The script is baseline/straps.tcl, run inside OpenROAD by baseline/baseline.py, which reads the permitted layers, directions and strap widths from the block's configuration (`[[policy.layer]]`: Metal5 horizontal 2.0 um, TopMetal1 vertical 2.2 um, TopMetal2 horizontal 2.2 um). The stock grid has VDD and VSS straps on TopMetal1 and TopMetal2 at a pitch of 75.6 um, with the two nets 37.8 um apart. New straps go into slots at half the chosen pitch, counted from the first stock strap, so at 18.9 um three new straps fall between each pair of stock straps. The slots take VDD and VSS in turn. TopMetal straps run the stock straps' full length and cross the core ring, so each one reaches the ring and every stock strap of its net. Metal5 runs along the Metal1 rails, so each Metal5 strap sits on the nearest rail of its own net, and stacks can drop straight onto it.
 
-A strap is laid only in the stretches of its slot that are free. Every shape on the layer keeps the spacing from the technology LEF's table for the wider of the two shapes: signal wires and vias, router patches, special wiring, pins, obstructions and routing blockages. A shape of the strap's own net that lies inside its width merges with it, which is how a Metal5 strap passes over the stock grid's stack pads. A Metal5 stretch that reaches no shape of its net on TopMetal1 is dropped, since it would only parallel the rail under it.
+A strap is laid only in the stretches of its slot that are free. Every shape on the layer keeps the spacing from the technology LEF's table for the wider of the two shapes: signal wires and vias, router patches, special wiring, pins, obstructions and routing blockages. A shape of the strap's own net that lies inside its width merges with it, which is how a Metal5 strap passes over the stock grid's stack pads. A stretch that ends short of such a shape stops a full spacing away from it, since a narrower gap is a spacing error to the deck though the router's checker passes it. A Metal5 stretch that reaches no shape of its net on TopMetal1 is dropped, since it would only parallel the rail under it.
 
 Vias are arrays fitted to each overlap with the kit's cut rules, and they come out the same as the stock grid's own (one by two TopVia1 cuts on a 2.2 by 2.0 um crossing, one TopVia2 cut on 2.2 by 2.2). Each TopMetal1 strap gets a stack down to every Metal1 rail of its net that it crosses, built like the stock stack (a row of five cuts on Via1 to Via4 with narrow pads, two TopVia1 cuts, and one Metal5 patch over both Metal5 pads). Each Metal5 strap gets a Via1 to Via4 stack every 4.8 um along its rail. A stack goes in only where every pad and cut keeps its spacing. Before the shapes are written, every new shape is checked once more against everything that was there, and a signal net in the way would be rerouted. None has been found in the way on any run so far. The round that follows is the stock ECO round described in the noise record, and its router is free to move signal nets, which is why the baseline's timing moves.
 
-We try pitches of 37.8, 25.2, 18.9 and 12.6 um, a half, a third, a quarter and a sixth of the stock pitch. The last one was added after the reduced block showed that 12.6 um still lowers the drop against 18.9 (2.00 against 2.54 mV).
+On the reduced block we tried pitches of 37.8, 25.2, 18.9 and 12.6 um, a half, a third, a quarter and a sixth of the stock pitch. 12.6 um was added after the reduced block showed that it still lowers the drop against 18.9 (2.00 against 2.54 mV). At full size the sweep tries 18.9 and 12.6 um. A coarser pitch adds less metal, and on the reduced block the drop fell with every step to a finer pitch, so a coarser one is not expected to set the lowest drop. With all four pitches judged in full the sweep would not finish in 90 minutes on 8 cores (see the full-size trial below).
 
 | Command | Result | Judge run |
 |---|---|---|
@@ -18,11 +18,55 @@ We try pitches of 37.8, 25.2, 18.9 and 12.6 um, a half, a third, a quarter and a
 | `make memctl-baseline-checks` | drop, current and timing checks and the table again | |
 | `make memctl-baseline-small` | build/baseline/memctl_small/pitch_18.9/ | build/signoff/memctl_small-baseline-18.9/ |
 
-`make memctl-baseline` runs three pitches at a time on two cores each (BASELINE_PARALLEL and BASELINE_CORES). Each result gets its DEF and GDS from the flow's own scripts (`make memctl-gds`), a full judge run, and the project's three checks: checks/drop.py against the class budgets, checks/current.py against the LEF's current limits, and checks/timing.py against the start's table. build/baseline/memctl/summary.md collects the figures.
+`make memctl-baseline` runs the pitches side by side on half the cores each (BASELINE_CORES and BASELINE_PARALLEL, 8 and 2), then the unedited round of the noise record on all of them, then the table. Each result gets its DEF and GDS from the flow's own scripts (`make memctl-gds`), a full judge run, and the project's three checks: checks/drop.py against the class budgets, checks/current.py against the LEF's current limits, and checks/timing.py against the start's table, which comes from the start's own judge run in build/signoff/memctl-start-full. build/baseline/memctl/summary.md collects the figures.
+
+A result is made again only when the content of something it reads changes. The straps read the start's database, the two baseline scripts, the permitted layers and the global-route settings. The judge reads its configuration, the start's netlist and DEF, the constraints and the flow settings, and the checks read their own scripts, the block configuration and the LEF. Their hashes are kept in build/baseline/memctl/*.sha256, which are rewritten only when a hash changes. A sweep that stopped therefore goes on with the results it lacks, and a copied but unchanged start costs nothing. A result's folder can be removed to make it again. Nothing starts before the start's own figures are taken from its judge run, and a missing input stops the run with its name.
 
 ## Full-size results
 
-Not run yet. When this record was written the full-size flow had stopped in its clock-tree step (DPL-0036, detailed placement failed), so there was no start to add straps to, and no start's judge run to compare with.
+The sweep has not been run on the final start yet.
+
+### Trial on a provisional start
+
+Before the final start was built we ran 12.6 um, the finest pitch and so the slowest, on a provisional copy of the full-size start (eight SRAMs on a 1210 um die) on 5 cores, to measure each step and to find what breaks at this size. The start was judged again in a fresh process with the same checks as the result (placement, grid, routing, ir, power and timing), and the result was then judged in full.
+
+| Step | Cores | Time |
+|---|---|---|
+| Straps, vias and stacks (Tcl) | 1 | 86 s |
+| ECO round, pin access | 5 | 5.5 min |
+| ECO round, track assignment and four routing passes | 5 | 9.8 min |
+| ECO round in all | 5 | 15.6 min |
+| DEF and GDS | 1 | 16 s |
+| Judge, placement to timing | 2 | 19.4 min |
+| Whole judge | 5 | 22.7 min |
+| Own checks of one judge run | 4 | about 80 s |
+
+The router found 73 markers after its first pass and none after its fourth, and the audit found no signal net in the way. The ECO round used 26 CPU minutes for pin access and 43 for routing, so it scales well with cores. The whole judge used about 105 CPU minutes, most of it in DRC, LVS, gate-level simulation and the mutants. Its ir check ended after 19 to 20 minutes in both judge runs, at 2 and at 5 cores, so no judge run of this block is shorter than that.
+
+| | Start | 12.6 um |
+|---|---|---|
+| Worst drop VDD (judge) | 7.55 mV | 3.29 mV |
+| Worst drop VSS (judge) | 6.85 mV | 3.23 mV |
+| Worst current VDD and VSS, share of limit | 77%, 96% | 52%, 50% |
+| Setup WNS at slow, both modes (ns) | −1.986 | −2.168 |
+| Setup TNS at slow, func and bypass (ns) | −100.4, −94.9 | −162.4, −154.9 |
+| Setup WNS at fast, func and bypass (ns) | 3.569, 3.586 | 3.543, 3.561 |
+| Hold WNS at slow, func and bypass (ns) | 0.208, −0.108 | 0.209, −0.112 |
+| Hold WNS at fast, func and bypass (ns) | 0.045, −0.034 | 0.042, −0.034 |
+| Metal5, TopMetal1, TopMetal2 added (mm) | | 110, 187, 186 |
+| Rail stacks from TopMetal1 and Metal5 | | 648 of 16,778, 664 of 14,271 |
+
+The provisional start misses setup at the slow corner by 1.99 ns, so the timing rows show how far the straps move it and not whether it passes. The straps cost 182 ps of setup WNS at the slow corner and 25 to 26 ps at the fast one. Note that only 4 to 5% of the rail stack sites are free at full size, against 33% and 79% on the reduced block, because signal routing fills Metal2 to Metal5 between the rails. So almost all of the new metal reaches the cells through the stock grid's own stacks, and the drop fell by 56% on VDD and 53% on VSS.
+
+The whole judge passed placement, grid, routing, antenna, ir, LVS, equivalence and frozen, and failed DRC on two M5.b markers (Metal5 space or notch, 0.21 um):
+
+```
+fail rule/M5.b: 2 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 μm.' at (599.35, 990.36) in memctl, (937.59, 873.18) in memctl
+```
+
+At each of them a new Metal5 strap stopped 0.055 um and 0.015 um short of a stock stack's Metal5 patch of the same net. The script merged that patch into the strap, so it did not keep spacing to it, and the strap's end was set by a signal wire beyond the patch. The router's checker does not flag a gap between two shapes of one net. A stretch that ends short of a merging shape now stops a full spacing away from it. We ran the same pitch again with that change and judged its DRC alone, which passed in 9.7 minutes on 5 cores. The change shortened Metal5 by 0.7 um in all and left the counts of straps, stacks and vias as they were, so the other figures above were not judged again.
+
+These times give the sweep on the final start. The two pitches run side by side on 4 cores each, for about 1.5 minutes of straps, 19 minutes of ECO round, 25 minutes of whole judge and 3 minutes of checks, so about 50 minutes. The unedited round then runs on 8 cores in about 10 minutes, and its judge of timing alone with its checks was not timed at full size (we allow 15 minutes). The sweep with the noise round should take about 75 minutes. All four pitches judged in full would need about 280 CPU minutes of ECO rounds and 420 of judging before the noise round, which is more than 85 minutes of 8 cores with no core ever idle, so the sweep keeps the two finest pitches.
 
 ## Reduced block
 
@@ -55,6 +99,8 @@ On this block the baseline's worst drop is 36% to 45% of the start's, so a targe
 
 ## What failed or went unchecked
 
-The judge's configuration, signoff/memctl.toml, puts every result under build/memctl/ and names the run after the result, and a run name may not hold a slash, so it cannot judge a result in build/baseline. baseline/judge_config.py writes a copy into build/baseline/BLOCK/judge/ with only the two paths and the name changed, and refuses a configuration in which it does not find exactly those lines.
+The judge's configuration, signoff/memctl.toml, puts every result under build/memctl/ and names the run after the result, and a run name may not hold a slash, so it cannot judge a result in build/baseline. baseline/judge_config.py writes a copy into build/baseline/BLOCK/judge/ with only the two paths and the name changed, and refuses a configuration in which it does not find exactly those lines. Given another build folder (`make BUILD=...`, as for the trial above), it also moves the other build/ paths there, so a trial never reads the start in build/memctl.
 
-The reduced block's start was rebuilt three times while these runs were made. The figures above come from runs that all read the same start and compare with that start's own judge run. The full deck runs (drc and lvs) were started on an earlier 18.9 um result, whose start had since been rebuilt, so they are not part of the table. On that result drc (main and extra rules, 118 minutes), lvs (40 minutes), antenna and equiv passed, and frozen failed on 20 changed cells and 82 moved ones against the rebuilt start. The ECO round neither moves nor resizes a cell, and the decks were not run again against the start that result came from. No full-size figure exists yet.
+The reduced block's start was rebuilt three times while these runs were made. The figures above come from runs that all read the same start and compare with that start's own judge run. The full deck runs (drc and lvs) were started on an earlier 18.9 um result, whose start had since been rebuilt, so they are not part of the table. On that result drc (main and extra rules, 118 minutes), lvs (40 minutes), antenna and equiv passed, and frozen failed on 20 changed cells and 82 moved ones against the rebuilt start. The ECO round neither moves nor resizes a cell, and the decks were not run again against the start that result came from.
+
+At full size the trial ran one pitch on a provisional start, so its figures are not the baseline's. The unedited round was not run at full size, and the pitches of 37.8 and 25.2 um were not run there at all.

@@ -10,7 +10,7 @@ make memctl-noise            # build/baseline/memctl/noise/, judge in build/sign
 
 ## Full-size memory controller
 
-Not run yet. When this record was written the full-size flow had stopped in its clock-tree step (DPL-0036, detailed placement failed), so there was no start (build/memctl/start/6_final.odb) for the round to run on.
+Not run yet. `make memctl-baseline` runs the round on all cores after the pitches, and `make memctl-noise` runs it alone. The same round after the straps of the 12.6 um trial took 15.6 minutes on 5 cores, 5.5 of them in pin access (baseline record, full-size trial).
 
 ## Reduced block
 
