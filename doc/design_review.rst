@@ -126,3 +126,18 @@ full-size runs are listed as open in the README.
      - unit test of a fix pass with offenders injected past the third
        round, which must end clean with the written database's drop equal
        to the report's
+   * - R3
+     - On a start that fails setup (about 380 endpoints at the slow corner on
+       the full memory controller's provisional start) every long strap
+       crosses clock nets and moves about 100 failing endpoints by 4 to
+       13 fs. Floors equal to the start slack remove all but a few short
+       straps, so the drop bar cannot be met at all.
+     - high
+     - Every floor is lowered by ``policy.timing_noise_ns``, which the block
+       configuration sets no higher than the noise of an unedited ECO round
+       on its start, and low enough that the failing endpoints together stay
+       inside that round's TNS band. This replaces the plan's rule that the
+       tool's own band is zero.
+     - unit test of the floors with an allowance and of a configuration that
+       sets it above the guard; judged timing of the full memory controller
+       against the start and the noise round

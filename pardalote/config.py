@@ -92,6 +92,7 @@ class Policy:
     max_pass_minutes: float = 30.0
     layers: list = field(default_factory=list)
     budgets: list = field(default_factory=list)
+    timing_noise_ns: float = 0.0
 
 
 @dataclass
@@ -297,6 +298,9 @@ def _read_policy(path, table, supply):
     if target_share is not None and target_share > 1:
         reader.fault("target_share", f"must be at most 1, not {target_share:g}")
     guard = reader.positive("timing_guard_ns", 0.010, zero=True)
+    noise = reader.positive("timing_noise_ns", 0.0, zero=True)
+    if noise > guard:
+        reader.fault("timing_noise_ns", f"is {noise:g} ns, above timing_guard_ns ({guard:g} ns)")
     dont_touch = reader.take("dont_touch", "strings", [])
     keepout = reader.positive("keepout_um", 1.0, zero=True)
     minutes = reader.positive("max_pass_minutes", 30.0)
@@ -337,7 +341,7 @@ def _read_policy(path, table, supply):
     if not budgets:
         raise InputError(path, "policy.budget is empty")
     reader.done()
-    return Policy(target_mv, target_share, guard, dont_touch, keepout, minutes, layers, budgets)
+    return Policy(target_mv, target_share, guard, dont_touch, keepout, minutes, layers, budgets, noise)
 
 
 def load(path, derived=True):

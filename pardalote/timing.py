@@ -435,12 +435,13 @@ class Drives:
 
 # Floors and charging
 
-def floors(slack, guard):
-    """Floor of each endpoint: the lower of its start slack and the guard above max(0, WNS)."""
+def floors(slack, guard, noise=0.0):
+    """Floor of each endpoint: the lower of its start slack and the guard above
+    max(0, WNS), less the noise allowance."""
     slack = np.asarray(slack, dtype=float)
     finite = slack[np.isfinite(slack)]
     wns = float(finite.min()) if finite.size else 0.0
-    return np.minimum(slack, guard + max(0.0, wns))
+    return np.minimum(slack, guard + max(0.0, wns)) - noise
 
 
 def net_delay(sensitivity, added_pf):
@@ -896,6 +897,7 @@ class Guard:
         self.folder.mkdir(parents=True, exist_ok=True)
         self.log = log or (lambda text: print(f"timing: {text}", file=sys.stderr))
         self.guard = float(config.policy.timing_guard_ns)
+        self.noise = float(getattr(config.policy, "timing_noise_ns", 0.0))
         self.seconds = {}
         self.rounds = 0
         self.result = None
@@ -922,7 +924,7 @@ class Guard:
         for (mode, corner), table in self.start.items():
             for check in ("setup", "hold"):
                 names, slack = table["endpoints"][0], table[check]
-                self.floors[(mode, corner, check)] = (names, slack, floors(slack, self.guard))
+                self.floors[(mode, corner, check)] = (names, slack, floors(slack, self.guard, self.noise))
         self._write_floors()
 
         self.drives = {corner: Drives(self.config.corners[corner].liberty) for corner in config.corners}

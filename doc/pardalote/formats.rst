@@ -58,6 +58,7 @@ One TOML file a block. Unknown keys are an error.
    [policy]
    target_share = 0.70          # or target_mv; working target = min(class budget, target)
    timing_guard_ns = 0.010
+   timing_noise_ns = 0.0        # allowance below every floor, at most the rerun's noise
    dont_touch = []              # net names, * allowed
    keepout_um = 1.0             # around protected nets, on their own layer
    max_pass_minutes = 30

@@ -57,6 +57,7 @@ Key                                Type        Default   Rule
 ``policy.target_mv``               number      none      above 0, exactly one of the two targets
 ``policy.target_share``            number      none      above 0 and at most 1
 ``policy.timing_guard_ns``         number      0.010     0 or more
+``policy.timing_noise_ns``         number      0         0 or more, at most the guard
 ``policy.dont_touch``              strings     ``[]``    net names, ``*`` and ``?`` allowed
 ``policy.keepout_um``              number      1.0       0 or more
 ``policy.max_pass_minutes``        number      30        above 0

@@ -113,15 +113,28 @@ Floors
 
 Each endpoint gets a floor in each view::
 
-   floor = min(start slack, guard + max(0, start WNS of the view))
+   floor = min(start slack, guard + max(0, start WNS of the view)) - noise
 
-where the guard is ``policy.timing_guard_ns``. An endpoint that fails at the
-start therefore may not get worse at all, and neither may the view's WNS or
-TNS. An endpoint with slack to spare may lose it down to the guard above the
-view's WNS when the view passes, or down to the guard when it fails. For
-example, with a guard of 10 ps and a view whose WNS is +15 ps, the worst
-endpoint keeps 15 ps and an endpoint at 35 ps may fall to 25 ps. Unconstrained endpoints get no floor.
-The floors are written to ``WORK/timing/floors.tsv``.
+where the guard is ``policy.timing_guard_ns`` and the noise allowance is
+``policy.timing_noise_ns``. With no allowance, an endpoint that fails at the
+start may not get worse at all, and neither may the view's WNS or TNS. An
+endpoint with slack to spare may lose it down to the guard above the view's
+WNS when the view passes, or down to the guard when it fails. For example,
+with a guard of 10 ps and a view whose WNS is +15 ps, the worst endpoint
+keeps 15 ps and an endpoint at 35 ps may fall to 25 ps. Unconstrained
+endpoints get no floor. The floors are written to ``WORK/timing/floors.tsv``.
+
+The allowance lets every endpoint lose a few femtoseconds that the
+specification's timing bar forgives as the noise of an unedited rerun. It is
+needed on a start that fails setup. A long strap crosses clock nets on every
+layer below it, and each crossing moves the arrival of the clock by a few
+femtoseconds. On the full memory controller's provisional start, with about
+380 endpoints failing at the slow corner, every long strap moved about 100
+of them by 4 to 13 fs, and with no allowance the check loop removed all but
+a few short straps. The block configuration sets the allowance no higher
+than the noise band measured by an unedited ECO round on its start, and
+low enough that the failing endpoints together cannot move the view's TNS
+past that round's TNS band (allowance times failing endpoints).
 
 Coupling model
 --------------
