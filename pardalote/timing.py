@@ -441,7 +441,8 @@ def floors(slack, guard, noise=0.0):
     slack = np.asarray(slack, dtype=float)
     finite = slack[np.isfinite(slack)]
     wns = float(finite.min()) if finite.size else 0.0
-    return np.minimum(slack, guard + max(0.0, wns)) - noise
+    floor = np.minimum(slack, guard + max(0.0, wns)) - noise
+    return np.where(np.isfinite(slack), floor, -np.inf)
 
 
 def net_delay(sensitivity, added_pf):

@@ -67,6 +67,9 @@ CONFIG_FAULTS = {
     "target share above one": ("target_share = 0.70", "target_share = 1.2"),
     "target mv zero": ("target_share = 0.70", "target_mv = 0.0"),
     "timing guard negative": ("timing_guard_ns = 0.010", "timing_guard_ns = -0.001"),
+    "timing noise negative": ("timing_guard_ns = 0.010", "timing_guard_ns = 0.010\ntiming_noise_ns = -0.0005"),
+    "timing noise above the guard": ("timing_guard_ns = 0.010", "timing_guard_ns = 0.010\ntiming_noise_ns = 0.011"),
+    "timing noise is a string": ("timing_guard_ns = 0.010", 'timing_guard_ns = 0.010\ntiming_noise_ns = "0.0005"'),
     "dont touch is a string": ('dont_touch = ["scan_*"]', 'dont_touch = "scan_*"'),
     "keepout negative": ("keepout_um = 1.0", "keepout_um = -1.0"),
     "pass minutes zero": ("max_pass_minutes = 30", "max_pass_minutes = 0"),
@@ -109,6 +112,22 @@ def test_config_fault_refused(tmp_path, fault):
     with pytest.raises(InputError) as caught:
         config_module.load(path)
     assert Path(caught.value.path) == path
+
+
+@pytest.mark.parametrize("old, new", [
+    ("timing_guard_ns = 0.010", "timing_guard_ns = 0.010\ntiming_noise_ns = 0.011"),
+    ("timing_guard_ns = 0.010", "timing_guard_ns = 0.002\ntiming_noise_ns = 0.005"),
+    ("timing_guard_ns = 0.010", "timing_guard_ns = 0\ntiming_noise_ns = 0.0005"),
+    ("timing_guard_ns = 0.010\n", "timing_noise_ns = 0.020\n"),          # above the default guard
+    ("timing_guard_ns = 0.010", "timing_guard_ns = 0.010\ntiming_noise_ns = -0.0005"),
+])
+def test_timing_noise_named(config_folder, old, new):
+    path = config_folder.replace(old, new)
+    assert_refused(run_pardalote("check", path), path, "timing_noise_ns")
+
+    with pytest.raises(InputError) as caught:
+        config_module.load(path)
+    assert "timing_noise_ns" in str(caught.value)
 
 
 def test_missing_configuration(tmp_path):
@@ -188,6 +207,7 @@ def test_defaults(config_folder):
 
     assert config.pads.feed_step_um == pytest.approx(5.0)
     assert config.policy.timing_guard_ns == pytest.approx(0.010)
+    assert config.policy.timing_noise_ns == 0
     assert config.policy.keepout_um == pytest.approx(1.0)
     assert config.policy.max_pass_minutes == pytest.approx(30)
     assert list(config.policy.dont_touch) == []
@@ -209,12 +229,21 @@ def test_lefs_default_empty(config_folder):
     ("budget_mv = 59.0", "budget_mv = 59"),         # integer for a number
     ("split_gap_um = 10.0", "split_gap_um = 0"),
     ("timing_guard_ns = 0.010", "timing_guard_ns = 0"),
+    ("timing_guard_ns = 0.010", "timing_guard_ns = 0.010\ntiming_noise_ns = 0.010"),   # equal to the guard
+    ("timing_guard_ns = 0.010", "timing_guard_ns = 0\ntiming_noise_ns = 0"),
     ("keepout_um = 1.0", "keepout_um = 0.0"),
     ("target_share = 0.70", "target_share = 1.0"),
     ("target_share = 0.70", "target_mv = 12.5"),
 ])
 def test_edge_values_accepted(config_folder, old, new):
     config_module.load(config_folder.replace(old, new))
+
+
+def test_timing_noise_read(config_folder):
+    path = config_folder.replace("timing_guard_ns = 0.010", "timing_guard_ns = 0.010\ntiming_noise_ns = 0.0005")
+    config = config_module.load(path)
+    assert config.policy.timing_noise_ns == pytest.approx(0.0005, abs=1e-12)
+    assert config.policy.timing_guard_ns == pytest.approx(0.010)
 
 
 def test_drop_limit_follows_supply(config_folder):
@@ -271,6 +300,14 @@ def test_hash_ignores_spelling(config_folder, tmp_path):
 def test_hash_follows_settings(config_folder):
     first = config_module.load(config_folder.path).sha256
     config_folder.replace("keepout_um = 1.0", "keepout_um = 1.5")
+    assert config_module.load(config_folder.path).sha256 != first
+
+
+def test_hash_follows_noise(config_folder):
+    first = config_module.load(config_folder.path).sha256
+    config_folder.replace("timing_guard_ns = 0.010", "timing_guard_ns = 0.010\ntiming_noise_ns = 0")
+    assert config_module.load(config_folder.path).sha256 == first
+    config_folder.replace("timing_noise_ns = 0", "timing_noise_ns = 0.0005")
     assert config_module.load(config_folder.path).sha256 != first
 
 

@@ -10,10 +10,11 @@ PS = 1e-3     # ns
 FF = 1e-3     # pF
 
 
-def view(mode, corner, check, slacks, guard=10 * PS, links=()):
+def view(mode, corner, check, slacks, guard=10 * PS, links=(), noise=None):
     names = list(slacks)
     slack = np.array([slacks[name] for name in names], dtype=float)
-    result = timing.View(mode, corner, check, names, slack, timing.floors(slack, guard))
+    floor = timing.floors(slack, guard) if noise is None else timing.floors(slack, guard, noise)
+    result = timing.View(mode, corner, check, names, slack, floor)
     for endpoint, nets in links:
         result.link(endpoint, nets)
     result.freeze()
@@ -21,7 +22,7 @@ def view(mode, corner, check, slacks, guard=10 * PS, links=()):
 
 
 # Floors
-# floor = min(start slack, guard + max(0, start WNS)), one view at a time.
+# floor = min(start slack, guard + max(0, start WNS)) - noise, one view at a time.
 
 def test_floors_passing_view():
     # Guard 10 ps, WNS +15 ps: the worst endpoint keeps 15 ps, the others may
@@ -46,6 +47,36 @@ def test_floors_unconstrained():
     # An unconstrained endpoint does not set the WNS.
     floor = timing.floors([math.inf, 15 * PS, 35 * PS], 10 * PS)
     assert floor[1:] == pytest.approx([15 * PS, 25 * PS])
+
+
+# Noise allowance
+# Guard 10 ps and an allowance of 0.5 ps, taken off every floor.
+
+def test_floors_noise_passing_view():
+    # WNS +15 ps: 15 - 0.5 for the worst endpoint, 25 - 0.5 for the rest.
+    floor = timing.floors([15 * PS, 35 * PS, 100 * PS, 25 * PS], 10 * PS, 0.5 * PS)
+    assert floor == pytest.approx([14.5 * PS, 24.5 * PS, 24.5 * PS, 24.5 * PS], abs=1e-9)
+
+
+def test_floors_noise_failing_view():
+    # WNS -20 ps: failing endpoints may lose 0.5 ps, the rest fall to 10 - 0.5.
+    floor = timing.floors([-20 * PS, -5 * PS, 3 * PS, 40 * PS], 10 * PS, 0.5 * PS)
+    assert floor == pytest.approx([-20.5 * PS, -5.5 * PS, 2.5 * PS, 9.5 * PS], abs=1e-9)
+
+
+@pytest.mark.parametrize("slack, expected", [
+    ([15 * PS, 35 * PS, 100 * PS, 25 * PS], [15 * PS, 25 * PS, 25 * PS, 25 * PS]),
+    ([-20 * PS, -5 * PS, 3 * PS, 40 * PS], [-20 * PS, -5 * PS, 3 * PS, 10 * PS]),
+])
+def test_floors_noise_default(slack, expected):
+    assert timing.floors(slack, 10 * PS) == pytest.approx(expected, abs=1e-9)
+    assert timing.floors(slack, 10 * PS, 0.0) == pytest.approx(expected, abs=1e-9)
+
+
+def test_floors_noise_unconstrained():
+    floor = timing.floors([math.inf, 15 * PS, 35 * PS], 10 * PS, 0.5 * PS)
+    assert not math.isfinite(floor[0])
+    assert floor[1:] == pytest.approx([14.5 * PS, 24.5 * PS], abs=1e-9)
 
 
 # Several nets on one path (D1)
@@ -110,6 +141,53 @@ def test_d1_endpoint_without_nets_untouched():
     ledger = timing.Ledger([setup], {"slow": {"x": timing.NetTiming(delay=5.0, transition=0.0)}},
                            scale={"slow": 1.0})
     assert ledger.check({"x": 10 * FF})[0]
+
+
+# A failing endpoint with an allowance
+# Setup at the slow corner: wns/D at -20 ps and fail/D at -5 ps, guard 10 ps,
+# allowance 0.5 ps, so fail/D may fall to -5.5 ps. fail/D runs through n0 at
+# 5 ns/pF and scale 1, so 0.1 fF on n0 costs exactly the allowance.
+
+def noise_ledger(noise):
+    setup = view("func", "slow", "setup", {"wns/D": -20 * PS, "fail/D": -5 * PS},
+                 links=[("fail/D", ["n0"])], noise=noise)
+    nets = {"slow": {"n0": timing.NetTiming(delay=5.0, transition=0.0)}}
+    return timing.Ledger([setup], nets, scale={"slow": 1.0})
+
+
+def test_noise_floors_in_ledger():
+    setup = noise_ledger(0.5 * PS).views[0]
+    assert setup.floor == pytest.approx([-20.5 * PS, -5.5 * PS], abs=1e-9)
+
+
+def test_noise_inside_allowance_admitted():
+    # 0.08 fF costs 0.4 ps: fail/D reaches -5.4 ps.
+    admitted, reason = noise_ledger(0.5 * PS).check({"n0": 0.08 * FF})
+    assert admitted, reason
+
+
+def test_noise_past_allowance_refused():
+    # 0.12 fF costs 0.6 ps: fail/D would reach -5.6 ps.
+    admitted, reason = noise_ledger(0.5 * PS).check({"n0": 0.12 * FF})
+    assert not admitted
+    assert "fail/D" in reason
+    assert "func/slow/setup" in reason
+    assert "wns/D" not in reason
+
+
+def test_noise_without_allowance_refused():
+    admitted, reason = noise_ledger(None).check({"n0": 0.08 * FF})
+    assert not admitted
+    assert "fail/D" in reason
+
+
+def test_noise_allowance_spent_once():
+    # The allowance covers what every committed candidate adds, not each one.
+    ledger = noise_ledger(0.5 * PS)
+    ledger.commit("first", {"n0": 0.08 * FF})
+    admitted, reason = ledger.check({"n0": 0.08 * FF})
+    assert not admitted
+    assert "fail/D" in reason
 
 
 # A strap over a clock net (D7)
