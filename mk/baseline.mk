@@ -83,7 +83,9 @@ define baseline_checks
 	$(if $(4),grep -q "^VSS: " $(2)/current.txt || { cat $(2)/current.txt; exit 1; })
 endef
 
-# Rules of one block: its name and result folders. The hash lists name
+# Rules of one block: its name and result folders. A result's straps and
+# ECO round need only the start's database, so they run beside the start's
+# judge run, and only the checks wait for it. The hash lists name
 # every file that the straps, the judge and the checks read beyond the
 # result itself; anything upstream of the start reaches them through the
 # start's database.
@@ -111,8 +113,7 @@ $(BASELINE_START_$(1))/report.json:
 $(BUILD)/baseline/$(1)/start/timing.tsv: $(BASELINE_START_$(1))/report.json $(BUILD)/baseline/$(1)/checks.sha256
 	$$(call baseline_checks,$(1),$$(@D),$(BASELINE_START_$(1)),grid,)
 
-$(2:%=$(BUILD)/baseline/$(1)/%/6_final.odb): $(BUILD)/baseline/$(1)/%/6_final.odb: $(BUILD)/baseline/$(1)/straps.sha256 \
-  | $(BUILD)/baseline/$(1)/start/timing.tsv
+$(2:%=$(BUILD)/baseline/$(1)/%/6_final.odb): $(BUILD)/baseline/$(1)/%/6_final.odb: $(BUILD)/baseline/$(1)/straps.sha256
 	$(PYTHON) baseline/baseline.py blocks/$(1).toml --db $(BUILD)/$(1)/start/6_final.odb \
 	  --out $$(@D) --fastroute flow/memctl/fastroute.tcl --cores $$(BASELINE_RUN_CORES) $$(call baseline_edit,$$*)
 

@@ -20,7 +20,7 @@ On the reduced block we tried pitches of 37.8, 25.2, 18.9 and 12.6 um, a half, a
 
 `make memctl-baseline` runs the pitches side by side on half the cores each (BASELINE_CORES and BASELINE_PARALLEL, 8 and 2), then the unedited round of the noise record on all of them, then the table. Each result gets its DEF and GDS from the flow's own scripts (`make memctl-gds`), a full judge run, and the project's three checks: checks/drop.py against the class budgets, checks/current.py against the LEF's current limits, and checks/timing.py against the start's table, which comes from the start's own judge run in build/signoff/memctl-start-full. build/baseline/memctl/summary.md collects the figures.
 
-A result is made again only when the content of something it reads changes. The straps read the start's database, the two baseline scripts, the permitted layers and the global-route settings. The judge reads its configuration, the start's netlist and DEF, the constraints and the flow settings, and the checks read their own scripts, the block configuration and the LEF. Their hashes are kept in build/baseline/memctl/*.sha256, which are rewritten only when a hash changes. A sweep that stopped therefore goes on with the results it lacks, and a copied but unchanged start costs nothing. A result's folder can be removed to make it again. Nothing starts before the start's own figures are taken from its judge run, and a missing input stops the run with its name.
+A result is made again only when the content of something it reads changes. The straps read the start's database, the two baseline scripts, the permitted layers and the global-route settings. The judge reads its configuration, the start's netlist and DEF, the constraints and the flow settings, and the checks read their own scripts, the block configuration and the LEF. Their hashes are kept in build/baseline/memctl/*.sha256, which are rewritten only when a hash changes. A sweep that stopped therefore goes on with the results it lacks, and a copied but unchanged start costs nothing. A result's folder can be removed to make it again. The straps and ECO rounds run beside the start's own judge run, the checks wait for the start's figures from it, and a missing input stops the run with its name.
 
 ## Full-size results
 
