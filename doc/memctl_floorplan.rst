@@ -173,7 +173,12 @@ whether four are enough. We assume a core supply pad (sg13g2_IOPadVdd or
 sg13g2_IOPadVss) may carry 50 mA (assumed; the IO library's documents give
 no rating).
 
-CURRENT_SECTION
+The start draws 55.0 mW at the workload (judge's power check of the start,
+``make memctl-judge``), so 45.8 mA a net enter the core. One pad would carry
+that within its assumed rating, but at 92% of it, and a single feed would
+leave the far side of the ring 1,100 µm of core ring away from its supply.
+With one pad of each net on every side each carries 11.5 mA, 23% of the
+rating, and no cell is more than half a side from a feed.
 
 Drop budget
 -----------
@@ -191,13 +196,39 @@ We assume 0.1 Ω for the pad from its bond pad to the core-side rail
 Metal4 pins and its bit cells also drops, and we assume 10 mV for it
 (assumed; the SRAM's datasheet gives no figure).
 
-BUDGET_SECTION
+Each pad carries 11.5 mA, so the chip level takes
+
+    11.5 mA × (0.1 Ω + 0.0054 Ω) = 1.21 mV
+
+of the 60 mV, which leaves 58.8 mV for a standard cell. An SRAM also gives
+10 mV to its own network, which leaves 48.8 mV. These are the class budgets
+of the block configuration (``policy.budget``).
 
 A grid that only just meets its budget has no margin, and the bar asks for a
-worst drop at least 25% below the start's. The block configuration therefore
-sets the working target to 0.70 of the start's worst drop on each net
-(``policy.target_share``), which leaves 5% of the start's figure for the
-difference between the tool's solver and the judge's.
+worst drop at least 25% below the start's and below the baseline's. The
+owner's baseline at a 12.6 µm pitch took a provisional full-size start from
+7.55 to 3.29 mV (judged, baseline record, section "Trial on a provisional
+start"), far below 0.75 of the start. The full block's working target is
+therefore 3.1 mV on each net (``policy.target_mv``), the baseline's figure
+less 5% for the difference between the tool's solver and the judge's and
+between the provisional and the final start. The reduced block keeps 0.70 of
+its start's worst drop (``policy.target_share``), which is enough for CI to
+find hot spots and add shapes.
+
+Timing noise allowance
+----------------------
+
+The timing bar forgives the noise of an unedited rerun, and the tool's
+floors give up the same allowance (``policy.timing_noise_ns``, timing guard
+document, section "Floors"). On the reduced block an unedited ECO round
+moved setup WNS by up to 0.7 ps (noise record), and its allowance is 0.5 ps.
+Its start passes every view, so no endpoint below zero can add up a TNS
+loss. The full block's start fails setup at the slow corner, and every
+endpoint that fails may lose the allowance, so TNS can move by the allowance
+times the failing endpoints. We set 0.2 ps, which covers the 4 to 13 fs that
+a single long strap's clock crossings moved the provisional start's
+endpoints, and check it against the noise round on the final start in the
+start record.
 
 Reduced configuration
 ---------------------
@@ -214,5 +245,4 @@ memctl-small-judge``), draws 9.53 mW at the workload, so 7.9 mA a net enter
 through its single pad of each net. Its chip-level share is then
 7.9 mA × 0.1054 Ω = 0.84 mV, which leaves 59.1 mV for standard cells and
 49.1 mV for the SRAMs. Its worst drop is 4.89 mV on VDD and 3.69 mV on VSS,
-so its working target is set by ``policy.target_share`` as for the full
-block.
+and its working target is 0.70 of that on each net (``policy.target_share``).
