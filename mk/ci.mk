@@ -13,8 +13,26 @@ TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 # check holds every figure to that.
 CI_NOISE_NS = 0.0007
 
-.PHONY: ci unit test-built ci-fix ci-judge-fix ci-checks faults
-ci: unit memctl-small memctl-small-judge ci-fix ci-judge-fix ci-checks test-built faults
+.PHONY: ci ci-steps ci-build unit test-built ci-fix ci-judge-fix ci-checks faults
+CI_JOBS ?= 4
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) CI_CHAIN=1 ci-steps
+
+ci-steps: unit ci-checks test-built faults
+
+# The steps run in parallel where their inputs allow: the unit tests beside
+# the flow, and the judge of the result beside the tests of the built block.
+ci-build:
+	$(MAKE) --no-print-directory memctl-small
+	$(MAKE) --no-print-directory memctl-small-judge
+
+ifdef CI_CHAIN
+ci-fix: ci-build
+ci-judge-fix: ci-fix
+ci-checks: ci-judge-fix
+test-built: ci-fix
+faults: ci-build
+endif
 
 unit:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit -m "not needs_build"
