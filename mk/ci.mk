@@ -22,9 +22,11 @@ ci-steps: unit ci-checks test-built faults
 
 # The steps run in parallel where their inputs allow: the unit tests beside
 # the flow, and the judge of the result beside the tests of the built block.
+# The flow's own makes run one target at a time, so -j1 keeps the parallel
+# jobs of this level out of them.
 ci-build:
-	$(MAKE) --no-print-directory memctl-small
-	$(MAKE) --no-print-directory memctl-small-judge
+	$(MAKE) -j1 --no-print-directory memctl-small
+	$(MAKE) -j1 --no-print-directory memctl-small-judge
 
 ifdef CI_CHAIN
 ci-fix: ci-build
@@ -46,7 +48,7 @@ ci-fix:
 	$(PYTHON) checks/fix_report.py $(CI_SMALL)/fix_pass/report.json --modes func bypass
 	mkdir -p $(CI_SMALL)/fix
 	cp $(CI_SMALL)/fix_pass/result.odb $(CI_SMALL)/fix/6_final.odb
-	$(MAKE) --no-print-directory memctl-small-gds ODB=$(CI_SMALL)/fix/6_final.odb OUT=$(CI_SMALL)/fix
+	$(MAKE) -j1 --no-print-directory memctl-small-gds ODB=$(CI_SMALL)/fix/6_final.odb OUT=$(CI_SMALL)/fix
 
 ci-judge-fix:
 	signoff run signoff/memctl_small.toml -D result=fix --only $(CI_FIX_CHECKS) --out $(CI_JUDGED_FIX)
