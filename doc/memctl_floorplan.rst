@@ -228,7 +228,7 @@ endpoint that fails may lose the allowance, so TNS can move by the allowance
 times the failing endpoints. We set 0.2 ps, which covers the 4 to 13 fs that
 a single long strap's clock crossings moved the provisional start's
 endpoints, and check it against the noise round on the final start in the
-start record.
+noise record.
 
 Reduced configuration
 ---------------------

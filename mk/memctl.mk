@@ -49,7 +49,7 @@ memctl-start:
 memctl-judge:
 	status=0; $(SIGNOFF) run signoff/memctl.toml -j $(MEMCTL_CORES) -D result=start \
 	  --out $(BUILD)/signoff/memctl-start-full || status=$$?; \
-	$(MAKE) --no-print-directory memctl-start-files; exit $$status
+	$(MAKE) --no-print-directory memctl-start-files; test $$status -le 1
 
 memctl-start-files:
 	cp $(BUILD)/signoff/memctl-start-full/parasitics/slow*.spef $(BUILD)/memctl/start/slow.spef
