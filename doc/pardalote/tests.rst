@@ -195,6 +195,9 @@ Test                                Pins                                       S
 ==================================  =========================================  ========================================
 ``test_floors_*``                   min(start slack, guard + max(0, WNS)) in   Timing guard, "Floors"
                                     passing and failing views
+``test_floors_noise_*``,            the noise allowance below every floor,     Timing guard, "Floors"; design
+``test_noise_*``                    spent once along a path, never a floor     review R3
+                                    for an unconstrained endpoint
 ``test_d1_*``                       six 5 ps nets on one path are refused      Timing guard, "Test cases"; design
                                     together, and one at a time at the third   review D1
 ``test_d7_*``                       a strap over a clock net is refused for    Timing guard, "Test cases"; design
@@ -222,6 +225,9 @@ Free tracks and change list
 ==================================  =========================================  ========================================
 Test                                Pins                                       Source
 ==================================  =========================================  ========================================
+``test_patch_dumped``,              the router's patches in the dump on the    Data formats, "Grid dump"
+``test_patches_read_back``          right layer after a path or a via
+``test_junction_patch_stops_dump``  a patch after a junction is refused        Data formats, "Grid dump"
 ``test_strap_spacing``              which TopMetal1 tracks are free beside a   Free tracks, "Track maps"
                                     signal wire, a strap of the other net and
                                     a clock wire
