@@ -32,7 +32,8 @@ ifdef CI_CHAIN
 ci-fix: ci-build
 ci-judge-fix: ci-fix
 ci-checks: ci-judge-fix
-test-built: ci-fix
+test-built-fix: ci-fix
+test-built-rest: ci-fix
 faults: ci-build
 endif
 
@@ -60,8 +61,17 @@ ci-checks:
 	$(PYTHON) checks/timing.py $(CI_JUDGED_FIX) blocks/memctl_small.toml --out $(CI_SMALL)/fix_timing.tsv \
 	  --against $(CI_SMALL)/start_timing.tsv --noise-ns $(CI_NOISE_NS)
 
-test-built:
-	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit -m needs_build
+# The fix pass's own tests run beside the others, since one of them runs a
+# whole pass.
+.PHONY: test-built-fix test-built-rest
+test-built: test-built-fix test-built-rest
+
+test-built-fix:
+	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_fix.py -m needs_build
+
+test-built-rest:
+	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit -m needs_build \
+	  --ignore tests/unit/test_fix.py
 
 faults:
 	$(PYTHON) faults/run.py
