@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--out", required=True, help="table to write")
     parser.add_argument("--against", help="the start's table: fail where this result is worse")
     parser.add_argument("--noise-ns", type=float, default=0.0, help="noise band of an unedited rerun")
+    parser.add_argument("--tns-noise-ns", type=float,
+                        help="the same rerun's band for TNS, if it differs (default: --noise-ns)")
     args = parser.parse_args()
 
     judged = Path(args.judged)
@@ -87,18 +89,20 @@ def main():
     Path(args.out).write_text("\n".join(lines) + "\n")
 
     if args.against:
+        tns_band = args.noise_ns if args.tns_noise_ns is None else args.tns_noise_ns
         start, worse = read_table(args.against), []
         for mode, corner, values in results:
             before = start.get((mode, corner))
             if before is None:
                 fail(f"the start has no {mode} {corner} view")
             for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns"):
-                if values[key] < before[key] - args.noise_ns:
+                band = tns_band if key.endswith("_tns") else args.noise_ns
+                if values[key] < before[key] - band:
                     worse.append(f"{mode} {corner} {key} {before[key]:.4f} -> {values[key]:.4f}")
         for line in worse:
             print(f"worse {line}")
         if worse:
-            fail(f"{len(worse)} figures worse than the start beyond {args.noise_ns} ns")
+            fail(f"{len(worse)} figures worse than the start beyond {args.noise_ns} ns (TNS {tns_band} ns)")
     print("timing: PASS")
 
 

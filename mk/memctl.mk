@@ -116,6 +116,11 @@ memctl-fix-picture:
 MEMCTL_FIX_PASS = $(BUILD)/memctl/fix_pass
 MEMCTL_JUDGED_START = $(BUILD)/signoff/memctl-start-full
 MEMCTL_JUDGED_FIX = $(BUILD)/signoff/memctl-fix
+# Bar 3 allows the noise of an unedited rerun. The unedited ECO round on the
+# full start moved a WNS by up to 0.48 ps and a TNS by up to 8.2 ps (the
+# noise record).
+MEMCTL_NOISE_NS = 0.00048
+MEMCTL_TNS_NOISE_NS = 0.0082
 memctl-fix: memctl-fix-pass memctl-fix-judge memctl-fix-checks
 
 memctl-fix-pass:
@@ -137,7 +142,7 @@ memctl-fix-checks:
 	$(PYTHON) checks/current.py $(MEMCTL_JUDGED_FIX) --lef $(TECH_LEF)
 	$(PYTHON) checks/timing.py $(MEMCTL_JUDGED_START) blocks/memctl.toml --out $(BUILD)/memctl/start_timing.tsv
 	$(PYTHON) checks/timing.py $(MEMCTL_JUDGED_FIX) blocks/memctl.toml --out $(BUILD)/memctl/fix_timing.tsv \
-	  --against $(BUILD)/memctl/start_timing.tsv
+	  --against $(BUILD)/memctl/start_timing.tsv --noise-ns $(MEMCTL_NOISE_NS) --tns-noise-ns $(MEMCTL_TNS_NOISE_NS)
 
 # Every full-size result from committed files: the start and its judge run,
 # the baseline's pitches with the noise round, and the tool's pass

@@ -47,6 +47,8 @@ result with hot spots left, each with its reason in the report.
 |---|---|
 | `make ci` | the test command (below) |
 | `make memctl` | the full-size memory controller start, judged |
+| `make memctl-fix` | pardalote on the full-size start, judged, with the own checks |
+| `make memctl-all` | every full-size result from committed files: start, baseline pitches, noise round, tool |
 | `make memctl-baseline` | the owner's fixed-pitch script on the full start, each pitch judged, and the unedited round |
 | `make memctl-small`, `make memctl-baseline-small` | the same for the reduced block |
 | `make model` | the Murphi models of the memory controller's ordering rules (outside CI) |
@@ -64,105 +66,135 @@ want to keep stage databases across checkouts.
 
 ## Status
 
-Figures below name the run that made them. The full-size memory controller
-has not been routed yet, so no bar has been judged at full size, and nothing
-here is a release.
+Figures below name the run that made them. Nothing here is a release: bar 1
+is not met at full size, and the ECC datapath is not built.
 
 | Part | State |
 |---|---|
-| pardalote: inputs, feed model, grid and solver, hot spots and causes, free tracks, selection, timing guard, change list and replay | built; unit tests pass |
-| memory controller RTL, testbench, ordering models, constraints, pad plan | built; bench and models pass |
-| memory controller flow, reduced configuration | builds in about 9 minutes and is judged in CI |
-| memory controller flow, full size | not yet routed (see known issues) |
-| baseline script and noise band | built; judged on the reduced block only |
+| pardalote: inputs, feed model, grid and solver, hot spots and causes, free tracks, selection, timing guard, change list and replay | built; unit tests pass but one expected failure (known issues) |
+| memory controller RTL, testbench, ordering models, constraints, pad plan | built; bench, gate-level simulation and models pass; mutants 63% of 85% |
+| memory controller flow, reduced configuration | built and judged in CI |
+| memory controller flow, full size | routed, judged and frozen (runs/memctl/start.md) |
+| baseline script and noise band | judged at full size (runs/memctl/baseline.md, runs/memctl/noise.md) |
+| pardalote at full size | run end to end and judged (runs/memctl/fix.md) |
 | ECC datapath test block | not built |
 
-Solver against the judge's analyze_power_grid, worst drop on the same feed
-points (grid document, `python -m pardalote.compare`): within 0.9% on every
-case run, and within 0.1 mV on each instance. In CI's run at commit 2e5dd29
-the tool's solve of the reduced start read 4.83 mV on VDD and 3.67 mV on VSS,
-and the judge 4.85 and 3.67 mV.
+### Full-size memory controller
 
-Reduced block, judged, in CI's run at commit 2e5dd29 (runs/memctl_small/fix.md):
+Start: the flow at commit 739b883's settings, judged in full (run
+`memctl-start`). Tool: `make memctl-fix` at commit ea0a97c, judged in full
+in a fresh process (run `memctl-fix`). Baseline: `make memctl-baseline`,
+each pitch judged in full (runs `memctl-baseline-18.9` and
+`memctl-baseline-12.6`). Timing from checks/timing.py on each judge run's
+parasitics.
 
-| Figure | Start | Tool's result |
-|---|---|---|
-| worst drop, block | 4.846 mV | 3.343 mV (−31%) |
-| worst drop, VDD and VSS | 4.85, 3.67 mV | 3.34, 3.03 mV (−31%, −17%) |
-| share of class budget, worst | | 6%, 5% |
-| share of current limit, worst | | 34%, 43% |
-| setup WNS, four views | 1.1346, 4.0173, 1.1089, 4.0087 ns | moved by 15 fs at most, 1 fs worse in bypass at slow |
-| hold WNS, TNS | 0.2057, 0.0590, 0.1994, 0.0590 ns; TNS zero | unchanged or better; TNS zero |
-| shapes added, pass time | | 253 shapes, 7.3 min |
+| Figure | Start | Tool | Baseline 18.9 um | Baseline 12.6 um |
+|---|---|---|---|---|
+| worst drop VDD, VSS (mV) | 7.56, 6.85 | 6.85, 5.58 | 3.83, 3.75 | 3.22, 3.21 |
+| block's worst drop against the start | | −9.4% | −49% | −57% |
+| worst current, share of the limit | 77%, 96% | 61%, 74% | 54%, 58% | 52%, 47% |
+| setup WNS at slow (ns) | −1.6954 | −1.6954 (20 fs worse) | −1.8009 | −1.8449 |
+| setup TNS at slow, func and bypass (ns) | −38.538, −36.710 | −38.540, −36.712 | −48.163, −45.386 | −52.924, −49.473 |
+| setup WNS at fast, func (ns) | 3.5869 | 3.5869 | 3.5748 | 3.5695 |
+| hold WNS, worst view (ns) | 0.0583 | 0.0583 | 0.0583 | 0.0584 |
+| DRC, LVS, routing, equivalence, frozen | pass | pass | pass | pass |
+| pass time | | 19.4 min | | |
 
-| Bar | Reduced block | Full size |
-|---|---|---|
-| 1. drop under budget, 25% below start, below baseline | under budget and 31% below the start; VSS alone 17%; the baseline reaches 2.275 mV on the same start, below the tool | not run |
-| 2. current limits | met | not run |
-| 3. timing no worse than start | met within the noise band of an unedited rerun | not run |
-| 4. placement, routing, frozen; DRC, LVS, equivalence | placement, routing and frozen pass; DRC, LVS and equivalence not run on the tool's result | not run |
+| Bar | Full size |
+|---|---|
+| 1. drop under budget, 25% below start, below baseline | under budget (12% at worst); 9.4% below the start; above the baseline's 3.22 mV. Not met |
+| 2. current limits | met (74% at worst) |
+| 3. timing no worse than start beyond the noise of an unedited rerun | WNS within 20 fs, hold within 14 fs, setup TNS 1.5 ps worse at the slow corner, all inside the unedited round's band of 0.48 ps WNS and 8.2 ps TNS (runs/memctl/noise.md). Met |
+| 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass) |
 
-CI's run time at that commit: 49 minutes on a fresh clone (see known issues).
+### Reduced block
+
+CI's run on a fresh clone at commit 6325402: worst drop 4.89 to 3.27 mV on
+VDD (−33%) and 3.69 to 2.58 mV on VSS (−30%) as judged in that run, every
+instance under budget, current at 37% of the limit at worst, timing within 0.2 ps in every
+view against the start (checks/timing.py with the 0.7 ps noise band). The
+pass took 4.9 minutes and added 484 shapes. CI took 30 minutes, all 366
+tests that need no build and 16 of the 17 that need the built block passing
+(one expected failure, known issues), and 3 of 3 planted faults caught.
+
+Solver against the judge's analyze_power_grid on the same feed points: within
+0.9% on the worst drop and 0.1 mV on each instance on the cases of the grid
+document, and on the full start the tool read 7.54 and 6.87 mV against the
+judge's 7.56 and 6.85 mV.
 
 ## Known issues
 
 Every missed target, failing test, part not built and weakness found stands
 here with its reason.
 
-1. The full-size memory controller has no routed start. Its flow stopped in
-   clock-tree synthesis (DPL-0036) and later needed more global-routing room
-   across the SRAM rows, and it was rerun from the floorplan. So the start's
-   judged figures, the frozen list of start hashes, the baseline's pitches,
-   the noise band and the tool's pass at full size (with its 30-minute budget)
-   are all still open.
-2. Bar 1 is not shown met on the reduced block. The block's worst drop fell
-   31%, but VSS alone fell 17%, because the path that sets the slow-corner
-   setup WNS runs beside the VSS feed span, and its floor is its own start
-   slack, so the guard refuses every long VSS strap leaving the span. The
-   owner's fixed-pitch baseline at 18.9 um, which reroutes, took the same
-   start to 2.275 mV (judged), against the tool's 3.343 mV, for 18 to 19 ps of
-   setup WNS in every view. The working target of 0.70 of the start's worst
-   drop is too weak to beat it, and the block configurations do not yet take
-   their target from the baseline's judged figure.
-3. The tool's result can move setup WNS by 1 to 2 fs (1 fs in bypass at the
-   slow corner in CI's run). Port budgets follow the mean clock arrival, which new metal
-   beside a clock net moves. This is inside the 0.7 ps noise band of an
-   unedited rerun that bar 3 allows, but not inside the plan's own rule that
-   an endpoint never ends below its floor; the guard compares with a 2 fs
-   tolerance.
-4. DRC, LVS and equivalence have not been judged on a result of the tool.
-   The router's checker and the kit's main DRC rules found nothing new on gcd
-   and the reduced block (track document); the deck's extra rules did not
-   finish on the reduced block within 90 minutes.
-5. The free-track maps do not stretch signal pads under the minimum area as
-   the detailed router's checker does (found by the baseline script, which
-   met 31 markers from it). The judged routing check passed on the tool's
-   reduced-block results, so it has not bitten yet.
-6. The selection calls the track maps' private strap builder and an
-   undocumented free-stretch query, and does not check the result of a claim,
-   so a candidate that conflicts with a later claim survives until the final
-   rules pass removes it.
-7. The timing guard's list of candidates to remove after a failed check names
-   candidates near clock nets that both sides of a path share, so it removes
-   more than needed; the fix pass narrows it.
-8. The pass does not hash the database again when the timer reads it, so a
-   start rebuilt during a pass mixes two databases.
-9. The judge configuration signoff/memctl.toml can only judge databases
+1. Bar 1 is not met at full size. The tool took the worst drop from 7.56 to
+   6.85 mV (−9.4%, run `memctl-fix`), against the 25% asked and the
+   baseline's 3.22 mV. Both nets form one hot spot caused by the feed, with
+   the worst cells 600 um from the nearest pad. VDD stopped after 21
+   candidates: most of the rest were refused because they touch nets that
+   are already past their slew or capacitance limit at the start (SRAM data
+   outputs, and a net 961 ps past its slew limit), which the guard lets take
+   no added capacitance at all, and the others would move failing setup
+   endpoints by more than the noise allowance. VSS was still improving when
+   the selection's share of the 30 minutes ran out. The baseline gets its
+   figure by rerouting, at 150 ps of setup WNS and 14 ns of TNS.
+2. On the reduced block bar 1 against the baseline is not shown: the
+   baseline has only been judged on the earlier reduced start (2.275 mV at
+   18.9 um), below the tool's 3.27 mV on the rebuilt one.
+3. The start fails setup at the slow corner (WNS −1.695 ns, 124 endpoints
+   in func) and the judge's electrical check (SRAM inputs past their slew
+   limit, SRAM outputs past their capacitance limit). The stock repair steps
+   ran and this is what they leave. So the start's own judge verdict is FAIL.
+4. The full block's timing noise allowance (0.2 ps an endpoint) was set
+   before the unedited round was measured at full size. It lies inside the
+   round's WNS band of 0.48 ps, but with 124 failing endpoints it would let
+   setup TNS move by up to 24.8 ps against the round's 8.2 ps, so it breaks
+   the bound that the floorplan document gives. The pass moved TNS by 1.5 ps.
+5. `test_r2_written_drop_matches_report` is an expected failure: `analyze`
+   of the written reduced block reads 0.5 to 0.8 uV below the report's drop
+   after the pass (limit 0.2 uV). Where the tool's model of its own shapes
+   and the dump of them differ has not been found.
+6. The judge's mutants check fails on the full block's bench: 19 of 30
+   mutants caught, against 85%. It misses a stuck reset synchroniser stage,
+   an unreset mem_cmd and two faults in the scheduler's match logic. Its
+   record check fails because runs/signoff.csv has no row for the start or
+   the results; a run with --record was not made.
+7. The full block's utilization is 75.5% against the aim of about 65%,
+   since the placer packs the logic into the field beside the SRAM column.
+8. The placement picture of the tool's result shows every supply strap, so
+   the added ones are not told apart from the stock grid's.
+9. The free-track maps do not stretch signal pads under the minimum area as
+   the detailed router's checker does. The dump now reads the router's own
+   patches, which removed a Metal2 spacing fault on the rebuilt reduced
+   block, and the judged routing checks pass on every result since.
+10. The selection calls the track maps' private strap builder and an
+    undocumented free-stretch query, and does not check the result of a
+    claim, so a candidate that conflicts with a later claim survives until
+    the final rules pass removes it.
+11. After a failed timing check the rework learns to avoid the data nets of
+    a failing path but never its clock nets, so on a failing start it can
+    spend a rework round on straps that the next check removes again.
+12. The pass does not hash the database again when the timer reads it, so a
+    start rebuilt during a pass mixes two databases.
+13. The judge configuration signoff/memctl.toml can only judge databases
     under build/memctl/; the baseline writes a copy of it for its own results.
-10. checks/current.py holds a Metal1 segment that lies off every supply shape
+14. checks/current.py holds a Metal1 segment that lies off every supply shape
     (the judge's zigzag between cell pins) to the layer's minimum width, which
     is stricter than the metal there. checks/drop.py also judges filler cells,
     which the judge leaves out.
-11. The memory controller's specification allows one request to wait without
+15. The memory controller's specification allows one request to wait without
     bound under continuous traffic (found by the ordering model); the
     testbench's memory model checks command order and bank state but not the
     bank timers at the pins, and the read-data FIFO is shallower than the
     ordering document asks, with the issue of reads held back instead.
-12. The Murphi models run at two queue entries; three did not finish in ten
+16. The Murphi models run at two queue entries; three did not finish in ten
     minutes. They leave out the full-size parameters, the separate bank
     timings, the Gray pointers, the register bus and the bypass clock.
-13. CI took 49 minutes on a fresh clone at commit 2e5dd29, against an aim of
-    20: the reduced flow 10, its judge 5, the pass 7, the judge of the result
-    5, the tests that need the built block 17 (one of them runs a second fix
-    pass), and the planted faults 5.
-14. The ECC datapath test block is not built.
+17. CI takes 30 minutes on a fresh clone (commit 6325402) against an aim of 20. The
+    reduced flow and its judge take about 17 and the pass about 6 on the
+    shared machine, and the tests that need the built block run beside the
+    judge of the result.
+18. The full-size baseline tried the two finest pitches only (18.9 and
+    12.6 um), since all four judged in full would not fit in 90 minutes.
+    On the reduced block the drop fell with every finer pitch.
+19. The ECC datapath test block is not built.

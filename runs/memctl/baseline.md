@@ -24,7 +24,31 @@ A result is made again only when the content of something it reads changes. The 
 
 ## Full-size results
 
-The sweep has not been run on the final start yet.
+`make memctl-baseline` ran both pitches side by side on 3 cores each,
+beside the start's own judge run and the tool's pass, and judged each in
+full in a fresh process (runs `memctl-baseline-18.9` and
+`memctl-baseline-12.6`, 39 and 41 minutes). Timing comes from
+checks/timing.py on each judge run's parasitics, against the start's own
+judge run.
+
+| | Start | 18.9 um | 12.6 um |
+|---|---|---|---|
+| Worst drop VDD, VSS (judge) | 7.56, 6.85 mV | 3.83, 3.75 mV | 3.22, 3.21 mV |
+| Block's worst drop against the start | | −49% | −57% |
+| Worst current, share of the limit | 77%, 96% | 54%, 58% | 52%, 47% |
+| Setup WNS at slow, both modes (ns) | −1.6954 | −1.8009 | −1.8449 |
+| Setup TNS at slow, func and bypass (ns) | −38.538, −36.710 | −48.163, −45.386 | −52.924, −49.473 |
+| Setup WNS at fast, func and bypass (ns) | 3.5869, 3.6088 | 3.5748, 3.5964 | 3.5695, 3.5915 |
+| Hold WNS at slow, func and bypass (ns) | 0.2052, 0.1785 | 0.2053, 0.1932 | 0.2055, 0.2006 |
+| Hold WNS at fast, both modes (ns) | 0.0583 | 0.0583 | 0.0584 |
+
+The baseline's figure for the drop bar is 3.22 mV, from 12.6 um. Both
+results pass placement, grid, routing, antenna, ir, DRC, LVS, equivalence
+and frozen. Their verdict is FAIL on the same checks as the start's (slack,
+electrical, mutants, record), and checks/timing.py finds six figures worse
+than the start in each: 12.6 um costs 149 ps of setup WNS at the slow
+corner and 14.4 ns of TNS in func. The finer pitch lowered the drop again,
+so a pitch finer than 12.6 um might lower it further. We did not try one.
 
 ### Trial on a provisional start
 

@@ -10,7 +10,29 @@ make memctl-noise            # build/baseline/memctl/noise/, judge in build/sign
 
 ## Full-size memory controller
 
-Not run yet. `make memctl-baseline` runs the round on all cores after the pitches, and `make memctl-noise` runs it alone. The same round after the straps of the 12.6 um trial took 15.6 minutes on 5 cores, 5.5 of them in pin access (baseline record, full-size trial).
+`make memctl-baseline` ran the round on the frozen start after the two
+pitches (12 minutes, all of it in the ECO round on 6 cores) and judged it
+for timing alone in a fresh process (run `memctl-noise`, 4 minutes). The
+router met no signal net in the way and left no marker. checks/timing.py
+read both judge runs' parasitics (ns):
+
+| View | Setup WNS start | after | Setup TNS start | after | Hold WNS start | after |
+|---|---|---|---|---|---|---|
+| func, slow | −1.695407 | −1.695234 | −38.538403 | −38.539930 | 0.205158 | 0.205158 |
+| func, fast | 3.586912 | 3.587008 | 0 | 0 | 0.058288 | 0.058288 |
+| bypass, slow | −1.695407 | −1.695234 | −36.710375 | −36.718575 | 0.178480 | 0.177997 |
+| bypass, fast | 3.608756 | 3.608460 | 0 | 0 | 0.058288 | 0.058288 |
+
+Hold TNS is zero in every view before and after. The band on the worse
+side is 0.30 ps of setup WNS, 0.48 ps of hold WNS and 8.2 ps of setup TNS
+(bypass at the slow corner). `make memctl-fix-checks` holds the tool's
+result to 0.48 ps for every WNS and 8.2 ps for every TNS.
+
+The tool's timing noise allowance of 0.2 ps an endpoint (floorplan
+document) lies inside the WNS band. With 124 endpoints failing in func at
+the slow corner, though, the allowance would let TNS move by up to 24.8 ps,
+beyond the 8.2 ps band, so the allowance is not bounded by the rule that the
+document gives. The tool's pass moved TNS by 1.5 ps.
 
 ## Reduced block
 
