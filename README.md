@@ -74,9 +74,9 @@ is not met at full size, and the ECC datapath is not built.
 | pardalote: inputs, feed model, grid and solver, hot spots and causes, free tracks, selection, timing guard, change list and replay | built; unit tests pass but one expected failure (known issues) |
 | memory controller RTL, testbench, ordering models, constraints, pad plan | built; bench, gate-level simulation and models pass; mutants 63% of 85% |
 | memory controller flow, reduced configuration | built and judged in CI |
-| memory controller flow, full size | routed, judged and frozen (runs/memctl/start.md) |
-| baseline script and noise band | judged at full size (runs/memctl/baseline.md, runs/memctl/noise.md) |
-| pardalote at full size | run end to end and judged (runs/memctl/fix.md) |
+| memory controller flow, full size | routed, judged and frozen (start record in runs/memctl) |
+| baseline script and noise band | judged at full size (baseline and noise records in runs/memctl) |
+| pardalote at full size | run end to end and judged (the tool's full-size record in runs/memctl) |
 | ECC datapath test block | not built |
 
 ### Full-size memory controller
@@ -104,7 +104,7 @@ parasitics.
 |---|---|
 | 1. drop under budget, 25% below start, below baseline | under budget (12% at worst); 9.4% below the start; above the baseline's 3.22 mV. Not met |
 | 2. current limits | met (74% at worst) |
-| 3. timing no worse than start beyond the noise of an unedited rerun | WNS within 20 fs, hold within 14 fs, setup TNS 1.5 ps worse at the slow corner, all inside the unedited round's band of 0.48 ps WNS and 8.2 ps TNS (runs/memctl/noise.md). Met |
+| 3. timing no worse than start beyond the noise of an unedited rerun | WNS within 20 fs, hold within 14 fs, setup TNS 1.5 ps worse at the slow corner, all inside the unedited round's band of 0.48 ps WNS and 8.2 ps TNS (noise record). Met |
 | 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass) |
 
 ### Reduced block
@@ -156,9 +156,12 @@ here with its reason.
    and the dump of them differ has not been found.
 6. The judge's mutants check fails on the full block's bench: 19 of 30
    mutants caught, against 85%. It misses a stuck reset synchroniser stage,
-   an unreset mem_cmd and two faults in the scheduler's match logic. Its
-   record check fails because runs/signoff.csv has no row for the start or
-   the results; a run with --record was not made.
+   an unreset mem_cmd and two faults in the scheduler's match logic. The
+   judge's record table (runs/signoff.csv, written by `signoff run --record`)
+   holds only the cell count, period and slacks of the start and the tool's
+   result, from runs of the size and slack checks alone. The whole runs of
+   the start and the result were made before it existed, so their record
+   check failed, and power, drop and area are not in the table.
 7. The full block's utilization is 75.5% against the aim of about 65%,
    since the placer packs the logic into the field beside the SRAM column.
 8. The placement picture of the tool's result shows every supply strap, so
