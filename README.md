@@ -115,7 +115,9 @@ instance under budget, current at 37% of the limit at worst, timing within 0.2 p
 view against the start (checks/timing.py with the 0.7 ps noise band). The
 pass took 4.9 minutes and added 484 shapes. CI took 30 minutes, all 366
 tests that need no build and 16 of the 17 that need the built block passing
-(one expected failure, known issues), and 3 of 3 planted faults caught.
+(one expected failure, known issues), and 3 of 3 planted faults caught. A
+second run on a fresh clone of 54124aa gave the same figures and took 24
+minutes.
 
 Solver against the judge's analyze_power_grid on the same feed points: within
 0.9% on the worst drop and 0.1 mV on each instance on the cases of the grid
@@ -193,7 +195,8 @@ here with its reason.
 16. The Murphi models run at two queue entries; three did not finish in ten
     minutes. They leave out the full-size parameters, the separate bank
     timings, the Gray pointers, the register bus and the bypass clock.
-17. CI takes 30 minutes on a fresh clone (commit 6325402) against an aim of 20. The
+17. CI takes 24 to 30 minutes on a fresh clone (commits 6325402 and 54124aa)
+    against an aim of 20. The
     reduced flow and its judge take about 17 and the pass about 6 on the
     shared machine, and the tests that need the built block run beside the
     judge of the result.
