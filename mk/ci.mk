@@ -43,13 +43,7 @@ unit:
 # The pass writes into fix_pass; the judge reads fix/6_final.odb and its GDS.
 # Exit 3 means hot spots were left above target, which the report lists.
 ci-fix:
-	rm -rf $(CI_SMALL)/fix_pass $(CI_SMALL)/fix
-	status=0; bin/pardalote fix blocks/memctl_small.toml --out $(CI_SMALL)/fix_pass || status=$$?; \
-	  echo $$status > $(CI_SMALL)/fix_pass/status; test $$status -eq 0 -o $$status -eq 3
-	$(PYTHON) checks/fix_report.py $(CI_SMALL)/fix_pass/report.json --modes func bypass
-	mkdir -p $(CI_SMALL)/fix
-	cp $(CI_SMALL)/fix_pass/result.odb $(CI_SMALL)/fix/6_final.odb
-	$(MAKE) -j1 --no-print-directory memctl-small-gds ODB=$(CI_SMALL)/fix/6_final.odb OUT=$(CI_SMALL)/fix
+	$(call pardalote_pass,memctl_small)
 
 ci-judge-fix:
 	signoff run signoff/memctl_small.toml -D result=fix --only $(CI_FIX_CHECKS) --out $(CI_JUDGED_FIX)

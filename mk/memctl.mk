@@ -113,7 +113,6 @@ memctl-fix-picture:
 # Exit 3 from the pass means hot spots were left above target, which the
 # report lists, and the result is still judged.
 .PHONY: memctl-fix memctl-fix-pass memctl-fix-judge memctl-fix-checks
-MEMCTL_FIX_PASS = $(BUILD)/memctl/fix_pass
 MEMCTL_JUDGED_START = $(BUILD)/signoff/memctl-start-full
 MEMCTL_JUDGED_FIX = $(BUILD)/signoff/memctl-fix
 # Bar 3 allows the noise of an unedited rerun. The unedited ECO round on the
@@ -123,15 +122,20 @@ MEMCTL_NOISE_NS = 0.00048
 MEMCTL_TNS_NOISE_NS = 0.0082
 memctl-fix: memctl-fix-pass memctl-fix-judge memctl-fix-checks
 
+# One block's pass into BUILD/block/fix_pass, and its result as the judge
+# reads it in BUILD/block/fix, with the flow's DEF and GDS. CI uses it too.
+define pardalote_pass
+	rm -rf $(BUILD)/$(1)/fix_pass $(BUILD)/$(1)/fix
+	status=0; bin/pardalote fix blocks/$(1).toml --out $(BUILD)/$(1)/fix_pass || status=$$?; \
+	  echo $$status > $(BUILD)/$(1)/fix_pass/status; test $$status -eq 0 -o $$status -eq 3
+	$(PYTHON) checks/fix_report.py $(BUILD)/$(1)/fix_pass/report.json --modes func bypass
+	mkdir -p $(BUILD)/$(1)/fix
+	cp $(BUILD)/$(1)/fix_pass/result.odb $(BUILD)/$(1)/fix/6_final.odb
+	$(MAKE) -j1 --no-print-directory $(subst _,-,$(1))-gds ODB=$(BUILD)/$(1)/fix/6_final.odb OUT=$(BUILD)/$(1)/fix
+endef
+
 memctl-fix-pass:
-	rm -rf $(MEMCTL_FIX_PASS) $(BUILD)/memctl/fix
-	status=0; /usr/bin/time -f "%e" -o $(BUILD)/memctl/fix_pass.seconds \
-	  bin/pardalote fix blocks/memctl.toml --out $(MEMCTL_FIX_PASS) || status=$$?; \
-	  echo $$status > $(MEMCTL_FIX_PASS)/status; test $$status -eq 0 -o $$status -eq 3
-	$(PYTHON) checks/fix_report.py $(MEMCTL_FIX_PASS)/report.json --modes func bypass
-	mkdir -p $(BUILD)/memctl/fix
-	cp $(MEMCTL_FIX_PASS)/result.odb $(BUILD)/memctl/fix/6_final.odb
-	$(MAKE) --no-print-directory memctl-gds ODB=$(BUILD)/memctl/fix/6_final.odb OUT=$(BUILD)/memctl/fix
+	$(call pardalote_pass,memctl)
 
 memctl-fix-judge:
 	status=0; $(SIGNOFF) run signoff/memctl.toml -j $(MEMCTL_CORES) -D result=fix \

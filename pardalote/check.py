@@ -192,18 +192,15 @@ def run(config, keep=None):
     for mode in config.modes:
         _check_derates(mode.sdc)
 
-    scratch = tempfile.TemporaryDirectory(prefix="pardalote-check-")
-    try:
-        dump_module.write(config, scratch.name)
-        dump = dump_module.read(scratch.name)
+    with tempfile.TemporaryDirectory(prefix="pardalote-check-") as work:
+        dump_module.write(config, work)
+        dump = dump_module.read(work)
         summary = _check_dump(config, plan, spans, dump)
         if keep is not None:
             keep = Path(keep)
             keep.mkdir(parents=True, exist_ok=True)
             for name in (*dump_module.FILES, "dump.log"):
-                shutil.move(os.path.join(scratch.name, name), keep / name)
-    finally:
-        scratch.cleanup()
+                shutil.move(os.path.join(work, name), keep / name)
     return summary
 
 
