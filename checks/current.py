@@ -79,6 +79,8 @@ def read_shapes(odb):
 
 
 NEAR_UM = 5.0
+# A pin landing lies on a cell's supply pin, at most half a row (1.89 um) from its rail
+LANDING_UM = 2.0
 
 
 def gap(a, b):
@@ -91,6 +93,53 @@ def inside(point, rect):
     return rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]
 
 
+def width(rect):
+    return min(rect[2] - rect[0], rect[3] - rect[1])
+
+
+def along(span, rect):
+    if rect[2] - rect[0] >= rect[3] - rect[1]:
+        return rect[0] <= span[0] and span[2] <= rect[2]
+    return rect[1] <= span[1] and span[3] <= rect[3]
+
+
+def segment_width(wires, vias, a, b, dbu, min_width):
+    """Width of the supply metal that carries a segment from a to b on one layer, or None."""
+    span = (min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1]))
+    middle = ((a[0] + b[0]) // 2, (a[1] + b[1]) // 2)
+    reach = round(LANDING_UM * dbu)
+    shapes = [rect for rect, _ in wires.near(middle, reach)]
+
+    holding = [width(rect) for rect in shapes if inside(a, rect) and inside(b, rect)]
+    if holding:
+        return max(holding)
+
+    # The solver cuts each rail and the cells' supply pins on it into strips
+    # and joins the middles of their shared edges in a zigzag, so many rail
+    # segments end off the rail. Such a segment is still a piece of the rail
+    # between two pin landings, and is held to the width of that rail.
+    rails = sorted((gap(span, rect), -width(rect)) for rect in shapes if along(span, rect))
+    if rails and rails[0][0] <= reach:
+        return -rails[0][1]
+
+    # The shape list lacks a via's own metal, so a segment inside a via gets
+    # the layer's minimum width.
+    if any(inside(a, rect) and inside(b, rect) for cut in vias for rect, _ in cut.near(middle)):
+        return min_width
+    return None
+
+
+def read_segment(path, row, dbu):
+    try:
+        if len(row) != 7:
+            raise ValueError
+        a = (round(float(row[1]) * dbu), round(float(row[2]) * dbu))
+        b = (round(float(row[4]) * dbu), round(float(row[5]) * dbu))
+        return row[0], a, row[3], b, abs(float(row[6]))
+    except ValueError:
+        fail(f"{path}: unparsed line {','.join(row)!r}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("judged", help="the judge's output folder (holds ir/ and layout/)")
@@ -100,12 +149,18 @@ def main():
 
     judged = Path(args.judged)
     limits, min_widths = read_limits(args.lef)
-    cut_of = {}
+    cut_of, cuts_beside = {}, defaultdict(list)
     order = [name for name in re.findall(r"^LAYER (\S+)\s*$", Path(args.lef).read_text(), re.M)]
     for index, name in enumerate(order[1:-1], 1):
         if name.startswith(("Via", "TopVia")):
             cut_of[(order[index - 1], order[index + 1])] = name
-    dbu, wires, vias = read_shapes(judged / "layout" / "final.odb")
+            cuts_beside[order[index - 1]].append(name)
+            cuts_beside[order[index + 1]].append(name)
+    odb = judged / "layout" / "final.odb"
+    if not odb.exists():
+        fail(f"{odb} is missing")
+    dbu, wires, vias = read_shapes(odb)
+    reach = round(NEAR_UM * dbu)
 
     over, total = [], 0
     for net in args.nets:
@@ -116,34 +171,27 @@ def main():
         before = total
         with open(path) as stream:
             for row in csv.reader(stream):
-                if row[0].startswith("Node0"):
+                if not row or row[0].startswith("Node0"):
                     continue
-                layer_a, layer_b = row[0], row[3]
-                a = (round(float(row[1]) * dbu), round(float(row[2]) * dbu))
-                b = (round(float(row[4]) * dbu), round(float(row[5]) * dbu))
-                try:
-                    amps = abs(float(row[6]))
-                except ValueError:
-                    fail(f"{path}: unparsed current {row[6]!r}")
+                layer_a, a, layer_b, b, amps = read_segment(path, row, dbu)
                 total += 1
                 if layer_a == layer_b:
-                    # The solver joins cell pins along a rail in a zigzag, so a
-                    # segment off every supply shape is held to the layer's
-                    # minimum width, the strictest case.
-                    widths = [min(r[2] - r[0], r[3] - r[1])
-                              for point in (a, b) for r, _ in wires[(net, layer_a)].near(point)
-                              if inside(point, r)]
-                    width = max(widths) if widths else round(min_widths[layer_a] * dbu)
-                    limit = limits[layer_a] * 1e-3 * width / dbu
+                    if layer_a not in limits:
+                        fail(f"{path}: {layer_a} has no current limit in {args.lef}")
+                    beside = [vias[(net, cut)] for cut in cuts_beside[layer_a]]
+                    width = segment_width(wires[(net, layer_a)], beside, a, b, dbu,
+                                          round(min_widths[layer_a] * dbu))
                     place = f"{layer_a} ({a[0] / dbu:g}, {a[1] / dbu:g})-({b[0] / dbu:g}, {b[1] / dbu:g})"
+                    if width is None:
+                        fail(f"{path}: no {layer_a} shape of {net} holds the segment {place}")
+                    limit = limits[layer_a] * 1e-3 * width / dbu
                 else:
                     cut = cut_of.get((layer_a, layer_b)) or cut_of.get((layer_b, layer_a))
                     # The solver's via nodes sit near, not always on, the via.
                     span = (min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1]))
-                    reach = round(NEAR_UM * dbu)
                     near = sorted((gap(span, rect), cuts) for point in (a, b)
                                   for rect, cuts in vias[(net, cut)].near(point, reach))
-                    if cut is None or not near or near[0][0] > NEAR_UM * dbu:
+                    if cut is None or not near or near[0][0] > reach:
                         fail(f"{path}: no {cut or 'via'} of {net} at the segment {row[:6]}")
                     cuts = near[0][1]
                     limit = limits[cut] * 1e-3 * cuts

@@ -7,6 +7,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+POWER_FIELDS = ["internal_w", "switching_w", "leakage_w", "total_w"]
+
 
 def fail(message):
     print(f"drop: FAIL: {message}")
@@ -32,17 +34,27 @@ def budget_for(budgets, master, net):
 
 
 def read_masters(path):
-    masters = {}
+    """Master of every instance, and the names of those with no power at all."""
+    if not path.exists():
+        fail(f"{path} is missing")
+    masters, unpowered = {}, set()
     with open(path) as stream:
         header = stream.readline().rstrip("\n").split("\t")
-        if header[:2] != ["instance", "cell"]:
-            fail(f"{path}: unexpected header {header[:2]}")
-        for line in stream:
+        if header[:2] != ["instance", "cell"] or any(field not in header for field in POWER_FIELDS):
+            fail(f"{path}: unexpected header {header}")
+        columns = [header.index(field) for field in POWER_FIELDS]
+        for number, line in enumerate(stream, 2):
             fields = line.rstrip("\n").split("\t")
+            try:
+                watts = [float(fields[column]) for column in columns]
+            except (IndexError, ValueError):
+                fail(f"{path}:{number}: unparsed line {line.rstrip()!r}")
             masters[fields[0]] = fields[1]
+            if not any(watts):
+                unpowered.add(fields[0])
     if not masters:
         fail(f"{path} lists no instance")
-    return masters
+    return masters, unpowered
 
 
 def read_allowed(path):
@@ -56,6 +68,36 @@ def read_allowed(path):
     return allowed
 
 
+def read_drops(path, volts, masters, unpowered):
+    """Worst drop of every powered instance, the first row at the highest drop
+    (the instance that the judge names), and the count of filler rows."""
+    if not path.exists():
+        fail(f"{path} is missing")
+    drops, worst, skipped = {}, (0.0, None), 0
+    with open(path, newline="") as stream:
+        rows = csv.DictReader(stream)
+        if not rows.fieldnames or not {"Instance", "Voltage"} <= set(rows.fieldnames):
+            fail(f"{path}: unexpected header {rows.fieldnames}")
+        for number, row in enumerate(rows, 2):
+            name = (row["Instance"] or "").replace("\\", "")
+            try:
+                drop = abs(float(row["Voltage"]) - volts)
+            except (TypeError, ValueError):
+                fail(f"{path}:{number}: unparsed voltage {row['Voltage']!r} at {name}")
+            if name not in masters:
+                fail(f"{path}:{number}: {name} is not in the power table")
+            # Fillers get no power from the judge, so they never name its worst
+            # drop. A node that draws no current cannot be worse than the cells
+            # beside it on the rail either, so leaving them out loses nothing.
+            if name in unpowered:
+                skipped += 1
+                continue
+            drops[name] = max(drop, drops.get(name, 0.0))
+            if drop > worst[0]:
+                worst = (drop, name)
+    return drops, worst, skipped
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("judged", help="the judge's output folder (holds ir/ and power/)")
@@ -65,47 +107,28 @@ def main():
 
     judged = Path(args.judged)
     supply, budgets = read_budgets(args.config)
-    masters = read_masters(judged / "power" / "instances.tsv")
+    masters, unpowered = read_masters(judged / "power" / "instances.tsv")
     allowed = read_allowed(args.allow)
 
     over = []
     for net, volts in supply.items():
         path = judged / "ir" / f"{net}.voltage.csv"
-        if not path.exists():
-            fail(f"{path} is missing")
-        worst = {}
-        with open(path) as stream:
-            for row in csv.DictReader(stream):
-                name = row["Instance"].replace("\\", "")
-                try:
-                    drop = abs(float(row["Voltage"]) - volts)
-                except ValueError:
-                    fail(f"{path}: unparsed voltage {row['Voltage']!r} at {name}")
-                worst[name] = max(drop, worst.get(name, 0.0))
-        if not worst:
-            fail(f"{path} holds no instance")
+        drops, worst, skipped = read_drops(path, volts, masters, unpowered)
+        if not drops:
+            fail(f"{path} holds no instance with power")
 
-        checked = unpowered = 0
-        top = (0.0, None, None)
-        for name, drop in worst.items():
-            master = masters.get(name)
-            if master is None:
-                # filler cells are physical only, so the power table leaves them out
-                unpowered += 1
-                continue
-            entry = budget_for(budgets, master, net)
+        share = (0.0, None, None)
+        for name, drop in drops.items():
+            entry = budget_for(budgets, masters[name], net)
             if entry is None:
-                fail(f"no budget matches {name} ({master}) on {net}")
-            checked += 1
+                fail(f"no budget matches {name} ({masters[name]}) on {net}")
             limit = entry["budget_mv"] * 1e-3
-            top = max(top, (drop / limit, name, entry["class"]))
+            if drop / limit > share[0]:
+                share = (drop / limit, name, entry["class"])
             if drop > limit and name not in allowed:
-                over.append((net, name, master, drop * 1e3, entry["budget_mv"]))
-        if not checked:
-            fail(f"{path}: no instance of the power table was found")
-        ratio, name, cls = top
-        print(f"{net}: {checked} instances ({unpowered} without power left out), worst {worst[name] * 1e3:.2f} mV at {name} ({cls}), "
-              f"{100 * ratio:.0f}% of its budget")
+                over.append((net, name, masters[name], drop * 1e3, entry["budget_mv"]))
+        print(f"{net}: {len(drops)} instances, {skipped} filler rows left out, worst {worst[0] * 1e3:.2f} mV "
+              f"at {worst[1]}, {100 * share[0]:.0f}% of its budget at {share[1]} ({share[2]})")
 
     for net, name, master, drop, budget in over[:50]:
         print(f"over {net} {name} {master} {drop:.2f} mV > {budget:.2f} mV")

@@ -105,9 +105,11 @@ memctl-picture:
 	MEMCTL_DATABASE=$(BUILD)/memctl/start/6_final.odb MEMCTL_PICTURE=$(ROOT)/runs/memctl/start_placement.png \
 	  MEMCTL_UM_PER_PIXEL=3.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/memctl/picture.tcl
 
+# The result's picture is drawn a little finer, so that its caption fits.
 memctl-fix-picture:
-	MEMCTL_DATABASE=$(BUILD)/memctl/fix/6_final.odb MEMCTL_PICTURE=$(ROOT)/runs/memctl/fix_placement.png MEMCTL_STRAPS=1 \
-	  MEMCTL_UM_PER_PIXEL=3.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/memctl/picture.tcl
+	MEMCTL_DATABASE=$(BUILD)/memctl/fix/6_final.odb MEMCTL_PICTURE=$(ROOT)/runs/memctl/fix_placement.png \
+	  MEMCTL_CHANGES=$(BUILD)/memctl/fix_pass/changes.json \
+	  MEMCTL_UM_PER_PIXEL=3.0 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/memctl/picture.tcl
 
 # The tool's pass on the full-size start, its judge run and the own checks.
 # Exit 3 from the pass means hot spots were left above target, which the
