@@ -134,10 +134,41 @@ full-size runs are listed as open in the README.
        straps, so the drop bar cannot be met at all.
      - high
      - Every floor is lowered by ``policy.timing_noise_ns``, which the block
-       configuration sets no higher than the noise of an unedited ECO round
-       on its start, and low enough that the failing endpoints together stay
-       inside that round's TNS band. This replaces the plan's rule that the
-       tool's own band is zero.
-     - unit test of the floors with an allowance and of a configuration that
-       sets it above the guard; judged timing of the full memory controller
-       against the start and the noise round
+       configuration sets no higher than the WNS noise of an unedited ECO
+       round on its start. The endpoints that fail in a view share that
+       round's TNS band (``policy.timing_tns_noise_ns``), so together they
+       stay inside it. This replaces the plan's rule that the tool's own band
+       is zero.
+     - unit tests of the floors with an allowance and with a band (124
+       failing endpoints sharing 8.2 ps), and of a configuration that sets
+       the allowance above the guard; judged timing of the full memory
+       controller against the start and the noise round
+   * - R4
+     - The full memory controller's start has 9 SRAM inputs past their slew
+       limit and 46 nets past their capacitance limit. The guard let them
+       take no added load at all, and 14 of the 20 refusals logged for VDD
+       were for them.
+     - medium
+     - A net past a limit at the start may go further past it by the slew
+       or capacitance noise of an unedited round, in admission and in the
+       check. Every other net keeps its limit.
+     - unit tests of a net inside and beyond its allowance, in admission and
+       in the check; not yet run at full size
+   * - R5
+     - The start is rebuilt while a pass runs. The guard times the new
+       database, while the dump, the solve and the change list describe the
+       old one.
+     - high
+     - The pass hashes the input when it begins. The guard times a private
+       copy whose hash must match, and every change list carries the same
+       hash, so the replay refuses a changed input too.
+     - unit tests of the copy, and a pass on the reduced block whose input
+       changes before the guard reads it
+   * - R6
+     - On a start that fails setup, the rework after a failed check learns
+       only the losing side of each failing path, and can put straps back
+       beside its clock nets, which the next check removes again.
+     - medium
+     - The rework also keeps clear of every clock net of a failing path,
+       launch and capture.
+     - unit test of the nets learned for a setup and a hold path

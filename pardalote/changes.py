@@ -47,7 +47,7 @@ class ChangeList:
         return [record.shape for record in self.records]
 
 
-def sha256(path):
+def sha256(path, cached=True):
     """Hash of a file, remembered while its size and time stay the same."""
     path = os.path.abspath(str(path))
     try:
@@ -55,7 +55,7 @@ def sha256(path):
     except OSError:
         raise InputError(path, "cannot be read for its hash")
     key = (path, status.st_size, status.st_mtime_ns)
-    if key not in _hash_cache:
+    if key not in _hash_cache or not cached:
         digest = hashlib.sha256()
         with open(path, "rb") as stream:
             for block in iter(lambda: stream.read(1 << 20), b""):

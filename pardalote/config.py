@@ -68,6 +68,11 @@ class Layer:
     name: str
     direction: str
     width_um: float
+    max_width_um: float = None
+
+    @property
+    def widest_um(self):
+        return self.max_width_um or self.width_um
 
 
 @dataclass
@@ -93,6 +98,9 @@ class Policy:
     layers: list = field(default_factory=list)
     budgets: list = field(default_factory=list)
     timing_noise_ns: float = 0.0
+    timing_tns_noise_ns: float = 0.0
+    timing_slew_noise_ns: float = 0.0
+    timing_cap_noise_pf: float = 0.0
 
 
 @dataclass
@@ -301,6 +309,9 @@ def _read_policy(path, table, supply):
     noise = reader.positive("timing_noise_ns", 0.0, zero=True)
     if noise > guard:
         reader.fault("timing_noise_ns", f"is {noise:g} ns, above timing_guard_ns ({guard:g} ns)")
+    tns_noise = reader.positive("timing_tns_noise_ns", 0.0, zero=True)
+    slew_noise = reader.positive("timing_slew_noise_ns", 0.0, zero=True)
+    cap_noise = reader.positive("timing_cap_noise_pf", 0.0, zero=True)
     dont_touch = reader.take("dont_touch", "strings", [])
     keepout = reader.positive("keepout_um", 1.0, zero=True)
     minutes = reader.positive("max_pass_minutes", 30.0)
@@ -315,8 +326,11 @@ def _read_policy(path, table, supply):
         if direction not in DIRECTIONS:
             item.fault("direction", f"must be horizontal or vertical, not {direction!r}")
         width = item.positive("width_um")
+        widest = item.positive("max_width_um", None)
+        if widest is not None and widest < width:
+            item.fault("max_width_um", f"is under width_um ({widest:g} < {width:g})")
         item.done()
-        layers.append(Layer(name, direction, width))
+        layers.append(Layer(name, direction, width, widest))
     if not layers:
         raise InputError(path, "policy.layer is empty")
 
@@ -341,7 +355,8 @@ def _read_policy(path, table, supply):
     if not budgets:
         raise InputError(path, "policy.budget is empty")
     reader.done()
-    return Policy(target_mv, target_share, guard, dont_touch, keepout, minutes, layers, budgets, noise)
+    return Policy(target_mv, target_share, guard, dont_touch, keepout, minutes, layers, budgets, noise,
+                  timing_tns_noise_ns=tns_noise, timing_slew_noise_ns=slew_noise, timing_cap_noise_pf=cap_noise)
 
 
 def load(path, derived=True):

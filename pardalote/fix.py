@@ -61,6 +61,24 @@ def failed_paths(guard):
     return rows
 
 
+def learned_rows(rows, clock_nets):
+    """Failing paths as the selection should learn them: the losing side of
+    each, and every clock net of its launch and capture paths.
+
+    A clock net of a failing path reaches far beyond it. Load there moves the
+    hold of the same endpoint, the paths launched from it, and port budgets
+    set from the mean clock arrival, so the rework keeps clear of it too."""
+    found = []
+    for check, endpoint, slack, data, capture in rows:
+        nets = losing_side(check, data, capture) | set(capture) | {net for net in data if net in clock_nets}
+        # avoid() learns the losing side alone, so every net goes on that side
+        if check == "setup":
+            found.append((check, endpoint, slack, sorted(nets), []))
+        else:
+            found.append((check, endpoint, slack, [], sorted(nets)))
+    return found
+
+
 def narrow(guard, selector, offenders, rows):
     """The offenders whose estimated load lies on the side of a failing path
     that loses slack, or all of them when none does.
@@ -96,6 +114,7 @@ def main(args):
     try:
         with steps("check"):
             config = config_module.load(args.config)
+            odb_sha256 = changes.sha256(config.block.odb, cached=False)
             work = out / "work"
             shutil.rmtree(work / "dump", ignore_errors=True)
             check.run(config, keep=work / "dump")
@@ -103,7 +122,7 @@ def main(args):
         design = prepare(config, work, steps, log_line, dumped=True)
 
         with steps("timing start"):
-            guard = timing.Guard(config, design.dump, work / "timing")
+            guard = timing.Guard(config, design.dump, work / "timing", odb_sha256=odb_sha256)
 
         with steps("tracks"):
             tracks = TrackMaps(design.tech, design.dump, config, protected_nets(config, design.dump, guard))
@@ -122,7 +141,7 @@ def main(args):
             rounds += 1
             with steps("apply"):
                 listing = work / f"changes-{rounds}.json"
-                changes.write(listing, config, design.dump, selector.taken)
+                changes.write(listing, config, design.dump, selector.taken, {"odb": odb_sha256})
                 odb = work / f"result-{rounds}.odb"
                 changes.apply(listing, config.block.odb, odb)
             with steps("timing check"):
@@ -148,7 +167,7 @@ def main(args):
                 log_line(f"timing round {rounds}: {len(narrowed)} of the {len(offenders)} candidates named "
                          f"load the losing side of a failing path")
                 offenders = narrowed
-            learned = selector.avoid(rows)
+            learned = selector.avoid(learned_rows(rows, guard.clock_nets))
             if learned:
                 log_line(f"timing round {rounds}: {learned} nets on failing paths are kept clear from now on")
             rework = rounds <= REWORK_ROUNDS
@@ -166,7 +185,7 @@ def main(args):
             selector.finish()
 
         with steps("write"):
-            changes.write(out / "changes.json", config, design.dump, selector.taken)
+            changes.write(out / "changes.json", config, design.dump, selector.taken, {"odb": odb_sha256})
             shutil.copyfile(odb, out / "result.odb")
 
         elapsed = time.monotonic() - started

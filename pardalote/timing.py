@@ -17,7 +17,7 @@ from pathlib import Path
 
 import numpy as np
 
-from . import lef
+from . import changes, lef
 from .errors import InputError
 from .shapes import Wire
 
@@ -435,14 +435,29 @@ class Drives:
 
 # Floors and charging
 
-def floors(slack, guard, noise=0.0):
+def floors(slack, guard, noise=0.0, band=math.inf):
     """Floor of each endpoint: the lower of its start slack and the guard above
-    max(0, WNS), less the noise allowance."""
+    max(0, WNS), less the noise allowance. The endpoints below zero share the
+    TNS band, and an endpoint at or above zero never gets a floor below it."""
     slack = np.asarray(slack, dtype=float)
-    finite = slack[np.isfinite(slack)]
-    wns = float(finite.min()) if finite.size else 0.0
-    floor = np.minimum(slack, guard + max(0.0, wns)) - noise
-    return np.where(np.isfinite(slack), floor, -np.inf)
+    finite = np.isfinite(slack)
+    wns = float(slack[finite].min()) if finite.any() else 0.0
+    floor = np.minimum(slack, guard + max(0.0, wns))
+    failing = finite & (slack < 0)
+    count = int(failing.sum())
+    share = noise
+    if count:
+        # The check forgives each endpoint its tolerance as well, so that comes
+        # out of the share to keep the view's TNS inside the band.
+        share = min(noise, max(band / count - TOLERANCE_NS, 0.0))
+    floor = np.where(failing, floor - share, np.maximum(floor - noise, 0.0))
+    return np.where(finite, floor, -np.inf)
+
+
+def limit_floor(start_margin, allowance):
+    """Lowest slew or capacitance margin a net may reach: zero, or its start
+    margin less the allowance for a net already past its limit."""
+    return start_margin - allowance if start_margin < 0 else 0.0
 
 
 def net_delay(sensitivity, added_pf):
@@ -456,6 +471,8 @@ class NetTiming:
     transition: float           # ns/pF
     slew_margin: float = math.inf
     cap_margin: float = math.inf
+    slew_floor: float = 0.0     # lowest margin allowed, below zero only past the limit at the start
+    cap_floor: float = 0.0
 
 
 @dataclass
@@ -487,6 +504,12 @@ class View:
 
     def freeze(self):
         self.nets = {net: np.array(sorted(indices), dtype=np.int64) for net, indices in self.nets.items()}
+
+
+def _limit_words(floor, what):
+    if floor < 0:
+        return f"of the noise allowance past its {what} limit"
+    return f"below its {what} limit"
 
 
 def _listing(what, names, most=5):
@@ -521,12 +544,14 @@ class Ledger:
                 if cap <= 0:
                     continue
                 total = self.added[corner][net] + cap
-                if total > timing.cap_margin or timing.cap_margin < 0:
+                room = timing.cap_margin - timing.cap_floor
+                if total > room:
                     return False, (f"net {net} at {corner}: {total * 1e3:.2f} fF added against "
-                                   f"{timing.cap_margin * 1e3:.2f} fF left below its capacitance limit")
-                if timing.transition * total > timing.slew_margin or timing.slew_margin < 0:
+                                   f"{room * 1e3:.2f} fF left {_limit_words(timing.cap_floor, 'capacitance')}")
+                room = timing.slew_margin - timing.slew_floor
+                if timing.transition * total > room or room < 0:
                     return False, (f"net {net} at {corner}: slew would rise {timing.transition * total * 1e3:.1f} ps "
-                                   f"against {timing.slew_margin * 1e3:.1f} ps left below its limit")
+                                   f"against {room * 1e3:.1f} ps left {_limit_words(timing.slew_floor, 'slew')}")
                 # Paths beyond the horizon are not tracked, so no single net may
                 # take more delay than the horizon between two retimes.
                 if net_delay(timing.delay, total) > HORIZON_NS:
@@ -875,6 +900,24 @@ class Parasitics:
 
 # The guard
 
+def timer_copy(odb, folder, expected=None):
+    """A copy of the database for OpenRCX and the timer, and its hash, which
+    must be the input's hash taken when the pass began (expected)."""
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    copy = folder / "block.odb"
+    shutil.copyfile(odb, copy)
+    found = changes.sha256(copy, cached=False)
+    if expected is not None and found != expected:
+        now = changes.sha256(odb, cached=False)
+        if now != expected:
+            raise InputError(odb, f"changed during the pass (hash {expected[:12]} when the pass began, "
+                                  f"{now[:12]} when the timer read it)")
+        raise RuntimeError(f"the timer's copy {copy} has hash {found[:12]}, "
+                           f"not the input's {expected[:12]}")
+    return copy, found
+
+
 def _plain(name):
     """A net name as the timer spells it: the database escapes brackets that are not bus bits."""
     return name.replace("\\", "")
@@ -891,7 +934,7 @@ def _project_root(path):
 class Guard:
     """Start views, floors, admission of candidates and the check after OpenRCX."""
 
-    def __init__(self, config, dump, folder, log=None):
+    def __init__(self, config, dump, folder, log=None, odb_sha256=None):
         self.config = config
         self.dump = dump
         self.folder = Path(folder).resolve()
@@ -899,22 +942,29 @@ class Guard:
         self.log = log or (lambda text: print(f"timing: {text}", file=sys.stderr))
         self.guard = float(config.policy.timing_guard_ns)
         self.noise = float(getattr(config.policy, "timing_noise_ns", 0.0))
+        self.tns_noise = float(getattr(config.policy, "timing_tns_noise_ns", 0.0))
+        self.slew_noise = float(getattr(config.policy, "timing_slew_noise_ns", 0.0))
+        self.cap_noise = float(getattr(config.policy, "timing_cap_noise_pf", 0.0))
         self.seconds = {}
         self.rounds = 0
         self.result = None
         self._check_inputs()
 
-        self.spef, self.seconds["start extraction"] = extract(config, config.block.odb, self.folder / "start")
+        # OpenRCX and the sessions read a private copy, hashed before they read
+        # it, so a database rebuilt during the pass cannot slip in.
+        odb, self.odb_sha256 = timer_copy(config.block.odb, self.folder / "start", odb_sha256)
+        self.spef, self.seconds["start extraction"] = extract(config, odb, self.folder / "start")
         first = Parasitics(next(iter(self.spef.values())))
         self.parasitics = {corner: Parasitics(path, first) for corner, path in self.spef.items()}
 
         started = time.monotonic()
-        self.sessions = self._open(config.block.odb, self.spef, "start")
+        self.sessions = self._open(odb, self.spef, "start")
         try:
             self.start = self._views(self.sessions, self.folder / "start", first=True)
         except Exception:
             self.close()
             raise
+        odb.unlink()
         self.seconds["start views"] = time.monotonic() - started
         self.clock_nets = set().union(*(table["clock_nets"] for table in self.start.values()))
         self.clock_nets |= {_plain(name) for name, info in (getattr(dump, "nets", None) or {}).items()
@@ -925,8 +975,10 @@ class Guard:
         for (mode, corner), table in self.start.items():
             for check in ("setup", "hold"):
                 names, slack = table["endpoints"][0], table[check]
-                self.floors[(mode, corner, check)] = (names, slack, floors(slack, self.guard, self.noise))
+                self.floors[(mode, corner, check)] = (names, slack, floors(slack, self.guard, self.noise,
+                                                                          self.tns_noise))
         self._write_floors()
+        self.limit_floors = self._limit_floors()
 
         self.drives = {corner: Drives(self.config.corners[corner].liberty) for corner in config.corners}
         self.ledger = self._ledger(self.start)
@@ -1042,11 +1094,24 @@ class Guard:
                     if math.isfinite(value):
                         file.write(f"{mode}\t{corner}\t{check}\t{name}\t{value:.6f}\t{low:.6f}\n")
 
+    def _limit_floors(self):
+        """Slew and capacitance floors by corner and net, for the nets past a limit at the start."""
+        found = {corner: {} for corner in self.config.corners}
+        for (mode, corner), table in self.start.items():
+            for name, row in table["nets"].items():
+                cap, slew = found[corner].get(name, (0.0, 0.0))
+                cap = min(cap, limit_floor(row[4], self.cap_noise))
+                slew = min(slew, limit_floor(row[6], self.slew_noise))
+                if cap < 0 or slew < 0:
+                    found[corner][name] = (cap, slew)
+        return found
+
     def _ledger(self, tables):
         nets = {}
         for corner in self.config.corners:
             drives = self.drives[corner]
             fallback = drives.worst()
+            past = self.limit_floors.get(corner, {})
             merged = {}
             for (mode, view_corner), table in tables.items():
                 if view_corner != corner:
@@ -1057,11 +1122,13 @@ class Guard:
                     else:
                         slopes = drives.slopes(cell, port, load if math.isfinite(load) else 0.0) or fallback
                     delay = DELAY_SCALE * (slopes[0] + SLEW_WEIGHT * slopes[1])
-                    entry = NetTiming(delay, slopes[1], slew_margin, load_margin)
+                    cap_floor, slew_floor = past.get(name, (0.0, 0.0))
+                    entry = NetTiming(delay, slopes[1], slew_margin, load_margin, slew_floor, cap_floor)
                     if name in merged:
                         old = merged[name]
                         entry = NetTiming(max(old.delay, delay), max(old.transition, slopes[1]),
-                                          min(old.slew_margin, slew_margin), min(old.cap_margin, load_margin))
+                                          min(old.slew_margin, slew_margin), min(old.cap_margin, load_margin),
+                                          slew_floor, cap_floor)
                     merged[name] = entry
             nets[corner] = merged
 
@@ -1218,8 +1285,9 @@ class Guard:
                 before = start.get(name)
                 if before is None:
                     continue
-                for position, what in ((4, "capacitance"), (6, "slew")):
-                    limit = min(0.0, before[position])
+                for position, what, allowance in ((4, "capacitance", self.cap_noise),
+                                                  (6, "slew", self.slew_noise)):
+                    limit = limit_floor(before[position], allowance)
                     if row[position] < limit - TOLERANCE_NS:
                         nets.append((key, name, what))
         return failing, nets

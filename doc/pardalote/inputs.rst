@@ -58,6 +58,9 @@ Key                                Type        Default   Rule
 ``policy.target_share``            number      none      above 0 and at most 1
 ``policy.timing_guard_ns``         number      0.010     0 or more
 ``policy.timing_noise_ns``         number      0         0 or more, at most the guard
+``policy.timing_tns_noise_ns``     number      0         0 or more, TNS band shared by failing endpoints
+``policy.timing_slew_noise_ns``    number      0         0 or more, for nets past their slew limit
+``policy.timing_cap_noise_pf``     number      0         0 or more, for nets past their capacitance limit
 ``policy.dont_touch``              strings     ``[]``    net names, ``*`` and ``?`` allowed
 ``policy.keepout_um``              number      1.0       0 or more
 ``policy.max_pass_minutes``        number      30        above 0

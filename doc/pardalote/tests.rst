@@ -33,7 +33,7 @@ Inputs
 ==================================  =========================================  ========================================
 Test                                Pins                                       Source
 ==================================  =========================================  ========================================
-``test_config_fault_refused``       70 faults in the configuration, one at a   Inputs, "Block configuration" and
+``test_config_fault_refused``       74 faults in the configuration, one at a   Inputs, "Block configuration" and
                                     time: unknown keys, wrong types, booleans  "Errors and exit status"
                                     as numbers, missing keys, supply nets,
                                     ranges, both or neither target, budgets
@@ -51,6 +51,9 @@ Test                                Pins                                       S
 ``test_budget_*``                   first match, per net, case-sensitive       Inputs, "Block configuration"
 ``test_hash_*``                     the settings hash ignores comments,        Inputs, "Block configuration"
                                     order, spelling and written-out defaults
+``test_noise_bands_*``              the TNS, slew and capacitance noise bands  Inputs, "Block configuration"
+                                    are read, and a negative or non-number
+                                    value is refused with its key named
 ``test_policy_layer_against_lef``   a layer the LEF lacks, a cut layer, a      Inputs, "Checks against the database"
                                     wrong direction
 ``test_empty_*``,                   empty SDC and Liberty, a broken LEF        Inputs, "Checks against the database"
@@ -178,6 +181,10 @@ Test                                Pins                                       S
                                     land on it, releases and uncharges all     design review D9
                                     three, solves again and leaves the hot
                                     spot with the removal reason
+``test_*clock_nets*``               after a failed check the selection learns  Hot spots and selection, "The fix
+                                    every clock net of a failing path besides  pass"
+                                    its losing side, and no data net of a
+                                    hold path
 ``test_r2_removal_until_clean``     with the real guard reporting one more     Hot spots and selection, "The fix
                                     offender in each of the first four         pass"; design review R2
                                     rounds, fix goes on past the third round   (``needs_build``)
@@ -201,7 +208,21 @@ Test                                Pins                                       S
                                     passing and failing views
 ``test_floors_noise_*``,            the noise allowance below every floor,     Timing guard, "Floors"; design
 ``test_noise_*``                    spent once along a path, never a floor     review R3
-                                    for an unconstrained endpoint
+                                    for an unconstrained endpoint, and never
+                                    below zero for a passing one
+``test_band_*``                     the failing endpoints of a view share the  Timing guard, "Floors"; design
+                                    TNS band less 2 fs each (0.064 ps each     review R3
+                                    for the memory controller's 124), and a
+                                    candidate past the band is refused
+``test_limit_floor``,               a net past a limit at the start takes at   Timing guard, "Nets past a limit";
+``test_past_*``,                    most its allowance in admission and in     design review D8
+``test_guard_floors_past_nets``,    the check, and any other net none past
+``test_check_past_nets``            its limit
+``test_timer_copy*``,               the timer reads a copy hashed as the       Timing guard, "Views"
+``test_start_rebuilt_during_pass``  input was when the pass began; a changed   (``needs_build`` for the last)
+                                    input is bad input, named, with status 2
+                                    and nothing written, and a bad copy an
+                                    internal error
 ``test_d1_*``                       six 5 ps nets on one path are refused      Timing guard, "Test cases"; design
                                     together, and one at a time at the third   review D1
 ``test_d7_*``                       a strap over a clock net is refused for    Timing guard, "Test cases"; design
@@ -296,6 +317,23 @@ test_fix.py         drop after the pass compared with the drop before    1 faile
 test_changes.py     the Metal9 wire of a refused list made TopMetal1     1 failed (0 before)
 test_padplan.py     the outline test's plan left as the block's own      1 failed (0 before)
 test_fix.py         the clock cut to 1.5 ns after the start views        1 failed (0 before)
+==================  ==================================================  ================================
+
+The checks of the TNS band, of nets past a limit, of the timer's copy and
+of the learned clock nets were also run with the code broken instead of the
+test:
+
+==================  ==================================================  ================================
+File                Change in the code                                  Result
+==================  ==================================================  ================================
+test_timing.py      the check's 2 fs kept in each share of the band      2 failed (0 before)
+test_timing.py      the band ignored, the full allowance for each        4 failed (0 before)
+test_timing.py      a passing endpoint's floor allowed below zero        1 failed (0 before)
+test_timing.py      the check holding a past net to its start margin     4 failed (0 before)
+test_timing.py      admission ignoring a net's capacitance floor         1 failed (0 before)
+test_timing.py      the hash of the timer's copy left unchecked          2 failed (0 before)
+test_fix.py         the path's clock nets left out of what is learned    2 failed (0 before)
+test_config.py      a negative ``timing_tns_noise_ns`` accepted          2 failed (0 before)
 ==================  ==================================================  ================================
 
 The ``needs_build`` tests were also run on a scratch copy whose built block

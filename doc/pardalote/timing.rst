@@ -48,6 +48,17 @@ removal and clock gating checks are on. A clock latency that the SDC sets on
 a pin is dropped, as sign-off drops it, since it is a target for the tree
 builder and would make the clock ideal from that pin on.
 
+The guard never reads the block's database in place. It copies it into
+``WORK/timing/start/`` and hashes the copy before OpenRCX or a session
+reads it. The fix pass hashes the input when it begins, and the two must
+match. If they do not and the input itself has changed, a start rebuilt
+during the pass would mix two databases, so the pass stops as on bad input,
+with a line that names the database and both hashes. If the input is
+unchanged and only the copy differs, the pass stops with an internal error.
+The copy is deleted once the sessions have loaded it. Every change list of
+the pass carries the hash taken at its start, so the replay refuses a
+changed input as well.
+
 Sign-off times with a 5% derate, early and late, on cell and net delays. We
 do not add it ourselves. The session writes the constraints back with
 ``write_sdc``, and the guard checks that the SDC derates the whole design by
@@ -60,16 +71,16 @@ SDC, for example::
 
 Each session writes these files into ``WORK/timing/start/MODE_CORNER/``:
 
-==================  ==========================================================
-File                Content
-==================  ==========================================================
-``constraints.sdc`` the constraints as the timer holds them
-``endpoints.tsv``   every endpoint with its setup and hold slack (ns)
-``nets.tsv``        every driven net: driver pin, cell and port, load (pF),
-                    capacitance margin (pF), worst slew and slew margin (ns)
-``clock_nets.txt``  every net of the clock network in this mode
-``paths.tsv``       the tracked paths (see Admission)
-==================  ==========================================================
+===================  ==========================================================
+File                 Content
+===================  ==========================================================
+``constraints.sdc``  the constraints as the timer holds them
+``endpoints.tsv``    every endpoint with its setup and hold slack (ns)
+``nets.tsv``         every driven net: driver pin, cell and port, load (pF),
+                     capacitance margin (pF), worst slew and slew margin (ns)
+``clock_nets.txt``   every net of the clock network in this mode
+``paths.tsv``        the tracked paths (see Admission)
+===================  ==========================================================
 
 The margins come from the timer's own limit report, so Liberty's limits and
 the SDC's ``set_max_transition`` and ``set_max_capacitance`` are combined
@@ -103,9 +114,9 @@ two starts differ like this, from
 View          WNS, own (ns)   WNS, flow (ns)  TNS, own (ns)    TNS, flow (ns)
 ============  ==============  ==============  ===============  ===============
 func/slow     -0.7365         -0.6690         -22.2546         -19.9969
-func/fast     1.0553          1.0299          0               0
+func/fast     1.0553          1.0299          0                0
 bypass/slow   -0.2035         -0.1513         -3.9642          -2.3677
-bypass/fast   1.7153          1.6899          0               0
+bypass/fast   1.7153          1.6899          0                0
 ============  ==============  ==============  ===============  ===============
 
 Floors
@@ -132,9 +143,58 @@ femtoseconds. On the full memory controller's provisional start, with about
 380 endpoints failing at the slow corner, every long strap moved about 100
 of them by 4 to 13 fs, and with no allowance the check loop removed all but
 a few short straps. The block configuration sets the allowance no higher
-than the noise band measured by an unedited ECO round on its start, and
-low enough that the failing endpoints together cannot move the view's TNS
-past that round's TNS band (allowance times failing endpoints).
+than the WNS band measured by an unedited ECO round on its start.
+
+Given to every failing endpoint in full, the allowance would let a view's
+TNS move by the allowance times the number of failing endpoints. So the
+endpoints whose start slack is below zero share the TNS band of the same
+round (``policy.timing_tns_noise_ns``). In a view with N of them, each
+gets::
+
+   allowance = min(noise, band / N - 2 fs)
+
+The 2 fs is the tolerance of the check loop (below), which every endpoint
+may spend as well, so the view's TNS cannot move by more than the band. An
+endpoint whose start slack is zero or more keeps the rule above, except
+that its floor never goes below zero, so it can never add to TNS.
+
+On the full memory controller 124 setup endpoints fail in func at the slow
+corner and 106 in bypass (start record). The 0.2 ps allowance alone would
+let func move by 124 × 0.2 = 24.8 ps of TNS, three times the 8.2 ps band of
+the unedited round. With the band each failing endpoint may lose 0.064 ps
+in func (8.2 / 124 ps, less 2 fs) and 0.075 ps in bypass (8.2 / 106 ps,
+less 2 fs). The band is zero by default, which holds a failing endpoint to
+its start slack. The reduced block's start passes every view, so the band
+would change nothing there and its configuration leaves it out.
+
+Nets past a limit
+-----------------
+
+A start can already break slew and capacitance limits. The full memory
+controller's does at the slow corner on 9 SRAM inputs (slew) and on 46
+nets, 45 of them SRAM data outputs (capacitance). When such nets could take
+no added load at all, 14 of the 20 refusals that the full-size pass logged
+for VDD were for them (fix record). The unedited rerun moves them too, so a
+net past a limit at the start may go further past it by a noise allowance,
+and every other net must stay within its limit::
+
+   margin floor = start margin - allowance   (start margin below zero)
+   margin floor = 0                          (otherwise)
+
+The allowance is ``policy.timing_slew_noise_ns`` for slew and
+``policy.timing_cap_noise_pf`` for capacitance, and both default to zero.
+Admission refuses a candidate whose added slew or capacitance at either
+corner, with what earlier candidates added, would take the net's margin
+below its floor, and the check loop compares each net's margin in every
+view with the same floor.
+
+On the full memory controller the unedited round raised the capacitance of
+a net past its limit by at most 1.25 aF and its slew by at most 5 fs (noise
+record), so the block sets ``timing_cap_noise_pf = 0.00000125`` and
+``timing_slew_noise_ns = 0.000005``. A strap beside such a net adds
+femtofarads, a thousand times more, so on this start the rule refuses about
+what the blanket refusal did. It has not been run at full size. The reduced
+block's start breaks no limit, so its configuration leaves both keys out.
 
 Coupling model
 --------------
@@ -239,7 +299,8 @@ signal net near its shapes and refuses it if any of the following holds.
    is among them, on any layer.
 2. A touched net would pass its capacitance limit, or its slew limit by the
    added slew, at either corner, counting what earlier candidates added. A
-   net that already breaks a limit takes nothing.
+   net that already breaks a limit at the start may go no further past it
+   than its allowance (see Nets past a limit).
 3. A touched net would take more added delay than the horizon (below).
 4. Any endpoint that a touched net reaches would fall below its floor in
    any view, counting the charges of every candidate committed so far.
@@ -287,7 +348,7 @@ Check loop
 ``extract.tcl`` exactly as the start was extracted, opens four fresh
 sessions on it and writes every view. Every endpoint is compared with its
 floor (to within 2 fs, twice the timer's print resolution), and every net's
-capacitance and slew slack with the lower of zero and its start slack. For
+capacitance and slew slack with its margin floor. For
 each endpoint below its floor the session reports up to eight paths to it
 that are below the floor, with the nets of their data, launch clock and
 capture clock. A
@@ -300,7 +361,11 @@ clock network, far from the path. On memctl_small that was the only cause
 seen: a path from the input ``host_valid`` lost 12 fs. If no candidate loads
 a clock net either, every candidate is returned and the log says so, because
 the tool must never write a result with an endpoint below its floor. The
-endpoints and nets below are written to ``WORK/timing/verify-N/below.tsv``.
+endpoints and nets below are written to ``WORK/timing/verify-N/below.tsv``,
+and the failing paths to ``failing.tsv`` in each view's folder. The fix
+pass keeps the selection clear of the losing side of each path and of every
+clock net on it from then on (hot spots and selection document, section
+"The fix pass").
 
 ``summary()`` gives, for each mode and corner, WNS, TNS, worst hold and hold
 TNS of the start and of the last verified result (``start_wns``,

@@ -70,6 +70,9 @@ CONFIG_FAULTS = {
     "timing noise negative": ("timing_guard_ns = 0.010", "timing_guard_ns = 0.010\ntiming_noise_ns = -0.0005"),
     "timing noise above the guard": ("timing_guard_ns = 0.010", "timing_guard_ns = 0.010\ntiming_noise_ns = 0.011"),
     "timing noise is a string": ("timing_guard_ns = 0.010", 'timing_guard_ns = 0.010\ntiming_noise_ns = "0.0005"'),
+    "tns noise negative": ("timing_guard_ns = 0.010", "timing_guard_ns = 0.010\ntiming_tns_noise_ns = -0.0082"),
+    "slew noise negative": ("timing_guard_ns = 0.010", "timing_guard_ns = 0.010\ntiming_slew_noise_ns = -1e-6"),
+    "cap noise is a boolean": ("timing_guard_ns = 0.010", "timing_guard_ns = 0.010\ntiming_cap_noise_pf = true"),
     "dont touch is a string": ('dont_touch = ["scan_*"]', 'dont_touch = "scan_*"'),
     "keepout negative": ("keepout_um = 1.0", "keepout_um = -1.0"),
     "pass minutes zero": ("max_pass_minutes = 30", "max_pass_minutes = 0"),
@@ -208,6 +211,9 @@ def test_defaults(config_folder):
     assert config.pads.feed_step_um == pytest.approx(5.0)
     assert config.policy.timing_guard_ns == pytest.approx(0.010)
     assert config.policy.timing_noise_ns == 0
+    assert config.policy.timing_tns_noise_ns == 0
+    assert config.policy.timing_slew_noise_ns == 0
+    assert config.policy.timing_cap_noise_pf == 0
     assert config.policy.keepout_um == pytest.approx(1.0)
     assert config.policy.max_pass_minutes == pytest.approx(30)
     assert list(config.policy.dont_touch) == []
@@ -237,6 +243,27 @@ def test_lefs_default_empty(config_folder):
 ])
 def test_edge_values_accepted(config_folder, old, new):
     config_module.load(config_folder.replace(old, new))
+
+
+@pytest.mark.parametrize("key, value", [
+    ("timing_tns_noise_ns", "-0.0082"),
+    ("timing_slew_noise_ns", "-0.000005"),
+    ("timing_cap_noise_pf", "-0.00000125"),
+    ("timing_cap_noise_pf", '"0.00000125"'),
+])
+def test_noise_bands_named(config_folder, key, value):
+    path = config_folder.replace("timing_guard_ns = 0.010", f"timing_guard_ns = 0.010\n{key} = {value}")
+    assert_refused(run_pardalote("check", path), path, key)
+
+
+def test_noise_bands_read(config_folder):
+    path = config_folder.replace("timing_guard_ns = 0.010",
+                                 "timing_guard_ns = 0.010\ntiming_tns_noise_ns = 0.0082\n"
+                                 "timing_slew_noise_ns = 5e-6\ntiming_cap_noise_pf = 1.25e-6")
+    policy = config_module.load(path).policy
+    assert policy.timing_tns_noise_ns == pytest.approx(0.0082, abs=1e-12)
+    assert policy.timing_slew_noise_ns == pytest.approx(5e-6, abs=1e-15)
+    assert policy.timing_cap_noise_pf == pytest.approx(1.25e-6, abs=1e-15)
 
 
 def test_timing_noise_read(config_folder):
@@ -308,6 +335,14 @@ def test_hash_follows_noise(config_folder):
     config_folder.replace("timing_guard_ns = 0.010", "timing_guard_ns = 0.010\ntiming_noise_ns = 0")
     assert config_module.load(config_folder.path).sha256 == first
     config_folder.replace("timing_noise_ns = 0", "timing_noise_ns = 0.0005")
+    assert config_module.load(config_folder.path).sha256 != first
+
+
+def test_hash_follows_tns_noise(config_folder):
+    first = config_module.load(config_folder.path).sha256
+    config_folder.replace("timing_guard_ns = 0.010", "timing_guard_ns = 0.010\ntiming_tns_noise_ns = 0")
+    assert config_module.load(config_folder.path).sha256 == first
+    config_folder.replace("timing_tns_noise_ns = 0", "timing_tns_noise_ns = 0.0082")
     assert config_module.load(config_folder.path).sha256 != first
 
 

@@ -1,14 +1,57 @@
 import json
+import shutil
 from argparse import Namespace
 
 import pytest
 
 from conftest import assert_refused, assert_refused_late, built, built_config, relocated_config, run_pardalote
 from pardalote import fix, timing
+from pardalote.select import Selector
 
 
 def change_list(folder):
     return json.loads((folder / "changes.json").read_text())
+
+
+# Nets learned after a failed check
+# A setup path launched through clk_root and clk_a and captured through
+# clk_root and clk_b, with data nets d1 and d2. The selection learns the
+# losing side of a row, which leaves out every clock net that the path
+# shares with its capture clock and the whole capture clock of a setup path.
+# The rework must keep clear of all the clock nets as well.
+
+class Learner:
+    def __init__(self):
+        self.avoided = {}
+        self._avoid_index = None
+
+    def avoid(self, rows):
+        return Selector.avoid(self, rows)
+
+
+CLOCKS = {"clk_root", "clk_a", "clk_b"}
+SETUP = ("setup", "r2/D", -0.0012, ["clk_root", "clk_a", "d1", "d2"], ["clk_root", "clk_b"])
+HOLD = ("hold", "r3/D", 0.0043, ["clk_root", "clk_a", "d3"], ["clk_root", "clk_b"])
+
+
+def test_plain_rows_miss_clock_nets():
+    learner = Learner()
+    learner.avoid([SETUP, HOLD])
+    assert set(learner.avoided) == {"clk_a", "d1", "d2", "clk_b"}
+
+
+def test_clock_nets_learned():
+    learner = Learner()
+    assert learner.avoid(fix.learned_rows([SETUP], CLOCKS)) == 5
+    assert set(learner.avoided) == {"clk_root", "clk_a", "clk_b", "d1", "d2"}
+    assert learner.avoided["clk_b"].startswith("r2/D (setup")
+
+
+def test_clock_nets_learned_for_hold():
+    # Hold loses nothing on its data nets, so d3 stays free.
+    learner = Learner()
+    learner.avoid(fix.learned_rows([HOLD], CLOCKS))
+    assert set(learner.avoided) == {"clk_root", "clk_a", "clk_b"}
 
 
 # Removal after the third timing round (R2)
@@ -123,6 +166,33 @@ def test_sdc_without_derate_refused(tmp_path):
 
     # check reads every input, so it refuses the same configuration.
     assert_refused(run_pardalote("check", copy), stripped, "derate")
+
+
+# A start rebuilt during the pass
+# The database is changed after the pass took its hash and before the guard
+# reads it. The guard's copy no longer matches, so the pass stops on bad
+# input and writes nothing.
+
+class RebuiltStart(timing.Guard):
+    def __init__(self, config, *args, **kwargs):
+        with open(config.block.odb, "ab") as stream:
+            stream.write(b"\0")
+        super().__init__(config, *args, **kwargs)
+
+
+@pytest.mark.needs_build
+def test_start_rebuilt_during_pass(tmp_path, monkeypatch, capsys):
+    config = built_config("memctl_small")
+    odb = tmp_path / "6_final.odb"
+    shutil.copyfile(built("memctl_small"), odb)
+    copy = relocated_config(config, tmp_path, odb=odb)
+    monkeypatch.setattr(timing, "Guard", RebuiltStart)
+    out = tmp_path / "fix"
+
+    assert fix.main(Namespace(config=str(copy), out=str(out))) == 2
+    line = capsys.readouterr().err.splitlines()[-1]
+    assert line.startswith(f"pardalote: {odb}: changed during the pass"), line
+    assert not out.exists()
 
 
 # The check on the unchanged start

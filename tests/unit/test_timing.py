@@ -1,4 +1,5 @@
 import math
+from pathlib import Path
 
 import numpy as np
 import pytest
@@ -77,6 +78,75 @@ def test_floors_noise_unconstrained():
     floor = timing.floors([math.inf, 15 * PS, 35 * PS], 10 * PS, 0.5 * PS)
     assert not math.isfinite(floor[0])
     assert floor[1:] == pytest.approx([14.5 * PS, 24.5 * PS], abs=1e-9)
+
+
+def test_floors_noise_never_below_zero():
+    # An endpoint at +0.3 ps passes, so its floor stops at zero and it never adds to TNS.
+    floor = timing.floors([-20 * PS, 0.3 * PS, 0.0, 40 * PS], 10 * PS, 0.5 * PS)
+    assert floor == pytest.approx([-20.5 * PS, 0.0, 0.0, 9.5 * PS], abs=1e-9)
+
+
+# TNS band
+# The endpoints below zero in a view share the band, less the check's 2 fs
+# tolerance each. On the full memory controller 124 endpoints fail in
+# func/slow, so an 8.2 ps band gives each 8.2 / 124 - 0.002 = 0.0641 ps,
+# below the 0.2 ps allowance.
+
+TOLERANCE = timing.TOLERANCE_NS
+
+
+def test_band_memctl():
+    slack = np.concatenate([np.linspace(-1695 * PS, -1 * PS, 124), np.linspace(1 * PS, 900 * PS, 376)])
+    floor = timing.floors(slack, 10 * PS, 0.2 * PS, 8.2 * PS)
+    share = 8.2 * PS / 124 - TOLERANCE
+    assert share == pytest.approx(0.0641 * PS, abs=1e-7)
+    assert floor[:124] == pytest.approx(slack[:124] - share, abs=1e-12)
+    assert floor[124:].min() >= 0
+    # Each endpoint may also sit 2 fs under its floor in the check.
+    assert np.sum(slack[:124] - (floor[:124] - TOLERANCE)) == pytest.approx(8.2 * PS, abs=1e-9)
+
+
+def test_band_above_allowance():
+    # Five failing endpoints would get 1.64 ps each, so the 0.2 ps allowance governs.
+    floor = timing.floors([-5 * PS] * 5 + [30 * PS], 10 * PS, 0.2 * PS, 8.2 * PS)
+    assert floor == pytest.approx([-5.2 * PS] * 5 + [9.8 * PS], abs=1e-9)
+
+
+def test_band_zero():
+    # With no band a failing endpoint keeps its start slack, and passing ones still get the allowance.
+    floor = timing.floors([-20 * PS, -5 * PS, 3 * PS, 40 * PS], 10 * PS, 0.5 * PS, 0.0)
+    assert floor == pytest.approx([-20 * PS, -5 * PS, 2.5 * PS, 9.5 * PS], abs=1e-9)
+
+
+def test_band_per_view():
+    # The share follows the count of failing endpoints in the view itself.
+    two = timing.floors([-5 * PS, -5 * PS, 40 * PS], 10 * PS, 0.5 * PS, 0.4 * PS)
+    four = timing.floors([-5 * PS] * 4 + [40 * PS], 10 * PS, 0.5 * PS, 0.4 * PS)
+    assert two[0] == pytest.approx(-5 * PS - (0.2 * PS - TOLERANCE), abs=1e-12)
+    assert four[0] == pytest.approx(-5 * PS - (0.1 * PS - TOLERANCE), abs=1e-12)
+
+
+def band_ledger():
+    # Four failing endpoints on n0 at 5 ns/pF, band 0.4 ps: 0.098 ps each.
+    names = {f"f{k}/D": -5 * PS for k in range(4)}
+    slack = np.array(list(names.values()))
+    setup = timing.View("func", "slow", "setup", list(names), slack,
+                        timing.floors(slack, 10 * PS, 0.5 * PS, 0.4 * PS))
+    for name in names:
+        setup.link(name, ["n0"])
+    setup.freeze()
+    nets = {"slow": {"n0": timing.NetTiming(delay=5.0, transition=0.0)}}
+    return timing.Ledger([setup], nets, scale={"slow": 1.0})
+
+
+def test_band_in_ledger():
+    # 0.019 fF costs 0.095 ps on each endpoint, 0.38 ps in all: admitted.
+    admitted, reason = band_ledger().check({"n0": 0.019 * FF})
+    assert admitted, reason
+    # 0.021 fF costs 0.105 ps each, 0.42 ps in all, past the band though inside the allowance.
+    admitted, reason = band_ledger().check({"n0": 0.021 * FF})
+    assert not admitted
+    assert "func/slow/setup" in reason and "(4 endpoints in all)" in reason
 
 
 # Several nets on one path (D1)
@@ -283,6 +353,102 @@ def test_net_over_limit_takes_nothing():
     assert not ledger.check({"net": 0.001 * FF})[0]
 
 
+# Nets past a limit at the start
+# Such a net may lose no more of its margin than the noise allowance. At
+# scale 1, a net 1 ps past its slew limit with a 0.5 ps allowance and
+# 10 ns/pF of transition slope may take 0.05 fF, and a net 0.1 fF past its
+# capacitance limit with a 0.02 fF allowance may take 0.02 fF.
+
+def past_ledger(**entry):
+    views = [view("func", "slow", "setup", {"e/D": 1.0})]
+    return timing.Ledger(views, {"slow": {"net": timing.NetTiming(0.0, 10.0, **entry)}}, scale={"slow": 1.0})
+
+
+def test_limit_floor():
+    assert timing.limit_floor(-1 * PS, 0.5 * PS) == pytest.approx(-1.5 * PS)
+    assert timing.limit_floor(-1 * PS, 0.0) == pytest.approx(-1 * PS)
+    assert timing.limit_floor(3 * PS, 0.5 * PS) == 0.0
+    assert timing.limit_floor(0.0, 0.5 * PS) == 0.0
+
+
+def test_past_slew_inside_allowance():
+    ledger = past_ledger(slew_margin=-1 * PS, slew_floor=timing.limit_floor(-1 * PS, 0.5 * PS))
+    admitted, reason = ledger.check({"net": 0.04 * FF})
+    assert admitted, reason
+    admitted, reason = ledger.check({"net": 0.06 * FF})
+    assert not admitted
+    assert "noise allowance past its slew limit" in reason
+
+
+def test_past_cap_inside_allowance():
+    ledger = past_ledger(cap_margin=-0.1 * FF, cap_floor=timing.limit_floor(-0.1 * FF, 0.02 * FF))
+    admitted, reason = ledger.check({"net": 0.015 * FF})
+    assert admitted, reason
+    ledger.commit("first", {"net": 0.015 * FF})
+    admitted, reason = ledger.check({"net": 0.01 * FF})
+    assert not admitted
+    assert "noise allowance past its capacitance limit" in reason
+
+
+def test_past_without_allowance_refused():
+    ledger = past_ledger(cap_margin=-0.1 * FF, cap_floor=timing.limit_floor(-0.1 * FF, 0.0))
+    assert not ledger.check({"net": 0.001 * FF})[0]
+
+
+class Slopes:
+    def slopes(self, cell, port, load):
+        return (1.0, 10.0)
+
+    def worst(self):
+        return (1.0, 10.0)
+
+
+def past_guard(cap_noise=0.02 * FF, slew_noise=0.5 * PS):
+    """A guard without sessions, on one view whose nets n_slew and n_cap are past their limits."""
+    guard = object.__new__(timing.Guard)
+    guard.config = type("Config", (), {"corners": {"slow": None}})()
+    guard.drives = {"slow": Slopes()}
+    guard.cap_noise, guard.slew_noise = cap_noise, slew_noise
+    names = ["e/D"]
+    guard.floors = {("func", "slow", check): (names, np.array([1.0]), np.array([0.99]))
+                    for check in ("setup", "hold")}
+    guard.start = {("func", "slow"): past_table(-1 * PS, -0.1 * FF)}
+    guard.limit_floors = guard._limit_floors()
+    return guard
+
+
+def past_table(slew_margin, cap_margin, good=(1 * PS, 1 * FF)):
+    driver = ("u1/Y", "sg13g2_buf_1", "X", 0.01)
+    nets = {"n_slew": driver + (1 * FF, 0.1, slew_margin),
+            "n_cap": driver + (cap_margin, 0.1, 1 * PS),
+            "n_good": driver + (good[1], 0.1, good[0])}
+    return {"endpoints": (["e/D"], np.array([1.0]), np.array([1.0])), "setup": np.array([1.0]),
+            "hold": np.array([1.0]), "nets": nets, "paths": []}
+
+
+def test_guard_floors_past_nets():
+    guard = past_guard()
+    assert guard.limit_floors["slow"] == {"n_slew": (0.0, pytest.approx(-1.5 * PS)),
+                                          "n_cap": (pytest.approx(-0.12 * FF), 0.0)}
+    nets = guard._ledger(guard.start).nets["slow"]
+    assert nets["n_slew"].slew_floor == pytest.approx(-1.5 * PS)
+    assert nets["n_cap"].cap_floor == pytest.approx(-0.12 * FF)
+    assert (nets["n_good"].slew_floor, nets["n_good"].cap_floor) == (0.0, 0.0)
+
+
+@pytest.mark.parametrize("slew, cap, good, flagged", [
+    (-1.4 * PS, -0.11 * FF, (1 * PS, 1 * FF), []),                       # inside both allowances
+    (-1.6 * PS, -0.11 * FF, (1 * PS, 1 * FF), [("n_slew", "slew")]),
+    (-1.4 * PS, -0.13 * FF, (1 * PS, 1 * FF), [("n_cap", "capacitance")]),
+    (-1.4 * PS, -0.11 * FF, (-0.1 * PS, 1 * FF), [("n_good", "slew")]),  # a good net takes no allowance
+])
+def test_check_past_nets(slew, cap, good, flagged):
+    guard = past_guard()
+    failing, nets = guard._compare({("func", "slow"): past_table(slew, cap, good)})
+    assert failing == []
+    assert sorted((name, what) for _, name, what in nets) == sorted(flagged)
+
+
 def test_margins_add_up():
     # Two candidates of 0.5 fF each against a 0.8 fF margin at scale 1.
     views = [view("func", "slow", "setup", {"e/D": 1.0})]
@@ -327,3 +493,41 @@ def test_derates_missing(text, missing):
         timing.check_derates(text, "build/mode/func.sdc")
     assert caught.value.path == "build/mode/func.sdc"
     assert missing in str(caught.value)
+
+
+# The database the timer reads
+# The timer reads a copy whose hash must be the input's at the start of the pass.
+
+def test_timer_copy(tmp_path):
+    from pardalote import changes
+    source = tmp_path / "block.odb"
+    source.write_bytes(b"routed database")
+    expected = changes.sha256(source)
+    copy, found = timing.timer_copy(source, tmp_path / "start", expected)
+    assert found == expected
+    assert copy.read_bytes() == b"routed database"
+
+
+def test_timer_copy_input_changed(tmp_path):
+    from pardalote import changes
+    source = tmp_path / "block.odb"
+    source.write_bytes(b"routed database")
+    expected = changes.sha256(source)
+    source.write_bytes(b"rebuilt database")
+    with pytest.raises(InputError) as caught:
+        timing.timer_copy(source, tmp_path / "start", expected)
+    assert caught.value.path == str(source)
+    assert "changed during the pass" in str(caught.value)
+    assert expected[:12] in str(caught.value)
+
+
+def test_timer_copy_corrupt(tmp_path, monkeypatch):
+    from pardalote import changes
+    source = tmp_path / "block.odb"
+    source.write_bytes(b"routed database")
+    expected = changes.sha256(source)
+    monkeypatch.setattr(timing.shutil, "copyfile", lambda a, b: Path(b).write_bytes(b"routed databasX"))
+    with pytest.raises(RuntimeError) as caught:
+        timing.timer_copy(source, tmp_path / "start", expected)
+    assert not isinstance(caught.value, InputError)
+    assert "copy" in str(caught.value)

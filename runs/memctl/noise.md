@@ -28,11 +28,20 @@ side is 0.30 ps of setup WNS, 0.48 ps of hold WNS and 8.2 ps of setup TNS
 (bypass at the slow corner). `make memctl-fix-checks` holds the tool's
 result to 0.48 ps for every WNS and 8.2 ps for every TNS.
 
+The judge's limit reports (max_slew.rpt and max_capacitance.rpt of both
+runs) list the same pins before and after: 9 SRAM inputs past their slew
+limit and 46 pins past their capacitance limit at the slow corner, 1 and 12
+at the fast one. On those pins the round changed slew by +5 fs to −30 fs and
+capacitance by +1.25 aF to −52.5 aF (slow corner, both modes), and no other
+pin went past a limit.
+
 The tool's timing noise allowance of 0.2 ps an endpoint (floorplan
 document) lies inside the WNS band. With 124 endpoints failing in func at
 the slow corner, though, the allowance would let TNS move by up to 24.8 ps,
 beyond the 8.2 ps band, so the allowance is not bounded by the rule that the
-document gives. The tool's pass moved TNS by 1.5 ps.
+document gives. The tool's pass moved TNS by 1.5 ps. The failing endpoints
+of a view now share the 8.2 ps band (timing guard document, section
+"Floors"), and the pass has not been run again with it.
 
 ## Reduced block
 
