@@ -464,6 +464,34 @@ fallen, so that a stale acknowledge cannot complete a new access. A register
 access that waits while clk_ctl is in reset is carried out once the reset
 ends.
 
+Every reset synchroniser releases its domain on the second rising edge of its
+clock after the reset pin rises, never on the first. The first cycle in which
+a port can take a transfer follows from that, and the bench checks it to the
+cycle. Edges are counted from the rise of the pin, and for ``host_ready``
+from the later of ``rst_ctl_n`` and ``rst_mem_n``.
+
+.. list-table:: Ports at the end of a reset
+   :header-rows: 1
+
+   * - Port
+     - Held from
+     - First cycle it can take a transfer
+   * - ``host_ready``
+     - the fall of ``rst_ctl_n`` or ``rst_mem_n``
+     - after the third edge of clk_ctl, once no read from before the reset
+       is in flight (at once after ``rst_mem_n``, which clears the count)
+   * - ``reg_ready``
+     - the fall of ``rst_reg_n``
+     - after the fourth edge of clk_reg, because the acknowledge leaves reset
+       high and falls through its own two flops
+   * - ``mem_cmd``
+     - the fall of ``rst_mem_n``, when it shows NOP at once
+     - NOP at least up to the third edge of the memory-side clock, and in
+       practice until the first command crosses the emptied FIFO
+
+A memory-side reset also empties the ROB, so ``host_ready`` is back on time
+even when the reset finds the ROB full.
+
 Ordering rules
 --------------
 
@@ -679,12 +707,19 @@ every returned line is checked against the last earlier write to it. The
 device checks each frame and the bank state (ACT only to a closed bank, RD
 and WR only to an open one, PRE only to an open one, REF only with all banks
 closed, no overlapping read bursts) and returns data after the read latency.
+It also fails a row that is closed before its first RD or WR unless a REF
+or PREA follows before any other command, since only refresh may do that.
 The bench also checks that ``host_ready``, ``host_rvalid`` and
 ``reg_ready`` are low in reset, and that ``host_ready`` stays low after a
-controller reset while old read data is still on its way. After a flush it
-marks as unknown every line whose last write the device had not yet
-received, until that write arrives or the line is written again. A
-watchdog ends a run that stops making progress.
+controller reset while old read data is still on its way. It counts the
+edges after each reset and fails a port that comes back earlier than the
+table Ports at the end of a reset allows, or later where a test knows that
+nothing else holds it, and a ``mem_cmd`` that is not NOP as ``rst_mem_n``
+falls. It counts the reads that hold a ROB slot and fails if the host port
+takes one more than RDEPTH. After a flush it marks as unknown every line
+whose last write the device had not yet received, until that write arrives
+or the line is written again. A watchdog ends a run that stops making
+progress, and so does a wait of a case that sees no progress.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -704,19 +739,24 @@ watchdog ends a run that stops making progress.
        ``host_ready`` fell at a frame start, then drains
    * - ``+test=reset_ctl``
      - three controller resets in mid-traffic, a register write held over
-       the reset, requests offered in the first cycle after each reset
+       the reset, requests offered in the first cycle after each reset, then
+       one reset from idle after which ``host_ready`` must rise on time
    * - ``+test=reset_mem +bypass``
-     - the same with memory-side resets, in bypass mode
+     - the same with memory-side resets, in bypass mode, each asserted in
+       the first beat of a command on the pins
    * - ``+test=reset_reg``
      - a register bus reset in the middle of a write frame, with traffic,
-       and a register access in the first cycle after it
+       and a register access in the first cycle after it, then one reset
+       from idle after which ``reg_ready`` must rise on time
    * - ``+test=regs``
      - every read-write register, then the command counters against the
        device's own counts
    * - ``+test=directed``
-     - the directed cases of the ordering rules (below) that need no reset
+     - the directed cases of the ordering rules (below) that need no reset,
+       and the scheduler cases below
    * - ``+test=directed_reset``
-     - epoch_double_reset, ctl_reset_mid_traffic and mem_reset_mid_traffic
+     - epoch_double_reset, ctl_reset_mid_traffic, mem_reset_mid_traffic and
+       rob_full_reset
 
 Every directed case of the document Memory controller ordering rules is a
 case of the bench under its own name, and prints ``CASE`` with it. Each
@@ -732,6 +772,28 @@ that two writes wait in the command FIFO behind two reads, and it asserts
 one of the writes has begun on the pins by then, and it expects both at the
 device afterwards with their data.
 
+Four more cases aim at single slots and bits of the scheduler and the ROB:
+
+- opener_keeps_row sends a read that opens a row under a tRCD of 120
+  cycles, then reads of another row of the same bank into every other read
+  slot. The device's row rule fails if any of them closes the row first.
+- miss_beside_waiting_hit fills all but one read slot with reads of a new
+  row of bank 0. They wait out a tRCD of 255 cycles and then leave one at a
+  time as the read data FIFO frees. A write to a new row of every other bank
+  must have its PRE on the pins before the last of those reads.
+- match_beside_leave holds bank 0 for about 770 cycles (a read of row 1
+  with tRAS, tRCD and tRP at 255) and fills the write queue with writes to
+  one line of row 2 behind it, followed by reads of that line. With
+  clk_mem at a thirty-second of its period the writes leave one every two
+  cycles and a read is taken every four. A second round pauses its first
+  read for two cycles, so between them write slots 2 to 15 each leave in
+  the cycle in which a read of their line is taken. A read that kept a
+  bit on its leaving write would never issue.
+- rob_full_reset runs clk_mem at half its period, so lines come back
+  faster than the host takes them and the ROB fills. It asserts
+  ``rst_mem_n`` in the middle of a returning line, with every slot taken,
+  and expects ``host_ready`` back on the third edge.
+
 .. list-table:: Results
    :header-rows: 1
 
@@ -745,14 +807,63 @@ device afterwards with their data.
      - lines 98.5%, branches 95.7%
      - lines 98.5%, branches 95.6%
    * - mutants
-     - not run
+     - 26 of 30 caught, and 16 of 20 in control logic
      - 29 of 30 caught, and 16 of 20 in control logic
+   * - gatesim
+     - pass, 22 of 22 items (synthesised and final netlist)
+     - not run
 
 The five survivors of the reduced run sit in one dependency bit of read
 slot 3, the frame length of a WR, the register read-back during a write
 frame, one bit of TRP after PREA and the capture of register write data.
-Gate-level simulation, equivalence and the crossing check need the flow's
-netlist and were not run for this document.
+
+The four survivors of the full block's main draw, and one of its control
+draw, change nothing that a port can show, so they stay listed with the
+reason. The judge's proof starts from zeros and does not find the
+invariants below, which hold in every state that a reset leads to.
+
+.. list-table:: Survivors of the full block that are equivalent
+   :header-rows: 1
+
+   * - Mutant (place in the RTL)
+     - Why no bench can catch it
+   * - ``depends[10][29]`` read as 0 in the pending-hit test
+       (memctl_sched.sv:167)
+     - A dependency bit only points at an older valid entry of the same
+       line. The oldest valid entry of a line therefore has no bit set, and
+       it hits whenever entry 10 does, so the bank's pending-hit bit is set
+       with or without entry 10.
+   * - bit 0 of the ROB tag gathered before read slot 11 stuck at 0
+       (memctl_sched.sv:132)
+     - The age matrix orders every pair of valid entries, so stage 2 holds
+       one entry at most, and nothing is gathered before slot 11 when slot
+       11 is picked.
+   * - ``older[3][19]`` inverted, the age of write slot 3 as seen by read
+       slot 3 (memctl_sched.sv:302)
+     - The mask never holds a read and a write together. Each class is
+       either of the preferred direction or used only when that direction
+       has no candidate, so no age bit between a read and a write is read.
+   * - ``return_load`` without reset (memctl_host.sv:152)
+     - A flush lasts at least two edges of clk_ctl, because the reset
+       synchronisers release on the second. The ROB's filled bits are
+       cleared at once, so ``start_read`` is low and the flop loads 0 before
+       the flush ends.
+   * - ``beat_index != 0`` stuck at 1 in ``accept``, from the control
+       draw (memctl_host.sv:111)
+     - ``last_beat`` already needs a beat index of HB − 1 or FB − 1, and
+       neither is 0.
+
+The other three survivors of the control draw are real but out of reach of
+a short test. ``read_hold`` loaded in every cycle differs only when the
+register being read changes in the few cycles between the acknowledge and
+its capture on clk_reg. A WR that always sets tWR as the bank's PRE wait
+only moves a PRE earlier, and the device does not time commands (see Known
+limits). Clearing the age bits of the next read slot in every cycle matters
+only while the read queue is full, when that slot is read slot 0, and only
+if the read in slot 0 then meets a younger read at the head of the mask.
+
+Equivalence, the crossing check and the reduced block's gate-level
+simulation need the flow's netlists and were not run for this document.
 
 Known limits
 ------------

@@ -85,6 +85,7 @@ module memctl_tb;
     logic            write;
     int              addr;
     logic [LINE-1:0] line;
+    int              pause;
   } request_t;
 
   typedef struct {
@@ -99,10 +100,18 @@ module memctl_tb;
   request_t        pending [$];
   int              accepted = 0, returned = 0, flushed_reads = 0;
 
+  // Reads holding a ROB slot, from their last beat to the first beat of
+  // their line on host_rdata. The RTL frees a slot two cycles before that
+  // first beat, and a two-beat frame can take it in the same cycle in which
+  // the bench sees the beat, so the count is checked once both are done.
+  int              rob_live = 0;
+
   // memory device
   logic [LINE-1:0] device_mem [int];
   logic            bank_open [NBANK];
   int              bank_row  [NBANK];
+  logic            bank_used [NBANK];
+  logic            closed_unused = 0;
   int              device_count [8];
   int              mem_cycle = 0;
   int              frame_beats = 0, frame_index = 0;
@@ -148,14 +157,20 @@ module memctl_tb;
       for (int i = 0; i < BEATS; i++) entry.line[4*i +: 4] = frame_nibble[1+COLN+i];
       commands.push_back(entry);
     end
+    // Only refresh closes a row before its first column command, and it
+    // sends nothing but PRE until its REF.
+    if (closed_unused && (frame_code == ACT || frame_code == RD || frame_code == WR))
+      fail("a row was closed before its first RD or WR, and no REF followed");
     case (frame_code)
       ACT: begin
         if (bank_open[bank]) fail($sformatf("ACT to open bank %0d", bank));
         bank_open[bank] = 1;
         bank_row[bank]  = field;
+        bank_used[bank] = 0;
       end
       RD, WR: begin
         if (!bank_open[bank]) fail($sformatf("column command to idle bank %0d", bank));
+        bank_used[bank] = 1;
         addr = (bank_row[bank] << (BANK_W + COL_W)) | (bank << COL_W) | field;
         if (frame_code == WR) begin
           logic [LINE-1:0] line;
@@ -169,11 +184,18 @@ module memctl_tb;
       end
       PRE: begin
         if (!bank_open[bank]) fail($sformatf("PRE to idle bank %0d", bank));
+        if (!bank_used[bank]) closed_unused = 1;
         bank_open[bank] = 0;
       end
-      PREA: for (int b = 0; b < NBANK; b++) bank_open[b] = 0;
-      REF: for (int b = 0; b < NBANK; b++)
-             if (bank_open[b]) fail($sformatf("REF with bank %0d open", b));
+      PREA: begin
+        for (int b = 0; b < NBANK; b++) bank_open[b] = 0;
+        closed_unused = 0;
+      end
+      REF: begin
+        for (int b = 0; b < NBANK; b++)
+          if (bank_open[b]) fail($sformatf("REF with bank %0d open", b));
+        closed_unused = 0;
+      end
       default: fail($sformatf("unknown command %0d", frame_code));
     endcase
   endtask
@@ -187,6 +209,7 @@ module memctl_tb;
       frame_beats = 0;
       burst_start = -1000;
       next_start  = -1000;
+      closed_unused = 0;
       for (int b = 0; b < NBANK; b++) bank_open[b] = 0;
     end else begin
       if (frame_index < frame_beats) begin
@@ -247,6 +270,7 @@ module memctl_tb;
       unknown.delete(request.addr);
     end else begin
       expect_t entry;
+      rob_live++;
       entry.addr  = request.addr;
       entry.known = !unknown.exists(request.addr);
       entry.line  = shadow_read(request.addr);
@@ -260,6 +284,7 @@ module memctl_tb;
     if (trace) $display("%0t flush", $realtime);
     flushed_reads += expected.size();
     expected.delete();
+    rob_live = 0;
     foreach (shadow[addr])
       if (device_read(addr) !== shadow[addr]) unknown[addr] = 1;
   endtask
@@ -272,6 +297,7 @@ module memctl_tb;
   logic       just_reset = 0;
   int         stall_pct = 0;
   int         ctl_cycle = 0;
+  int         pause_left = 0;
 
   function automatic void build_frame(input request_t request);
     logic [AW-1:0] addr;
@@ -288,25 +314,29 @@ module memctl_tb;
   // rising edge that follows, so a beat is counted as taken when it is driven.
   always @(negedge clk_ctl) begin
     ctl_cycle++;
-    if ((!rst_ctl_n || !rst_mem_n) && busy)
+    if ((!rst_ctl_n || !rst_mem_n) && busy) begin
       build_frame(current);
+      pause_left = 0;
+    end
     if (!busy && pending.size() != 0) begin
       current = pending.pop_front();
       build_frame(current);
       busy = 1;
     end
     // The first cycle after a reset ends always offers a beat.
-    if (busy && (just_reset || ($urandom % 100) >= stall_pct)) begin
+    if (busy && pause_left == 0 && (just_reset || ($urandom % 100) >= stall_pct)) begin
       host_valid = 1;
       host_data  = frame[0];
     end else begin
       host_valid = 0;
       host_data  = 4'($urandom);
     end
+    if (pause_left > 0) pause_left--;
     if (host_valid && !host_ready && rst_ctl_n && rst_mem_n && frame.size() == frame_length)
       full_stalls++;
     just_reset = !rst_ctl_n || !rst_mem_n;
     if (host_valid && host_ready) begin
+      if (frame.size() == frame_length) pause_left = current.pause;
       void'(frame.pop_front());
       if (frame.size() == 0) begin
         model_accept(current);
@@ -328,6 +358,7 @@ module memctl_tb;
       if (host_rvalid) fail("host_rvalid high in reset");
       gathered_beats = 0;
     end else if (host_rvalid) begin
+      if (gathered_beats == 0) rob_live--;
       gathered = {host_rdata, gathered[LINE-1:4]};
       gathered_beats++;
       if (gathered_beats == BEATS) begin
@@ -343,10 +374,54 @@ module memctl_tb;
         end
       end
     end
+    if (rob_live > RDEPTH) fail("a read was taken with the reorder buffer full");
   end
 
   always @(negedge clk_reg)
     if (started && !rst_reg_n && reg_ready) fail("reg_ready high in reset");
+
+  // Release of each port, in rising edges of its clock since its reset pin
+  // rose. The synchronisers release on the second edge. host_ready can rise
+  // after the third, once the drain has found no read in flight, and
+  // reg_ready after the fourth, since the acknowledge leaves reset high and
+  // needs two more edges to fall. A test sets a due flag where nothing else
+  // can hold the port, and the port must then take a beat in that cycle.
+  int   ctl_edges = 0, reg_edges = 0, mem_edges = 0;
+  logic host_ready_due = 0, reg_ready_due = 0;
+
+  always @(posedge clk_ctl) ctl_edges = rst_ctl_n && rst_mem_n ? ctl_edges + 1 : 0;
+  always @(posedge clk_reg) reg_edges = rst_reg_n ? reg_edges + 1 : 0;
+  always @(posedge mem_clk) mem_edges = rst_mem_n ? mem_edges + 1 : 0;
+
+  always @(negedge clk_ctl) begin
+    if (started && rst_ctl_n && rst_mem_n && ctl_edges < 3 && host_ready)
+      fail($sformatf("host_ready high %0d edges after the reset, before the synchroniser released", ctl_edges));
+    if (host_ready_due && ctl_edges == 3) begin
+      if (!host_ready) fail("host_ready low in the first cycle after the reset");
+      host_ready_due = 0;
+    end
+  end
+
+  always @(negedge clk_reg) begin
+    if (started && rst_reg_n && reg_edges < 4 && reg_ready)
+      fail($sformatf("reg_ready high %0d edges after the reset, before the acknowledge had fallen", reg_edges));
+    if (reg_ready_due && reg_edges == 4) begin
+      if (!reg_ready) fail("reg_ready low in the first cycle after the reset");
+      reg_ready_due = 0;
+    end
+  end
+
+  // mem_cmd must show NOP from the moment rst_mem_n falls, and up to the
+  // third edge of the memory clock after it rises.
+  always @(negedge mem_clk)
+    if (started && mem_edges < 3 && mem_cmd != NOP)
+      fail($sformatf("mem_cmd %0d %0d edges after rst_mem_n rose", mem_cmd, mem_edges));
+
+  always @(negedge rst_mem_n)
+    if (started) begin
+      #0.1;
+      if (mem_cmd != NOP) fail($sformatf("mem_cmd %0d as rst_mem_n fell", mem_cmd));
+    end
 
   // After a controller reset host_ready must stay low while any read sent
   // before it is still on its way back from the device.
@@ -452,6 +527,7 @@ module memctl_tb;
     request.write = write;
     request.addr  = addr & (LINES - 1);
     request.line  = random_line();
+    request.pause = 0;
     return request;
   endfunction
 
@@ -471,7 +547,7 @@ module memctl_tb;
       if (ctl_cycle - start > limit) begin
         fail($sformatf("no progress: %0d requests waiting, %0d reads outstanding",
                        pending.size(), expected.size()));
-        return;
+        $finish;
       end
     end
   endtask
@@ -488,10 +564,19 @@ module memctl_tb;
     repeat (count) @(posedge clk_ctl);
   endtask
 
-  // resets, asserted just after a rising edge and released on a falling one
-  task automatic pulse_reset(input int which, input int cycles);
-    @(posedge clk_ctl);
-    #1;
+  // resets, asserted just after a rising edge of clk_ctl, or with on_command
+  // in the first beat of a command on the pins
+  task automatic pulse_reset(input int which, input int cycles, input logic on_command = 0);
+    if (on_command) begin
+      for (int wait_cycles = 0; wait_cycles < 1000; wait_cycles++) begin
+        @(posedge mem_clk);
+        #1;
+        if (mem_cmd != NOP) break;
+      end
+    end else begin
+      @(posedge clk_ctl);
+      #1;
+    end
     case (which)
       0: rst_ctl_n = 0;
       1: rst_mem_n = 0;
@@ -503,10 +588,19 @@ module memctl_tb;
     end
     if (which == 0) reg_post(1, 4'h1, 8'd7);
     ctl_cycles(cycles);
-    @(negedge clk_ctl);
+
+    // Releases fall between the edges of each synchroniser's clock, so that
+    // the edge counts above are exact.
+    if (which == 2) begin
+      @(posedge clk_reg);
+      #1;
+    end else begin
+      @(negedge clk_ctl);
+    end
     rst_ctl_n = 1;
     rst_mem_n = 1;
     rst_reg_n = 1;
+    if (which == 1) host_ready_due = 1;
   endtask
 
   // directed cases of the ordering model
@@ -777,6 +871,96 @@ module memctl_tb;
     if (full_stalls == stalls_before) fail("host_ready never fell");
   endtask
 
+  // A read opens a row under a long tRCD, and reads of another row of the
+  // same bank fill the rest of the read queue. None of them may close the
+  // row before the first read's RD, which the device checks.
+  task automatic opener_keeps_row();
+    begin_case("opener_keeps_row");
+    send(make_request(0, line_at(3, 0, 0)));
+    wait_idle();
+    reg_set(4'h0, 8'd120);
+    send(make_request(0, line_at(1, 0, 0)));
+    for (int i = 1; i < QDEPTH; i++) send(make_request(0, line_at(2, 0, i)));
+    wait (pending.size() == 0 && !busy);
+    reg_set(4'h0, 8'd3);
+    wait_idle();
+  endtask
+
+  // Reads of a new row of bank 0 fill all but one slot of the read queue.
+  // They wait out a long tRCD and then go out one at a time as the read data
+  // FIFO frees. A write to a new row of every other bank is taken meanwhile,
+  // and must close that bank's old row before the last of the reads leaves.
+  task automatic miss_beside_waiting_hit();
+    int last_read, closed;
+    begin_case("miss_beside_waiting_hit");
+    for (int b = 0; b < NBANK; b++) send(make_request(0, line_at(1, b, 0)));
+    wait_idle();
+    mark = commands.size();
+    reg_set(4'h0, 8'd255);
+    for (int i = 0; i < QDEPTH - 1; i++) send(make_request(0, line_at(2, 0, i)));
+    for (int b = 1; b < NBANK; b++) send(make_request(1, line_at(2, b, 0)));
+    wait (pending.size() == 0 && !busy);
+    reg_set(4'h0, 8'd3);
+    wait_idle();
+    last_read = find(mark, RD, line_at(2, 0, QDEPTH - 2));
+    closed = 0;
+    for (int i = mark; i < last_read; i++)
+      if (commands[i].code == PRE && commands[i].bank != 0) closed++;
+    if (closed != NBANK - 1)
+      fail($sformatf("%0d of %0d row misses on other banks waited for the reads of bank 0",
+                     NBANK - 1 - closed, NBANK - 1));
+  endtask
+
+  // Holds bank 0 for about 770 cycles. A read of row 1 replaces the open
+  // row 3 with tRAS and tRCD at 255, and tRP is raised behind it. A miss to
+  // row 2 then waits out tRCD for the read's RD and tRAS for its own PRE,
+  // tRP for its ACT and tRCD again for its column command. Sixteen write
+  // frames fit in that time.
+  task automatic hold_bank_zero();
+    send(make_request(0, line_at(3, 0, 0)));
+    wait_idle();
+    reg_set(4'h2, 8'd255);
+    reg_set(4'h0, 8'd255);
+    send(make_request(0, line_at(1, 0, 0)));
+    reg_set(4'h1, 8'd255);
+  endtask
+
+  task automatic release_bank_zero();
+    reg_set(4'h2, 8'd6);
+    reg_set(4'h0, 8'd3);
+    reg_set(4'h1, 8'd3);
+  endtask
+
+  // The write queue is filled with writes to one line behind the held bank,
+  // and reads of the line follow. With the memory side running fast the
+  // writes leave one every two cycles, and a read is taken every four, so a
+  // read is taken in the cycle in which every second slot leaves. The second
+  // round pauses its first read for two cycles to meet the other slots. A
+  // read that kept a bit for its leaving write would never issue.
+  task automatic match_beside_leave();
+    int       a, taken;
+    real      normal_ns;
+    request_t read;
+    begin_case("match_beside_leave");
+    normal_ns = mem_ns;
+    for (int round = 0; round < 2; round++) begin
+      a = line_at(2, 0, 9 + round);
+      hold_bank_zero();
+      taken = accepted;
+      for (int i = 0; i < QDEPTH; i++) send(make_request(1, a));
+      for (int i = 0; i < QDEPTH / 2 + 2; i++) begin
+        read = make_request(0, a);
+        if (i == 0) read.pause = 2 * round;
+        send(read);
+      end
+      while (accepted < taken + QDEPTH + 1) @(posedge clk_ctl);
+      mem_ns = normal_ns / 32;
+      wait_idle(5000);
+      mem_ns = normal_ns;
+      release_bank_zero();
+    end
+  endtask
+
   task automatic wait_device(input int from, input logic [2:0] code);
     int start;
     start = ctl_cycle;
@@ -887,6 +1071,29 @@ module memctl_tb;
     if (flushed_reads == 0) fail("the reset met no read in flight");
   endtask
 
+  // With the memory side at twice its speed, lines come back faster than
+  // the host takes them and the ROB fills. The memory side is then reset in
+  // the middle of a line, when no slot is being freed, so every slot is
+  // taken as the reset falls, and host_ready must still rise on time.
+  task automatic rob_full_reset();
+    real normal_ns;
+    int  start;
+    begin_case("rob_full_reset");
+    normal_ns = mem_ns;
+    mem_ns    = normal_ns / 2;
+    for (int i = 0; i < 3 * RDEPTH; i++) send(make_request(0, line_at(1, i % NBANK, i % 16)));
+    start = ctl_cycle;
+    do begin
+      @(posedge clk_ctl);
+      #1;
+    end while (!(rob_live == RDEPTH && gathered_beats >= 1 && gathered_beats <= BEATS - 5)
+               && ctl_cycle - start < 20000);
+    if (rob_live != RDEPTH) fail("the reorder buffer never filled");
+    pulse_reset(1, 3);
+    mem_ns = normal_ns;
+    wait_idle();
+  endtask
+
   // watchdog
   initial begin
     #50ms;
@@ -913,6 +1120,8 @@ module memctl_tb;
     @(negedge clk_ctl);
     rst_ctl_n = 1;
     rst_mem_n = 1;
+    @(posedge clk_reg);
+    #1;
     rst_reg_n = 1;
     ctl_cycles(10);
 
@@ -965,10 +1174,16 @@ module memctl_tb;
         for (int round = 0; round < 3; round++) begin
           for (int i = 0; i < 60; i++) send(random_request());
           ctl_cycles(300 + 150 * round);
-          pulse_reset(which, 5 + round);
+          pulse_reset(which, 5 + round, which == 1);
           wait_idle();
         end
         if (flushed_reads == 0) fail("no reset met a read in flight");
+
+        // from idle, with no read in flight to drain
+        ctl_cycles(20);
+        pulse_reset(which, 2);
+        host_ready_due = 1;
+        wait_idle();
         reg_check(4'h0, 8'd3);
         reg_check(4'h1, which == 0 ? 8'd7 : 8'd3);
       end
@@ -984,6 +1199,11 @@ module memctl_tb;
         reg_check(4'h0, 8'd5);
         reg_check(4'h1, 8'd4);
         wait_idle();
+
+        // from idle, with no acknowledge left to fall
+        pulse_reset(2, 2);
+        reg_ready_due = 1;
+        reg_check(4'h0, 8'd5);
       end
 
       "regs": begin
@@ -998,7 +1218,11 @@ module memctl_tb;
         traffic(100, 0);
         wait_idle();
         reg_set(4'h5, 8'd0);
-        ctl_cycles(100);
+
+        // Writes can still be queued after the last read has returned, and
+        // up to four commands can wait in the command FIFO after that.
+        wait_write_queue(value);
+        ctl_cycles(200);
         reg_check(4'h8, 8'(device_count[RD]));
         reg_check(4'ha, 8'(device_count[WR]));
         reg_check(4'hc, 8'(device_count[ACT]));
@@ -1021,6 +1245,9 @@ module memctl_tb;
         refresh_after_activate();
         full_oldest_timer();
         rob_full_in_flight();
+        opener_keeps_row();
+        miss_beside_waiting_hit();
+        match_beside_leave();
       end
 
       "directed_reset": begin
@@ -1028,6 +1255,7 @@ module memctl_tb;
         epoch_double_reset();
         ctl_reset_mid_traffic();
         mem_reset_mid_traffic();
+        rob_full_reset();
       end
 
       default: fail({"unknown test ", test});

@@ -138,3 +138,7 @@ Frozen
 block's RTL, design file, flow settings and scripts, pad plan, judge
 configuration and power sources, and of this record and its figures.
 `make memctl-frozen` checks them.
+
+After the start the bench gained reset-release, ROB and match-logic checks,
+which bring the mutants check to 26 of 30. The bench is not part of the
+layout, so the start's database, DEF, constraints and figures are unchanged.
