@@ -172,3 +172,47 @@ full-size runs are listed as open in the README.
      - The rework also keeps clear of every clock net of a failing path,
        launch and capture.
      - unit test of the nets learned for a setup and a hold path
+   * - R7
+     - The density estimate counted every overlap twice and a macro's
+       obstructions as solid, which put Metal1 and Metal2 of the full memory
+       controller at 66% and 68% of the die, over the deck's 60%, while the
+       kit's density deck reads 31.6% and 19.2%. Every new via stack was
+       refused, so the remedies for stack and rail causes never ran.
+     - high
+     - The metal of a density cell is the union of the layer's shapes, from
+       a 0.2 um raster. The LEF's 200 um windows are held on the permitted
+       layers only, where straps add metal in bulk.
+     - unit tests of the union and of a window over its limit; the kit's
+       density deck on the start and on the result
+   * - R8
+     - A feed-caused hot spot covers the whole core (about 250 tiles on the
+       memory controller), and 2.2 um straps taken three at a time, one
+       solve each, lowered VDD by 9% in the selection's time.
+     - high
+     - Top permitted layers may give a ``max_width_um``. A feed or mesh cause
+       is offered lanes, straps as wide as the rules and the density windows
+       allow from ring to ring, whole first and in pieces between crossing
+       straps once the whole lane is refused, and a hot spot with many tiles
+       takes up to 24 candidates a batch.
+     - unit tests of the lanes' widths, pieces and density; the full memory
+       controller's judged drop
+   * - R9
+     - A lane wider than 5 um on TopMetal2 beside a stock strap keeps the 2 um
+       of TM2.b but breaks TM2.bR (5 um for a line wider than 5 um over a run
+       of more than 50 um), and one wider than 30 um needs slits that the tool
+       does not draw.
+     - medium
+     - The maps' spacing applies TM2.bR, and no strap is wider than 30 um, in
+       the lanes and in the rules pass.
+     - unit tests of a wide lane beside a stock strap and of a strap over
+       30 um; the judge's DRC of the result
+   * - R10
+     - Lanes filling every band between the stock TopMetal straps at their
+       widest (25.6 um in 37.8 um) take a 200 um window to 74%, past the
+       70% that the LEF states, and the first net to claim a window would
+       leave the other none.
+     - medium
+     - Each lane is narrowed by the share of its fullest window that all the
+       lanes of the layer leave room for, whichever net takes them.
+     - unit test of lanes filling a window; the kit's density deck on the
+       result

@@ -206,12 +206,13 @@ of the block configuration (``policy.budget``).
 
 A grid that only just meets its budget has no margin, and the bar asks for a
 worst drop at least 25% below the start's and below the baseline's. The
-owner's baseline at a 12.6 µm pitch took a provisional full-size start from
-7.55 to 3.29 mV (judged, baseline record, section "Trial on a provisional
-start"), far below 0.75 of the start. The full block's working target is
-therefore 3.1 mV on each net (``policy.target_mv``), the baseline's figure
-less 5% for the difference between the tool's solver and the judge's and
-between the provisional and the final start. The reduced block keeps 0.70 of
+owner's baseline on the final start fell with every finer pitch down to
+8.4 µm, the finest at which its 2.2 µm TopMetal2 straps keep the 2 µm
+spacing, where the judge gave 2.87 mV (run ``memctl-baseline-8.4``, baseline
+record). That is far below 0.75 of the start (5.67 mV on VDD). The full
+block's working target is therefore 2.7 mV on each net
+(``policy.target_mv``), the baseline's figure less 5% for the difference
+between the tool's solver and the judge's. The reduced block keeps 0.70 of
 its start's worst drop (``policy.target_share``), which is enough for CI to
 find hot spots and add shapes.
 
@@ -223,12 +224,13 @@ floors give up the same allowance (``policy.timing_noise_ns``, timing guard
 document, section "Floors"). On the reduced block an unedited ECO round
 moved setup WNS by up to 0.7 ps (noise record), and its allowance is 0.5 ps.
 Its start passes every view, so no endpoint below zero can add up a TNS
-loss. The full block's start fails setup at the slow corner, and every
-endpoint that fails may lose the allowance, so TNS can move by the allowance
-times the failing endpoints. We set 0.2 ps, which covers the 4 to 13 fs that
-a single long strap's clock crossings moved the provisional start's
-endpoints, and check it against the noise round on the final start in the
-noise record.
+loss. The full block's start fails setup at the slow corner. We set 0.2 ps,
+which covers the 4 to 13 fs that a single long strap's clock crossings moved
+the provisional start's endpoints and lies inside the 0.48 ps WNS band of
+the noise round on the final start (noise record). Its failing endpoints
+share that round's 8.2 ps TNS band (``policy.timing_tns_noise_ns``), so
+together they cannot move TNS further (timing guard document, section
+"Floors").
 
 Reduced configuration
 ---------------------

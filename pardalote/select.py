@@ -15,6 +15,16 @@ from pardalote.shapes import Candidate, Via, Wire
 # Candidates taken for one hot spot before the network is solved again
 BATCH = 3
 
+# Two lane pieces of one net on one band may share a crossing strap but
+# no more (um)
+LANE_OVERLAP_UM = 10.0
+
+# A hot spot that spreads over much of the core takes one more candidate a
+# batch for every so many open tiles, up to the wide limit, since one strap
+# a solve cannot cover a die-wide excess in the pass time
+TILES_PER_CANDIDATE = 12
+BATCH_WIDE = 24
+
 # Straps whose stacks are built in one batch; each stack search costs about
 # as much as ranking every candidate
 BUILD_LIMIT = 3 * BATCH
@@ -318,6 +328,11 @@ class HotSpot:
         return max((tile.drop for tile in self.open_tiles.values()), default=0.0)
 
     @property
+    def excess(self):
+        """A drop hot spot's excess over target summed over its open tiles."""
+        return sum(max(tile.drop - tile.target, 0.0) for tile in self.open_tiles.values())
+
+    @property
     def is_open(self):
         if self.kind == "current":
             return self.finding_after is not None
@@ -351,6 +366,14 @@ def _kind(candidate):
     joins_rails = bool(getattr(candidate, "rails", None)) or any(
         isinstance(s, Via) and s.cut_layer == "Via1" for s in candidate.shapes)
     return (candidate.kind, candidate.layer, joins_rails)
+
+
+def _copied(candidate):
+    """A copy of a kept candidate that the selection may change."""
+    result = copy.copy(candidate)
+    result.shapes = list(candidate.shapes)
+    result.depends_on = set(candidate.depends_on)
+    return result
 
 
 def _signature(candidate):
@@ -395,6 +418,7 @@ class Selector:
         self.layers = {layer.name: layer for layer in self.config.policy.layers}
         self._coupling = None
         self._strap_cache = {}
+        self._lane_cache = {}
         self.avoided = {}
         self._avoid_index = None
         for net in self.networks:
@@ -518,14 +542,7 @@ class Selector:
         return self._fresh_copies(key)
 
     def _fresh_copies(self, key):
-        found = []
-        for candidate in self._strap_cache[key]:
-            if self._fresh(candidate):
-                copy_of = copy.copy(candidate)
-                copy_of.shapes = list(candidate.shapes)
-                copy_of.depends_on = set(candidate.depends_on)
-                found.append(copy_of)
-        return found
+        return [_copied(candidate) for candidate in self._strap_cache[key] if self._fresh(candidate)]
 
     def _forget(self, candidate):
         """Drop the kept strap answers whose region the candidate touches."""
@@ -667,7 +684,10 @@ class Selector:
                             else (low - pitch // 2, core[3] - pitch, high + pitch // 2, core[3])
                     found += self._straps(net, layer, box)
                     continue
-                found += self._leaving(net, layer, side, low, high, outer)
+                # A layer with lanes has a whole strap in every free band
+                # that crosses the span already
+                if self.layers[layer].widest_um <= self.layers[layer].width_um:
+                    found += self._leaving(net, layer, side, low, high, outer)
         return found
 
     def _leaving(self, net, layer, side, low, high, outer):
@@ -726,7 +746,7 @@ class Selector:
         return sorted(stops)
 
     def _build_strap(self):
-        return getattr(self.tracks, "strap", None) or getattr(self.tracks, "_strap", None)
+        return getattr(self.tracks, "strap", None)
 
     def _reaching(self, net, wire):
         key = (net, wire.layer, wire.rect)
@@ -742,16 +762,116 @@ class Selector:
 
     def _fits(self, candidate):
         """The rules check of a strap built without one. The answer is kept
-        with the strap until a claim or a release near it drops the strap."""
+        with the strap until a claim or a release near it drops the strap.
+        A lane piece that fails is barred."""
         key = candidate.unchecked
         candidate.unchecked = None
         fits = self.tracks.fits(candidate)
+        if key[0] == "lane":
+            if not fits:
+                self.banned.add(_signature(candidate))
+            return fits
         if fits:
             for kept in self._strap_cache.get(key, ()):
                 kept.unchecked = None
         else:
             self._strap_cache[key] = []
         return fits
+
+    def _lanes(self, net):
+        """The widest straps that the rules allow in the free bands of each
+        top permitted layer that may be widened, from the net's ring on one
+        side of the core to its ring on the other, whole and in pieces. They
+        are laid out once, on the maps as they stand when first asked for,
+        and each is checked again when it reaches the head of the queue."""
+        if not hasattr(self.tracks, "lanes"):
+            return []
+        found = []
+        for layer in self._permitted(self.tech.routing[-2:]):
+            info = self.layers[layer]
+            if info.widest_um <= info.width_um:
+                continue
+            if (net, layer) not in self._lane_cache:
+                upright = info.direction.startswith("v")
+                span = (self._ring_edge(net, "bottom"), self._ring_edge(net, "top")) if upright \
+                    else (self._ring_edge(net, "left"), self._ring_edge(net, "right"))
+                built = self.tracks.lanes(net, layer, span, int(round(info.widest_um * self.tech.dbu)))
+                for candidate in built:
+                    candidate.unchecked = ("lane", net, candidate.lane)
+                self._lane_cache[(net, layer)] = built
+                self._lane_cache[(net, layer, "span")] = span
+                self.log(f"{net}: {len(built)} lane pieces on {layer}")
+            # A lane is offered whole, and in pieces only once the whole lane
+            # has been refused, so that a die-wide drop gets whole lanes first
+            whole = {}
+            for candidate in self._lane_cache[(net, layer)]:
+                key = candidate.lane[:2]
+                if candidate.lane[2:] == self._lane_cache[(net, layer, "span")]:
+                    whole[key] = _signature(candidate) in self.banned
+            reserved = self._reserved(net, layer)
+            for candidate in self._lane_cache[(net, layer)]:
+                is_whole = candidate.lane[2:] == self._lane_cache[(net, layer, "span")]
+                if not is_whole and not whole.get(candidate.lane[:2], True):
+                    continue
+                if any(low <= candidate.lane[1] <= high for low, high in reserved):
+                    continue
+                if self._fresh(candidate):
+                    found.append(_copied(candidate))
+        return found
+
+    def _reserved(self, net, layer):
+        """Bands of a layer that face another net's feed span, within a stock
+        pitch of it, while that net still has an open hot spot. They are kept
+        for it, so that the first net to work does not take the tracks in
+        front of the other net's pads."""
+        upright = self.layers[layer].direction.startswith("v")
+        sides = ("top", "bottom") if upright else ("left", "right")
+        pitch = self.frame.pitch
+        bands = []
+        for other in self.networks:
+            if other == net or not any(spot.net == other and spot.status == "open" for spot in self.hotspots):
+                continue
+            for side, low, high in self.spans(other):
+                if side in sides:
+                    bands.append((low - pitch, high + pitch))
+        own = [(low, high) for side, low, high in self.spans(net) if side in sides]
+        return [(low, high) for low, high in bands
+                if not any(own_low < high and low < own_high for own_low, own_high in own)]
+
+    def _lane_clash(self, candidate):
+        """True if a lane piece lies on a band where a taken piece of another
+        net lies, or one of its own net covers more than a crossing of it."""
+        if candidate.lane is None:
+            return False
+        layer, centre, start, end = candidate.lane
+        width = next(shape for shape in candidate.shapes if isinstance(shape, Wire)).width
+        for other in self.taken:
+            if other.lane is None or other.lane[0] != layer:
+                continue
+            other_width = next(shape for shape in other.shapes if isinstance(shape, Wire)).width
+            if abs(other.lane[1] - centre) * 2 >= width + other_width:
+                continue
+            if other.net != candidate.net:
+                return True
+            if min(end, other.lane[3]) - max(start, other.lane[2]) > LANE_OVERLAP_UM * self.tech.dbu:
+                return True
+        return False
+
+    def _refresh_vias(self, candidate):
+        """A lane piece laid out before other straps were claimed gets its
+        vias again, so that it lands on them too."""
+        wire = next(shape for shape in candidate.shapes if isinstance(shape, Wire))
+        fresh = self._build_strap()(candidate.net, wire, check=False)
+        if fresh is None:
+            return candidate
+        candidate.shapes = fresh.shapes
+        candidate.depends_on = set(fresh.depends_on)
+        return candidate
+
+    def _batch_limit(self, spot):
+        if spot.kind != "drop":
+            return BATCH
+        return max(BATCH, min(BATCH_WIDE, len(spot.open_tiles) // TILES_PER_CANDIDATE))
 
     def _remedy(self, spot, tile, cause):
         net = spot.net
@@ -760,6 +880,9 @@ class Selector:
         found = []
         if cause == "feed":
             found += self._span_straps(net)
+            found += self._lanes(net)
+        elif cause == "mesh":
+            found += [candidate for candidate in self._lanes(net) if _overlap(candidate.bbox(), region)]
         if cause in ("feed", "mesh"):
             for layer in top_layers:
                 area = self._feed_region(net, region, layer) if cause == "feed" else region
@@ -818,15 +941,21 @@ class Selector:
                 continue
             if (strap.y2 - strap.y1) < (strap.x2 - strap.x1):
                 continue
-            x = (strap.x1 + strap.x2) // 2
-            for y in self._rails(net, region):
-                if not (strap.y1 <= y <= strap.y2) or (x, y) in taken:
-                    continue
-                stack = self.tracks.stacks(net, x, y, top)
-                if stack is None:
-                    spot.blocked_sites += 1
-                elif self._fresh(stack):
-                    found.append(stack)
+            # A wide strap gets a stack site every two policy widths across it
+            step = 2 * int(round(self.layers[top].width_um * self.tech.dbu)) if top in self.layers else 0
+            if step and strap.x2 - strap.x1 > 2 * step:
+                places = list(range(strap.x1 + step // 2, strap.x2 - step // 2 + 1, step))
+            else:
+                places = [(strap.x1 + strap.x2) // 2]
+            for x in places:
+                for y in self._rails(net, region):
+                    if not (strap.y1 <= y <= strap.y2) or (x, y) in taken:
+                        continue
+                    stack = self.tracks.stacks(net, x, y, top)
+                    if stack is None:
+                        spot.blocked_sites += 1
+                    elif self._fresh(stack):
+                        found.append(stack)
         return found
 
     def _macro(self, spot, net, region):
@@ -980,7 +1109,12 @@ class Selector:
         for shape in candidate.shapes:
             if not isinstance(shape, Wire):
                 continue
-            metal += (shape.x2 - shape.x1) * (shape.y2 - shape.y1) / dbu ** 2
+            # A lane's width is bounded by the rules and the density windows
+            # already, so it costs the metal of a strap of the policy's width
+            if candidate.lane is not None and shape.layer in self.layers:
+                metal += shape.length * self.layers[shape.layer].width_um / dbu
+            else:
+                metal += (shape.x2 - shape.x1) * (shape.y2 - shape.y1) / dbu ** 2
             position = self.tech.routing.index(shape.layer) if shape.layer in self.tech.routing else -1
             near = self.tech.routing[max(position - 1, 0):position + 2] if position >= 0 else []
             halo = int(self.tech.layers[shape.layer].pitch) if shape.layer in self.tech.layers else 0
@@ -1089,13 +1223,15 @@ class Selector:
         return shapes
 
     def _take(self, candidate, spot):
-        self.tracks.claim(candidate)
+        if not self.tracks.claim(candidate):
+            return False
         self._forget(candidate)
         self.guard.commit(candidate)
         candidate.hotspot = spot.id
         self.taken.append(candidate)
         self.held.add(_signature(candidate))
         spot.taken.append(candidate.id)
+        return True
 
     def _drop(self, candidate):
         self.tracks.release(candidate)
@@ -1109,8 +1245,11 @@ class Selector:
 
     def step(self, spot):
         """One batch for one hot spot. Returns the candidates that stay."""
+        started = time.monotonic()
         found = self.candidates(spot)
+        gathered = time.monotonic()
         ranked = self.rank(spot, found)
+        ranked_at = time.monotonic()
         spot.feed_left = sum(1 for c in ranked if getattr(c, "remedy", "") == "feed")
         if not ranked:
             return False
@@ -1129,7 +1268,7 @@ class Selector:
         queue = [(-c.benefit / c.cost, order, c) for order, c in enumerate(ranked)]
         heapq.heapify(queue)
         while queue:
-            if len(chosen) >= BATCH:
+            if len(chosen) >= self._batch_limit(spot):
                 break
             if need is not None and chosen and predicted > BATCH_GAIN_FACTOR * need:
                 break
@@ -1151,7 +1290,11 @@ class Selector:
                 if queue and -candidate.benefit / candidate.cost > queue[0][0]:
                     heapq.heappush(queue, (-candidate.benefit / candidate.cost, order, candidate))
                     continue
-            if getattr(candidate, "unchecked", None) and not self._fits(candidate):
+            if candidate.lane is not None:
+                if self._lane_clash(candidate):
+                    continue
+                self._refresh_vias(candidate)
+            if candidate.unchecked and not self._fits(candidate):
                 continue
             if self._conflicts(candidate, chosen):
                 continue
@@ -1165,7 +1308,8 @@ class Selector:
                     spot.feed_refused += 1
                 self.banned.add(_signature(candidate))
                 continue
-            self._take(candidate, spot)
+            if not self._take(candidate, spot):
+                continue
             chosen.append(candidate)
             if need is not None:
                 predicted += candidate._model.first_order(own, drop) * self.efficiency.get(_kind(candidate), 1.0)
@@ -1176,8 +1320,13 @@ class Selector:
 
         network = self.networks[spot.net]
         self._previous = (network.grid, network.solution)
+        admitted_at = time.monotonic()
         grid, solution = network.trial(self._net_shapes(spot.net))
         self.solves += 1
+        self.log(f"{spot.id}: {len(found)} candidates in {gathered - started:.0f} s, ranked in "
+                 f"{ranked_at - gathered:.0f} s, {len(chosen)} taken in {admitted_at - ranked_at:.0f} s "
+                 f"({', '.join(sorted({getattr(c, 'remedy', '') + ('-lane' if c.lane else '') for c in chosen}))}), "
+                 f"solved in {time.monotonic() - admitted_at:.0f} s")
         harm = self._violations(network, grid, solution)
         if not harm:
             self._learn(chosen, solution)
@@ -1190,7 +1339,8 @@ class Selector:
             self._drop(candidate)
         kept = []
         for candidate in chosen:
-            self._take(candidate, spot)
+            if not self._take(candidate, spot):
+                continue
             grid, solution = network.trial(self._net_shapes(spot.net))
             self.solves += 1
             harm = self._violations(network, grid, solution)
@@ -1242,9 +1392,12 @@ class Selector:
                         spot.reason = "the selection's share of the pass time was spent before this hot spot was reached" \
                             if not spot.taken else "the selection's share of the pass time was spent"
                 return False
+            # A batch is judged on the excess summed over the open tiles, the
+            # same objective that ranked it, since on a hot spot of hundreds
+            # of tiles its worst node alone can hardly move while the rest fall
             before = spot.worst
             if spot.kind == "drop":
-                excess = before - min(t.target for t in spot.open_tiles.values())
+                excess = spot.excess
             else:
                 excess = before - 1.0
             batch = self.step(spot)
@@ -1252,7 +1405,10 @@ class Selector:
                 if spot.status == "open":
                     self.leave(spot)
                 continue
-            gain = before - spot.worst if spot.is_open else excess
+            if spot.kind == "drop":
+                gain = excess - spot.excess if spot.is_open else excess
+            else:
+                gain = before - spot.worst if spot.is_open else excess
             after = self._show(spot, spot.worst) if spot.is_open else "closed"
             self.log(f"{spot.id}: {self._show(spot, before)} -> {after} "
                      f"with {len(batch)} candidates ({len(self.taken)} taken, {self.solves} solves)")

@@ -96,6 +96,8 @@ class Candidate:
     hotspot: str = ""
     benefit: float = 0.0           # predicted drop cut at the hot spot, volts
     cost: float = 0.0
+    unchecked: object = None       # key of a rules check still to make, or None
+    lane: tuple = None             # (layer, centre, start, end) of a lane piece
 
     def bbox(self):
         rects = []

@@ -35,6 +35,16 @@ DECK_DENSITY = {
 # Density cells (DBU); every window and step above is a multiple
 DENSITY_CELL = 100000
 
+# Raster step (DBU) of the union of a layer's shapes in one density cell
+DENSITY_RASTER = 200
+
+# Kit rules that the technology LEF does not state, in um. TopMetal2 lines
+# wider than 5 um need 5 um to a neighbour over a run of more than 50 um
+# (TM2.bR). Metal wider than 30 um needs slits (Slt.c of the kit's extra
+# rules), which the tool does not draw, so no strap is wider.
+DECK_WIDE_SPACING_UM = {"TopMetal2": (5.0, 50.0, 5.0)}
+SLIT_FREE_WIDTH_UM = 30.0
+
 # Cut arrays tried at one crossing before it is given up
 VIA_TRIES = 24
 
@@ -281,6 +291,7 @@ class TrackMaps:
         self.core = tuple(dump.core)
         self.die = tuple(dump.die)
         self.keepout = int(round(config.policy.keepout_um * tech.dbu))
+        self.slit_free_width = int(round(SLIT_FREE_WIDTH_UM * tech.dbu))
         self.stats = {}
         self.next_id = 1
         self.claimed = {}
@@ -328,6 +339,13 @@ class TrackMaps:
         if width % (2 * self.grid):
             raise InputError(config.path, f"policy.layer {item.name} width {item.width_um:g} um puts the strap "
                                           f"edges off the manufacturing grid")
+        widest = int(round(item.widest_um * tech.dbu))
+        if (layer.max_width and widest > layer.max_width) or widest > self.slit_free_width:
+            raise InputError(config.path, f"policy.layer {item.name} max_width_um {item.widest_um:g} is over the "
+                                          f"widest metal the rules allow without slits")
+        if widest % (2 * self.grid):
+            raise InputError(config.path, f"policy.layer {item.name} max_width_um {item.widest_um:g} puts the "
+                                          f"strap edges off the manufacturing grid")
         axis = "x" if item.direction == "vertical" else "y"
         positions = [origin + step * np.arange(count, dtype=np.int64)
                      for name, grid_axis, origin, step, count in self.dump.tracks
@@ -335,7 +353,8 @@ class TrackMaps:
         if not positions:
             raise InputError(getattr(self.dump, "folder", "grid dump"),
                              f"no {axis} tracks on {item.name}, a permitted layer")
-        return {"direction": item.direction, "width": width, "tracks": np.unique(np.concatenate(positions))}
+        return {"direction": item.direction, "width": width, "widest": widest,
+                "tracks": np.unique(np.concatenate(positions))}
 
     def _cut_rules(self):
         rules = {}
@@ -441,6 +460,10 @@ class TrackMaps:
                 row = np.where(width > row_width, position, row)
             table = np.array([entries for _, entries in info.spacing_rows], dtype=np.int64)
             value = np.maximum(value, table[row, column])
+        wide = DECK_WIDE_SPACING_UM.get(layer)
+        if wide is not None:
+            over, run, space = (int(round(value_um * self.tech.dbu)) for value_um in wide)
+            value = np.where((width > over) & (prl > run), np.maximum(value, space), value)
         return value
 
     def _cut_reach(self, layer):
@@ -452,18 +475,22 @@ class TrackMaps:
         values = [info.plain_spacing, self.keepout]
         for _, entries in info.spacing_rows:
             values += entries
+        if layer in DECK_WIDE_SPACING_UM:
+            values.append(int(round(DECK_WIDE_SPACING_UM[layer][2] * self.tech.dbu)))
         return max(values)
 
     # Track maps
 
-    def _blocked(self, layer, net):
-        """Blocked closed intervals of every track of a permitted layer, for straps of net."""
-        key = (layer, net)
+    def _blocked(self, layer, net, width=None):
+        """Blocked closed intervals of every track of a permitted layer, for
+        straps of net of the given width (the policy's by default)."""
+        info = self.layers[layer]
+        width = width or info["width"]
+        key = (layer, net, width)
         if key in self.blocked:
             return self.blocked[key]
         started = time.monotonic()
-        info = self.layers[layer]
-        half = info["width"] // 2
+        half = width // 2
         tracks = info["tracks"]
         index = self._layer_index(layer)
         rects, owners = index.rects, index.owners
@@ -473,7 +500,7 @@ class TrackMaps:
             along_low, across_low, along_high, across_high = rects.T
         along = along_high - along_low
         across = across_high - across_low
-        space = self._spacing(layer, np.maximum(np.minimum(along, across), info["width"]), along)
+        space = self._spacing(layer, np.maximum(np.minimum(along, across), width), along)
         space = np.where(self._hot(owners), np.maximum(space, self.keepout), space)
 
         # Pads and pins of the net merge with a strap that covers them, so they
@@ -500,31 +527,33 @@ class TrackMaps:
                                   np.concatenate(found_high))
         entry = (np.searchsorted(track, np.arange(len(tracks) + 1)), low, high)
         self.blocked[key] = entry
-        self.stats[f"map {layer} {net} s"] = round(time.monotonic() - started, 3)
+        self.stats[f"map {layer} {net} {width} s"] = round(time.monotonic() - started, 3)
         return entry
 
-    def free(self, net, layer, track, span):
-        """Free closed stretches of one track (by index) within span, claims included."""
-        offsets, low, high = self._blocked(layer, net)
+    def free(self, net, layer, track, span, width=None):
+        """Free closed stretches of one track (by index) within span for a
+        strap of the given width, claims included."""
+        offsets, low, high = self._blocked(layer, net, width)
         blocks = list(zip(low[offsets[track]:offsets[track + 1]].tolist(),
                           high[offsets[track]:offsets[track + 1]].tolist()))
-        extra = self._claimed_blocks(net, layer, track)
+        extra = self._claimed_blocks(net, layer, track, width)
         if extra:
             blocks = sorted(blocks + extra)
         return _complement(blocks, span[0], span[1])
 
-    def _claimed_blocks(self, net, layer, track):
+    def _claimed_blocks(self, net, layer, track, width=None):
         table = self._claims().get(layer)
         if table is None:
             return []
         info = self.layers[layer]
-        half = info["width"] // 2
+        width = width or info["width"]
+        half = width // 2
         centre = int(info["tracks"][track])
         reach = half + self._reach(layer)
         if info["direction"] == "vertical":
-            band = (centre - reach, self.core[1], centre + reach, self.core[3])
+            band = (centre - reach, self.die[1], centre + reach, self.die[3])
         else:
-            band = (self.core[0], centre - reach, self.core[2], centre + reach)
+            band = (self.die[0], centre - reach, self.die[2], centre + reach)
         rects, owners, kinds, _ = table.subset(band)
         if len(rects) == 0:
             return []
@@ -533,7 +562,7 @@ class TrackMaps:
         else:
             along_low, across_low, along_high, across_high = rects.T
         along = along_high - along_low
-        space = self._spacing(layer, np.maximum(np.minimum(along, across_high - across_low), info["width"]), along)
+        space = self._spacing(layer, np.maximum(np.minimum(along, across_high - across_low), width), along)
         merging = (owners == self.net_codes.get(net, -2)) & (kinds == SUPPLY_PAD)
         near = (centre - half - space < across_high) & (across_low < centre + half + space)
         covered = (centre - half <= across_high) & (across_low <= centre + half)
@@ -596,6 +625,160 @@ class TrackMaps:
                     found.append(candidate)
         return found
 
+    def lanes(self, net, layer, span, max_width):
+        """Straps as wide as the rules allow in each band of free tracks of a
+        permitted layer that runs the whole span (DBU along the layer), one
+        or more a band, each no wider than max_width, and the same straps
+        cut into pieces between the net's straps that cross them on the
+        layers above and below. They are built without their rules check,
+        which fits() makes. Each candidate's ``lane`` is (layer, centre,
+        start, end)."""
+        info = self.layers[layer]
+        vertical = info["direction"] == "vertical"
+        narrow = info["width"]
+        tracks = info["tracks"]
+        grid = 2 * self.grid
+        length = span[1] - span[0]
+        base = int(self._spacing(layer, narrow, length))
+        full = [any(start <= span[0] and end >= span[1] for start, end in self.free(net, layer, track, span))
+                for track in range(len(tracks))]
+        planned = []
+        track = 0
+        while track < len(tracks):
+            if not full[track]:
+                track += 1
+                continue
+            last = track
+            while last + 1 < len(tracks) and full[last + 1]:
+                last += 1
+            low = int(tracks[track]) - narrow // 2
+            high = int(tracks[last]) + narrow // 2
+            track = last + 1
+            planned += self._split(layer, low, high, base, length, max_width)
+
+        # Every lane of the layer may be filled, by one net or the other, so
+        # each is narrowed by the share of its fullest window that they all
+        # leave room for
+        rects = [self._lane_rect(vertical, centre, width, span) for centre, width in planned]
+        scale = self._density_scale(layer, rects)
+        found = []
+        for (centre, width), share in zip(planned, scale):
+            width = int(width * share) // grid * grid
+            if width < narrow:
+                continue
+            rect = self._lane_rect(vertical, centre, width, span)
+            cuts = sorted(self._crossings(net, layer, rect, vertical))
+            pieces = [(span[0], span[1])]
+            pieces += [(cuts[position][0], cuts[position + 1][1]) for position in range(len(cuts) - 1)]
+            for start, end in pieces:
+                piece = self._lane_rect(vertical, centre, width, (start, end))
+                candidate = self._strap(net, Wire(net, layer, *piece), check=False)
+                if candidate is not None:
+                    candidate.lane = (layer, centre, start, end)
+                    found.append(candidate)
+        return found
+
+    @staticmethod
+    def _lane_rect(vertical, centre, width, span):
+        if vertical:
+            return (centre - width // 2, span[0], centre + width // 2, span[1])
+        return (span[0], centre - width // 2, span[1], centre + width // 2)
+
+    def _crossings(self, net, layer, rect, vertical):
+        """Along-extents of the net's supply wires on the other permitted
+        layers next to layer that cross rect from side to side, in the
+        database and claimed."""
+        routing = self.tech.routing
+        position = routing.index(layer)
+        found = set()
+        for other in routing[max(position - 1, 0):position] + routing[position + 1:position + 2]:
+            # Only the other top layer cuts a lane, since the macro grid's
+            # Metal5 under a TopMetal1 lane would leave pieces too short to matter
+            if other not in routing[-2:]:
+                continue
+            for wire, _ in self._landings(net, other, rect):
+                if vertical and wire[0] <= rect[0] and wire[2] >= rect[2]:
+                    found.add((wire[1], wire[3]))
+                elif not vertical and wire[1] <= rect[1] and wire[3] >= rect[3]:
+                    found.add((wire[0], wire[2]))
+        return found
+
+    def _widest_at(self, layer, space, length):
+        """The widest strap on the grid that needs no more than space."""
+        grid = 2 * self.grid
+        low, high = 0, self.slit_free_width // grid
+        while low < high:
+            middle = (low + high + 1) // 2
+            if int(self._spacing(layer, middle * grid, length)) <= space:
+                low = middle
+            else:
+                high = middle - 1
+        return low * grid
+
+    def _density_scale(self, layer, rects):
+        """For each rect, the share of its width that every density window it
+        crosses has room for when all the rects are drawn."""
+        scale = np.ones(len(rects))
+        if not rects or (layer not in DECK_DENSITY and not self.tech.layers[layer].max_density):
+            return scale
+        grid = self._density_grid(layer)
+        metal = grid["metal"] + grid["added"]
+        columns, rows = metal.shape
+        units = []
+        for rect in rects:
+            unit = np.zeros_like(metal)
+            _spread(unit, [rect], self.die)
+            units.append(unit)
+        total = np.sum(units, axis=0)
+        for window, step, limit in grid["rules"]:
+            if window is None:
+                windows = [(slice(0, columns), slice(0, rows))]
+            else:
+                size, stride = window // DENSITY_CELL, step // DENSITY_CELL
+                windows = [(slice(column, column + size), slice(row, row + size))
+                           for column in range(0, max(columns - size, 0) + 1, stride)
+                           for row in range(0, max(rows - size, 0) + 1, stride)]
+            for cells in windows:
+                need = total[cells].sum()
+                if need <= 0:
+                    continue
+                room = max(limit * grid["cell_area"][cells].sum() - metal[cells].sum(), 0.0)
+                share = min(1.0, room / need)
+                if share < 1.0:
+                    for number, unit in enumerate(units):
+                        if unit[cells].sum() > 0:
+                            scale[number] = min(scale[number], share)
+        return scale
+
+    def _split(self, layer, low, high, base, length, max_width):
+        """Centres and widths of the fewest straps that fill the band [low,
+        high]. A strap of the policy's width there keeps base spacing to
+        whatever lies beyond, so a wider one gives up its extra spacing at
+        each edge, and neighbours keep the spacing of their width."""
+        grid = 2 * self.grid
+        room = high - low
+        cap = min(max_width, self.slit_free_width)
+        spaces = sorted({int(self._spacing(layer, width, length)) for width in (self.layers[layer]["width"], cap)})
+        for count in range(1, room // max(self.layers[layer]["width"], 1) + 2):
+            widest = (room - (count - 1) * spaces[-1] - 2 * (spaces[-1] - base)) // count // grid * grid
+            if widest > cap:
+                continue
+            width = widest if widest > 0 and int(self._spacing(layer, widest, length)) <= spaces[-1] else 0
+            # A strap narrow enough for a smaller spacing may come out wider
+            for space in spaces[:-1]:
+                trial = (room - (count - 1) * space - 2 * (space - base)) // count // grid * grid
+                trial = min(trial, self._widest_at(layer, space, length))
+                if trial > width and int(self._spacing(layer, trial, length)) <= space:
+                    width = trial
+            if width <= 0:
+                return []
+            if width <= cap:
+                space = int(self._spacing(layer, width, length))
+                used = count * width + (count - 1) * space
+                start = (low + (room - used) // 2) // self.grid * self.grid
+                return [(start + position * (width + space) + width // 2, width) for position in range(count)]
+        return []
+
     def _strap(self, net, wire, check=True):
         tech = self.tech
         if _area(wire.rect) < tech.layers[wire.layer].min_area:
@@ -622,6 +805,11 @@ class TrackMaps:
         if check and self._faults(candidate, first=True):
             return None
         return candidate
+
+    def strap(self, net, wire, check=True):
+        """One strap along wire with its vias to the net above and below, or
+        None. Without check, fits() must pass before it is claimed."""
+        return self._strap(net, wire, check)
 
     def fits(self, candidate):
         """True if no shape of the candidate breaks a rule against the
@@ -781,6 +969,13 @@ class TrackMaps:
             width = self.layers[top]["width"] if top in self.layers else self.tech.layers[top].width
             centre = y if rail_vertical else x
             span = (centre - width // 2, centre + width // 2)
+        # Under a strap much wider than the policy's, the stack keeps to the
+        # usual size near the asked point, since one as wide as the strap
+        # would rarely find room between the signal wires
+        longest = self.layers[top]["width"] if top in self.layers else self.tech.layers[top].width
+        point = y if rail_vertical else x
+        if span[1] - span[0] > 2 * longest:
+            span = (max(span[0], point - longest), min(span[1], point + longest))
         if rail_vertical:
             footprint = (rail[0], max(span[0], rail[1]), rail[2], min(span[1], rail[3]))
         else:
@@ -986,6 +1181,8 @@ class TrackMaps:
                 faults.append(f"width {shape.width} under the {shape.layer} minimum of {info.min_width}")
             if info.max_width and shape.width > info.max_width:
                 faults.append(f"width {shape.width} over the {shape.layer} maximum of {info.max_width}")
+            if shape.width > self.slit_free_width:
+                faults.append(f"width {shape.width} over {self.slit_free_width}, which needs slits")
             if _area(shape.rect) < info.min_area:
                 faults.append(f"area under the {shape.layer} minimum")
             if not _inside(shape.rect, self.die):
@@ -1217,15 +1414,29 @@ class TrackMaps:
             die = self.die
             columns = max(1, -(-(die[2] - die[0]) // DENSITY_CELL))
             rows = max(1, -(-(die[3] - die[1]) // DENSITY_CELL))
-            metal = np.zeros((columns, rows))
             index = self._layer_index(layer)
-            # Pads and cuts sit inside wires, so only wires, pins and
-            # obstructions are counted. Overlaps count twice, which errs high.
-            solid = index.kinds != SUPPLY_PAD
-            _spread(metal, index.rects[solid], die)
+            # Overlapping shapes count once. An obstruction counts as solid
+            # metal, which errs high inside a macro.
+            metal = _union_cells(index.rects, die, columns, rows)
             found = self.density[layer] = {"metal": metal, "added": np.zeros_like(metal),
-                                           "cell_area": _cell_areas(die, columns, rows), "origin": die[:2]}
+                                           "cell_area": _cell_areas(die, columns, rows), "origin": die[:2],
+                                           "rules": self._density_rules(layer)}
         return found
+
+    def _density_rules(self, layer):
+        """(window, step, maximum) of the deck, and on a permitted layer those
+        of the technology LEF too."""
+        rules = list(DECK_DENSITY.get(layer, []))
+        info = self.tech.layers.get(layer)
+        # Straps add metal in bulk only on the permitted layers. Below them the
+        # tool adds via pads alone, and a window there that holds a macro's
+        # obstruction, counted as solid, would refuse every stack near it.
+        if layer in self.layers and info is not None and info.max_density and info.density_window:
+            window = int(max(info.density_window))
+            step = int(info.density_step or window)
+            if window % DENSITY_CELL == 0 and step % DENSITY_CELL == 0:
+                rules.append((window, step, info.max_density))
+        return rules
 
     def _added_metal(self, candidate):
         """New metal by layer. A pad inside metal of its own net adds none."""
@@ -1291,7 +1502,7 @@ class TrackMaps:
         metal = grid["metal"] + grid["added"]
         whole = metal.sum() / grid["cell_area"].sum()
         worst = whole
-        for window, step, _ in DECK_DENSITY.get(layer, []):
+        for window, step, _ in grid["rules"]:
             if window is None:
                 continue
             size, stride = window // DENSITY_CELL, step // DENSITY_CELL
@@ -1354,6 +1565,39 @@ def _spread(cells, rects, die, sign=1):
     np.add.at(cells, (column, row), sign * area)
 
 
+def _union_cells(rects, die, columns, rows):
+    """Area of the union of the rectangles in each density cell, from a
+    raster of DENSITY_RASTER steps with edges rounded to the nearest step."""
+    rects = np.asarray(rects, dtype=np.int64).reshape(-1, 4)
+    cells = np.zeros((columns, rows))
+    if not len(rects):
+        return cells
+    raster = DENSITY_RASTER
+    per_cell = DENSITY_CELL // raster
+    width = columns * per_cell
+    x1 = (np.clip(rects[:, 0], die[0], die[2]) - die[0] + raster // 2) // raster
+    x2 = (np.clip(rects[:, 2], die[0], die[2]) - die[0] + raster // 2) // raster
+    y1 = (np.clip(rects[:, 1], die[1], die[3]) - die[1] + raster // 2) // raster
+    y2 = (np.clip(rects[:, 3], die[1], die[3]) - die[1] + raster // 2) // raster
+    keep = (x2 > x1) & (y2 > y1)
+    x1, x2, y1, y2 = x1[keep], x2[keep], y1[keep], y2[keep]
+    for row in range(rows):
+        low, high = row * per_cell, (row + 1) * per_cell
+        inside = (y1 < high) & (y2 > low)
+        if not inside.any():
+            continue
+        a1, a2 = x1[inside], x2[inside]
+        b1, b2 = np.maximum(y1[inside], low) - low, np.minimum(y2[inside], high) - low
+        steps = np.zeros((per_cell + 1, width + 1), dtype=np.int32)
+        np.add.at(steps, (b1, a1), 1)
+        np.add.at(steps, (b1, a2), -1)
+        np.add.at(steps, (b2, a1), -1)
+        np.add.at(steps, (b2, a2), 1)
+        covered = steps.cumsum(axis=0).cumsum(axis=1)[:per_cell, :width] > 0
+        cells[:, row] = covered.reshape(per_cell, columns, per_cell).sum(axis=(0, 2)) * float(raster) ** 2
+    return cells
+
+
 def _cell_areas(die, columns, rows):
     widths = np.minimum(DENSITY_CELL, (die[2] - die[0]) - np.arange(columns) * DENSITY_CELL).astype(float)
     heights = np.minimum(DENSITY_CELL, (die[3] - die[1]) - np.arange(rows) * DENSITY_CELL).astype(float)
@@ -1367,7 +1611,7 @@ def _over(grid, added, layer, extra):
     cell_area = grid["cell_area"]
     columns, rows = metal.shape
     found = []
-    for window, step, limit in DECK_DENSITY[layer]:
+    for window, step, limit in grid["rules"]:
         if window is None:
             share = (metal.sum() + added.sum()) / cell_area.sum()
             if share > limit and extra.sum() > 0:

@@ -59,6 +59,9 @@ One TOML file a block. Unknown keys are an error.
    target_share = 0.70          # or target_mv; working target = min(class budget, target)
    timing_guard_ns = 0.010
    timing_noise_ns = 0.0        # allowance below every floor, at most the rerun's noise
+   timing_tns_noise_ns = 0.0    # rerun's TNS band, shared by the endpoints below zero
+   timing_slew_noise_ns = 0.0   # slew a net past its limit may still gain
+   timing_cap_noise_pf = 0.0    # capacitance a net past its limit may still gain
    dont_touch = []              # net names, * allowed
    keepout_um = 1.0             # around protected nets, on their own layer
    max_pass_minutes = 30
@@ -71,6 +74,7 @@ One TOML file a block. Unknown keys are an error.
    name = "TopMetal2"
    direction = "horizontal"
    width_um = 2.2
+   max_width_um = 30.0          # optional; lanes up to this width, at most 30
 
    [[policy.budget]]
    class = "sram"
@@ -84,7 +88,10 @@ One TOML file a block. Unknown keys are an error.
    budget_mv = 59.0
 
 The first ``[[policy.budget]]`` whose ``masters`` and ``net`` match an
-instance gives its class and budget.
+instance gives its class and budget. A layer's ``width_um`` is the width of
+every strap that the tool lays on it, except the lanes of a top layer that
+gives ``max_width_um`` (no less than ``width_um``, on the manufacturing grid,
+and no wider than the 30 um that the kit allows without slits).
 
 Pad plan
 --------

@@ -151,6 +151,21 @@ past the span at each end, join the new straps to the stock ones. On the
 reduced memory controller the span alone has room for 14 TopMetal2 straps a
 net beside the one stock strap.
 
+A drop caused by the feed or the top mesh is seldom local. On the memory
+controller both nets form one hot spot each that covers the whole core, and
+most of the drop lies in the ring and the 2.2 um straps that leave it, so
+single straps of the policy's width barely move it. Where a top permitted
+layer may be widened (``max_width_um``), these causes therefore also get
+the layer's lanes (the tracks page, Wide straps): straps as wide as the
+rules and the density windows allow, from the net's ring on one side of the
+core to its ring on the other. A feed cause is offered every lane of its
+net, a mesh cause the lanes that cross its tile's region. The two nets
+compete for the same bands, and the first to claim a band takes it. Because
+hot spots are worked in order of worst drop and every batch lowers its own,
+the nets take turns, and each gets the lanes that serve it best (those near
+its own pads rank highest). The lanes' stacks come later, when the tiles
+under them turn to a stack or rail cause.
+
 Note that every crossing of the stock grid already has its stack, so more
 stacks mostly come with new straps. Building the stacks of a strap costs a
 search on every layer, so a strap is first ranked as if it had one stack at
@@ -216,7 +231,11 @@ follows:
    the ranking, which credits every open tile.
 2. The best candidates by gain over cost are taken, up to three, or until
    their predicted gain at the hot spot's own worst node is 1.5 times its
-   excess over target there. A
+   excess over target there. A hot spot with many open tiles takes one
+   candidate for every 12 of them, at least three and up to 24 a batch,
+   since a die-wide excess met three straps a solve cannot be worked in the
+   pass time (the memory controller's hot spots start with about 250
+   tiles). A
    candidate that clashes with one already in the batch is skipped. The
    timing guard admits each one first, after the test against failed paths
    below. A refused candidate is barred for the rest of the pass and its
@@ -310,24 +329,29 @@ check run again. After the third round, offenders are removed without
 rework, and the check repeats until it is clean.
 
 Each check that fails also teaches the selection. The guard writes the
-paths to every endpoint below its floor, and the nets on the side of each
-path that loses slack are kept clear for the rest of the pass: the data
-nets (less any that the capture clock shares) for setup, and the capture
-clock nets that the launch path does not share for hold. A net on both
-sides of a path takes the same added delay on each, so it is left out.
-From then on a candidate whose wire comes within 4 um of a shape of such a
-net, in plan view and on any layer, is refused before the guard is asked.
-The test is deliberately wider than the guard's coupling estimate, because
-that estimate has already missed those nets once. The same losing side
-also narrows the removal. The guard names every candidate near any net of
-a failing path, shared clock nets included, and of those only the ones
-whose estimated load lies on a losing side are removed. All named ones go
-when none does, when the check also found a net past its slew or
-capacitance limit, or when an endpoint has no path written. On an earlier
-build of the reduced memory controller the flagged endpoints lost between
-0.003 and 0.28 ps, and on the rebuilt one 0.013 ps. They sit at the start
-WNS, where the floor is the start slack itself, so any load at all on
-their paths fails the check.
+paths to every endpoint below its floor, and two groups of nets of each
+path are kept clear for the rest of the pass. The first is the side that
+loses slack, which is the data and launch clock nets for setup and the
+capture clock nets for hold. The second is every clock net of the path,
+launch and capture, shared or not. A clock net reaches far beyond the
+failing path. Load on it moves the hold of the same endpoint, the paths
+launched from it, and port budgets set from the mean clock arrival, which
+is how the reduced block's ``host_valid`` path lost 12 fs (timing guard
+document, section "Check loop"). The data nets of a hold path are not kept
+clear, since added delay there only helps hold. From then on a candidate
+whose wire comes within 4 um of a shape of such a net, in plan view and on
+any layer, is refused before the guard is asked. The test is deliberately
+wider than the guard's coupling estimate, because that estimate has already
+missed those nets once. The losing side alone narrows the removal. The
+guard names every candidate near any net of a failing path, shared clock
+nets included, and of those only the ones whose estimated load lies on a
+losing side are removed. A net on both sides of a path takes the same added
+delay on each, so it does not count there. All named ones go when none
+does, when the check also found a net past its slew or capacitance limit,
+or when an endpoint has no path written. On an earlier build of the reduced
+memory controller the flagged endpoints lost between 0.003 and 0.28 ps, and
+on the rebuilt one 0.013 ps. They sit at the start WNS, where the floor is
+the start slack itself, so any load at all on their paths fails the check.
 
 Since removal only ever shrinks the set, this ends at the start grid at
 worst, so a result is always written and never with an endpoint below its

@@ -147,18 +147,78 @@ vias land on. Releasing a candidate does not release its dependants, so the
 caller must remove them too. The rules pass reports a via left without metal
 above or below as ``via lands on no VDD metal on TopMetal1``.
 
+Wide straps
+-----------
+
+A permitted layer may give a ``max_width_um`` above its ``width_um``. The
+selection then asks ``lanes(net, layer, span, max_width)`` for straps that
+run the whole span (from the net's ring on one side of the core to its ring
+on the other) and are as wide as the rules and the free room allow. The
+track map at the policy's width marks every track that is free over the
+whole span. A run of such tracks is a band, bounded on each side by
+something that a policy-width strap keeps its spacing to. The band is filled
+with the fewest straps no wider than ``max_width`` and no wider than 30 um,
+each keeping the spacing of its own width to its neighbours and to the
+band's edges. A wider strap needs more spacing than a narrow one only where
+a rule says so, and the band gives that extra up at its edges.
+
+Two kit rules that the technology LEF does not state bound the width. Metal
+wider than 30 um must be slotted (Slt.c of the kit's extra rules), and we
+draw no slots, so no strap is wider. TopMetal2 lines wider than 5 um need
+5 um to a neighbour over a parallel run of more than 50 um (TM2.bR). The
+spacing function of the maps applies TM2.bR everywhere, in the map, in the
+band split and in the rules pass.
+
+Every lane of a layer may be filled, by one net or the other, so each is
+narrowed by the share of its fullest window that all the lanes of the layer
+leave room for (counting what is claimed already), and dropped if that
+leaves less than the policy's width. As an example, the stock TopMetal2
+straps of the memory controller sit 37.8 um apart (2.2 um wide), so a band
+between two of them is 35.6 um less 2 um of spacing at each edge. One strap
+fills it at 25.6 um (5 um at each edge), which with the stock straps would
+take a 200 um window to 73.5%, so every lane there comes out near 24 um.
+Where the band is narrow, a strap of 5 um or less keeps only the plain
+2 um. A lane's layout is fixed when the selection first asks for it.
+
+Each lane is also given in pieces between the crossings of its net's
+straps on the other top layer, each piece covering both crossings, so that
+the timing guard can refuse the pieces over a net it protects and take the
+rest. The candidate's ``lane`` gives (layer, centre, start, end). A strap
+built here carries its vias like any other (a TopVia2 array at every
+crossing of its net, TopVia1 onto the net's Metal5), and its rules check
+waits until the selection wants it (``fits``).
+
+Under a strap more than twice the policy's width, a stack to a rail keeps to
+the usual footprint (two policy widths at most, centred near the asked
+point), since one as wide as the strap would rarely find room between the
+signal wires. The selection asks for a site every two policy widths across
+such a strap.
+
 Density
 -------
 
 The kit's DRC deck bounds the density of every metal over the whole die (60%
 on Metal1 to Metal5 by Mn.k, 70% on the TopMetals by TM1.d and TM2.d) and, on
-Metal1 to Metal5, in 800 um windows stepped by 400 um (75% by MnFil.k). We
-hold added metal to those rules. The LEF's ``MAXIMUMDENSITY`` with its 200 um
-``DENSITYCHECKWINDOW`` is not checked by the deck, and we do not apply it.
-Density is kept on a 100 um grid of cells. Wires, pins and obstructions count
-and overlaps count twice, so the estimate errs high, and an SRAM's
-obstructions count as solid metal. A via pad inside metal of its own net adds
-nothing. A candidate that would take a window over its limit is refused.
+Metal1 to Metal5, in 800 um windows stepped by 400 um (75% by MnFil.k). The
+LEF states 60% and 70% in 200 um windows stepped by 100 um, which the deck
+does not check. We hold added metal to the deck's rules on every layer and
+to the LEF's on the permitted layers, where straps add metal in bulk. Below
+them the tool adds only via pads, and a 200 um window that holds part of a
+macro (its obstruction counted as solid) would refuse every stack near it.
+
+Density is kept on a 100 um grid of cells. The metal of a cell is the union
+of every shape on the layer (wires, pins, obstructions and via pads), taken
+from a raster of 0.2 um steps with edges rounded to the nearest step, so
+shapes that overlap count once. An SRAM's obstructions count as solid metal,
+which errs high. Claimed metal is added on top, overlaps counted twice. A
+via pad inside metal of its own net adds nothing. A candidate that would
+take a window over its limit is refused.
+
+On the memory controller's start the union gives 48%, 36%, 40%, 36% and 12%
+on Metal1 to Metal5 and 7.25% on each TopMetal, against 31.6%, 19.2%, 23.7%,
+23.9%, 11.6% and 7.25% from the kit's density deck on the start's GDS. The
+earlier count, with every overlap counted twice, put Metal1 and Metal2 at 66%
+and 68% of the die and so refused every new stack on the full block.
 
 Rules pass
 ----------
@@ -169,7 +229,8 @@ tested against the database and against every other added shape (the given
 candidates and the claimed ones). It returns ``(shape, fault)`` for each
 offender. The tests are these:
 
-* width within the layer's minimum and maximum, area at least the minimum,
+* width within the layer's minimum and maximum and at most 30 um, area at
+  least the minimum,
   inside the die and on the manufacturing grid;
 * no short to another net, and the table spacing to every other shape, or the
   keep-out to a protected net, with gaps to metal of its own net held to the
@@ -188,8 +249,9 @@ more legal than this one.
 
 Known gaps: the pass tests gaps between separate shapes, but not a notch
 inside the merged outline of a strap and a pad of its own net that it only
-partly covers. The deck's slit rule for TopMetal wider than 30 um is not
-tested, since policy widths are far below it.
+partly covers. A strap wider than 30 um is refused (slit rule), and two
+straps of one net that touch side by side are not tested for the merged
+width.
 
 Change list
 -----------
