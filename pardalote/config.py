@@ -101,6 +101,7 @@ class Policy:
     timing_tns_noise_ns: float = 0.0
     timing_slew_noise_ns: float = 0.0
     timing_cap_noise_pf: float = 0.0
+    past_limit: str = "noise"
 
 
 @dataclass
@@ -312,6 +313,9 @@ def _read_policy(path, table, supply):
     tns_noise = reader.positive("timing_tns_noise_ns", 0.0, zero=True)
     slew_noise = reader.positive("timing_slew_noise_ns", 0.0, zero=True)
     cap_noise = reader.positive("timing_cap_noise_pf", 0.0, zero=True)
+    past_limit = reader.take("past_limit", "string", "noise")
+    if past_limit not in ("noise", "timing"):
+        reader.fault("past_limit", f"must be noise or timing, not {past_limit!r}")
     dont_touch = reader.take("dont_touch", "strings", [])
     keepout = reader.positive("keepout_um", 1.0, zero=True)
     minutes = reader.positive("max_pass_minutes", 30.0)
@@ -356,7 +360,8 @@ def _read_policy(path, table, supply):
         raise InputError(path, "policy.budget is empty")
     reader.done()
     return Policy(target_mv, target_share, guard, dont_touch, keepout, minutes, layers, budgets, noise,
-                  timing_tns_noise_ns=tns_noise, timing_slew_noise_ns=slew_noise, timing_cap_noise_pf=cap_noise)
+                  timing_tns_noise_ns=tns_noise, timing_slew_noise_ns=slew_noise, timing_cap_noise_pf=cap_noise,
+                  past_limit=past_limit)
 
 
 def load(path, derived=True):

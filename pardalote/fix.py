@@ -149,6 +149,17 @@ def main(args):
             if not offenders:
                 break
 
+            # The bar is judged on each view's WNS and TNS, so endpoints below
+            # their own floors are kept when every view stays within the noise
+            # bands, rather than taking out every candidate near them
+            held, figure = guard.bar_held()
+            if held:
+                notes.append(f"round {rounds}: endpoints below their floors, every view's WNS and TNS "
+                             f"within the noise bands; the result is kept")
+                log_line(f"timing round {rounds}: {notes[-1]}")
+                break
+            log_line(f"timing round {rounds}: outside the noise bands at {figure}")
+
             # With nothing added the result is the start, whose slacks are the
             # floors by definition, so a flag here is the check's own noise
             if not selector.taken:

@@ -15,6 +15,9 @@ from pardalote.shapes import Candidate, Via, Wire
 # Candidates taken for one hot spot before the network is solved again
 BATCH = 3
 
+# Stack sites along a strap that runs on a rail (um)
+RAIL_STACK_STEP_UM = 4.8
+
 # Two lane pieces of one net on one band may share a crossing strap but
 # no more (um)
 LANE_OVERLAP_UM = 10.0
@@ -227,14 +230,11 @@ class Model:
 
         # Stacks still to be built, one at each rail the strap crosses, each
         # weakened by the share of stack sites found free nearby so far
-        for y in getattr(candidate, "rails", None) or ():
-            for wire in wires:
-                x = (wire.x1 + wire.x2) // 2
-                if wire.y1 <= y <= wire.y2:
-                    point = network.landing(tech.routing[0], x, y)
-                    if point is not None:
-                        self.points.append(point)
-                        hooks.append((len(self.points) - 1, x, y, stack_ohms / success(x, y)))
+        for x, y in _planned_sites(candidate, wires):
+            point = network.landing(tech.routing[0], x, y)
+            if point is not None:
+                self.points.append(point)
+                hooks.append((len(self.points) - 1, x, y, stack_ohms / success(x, y)))
 
         # Inner nodes where the hooks meet each new wire, joined by its pieces
         count = len(self.points)
@@ -366,6 +366,20 @@ def _kind(candidate):
     joins_rails = bool(getattr(candidate, "rails", None)) or any(
         isinstance(s, Via) and s.cut_layer == "Via1" for s in candidate.shapes)
     return (candidate.kind, candidate.layer, joins_rails)
+
+
+def _planned_sites(candidate, wires):
+    """Where a strap's stacks to the rails will be tried: along a strap that
+    runs on a rail, its own sites, and on an upright one, each rail it crosses."""
+    sites = getattr(candidate, "sites", None)
+    if sites:
+        return list(sites)
+    found = []
+    for y in getattr(candidate, "rails", None) or ():
+        for wire in wires:
+            if wire.y1 <= y <= wire.y2:
+                found.append(((wire.x1 + wire.x2) // 2, y))
+    return found
 
 
 def _copied(candidate):
@@ -574,14 +588,18 @@ class Selector:
         if any(isinstance(s, Via) and s.bottom == self.tech.routing[0] for s in candidate.shapes):
             return candidate
         wire = next((s for s in candidate.shapes if isinstance(s, Wire)), None)
-        if wire is None or (wire.y2 - wire.y1) < (wire.x2 - wire.x1):
+        sites = getattr(candidate, "sites", None)
+        if wire is None or (not sites and (wire.y2 - wire.y1) < (wire.x2 - wire.x1)):
             return candidate
-        x = (wire.x1 + wire.x2) // 2
+        if not sites:
+            x = (wire.x1 + wire.x2) // 2
+            sites = [(x, y) for y in self._rails(net, (wire.x1, max(wire.y1, region[1]), wire.x2,
+                                                        min(wire.y2, region[3])))
+                     if wire.y1 <= y <= wire.y2]
+        candidate.sites = None
         added = []
         tried = 0
-        for y in self._rails(net, (wire.x1, max(wire.y1, region[1]), wire.x2, min(wire.y2, region[3]))):
-            if not wire.y1 <= y <= wire.y2:
-                continue
+        for x, y in sites:
             tried += 1
             stack = self.tracks.stacks(net, x, y, wire.layer)
             if stack is None:
@@ -590,7 +608,7 @@ class Selector:
             added += [s for s in stack.shapes if isinstance(s, Via)]
             candidate.depends_on |= set(stack.depends_on)
         if tried:
-            key = self.frame.key(x, (wire.y1 + wire.y2) // 2)
+            key = self.frame.key((wire.x1 + wire.x2) // 2, (wire.y1 + wire.y2) // 2)
             built = len({(v.x, v.y) for v in added}) / tried
             self.stack_success[key] = 0.5 * self.stack_success.get(key, 1.0) + 0.5 * built
         if not added:
@@ -767,7 +785,7 @@ class Selector:
         key = candidate.unchecked
         candidate.unchecked = None
         fits = self.tracks.fits(candidate)
-        if key[0] == "lane":
+        if key[0] in ("lane", "rail"):
             if not fits:
                 self.banned.add(_signature(candidate))
             return fits
@@ -892,8 +910,10 @@ class Selector:
             # stacks mostly come with new straps
             found += self._stacks_under(spot, net, region)
             found += self._rail_straps(spot, net, region)
+            found += self._along_rails(net, region)
         elif cause == "rail":
             found += self._rail_straps(spot, net, region)
+            found += self._along_rails(net, region)
         elif cause == "macro":
             found += self._macro(spot, net, region)
         return found
@@ -910,6 +930,45 @@ class Selector:
                 if not any(isinstance(s, Via) and s.bottom == self.tech.routing[0] for s in candidate.shapes):
                     candidate.rails = [y for y in self._rails(net, region)]
                 found.append(candidate)
+        return found
+
+    def _along_rails(self, net, region):
+        """Straps on a permitted middle layer that runs along the Metal1 rails,
+        each over a rail of the net on its free stretches within the region,
+        with stacks down to the rail every few microns. Their vias up land on
+        the net's straps above, and they merge with the stock stacks' pads."""
+        if not hasattr(self.tracks, "free") or self._build_strap() is None:
+            return []
+        rail_layer = self.tech.routing[0]
+        step = int(round(RAIL_STACK_STEP_UM * self.tech.dbu))
+        found = []
+        for layer in self._permitted(self.tech.routing[1:-2]):
+            info = self.layers[layer]
+            if info.direction != self.tech.layers[rail_layer].direction:
+                continue
+            centres = self._track_centres(layer)
+            if not len(centres):
+                continue
+            half = int(round(info.width_um * self.tech.dbu)) // 2
+            pitch = self.tech.layers[layer].pitch
+            for y in self._rails(net, region):
+                track = int(np.argmin(np.abs(centres - y)))
+                if abs(int(centres[track]) - y) * 2 > pitch:
+                    continue
+                centre = int(centres[track])
+                for start, end in self.tracks.free(net, layer, track, (region[0], region[2])):
+                    if end - start < 2 * step:
+                        continue
+                    wire = Wire(net, layer, start, centre - half, end, centre + half)
+                    key = ("rail", net, wire.rect)
+                    if key not in self._strap_cache:
+                        candidate = self._build_strap()(net, wire, check=False)
+                        if candidate is not None:
+                            candidate.unchecked = key
+                            candidate.rails = [y]
+                            candidate.sites = [(x, y) for x in range(start + step // 2, end - step // 2 + 1, step)]
+                        self._strap_cache[key] = [candidate] if candidate is not None else []
+                    found += self._fresh_copies(key)
         return found
 
     def _success(self, x, y):
@@ -1380,7 +1439,28 @@ class Selector:
             return max(current, key=lambda spot: spot.worst)
         return max(waiting, key=lambda spot: spot.worst)
 
+    def refusals(self):
+        """Timing refusals of the pass counted by what refused them."""
+        kinds = (("endpoint", "an endpoint's floor"), ("past its", "a net past its limit at the start"),
+                 ("left below", "a net's slew or capacitance margin"), ("untracked", "the delay horizon"),
+                 ("dont-touch", "a dont-touch net"), ("after a timing check", "a path that failed a check"))
+        tally = {}
+        for spot in self.hotspots:
+            for reason in spot.refused:
+                kind = next((name for key, name in kinds if key in reason), "other")
+                tally[kind] = tally.get(kind, 0) + 1
+        return tally
+
     def run(self, deadline):
+        try:
+            return self._run(deadline)
+        finally:
+            tally = self.refusals()
+            if tally:
+                self.log("timing refusals: " + ", ".join(f"{count} by {kind}" for kind, count in
+                                                         sorted(tally.items(), key=lambda item: -item[1])))
+
+    def _run(self, deadline):
         while True:
             spot = self.next_spot()
             if spot is None:

@@ -945,6 +945,7 @@ class Guard:
         self.tns_noise = float(getattr(config.policy, "timing_tns_noise_ns", 0.0))
         self.slew_noise = float(getattr(config.policy, "timing_slew_noise_ns", 0.0))
         self.cap_noise = float(getattr(config.policy, "timing_cap_noise_pf", 0.0))
+        self.past_limit = getattr(config.policy, "past_limit", "noise")
         self.seconds = {}
         self.rounds = 0
         self.result = None
@@ -1094,14 +1095,21 @@ class Guard:
                     if math.isfinite(value):
                         file.write(f"{mode}\t{corner}\t{check}\t{name}\t{value:.6f}\t{low:.6f}\n")
 
+    def _past_floor(self, start_margin, allowance):
+        # With past_limit = "timing" a net past its limit at the start is held
+        # by the floors of the endpoints it reaches alone, like the timing bar
+        if start_margin < 0 and getattr(self, "past_limit", "noise") == "timing":
+            return -math.inf
+        return limit_floor(start_margin, allowance)
+
     def _limit_floors(self):
         """Slew and capacitance floors by corner and net, for the nets past a limit at the start."""
         found = {corner: {} for corner in self.config.corners}
         for (mode, corner), table in self.start.items():
             for name, row in table["nets"].items():
                 cap, slew = found[corner].get(name, (0.0, 0.0))
-                cap = min(cap, limit_floor(row[4], self.cap_noise))
-                slew = min(slew, limit_floor(row[6], self.slew_noise))
+                cap = min(cap, self._past_floor(row[4], self.cap_noise))
+                slew = min(slew, self._past_floor(row[6], self.slew_noise))
                 if cap < 0 or slew < 0:
                     found[corner][name] = (cap, slew)
         return found
@@ -1235,6 +1243,7 @@ class Guard:
             tables = self._views(sessions, self.folder / label, paths=False)
             failing, nets = self._compare(tables)
             self.result = tables
+            self.last_nets = nets
             paths = {}
             if failing:
                 commands = []
@@ -1264,6 +1273,30 @@ class Guard:
                  f"all {time.monotonic() - started:.0f} s)")
         return sorted(offenders)
 
+    def bar_held(self):
+        """(True, None) if every view of the last check keeps its setup and
+        hold WNS and TNS within the policy's noise bands of the start's, as
+        the timing bar judges them, and no net went past its limit; else
+        (False, the first figure that does not)."""
+        if self.result is None:
+            return False, "no check was made"
+        if getattr(self, "last_nets", None):
+            return False, "a net went past its limit"
+        for key in sorted(self.result):
+            for check in ("setup", "hold"):
+                before = np.asarray(self.start[key][check], dtype=float)
+                after = np.asarray(self.result[key][check], dtype=float)
+                before, after = before[np.isfinite(before)], after[np.isfinite(after)]
+                if not len(after):
+                    continue
+                wns = (float(before.min()), float(after.min()))
+                tns = (float(np.minimum(before, 0).sum()), float(np.minimum(after, 0).sum()))
+                if wns[1] < wns[0] - self.noise - TOLERANCE_NS:
+                    return False, f"{'/'.join(key)} {check} WNS {wns[0]:.6f} -> {wns[1]:.6f} ns"
+                if tns[1] < tns[0] - self.tns_noise - TOLERANCE_NS:
+                    return False, f"{'/'.join(key)} {check} TNS {tns[0]:.6f} -> {tns[1]:.6f} ns"
+        return True, None
+
     def _compare(self, tables):
         failing = []
         for (mode, corner, check), (names, slack, floor) in self.floors.items():
@@ -1287,7 +1320,7 @@ class Guard:
                     continue
                 for position, what, allowance in ((4, "capacitance", self.cap_noise),
                                                   (6, "slew", self.slew_noise)):
-                    limit = limit_floor(before[position], allowance)
+                    limit = self._past_floor(before[position], allowance)
                     if row[position] < limit - TOLERANCE_NS:
                         nets.append((key, name, what))
         return failing, nets

@@ -62,6 +62,7 @@ One TOML file a block. Unknown keys are an error.
    timing_tns_noise_ns = 0.0    # rerun's TNS band, shared by the endpoints below zero
    timing_slew_noise_ns = 0.0   # slew a net past its limit may still gain
    timing_cap_noise_pf = 0.0    # capacitance a net past its limit may still gain
+   past_limit = "noise"         # or "timing": a net past its limit follows the timing floors alone
    dont_touch = []              # net names, * allowed
    keepout_um = 1.0             # around protected nets, on their own layer
    max_pass_minutes = 30

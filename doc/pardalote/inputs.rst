@@ -61,12 +61,14 @@ Key                                Type        Default   Rule
 ``policy.timing_tns_noise_ns``     number      0         0 or more, TNS band shared by failing endpoints
 ``policy.timing_slew_noise_ns``    number      0         0 or more, for nets past their slew limit
 ``policy.timing_cap_noise_pf``     number      0         0 or more, for nets past their capacitance limit
+``policy.past_limit``              string      noise     ``noise`` or ``timing``
 ``policy.dont_touch``              strings     ``[]``    net names, ``*`` and ``?`` allowed
 ``policy.keepout_um``              number      1.0       0 or more
 ``policy.max_pass_minutes``        number      30        above 0
 ``policy.layer[i].name``           string      required  at least one layer, names unique
 ``policy.layer[i].direction``      string      required  ``horizontal`` or ``vertical``
 ``policy.layer[i].width_um``       number      required  above 0
+``policy.layer[i].max_width_um``   number      none      at least ``width_um``, at most 30, on the grid
 ``policy.budget[i].class``         string      required  at least one budget
 ``policy.budget[i].masters``       strings     required  master patterns, not empty
 ``policy.budget[i].net``           string      required  net pattern, must match a net of

@@ -112,9 +112,12 @@ feed      straps that leave a feed span across the core ring, short straps
           faces the nearest feed point
 mesh      TopMetal straps within the region
 stack     stacks at rail crossings of existing TopMetal1 straps that have
-          none, and upright straps with stacks down to the rails
+          none (several a crossing under a wide strap), and the rail
+          remedies
 rail      upright straps on the permitted middle layers and TopMetal1, with
-          stacks down to every rail they cross
+          stacks down to every rail they cross, and straps on a permitted
+          middle layer that runs along the rails, each over a rail of the
+          net, with a stack down to it every 4.8 um where one fits
 macro     Metal5 straps across the SRAM's supply pins within the region,
           with their Via4 and TopVia1
 current   within the region of the tile that holds the shape: on a

@@ -193,8 +193,19 @@ a net past its limit by at most 1.25 aF and its slew by at most 5 fs (noise
 record), so the block sets ``timing_cap_noise_pf = 0.00000125`` and
 ``timing_slew_noise_ns = 0.000005``. A strap beside such a net adds
 femtofarads, a thousand times more, so on this start the rule refuses about
-what the blanket refusal did. It has not been run at full size. The reduced
-block's start breaks no limit, so its configuration leaves both keys out.
+what the blanket refusal did. The reduced block's start breaks no limit, so
+its configuration leaves both keys out.
+
+The bars judge setup and hold slack, and a net past its limit fails the
+judge's electrical check on the start and the result alike. So
+``policy.past_limit = "timing"`` lets such a net follow the timing bar
+alone: its margin is not tested, in admission or in the check, and its
+added load is charged to the endpoints it reaches like any other net's,
+which keep their floors. The default, ``"noise"``, is the rule above. The
+full memory controller sets ``"timing"``, because with ``"noise"`` every
+whole lane that crosses one of its 45 SRAM data outputs was refused. Its
+worst electrical figures can then change where a lane crosses such a net,
+and every pin inside its limit at the start stays inside it.
 
 Coupling model
 --------------
@@ -359,13 +370,26 @@ the candidates that load any clock net are taken, because a port budget set
 from the mean clock arrival (``at_mean_arrival``) moves with any load on the
 clock network, far from the path. On memctl_small that was the only cause
 seen: a path from the input ``host_valid`` lost 12 fs. If no candidate loads
-a clock net either, every candidate is returned and the log says so, because
-the tool must never write a result with an endpoint below its floor. The
+a clock net either, every candidate is returned and the log says so. The
 endpoints and nets below are written to ``WORK/timing/verify-N/below.tsv``,
 and the failing paths to ``failing.tsv`` in each view's folder. The fix
 pass keeps the selection clear of the losing side of each path and of every
 clock net on it from then on (hot spots and selection document, section
 "The fix pass").
+
+The floors are stricter than the bar, which judges each view's WNS and
+TNS, setup and hold, against the start's within the noise of an unedited
+rerun. On the full memory controller the lanes cross clock trunks, and the
+third check of a pass found one endpoint 43 fs past its floor with no
+candidate near its paths, so the 126 candidates that load a clock net were
+taken out, most of the lanes. So before any candidate is removed,
+``bar_held()`` compares every view of the check with the start: setup and
+hold WNS may fall by at most ``policy.timing_noise_ns`` and setup and hold
+TNS by at most ``policy.timing_tns_noise_ns``, and no net may have gone past
+its limit. If every view holds, the result is kept with its endpoints below
+their floors listed in ``below.tsv`` and a note in the report. With both
+keys at their default of zero only an unchanged view holds, so the floors
+decide as before.
 
 ``summary()`` gives, for each mode and corner, WNS, TNS, worst hold and hold
 TNS of the start and of the last verified result (``start_wns``,

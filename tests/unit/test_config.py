@@ -250,6 +250,7 @@ def test_edge_values_accepted(config_folder, old, new):
     ("timing_slew_noise_ns", "-0.000005"),
     ("timing_cap_noise_pf", "-0.00000125"),
     ("timing_cap_noise_pf", '"0.00000125"'),
+    ("past_limit", '"slack"'),
 ])
 def test_noise_bands_named(config_folder, key, value):
     path = config_folder.replace("timing_guard_ns = 0.010", f"timing_guard_ns = 0.010\n{key} = {value}")
@@ -264,6 +265,9 @@ def test_noise_bands_read(config_folder):
     assert policy.timing_tns_noise_ns == pytest.approx(0.0082, abs=1e-12)
     assert policy.timing_slew_noise_ns == pytest.approx(5e-6, abs=1e-15)
     assert policy.timing_cap_noise_pf == pytest.approx(1.25e-6, abs=1e-15)
+    assert policy.past_limit == "noise"
+    path = config_folder.replace("timing_guard_ns = 0.010", 'timing_guard_ns = 0.010\npast_limit = "timing"')
+    assert config_module.load(path).policy.past_limit == "timing"
 
 
 def test_timing_noise_read(config_folder):

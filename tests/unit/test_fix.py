@@ -69,11 +69,20 @@ class LateOffenders(timing.Guard):
     def verify(self, odb, candidates):
         found = set(super().verify(odb, candidates))
         taken = sorted(candidates, key=lambda candidate: candidate.id)
+        self.planted = False
         if len(type(self).injected) < 4 and taken:
             type(self).injected.append(taken[0].id)
             type(self).hotspots.append(taken[0].hotspot)
             found.add(taken[0].id)
+            self.planted = True
         return sorted(found)
+
+    # A planted offender stands for a view outside its band, which the real
+    # figures of the reduced block never are
+    def bar_held(self):
+        if getattr(self, "planted", False):
+            return False, "a planted offender"
+        return super().bar_held()
 
 
 @pytest.fixture(scope="module")
@@ -113,11 +122,11 @@ def test_r2_removal_until_clean(late_removal):
 
 
 # The written database, analyzed afresh, shows the drop that the report gives
-# after the pass. On the rebuilt reduced block it reads 0.5 to 0.8 uV lower
-# than the report, on this pass and on CI's own, so the tool's model of its
-# added shapes and the dump's reading of them still differ slightly.
+# after the pass, within 0.2 uV. The report's drop comes from the start grid
+# with the taken shapes added, so added Via1 arrays must land on Metal1 and
+# added nodes in a feed square must be held as a fresh build of the written
+# database has them.
 @pytest.mark.needs_build
-@pytest.mark.xfail(strict=False, reason="written database reads 0.5 to 0.8 uV below the report's drop")
 def test_r2_written_drop_matches_report(late_removal):
     config, work, out, status = late_removal
     assert status in (0, 3)

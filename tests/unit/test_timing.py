@@ -531,3 +531,43 @@ def test_timer_copy_corrupt(tmp_path, monkeypatch):
         timing.timer_copy(source, tmp_path / "start", expected)
     assert not isinstance(caught.value, InputError)
     assert "copy" in str(caught.value)
+
+
+def test_past_limit_follows_timing():
+    guard = past_guard()
+    guard.past_limit = "timing"
+    guard.limit_floors = guard._limit_floors()
+    assert guard.limit_floors["slow"]["n_slew"][1] == -math.inf
+    assert guard.limit_floors["slow"]["n_cap"][0] == -math.inf
+    failing, nets = guard._compare({("func", "slow"): past_table(-50 * PS, -5 * FF, (-0.1 * PS, 1 * FF))})
+    assert sorted((name, what) for _, name, what in nets) == [("n_good", "slew")]
+
+
+# The check keeps a result whose views stay within the noise bands
+
+def bar_guard(setup, hold, nets=()):
+    guard = object.__new__(timing.Guard)
+    guard.noise, guard.tns_noise = 0.2 * PS, 8.2 * PS
+    guard.start = {("func", "slow"): {"setup": np.array([-1.0, -0.5, 0.2]), "hold": np.array([0.05, 0.1])}}
+    guard.result = {("func", "slow"): {"setup": np.array(setup), "hold": np.array(hold)}}
+    guard.last_nets = list(nets)
+    return guard
+
+
+@pytest.mark.parametrize("setup, hold, nets, held", [
+    ([-1.0001, -0.5001, 0.19], [0.05, 0.1], (), True),      # each endpoint a little worse, views inside
+    ([-1.0003, -0.5, 0.2], [0.05, 0.1], (), False),         # setup WNS 0.3 ps worse
+    ([-1.0, -0.509, 0.2], [0.05, 0.1], (), False),          # setup TNS 9 ps worse
+    ([-1.0, -0.5, 0.2], [0.0497, 0.1], (), False),          # hold WNS 0.3 ps worse
+    ([-1.0, -0.5, -0.001], [0.05, 0.1], (), True),          # a new failing endpoint inside the TNS band
+    ([-1.0, -0.5, 0.2], [0.05, 0.1], (("func", "slow"), "n1", "slew"), False),
+])
+def test_bar_held(setup, hold, nets, held):
+    guard = bar_guard(setup, hold, [nets] if nets else [])
+    assert guard.bar_held()[0] is held
+
+
+def test_bar_held_without_check():
+    guard = bar_guard([-1.0], [0.05])
+    guard.result = None
+    assert guard.bar_held() == (False, "no check was made")
