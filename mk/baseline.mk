@@ -10,9 +10,9 @@
 # a sweep that stopped goes on from the pitch where it stopped. Remove a
 # result's folder to make it again.
 
-# Two pitches at full size keep the whole sweep, judged in full, under 90
-# minutes on 8 cores (the baseline record has the times).
-BASELINE_PITCHES ?= 18.9 12.6
+# The finest pitch is the last at which the script's 2.2 um TopMetal2
+# straps of the two nets keep 2 um apart (the baseline record).
+BASELINE_PITCHES ?= 18.9 12.6 9.45 8.4
 BASELINE_CORES ?= 8
 BASELINE_PARALLEL ?= 2
 BASELINE_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

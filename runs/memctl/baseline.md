@@ -10,7 +10,7 @@ A strap is laid only in the stretches of its slot that are free. Every shape on 
 
 Vias are arrays fitted to each overlap with the kit's cut rules, and they come out the same as the stock grid's own (one by two TopVia1 cuts on a 2.2 by 2.0 um crossing, one TopVia2 cut on 2.2 by 2.2). Each TopMetal1 strap gets a stack down to every Metal1 rail of its net that it crosses, built like the stock stack (a row of five cuts on Via1 to Via4 with narrow pads, two TopVia1 cuts, and one Metal5 patch over both Metal5 pads). Each Metal5 strap gets a Via1 to Via4 stack every 4.8 um along its rail. A stack goes in only where every pad and cut keeps its spacing. Before the shapes are written, every new shape is checked once more against everything that was there, and a signal net in the way would be rerouted. None has been found in the way on any run so far. The round that follows is the stock ECO round described in the noise record, and its router is free to move signal nets, which is why the baseline's timing moves.
 
-On the reduced block we tried pitches of 37.8, 25.2, 18.9 and 12.6 um, a half, a third, a quarter and a sixth of the stock pitch. 12.6 um was added after the reduced block showed that it still lowers the drop against 18.9 (2.00 against 2.54 mV). At full size the sweep tries 18.9 and 12.6 um. A coarser pitch adds less metal, and on the reduced block the drop fell with every step to a finer pitch, so a coarser one is not expected to set the lowest drop. With all four pitches judged in full the sweep would not finish in 90 minutes on 8 cores (see the full-size trial below).
+On the reduced block we tried pitches of 37.8, 25.2, 18.9 and 12.6 um, a half, a third, a quarter and a sixth of the stock pitch. 12.6 um was added after the reduced block showed that it still lowers the drop against 18.9 (2.00 against 2.54 mV). At full size the sweep tries 18.9, 12.6, 9.45 and 8.4 um, the last being the finest pitch at which the straps keep their spacing. A coarser pitch adds less metal, and the drop fell with every step to a finer pitch on both blocks, so a coarser one is not expected to set the lowest drop.
 
 | Command | Result | Judge run |
 |---|---|---|
@@ -24,31 +24,43 @@ A result is made again only when the content of something it reads changes. The 
 
 ## Full-size results
 
-`make memctl-baseline` ran both pitches side by side on 3 cores each,
-beside the start's own judge run and the tool's pass, and judged each in
-full in a fresh process (runs `memctl-baseline-18.9` and
-`memctl-baseline-12.6`, 39 and 41 minutes). Timing comes from
-checks/timing.py on each judge run's parasitics, against the start's own
-judge run.
+The first sweep ran 18.9 and 12.6 um side by side on 3 cores each, beside
+the start's own judge run and the tool's pass. The drop was still falling at
+12.6 um, so a second sweep went on to 9.45 and 8.4 um (an eighth and a ninth
+of the stock pitch) on 4 cores each (`make BASELINE_PITCHES="18.9 12.6 9.45
+8.4" BASELINE_CORES=8`). The script's straps are 2.2 um wide and the slots
+lie at half the pitch, so at 8.4 um neighbouring TopMetal2 straps of the
+two nets are 2.0 um apart, which is TM2.b exactly. Any finer pitch of the
+stock series puts them closer, so 8.4 um is the finest at which the script
+can place its straps under the deck's rules, and the series ends there.
+Each result was judged in full in a fresh process (runs
+`memctl-baseline-P`). The drop and current figures come from
+checks/drop.py and checks/current.py on each judge run (as they read the
+judge's files since fillers and rail segments are taken as the judge takes
+them), and timing from checks/timing.py on each judge run's parasitics,
+against the start's own judge run.
 
-| | Start | 18.9 um | 12.6 um |
-|---|---|---|---|
-| Worst drop VDD, VSS (judge) | 7.56, 6.85 mV | 3.83, 3.75 mV | 3.22, 3.21 mV |
-| Block's worst drop against the start | | −49% | −57% |
-| Worst current, share of the limit | 77%, 96% | 54%, 58% | 52%, 47% |
-| Setup WNS at slow, both modes (ns) | −1.6954 | −1.8009 | −1.8449 |
-| Setup TNS at slow, func and bypass (ns) | −38.538, −36.710 | −48.163, −45.386 | −52.924, −49.473 |
-| Setup WNS at fast, func and bypass (ns) | 3.5869, 3.6088 | 3.5748, 3.5964 | 3.5695, 3.5915 |
-| Hold WNS at slow, func and bypass (ns) | 0.2052, 0.1785 | 0.2053, 0.1932 | 0.2055, 0.2006 |
-| Hold WNS at fast, both modes (ns) | 0.0583 | 0.0583 | 0.0584 |
+| | Start | 18.9 um | 12.6 um | 9.45 um | 8.4 um |
+|---|---|---|---|---|---|
+| Worst drop VDD, VSS (judge) | 7.56, 6.85 mV | 3.83, 3.75 mV | 3.22, 3.21 mV | 2.93, 3.06 mV | 2.82, 2.87 mV |
+| Block's worst drop against the start | | −49% | −57% | −60% | −62% |
+| Worst current, share of the limit | 38%, 54% | 22%, 35% | 23%, 31% | 22%, 33% | 23%, 31% |
+| Setup WNS at slow, both modes (ns) | −1.6954 | −1.8009 | −1.8449 | −1.884 | −1.900 |
+| Setup TNS at slow, func and bypass (ns) | −38.538, −36.710 | −48.163, −45.386 | −52.924, −49.473 | −59.390, −55.337 | −62.352, −58.418 |
+| Setup WNS at fast, func and bypass (ns) | 3.5869, 3.6088 | 3.5748, 3.5964 | 3.5695, 3.5915 | 3.563, 3.585 | 3.560, 3.580 |
+| Hold WNS at slow, func and bypass (ns) | 0.2052, 0.1785 | 0.2053, 0.1932 | 0.2055, 0.2006 | 0.206, 0.206 | 0.206, 0.206 |
+| Hold WNS at fast, both modes (ns) | 0.0583 | 0.0583 | 0.0584 | 0.058 | 0.058 |
+| Straps and ECO round, judge run (min) | | 23, 39 | 24, 41 | 20, 32 | 20, 32 |
 
-The baseline's figure for the drop bar is 3.22 mV, from 12.6 um. Both
-results pass placement, grid, routing, antenna, ir, DRC, LVS, equivalence
-and frozen. Their verdict is FAIL on the same checks as the start's (slack,
-electrical, mutants, record), and checks/timing.py finds six figures worse
-than the start in each: 12.6 um costs 149 ps of setup WNS at the slow
-corner and 14.4 ns of TNS in func. The finer pitch lowered the drop again,
-so a pitch finer than 12.6 um might lower it further. We did not try one.
+The baseline's figure for the drop bar is 2.87 mV, from 8.4 um, the lowest
+judged worst drop of the series. It costs 204 ps of setup WNS and 24 ns of
+TNS at the slow corner. Every result passes placement, grid, routing,
+antenna, ir, DRC, LVS, equivalence and frozen. Every verdict is FAIL on
+slack, electrical, mutants and record: these judge runs used the bench from
+before the reset checks were added, and the record holds no rows for
+baseline runs. The current figures of the first sweep were
+recomputed with the checks as they stand now (77% and 96% of the limit at
+the start before, 38% and 54% now).
 
 ### Trial on a provisional start
 
@@ -90,7 +102,7 @@ fail rule/M5.b: 2 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 μm.' at (599
 
 At each of them a new Metal5 strap stopped 0.055 um and 0.015 um short of a stock stack's Metal5 patch of the same net. The script merged that patch into the strap, so it did not keep spacing to it, and the strap's end was set by a signal wire beyond the patch. The router's checker does not flag a gap between two shapes of one net. A stretch that ends short of a merging shape now stops a full spacing away from it. We ran the same pitch again with that change and judged its DRC alone, which passed in 9.7 minutes on 5 cores. The change shortened Metal5 by 0.7 um in all and left the counts of straps, stacks and vias as they were, so the other figures above were not judged again.
 
-These times give the sweep on the final start. The two pitches run side by side on 4 cores each, for about 1.5 minutes of straps, 19 minutes of ECO round, 25 minutes of whole judge and 3 minutes of checks, so about 50 minutes. The unedited round then runs on 8 cores in about 10 minutes, and its judge of timing alone with its checks was not timed at full size (we allow 15 minutes). The sweep with the noise round should take about 75 minutes. All four pitches judged in full would need about 280 CPU minutes of ECO rounds and 420 of judging before the noise round, which is more than 85 minutes of 8 cores with no core ever idle, so the sweep keeps the two finest pitches.
+These times gave the first sweep on the final start about 50 minutes for two pitches side by side on 4 cores each (1.5 minutes of straps, 19 of ECO round, 25 of whole judge, 3 of checks), then about 10 minutes for the unedited round on 8 cores. The four pitches of the whole series, two at a time, took about 55 minutes a pair on the final start (table above), so `make memctl-baseline` takes about two hours with the noise round.
 
 ## Reduced block
 
@@ -104,7 +116,13 @@ violation type: Metal Spacing
 
 The signal pad there is 0.2 by 0.29 um, under Metal2's minimum area of 0.144 um², and the router counts it as stretched along the layer to that area. The script now indexes every signal shape under the minimum area at that length to each side, and the same check on the same start's edited database then reported no marker. The router's first pass in the ECO round still reports more Metal2 spacing markers with the straps (15 at 18.9 um, 18 at 12.6 um) than without them (6), and clears them all by its last pass. We did not trace those further. They show that the round does reroute some signal nets beside the new stacks.
 
-The later runs on the reduced block, both from the same start, gave these figures. The 18.9 um result was judged with the checks that CI uses (`make memctl-baseline-small`), and the 12.6 um result with `ir` and `power` alone.
+The reduced block's start was rebuilt since, and `make memctl-baseline-small`
+judged 18.9 um again on the current start (run `memctl_small-baseline-18.9`,
+checks placement, grid, routing, ir, power and timing): 4.89 to 2.17 mV on
+VDD and 3.69 to 2.00 mV on VSS, setup WNS 23 ps lower at the slow corner,
+straps and ECO round 5 minutes, judge 6 minutes.
+
+The earlier runs on the reduced block, both from an earlier start, gave these figures. The 18.9 um result was judged with the checks that CI uses (`make memctl-baseline-small`), and the 12.6 um result with `ir` and `power` alone.
 
 | | Start | 18.9 um | 12.6 um |
 |---|---|---|---|
