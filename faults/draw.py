@@ -62,10 +62,23 @@ def replace(text, pattern, replacement, occurrence):
     return original, new, text[:match.start()] + new + text[match.end():]
 
 
-def choices(path):
+def body(lines, name):
+    """The lines of the Python function or method called name."""
+    for start, text in enumerate(lines):
+        if re.match(rf"\s*def {re.escape(name)}\(", text):
+            indent = len(text) - len(text.lstrip())
+            end = start + 1
+            while end < len(lines) and (not lines[end].strip() or len(lines[end]) - len(lines[end].lstrip()) > indent):
+                end += 1
+            return lines[start:end]
+    sys.exit(f"draw: no function {name}")
+
+
+def choices(path, within=None):
     lang = language(path)
     found = []
-    for text in path.read_text().splitlines():
+    lines = path.read_text().splitlines()
+    for text in body(lines, within) if within else lines:
         if not eligible(text):
             continue
         code = text.split("#")[0]
@@ -82,6 +95,7 @@ def main():
     parser.add_argument("files", nargs="+", help="files to draw from, relative to the root")
     parser.add_argument("--count", type=int, default=1, help="faults to draw from each file")
     parser.add_argument("--seed", type=int, required=True)
+    parser.add_argument("--within", help="draw only from the lines of this function")
     args = parser.parse_args()
 
     rows = []
@@ -92,7 +106,7 @@ def main():
 
     for name in args.files:
         path = ROOT / name
-        pool = choices(path)
+        pool = choices(path, args.within)
         if not pool:
             sys.exit(f"draw: {name}: no line that an operator applies to")
         for _ in range(args.count):
