@@ -27,10 +27,10 @@ def main():
     block = source.stem
 
     # The result folder moves from build/BLOCK/$result to build/baseline/BLOCK/$result
-    pattern = rf'^((?:odb|gds) = ")build/{re.escape(block)}/\$result/'
-    text, moved = re.subn(pattern, rf"\1build/baseline/{block}/$result/", text, flags=re.M)
-    if moved != 2:
-        fail(f"{source}: expected odb and gds under build/{block}/$result/, found {moved}")
+    pattern = rf'^(folder = ")build/{re.escape(block)}/\$result"'
+    text, moved = re.subn(pattern, rf'\1build/baseline/{block}/$result"', text, flags=re.M)
+    if moved != 1:
+        fail(f"{source}: expected folder = \"build/{block}/$result\", found {moved}")
     build = args.build.rstrip("/")
     if build != "build":
         text = re.sub(r'^(\w+ = ")build/', lambda match: match.group(1) + build + "/", text, flags=re.M)

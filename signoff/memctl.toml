@@ -1,8 +1,9 @@
 # Judge's configuration of the full-size memory controller. One file judges
-# the start, the baseline and pardalote's result:
+# the start, the baseline and pardalote's result, from build/memctl/RESULT
+# or from any folder that holds 6_final.odb and 6_final.gds:
 #   signoff run signoff/memctl.toml -D result=start
-#   signoff run signoff/memctl.toml -D result=baseline
 #   signoff run signoff/memctl.toml -D result=fix
+#   signoff run signoff/memctl.toml -D result=trial -D folder=elsewhere/trial
 include = ["signoff/memctl.limits.toml", "signoff/memctl.sources.toml"]
 name = "memctl-$result"
 design = "designs/memctl.json"
@@ -10,14 +11,14 @@ patience = 3
 
 [vars]
 result = "start"
+folder = "build/memctl/$result"
 
-# Each result folder under build/memctl holds 6_final.odb and 6_final.gds.
 # The netlist after synthesis is the start's for every result, since
 # neither the tool nor the baseline changes the logic.
 [files]
 synth = "build/memctl/start/1_2_yosys.v"
-odb = "build/memctl/$result/6_final.odb"
-gds = "build/memctl/$result/6_final.gds"
+odb = "$folder/6_final.odb"
+gds = "$folder/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,8 +1,9 @@
-# Judge's configuration of the reduced memory controller, as CI judges it. One file judges
-# the start, the baseline and pardalote's result:
+# Judge's configuration of the reduced memory controller. One file judges
+# the start, the baseline and pardalote's result, from build/memctl_small/RESULT
+# or from any folder that holds 6_final.odb and 6_final.gds:
 #   signoff run signoff/memctl_small.toml -D result=start
-#   signoff run signoff/memctl_small.toml -D result=baseline
 #   signoff run signoff/memctl_small.toml -D result=fix
+#   signoff run signoff/memctl_small.toml -D result=trial -D folder=elsewhere/trial
 include = ["signoff/memctl.limits.toml", "signoff/memctl_small.sources.toml"]
 name = "memctl_small-$result"
 design = "designs/memctl_small.json"
@@ -10,14 +11,14 @@ patience = 1
 
 [vars]
 result = "start"
+folder = "build/memctl_small/$result"
 
-# Each result folder under build/memctl_small holds 6_final.odb and 6_final.gds.
 # The netlist after synthesis is the start's for every result, since
 # neither the tool nor the baseline changes the logic.
 [files]
 synth = "build/memctl_small/start/1_2_yosys.v"
-odb = "build/memctl_small/$result/6_final.odb"
-gds = "build/memctl_small/$result/6_final.gds"
+odb = "$folder/6_final.odb"
+gds = "$folder/6_final.gds"
 
 [[mode]]
 name = "func"
