@@ -47,7 +47,7 @@ def rules_pass(selector, tracks, log):
                 raise RuntimeError(f"the rules pass names a shape that no candidate holds: {shape}")
             owners.add(owner.id)
             log(f"rules: candidate {owner.id} ({owner.hotspot}): {fault}")
-        removed |= selector.remove(owners, rework=False)
+        removed |= selector.remove(owners, rework=False, reason="its candidates broke a rule in the final rules pass")
     raise RuntimeError("the rules pass did not settle")
 
 

@@ -1634,7 +1634,7 @@ class Selector:
                     grew = True
         return removing
 
-    def remove(self, ids, rework):
+    def remove(self, ids, rework, reason="its candidates were removed after the timing check on the written result"):
         """Remove candidates with their dependants. Returns the ids removed."""
         removing = self.dependants(ids)
         nets = set()
@@ -1656,7 +1656,7 @@ class Selector:
                     spot.stalls = 0
                 else:
                     spot.status = "left"
-                    spot.reason = "its candidates were removed after the timing check on the written result"
+                    spot.reason = reason
         return removing
 
     def finish(self):

@@ -282,6 +282,8 @@ current limit on a shape the tool may not change  a current hot spot with no can
 no further candidate lowers the solved drop       candidates ran out or stalled
 its candidates were removed after the timing      the timing check took its shapes out after
 check on the written result                       the third round
+its candidates broke a rule in the final rules    the rules pass took its shapes out
+pass
 the selection's share of the pass time was spent  the deadline came first
 ================================================  =============================================
 
