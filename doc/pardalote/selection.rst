@@ -529,25 +529,25 @@ per net, before and after, with the count of instances still above target),
 ``pass_budget_seconds`` and ``notes`` (such as a timing check that flagged
 the unchanged start).
 
-=================  ==========================================================
-Hot spot key       Content
-=================  ==========================================================
-``id``             ``NET-N``
-``kind``           ``drop`` or ``current``
-``region_um``      bounding box of its tiles, or of the reach around a shape
-``class``          class of the worst instance
-``worst_instance`` worst instance at the start
-``target_mv``      its working target
-``drop_before_mv`` its start drop
-``drop_after_mv``  worst drop over the hot spot's tiles in the written result
-``cause``          cause at the worst tile
-``causes_mv``      every cause's share at the worst tile
-``tiles``          each tile's region, worst instance, drop, count over
-                   target and causes
-``shapes_added``   shapes of the candidates taken for it
-``status``         ``closed`` or ``left``
-``reason``         one reason when left
-=================  ==========================================================
+==================  ==========================================================
+Hot spot key        Content
+==================  ==========================================================
+``id``              ``NET-N``
+``kind``            ``drop`` or ``current``
+``region_um``       bounding box of its tiles, or of the reach around a shape
+``class``           class of the worst instance
+``worst_instance``  worst instance at the start
+``target_mv``       its working target
+``drop_before_mv``  its start drop
+``drop_after_mv``   worst drop over the hot spot's tiles in the written result
+``cause``           cause at the worst tile
+``causes_mv``       every cause's share at the worst tile
+``tiles``           each tile's region, worst instance, drop, count over
+                    target and causes
+``shapes_added``    shapes of the candidates taken for it
+``status``          ``closed`` or ``left``
+``reason``          one reason when left
+==================  ==========================================================
 
 A current hot spot gives ``layer``, ``shape``, ``at_um``, ``limit_ma``,
 ``current_before_ma`` and ``current_after_ma`` in place of the drop keys.
