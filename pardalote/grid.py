@@ -125,8 +125,10 @@ class _Model:
         self.via_pad = np.zeros((0, 8), np.int64)
         self.top_cut = tech.cut_between(self.routing[-2], self.routing[-1]).name
         self.block_boxes = np.zeros((0, 4), np.int64)
+        self.via_lump = np.zeros(0, np.int64)     # lumped chunk and offset of each via's edge
+        self.via_offset = np.zeros(0, np.int64)
         self.judge_layer = None
-        self.judge_tree = None
+        self.rails = None
         self.anchored = np.zeros(0, np.int64)
         # nodes
         self.key = {}
@@ -138,8 +140,15 @@ class _Model:
         # lumped edges: vias and links
         self.lump = dict(a=[], b=[], g=[], layer=[], group=[], limit=[], shape=[])
         self.fixed = np.zeros(0, np.int64)
+        self.squares = []                           # (layer index, feed square)
         self.loads = []                             # (nodes, amperes) per instance
+        self.load_of = {}                           # instance -> position in loads
         self.inst_nodes = {}
+        self.cell_nodes = {}                        # (inst, term, layer index) -> landings
+        self.cell_keys = {}                         # inst -> its keys in cell_nodes
+        self.cell_order = {}                        # key in cell_nodes -> its place in sorted order
+        self.link_chunk = None
+        self.link_owner = np.zeros(0, np.int64)     # cell_order of each link
 
     def routing_index(self, layer, where):
         try:
@@ -155,8 +164,6 @@ class _Model:
         for position, (x, y) in enumerate(points):
             key = (layer_index, int(x), int(y))
             node = self.key.get(key)
-            if node is None and layer_index == self.judge_layer and self.judge_tree is not None:
-                node = self.snap(x, y)
             if node is None:
                 node = start + len(fresh)
                 self.key[key] = node
@@ -167,11 +174,15 @@ class _Model:
             self.nlayer = np.concatenate([self.nlayer, np.full(len(fresh), layer_index, np.int64)])
         return ids
 
-    def snap(self, x, y):
-        """Nearest node of the judge-built layer within one node pitch, for a shape added later."""
-        tree, nodes, reach = self.judge_tree
-        distance, where = tree.query((x, y))
-        return int(nodes[where]) if distance <= reach else None
+    def held(self, nodes):
+        """The given nodes that lie in a feed square of their layer, edges included."""
+        found = [np.zeros(0, np.int64)]
+        for layer_index, square in self.squares:
+            x, y = self.xy[nodes, 0], self.xy[nodes, 1]
+            inside = ((self.nlayer[nodes] == layer_index) & (x >= square[0]) & (x <= square[2]) &
+                      (y >= square[1]) & (y <= square[3]))
+            found.append(nodes[inside])
+        return np.unique(np.concatenate(found))
 
     def add_conductors(self, rects, layer_index, group, shape, metal_limit=True, ends=True):
         rects = _rects(rects)
@@ -191,13 +202,55 @@ class _Model:
         self.cends = np.concatenate([self.cends, np.full(len(rects), ends)])
         return np.arange(start, start + len(rects))
 
-    def add_lumped(self, a, b, g, layer, group, limit, shape):
-        lump = self.lump
-        lump["a"].append(np.atleast_1d(a))
-        lump["b"].append(np.atleast_1d(b))
-        count = len(lump["a"][-1])
+    def add_lumped(self, a, b, g, layer, group, limit, shape, at=None):
+        """Append a chunk of lumped edges, or replace chunk `at`. Returns the chunk's index."""
+        a, b = np.atleast_1d(a), np.atleast_1d(b)
+        values = {"a": a, "b": b}
         for name, value in (("g", g), ("layer", layer), ("group", group), ("limit", limit), ("shape", shape)):
-            lump[name].append(np.broadcast_to(np.asarray(value), count).copy())
+            values[name] = np.broadcast_to(np.asarray(value), len(a)).copy()
+        if at is None:
+            at = len(self.lump["a"])
+            for name, value in values.items():
+                self.lump[name].append(value)
+        else:
+            for name, value in values.items():
+                self.lump[name][at] = value
+        return at
+
+    def link_cells(self, keys):
+        """Link the landings of each given cell terminal to its first one.
+
+        The links of all cells are one chunk, in which those of the given
+        terminals replace any they had before."""
+        hubs, spokes, layers, owners = [], [], [], []
+        for key in keys:
+            nodes = self.cell_nodes[key]
+            if len(nodes) > 1 and CELL_PIN_LINKS:
+                count = len(nodes) - 1
+                hubs.extend([nodes[0]] * count)
+                spokes.extend(nodes[1:])
+                layers.extend([self.stack.index(self.routing[key[2]])] * count)
+                owners.extend([self.cell_order[key]] * count)
+        a, b = np.array(hubs, np.int64), np.array(spokes, np.int64)
+        layers, owners = np.array(layers, np.int64), np.array(owners, np.int64)
+        if self.link_chunk is not None:
+            keep = ~np.isin(self.link_owner, [self.cell_order[key] for key in keys])
+            chunk = self.link_chunk
+            a = np.concatenate([self.lump["a"][chunk][keep], a])
+            b = np.concatenate([self.lump["b"][chunk][keep], b])
+            layers = np.concatenate([self.lump["layer"][chunk][keep], layers])
+            owners = np.concatenate([self.link_owner[keep], owners])
+        elif not len(a):
+            return
+        self.link_chunk = self.add_lumped(a, b, 1.0 / LINK_OHMS, layers, RAIL, np.inf, -1, at=self.link_chunk)
+        self.link_owner = owners
+
+    def set_inst_nodes(self, inst, nodes):
+        nodes = np.array(sorted(set(nodes)), np.int64)
+        self.inst_nodes[inst] = (nodes, np.full(len(nodes), 1.0 / len(nodes)))
+        if inst in self.load_of:
+            position = self.load_of[inst]
+            self.loads[position] = (nodes, self.loads[position][1])
 
     def points_in(self, conductors, nodes):
         """(conductor, node) pairs among the given ids where the node lies on the conductor."""
@@ -275,7 +328,9 @@ class _Model:
         index = np.array([layer.index for layer in layers])
         group = np.array([self.via_group(via) for via in vias])
         shapes = np.arange(first_shape, first_shape + len(vias))
-        self.add_lumped(bottom, top, cuts / ohms, index, group, limit, shapes)
+        chunk = self.add_lumped(bottom, top, cuts / ohms, index, group, limit, shapes)
+        self.via_lump = np.concatenate([self.via_lump, np.full(len(vias), chunk, np.int64)])
+        self.via_offset = np.concatenate([self.via_offset, np.arange(len(vias), dtype=np.int64)])
         self.via_bottom = np.concatenate([self.via_bottom, bottom])
         self.via_top = np.concatenate([self.via_top, top])
         self.via_group_of = np.concatenate([self.via_group_of, group])
@@ -334,6 +389,10 @@ class _Model:
             shape = len(model.shapes)
             model.shapes.append(wire)
             model.add_conductors([wire.rect], layer_index, model.wire_group(wire), shape)
+        dropped = np.zeros(0, np.int64)
+        if self.judge_layer is not None:
+            bottom = self.routing[self.judge_layer]
+            dropped = model.extend_rails([(first_via + k, via) for k, via in enumerate(vias) if via.bottom == bottom])
         model.add_vias(vias)
         model.via_pads(first_via)
 
@@ -347,7 +406,323 @@ class _Model:
         c2, n2 = model.points_in(new_conductors, every_n[:old_nodes])
         model.member_c = np.concatenate([self.member_c, c1, c2])
         model.member_n = np.concatenate([self.member_n, n1, n2])
+
+        # New nodes in a feed square are held, as a fresh build holds them,
+        # and so is the node that a square's centre now lands on.
+        centres = [model.key[(layer_index, (square[0] + square[2]) // 2, (square[1] + square[3]) // 2)]
+                   for layer_index, square in model.squares]
+        fixed = np.setdiff1d(np.union1d(self.fixed, model.held(new_nodes)), dropped)
+        model.fixed = np.union1d(fixed, np.array(centres, np.int64))
         return model
+
+    def rail_part(self, indices, vias, reuse=None):
+        """Nodes and pieces of one polygon of the judge-built layer, given the
+        indices of its shapes and of the vias on it. A kept point that is in
+        reuse keeps that node. Returns the kept nodes and the pieces' chunk."""
+        rails = self.rails
+        layer_index = self.judge_layer
+        layer = self.tech.layers[self.routing[layer_index]]
+        terminals = [((x1 + x2) // 2, (y1 + y2) // 2)
+                     for k, (x1, y1, x2, y2) in zip(indices, rails.rects[indices].tolist())
+                     if rails.kinds[k] in ("pin", "feed")]
+        kept, keeper, edges = _judge_layer(rails.rects[indices], terminals, [rails.vias[via][2] for via in vias],
+                                           rails.pitch, layer.rpersq)
+        for point in kept:
+            if reuse and point in reuse:
+                self.key[(layer_index, *point)] = reuse[point]
+        ids = self.nodes(layer_index, kept)
+        position_of = dict(zip(kept, ids.tolist()))
+        for point, target in keeper.items():
+            self.key[(layer_index, int(point[0]), int(point[1]))] = position_of[target]
+        # A via with a node at each cut lands where its middle cut does.
+        for position in vias:
+            via, _, cuts = rails.vias[position]
+            nearest = min(cuts, key=lambda point: (point[0] - via.x) ** 2 + (point[1] - via.y) ** 2)
+            self.key.setdefault((layer_index, via.x, via.y), position_of[keeper[nearest]])
+        if not edges:
+            return ids, None
+
+        a = np.array([position_of[edge[0]] for edge in edges], np.int64)
+        b = np.array([position_of[edge[1]] for edge in edges], np.int64)
+        g = np.array([edge[2] for edge in edges])
+        limit, shape = self.rail_limits(a, b, indices)
+        return ids, self.add_lumped(a, b, g, self.stack.index(self.routing[layer_index]), RAIL, limit, shape)
+
+    def rail_limits(self, a, b, indices):
+        """Current limit and wire shape of pieces a-b of the polygon with the given shapes.
+
+        Each piece belongs to the widest wire that holds both its ends, or
+        else its middle, and takes that wire's width for its limit."""
+        rails = self.rails
+        layer = self.tech.layers[self.routing[self.judge_layer]]
+        shape = np.full(len(a), -1, np.int64)
+        width = np.zeros(len(a), np.int64)
+        wired = [k for k in indices if rails.kinds[k] == "wire"]
+        if wired and len(a):
+            wire_rects = rails.rects[wired]
+            narrow = np.minimum(wire_rects[:, 2] - wire_rects[:, 0], wire_rects[:, 3] - wire_rects[:, 1])
+            middle = (self.xy[a] + self.xy[b]) // 2
+            ends = np.hstack([np.minimum(self.xy[a], self.xy[b]), np.maximum(self.xy[a], self.xy[b])])
+            for probe in (np.hstack([middle, middle]), ends):
+                piece, wire = touching(probe, wire_rects)
+                inside = ((wire_rects[wire, 0] <= probe[piece, 0]) & (wire_rects[wire, 1] <= probe[piece, 1]) &
+                          (wire_rects[wire, 2] >= probe[piece, 2]) & (wire_rects[wire, 3] >= probe[piece, 3]))
+                piece, wire = piece[inside], wire[inside]
+                order = np.lexsort((narrow[wire], piece))
+                shape[piece[order]] = np.array([rails.owners[wired[k]] for k in wire[order]], np.int64)
+                width[piece[order]] = narrow[wire[order]]
+            unplaced = shape < 0
+            shape[unplaced] = rails.owners[wired[int(np.argmin(narrow))]]
+            width[unplaced] = int(narrow.min())
+        limit = np.where(width > 0, layer.current * width / self.dbu * 1e-3, np.inf) if layer.current else \
+            np.full(len(a), np.inf)
+        return limit, shape
+
+    def extend_rails(self, vias):
+        """Join (via index, via) pairs onto the judge-built layer, one via at a time.
+
+        A via changes how the judge cuts and joins its polygon only in the
+        pieces that hold its pad and points and in their neighbours. So the
+        polygon is built twice in a window around the via, without and with
+        it, and the difference goes into the network (rail_window). A pad
+        that joins two polygons or lies on none, or a window that would take
+        half the polygon, builds the polygons again whole with all their new
+        pads. Returns the nodes that left the network."""
+        if not vias:
+            return np.zeros(0, np.int64)
+        rails = self.rails = self.rails.copy()
+        layer_index = self.judge_layer
+        first = min(position for position, _ in vias)
+        start = len(rails.rects)
+        pad_rects = _rects([via.bottom_rect for _, via in vias])
+        pad, hit = touching(pad_rects, rails.rects)
+        pad_a, pad_b = touching(pad_rects, pad_rects)
+        for position, via in vias:
+            rails.vias[position] = (via, len(rails.kinds),
+                                    _via_points(self.tech, via, via.bottom_rect, via.top_rect, rails.pitch))
+            rails.pads[len(rails.kinds)] = position
+            rails.kinds.append("pad")
+            rails.owners.append(position)
+        rails.rects = np.vstack([rails.rects, pad_rects])
+        rails.part = np.concatenate([rails.part, np.full(len(pad_rects), -1, np.int64)])
+
+        self.via_bottom = self.via_bottom.copy()
+        self.cell_nodes = dict(self.cell_nodes)
+        self.loads = list(self.loads)
+        change = _RailChange()
+        whole = {}
+        for k in range(len(vias)):
+            touched = set(rails.part[hit[pad == k]].tolist())
+            touched |= {int(rails.part[start + other]) for other in pad_b[pad_a == k].tolist() if other < k}
+            if len(touched) == 1:
+                part = next(iter(touched))
+                if part not in whole and self.rail_window(part, start + k, change):
+                    continue
+                rails.part[start + k] = part
+                whole.setdefault(part, []).append(start + k)
+                continue
+            pads_of = [start + k] + [index for part in touched for index in whole.pop(part, [])]
+            self.rail_rebuild(sorted(touched), pads_of, change)
+        for part, pads_of in whole.items():
+            self.rail_rebuild([part], pads_of, change)
+
+        # Old vias on the changed pieces move to their new landing
+        copied = set()
+        for position in sorted(change.vias):
+            if position >= first:
+                continue
+            via = rails.vias[position][0]
+            node = self.key[(layer_index, via.x, via.y)]
+            if node != self.via_bottom[position]:
+                self.via_bottom[position] = node
+                chunk = int(self.via_lump[position])
+                if chunk not in copied:
+                    self.lump["a"][chunk] = self.lump["a"][chunk].copy()
+                    copied.add(chunk)
+                self.lump["a"][chunk][self.via_offset[position]] = node
+
+        # Cells on the changed pieces land again
+        for inst, term in change.terminals:
+            landings = []
+            for k in rails.pin_rects[(inst, term)]:
+                x1, y1, x2, y2 = rails.rects[k].tolist()
+                landings.append(self.key[(layer_index, (x1 + x2) // 2, (y1 + y2) // 2)])
+            self.cell_nodes[(inst, term, layer_index)] = sorted(set(landings))
+        for inst in {inst for inst, _ in change.terminals}:
+            self.set_inst_nodes(inst, [node for key in self.cell_keys[inst] for node in self.cell_nodes[key]])
+        self.link_cells(sorted((inst, term, layer_index) for inst, term in change.terminals))
+
+        dropped = np.concatenate([np.zeros(0, np.int64)] + change.dropped)
+        added = np.concatenate([np.zeros(0, np.int64)] + change.added)
+        self.anchored = np.setdiff1d(np.union1d(self.anchored, added), dropped)
+        return dropped
+
+    def rail_rebuild(self, parts, pads, change):
+        """Build the given polygons and new pads (shape indices) again as one."""
+        rails = self.rails
+        layer_index = self.judge_layer
+        members = np.sort(np.concatenate([rails.members.pop(part) for part in parts] + [np.array(pads, np.int64)]))
+        on = sorted(rails.pads[k] for k in members.tolist() if k in rails.pads)
+        old_nodes = np.concatenate([rails.nodes.pop(part) for part in parts] + [np.zeros(0, np.int64)])
+        for part in parts:
+            chunk = rails.chunk.pop(part)
+            if chunk is not None:
+                self.add_lumped([], [], 0.0, 0, RAIL, np.inf, -1, at=chunk)
+
+        # Forget the old polygons' points, so each is placed again
+        points = [tuple(point) for point in self.xy[old_nodes].tolist()]
+        for k in members.tolist():
+            if rails.kinds[k] in ("pin", "feed"):
+                x1, y1, x2, y2 = rails.rects[k].tolist()
+                points.append(((x1 + x2) // 2, (y1 + y2) // 2))
+        for position in on:
+            via, _, cuts = rails.vias[position]
+            points += [tuple(point) for point in cuts] + [(via.x, via.y)]
+        for x, y in points:
+            self.key.pop((layer_index, int(x), int(y)), None)
+
+        reuse = {tuple(point): node for point, node in zip(self.xy[old_nodes].tolist(), old_nodes.tolist())}
+        ids, chunk = self.rail_part(members.tolist(), on, reuse)
+        label = rails.next_part
+        rails.next_part += 1
+        rails.part[members] = label
+        rails.members[label] = members
+        rails.nodes[label] = ids
+        rails.chunk[label] = chunk
+        change.dropped.append(np.setdiff1d(old_nodes, ids))
+        change.added.append(ids)
+        change.vias.update(on)
+        change.terminals.update(rails.owners[k] for k in members.tolist() if rails.kinds[k] == "pin")
+
+    def rail_window(self, part, index, change):
+        """Add the new pad (shape index) and its via's points to one polygon
+        by the difference of two builds of a window around it. Returns False,
+        with nothing changed, when the window would take half the polygon or
+        a changed point has no node."""
+        rails = self.rails
+        layer_index = self.judge_layer
+        layer = self.tech.layers[self.routing[layer_index]]
+        members = rails.members[part]
+        shapes = rails.rects[members]
+        points = rails.vias[rails.owners[index]][2]
+        low = min(int(rails.rects[index, 0]), min(x for x, _ in points))
+        high = max(int(rails.rects[index, 2]), max(x for x, _ in points))
+
+        # The window grows until everything the via changes, and two rings
+        # of neighbours around it, are clear of its cut ends, and until it
+        # holds every via that it touches whole.
+        margin = rails.pitch
+        left, right = low - margin, high + margin
+        span = shapes[:, 2].max() - shapes[:, 0].min()
+        while True:
+            if 2 * (right - left) > span:
+                return False
+            chosen = members[(shapes[:, 0] < right) & (shapes[:, 2] > left)]
+            clipped = rails.rects[chosen].copy()
+            clipped[:, 0] = np.maximum(clipped[:, 0], left)
+            clipped[:, 2] = np.minimum(clipped[:, 2], right)
+            with_via = np.vstack([clipped, rails.rects[index]])
+            reach_low, reach_high = _window_reach(clipped, with_via, points)
+            near = [rails.pads[k] for k in chosen.tolist() if k in rails.pads]
+            for position in near:
+                via, pad, cuts_of = rails.vias[position]
+                reach_low = min(reach_low, int(rails.rects[pad, 0]), via.x, *(x for x, _ in cuts_of))
+                reach_high = max(reach_high, int(rails.rects[pad, 2]), via.x, *(x for x, _ in cuts_of))
+            if left < reach_low and reach_high < right:
+                break
+            margin *= 2
+            left, right = min(left, reach_low - margin), max(right, reach_high + margin)
+
+        terminals = []
+        for k, (x1, y1, x2, y2) in zip(chosen.tolist(), rails.rects[chosen].tolist()):
+            if rails.kinds[k] in ("pin", "feed") and left < (x1 + x2) // 2 < right:
+                terminals.append(((x1 + x2) // 2, (y1 + y2) // 2))
+        cuts = [rails.vias[position][2] for position in near]
+        kept_before, keeper_before, edges_before = _judge_layer(clipped, terminals, cuts, rails.pitch, layer.rpersq)
+        kept_after, keeper_after, edges_after = _judge_layer(with_via, terminals, cuts + [points], rails.pitch,
+                                                             layer.rpersq)
+
+        # What the via changes
+        old_edges = {(a, b): g for a, b, g, _ in edges_before}
+        new_edges = {(a, b): g for a, b, g, _ in edges_after}
+        removed = [pair for pair, g in old_edges.items() if new_edges.get(pair) != g]
+        added = [pair for pair, g in new_edges.items() if old_edges.get(pair) != g]
+        gone = set(kept_before) - set(kept_after)
+        born = sorted(set(kept_after) - set(kept_before))
+        count = len(self.xy)
+        born_at = {point: count + number for number, point in enumerate(born)}
+
+        def node(point):
+            found = born_at.get(point)
+            return self.key[(layer_index, *point)] if found is None else found
+
+        # Every node is found before anything changes, and a point that
+        # cannot be found leaves the polygon to be built whole.
+        try:
+            gone_ids = np.array(sorted(self.key[(layer_index, *point)] for point in gone), np.int64)
+            removed_ids = [(node(a), node(b)) for a, b in removed]
+            landing = {point: node(target) for point, target in keeper_after.items()
+                       if keeper_before.get(point) != target}
+            new_a = np.array([node(a) for a, _ in added], np.int64)
+            new_b = np.array([node(b) for _, b in added], np.int64)
+        except KeyError:
+            return False
+        chunk = rails.chunk[part]
+        if chunk is None:
+            old_a = old_b = np.zeros(0, np.int64)
+        else:
+            old_a, old_b = self.lump["a"][chunk], self.lump["b"][chunk]
+        size = count + len(born)
+        pair_key = np.array([min(a, b) * size + max(a, b) for a, b in removed_ids], np.int64)
+        drop = np.isin(np.minimum(old_a, old_b) * size + np.maximum(old_a, old_b), pair_key)
+        if int(drop.sum()) != len(removed):
+            return False
+
+        # Nodes and landings
+        for point in gone:
+            self.key.pop((layer_index, *point))
+        for point in born:
+            self.key.pop((layer_index, *point), None)
+        born_ids = self.nodes(layer_index, born)
+        for point, target in landing.items():
+            self.key[(layer_index, *point)] = target
+
+        # A via centre that is neither a kept point nor a given one lands
+        # where the via's middle cut does, as in rail_part.
+        given = set(keeper_after)
+        for position in near + [rails.owners[index]]:
+            via, _, cuts_of = rails.vias[position]
+            centre = (layer_index, via.x, via.y)
+            found = self.key.get(centre)
+            if (via.x, via.y) in given or (found is not None and tuple(self.xy[found]) == (via.x, via.y)):
+                continue
+            nearest = min(cuts_of, key=lambda point: (point[0] - via.x) ** 2 + (point[1] - via.y) ** 2)
+            self.key[centre] = self.key[(layer_index, *nearest)]
+
+        # Pieces
+        new_g = np.array([new_edges[pair] for pair in added], float)
+        limit, shape = self.rail_limits(new_a, new_b, members.tolist())
+        keep = ~drop
+        stack_index = self.stack.index(self.routing[layer_index])
+        if chunk is None:
+            rails.chunk[part] = self.add_lumped(new_a, new_b, new_g, stack_index, RAIL, limit, shape)
+        else:
+            lump = self.lump
+            self.add_lumped(np.concatenate([old_a[keep], new_a]), np.concatenate([old_b[keep], new_b]),
+                            np.concatenate([lump["g"][chunk][keep], new_g]),
+                            np.concatenate([lump["layer"][chunk][keep], np.full(len(new_a), stack_index)]),
+                            np.concatenate([lump["group"][chunk][keep], np.full(len(new_a), RAIL)]),
+                            np.concatenate([lump["limit"][chunk][keep], limit]),
+                            np.concatenate([lump["shape"][chunk][keep], shape]), at=chunk)
+
+        rails.part[index] = part
+        rails.members[part] = np.append(members, index)
+        rails.nodes[part] = np.union1d(np.setdiff1d(rails.nodes[part], gone_ids), born_ids)
+        change.dropped.append(gone_ids)
+        change.added.append(born_ids)
+        change.vias.update(near)
+        change.terminals.update(rails.owners[k] for k in chosen.tolist() if rails.kinds[k] == "pin")
+        return True
 
     def rebuilt(self, shapes):
         """A fresh build with the shapes in the dump, for a wire on the judge-built layer.
@@ -563,17 +938,12 @@ def build(tech, dump, net, feed_points, inst_current):
         cell_taken.setdefault((inst, terms[position], int(layers[position])), []).append(
             int(model.nodes(int(layers[position]), [centre])[0]))
 
-    hubs, spokes, spoke_layers = [], [], []
-    for (inst, term, layer_index), nodes in sorted(cell_taken.items()):
-        nodes = sorted(set(nodes))
-        if len(nodes) > 1 and CELL_PIN_LINKS:
-            hubs.extend([nodes[0]] * (len(nodes) - 1))
-            spokes.extend(nodes[1:])
-            spoke_layers.extend([model.stack.index(model.routing[layer_index])] * (len(nodes) - 1))
-        model.inst_nodes.setdefault(inst, []).extend(nodes)
-    if hubs:
-        model.add_lumped(np.array(hubs, np.int64), np.array(spokes, np.int64), 1.0 / LINK_OHMS,
-                         np.array(spoke_layers, np.int64), RAIL, np.inf, -1)
+    for key, nodes in sorted(cell_taken.items()):
+        model.cell_order[key] = len(model.cell_order)
+        model.cell_nodes[key] = sorted(set(nodes))
+        model.cell_keys.setdefault(key[0], []).append(key)
+        model.inst_nodes.setdefault(key[0], []).extend(nodes)
+    model.link_cells(sorted(cell_taken))
 
     # A macro terminal's pin shapes get a node at their centres, linked together.
     terminals = {}
@@ -596,13 +966,8 @@ def build(tech, dump, net, feed_points, inst_current):
     model.join(np.arange(len(model.rect)))
     model.member_c, model.member_n = model.points_in(np.arange(len(model.rect)), np.arange(len(model.xy)))
 
-    fixed = set(feed_nodes)
-    for layer_index, square in squares:
-        inside = ((model.nlayer == layer_index) &
-                  (model.xy[:, 0] >= square[0]) & (model.xy[:, 0] <= square[2]) &
-                  (model.xy[:, 1] >= square[1]) & (model.xy[:, 1] <= square[3]))
-        fixed.update(np.nonzero(inside)[0].tolist())
-    model.fixed = np.array(sorted(fixed), np.int64)
+    model.squares = squares
+    model.fixed = np.union1d(np.array(feed_nodes, np.int64), model.held(np.arange(len(model.xy))))
 
     # Loads
     for inst, nodes in model.inst_nodes.items():
@@ -610,6 +975,7 @@ def build(tech, dump, net, feed_points, inst_current):
         model.inst_nodes[inst] = (nodes, np.full(len(nodes), 1.0 / len(nodes)))
         amperes = inst_current.get(inst, 0.0)
         if amperes:
+            model.load_of[inst] = len(model.loads)
             model.loads.append((nodes, amperes))
     model.missing = sorted(inst for inst, amperes in inst_current.items()
                            if amperes and inst not in model.inst_nodes)
@@ -754,6 +1120,70 @@ def _judge_layer(rects, terminals, vias, pitch, rpersq):
     return list(kept.values()), final, result
 
 
+@dataclass
+class _Rails:
+    """Shapes of the judge-built layer and the polygons that they form."""
+    pitch: int                      # node pitch
+    rects: np.ndarray
+    kinds: list                     # wire, pin, feed or pad
+    owners: list                    # wire shape, (inst, term), None or via index
+    part: np.ndarray                # polygon of each shape
+    vias: dict                      # via index -> (via, pad's shape index, points)
+    pads: dict                      # pad's shape index -> via index
+    pin_rects: dict                 # (inst, term) -> shape indices
+    members: dict = field(default_factory=dict)     # polygon -> its shape indices
+    nodes: dict = field(default_factory=dict)       # polygon -> kept nodes
+    chunk: dict = field(default_factory=dict)       # polygon -> lumped chunk of its pieces
+    next_part: int = 0
+
+    def copy(self):
+        return _Rails(self.pitch, self.rects, list(self.kinds), list(self.owners), self.part.copy(),
+                      dict(self.vias), dict(self.pads), self.pin_rects, dict(self.members), dict(self.nodes),
+                      dict(self.chunk), self.next_part)
+
+
+@dataclass
+class _RailChange:
+    """What the vias added to the judge-built layer moved, gathered for the landings."""
+    vias: set = field(default_factory=set)
+    terminals: set = field(default_factory=set)
+    dropped: list = field(default_factory=list)
+    added: list = field(default_factory=list)
+
+
+def _window_reach(before, after, points):
+    """Span in x of the pieces that differ between two windows of a polygon
+    or hold one of the points, with two rings of their neighbours."""
+    old, new = _slabs(before), _slabs(after)
+    old_set, new_set = set(map(tuple, old.tolist())), set(map(tuple, new.tolist()))
+    changed = old_set ^ new_set
+    for x, y in points:
+        changed |= {slab for slab in new_set if slab[0] <= x <= slab[2] and slab[1] <= y <= slab[3]}
+    low, high = min(x for x, _ in points), max(x for x, _ in points)
+    for slabs in (old, new):
+        i, j = touching(slabs, slabs)
+        mark = np.array([tuple(slab) in changed for slab in slabs.tolist()], bool)
+        for _ in range(2):
+            grown = mark.copy()
+            grown[i[mark[j]]] = True
+            mark = grown
+        if mark.any():
+            low, high = min(low, int(slabs[mark, 0].min())), max(high, int(slabs[mark, 2].max()))
+    return low, high
+
+
+def _via_points(tech, via, bottom_rect, top_rect, node_pitch):
+    """Where a via meets the judge-built layer: at its centre, or at each cut
+    when the via is at least one node pitch wide."""
+    box = (min(bottom_rect[0], top_rect[0]), min(bottom_rect[1], top_rect[1]),
+           max(bottom_rect[2], top_rect[2]), max(bottom_rect[3], top_rect[3]))
+    top_layer = tech.layers[via.top]
+    pitch = min(node_pitch, 10 * tech.dbu, 10 * max(top_layer.pitch, 1))
+    if max(box[2] - box[0], box[3] - box[1]) >= pitch:
+        return [((x1 + x2) // 2, (y1 + y2) // 2) for x1, y1, x2, y2 in via.cut_rects()]
+    return [(via.x, via.y)]
+
+
 def _judge_rails(model, tech, wires, wire_shapes, pins, blocks, vias, cell_taken, squares):
     """Nodes, edges and cell landings of the bottom routing layer, built as the judge builds them."""
     layer_name = model.routing[0]
@@ -779,23 +1209,14 @@ def _judge_rails(model, tech, wires, wire_shapes, pins, blocks, vias, cell_taken
         rects.append(square)
         kinds.append("feed")
         owners.append(None)
-    via_points = []
+    on_layer = {}
     for position, (via, (bottom_rect, top_rect)) in enumerate(vias):
         if via.bottom != layer_name:
             continue
+        on_layer[position] = (via, len(rects), _via_points(tech, via, bottom_rect, top_rect, node_pitch))
         rects.append(bottom_rect)
         kinds.append("pad")
         owners.append(position)
-        box = (min(bottom_rect[0], top_rect[0]), min(bottom_rect[1], top_rect[1]),
-               max(bottom_rect[2], top_rect[2]), max(bottom_rect[3], top_rect[3]))
-        top_layer = tech.layers[via.top]
-        pitch = min(node_pitch, 10 * dbu, 10 * max(top_layer.pitch, 1))
-        # A via wider than the node pitch gets a node at each cut.
-        if max(box[2] - box[0], box[3] - box[1]) >= pitch:
-            cuts = [((x1 + x2) // 2, (y1 + y2) // 2) for x1, y1, x2, y2 in via.cut_rects()]
-        else:
-            cuts = [(via.x, via.y)]
-        via_points.append((position, cuts))
     if not rects:
         return
     rects = _rects(rects)
@@ -805,74 +1226,27 @@ def _judge_rails(model, tech, wires, wire_shapes, pins, blocks, vias, cell_taken
     i, j = touching(rects, rects)
     graph = coo_matrix((np.ones(len(i)), (i, j)), shape=(len(rects), len(rects)))
     _, component = connected_components(graph, directed=False)
-    pad_of = {owners[k]: k for k in range(len(rects)) if kinds[k] == "pad"}
+    pin_rects = {}
+    for k in range(len(rects)):
+        if kinds[k] == "pin":
+            pin_rects.setdefault(owners[k], []).append(k)
+    pads = {pad: position for position, (_, pad, _) in on_layer.items()}
+    rails = model.rails = _Rails(node_pitch, rects, kinds, owners, component.astype(np.int64), on_layer, pads,
+                                 pin_rects, next_part=int(component.max()) + 1)
+    model.judge_layer = 0
 
     members = {}
     for k in range(len(rects)):
         members.setdefault(int(component[k]), []).append(k)
     via_by_component = {}
-    for position, cuts in via_points:
-        via_by_component.setdefault(int(component[pad_of[position]]), []).append((position, cuts))
-
-    stack_index = model.stack.index(layer_name)
-    all_keepers = []
+    for position, (_, pad, _) in on_layer.items():
+        via_by_component.setdefault(int(component[pad]), []).append(position)
     for part, indices in members.items():
-        part_rects = rects[indices]
-        terminals = []
+        rails.members[part] = np.array(indices, np.int64)
+        rails.nodes[part], rails.chunk[part] = model.rail_part(indices, via_by_component.get(part, []))
+
+    for (inst, term), indices in pin_rects.items():
         for k in indices:
-            if kinds[k] in ("pin", "feed"):
-                x1, y1, x2, y2 = rects[k]
-                terminals.append(((x1 + x2) // 2, (y1 + y2) // 2))
-        part_vias = via_by_component.get(part, [])
-        kept, keeper, edges = _judge_layer(part_rects, terminals, [cuts for _, cuts in part_vias],
-                                           node_pitch, layer.rpersq)
-        ids = model.nodes(0, kept)
-        position_of = dict(zip(kept, ids.tolist()))
-        all_keepers.extend(ids.tolist())
-        for point, target in keeper.items():
-            model.key[(0, int(point[0]), int(point[1]))] = position_of[target]
-        # A via with a node at each cut lands where its middle cut does.
-        for _, cuts in part_vias:
-            via_centre = vias[_][0]
-            nearest = min(cuts, key=lambda point: (point[0] - via_centre.x) ** 2 + (point[1] - via_centre.y) ** 2)
-            model.key.setdefault((0, via_centre.x, via_centre.y), position_of[keeper[nearest]])
-
-        if edges:
-            a = np.array([position_of[edge[0]] for edge in edges], np.int64)
-            b = np.array([position_of[edge[1]] for edge in edges], np.int64)
-            g = np.array([edge[2] for edge in edges])
-            # Each piece belongs to the widest wire that holds both its ends,
-            # or else its middle, and takes that wire's width for its limit.
-            shape = np.full(len(edges), -1, np.int64)
-            width = np.zeros(len(edges), np.int64)
-            wired = [k for k in indices if kinds[k] == "wire"]
-            if wired:
-                wire_rects = rects[wired]
-                narrow = np.minimum(wire_rects[:, 2] - wire_rects[:, 0], wire_rects[:, 3] - wire_rects[:, 1])
-                middle = (model.xy[a] + model.xy[b]) // 2
-                ends = np.hstack([np.minimum(model.xy[a], model.xy[b]), np.maximum(model.xy[a], model.xy[b])])
-                for probe in (np.hstack([middle, middle]), ends):
-                    piece, wire = touching(probe, wire_rects)
-                    inside = ((wire_rects[wire, 0] <= probe[piece, 0]) & (wire_rects[wire, 1] <= probe[piece, 1]) &
-                              (wire_rects[wire, 2] >= probe[piece, 2]) & (wire_rects[wire, 3] >= probe[piece, 3]))
-                    piece, wire = piece[inside], wire[inside]
-                    order = np.lexsort((narrow[wire], piece))
-                    shape[piece[order]] = np.array([owners[wired[k]] for k in wire[order]], np.int64)
-                    width[piece[order]] = narrow[wire[order]]
-                unplaced = shape < 0
-                shape[unplaced] = owners[wired[int(np.argmin(narrow))]]
-                width[unplaced] = int(narrow.min())
-            limit = np.where(width > 0, layer.current * width / dbu * 1e-3, np.inf) if layer.current else np.inf
-            model.add_lumped(a, b, g, stack_index, RAIL, limit, shape)
-
-        for k in indices:
-            if kinds[k] == "pin":
-                x1, y1, x2, y2 = rects[k]
-                node = model.key[(0, int((x1 + x2) // 2), int((y1 + y2) // 2))]
-                cell_taken.setdefault((owners[k][0], owners[k][1], 0), []).append(node)
-
-    keepers = np.array(sorted(set(all_keepers)), np.int64)
-    model.anchored = np.concatenate([model.anchored, keepers])
-    model.judge_layer = 0
-    from scipy.spatial import cKDTree
-    model.judge_tree = (cKDTree(model.xy[keepers].astype(float)), keepers, node_pitch)
+            x1, y1, x2, y2 = rects[k].tolist()
+            cell_taken.setdefault((inst, term, 0), []).append(model.key[(0, (x1 + x2) // 2, (y1 + y2) // 2)])
+    model.anchored = np.concatenate([model.anchored, np.unique(np.concatenate(list(rails.nodes.values())))])

@@ -82,7 +82,8 @@ arrays ``xy`` (nodes, DBU), ``layer`` (node layer index), ``edge_a``,
 plus ``fixed`` (nodes held at the supply), ``load`` (amperes drawn at each
 node) and ``inst_nodes`` (instance to node indices and weights).
 ``grid.add(shapes)`` returns a new ``Grid`` with the given ``Wire`` and
-``Via`` shapes joined to every shape of their net that they touch.
+``Via`` shapes joined to every shape of their net that they touch, as a
+fresh build with the shapes in the dump would join them.
 
 ``solve(grid)`` returns a ``Solution`` with ``drop`` (volts at each node,
 positive for VDD and VSS alike), ``inst_drop`` (instance to its worst node's

@@ -236,11 +236,27 @@ it, and any feed square on the layer):
 The pieces belong, for ``edge_shape`` and the current limit, to the widest
 wire that holds both their ends (or else their middle), with that wire's
 width. A cell's landings are the kept nodes that its pin shapes' centres
-went to, joined by 1 mOhm links. Vias that ``grid.add`` brings onto Metal1
-land on the nearest kept node within one node pitch. A wire that
-``grid.add`` brings onto Metal1 changes how the layer is cut, so the network
-is then built again from the dump with the added shapes, and its node numbers
-are new.
+went to, joined by 1 mOhm links.
+
+A via that ``grid.add`` brings onto Metal1 must land where a fresh build of
+the written database puts it. Its pad and its node (a node a cut for a via
+at least one node pitch wide) change the cuts and the merging only in the
+rectangles that hold them and in their neighbours. So we build the polygon
+twice in a window around the via, without the via and with it, and put only
+the difference into the network. The window grows until the changed
+rectangles, with two rings of neighbours, are clear of its ends. A pad that
+joins two polygons or lies on none, or a window that would take half its
+polygon, has those polygons built again whole. Old nodes that the via's node
+takes over are left floating, so the other node numbers still hold. A wire
+that ``grid.add`` brings onto Metal1 changes how the layer is cut, so the
+network is then built again from the dump with the added shapes, and its
+node numbers are new.
+
+An added via used to land on the nearest kept node within one node pitch
+instead. On VSS of a fix pass on the reduced block, 23 of the 121 Via1
+arrays it added landed up to 3.5 um from where the fresh build puts them.
+That alone put the report's worst drop after the pass 0.54 uV above that of
+the written database, and 0.78 uV with the feed squares of the next section.
 
 Feeds
 -----
@@ -252,6 +268,12 @@ point and pushed inside the wire, and every node of that layer inside the
 square is a source. We add a node at the square's centre and hold it and
 every node of the layer inside the square at the supply. A point on no wire
 of its layer is ``InputError``. ``grid.fixed`` lists the held nodes.
+
+Nodes that ``grid.add`` brings into a square are held as well. They used to
+be left free, and on the reduced block the TopVia2 arrays that a fix pass
+added on the TopMetal1 ring fell inside the VDD squares, so the report's
+worst VDD drop after the pass read 3.2704 mV where the written database
+gives 3.2699 mV.
 
 Solver
 ------
@@ -407,7 +429,10 @@ build is the Metal1 model (about 80%), in plain Python. The dump takes 23 s
 to write and 6 s to read, and ``analyze_power_grid`` 65 to 95 s a net.
 
 Adding a TopMetal1 strap with its TopVia2 and a via stack down to each of
-its 127 rails (650 shapes) takes 0.3 s on the 186,000 node grid, a new solve
-1.3 s and an adjoint 0.05 s. On the small case the same strap with stacks,
-added, gives every instance within 0.001 mV of a fresh build with the shapes
-in the dump, and the strap alone within 2e-5 mV.
+its 127 rails (650 shapes) takes 2 s on the 186,000 node grid, most of it in
+the 127 window builds of the Via1 arrays, a new solve 1.3 s and an adjoint
+0.05 s. On this case and on the small one, the grid with the shapes added
+gives every instance within 1e-13 V of a fresh build with the shapes in the
+dump. On the reduced block, adding the 1,046 VSS shapes of a fix pass (121
+of them Via1 arrays) takes 3 s, against 1.6 s with the old nearest-node
+landing, on a machine busy with other runs.

@@ -109,9 +109,13 @@ Test                                Pins                                       S
 ``test_adjoint_*``,                 the adjoint at the load is the driving     Grid model, "Solver"
 ``test_cause_shares_sum``           point resistance and zero at feeds, and
                                     the shares add up to the node's drop
-``test_add_*``                      ``grid.add`` of a third strap: 1.930 mV,   Grid model, "Network"
-                                    the old grid unchanged, a fresh build
-                                    within 2e-8 V
+``test_add_*``                      ``grid.add`` of a third strap: 1.930 mV,   Grid model, "Network",
+                                    the old grid unchanged, a fresh build      "Metal1 as the judge builds it" and
+                                    within 2e-8 V. A Via1 added onto a rail    "Feeds"
+                                    (1.6445 mV), two onto a row of cells,
+                                    joined in windows, and a Via4 whose node
+                                    falls in a feed square and is held
+                                    (5.2476 mV), each matching a fresh build
 ``test_strap_can_raise_*``          joining two rails lowers one cell's drop   design review R1
                                     from 13.50 to 8.13 mV and raises the
                                     other's from 2.70 to 8.07 mV
@@ -194,8 +198,7 @@ Test                                Pins                                       S
                                     removal reason
 ``test_r2_written_drop_*``          the same pass: its drop after the pass     Hot spots and selection, "The fix
                                     is that of ``analyze`` on the written      pass"; design review R2
-                                    database, within 0.2 uV (expected to       (``needs_build``)
-                                    fail, see below)
+                                    database, within 0.2 uV                    (``needs_build``)
 ==================================  =========================================  ========================================
 
 Timing
@@ -345,17 +348,19 @@ SPECIALNETS, and the R2 run injected four offenders, went to five timing
 rounds and left the hot spot of the last with the removal reason. The last
 four rows of the table above were seen on that copy.
 
-Failing now
------------
+Failures mended
+---------------
 
-``test_r2_written_drop_matches_report`` is marked as an expected failure.
-On the reduced block as rebuilt with the SRAM column layout, ``analyze`` of
-the written database reads 0.5 to 0.8 uV below the drop that the fix report
-gives after the pass, against the test's 0.2 uV. We saw it on the pass with
-late offenders and on CI's own pass (3.2704 against 3.2699 mV on VDD). The
-tool's model of its added straps and vias and the dump's reading of them,
-once written, differ by that much, and we have not found where. Every other
-test passes.
+``test_r2_written_drop_matches_report`` was an expected failure until we
+found its cause. ``grid.add`` left free the nodes of added shapes that fall
+in a feed square, and it landed an added Via1 array on the nearest Metal1
+node, where a fresh build of the written database holds the first and places
+the second as the judge does (Grid model and solver, sections "Feeds" and
+"Metal1 as the judge builds it"). On the reduced block the report's worst
+drop after CI's pass read 0.50 uV (VDD) and 0.78 uV (VSS) above ``analyze``
+of the written database. With both mended, the test's own pass (five timing
+rounds, 361 shapes, nine Via1 arrays on VSS) gives 3.4746 and 2.5796 mV both
+ways, and the test passes.
 
 The first run of the ``needs_build`` tests on the reduced block had three
 failures, and each was mended in the code, not in the test:

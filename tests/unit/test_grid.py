@@ -9,7 +9,7 @@ from pardalote import grid as grid_module
 from pardalote import lef
 from pardalote import solve as solve_module
 from pardalote.errors import InputError
-from pardalote.shapes import Wire
+from pardalote.shapes import Via, Wire
 
 DUMPS = CASES / "dumps"
 
@@ -231,6 +231,136 @@ def test_add_matches_fresh_build(tech, tmp_path):
         stream.write("W\tVDD\tMetal1\t10000\t55000\t10030000\t58000\tSTRIPE\n")
     _, fresh = network(tech, folder, PARALLEL_FEED, {"u1": 10e-6})
     assert added.inst_drop["u1"] == pytest.approx(fresh.inst_drop["u1"], abs=2e-8)
+
+
+def fresh_with(tech, source, folder, rows, feeds, current, edit=None):
+    """The network of a dump with extra pg.tsv rows, built from the start."""
+    shutil.copytree(source, folder)
+    if edit:
+        for name in ("pg.tsv", "insts.tsv"):
+            path = folder / name
+            path.write_text("".join(edit(line) for line in path.read_text().splitlines(keepends=True)))
+    with open(folder / "pg.tsv", "a") as stream:
+        stream.writelines(row + "\n" for row in rows)
+    dump = dump_module.read(str(folder))
+    grid = grid_module.build(tech, dump, "VDD", feeds, current)
+    return grid, solve_module.solve(grid)
+
+
+# A Via1 added onto a rail
+# The strap rail, with a 1 um Metal2 wire from y = 50 to 150 um at x = 9000
+# um, fed at its top (the square holds y = 149 to 150 um). A one-cut Via1 is
+# added at (9000, 50.5) um. The judge cuts the rail with the via's pad in
+# it and gives the via a node of its own, so the rail is chained through the
+# feed (0.5 um), its centre (5000 um), the via and the pin (9999.9 um):
+#   R to the Metal1 feed = 0.135 x 8999.5 = 1214.93 ohm
+#   R to the Metal2 feed = 20 + 0.103 x 99 = 30.197 ohm
+#   in parallel 29.465 ohm, and on to the pin 0.135 x 999.9 = 134.99 ohm
+# so the drop is 10 uA x 164.451 ohm = 1.6445 mV, as in a fresh build.
+
+def test_add_via_onto_rail(tech, tmp_path):
+    plate = "W\tVDD\tMetal2\t8999500\t50000\t9000500\t150000\tSTRIPE"
+    feeds = [STRAP_FEED, ("Metal2", 9000000, 149500)]
+    grid, before = fresh_with(tech, DUMPS / "strap", tmp_path / "plate", [plate], feeds, {"u1": 10e-6})
+    assert before.inst_drop["u1"] == pytest.approx(13.4992e-3, rel=1e-4)
+
+    via = Via("VDD", "Via1", "Metal1", "Metal2", 9000000, 50500, 190, 190, 1, 1, 0, 0, (50, 50), (50, 50))
+    added = solve_module.solve(grid.add([via]))
+    assert added.inst_drop["u1"] == pytest.approx(1.6445e-3, rel=1e-4)
+
+    pad = "\t".join(str(value) for value in via.bottom_rect)
+    row = f"V\tVDD\tVia1\tMetal1\tMetal2\t9000000\t50500\t1\t{pad}\t{pad}\t190\t190\t1\t1\t0\t0"
+    _, fresh = fresh_with(tech, DUMPS / "strap", tmp_path / "fresh", [plate, row], feeds, {"u1": 10e-6})
+    assert added.inst_drop["u1"] == pytest.approx(fresh.inst_drop["u1"], rel=1e-9)
+
+
+# Vias added onto a row of cells
+# A 400 um rail with 20 cells above it and 20 below, their fingers 7 nm
+# apart, fed at its left end, and two Metal2 wires fed 4.5 um above it at x
+# = 150 and 250 um. A 1 by 4 Via1 array is added under each wire, 8 um from
+# the nearest finger, where the judge gives it a node of its own. The
+# judge's cuts of the rail are a finger or a gap long, so each via changes
+# only the pieces around it, and the network is built again only in a window
+# there. Every cell must see the drop of a fresh build of the same shapes.
+
+def row_of_cells(folder):
+    folder.mkdir()
+    (folder / "block.tsv").write_text("dbu\t1000\ndie\t0\t0\t400000\t20000\ncore\t0\t0\t400000\t20000\n"
+                                      "fill\t0\nnet\tVDD\tPOWER\t-\t-\nnet\tVSS\tGROUND\t-\t-\n")
+    (folder / "nets.txt").write_text("VDD\nVSS\n")
+    (folder / "shapes.tsv").write_text("")
+    rows = ["W\tVDD\tMetal1\t0\t9780\t400000\t10220\tFOLLOWPIN"]
+    rows += [f"W\tVDD\tMetal2\t{x - 500}\t9780\t{x + 500}\t15000\tSTRIPE" for x in (150000, 250000)]
+    (folder / "pg.tsv").write_text("".join(row + "\n" for row in rows))
+    cells = []
+    for number in range(20):
+        x = 1000 + 20000 * number
+        for name, offset, rail, finger in ((f"a{number}", 0, (10000, 10220), (10220, 11000)),
+                                           (f"b{number}", 7, (9780, 10000), (9000, 9780))):
+            left = x + offset
+            cells.append(f"I\t{name}\tsg13g2_inv_1\tcore\t{left}\t{finger[0]}\t{left + 1440}\t{finger[1]}\tR0\tPLACED")
+            cells.append(f"P\t{name}\tVDD\tMetal1\t{left}\t{rail[0]}\t{left + 1440}\t{rail[1]}\tVDD")
+            cells.append(f"P\t{name}\tVDD\tMetal1\t{left + 600}\t{finger[0]}\t{left + 860}\t{finger[1]}\tVDD")
+    (folder / "insts.tsv").write_text("".join(row + "\n" for row in cells))
+    return folder
+
+
+def test_add_vias_onto_row(tech, tmp_path, monkeypatch):
+    folder = row_of_cells(tmp_path / "row")
+    feeds = [("Metal1", 0, 10000), ("Metal2", 150000, 14500), ("Metal2", 250000, 14500)]
+    current = {f"{side}{number}": 5e-6 for side in "ab" for number in range(20)}
+    grid = grid_module.build(tech, dump_module.read(str(folder)), "VDD", feeds, current)
+    vias = [Via("VDD", "Via1", "Metal1", "Metal2", x, 10000, 190, 190, 1, 4, 290, 290, (50, 125), (50, 125))
+            for x in (150000, 250000)]
+
+    def whole(*args):
+        raise AssertionError("the rail was built again whole")
+    monkeypatch.setattr(grid_module._Model, "rail_rebuild", whole)
+    added = solve_module.solve(grid.add(vias))
+    monkeypatch.undo()
+
+    with open(folder / "pg.tsv", "a") as stream:
+        for via in vias:
+            pad = "\t".join(str(value) for value in via.bottom_rect)
+            stream.write(f"V\tVDD\tVia1\tMetal1\tMetal2\t{via.x}\t{via.y}\t4\t{pad}\t{pad}\t190\t190\t1\t4\t290\t0\n")
+    fresh = solve_module.solve(grid_module.build(tech, dump_module.read(str(folder)), "VDD", feeds, current))
+    assert max(fresh.inst_drop.values()) < 0.9 * max(solve_module.solve(grid).inst_drop.values())
+    for name, drop in fresh.inst_drop.items():
+        assert added.inst_drop[name] == pytest.approx(drop, rel=1e-9, abs=1e-15), name
+
+
+# Added shapes in a feed square
+# The strap moved to Metal4 with a macro pin as the load, fed at x = 0 (the
+# square holds x = 0 to 1 um). A Metal5 wire from x = 0.8 um to the far end
+# is added, with a Via4 at x = 0.9 um and one at the pin. The first via's
+# Metal4 node lies in the square, so it is held like the square's other
+# nodes, and the two paths from it to the pin are in parallel:
+#   0.103 x 9999 = 1029.90 ohm, and 1029.90 + 2 x 20 = 1069.90 ohm
+# together 524.76 ohm, so 5.2476 mV at 10 uA.
+
+def test_add_in_feed_square(tech, tmp_path):
+    def to_metal4(line):
+        line = line.replace("Metal1", "Metal4").replace("FOLLOWPIN", "STRIPE")
+        return line.replace("sg13g2_inv_1\tcore", "RM_IHPSG13_1P_256x32_c2_bm_bist\tblock")
+    feeds = [("Metal4", 0, 50500)]
+    grid, _ = fresh_with(tech, DUMPS / "strap", tmp_path / "metal4", [], feeds, {"u1": 10e-6}, to_metal4)
+
+    strap = Wire("VDD", "Metal5", 800, 50000, 10000000, 51000)
+    vias = [Via("VDD", "Via4", "Metal4", "Metal5", x, 50500, 190, 190, 1, 1, 0, 0, (50, 50), (50, 50))
+            for x in (900, 9999900)]
+    added_grid = grid.add([strap, *vias])
+    added = solve_module.solve(added_grid)
+    held = {(added_grid.layer_names[added_grid.layer[node]], *map(int, added_grid.xy[node]))
+            for node in added_grid.fixed}
+    assert ("Metal4", 900, 50500) in held
+    assert added.inst_drop["u1"] == pytest.approx(5.2476e-3, rel=1e-4)
+
+    rows = ["W\tVDD\tMetal5\t800\t50000\t10000000\t51000\tSTRIPE"]
+    for via in vias:
+        pad = "\t".join(str(value) for value in via.bottom_rect)
+        rows.append(f"V\tVDD\tVia4\tMetal4\tMetal5\t{via.x}\t{via.y}\t1\t{pad}\t{pad}\t190\t190\t1\t1\t0\t0")
+    _, fresh = fresh_with(tech, DUMPS / "strap", tmp_path / "fresh", rows, feeds, {"u1": 10e-6}, to_metal4)
+    assert added.inst_drop["u1"] == pytest.approx(fresh.inst_drop["u1"], rel=1e-9)
 
 
 # Via rows with their array
