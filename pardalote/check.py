@@ -8,7 +8,7 @@ from pathlib import Path
 
 from . import config as config_module
 from . import dump as dump_module
-from . import feeds, lef, padplan
+from . import feeds, lef, padplan, tracks
 from .errors import InputError
 
 # Manufacturing grid of IHP SG13G2, the tolerance on the outline.
@@ -196,6 +196,7 @@ def run(config, keep=None):
         dump_module.write(config, work)
         dump = dump_module.read(work)
         summary = _check_dump(config, plan, spans, dump)
+        tracks.check_policy(tech, dump, config)
         if keep is not None:
             keep = Path(keep)
             keep.mkdir(parents=True, exist_ok=True)

@@ -66,6 +66,17 @@ class CutRule:
     allowed_top: tuple
 
 
+def check_policy(tech, dump, config):
+    """Refuse a permitted layer whose widths or tracks the maps could not
+    use, as building the maps would, without building them."""
+    maps = TrackMaps.__new__(TrackMaps)
+    maps.tech, maps.dump, maps.config = tech, dump, config
+    maps.grid = tech.manufacturing_grid or 1
+    maps.slit_free_width = int(round(SLIT_FREE_WIDTH_UM * tech.dbu))
+    for item in config.policy.layers:
+        maps._policy_layer(item)
+
+
 def _overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 

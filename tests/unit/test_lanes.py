@@ -467,6 +467,18 @@ def test_max_width_refused(tmp_path, tech, dump, value):
     assert "max_width_um" in str(error)
 
 
+# check refuses the same widths without building the maps
+@pytest.mark.parametrize("value, refused", [("30.5", True), ("10.003", True), ("12.5", False)])
+def test_check_refuses_widths(tmp_path, tech, dump, value, refused):
+    from pardalote import tracks
+    config = config_module.load(config_for(tmp_path, top2=value))
+    if refused:
+        with pytest.raises(InputError, match="max_width_um"):
+            tracks.check_policy(tech, dump, config)
+    else:
+        tracks.check_policy(tech, dump, config)
+
+
 @pytest.mark.parametrize("value", ["2.2", "12.5", "30.0"])
 def test_max_width_accepted(tmp_path, tech, dump, value):
     path, error = refusal(tmp_path, tech, dump, value)
