@@ -4,6 +4,7 @@
 
 CI_SMALL = $(BUILD)/memctl_small
 CI_JUDGED_START = $(BUILD)/signoff/memctl_small-start-quick
+CI_START_FILES = $(BUILD)/signoff/memctl_small-start-files
 CI_JUDGED_FIX = $(BUILD)/signoff/memctl_small-fix
 CI_FIX_CHECKS ?= placement,grid,routing,ir,power,frozen,timing
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -13,7 +14,7 @@ TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 # check holds every figure to that.
 CI_NOISE_NS = 0.0007
 
-.PHONY: ci ci-steps ci-build unit test-built ci-fix ci-judge-fix ci-checks faults
+.PHONY: ci ci-steps ci-build ci-start-files ci-judge-start unit test-built ci-fix ci-judge-fix ci-checks faults
 CI_JOBS ?= 4
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) CI_CHAIN=1 ci-steps
@@ -26,15 +27,25 @@ ci-steps: unit ci-checks test-built faults
 # jobs of this level out of them.
 ci-build:
 	$(MAKE) -j1 --no-print-directory memctl-small
+
+# The pass needs only the start's parasitics and instance power, so those two
+# checks are judged first and the start's other checks run beside the pass.
+ci-start-files:
+	signoff run signoff/memctl_small.toml -D result=start --only parasitics,power --out $(CI_START_FILES)
+	$(MAKE) --no-print-directory memctl-small-start-files MEMCTL_SMALL_JUDGED=$(CI_START_FILES)
+
+ci-judge-start:
 	$(MAKE) -j1 --no-print-directory memctl-small-judge
 
 ifdef CI_CHAIN
-ci-fix: ci-build
+ci-start-files: ci-build
+ci-judge-start: ci-build
+ci-fix: ci-start-files
 ci-judge-fix: ci-fix
-ci-checks: ci-judge-fix
+ci-checks: ci-judge-fix ci-judge-start
 test-built-fix: ci-fix
 test-built-rest: ci-fix
-faults: ci-build
+faults: ci-start-files
 endif
 
 unit:

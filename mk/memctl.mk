@@ -75,10 +75,11 @@ memctl-small-judge:
 	  --only $(MEMCTL_SMALL_CHECKS) --out $(BUILD)/signoff/memctl_small-start-quick || status=$$?; \
 	$(MAKE) --no-print-directory memctl-small-start-files; exit $$status
 
+MEMCTL_SMALL_JUDGED ?= $(BUILD)/signoff/memctl_small-start-quick
 memctl-small-start-files:
-	cp $(BUILD)/signoff/memctl_small-start-quick/parasitics/slow*.spef $(BUILD)/memctl_small/start/slow.spef
-	cp $(BUILD)/signoff/memctl_small-start-quick/parasitics/fast*.spef $(BUILD)/memctl_small/start/fast.spef
-	cp $(BUILD)/signoff/memctl_small-start-quick/power/instances.tsv $(BUILD)/memctl_small/start/instances.tsv
+	cp $(MEMCTL_SMALL_JUDGED)/parasitics/slow*.spef $(BUILD)/memctl_small/start/slow.spef
+	cp $(MEMCTL_SMALL_JUDGED)/parasitics/fast*.spef $(BUILD)/memctl_small/start/fast.spef
+	cp $(MEMCTL_SMALL_JUDGED)/power/instances.tsv $(BUILD)/memctl_small/start/instances.tsv
 
 # DEF and GDS of a changed routed database, by the flow's own scripts:
 #   make memctl-gds ODB=build/memctl/fix/result.odb OUT=build/memctl/fix
