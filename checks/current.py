@@ -103,16 +103,43 @@ def along(span, rect):
     return rect[1] <= span[1] and span[3] <= rect[3]
 
 
+def _joined_width(shapes, pads, a, b):
+    """The narrowest wire on a chain of touching wires and pads from a wire
+    that holds a to one that holds b, or None."""
+    pieces = [(rect, True) for rect in shapes] + [(rect, False) for rect in pads]
+    best = {index: width(rect) for index, (rect, wire) in enumerate(pieces) if wire and inside(a, rect)}
+    queue = list(best)
+    while queue:
+        index = queue.pop()
+        for other, (rect, wire) in enumerate(pieces):
+            if gap(pieces[index][0], rect) > 0:
+                continue
+            value = min(best[index], width(rect)) if wire else best[index]
+            if value > best.get(other, 0):
+                best[other] = value
+                queue.append(other)
+    found = [value for index, value in best.items() if pieces[index][1] and inside(b, pieces[index][0])]
+    return max(found) if found else None
+
+
 def segment_width(wires, vias, a, b, dbu, min_width):
     """Width of the supply metal that carries a segment from a to b on one layer, or None."""
     span = (min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1]))
     middle = ((a[0] + b[0]) // 2, (a[1] + b[1]) // 2)
     reach = round(LANDING_UM * dbu)
-    shapes = [rect for rect, _ in wires.near(middle, reach)]
+    shapes = list({rect for point in (a, middle, b) for rect, _ in wires.near(point, reach)})
 
     holding = [width(rect) for rect in shapes if inside(a, rect) and inside(b, rect)]
     if holding:
         return max(holding)
+
+    # Wires of the net that touch, directly or through a via's pad, are one
+    # piece of metal (pieces of a wide strap meet over the strap that crosses
+    # them), so a segment from one into another is held to the narrowest
+    pads = list({rect for cut in vias for point in (a, middle, b) for rect, _ in cut.near(point, reach)})
+    joined = _joined_width(shapes, pads, a, b)
+    if joined:
+        return joined
 
     # The solver cuts each rail and the cells' supply pins on it into strips
     # and joins the middles of their shared edges in a zigzag, so many rail

@@ -149,3 +149,29 @@ def test_current_bad_input(judged, tech_lef, name, change, words):
     assert last.startswith("current: FAIL: ") and str(judged / name) in last, last
     for word in words:
         assert word in last, last
+
+
+# A segment from one wire into another that overlaps it takes the narrower width
+
+def test_current_segment_across_overlapping_wires():
+    sys.path.insert(0, str(ROOT / "checks"))
+    import current
+    wires = current.Buckets(10000)
+    wires.add((17000, 800000, 27000, 900000), "piece")
+    wires.add((17000, 898000, 25000, 1000000), "narrower piece")
+    found = current.segment_width(wires, [], (22200, 886000), (24920, 913180), 1000, 160)
+    assert found == 8000
+    apart = current.Buckets(10000)
+    apart.add((17000, 800000, 27000, 900000), "piece")
+    apart.add((17000, 905000, 25000, 1000000), "piece beyond a gap")
+    assert current.segment_width(apart, [], (22200, 886000), (24920, 913180), 1000, 160) is None
+
+
+def test_current_segment_found_from_its_ends():
+    # The second piece lies in no bucket near the segment's middle
+    sys.path.insert(0, str(ROOT / "checks"))
+    import current
+    wires = current.Buckets(20000)
+    wires.add((75920, 825200, 100280, 903000), "piece")
+    wires.add((75920, 900800, 100280, 978600), "next piece")
+    assert current.segment_width(wires, [], (97710, 885260), (97710, 907060), 1000, 160) == 24360
