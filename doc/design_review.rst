@@ -193,7 +193,7 @@ full-size runs are listed as open in the README.
        is offered lanes, straps as wide as the rules and the density windows
        allow from ring to ring, whole first and in pieces between crossing
        straps once the whole lane is refused, and a hot spot with many tiles
-       takes up to 48 candidates a batch (one for every 6 open tiles).
+       takes up to 24 candidates a batch.
      - unit tests of the lanes' widths, pieces and density; the full memory
        controller's judged drop
    * - R9

@@ -15,7 +15,7 @@ from pardalote.select import Selector, losing_side
 from pardalote.tracks import TrackMaps
 
 # Shares of the pass time by the end of each stage (read, solves, selection)
-SELECTION_END = 21 / 30
+SELECTION_END = 17 / 30
 REWORK_END = 26 / 30
 REWORK_MINUTES = 2.0
 

@@ -25,8 +25,8 @@ LANE_OVERLAP_UM = 10.0
 # A hot spot that spreads over much of the core takes one more candidate a
 # batch for every so many open tiles, up to the wide limit, since one strap
 # a solve cannot cover a die-wide excess in the pass time
-TILES_PER_CANDIDATE = 6
-BATCH_WIDE = 48
+TILES_PER_CANDIDATE = 12
+BATCH_WIDE = 24
 
 # Straps whose stacks are built in one batch; each stack search costs about
 # as much as ranking every candidate

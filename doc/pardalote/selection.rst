@@ -235,7 +235,7 @@ follows:
 2. The best candidates by gain over cost are taken, up to three, or until
    their predicted gain at the hot spot's own worst node is 1.5 times its
    excess over target there. A hot spot with many open tiles takes one
-   candidate for every 6 of them, at least three and up to 48 a batch,
+   candidate for every 12 of them, at least three and up to 24 a batch,
    since a die-wide excess met three straps a solve cannot be worked in the
    pass time (the memory controller's hot spots start with about 250
    tiles). A
@@ -376,18 +376,14 @@ Stage                         Minutes  Ends by      Enforced by
 ============================  =======  ===========  =====================================
 read, dump and track maps     5        5
 both solves                   2        7
-selection with fresh solves   14       21 (21/30)   selection deadline
-timing loop with rework       5        26 (26/30)   rework deadline, 2 minutes a round
+selection with fresh solves   10       17 (17/30)   selection deadline
+timing loop with rework       12       26 (26/30)   rework deadline, 2 minutes a round
 rules, writing and margin     4        30
 ============================  =======  ===========  =====================================
 
-The selection stops at 21/30 of the budget after the pass started, and the
-hot spots still open are left with that reason. A check of all eight views
-took under three minutes on the full memory controller, and a check whose
-views stay within the noise bands ends the loop (timing document, "Check
-loop"), so the loop mostly needs one check and the selection gets the time
-that the plan gave to rework. Each rework round gets two minutes at most
-and ends by 26/30 of the budget. The timing checks
+The selection stops at 17/30 of the budget after the pass started, and the
+hot spots still open are left with that reason. Each rework round gets two
+minutes at most and ends by 26/30 of the budget. The timing checks
 themselves are not cut short, because a result must never be written
 unchecked.
 

@@ -488,7 +488,7 @@ def test_max_width_accepted(tmp_path, tech, dump, value):
 
 # Batch size
 # Hot spots and selection, section "Selection", step 2: one candidate a
-# batch for every 6 open tiles, at least three and up to 48.
+# batch for every 12 open tiles, at least three and up to 24.
 #
 # A block of upright VDD TopMetal1 straps 10 um apart, each fed at its top,
 # so the tiles are 10 um across, and one cell on each strap every 10 um. The
@@ -555,8 +555,8 @@ def batch_selector(tmp_path, tech, straps, rows):
 
 @pytest.mark.parametrize("straps, rows, low, high", [
     (2, 4, 3, 3),          # 8 tiles
-    (10, 6, 10, 10),       # 60 tiles
-    (60, 20, 48, 48),      # 400 tiles
+    (10, 6, 5, 5),         # 60 tiles
+    (30, 20, 24, 24),      # 400 tiles
 ])
 def test_batch_grows_with_tiles(tmp_path, tech, straps, rows, low, high):
     selector, guard = batch_selector(tmp_path, tech, straps, rows)
