@@ -204,8 +204,12 @@ added load is charged to the endpoints it reaches like any other net's,
 which keep their floors. The default, ``"noise"``, is the rule above. The
 full memory controller sets ``"timing"``, because with ``"noise"`` every
 whole lane that crosses one of its 45 SRAM data outputs was refused. Its
-worst electrical figures can then change where a lane crosses such a net,
-and every pin inside its limit at the start stays inside it.
+worst electrical figures can then change where a lane crosses such a net.
+Note that the tool times the slow and fast corners only. A net past its
+capacitance limit at the slow corner but inside it at the judge's typical
+corner can cross it there: on the full block's result the judge counted 30
+pins past their capacitance limit at the typical corner against the start's
+29 (run ``memctl-fix3``), and the same 9 and 46 at the slow corner.
 
 Coupling model
 --------------

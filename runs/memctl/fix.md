@@ -1,70 +1,124 @@
 pardalote on the full-size memory controller
 ============================================
 
-`make memctl-fix` ran `pardalote fix blocks/memctl.toml` on the frozen start,
-wrote the result's DEF and GDS with the flow's own scripts, judged it with a
-whole `signoff run signoff/memctl.toml -D result=fix` in a fresh process
-(6 cores, 23 minutes) and ran the project's own drop, current and timing
-checks on that judge run. The tool ran at commit ea0a97c, with a working
-target of 3.1 mV on each net and a timing noise allowance of 0.2 ps (block
-configuration, derived in the floorplan document).
+Each attempt ran `pardalote fix blocks/memctl.toml` on the frozen start
+(working target 2.7 mV on each net, noise bands 0.2 ps of WNS and 8.2 ps
+of TNS, as the floorplan document derives them), wrote the result's DEF and
+GDS with the flow's own scripts and, where it was judged, judged it with a
+whole `signoff run signoff/memctl.toml` in a fresh process. The drop,
+current and timing figures below come from checks/drop.py,
+checks/current.py and checks/timing.py on those judge runs, against the
+start's own judge run (`memctl-start`).
 
 Result
 ------
 
-| Figure | Start | Tool's result |
+The best result is attempt 3, judged as run `memctl-fix3` (6 cores, about
+30 minutes) and again, with `--record`, as run `memctl-fix`.
+
+| Figure | Start | Attempt 3 |
 |---|---|---|
-| worst drop VDD, judged | 7.56 mV | 6.85 mV (−9.4%) |
-| worst drop VSS, judged | 6.85 mV | 5.58 mV (−18.5%) |
-| worst drop VDD and VSS, tool's solver | 7.54, 6.87 mV | 6.84, 5.58 mV |
-| instances over budget | none | none (12% and 9% of the budget at worst) |
-| worst current, share of the limit | 77%, 96% | 61%, 74% |
-| setup WNS at slow, func and bypass | −1.695407 ns | −1.695427 ns (20 fs worse) |
-| setup TNS at slow, func and bypass | −38.5384, −36.7104 ns | −38.5399, −36.7117 ns |
-| setup WNS at fast, func and bypass | 3.586912, 3.608756 ns | 3.586923, 3.608767 ns |
-| hold WNS at slow, func and bypass | 0.205158, 0.178480 ns | 0.205166, 0.178466 ns |
-| hold WNS at fast, both modes | 0.058288 ns | 0.058291 ns |
-| DRC, LVS, routing, antenna, equivalence, frozen | pass | pass |
-| candidates, shapes, timing rounds | | 63, 491, 1 |
-| pass time | | 19.4 min |
+| worst drop VDD, judged | 7.56 mV | 5.36 mV (−29.1%) |
+| worst drop VSS, judged | 6.85 mV | 4.87 mV (−28.9%) |
+| worst drop VDD and VSS, tool's solver | 7.54, 6.87 mV | 5.39, 4.93 mV |
+| instances over budget | none | none (9% and 8% of the budget at worst) |
+| worst current, share of the limit | 38%, 54% | 31%, 43% |
+| setup WNS at slow, func and bypass (ns) | −1.695407, −1.695407 | −1.695407, −1.695407 |
+| setup TNS at slow, func and bypass (ns) | −38.5384, −36.7104 | −38.5401, −36.7151 |
+| setup WNS at fast, func and bypass (ns) | 3.586912, 3.608756 | 3.586902, 3.608710 |
+| hold WNS at slow, func and bypass (ns) | 0.205158, 0.178480 | 0.205157, 0.178457 |
+| hold WNS at fast, both modes (ns) | 0.058288 | 0.058288 |
+| TopMetal1 and TopMetal2 density (kit's deck) | 7.25%, 7.26% | 17.56%, 22.99% |
+| candidates, shapes, timing rounds, pass time | | 279, 1322, 1, 19.8 min |
 
-The judge's verdict is FAIL on the same four checks as the start's (slack,
-electrical, mutants, record), with the same electrical findings pin for pin
-and the same worst figures. The timing rows come from checks/timing.py on
-each judge run's parasitics.
+The judge passed placement, grid, routing, antenna, ir, DRC, LVS,
+equivalence, frozen, gate-level simulation and mutants. Its verdict is FAIL
+on slack and electrical, as for the start, and on record for the run name
+that has no row. It found the same 9 pins past their slew limit and 46 past
+their capacitance limit at the slow corner as on the start, and 30 past
+their capacitance limit at the typical corner against the start's 29 (the
+tool times the slow and fast corners only). `checks/timing.py` with the
+0.48 ps and 8.2 ps bands passes: setup TNS moved by 1.7 ps in func and
+4.7 ps in bypass, every WNS by 46 fs or less.
 
-Steps of the pass: check 75 s, dump 11 s, both solves 68 s, start timing
-137 s, track maps 4 s, selection 728 s, one OpenRCX check of all eight views
-112 s (clean in its first round), final solve 12 s.
+The kit's density deck (`run_drc.py --density_only`) found the same twelve
+rules failing on the start and the result, all of them minimum densities
+and fill coverage (M1.j to M5.j, TM1.c, TM2.c, M2Fil.h to M5Fil.h and
+AFil.g), which fail because the flow adds no fill. No maximum density rule
+fails on either.
 
-What limited it
----------------
+Steps of the pass: check 71 s, dump 9 s, both solves 65 s, start timing
+163 s, track maps 6 s, selection 708 s, rules 14 s, one check of all eight
+views 131 s, final solve 12 s.
 
-Both nets form one hot spot each, caused by the feed: the worst cells lie in
-the middle of the core, 600 µm from the nearest pad, and 5.0 of VDD's 7.5 mV
-lie in the core ring and the straps that leave it. The tool worked VDD
-first and stopped after 21 candidates with "no further candidate lowers the
-solved drop, and others were refused for timing". Of the refusals that the
-log names, 14 of 20 were nets already past their slew or capacitance limit
-at the start (SRAM data outputs such as `g_wdata[2].u_sram.rdata[3]` at
-30.7 fF over, and a net 961 ps past its slew limit), which take no added
-capacitance at all. The rest were failing setup endpoints in the scheduler
-that a strap would move by more than the allowance. VSS took 42 candidates
-and was still falling by about 0.05 mV a batch when the selection's share of
-the pass time ran out.
+Attempts
+--------
 
-The owner's baseline, which reroutes, lowers the same start much further at
-a cost in setup (baseline record). So bar 1 is not met at full size: the
-worst drop fell 9.4% against the 25% asked, and it stays above the
-baseline's. Bars 2 and 4 are met as judged. Bar 3 is met within the noise
-band of the unedited round on the same start (noise record: 0.48 ps of WNS
-and 8.2 ps of TNS). The tool moved WNS by 20 fs, hold WNS by 14 fs and
-setup TNS by 1.5 ps at the slow corner, and `make memctl-fix-checks` passes
-with that band.
+| Attempt | Code | Change | VDD, VSS (tool) | Judged |
+|---|---|---|---|---|
+| 1 | ea0a97c | 2.2 um straps, three a batch | 6.84, 5.58 mV | 6.85, 5.58 mV |
+| 2 | between 06987ba and 2031f9e | lanes, density from the union of shapes, past_limit = timing, 24 a batch | 7.41, 6.67 mV | not judged |
+| 3 | 2031f9e, grid model of 40ea209 | the check keeps a result within the noise bands, straps along the rails | 5.39, 4.93 mV | 5.36, 4.87 mV |
+| 4 | 96a9786 | 48 a batch, selection to 21/30 of the pass | 6.32, 6.07 mV | not judged |
+
+Attempt 1 is the previous record: single 2.2 um straps, three a batch,
+each with a fresh solve, lowered VDD by 9.4% before the selection's time ran
+out, and nets past their slew or capacitance limit took no added load at
+all. Two causes were found later. The density estimate counted every
+overlap twice and an SRAM's obstructions as solid, so it put Metal1 and
+Metal2 at 66% and 68% of the die (the kit's deck reads 31.6% and 19.2%) and
+refused every new stack. And a die-wide hot spot needs whole straps as wide
+as the rules allow, many at a time.
+
+Attempt 2 took lanes 12 to 16 a batch and brought both nets to about
+4.9 mV in the selection, but the check of the written result found 38
+endpoints below their floors. Its third round found one endpoint (u_sched.older[876], bypass
+setup) 43 fs past its floor with no candidate near its paths and removed
+every candidate that loads a clock net, 141 of them, most of the lanes,
+though every view's WNS and TNS lay far inside the noise bands. The pass
+ended at 7.41 mV and was not judged. The check now keeps a result whose
+every view holds its WNS and TNS within the bands, as the bar judges them
+(design review R19).
+
+Attempt 3 is the result above. Its check found 38 endpoints below their
+floors and every view inside the bands, so it kept the result after one
+check. The remedy for a rail or stack cause never ran, since both hot spots
+kept a feed cause to the end, and the selection stopped at its deadline
+with both nets above the target.
+
+Attempt 4 took up to 48 candidates a batch and gave the selection time up
+to 21/30 of the pass. Its first check found bypass setup TNS 9.4 ps past
+the start, outside the 8.2 ps band, and three removal rounds left 6.32 and
+6.07 mV in 27.9 minutes. The settings went back to those of attempt 3.
+
+What limits it
+--------------
+
+Bar 1 asks for each net at or below 0.75 of the start (5.67 and 5.14 mV),
+which attempt 3 meets, and for the block's worst drop below the baseline's
+2.87 mV, which it does not.
+
+The timing bar holds the tool to the unedited round's band of 0.48 ps of
+WNS and 8.2 ps of TNS on a start with 124 failing setup endpoints, and the
+straps that the guard refuses are mostly those over the scheduler's failing
+paths. Of the pass's timing refusals, 438 were an endpoint's floor, 67 the
+delay horizon and 13 a net's margin. The lanes taken lie mainly between the
+pads on the left side and the SRAM column (picture `fix_placement.png`,
+added shapes in green), while the worst cells sit in the scheduler in the
+middle of the core. The baseline gets 2.87 mV at 204 ps of setup WNS and
+24 ns of TNS.
+
+Even without timing the remedies fall short of the baseline. With every
+whole lane of both layers taken, alternating nets by band, the tool's solver
+reads 3.18 and 3.14 mV, and 441 straps along the VDD rails with 2012 stacks
+(on 23 lanes) bring VDD to 3.07 mV, against the baseline's 2.82 mV on VDD
+(scratch runs outside the pass, on the start's dump). What remains lies in
+the stacks and the Metal1 rails under the worst cells, where signal routing
+blocks most stack sites.
 
 Not run
 -------
 
-The pass was run once on the final start. No second pass with other
-settings was made, and the judge's record check fails for want of a row in
-runs/signoff.csv.
+Attempts 2 and 4 were not judged, since their passes already showed a
+higher drop than attempt 3. The scratch runs above were made with the
+tool's own solver only.
