@@ -3,10 +3,12 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A
-second reading of the plan added two cases (R1 and R2). Each row gives the
-failing case, its severity, the fix and the test or run that covers it. The
-runs named here were made on the reduced memory controller only; the
-full-size runs are listed as open in the README.
+second reading of the plan added two cases (R1 and R2), work on the full
+memory controller added R3 to R10, and a reviewer who had no part in the
+remedy for a die-wide drop (lanes, the density estimate, the noise bands and
+the rule for nets past a limit) found R11 to R18 in it, and a full-size
+attempt added R19. Each row gives the
+failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
