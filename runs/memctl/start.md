@@ -142,3 +142,8 @@ configuration and power sources, and of this record and its figures.
 After the start the bench gained reset-release, ROB and match-logic checks,
 which bring the mutants check to 26 of 30. The bench is not part of the
 layout, so the start's database, DEF, constraints and figures are unchanged.
+The start was then judged whole again with `--record` (run `memctl-start`,
+signoff 1.6d): 26 checks pass and it fails only slack and electrical, with
+the figures above, and its rows in runs/signoff.csv come from that run. The
+judge configuration later gained a result-folder variable, which judges the
+same files, and the hash list was written again for it.
