@@ -13,7 +13,7 @@ with::
 
 They need the project's venv, OpenROAD on the path, and ``$FLOW_HOME`` for
 the technology LEF and Liberty of IHP SG13G2. A missing tool or file fails
-the test that needs it. The 336 tests that need no build take about 80 s on
+the test that needs it. The 469 tests that need no build take about 80 s on
 two cores.
 
 Tests marked ``needs_build`` work on the routed reduced memory controller
@@ -284,6 +284,26 @@ Test                                Pins                                       S
                                     status against exit status, a reason for   status"; Hot spots and selection,
                                     every hot spot left, the steps and the     "Report" (``needs_build``)
                                     output folder
+``test_band_between_stock_straps``  a 24.2 um lane 5 um from the stock         Free tracks, "Wide straps";
+                                    straps (TM2.bR), and narrow bands          design review R9, R16
+``test_wide_band_split``,           no lane over 30 um or ``max_width_um``,    Free tracks, "Wide straps"
+``test_slit_width``                 the fewest straps in a wide band
+``test_density_*``,                 no 200 um window past 70% with every       Free tracks, "Density"; design
+``test_union_density``,             lane drawn, a lane narrowed or dropped,    review R7, R10
+``test_window_density``,            overlaps counted once
+``test_stack_density``
+``test_lane_pieces``                pieces between crossing straps, with       Free tracks, "Wide straps";
+                                    their ``lane`` and vias                    design review R12
+``test_check_refuses_widths``,      bad widths refused by ``check`` and by     Data formats, "Block configuration"
+``test_max_width_*``                the maps
+``test_batch_grows_with_tiles``     3, 5 and 24 candidates a batch for 8, 60   Hot spots and selection, "Selection"
+                                    and 400 open tiles
+``test_bar_held``,                  views inside and outside each noise band   Timing, "Check loop"; design
+``test_past_limit_follows_timing``  kept or not; nets past a limit held by     review R19, R4
+                                    their endpoints alone
+``test_current_segment_*``,         the own checks: fillers left out, a        the judge's ir files
+``test_drop_*``,                    zigzag or joined segment held to its
+``test_current_*``                  wire, bad input fails
 ==================================  =========================================  ========================================
 
 Seen to fail
