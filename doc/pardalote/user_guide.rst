@@ -353,6 +353,8 @@ Key                         Default  Use
 ``timing_slew_noise_ns``    0        slew that a net already past its limit may gain
 ``timing_cap_noise_pf``     0        capacitance that a net already past its limit
                                      may gain
+``past_limit``              noise    ``timing`` lets a net past its limit follow the
+                                     floors of its endpoints alone
 ``dont_touch``              ``[]``   net patterns that no shape may come near
 ``keepout_um``              1.0      keep-out around clock and dont-touch nets on their
                                      own layer
@@ -604,6 +606,8 @@ no further candidate lowers the solved drop    the target, which asks for more t
                                                the drop
 its candidates were removed after the timing   the timing noise settings, when the rerun's noise
 check on the written result                    allows it, or nothing
+its candidates broke a rule in the final       nothing; the result is legal without them
+rules pass
 the selection's share of the pass time was     ``max_pass_minutes``, or a target that leaves less to
 spent                                          do
 =============================================  ====================================================
