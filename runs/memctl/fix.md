@@ -34,7 +34,9 @@ The best result is attempt 3, judged as run `memctl-fix3` (6 cores, about
 The judge passed placement, grid, routing, antenna, ir, DRC, LVS,
 equivalence, frozen, gate-level simulation and mutants. Its verdict is FAIL
 on slack and electrical, as for the start, and on record for the run name
-that has no row. It found the same 9 pins past their slew limit and 46 past
+that has no row. The second run (`memctl-fix`, 8 cores, `--record`) gave the
+same figures and failed only slack and electrical, and runs/signoff.csv
+holds its rows. It found the same 9 pins past their slew limit and 46 past
 their capacitance limit at the slow corner as on the start, and 30 past
 their capacitance limit at the typical corner against the start's 29 (the
 tool times the slow and fast corners only). `checks/timing.py` with the
