@@ -13,7 +13,7 @@ with::
 
 They need the project's venv, OpenROAD on the path, and ``$FLOW_HOME`` for
 the technology LEF and Liberty of IHP SG13G2. A missing tool or file fails
-the test that needs it. The 469 tests that need no build take about 80 s on
+the test that needs it. The 471 tests that need no build take about 80 s on
 two cores.
 
 Tests marked ``needs_build`` work on the routed reduced memory controller

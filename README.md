@@ -30,6 +30,7 @@ result with hot spots left, each with its reason in the report.
 
 | Document | Content |
 |---|---|
+| doc/pardalote/user_guide.rst | for the block owner: inputs from the flow, configuration, a pass on the memory controller, the report, hot spots left |
 | doc/pardalote/formats.rst | block configuration, pad plan, grid dump, change list, report |
 | doc/pardalote/code.rst | modules and their interfaces |
 | doc/pardalote/inputs.rst | inputs, feed model with a worked example, errors |
@@ -67,140 +68,134 @@ want to keep stage databases across checkouts.
 ## Status
 
 Figures below name the run that made them. Nothing here is a release: bar 1
-is not met at full size, and the ECC datapath is not built.
+is not met at full size (the block's worst drop stays above the baseline's),
+the clean-checkout run of every full-size result has not been made, and the
+ECC datapath is not built.
 
 | Part | State |
 |---|---|
-| pardalote: inputs, feed model, grid and solver, hot spots and causes, free tracks, selection, timing guard, change list and replay | built; unit tests pass but one expected failure (known issues) |
-| memory controller RTL, testbench, ordering models, constraints, pad plan | built; bench, gate-level simulation and models pass; mutants 63% of 85% |
+| pardalote: inputs, feed model, grid and solver, hot spots and causes, free tracks and lanes, selection, timing guard, change list and replay | built; unit tests pass |
+| user guide (doc/pardalote/user_guide.rst) | written, tried from a clean clone on the reduced block |
+| memory controller RTL, testbench, ordering models, constraints, pad plan | built; bench, gate-level simulation and models pass; mutants 26 of 30 (86.7%) |
 | memory controller flow, reduced configuration | built and judged in CI |
 | memory controller flow, full size | routed, judged and frozen (start record in runs/memctl) |
-| baseline script and noise band | judged at full size (baseline and noise records in runs/memctl) |
-| pardalote at full size | run end to end and judged (the tool's full-size record in runs/memctl) |
+| baseline script and noise band | judged at full size down to 8.4 um (baseline and noise records in runs/memctl) |
+| pardalote at full size | four attempts, the best judged in full (the tool's full-size record in runs/memctl) |
 | ECC datapath test block | not built |
 
 ### Full-size memory controller
 
 Start: the flow at commit 739b883's settings, judged in full (run
-`memctl-start`). Tool: `make memctl-fix` at commit ea0a97c, judged in full
-in a fresh process (run `memctl-fix`). Baseline: `make memctl-baseline`,
-each pitch judged in full (runs `memctl-baseline-18.9` and
-`memctl-baseline-12.6`). Timing from checks/timing.py on each judge run's
-parasitics.
+`memctl-start`, again with `--record` after the bench change). Tool:
+`pardalote fix blocks/memctl.toml` at commit 2031f9e with the grid model of
+40ea209 (attempt 3 of the tool's record), judged in full in a fresh process
+(run `memctl-fix3`). Baseline: `make memctl-baseline`, each pitch judged in
+full (runs `memctl-baseline-P`). Drop and current from checks/drop.py and
+checks/current.py, timing from checks/timing.py, on each judge run.
 
-| Figure | Start | Tool | Baseline 18.9 um | Baseline 12.6 um |
+| Figure | Start | Tool | Baseline 12.6 um | Baseline 8.4 um |
 |---|---|---|---|---|
-| worst drop VDD, VSS (mV) | 7.56, 6.85 | 6.85, 5.58 | 3.83, 3.75 | 3.22, 3.21 |
-| block's worst drop against the start | | −9.4% | −49% | −57% |
-| worst current, share of the limit | 77%, 96% | 61%, 74% | 54%, 58% | 52%, 47% |
-| setup WNS at slow (ns) | −1.6954 | −1.6954 (20 fs worse) | −1.8009 | −1.8449 |
-| setup TNS at slow, func and bypass (ns) | −38.538, −36.710 | −38.540, −36.712 | −48.163, −45.386 | −52.924, −49.473 |
-| setup WNS at fast, func (ns) | 3.5869 | 3.5869 | 3.5748 | 3.5695 |
-| hold WNS, worst view (ns) | 0.0583 | 0.0583 | 0.0583 | 0.0584 |
+| worst drop VDD, VSS (mV) | 7.56, 6.85 | 5.36, 4.87 | 3.22, 3.21 | 2.82, 2.87 |
+| block's worst drop against the start | | −29% | −57% | −62% |
+| worst current, share of the limit | 38%, 54% | 31%, 43% | 23%, 31% | 23%, 31% |
+| setup WNS at slow (ns) | −1.695407 | −1.695407 | −1.8449 | −1.900 |
+| setup TNS at slow, func and bypass (ns) | −38.538, −36.710 | −38.540, −36.715 | −52.924, −49.473 | −62.352, −58.418 |
+| setup WNS at fast, func (ns) | 3.586912 | 3.586902 | 3.5695 | 3.560 |
+| hold WNS, worst view (ns) | 0.058288 | 0.058288 | 0.0584 | 0.058 |
 | DRC, LVS, routing, equivalence, frozen | pass | pass | pass | pass |
-| pass time | | 19.4 min | | |
+| pass time | | 19.8 min | | |
 
 | Bar | Full size |
 |---|---|
-| 1. drop under budget, 25% below start, below baseline | under budget (12% at worst); 9.4% below the start; above the baseline's 3.22 mV. Not met |
-| 2. current limits | met (74% at worst) |
-| 3. timing no worse than start beyond the noise of an unedited rerun | WNS within 20 fs, hold within 14 fs, setup TNS 1.5 ps worse at the slow corner, all inside the unedited round's band of 0.48 ps WNS and 8.2 ps TNS (noise record). Met |
-| 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass) |
+| 1. drop under budget, 25% below start, below baseline | under budget (9% at worst); each net 29% below the start (5.36 of 7.56 mV, 4.87 of 6.85 mV); above the baseline's 2.87 mV. Not met after four attempts (known issues) |
+| 2. current limits | met (43% at worst) |
+| 3. timing no worse than start beyond the noise of an unedited rerun | every WNS within 46 fs, setup TNS 1.7 ps (func) and 4.7 ps (bypass) worse at the slow corner, inside the unedited round's band of 0.48 ps WNS and 8.2 ps TNS (noise record). Met |
+| 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass; the kit's density rules fail alike on start and result for want of fill) |
 
 ### Reduced block
 
-CI's run on a fresh clone at commit 6325402: worst drop 4.89 to 3.27 mV on
-VDD (−33%) and 3.69 to 2.58 mV on VSS (−30%) as judged in that run, every
-instance under budget, current at 37% of the limit at worst, timing within 0.2 ps in every
-view against the start (checks/timing.py with the 0.7 ps noise band). The
-pass took 4.9 minutes and added 484 shapes. CI took 30 minutes, all 366
-tests that need no build and 16 of the 17 that need the built block passing
-(one expected failure, known issues), and 3 of 3 planted faults caught. A
-second run on a fresh clone of 54124aa gave the same figures and took 24
-minutes.
+CI's run on a fresh clone of commit a95d2ea, with lanes permitted on both
+TopMetals: worst drop 4.89 to 3.26 mV on VDD (−33%) and 3.69 to 2.54 mV on
+VSS (−31%) as judged in that run, every instance under target and budget,
+current at 20% of the limit at worst, timing within 0.7 ps in every view
+against the start (checks/timing.py with the reduced block's noise band).
+The pass took 3.9 minutes and added 154 shapes. CI took 27 minutes, with
+all 471 tests that need no build and the 18 that need the built block
+passing, and 4 of 4 planted faults caught. The owner's baseline at 18.9 um
+takes the same start to 2.17 mV (run `memctl_small-baseline-18.9`, baseline
+record).
 
 Solver against the judge's analyze_power_grid on the same feed points: within
 0.9% on the worst drop and 0.1 mV on each instance on the cases of the grid
 document, and on the full start the tool read 7.54 and 6.87 mV against the
-judge's 7.56 and 6.85 mV.
+judge's 7.56 and 6.85 mV (5.39 and 4.93 against 5.36 and 4.87 mV on the
+tool's result).
 
 ## Known issues
 
 Every missed target, failing test, part not built and weakness found stands
 here with its reason.
 
-1. Bar 1 is not met at full size. The tool took the worst drop from 7.56 to
-   6.85 mV (−9.4%, run `memctl-fix`), against the 25% asked and the
-   baseline's 3.22 mV. Both nets form one hot spot caused by the feed, with
-   the worst cells 600 um from the nearest pad. VDD stopped after 21
-   candidates: most of the rest were refused because they touch nets that
-   are already past their slew or capacitance limit at the start (SRAM data
-   outputs, and a net 961 ps past its slew limit), which the guard lets take
-   no added capacitance at all, and the others would move failing setup
-   endpoints by more than the noise allowance. VSS was still improving when
-   the selection's share of the 30 minutes ran out. The baseline gets its
-   figure by rerouting, at 150 ps of setup WNS and 14 ns of TNS.
-2. On the reduced block bar 1 against the baseline is not shown: the
-   baseline has only been judged on the earlier reduced start (2.275 mV at
-   18.9 um), below the tool's 3.27 mV on the rebuilt one.
+1. Bar 1 is not met at full size after four attempts (the tool's full-size
+   record). The best, attempt 3, takes each net 29% below the start, which
+   meets the 25% asked, but its worst drop of 5.36 mV stays above the
+   baseline's 2.87 mV. The timing bar allows the unedited round's 0.48 ps of
+   WNS and 8.2 ps of TNS on a start with 124 failing setup endpoints, and
+   the guard refuses most lanes over the scheduler's failing paths (438
+   refusals by an endpoint's floor in the pass), so the lanes taken lie
+   mainly near the left side's pads and the SRAM column. The baseline's
+   figure costs 204 ps of setup WNS and 24 ns of TNS. Even with every whole
+   lane taken and no timing limit the tool's solver reads 3.18 and 3.14 mV,
+   and straps along the rails with their stacks bring VDD to 3.07 mV, since
+   signal routing blocks most stack sites under the worst cells.
+2. The full-size pass of attempt 3 left both hot spots with a feed cause at
+   the selection's deadline, so the remedies for rail and stack causes
+   (stacks under wide straps, straps along the rails) have not run at full
+   size. Larger batches (attempt 4) took the bypass TNS outside its band.
 3. The start fails setup at the slow corner (WNS −1.695 ns, 124 endpoints
    in func) and the judge's electrical check (SRAM inputs past their slew
    limit, SRAM outputs past their capacitance limit). The stock repair steps
    ran and this is what they leave. So the start's own judge verdict is FAIL.
-4. The full block's timing noise allowance (0.2 ps an endpoint) was set
-   before the unedited round was measured at full size. It lies inside the
-   round's WNS band of 0.48 ps, but with 124 failing endpoints it would let
-   setup TNS move by up to 24.8 ps against the round's 8.2 ps, so it breaks
-   the bound that the floorplan document gives. The pass moved TNS by 1.5 ps.
-5. `test_r2_written_drop_matches_report` is an expected failure: `analyze`
-   of the written reduced block reads 0.5 to 0.8 uV below the report's drop
-   after the pass (limit 0.2 uV). Where the tool's model of its own shapes
-   and the dump of them differ has not been found.
-6. The judge's mutants check fails on the full block's bench: 19 of 30
-   mutants caught, against 85%. It misses a stuck reset synchroniser stage,
-   an unreset mem_cmd and two faults in the scheduler's match logic. The
-   judge's record table (runs/signoff.csv, written by `signoff run --record`)
-   holds only the cell count, period and slacks of the start and the tool's
-   result, from runs of the size and slack checks alone. The whole runs of
-   the start and the result were made before it existed, so their record
-   check failed, and power, drop and area are not in the table.
+4. The tool times the slow and fast corners only. With `past_limit =
+   "timing"` a net past its capacitance limit at the slow corner may take
+   added load, and the judge counted 30 pins past their capacitance limit at
+   the typical corner on the result against 29 on the start.
+5. Admission does not carry a slew change through a driver to the nets it
+   drives (design review R11), so a net past its slew limit can be moved by
+   a strap on the net before its driver. The check of the written result
+   still sees it.
+6. The final rules pass removes a few lane pieces a pass (8 in attempt 3) for
+   same-net spacing between a piece and a via pad that the claim checks did
+   not flag. The written result is clean, but the pieces are lost.
 7. The full block's utilization is 75.5% against the aim of about 65%,
    since the placer packs the logic into the field beside the SRAM column.
-8. The placement picture of the tool's result shows every supply strap, so
-   the added ones are not told apart from the stock grid's.
-9. The free-track maps do not stretch signal pads under the minimum area as
-   the detailed router's checker does. The dump now reads the router's own
-   patches, which removed a Metal2 spacing fault on the rebuilt reduced
-   block, and the judged routing checks pass on every result since.
-10. The selection calls the track maps' private strap builder and an
-    undocumented free-stretch query, and does not check the result of a
-    claim, so a candidate that conflicts with a later claim survives until
-    the final rules pass removes it.
-11. After a failed timing check the rework learns to avoid the data nets of
-    a failing path but never its clock nets, so on a failing start it can
-    spend a rework round on straps that the next check removes again.
-12. The pass does not hash the database again when the timer reads it, so a
-    start rebuilt during a pass mixes two databases.
-13. The judge configuration signoff/memctl.toml can only judge databases
-    under build/memctl/; the baseline writes a copy of it for its own results.
-14. checks/current.py holds a Metal1 segment that lies off every supply shape
-    (the judge's zigzag between cell pins) to the layer's minimum width, which
-    is stricter than the metal there. checks/drop.py also judges filler cells,
-    which the judge leaves out.
-15. The memory controller's specification allows one request to wait without
-    bound under continuous traffic (found by the ordering model); the
-    testbench's memory model checks command order and bank state but not the
-    bank timers at the pins, and the read-data FIFO is shallower than the
-    ordering document asks, with the issue of reads held back instead.
-16. The Murphi models run at two queue entries; three did not finish in ten
+8. The free-track maps do not stretch signal pads under the minimum area as
+   the detailed router's checker does. The dump reads the router's own
+   patches, and the judged routing checks pass on every result.
+9. The timer reads a copy of the database hashed against the input's hash
+   at the start of the pass, and a mismatch stops the pass. The database of
+   each later timing check (the pass's own replay) is not hashed again.
+10. The memory controller's specification allows one request to wait
+    without bound under continuous traffic (found by the ordering model);
+    the testbench's memory model checks command order and bank state but
+    not the bank timers at the pins, and the read-data FIFO is shallower
+    than the ordering document asks, with the issue of reads held back
+    instead. The mutants check passes at 26 of 30 with no margin: the four
+    left are argued equivalent in the specification.
+11. The Murphi models run at two queue entries; three did not finish in ten
     minutes. They leave out the full-size parameters, the separate bank
     timings, the Gray pointers, the register bus and the bypass clock.
-17. CI takes 24 to 30 minutes on a fresh clone (commits 6325402 and 54124aa)
-    against an aim of 20. The
-    reduced flow and its judge take about 17 and the pass about 6 on the
-    shared machine, and the tests that need the built block run beside the
-    judge of the result.
-18. The full-size baseline tried the two finest pitches only (18.9 and
-    12.6 um), since all four judged in full would not fit in 90 minutes.
-    On the reduced block the drop fell with every finer pitch.
-19. The ECC datapath test block is not built.
+12. CI takes 26 to 27 minutes on a fresh clone (commit a95d2ea, on a machine
+    shared with a full-size judge run) against an aim of 20. The reduced
+    flow takes about 12, and the longest branch after it is the fix pass's
+    own tests (about 10 minutes, one of which runs a pass with planted
+    timing failures).
+13. `make memctl-all` from a clean checkout with build/ empty (start,
+    baseline series, noise round and tool, each judged) has not been run:
+    the baseline series alone takes about two hours and the start's flow
+    about 100 minutes, more than this session had left. Release 1.0 waits
+    for it, and the package is not at version 1.0.
+14. The baseline pitches of 9.45 and 8.4 um were judged with the bench from
+    before the reset checks were added, so their mutants and record checks
+    fail. Their layout, drop and timing figures do not depend on the bench.
+15. The ECC datapath test block is not built.

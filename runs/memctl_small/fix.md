@@ -1,5 +1,29 @@
 # pardalote on the reduced memory controller, as CI runs it
 
+## CI's run at commit a95d2ea
+
+`bash .ci/run` on a fresh clone of commit a95d2ea, with an empty HOME and an
+empty build folder, took 27 minutes (1642 s) on a machine that ran a
+full-size judge run at the same time. The reduced block now permits lanes
+on both TopMetals (`max_width_um = 30`), and CI judges the start's
+parasitics and power first so that the pass starts before the start's other
+checks end.
+
+| Figure | Start | Result |
+|---|---|---|
+| worst drop VDD, judged | 4.89 mV | 3.26 mV (−33%) |
+| worst drop VSS, judged | 3.69 mV | 2.54 mV (−31%) |
+| worst current, share of the limit | | 17%, 20% |
+| setup WNS func slow, bypass slow (ns) | 1.0600, 1.0376 | 1.0601, 1.0376 |
+| setup WNS func fast, bypass fast (ns) | 3.9946, 3.9861 | 3.9946, 3.9860 |
+| candidates, shapes, timing rounds, pass time | | 21, 154, 1, 3.9 min |
+
+Every instance ended under its working target (status met). TNS is zero in
+every view and each figure lies inside the 0.7 ps band. 471 tests that need
+no build and 18 that need the built block passed, including the written
+drop against the report, which was an expected failure before, and the four
+planted faults (one of them in the lane split) were caught.
+
 ## CI's run at commit 6325402
 
 `bash .ci/run` on a fresh clone of commit 6325402, in an empty build folder,
