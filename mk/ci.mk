@@ -43,8 +43,9 @@ ci-judge-start: ci-build
 ci-fix: ci-start-files
 ci-judge-fix: ci-fix
 ci-checks: ci-judge-fix ci-judge-start
-test-built-fix: ci-fix
+test-built-fix: ci-start-files
 test-built-rest: ci-fix
+test-built-removal: ci-start-files
 faults: ci-start-files
 endif
 
@@ -66,13 +67,18 @@ ci-checks:
 	$(PYTHON) checks/timing.py $(CI_JUDGED_FIX) blocks/memctl_small.toml --out $(CI_SMALL)/fix_timing.tsv \
 	  --against $(CI_SMALL)/start_timing.tsv --noise-ns $(CI_NOISE_NS)
 
-# The fix pass's own tests run beside the others, since one of them runs a
-# whole pass.
-.PHONY: test-built-fix test-built-rest
-test-built: test-built-fix test-built-rest
+# The fix pass's own tests run beside the others. The removal tests make a
+# whole pass of their own, so they start with the pass of CI rather than
+# after it.
+.PHONY: test-built-fix test-built-rest test-built-removal
+test-built: test-built-fix test-built-rest test-built-removal
+
+test-built-removal:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_fix.py -m needs_build -k r2_
 
 test-built-fix:
-	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_fix.py -m needs_build
+	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_fix.py \
+	  -m needs_build -k "not r2_"
 
 test-built-rest:
 	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit -m needs_build \
