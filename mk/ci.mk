@@ -34,8 +34,10 @@ ci-start-files:
 	signoff run signoff/memctl_small.toml -D result=start --only parasitics,power --out $(CI_START_FILES)
 	$(MAKE) --no-print-directory memctl-small-start-files MEMCTL_SMALL_JUDGED=$(CI_START_FILES)
 
+# The start's files were copied from the first run, and the pass reads them
+# meanwhile, so this run copies nothing.
 ci-judge-start:
-	$(MAKE) -j1 --no-print-directory memctl-small-judge
+	signoff run signoff/memctl_small.toml -D result=start --only $(MEMCTL_SMALL_CHECKS) --out $(CI_JUDGED_START)
 
 ifdef CI_CHAIN
 ci-start-files: ci-build
