@@ -98,24 +98,41 @@ Track maps
 ``TrackMaps(tech, dump, config, protected)`` builds the free tracks of every
 permitted layer. ``protected`` is the set of clock and dont-touch nets.
 
-=====================================  ==============================================
-Call                                   Returns
-=====================================  ==============================================
-``straps(net, layer, region)``         legal strap candidates on free stretches in
-                                       ``region``, each with its vias to shapes of
-                                       its net above and below
-``stacks(net, x, y, top)``             a via stack from ``top`` down to the Metal1
-                                       rail at ``(x, y)``, or ``None``
-``claim(candidate)``                   reserves its tracks and spacing
-``release(candidate)``                 returns them
-``check(candidates)``                  ``(shape, fault)`` for every added shape that
-                                       is unconnected or breaks a rule
-``fits(candidate)``                    ``True`` if no shape of one candidate breaks a
-                                       rule against the database and the claims
-=====================================  ==============================================
+===========================================  ==============================================
+Call                                         Returns
+===========================================  ==============================================
+``straps(net, layer, region)``               legal strap candidates on free stretches in
+                                             ``region``, each with its vias to shapes of
+                                             its net above and below
+``stacks(net, x, y, top)``                   a via stack from ``top`` down to the Metal1
+                                             rail at ``(x, y)``, or ``None``
+``claim(candidate)``                         reserves its tracks and spacing, or returns
+                                             ``False`` and reserves nothing if it now
+                                             breaks a rule
+``release(candidate)``                       returns them
+``check(candidates)``                        ``(shape, fault)`` for every added shape that
+                                             is unconnected or breaks a rule
+``fits(candidate)``                          ``True`` if no shape of one candidate breaks a
+                                             rule against the database and the claims
+``free(net, layer, track, span, width)``     free stretches of one track (by index) for a
+                                             strap of that width, claims included
+``strap(net, wire, check=True)``             one strap along ``wire`` with its vias, or
+                                             ``None``; unchecked, ``fits`` must pass
+                                             before it is claimed
+``lanes(net, layer, span, max_width)``       the widest straps in every free band that
+                                             runs the whole span, whole and in pieces,
+                                             unchecked (tracks document, "Wide
+                                             straps")
+===========================================  ==============================================
 
 A candidate's ``depends_on`` names the candidates whose added shapes its vias
-land on.
+land on, ``unchecked`` is set while its rules check is still to come, and
+``lane`` gives (layer, centre, start, end) for a lane piece. The selection
+uses only these calls, and a track map without ``free``, ``strap`` or
+``lanes`` simply offers no span straps, rail straps or lanes.
+
+``check_policy(tech, dump, config)`` refuses a permitted layer that the
+maps could not use, as ``check`` does before a pass.
 
 Timing guard
 ------------
