@@ -4,11 +4,15 @@ pardalote strengthens the power grid of a routed IHP SG13G2 block after
 detailed routing. It solves the static drop on VDD and VSS with the block fed
 only where its core supply pads face the core ring, groups the instances above
 target into hot spots, finds what causes each one, and fills free tracks of the
-permitted layers with straps and vias, worst hot spot first. Every added shape
-keeps the technology's rules, and no timing endpoint may end below its floor in
-any of eight views (two modes, slow and fast corners, setup and hold). The pass
-writes a new database, a replayable change list and a report, never edits its
-input and reroutes no signal net.
+permitted layers with straps and vias, worst hot spot first. A hot spot
+spread over the whole core gets lanes, straps on the top layers as wide as
+the rules and the density windows allow. Every added shape keeps the
+technology's rules, each candidate is admitted only while every timing
+endpoint keeps its floor in eight views (two modes, slow and fast corners,
+setup and hold), and the written result holds every view's WNS and TNS
+within the noise of an unedited rerun. The pass writes a new database, a
+replayable change list and a report, never edits its input and reroutes no
+signal net.
 
 The repository also holds the memory controller test block, its flow and its
 judge configuration, and the block owner's fixed-pitch baseline script. The
