@@ -118,16 +118,17 @@ checks/current.py, timing from checks/timing.py, on each judge run.
 
 ### Reduced block
 
-CI's run on a fresh clone of commit a95d2ea, with lanes permitted on both
+CI's run on a fresh clone of commit e4803de, with lanes permitted on both
 TopMetals: worst drop 4.89 to 3.26 mV on VDD (−33%) and 3.69 to 2.54 mV on
 VSS (−31%) as judged in that run, every instance under target and budget,
 current at 20% of the limit at worst, timing within 0.7 ps in every view
 against the start (checks/timing.py with the reduced block's noise band).
-The pass took 3.9 minutes and added 154 shapes. CI took 27 minutes, with
-all 471 tests that need no build and the 18 that need the built block
-passing, and 4 of 4 planted faults caught. The owner's baseline at 18.9 um
-takes the same start to 2.17 mV (run `memctl_small-baseline-18.9`, baseline
-record).
+The pass took 3.4 minutes and added 154 shapes. CI took 19.5 minutes on an
+otherwise idle machine, with all 471 tests that need no build and the 18
+that need the built block passing, and 4 of 4 planted faults caught (an
+earlier run at a95d2ea took 27 minutes beside a full-size judge run). The
+owner's baseline at 18.9 um takes the same start to 2.17 mV (run
+`memctl_small-baseline-18.9`, baseline record).
 
 Solver against the judge's analyze_power_grid on the same feed points: within
 0.9% on the worst drop and 0.1 mV on each instance on the cases of the grid
@@ -189,17 +190,12 @@ here with its reason.
 11. The Murphi models run at two queue entries; three did not finish in ten
     minutes. They leave out the full-size parameters, the separate bank
     timings, the Gray pointers, the register bus and the bypass clock.
-12. CI takes 26 to 27 minutes on a fresh clone (commit a95d2ea, on a machine
-    shared with a full-size judge run) against an aim of 20. The reduced
-    flow takes about 12, and the longest branch after it is the fix pass's
-    own tests (about 10 minutes, one of which runs a pass with planted
-    timing failures).
-13. `make memctl-all` from a clean checkout with build/ empty (start,
+12. `make memctl-all` from a clean checkout with build/ empty (start,
     baseline series, noise round and tool, each judged) has not been run:
     the baseline series alone takes about two hours and the start's flow
     about 100 minutes, more than this session had left. Release 1.0 waits
     for it, and the package is not at version 1.0.
-14. The baseline pitches of 9.45 and 8.4 um were judged with the bench from
+13. The baseline pitches of 9.45 and 8.4 um were judged with the bench from
     before the reset checks were added, so their mutants and record checks
     fail. Their layout, drop and timing figures do not depend on the bench.
-15. The ECC datapath test block is not built.
+14. The ECC datapath test block is not built.

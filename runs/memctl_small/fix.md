@@ -1,10 +1,13 @@
 # pardalote on the reduced memory controller, as CI runs it
 
-## CI's run at commit a95d2ea
+## CI's runs at commits a95d2ea and e4803de
 
-`bash .ci/run` on a fresh clone of commit a95d2ea, with an empty HOME and an
-empty build folder, took 27 minutes (1642 s) on a machine that ran a
-full-size judge run at the same time. The reduced block now permits lanes
+`bash .ci/run` on a fresh clone, with an empty HOME and an empty build
+folder, took 27 minutes (1642 s) at commit a95d2ea on a machine that ran a
+full-size judge run at the same time, and 19.5 minutes (1172 s) at commit
+e4803de on an otherwise idle machine, after the removal tests were started
+beside CI's own pass. Both gave the figures below (the pass took 3.9 and
+3.4 minutes). The reduced block now permits lanes
 on both TopMetals (`max_width_um = 30`), and CI judges the start's
 parasitics and power first so that the pass starts before the start's other
 checks end.
@@ -16,7 +19,7 @@ checks end.
 | worst current, share of the limit | | 17%, 20% |
 | setup WNS func slow, bypass slow (ns) | 1.0600, 1.0376 | 1.0601, 1.0376 |
 | setup WNS func fast, bypass fast (ns) | 3.9946, 3.9861 | 3.9946, 3.9860 |
-| candidates, shapes, timing rounds, pass time | | 21, 154, 1, 3.9 min |
+| candidates, shapes, timing rounds, pass time | | 21, 154, 1, 3.4 min |
 
 Every instance ended under its working target (status met). TNS is zero in
 every view and each figure lies inside the 0.7 ps band. 471 tests that need
