@@ -1283,18 +1283,14 @@ class Guard:
         if getattr(self, "last_nets", None):
             return False, "a net went past its limit"
         for key in sorted(self.result):
-            for check in ("setup", "hold"):
-                before = np.asarray(self.start[key][check], dtype=float)
-                after = np.asarray(self.result[key][check], dtype=float)
-                before, after = before[np.isfinite(before)], after[np.isfinite(after)]
-                if not len(after):
+            before, after = self._figures(self.start[key]), self._figures(self.result[key])
+            for check, wns, tns in (("setup", "wns", "tns"), ("hold", "hold", "hold_tns")):
+                if after[wns] is None:
                     continue
-                wns = (float(before.min()), float(after.min()))
-                tns = (float(np.minimum(before, 0).sum()), float(np.minimum(after, 0).sum()))
-                if wns[1] < wns[0] - self.noise - TOLERANCE_NS:
-                    return False, f"{'/'.join(key)} {check} WNS {wns[0]:.6f} -> {wns[1]:.6f} ns"
-                if tns[1] < tns[0] - self.tns_noise - TOLERANCE_NS:
-                    return False, f"{'/'.join(key)} {check} TNS {tns[0]:.6f} -> {tns[1]:.6f} ns"
+                if after[wns] < before[wns] - self.noise - TOLERANCE_NS:
+                    return False, f"{'/'.join(key)} {check} WNS {before[wns]:.6f} -> {after[wns]:.6f} ns"
+                if after[tns] < before[tns] - self.tns_noise - TOLERANCE_NS:
+                    return False, f"{'/'.join(key)} {check} TNS {before[tns]:.6f} -> {after[tns]:.6f} ns"
         return True, None
 
     def _compare(self, tables):

@@ -69,12 +69,43 @@ class CutRule:
 def check_policy(tech, dump, config):
     """Refuse a permitted layer whose widths or tracks the maps could not
     use, as building the maps would, without building them."""
-    maps = TrackMaps.__new__(TrackMaps)
-    maps.tech, maps.dump, maps.config = tech, dump, config
-    maps.grid = tech.manufacturing_grid or 1
-    maps.slit_free_width = int(round(SLIT_FREE_WIDTH_UM * tech.dbu))
     for item in config.policy.layers:
-        maps._policy_layer(item)
+        _policy_layer(tech, dump, config, item)
+
+
+def _policy_layer(tech, dump, config, item):
+    """A permitted layer's widths and tracks in DBU, or InputError."""
+    grid = tech.manufacturing_grid or 1
+    slit_free_width = int(round(SLIT_FREE_WIDTH_UM * tech.dbu))
+    layer = tech.layers.get(item.name)
+    if layer is None or layer.kind != "routing":
+        raise InputError(config.path, f"policy.layer {item.name} is not a routing layer of {tech.path}")
+    if item.direction != layer.direction:
+        raise InputError(config.path, f"policy.layer {item.name} runs {item.direction}, against the "
+                                      f"layer's preferred direction ({layer.direction})")
+    width = int(round(item.width_um * tech.dbu))
+    if width < layer.min_width or (layer.max_width and width > layer.max_width):
+        raise InputError(config.path, f"policy.layer {item.name} width {item.width_um:g} um is outside "
+                                      f"the layer's width range")
+    if width % (2 * grid):
+        raise InputError(config.path, f"policy.layer {item.name} width {item.width_um:g} um puts the strap "
+                                      f"edges off the manufacturing grid")
+    widest = int(round(item.widest_um * tech.dbu))
+    if (layer.max_width and widest > layer.max_width) or widest > slit_free_width:
+        raise InputError(config.path, f"policy.layer {item.name} max_width_um {item.widest_um:g} is over the "
+                                      f"widest metal the rules allow without slits")
+    if widest % (2 * grid):
+        raise InputError(config.path, f"policy.layer {item.name} max_width_um {item.widest_um:g} puts the "
+                                      f"strap edges off the manufacturing grid")
+    axis = "x" if item.direction == "vertical" else "y"
+    positions = [origin + step * np.arange(count, dtype=np.int64)
+                 for name, grid_axis, origin, step, count in dump.tracks
+                 if name == item.name and grid_axis == axis and count > 0]
+    if not positions:
+        raise InputError(getattr(dump, "folder", "grid dump"),
+                         f"no {axis} tracks on {item.name}, a permitted layer")
+    return {"direction": item.direction, "width": width, "widest": widest,
+            "tracks": np.unique(np.concatenate(positions))}
 
 
 def _overlaps(a, b):
@@ -317,7 +348,7 @@ class TrackMaps:
         self.cut_rules = self._cut_rules()
         self.layers = {}
         for item in config.policy.layers:
-            self.layers[item.name] = self._policy_layer(item)
+            self.layers[item.name] = _policy_layer(tech, dump, config, item)
 
         self.index = {}
         self._collect()
@@ -334,38 +365,6 @@ class TrackMaps:
             code = self.net_codes[name] = len(self.net_names)
             self.net_names.append(name)
         return code
-
-    def _policy_layer(self, item):
-        tech, config = self.tech, self.config
-        layer = tech.layers.get(item.name)
-        if layer is None or layer.kind != "routing":
-            raise InputError(config.path, f"policy.layer {item.name} is not a routing layer of {tech.path}")
-        if item.direction != layer.direction:
-            raise InputError(config.path, f"policy.layer {item.name} runs {item.direction}, against the "
-                                          f"layer's preferred direction ({layer.direction})")
-        width = int(round(item.width_um * tech.dbu))
-        if width < layer.min_width or (layer.max_width and width > layer.max_width):
-            raise InputError(config.path, f"policy.layer {item.name} width {item.width_um:g} um is outside "
-                                          f"the layer's width range")
-        if width % (2 * self.grid):
-            raise InputError(config.path, f"policy.layer {item.name} width {item.width_um:g} um puts the strap "
-                                          f"edges off the manufacturing grid")
-        widest = int(round(item.widest_um * tech.dbu))
-        if (layer.max_width and widest > layer.max_width) or widest > self.slit_free_width:
-            raise InputError(config.path, f"policy.layer {item.name} max_width_um {item.widest_um:g} is over the "
-                                          f"widest metal the rules allow without slits")
-        if widest % (2 * self.grid):
-            raise InputError(config.path, f"policy.layer {item.name} max_width_um {item.widest_um:g} puts the "
-                                          f"strap edges off the manufacturing grid")
-        axis = "x" if item.direction == "vertical" else "y"
-        positions = [origin + step * np.arange(count, dtype=np.int64)
-                     for name, grid_axis, origin, step, count in self.dump.tracks
-                     if name == item.name and grid_axis == axis and count > 0]
-        if not positions:
-            raise InputError(getattr(self.dump, "folder", "grid dump"),
-                             f"no {axis} tracks on {item.name}, a permitted layer")
-        return {"direction": item.direction, "width": width, "widest": widest,
-                "tracks": np.unique(np.concatenate(positions))}
 
     def _cut_rules(self):
         rules = {}
@@ -734,7 +733,6 @@ class TrackMaps:
             return scale
         grid = self._density_grid(layer)
         metal = grid["metal"] + grid["added"]
-        columns, rows = metal.shape
         units = []
         for rect in rects:
             unit = np.zeros_like(metal)
@@ -742,14 +740,7 @@ class TrackMaps:
             units.append(unit)
         total = np.sum(units, axis=0)
         for window, step, limit in grid["rules"]:
-            if window is None:
-                windows = [(slice(0, columns), slice(0, rows))]
-            else:
-                size, stride = window // DENSITY_CELL, step // DENSITY_CELL
-                windows = [(slice(column, column + size), slice(row, row + size))
-                           for column in range(0, max(columns - size, 0) + 1, stride)
-                           for row in range(0, max(rows - size, 0) + 1, stride)]
-            for cells in windows:
+            for _, _, cells in _windows(metal.shape, window, step):
                 need = total[cells].sum()
                 if need <= 0:
                     continue
@@ -1516,12 +1507,8 @@ class TrackMaps:
         for window, step, _ in grid["rules"]:
             if window is None:
                 continue
-            size, stride = window // DENSITY_CELL, step // DENSITY_CELL
-            columns, rows = metal.shape
-            for column in range(0, max(columns - size, 0) + 1, stride):
-                for row in range(0, max(rows - size, 0) + 1, stride):
-                    cells = (slice(column, column + size), slice(row, row + size))
-                    worst = max(worst, metal[cells].sum() / grid["cell_area"][cells].sum())
+            for _, _, cells in _windows(metal.shape, window, step):
+                worst = max(worst, metal[cells].sum() / grid["cell_area"][cells].sum())
         return worst, whole
 
 
@@ -1620,7 +1607,6 @@ def _over(grid, added, layer, extra):
     (window rect or None for the whole die, share, limit)."""
     metal = grid["metal"]
     cell_area = grid["cell_area"]
-    columns, rows = metal.shape
     found = []
     for window, step, limit in grid["rules"]:
         if window is None:
@@ -1628,15 +1614,25 @@ def _over(grid, added, layer, extra):
             if share > limit and extra.sum() > 0:
                 found.append((None, share, limit))
             continue
-        size, stride = window // DENSITY_CELL, step // DENSITY_CELL
-        for column in range(0, max(columns - size, 0) + 1, stride):
-            for row in range(0, max(rows - size, 0) + 1, stride):
-                cells = (slice(column, column + size), slice(row, row + size))
-                if extra[cells].sum() <= 0:
-                    continue
-                share = (metal[cells].sum() + added[cells].sum()) / cell_area[cells].sum()
-                if share > limit:
-                    x, y = grid["origin"]
-                    found.append(((x + column * DENSITY_CELL, y + row * DENSITY_CELL,
-                                   x + (column + size) * DENSITY_CELL, y + (row + size) * DENSITY_CELL), share, limit))
+        size = window // DENSITY_CELL
+        for column, row, cells in _windows(metal.shape, window, step):
+            if extra[cells].sum() <= 0:
+                continue
+            share = (metal[cells].sum() + added[cells].sum()) / cell_area[cells].sum()
+            if share > limit:
+                x, y = grid["origin"]
+                found.append(((x + column * DENSITY_CELL, y + row * DENSITY_CELL,
+                               x + (column + size) * DENSITY_CELL, y + (row + size) * DENSITY_CELL), share, limit))
     return found
+
+
+def _windows(shape, window, step):
+    """(column, row, cells) of every density window, the whole die for None."""
+    columns, rows = shape
+    if window is None:
+        yield 0, 0, (slice(0, columns), slice(0, rows))
+        return
+    size, stride = window // DENSITY_CELL, step // DENSITY_CELL
+    for column in range(0, max(columns - size, 0) + 1, stride):
+        for row in range(0, max(rows - size, 0) + 1, stride):
+            yield column, row, (slice(column, column + size), slice(row, row + size))
