@@ -133,7 +133,7 @@ $(eval $(call baseline_block,memctl_small,pitch_$(BASELINE_SMALL_PITCH) noise))
 # Full size
 MEMCTL_BASELINE_RUNS = $(addprefix memctl-baseline-,$(BASELINE_PITCHES))
 MEMCTL_BASELINE_JUDGED = $(foreach pitch,$(BASELINE_PITCHES),pitch_$(pitch)=$(call baseline_judged,memctl,pitch_$(pitch)))
-.PHONY: memctl-baseline memctl-baseline-checks memctl-noise $(MEMCTL_BASELINE_RUNS)
+.PHONY: memctl-baseline memctl-baseline-checks memctl-baseline-results memctl-noise $(MEMCTL_BASELINE_RUNS)
 memctl-baseline:
 	$(MAKE) --no-print-directory -k -j $(BASELINE_PARALLEL) $(BASELINE_PITCHES:%=$(BUILD)/baseline/memctl/pitch_%/checked)
 	$(MAKE) --no-print-directory BASELINE_PARALLEL=1 $(BUILD)/baseline/memctl/noise/checked
@@ -151,6 +151,11 @@ $(MEMCTL_BASELINE_CHECKS): memctl-baseline-checks-%: $(BUILD)/baseline/memctl/st
 
 memctl-baseline-checks: $(MEMCTL_BASELINE_CHECKS)
 	$(PYTHON) baseline/summary.py $(BUILD)/baseline/memctl --start $(BASELINE_START_memctl) $(MEMCTL_BASELINE_JUDGED)
+
+# Straps and ECO rounds of every pitch and the unedited round, without judging
+memctl-baseline-results:
+	$(MAKE) --no-print-directory -k -j $(BASELINE_PARALLEL) \
+	  $(BASELINE_PITCHES:%=$(BUILD)/baseline/memctl/pitch_%/6_final.odb) $(BUILD)/baseline/memctl/noise/6_final.odb
 
 memctl-noise: $(BUILD)/baseline/memctl/noise/checked
 	$(PYTHON) baseline/summary.py $(BUILD)/baseline/memctl --start $(BASELINE_START_memctl) \

@@ -152,11 +152,21 @@ memctl-fix-checks:
 	  --against $(BUILD)/memctl/start_timing.tsv --noise-ns $(MEMCTL_NOISE_NS) --tns-noise-ns $(MEMCTL_TNS_NOISE_NS)
 
 # Every full-size result from committed files: the start and its judge run,
-# the baseline's pitches with the noise round, and the tool's pass
+# the baseline's pitches with the noise round, and the tool's pass. The
+# baseline's straps and ECO rounds read only the start's database, so they
+# run beside the start's judge run, and the baseline's judge runs then run
+# beside the tool's pass. Each phase's end is logged with its time.
+MEMCTL_ALL_LOG ?= $(BUILD)/memctl-all.times
 .PHONY: memctl-all
-memctl-all: memctl
-	$(MAKE) --no-print-directory memctl-baseline
-	$(MAKE) --no-print-directory memctl-fix
+memctl-all: venv
+	mkdir -p $(BUILD) && echo "start $$(date +%s)" > $(MEMCTL_ALL_LOG)
+	$(MAKE) --no-print-directory memctl-flow
+	$(MAKE) --no-print-directory memctl-start
+	echo "flow $$(date +%s)" >> $(MEMCTL_ALL_LOG)
+	$(MAKE) --no-print-directory -j 2 memctl-judge memctl-baseline-results
+	echo "judge $$(date +%s)" >> $(MEMCTL_ALL_LOG)
+	$(MAKE) --no-print-directory -j 2 memctl-baseline memctl-fix
+	echo "end $$(date +%s)" >> $(MEMCTL_ALL_LOG)
 
 # Start figures, and the hashes that freeze the start once recorded
 MEMCTL_FROZEN = $(sort $(wildcard rtl/memctl/*.sv)) designs/memctl.json \

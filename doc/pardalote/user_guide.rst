@@ -492,7 +492,7 @@ it:
 
 .. code-block:: text
 
-   pardalote 0.1.0 report for block memctl_small: open
+   pardalote 1.0.0 report for block memctl_small: open
 
    Working targets (mV)
    net  class    target
