@@ -71,10 +71,14 @@ want to keep stage databases across checkouts.
 
 ## Status
 
-Figures below name the run that made them. Nothing here is a release: bar 1
-is not met at full size (the block's worst drop stays above the baseline's),
-the clean-checkout run of every full-size result has not been made, and the
-ECC datapath is not built.
+This is release 1.0. Its full-size figures come from the release run,
+`make memctl-all` on a clean checkout of commit fd032ad with build/ empty
+(3 h 37 min, release record in runs/memctl), which rebuilt the start, the
+baseline's four pitches, the unedited ECO round and the tool's result from
+committed files and judged each in a fresh process. Commits after fd032ad
+change only documents and records. Bars 2, 3 and 4 are met on the full-size
+memory controller. Bar 1 is not: the block's worst drop stays above the
+baseline's. The ECC datapath, which the second release needs, is not built.
 
 | Part | State |
 |---|---|
@@ -82,59 +86,58 @@ ECC datapath is not built.
 | user guide (doc/pardalote/user_guide.rst) | written, tried from a clean clone on the reduced block |
 | memory controller RTL, testbench, ordering models, constraints, pad plan | built; bench, gate-level simulation and models pass; mutants 26 of 30 (86.7%) |
 | memory controller flow, reduced configuration | built and judged in CI |
-| memory controller flow, full size | routed, judged and frozen (start record in runs/memctl) |
-| baseline script and noise band | judged at full size down to 8.4 um (baseline and noise records in runs/memctl) |
-| pardalote at full size | four attempts, the best judged in full (the tool's full-size record in runs/memctl) |
+| memory controller flow, full size | routed, judged and frozen (start record); rebuilt byte for byte from a clean checkout (release record) |
+| baseline script and noise band | judged at full size down to 8.4 um, again in the release run (baseline and noise records) |
+| pardalote at full size | four attempts and the release run; attempt 3 and the release run judged in full (the tool's full-size record) |
 | ECC datapath test block | not built |
 
 ### Full-size memory controller
 
-Start: the flow at commit 739b883's settings, judged in full (run
-`memctl-start`, again with `--record` after the bench change). Tool:
-`pardalote fix blocks/memctl.toml` at commit 2031f9e with the grid model of
-40ea209 (attempt 3 of the tool's record), judged in full in a fresh process
-(run `memctl-fix3`). Baseline: `make memctl-baseline`, each pitch judged in
-full (runs `memctl-baseline-P`). Drop and current from checks/drop.py and
-checks/current.py, timing from checks/timing.py, on each judge run.
+Every figure in this section comes from the release run. Start: the flow's
+result, judged in full (run `memctl-start`). Tool: `pardalote fix
+blocks/memctl.toml` at commit fd032ad, judged in full (run `memctl-fix`).
+Baseline: each pitch judged in full (runs `memctl-baseline-P`). Drop and
+current from checks/drop.py and checks/current.py, timing from
+checks/timing.py, on each judge run.
 
 | Figure | Start | Tool | Baseline 12.6 um | Baseline 8.4 um |
 |---|---|---|---|---|
-| worst drop VDD, VSS (mV) | 7.56, 6.85 | 5.36, 4.87 | 3.22, 3.21 | 2.82, 2.87 |
-| block's worst drop against the start | | −29% | −57% | −62% |
+| worst drop VDD, VSS (mV) | 7.56, 6.85 | 5.21, 4.85 | 3.23, 3.22 | 2.83, 2.87 |
+| block's worst drop against the start | | −31% | −57% | −62% |
 | worst current, share of the limit | 38%, 54% | 31%, 43% | 23%, 31% | 23%, 31% |
-| setup WNS at slow (ns) | −1.695407 | −1.695407 | −1.8449 | −1.900 |
+| setup WNS at slow (ns) | −1.695407 | −1.695407 | −1.845 | −1.900 |
 | setup TNS at slow, func and bypass (ns) | −38.538, −36.710 | −38.540, −36.715 | −52.924, −49.473 | −62.352, −58.418 |
-| setup WNS at fast, func (ns) | 3.586912 | 3.586902 | 3.5695 | 3.560 |
-| hold WNS, worst view (ns) | 0.058288 | 0.058288 | 0.0584 | 0.058 |
+| setup WNS at fast, func (ns) | 3.586912 | 3.586900 | 3.570 | 3.560 |
+| hold WNS, worst view (ns) | 0.058288 | 0.058288 | 0.058 | 0.058 |
 | DRC, LVS, routing, equivalence, frozen | pass | pass | pass | pass |
-| pass time | | 19.8 min | | |
+| pass time | | 19.4 min | | |
 
-| Bar | Full size |
+| Bar | Full size (release run) |
 |---|---|
-| 1. drop under budget, 25% below start, below baseline | under budget (9% at worst); each net 29% below the start (5.36 of 7.56 mV, 4.87 of 6.85 mV); above the baseline's 2.87 mV. Not met after four attempts (known issues) |
+| 1. drop under budget, 25% below start, below baseline | under budget (9% at worst); VDD 31% and VSS 29% below the start (5.21 of 7.56 mV, 4.85 of 6.85 mV); above the baseline's 2.87 mV. Not met after four attempts (known issues) |
 | 2. current limits | met (43% at worst) |
-| 3. timing no worse than start beyond the noise of an unedited rerun | every WNS within 46 fs, setup TNS 1.7 ps (func) and 4.7 ps (bypass) worse at the slow corner, inside the unedited round's band of 0.48 ps WNS and 8.2 ps TNS (noise record). Met |
+| 3. timing no worse than start beyond the noise of an unedited rerun | every WNS within 46 fs and hold within 0.10 ps, setup TNS 1.9 ps (func) and 4.7 ps (bypass) worse at the slow corner, inside the unedited round's band of 0.48 ps WNS and 8.2 ps TNS (noise record, measured again in the release run). Met |
 | 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass; the kit's density rules fail alike on start and result for want of fill) |
 
 ### Reduced block
 
-CI's run on a fresh clone of commit e4803de, with lanes permitted on both
+CI's run on a fresh clone of commit fd032ad, with lanes permitted on both
 TopMetals: worst drop 4.89 to 3.26 mV on VDD (−33%) and 3.69 to 2.54 mV on
 VSS (−31%) as judged in that run, every instance under target and budget,
-current at 20% of the limit at worst, timing within 0.7 ps in every view
-against the start (checks/timing.py with the reduced block's noise band).
-The pass took 3.4 minutes and added 154 shapes. CI took 19.5 minutes on an
-otherwise idle machine, with all 471 tests that need no build and the 18
-that need the built block passing, and 4 of 4 planted faults caught (an
-earlier run at a95d2ea took 27 minutes beside a full-size judge run). The
+current at 20% of the limit at worst, and checks/timing.py passing against
+the start with the reduced block's noise band. The pass added 154 shapes in
+4.5 minutes. CI took 23 minutes beside the release run's flow, with all 471
+tests that need no build and the 18 that need the built block passing, and
+4 of 4 planted faults caught. An earlier run at e4803de took 19.5 minutes on
+an otherwise idle machine, its pass 3.4 minutes. The
 owner's baseline at 18.9 um takes the same start to 2.17 mV (run
 `memctl_small-baseline-18.9`, baseline record).
 
 Solver against the judge's analyze_power_grid on the same feed points: within
 0.9% on the worst drop and 0.1 mV on each instance on the cases of the grid
 document, and on the full start the tool read 7.54 and 6.87 mV against the
-judge's 7.56 and 6.85 mV (5.39 and 4.93 against 5.36 and 4.87 mV on the
-tool's result).
+judge's 7.56 and 6.85 mV (5.26 and 4.92 against 5.21 and 4.85 mV on the
+release run's result).
 
 ## Known issues
 
@@ -142,36 +145,38 @@ Every missed target, failing test, part not built and weakness found stands
 here with its reason.
 
 1. Bar 1 is not met at full size after four attempts (the tool's full-size
-   record). The best, attempt 3, takes each net 29% below the start, which
-   meets the 25% asked, but its worst drop of 5.36 mV stays above the
+   record). The release run takes VDD 31% and VSS 29% below the start,
+   which meets the 25% asked, but its worst drop of 5.21 mV stays above the
    baseline's 2.87 mV. The timing bar allows the unedited round's 0.48 ps of
    WNS and 8.2 ps of TNS on a start with 124 failing setup endpoints, and
-   the guard refuses most lanes over the scheduler's failing paths (438
-   refusals by an endpoint's floor in the pass), so the lanes taken lie
-   mainly near the left side's pads and the SRAM column. The baseline's
-   figure costs 204 ps of setup WNS and 24 ns of TNS. Even with every whole
-   lane taken and no timing limit the tool's solver reads 3.18 and 3.14 mV,
-   and straps along the rails with their stacks bring VDD to 3.07 mV, since
-   signal routing blocks most stack sites under the worst cells.
-2. The full-size pass of attempt 3 left both hot spots with a feed cause at
-   the selection's deadline, so the remedies for rail and stack causes
-   (stacks under wide straps, straps along the rails) have not run at full
-   size. Larger batches (attempt 4) took the bypass TNS outside its band.
+   the guard refuses most lanes over the scheduler's failing paths (525
+   refusals by an endpoint's floor in the release run's pass), so the lanes
+   taken lie mainly near the left side's pads and the SRAM column. The
+   baseline's figure costs 204 ps of setup WNS and 24 ns of TNS. Even with
+   every whole lane taken and no timing limit the tool's solver reads 3.18
+   and 3.14 mV, and straps along the rails with their stacks bring VDD to
+   3.07 mV, since signal routing blocks most stack sites under the worst
+   cells.
+2. The full-size passes of attempt 3 and the release run left both hot
+   spots with a feed cause at the selection's deadline, so the remedies for
+   rail and stack causes (stacks under wide straps, straps along the rails)
+   have not run at full size. Larger batches (attempt 4) took the bypass TNS outside its band.
 3. The start fails setup at the slow corner (WNS −1.695 ns, 124 endpoints
    in func) and the judge's electrical check (SRAM inputs past their slew
    limit, SRAM outputs past their capacitance limit). The stock repair steps
    ran and this is what they leave. So the start's own judge verdict is FAIL.
 4. The tool times the slow and fast corners only. With `past_limit =
    "timing"` a net past its capacitance limit at the slow corner may take
-   added load, and the judge counted 30 pins past their capacitance limit at
-   the typical corner on the result against 29 on the start.
+   added load. The judge found the same 29 pins past their capacitance limit
+   at the typical corner on the release run's result as on the start (one
+   of them 1.2 fF further past it), but 30 on attempt 3's result.
 5. Admission does not carry a slew change through a driver to the nets it
    drives (design review R11), so a net past its slew limit can be moved by
    a strap on the net before its driver. The check of the written result
    still sees it.
-6. The final rules pass removes a few lane pieces a pass (8 in attempt 3) for
-   same-net spacing between a piece and a via pad that the claim checks did
-   not flag. The written result is clean, but the pieces are lost.
+6. The final rules pass removes a few lane pieces a pass (10 in the release
+   run) for same-net spacing between a piece and a via pad that the claim
+   checks did not flag. The written result is clean, but the pieces are lost.
 7. The full block's utilization is 75.5% against the aim of about 65%,
    since the placer packs the logic into the field beside the SRAM column.
 8. The free-track maps do not stretch signal pads under the minimum area as
@@ -190,12 +195,8 @@ here with its reason.
 11. The Murphi models run at two queue entries; three did not finish in ten
     minutes. They leave out the full-size parameters, the separate bank
     timings, the Gray pointers, the register bus and the bypass clock.
-12. `make memctl-all` from a clean checkout with build/ empty (start,
-    baseline series, noise round and tool, each judged) has not been run:
-    the baseline series alone takes about two hours and the start's flow
-    about 100 minutes, more than this session had left. Release 1.0 waits
-    for it, and the package is not at version 1.0.
-13. The baseline pitches of 9.45 and 8.4 um were judged with the bench from
-    before the reset checks were added, so their mutants and record checks
-    fail. Their layout, drop and timing figures do not depend on the bench.
-14. The ECC datapath test block is not built.
+12. The selection stops at a deadline in wall time, so the same pass on the
+    same start can end after a different number of batches when the
+    machine's load differs (5.39 and 5.26 mV in the tool's solver for
+    attempt 3 and the release run, whose selection settings are the
+    same).

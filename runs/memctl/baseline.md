@@ -62,6 +62,12 @@ baseline runs. The current figures of the first sweep were
 recomputed with the checks as they stand now (77% and 96% of the limit at
 the start before, 38% and 54% now).
 
+The release run (release record) made the whole series again from a clean
+checkout and judged it with the current bench. Every drop figure came out
+within 0.01 mV of the table above (2.83 and 2.87 mV at 8.4 um), the timing
+figures to the last digit shown, and every pitch passed the mutants check.
+Its verdicts fail slack, electrical and record only.
+
 ### Trial on a provisional start
 
 Before the final start was built we ran 12.6 um, the finest pitch and so the slowest, on a provisional copy of the full-size start (eight SRAMs on a 1210 um die) on 5 cores, to measure each step and to find what breaks at this size. The start was judged again in a fresh process with the same checks as the result (placement, grid, routing, ir, power and timing), and the result was then judged in full.

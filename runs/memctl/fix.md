@@ -13,8 +13,16 @@ start's own judge run (`memctl-start`).
 Result
 ------
 
-The best result is attempt 3, judged as run `memctl-fix3` (6 cores, about
-30 minutes) and again, with `--record`, as run `memctl-fix`.
+The tool's figure for release 1.0 comes from the release run (release
+record), which ran the pass at commit fd032ad with attempt 3's settings on
+the start rebuilt from a clean checkout and judged the result in full as
+run `memctl-fix`. It read 5.21 mV on VDD (−31.1%) and 4.85 mV on VSS
+(−29.2%), with 283 candidates and 1,299 shapes in 19.4 minutes, and passed
+the same checks as attempt 3. The selection stops at a deadline in wall
+time, so two passes with the same settings end after a different number of
+batches when the machine's load differs. The table below is attempt 3,
+judged as run `memctl-fix3` (6 cores, about 30 minutes) and again, with
+`--record`, as run `memctl-fix` before the release.
 
 | Figure | Start | Attempt 3 |
 |---|---|---|
@@ -62,6 +70,7 @@ Attempts
 | 2 | between 06987ba and 2031f9e | lanes, density from the union of shapes, past_limit = timing, 24 a batch | 7.41, 6.67 mV | not judged |
 | 3 | 2031f9e, grid model of 40ea209 | the check keeps a result within the noise bands, straps along the rails | 5.39, 4.93 mV | 5.36, 4.87 mV |
 | 4 | 96a9786 | 48 a batch, selection to 21/30 of the pass | 6.32, 6.07 mV | not judged |
+| release | fd032ad | attempt 3's settings, on the start rebuilt from a clean checkout | 5.26, 4.92 mV | 5.21, 4.85 mV |
 
 Attempt 1 is the previous record: single 2.2 um straps, three a batch,
 each with a fresh solve, lowered VDD by 9.4% before the selection's time ran
@@ -97,16 +106,17 @@ What limits it
 --------------
 
 Bar 1 asks for each net at or below 0.75 of the start (5.67 and 5.14 mV),
-which attempt 3 meets, and for the block's worst drop below the baseline's
+which attempt 3 and the release run meet, and for the block's worst drop below the baseline's
 2.87 mV, which it does not.
 
 The timing bar holds the tool to the unedited round's band of 0.48 ps of
 WNS and 8.2 ps of TNS on a start with 124 failing setup endpoints, and the
 straps that the guard refuses are mostly those over the scheduler's failing
-paths. Of the pass's timing refusals, 438 were an endpoint's floor, 67 the
-delay horizon and 13 a net's margin. The lanes taken lie mainly between the
-pads on the left side and the SRAM column (picture `fix_placement.png`,
-added shapes in green), while the worst cells sit in the scheduler in the
+paths. Of attempt 3's timing refusals, 438 were an endpoint's floor, 67
+the delay horizon and 13 a net's margin (525, 44 and 13 in the release
+run). The lanes taken lie mainly between the pads on the left side and the
+SRAM column (picture `fix_placement.png` of the release run's result, added
+shapes in green), while the worst cells sit in the scheduler in the
 middle of the core. The baseline gets 2.87 mV at 204 ps of setup WNS and
 24 ns of TNS.
 

@@ -28,6 +28,10 @@ side is 0.30 ps of setup WNS, 0.48 ps of hold WNS and 8.2 ps of setup TNS
 (bypass at the slow corner). `make memctl-fix-checks` holds the tool's
 result to 0.48 ps for every WNS and 8.2 ps for every TNS.
 
+The release run (release record) ran the round again on the start rebuilt
+from a clean checkout, and checks/timing.py read the same figures to the
+last digit.
+
 The judge's limit reports (max_slew.rpt and max_capacitance.rpt of both
 runs) list the same pins before and after: 9 SRAM inputs past their slew
 limit and 46 pins past their capacitance limit at the slow corner, 1 and 12

@@ -1,0 +1,99 @@
+Release 1.0: every full-size result from a clean checkout
+=========================================================
+
+Release 1.0 remakes every full-size result of the memory controller from
+committed files alone. We cloned commit fd032ad into a fresh folder, linked
+its build/ to an empty folder and ran
+
+```
+make memctl-all MEMCTL_CORES=12
+```
+
+under `/usr/bin/time` on the 15-core machine, with PDK_ROOT and FLOW_HOME
+set as the flow expects. The target builds the Python environment, runs
+the stock flow to the start, judges the start in full, makes the baseline's
+four pitches and the unedited ECO round, judges each, runs pardalote's pass
+on the start and judges its result in full. Every judge run is a fresh
+`signoff run` process (signoff 1.6d). CI's own run on a clean clone of the
+same commit ran beside the flow for its first 23 minutes.
+
+Time
+----
+
+The whole run took 13,009 s (3 h 37 min).
+
+| Phase | Runs side by side | Time |
+|---|---|---|
+| Python environment and stock flow to the start | flow on 12 cores | 95 min |
+| Start's judge run, baseline straps and ECO rounds | judge on 12 cores (15 min), two ECO rounds at a time on 4 cores each (19 to 20 min a pitch, 14 min the unedited round) | 52 min |
+| Baseline's judge runs, pardalote's pass and its judge run | two baseline judges at a time on 4 cores (27 to 31 min each), then the unedited round's (5 min); pass (19.4 min), result's DEF and GDS, judge on 12 cores | 70 min |
+
+The kit's density deck on the tool's result (`run_drc.py --density_only`,
+about 9 minutes) was run after the target, by hand.
+
+Start
+-----
+
+The rebuilt start's DEF and database are identical, byte for byte, to those
+of the frozen start (SHA-256 e3d7bcea… of 6_final.def and 58e7a42d… of
+6_final.odb). The GDS differs only in its time stamps. The start's judge run
+(`memctl-start`) passed 27 checks, record among them, and failed slack and
+electrical, as the start record describes. Its worst drop is 7.56 mV on VDD
+and 6.85 mV on VSS. The workload figures (power 55.009 mW) differ from the
+start record's table, which was written before the bench gained its reset
+checks and runs 56 cycles longer.
+
+Results
+-------
+
+Drop and current come from checks/drop.py and checks/current.py, timing
+from checks/timing.py, each on the judge run named in the heading.
+
+| Figure | Start `memctl-start` | Tool `memctl-fix` | Baseline 18.9 um | 12.6 um | 9.45 um | 8.4 um `memctl-baseline-8.4` |
+|---|---|---|---|---|---|---|
+| worst drop VDD, VSS (mV) | 7.56, 6.85 | 5.21, 4.85 | 3.83, 3.75 | 3.23, 3.22 | 2.93, 3.06 | 2.83, 2.87 |
+| block's worst drop against the start | | −31% | −49% | −57% | −60% | −62% |
+| instances over budget | 0 | 0 | 0 | 0 | 0 | 0 |
+| worst current, share of the limit | 38%, 54% | 31%, 43% | 22%, 35% | 23%, 31% | 22%, 33% | 23%, 31% |
+| setup WNS at slow (ns) | −1.695407 | −1.695407 | −1.801 | −1.845 | −1.884 | −1.900 |
+| setup TNS at slow, func and bypass (ns) | −38.538, −36.710 | −38.540, −36.715 | −48.163, −45.386 | −52.924, −49.473 | −59.390, −55.337 | −62.352, −58.418 |
+| hold WNS, worst view (ns) | 0.058288 | 0.058288 | 0.058 | 0.058 | 0.058 | 0.058 |
+| placement, grid, routing, antenna, ir, DRC, LVS, equivalence, frozen | pass | pass | pass | pass | pass | pass |
+
+Every baseline figure matches the earlier series of the baseline record to
+within 0.01 mV, so the baseline's figure stays 2.87 mV at 8.4 um. All four
+pitches now pass the mutants check with the current bench. Their verdicts
+fail slack and electrical as the start does, and record, since
+runs/signoff.csv holds no baseline rows.
+
+The unedited ECO round (`memctl-noise`) gave the same band as the noise
+record: setup TNS 8.2 ps worse in bypass and 1.5 ps worse in func at the
+slow corner, and every WNS within 0.5 ps.
+
+pardalote's pass ended with status open (exit 3), both hot spots left
+with a feed cause at the selection's deadline: 283 candidates, 1,299
+shapes, one timing check, 19.4 minutes. The tool's solver read 5.26 and
+4.92 mV. The check found endpoints below their floors and every view's WNS
+and TNS inside the noise bands, so it kept the result. Its timing against
+the start, from checks/timing.py on `memctl-fix` (passes with 0.48 ps and
+8.2 ps):
+
+| View | Setup WNS | Setup TNS | Hold WNS |
+|---|---|---|---|
+| func, slow | +0 | −1.85 ps | −1 fs |
+| func, fast | −12 fs | 0 | 0 |
+| bypass, slow | +0 | −4.70 ps | −0.10 ps |
+| bypass, fast | −46 fs | 0 | 0 |
+
+The judge of the result passed 27 checks, record among them (its figures
+lie within 2% of the `memctl-fix` rows), and failed slack and electrical
+with the same pins past their slew and capacitance limits as the start, in
+both modes and at all three corners. The tool's record in runs/memctl
+explains the rest of the pass.
+
+Not run
+-------
+
+The reduced block is not part of this target. CI built and judged it on its
+own clean clone of the same commit (23 minutes, 4 of 4 planted faults
+caught). The density deck is not part of the target either.
