@@ -18,7 +18,8 @@ record), which ran the pass at commit fd032ad with attempt 3's settings on
 the start rebuilt from a clean checkout and judged the result in full as
 run `memctl-fix`. It read 5.21 mV on VDD (−31.1%) and 4.85 mV on VSS
 (−29.2%), with 283 candidates and 1,299 shapes in 19.4 minutes, and passed
-the same checks as attempt 3. The selection stops at a deadline in wall
+the same checks as attempt 3. The kit's density deck found the same markers
+on it as on the start, with TopMetal1 and TopMetal2 at 17.33% and 23.62%. The selection stops at a deadline in wall
 time, so two passes with the same settings end after a different number of
 batches when the machine's load differs. The table below is attempt 3,
 judged as run `memctl-fix3` (6 cores, about 30 minutes) and again, with

@@ -28,20 +28,23 @@ The whole run took 13,009 s (3 h 37 min).
 | Start's judge run, baseline straps and ECO rounds | judge on 12 cores (15 min), two ECO rounds at a time on 4 cores each (19 to 20 min a pitch, 14 min the unedited round) | 52 min |
 | Baseline's judge runs, pardalote's pass and its judge run | two baseline judges at a time on 4 cores (27 to 31 min each), then the unedited round's (5 min); pass (19.4 min), result's DEF and GDS, judge on 12 cores | 70 min |
 
-The kit's density deck on the tool's result (`run_drc.py --density_only`,
-about 9 minutes) was run after the target, by hand.
+The kit's density deck on the tool's result was run after the target, by
+hand, since the target does not include it. The start's own density run
+serves for the rebuilt start, whose layout is the same.
 
 Start
 -----
 
 The rebuilt start's DEF and database are identical, byte for byte, to those
 of the frozen start (SHA-256 e3d7bcea… of 6_final.def and 58e7a42d… of
-6_final.odb). The GDS differs only in its time stamps. The start's judge run
+6_final.odb). The GDS differs only in its time stamps, and KLayout's
+strmcmp finds the two layouts equal. The start's judge run
 (`memctl-start`) passed 27 checks, record among them, and failed slack and
 electrical, as the start record describes. Its worst drop is 7.56 mV on VDD
-and 6.85 mV on VSS. The workload figures (power 55.009 mW) differ from the
-start record's table, which was written before the bench gained its reset
-checks and runs 56 cycles longer.
+and 6.85 mV on VSS. The workload figures (power 55.009 mW against 54.997 mW)
+differ from the start record's table, because that table was written before
+the bench gained its reset checks, which make the workload 56 cycles
+longer.
 
 Results
 -------
@@ -85,6 +88,12 @@ the start, from checks/timing.py on `memctl-fix` (passes with 0.48 ps and
 | bypass, slow | +0 | −4.70 ps | −0.10 ps |
 | bypass, fast | −46 fs | 0 | 0 |
 
+The kit's density deck (`run_drc.py --density_only`, 9.6 minutes) found
+the same 38 markers under the same twelve minimum-density and fill-coverage
+rules on the result as on the start (M1.j to M5.j, TM1.c, TM2.c, M2Fil.h to
+M5Fil.h and AFil.g), which fail for want of fill. No maximum-density rule
+fails. TopMetal1 and TopMetal2 cover 17.33% and 23.62% of the die.
+
 The judge of the result passed 27 checks, record among them (its figures
 lie within 2% of the `memctl-fix` rows), and failed slack and electrical
 with the same pins past their slew and capacitance limits as the start, in
@@ -96,4 +105,4 @@ Not run
 
 The reduced block is not part of this target. CI built and judged it on its
 own clean clone of the same commit (23 minutes, 4 of 4 planted faults
-caught). The density deck is not part of the target either.
+caught).
