@@ -160,7 +160,8 @@ here with its reason.
 2. The full-size passes of attempt 3 and the release run left both hot
    spots with a feed cause at the selection's deadline, so the remedies for
    rail and stack causes (stacks under wide straps, straps along the rails)
-   have not run at full size. Larger batches (attempt 4) took the bypass TNS outside its band.
+   have not run at full size. Larger batches (attempt 4) took the bypass
+   TNS outside its band.
 3. The start fails setup at the slow corner (WNS −1.695 ns, 124 endpoints
    in func) and the judge's electrical check (SRAM inputs past their slew
    limit, SRAM outputs past their capacitance limit). The stock repair steps
