@@ -128,8 +128,12 @@ current at 20% of the limit at worst, and checks/timing.py passing against
 the start with the reduced block's noise band. The pass added 154 shapes in
 4.5 minutes. CI took 23 minutes beside the release run's flow, with all 471
 tests that need no build and the 18 that need the built block passing, and
-4 of 4 planted faults caught. An earlier run at e4803de took 19.5 minutes on
-an otherwise idle machine, its pass 3.4 minutes. The
+4 of 4 planted faults caught. On a fresh clone of 32e8389 (records only
+since fd032ad) it passed again in 25.5 minutes with the machine otherwise
+idle, though its stages ran slower than beside the flow (routing 475 s
+against 395 s). An earlier run at e4803de took 19.5 minutes, its pass 3.4
+minutes. The aim of about 20 minutes is met on some runs and missed by up
+to 5.5 minutes on others. The
 owner's baseline at 18.9 um takes the same start to 2.17 mV (run
 `memctl_small-baseline-18.9`, baseline record).
 
