@@ -205,3 +205,7 @@ here with its reason.
     machine's load differs (5.39 and 5.26 mV in the tool's solver for
     attempt 3 and the release run, whose selection settings are the
     same).
+13. CI takes 19.5 to 25.5 minutes on this machine against the aim of about
+    20 minutes. Most of it is the reduced block's flow (routing alone 6.5 to
+    8 minutes) and the built-block tests, and the spread between runs on an
+    otherwise idle machine comes from the machine, not from the project.
