@@ -207,5 +207,6 @@ here with its reason.
     same).
 13. CI takes 19.5 to 25.5 minutes on this machine against the aim of about
     20 minutes. Most of it is the reduced block's flow (routing alone 6.5 to
-    8 minutes) and the built-block tests, and the spread between runs on an
-    otherwise idle machine comes from the machine, not from the project.
+    8 minutes) and the built-block tests. The same flow's routing took 395 s
+    in one run and 475 s in another, with no change to the flow between
+    them.
