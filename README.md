@@ -130,12 +130,8 @@ the start with the reduced block's noise band. The pass added 154 shapes in
 tests that need no build and the 18 that need the built block passing, and
 4 of 4 planted faults caught. On a fresh clone of 32e8389 (records only
 since fd032ad) it passed again in 25.5 minutes with the machine otherwise
-idle, though its stages ran slower than beside the flow (routing 475 s
-against 395 s). An earlier run at e4803de took 19.5 minutes, its pass 3.4
-minutes. The aim of about 20 minutes is met on some runs and missed by up
-to 5.5 minutes on others. The
-owner's baseline at 18.9 um takes the same start to 2.17 mV (run
-`memctl_small-baseline-18.9`, baseline record).
+idle (known issue 13). The owner's baseline at 18.9 um takes the same start
+to 2.17 mV (run `memctl_small-baseline-18.9`, baseline record).
 
 Solver against the judge's analyze_power_grid on the same feed points: within
 0.9% on the worst drop and 0.1 mV on each instance on the cases of the grid
@@ -205,8 +201,8 @@ here with its reason.
     machine's load differs (5.39 and 5.26 mV in the tool's solver for
     attempt 3 and the release run, whose selection settings are the
     same).
-13. CI takes 19.5 to 25.5 minutes on this machine against the aim of about
-    20 minutes. Most of it is the reduced block's flow (routing alone 6.5 to
-    8 minutes) and the built-block tests. The same flow's routing took 395 s
-    in one run and 475 s in another, with no change to the flow between
-    them.
+13. CI takes 19.5 minutes (e4803de) to 25.5 minutes (32e8389) on this
+    machine against the aim of about 20 minutes. Most of it is the reduced
+    block's flow (routing alone 6.5 to 8 minutes) and the built-block tests.
+    The same flow's routing took 395 s in one run and 475 s in another, with
+    no change to the flow between them.

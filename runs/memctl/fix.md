@@ -19,9 +19,10 @@ the start rebuilt from a clean checkout and judged the result in full as
 run `memctl-fix`. It read 5.21 mV on VDD (−31.1%) and 4.85 mV on VSS
 (−29.2%), with 283 candidates and 1,299 shapes in 19.4 minutes, and passed
 the same checks as attempt 3. The kit's density deck found the same markers
-on it as on the start, with TopMetal1 and TopMetal2 at 17.33% and 23.62%. The selection stops at a deadline in wall
-time, so two passes with the same settings end after a different number of
-batches when the machine's load differs. The table below is attempt 3,
+on it as on the start, with TopMetal1 and TopMetal2 at 17.33% and 23.62%.
+The selection stops at a deadline in wall time, so two passes with the same
+settings end after a different number of batches when the machine's load
+differs. The table below is attempt 3,
 judged as run `memctl-fix3` (6 cores, about 30 minutes) and again, with
 `--record`, as run `memctl-fix` before the release.
 
@@ -107,8 +108,8 @@ What limits it
 --------------
 
 Bar 1 asks for each net at or below 0.75 of the start (5.67 and 5.14 mV),
-which attempt 3 and the release run meet, and for the block's worst drop below the baseline's
-2.87 mV, which it does not.
+which attempt 3 and the release run meet, and for the block's worst drop
+below the baseline's 2.87 mV, which neither does.
 
 The timing bar holds the tool to the unedited round's band of 0.48 ps of
 WNS and 8.2 ps of TNS on a start with 124 failing setup endpoints, and the
