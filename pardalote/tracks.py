@@ -51,6 +51,9 @@ VIA_TRIES = 24
 # A claim or release forgets the stacks found within this reach of its shapes
 STACK_CACHE_REACH = 10000
 
+# Asked for as ignore, every signal net that a rip-up may move
+SIGNALS = "signals"
+
 
 @dataclass
 class CutRule:
@@ -106,6 +109,10 @@ def _policy_layer(tech, dump, config, item):
                          f"no {axis} tracks on {item.name}, a permitted layer")
     return {"direction": item.direction, "width": width, "widest": widest,
             "tracks": np.unique(np.concatenate(positions))}
+
+
+def _ignore_key(ignore):
+    return SIGNALS if ignore is SIGNALS or ignore == SIGNALS else frozenset(ignore)
 
 
 def _overlaps(a, b):
@@ -170,6 +177,27 @@ def _complement(blocks, span_low, span_high):
     if cursor <= span_high:
         free.append((cursor, span_high))
     return free
+
+
+def _trim(stretches, ends):
+    """Stretches with each end moved back out of the gap before or after a pad
+    of the net, given as (low, high, space) along the track. An end that
+    touches or overlaps the pad stays."""
+    found = []
+    for start, end in stretches:
+        moved = True
+        while moved and start <= end:
+            moved = False
+            for low, high, space in ends:
+                if low - space < end < low:
+                    end = low - space
+                    moved = True
+                if high < start < high + space:
+                    start = high + space
+                    moved = True
+        if start <= end:
+            found.append((start, end))
+    return found
 
 
 class _Index:
@@ -336,7 +364,9 @@ class TrackMaps:
         self.slit_free_width = int(round(SLIT_FREE_WIDTH_UM * tech.dbu))
         self.stats = {}
         self.next_id = 1
-        self.claimed = {}
+        self.claimed = {}          # claim key to candidate
+        self._keys = {}            # id() of a claimed candidate to its key
+        self._next_key = 1
         self._claimed_table = {}
         self._stack_cache = {}
 
@@ -344,6 +374,11 @@ class TrackMaps:
         self.net_codes = {}
         self.protected = set(protected or ())
         self.protected_codes = np.array(sorted(self._code(name) for name in self.protected), dtype=np.int64)
+        supplies = {name for name, info in dump.nets.items() if info.sigtype in ("POWER", "GROUND")}
+        supplies |= {wire.net for wire in dump.pg_wires} | {via.net for via in dump.pg_vias}
+        supplies |= {net for _, net, _, _ in dump.pins}
+        self.supply_codes = frozenset(self._code(name) for name in supplies)
+        self.supply_array = np.array(sorted(self.supply_codes), dtype=np.int64)
 
         self.cut_rules = self._cut_rules()
         self.layers = {}
@@ -452,6 +487,30 @@ class TrackMaps:
         at = np.minimum(np.searchsorted(codes, owners), len(codes) - 1)
         return codes[at] == owners
 
+    def _ignored(self, nets):
+        """What a rip-up of nets may leave out of the checks: None, SIGNALS or
+        an array of net codes. Supply and protected nets are never left out."""
+        if nets is SIGNALS or nets == SIGNALS:
+            return SIGNALS
+        if not nets:
+            return None
+        codes = np.array(sorted(self.net_codes[name] for name in nets if name in self.net_codes), dtype=np.int64)
+        codes = codes[self._rippable(codes)]
+        return codes if len(codes) else None
+
+    def _rippable(self, owners):
+        """True for the owner codes of signal nets that are neither supply nor protected."""
+        owners = np.asarray(owners, dtype=np.int64)
+        return (owners >= 0) & ~np.isin(owners, self.supply_array) & ~self._hot(owners)
+
+    def _kept(self, owners, skip):
+        """True for the owners that a check with skip still sees."""
+        if skip is None:
+            return np.ones(len(owners), dtype=bool)
+        if skip is SIGNALS:
+            return ~self._rippable(owners)
+        return ~np.isin(owners, skip)
+
     # Spacing
 
     def _spacing(self, layer, width, prl):
@@ -492,18 +551,27 @@ class TrackMaps:
     # Track maps
 
     def _blocked(self, layer, net, width=None):
-        """Blocked closed intervals of every track of a permitted layer, for
-        straps of net of the given width (the policy's by default)."""
+        """Blocked closed intervals and end zones of every track of a
+        permitted layer, for straps of net of the given width (the policy's
+        by default)."""
         info = self.layers[layer]
         width = width or info["width"]
         key = (layer, net, width)
         if key in self.blocked:
             return self.blocked[key]
         started = time.monotonic()
-        half = width // 2
-        tracks = info["tracks"]
         index = self._layer_index(layer)
-        rects, owners = index.rects, index.owners
+        entry = self._map(layer, net, width, index.rects, index.owners, index.kinds, info["tracks"])
+        self.blocked[key] = entry
+        self.stats[f"map {layer} {net} {width} s"] = round(time.monotonic() - started, 3)
+        return entry
+
+    def _map(self, layer, net, width, rects, owners, kinds, tracks):
+        """Blocks and end zones that the given shapes put on the tracks, as
+        (offsets, low, high) and (offsets, low, high, space) with the entries
+        of track k from offsets[k] to offsets[k + 1]."""
+        half = width // 2
+        info = self.layers[layer]
         if info["direction"] == "vertical":
             across_low, along_low, across_high, along_high = rects.T
         else:
@@ -516,69 +584,114 @@ class TrackMaps:
         # Pads and pins of the net merge with a strap that covers them, so they
         # only block the positions that would leave a gap under the spacing.
         # Wires of the net block like any other shape.
-        merging = (owners == self.net_codes.get(net, -2)) & (index.kinds >= SUPPLY_PAD)
+        merging = (owners == self.net_codes.get(net, -2)) & (kinds >= SUPPLY_PAD)
         found_track, found_low, found_high = [], [], []
 
-        def block(select, band_low, band_high):
-            # Track centres strictly between band_low and band_high are blocked.
-            first = np.searchsorted(tracks, band_low[select], "right")
-            last = np.searchsorted(tracks, band_high[select], "left")
+        def spread(select, band_low, band_high, strict=True):
+            # Track centres between band_low and band_high, ends excluded when strict
+            first = np.searchsorted(tracks, band_low[select], "right" if strict else "left")
+            last = np.searchsorted(tracks, band_high[select], "left" if strict else "right")
             counts = np.maximum(last - first, 0)
             item = np.repeat(np.nonzero(select)[0], counts)
             offset = np.arange(counts.sum()) - np.repeat(np.cumsum(counts) - counts, counts)
-            found_track.append(np.repeat(first, counts) + offset)
+            return np.repeat(first, counts) + offset, item
+
+        for select, band_low, band_high in ((~merging, across_low - half - space, across_high + half + space),
+                                            (merging, across_low - half - space, across_low - half),
+                                            (merging, across_high + half, across_high + half + space)):
+            track, item = spread(select, band_low, band_high)
+            found_track.append(track)
             found_low.append(along_low[item] - space[item] + 1)
             found_high.append(along_high[item] + space[item] - 1)
-
-        block(~merging, across_low - half - space, across_high + half + space)
-        block(merging, across_low - half - space, across_low - half)
-        block(merging, across_high + half, across_high + half + space)
         track, low, high = _merge(np.concatenate(found_track), np.concatenate(found_low),
                                   np.concatenate(found_high))
-        entry = (np.searchsorted(track, np.arange(len(tracks) + 1)), low, high)
-        self.blocked[key] = entry
-        self.stats[f"map {layer} {net} {width} s"] = round(time.monotonic() - started, 3)
-        return entry
+        blocks = (np.searchsorted(track, np.arange(len(tracks) + 1)), low, high)
 
-    def free(self, net, layer, track, span, width=None):
+        # A strap that covers such a pad may still stop short of it along
+        # the track, so the pad also marks where a stretch must not end.
+        end_space = self._spacing(layer, np.maximum(np.minimum(along, across), width), np.minimum(across, width))
+        track, item = spread(merging, across_low - half, across_high + half, strict=False)
+        order = np.argsort(track, kind="stable")
+        track, item = track[order], item[order]
+        zones = (np.searchsorted(track, np.arange(len(tracks) + 1)), along_low[item], along_high[item],
+                 end_space[item])
+        return blocks, zones
+
+    def free(self, net, layer, track, span, width=None, ignore=frozenset()):
         """Free closed stretches of one track (by index) within span for a
-        strap of the given width, claims included."""
-        offsets, low, high = self._blocked(layer, net, width)
-        blocks = list(zip(low[offsets[track]:offsets[track + 1]].tolist(),
-                          high[offsets[track]:offsets[track + 1]].tolist()))
-        extra = self._claimed_blocks(net, layer, track, width)
+        strap of the given width, claims included. Shapes of the nets in
+        ignore are treated as absent, as for a strap that needs them
+        rerouted. A stretch never ends in the gap before or after a pad of
+        the net that the strap would cover."""
+        skip = self._ignored(ignore)
+        if skip is None:
+            blocks, zones = self._blocked(layer, net, width)
+            number = track
+        else:
+            blocks, zones = self._track_map(layer, net, track, width, skip)
+            number = 0
+        offsets, low, high = blocks
+        blocks = list(zip(low[offsets[number]:offsets[number + 1]].tolist(),
+                          high[offsets[number]:offsets[number + 1]].tolist()))
+        offsets, zone_low, zone_high, zone_space = zones
+        ends = list(zip(zone_low[offsets[number]:offsets[number + 1]].tolist(),
+                        zone_high[offsets[number]:offsets[number + 1]].tolist(),
+                        zone_space[offsets[number]:offsets[number + 1]].tolist()))
+        extra, extra_ends = self._claimed_blocks(net, layer, track, width)
         if extra:
             blocks = sorted(blocks + extra)
-        return _complement(blocks, span[0], span[1])
+        stretches = _complement(blocks, span[0], span[1])
+        if ends or extra_ends:
+            stretches = _trim(stretches, ends + extra_ends)
+        return stretches
+
+    def _track_band(self, layer, track, width):
+        """The band of the die within reach of a strap on one track."""
+        info = self.layers[layer]
+        centre = int(info["tracks"][track])
+        reach = (width or info["width"]) // 2 + self._reach(layer)
+        if info["direction"] == "vertical":
+            return (centre - reach, self.die[1], centre + reach, self.die[3])
+        return (self.die[0], centre - reach, self.die[2], centre + reach)
+
+    def _track_map(self, layer, net, track, width, skip):
+        """The map of one track with the shapes of the nets coded in skip left out."""
+        info = self.layers[layer]
+        width = width or info["width"]
+        index = self._layer_index(layer)
+        near = index.near(self._track_band(layer, track, width))
+        near = near[self._kept(index.owners[near], skip)]
+        return self._map(layer, net, width, index.rects[near], index.owners[near], index.kinds[near],
+                         info["tracks"][track:track + 1])
 
     def _claimed_blocks(self, net, layer, track, width=None):
+        """Blocks and end zones of one track from the claimed shapes."""
         table = self._claims().get(layer)
         if table is None:
-            return []
+            return [], []
         info = self.layers[layer]
         width = width or info["width"]
         half = width // 2
         centre = int(info["tracks"][track])
-        reach = half + self._reach(layer)
-        if info["direction"] == "vertical":
-            band = (centre - reach, self.die[1], centre + reach, self.die[3])
-        else:
-            band = (self.die[0], centre - reach, self.die[2], centre + reach)
-        rects, owners, kinds, _ = table.subset(band)
+        rects, owners, kinds, _ = table.subset(self._track_band(layer, track, width))
         if len(rects) == 0:
-            return []
+            return [], []
         if info["direction"] == "vertical":
             across_low, along_low, across_high, along_high = rects.T
         else:
             along_low, across_low, along_high, across_high = rects.T
         along = along_high - along_low
-        space = self._spacing(layer, np.maximum(np.minimum(along, across_high - across_low), width), along)
+        across = across_high - across_low
+        space = self._spacing(layer, np.maximum(np.minimum(along, across), width), along)
         merging = (owners == self.net_codes.get(net, -2)) & (kinds == SUPPLY_PAD)
         near = (centre - half - space < across_high) & (across_low < centre + half + space)
         covered = (centre - half <= across_high) & (across_low <= centre + half)
         select = near & ~(merging & covered)
-        return list(zip((along_low[select] - space[select] + 1).tolist(),
-                        (along_high[select] + space[select] - 1).tolist()))
+        blocks = list(zip((along_low[select] - space[select] + 1).tolist(),
+                          (along_high[select] + space[select] - 1).tolist()))
+        ends = merging & covered
+        end_space = self._spacing(layer, np.maximum(np.minimum(along, across), width), np.minimum(across, width))
+        return blocks, list(zip(along_low[ends].tolist(), along_high[ends].tolist(), end_space[ends].tolist()))
 
     def free_share(self, layer, net):
         """Share of the layer's track length inside the core that a strap of net could use."""
@@ -604,8 +717,9 @@ class TrackMaps:
         self.next_id += 1
         return value
 
-    def straps(self, net, layer, region):
-        """Strap candidates on the free stretches of the layer's tracks inside region."""
+    def straps(self, net, layer, region, ignore=frozenset()):
+        """Strap candidates on the free stretches of the layer's tracks inside
+        region, with the shapes of the nets in ignore treated as absent."""
         if layer not in self.layers:
             return []
         info = self.layers[layer]
@@ -621,7 +735,7 @@ class TrackMaps:
         for track in range(np.searchsorted(tracks, across[0] + half, "left"),
                            np.searchsorted(tracks, across[1] - half, "right")):
             centre = int(tracks[track])
-            for start, end in self.free(net, layer, track, along):
+            for start, end in self.free(net, layer, track, along, ignore=ignore):
                 start = -(-start // self.grid) * self.grid
                 end = end // self.grid * self.grid
                 if end - start < info["width"]:
@@ -630,7 +744,7 @@ class TrackMaps:
                     wire = Wire(net, layer, centre - half, start, centre + half, end)
                 else:
                     wire = Wire(net, layer, start, centre - half, end, centre + half)
-                candidate = self._strap(net, wire)
+                candidate = self._strap(net, wire, ignore=ignore)
                 if candidate is not None:
                     found.append(candidate)
         return found
@@ -640,7 +754,8 @@ class TrackMaps:
         permitted layer that runs the whole span (DBU along the layer), one
         or more a band, each no wider than max_width, and the same straps
         cut into pieces between the net's straps that cross them on the
-        layers above and below. They are built without their rules check,
+        layers above and below. Each is narrowed clear of the pads of its
+        own net beside it. They are built without their rules check,
         which fits() makes. Each candidate's ``lane`` is (layer, centre,
         start, end)."""
         info = self.layers[layer]
@@ -676,7 +791,11 @@ class TrackMaps:
             width = int(width * share) // grid * grid
             if width < narrow:
                 continue
-            rect = self._lane_rect(vertical, centre, width, span)
+            rect = self._clear_of_own(net, layer, vertical, self._lane_rect(vertical, centre, width, span))
+            if rect is None:
+                continue
+            centre, width = ((rect[0] + rect[2]) // 2, rect[2] - rect[0]) if vertical \
+                else ((rect[1] + rect[3]) // 2, rect[3] - rect[1])
             cuts = sorted(self._crossings(net, layer, rect, vertical))
             pieces = [(span[0], span[1])]
             pieces += [(cuts[position][0], cuts[position + 1][1]) for position in range(len(cuts) - 1)]
@@ -687,6 +806,56 @@ class TrackMaps:
                     candidate.lane = (layer, centre, start, end)
                     found.append(candidate)
         return found
+
+    def _clear_of_own(self, net, layer, vertical, rect):
+        """The lane narrowed until no shape of its own net, in the database or
+        claimed, lies beside it under the spacing without touching it, or
+        None when less than the policy's width is left. The bands keep clear
+        of other nets already, but a wide lane's edge falls between tracks,
+        where a pad that merged with a narrow strap can be left in a gap."""
+        code = self.net_codes.get(net, -2)
+        index = self._layer_index(layer)
+        claimed = self._claims().get(layer)
+        grid = 2 * self.grid
+        narrow = self.layers[layer]["width"]
+        for _ in range(16):
+            near = index.near(rect, self._reach(layer))
+            rects = [index.rects[near][index.owners[near] == code]]
+            if claimed is not None:
+                found, owners, _, _ = claimed.subset(rect, self._reach(layer))
+                rects.append(found[owners == code])
+            rects = np.concatenate(rects).reshape(-1, 4)
+            width = min(rect[2] - rect[0], rect[3] - rect[1])
+            gap, need = self._gaps(layer, rect, width, rects)
+            across = (rects[:, 0], rects[:, 2]) if vertical else (rects[:, 1], rects[:, 3])
+            low, high = (rect[0], rect[2]) if vertical else (rect[1], rect[3])
+            # Only a shape beside the lane can be cleared by narrowing it
+            beside = (across[1] < low) | (across[0] > high)
+            bad = beside & (gap > 0) & (gap < need)
+            if not bad.any():
+                return rect
+            for item in np.nonzero(bad)[0]:
+                if across[1][item] < low:
+                    low = max(low, int(across[1][item] + need[item]))
+                else:
+                    high = min(high, int(across[0][item] - need[item]))
+            centre = (low + high) // 2 // self.grid * self.grid
+            width = (min(centre - low, high - centre) * 2) // grid * grid
+            if width < narrow:
+                return None
+            rect = self._lane_rect(vertical, centre, width, (rect[1], rect[3]) if vertical else (rect[0], rect[2]))
+        return None
+
+    def _gaps(self, layer, rect, width, rects):
+        """Edge distance of each rectangle to rect, and the spacing it needs
+        to a shape of the given width, as the rules check counts them."""
+        dx = np.maximum(0, np.maximum(rects[:, 0] - rect[2], rect[0] - rects[:, 2]))
+        dy = np.maximum(0, np.maximum(rects[:, 1] - rect[3], rect[1] - rects[:, 3]))
+        run_x = np.minimum(rects[:, 2], rect[2]) - np.maximum(rects[:, 0], rect[0])
+        run_y = np.minimum(rects[:, 3], rect[3]) - np.maximum(rects[:, 1], rect[1])
+        prl = np.where(dx > 0, run_y, run_x)
+        widths = np.minimum(rects[:, 2] - rects[:, 0], rects[:, 3] - rects[:, 1])
+        return np.hypot(dx, dy), self._spacing(layer, np.maximum(widths, width), prl)
 
     @staticmethod
     def _lane_rect(vertical, centre, width, span):
@@ -781,8 +950,9 @@ class TrackMaps:
                 return [(start + position * (width + space) + width // 2, width) for position in range(count)]
         return []
 
-    def _strap(self, net, wire, check=True):
+    def _strap(self, net, wire, check=True, ignore=frozenset()):
         tech = self.tech
+        skip = self._ignored(ignore)
         if _area(wire.rect) < tech.layers[wire.layer].min_area:
             return None
         vias = []
@@ -796,7 +966,7 @@ class TrackMaps:
                 continue
             for rect, owner in self._landings(net, other, wire.rect):
                 bottom, top = (rect, wire.rect) if below else (wire.rect, rect)
-                via = self._via(net, cut.name, bottom, top, vias)
+                via = self._via(net, cut.name, bottom, top, vias, skip)
                 if via is not None:
                     vias.append(via)
                     if owner is not None:
@@ -804,18 +974,21 @@ class TrackMaps:
         if not vias and not self._merges(net, wire):
             return None
         candidate = Candidate(self._new_id(), net, "strap", wire.layer, [wire] + vias, depends)
+        candidate.rip = _ignore_key(ignore)
         if check and self._faults(candidate, first=True):
             return None
-        return candidate
+        return self._ripped(candidate)
 
-    def strap(self, net, wire, check=True):
+    def strap(self, net, wire, check=True, ignore=frozenset()):
         """One strap along wire with its vias to the net above and below, or
-        None. Without check, fits() must pass before it is claimed."""
-        return self._strap(net, wire, check)
+        None. Without check, fits() must pass before it is claimed. With
+        ignore, the shapes of those signal nets are treated as absent and the
+        candidate's rip names them."""
+        return self._strap(net, wire, check, ignore)
 
     def fits(self, candidate):
         """True if no shape of the candidate breaks a rule against the
-        database and the claimed shapes."""
+        database and the claimed shapes, those of its own net included."""
         return not self._faults(candidate, first=True)
 
     def _merges(self, net, wire):
@@ -843,7 +1016,7 @@ class TrackMaps:
             keep = ((owners == self.net_codes.get(net, -2)) & (kinds == SUPPLY_WIRE)
                     & (rects[:, 0] < rect[2]) & (rects[:, 2] > rect[0])
                     & (rects[:, 1] < rect[3]) & (rects[:, 3] > rect[1]))
-            found += [(tuple(item), int(owner)) for item, owner in zip(rects[keep].tolist(), ids[keep])]
+            found += [(tuple(item), self._claim_id(key)) for item, key in zip(rects[keep].tolist(), ids[keep])]
         return found
 
     def _centre(self, low, high, extent, where=0):
@@ -889,7 +1062,7 @@ class TrackMaps:
                 need = max(need, cuts)
         return need
 
-    def _via(self, net, cut, bottom, top, placed=()):
+    def _via(self, net, cut, bottom, top, placed=(), skip=None):
         """The largest legal cut array joining two overlapping shapes of net,
         with each pad inside its own shape."""
         rule = self.cut_rules.get(cut)
@@ -922,25 +1095,41 @@ class TrackMaps:
                     continue
                 via = Via(net, cut, rule.bottom, rule.top, x, y, rule.size, rule.size, rows, cols,
                           spacing, spacing, (eb, eb), (et, et))
-                if not self._cut_fault(via, extra):
+                if not self._cut_fault(via, extra, skip):
                     return via
                 tries += 1
                 if tries >= VIA_TRIES:
                     return None
         return None
 
-    def stacks(self, net, x, y, top):
+    def stacks(self, net, x, y, top, ignore=frozenset()):
         """A via stack from top down to the net's Metal1 rail at (x, y), or None.
         Without a shape of the net on top at (x, y), the stack's top pad is
-        left for a strap that is not claimed yet."""
-        key = (net, x, y, top)
+        left for a strap that is not claimed yet. With ignore, the shapes of
+        those signal nets are treated as absent and the candidate's rip
+        names them."""
+        ignore = _ignore_key(ignore)
+        key = (net, x, y, top, ignore)
         if key not in self._stack_cache:
-            found = self._stack(net, x, y, top)
+            found = self._stack(net, x, y, top, ignore)
             self._stack_cache[key] = found and (tuple(found.shapes), frozenset(found.depends_on))
         cached = self._stack_cache[key]
         if not cached:
             return None
-        return Candidate(self._new_id(), net, "stack", top, list(cached[0]), set(cached[1]))
+        candidate = Candidate(self._new_id(), net, "stack", top, list(cached[0]), set(cached[1]))
+        candidate.rip = ignore
+        return self._ripped(candidate)
+
+    def _ripped(self, candidate):
+        """A candidate built with SIGNALS ignored gets as rip the nets that
+        actually block it, or is None if something else does."""
+        if candidate.rip is not SIGNALS:
+            return candidate
+        nets = self.blockers_of(candidate)
+        if nets is None:
+            return None
+        candidate.rip = frozenset(nets)
+        return candidate
 
     def _forget_stacks(self, candidate):
         if not self._stack_cache:
@@ -953,7 +1142,7 @@ class TrackMaps:
         for key in [key for key in self._stack_cache if low_x <= key[1] <= high_x and low_y <= key[2] <= high_y]:
             del self._stack_cache[key]
 
-    def _stack(self, net, x, y, top):
+    def _stack(self, net, x, y, top, ignore=frozenset()):
         routing = self.tech.routing
         if top not in routing or routing.index(top) == 0:
             return None
@@ -1014,6 +1203,7 @@ class TrackMaps:
                     continue
                 candidate = Candidate(self._new_id(), net, "stack", top, vias,
                                       {owner} if owner is not None else set())
+                candidate.rip = ignore
                 if not self._faults(candidate, first=True):
                     return candidate
         return None
@@ -1061,47 +1251,173 @@ class TrackMaps:
                             spacing, spacing, (rule.enclosure_bottom,) * 2, (rule.enclosure_top,) * 2))
         return vias
 
+    # Rip-ups
+
+    def blockers(self, net, layer, rect):
+        """Signal nets whose shapes on layer break the spacing to rect, a
+        shape of net that the selection would like to place, as a sorted
+        list (empty when nothing is in the way). None when anything else is
+        in the way: a supply shape of the other net or at a gap, a pin, an
+        obstruction, a blockage, a protected net's shape or keep-out, or a
+        claimed shape."""
+        info = self.tech.layers.get(layer)
+        if info is None:
+            raise ValueError(f"{layer} is not a layer of {self.tech.path}")
+        code = self.net_codes.get(net, -2)
+        index = self._layer_index(layer)
+        reach = self._cut_reach(layer) if info.kind == "cut" else self._reach(layer)
+        near = index.near(rect, reach)
+        groups = [(index.rects[near], index.owners[near], index.kinds[near])]
+        claimed = self._claims().get(layer)
+        if claimed is not None:
+            # Claimed shapes are never ripped up, so another net's counts as no net
+            rects, owners, kinds, _ = claimed.subset(rect, reach)
+            groups.append((rects, np.where(owners == code, owners, NO_NET), kinds))
+        found = set()
+        for rects, owners, kinds in groups:
+            if not len(rects):
+                continue
+            signal = self._rippable(owners) & (kinds == OTHER)
+            if info.kind == "cut":
+                dx = np.maximum(0, np.maximum(rects[:, 0] - rect[2], rect[0] - rects[:, 2]))
+                dy = np.maximum(0, np.maximum(rects[:, 1] - rect[3], rect[1] - rects[:, 3]))
+                gap = np.hypot(dx, dy)
+                # A signal cut under the adjacent-cut rule's spacing counts too,
+                # as the rule's neighbour count depends on cuts not placed yet
+                crowded = max([info.plain_spacing] + [value for value, _, _ in info.adjacent_cuts])
+                need = np.where(signal, crowded, info.plain_spacing)
+                need = np.where(self._hot(owners), np.maximum(need, self.keepout), need)
+                bad = gap < need
+            else:
+                width = min(rect[2] - rect[0], rect[3] - rect[1])
+                gap, need = self._gaps(layer, rect, width, rects)
+                need = np.where(self._hot(owners), np.maximum(need, self.keepout), need)
+                bad = np.where(gap == 0, owners != code, gap < need)
+            if (bad & ~signal).any():
+                return None
+            found.update(self.net_names[owner] for owner in owners[bad].tolist())
+        return sorted(found)
+
+    def blockers_of(self, candidate):
+        """blockers() over every pad, cut and wire of a candidate: the signal
+        nets to rip up so that it fits, or None. Its own pieces and its own
+        claim do not count."""
+        found = set()
+        for shape in candidate.shapes:
+            for layer, rect, _ in _pieces(shape):
+                nets = self.blockers(shape.net, layer, rect)
+                if nets is None:
+                    return None
+                found.update(nets)
+        return sorted(found)
+
+    # Dense pattern
+
+    def finest_pitch(self, layer, width, length=None):
+        """The smallest centre-to-centre pitch (DBU) of two parallel straps of
+        the given width on layer that keeps the spacing of the LEF and the
+        deck, for straps that run alongside each other over length (the
+        die's longer side by default)."""
+        if length is None:
+            length = max(self.die[2] - self.die[0], self.die[3] - self.die[1])
+        return int(width + int(self._spacing(layer, width, length)))
+
+    def pitch_tracks(self, layer, width, region, length=None):
+        """Tracks of layer at the finest pitch for straps of width whose
+        straps lie inside region, as (track index, centre, slot) triples.
+        The tracks are every step-th one from the layer's first track, with
+        step the fewest tracks that span the pitch, so every region gets the
+        same phase. Straps of the two nets alternate by slot."""
+        info = self.tech.layers.get(layer)
+        if info is None or info.kind != "routing":
+            raise ValueError(f"{layer} is not a routing layer of {self.tech.path}")
+        if layer in self.layers:
+            tracks = self.layers[layer]["tracks"]
+        else:
+            axis = "x" if info.direction == "vertical" else "y"
+            parts = [origin + step * np.arange(count, dtype=np.int64)
+                     for name, grid_axis, origin, step, count in self.dump.tracks
+                     if name == layer and grid_axis == axis and count > 0]
+            tracks = np.unique(np.concatenate(parts)) if parts else np.zeros(0, dtype=np.int64)
+        if len(tracks) < 2:
+            return []
+        track_step = int(np.min(np.diff(tracks)))
+        step = -(-self.finest_pitch(layer, width, length) // track_step)
+        low, high = (region[0], region[2]) if info.direction == "vertical" else (region[1], region[3])
+        half = width // 2
+        found = []
+        for number in range(0, len(tracks), step):
+            centre = int(tracks[number])
+            if low <= centre - half and centre + half <= high:
+                found.append((number, centre, number // step))
+        return found
+
     # Claims
+    # A claim is kept under a key of its own rather than the candidate's id,
+    # because ids come from the maps and from the selection alike and copies
+    # of a candidate keep its id. A second candidate with a claimed id is
+    # checked and held like any other.
 
     def claim(self, candidate):
         """Reserve the candidate's shapes. Returns False, and reserves nothing,
-        if the candidate now breaks a rule against the claimed shapes."""
-        if candidate.id in self.claimed:
+        if the candidate now breaks a rule against the database or the claimed
+        shapes, those of its own net included. Shapes of the nets in
+        candidate.rip are left out of its check, as they will be rerouted, but
+        every other candidate still sees them."""
+        if id(candidate) in self._keys:
             return True
         if self._faults(candidate, first=True):
             return False
-        self.claimed[candidate.id] = candidate
+        key = self._next_key
+        self._next_key += 1
+        self._keys[id(candidate)] = key
+        self.claimed[key] = candidate
         for layer, part in self._candidate_table(candidate).items():
-            self._claimed_table.setdefault(layer, _Claims()).add(candidate.id, part)
+            self._claimed_table.setdefault(layer, _Claims()).add(key, part + (np.full(len(part[0]), key),))
         self._forget_stacks(candidate)
         self._density_add(candidate, 1)
         return True
 
     def release(self, candidate):
-        if self.claimed.pop(candidate.id, None) is not None:
-            for table in self._claimed_table.values():
-                table.remove(candidate.id)
-            self._forget_stacks(candidate)
-            self._density_add(candidate, -1)
+        key = self._keys.get(id(candidate))
+        if key is None:
+            # An equal copy of a claimed candidate releases the claim
+            key = next((key for key, held in self.claimed.items()
+                        if held.id == candidate.id and held.shapes == candidate.shapes), None)
+        if key is None:
+            return
+        held = self.claimed.pop(key)
+        self._keys.pop(id(held), None)
+        for table in self._claimed_table.values():
+            table.remove(key)
+        self._forget_stacks(held)
+        self._density_add(held, -1)
 
     def _claims(self):
         """Claimed pieces by layer."""
         return self._claimed_table
 
-    def _table(self, candidates):
+    def _claim_id(self, key):
+        """The candidate id of a claim key."""
+        return self.claimed[int(key)].id
+
+    def _table(self, keyed):
+        """Pieces by layer of (key, candidate) pairs, each piece tagged with its key."""
         parts = {}
-        for candidate in candidates:
+        for key, candidate in keyed:
             for layer, part in self._candidate_table(candidate).items():
-                parts.setdefault(layer, []).append(part)
+                parts.setdefault(layer, []).append(part + (np.full(len(part[0]), key),))
         return {layer: _Pieces(*(np.concatenate([part[column] for part in items]) for column in range(4)))
                 for layer, items in parts.items()}
 
     def _candidate_table(self, candidate):
-        """A candidate's pieces by layer, kept with the candidate while its shapes stay the same."""
-        key = (len(candidate.shapes), id(candidate.shapes), candidate.net)
+        """A candidate's pieces by layer as (rects, owners, kinds), kept with
+        the candidate while its shapes stay the same. The cache holds the
+        shapes list itself, so that a new list at a freed address never
+        matches."""
         cached = getattr(candidate, "_track_table", None)
-        if cached is not None and cached[0] == key:
-            return cached[1]
+        if cached is not None and cached[0] is candidate.shapes and cached[1] == (len(candidate.shapes), candidate.net):
+            return cached[2]
         items = {}
         code = self._code(candidate.net)
         for shape in candidate.shapes:
@@ -1110,11 +1426,10 @@ class TrackMaps:
                 items.setdefault(layer, []).append((rect, kind))
         table = {layer: (np.array([item[0] for item in found], dtype=np.int64).reshape(-1, 4),
                          np.full(len(found), code, dtype=np.int64),
-                         np.array([item[1] for item in found], dtype=np.int8),
-                         np.full(len(found), candidate.id, dtype=np.int64))
+                         np.array([item[1] for item in found], dtype=np.int8))
                  for layer, found in items.items()}
         try:
-            candidate._track_table = (key, table)
+            candidate._track_table = (candidate.shapes, (len(candidate.shapes), candidate.net), table)
         except AttributeError:
             pass
         return table
@@ -1125,24 +1440,30 @@ class TrackMaps:
         """(shape, fault) for every shape of the candidates that is unconnected or
         breaks a rule against the database, the claimed shapes and each other."""
         candidates = list(candidates)
-        given = {candidate.id for candidate in candidates}
-        others = [candidate for candidate in self.claimed.values() if candidate.id not in given]
-        table = self._table(others + candidates)
+        given = {id(candidate) for candidate in candidates}
+        others = [(key, candidate) for key, candidate in self.claimed.items() if id(candidate) not in given]
+        # Candidates that are not claimed get keys below zero
+        keyed = [(self._keys.get(id(candidate), -1 - number), candidate) for number, candidate in enumerate(candidates)]
+        table = self._table(others + keyed)
         faults = []
-        for candidate in candidates:
-            faults += self._faults(candidate, table)
-        faults += self._connection_faults(candidates, others)
+        for key, candidate in keyed:
+            faults += self._faults(candidate, table, key=key)
+        faults += self._connection_faults(candidates, [candidate for _, candidate in others])
         faults += self._density_faults(candidates)
         return faults
 
-    def _faults(self, candidate, table=None, first=False):
+    def _faults(self, candidate, table=None, first=False, key=None):
         """Rule faults of one candidate's shapes against the database and the
-        other added shapes (the claimed ones unless a table is given)."""
-        others = (self._claims() if table is None else table, candidate.id)
+        other added shapes (the claimed ones unless a table is given, in which
+        the candidate's own pieces carry key)."""
+        if table is None:
+            key = self._keys.get(id(candidate))
+        others = (self._claims() if table is None else table, key)
         own = self._own_pieces(candidate)
+        skip = self._ignored(getattr(candidate, "rip", ()))
         faults = []
         for shape in candidate.shapes:
-            for fault in self._shape_faults(candidate, shape, others, own):
+            for fault in self._shape_faults(candidate, shape, others, own, skip):
                 faults.append((shape, fault))
                 if first:
                     return faults
@@ -1161,7 +1482,7 @@ class TrackMaps:
                 items.setdefault(layer, []).append((rect, number, isinstance(shape, Wire)))
         return tag, items, {}
 
-    def _shape_faults(self, candidate, shape, others, own=None):
+    def _shape_faults(self, candidate, shape, others, own=None, skip=None):
         tech = self.tech
         code = self._code(shape.net)
         # The candidate's other pieces count as added metal of the same net.
@@ -1191,7 +1512,7 @@ class TrackMaps:
                 faults.append("outside the die")
             if any(value % self.grid for value in shape.rect):
                 faults.append("off the manufacturing grid")
-            return faults + self._metal_faults(code, shape.layer, shape.rect, True, own, others)
+            return faults + self._metal_faults(code, shape.layer, shape.rect, True, own, others, skip)
 
         rule = self.cut_rules.get(shape.cut_layer)
         if rule is None or (shape.bottom, shape.top) != (rule.bottom, rule.top):
@@ -1214,11 +1535,11 @@ class TrackMaps:
         array = shape.cut_rects()
         box = (min(r[0] for r in array), min(r[1] for r in array), max(r[2] for r in array), max(r[3] for r in array))
         cuts = _added(own, others, shape.cut_layer, box, self._cut_reach(shape.cut_layer))[0]
-        fault = self._cut_fault(shape, cuts)
+        fault = self._cut_fault(shape, cuts, skip)
         if fault:
             faults.append(fault)
         for layer, rect in ((shape.bottom, shape.bottom_rect), (shape.top, shape.top_rect)):
-            faults += self._metal_faults(code, layer, rect, False, own, others)
+            faults += self._metal_faults(code, layer, rect, False, own, others, skip)
             if tech.layers[layer].min_cuts:
                 holder = self._holder(code, layer, rect, own, others)
                 if holder is not None and shape.cuts < self._min_cuts(layer, holder):
@@ -1240,9 +1561,10 @@ class TrackMaps:
                 best = item
         return best
 
-    def _cut_fault(self, via, extra=()):
+    def _cut_fault(self, via, extra=(), skip=None):
         """Spacing of the via's cuts to every other cut on the layer, with the
-        LEF's rule for cuts that have several close neighbours."""
+        LEF's rule for cuts that have several close neighbours. Cuts of the
+        nets coded in skip are left out."""
         layer = via.cut_layer
         info = self.tech.layers[layer]
         spacing = info.plain_spacing
@@ -1253,6 +1575,8 @@ class TrackMaps:
         bbox = (via.x - width // 2, via.y - height // 2, via.x - width // 2 + width, via.y - height // 2 + height)
         index = self._layer_index(layer)
         near = index.near(bbox, reach)
+        if skip is not None:
+            near = near[self._kept(index.owners[near], skip)]
         parts = [index.rects[near]]
         owners = [index.owners[near]]
         if len(extra):
@@ -1286,10 +1610,14 @@ class TrackMaps:
                        f"and one under {value}"
         return None
 
-    def _metal_faults(self, code, layer, rect, is_wire, own, others):
-        """Shorts, spacing and keep-outs of one piece of added metal."""
+    def _metal_faults(self, code, layer, rect, is_wire, own, others, skip=None):
+        """Shorts, spacing and keep-outs of one piece of added metal, to other
+        nets and to its own net alike. Shapes of the nets coded in skip are
+        left out."""
         index = self._layer_index(layer)
         near = index.near(rect, self._reach(layer))
+        if skip is not None:
+            near = near[self._kept(index.owners[near], skip)]
         rects = index.rects[near]
         owners = index.owners[near]
         added_rects, added_owners, added_wires = _added(own, others, layer, rect, self._reach(layer))

@@ -47,6 +47,14 @@ generator writes those landings as supply wires of shape ``DRCFILL``, so we
 treat that shape as a pad. Other supply wires of the own net still block like
 any other shape, so a new strap never lies on top of an old one.
 
+Such a pad still matters where a stretch ends. A strap that stops short of a
+pad of its own net, on a track where it would cover the pad, leaves a gap that
+the deck flags like any other, so a stretch that would end in that gap is cut
+back to the spacing from the pad. Claimed pads of the net are treated the same
+way. In the sites case of the unit tests a signal wire blocks a TopMetal1
+track from 640 nm below a VDD TopVia1 pad that the track's strap would cover,
+and ``free`` ends the stretch 1.64 um below the pad instead.
+
 Clock nets of either mode and the policy's dont-touch nets are protected. On
 their own layer their shapes are surrounded by a keep-out of
 ``policy.keepout_um`` (1 um by default) in place of the spacing, and no added
@@ -142,6 +150,21 @@ False, reserving nothing, if that fails. Claimed shapes block the maps,
 serve as via landings for later straps and stacks, and count towards density.
 ``release(candidate)`` returns them.
 
+The check behind a claim holds the spacing to shapes of the candidate's own
+net as it does to any other, in the database and among the claims, via pads
+included. Only shapes that overlap or touch merge. So a TopMetal1 strap 870 nm
+beside a claimed strap of its net is refused (the spacing is 1.64 um), and so
+is a TopMetal2 lane 1.81 um beside a pad of its net (2 um).
+
+A claim is kept under a key of the maps' own rather than under the
+candidate's id. The selection numbers some candidates itself, and its copies
+of a candidate keep the id, so two different candidates can carry one id. A
+claim used to take such a second candidate as claimed already, without
+checking or holding its shapes, and the fault then surfaced only in the rules
+pass. Now every candidate object is checked and held on its own.
+``release`` finds the claim by the object, or else by an equal copy (same id
+and shapes).
+
 A candidate's ``depends_on`` lists the claimed candidates whose straps its
 vias land on. Releasing a candidate does not release its dependants, so the
 caller must remove them too. The rules pass reports a via left without metal
@@ -188,11 +211,80 @@ built here carries its vias like any other (a TopVia2 array at every
 crossing of its net, TopVia1 onto the net's Metal5), and its rules check
 waits until the selection wants it (``fits``).
 
+A lane's long edges fall between tracks, so a pad of its own net that merged
+with the policy-width strap on a track of the band can lie beside the lane
+under the spacing. Each lane is narrowed from that side until the gap meets
+the spacing, and dropped if less than the policy's width is left. In the
+unit tests' sites case a band between two TopMetal2 stripes would take a
+20.2 um lane 1.81 um above a VDD TopVia2 pad, and the lane gives up 190 nm at
+that edge.
+
 Under a strap more than twice the policy's width, a stack to a rail keeps to
 the usual footprint (two policy widths at most, centred near the asked
 point), since one as wide as the strap would rarely find room between the
 signal wires. The selection asks for a site every two policy widths across
 such a strap.
+
+Rip-ups
+-------
+
+A stack site or strap stretch that only signal wiring blocks can be had by
+ripping up those wires and routing them again elsewhere. The maps answer two
+questions for that.
+
+``blockers(net, layer, rect)`` gives the signal nets whose shapes on
+``layer`` break the spacing (or short) to ``rect``, a shape of ``net`` that
+the selection would like to place, as a sorted list. The list is empty when
+nothing is in the way. The answer is None when anything else is: a supply
+shape of either net at a gap, a pin, an obstruction or a macro, a routing
+blockage, a clock or dont-touch net or its keep-out, or a claimed shape. A
+signal net's pin on a cell comes into the dump as an obstruction of the cell,
+so it gives None too. On a cut layer a signal cut counts when it is closer
+than the LEF's adjacent-cut spacing, since the neighbour count of that rule
+depends on cuts not yet placed. ``blockers_of(candidate)`` asks the same for
+every wire, pad and cut of a candidate.
+
+``free``, ``straps``, ``strap`` and ``stacks`` take ``ignore``, a set of net
+names whose shapes are treated as absent while the candidate is built. The
+candidate's ``rip`` names them, and ``claim``, ``fits`` and ``check`` leave
+those nets out of its own check. Supply and protected nets are never ignored.
+The claim holds only the candidate's own metal and its spacing, and the
+database's shapes of the ignored nets stay in place for every other candidate,
+because the router may put their new wires anywhere nearby. ``ignore=SIGNALS``
+builds a candidate with every unprotected signal net ignored and then sets its
+``rip`` to what ``blockers_of`` finds, so the selection can learn the
+geometry of a blocked stack and the nets that it needs moved in one call.
+
+In the unit tests a VDD stack at a rail crossing meets ``s3`` on Metal3 and
+``s4`` on Metal4 and Via3. It is refused as it stands and with ``s3`` alone
+ignored, built with both ignored, and claimed under its strap with a clean
+check. The same shapes without ``rip`` short to ``s3``, and ``blockers`` near
+``s3`` still names it after the claim.
+
+Dense pattern
+-------------
+
+``finest_pitch(layer, width)`` is the smallest centre-to-centre pitch of two
+parallel straps of that width that keeps the spacing, taken at a parallel run
+of the die's longer side unless a ``length`` is given. ``pitch_tracks(layer,
+width, region)`` gives the tracks at that pitch whose strap lies inside the
+region, as (track index, centre, slot) triples. It takes every step-th track
+counted from the layer's first one, with step the fewest tracks that span the
+pitch, so every tile gets the same phase and straps of the two nets can
+alternate by slot.
+
+==========  =========  ===========  ===========  =====================
+Layer       Width      Spacing      Pitch        On the track grid
+==========  =========  ===========  ===========  =====================
+TopMetal1   2.2 um     1.64 um      3.84 um      every 2nd (4.56 um)
+TopMetal2   2.2 um     2 um         4.2 um       every 2nd (8 um)
+TopMetal2   6 um       5 um         11 um        every 3rd (12 um)
+Metal5      1.2 um     0.24 um      1.44 um      every 3rd (1.44 um)
+==========  =========  ===========  ===========  =====================
+
+The last column is for the flow's track grids (2.28 um on TopMetal1, 4 um on
+TopMetal2 and 0.48 um across Metal5). The 6 um TopMetal2 figure comes from
+TM2.bR, and the Metal5 one from the LEF's spacing table at a run over 10 um.
 
 Density
 -------

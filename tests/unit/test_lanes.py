@@ -568,3 +568,25 @@ def test_batch_grows_with_tiles(tmp_path, tech, straps, rows, low, high):
     count = len(selector.step(spot))
     assert len(guard.committed) == count
     assert low <= count <= high, f"{straps * rows} open tiles took {count} candidates"
+
+
+# Pads of the lane's own net
+# In the sites dump (see test_tracks.py) the band between the VDD and VSS
+# TopMetal2 stripes runs from 108.9 to 135.1 um and would take one 20.2 um
+# lane from 111.9 to 132.1 um. The database's VDD TopVia2 pad (108.19 to
+# 110.09 um) merges with the strap on the band's first track, so the band
+# keeps it, but it would sit 1.81 um below the lane, under the 2 um spacing.
+# The lane gives up 190 nm at that edge instead, so it is 20.01 um wide.
+
+def test_lane_narrowed_by_own_pad(tmp_path, tech):
+    sites = dump_module.read(str(CASES / "tracks" / "sites"))
+    maps = maps_for(tmp_path, tech, sites)
+    lanes = [candidate for candidate in maps.lanes("VDD", "TopMetal2", (20000, 180000), 30 * UM)
+             if 108900 <= wire_of(candidate).y1 and wire_of(candidate).y2 <= 135100]
+    assert lanes
+    for candidate in lanes:
+        wire = wire_of(candidate)
+        assert (wire.y1, wire.y2) == (112090, 132100), candidate.lane
+        assert gap(wire.rect, (80000, 108190, 81900, 110090)) >= 2000
+        assert maps.fits(candidate)
+    assert maps.check(lanes[:1]) == []

@@ -1,3 +1,4 @@
+import numpy as np
 import pytest
 
 from conftest import CASES, ConfigFolder
@@ -5,7 +6,7 @@ from pardalote import config as config_module
 from pardalote import dump as dump_module
 from pardalote import lef
 from pardalote.shapes import Candidate, Via, Wire
-from pardalote.tracks import TrackMaps
+from pardalote.tracks import SIGNALS, TrackMaps
 
 TRACKS = CASES / "dumps" / "tracks"
 CORE = (10000, 10000, 190000, 190000)
@@ -297,3 +298,275 @@ def test_adjacent_cuts(tmp_path, tech, dump):
     legal = Via("VDD", "Via2", "Metal2", "Metal3", 120000, 30000, 190, 190, 2, 3, 290, 290, (50, 50), (50, 50))
     faults = faults_of(maps, [*pads, legal], layer="Metal3")
     assert not any("within 311" in fault for fault in faults), faults
+
+
+# The sites dump
+# The tracks dump's die, core and tracks, with VDD and VSS TopMetal2 stripes
+# at y = 100..105 and 140..145 um, VSS and VDD TopMetal1 stripes at x =
+# 30..32.2 and 170..172.2 um, and VDD and VSS Metal1 rails at y = 60 and
+# 63.78 um. Two VDD via pads stand alone: a TopVia2 whose TopMetal2 pad is
+# 80..81.9 by 108.19..110.09 um, and a TopVia1 whose TopMetal1 pad is
+# 114.84..116.44 by 40..41.6 um. Signal wires: n1 and clk on TopMetal1 as in
+# the tracks dump, s0 on TopMetal1 at x = 118.34..120.34 um from y = 41 to
+# 60 um, and s3 (Metal3) and s4 (Metal4, with a Via3 cut at y = 60.5 um)
+# across the VDD rail at x = 90 um.
+# A macro obstruction (u_ram) lies on Metal4 and a cell's signal pin (u7)
+# on Metal2.
+
+SITES = CASES / "tracks" / "sites"
+
+
+@pytest.fixture(scope="module")
+def sites():
+    return dump_module.read(str(SITES))
+
+
+def sites_maps(tmp_path, tech, sites):
+    return maps_for(tmp_path, tech, sites)
+
+
+# Spacing to the own net
+# Two shapes of one net that neither overlap nor touch keep the layer's
+# spacing, 1.64 um on TopMetal1 and 2 um on TopMetal2 for straps up to 5 um
+# wide. The gaps are those of the full block's rules pass: 870 nm between
+# two VDD TopMetal1 straps and 1.81 um between two TopMetal2 ones.
+
+PAIRS = {
+    "TopMetal1": ((60000, 90000, 62200, 120000), (63070, 90000, 65270, 120000), (61960, 90000, 64160, 120000)),
+    "TopMetal2": ((160000, 116000, 180000, 118200), (160000, 120010, 180000, 122210),
+                  (160000, 117810, 180000, 120010)),
+}
+PAIR_FAULTS = {"TopMetal1": "TopMetal1 gap 870 under the spacing 1640 to net VDD added",
+               "TopMetal2": "TopMetal2 gap 1810 under the spacing 2000 to net VDD added"}
+
+
+@pytest.mark.parametrize("layer", ["TopMetal1", "TopMetal2"])
+def test_claim_refuses_own_net_gap(tmp_path, tech, sites, layer):
+    maps = sites_maps(tmp_path, tech, sites)
+    first_rect, second_rect, _ = PAIRS[layer]
+    first = maps.strap("VDD", Wire("VDD", layer, *first_rect))
+    assert first is not None and maps.claim(first)
+
+    assert maps.strap("VDD", Wire("VDD", layer, *second_rect)) is None
+    second = maps.strap("VDD", Wire("VDD", layer, *second_rect), check=False)
+    assert second is not None
+    assert not maps.fits(second)
+    assert maps.claim(second) is False
+
+    # The final pass still finds the fault in a set that holds it
+    faults = [fault for _, fault in maps.check([first, second])]
+    assert any(PAIR_FAULTS[layer] in fault for fault in faults), faults
+
+
+@pytest.mark.parametrize("layer", ["TopMetal1", "TopMetal2"])
+def test_claim_admits_own_net_overlap(tmp_path, tech, sites, layer):
+    maps = sites_maps(tmp_path, tech, sites)
+    first_rect, _, merged_rect = PAIRS[layer]
+    first = maps.strap("VDD", Wire("VDD", layer, *first_rect))
+    assert maps.claim(first)
+    merged = maps.strap("VDD", Wire("VDD", layer, *merged_rect))
+    assert merged is not None
+    assert maps.claim(merged) is True
+    assert maps.check([first, merged]) == []
+
+
+# Lanes beside via pads of the net
+# A 10 um TopMetal1 lane 870 nm beside the TopMetal1 pad of a claimed VDD
+# stack at (50, 60.22) um (48.95..51.05 um) and beside the database's
+# TopVia1 pad, and the 20.2 um TopMetal2 lane that the band between the
+# stripes would get, 1.81 um above the database's TopVia2 pad. Each lane
+# that overlaps the pad instead is legal (the TopMetal2 one 5 um wide, so
+# that 2 um to the VDD stripe is enough).
+
+LANES = [
+    ("TopMetal1", "stack", (51920, 55000, 61920, 120000), (50000, 55000, 60000, 120000),
+     "TopMetal1 gap 870 under the spacing 1640 to net VDD added"),
+    ("TopMetal1", "database", (103970, 30000, 113970, 110000), (105840, 30000, 115840, 110000),
+     "TopMetal1 gap 870 under the spacing 1640 to net VDD at 114840 40000 116440 41600"),
+    ("TopMetal2", "database", (20000, 111900, 180000, 132100), (20000, 109000, 180000, 114000),
+     "TopMetal2 gap 1810 under the spacing 2000 to net VDD at 80000 108190 81900 110090"),
+]
+
+
+@pytest.mark.parametrize("layer, pad, beside, over, expected", LANES)
+def test_lane_beside_own_pad(tmp_path, tech, sites, layer, pad, beside, over, expected):
+    maps = sites_maps(tmp_path, tech, sites)
+    held = []
+    if pad == "stack":
+        stack = maps.stacks("VDD", 50000, 60220, "TopMetal1")
+        assert stack is not None and maps.claim(stack)
+        held.append(stack)
+
+    lane = maps.strap("VDD", Wire("VDD", layer, *beside), check=False)
+    assert lane is not None
+    assert maps.claim(lane) is False
+    faults = [fault for _, fault in maps.check(held + [lane])]
+    assert any(expected in fault for fault in faults), faults
+
+    merged = maps.strap("VDD", Wire("VDD", layer, *over), check=False)
+    assert merged is not None
+    assert maps.claim(merged) is True
+    assert maps.check(held + [merged]) == []
+
+
+# Stretch ends beside pads of the net
+# The TopVia1 pad merges with a strap on track 50 (x = 115.64 um), so it
+# blocks nothing there, but s0 blocks the track from y = 39.361 um. The
+# stretch below must then stop 1.64 um short of the pad (38.36 um) rather
+# than 640 nm short. The claimed stack's pad (59.59 um up) does the same to
+# track 21 for a span that ends at 59 um.
+
+def test_stretch_stops_clear_of_database_pad(tmp_path, tech, sites):
+    maps = sites_maps(tmp_path, tech, sites)
+    stretches = maps.free("VDD", "TopMetal1", 50, (20000, 180000))
+    assert stretches[0] == (20000, 38360), stretches
+    centre = track(50)
+    assert maps.fits(Candidate(900, "VDD", "strap", "TopMetal1",
+                               [Wire("VDD", "TopMetal1", centre - 1100, 20000, centre + 1100, 38360)]))
+    assert not maps.fits(Candidate(901, "VDD", "strap", "TopMetal1",
+                                   [Wire("VDD", "TopMetal1", centre - 1100, 20000, centre + 1100, 39360)]))
+
+
+def test_stretch_stops_clear_of_claimed_pad(tmp_path, tech, sites):
+    maps = sites_maps(tmp_path, tech, sites)
+    assert maps.free("VDD", "TopMetal1", 21, (20000, 59000)) == [(20000, 59000)]
+    assert maps.claim(maps.stacks("VDD", 50000, 60220, "TopMetal1"))
+    assert maps.free("VDD", "TopMetal1", 21, (20000, 59000)) == [(20000, 57950)]
+    # A stretch that runs into the pad merges with it
+    assert maps.free("VDD", "TopMetal1", 21, (20000, 70000)) == [(20000, 70000)]
+
+
+# Claims of candidates that share an id
+# Ids come from the maps and from the selection, and copies of a candidate
+# keep its id, so a claim must not take a second candidate with a claimed
+# id for the first.
+
+def test_shared_id_is_checked(tmp_path, tech, sites):
+    maps = sites_maps(tmp_path, tech, sites)
+    first_rect, second_rect, _ = PAIRS["TopMetal1"]
+    first = maps.strap("VDD", Wire("VDD", "TopMetal1", *first_rect))
+    second = maps.strap("VDD", Wire("VDD", "TopMetal1", *second_rect), check=False)
+    second.id = first.id
+    assert maps.claim(first)
+    assert maps.claim(second) is False
+    faults = [fault for _, fault in maps.check([first, second])]
+    assert any(PAIR_FAULTS["TopMetal1"] in fault for fault in faults), faults
+
+    maps.release(first)
+    assert maps.claim(second) is True
+    assert maps.claim(first) is False
+
+
+# Rip-ups
+# blockers() names the signal nets in the way of a shape, and None when
+# anything else is. The VSS stripe, the clock wire, the VDD stripe at a gap,
+# the macro's obstruction, the cell's pin, a routing blockage and a claimed
+# shape are each in the way of one of these rectangles.
+
+@pytest.mark.parametrize("net, layer, rect, expected", [
+    ("VDD", "TopMetal1", (103000, 50000, 105200, 60000), ["n1"]),
+    ("VDD", "TopMetal1", (97000, 50000, 101000, 60000), ["n1"]),
+    ("VDD", "TopMetal1", (60000, 50000, 62200, 60000), []),
+    ("VDD", "TopMetal1", (169000, 50000, 171200, 60000), []),
+    ("VDD", "TopMetal1", (166930, 50000, 169130, 60000), None),
+    ("VDD", "TopMetal1", (33000, 50000, 35200, 60000), None),
+    ("VDD", "TopMetal1", (153000, 50000, 155200, 60000), None),
+    ("VDD", "Metal4", (26100, 72000, 26500, 78000), None),
+    ("VDD", "Metal2", (60500, 61000, 60900, 63000), None),
+    ("VDD", "Metal3", (91600, 59000, 92000, 61000), ["s3"]),
+    ("VDD", "Metal3", (21000, 45000, 21400, 50000), None),
+    ("VDD", "Via3", (89905, 60125, 90095, 60315), ["s4"]),
+    ("VDD", "Via3", (89905, 59500, 90095, 59690), []),
+])
+def test_blockers(tmp_path, tech, sites, net, layer, rect, expected):
+    blocked = dump_module.read(str(SITES))
+    blocked.blockages = {"Metal3": np.array([[20000, 40000, 22000, 56000]], dtype=np.int64)}
+    maps = maps_for(tmp_path, tech, blocked)
+    assert maps.blockers(net, layer, rect) == expected
+
+
+def test_blockers_of_claimed_shape(tmp_path, tech, sites):
+    maps = sites_maps(tmp_path, tech, sites)
+    strap = maps.strap("VSS", Wire("VSS", "TopMetal1", 60000, 130000, 62200, 160000))
+    assert maps.claim(strap)
+    assert maps.blockers("VDD", "TopMetal1", (63000, 130000, 65200, 160000)) is None
+    assert maps.blockers("VSS", "TopMetal1", (61000, 130000, 63200, 160000)) == []
+
+
+# A stack at x = 90 um meets s3 and s4 on Metal3, Via3 and Metal4. With
+# both ignored it is built and claimed under a VDD strap, and its rip names
+# them. The claim holds its own metal only, so every other candidate still
+# sees s3 and s4.
+
+def test_stack_with_rip_up(tmp_path, tech, sites):
+    maps = sites_maps(tmp_path, tech, sites)
+    strap = maps.strap("VDD", Wire("VDD", "TopMetal1", 88900, 55000, 91100, 110000))
+    assert strap is not None and maps.claim(strap)
+    assert maps.stacks("VDD", 90000, 60220, "TopMetal1") is None
+    assert maps.stacks("VDD", 90000, 60220, "TopMetal1", ignore={"s3"}) is None
+
+    found = maps.stacks("VDD", 90000, 60220, "TopMetal1", ignore=SIGNALS)
+    assert found is not None and found.rip == {"s3", "s4"}
+    assert maps.blockers_of(found) == ["s3", "s4"]
+
+    stack = maps.stacks("VDD", 90000, 60220, "TopMetal1", ignore=frozenset({"s3", "s4"}))
+    assert stack is not None and stack.rip == {"s3", "s4"}
+    assert strap.id in stack.depends_on
+    assert maps.claim(stack)
+    assert maps.check([strap, stack]) == []
+
+    # Without its rip the same shapes short s3 and s4
+    bare = Candidate(902, "VDD", "stack", "TopMetal1", list(stack.shapes))
+    faults = [fault for _, fault in maps.check([bare])]
+    assert any("short to net s3" in fault for fault in faults), faults
+    assert maps.blockers("VSS", "Metal3", (91600, 61000, 92000, 62500)) == ["s3"]
+
+
+def test_free_with_rip_up(tmp_path, tech, sites):
+    maps = sites_maps(tmp_path, tech, sites)
+    span = (20000, 180000)
+    # Tracks 42 to 45 (97.4 to 104.24 um) lie within reach of n1
+    for number in (42, 43, 44, 45):
+        assert maps.free("VDD", "TopMetal1", number, span) == []
+        assert maps.free("VDD", "TopMetal1", number, span, ignore={"n1"}) == [span]
+    # The clock net is protected, so it is never ignored
+    assert maps.free("VDD", "TopMetal1", 65, span, ignore={"clk"}) == maps.free("VDD", "TopMetal1", 65, span)
+
+    centre = track(43)
+    strap = maps.strap("VDD", Wire("VDD", "TopMetal1", centre - 1100, 90000, centre + 1100, 120000),
+                       ignore={"n1"})
+    assert strap is not None and strap.rip == {"n1"}
+    assert maps.claim(strap)
+    assert maps.check([strap]) == []
+    assert maps.blockers("VSS", "TopMetal1", (103200, 130000, 105400, 160000)) == ["n1"]
+
+
+# Finest pitch
+# Two 2.2 um TopMetal1 straps need 1.64 um, a pitch of 3.84 um, which takes
+# two 2.28 um tracks. TopMetal2 straps need 2 um up to 5 um wide and 5 um
+# beyond (TM2.bR), and Metal5 1.2 um straps 0.24 um from the LEF's table.
+
+@pytest.mark.parametrize("layer, width, pitch", [
+    ("TopMetal1", 2200, 3840),
+    ("TopMetal2", 2200, 4200),
+    ("TopMetal2", 6000, 11000),
+    ("Metal5", 1200, 1440),
+])
+def test_finest_pitch(tmp_path, tech, sites, layer, width, pitch):
+    assert sites_maps(tmp_path, tech, sites).finest_pitch(layer, width) == pitch
+
+
+def test_pitch_tracks(tmp_path, tech, sites):
+    maps = sites_maps(tmp_path, tech, sites)
+    found = maps.pitch_tracks("TopMetal1", 2200, (40000, 0, 60000, 200000))
+    assert found == [(18, track(18), 9), (20, track(20), 10), (22, track(22), 11), (24, track(24), 12)]
+    assert maps.pitch_tracks("TopMetal2", 6000, (0, 0, 200000, 30000)) == [(3, 14000, 1), (6, 26000, 2)]
+    assert [item[0] for item in maps.pitch_tracks("Metal5", 1200, (0, 9000, 200000, 13000))] == [24, 28]
+
+    # Straps of the two nets in turn on those tracks are legal together
+    straps = []
+    for _, centre, slot in found:
+        net = "VDD" if slot % 2 == 0 else "VSS"
+        straps.append(maps.strap(net, Wire(net, "TopMetal1", centre - 1100, 95000, centre + 1100, 150000)))
+    assert all(straps) and all(maps.claim(strap) for strap in straps)
+    assert maps.check(straps) == []
