@@ -24,6 +24,9 @@ def expand(path, folder):
     return str((folder / path).resolve())
 
 
+TIMED_CORNERS = ("slow", "fast")
+
+
 def views(config_path, judged):
     folder = Path(config_path).resolve().parent
     with open(config_path, "rb") as stream:
@@ -31,6 +34,10 @@ def views(config_path, judged):
     spefs = sorted((judged / "parasitics").glob("*.spef"))
     for mode in config["mode"]:
         for corner, entry in config["corner"].items():
+            # The timing bar is judged at the slow and fast corners; the
+            # typical one only holds the limits, which the judge checks
+            if corner not in TIMED_CORNERS:
+                continue
             found = [spef for spef in spefs if spef.stem.startswith(corner)]
             if len(found) != 1:
                 fail(f"{judged / 'parasitics'} holds {len(found)} parasitics files for the {corner} corner")

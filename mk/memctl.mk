@@ -54,6 +54,7 @@ memctl-judge:
 memctl-start-files:
 	cp $(BUILD)/signoff/memctl-start-full/parasitics/slow*.spef $(BUILD)/memctl/start/slow.spef
 	cp $(BUILD)/signoff/memctl-start-full/parasitics/fast*.spef $(BUILD)/memctl/start/fast.spef
+	cp $(BUILD)/signoff/memctl-start-full/parasitics/typ*.spef $(BUILD)/memctl/start/typ.spef
 	cp $(BUILD)/signoff/memctl-start-full/power/instances.tsv $(BUILD)/memctl/start/instances.tsv
 
 # Reduced block, as CI builds and judges it
@@ -79,6 +80,7 @@ MEMCTL_SMALL_JUDGED ?= $(BUILD)/signoff/memctl_small-start-quick
 memctl-small-start-files:
 	cp $(MEMCTL_SMALL_JUDGED)/parasitics/slow*.spef $(BUILD)/memctl_small/start/slow.spef
 	cp $(MEMCTL_SMALL_JUDGED)/parasitics/fast*.spef $(BUILD)/memctl_small/start/fast.spef
+	cp $(MEMCTL_SMALL_JUDGED)/parasitics/typ*.spef $(BUILD)/memctl_small/start/typ.spef
 	cp $(MEMCTL_SMALL_JUDGED)/power/instances.tsv $(BUILD)/memctl_small/start/instances.tsv
 
 # DEF and GDS of a changed routed database, by the flow's own scripts:

@@ -24,9 +24,14 @@ from .shapes import Wire
 TCL = Path(__file__).parent / "tcl"
 
 # Sign-off scales the nominal IHP extraction rules by the kit's spread, max RC
-# at the slow corner and min RC at the fast one. We extract the same way, so
-# floors and checks see the capacitance that sign-off will see.
-CAP_SCALE = {"slow": 1.12, "fast": 0.88}
+# at the slow corner and min RC at the fast one, and keeps them nominal at the
+# typical corner. We extract the same way, so floors and checks see the
+# capacitance that sign-off will see.
+CAP_SCALE = {"slow": 1.12, "fast": 0.88, "typ": 1.0}
+
+# Corners timed in setup and hold views. Any other corner of the
+# configuration is held to its slew and capacitance limits only.
+TIMED_CORNERS = ("slow", "fast")
 
 # Sign-off times with 5% derates, early and late, on cells and nets
 DERATE = 0.05
@@ -36,14 +41,17 @@ DERATE = 0.05
 HORIZON_NS = 0.05
 PATHS_PER_ENDPOINT = 8
 
+# Endpoints traced in a view that the check finds outside its allowance
+LOSERS_PER_VIEW = 60
+
 # Hold is charged on the capture clock alone, which the paths to one
 # endpoint share, so fewer are needed.
 HOLD_PATHS_PER_ENDPOINT = 2
 
-# Commits between two retimes with the added load annotated. Retimes are
-# also spaced so that they take at most a fifth of the selection's time.
+# Commits after which the next batch starts with a retime, the added load
+# annotated
 BATCH = 24
-RETIME_SHARE = 0.2
+RETIME_PENDING = BATCH
 
 # Delay model, fitted to the timer: added delay is
 # DELAY_SCALE * (delay slope + SLEW_WEIGHT * transition slope) * added load
@@ -311,11 +319,13 @@ def _numbers(text):
 
 
 class Drives:
-    """Delay and transition slopes against load of every output arc in a set of Liberty files."""
+    """Delay and transition slopes of every output arc in a set of Liberty
+    files, against load and against input transition."""
 
     def __init__(self, paths):
         self.arcs = defaultdict(list)
         self.cache = {}
+        self.gains = {}
         for path in paths:
             self._read(path)
 
@@ -327,7 +337,7 @@ class Drives:
         text = _COMMENT.sub(" ", text.replace("\\\n", " "))
         templates = {}
         stack = []
-        cell = pin = None
+        cell = pin = related = None
         table = None
         for match in _TOKEN.finditer(text):
             group, argument, complex_, values, simple, value, close = match.groups()
@@ -336,8 +346,10 @@ class Drives:
                     continue
                 name, arg = stack.pop()
                 if name in _TABLES and table is not None and cell and pin:
-                    self._store(cell, pin, name, table, templates)
+                    self._store(cell, pin, name, table, templates, related)
                     table = None
+                elif name == "timing":
+                    related = None
                 elif name in ("pin", "bus") and stack and stack[-1][0] == "cell":
                     pin = None
                 elif name == "cell":
@@ -360,8 +372,10 @@ class Drives:
                 table[complex_] = values
             elif simple and table is not None and stack and stack[-1][0] == "lu_table_template":
                 table[simple] = value.strip().strip('"')
+            elif simple == "related_pin" and stack and stack[-1][0] == "timing":
+                related = value.strip().strip('"').split()
 
-    def _store(self, cell, pin, kind, table, templates):
+    def _store(self, cell, pin, kind, table, templates, related=None):
         template = templates.get(table["template"], {})
         variables = [template.get("variable_1", ""), template.get("variable_2", "")]
         index_1 = _numbers(table.get("index_1", template.get("index_1", "")))
@@ -374,7 +388,7 @@ class Drives:
             loads, slews, grid = np.array(index_1), np.array(index_2), grid.T
         else:
             loads, slews = np.array(index_2), np.array(index_1)
-        self.arcs[(cell, pin)].append((kind.endswith("transition"), slews, loads, grid))
+        self.arcs[(cell, pin)].append((kind.endswith("transition"), slews, loads, grid, tuple(related or ())))
 
     def slopes(self, cell, pin, load):
         """(delay slope, transition slope) in ns/pF at the given load, worst over arcs."""
@@ -399,7 +413,7 @@ class Drives:
         if not arcs:
             return None
         merged = {False: {}, True: {}}
-        for is_transition, slews, loads, grid in arcs:
+        for is_transition, slews, loads, grid, _ in arcs:
             if len(loads) < 2:
                 continue
             slope = np.diff(grid, axis=1) / np.diff(loads)
@@ -424,6 +438,38 @@ class Drives:
             result.append((loads, slopes.tolist()))
         return result
 
+    def slew_gains(self, cell, pin, output, load, slew):
+        """(transition gain, delay gain): the added output transition and
+        delay of the arcs from pin to output per ns of added transition at
+        pin, at the output's load and the present input transition, worst
+        over rise and fall. None where the cell has no such arc, as from a
+        flip-flop's data pin to its output."""
+        key = (cell, pin, output, round(load, 4), round(slew, 3))
+        if key in self.gains:
+            return self.gains[key]
+        arcs = self.arcs.get((cell, output)) or self.arcs.get((cell, re.sub(r"\[\d+\]$", "", output or "")))
+        base = re.sub(r"\[\d+\]$", "", pin or "")
+        found = None
+        for is_transition, slews, loads, grid, related in arcs or ():
+            if (pin not in related and base not in related) or len(slews) < 2:
+                continue
+            if len(loads) > 1:
+                j = min(max(bisect.bisect_left(loads, load), 1), len(loads) - 1)
+                weight = min(max((load - loads[j - 1]) / (loads[j] - loads[j - 1]), 0.0), 1.0)
+                column = grid[:, j - 1] * (1.0 - weight) + grid[:, j] * weight
+            else:
+                column = grid[:, 0]
+            # The slope of the interval that holds the present slew and of the
+            # next one, since the slew only rises
+            at = min(max(bisect.bisect_left(slews, slew) - 1, 0), len(slews) - 2)
+            ahead = min(at + 2, len(slews) - 1)
+            gain = max(float(((column[at + 1:ahead + 1] - column[at:ahead])
+                              / (slews[at + 1:ahead + 1] - slews[at:ahead])).max()), 0.0)
+            found = found or {True: 0.0, False: 0.0}
+            found[is_transition] = max(found[is_transition], gain)
+        self.gains[key] = None if found is None else (found[True], found[False])
+        return self.gains[key]
+
     def worst(self):
         delay = transition = 0.0
         for (cell, pin), arcs in self.arcs.items():
@@ -433,25 +479,92 @@ class Drives:
         return delay, transition
 
 
-# Floors and charging
+# Floors, allowances and charging
 
-def floors(slack, guard, noise=0.0, band=math.inf):
-    """Floor of each endpoint: the lower of its start slack and the guard above
-    max(0, WNS), less the noise allowance. The endpoints below zero share the
-    TNS band, and an endpoint at or above zero never gets a floor below it."""
+def floors(slack, guard, wns_spend=0.0):
+    """Floor of each endpoint that passes at the start: the lower of its start
+    slack and the guard above max(0, WNS), less what the estimate may spend of
+    the view's WNS allowance, and never below zero. An endpoint that fails at
+    the start gets no floor of its own (minus infinity), because the view's
+    WNS and TNS allowances bound it."""
     slack = np.asarray(slack, dtype=float)
     finite = np.isfinite(slack)
     wns = float(slack[finite].min()) if finite.any() else 0.0
-    floor = np.minimum(slack, guard + max(0.0, wns))
-    failing = finite & (slack < 0)
-    count = int(failing.sum())
-    share = noise
-    if count:
-        # The check forgives each endpoint its tolerance as well, so that comes
-        # out of the share to keep the view's TNS inside the band.
-        share = min(noise, max(band / count - TOLERANCE_NS, 0.0))
-    floor = np.where(failing, floor - share, np.maximum(floor - noise, 0.0))
-    return np.where(finite, floor, -np.inf)
+    floor = np.maximum(np.minimum(slack, guard + max(0.0, wns)) - wns_spend, 0.0)
+    return np.where(finite & (slack >= 0), floor, -np.inf)
+
+
+def figures(slack):
+    """(WNS, TNS) of one view's endpoint slacks."""
+    slack = np.asarray(slack, dtype=float)
+    slack = slack[np.isfinite(slack)]
+    if not slack.size:
+        return math.inf, 0.0
+    return float(slack.min()), float(np.minimum(slack, 0.0).sum())
+
+
+@dataclass
+class Change:
+    """One view of a timing check against the start, and its allowance."""
+    name: str
+    start_wns: float
+    result_wns: float
+    start_tns: float
+    result_tns: float
+    wns_allowance: float
+    tns_allowance: float
+
+    @property
+    def wns_spent(self):
+        return max(0.0, self.start_wns - self.result_wns)
+
+    @property
+    def tns_spent(self):
+        return max(0.0, self.start_tns - self.result_tns)
+
+    @property
+    def held(self):
+        return (self.wns_spent <= self.wns_allowance + TOLERANCE_NS
+                and self.tns_spent <= self.tns_allowance + TOLERANCE_NS)
+
+    def words(self):
+        if self.wns_spent > self.wns_allowance + TOLERANCE_NS:
+            return (f"{self.name} WNS {self.start_wns:.6f} -> {self.result_wns:.6f} ns, "
+                    f"past its allowance of {self.wns_allowance * 1e3:.3f} ps")
+        return (f"{self.name} TNS {self.start_tns:.6f} -> {self.result_tns:.6f} ns, "
+                f"past its allowance of {self.tns_allowance * 1e3:.3f} ps")
+
+
+def compare_view(name, start, result, wns_allowance, tns_allowance):
+    """The measured change of one view, endpoints aligned. An endpoint that the
+    result leaves unconstrained counts as unchanged."""
+    start = np.asarray(start, dtype=float)
+    result = np.where(np.isfinite(result), result, start)
+    start_wns, start_tns = figures(start)
+    result_wns, result_tns = figures(result)
+    return Change(name, start_wns, result_wns, start_tns, result_tns, wns_allowance, tns_allowance)
+
+
+def losers(start, result, change, most=None):
+    """Indices of the endpoints to trace in a view outside its allowance,
+    worst loss first: those below the start's WNS by more than half the WNS
+    allowance, then those that lost the most TNS until what is left of the
+    loss fits in half the TNS allowance."""
+    start = np.asarray(start, dtype=float)
+    result = np.where(np.isfinite(result), result, start)
+    chosen = set()
+    if change.wns_spent > change.wns_allowance + TOLERANCE_NS:
+        chosen |= set(np.flatnonzero(result < change.start_wns - change.wns_allowance / 2).tolist())
+    if change.tns_spent > change.tns_allowance + TOLERANCE_NS:
+        loss = np.minimum(start, 0.0) - np.minimum(result, 0.0)
+        excess = change.tns_spent - change.tns_allowance / 2
+        for i in np.argsort(-loss, kind="stable"):
+            if excess <= 0 or loss[i] <= 0:
+                break
+            chosen.add(int(i))
+            excess -= loss[i]
+    ordered = sorted(chosen, key=lambda i: result[i] - start[i])
+    return ordered[:most] if most else ordered
 
 
 def limit_floor(start_margin, allowance):
@@ -466,13 +579,25 @@ def net_delay(sensitivity, added_pf):
 
 @dataclass
 class NetTiming:
-    """A net at one corner: delay and transition slopes, and what is left of its limits."""
+    """A net at one corner: delay and transition slopes, what is left of its
+    limits, and where its added slew goes."""
     delay: float                # ns/pF, calibrated
     transition: float           # ns/pF
     slew_margin: float = math.inf
     cap_margin: float = math.inf
     slew_floor: float = 0.0     # lowest margin allowed, below zero only past the limit at the start
     cap_floor: float = 0.0
+    stages: tuple = ()          # (driven net, transition gain) through each cell on the net
+    slew_delay: float = SLEW_WEIGHT     # delay added at the net's sinks per ns of added slew
+
+
+@dataclass
+class Effect:
+    """What a candidate adds to one net at one corner."""
+    cap: float = 0.0            # pF
+    slew: float = 0.0           # ns
+    delay: float = 0.0          # ns
+    through: str = None         # the loaded net whose slew reaches this one through a cell
 
 
 @dataclass
@@ -481,15 +606,23 @@ class View:
     corner: str
     check: str                  # setup or hold
     endpoints: list
-    slack: np.ndarray
+    slack: np.ndarray           # at the last retime
     floor: np.ndarray
     nets: dict = field(default_factory=dict)      # net to endpoint indices whose tracked paths use it
     charge: np.ndarray = None
+    start: np.ndarray = None    # start slack, where it differs from slack
+    wns_budget: float = 0.0     # what the estimate may spend, half of each allowance
+    tns_budget: float = 0.0
 
     def __post_init__(self):
         self.index = {name: i for i, name in enumerate(self.endpoints)}
+        self.slack = np.asarray(self.slack, dtype=float)
         if self.charge is None:
             self.charge = np.zeros(len(self.endpoints))
+        self.start = self.slack.copy() if self.start is None else np.asarray(self.start, dtype=float)
+        self.passing = self.start >= 0
+        self.start_wns, self.start_tns = figures(self.start)
+        self.settle()
 
     @property
     def name(self):
@@ -505,6 +638,22 @@ class View:
     def freeze(self):
         self.nets = {net: np.array(sorted(indices), dtype=np.int64) for net, indices in self.nets.items()}
 
+    def settle(self):
+        now = self.slack - self.charge
+        self.low = float(now.min()) if now.size else math.inf
+        self.tns = float(np.minimum(now, 0.0).sum())
+
+    def spent(self, low=None, tns=None):
+        """(WNS, TNS) spent against the start, now or with the given figures."""
+        low = self.low if low is None else low
+        tns = self.tns if tns is None else tns
+        return max(0.0, self.start_wns - low), max(0.0, self.start_tns - tns)
+
+    def spent_after(self, now, after):
+        low = min(self.low, float(after.min()))
+        tns = self.tns + float((np.minimum(after, 0.0) - np.minimum(now, 0.0)).sum())
+        return self.spent(low, tns)
+
 
 def _limit_words(floor, what):
     if floor < 0:
@@ -518,6 +667,10 @@ def _listing(what, names, most=5):
     return f"{what} {', '.join(names[:most])}" + (f" and {len(names) - most} more" if len(names) > most else "")
 
 
+# Spends below this are float noise
+SPEND_EPSILON_NS = 1e-9
+
+
 class Ledger:
     """Admission bookkeeping over the views, without any timer: the pure part of the guard."""
 
@@ -525,89 +678,159 @@ class Ledger:
         self.views = views
         self.nets = nets                  # corner to net name to NetTiming
         self.scale = scale or {corner: CAP_SCALE.get(corner, 1.0) for corner in nets}
-        self.added = {corner: defaultdict(float) for corner in nets}
+        self.timed = {view.corner for view in views}
+        self.added = {corner: defaultdict(lambda: [0.0, 0.0, 0.0]) for corner in nets}
         self.records = {}
 
     def effects(self, caps):
-        """Added delay per corner and net for nominal added capacitance caps (pF)."""
+        """What nominal added capacitance caps (pF by net) adds at each corner:
+        load, slew and delay on the loaded nets, and the slew that passes
+        through the cells they drive to the nets those drive, one stage on."""
         found = {}
         for corner, table in self.nets.items():
             scale = self.scale.get(corner, 1.0)
-            found[corner] = {net: (cap * scale, table[net]) for net, cap in caps.items() if net in table}
+            here = {}
+            for net, cap in caps.items():
+                timing = table.get(net)
+                if timing is None or cap <= 0:
+                    continue
+                cap *= scale
+                here[net] = Effect(cap, timing.transition * cap, net_delay(timing.delay, cap))
+            for net, effect in list(here.items()):
+                for driven, gain in table[net].stages:
+                    other = table.get(driven)
+                    slew = gain * effect.slew
+                    if other is None or slew <= 0:
+                        continue
+                    entry = here.setdefault(driven, Effect(through=net))
+                    entry.slew += slew
+                    entry.delay += DELAY_SCALE * other.slew_delay * slew
+            found[corner] = here
         return found
+
+    @staticmethod
+    def _trial(view, here):
+        """(endpoint indices, slack now, slack after, nets) of the endpoints that the effects reach."""
+        parts, values, touched = [], [], []
+        for net, effect in here.items():
+            indices = view.nets.get(net)
+            if indices is None or effect.delay <= 0:
+                continue
+            parts.append(indices)
+            values.append(np.full(len(indices), effect.delay))
+            touched.append(net)
+        if not parts:
+            return None
+        unique, inverse = np.unique(np.concatenate(parts), return_inverse=True)
+        delta = np.bincount(inverse, weights=np.concatenate(values))
+        now = view.slack[unique] - view.charge[unique]
+        return unique, now, now - delta, touched
+
+    def _through(self, view, touched, endpoint, clock_nets):
+        nets = sorted(net for net in touched if endpoint in set(view.nets[net].tolist()))
+        clocks = [net for net in nets if net in clock_nets]
+        others = [net for net in nets if net not in clock_nets]
+        return "; ".join(part for part in (_listing("clock nets", clocks), _listing("nets", others)) if part)
 
     def check(self, caps, clock_nets=frozenset()):
         """(True, None) or (False, reason) for a candidate that adds caps (pF by net)."""
         effects = self.effects(caps)
-        for corner, found in effects.items():
-            for net, (cap, timing) in sorted(found.items()):
-                if cap <= 0:
-                    continue
-                total = self.added[corner][net] + cap
-                room = timing.cap_margin - timing.cap_floor
-                if total > room:
-                    return False, (f"net {net} at {corner}: {total * 1e3:.2f} fF added against "
-                                   f"{room * 1e3:.2f} fF left {_limit_words(timing.cap_floor, 'capacitance')}")
+        for corner, here in effects.items():
+            for net, effect in sorted(here.items()):
+                timing = self.nets[corner][net]
+                cap, slew, delay = self.added[corner].get(net, (0.0, 0.0, 0.0))
+                if effect.cap > 0:
+                    room = timing.cap_margin - timing.cap_floor
+                    if cap + effect.cap > room:
+                        return False, (f"net {net} at {corner}: {(cap + effect.cap) * 1e3:.2f} fF added against "
+                                       f"{room * 1e3:.2f} fF left {_limit_words(timing.cap_floor, 'capacitance')}")
                 room = timing.slew_margin - timing.slew_floor
-                if timing.transition * total > room or room < 0:
-                    return False, (f"net {net} at {corner}: slew would rise {timing.transition * total * 1e3:.1f} ps "
-                                   f"against {room * 1e3:.1f} ps left {_limit_words(timing.slew_floor, 'slew')}")
+                if slew + effect.slew > room or room < 0:
+                    how = f" through the cells on {effect.through}" if effect.through else ""
+                    return False, (f"net {net} at {corner}: slew would rise {(slew + effect.slew) * 1e3:.2f} ps{how} "
+                                   f"against {room * 1e3:.2f} ps left {_limit_words(timing.slew_floor, 'slew')}")
                 # Paths beyond the horizon are not tracked, so no single net may
                 # take more delay than the horizon between two retimes.
-                if net_delay(timing.delay, total) > HORIZON_NS:
+                if corner in self.timed and delay + effect.delay > HORIZON_NS:
                     kind = "clock net" if net in clock_nets else "net"
-                    return False, (f"{kind} {net} at {corner}: {net_delay(timing.delay, total) * 1e3:.1f} ps "
+                    return False, (f"{kind} {net} at {corner}: {(delay + effect.delay) * 1e3:.1f} ps "
                                    f"added, more than the {HORIZON_NS * 1e3:.0f} ps that untracked paths "
                                    "are known to have")
         for view in self.views:
-            delta = np.zeros(len(view.endpoints))
-            touched = []
-            for net, (cap, timing) in effects.get(view.corner, {}).items():
-                indices = view.nets.get(net)
-                if indices is None or cap <= 0:
-                    continue
-                np.add.at(delta, indices, net_delay(timing.delay, cap))
-                touched.append(net)
-            if not touched:
+            trial = self._trial(view, effects.get(view.corner, {}))
+            if trial is None:
                 continue
-            after = view.slack - view.charge - delta
-            below = np.flatnonzero((delta > 0) & (after < view.floor - TOLERANCE_NS))
+            indices, now, after, touched = trial
+            below = np.flatnonzero(view.passing[indices] & (after < view.floor[indices] - TOLERANCE_NS))
             if below.size:
-                worst = below[np.argmin(after[below] - view.floor[below])]
-                nets = sorted(net for net in touched if worst in set(view.nets[net].tolist()))
-                clocks = [net for net in nets if net in clock_nets]
-                others = [net for net in nets if net not in clock_nets]
-                through = "; ".join(part for part in (
-                    _listing("clock nets", clocks), _listing("nets", others)) if part)
-                return False, (f"endpoint {view.endpoints[worst]} in {view.name} would reach "
-                               f"{after[worst]:.4f} ns, below its floor {view.floor[worst]:.4f} ns, "
-                               f"through {through}"
+                worst = below[np.argmin(after[below] - view.floor[indices[below]])]
+                endpoint = indices[worst]
+                return False, (f"endpoint {view.endpoints[endpoint]} in {view.name} would reach "
+                               f"{after[worst]:.4f} ns, below its floor {view.floor[endpoint]:.4f} ns, "
+                               f"through {self._through(view, touched, endpoint, clock_nets)}"
                                + (f" ({below.size} endpoints in all)" if below.size > 1 else ""))
+            wns_before, tns_before = view.spent()
+            wns, tns = view.spent_after(now, after)
+            if wns > wns_before + SPEND_EPSILON_NS and wns > view.wns_budget + SPEND_EPSILON_NS:
+                endpoint = indices[np.argmin(after)]
+                return False, (f"{view.name} would lose {wns * 1e3:.3f} ps of WNS, more than half its "
+                               f"allowance ({view.wns_budget * 1e3:.3f} ps), at endpoint {view.endpoints[endpoint]} "
+                               f"through {self._through(view, touched, endpoint, clock_nets)}")
+            if tns > tns_before + SPEND_EPSILON_NS and tns > view.tns_budget + SPEND_EPSILON_NS:
+                lost = np.flatnonzero(np.minimum(after, 0.0) < np.minimum(now, 0.0))
+                endpoint = indices[lost[np.argmin(after[lost] - now[lost])]]
+                return False, (f"{view.name} would lose {tns * 1e3:.3f} ps of TNS, more than half its "
+                               f"allowance ({view.tns_budget * 1e3:.3f} ps), on {lost.size} endpoints "
+                               f"through {_listing('nets', sorted(touched))}, most at "
+                               f"{view.endpoints[endpoint]}")
         return True, None
+
+    def spend(self, caps):
+        """The largest share, over views, of what is left of the estimate's
+        WNS or TNS spend that caps would take: 0 for a candidate that moves
+        neither, 1 for one that takes all that is left."""
+        effects = self.effects(caps)
+        share = 0.0
+        for view in self.views:
+            trial = self._trial(view, effects.get(view.corner, {}))
+            if trial is None:
+                continue
+            _, now, after, _ = trial
+            before = view.spent()
+            after_spend = view.spent_after(now, after)
+            for used, old, budget in zip(after_spend, before, (view.wns_budget, view.tns_budget)):
+                if used > old + SPEND_EPSILON_NS:
+                    share = max(share, (used - old) / max(budget - old, TOLERANCE_NS))
+        return share
+
+    def _apply(self, caps, sign):
+        effects = self.effects(caps)
+        for corner, here in effects.items():
+            for net, effect in here.items():
+                entry = self.added[corner][net]
+                entry[0] += sign * effect.cap
+                entry[1] += sign * effect.slew
+                entry[2] += sign * effect.delay
+        for view in self.views:
+            trial = self._trial(view, effects.get(view.corner, {}))
+            if trial is None:
+                continue
+            indices, now, after, _ = trial
+            view.charge[indices] += sign * (now - after)
+            if sign > 0:
+                view.tns += float((np.minimum(after, 0.0) - np.minimum(now, 0.0)).sum())
+                view.low = min(view.low, float(after.min()))
+            else:
+                view.settle()
 
     def commit(self, key, caps):
         self.records[key] = caps
-        for corner, effects in self.effects(caps).items():
-            for net, (cap, timing) in effects.items():
-                self.added[corner][net] += cap
-        for view in self.views:
-            for net, (cap, timing) in self.effects(caps).get(view.corner, {}).items():
-                indices = view.nets.get(net)
-                if indices is not None:
-                    np.add.at(view.charge, indices, net_delay(timing.delay, cap))
+        self._apply(caps, 1.0)
 
     def remove(self, key):
         caps = self.records.pop(key, None)
-        if caps is None:
-            return
-        for corner, effects in self.effects(caps).items():
-            for net, (cap, timing) in effects.items():
-                self.added[corner][net] -= cap
-        for view in self.views:
-            for net, (cap, timing) in self.effects(caps).get(view.corner, {}).items():
-                indices = view.nets.get(net)
-                if indices is not None:
-                    np.add.at(view.charge, indices, -net_delay(timing.delay, cap))
+        if caps is not None:
+            self._apply(caps, -1.0)
 
 
 # OpenROAD sessions
@@ -918,6 +1141,43 @@ def timer_copy(odb, folder, expected=None):
     return copy, found
 
 
+# Databases built from a change list
+
+def record_path(listing):
+    """Where the hashes of a change list and of the database built from it are kept."""
+    listing = Path(listing)
+    return listing.with_name(listing.name + ".sha256")
+
+
+def record_result(listing, odb):
+    """Record, beside the change list, its hash and the hash of the database
+    just built from it, in the form that sha256sum -c reads. Returns the
+    database's hash."""
+    listing, odb = Path(listing), Path(odb)
+    rows = [(changes.sha256(listing, cached=False), listing.name), (changes.sha256(odb, cached=False), odb.name)]
+    record_path(listing).write_text("".join(f"{digest}  {name}\n" for digest, name in rows))
+    return rows[1][0]
+
+
+def recorded_result(listing):
+    """The database hash recorded for a change list, once the list itself is
+    found unchanged since it was recorded."""
+    path = record_path(listing)
+    try:
+        lines = path.read_text().splitlines()
+    except OSError:
+        raise RuntimeError(f"no database hash is recorded for {listing} ({path} is missing), so the database "
+                           "that the check reads cannot be matched with it") from None
+    rows = [line.split(None, 1) for line in lines if line.strip()]
+    if len(rows) != 2 or not all(len(row) == 2 and re.fullmatch(r"[0-9a-f]{64}", row[0]) for row in rows):
+        raise RuntimeError(f"{path}: expected the hashes of a change list and of its database")
+    found = changes.sha256(listing, cached=False)
+    if found != rows[0][0]:
+        raise RuntimeError(f"change list {listing} has hash {found[:12]}, not the {rows[0][0][:12]} "
+                           f"recorded when its database was built")
+    return rows[1][0]
+
+
 def _plain(name):
     """A net name as the timer spells it: the database escapes brackets that are not bus bits."""
     return name.replace("\\", "")
@@ -929,6 +1189,24 @@ def _project_root(path):
         if (parent / ".git").exists():
             return parent
     return folder
+
+
+def read_stages(path):
+    """Rows of (net, sink cell, input pin, output pin, driven net)."""
+    rows = []
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                raise RuntimeError(f"{path}: line {number}: expected 5 fields, found {len(fields)}")
+            rows.append(tuple(fields))
+    if not rows:
+        raise RuntimeError(f"{path}: the timer found no cell between two nets")
+    return rows
+
+
+def _finite(value, default=0.0):
+    return value if math.isfinite(value) else default
 
 
 class Guard:
@@ -946,9 +1224,12 @@ class Guard:
         self.slew_noise = float(getattr(config.policy, "timing_slew_noise_ns", 0.0))
         self.cap_noise = float(getattr(config.policy, "timing_cap_noise_pf", 0.0))
         self.past_limit = getattr(config.policy, "past_limit", "noise")
+        self.timed = [name for name in config.corners if name in TIMED_CORNERS]
         self.seconds = {}
         self.rounds = 0
         self.result = None
+        self.result_limits = {}
+        self.last_nets = []
         self._check_inputs()
 
         # OpenRCX and the sessions read a private copy, hashed before they read
@@ -961,12 +1242,18 @@ class Guard:
         started = time.monotonic()
         self.sessions = self._open(odb, self.spef, "start")
         try:
-            self.start = self._views(self.sessions, self.folder / "start", first=True)
+            tables = self._views(self.sessions, self.folder / "start", first=True)
+            stages = self.folder / "start" / "stages.tsv"
+            stages.unlink(missing_ok=True)
+            run_all(self.sessions[:1], [f"pardalote::write_stages {_tcl_word(stages)}"])
+            self.stages = read_stages(stages)
         except Exception:
             self.close()
             raise
         odb.unlink()
         self.seconds["start views"] = time.monotonic() - started
+        self.start = {key: table for key, table in tables.items() if key[1] in self.timed}
+        self.start_limits = {key: table for key, table in tables.items() if key[1] not in self.timed}
         self.clock_nets = set().union(*(table["clock_nets"] for table in self.start.values()))
         self.clock_nets |= {_plain(name) for name, info in (getattr(dump, "nets", None) or {}).items()
                             if getattr(info, "clock", False)}
@@ -976,13 +1263,12 @@ class Guard:
         for (mode, corner), table in self.start.items():
             for check in ("setup", "hold"):
                 names, slack = table["endpoints"][0], table[check]
-                self.floors[(mode, corner, check)] = (names, slack, floors(slack, self.guard, self.noise,
-                                                                          self.tns_noise))
+                self.floors[(mode, corner, check)] = (names, slack, floors(slack, self.guard, self.noise / 2))
         self._write_floors()
         self.limit_floors = self._limit_floors()
 
         self.drives = {corner: Drives(self.config.corners[corner].liberty) for corner in config.corners}
-        self.ledger = self._ledger(self.start)
+        self.ledger = self._ledger(tables)
         self.coupling = None
         self.pending = 0
         self.annotated = {}
@@ -1002,8 +1288,11 @@ class Guard:
                 raise InputError(path, f"no such file ({what})")
         unknown = [name for name in config.corners if name not in CAP_SCALE]
         if unknown:
-            raise InputError(config.path, f"corner {unknown[0]} is neither slow nor fast, "
+            raise InputError(config.path, f"corner {unknown[0]} is none of slow, fast and typ, "
                                           "so its extraction scale is unknown")
+        missing = [name for name in TIMED_CORNERS if name not in config.corners]
+        if missing:
+            raise InputError(config.path, f"corner {missing[0]} is missing, and the guard times slow and fast")
         self.rules = Rules(config.block.rcx_rules)
 
     def _open(self, odb, spefs, label):
@@ -1044,13 +1333,19 @@ class Guard:
         return Path(base) / f"{key[0]}_{key[1]}"
 
     def _views(self, sessions, base, first=False, paths=True):
+        """Tables by (mode, corner): endpoints, nets, clock nets and tracked
+        paths at a timed corner, and nets alone at a corner held to its limits."""
         folders = [self._view_folder(base, session.key) for session in sessions]
         for folder in folders:
             for name in ("endpoints.tsv", "nets.tsv", "clock_nets.txt", "paths.tsv"):
                 (folder / name).unlink(missing_ok=True)
-        run_all(sessions, [f"pardalote::views {_tcl_word(folder)}" for folder in folders])
+        run_all(sessions, [f"pardalote::{'views' if session.key[1] in self.timed else 'limits'} "
+                           f"{_tcl_word(folder)}" for session, folder in zip(sessions, folders)])
         tables = {}
         for session, folder in zip(sessions, folders):
+            if session.key[1] not in self.timed:
+                tables[session.key] = {"nets": read_nets(folder / "nets.tsv")}
+                continue
             mode = next(m for m in self.config.modes if m.name == session.key[0])
             if first:
                 check_derates((folder / "constraints.sdc").read_text(errors="replace"), mode.sdc)
@@ -1061,8 +1356,9 @@ class Guard:
                 "clock_nets": set((folder / "clock_nets.txt").read_text().split()),
             }
         if paths:
+            timed = [(session, folder) for session, folder in zip(sessions, folders) if session.key[1] in self.timed]
             commands = []
-            for session, folder in zip(sessions, folders):
+            for session, folder in timed:
                 bounds = []
                 for check in ("setup", "hold"):
                     slack = tables[session.key][check]
@@ -1071,8 +1367,8 @@ class Guard:
                     bounds.append(self.guard + max(0.0, wns) + HORIZON_NS)
                 commands.append(f"pardalote::write_paths {_tcl_word(folder / 'paths.tsv')} "
                                 f"{bounds[0]:.6f} {PATHS_PER_ENDPOINT} {bounds[1]:.6f} {HOLD_PATHS_PER_ENDPOINT}")
-            run_all(sessions, commands)
-            for session, folder in zip(sessions, folders):
+            run_all([session for session, _ in timed], commands)
+            for session, folder in timed:
                 tables[session.key]["paths"] = read_paths(folder / "paths.tsv")
         return tables
 
@@ -1089,7 +1385,8 @@ class Guard:
 
     def _write_floors(self):
         with open(self.folder / "floors.tsv", "w") as file:
-            file.write("# mode\tcorner\tcheck\tendpoint\tstart slack (ns)\tfloor (ns)\n")
+            file.write("# mode\tcorner\tcheck\tendpoint\tstart slack (ns)\tfloor (ns), -inf where the view's "
+                       "WNS and TNS allowances hold it\n")
             for (mode, corner, check), (names, slack, floor) in sorted(self.floors.items()):
                 for name, value, low in zip(names, slack, floor):
                     if math.isfinite(value):
@@ -1097,15 +1394,20 @@ class Guard:
 
     def _past_floor(self, start_margin, allowance):
         # With past_limit = "timing" a net past its limit at the start is held
-        # by the floors of the endpoints it reaches alone, like the timing bar
+        # by the endpoints it reaches alone, like the timing bar
         if start_margin < 0 and getattr(self, "past_limit", "noise") == "timing":
             return -math.inf
         return limit_floor(start_margin, allowance)
 
+    def _start_nets(self):
+        tables = dict(getattr(self, "start_limits", {}) or {})
+        tables.update(self.start)
+        return tables
+
     def _limit_floors(self):
         """Slew and capacitance floors by corner and net, for the nets past a limit at the start."""
         found = {corner: {} for corner in self.config.corners}
-        for (mode, corner), table in self.start.items():
+        for (mode, corner), table in self._start_nets().items():
             for name, row in table["nets"].items():
                 cap, slew = found[corner].get(name, (0.0, 0.0))
                 cap = min(cap, self._past_floor(row[4], self.cap_noise))
@@ -1114,6 +1416,24 @@ class Guard:
                     found[corner][name] = (cap, slew)
         return found
 
+    def _stages(self, corner, loads, slews):
+        """For one corner: the driven nets and transition gain of each net's
+        sink cells, and the delay that the net's sinks add per ns of added slew."""
+        drives = self.drives[corner]
+        stages = defaultdict(dict)
+        slew_delay = {}
+        for net, cell, pin, output, driven in getattr(self, "stages", ()):
+            gains = drives.slew_gains(cell, pin, output, loads.get(driven, 0.0), slews.get(net, 0.0))
+            if gains is None:
+                # A data pin of a flip-flop or a macro: its setup and hold move
+                # with the slew too, by the slope that the delay model assumes
+                slew_delay[net] = max(slew_delay.get(net, 0.0), SLEW_WEIGHT)
+                continue
+            slew_delay[net] = max(slew_delay.get(net, 0.0), gains[1])
+            if gains[0] > stages[net].get(driven, 0.0):
+                stages[net][driven] = gains[0]
+        return {net: tuple(found.items()) for net, found in stages.items()}, slew_delay
+
     def _ledger(self, tables):
         nets = {}
         for corner in self.config.corners:
@@ -1121,14 +1441,17 @@ class Guard:
             fallback = drives.worst()
             past = self.limit_floors.get(corner, {})
             merged = {}
+            loads, slews = {}, {}
             for (mode, view_corner), table in tables.items():
                 if view_corner != corner:
                     continue
                 for name, (pin, cell, port, load, load_margin, transition, slew_margin) in table["nets"].items():
+                    loads[name] = max(loads.get(name, 0.0), _finite(load))
+                    slews[name] = max(slews.get(name, 0.0), _finite(transition))
                     if pin == "-":
                         slopes = (0.0, 0.0)
                     else:
-                        slopes = drives.slopes(cell, port, load if math.isfinite(load) else 0.0) or fallback
+                        slopes = drives.slopes(cell, port, _finite(load)) or fallback
                     delay = DELAY_SCALE * (slopes[0] + SLEW_WEIGHT * slopes[1])
                     cap_floor, slew_floor = past.get(name, (0.0, 0.0))
                     entry = NetTiming(delay, slopes[1], slew_margin, load_margin, slew_floor, cap_floor)
@@ -1138,10 +1461,16 @@ class Guard:
                                           min(old.slew_margin, slew_margin), min(old.cap_margin, load_margin),
                                           slew_floor, cap_floor)
                     merged[name] = entry
+            stages, slew_delay = self._stages(corner, loads, slews)
+            for name, entry in merged.items():
+                entry.stages = stages.get(name, ())
+                entry.slew_delay = slew_delay.get(name, SLEW_WEIGHT)
             nets[corner] = merged
 
         views = []
         for (mode, corner), table in tables.items():
+            if corner not in self.timed:
+                continue
             index = {name: i for i, name in enumerate(table["endpoints"][0])}
             for check in ("setup", "hold"):
                 names, start, floor = self.floors[(mode, corner, check)]
@@ -1151,7 +1480,8 @@ class Guard:
                 # timed the design, so the views follow the start's names.
                 slack = np.array([now[index[names[i]]] if names[i] in index else start[i] for i in keep])
                 view = View(mode, corner, check, [names[i] for i in keep],
-                            np.where(np.isfinite(slack), slack, 1e9), floor[keep])
+                            np.where(np.isfinite(slack), slack, 1e9), floor[keep], start=start[keep],
+                            wns_budget=self.noise / 2, tns_budget=self.tns_noise / 2)
                 for row_check, endpoint, _, data, capture in table.get("paths", []):
                     if row_check == check:
                         # Added load on the capture clock helps setup and hurts hold, and on
@@ -1175,10 +1505,14 @@ class Guard:
             self.caps[key] = self._coupling().estimate(candidate.shapes)
         return self.caps[key]
 
-    def admit(self, candidate):
-        spent = self.last_retime[1] / RETIME_SHARE
-        if self.pending >= BATCH and time.monotonic() - self.last_retime[0] >= spent:
+    def retime_if_due(self):
+        """Retime at a batch's start once enough candidates were committed
+        since the last retime. Counted in candidates, never in seconds, so
+        that the same inputs give the same pass on any machine."""
+        if self.pending >= RETIME_PENDING:
             self.retime()
+
+    def admit(self, candidate):
         caps, layers = self.estimate(candidate)
         touched = sorted(net for net in caps if net in self.dont_touch)
         if touched:
@@ -1188,6 +1522,12 @@ class Guard:
         if unknown:
             return False, f"net {unknown[0]} beside the new metal is unknown to the timer"
         return self.ledger.check(caps, self.clock_nets)
+
+    def spend(self, candidate):
+        """Share of what is left of the estimate's WNS and TNS spend that the
+        candidate would take, the largest over views: 0 with no timing effect."""
+        caps, _ = self.estimate(candidate)
+        return self.ledger.spend(caps)
 
     def commit(self, candidate):
         caps, _ = self.estimate(candidate)
@@ -1233,83 +1573,30 @@ class Guard:
 
     # check after OpenRCX
 
-    def verify(self, odb, candidates):
-        self.rounds += 1
-        label = f"verify-{self.rounds}"
-        started = time.monotonic()
-        spef, extraction = extract(self.config, odb, self.folder / label)
-        sessions = self._open(odb, spef, label)
-        try:
-            tables = self._views(sessions, self.folder / label, paths=False)
-            failing, nets = self._compare(tables)
-            self.result = tables
-            self.last_nets = nets
-            paths = {}
-            if failing:
-                commands = []
-                for session in sessions:
-                    rows = [value for (mode, corner, check, name, floor, _) in failing
-                            if (mode, corner) == session.key for value in (check, name, f"{floor:.6f}")]
-                    commands.append(f"pardalote::write_failing_paths "
-                                    f"{_tcl_word(self._view_folder(self.folder / label, session.key) / 'failing.tsv')} "
-                                    f"{_tcl_list(rows)} {PATHS_PER_ENDPOINT}")
-                run_all(sessions, commands)
-                for session in sessions:
-                    paths[session.key] = read_paths(self._view_folder(self.folder / label, session.key)
-                                                    / "failing.tsv")
-        finally:
-            for session in sessions:
-                session.close()
-        with open(self.folder / label / "below.tsv", "w") as file:
-            file.write("# mode\tcorner\tcheck\tendpoint or net\tfloor (ns)\tresult (ns)\n")
-            for mode, corner, check, name, floor, value in failing:
-                file.write(f"{mode}\t{corner}\t{check}\t{name}\t{floor:.6f}\t{value:.6f}\n")
-            for (mode, corner), name, what in nets:
-                file.write(f"{mode}\t{corner}\t{what}\t{name}\t-\t-\n")
-        offenders = self._offenders(candidates, failing, nets, paths)
-        self.seconds[f"verify {self.rounds}"] = time.monotonic() - started
-        self.log(f"verify {self.rounds}: {len(failing)} endpoints below their floor, {len(nets)} nets past "
-                 f"their limits, {len(offenders)} candidates to remove (extraction {extraction:.0f} s, "
-                 f"all {time.monotonic() - started:.0f} s)")
-        return sorted(offenders)
-
-    def bar_held(self):
-        """(True, None) if every view of the last check keeps its setup and
-        hold WNS and TNS within the policy's noise bands of the start's, as
-        the timing bar judges them, and no net went past its limit; else
-        (False, the first figure that does not)."""
-        if self.result is None:
-            return False, "no check was made"
-        if getattr(self, "last_nets", None):
-            return False, "a net went past its limit"
-        for key in sorted(self.result):
-            before, after = self._figures(self.start[key]), self._figures(self.result[key])
-            for check, wns, tns in (("setup", "wns", "tns"), ("hold", "hold", "hold_tns")):
-                if after[wns] is None:
-                    continue
-                if after[wns] < before[wns] - self.noise - TOLERANCE_NS:
-                    return False, f"{'/'.join(key)} {check} WNS {before[wns]:.6f} -> {after[wns]:.6f} ns"
-                if after[tns] < before[tns] - self.tns_noise - TOLERANCE_NS:
-                    return False, f"{'/'.join(key)} {check} TNS {before[tns]:.6f} -> {after[tns]:.6f} ns"
-        return True, None
-
-    def _compare(self, tables):
-        failing = []
-        for (mode, corner, check), (names, slack, floor) in self.floors.items():
+    def _changes(self, tables):
+        """The measured change of every view against the start, with the
+        start's and the result's slacks of its endpoints, aligned."""
+        found = []
+        for (mode, corner, check), (names, slack, _) in sorted(self.floors.items()):
             result = tables[(mode, corner)]
             index = {name: i for i, name in enumerate(result["endpoints"][0])}
-            values = result[check]
-            for name, start, low in zip(names, slack, floor):
-                if not math.isfinite(start):
-                    continue
-                i = index.get(name)
-                if i is None:
-                    raise RuntimeError(f"endpoint {name} of the start is missing from the result in {mode}/{corner}")
-                if values[i] < low - TOLERANCE_NS:
-                    failing.append((mode, corner, check, name, low, float(values[i])))
+            keep = [i for i, value in enumerate(slack) if math.isfinite(value)]
+            missing = [names[i] for i in keep if names[i] not in index]
+            if missing:
+                raise RuntimeError(f"endpoint {missing[0]} of the start is missing from the result "
+                                   f"in {mode}/{corner}")
+            start = np.array([slack[i] for i in keep])
+            values = np.array([result[check][index[names[i]]] for i in keep])
+            change = compare_view(f"{mode}/{corner}/{check}", start, values, self.noise, self.tns_noise)
+            found.append(((mode, corner, check), [names[i] for i in keep], start, values, change))
+        return found
+
+    def _past_nets(self, tables):
+        """(mode and corner, net, slew or capacitance) of every net newly past a limit."""
         nets = []
-        for key, table in tables.items():
-            start = self.start[key]["nets"]
+        starts = self._start_nets()
+        for key, table in sorted(tables.items()):
+            start = starts[key]["nets"]
             for name, row in table["nets"].items():
                 before = start.get(name)
                 if before is None:
@@ -1319,7 +1606,88 @@ class Guard:
                     limit = self._past_floor(before[position], allowance)
                     if row[position] < limit - TOLERANCE_NS:
                         nets.append((key, name, what))
-        return failing, nets
+        return nets
+
+    def _compare(self, tables):
+        """(endpoints to trace, nets newly past a limit) of a check: the
+        endpoints that lost the most in every view outside its allowance, as
+        (mode, corner, check, endpoint, start slack, result slack)."""
+        failing = []
+        for (mode, corner, check), names, start, values, change in self._changes(
+                {key: table for key, table in tables.items() if key[1] in self.timed}):
+            if change.held:
+                continue
+            for i in losers(start, values, change, LOSERS_PER_VIEW):
+                failing.append((mode, corner, check, names[i], float(start[i]), float(values[i])))
+        return failing, self._past_nets(tables)
+
+    def verify(self, odb, candidates, changes_path=None, expected_sha256=None):
+        """Extract and time a database built from the change list at
+        changes_path, whose hash must be the one recorded for that list (or
+        expected_sha256). Returns the candidates to remove: none when every
+        view keeps its WNS and TNS within the allowance and no net went newly
+        past a limit."""
+        self.rounds += 1
+        label = f"verify-{self.rounds}"
+        folder = self.folder / label
+        started = time.monotonic()
+        if expected_sha256 is None:
+            if changes_path is None:
+                raise RuntimeError(f"the check of {odb} was given neither its change list nor its hash, "
+                                   "so the database cannot be matched with the changes it should hold")
+            expected_sha256 = recorded_result(changes_path)
+        source = changes_path or "the pass"
+        copy, found = timer_copy(odb, folder)
+        if found != expected_sha256:
+            copy.unlink()
+            raise RuntimeError(f"database {odb} has hash {found[:12]}, not the {expected_sha256[:12]} "
+                               f"recorded for {source} when it was built")
+        spef, extraction = extract(self.config, copy, folder)
+        sessions = self._open(copy, spef, label)
+        copy.unlink()
+        try:
+            tables = self._views(sessions, folder, paths=False)
+            failing, nets = self._compare(tables)
+            self.result = {key: table for key, table in tables.items() if key[1] in self.timed}
+            self.result_limits = {key: table for key, table in tables.items() if key[1] not in self.timed}
+            self.last_nets = nets
+            paths = {}
+            if failing:
+                commands = []
+                timed = [session for session in sessions if session.key[1] in self.timed]
+                for session in timed:
+                    rows = [value for (mode, corner, check, name, start, _) in failing
+                            if (mode, corner) == session.key for value in (check, name, f"{start:.6f}")]
+                    commands.append(f"pardalote::write_failing_paths "
+                                    f"{_tcl_word(self._view_folder(folder, session.key) / 'failing.tsv')} "
+                                    f"{_tcl_list(rows)} {PATHS_PER_ENDPOINT}")
+                run_all(timed, commands)
+                for session in timed:
+                    paths[session.key] = read_paths(self._view_folder(folder, session.key) / "failing.tsv")
+        finally:
+            for session in sessions:
+                session.close()
+        changes_found = self._changes(self.result)
+        with open(folder / "views.tsv", "w") as file:
+            file.write("# mode\tcorner\tcheck\tstart WNS (ns)\tresult WNS (ns)\tstart TNS (ns)\t"
+                       "result TNS (ns)\tWNS allowance (ns)\tTNS allowance (ns)\theld\n")
+            for (mode, corner, check), _, _, _, change in changes_found:
+                file.write(f"{mode}\t{corner}\t{check}\t{change.start_wns:.6f}\t{change.result_wns:.6f}\t"
+                           f"{change.start_tns:.6f}\t{change.result_tns:.6f}\t{change.wns_allowance:.6f}\t"
+                           f"{change.tns_allowance:.6f}\t{'yes' if change.held else 'no'}\n")
+        with open(folder / "below.tsv", "w") as file:
+            file.write("# mode\tcorner\tcheck\tendpoint or net\tstart (ns)\tresult (ns)\n")
+            for mode, corner, check, name, start, value in failing:
+                file.write(f"{mode}\t{corner}\t{check}\t{name}\t{start:.6f}\t{value:.6f}\n")
+            for (mode, corner), name, what in nets:
+                file.write(f"{mode}\t{corner}\t{what}\t{name}\t-\t-\n")
+        outside = [change for *_, change in changes_found if not change.held]
+        offenders = self._offenders(candidates, failing, nets, paths) if failing or nets else set()
+        self.seconds[f"verify {self.rounds}"] = time.monotonic() - started
+        self.log(f"verify {self.rounds}: {len(outside)} views outside their allowance, {len(failing)} endpoints "
+                 f"traced, {len(nets)} nets newly past their limits, {len(offenders)} candidates to remove "
+                 f"(extraction {extraction:.0f} s, all {time.monotonic() - started:.0f} s)")
+        return sorted(offenders)
 
     def _offenders(self, candidates, failing, nets, paths):
         near = defaultdict(set)
@@ -1354,9 +1722,9 @@ class Guard:
             offenders |= found
         reported = {(mode, corner, check, endpoint) for (mode, corner), rows in paths.items()
                     for check, endpoint, *_ in rows}
-        for mode, corner, check, name, floor, value in failing:
+        for mode, corner, check, name, start, value in failing:
             if (mode, corner, check, name) not in reported:
-                self.log(f"{name} in {mode}/{corner}/{check} is below its floor but the timer reports "
+                self.log(f"{name} in {mode}/{corner}/{check} lost slack but the timer reports "
                          "no path to it, so every candidate is removed")
                 offenders |= {candidate.id for candidate in candidates}
         return offenders
@@ -1372,16 +1740,29 @@ class Guard:
                 found.add(candidate.id)
         return found
 
+    def bar_held(self):
+        """(True, None) if every view of the last check keeps its setup and
+        hold WNS and TNS within the whole allowance of the start's, and no net
+        went newly past a limit, which is exactly when verify names no
+        candidate; else (False, the first figure that does not)."""
+        if self.result is None:
+            return False, "no check was made"
+        if self.last_nets:
+            (mode, corner), name, what = self.last_nets[0]
+            return False, f"net {name} went past its {what} limit in {mode}/{corner}"
+        for *_, change in self._changes(self.result):
+            if not change.held:
+                return False, change.words()
+        return True, None
+
     # figures
 
     @staticmethod
     def _figures(table):
-        setup = table["setup"][np.isfinite(table["setup"])]
-        hold = table["hold"][np.isfinite(table["hold"])]
-        return {"wns": float(setup.min()) if setup.size else None,
-                "tns": float(np.minimum(setup, 0).sum()),
-                "hold": float(hold.min()) if hold.size else None,
-                "hold_tns": float(np.minimum(hold, 0).sum())}
+        setup_wns, setup_tns = figures(table["setup"])
+        hold_wns, hold_tns = figures(table["hold"])
+        return {"wns": setup_wns if math.isfinite(setup_wns) else None, "tns": setup_tns,
+                "hold": hold_wns if math.isfinite(hold_wns) else None, "hold_tns": hold_tns}
 
     def summary(self):
         found = {}
@@ -1477,7 +1858,8 @@ def calibrate_delay(guard, work, per_view=40, added_pf=0.005, seed=1):
     generator = np.random.default_rng(seed)
     commands = []
     trials = {}
-    for session in guard.sessions:
+    sessions = [session for session in guard.sessions if session.key in guard.start]
+    for session in sessions:
         mode, corner = session.key
         table = guard.start[session.key]
         rows = []
@@ -1501,7 +1883,7 @@ def calibrate_delay(guard, work, per_view=40, added_pf=0.005, seed=1):
             words += [net, endpoint, check, str(loaded), str(restore)]
         trials[session.key] = folder / "probe.tsv"
         commands.append(f"pardalote::probe {_tcl_list(words)} {_tcl_word(folder / 'probe.tsv')}")
-    run_all(guard.sessions, commands)
+    run_all(sessions, commands)
     results = []
     for (mode, corner), path in trials.items():
         nets = guard.start[(mode, corner)]["nets"]
@@ -1568,6 +1950,7 @@ def main(argv=None):
     parser.add_argument("--work", required=True)
     parser.add_argument("--dump", help="grid dump folder (coupling)")
     parser.add_argument("--odb", help="database to verify (default: the block's own)")
+    parser.add_argument("--changes", help="the change list that the database to verify was built from")
     parser.add_argument("--trials", type=int, default=40, help="nets a view (delay) or straps a layer (coupling)")
     arguments = parser.parse_args(argv)
     config, work, dump = _load(arguments)
@@ -1582,14 +1965,23 @@ def main(argv=None):
     guard = Guard(config, dump, work)
     try:
         if arguments.command == "verify":
-            guard.verify(arguments.odb or config.block.odb, [])
+            if bool(arguments.odb) != bool(arguments.changes):
+                raise SystemExit("verify takes --odb and --changes together, a database and the change list "
+                                 "that it was built from")
+            if arguments.changes:
+                guard.verify(arguments.odb, [], arguments.changes)
+            else:
+                guard.verify(config.block.odb, [], expected_sha256=guard.odb_sha256)
+            held, figure = guard.bar_held()
+            print("every view within its allowance" if held else f"outside: {figure}")
         elif arguments.command == "delay":
             _delay_figures(calibrate_delay(guard, work / "delay", arguments.trials))
         elif arguments.command == "compare":
             spefs = {name: corner.spef for name, corner in config.corners.items()}
             sessions = guard._open(config.block.odb, spefs, "flow")
             try:
-                guard.result = guard._views(sessions, work / "flow", paths=False)
+                tables = guard._views(sessions, work / "flow", paths=False)
+                guard.result = {key: table for key, table in tables.items() if key[1] in guard.timed}
             finally:
                 for session in sessions:
                     session.close()

@@ -2,13 +2,16 @@ Timing guard
 ============
 
 The timing guard keeps every new strap and via from making sign-off timing
-worse. It times the start database in eight views, gives every endpoint a
-floor in each view, and admits a candidate only while no endpoint it can
-reach would fall below its floor. After selection it checks the estimate with
-OpenRCX and the timer, and names the candidates to take out wherever an
-endpoint did fall below. The guard lives in ``pardalote/timing.py`` with two
-scripts, ``tcl/timing.tcl`` (the timing sessions) and ``tcl/extract.tcl``
-(OpenRCX).
+worse than the noise of an unedited rerun. It times the start database in
+eight views and gives each view an allowance of WNS and TNS equal to that
+noise. A candidate is admitted only while the estimate of what it and every
+earlier candidate add spends at most half of each allowance, and while every
+endpoint that passes keeps its floor. After selection the guard checks the
+estimate with OpenRCX and the timer, and the result holds when every view
+stays within its whole allowance and no net went newly past a slew or
+capacitance limit. Otherwise it names the candidates to take out. The guard
+lives in ``pardalote/timing.py`` with two scripts, ``tcl/timing.tcl`` (the
+timing sessions) and ``tcl/extract.tcl`` (OpenRCX).
 
 The figures below were measured on three routed designs, each with a
 configuration of our own in the build folder:
@@ -48,6 +51,15 @@ removal and clock gating checks are on. A clock latency that the SDC sets on
 a pin is dropped, as sign-off drops it, since it is a target for the tree
 builder and would make the clock ideal from that pin on.
 
+The judge also checks slew and capacitance limits at the typical corner. A
+block configuration may therefore add ``[corner.typ]`` with the typical
+Liberty files and the judge's typical SPEF, which
+``make memctl-small-start-files`` copies from the judge's run like the other
+two. That corner gets no setup or hold view and no floors. It has one
+session a mode, which writes only ``nets.tsv``, and admission and the check
+hold its nets' margins like those of the other corners. Both memory
+controller configurations name it, so six sessions run instead of four.
+
 The guard never reads the block's database in place. It copies it into
 ``WORK/timing/start/`` and hashes the copy before OpenRCX or a session
 reads it. The fix pass hashes the input when it begins, and the two must
@@ -58,6 +70,19 @@ unchanged and only the copy differs, the pass stops with an internal error.
 The copy is deleted once the sessions have loaded it. Every change list of
 the pass carries the hash taken at its start, so the replay refuses a
 changed input as well.
+
+The database of every check is bound to the change list that it was built
+from in the same way. Right after the pass replays ``changes-N.json`` into
+``result-N.odb``, ``record_result`` writes the hashes of both files to
+``changes-N.json.sha256`` (in the form that ``sha256sum -c`` reads).
+``verify`` is given the change list, checks that the list still has its
+recorded hash, copies the database into its own folder and hashes the copy.
+A database rebuilt or swapped between the replay and the check has another
+hash, and the pass stops with an internal error that gives both. When we
+put another pass's result in place of a reduced-block result, the check
+stopped with::
+
+   database ../swap/result-1.odb has hash 72bcd19c31ef, not the 6b1e8d30cd29 recorded for ../swap/changes-1.json when it was built
 
 Sign-off times with a 5% derate, early and late, on cell and net delays. We
 do not add it ourselves. The session writes the constraints back with
@@ -98,12 +123,13 @@ guard extracts the same way: ``extract.tcl`` reads the database, sets each cut
 layer's resistance from the technology LEF (a flow's ``set_layer_rc`` may have
 changed the database's), runs ``define_process_corner -ext_model_index 0 X``
 and ``extract_parasitics -ext_model_file`` with ``block.rcx_rules``, and
-writes one nominal SPEF. Python writes the two corner files from it by
-changing ``*C_UNIT``, which is exactly what sign-off changes. A corner that
-is neither ``slow`` nor ``fast`` is refused, since its scale is unknown.
+writes one nominal SPEF. Python writes the corner files from it by changing
+``*C_UNIT``, which is exactly what sign-off changes. The typical corner keeps
+the nominal scale of 1, as the judge's typical SPEF does. A corner other than
+``slow``, ``fast`` and ``typ`` is refused, since its scale is unknown.
 
-We base the floors on this extraction of the start database and not on the
-flow's SPEF. The flow extracts once and gives the same nominal SPEF to both
+We base the start figures and floors on this extraction of the start
+database and not on the flow's SPEF. The flow extracts once and gives the same nominal SPEF to both
 corners, so its slow corner is 12% light and its fast corner 12% heavy
 against sign-off. Comparing a result extracted one way with a start
 extracted another would show that difference on every endpoint. On gcd the
@@ -119,53 +145,65 @@ bypass/slow   -0.2035         -0.1513         -3.9642          -2.3677
 bypass/fast   1.7153          1.6899          0                0
 ============  ==============  ==============  ===============  ===============
 
-Floors
-------
+Allowances and floors
+---------------------
 
-Each endpoint gets a floor in each view::
+The timing bar judges each view's WNS and TNS, setup and hold, against the
+start's, within the noise of an unedited rerun. So each view gets an
+allowance equal to that noise, ``policy.timing_noise_ns`` for WNS and
+``policy.timing_tns_noise_ns`` for TNS. On the full memory controller the
+unedited ECO round moved a WNS by up to 0.48 ps and a TNS by up to 8.2 ps.
+A block configuration sets each key no higher than what the unedited round
+on its own start measured. Both default to zero, which allows no change.
 
-   floor = min(start slack, guard + max(0, start WNS of the view)) - noise
+One rule serves admission, the check after extraction and the check after a
+reroute. The estimate, which is what the ledger charges at admission, may
+spend at most half of each allowance. The measured change, after extraction
+and with whatever the router changed, must stay within the whole
+allowance. The other half covers what the estimate cannot see, such as the
+extraction's own noise and the router's.
 
-where the guard is ``policy.timing_guard_ns`` and the noise allowance is
-``policy.timing_noise_ns``. With no allowance, an endpoint that fails at the
-start may not get worse at all, and neither may the view's WNS or TNS. An
-endpoint with slack to spare may lose it down to the guard above the view's
-WNS when the view passes, or down to the guard when it fails. For example,
-with a guard of 10 ps and a view whose WNS is +15 ps, the worst endpoint
-keeps 15 ps and an endpoint at 35 ps may fall to 25 ps. Unconstrained
-endpoints get no floor. The floors are written to ``WORK/timing/floors.tsv``.
+What a candidate spends in a view is counted from the endpoints that its
+nets reach. A net's added delay is charged once to every endpoint whose
+tracked paths use it, so the TNS that a candidate spends is the sum of its
+charges over the endpoints that fail at the start, plus whatever it would
+take a passing endpoint below zero. The WNS it spends is how far it would
+move the view's worst slack below the start's. For example, on the full
+memory controller 124 endpoints fail setup in func at the slow corner. A
+candidate that adds 0.02 ps to a net that reaches 60 of them spends 1.2 ps
+of TNS, which is admitted while the view's spend stays under 4.1 ps, and the
+check agrees as long as the measured loss stays under 8.2 ps.
 
-The allowance lets every endpoint lose a few femtoseconds that the
-specification's timing bar forgives as the noise of an unedited rerun. It is
-needed on a start that fails setup. A long strap crosses clock nets on every
-layer below it, and each crossing moves the arrival of the clock by a few
-femtoseconds. On the full memory controller's provisional start, with about
-380 endpoints failing at the slow corner, every long strap moved about 100
-of them by 4 to 13 fs, and with no allowance the check loop removed all but
-a few short straps. The block configuration sets the allowance no higher
-than the WNS band measured by an unedited ECO round on its start.
+An endpoint that passes at the start also keeps a floor in each view::
 
-Given to every failing endpoint in full, the allowance would let a view's
-TNS move by the allowance times the number of failing endpoints. So the
-endpoints whose start slack is below zero share the TNS band of the same
-round (``policy.timing_tns_noise_ns``). In a view with N of them, each
-gets::
+   floor = max(0, min(start slack, guard + max(0, start WNS of the view)) - WNS allowance / 2)
 
-   allowance = min(noise, band / N - 2 fs)
+where the guard is ``policy.timing_guard_ns``. An endpoint with slack to
+spare may lose it down to the guard above the view's WNS when the view
+passes, or down to the guard when it fails. For example, with a guard of
+10 ps, no allowance and a view whose WNS is +15 ps, the worst endpoint keeps
+15 ps and an endpoint at 35 ps may fall to 25 ps. Because the floor is never
+below zero, a passing endpoint never becomes a new WNS of a failing view and
+never adds to TNS. An endpoint that fails at the start has no floor of its
+own, since the view's WNS and TNS allowances bound it. Unconstrained
+endpoints get no floor. The floors are written to
+``WORK/timing/floors.tsv``, with ``-inf`` for the failing endpoints.
 
-The 2 fs is the tolerance of the check loop (below), which every endpoint
-may spend as well, so the view's TNS cannot move by more than the band. An
-endpoint whose start slack is zero or more keeps the rule above, except
-that its floor never goes below zero, so it can never add to TNS.
+``spend(candidate)`` gives the share of what is left of the estimate's half
+allowances that a candidate would take, the largest over the views and over
+WNS and TNS. A candidate that moves no view's WNS or TNS gets 0 and one that
+takes all that is left gets 1. Where nothing is left, the share is taken
+against 2 fs, so it is large but finite. The selection ranks candidates by
+drop gained over 1 + metal + spend, which is never zero.
 
-On the full memory controller 124 setup endpoints fail in func at the slow
-corner and 106 in bypass (start record). The 0.2 ps allowance alone would
-let func move by 124 × 0.2 = 24.8 ps of TNS, three times the 8.2 ps band of
-the unedited round. With the band each failing endpoint may lose 0.064 ps
-in func (8.2 / 124 ps, less 2 fs) and 0.075 ps in bypass (8.2 / 106 ps,
-less 2 fs). The band is zero by default, which holds a failing endpoint to
-its start slack. The reduced block's start passes every view, so the band
-would change nothing there and its configuration leaves it out.
+The allowance is needed on a start that fails setup. A long strap crosses
+clock nets on every layer below it, and each crossing moves the arrival of
+the clock by a few femtoseconds. On the full memory controller's provisional
+start, with about 380 endpoints failing at the slow corner, every long strap
+moved about 100 of them by 4 to 13 fs, and with no allowance the check loop
+removed all but a few short straps. The reduced block's start passes every
+view, so only its WNS allowance (0.5 ps) matters there, and its
+configuration leaves the TNS allowance at zero.
 
 Nets past a limit
 -----------------
@@ -183,10 +221,10 @@ and every other net must stay within its limit::
 
 The allowance is ``policy.timing_slew_noise_ns`` for slew and
 ``policy.timing_cap_noise_pf`` for capacitance, and both default to zero.
-Admission refuses a candidate whose added slew or capacitance at either
+Admission refuses a candidate whose added slew or capacitance at any
 corner, with what earlier candidates added, would take the net's margin
-below its floor, and the check loop compares each net's margin in every
-view with the same floor.
+below its floor, and the check compares each net's margin in every mode and
+corner with the same floor.
 
 On the full memory controller the unedited round raised the capacitance of
 a net past its limit by at most 1.25 aF and its slew by at most 5 fs (noise
@@ -201,15 +239,20 @@ judge's electrical check on the start and the result alike. So
 ``policy.past_limit = "timing"`` lets such a net follow the timing bar
 alone: its margin is not tested, in admission or in the check, and its
 added load is charged to the endpoints it reaches like any other net's,
-which keep their floors. The default, ``"noise"``, is the rule above. The
-full memory controller sets ``"timing"``, because with ``"noise"`` every
-whole lane that crosses one of its 45 SRAM data outputs was refused. Its
-worst electrical figures can then change where a lane crosses such a net.
-Note that the tool times the slow and fast corners only. A net past its
-capacitance limit at the slow corner but inside it at the judge's typical
-corner can cross it there: on the full block's result the judge counted 30
-pins past their capacitance limit at the typical corner against the start's
-29 (run ``memctl-fix3``), and the same 9 and 46 at the slow corner.
+which keep the view's allowances. The default, ``"noise"``, is the rule
+above. The full memory controller sets ``"timing"``, because with
+``"noise"`` every whole lane that crosses one of its 45 SRAM data outputs
+was refused. Its worst electrical figures can then change where a lane
+crosses such a net.
+
+A net past its capacitance limit at the slow corner may still be inside it
+at the typical one, where ``"timing"`` does not apply. Before the guard held
+the typical corner, such a net could cross its limit there unseen. On the
+full block's result the judge counted 30 pins past their capacitance limit
+at the typical corner against the start's 29 (run ``memctl-fix3``), and the
+same 9 and 46 at the slow corner. With ``[corner.typ]`` in the
+configuration, every net that is inside a limit at the typical corner at
+the start must stay inside it.
 
 Coupling model
 --------------
@@ -302,7 +345,35 @@ loss over the model's, largest         0.94        0.92
 The model covered every trial. With the transition slope left out, the
 largest ratio on gcd was 1.66. Together with the coupling model, a typical
 estimate is three to six times what the timer will see, which costs
-candidates but no floors.
+candidates but never the allowance.
+
+The added slew does not stop at the loaded net. Each cell that the net
+drives passes part of it on to the net that the cell drives, and a strap
+beside the net before a driver could so push a net near its slew limit past
+it. The guard therefore carries the slew one stage on. At the start one
+session writes ``WORK/timing/start/stages.tsv``, a row for each input pin of
+a cell and each output of that cell (input net, cell, both pins, output
+net). For each row whose cell has a Liberty arc between the two pins we
+read, at the output net's load and the input net's present slew, how much
+the output transition and the cell delay rise per ns of added input
+transition (the slope along the slew axis of the transition and delay
+tables, worst over rise and fall, over the interval that holds the present
+slew and the next one). A flip-flop's data pin has no arc to its output, so
+no slew passes there. A candidate that adds slew Δs on a net then adds::
+
+   Δs' = transition gain × Δs
+   Δd' = DELAY_SCALE × sink delay gain × Δs'
+
+to each net one stage on, where the sink delay gain is the largest delay
+gain of the cells on that net (``SLEW_WEIGHT`` where a sink has no arc, such
+as the data pin of a flip-flop). Δs' is charged to that net's slew margin and
+Δd' to the endpoints that its tracked paths reach. The loaded net's own delay
+keeps the calibrated model above, whose ``SLEW_WEIGHT`` term already covers
+the first cell on it. On memctl_small at the slow corner 4,628 of 5,776 nets
+drive such a cell. The transition gain has a median of 0.18 and a largest
+value of 0.27, and the sink delay gain a median of 0.46, near
+``SLEW_WEIGHT``. A second stage would see less than a tenth of the first
+stage's slew, so we stop after one.
 
 Admission
 ---------
@@ -312,13 +383,17 @@ signal net near its shapes and refuses it if any of the following holds.
 
 1. A dont-touch net (``policy.dont_touch`` patterns, or the database's flag)
    is among them, on any layer.
-2. A touched net would pass its capacitance limit, or its slew limit by the
-   added slew, at either corner, counting what earlier candidates added. A
-   net that already breaks a limit at the start may go no further past it
-   than its allowance (see Nets past a limit).
-3. A touched net would take more added delay than the horizon (below).
-4. Any endpoint that a touched net reaches would fall below its floor in
-   any view, counting the charges of every candidate committed so far.
+2. A touched net would pass its capacitance limit, or a touched net or a
+   net one stage on would pass its slew limit by the added slew, at any
+   corner, counting what earlier candidates added. A net that already
+   breaks a limit at the start may go no further past it than its allowance
+   (see Nets past a limit).
+3. A touched net would take more added delay than the horizon (below), at
+   a timed corner.
+4. A passing endpoint that a touched net reaches would fall below its floor
+   in any view, counting the charges of every candidate committed so far.
+5. A view would spend more than half its WNS or TNS allowance, counting
+   what the timer measured at the last retime and every charge since.
 
 Charges add up along a path as they will in sign-off. For each view we
 track the paths whose slack is within ``guard + max(0, WNS) + HORIZON_NS``
@@ -339,61 +414,74 @@ spare, and rule 3 keeps any single net from spending that between retimes.
 takes them back, except for a candidate whose load the timer already holds
 (below), which stays charged until the next retime.
 
-The reason for a refusal names the endpoint, the view and the nets, for
-example::
+The reason for a refusal names the endpoint or view and the nets. Two
+examples, from mac and from the E3 unit case (see Test cases)::
 
    endpoint acc[9][31]$_SDFF_PP0_/D in func/slow/setup would reach 2.2849 ns, below its floor
    2.2851 ns, through clock nets clknet_4_8__leaf_clk; nets net3996, net3997
+
+   func/slow/setup would lose 4.800 ps of TNS, more than half its allowance (4.100 ps),
+   on 60 endpoints through nets n0, most at r51/D
 
 After 24 commits the guard retimes, but never sooner after the last retime
 than four times that retime's duration, so retimes take at most a fifth of
 the selection's time. It writes, for each corner, a SPEF of only the touched
 nets, each with its added load as a capacitor at its driver, and reads it
-into the four live sessions. OpenSTA replaces the parasitics of those nets
-and keeps every other net, so the timer then holds
-the load of every committed candidate. The views, margins and tracked paths
-are written again, and charging starts afresh from the new slacks against
-the same floors. The port budgets that the SDC set at the start are kept,
-so only the check loop sees them move.
+into every live session. OpenSTA replaces the parasitics of those nets
+and keeps every other net, so the timer then holds the load of every
+committed candidate. The views, margins and tracked paths are written again,
+and charging starts afresh from the new slacks against the same floors and
+the start's WNS and TNS, so what the timer measured counts as spent. The
+port budgets that the SDC set at the start are kept, so only the check loop
+sees them move.
 
 Check loop
 ----------
 
-``verify(odb, candidates)`` extracts the given database with
-``extract.tcl`` exactly as the start was extracted, opens four fresh
-sessions on it and writes every view. Every endpoint is compared with its
-floor (to within 2 fs, twice the timer's print resolution), and every net's
-capacitance and slew slack with its margin floor. For
-each endpoint below its floor the session reports up to eight paths to it
-that are below the floor, with the nets of their data, launch clock and
-capture clock. A
-candidate is returned when the coupling model puts any load on one of those
-nets, or on a net past its limit. Where no candidate is near, candidates
-within four times the coupling distance are taken. If there is still none,
-the candidates that load any clock net are taken, because a port budget set
-from the mean clock arrival (``at_mean_arrival``) moves with any load on the
-clock network, far from the path. On memctl_small that was the only cause
-seen: a path from the input ``host_valid`` lost 12 fs. If no candidate loads
-a clock net either, every candidate is returned and the log says so. The
-endpoints and nets below are written to ``WORK/timing/verify-N/below.tsv``,
-and the failing paths to ``failing.tsv`` in each view's folder. The fix
-pass keeps the selection clear of the losing side of each path and of every
-clock net on it from then on (hot spots and selection document, section
-"The fix pass").
+``verify(odb, candidates, changes)`` first matches the database with the
+change list that it was built from (see Views). It then extracts its copy
+with ``extract.tcl`` exactly as the start was extracted, opens fresh
+sessions on it and writes every view. The result holds when every view's
+setup and hold WNS and TNS have fallen by no more than the whole allowance
+(to within 2 fs, twice the timer's print resolution) and no net in any mode
+and corner, typical included, has gone newly past a slew or capacitance
+limit. That is the only criterion, so an endpoint below its floor in a
+view that holds costs nothing. The guard writes each view's figures to
+``WORK/timing/verify-N/views.tsv``. The row of func/slow/setup from the
+reduced block's pass reads (start and result WNS, start and result TNS,
+both allowances, held)::
 
-The floors are stricter than the bar, which judges each view's WNS and
-TNS, setup and hold, against the start's within the noise of an unedited
-rerun. On the full memory controller the lanes cross clock trunks, and the
-third check of a pass found one endpoint 43 fs past its floor with no
-candidate near its paths, so the 126 candidates that load a clock net were
-taken out, most of the lanes. So before any candidate is removed,
-``bar_held()`` compares every view of the check with the start: setup and
-hold WNS may fall by at most ``policy.timing_noise_ns`` and setup and hold
-TNS by at most ``policy.timing_tns_noise_ns``, and no net may have gone past
-its limit. If every view holds, the result is kept with its endpoints below
-their floors listed in ``below.tsv`` and a note in the report. With both
-keys at their default of zero only an unchanged view holds, so the floors
-decide as before.
+   func  slow  setup  1.060046  1.060073  0.000000  0.000000  0.000500  0.000000  yes
+
+When a view falls outside its allowance, the check traces the endpoints that
+lost the most in it. It takes those below the start's WNS by more than half
+the WNS allowance, then those with the largest loss of TNS until what is
+left of the loss fits in half the TNS allowance, at most 60 a view. For each
+the session reports up to eight paths with slack at or below the endpoint's
+start slack, with the nets of their data, launch clock and capture clock. A
+candidate is returned when the coupling model puts any load on one of those
+nets, or on a net newly past its limit. Where no candidate is near,
+candidates within four times the coupling distance are taken. If there is
+still none, the candidates that load any clock net are taken, because a
+port budget set from the mean clock arrival (``at_mean_arrival``) moves with
+any load on the clock network, far from the path. On memctl_small that was
+the only cause seen: a path from the input ``host_valid`` lost 12 fs. If no
+candidate loads a clock net either, every candidate is returned and the log
+says so. The traced endpoints and the nets are written to ``below.tsv``, and
+the paths to ``failing.tsv`` in each view's folder. The fix pass keeps the
+selection clear of the losing side of each path and of every clock net on
+it from then on (hot spots and selection document, section "The fix pass").
+
+``bar_held()`` is kept for the pass and gives the same verdict as the last
+check, with the first figure outside its allowance. We checked the same
+reduced-block result with the WNS allowance set to 0.01 ps, and it gave::
+
+   bypass/fast/setup WNS 3.986082 -> 3.986029 ns, past its allowance of 0.010 ps
+
+So ``verify`` names candidates exactly when ``bar_held()`` is false and some
+candidate is taken. A reroute is checked the same way. Its database is
+recorded against its change list after the route, and the measured change
+then includes whatever the router moved.
 
 ``summary()`` gives, for each mode and corner, WNS, TNS, worst hold and hold
 TNS of the start and of the last verified result (``start_wns``,
@@ -425,12 +513,18 @@ calls) took 12 s of a session's 25 s load, and that part grows with the
 number of registers. The full memory controller had not been built, so its
 figures are still open.
 
+With the typical corner the reduced block's start opens six sessions. Run
+on four cores, its start extraction took 1.3 s, the start views 9.9 s, and
+each check 12 to 14 s. Reading the slew gains of its 21,640 stage rows from
+Liberty took 2.0 s for the three corners at the start, and rebuilding the
+ledger at a retime 0.35 s.
+
 Test cases
 ----------
 
 The pure part of the guard, ``Ledger`` with ``View`` and ``NetTiming``,
-needs no database, and ``floors`` is a plain function. Two cases cover the
-design review's findings.
+needs no database, and ``floors``, ``compare_view`` and ``losers`` are plain
+functions. The cases below cover the design review's findings.
 
 *Several nets on one path (D1).* A setup view at the slow corner has two
 endpoints, ``wns/D`` at 15 ps and ``path/D`` at 35 ps, and a guard of 10 ps,
@@ -439,7 +533,20 @@ so the floors are 15 ps and 25 ps. Six nets ``n0`` to ``n5`` are linked to
 candidate adding 1 fF to any one net passes (30 ps). A candidate adding
 1 fF to all six is refused with ``path/D`` reaching 5 ps. Six candidates of
 one net each are admitted in turn until the third, which is refused at
-20 ps.
+20 ps. In a failing view where ``path/D`` sets the WNS at -20 ps with a
+0.48 ps allowance, the six nets add 0.05 ps each. Four are admitted, the
+fifth is refused for WNS, and the check keeps a measured loss of 0.3 ps.
+
+*One rule for admission and check (E3).* A setup view has 124 failing
+endpoints, as many as the full memory controller's func/slow view, spread
+from -1695 to -1 ps, and 376 passing ones, with allowances of 0.48 ps and 8.2 ps. A net at 5 ns/pF reaches 60
+failing endpoints, and 0.004 fF on it adds 0.02 ps, so a candidate spends
+1.2 ps of TNS and ``spend`` gives 1.2 / 4.1. Three such candidates are
+admitted and the fourth, at 4.8 ps, is refused. The measured loss of the
+same 1.2 ps holds in the check, and a loss of 8.4 ps does not, with the 31
+endpoints that lost most traced. A candidate that reaches no endpoint, or
+keeps every passing endpoint above its floor and zero, spends 0, so its
+ranking cost is 1 plus its metal.
 
 *A strap over a clock net (D7).* A hold view at the fast corner has
 ``r1/D`` at 20 ps, whose capture clock runs through ``clk_leaf`` (2 ns/pF),
@@ -449,9 +556,31 @@ against its floor of 20 ps, through clock net ``clk_leaf``. A candidate on
 the data net ``d1`` of the setup path passes. With a slew margin of 5 ps and
 a transition slope of 10 ns/pF, 1 fF on ``d1`` is refused for slew.
 
+*Slew through the driver.* A two-stage chain is read from a small Liberty
+file written by the test: ``n1`` drives a buffer whose output transition
+rises 0.5 ns and whose delay rises 0.3 ns per ns of input transition, into
+``n2``, which has 1 ps of slew margin left. At 10 ns/pF of transition, 0.3 fF
+on ``n1`` would add 1.5 ps on ``n2`` and is refused, while without the stage
+it would pass. 0.1 fF is admitted, and the endpoint behind ``n2`` is
+charged 1.1 × 0.5 × 0.5 ps on top of ``n1``'s own delay. A flip-flop's data
+pin passes no slew to its output.
+
+*The database of each check.* A change list and a database are recorded,
+and the database is then rewritten. ``verify`` stops with an internal error
+that gives both hashes, before any extraction. A rewritten change list, a
+missing record and a call with neither list nor hash stop it too.
+
+*The typical corner.* A configuration with ``[corner.typ]`` loads with the
+corners slow, fast and typ, and ``[corner.typical]`` is refused. In the
+ledger a typical capacitance margin refuses a candidate that slow and fast
+admit, and a net inside its limit at the typical corner at the start and
+past it in the result is reported by the check.
+
 *On a real database.* The 40 calibration straps of each design were offered
 as single candidates in order, then the check loop ran as the pass runs it:
-verify, remove what it names, verify again.
+verify, remove what it names, verify again. These figures were taken with
+the earlier rule, under which every endpoint kept a floor and the check
+removed the candidates near any endpoint below its floor.
 
 ==============================  ==========  ==========  =============
 Figure                          gcd         mac         memctl_small
@@ -474,6 +603,28 @@ exactly as at the start (for example memctl_small func/slow: 1.1346 ns,
 the check found three endpoints below their floor and named candidates 8,
 19, 29 and 33, all four among the seven that admission had refused.
 
+We ran the whole pass on the reduced block with the present rule and, for
+comparison, with the earlier one, each on four cores
+(``bin/pardalote fix blocks/memctl_small.toml``). Both met their target in
+one check.
+
+=====================================  ============  ============
+Figure                                 earlier rule  present rule
+=====================================  ============  ============
+candidates, shapes                     21, 154       20, 142
+refusals by an endpoint's floor        35            40
+views outside the allowance            none checked  0 of 8
+func/slow setup WNS, result (ns)       1.060053      1.060073
+func/slow hold WNS, result (ns)        0.004347      0.004328
+worst VSS drop after (mV)              2.547         2.563
+pass time (min)                        1.6           1.8 to 2.2
+=====================================  ============  ============
+
+The start's func/slow setup WNS is 1.060046 ns and its hold WNS 0.004331 ns.
+The present rule refuses a few more candidates because a passing endpoint
+may spend only half the 0.5 ps WNS allowance at admission, where the earlier
+floors gave it the whole allowance.
+
 What is not covered
 -------------------
 
@@ -486,5 +637,8 @@ What is not covered
 * The timer does not model crosstalk, so neither does the guard.
 * The full memory controller's figures (views, extraction, one verify, and
   the rate of refusals) have not been measured yet.
-* Sign-off's clock-pin slew limit at the typical corner is not guarded,
-  since the configuration names no typical corner.
+* At the typical corner the guard holds Liberty's and the SDC's slew and
+  capacitance limits, but not the judge's own limit on clock-pin slew.
+* Slew is carried one stage past the loaded net. At a flip-flop's data pin
+  the setup and hold move with the slew by ``SLEW_WEIGHT``, not by the
+  constraint tables.

@@ -246,6 +246,44 @@ proc pardalote::views {folder} {
     pardalote::write_nets $folder/nets.tsv
 }
 
+# A corner that is held to its slew and capacitance limits only
+proc pardalote::limits {folder} {
+    file mkdir $folder
+    pardalote::write_nets $folder/nets.tsv
+}
+
+# One row for each input pin of a cell and each output of that cell: the
+# input's net, the cell, both pins and the output's net. Python keeps the
+# pairs that Liberty gives an arc.
+proc pardalote::write_stages {path} {
+    set file [open $path w]
+    foreach net [get_nets *] {
+        set name [get_full_name $net]
+        foreach pin [sta::net_load_pins $net] {
+            set port [$pin liberty_port]
+            if {$port eq "NULL"} {
+                continue
+            }
+            set cell [get_name [$port cell]]
+            set outputs [[$pin instance] pin_iterator]
+            while {[$outputs has_next]} {
+                set output [$outputs next]
+                if {![$output is_driver]} {
+                    continue
+                }
+                set driven [pardalote::net_of $output]
+                if {$driven eq "NULL" || [$output liberty_port] eq "NULL"} {
+                    continue
+                }
+                puts $file [join [list $name $cell [$port name] [[$output liberty_port] name] \
+                                      [get_full_name $driven]] "\t"]
+            }
+            $outputs finish
+        }
+    }
+    close $file
+}
+
 # Added capacitance: a SPEF holding only the changed nets replaces their
 # parasitics and leaves every other net as it was
 proc pardalote::annotate {spef folder} {

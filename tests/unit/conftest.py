@@ -28,7 +28,7 @@ BUILT = {
     "memctl_small": {
         "odb": ROOT / "build" / "memctl_small" / "start" / "6_final.odb",
         "files": [ROOT / "build" / "memctl_small" / "start" / name
-                  for name in ("slow.spef", "fast.spef", "instances.tsv")],
+                  for name in ("slow.spef", "fast.spef", "typ.spef", "instances.tsv")],
         "config": ROOT / "blocks" / "memctl_small.toml",
         "target": "make memctl-small memctl-small-judge",
     },

@@ -66,8 +66,8 @@ class LateOffenders(timing.Guard):
     injected = []
     hotspots = []
 
-    def verify(self, odb, candidates):
-        found = set(super().verify(odb, candidates))
+    def verify(self, odb, candidates, *args, **kwargs):
+        found = set(super().verify(odb, candidates, *args, **kwargs))
         taken = sorted(candidates, key=lambda candidate: candidate.id)
         self.planted = False
         if len(type(self).injected) < 4 and taken:
@@ -217,7 +217,7 @@ def test_check_of_start_is_clean(tmp_path):
     dump_module.write(config, tmp_path / "dump")
     dump = dump_module.read(tmp_path / "dump")
     guard = timing.Guard(config, dump, tmp_path / "timing")
-    assert list(guard.verify(config.block.odb, [])) == []
+    assert list(guard.verify(config.block.odb, [], expected_sha256=guard.odb_sha256)) == []
     below = sorted((tmp_path / "timing").glob("verify-*/below.tsv"))
     assert below, "the check wrote no below.tsv"
     rows = [line for line in below[-1].read_text().splitlines()[1:] if line.strip()]

@@ -4,18 +4,19 @@ from pathlib import Path
 import numpy as np
 import pytest
 
-from pardalote import timing
+from pardalote import changes, timing
 from pardalote.errors import InputError
 
 PS = 1e-3     # ns
 FF = 1e-3     # pF
 
 
-def view(mode, corner, check, slacks, guard=10 * PS, links=(), noise=None):
+def view(mode, corner, check, slacks, guard=10 * PS, links=(), wns_allowance=0.0, tns_allowance=0.0):
     names = list(slacks)
     slack = np.array([slacks[name] for name in names], dtype=float)
-    floor = timing.floors(slack, guard) if noise is None else timing.floors(slack, guard, noise)
-    result = timing.View(mode, corner, check, names, slack, floor)
+    floor = timing.floors(slack, guard, wns_allowance / 2)
+    result = timing.View(mode, corner, check, names, slack, floor,
+                         wns_budget=wns_allowance / 2, tns_budget=tns_allowance / 2)
     for endpoint, nets in links:
         result.link(endpoint, nets)
     result.freeze()
@@ -23,7 +24,9 @@ def view(mode, corner, check, slacks, guard=10 * PS, links=(), noise=None):
 
 
 # Floors
-# floor = min(start slack, guard + max(0, start WNS)) - noise, one view at a time.
+# An endpoint that passes at the start gets min(start slack, guard +
+# max(0, start WNS)), less half the view's WNS allowance, and never below
+# zero. An endpoint that fails has no floor of its own.
 
 def test_floors_passing_view():
     # Guard 10 ps, WNS +15 ps: the worst endpoint keeps 15 ps, the others may
@@ -33,10 +36,11 @@ def test_floors_passing_view():
 
 
 def test_floors_failing_view():
-    # WNS -20 ps: failing endpoints keep their slack, and the rest may fall to
-    # the guard above zero.
+    # WNS -20 ps: the failing endpoints are held by the view's allowances, and
+    # the rest may fall to the guard above zero.
     floor = timing.floors([-20 * PS, -5 * PS, 3 * PS, 40 * PS], 10 * PS)
-    assert floor == pytest.approx([-20 * PS, -5 * PS, 3 * PS, 10 * PS])
+    assert floor[:2].tolist() == [-math.inf, -math.inf]
+    assert floor[2:] == pytest.approx([3 * PS, 10 * PS])
 
 
 def test_floors_zero_guard():
@@ -47,106 +51,170 @@ def test_floors_zero_guard():
 def test_floors_unconstrained():
     # An unconstrained endpoint does not set the WNS.
     floor = timing.floors([math.inf, 15 * PS, 35 * PS], 10 * PS)
+    assert floor[0] == -math.inf
     assert floor[1:] == pytest.approx([15 * PS, 25 * PS])
 
 
-# Noise allowance
-# Guard 10 ps and an allowance of 0.5 ps, taken off every floor.
-
-def test_floors_noise_passing_view():
-    # WNS +15 ps: 15 - 0.5 for the worst endpoint, 25 - 0.5 for the rest.
-    floor = timing.floors([15 * PS, 35 * PS, 100 * PS, 25 * PS], 10 * PS, 0.5 * PS)
-    assert floor == pytest.approx([14.5 * PS, 24.5 * PS, 24.5 * PS, 24.5 * PS], abs=1e-9)
+def test_floors_spend_passing_view():
+    # WNS allowance 0.48 ps, so 0.24 ps comes off every passing floor.
+    floor = timing.floors([15 * PS, 35 * PS, 100 * PS, 25 * PS], 10 * PS, 0.24 * PS)
+    assert floor == pytest.approx([14.76 * PS, 24.76 * PS, 24.76 * PS, 24.76 * PS], abs=1e-9)
 
 
-def test_floors_noise_failing_view():
-    # WNS -20 ps: failing endpoints may lose 0.5 ps, the rest fall to 10 - 0.5.
-    floor = timing.floors([-20 * PS, -5 * PS, 3 * PS, 40 * PS], 10 * PS, 0.5 * PS)
-    assert floor == pytest.approx([-20.5 * PS, -5.5 * PS, 2.5 * PS, 9.5 * PS], abs=1e-9)
+def test_floors_spend_never_below_zero():
+    # An endpoint at +0.1 ps passes, so it never adds to TNS nor becomes the WNS of a failing view.
+    floor = timing.floors([-20 * PS, 0.1 * PS, 0.0, 40 * PS], 10 * PS, 0.24 * PS)
+    assert floor[0] == -math.inf
+    assert floor[1:] == pytest.approx([0.0, 0.0, 9.76 * PS], abs=1e-9)
 
 
-@pytest.mark.parametrize("slack, expected", [
-    ([15 * PS, 35 * PS, 100 * PS, 25 * PS], [15 * PS, 25 * PS, 25 * PS, 25 * PS]),
-    ([-20 * PS, -5 * PS, 3 * PS, 40 * PS], [-20 * PS, -5 * PS, 3 * PS, 10 * PS]),
+# The measured change of a view
+# The check compares each view's WNS and TNS with the start's, against the
+# whole allowance.
+
+def test_change_within_allowance():
+    change = timing.compare_view("func/slow/setup", [-20 * PS, -5 * PS, 30 * PS],
+                                 [-20.4 * PS, -9 * PS, 30 * PS], 0.48 * PS, 8.2 * PS)
+    assert change.wns_spent == pytest.approx(0.4 * PS)
+    assert change.tns_spent == pytest.approx(4.4 * PS)
+    assert change.held
+
+
+@pytest.mark.parametrize("result, words", [
+    ([-20.5 * PS, -5 * PS, 30 * PS], "WNS"),            # 0.5 ps past a 0.48 ps allowance
+    ([-20 * PS, -13.3 * PS, 30 * PS], "TNS"),           # 8.3 ps past 8.2 ps
+    ([-20 * PS, -5 * PS, -8.3 * PS], "TNS"),            # a passing endpoint now failing
 ])
-def test_floors_noise_default(slack, expected):
-    assert timing.floors(slack, 10 * PS) == pytest.approx(expected, abs=1e-9)
-    assert timing.floors(slack, 10 * PS, 0.0) == pytest.approx(expected, abs=1e-9)
+def test_change_outside_allowance(result, words):
+    change = timing.compare_view("func/slow/setup", [-20 * PS, -5 * PS, 30 * PS], result, 0.48 * PS, 8.2 * PS)
+    assert not change.held
+    assert words in change.words() and "func/slow/setup" in change.words()
 
 
-def test_floors_noise_unconstrained():
-    floor = timing.floors([math.inf, 15 * PS, 35 * PS], 10 * PS, 0.5 * PS)
-    assert not math.isfinite(floor[0])
-    assert floor[1:] == pytest.approx([14.5 * PS, 24.5 * PS], abs=1e-9)
+def test_change_passing_view():
+    # A passing view may lose WNS within its allowance too.
+    start = [15 * PS, 35 * PS]
+    assert timing.compare_view("v", start, [14.6 * PS, 35 * PS], 0.48 * PS, 8.2 * PS).held
+    assert not timing.compare_view("v", start, [14.5 * PS, 35 * PS], 0.48 * PS, 8.2 * PS).held
 
 
-def test_floors_noise_never_below_zero():
-    # An endpoint at +0.3 ps passes, so its floor stops at zero and it never adds to TNS.
-    floor = timing.floors([-20 * PS, 0.3 * PS, 0.0, 40 * PS], 10 * PS, 0.5 * PS)
-    assert floor == pytest.approx([-20.5 * PS, 0.0, 0.0, 9.5 * PS], abs=1e-9)
+def test_losers_cover_excess():
+    # Ten endpoints lose 1 ps each and an eleventh 3 ps: 13 ps against 8.2 ps,
+    # with the WNS endpoint at -50 ps unchanged. Tracing the worst ones until
+    # the rest fits in half the allowance (4.1 ps) takes the 3 ps endpoint and
+    # six of 1 ps.
+    start = np.array([-10 * PS] * 11 + [-50 * PS, 50 * PS])
+    result = start - np.array([1 * PS] * 10 + [3 * PS, 0.0, 0.0])
+    change = timing.compare_view("v", start, result, 0.48 * PS, 8.2 * PS)
+    assert not change.held and change.wns_spent == 0.0
+    chosen = timing.losers(start, result, change)
+    assert chosen[0] == 10
+    assert len(chosen) == 7
+    assert not {11, 12} & set(chosen)
 
 
-# TNS band
-# The endpoints below zero in a view share the band, less the check's 2 fs
-# tolerance each. On the full memory controller 124 endpoints fail in
-# func/slow, so an 8.2 ps band gives each 8.2 / 124 - 0.002 = 0.0641 ps,
-# below the 0.2 ps allowance.
-
-TOLERANCE = timing.TOLERANCE_NS
-
-
-def test_band_memctl():
-    slack = np.concatenate([np.linspace(-1695 * PS, -1 * PS, 124), np.linspace(1 * PS, 900 * PS, 376)])
-    floor = timing.floors(slack, 10 * PS, 0.2 * PS, 8.2 * PS)
-    share = 8.2 * PS / 124 - TOLERANCE
-    assert share == pytest.approx(0.0641 * PS, abs=1e-7)
-    assert floor[:124] == pytest.approx(slack[:124] - share, abs=1e-12)
-    assert floor[124:].min() >= 0
-    # Each endpoint may also sit 2 fs under its floor in the check.
-    assert np.sum(slack[:124] - (floor[:124] - TOLERANCE)) == pytest.approx(8.2 * PS, abs=1e-9)
+def test_losers_wns():
+    # The WNS endpoint loses 0.6 ps: it and every endpoint below the start
+    # WNS by more than 0.24 ps are traced.
+    start = np.array([-20 * PS, -19.9 * PS, -5 * PS])
+    result = np.array([-20.6 * PS, -20.3 * PS, -5 * PS])
+    change = timing.compare_view("v", start, result, 0.48 * PS, 8.2 * PS)
+    assert sorted(timing.losers(start, result, change)) == [0, 1]
 
 
-def test_band_above_allowance():
-    # Five failing endpoints would get 1.64 ps each, so the 0.2 ps allowance governs.
-    floor = timing.floors([-5 * PS] * 5 + [30 * PS], 10 * PS, 0.2 * PS, 8.2 * PS)
-    assert floor == pytest.approx([-5.2 * PS] * 5 + [9.8 * PS], abs=1e-9)
+def test_losers_none_when_held():
+    start = np.array([-20 * PS, -5 * PS])
+    result = np.array([-20.1 * PS, -5 * PS])
+    assert timing.losers(start, result, timing.compare_view("v", start, result, 0.48 * PS, 8.2 * PS)) == []
 
 
-def test_band_zero():
-    # With no band a failing endpoint keeps its start slack, and passing ones still get the allowance.
-    floor = timing.floors([-20 * PS, -5 * PS, 3 * PS, 40 * PS], 10 * PS, 0.5 * PS, 0.0)
-    assert floor == pytest.approx([-20 * PS, -5 * PS, 2.5 * PS, 9.5 * PS], abs=1e-9)
+# One rule for admission and check (E3)
+# func/slow setup of the full memory controller: 124 endpoints fail, from
+# -1695 ps to -1 ps, and 376 pass. The allowances are the unedited ECO round's
+# 0.48 ps of WNS and 8.2 ps of TNS, so the estimate may spend 0.24 ps and
+# 4.1 ps. A net at 5 ns/pF and scale 1 reaches 60 failing endpoints that do
+# not set the WNS, and 0.004 fF on it adds 0.02 ps, so 1.2 ps of TNS.
+
+E3_FAILING = np.linspace(-1695 * PS, -1 * PS, 124)
+E3_SLACK = np.concatenate([E3_FAILING, np.linspace(1 * PS, 900 * PS, 376)])
+E3_NAMES = [f"r{k}/D" for k in range(len(E3_SLACK))]
+E3_REACHED = E3_NAMES[10:70]
 
 
-def test_band_per_view():
-    # The share follows the count of failing endpoints in the view itself.
-    two = timing.floors([-5 * PS, -5 * PS, 40 * PS], 10 * PS, 0.5 * PS, 0.4 * PS)
-    four = timing.floors([-5 * PS] * 4 + [40 * PS], 10 * PS, 0.5 * PS, 0.4 * PS)
-    assert two[0] == pytest.approx(-5 * PS - (0.2 * PS - TOLERANCE), abs=1e-12)
-    assert four[0] == pytest.approx(-5 * PS - (0.1 * PS - TOLERANCE), abs=1e-12)
-
-
-def band_ledger():
-    # Four failing endpoints on n0 at 5 ns/pF, band 0.4 ps: 0.098 ps each.
-    names = {f"f{k}/D": -5 * PS for k in range(4)}
-    slack = np.array(list(names.values()))
-    setup = timing.View("func", "slow", "setup", list(names), slack,
-                        timing.floors(slack, 10 * PS, 0.5 * PS, 0.4 * PS))
-    for name in names:
-        setup.link(name, ["n0"])
-    setup.freeze()
+def e3_ledger():
+    setup = view("func", "slow", "setup", dict(zip(E3_NAMES, E3_SLACK)),
+                 links=[(name, ["n0"]) for name in E3_REACHED], wns_allowance=0.48 * PS, tns_allowance=8.2 * PS)
     nets = {"slow": {"n0": timing.NetTiming(delay=5.0, transition=0.0)}}
     return timing.Ledger([setup], nets, scale={"slow": 1.0})
 
 
-def test_band_in_ledger():
-    # 0.019 fF costs 0.095 ps on each endpoint, 0.38 ps in all: admitted.
-    admitted, reason = band_ledger().check({"n0": 0.019 * FF})
+def test_e3_charge_per_failing_endpoint():
+    ledger = e3_ledger()
+    admitted, reason = ledger.check({"n0": 0.004 * FF})
     assert admitted, reason
-    # 0.021 fF costs 0.105 ps each, 0.42 ps in all, past the band though inside the allowance.
-    admitted, reason = band_ledger().check({"n0": 0.021 * FF})
+    assert ledger.spend({"n0": 0.004 * FF}) == pytest.approx(1.2 / 4.1, rel=1e-6)
+    ledger.commit("a", {"n0": 0.004 * FF})
+    setup = ledger.views[0]
+    assert setup.spent()[1] == pytest.approx(1.2 * PS, rel=1e-6)
+    assert setup.spent()[0] == 0.0
+
+
+def test_e3_admitted_while_under_half():
+    # 1.2, 2.4 and 3.6 ps fit in 4.1 ps, and a fourth would make 4.8 ps.
+    ledger = e3_ledger()
+    for key in "abc":
+        admitted, reason = ledger.check({"n0": 0.004 * FF})
+        assert admitted, reason
+        ledger.commit(key, {"n0": 0.004 * FF})
+    assert ledger.spend({"n0": 0.004 * FF}) == pytest.approx(1.2 / 0.5, rel=1e-6)
+    admitted, reason = ledger.check({"n0": 0.004 * FF})
     assert not admitted
-    assert "func/slow/setup" in reason and "(4 endpoints in all)" in reason
+    assert "func/slow/setup" in reason and "TNS" in reason and "60 endpoints" in reason
+    ledger.remove("c")
+    assert ledger.check({"n0": 0.004 * FF})[0]
+
+
+def test_e3_check_agrees():
+    # The timer measures what the ledger charged: the view holds, and the check names nothing.
+    result = E3_SLACK.copy()
+    result[10:70] -= 0.02 * PS
+    change = timing.compare_view("func/slow/setup", E3_SLACK, result, 0.48 * PS, 8.2 * PS)
+    assert change.tns_spent == pytest.approx(1.2 * PS, rel=1e-6)
+    assert change.held
+    guard = one_view_guard(E3_NAMES, E3_SLACK, 0.48 * PS, 8.2 * PS)
+    failing, nets = guard._compare({("func", "slow"): endpoint_table(E3_NAMES, result)})
+    assert (failing, nets) == ([], [])
+    guard.result = {("func", "slow"): endpoint_table(E3_NAMES, result)}
+    assert guard.bar_held() == (True, None)
+
+
+def test_e3_check_outside():
+    # Seven such candidates would have made 8.4 ps: the check names the
+    # endpoints that lost, enough to bring the view back to half its allowance.
+    result = E3_SLACK.copy()
+    result[10:70] -= 0.14 * PS
+    guard = one_view_guard(E3_NAMES, E3_SLACK, 0.48 * PS, 8.2 * PS)
+    failing, _ = guard._compare({("func", "slow"): endpoint_table(E3_NAMES, result)})
+    assert len(failing) == math.ceil((8.4 - 4.1) / 0.14)
+    assert {row[3] for row in failing} <= set(E3_REACHED)
+    guard.result = {("func", "slow"): endpoint_table(E3_NAMES, result)}
+    held, figure = guard.bar_held()
+    assert not held and "TNS" in figure
+
+
+def test_e3_passing_endpoint_keeps_floor():
+    # A passing endpoint at 3 ps on the same net may not go below its floor,
+    # whatever the TNS allowance.
+    slacks = dict(zip(E3_NAMES, E3_SLACK))
+    slacks["near/D"] = 3 * PS
+    setup = view("func", "slow", "setup", slacks, links=[("near/D", ["n1"])],
+                 wns_allowance=0.48 * PS, tns_allowance=8.2 * PS)
+    ledger = timing.Ledger([setup], {"slow": {"n1": timing.NetTiming(delay=5.0, transition=0.0)}},
+                           scale={"slow": 1.0})
+    # Its floor is 3 - 0.24 = 2.76 ps: 0.04 fF costs 0.2 ps and 0.06 fF 0.3 ps.
+    assert ledger.check({"n1": 0.04 * FF})[0]
+    admitted, reason = ledger.check({"n1": 0.06 * FF})
+    assert not admitted and "near/D" in reason and "floor" in reason
 
 
 # Several nets on one path (D1)
@@ -213,51 +281,70 @@ def test_d1_endpoint_without_nets_untouched():
     assert ledger.check({"x": 10 * FF})[0]
 
 
-# A failing endpoint with an allowance
-# Setup at the slow corner: wns/D at -20 ps and fail/D at -5 ps, guard 10 ps,
-# allowance 0.5 ps, so fail/D may fall to -5.5 ps. fail/D runs through n0 at
-# 5 ns/pF and scale 1, so 0.1 fF on n0 costs exactly the allowance.
+# The same path in a failing view
+# path/D sets the WNS at -20 ps, with a 0.48 ps WNS allowance, so the
+# estimate may take it to -20.24 ps. The six nets at 0.01 fF add 0.05 ps
+# each, so four fit and five do not. The check, with the whole allowance,
+# keeps all six.
 
-def noise_ledger(noise):
-    setup = view("func", "slow", "setup", {"wns/D": -20 * PS, "fail/D": -5 * PS},
-                 links=[("fail/D", ["n0"])], noise=noise)
-    nets = {"slow": {"n0": timing.NetTiming(delay=5.0, transition=0.0)}}
+def d1_failing_ledger():
+    setup = view("func", "slow", "setup", {"path/D": -20 * PS, "other/D": -3 * PS},
+                 links=[("path/D", NETS)], wns_allowance=0.48 * PS, tns_allowance=8.2 * PS)
+    nets = {"slow": {net: timing.NetTiming(delay=5.0, transition=0.0) for net in NETS}}
     return timing.Ledger([setup], nets, scale={"slow": 1.0})
 
 
-def test_noise_floors_in_ledger():
-    setup = noise_ledger(0.5 * PS).views[0]
-    assert setup.floor == pytest.approx([-20.5 * PS, -5.5 * PS], abs=1e-9)
-
-
-def test_noise_inside_allowance_admitted():
-    # 0.08 fF costs 0.4 ps: fail/D reaches -5.4 ps.
-    admitted, reason = noise_ledger(0.5 * PS).check({"n0": 0.08 * FF})
-    assert admitted, reason
-
-
-def test_noise_past_allowance_refused():
-    # 0.12 fF costs 0.6 ps: fail/D would reach -5.6 ps.
-    admitted, reason = noise_ledger(0.5 * PS).check({"n0": 0.12 * FF})
+def test_d1_failing_view_wns():
+    assert d1_failing_ledger().check({net: 0.01 * FF for net in NETS[:4]})[0]
+    admitted, reason = d1_failing_ledger().check({net: 0.01 * FF for net in NETS[:5]})
     assert not admitted
-    assert "fail/D" in reason
-    assert "func/slow/setup" in reason
-    assert "wns/D" not in reason
+    assert "WNS" in reason and "path/D" in reason and "n4" in reason
 
 
-def test_noise_without_allowance_refused():
-    admitted, reason = noise_ledger(None).check({"n0": 0.08 * FF})
-    assert not admitted
-    assert "fail/D" in reason
+def test_d1_failing_view_check():
+    start = np.array([-20 * PS, -3 * PS])
+    assert timing.compare_view("func/slow/setup", start, start - [0.3 * PS, 0], 0.48 * PS, 8.2 * PS).held
 
 
-def test_noise_allowance_spent_once():
-    # The allowance covers what every committed candidate adds, not each one.
-    ledger = noise_ledger(0.5 * PS)
-    ledger.commit("first", {"n0": 0.08 * FF})
-    admitted, reason = ledger.check({"n0": 0.08 * FF})
-    assert not admitted
-    assert "fail/D" in reason
+# The ranking cost
+# The selection ranks by gain over 1 + metal + spend, so spend must be zero
+# for a candidate that moves no view and finite when nothing is left.
+
+def test_spend_without_timing_effect():
+    ledger = e3_ledger()
+    ledger.nets["slow"]["quiet"] = timing.NetTiming(delay=5.0, transition=0.0)
+    for caps in ({"quiet": 1 * FF}, {"unknown": 1 * FF}, {}):
+        spend = ledger.spend(caps)
+        assert spend == 0.0
+        assert 1.0 + 0.0 + spend > 0
+
+
+def test_spend_of_passing_endpoints_is_zero():
+    # Charges that keep a passing endpoint above zero and the WNS take no allowance.
+    ledger = e3_ledger()
+    ledger.views[0].link("r300/D", ["n5"])
+    ledger.views[0].freeze()
+    ledger.nets["slow"]["n5"] = timing.NetTiming(delay=5.0, transition=0.0)
+    assert ledger.check({"n5": 1 * FF})[0]
+    assert ledger.spend({"n5": 1 * FF}) == 0.0
+
+
+def test_spend_finite_with_nothing_left():
+    # With no TNS allowance a failing endpoint may not move, and the spend is
+    # large but finite.
+    setup = view("func", "slow", "setup", {"fail/D": -5 * PS}, links=[("fail/D", ["n0"])])
+    ledger = timing.Ledger([setup], {"slow": {"n0": timing.NetTiming(delay=5.0, transition=0.0)}},
+                           scale={"slow": 1.0})
+    spend = ledger.spend({"n0": 0.01 * FF})
+    assert math.isfinite(spend) and spend > 1.0
+    assert not ledger.check({"n0": 0.01 * FF})[0]
+
+
+def test_guard_spend():
+    guard = object.__new__(timing.Guard)
+    guard.ledger = e3_ledger()
+    guard.estimate = lambda candidate: ({"n0": 0.004 * FF}, {"n0": ["Metal5"]})
+    assert guard.spend(object()) == pytest.approx(1.2 / 4.1, rel=1e-6)
 
 
 # A strap over a clock net (D7)
@@ -409,6 +496,8 @@ def past_guard(cap_noise=0.02 * FF, slew_noise=0.5 * PS):
     guard.config = type("Config", (), {"corners": {"slow": None}})()
     guard.drives = {"slow": Slopes()}
     guard.cap_noise, guard.slew_noise = cap_noise, slew_noise
+    guard.noise = guard.tns_noise = 0.0
+    guard.timed = ["slow"]
     names = ["e/D"]
     guard.floors = {("func", "slow", check): (names, np.array([1.0]), np.array([0.99]))
                     for check in ("setup", "hold")}
@@ -424,6 +513,19 @@ def past_table(slew_margin, cap_margin, good=(1 * PS, 1 * FF)):
             "n_good": driver + (good[1], 0.1, good[0])}
     return {"endpoints": (["e/D"], np.array([1.0]), np.array([1.0])), "setup": np.array([1.0]),
             "hold": np.array([1.0]), "nets": nets, "paths": []}
+
+
+def test_guard_ledger_halves_allowance():
+    # The guard gives every view half of each allowance to spend, and floors
+    # its passing endpoints by half the WNS allowance.
+    guard = past_guard()
+    guard.noise, guard.tns_noise = 0.48 * PS, 8.2 * PS
+    guard.floors = {("func", "slow", check): (["e/D"], np.array([1.0]),
+                                              timing.floors(np.array([1.0]), 10 * PS, guard.noise / 2))
+                    for check in ("setup", "hold")}
+    views = guard._ledger(guard.start).views
+    assert [(view.wns_budget, view.tns_budget) for view in views] == [(0.24 * PS, 4.1 * PS)] * 2
+    assert views[0].floor[0] == pytest.approx(1.0 - 0.24 * PS)
 
 
 def test_guard_floors_past_nets():
@@ -466,7 +568,6 @@ def test_horizon():
     ledger = timing.Ledger(views, nets, scale={"slow": 1.0})
     assert ledger.check({"net": 4 * FF})[0]          # 40 ps
     assert not ledger.check({"net": 6 * FF})[0]      # 60 ps
-
 
 # Derates
 # Sign-off times with a 5% derate, early and late, on cell and net delays.
@@ -543,31 +644,319 @@ def test_past_limit_follows_timing():
     assert sorted((name, what) for _, name, what in nets) == [("n_good", "slew")]
 
 
-# The check keeps a result whose views stay within the noise bands
+# Slew through the driver
+# n1 is driven at 10 ns/pF of transition and 2 ns/pF of delay into a buffer
+# u2, whose output X drives n2. From Liberty, u2's output transition rises
+# 0.5 ns and its delay 0.3 ns for each ns of added input transition. n2 has
+# 1 ps of slew margin left and feeds the flip-flop behind endpoint e/D, whose
+# path runs through n1 and n2 and which may fall to 30 ps. At scale 1, 0.3 fF on n1 adds 3 ps of slew
+# there and 1.5 ps on n2, past its margin, and 0.1 fF adds 0.5 ps on n2.
+
+CHAIN_LIBERTY = """library (chain) {
+  lu_table_template (delay_2x2) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1 ("0.1, 0.3");
+    index_2 ("0.01, 0.05");
+  }
+  cell (buf) {
+    pin (A) { direction : input; }
+    pin (X) {
+      direction : output;
+      timing () {
+        related_pin : "A";
+        cell_rise (delay_2x2) { values ("0.10, 0.20", "0.16, 0.26"); }
+        cell_fall (delay_2x2) { values ("0.10, 0.20", "0.14, 0.24"); }
+        rise_transition (delay_2x2) { values ("0.05, 0.20", "0.15, 0.30"); }
+        fall_transition (delay_2x2) { values ("0.05, 0.20", "0.13, 0.28"); }
+      }
+    }
+  }
+  cell (dff) {
+    pin (D) { direction : input; }
+    pin (CLK) { direction : input; clock : true; }
+    pin (Q) {
+      direction : output;
+      timing () {
+        related_pin : "CLK";
+        timing_type : rising_edge;
+        cell_rise (delay_2x2) { values ("0.30, 0.40", "0.35, 0.45"); }
+        rise_transition (delay_2x2) { values ("0.05, 0.20", "0.07, 0.22"); }
+      }
+    }
+  }
+}
+"""
+
+
+def chain_ledger(stages=(("n2", 0.5),)):
+    setup = view("func", "slow", "setup", {"e/D": 100 * PS, "w/D": 20 * PS}, links=[("e/D", ["n1", "n2"])])
+    nets = {"slow": {"n1": timing.NetTiming(delay=2.0, transition=10.0, stages=stages, slew_delay=0.3),
+                     "n2": timing.NetTiming(delay=2.0, transition=10.0, slew_margin=1 * PS)}}
+    return timing.Ledger([setup], nets, scale={"slow": 1.0})
+
+
+def test_slew_gains(tmp_path):
+    library = tmp_path / "chain.lib"
+    library.write_text(CHAIN_LIBERTY)
+    drives = timing.Drives([library])
+    assert drives.slew_gains("buf", "A", "X", 0.01, 0.1) == pytest.approx((0.5, 0.3))
+    assert drives.slew_gains("dff", "CLK", "Q", 0.01, 0.1) == pytest.approx((0.1, 0.25))
+    # A flip-flop's data pin has no arc to its output
+    assert drives.slew_gains("dff", "D", "Q", 0.01, 0.1) is None
+    assert drives.slopes("buf", "X", 0.02) == pytest.approx((2.5, 3.75))
+
+
+def test_stages_from_liberty(tmp_path):
+    library = tmp_path / "chain.lib"
+    library.write_text(CHAIN_LIBERTY)
+    guard = object.__new__(timing.Guard)
+    guard.drives = {"slow": timing.Drives([library])}
+    guard.stages = [("n1", "buf", "A", "X", "n2"), ("n2", "dff", "D", "Q", "q"), ("ck", "dff", "CLK", "Q", "q")]
+    stages, slew_delay = guard._stages("slow", {"n2": 0.01, "q": 0.01}, {"n1": 0.1, "n2": 0.1, "ck": 0.1})
+    assert stages == {"n1": (("n2", pytest.approx(0.5)),), "ck": (("q", pytest.approx(0.1)),)}
+    assert slew_delay == {"n1": pytest.approx(0.3), "n2": timing.SLEW_WEIGHT, "ck": pytest.approx(0.25)}
+
+
+def test_slew_through_driver_refused():
+    admitted, reason = chain_ledger().check({"n1": 0.3 * FF})
+    assert not admitted
+    assert "net n2" in reason and "through the cells on n1" in reason
+    # Without the stage the guard sees n1 alone, which has room
+    assert chain_ledger(stages=()).check({"n1": 0.3 * FF})[0]
+
+
+def test_slew_through_driver_charged():
+    ledger = chain_ledger()
+    admitted, reason = ledger.check({"n1": 0.1 * FF})
+    assert admitted, reason
+    ledger.commit("a", {"n1": 0.1 * FF})
+    # n1's own delay 0.2 ps, and 1.1 x 0.5 x 0.5 ps where n2's slew reaches its sinks
+    assert ledger.views[0].charge[0] == pytest.approx(0.2 * PS + timing.DELAY_SCALE * 0.5 * 0.5 * PS)
+    assert ledger.added["slow"]["n2"][1] == pytest.approx(0.5 * PS)
+    # The slew adds up: a second 0.1 fF makes 1 ps, a third 1.5 ps
+    ledger.commit("b", {"n1": 0.1 * FF})
+    assert not ledger.check({"n1": 0.1 * FF})[0]
+    ledger.remove("b")
+    assert ledger.check({"n1": 0.1 * FF})[0]
+
+
+def test_read_stages(tmp_path):
+    path = tmp_path / "stages.tsv"
+    path.write_text("n1\tbuf\tA\tX\tn2\n")
+    assert timing.read_stages(path) == [("n1", "buf", "A", "X", "n2")]
+    path.write_text("n1\tbuf\tA\tX\n")
+    with pytest.raises(RuntimeError, match="line 1"):
+        timing.read_stages(path)
+    path.write_text("")
+    with pytest.raises(RuntimeError, match="no cell"):
+        timing.read_stages(path)
+
+
+# The database of each check
+# The pass records, beside each change list, the hashes of the list and of
+# the database replayed from it, and the check refuses any other database.
+
+class Extracted(Exception):
+    pass
+
+
+def hashed_guard(tmp_path):
+    guard = object.__new__(timing.Guard)
+    guard.folder = tmp_path / "timing"
+    guard.rounds = 0
+    guard.config = None
+    return guard
+
+
+def built_result(tmp_path):
+    listing = tmp_path / "changes-1.json"
+    listing.write_text('{"shapes": []}\n')
+    odb = tmp_path / "result-1.odb"
+    odb.write_bytes(b"database replayed from changes-1")
+    return listing, odb, timing.record_result(listing, odb)
+
+
+def test_record_result(tmp_path):
+    listing, odb, digest = built_result(tmp_path)
+    assert digest == changes.sha256(odb, cached=False)
+    lines = timing.record_path(listing).read_text().splitlines()
+    assert lines == [f"{changes.sha256(listing, cached=False)}  changes-1.json", f"{digest}  result-1.odb"]
+    assert timing.recorded_result(listing) == digest
+
+
+def test_verify_reads_recorded_database(tmp_path, monkeypatch):
+    listing, odb, digest = built_result(tmp_path)
+
+    def extract(config, path, folder):
+        assert changes.sha256(path, cached=False) == digest
+        raise Extracted
+
+    monkeypatch.setattr(timing, "extract", extract)
+    with pytest.raises(Extracted):
+        hashed_guard(tmp_path).verify(odb, [], listing)
+
+
+def test_verify_refuses_swapped_database(tmp_path, monkeypatch):
+    listing, odb, digest = built_result(tmp_path)
+    odb.write_bytes(b"database rebuilt after its change list")
+    swapped = changes.sha256(odb, cached=False)
+    monkeypatch.setattr(timing, "extract", lambda *args: pytest.fail("the swapped database was extracted"))
+    with pytest.raises(RuntimeError) as caught:
+        hashed_guard(tmp_path).verify(odb, [], listing)
+    assert not isinstance(caught.value, InputError)
+    assert digest[:12] in str(caught.value) and swapped[:12] in str(caught.value)
+    assert not list((tmp_path / "timing").rglob("*.odb")), "the copy of a refused database was kept"
+
+
+def test_verify_refuses_changed_list(tmp_path, monkeypatch):
+    listing, odb, _ = built_result(tmp_path)
+    listing.write_text('{"shapes": [1]}\n')
+    monkeypatch.setattr(timing, "extract", lambda *args: pytest.fail("extracted"))
+    with pytest.raises(RuntimeError, match="changes-1.json has hash"):
+        hashed_guard(tmp_path).verify(odb, [], listing)
+
+
+def test_verify_needs_a_record(tmp_path, monkeypatch):
+    listing, odb, _ = built_result(tmp_path)
+    timing.record_path(listing).unlink()
+    monkeypatch.setattr(timing, "extract", lambda *args: pytest.fail("extracted"))
+    with pytest.raises(RuntimeError, match="no database hash is recorded"):
+        hashed_guard(tmp_path).verify(odb, [], listing)
+    with pytest.raises(RuntimeError, match="neither its change list nor its hash"):
+        hashed_guard(tmp_path).verify(odb, [])
+
+
+# The typical corner
+# The judge checks slew and capacitance at the typical corner too. The guard
+# extracts it at the nominal scale and holds its nets' margins, with no
+# setup or hold view and no horizon, since nothing is timed there.
+
+def test_typ_scale():
+    assert timing.CAP_SCALE["typ"] == 1.0
+    assert "typ" not in timing.TIMED_CORNERS
+
+
+def test_typ_margins_in_ledger():
+    views = [view("func", corner, "setup", {"e/D": 1.0}) for corner in ("slow", "fast")]
+    nets = {"slow": {"n": timing.NetTiming(5.0, 0.0, cap_margin=2 * FF)},
+            "fast": {"n": timing.NetTiming(5.0, 0.0, cap_margin=2 * FF)},
+            "typ": {"n": timing.NetTiming(5.0, 0.0, cap_margin=0.5 * FF)}}
+    ledger = timing.Ledger(views, nets)
+    assert ledger.timed == {"slow", "fast"}
+    admitted, reason = ledger.check({"n": 0.6 * FF})
+    assert not admitted and "at typ" in reason and "capacitance" in reason
+    assert ledger.check({"n": 0.4 * FF})[0]
+    # The horizon is set at the timed corners alone: 8 fF at 5 ns/pF is 40 ps
+    # there, inside it, though the typical corner's steeper slope makes 80 ps.
+    for corner in nets:
+        nets[corner]["n"].cap_margin = 1.0
+    nets["typ"]["n"].delay = 10.0
+    assert ledger.check({"n": 8 * FF})[0]
+    admitted, reason = ledger.check({"n": 12 * FF})
+    assert not admitted and "at slow" in reason
+
+
+def test_typ_net_newly_past_limit():
+    # A net inside its capacitance limit at the typical corner at the start
+    # and past it in the result is flagged, like one at slow.
+    guard = past_guard()
+    guard.start_limits = {("func", "typ"): {"nets": past_table(1 * PS, 0.1 * FF)["nets"]}}
+    result = {("func", "slow"): past_table(-1 * PS, -0.1 * FF),
+              ("func", "typ"): {"nets": past_table(1 * PS, -0.01 * FF)["nets"]}}
+    failing, nets = guard._compare(result)
+    assert failing == []
+    assert nets == [(("func", "typ"), "n_cap", "capacitance")]
+
+
+def typ_config(config_folder, name="typ"):
+    return config_folder.append(
+        f'\n[corner.{name}]\nliberty = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]\n'
+        'spef = "typ.spef"\n')
+
+
+def test_typ_corner_in_config(config_folder):
+    from pardalote import config as config_module
+    (config_folder.folder / "typ.spef").write_text('*SPEF "IEEE 1481-1998"\n')
+    config = config_module.load(typ_config(config_folder))
+    assert list(config.corners) == ["slow", "fast", "typ"]
+    assert Path(config.corners["typ"].spef) == config_folder.folder / "typ.spef"
+    assert config.corners["typ"].liberty[0].endswith("sg13g2_stdcell_typ_1p20V_25C.lib")
+
+
+def test_typ_corner_other_name_refused(config_folder):
+    from pardalote import config as config_module
+    (config_folder.folder / "typ.spef").write_text('*SPEF "IEEE 1481-1998"\n')
+    with pytest.raises(InputError, match="corner.typical is not a corner"):
+        config_module.load(typ_config(config_folder, "typical"))
+
+
+def test_typ_corner_alone_refused(config_folder):
+    # typ adds to slow and fast and takes the place of neither
+    from pardalote import config as config_module
+    (config_folder.folder / "typ.spef").write_text('*SPEF "IEEE 1481-1998"\n')
+    config_folder.text = config_folder.text.replace("[corner.fast]", "[corner.typ]", 1)
+    with pytest.raises(InputError, match="corner.fast is missing"):
+        config_module.load(config_folder.save())
+
+
+# The bar after a check
+# bar_held() gives the check's own verdict: every view's WNS and TNS, setup
+# and hold, within the whole allowance, and no net newly past a limit.
+
+def one_view_guard(names, slack, noise, tns_noise, hold=None):
+    guard = object.__new__(timing.Guard)
+    guard.noise, guard.tns_noise = noise, tns_noise
+    guard.timed = ["slow", "fast"]
+    slack = np.asarray(slack, dtype=float)
+    hold = np.full(len(names), 1.0) if hold is None else np.asarray(hold, dtype=float)
+    guard.floors = {("func", "slow", "setup"): (list(names), slack, timing.floors(slack, 10 * PS, noise / 2)),
+                    ("func", "slow", "hold"): (list(names), hold, timing.floors(hold, 10 * PS, noise / 2))}
+    guard.start = {("func", "slow"): endpoint_table(names, slack, hold)}
+    guard.start_limits = {}
+    guard.result = None
+    guard.last_nets = []
+    guard.cap_noise = guard.slew_noise = 0.0
+    return guard
+
+
+def endpoint_table(names, setup, hold=None):
+    setup = np.asarray(setup, dtype=float)
+    hold = np.full(len(names), 1.0) if hold is None else np.asarray(hold, dtype=float)
+    return {"endpoints": (list(names), setup, hold), "setup": setup, "hold": hold, "nets": {}}
+
 
 def bar_guard(setup, hold, nets=()):
-    guard = object.__new__(timing.Guard)
-    guard.noise, guard.tns_noise = 0.2 * PS, 8.2 * PS
-    guard.start = {("func", "slow"): {"setup": np.array([-1.0, -0.5, 0.2]), "hold": np.array([0.05, 0.1])}}
-    guard.result = {("func", "slow"): {"setup": np.array(setup), "hold": np.array(hold)}}
+    guard = one_view_guard(["a/D", "b/D", "c/D"], [-1.0, -0.5, 0.2], 0.2 * PS, 8.2 * PS,
+                           hold=[0.05, 0.1, 0.3])
+    guard.result = {("func", "slow"): endpoint_table(["a/D", "b/D", "c/D"], setup, hold)}
     guard.last_nets = list(nets)
     return guard
 
 
 @pytest.mark.parametrize("setup, hold, nets, held", [
-    ([-1.0001, -0.5001, 0.19], [0.05, 0.1], (), True),      # each endpoint a little worse, views inside
-    ([-1.0003, -0.5, 0.2], [0.05, 0.1], (), False),         # setup WNS 0.3 ps worse
-    ([-1.0, -0.509, 0.2], [0.05, 0.1], (), False),          # setup TNS 9 ps worse
-    ([-1.0, -0.5, 0.2], [0.0497, 0.1], (), False),          # hold WNS 0.3 ps worse
-    ([-1.0, -0.5, -0.001], [0.05, 0.1], (), True),          # a new failing endpoint inside the TNS band
-    ([-1.0, -0.5, 0.2], [0.05, 0.1], (("func", "slow"), "n1", "slew"), False),
+    ([-1.0001, -0.5001, 0.19], [0.05, 0.1, 0.3], (), True),      # each endpoint a little worse, views inside
+    ([-1.0003, -0.5, 0.2], [0.05, 0.1, 0.3], (), False),         # setup WNS 0.3 ps worse
+    ([-1.0, -0.509, 0.2], [0.05, 0.1, 0.3], (), False),          # setup TNS 9 ps worse
+    ([-1.0, -0.5, 0.2], [0.0497, 0.1, 0.3], (), False),          # hold WNS 0.3 ps worse
+    ([-1.0, -0.5, -0.001], [0.05, 0.1, 0.3], (), True),          # a new failing endpoint inside the TNS band
+    ([-1.0, -0.5, 0.2], [0.05, 0.1, 0.3], (("func", "slow"), "n1", "slew"), False),
 ])
 def test_bar_held(setup, hold, nets, held):
     guard = bar_guard(setup, hold, [nets] if nets else [])
     assert guard.bar_held()[0] is held
+    # The check's own verdict is the same: it traces endpoints only where a view is outside
+    failing, _ = guard._compare(guard.result)
+    assert bool(failing) is (not held and not nets)
 
 
 def test_bar_held_without_check():
-    guard = bar_guard([-1.0], [0.05])
+    guard = bar_guard([-1.0, -0.5, 0.2], [0.05, 0.1, 0.3])
     guard.result = None
     assert guard.bar_held() == (False, "no check was made")
+
+
+def test_check_refuses_missing_endpoint():
+    guard = bar_guard([-1.0, -0.5, 0.2], [0.05, 0.1, 0.3])
+    with pytest.raises(RuntimeError, match="c/D of the start is missing"):
+        guard._compare({("func", "slow"): endpoint_table(["a/D", "b/D"], [-1.0, -0.5])})
