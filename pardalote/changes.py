@@ -14,6 +14,9 @@ from .errors import InputError
 from .shapes import Candidate, Via, Wire
 
 FORMAT = "pardalote-changes/1"
+# A list that rips up signal nets needs a reader that routes them again, so
+# it carries the next format and an older reader refuses it.
+ROUTED_FORMAT = "pardalote-changes/2"
 SCRIPT = Path(__file__).parent / "tcl" / "apply.tcl"
 
 # Shape types of special wires that a change list may name
@@ -34,6 +37,21 @@ class Record:
 
 
 @dataclass
+class Rip:
+    candidate: int
+    hotspot: str
+    nets: tuple
+
+
+@dataclass
+class RouteSettings:
+    settings: str          # the flow's global-route settings, sourced before the route
+    settings_sha256: str
+    cores: int
+    held: list             # clock and dont-touch nets, held as they are
+
+
+@dataclass
 class ChangeList:
     path: str
     tool_version: str
@@ -41,6 +59,8 @@ class ChangeList:
     inputs: dict
     settings: str
     records: list = field(default_factory=list)
+    rips: list = field(default_factory=list)
+    route: RouteSettings = None
 
     @property
     def shapes(self):
@@ -79,6 +99,8 @@ def _records(items):
     """(candidate id, hot spot, shape) in order, from candidates or bare shapes."""
     found = []
     for item in items:
+        if isinstance(item, Rip):
+            continue
         if isinstance(item, Candidate):
             found += [(item.id, item.hotspot, shape) for shape in item.shapes]
         elif isinstance(item, (Wire, Via)):
@@ -104,15 +126,28 @@ def _entry(number, candidate, hotspot, shape):
     return entry
 
 
+def _rips(items):
+    """Rip-ups in the order of the candidates, from candidates or Rip records."""
+    found = []
+    for item in items:
+        if isinstance(item, Rip) and item.nets:
+            found.append(Rip(item.candidate, item.hotspot, tuple(sorted(item.nets))))
+        elif isinstance(item, Candidate) and item.rip:
+            found.append(Rip(item.id, item.hotspot, tuple(sorted(item.rip))))
+    return found
+
+
 def write(path, *args):
     """Write a change list. The arguments after the path, in any order, are the
-    shapes (candidates in the order they were taken, or bare shapes), the
-    configuration, and the dump or a dict of input hashes that replaces or
-    adds to those of the configuration's files."""
+    shapes (candidates in the order they were taken, or bare shapes, and Rip
+    records), the configuration, the dump or a dict of input hashes that
+    replaces or adds to those of the configuration's files, and the router's
+    RouteSettings, which a list with rip-ups must have."""
     config = next((arg for arg in args if hasattr(arg, "policy")), None)
     hashes = next((arg for arg in args if isinstance(arg, dict)), {})
     dump = next((arg for arg in args if hasattr(arg, "pg_wires")), None)
     items = next((arg for arg in args if isinstance(arg, (list, tuple))), [])
+    route = next((arg for arg in args if isinstance(arg, RouteSettings)), None)
     if config is None and "odb" not in hashes:
         raise TypeError("changes.write needs the configuration or the database hash")
     inputs = input_hashes(config) if config is not None else {}
@@ -121,16 +156,29 @@ def write(path, *args):
     dbu = getattr(dump, "dbu", 0) or 1000
     entries = [_entry(number, candidate, hotspot, shape)
                for number, (candidate, hotspot, shape) in enumerate(_records(items), 1)]
-    document = {"format": FORMAT, "tool_version": __version__, "dbu": dbu, "inputs": inputs,
-                "settings": settings, "shapes": entries}
+    rips = _rips(items)
+    if rips and route is None:
+        raise TypeError("changes.write needs the router's RouteSettings for a list with rip-ups")
+    document = {"format": ROUTED_FORMAT if rips else FORMAT, "tool_version": __version__, "dbu": dbu,
+                "inputs": inputs, "settings": settings}
+    keys = ["format", "tool_version", "dbu", "inputs", "settings"]
+    if rips:
+        document["reroute"] = {"settings": route.settings, "settings_sha256": route.settings_sha256,
+                               "cores": route.cores, "held": sorted(route.held)}
+        document["rips"] = [{"candidate": rip.candidate, "hotspot": rip.hotspot, "nets": list(rip.nets)}
+                            for rip in rips]
+        keys.append("reroute")
     path = Path(path)
     path.parent.mkdir(parents=True, exist_ok=True)
     scratch = path.with_name(path.name + ".part")
     with open(scratch, "w") as stream:
-        # One shape a line keeps the list readable and easy to compare.
-        stream.write("{" + ",\n ".join(f"{json.dumps(key)}: {json.dumps(document[key])}"
-                                        for key in ("format", "tool_version", "dbu", "inputs", "settings")))
-        stream.write(',\n "shapes": [\n  ' + ",\n  ".join(json.dumps(entry) for entry in entries) + "\n ]}\n")
+        # One shape or rip-up a line keeps the list readable and easy to compare.
+        stream.write("{" + ",\n ".join(f"{json.dumps(key)}: {json.dumps(document[key])}" for key in keys))
+        stream.write(',\n "shapes": [\n  ' + ",\n  ".join(json.dumps(entry) for entry in entries) + "\n ]")
+        if rips:
+            stream.write(',\n "rips": [\n  ' + ",\n  ".join(json.dumps(entry) for entry in document["rips"])
+                         + "\n ]")
+        stream.write("}\n")
     os.replace(scratch, path)
     return path
 
@@ -164,8 +212,8 @@ def read(path):
         raise InputError(path, f"cannot be read ({error})")
     except json.JSONDecodeError as error:
         raise InputError(path, f"is not valid JSON (line {error.lineno}: {error.msg})")
-    if not isinstance(document, dict) or document.get("format") != FORMAT:
-        raise InputError(path, f"is not a change list (format must be {FORMAT})")
+    if not isinstance(document, dict) or document.get("format") not in (FORMAT, ROUTED_FORMAT):
+        raise InputError(path, f"is not a change list (format must be {FORMAT} or {ROUTED_FORMAT})")
     for key in ("tool_version", "dbu", "inputs", "settings", "shapes"):
         if key not in document:
             raise InputError(path, f"has no {key}")
@@ -218,7 +266,37 @@ def read(path):
             raise InputError(path, f"shape {number}: candidate must be an integer and hotspot a string")
         record_id = entry.get("id", number)
         changes.records.append(Record(record_id if _integer(record_id) else number, candidate, hotspot, shape))
+    if document["format"] == ROUTED_FORMAT:
+        changes.route, changes.rips = _read_rips(document, path)
+    elif "rips" in document or "reroute" in document:
+        raise InputError(path, f"has rip-ups, which format {FORMAT} cannot carry")
     return changes
+
+
+def _read_rips(document, path):
+    route = document.get("reroute")
+    if not isinstance(route, dict):
+        raise InputError(path, "has no reroute settings")
+    held = route.get("held")
+    cores = route.get("cores")
+    if not (isinstance(route.get("settings"), str) and route["settings"]
+            and isinstance(route.get("settings_sha256"), str)
+            and isinstance(held, list) and all(isinstance(name, str) and name for name in held)
+            and _integer(cores) and cores > 0):
+        raise InputError(path, "reroute must give settings, settings_sha256, cores and the held nets")
+    entries = document.get("rips")
+    if not isinstance(entries, list) or not entries:
+        raise InputError(path, "rips must be a list of at least one rip-up")
+    rips = []
+    for number, entry in enumerate(entries, 1):
+        nets = entry.get("nets") if isinstance(entry, dict) else None
+        if not (isinstance(nets, list) and nets and all(isinstance(net, str) and net for net in nets)
+                and _integer(entry.get("candidate")) and isinstance(entry.get("hotspot", ""), str)):
+            raise InputError(path, f"rip {number} must give a candidate and a list of net names")
+        if set(nets) & set(held):
+            raise InputError(path, f"rip {number} names the held net {sorted(set(nets) & set(held))[0]}")
+        rips.append(Rip(entry["candidate"], entry.get("hotspot", ""), tuple(nets)))
+    return RouteSettings(route["settings"], route["settings_sha256"], cores, list(held)), rips
 
 
 def _line(shape):
@@ -231,8 +309,11 @@ def _line(shape):
     return "\t".join(str(field) for field in fields)
 
 
-def apply(changes, db_in, db_out, def_out=None):
-    """Replay a change list onto db_in and write db_out. The input is never written."""
+def apply(changes, db_in, db_out, def_out=None, route=True):
+    """Replay a change list onto db_in and write db_out. The input is never
+    written. A list with rip-ups is routed after its shapes are added, as the
+    pass routed it, unless route is False, which gives the database that the
+    pass hands to the router."""
     if not isinstance(changes, ChangeList):
         changes = read(changes)
     db_in, db_out = Path(db_in).resolve(), Path(db_out).resolve()
@@ -253,8 +334,10 @@ def apply(changes, db_in, db_out, def_out=None):
         shapes = Path(folder) / "shapes.tsv"
         shapes.write_text("".join(_line(shape) + "\n" for shape in changes.shapes))
         partial = Path(folder) / db_out.name
+        routed = bool(changes.rips) and route
         environment = dict(os.environ, PARDALOTE_DB_IN=str(db_in), PARDALOTE_DB_OUT=str(partial),
-                           PARDALOTE_SHAPES=str(shapes), PARDALOTE_DEF_OUT=str(def_out or ""))
+                           PARDALOTE_SHAPES=str(shapes),
+                           PARDALOTE_DEF_OUT="" if routed or not def_out else str(def_out))
         try:
             result = subprocess.run([openroad, "-exit", "-no_init", "-no_splash", str(SCRIPT)],
                                     capture_output=True, text=True, env=environment, cwd=folder,
@@ -268,8 +351,34 @@ def apply(changes, db_in, db_out, def_out=None):
         if result.returncode != 0 or not partial.is_file():
             tail = " | ".join(log.strip().splitlines()[-4:])
             raise RuntimeError(f"replay of {changes.path} failed (exit {result.returncode}): {tail}")
-        os.replace(partial, db_out)
+        if routed:
+            _route(changes, db_in, partial, db_out, Path(folder))
+            if def_out:
+                write_def(db_out, def_out)
+        else:
+            os.replace(partial, db_out)
     return db_out
+
+
+def _route(changes, start, pre_route, db_out, folder):
+    from . import reroute
+
+    settings = Path(changes.route.settings)
+    if not settings.is_file():
+        raise InputError(changes.path, f"names the route settings {settings}, which do not exist")
+    if sha256(settings) != changes.route.settings_sha256:
+        raise InputError(changes.path, f"was routed with other settings than {settings} holds now")
+    router = reroute.Router(None, folder / "route", changes.route.held, cores=changes.route.cores,
+                            settings=settings, start=start)
+    rips = {}
+    for rip in changes.rips:
+        rips.setdefault(rip.candidate, set()).update(rip.nets)
+    try:
+        router.route(pre_route, rips, db_out)
+    except (reroute.RouteFailed, reroute.ProtectedNetMoved) as error:
+        raise RuntimeError(f"replay of {changes.path}: {error}") from None
+    except ValueError as error:
+        raise InputError(changes.path, str(error)) from None
 
 
 def apply_main(args):

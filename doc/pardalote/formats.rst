@@ -23,6 +23,7 @@ One TOML file a block. Unknown keys are an error.
            "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"]
    rcx_rules = "$FLOW_HOME/platforms/ihp-sg13g2/IHP_rcx_patterns.rules"
    supply = { VDD = 1.2, VSS = 0.0 }
+   route_settings = "../flow/memctl/fastroute.tcl"   # needed with policy.reroute
 
    [corner.slow]
    liberty = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
@@ -30,6 +31,9 @@ One TOML file a block. Unknown keys are an error.
    [corner.fast]
    liberty = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
    spef = "../build/memctl/start/fast.spef"
+   [corner.typ]                 # optional: slew and capacitance limits only
+   liberty = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+   spef = "../build/memctl/start/typ.spef"
 
    [[mode]]
    name = "func"
@@ -65,7 +69,13 @@ One TOML file a block. Unknown keys are an error.
    past_limit = "noise"         # or "timing": a net past its limit follows the timing floors alone
    dont_touch = []              # net names, * allowed
    keepout_um = 1.0             # around protected nets, on their own layer
-   max_pass_minutes = 30
+   max_pass_minutes = 30        # a hard stop in wall time
+   selection_batches = 60       # the selection's budget, counted in batches
+   rework_batches = 12
+   reroute = false              # rip up signal wires that block a stack site
+   reroute_margin_ns = 0.05
+   reroute_max_nets = 200
+   diagnostic_timing_off = false  # diagnostic only; its result is never one to sign off
 
    [[policy.layer]]
    name = "TopMetal1"
@@ -207,6 +217,72 @@ JSON, written by ``pardalote fix`` and read by ``pardalote apply``.
 
 Shapes are listed in the order in which they were applied. ``apply`` refuses a
 list whose ``odb`` hash differs from the database given to it.
+
+A candidate that needed signal wires out of its way carries a rip-up: the
+signal nets that the pass ripped up and routed again for it. A list with
+rip-ups has format ``pardalote-changes/2``, so that a reader without the
+route refuses it, and two more keys, ``reroute`` after ``settings`` and
+``rips`` after ``shapes``:
+
+.. code-block:: json
+
+   {"format": "pardalote-changes/2",
+    "...": "header and shapes as above",
+    "reroute": {"settings": "<checkout>/flow/memctl/fastroute.tcl",
+                "settings_sha256": "<sha256>", "cores": 4,
+                "held": ["clk_ctl", "clknet_0_clk_ctl", "..."]},
+    "shapes": ["..."],
+    "rips": [
+      {"candidate": 7, "hotspot": "VDD-2", "nets": ["_0234_", "_1586_"]}
+    ]}
+
+=====================  ====================================================
+Key                    Meaning
+=====================  ====================================================
+``settings``           the flow's global-route settings, sourced before the
+                       route
+``settings_sha256``    their hash when the pass routed
+``cores``              router threads in the pass
+``held``               clock and dont-touch nets, held as FIXED wires during
+                       the route
+``rips``               one record a candidate with a rip-up, net names
+                       sorted, in the order of the candidates
+=====================  ====================================================
+
+``apply`` replays such a list in two steps. It adds every shape as for a
+format 1 list, then rips up the union of the nets in ``rips`` and routes
+them with the same router step and checks as the pass, from the same
+inputs, so the replay gives the same signal routing. It refuses a list
+whose settings file is missing or whose hash has changed, and fails when
+the route leaves a marker, an open or a moved held net. A rip-up may not
+name a held net, and a format 1 list may not carry ``reroute`` or
+``rips``.
+
+Routing file
+------------
+
+``pardalote/tcl/routing.tcl`` and the route itself write the signal routing
+of a database as tab-separated rows, which the tool compares with the
+start's and uses for its connectivity check.
+
+=====  ===============================================================
+Row    Fields
+=====  ===============================================================
+``U``  DBU a micron
+``N``  net, signal type (one row for every net written)
+``S``  net, layer, x1, y1, x2, y2 (a straight piece of wire)
+``V``  net, via, x, y (a via placed at its origin)
+``R``  net, layer, x1, y1, x2, y2 (a router patch)
+``D``  via, layer, x1, y1, x2, y2 (one box of a via used above, about its
+       origin)
+``P``  net, pin (``INST/TERM`` or ``PIN/NAME``), layer, x1, y1, x2, y2, or
+       ``-`` for a pin with no shape
+``A``  net, antenna violations that OpenROAD's check finds on it
+=====  ===============================================================
+
+``P`` and ``A`` rows are written only for the nets that a check names.
+Two routings are equal for a net when they hold the same ``S``, ``V`` and
+``R`` rows, counted with repeats.
 
 Report
 ------

@@ -1,0 +1,94 @@
+# Rip-up and incremental route of named signal nets, run by pardalote/reroute.py
+
+proc fail {code text} {
+    puts stderr "reroute: $text"
+    exit $code
+}
+
+foreach name {PARDALOTE_DB_IN PARDALOTE_DB_OUT PARDALOTE_SETTINGS PARDALOTE_RIPS PARDALOTE_HELD
+              PARDALOTE_CORES PARDALOTE_ROUTING PARDALOTE_DRC PARDALOTE_CHECK_DRC PARDALOTE_SUMMARY} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail 1 "$name is not set"
+    }
+}
+source [file join [file dirname [info script]] wires.tcl]
+
+proc read_names {path} {
+    set stream [open $path]
+    set names [split [string trimright [read $stream] \n] \n]
+    close $stream
+    lsearch -all -inline -not -exact $names ""
+}
+
+if {[catch {read_db $::env(PARDALOTE_DB_IN)} fault]} {
+    fail 3 "$::env(PARDALOTE_DB_IN): cannot read the database: $fault"
+}
+set block [ord::get_db_block]
+wires_init $block
+set_thread_count $::env(PARDALOTE_CORES)
+source $::env(PARDALOTE_SETTINGS)
+set started [clock milliseconds]
+
+# Nets to rip
+set rips {}
+foreach name [read_names $::env(PARDALOTE_RIPS)] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { fail 2 "the database has no net $name" }
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { fail 2 "$name is a supply or special net" }
+    if {[$net getWire] eq "NULL"} { fail 2 "$name has no routing to rip up" }
+    lappend rips $net
+}
+
+# Protected nets held as FIXED
+# The detailed router repairs its markers by ripping up whatever lies near
+# them, clock nets included, unless their wires are FIXED.
+set held {}
+foreach name [read_names $::env(PARDALOTE_HELD)] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set before [wires_raw [$net getWire]]
+    wires_recode $net FIXED
+    dict set held $name [list $before [wires_raw [$net getWire]]]
+}
+puts "reroute: [llength $rips] nets to rip, [dict size $held] protected nets held"
+
+# Route
+global_route -start_incremental
+foreach net $rips {
+    odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+detailed_route -verbose 1 -droute_end_iter 64 -output_drc $::env(PARDALOTE_DRC)
+set markers [detailed_route_num_drvs]
+set route_ms [expr {[clock milliseconds] - $started}]
+
+# Protected nets back to ROUTED
+# A held wire that the router changed is left as the router wrote it, so
+# the comparison with the start names it.
+set touched {}
+dict for {name pair} $held {
+    lassign $pair before fixed
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" || [wires_raw [$net getWire]] ne $fixed} {
+        lappend touched $name
+        continue
+    }
+    wires_recode $net ROUTED
+    if {[wires_raw [$net getWire]] ne $before} {
+        fail 1 "the wire of $name could not be encoded as it was before the route"
+    }
+}
+
+# Router's checker on the whole result
+drt::check_drc -output_file $::env(PARDALOTE_CHECK_DRC)
+
+write_db $::env(PARDALOTE_DB_OUT)
+wires_write $block $::env(PARDALOTE_ROUTING) [wires_signal_nets $block]
+
+set out [open $::env(PARDALOTE_SUMMARY) w]
+puts $out "markers\t$markers"
+puts $out "route_ms\t$route_ms"
+puts $out "held\t[dict size $held]"
+puts $out "touched\t[join $touched " "]"
+close $out
+puts "reroute: done, $markers markers left"
