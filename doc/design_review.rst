@@ -7,7 +7,9 @@ second reading of the plan added two cases (R1 and R2), work on the full
 memory controller added R3 to R10, and a reviewer who had no part in the
 remedy for a die-wide drop (lanes, the density estimate, the noise bands and
 the rule for nets past a limit) found R11 to R18 in it, and a full-size
-attempt added R19. Each row gives the
+attempt added R19. A reviewer of the remedies planned after the first release
+(the dense pattern, the batch budget, one timing rule, variants and
+rerouting) found E1 to E5 in the plan. Each row gives the
 failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
@@ -302,3 +304,68 @@ failing case, its severity, the fix and the test or run that covers it.
        which is how the bar judges them, and keeps a result that holds.
      - unit tests of views inside and outside each band; the full memory
        controller's judged timing
+   * - E1
+     - The dense remedy cannot fit the selection's budget. A 75.6 um tile
+       in the scheduler holds about 10 rails a net, so the baseline's
+       pattern there is 19 straps and about 250 stacks a net. At four
+       candidates a batch with a solve and a retime each, a tile takes
+       about 10 batches, and the selection holds about one tile.
+     - high
+     - A tile's whole pattern is one batch with one solve, for up to four
+       tiles of a hot spot at once; pieces refused by the rules or the guard
+       are left out and counted. The budget is counted in batches, and the
+       guard retimes once 24 candidates have been committed.
+     - the full-size pass's batch count and step times in the tool's
+       full-size record; unit tests of a pattern batch
+   * - E2
+     - A working target equal to the baseline's judged figure ties it, since
+       the solver agrees with the judge only to 5%; and where failing
+       endpoints' nets fill the worst tiles, no pattern site there is
+       admitted.
+     - high
+     - The working target is the baseline's judged 2.87 mV over 1.05 less a
+       margin (2.7 mV), and a judged figure at or above the baseline's is a
+       miss. A site blocked by signal wires is freed by rerouting them when
+       every endpoint they reach keeps a margin above its floor, and refused
+       pattern pieces are counted in the report.
+     - the judged full-size result against the baseline's figure; unit
+       tests of the rip-up rules
+   * - E3
+     - A half-band spend contradicts the endpoint floors. With 124 failing
+       endpoints each floor is its start slack, so a variant adding 0.02 ps
+       to a net that reaches 60 of them (1.2 ps of TNS) passes the band and
+       fails the floors, and the check loop spends its rounds removing it.
+       Ranking by gain per picosecond divides by zero.
+     - medium
+     - One rule in admission, check and reroute: each view's allowance is
+       the noise band, the estimate spends at most half, a net's delay is
+       charged once for every failing endpoint it reaches, the measured
+       change must stay within the whole allowance, and the ranking cost is
+       1 plus metal plus the share of the allowance taken.
+     - unit tests of the charge, the check and the ranking cost;
+       checks/timing.py on the judged result
+   * - E4
+     - A rerouted net that harms another path is never blamed: net A is
+       rerouted beside net B on a path to failing endpoint E, and the check
+       removes candidates near E's nets, far from the stack that ripped A,
+       round after round.
+     - high
+     - A rerouted net belongs to the candidate that ripped it. A failing
+       path through a rerouted net blames that candidate, and after the third
+       round every rip-up goes, so the last resort is the start's routing.
+     - unit test of the blame; reduced-block test of a rip-up on a failing
+       path
+   * - E5
+     - Restoring one net from the start can short: A is rerouted, the router
+       moves B into A's old track, A is rejected and its old wire lands on B.
+     - high
+     - The database before each route is kept, a rejected rip-up is handled
+       by a fresh replay from the start and a new route of the rest, and
+       after every route the router's DRC, its checker over the die and a
+       connectivity and antenna check run on every changed net before timing.
+       Clock and dont-touch nets are held fixed during the route and compared
+       wire by wire with the start, and any difference stops the pass.
+     - reroute tests on the reduced block (planted moved clock wire, open,
+       antenna, short to a held clock); the judge's drc, lvs and routing
+       checks on every full-size result
+

@@ -15,11 +15,11 @@ TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CI_NOISE_NS = 0.0007
 
 .PHONY: ci ci-steps ci-build ci-start-files ci-judge-start unit test-built ci-fix ci-judge-fix ci-checks faults
-CI_JOBS ?= 4
+CI_JOBS ?= 6
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) CI_CHAIN=1 ci-steps
 
-ci-steps: unit ci-checks test-built faults
+ci-steps: unit ci-checks test-built faults ecc-bench-small
 
 # The steps run in parallel where their inputs allow: the unit tests beside
 # the flow, and the judge of the result beside the tests of the built block.
@@ -48,6 +48,7 @@ ci-checks: ci-judge-fix ci-judge-start
 test-built-fix: ci-start-files
 test-built-rest: ci-fix
 test-built-removal: ci-start-files
+test-built-determinism: ci-fix
 faults: ci-start-files
 endif
 
@@ -72,8 +73,14 @@ ci-checks:
 # The fix pass's own tests run beside the others. The removal tests make a
 # whole pass of their own, so they start with the pass of CI rather than
 # after it.
-.PHONY: test-built-fix test-built-rest test-built-removal
-test-built: test-built-fix test-built-rest test-built-removal
+.PHONY: test-built-fix test-built-rest test-built-removal test-built-determinism
+test-built: test-built-fix test-built-rest test-built-removal test-built-determinism
+
+# A second pass on the same start must write the same change list as CI's
+# own, byte for byte
+test-built-determinism:
+	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_determinism.py \
+	  -m needs_build
 
 test-built-removal:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_fix.py -m needs_build -k r2_
@@ -84,7 +91,7 @@ test-built-fix:
 
 test-built-rest:
 	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit -m needs_build \
-	  --ignore tests/unit/test_fix.py
+	  --ignore tests/unit/test_fix.py --ignore tests/unit/test_determinism.py
 
 faults:
 	$(PYTHON) faults/run.py

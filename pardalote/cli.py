@@ -40,6 +40,9 @@ def parser():
     command = commands.add_parser("fix", help="the whole pass: new database, change list, report")
     command.add_argument("config", metavar="CONFIG")
     command.add_argument("--out", metavar="DIR", required=True)
+    command.add_argument("--diagnostic-timing-off", action="store_true",
+                         help="diagnostic only: admit every candidate without timing, to show how far the "
+                              "remedies reach; the result is never one to sign off")
 
     command = commands.add_parser("apply", help="replay a change list on a database")
     command.add_argument("changes", metavar="CHANGES")

@@ -25,6 +25,7 @@ class Block:
     lefs: list
     rcx_rules: str
     supply: dict
+    route_settings: str = None
 
 
 @dataclass
@@ -102,6 +103,12 @@ class Policy:
     timing_slew_noise_ns: float = 0.0
     timing_cap_noise_pf: float = 0.0
     past_limit: str = "noise"
+    selection_batches: int = 60
+    rework_batches: int = 12
+    diagnostic_timing_off: bool = False
+    reroute: bool = False
+    reroute_margin_ns: float = 0.05
+    reroute_max_nets: int = 200
 
 
 @dataclass
@@ -185,6 +192,14 @@ class _Reader:
             if not isinstance(value, list) or not all(isinstance(item, str) and item for item in value):
                 self.fault(key, f"must be a list of strings, not {_show(value)}")
             return value
+        if kind == "bool":
+            if not isinstance(value, bool):
+                self.fault(key, f"must be true or false, not {_show(value)}")
+            return value
+        if kind == "count":
+            if isinstance(value, bool) or not isinstance(value, int) or value < 1:
+                self.fault(key, f"must be a whole number of one or more, not {_show(value)}")
+            return value
         if kind == "table":
             if not isinstance(value, dict):
                 self.fault(key, f"must be a table, not {_show(value)}")
@@ -239,6 +254,9 @@ def _read_block(path, folder, table):
     lefs = [_existing(path, folder, item, "block.lefs")
             for item in reader.take("lefs", "strings", [])]
     rcx_rules = _existing(path, folder, reader.take("rcx_rules", "string"), "block.rcx_rules")
+    route_settings = reader.take("route_settings", "string", None)
+    if route_settings is not None:
+        route_settings = _existing(path, folder, route_settings, "block.route_settings")
 
     supply = reader.take("supply", "table")
     for net, volts in supply.items():
@@ -251,10 +269,13 @@ def _read_block(path, folder, table):
         raise InputError(path, "block.supply must name exactly one power net (above 0 V) "
                                "and one ground net (0 V)")
     reader.done()
-    return Block(name, odb, tech_lef, lefs, rcx_rules, supply)
+    return Block(name, odb, tech_lef, lefs, rcx_rules, supply, route_settings)
 
 
 CORNERS = ("slow", "fast")
+
+# Held to its slew and capacitance limits only, with no setup or hold views
+LIMIT_CORNERS = ("typ",)
 
 
 def _read_corners(path, folder, table, derived):
@@ -262,9 +283,11 @@ def _read_corners(path, folder, table, derived):
         raise InputError(path, "corner is missing (at least one [corner.NAME])")
     corners = {}
     for name, body in table.items():
-        # sign-off scales extracted capacitance by corner role, and knows only these two
-        if name not in CORNERS:
-            raise InputError(path, f"corner.{name} is not a corner the tool times; give slow and fast")
+        # Sign-off scales extracted capacitance by corner role, and the tool
+        # takes the scale from the name
+        if name not in CORNERS + LIMIT_CORNERS:
+            raise InputError(path, f"corner.{name} is not a corner the tool knows; give slow and fast, "
+                                   "and typ for the limits at the typical corner")
         if not isinstance(body, dict):
             raise InputError(path, f"corner.{name} must be a table")
         reader = _Reader(path, body, f"corner.{name}")
@@ -278,7 +301,7 @@ def _read_corners(path, folder, table, derived):
     for name in CORNERS:
         if name not in corners:
             raise InputError(path, f"corner.{name} is missing")
-    return corners
+    return {name: corners[name] for name in CORNERS + LIMIT_CORNERS if name in corners}
 
 
 def _read_modes(path, folder, tables):
@@ -319,6 +342,12 @@ def _read_policy(path, table, supply):
     dont_touch = reader.take("dont_touch", "strings", [])
     keepout = reader.positive("keepout_um", 1.0, zero=True)
     minutes = reader.positive("max_pass_minutes", 30.0)
+    batches = reader.take("selection_batches", "count", 60)
+    rework = reader.take("rework_batches", "count", 12)
+    timing_off = reader.take("diagnostic_timing_off", "bool", False)
+    reroute = reader.take("reroute", "bool", False)
+    reroute_margin = reader.positive("reroute_margin_ns", 0.05, zero=True)
+    reroute_nets = reader.take("reroute_max_nets", "count", 200)
 
     layers = []
     for index, body in enumerate(reader.take("layer", "tables")):
@@ -361,7 +390,9 @@ def _read_policy(path, table, supply):
     reader.done()
     return Policy(target_mv, target_share, guard, dont_touch, keepout, minutes, layers, budgets, noise,
                   timing_tns_noise_ns=tns_noise, timing_slew_noise_ns=slew_noise, timing_cap_noise_pf=cap_noise,
-                  past_limit=past_limit)
+                  past_limit=past_limit, selection_batches=batches, rework_batches=rework,
+                  diagnostic_timing_off=timing_off, reroute=reroute, reroute_margin_ns=reroute_margin,
+                  reroute_max_nets=reroute_nets)
 
 
 def load(path, derived=True):
@@ -403,5 +434,7 @@ def load(path, derived=True):
     ring_table.done()
 
     policy = _read_policy(path, top.take("policy", "table"), block.supply)
+    if policy.reroute and block.route_settings is None:
+        raise InputError(path, "policy.reroute needs block.route_settings, the flow's global-route settings")
     top.done()
     return Config(path, block, corners, modes, power, pads, ring, policy)

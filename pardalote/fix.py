@@ -7,20 +7,55 @@ import time
 import traceback
 from pathlib import Path
 
-from pardalote import changes, check, report, timing
+from pardalote import changes, check, report, reroute, timing
 from pardalote import config as config_module
 from pardalote.analyze import Steps, discard, log_line, prepare
 from pardalote.errors import InputError
 from pardalote.select import Selector, losing_side
 from pardalote.tracks import TrackMaps
 
-# Shares of the pass time by the end of each stage (read, solves, selection)
-SELECTION_END = 17 / 30
-REWORK_END = 26 / 30
-REWORK_MINUTES = 2.0
+# Hard stops in wall time, as shares of the pass time. The selection's own
+# budget is counted in batches, so these are only reached on a machine much
+# slower than the one the budget was set on.
+SELECTION_STOP = 24 / 30
+REWORK_STOP = 27 / 30
 
 # Timing rounds that rework the hot spots of removed candidates
 REWORK_ROUNDS = 3
+
+# Rounds of rework after the final rules pass removed candidates
+RULES_ROUNDS = 2
+
+# Cores of the router step; the change list records them, so that a replay
+# routes alike
+ROUTE_CORES = 4
+
+
+class NoTiming:
+    """Stands in for the timing guard in the diagnostic pass with timing off.
+    It admits every candidate, so the pass shows how far its remedies reach
+    when timing does not limit them. Its result is never a result."""
+
+    clock_nets = frozenset()
+
+    def admit(self, candidate):
+        return True, None
+
+    def commit(self, candidate):
+        pass
+
+    def remove(self, candidate):
+        pass
+
+    def spend(self, candidate):
+        return 0.0
+
+    def summary(self):
+        return {}
+
+
+DIAGNOSTIC = ("the timing guard was off (policy.diagnostic_timing_off), so no candidate was timed and the "
+              "result shows the remedies' reach, not a result to sign off")
 
 
 def protected_nets(config, dump, guard):
@@ -32,9 +67,10 @@ def protected_nets(config, dump, guard):
     return protected
 
 
-def rules_pass(selector, tracks, log):
+def rules_pass(selector, tracks, log, rework=False):
     """Remove every candidate with a shape that is unconnected or breaks a
-    rule, with its dependants, until the check is clean."""
+    rule, with its dependants, until the check is clean. With rework the
+    hot spots of the removed candidates are opened again."""
     removed = set()
     for _ in range(len(selector.taken) + 1):
         faults = tracks.check(list(selector.taken))
@@ -47,8 +83,28 @@ def rules_pass(selector, tracks, log):
                 raise RuntimeError(f"the rules pass names a shape that no candidate holds: {shape}")
             owners.add(owner.id)
             log(f"rules: candidate {owner.id} ({owner.hotspot}): {fault}")
-        removed |= selector.remove(owners, rework=False, reason="its candidates broke a rule in the final rules pass")
+        removed |= selector.remove(owners, rework=rework, reason="its candidates broke a rule in the final rules pass")
     raise RuntimeError("the rules pass did not settle")
+
+
+def checked_selection(selector, tracks, steps, log, batches, hard_stop, figures, label):
+    """Selection, then the rules pass, then rework of the hot spots whose
+    candidates the rules pass removed, until a rules pass removes nothing or
+    the rounds are spent. The solver's worst drops are kept after each."""
+    with steps("selection"):
+        selector.run(batches, hard_stop)
+    figures.append({"after": f"{label} selection", **selector.worst_mv()})
+    for round_number in range(RULES_ROUNDS + 1):
+        rework = round_number < RULES_ROUNDS and not selector.hard_stopped
+        with steps("rules"):
+            removed = rules_pass(selector, tracks, log, rework=rework)
+        figures.append({"after": f"{label} rules pass {round_number + 1}", "removed": len(removed),
+                        **selector.worst_mv()})
+        if not removed or not rework:
+            return
+        log(f"rules pass {round_number + 1}: {len(removed)} candidates removed, reworking their hot spots")
+        with steps("selection"):
+            selector.run(max(1, batches // 4), hard_stop)
 
 
 def failed_paths(guard):
@@ -106,6 +162,27 @@ def narrow(guard, selector, offenders, rows):
     return kept or offenders
 
 
+def rip_owners(selector, result, rows):
+    """Candidates whose rip-ups changed a net on a failing path, as rows of
+    (check, endpoint, slack, data nets, capture nets)."""
+    owners = result.owners() if result is not None else {}
+    found = set()
+    for check_name, endpoint, slack, data, capture in rows:
+        for net in set(data) | set(capture):
+            found |= set(owners.get(net, ()))
+    held = {candidate.id for candidate in selector.taken}
+    return found & held
+
+
+def drop_rips(selector, ids, log, why):
+    """Take out rip-up candidates without reworking their hot spots."""
+    if not ids:
+        return set()
+    removed = selector.remove(ids, rework=False, reason=why)
+    log(f"reroute: {len(removed)} candidates taken out, since {why}")
+    return removed
+
+
 def main(args):
     steps = Steps(log_line)
     started = time.monotonic()
@@ -114,6 +191,8 @@ def main(args):
     try:
         with steps("check"):
             config = config_module.load(args.config)
+            if getattr(args, "diagnostic_timing_off", False):
+                config.policy.diagnostic_timing_off = True
             odb_sha256 = changes.sha256(config.block.odb, cached=False)
             work = out / "work"
             shutil.rmtree(work / "dump", ignore_errors=True)
@@ -121,31 +200,73 @@ def main(args):
         budget = float(config.policy.max_pass_minutes) * 60.0
         design = prepare(config, work, steps, log_line, dumped=True)
 
+        timing_off = config.policy.diagnostic_timing_off
         with steps("timing start"):
-            guard = timing.Guard(config, design.dump, work / "timing", odb_sha256=odb_sha256)
+            if timing_off:
+                log_line("diagnostic: " + DIAGNOSTIC)
+                guard = NoTiming()
+            else:
+                guard = timing.Guard(config, design.dump, work / "timing", odb_sha256=odb_sha256)
 
         with steps("tracks"):
             tracks = TrackMaps(design.tech, design.dump, config, protected_nets(config, design.dump, guard))
 
+        figures = []
         with steps("selection"):
             selector = Selector(design, tracks, guard, log_line)
-            selector.run(started + SELECTION_END * budget)
+        checked_selection(selector, tracks, steps, log_line, config.policy.selection_batches,
+                          started + SELECTION_STOP * budget, figures, "first")
 
-        with steps("rules"):
-            rules_pass(selector, tracks, log_line)
-
+        router = None
+        extras = []
+        if config.policy.reroute:
+            router = reroute.Router(config, work / "route", protected_nets(config, design.dump, guard), log_line,
+                                    cores=ROUTE_CORES)
+            extras.append(router.route_settings())
+        routed = None
+        route_seconds = 0.0
         odb = None
         rounds = 0
         notes = []
         while True:
             rounds += 1
+            rips = {candidate.id: candidate.rip for candidate in selector.taken if candidate.rip}
             with steps("apply"):
                 listing = work / f"changes-{rounds}.json"
-                changes.write(listing, config, design.dump, selector.taken, {"odb": odb_sha256})
+                changes.write(listing, config, design.dump, selector.taken, {"odb": odb_sha256}, *extras)
                 odb = work / f"result-{rounds}.odb"
-                changes.apply(listing, config.block.odb, odb)
+                # The database before a route is kept as it is, so that a
+                # rejected rip-up goes back to it rather than to the start's wires
+                changes.apply(listing, config.block.odb, work / f"pre-route-{rounds}.odb" if rips else odb,
+                              route=False)
+            routed = None
+            if rips:
+                with steps("route"):
+                    route_started = time.monotonic()
+                    try:
+                        routed = router.route(work / f"pre-route-{rounds}.odb", rips, odb)
+                    except reroute.RouteFailed as failure:
+                        # A fault on a ripped net takes out the candidates that
+                        # ripped it; one on a net that the router moved unasked
+                        # takes out the later half of the rip-ups, so that a
+                        # few routes find the ones that can stay
+                        named = {cid for cid, nets in rips.items() if set(nets) & set(failure.nets)}
+                        if not named:
+                            order = sorted(rips)
+                            named = set(order[len(order) // 2:]) if len(order) > 1 else set(order)
+                        drop_rips(selector, named, log_line, f"the route failed ({failure.reason})")
+                        notes.append(f"round {rounds}: the route failed ({failure.reason}); "
+                                     f"{len(named)} rip-up candidates taken out")
+                        route_seconds += time.monotonic() - route_started
+                        continue
+                route_seconds += time.monotonic() - route_started
+                log_line(f"reroute {rounds}: {len(routed.rerouted)} nets rerouted on purpose, "
+                         f"{len(routed.moved)} moved unasked, {routed.seconds:.0f} s")
+            if timing_off:
+                break
+            timing.record_result(listing, odb)
             with steps("timing check"):
-                offenders = set(guard.verify(odb, list(selector.taken)))
+                offenders = set(guard.verify(odb, list(selector.taken), listing))
             if not offenders:
                 break
 
@@ -178,31 +299,46 @@ def main(args):
                 log_line(f"timing round {rounds}: {len(narrowed)} of the {len(offenders)} candidates named "
                          f"load the losing side of a failing path")
                 offenders = narrowed
+            # A rerouted net on a failing path blames the candidate that
+            # ripped it, and after the last rework round every rip-up goes
+            if routed is not None:
+                blamed = rip_owners(selector, routed, rows)
+                if rounds > REWORK_ROUNDS:
+                    blamed = {candidate.id for candidate in selector.taken if candidate.rip}
+                offenders |= blamed
             learned = selector.avoid(learned_rows(rows, guard.clock_nets))
             if learned:
                 log_line(f"timing round {rounds}: {learned} nets on failing paths are kept clear from now on")
-            rework = rounds <= REWORK_ROUNDS
+            rework = rounds <= REWORK_ROUNDS and not selector.hard_stopped
             removed = selector.remove(offenders, rework=rework)
             log_line(f"timing round {rounds}: removed {len(removed)} candidates"
                      f"{', reworking their hot spots' if rework else ''}")
             if rework:
-                with steps("selection"):
-                    deadline = min(time.monotonic() + REWORK_MINUTES * 60, started + REWORK_END * budget)
-                    selector.run(deadline)
-                with steps("rules"):
-                    rules_pass(selector, tracks, log_line)
+                checked_selection(selector, tracks, steps, log_line, config.policy.rework_batches,
+                                  started + REWORK_STOP * budget, figures, f"timing round {rounds}")
 
         with steps("final solve"):
             selector.finish()
 
         with steps("write"):
-            changes.write(out / "changes.json", config, design.dump, selector.taken, {"odb": odb_sha256})
+            changes.write(out / "changes.json", config, design.dump, selector.taken, {"odb": odb_sha256}, *extras)
             shutil.copyfile(odb, out / "result.odb")
 
         elapsed = time.monotonic() - started
         extra = {"timing_rounds": rounds, "candidates": len(selector.taken),
                  "shapes": sum(len(c.shapes) for c in selector.taken), "solves": selector.solves,
-                 "pass_seconds": round(elapsed, 1), "pass_budget_seconds": budget, "notes": notes}
+                 "pass_seconds": round(elapsed, 1), "pass_budget_seconds": budget, "notes": notes,
+                 "batches": selector.batches, "solver_figures": figures,
+                 "hard_stop": selector.hard_stopped,
+                 "route_seconds": round(route_seconds, 1),
+                 "pass_seconds_without_route": round(elapsed - route_seconds, 1),
+                 "rerouted_nets": ({net: sorted(owners) for net, owners in sorted(routed.owners().items())}
+                                   if routed is not None else {})}
+        if timing_off:
+            extra["diagnostic"] = DIAGNOSTIC
+        if selector.hard_stopped:
+            notes.append("the pass reached its hard stop in wall time, so its result is open and not the "
+                         "one that its budget of batches sets")
         record = report.build(selector, steps.seconds, guard.summary(), extra)
         report.write(out, record)
     except InputError as error:
@@ -217,4 +353,4 @@ def main(args):
         return 1
     log_line(f"status {record['status']}: {record['candidates']} candidates, {record['shapes']} shapes, "
              f"{rounds} timing rounds, {elapsed / 60:.1f} min; report in {out}")
-    return 0 if record["status"] == "met" else 3
+    return 0 if record["status"] == "met" and not timing_off else 3

@@ -144,6 +144,8 @@ def build(selector, steps, timing=None, extra=None):
     }
     if extra:
         record.update(extra)
+    if record.get("hard_stop"):
+        record["status"] = "open"
     return record
 
 
@@ -189,6 +191,16 @@ def text(record):
                  row["instances_over_target"]) for net, row in record["worst"].items()]
         lines += _table(["net", "before", "instance", "after", "instance", "over target"], rows) + [""]
 
+    if record.get("solver_figures"):
+        lines.append("Solver's worst drop through the pass (mV)")
+        nets = [key for key in record["solver_figures"][0] if key not in ("after", "removed")]
+        rows = [(row["after"], *[row.get(net) for net in nets], row.get("removed", "-"))
+                for row in record["solver_figures"]]
+        lines += _table(["after", *nets, "removed by rules"], rows) + [""]
+
+    if record.get("diagnostic"):
+        lines += [f"diagnostic: {record['diagnostic']}", ""]
+
     spots = record["hotspots"]
     lines.append(f"Hot spots ({len(spots)})")
     rows = []
@@ -233,6 +245,17 @@ def text(record):
     else:
         lines.append("not timed")
     lines.append("")
+
+    if "rerouted_nets" in record:
+        nets = record["rerouted_nets"]
+        lines.append(f"Nets whose routing differs from the start ({len(nets)})")
+        rows = [(net, ", ".join(str(owner) for owner in owners) or "moved by the router unasked")
+                for net, owners in nets.items()]
+        lines += (_table(["net", "rerouted for candidate"], rows) if rows else ["none"]) + [""]
+        lines.append(f"pass {record.get('pass_seconds', 0.0):.0f} s, of which the route "
+                     f"{record.get('route_seconds', 0.0):.0f} s "
+                     f"({record.get('pass_seconds_without_route', 0.0):.0f} s without it)")
+        lines.append("")
 
     lines.append("Steps (s)")
     lines += _table(["step", "seconds"], list(record["steps"].items()))

@@ -11,6 +11,7 @@ from scipy.spatial import cKDTree
 from pardalote import hotspots
 from pardalote import solve as solver
 from pardalote.shapes import Candidate, Via, Wire
+from pardalote.tracks import SIGNALS
 
 # Candidates taken for one hot spot before the network is solved again
 BATCH = 3
@@ -45,6 +46,26 @@ STALL_LIMIT = 4
 
 # Tiles of a hot spot whose causes are worked in one round, worst first
 TILES_PER_ROUND = 2
+
+# Tiles whose rail or stack cause gets the dense pattern in one batch, with
+# one solve and one retime for all of them
+PATTERN_TILES = 4
+
+# Margin of the dense pattern around its tile, as a share of the tile
+PATTERN_MARGIN = 0.25
+
+# A tile moves on to the remedy of its next cause when a batch gave it less
+# than this share of the gain predicted for it
+REMEDY_YIELD = 0.25
+
+# Shortest stretch of an upright pattern strap (um)
+PATTERN_MIN_UM = 10.0
+
+# Variants of a strap refused for timing: tracks moved each way, nets of
+# its estimate that it is split around, and the variants tried a batch
+VARIANT_SHIFTS = (1, -1, 2, -2)
+VARIANT_VICTIMS = 3
+VARIANT_LIMIT = 24
 
 # A cause's remedy is tried when it holds at least this share of the drop
 SECOND_CAUSE_SHARE = 0.25
@@ -319,6 +340,10 @@ class HotSpot:
     opened: str = "start"
     feed_left: object = None                   # feed candidates with a gain in the last round
     feed_refused: int = 0
+    pattern_refused: int = 0
+    ripped_sites: int = 0
+    worked: dict = field(default_factory=dict)  # tile key to the remedies of the last batch
+    retry: bool = False                        # the last batch took nothing but another remedy is left
 
     @property
     def worst(self):
@@ -424,6 +449,8 @@ class Selector:
         self.held = set()
         self.counter = {net: 0 for net in self.networks}
         self.solves = 0
+        self.batches = 0
+        self.hard_stopped = False
         self.own_ids = OWN_IDS
         self._stack_ohms = None
         self.efficiency = {}
@@ -433,6 +460,9 @@ class Selector:
         self._coupling = None
         self._strap_cache = {}
         self._lane_cache = {}
+        self._slots = {}
+        self._batch_rips = set()
+        self.tile_tried = {}
         self.avoided = {}
         self._avoid_index = None
         for net in self.networks:
@@ -603,8 +633,12 @@ class Selector:
             tried += 1
             stack = self.tracks.stacks(net, x, y, wire.layer)
             if stack is None:
-                spot.blocked_sites += 1
-                continue
+                stack = self._ripped_stack(net, x, y, wire.layer)
+                if stack is None:
+                    spot.blocked_sites += 1
+                    continue
+                spot.ripped_sites += 1
+                candidate.rip = frozenset(candidate.rip) | stack.rip
             added += [s for s in stack.shapes if isinstance(s, Via)]
             candidate.depends_on |= set(stack.depends_on)
         if tried:
@@ -615,6 +649,47 @@ class Selector:
             return None
         candidate.shapes = list(candidate.shapes) + added
         return candidate
+
+    def _ripped_stack(self, net, x, y, top):
+        """A stack at a site that signal wires block, with those wires to be
+        ripped up and routed another way. Only when the policy allows rerouting,
+        every blocking net may move and keeps a margin in every view, and the
+        pass's count of ripped nets has room."""
+        policy = self.config.policy
+        if not policy.reroute or not hasattr(self.tracks, "blockers_of"):
+            return None
+        stack = self.tracks.stacks(net, x, y, top, ignore=SIGNALS)
+        if stack is None:
+            return None
+        nets = self.tracks.blockers_of(stack)
+        if not nets:
+            return None
+        ripped = set(self._batch_rips).union(*(candidate.rip for candidate in self.taken))
+        fresh = set(nets) - ripped
+        if len(ripped) + len(fresh) > policy.reroute_max_nets:
+            return None
+        if any(self.net_margin(name) < policy.reroute_margin_ns for name in fresh):
+            return None
+        self._batch_rips |= fresh
+        stack.rip = frozenset(nets)
+        return stack
+
+    def net_margin(self, net):
+        """Least slack above its floor, after the charges so far, of the
+        endpoints whose tracked paths use the net, over every view. An
+        endpoint failing at the start has no room at all. A net on no tracked
+        path lies beyond the horizon of the timer's paths."""
+        ledger = getattr(self.guard, "ledger", None)
+        if ledger is None:
+            return float("inf")
+        least = float("inf")
+        for view in ledger.views:
+            indices = view.nets.get(net)
+            if indices is None or not len(indices):
+                continue
+            room = view.slack[indices] - view.charge[indices] - np.maximum(view.floor[indices], 0.0)
+            least = min(least, float(room.min()))
+        return least
 
     def _feed_region(self, net, tile_region, layer):
         """A band through the tile's region along the layer, from the region
@@ -918,6 +993,65 @@ class Selector:
             found += self._macro(spot, net, region)
         return found
 
+    def _pattern_slots(self, layer):
+        """Track indices of a layer's dense pattern for each net: narrow straps
+        of the two nets in turn, each as close to the next as the spacing
+        allows. Every tile uses the same phase, so the pieces of two nets never
+        clash and those of one net never fall under the spacing."""
+        if layer not in self._slots:
+            centres = self._track_centres(layer)
+            width = int(round(self.layers[layer].width_um * self.tech.dbu))
+            info = self.tech.layers[layer]
+            step = max(int(info.pitch), 1)
+            if len(centres) > 1:
+                step = int(np.min(np.diff(centres)))
+            gap = width + info.spacing(width, self.frame.pitch)
+            apart = max(1, -(-gap // step))
+            nets = sorted(self.networks)
+            self._slots[layer] = {net: list(range(position * apart, len(centres), len(nets) * apart))
+                                  for position, net in enumerate(nets)}
+        return self._slots[layer]
+
+    def _pattern(self, net, tile):
+        """The baseline's pattern laid over one tile and its margin: narrow
+        upright straps at the finest pitch with a stack onto every rail of the
+        net that they cross, and straps along the rails with stacks at a fixed
+        step. Stacks are built when the batch takes the pieces."""
+        core = self.frame.core
+        region = _grow(self.frame.rect(tile.key), int(self.frame.pitch * PATTERN_MARGIN))
+        region = (max(region[0], core[0]), max(region[1], core[1]), min(region[2], core[2]), min(region[3], core[3]))
+        key = ("pattern", net, region)
+        if key in self._strap_cache:
+            return self._fresh_copies(key)
+        built = []
+        for candidate in self._along_rails(net, region):
+            candidate.pattern = tile.key
+            built.append(candidate)
+        shortest = int(PATTERN_MIN_UM * self.tech.dbu)
+        for layer in self._permitted(self.tech.routing[1:-1]):
+            if not self.layers[layer].direction.startswith("v") or self._build_strap() is None:
+                continue
+            centres = self._track_centres(layer)
+            half = int(round(self.layers[layer].width_um * self.tech.dbu)) // 2
+            for track in self._pattern_slots(layer)[net]:
+                centre = int(centres[track])
+                if not region[0] <= centre <= region[2]:
+                    continue
+                for start, end in self.tracks.free(net, layer, track, (region[1], region[3])):
+                    if end - start < shortest:
+                        continue
+                    wire = Wire(net, layer, centre - half, start, centre + half, end)
+                    candidate = self._build_strap()(net, wire, check=False)
+                    if candidate is None:
+                        continue
+                    candidate.unchecked = ("rail", net, wire.rect)
+                    candidate.rails = [y for y in self._rails(net, (wire.x1, start, wire.x2, end))
+                                       if start <= y <= end]
+                    candidate.pattern = tile.key
+                    built.append(candidate)
+        self._strap_cache[key] = built
+        return self._fresh_copies(key)
+
     def _rail_straps(self, spot, net, region):
         """Upright straps that will take stacks down to the rails. The stacks
         are only built for candidates that rank well, since each one costs a
@@ -966,10 +1100,119 @@ class Selector:
                         if candidate is not None:
                             candidate.unchecked = key
                             candidate.rails = [y]
+                            candidate.rails_at = [y]
+                            candidate.along_rail = True
                             candidate.sites = [(x, y) for x in range(start + step // 2, end - step // 2 + 1, step)]
                         self._strap_cache[key] = [candidate] if candidate is not None else []
                     found += self._fresh_copies(key)
         return found
+
+    def _variants(self, candidate):
+        """Coupling-aware variants of a strap that the timing guard refused:
+        narrower, moved a track or two away, and split around the stretches of
+        the nets that load it most. The guard charges each its own delay."""
+        wire = next((shape for shape in candidate.shapes if isinstance(shape, Wire)), None)
+        if wire is None or candidate.lane is not None or wire.layer not in self.layers \
+                or self._build_strap() is None or not hasattr(self.tracks, "free"):
+            return []
+        net, layer = candidate.net, wire.layer
+        vertical = (wire.y2 - wire.y1) >= (wire.x2 - wire.x1)
+        centres = self._track_centres(layer)
+        if not len(centres):
+            return []
+        centre = (wire.x1 + wire.x2) // 2 if vertical else (wire.y1 + wire.y2) // 2
+        track = int(np.argmin(np.abs(centres - centre)))
+        span = (wire.y1, wire.y2) if vertical else (wire.x1, wire.x2)
+        along_rail = bool(getattr(candidate, "along_rail", False))
+        narrow = self.tech.layers[layer].min_width
+        grid = 2 * (self.tech.manufacturing_grid or 1)
+        narrow = -(-narrow // grid) * grid
+        shortest = int(PATTERN_MIN_UM * self.tech.dbu)
+        pieces = []
+
+        def add(track_index, width, low, high):
+            middle = int(centres[track_index])
+            half = width // 2
+            for start, end in self.tracks.free(net, layer, track_index, (low, high), width=width):
+                if end - start < shortest:
+                    continue
+                if vertical:
+                    pieces.append(Wire(net, layer, middle - half, start, middle + half, end))
+                else:
+                    pieces.append(Wire(net, layer, start, middle - half, end, middle + half))
+
+        if narrow < wire.width:
+            add(track, narrow, *span)
+        if not along_rail:
+            for shift in VARIANT_SHIFTS:
+                if 0 <= track + shift < len(centres):
+                    add(track + shift, wire.width, *span)
+        for low, high in self._split(candidate, wire, vertical):
+            add(track, wire.width, low, high)
+
+        found = []
+        for piece in pieces:
+            built = self._build_strap()(net, piece, check=False)
+            if built is None:
+                continue
+            built.unchecked = ("rail", net, piece.rect)
+            if along_rail:
+                step = int(round(RAIL_STACK_STEP_UM * self.tech.dbu))
+                built.rails = list(candidate.rails_at or [])
+                built.sites = [(x, built.rails[0]) for x in range(piece.x1 + step // 2, piece.x2 - step // 2 + 1, step)] \
+                    if built.rails else []
+                built.along_rail = True
+                built.rails_at = candidate.rails_at
+            elif vertical:
+                built.rails = [y for y in self._rails(net, (piece.x1, piece.y1, piece.x2, piece.y2))
+                               if piece.y1 <= y <= piece.y2]
+            built.pattern = getattr(candidate, "pattern", None)
+            built.remedy = getattr(candidate, "remedy", "")
+            built.variant_of = candidate.id
+            if self._fresh(built):
+                found.append(built)
+        return found
+
+    def _split(self, candidate, wire, vertical):
+        """Stretches of a strap left when the stretches along it of the nets
+        that its estimate loads most are cut out, with a pitch to spare."""
+        estimate = getattr(self.guard, "estimate", None)
+        if estimate is None:
+            return []
+        caps = estimate(candidate)[0]
+        victims = sorted(caps, key=lambda name: -caps[name])[:VARIANT_VICTIMS]
+        if not victims:
+            return []
+        reach = int(self.tech.layers[wire.layer].pitch) * 2
+        band = _grow(wire.rect, reach)
+        cuts = []
+        for layer, entry in self.dump.shapes.items():
+            rects, owners = entry if isinstance(entry, tuple) else (entry, getattr(self.dump, "shape_owners", {}).get(layer))
+            if owners is None:
+                continue
+            rects = np.asarray(rects, dtype=np.int64).reshape(-1, 4)
+            hit = np.flatnonzero((rects[:, 0] < band[2]) & (rects[:, 2] > band[0]) &
+                                 (rects[:, 1] < band[3]) & (rects[:, 3] > band[1]))
+            for index in hit:
+                if owners[int(index)] in victims:
+                    rect = rects[int(index)]
+                    low, high = (rect[1], rect[3]) if vertical else (rect[0], rect[2])
+                    cuts.append((int(low) - reach, int(high) + reach))
+        if not cuts:
+            return []
+        cuts.sort()
+        span = (wire.y1, wire.y2) if vertical else (wire.x1, wire.x2)
+        left = []
+        position = span[0]
+        for low, high in cuts:
+            if low > position:
+                left.append((position, min(low, span[1])))
+            position = max(position, high)
+            if position >= span[1]:
+                break
+        if position < span[1]:
+            left.append((position, span[1]))
+        return [(low, high) for low, high in left if high > low]
 
     def _success(self, x, y):
         return max(self.stack_success.get(self.frame.key(x, y), 1.0), 0.05)
@@ -1084,22 +1327,48 @@ class Selector:
                 return True
         return False
 
+    def _dense(self, net, tile):
+        """A tile whose drop lies mainly in its rails or stacks gets the dense
+        pattern once."""
+        return tile.cause in ("rail", "stack") and "pattern" not in self.tile_tried.get((net, tile.key), ())
+
     def candidates(self, spot):
         network = self.networks[spot.net]
+        spot.worked = {}
         if spot.kind == "current":
             found = self._current_remedy(spot)
         else:
             found = []
-            tiles = sorted(spot.open_tiles.values(), key=lambda tile: -tile.drop)[:TILES_PER_ROUND]
-            for tile in tiles:
+            ordered = sorted(spot.open_tiles.values(), key=lambda tile: -tile.drop)
+            first = ordered[:TILES_PER_ROUND]
+            for tile in first:
                 self._tile_causes(network, tile)
-                total = max(tile.drop, 1e-12)
-                causes = [name for name in hotspots.CAUSES
-                          if name == tile.cause or tile.shares.get(name, 0.0) >= SECOND_CAUSE_SHARE * total]
-                for cause in causes:
-                    for candidate in self._remedy(spot, tile, cause):
-                        candidate.remedy = cause
+            dense = [tile for tile in first if self._dense(spot.net, tile)]
+            if dense:
+                # Tiles of a rail or stack cause share the batch, its solve and its retime
+                for tile in ordered[TILES_PER_ROUND:2 * PATTERN_TILES]:
+                    if len(dense) >= PATTERN_TILES:
+                        break
+                    self._tile_causes(network, tile)
+                    if self._dense(spot.net, tile):
+                        dense.append(tile)
+                for tile in dense:
+                    spot.worked[tile.key] = {"pattern"}
+                    for candidate in self._pattern(spot.net, tile):
+                        candidate.remedy = tile.cause
                         found.append(candidate)
+            else:
+                for tile in first:
+                    total = max(tile.drop, 1e-12)
+                    causes = [name for name in hotspots.CAUSES
+                              if name == tile.cause or tile.shares.get(name, 0.0) >= SECOND_CAUSE_SHARE * total]
+                    tried = self.tile_tried.get((spot.net, tile.key), set())
+                    causes = [name for name in causes if name not in tried] or causes
+                    spot.worked[tile.key] = set(causes)
+                    for cause in causes:
+                        for candidate in self._remedy(spot, tile, cause):
+                            candidate.remedy = cause
+                            found.append(candidate)
         unique = {}
         for candidate in found:
             unique.setdefault(_signature(candidate), candidate)
@@ -1191,7 +1460,10 @@ class Selector:
                 lengths = np.maximum(rects[hit, 2] - rects[hit, 0], rects[hit, 3] - rects[hit, 1]) / dbu
                 weight = np.where(clock[hit], CLOCK_WEIGHT, 1.0)
                 coupled += float((lengths * weight).sum())
-        return 1.0 + metal / METAL_COST_UM2 + coupled / COUPLING_COST_UM
+        # The share of the timing allowance that the candidate would take
+        spend = getattr(self.guard, "spend", None)
+        allowance = spend(candidate) if spend is not None else 0.0
+        return 1.0 + metal / METAL_COST_UM2 + coupled / COUPLING_COST_UM + allowance
 
     def _score(self, spot, candidate):
         network = self.networks[spot.net]
@@ -1305,11 +1577,20 @@ class Selector:
     def step(self, spot):
         """One batch for one hot spot. Returns the candidates that stay."""
         started = time.monotonic()
+        self._batch_rips = set()
+        retime = getattr(self.guard, "retime_if_due", None)
+        if retime is not None:
+            retime()
         found = self.candidates(spot)
         gathered = time.monotonic()
         ranked = self.rank(spot, found)
         ranked_at = time.monotonic()
         spot.feed_left = sum(1 for c in ranked if getattr(c, "remedy", "") == "feed")
+        # A dense pattern is laid whole, its pieces limited only by the rules
+        # and the timing guard, and solved once
+        dense = any(getattr(c, "pattern", None) is not None for c in ranked)
+        if dense:
+            ranked = [c for c in ranked if getattr(c, "pattern", None) is not None]
         if not ranked:
             return False
         # The batch stops once its gain at the hot spot's own worst node
@@ -1324,29 +1605,33 @@ class Selector:
         predicted = 0.0
         built = 0
         refused = 0
+        variants = 0
+        fates = {"no stack": 0, "no gain": 0, "rules": 0, "claim": 0}
         queue = [(-c.benefit / c.cost, order, c) for order, c in enumerate(ranked)]
         heapq.heapify(queue)
         while queue:
-            if len(chosen) >= self._batch_limit(spot):
+            if not dense and len(chosen) >= self._batch_limit(spot):
                 break
-            if need is not None and chosen and predicted > BATCH_GAIN_FACTOR * need:
+            if not dense and need is not None and chosen and predicted > BATCH_GAIN_FACTOR * need:
                 break
             _, order, candidate = heapq.heappop(queue)
 
             # Build the stacks of a strap that ranked on assumed ones, score it
             # again, and put it back if it no longer leads
             if getattr(candidate, "rails", None):
-                if built >= BUILD_LIMIT:
+                if not dense and built >= BUILD_LIMIT:
                     continue
                 built += 1
                 region = (candidate.bbox()[0], min(candidate.rails), candidate.bbox()[2], max(candidate.rails))
                 candidate.rails = None
                 if self._with_stacks(spot.net, candidate, region, spot) is None:
+                    fates["no stack"] += 1
                     continue
                 self._score(spot, candidate)
                 if candidate.benefit <= 0.0:
+                    fates["no gain"] += 1
                     continue
-                if queue and -candidate.benefit / candidate.cost > queue[0][0]:
+                if not dense and queue and -candidate.benefit / candidate.cost > queue[0][0]:
                     heapq.heappush(queue, (-candidate.benefit / candidate.cost, order, candidate))
                     continue
             if candidate.lane is not None:
@@ -1354,13 +1639,21 @@ class Selector:
                     continue
                 self._refresh_vias(candidate)
             if candidate.unchecked and not self._fits(candidate):
+                fates["rules"] += 1
                 continue
-            if self._conflicts(candidate, chosen):
+            if not dense and self._conflicts(candidate, chosen):
                 continue
             admitted, reason = self._clear_of_failed(candidate)
             if admitted:
                 admitted, reason = self.guard.admit(candidate)
             if not admitted:
+                if variants < VARIANT_LIMIT and getattr(candidate, "variant_of", None) is None \
+                        and self.guard_refusal(reason):
+                    for variant in self._variants(candidate)[:VARIANT_LIMIT - variants]:
+                        variants += 1
+                        self._score(spot, variant)
+                        if variant.benefit > 0.0:
+                            heapq.heappush(queue, (-variant.benefit / variant.cost, len(ranked) + variants, variant))
                 spot.refused.append(reason)
                 refused += 1
                 if getattr(candidate, "remedy", "") == "feed":
@@ -1368,14 +1661,24 @@ class Selector:
                 self.banned.add(_signature(candidate))
                 continue
             if not self._take(candidate, spot):
+                fates["claim"] += 1
                 continue
             chosen.append(candidate)
             if need is not None:
                 predicted += candidate._model.first_order(own, drop) * self.efficiency.get(_kind(candidate), 1.0)
         if refused:
             self.log(f"{spot.id}: {refused} candidates refused for timing, the last because {spot.refused[-1]}")
+        if dense:
+            spot.pattern_refused += refused
+            self.log(f"{spot.id}: pattern of {len(ranked)} pieces, {len(chosen)} taken, {refused} refused for timing, "
+                     + ", ".join(f"{count} {name}" for name, count in fates.items()))
         if not chosen:
+            if dense:
+                # The pattern was tried; its tiles go on to their next remedy
+                self._tried(spot, "pattern")
+                spot.retry = True
             return []
+        tile_gain = self._tile_predictions(spot, chosen, drop if need is not None else None)
 
         network = self.networks[spot.net]
         self._previous = (network.grid, network.solution)
@@ -1389,9 +1692,23 @@ class Selector:
         harm = self._violations(network, grid, solution)
         if not harm:
             self._learn(chosen, solution)
+            before = {key: tile.drop for key, tile in spot.open_tiles.items()}
             network.adopt(grid, solution)
             self.rescan(spot.net)
+            self._judge_yield(spot, tile_gain, before, dense)
             return chosen
+        if dense:
+            # One solve a piece is out of reach for a whole pattern, so the
+            # pattern is taken back and its tiles go on to their next remedy
+            for candidate in chosen:
+                self._drop(candidate)
+                self.banned.add(_signature(candidate))
+            spot.rejected.append(harm[0])
+            self._tried(spot, "pattern")
+            self.rescan(spot.net)
+            self.log(f"{spot.id}: pattern of {len(chosen)} pieces taken back, since {harm[0]}")
+            spot.retry = True
+            return []
 
         # Something passing now fails: try the batch one candidate at a time
         for candidate in chosen:
@@ -1412,6 +1729,48 @@ class Selector:
                 kept.append(candidate)
         self.rescan(spot.net)
         return kept
+
+    @staticmethod
+    def guard_refusal(reason):
+        """True for a refusal by an endpoint's floor or allowance, which a
+        strap farther from the path or narrower may avoid."""
+        return bool(reason) and ("endpoint" in reason or "allowance" in reason)
+
+    def _tried(self, spot, remedy):
+        for key, remedies in getattr(spot, "worked", {}).items():
+            names = remedies if remedy is None else {remedy}
+            self.tile_tried.setdefault((spot.net, key), set()).update(names)
+
+    def _tile_predictions(self, spot, chosen, drop):
+        """Gain predicted for each worked tile's worst node by the batch."""
+        if spot.kind != "drop" or drop is None:
+            return {}
+        network = self.networks[spot.net]
+        found = {}
+        for key in getattr(spot, "worked", {}):
+            tile = spot.open_tiles.get(key)
+            if tile is None:
+                continue
+            adjoint = network.adjoint(tile.worst_node)
+            found[key] = sum(c._model.first_order(adjoint, drop) * self.efficiency.get(_kind(c), 1.0)
+                             for c in chosen)
+        return found
+
+    def _judge_yield(self, spot, predicted, before, dense):
+        """A tile whose batch gave it under a quarter of the gain predicted
+        for it moves on to the remedy of its next cause. A dense pattern is
+        laid once a tile."""
+        for key, gain in predicted.items():
+            tile = spot.open_tiles.get(key)
+            realized = before.get(key, 0.0) - (tile.drop if tile is not None else before.get(key, 0.0))
+            if tile is None:
+                continue
+            if dense or gain <= 0.0 or realized < REMEDY_YIELD * gain:
+                names = spot.worked.get(key, set())
+                self.tile_tried.setdefault((spot.net, key), set()).update(names)
+                if not dense:
+                    self.log(f"{spot.id}: tile {key} gained {realized * 1e3:.3f} of {gain * 1e3:.3f} mV predicted, "
+                             f"so it moves on from {', '.join(sorted(names))}")
 
     def _learn(self, batch, solution):
         old = self._previous[1].drop
@@ -1451,27 +1810,42 @@ class Selector:
                 tally[kind] = tally.get(kind, 0) + 1
         return tally
 
-    def run(self, deadline):
+    def run(self, batches, hard_stop=None):
+        """Work the open hot spots for at most the given number of batches.
+        Returns True when none is left open. The hard stop is a wall time
+        that ends the selection early on a slow machine; the pass then says
+        so, since its result is no longer the one that the budget sets."""
         try:
-            return self._run(deadline)
+            return self._run(batches, hard_stop)
         finally:
             tally = self.refusals()
             if tally:
                 self.log("timing refusals: " + ", ".join(f"{count} by {kind}" for kind, count in
                                                          sorted(tally.items(), key=lambda item: -item[1])))
 
-    def _run(self, deadline):
+    def _close_open(self, reason_taken, reason_none):
+        for spot in self.hotspots:
+            if spot.status == "open":
+                spot.status = "left"
+                spot.reason = reason_taken if spot.taken else reason_none
+
+    def _run(self, batches, hard_stop):
+        spent = 0
         while True:
             spot = self.next_spot()
             if spot is None:
                 return True
-            if time.monotonic() > deadline:
-                for spot in self.hotspots:
-                    if spot.status == "open":
-                        spot.status = "left"
-                        spot.reason = "the selection's share of the pass time was spent before this hot spot was reached" \
-                            if not spot.taken else "the selection's share of the pass time was spent"
+            if hard_stop is not None and time.monotonic() > hard_stop:
+                self.hard_stopped = True
+                self._close_open("the pass reached its hard stop in wall time before this hot spot was closed",
+                                 "the pass reached its hard stop in wall time before this hot spot was worked")
                 return False
+            if spent >= batches:
+                self._close_open("the selection's budget of batches was spent before this hot spot was closed",
+                                 "the selection's budget of batches was spent before this hot spot was reached")
+                return False
+            spent += 1
+            self.batches += 1
             # A batch is judged on the excess summed over the open tiles, the
             # same objective that ranked it, since on a hot spot of hundreds
             # of tiles its worst node alone can hardly move while the rest fall
@@ -1482,7 +1856,9 @@ class Selector:
                 excess = before - 1.0
             batch = self.step(spot)
             if not batch:
-                if spot.status == "open":
+                if spot.retry:
+                    spot.retry = False
+                elif spot.status == "open":
                     self.leave(spot)
                 continue
             if spot.kind == "drop":
@@ -1491,7 +1867,8 @@ class Selector:
                 gain = before - spot.worst if spot.is_open else excess
             after = self._show(spot, spot.worst) if spot.is_open else "closed"
             self.log(f"{spot.id}: {self._show(spot, before)} -> {after} "
-                     f"with {len(batch)} candidates ({len(self.taken)} taken, {self.solves} solves)")
+                     f"with {len(batch)} candidates ({len(self.taken)} taken, {self.solves} solves, "
+                     f"batch {self.batches})")
 
             # A batch that gains next to nothing is metal and timing risk for
             # nothing, so it is taken back and the next candidates tried
@@ -1503,6 +1880,11 @@ class Selector:
                     self.leave(spot)
             else:
                 spot.stalls = 0
+
+    def worst_mv(self):
+        """The solver's worst instance drop of each net on the taken shapes (mV)."""
+        return {net: round(max(network.solution.inst_drop.values(), default=0.0) * 1e3, 4)
+                for net, network in self.networks.items()}
 
     def _show(self, spot, value):
         return f"{value * 1e3:.3f} mV" if spot.kind == "drop" else f"{value:.3f} of its limit"

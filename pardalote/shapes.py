@@ -98,6 +98,7 @@ class Candidate:
     cost: float = 0.0
     unchecked: object = None       # key of a rules check still to make, or None
     lane: tuple = None             # (layer, centre, start, end) of a lane piece
+    rip: frozenset = frozenset()   # signal nets ripped up and rerouted so that it fits
 
     def bbox(self):
         rects = []

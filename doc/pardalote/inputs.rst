@@ -39,8 +39,9 @@ Key                                Type        Default   Rule
 ``block.rcx_rules``                path        required  OpenRCX rules of the flow
 ``block.supply``                   table       required  net to volts, exactly one net above 0 V (the
                                                          power net) and one at 0 V (the ground net)
+``block.route_settings``           path        none      the flow's global-route settings, for a route
 ``corner.NAME.liberty``            paths       required  at least one file
-``corner.NAME.spef``               path        required  at least one corner
+``corner.NAME.spef``               path        required  NAME is slow and fast, and optionally typ
 ``mode[i].name``                   string      required  a word (letters, digits, ``_``), unique
 ``mode[i].sdc``                    path        required  at least one mode
 ``power.instances``                path        required  instance power, see below
@@ -57,14 +58,21 @@ Key                                Type        Default   Rule
 ``policy.target_mv``               number      none      above 0, exactly one of the two targets
 ``policy.target_share``            number      none      above 0 and at most 1
 ``policy.timing_guard_ns``         number      0.010     0 or more
-``policy.timing_noise_ns``         number      0         0 or more, at most the guard
-``policy.timing_tns_noise_ns``     number      0         0 or more, TNS band shared by failing endpoints
+``policy.timing_noise_ns``         number      0         0 or more, at most the guard; each view's WNS
+                                                         allowance
+``policy.timing_tns_noise_ns``     number      0         0 or more, each view's TNS allowance
 ``policy.timing_slew_noise_ns``    number      0         0 or more, for nets past their slew limit
 ``policy.timing_cap_noise_pf``     number      0         0 or more, for nets past their capacitance limit
 ``policy.past_limit``              string      noise     ``noise`` or ``timing``
 ``policy.dont_touch``              strings     ``[]``    net names, ``*`` and ``?`` allowed
 ``policy.keepout_um``              number      1.0       0 or more
-``policy.max_pass_minutes``        number      30        above 0
+``policy.max_pass_minutes``        number      30        above 0, a hard stop in wall time
+``policy.selection_batches``       integer     60        1 or more
+``policy.rework_batches``          integer     12        1 or more
+``policy.diagnostic_timing_off``   boolean     false     diagnostic only
+``policy.reroute``                 boolean     false     needs ``block.route_settings``
+``policy.reroute_margin_ns``       number      0.05      0 or more
+``policy.reroute_max_nets``        integer     200       1 or more
 ``policy.layer[i].name``           string      required  at least one layer, names unique
 ``policy.layer[i].direction``      string      required  ``horizontal`` or ``vertical``
 ``policy.layer[i].width_um``       number      required  above 0

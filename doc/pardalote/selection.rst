@@ -231,7 +231,10 @@ follows:
 
 1. Its two worst open tiles get fresh adjoints, shares and causes, and
    their candidates are gathered. The other tiles still take part through
-   the ranking, which credits every open tile.
+   the ranking, which credits every open tile. When one of the two has a
+   rail or stack cause and has not had the dense pattern yet, the batch
+   becomes a pattern batch (below) for up to four such tiles of the hot
+   spot.
 2. The best candidates by gain over cost are taken, up to three, or until
    their predicted gain at the hot spot's own worst node is 1.5 times its
    excess over target there. A hot spot with many open tiles takes one
@@ -242,7 +245,8 @@ follows:
    candidate that clashes with one already in the batch is skipped. The
    timing guard admits each one first, after the test against failed paths
    below. A refused candidate is barred for the rest of the pass and its
-   reason kept.
+   reason kept. A strap refused by an endpoint's floor or a view's
+   allowance gets variants (below), each admitted on its own.
 3. Taken candidates are claimed on the track maps and charged to the
    guard, and the net is solved afresh with every shape taken so far.
 4. If the fresh solve puts an instance that was within its class budget
@@ -251,14 +255,58 @@ follows:
    with its own solve. An instance that only crosses its working target is
    not refused, since the rescan opens a hot spot for it. One that still does harm is barred. A wire edge that lies
    on a stretch of its shape which was already over its limit is not new,
-   because new nodes split old edges.
+   because new nodes split old edges. A pattern batch that does harm is
+   taken back whole, since one solve a piece is out of reach.
 5. Every instance and edge is scanned again, and hot spots are opened,
-   reopened or closed.
+   reopened or closed. Each worked tile's solved gain is compared with the
+   gain predicted for its worst node, and a tile that got less than a
+   quarter of it moves on to the remedy of its next cause.
 6. If the hot spot is still open and its worst drop fell by less than 2%
    of its excess, the round counts as a stall, and after four stalls in a
    row the hot spot is left. A batch that gained less than 0.5% of the
    excess is also taken back and barred, since it is metal and timing risk
    for nothing.
+
+Dense pattern
+~~~~~~~~~~~~~
+
+Where the drop of a tile lies in the rails or in the stacks under it, one
+strap at a time cannot help much, because each only shortens the rail
+between two stacks. So a tile with a rail or stack cause gets the owner's
+fixed-pitch pattern, laid over the tile and a quarter of a tile around it,
+in one batch with one solve. The pattern has two parts. Narrow upright
+straps on the permitted layer below the top (TopMetal1 on the memory
+controller) sit on the finest pitch that the spacing allows, the two nets
+in turn, with the same phase in every tile so that pieces of two tiles never
+clash. Each gets a stack onto every rail of its net that it crosses. Straps
+on the permitted layer along the rails (Metal5) sit over each rail of the
+net with a Via1 to Via4 stack every 4.8 um. Every piece still passes the
+rules check, its claim and the timing guard alone. The pieces refused for
+timing are counted in the hot spot's record. A tile gets its pattern once
+and then moves on to the ordinary remedy of its cause.
+
+Variants of a refused strap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the guard refuses a strap for an endpoint's floor or a view's
+allowance, the selection tries the same strap narrower (the layer's least
+width), moved one or two tracks either way, and split around the stretches
+of the three nets that its estimate loads most, with two track pitches to
+spare. Each variant is built afresh with its own vias and stacks, ranked
+again and admitted with its own added delay. A batch tries at most 24
+variants, and a variant gets no variants of its own.
+
+Stacks behind signal wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``policy.reroute`` on, a stack site blocked only by signal wires is
+not given up. The track maps build the stack with every signal net treated
+as absent and name the nets in its way. If none of them is a clock or
+dont-touch net (those block a site as any supply shape does), every one
+keeps ``reroute_margin_ns`` of slack above its floor in every view after
+the charges so far, and the pass's count of ripped nets stays within
+``reroute_max_nets``, the stack is kept and its nets go into its candidate's
+rip-up set. The pass then routes those nets again (Rerouting, below).
 
 Then the next hot spot is picked on the fresh solution. A hot spot is
 closed only on its solved drop. One that is left gets exactly one reason:
@@ -284,7 +332,9 @@ its candidates were removed after the timing      the timing check took its shap
 check on the written result                       the third round
 its candidates broke a rule in the final rules    the rules pass took its shapes out
 pass
-the selection's share of the pass time was spent  the deadline came first
+the selection's budget of batches was spent       the budget ran out first
+the pass reached its hard stop in wall time       the wall-time stop came first (the pass is then
+                                                  open and says so)
 ================================================  =============================================
 
 Removal
@@ -322,7 +372,9 @@ rules           the track maps' check of every added shape, offenders removed
                 with their dependants until it is clean
 apply           the change list written, and replayed on a copy of the input
                 database
-timing check    OpenRCX and the eight views on that copy
+route           with rip-ups only: the ripped nets routed again (below)
+timing check    OpenRCX and the eight views on that copy, after the guard has
+                checked that the database is the one replayed from the list
 final solve     both nets solved on the shapes that were written
 write           ``changes.json`` and ``result.odb`` into DIR
 ==============  =============================================================
@@ -358,6 +410,31 @@ memory controller the flagged endpoints lost between 0.003 and 0.28 ps, and
 on the rebuilt one 0.013 ps. They sit at the start WNS, where the floor is
 the start slack itself, so any load at all on their paths fails the check.
 
+Rerouting
+~~~~~~~~~
+
+When the taken candidates carry rip-ups, the replay adds their shapes to a
+copy of the start that is kept as it is (``work/pre-route-N.odb``), and
+the router step (``pardalote/reroute.py``) destroys the ripped nets' wires,
+routes them again with the flow's incremental global routing and its
+detailed router, holds every clock and dont-touch net fixed meanwhile, and
+writes ``result-N.odb``. Before any timing, the router's own DRC count and
+its checker over the whole die must find no marker, every changed net must
+connect all its pins and keep the antenna rule, and every wire and via of
+every clock and dont-touch net is compared with the start. A difference
+there stops the pass. Every other net whose routing differs from the start
+is listed in the report with the candidate that ripped it, or as moved by
+the router unasked, and its endpoints are timed like the rest.
+
+A failed route takes out the candidates whose rip-ups named the faulty net,
+or the later half of the rip-up candidates when the fault lies on a net
+that the router moved unasked, and the round is made again from a fresh
+replay of the start, never by putting old wires back over new ones (design
+review, E5). After a timing check, a rerouted net on a failing path blames
+the candidate that ripped it, and after the third round every rip-up goes,
+so the last resort is the routing of the start. The report gives the pass
+time with and without the route.
+
 Since removal only ever shrinks the set, this ends at the start grid at
 worst, so a result is always written and never with an endpoint below its
 floor. The input database is never written. DIR holds ``result.odb``,
@@ -365,27 +442,31 @@ floor. The input database is never written. DIR holds ``result.odb``,
 keeps the dump, the change list and database of each round and the guard's
 files.
 
-Time budget
------------
+Budget
+------
 
 A pass on the 32,000-cell block must fit in ``max_pass_minutes`` (30). The
-plan splits it as follows, and the selection deadlines follow from it:
+selection's share of it is counted in batches, never in seconds, so the same
+inputs give the same change list on any machine. ``selection_batches`` sets
+the first selection, ``rework_batches`` each rework round after a timing
+check, and a quarter of the current budget each rework after the rules pass.
+The timing guard retimes at the start of a batch once 24 candidates have been
+committed since its last retime, which is again a count. The block owner sets
+the batch budgets from the solve, retime and batch times that the report
+gives, against the 30 minutes.
 
-============================  =======  ===========  =====================================
-Stage                         Minutes  Ends by      Enforced by
-============================  =======  ===========  =====================================
-read, dump and track maps     5        5
-both solves                   2        7
-selection with fresh solves   10       17 (17/30)   selection deadline
-timing loop with rework       12       26 (26/30)   rework deadline, 2 minutes a round
-rules, writing and margin     4        30
-============================  =======  ===========  =====================================
+Wall time is only a hard stop: the selection ends at 24/30 of
+``max_pass_minutes`` and a rework at 27/30. A pass that reaches a hard stop
+leaves its open hot spots with that reason, does no further rework, writes a
+checked result with status ``open`` and says in its notes that the result is
+not the one that its budget sets. The timing checks themselves are never cut
+short, because a result must never be written unchecked.
 
-The selection stops at 17/30 of the budget after the pass started, and the
-hot spots still open are left with that reason. Each rework round gets two
-minutes at most and ends by 26/30 of the budget. The timing checks
-themselves are not cut short, because a result must never be written
-unchecked.
+After each selection the final rules pass runs. A candidate that it still
+removes sends its hot spot back to selection, for two rounds, and the
+solver's worst drop of each net after each selection and each rules pass
+goes into the report (``solver_figures``), so a rule found late can no
+longer cost a whole lane unseen.
 
 Measured figures
 ----------------

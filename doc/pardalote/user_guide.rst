@@ -176,6 +176,7 @@ file that does not exist. Start from ``blocks/memctl.toml``:
            "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"]
    rcx_rules = "$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
    supply = { VDD = 1.2, VSS = 0.0 }
+   route_settings = "../flow/memctl/fastroute.tcl"
 
    [corner.slow]
    liberty = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
@@ -194,8 +195,11 @@ file that does not exist. Start from ``blocks/memctl.toml``:
    plan = "memctl.pads"
    domain = "CORE"
 
-The fast corner and the ``bypass`` mode follow the same pattern, and
-``[ring]`` spells out the defaults. ``block.supply`` names exactly one power
+The fast corner and the ``bypass`` mode follow the same pattern. An optional
+``[corner.typ]`` with the typical Liberty files and the judge's typical
+parasitics holds every net to its slew and capacitance limits at the
+typical corner too, which the judge checks, though the timing bar is taken
+at the slow and fast corners only. ``[ring]`` spells out the defaults. ``block.supply`` names exactly one power
 net and one ground net, and the power net's voltage sets the drop limit. The
 rest of the file is the policy, which the next three sections cover. The
 Data formats document lists every key (section "Block configuration"), and
@@ -346,10 +350,10 @@ Key                         Default  Use
 ``timing_guard_ns``         0.010    an endpoint with slack to spare keeps this much
                                      above the view's WNS, or above zero when the view
                                      fails
-``timing_noise_ns``         0        allowance below every floor, at most the WNS noise
-                                     of an unedited rerun of the start
-``timing_tns_noise_ns``     0        TNS noise of that rerun, shared by the endpoints
-                                     that fail at the start
+``timing_noise_ns``         0        each view's WNS allowance, the WNS noise of an
+                                     unedited rerun of the start
+``timing_tns_noise_ns``     0        each view's TNS allowance, the TNS noise of that
+                                     rerun
 ``timing_slew_noise_ns``    0        slew that a net already past its limit may gain
 ``timing_cap_noise_pf``     0        capacitance that a net already past its limit
                                      may gain
@@ -358,11 +362,40 @@ Key                         Default  Use
 ``dont_touch``              ``[]``   net patterns that no shape may come near
 ``keepout_um``              1.0      keep-out around clock and dont-touch nets on their
                                      own layer
-``max_pass_minutes``        30       the pass's time budget
+``max_pass_minutes``        30       the pass's time budget, a hard stop in wall time
+``selection_batches``       60       the first selection's budget in batches
+``rework_batches``          12       each rework round's budget in batches
+``reroute``                 false    rip up signal wires that block a stack site, and
+                                     route those nets again
+``reroute_margin_ns``       0.05     slack above its floor that every endpoint of a
+                                     ripped net must keep, in every view
+``reroute_max_nets``        200      most nets ripped up in one pass
+``diagnostic_timing_off``   false    diagnostic only, see below
 ==========================  =======  ===================================================
 
-Clock nets of every mode are protected without being listed. The noise
-allowances come from an unedited ECO round on the start (``make
+The estimate may spend half of each view's allowance, and the check after
+extraction, and after a route, holds the result to the whole of it. The
+batch budgets, not the clock, decide how far the selection goes, so the
+same inputs give the same change list on any machine. Set them from the
+report's batch count and step times against the pass's 30 minutes. A pass
+that reaches ``max_pass_minutes`` before its budget is spent stops, writes a
+checked result with status ``open`` and says so in its notes.
+
+``diagnostic_timing_off`` (or ``pardalote fix --diagnostic-timing-off``)
+admits every candidate without timing it and skips the timing check. It
+shows how far the remedies reach when timing does not limit them, which
+tells whether a missed target lies in the remedies or in timing. Its
+result can break setup and hold anywhere and is never one to sign off, so
+the report carries a ``diagnostic`` line and the pass never exits 0.
+
+With ``reroute`` on, the report lists every net whose routing differs from
+the start, each with the candidate that ripped it up or marked as moved by
+the router unasked, and gives the pass time with and without the route.
+The pass needs ``block.route_settings``, the flow's global-route settings
+file, so that the route uses the flow's own layer range and adjustments.
+
+Clock nets of every mode are protected without being listed, and a route
+holds them fixed. The noise allowances come from an unedited ECO round on the start (``make
 memctl-noise-small``, ``make memctl-noise``). With them all at zero an
 endpoint that fails at the start, or a net past its slew or capacitance
 limit, may not get worse at all. The Timing guard document explains the
