@@ -165,11 +165,13 @@ def narrow(guard, selector, offenders, rows):
 def rip_owners(selector, result, rows):
     """Candidates whose rip-ups changed a net on a failing path, as rows of
     (check, endpoint, slack, data nets, capture nets)."""
-    owners = result.owners() if result is not None else {}
+    owners = {}
+    for net, ids in (result.owners() if result is not None else {}).items():
+        owners.setdefault(timing._plain(net), set()).update(ids)
     found = set()
     for check_name, endpoint, slack, data, capture in rows:
         for net in set(data) | set(capture):
-            found |= set(owners.get(net, ()))
+            found |= owners.get(timing._plain(net), set())
     held = {candidate.id for candidate in selector.taken}
     return found & held
 

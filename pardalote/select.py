@@ -11,6 +11,7 @@ from scipy.spatial import cKDTree
 from pardalote import hotspots
 from pardalote import solve as solver
 from pardalote.shapes import Candidate, Via, Wire
+from pardalote.timing import _plain as timer_name
 from pardalote.tracks import SIGNALS
 
 # Candidates taken for one hot spot before the network is solved again
@@ -683,6 +684,7 @@ class Selector:
         if ledger is None:
             return float("inf")
         least = float("inf")
+        net = timer_name(net)
         for view in ledger.views:
             indices = view.nets.get(net)
             if indices is None or not len(indices):
@@ -1012,20 +1014,24 @@ class Selector:
                                   for position, net in enumerate(nets)}
         return self._slots[layer]
 
-    def _pattern(self, net, tile):
-        """The baseline's pattern laid over one tile and its margin: narrow
-        upright straps at the finest pitch with a stack onto every rail of the
-        net that they cross, and straps along the rails with stacks at a fixed
-        step. Stacks are built when the batch takes the pieces."""
+    def _pattern(self, net, tiles):
+        """The baseline's pattern laid over the batch's tiles and a margin
+        around them: narrow upright straps at the finest pitch with a stack
+        onto every rail of the net that they cross, and straps along the rails
+        with stacks at a fixed step. One pattern covers all the tiles, since
+        two laid over neighbouring tiles would overlap with the same vias.
+        Stacks are built when the batch takes the pieces."""
         core = self.frame.core
-        region = _grow(self.frame.rect(tile.key), int(self.frame.pitch * PATTERN_MARGIN))
+        rects = [self.frame.rect(tile.key) for tile in tiles]
+        box = (min(r[0] for r in rects), min(r[1] for r in rects), max(r[2] for r in rects), max(r[3] for r in rects))
+        region = _grow(box, int(self.frame.pitch * PATTERN_MARGIN))
         region = (max(region[0], core[0]), max(region[1], core[1]), min(region[2], core[2]), min(region[3], core[3]))
         key = ("pattern", net, region)
         if key in self._strap_cache:
             return self._fresh_copies(key)
         built = []
         for candidate in self._along_rails(net, region):
-            candidate.pattern = tile.key
+            candidate.pattern = tiles[0].key
             built.append(candidate)
         shortest = int(PATTERN_MIN_UM * self.tech.dbu)
         for layer in self._permitted(self.tech.routing[1:-1]):
@@ -1047,7 +1053,7 @@ class Selector:
                     candidate.unchecked = ("rail", net, wire.rect)
                     candidate.rails = [y for y in self._rails(net, (wire.x1, start, wire.x2, end))
                                        if start <= y <= end]
-                    candidate.pattern = tile.key
+                    candidate.pattern = tiles[0].key
                     built.append(candidate)
         self._strap_cache[key] = built
         return self._fresh_copies(key)
@@ -1180,7 +1186,7 @@ class Selector:
         if estimate is None:
             return []
         caps = estimate(candidate)[0]
-        victims = sorted(caps, key=lambda name: -caps[name])[:VARIANT_VICTIMS]
+        victims = {timer_name(name) for name in sorted(caps, key=lambda name: -caps[name])[:VARIANT_VICTIMS]}
         if not victims:
             return []
         reach = int(self.tech.layers[wire.layer].pitch) * 2
@@ -1194,7 +1200,7 @@ class Selector:
             hit = np.flatnonzero((rects[:, 0] < band[2]) & (rects[:, 2] > band[0]) &
                                  (rects[:, 1] < band[3]) & (rects[:, 3] > band[1]))
             for index in hit:
-                if owners[int(index)] in victims:
+                if timer_name(owners[int(index)]) in victims:
                     rect = rects[int(index)]
                     low, high = (rect[1], rect[3]) if vertical else (rect[0], rect[2])
                     cuts.append((int(low) - reach, int(high) + reach))
@@ -1328,9 +1334,11 @@ class Selector:
         return False
 
     def _dense(self, net, tile):
-        """A tile whose drop lies mainly in its rails or stacks gets the dense
-        pattern once."""
-        return tile.cause in ("rail", "stack") and "pattern" not in self.tile_tried.get((net, tile.key), ())
+        """A tile whose drop lies largely below the top straps, in its rails
+        and stacks together, gets the dense pattern once."""
+        below = tile.shares.get("rail", 0.0) + tile.shares.get("stack", 0.0)
+        return below >= SECOND_CAUSE_SHARE * max(tile.drop, 1e-12) \
+            and "pattern" not in self.tile_tried.get((net, tile.key), ())
 
     def candidates(self, spot):
         network = self.networks[spot.net]
@@ -1354,16 +1362,20 @@ class Selector:
                         dense.append(tile)
                 for tile in dense:
                     spot.worked[tile.key] = {"pattern"}
-                    for candidate in self._pattern(spot.net, tile):
-                        candidate.remedy = tile.cause
-                        found.append(candidate)
+                for candidate in self._pattern(spot.net, dense):
+                    candidate.remedy = "pattern"
+                    found.append(candidate)
             else:
                 for tile in first:
                     total = max(tile.drop, 1e-12)
                     causes = [name for name in hotspots.CAUSES
                               if name == tile.cause or tile.shares.get(name, 0.0) >= SECOND_CAUSE_SHARE * total]
                     tried = self.tile_tried.get((spot.net, tile.key), set())
-                    causes = [name for name in causes if name not in tried] or causes
+                    # Once its own causes' remedies are spent, a tile goes on
+                    # to the next cause by share that it has not tried
+                    untried = [name for name in sorted(tile.shares, key=lambda name: -tile.shares[name])
+                               if name not in tried and tile.shares[name] > 0.0]
+                    causes = [name for name in causes if name not in tried] or untried[:1] or causes
                     spot.worked[tile.key] = set(causes)
                     for cause in causes:
                         for candidate in self._remedy(spot, tile, cause):
@@ -1920,7 +1932,7 @@ class Selector:
                 if names is None:
                     continue
                 rects = np.asarray(rects, dtype=np.int64).reshape(-1, 4)
-                keep = [i for i, name in enumerate(names) if name in self.avoided]
+                keep = [i for i, name in enumerate(names) if timer_name(name) in self.avoided]
                 found.append(rects[keep])
                 owners += [names[i] for i in keep]
             rects = np.concatenate(found) if found else np.zeros((0, 4), dtype=np.int64)
@@ -1945,7 +1957,7 @@ class Selector:
             hit = np.flatnonzero((rects[:, 0] < box[2]) & (rects[:, 2] > box[0]) &
                                  (rects[:, 1] < box[3]) & (rects[:, 3] > box[1]))
             if hit.size:
-                net = owners[int(hit[0])]
+                net = timer_name(owners[int(hit[0])])
                 return False, (f"net {net} lies within {AVOID_REACH_UM:g} um of the new {shape.layer} metal "
                                f"and is on the path to {self.avoided[net]}, below its floor after a timing check")
         return True, None
