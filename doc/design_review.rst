@@ -9,7 +9,8 @@ remedy for a die-wide drop (lanes, the density estimate, the noise bands and
 the rule for nets past a limit) found R11 to R18 in it, and a full-size
 attempt added R19. A reviewer of the remedies planned after the first release
 (the dense pattern, the batch budget, one timing rule, variants and
-rerouting) found E1 to E5 in the plan. Each row gives the
+rerouting) found E1 to E5 in the plan, and a reviewer who had no part in
+their implementation found I1 to I9 in what it added beyond them. Each row gives the
 failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
@@ -368,4 +369,71 @@ failing case, its severity, the fix and the test or run that covers it.
      - reroute tests on the reduced block (planted moved clock wire, open,
        antenna, short to a held clock); the judge's drc, lvs and routing
        checks on every full-size result
-
+   * - I1
+     - Pattern pieces of neighbouring tiles in one batch overlap by half a
+       tile with the same vias where a stock strap crosses, so the second
+       piece fails the cut spacing, is barred for the pass, and its tile is
+       still marked as patterned (a 2 by 2 block of rail tiles ended with 26
+       stacks on one rail and one on the other).
+     - high
+     - One pattern is laid over all the tiles of a batch.
+     - unit test of a pattern batch over neighbouring tiles
+   * - I2
+     - The database escapes brackets in net names and the timer does not,
+       and four new comparisons mixed the two: the rip-up margin of such a
+       net read infinite, so a net on a failing path could be ripped, and
+       its blame, its keep-clear test and the split variants missed it (905
+       of 5,776 nets on the reduced block).
+     - high
+     - Names are compared as the timer spells them in all four places.
+     - unit tests with an escaped name
+   * - I3
+     - A rip-up whose rerouted net runs beside a failing path, or a net that
+       the router moved unasked, is never blamed, so the check removes
+       candidates near the path and keeps the rip-up, round after round.
+     - high
+     - Not fixed. After the third round every rip-up is taken out, so the
+       result falls back to the start's routing of those nets.
+     - known issues; reduced-block test of a rip-up on a failing path
+   * - I4
+     - The quarter-yield rule fell back to the same causes, and a second
+       cause needed a quarter of the drop alone, so a tile with feed 3.31,
+       rail 1.11 and stack 0.99 of 5.55 mV got the feed remedy for ever.
+     - high
+     - The pattern is offered when rails and stacks together hold a quarter
+       of a tile's drop, and a tile past its own causes moves to its next
+       untried cause by share.
+     - unit tests of the dense trigger and the yield rule
+   * - I5
+     - A failed route on a net that the router moved unasked drops the later
+       half of the rip-ups, which is not a bisection, and failed routes use
+       up the timing rounds.
+     - medium
+     - Not fixed: the fault is not placed back on a candidate.
+     - known issues
+   * - I6
+     - Retimes counted in commits with no spacing can make the selection
+       longer than its hard stop at full size, so the stop would decide the
+       result.
+     - medium
+     - The memory controller's batch budget is set from a timed full-size
+       pass, whose record shows whether it ends on its budget.
+     - the tool's full-size record
+   * - I7
+     - Variants of a pattern piece may shift onto the other net's slots, and
+       the variant limit could be passed inside one candidate.
+     - low
+     - The limit is kept inside the loop. Shifted variants still go through
+       the claim and the rules check like any candidate.
+     - unit test of the variant limit
+   * - I8
+     - The rip-up margin reads only the paths that the guard tracks, so a
+       ripped net on a hold path below the horizon is not held back.
+     - low
+     - Not fixed; the check after the route times every endpoint.
+     - the check after each route
+   * - I9
+     - A checker marker that the start already has fails every route.
+     - low
+     - Not fixed; the memory controller's start has no marker.
+     - known issues

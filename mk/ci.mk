@@ -49,6 +49,8 @@ test-built-fix: ci-start-files
 test-built-rest: ci-fix
 test-built-removal: ci-start-files
 test-built-determinism: ci-fix
+test-built-reroute: ci-start-files
+test-built-remedies: ci-start-files
 faults: ci-start-files
 endif
 
@@ -73,8 +75,18 @@ ci-checks:
 # The fix pass's own tests run beside the others. The removal tests make a
 # whole pass of their own, so they start with the pass of CI rather than
 # after it.
-.PHONY: test-built-fix test-built-rest test-built-removal test-built-determinism
-test-built: test-built-fix test-built-rest test-built-removal test-built-determinism
+.PHONY: test-built-fix test-built-rest test-built-removal test-built-determinism test-built-reroute \
+  test-built-remedies
+test-built: test-built-fix test-built-rest test-built-removal test-built-determinism test-built-reroute \
+  test-built-remedies
+
+# The router's tests and the rip-up test on a failing path each route the
+# reduced block several times, so they run beside the rest
+test-built-reroute:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_reroute.py -m needs_build
+
+test-built-remedies:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_remedies.py -m needs_build
 
 # A second pass on the same start must write the same change list as CI's
 # own, byte for byte
@@ -91,7 +103,8 @@ test-built-fix:
 
 test-built-rest:
 	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit -m needs_build \
-	  --ignore tests/unit/test_fix.py --ignore tests/unit/test_determinism.py
+	  --ignore tests/unit/test_fix.py --ignore tests/unit/test_determinism.py \
+	  --ignore tests/unit/test_reroute.py --ignore tests/unit/test_remedies.py
 
 faults:
 	$(PYTHON) faults/run.py

@@ -14,9 +14,9 @@ from pardalote.errors import InputError
 from pardalote.select import Selector, losing_side
 from pardalote.tracks import TrackMaps
 
-# Hard stops in wall time, as shares of the pass time. The selection's own
-# budget is counted in batches, so these are only reached on a machine much
-# slower than the one the budget was set on.
+# Hard stops in wall time, as shares of the pass time, not counting the
+# route. The selection's own budget is counted in batches, so these are only
+# reached on a machine much slower than the one the budget was set on.
 SELECTION_STOP = 24 / 30
 REWORK_STOP = 27 / 30
 
@@ -317,7 +317,8 @@ def main(args):
                      f"{', reworking their hot spots' if rework else ''}")
             if rework:
                 checked_selection(selector, tracks, steps, log_line, config.policy.rework_batches,
-                                  started + REWORK_STOP * budget, figures, f"timing round {rounds}")
+                                  started + route_seconds + REWORK_STOP * budget, figures,
+                                  f"timing round {rounds}")
 
         with steps("final solve"):
             selector.finish()

@@ -231,10 +231,10 @@ follows:
 
 1. Its two worst open tiles get fresh adjoints, shares and causes, and
    their candidates are gathered. The other tiles still take part through
-   the ranking, which credits every open tile. When one of the two has a
-   rail or stack cause and has not had the dense pattern yet, the batch
-   becomes a pattern batch (below) for up to four such tiles of the hot
-   spot.
+   the ranking, which credits every open tile. When the rails and stacks
+   of one of the two together hold at least a quarter of its drop and it
+   has not had the dense pattern yet, the batch becomes a pattern batch
+   (below) for up to four such tiles of the hot spot.
 2. The best candidates by gain over cost are taken, up to three, or until
    their predicted gain at the hot spot's own worst node is 1.5 times its
    excess over target there. A hot spot with many open tiles takes one
@@ -272,9 +272,11 @@ Dense pattern
 
 Where the drop of a tile lies in the rails or in the stacks under it, one
 strap at a time cannot help much, because each only shortens the rail
-between two stacks. So a tile with a rail or stack cause gets the owner's
-fixed-pitch pattern, laid over the tile and a quarter of a tile around it,
-in one batch with one solve. The pattern has two parts. Narrow upright
+between two stacks. So a tile whose rails and stacks together hold at
+least a quarter of its drop gets the owner's fixed-pitch pattern, laid over
+the batch's tiles and a quarter of a tile around them, in one batch with
+one solve. One pattern covers all the tiles of a batch, since patterns laid
+over neighbouring tiles alone would overlap with the same vias. The pattern has two parts. Narrow upright
 straps on the permitted layer below the top (TopMetal1 on the memory
 controller) sit on the finest pitch that the spacing allows, the two nets
 in turn, with the same phase in every tile so that pieces of two tiles never
@@ -456,7 +458,8 @@ the batch budgets from the solve, retime and batch times that the report
 gives, against the 30 minutes.
 
 Wall time is only a hard stop: the selection ends at 24/30 of
-``max_pass_minutes`` and a rework at 27/30. A pass that reaches a hard stop
+``max_pass_minutes`` and a rework at 27/30, the time of the routes not
+counted. A pass that reaches a hard stop
 leaves its open hot spots with that reason, does no further rework, writes a
 checked result with status ``open`` and says in its notes that the result is
 not the one that its budget sets. The timing checks themselves are never cut
