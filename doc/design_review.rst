@@ -10,7 +10,9 @@ the rule for nets past a limit) found R11 to R18 in it, and a full-size
 attempt added R19. A reviewer of the remedies planned after the first release
 (the dense pattern, the batch budget, one timing rule, variants and
 rerouting) found E1 to E5 in the plan, and a reviewer who had no part in
-their implementation found I1 to I9 in what it added beyond them. Each row gives the
+their implementation found I1 to I9 in what it added beyond them. A
+reviewer of the ECC datapath's plan and of the memory controller's netlist
+drop found C1 to C9 and M1 to M5. Each row gives the
 failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
@@ -437,3 +439,46 @@ failing case, its severity, the fix and the test or run that covers it.
      - low
      - Not fixed; the memory controller's start has no marker.
      - known issues
+   * - M1
+     - A read-data FIFO at the ordering document's depth (64 words of 135
+       bits) costs about 28,000 cells in flip-flops, more than the rest of
+       the block, and buys nothing: runs with 4 and 64 words took the same
+       cycles, since the pins and the host port already bound the reads in
+       flight.
+     - high
+     - Keep the 4-word FIFO with its read credit, amend the ordering
+       document, and model the credit with a planted overflow.
+     - not made yet (netlist drop not started)
+   * - M2
+     - An age cap alone cannot bound a request's wait: with a refresh
+       interval of 1 and tRFC 8, tRCD from 7 up completed no read in 3,000
+       cycles, and a write miss behind a stream of read hits waits until the
+       reorder buffer fills.
+     - high
+     - Enforce register ranges (every run passed at tRFC + tRCD at most
+       16 refresh intervals less 3), let the cap override the pending-hit
+       rule for the oldest entry's bank, and state the bound as a formula.
+     - not made yet (netlist drop not started)
+   * - M3
+     - Pipelining the pick behind the one-stage bypass issues ACT twice to
+       one bank, and REF with a bank just opened by a pick in the new stage.
+     - high
+     - Hide the entries and banks of both stages, issue REF and PREA only
+       when both are empty, and run the pipeline model with three stages.
+     - not made yet (netlist drop not started)
+   * - M4
+     - Registering the SRAM ports adds a stage that the command FIFO's room
+       and the read credit do not count, so a full FIFO can take one more
+       command and the host can get the previous line.
+     - medium
+     - One in-flight count for room and credit, the return load delayed by
+       the added latency, and a push-while-full assertion.
+     - not made yet (netlist drop not started)
+   * - M5
+     - About 65% utilization needs 14 pad slots a side, not 13, since the
+       start grew 39.7% over its synthesis area and the sizing rule leaves
+       out the core ring's margin.
+     - medium
+     - Size the die from the area after the flow and the ring's margin,
+       and rebuild the pad plan.
+     - not made yet (netlist drop not started)

@@ -10,13 +10,19 @@ the rules and the density windows allow. Every added shape keeps the
 technology's rules, each candidate is admitted only while every timing
 endpoint keeps its floor in eight views (two modes, slow and fast corners,
 setup and hold), and the written result holds every view's WNS and TNS
-within the noise of an unedited rerun. The pass writes a new database, a
-replayable change list and a report, never edits its input and reroutes no
-signal net.
+within the noise of an unedited rerun. Where the drop lies in the rails and
+stacks, a tile gets the owner's fixed-pitch pattern in one batch, and a
+stack site that signal wires block can be freed by ripping those wires up
+and routing them again, with clock and dont-touch nets held and compared
+wire by wire with the start. The selection's budget is counted in batches,
+so the same inputs give the same change list on any machine. The pass
+writes a new database, a replayable change list and a report, and never
+edits its input.
 
 The repository also holds the memory controller test block, its flow and its
-judge configuration, and the block owner's fixed-pitch baseline script. The
-ECC datapath test block is not built yet.
+judge configuration, the block owner's fixed-pitch baseline script, and the
+ECC datapath test block (specification, RTL, benches and flow, not yet
+frozen).
 
 ## Use
 
@@ -75,21 +81,34 @@ This is release 1.0. Its full-size figures come from the release run,
 `make memctl-all` on a clean checkout of commit fd032ad with build/ empty
 (3 h 37 min, release record in runs/memctl), which rebuilt the start, the
 baseline's four pitches, the unedited ECO round and the tool's result from
-committed files and judged each in a fresh process. Commits after fd032ad
-change only documents and records. Bars 2, 3 and 4 are met on the full-size
-memory controller. Bar 1 is not: the block's worst drop stays above the
-baseline's. The ECC datapath, which the second release needs, is not built.
+committed files and judged each in a fresh process. Bars 2, 3 and 4 are met
+on the full-size memory controller. Bar 1 is not: the block's worst drop
+stays above the baseline's.
+
+Since then main carries a second round of remedies (dense pattern, one
+timing rule, coupling-aware variants, rip-ups with a route, the batch
+budget). Their full-size runs, on the start rebuilt from the committed flow
+byte for byte, are in the tool's full-size record, section "Second round of
+remedies": with timing off the pass reaches 2.67 and 2.63 mV judged, below
+the baseline's 2.87 mV, and with timing on (attempt 6, commit 41fd573) it
+judged 5.69 and 5.66 mV, worse than the release run, with timing held. Bar
+1 is not met after three well-founded attempts. Release 1.1 has not been
+made: `make memctl-all` has not been run from a clean checkout of the
+current code. The ECC datapath is built but not frozen, and the memory
+controller's netlist drop is not started.
 
 | Part | State |
 |---|---|
 | pardalote: inputs, feed model, grid and solver, hot spots and causes, free tracks and lanes, selection, timing guard, change list and replay | built; unit tests pass |
-| user guide (doc/pardalote/user_guide.rst) | written, tried from a clean clone on the reduced block |
+| pardalote: dense pattern, variants, rip-ups and route, batch budget, one timing rule, typical corner, diagnostic pass with timing off | built; unit tests and the reduced block's tests pass; run at full size (tool's full-size record) |
+| user guide (doc/pardalote/user_guide.rst) | written, tried from a clean clone on the reduced block (first release's settings) |
 | memory controller RTL, testbench, ordering models, constraints, pad plan | built; bench, gate-level simulation and models pass; mutants 26 of 30 (86.7%) |
 | memory controller flow, reduced configuration | built and judged in CI |
-| memory controller flow, full size | routed, judged and frozen (start record); rebuilt byte for byte from a clean checkout (release record) |
+| memory controller flow, full size | routed, judged and frozen (start record); rebuilt byte for byte from a clean checkout (release record) and again in the second round |
 | baseline script and noise band | judged at full size down to 8.4 um, again in the release run (baseline and noise records) |
-| pardalote at full size | four attempts and the release run; attempt 3 and the release run judged in full (the tool's full-size record) |
-| ECC datapath test block | not built |
+| pardalote at full size | six attempts, a ceiling with timing off and the release run; attempts 3 and 6, the ceiling and the release run judged in full (the tool's full-size record) |
+| ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start built and judged but not frozen, no baseline yet |
+| memory controller after a netlist drop | not started; its review rows M1 to M5 are in the ECC review of the design review |
 
 ### Full-size memory controller
 
@@ -121,7 +140,9 @@ checks/timing.py, on each judge run.
 
 ### Reduced block
 
-CI's run on a fresh clone of commit fd032ad, with lanes permitted on both
+The reduced block's configuration now asks for 2.5 mV with rip-ups on, so
+CI's pass reaches stack sites that need a route, and the figures below are
+from the first release's settings. CI's run on a fresh clone of commit fd032ad, with lanes permitted on both
 TopMetals: worst drop 4.89 to 3.26 mV on VDD (−33%) and 3.69 to 2.54 mV on
 VSS (−31%) as judged in that run, every instance under target and budget,
 current at 20% of the limit at worst, and checks/timing.py passing against
@@ -144,48 +165,56 @@ release run's result).
 Every missed target, failing test, part not built and weakness found stands
 here with its reason.
 
-1. Bar 1 is not met at full size after four attempts (the tool's full-size
-   record). The release run takes VDD 31% and VSS 29% below the start,
-   which meets the 25% asked, but its worst drop of 5.21 mV stays above the
-   baseline's 2.87 mV. The timing bar allows the unedited round's 0.48 ps of
-   WNS and 8.2 ps of TNS on a start with 124 failing setup endpoints, and
-   the guard refuses most lanes over the scheduler's failing paths (525
-   refusals by an endpoint's floor in the release run's pass), so the lanes
-   taken lie mainly near the left side's pads and the SRAM column. The
-   baseline's figure costs 204 ps of setup WNS and 24 ns of TNS. Even with
-   every whole lane taken and no timing limit the tool's solver reads 3.18
-   and 3.14 mV, and straps along the rails with their stacks bring VDD to
-   3.07 mV, since signal routing blocks most stack sites under the worst
-   cells.
-2. The full-size passes of attempt 3 and the release run left both hot
-   spots with a feed cause at the selection's deadline, so the remedies for
-   rail and stack causes (stacks under wide straps, straps along the rails)
-   have not run at full size. Larger batches (attempt 4) took the bypass
-   TNS outside its band.
+1. Bar 1 is not met at full size after three well-founded attempts
+   (attempts 1, 3 and 6 of the tool's full-size record). The best judged
+   result stays the release run's 5.21 and 4.85 mV, 31% and 29% below the
+   start but above the baseline's 2.87 mV. With timing off the remedies of
+   the second round reach 2.67 and 2.63 mV judged (run `memctl-ceiling2`),
+   so the remedies no longer fall short. The timing bar does: it allows the
+   unedited round's 0.48 ps of WNS and 8.2 ps of TNS on a start with 124
+   failing setup endpoints, which sit in the scheduler where the drop that is
+   left lies, and attempt 6's selection stopped at 4.39 and 4.00 mV after
+   1,326 refusals by the allowance. Attempt 6 judged 5.69 and 5.66 mV, which
+   misses even the 25% cut on VSS.
+2. The final rules pass still removes candidates for spacing to shapes of
+   their own net that the claims did not flag (53 in attempt 6, for example
+   `TopMetal2 gap 1810 under the spacing 2000 to net VDD added`, next to
+   lane pieces that the maps narrowed). Their hot spots go back to selection
+   and the report gives the solver's figure before and after (0.42 and
+   0.46 mV lost in attempt 6), but the cause in the track maps is not found.
 3. The start fails setup at the slow corner (WNS −1.695 ns, 124 endpoints
    in func) and the judge's electrical check (SRAM inputs past their slew
    limit, SRAM outputs past their capacitance limit). The stock repair steps
    ran and this is what they leave. So the start's own judge verdict is FAIL.
-4. The tool times the slow and fast corners only. With `past_limit =
-   "timing"` a net past its capacitance limit at the slow corner may take
-   added load. The judge found the same 29 pins past their capacitance limit
+4. The guard holds the typical corner's slew and capacitance limits now,
+   but attempt 6's result still has 30 pins past their capacitance limit at
+   the typical corner against the start's 29 (an SRAM output,
+   `u_host.g_rob[1].u_sram.u_macro/A_DOUT[15]`, 89.74 fF against 64 fF),
+   which the guard's own check after the route did not flag. With
+   `past_limit = "timing"` a net past its capacitance limit at the slow
+   corner may take added load. The judge found the same 29 pins past their capacitance limit
    at the typical corner on the release run's result as on the start (one
    of them 1.2 fF further past it), but 30 on attempt 3's result.
-5. Admission does not carry a slew change through a driver to the nets it
-   drives (design review R11), so a net past its slew limit can be moved by
-   a strap on the net before its driver. The check of the written result
-   still sees it.
-6. The final rules pass removes a few lane pieces a pass (10 in the release
-   run) for same-net spacing between a piece and a via pad that the claim
-   checks did not flag. The written result is clean, but the pieces are lost.
+5. Admission carries a slew change through one stage of cells only (design
+   review R11); a change further down a chain is seen only by the check of
+   the written result.
+6. A rip-up whose rerouted net runs beside a failing path, rather than on
+   it, or a net that the router moved unasked, is not blamed (design review
+   I3), and a failed route on a net that the router moved unasked drops the
+   later half of the rip-ups rather than the one at fault (I5; 25
+   candidates in attempt 6). A checker marker that a start already has
+   would fail every route (I9). The routes themselves take 6 to 11 minutes
+   each at full size, and the first route of attempt 6 and of the ceiling
+   failed the antenna rule on a rerouted net.
 7. The full block's utilization is 75.5% against the aim of about 65%,
    since the placer packs the logic into the field beside the SRAM column.
 8. The free-track maps do not stretch signal pads under the minimum area as
    the detailed router's checker does. The dump reads the router's own
    patches, and the judged routing checks pass on every result.
-9. The timer reads a copy of the database hashed against the input's hash
-   at the start of the pass, and a mismatch stops the pass. The database of
-   each later timing check (the pass's own replay) is not hashed again.
+9. The change list's header holds the configuration's settings hash and the
+   route settings' file with absolute paths, so two passes from checkouts in
+   different folders write change lists whose shapes and rip-ups agree line
+   for line but whose headers differ (attempts 6a and 6b).
 10. The memory controller's specification allows one request to wait
     without bound under continuous traffic (found by the ordering model);
     the testbench's memory model checks command order and bank state but
@@ -196,13 +225,29 @@ here with its reason.
 11. The Murphi models run at two queue entries; three did not finish in ten
     minutes. They leave out the full-size parameters, the separate bank
     timings, the Gray pointers, the register bus and the bypass clock.
-12. The selection stops at a deadline in wall time, so the same pass on the
-    same start can end after a different number of batches when the
-    machine's load differs (5.39 and 5.26 mV in the tool's solver for
-    attempt 3 and the release run, whose selection settings are the
-    same).
+12. The pass's hard stop in wall time, which only a slow machine should
+    reach, cut attempt 6's rework because it still counted the routes' time
+    at that commit. The hard stops now leave the routes out, but that has
+    not been run at full size. The pass takes 27 minutes without its routes
+    at full size and 54 minutes with them (attempt 6, two passes side by
+    side on one machine).
 13. CI takes 19.5 minutes (e4803de) to 25.5 minutes (32e8389) on this
     machine against the aim of about 20 minutes. Most of it is the reduced
     block's flow (routing alone 6.5 to 8 minutes) and the built-block tests.
     The same flow's routing took 395 s in one run and 475 s in another, with
     no change to the flow between them.
+14. Release 1.1 has not been made: `make memctl-all` has not been run from
+    a clean checkout of the current code, nor twice. The second round's
+    runs used the start rebuilt byte for byte from the committed flow in a
+    new checkout, and the determinism of the pass was shown by two passes
+    from two clean clones (known issue 9).
+15. The ECC datapath is not frozen: its start is built and judged, but its
+    hash list, start record and baseline series are not committed, and the
+    tool has not run on it. The memory controller's netlist drop (pipelined
+    pick, registered SRAM ports, a wait bound, the read FIFO's depth, the die
+    at 65%) is not started; its review found five faults in the plan (rows
+    M1 to M5 of the design review).
+16. The grid dump's reader cannot read a routing-blockage row (`B`), which
+    the dump script writes for block obstructions, so a block that has one
+    fails to load. Neither test block has any.
+

@@ -73,6 +73,9 @@ Attempts
 | 3 | 2031f9e, grid model of 40ea209 | the check keeps a result within the noise bands, straps along the rails | 5.39, 4.93 mV | 5.36, 4.87 mV |
 | 4 | 96a9786 | 48 a batch, selection to 21/30 of the pass | 6.32, 6.07 mV | not judged |
 | release | fd032ad | attempt 3's settings, on the start rebuilt from a clean checkout | 5.26, 4.92 mV | 5.21, 4.85 mV |
+| 5 (trial) | working copy before 8438a8e | dense pattern, variants, rip-ups and routes, one timing rule, batch budget | 6.51, 5.61 mV | not judged |
+| 6 | 41fd573 | the same after a review of the implementation | 5.73, 5.71 mV | 5.69, 5.66 mV |
+| ceiling | working copy before 8438a8e, timing off | attempt 5's remedies with `--diagnostic-timing-off` | 2.70, 2.67 mV | 2.67, 2.63 mV |
 
 Attempt 1 is the previous record: single 2.2 um straps, three a batch,
 each with a fresh solve, lowered VDD by 9.4% before the selection's time ran
@@ -136,3 +139,102 @@ Not run
 Attempts 2 and 4 were not judged, since their passes already showed a
 higher drop than attempt 3. The scratch runs above were made with the
 tool's own solver only.
+
+Second round of remedies
+------------------------
+
+The remedies planned after the first release were built and run on the
+start rebuilt in this round from the committed flow, byte for byte the
+frozen one (6_final.def e3d7bcea…, 6_final.odb 58e7a42d…), judged as run
+`memctl-start` with the same verdict and 7.56 and 6.85 mV. Every pass used
+`blocks/memctl.toml` as committed with the code named in the table: the
+selection's budget in batches (80), each view's allowance of 0.48 ps WNS
+and 8.2 ps TNS, the typical corner for the limits, and rip-ups of signal
+wires (at most 800 nets, 50 ps of margin).
+
+The ceiling comes first, since it decides where the rest of the drop lies.
+With the timing guard off and no rerouting (run `ceiling1`, on the
+uncommitted working copy of this round before the rip-ups were added) the
+pass stopped at 2.99 and
+3.14 mV in its solver, judged 2.96 and 3.09 mV, still above the baseline.
+At its worst node the adjoint put 1.37 mV in the stacks, 1.18 mV in the
+feed and 0.38 mV in the rails:
+
+```
+VDD-1  causes (mV): feed 1.179  mesh 0.038  stack 1.373  rail 0.379  macro 0.019
+```
+
+So the remedy was extended to stack sites behind signal wires. With
+rip-ups on (run `ceiling2`, a later working copy that commit 8438a8e
+holds, with at most 1,500 ripped nets and 200 batches), the selection closed both nets at the 2.7 mV
+target in 66 batches, 71 candidates ripped up 596 nets, the first route
+failed the antenna rule on two ripped nets and the second routed 580 nets
+(114 more moved by the router unasked). Judged in full in a fresh process:
+
+| Figure | Start | Ceiling (timing off) | Baseline 8.4 um |
+|---|---|---|---|
+| worst drop VDD, VSS (mV) | 7.56, 6.85 | 2.67, 2.63 | 2.83, 2.87 |
+| worst current, share of the limit | 38%, 54% | 28% (VSS) | 23%, 31% |
+| setup WNS at slow (ns) | −1.6954 | −1.7296 | −1.900 |
+| setup TNS at slow, func and bypass (ns) | −38.538, −36.710 | −45.327, −41.939 | −62.352, −58.418 |
+| DRC, LVS, routing, antenna, equivalence, frozen | pass | pass | pass |
+| pass time, route time | | 31.2 min, 20.2 min | |
+
+The remedies therefore reach below the baseline when timing does not
+limit them, at 34 ps of setup WNS and 6.8 ns of TNS against the baseline's
+204 ps and 24 ns. This result is a diagnostic and never a result.
+
+Attempt 6 is the whole pass with timing on, run twice side by side from two
+clean clones of commit 41fd573 (runs `attempt6a` and `attempt6b`). The two
+change lists hold the same shapes and rip-ups line for line. Their headers
+differ only in the two fields that hold absolute paths, the configuration's
+settings hash and the route settings' file, because the clones lay in
+different folders. Attempt 6a was judged in full as run `memctl-fix`:
+
+| Figure | Start | Attempt 6 |
+|---|---|---|
+| worst drop VDD, VSS, judged (mV) | 7.56, 6.85 | 5.69 (−24.7%), 5.66 (−17.4%) |
+| worst drop VDD, VSS, tool's solver (mV) | 7.54, 6.87 | 5.73, 5.71 |
+| worst current, share of the limit | 38%, 54% | 28%, 48% |
+| setup WNS at slow, both modes (ns) | −1.6954 | −1.6954 |
+| setup TNS at slow, func and bypass (ns) | −38.538, −36.710 | −38.411, −36.632 |
+| setup WNS at fast, func and bypass (ns) | 3.5869, 3.6088 | 3.5881, 3.6099 |
+| hold WNS, worst view (ns) | 0.0583 | 0.0583 |
+| pins past a capacitance limit at the typical corner | 29 | 30 |
+| verdict | slack, electrical fail | slack, electrical fail; the rest pass |
+| pass time (route) | | 54.1 min (27.0 min of routes) |
+
+checks/timing.py passes against the start with the bands. The extra pin
+at the typical corner is an SRAM output (`u_host.g_rob[1].u_sram.u_macro/A_DOUT[15]`,
+89.74 fF against 64 fF) that the guard's own typical-corner check did not
+flag, so the bar on limits is missed at that corner as it was in attempt 3.
+The drop is worse than the release run's, for three causes that the log
+shows:
+
+- The selection stopped at 4.39 and 4.00 mV. Of its refusals 1,326 were
+  the allowance (an endpoint's floor or a view's TNS), 248 the delay horizon
+  and 145 a net's margin; the dense pattern's seven batches took 6 to 9
+  pieces of 50 to 70 each, the rest refused for timing.
+- The final rules pass still removed 53 candidates for spacing to shapes of
+  their own net (`TopMetal2 gap 1810 under the spacing 2000 to net VDD
+  added`, `TopMetal1 gap 1010 under the spacing 1640`), which cost 0.42
+  and 0.46 mV before the rework, which took two batches.
+- The first route failed the antenna rule on a net that the router had moved
+  unasked, and the half of the rip-ups dropped for it took 25 candidates
+  along. The check after the second route found ten nets newly past a
+  capacitance limit (SRAM read data in bypass at the slow corner) and the
+  rework was cut by the hard stop, which at that commit still counted the
+  route's time; commit after 41fd573 leaves it out.
+
+The picture `attempt6_placement.png` shows the same pattern as the release
+run's: the added metal (green) lies over the SRAM column and beside the
+left side's pads, and almost none over the scheduler's logic on the right,
+where the worst cells and the failing paths are.
+
+Bar 1 is therefore not met after three well-founded attempts (1, 3 and 6),
+and the best judged figure stays the release run's 5.21 and 4.85 mV. The
+cause is timing: the remedies reach 2.67 mV without it, and with the
+allowance of an unedited round they stop near 4 mV in the selection, since
+the drop that is left lies under the scheduler, whose 124 failing setup
+endpoints take the whole TNS allowance.
+
