@@ -24,7 +24,10 @@ Module                 Interface
 ``hotspots``           targets, tiles and causes
 ``tracks``             ``TrackMaps``: free tracks, candidates, claims, rules pass
 ``timing``             ``Guard``: views, floors, admission, check loop
-``changes``            change list read, write and ``apply``
+``changes``            change list read, write and ``apply`` (with rip-ups, the route too)
+``reroute``            ``Router(config, folder, protected).route(pre_route_odb, rips, out_odb)``,
+                       ``RouteFailed``, ``ProtectedNetMoved``
+``select``             ``Selector(design, tracks, guard).run(batches, hard_stop)``
 ``fix``                the whole pass
 ``report``             ``report.json`` and ``report.txt``
 ``cli``                ``pardalote check|analyze|fix|apply|feeds``
@@ -35,7 +38,8 @@ Config
 
 ``load(path)`` returns a ``Config`` whose attributes follow the TOML
 sections: ``block`` (``name``, ``odb``, ``tech_lef``, ``lefs``,
-``rcx_rules``, ``supply``), ``corners`` (name to ``liberty`` and ``spef``),
+``rcx_rules``, ``supply``, ``route_settings``), ``corners`` (``slow``,
+``fast`` and an optional ``typ``, each to ``liberty`` and ``spef``),
 ``modes`` (list of ``name`` and ``sdc``), ``power`` (``instances``,
 ``workload``), ``pads`` (``plan``, ``domain``, ``feed_step_um``), ``ring``
 and ``policy`` (``target_mv``, ``target_share``, ``timing_guard_ns``,
@@ -152,3 +156,20 @@ Call                                   Returns
 ``summary()``                          WNS, TNS and worst hold per mode and corner,
                                        start and last verified result
 =====================================  ==============================================
+
+Router
+------
+
+``Router(config, work_folder, protected_nets, log=None, cores=4)`` sets up the
+router step for the block's start database. ``route(pre_route_odb, rips,
+out_odb)`` takes ``rips`` as candidate id to signal net names, never writes
+``pre_route_odb``, destroys the ripped nets' wires, routes them with the
+flow's incremental global routing and detailed router while clock and
+dont-touch nets are held fixed, and writes ``out_odb``. It returns a
+``RouteResult`` (``rerouted``: ripped net to candidate ids, ``moved``: nets
+changed unasked, ``owners()``, ``seconds``). It raises ``RouteFailed(reason,
+folder, nets)`` for a marker, an open or an antenna violation, and
+``ProtectedNetMoved(net, difference)`` when a clock or dont-touch net differs
+from the start, which stops the pass. ``route_settings()`` gives what a
+change list with rip-ups records so that ``apply`` routes alike.
+

@@ -207,16 +207,27 @@ Timing
 ==================================  =========================================  ========================================
 Test                                Pins                                       Source
 ==================================  =========================================  ========================================
-``test_floors_*``                   min(start slack, guard + max(0, WNS)) in   Timing guard, "Floors"
+``test_floors_*``                   min(start slack, guard + max(0, WNS)) in   Timing guard, "Allowances and floors"
                                     passing and failing views
-``test_floors_noise_*``,            the noise allowance below every floor,     Timing guard, "Floors"; design
-``test_noise_*``                    spent once along a path, never a floor     review R3
-                                    for an unconstrained endpoint, and never
-                                    below zero for a passing one
-``test_band_*``                     the failing endpoints of a view share the  Timing guard, "Floors"; design
-                                    TNS band less 2 fs each (0.064 ps each     review R3
-                                    for the memory controller's 124), and a
-                                    candidate past the band is refused
+``test_floors_spend_*``,            passing endpoints keep their floors less   Timing guard, "Allowances and floors"; design
+``test_change_*``, ``test_losers_*``  half the WNS allowance; a view is held     review E3
+                                    when its WNS and TNS stay within the
+                                    allowance, and the endpoints that lost
+                                    most are traced when it is not
+``test_e3_*``                       the design review's E3 case: 1.2 ps of     Timing guard, "Allowances and floors"; design
+                                    TNS on 60 failing endpoints is admitted    review E3
+                                    under half the allowance, the fourth such
+                                    candidate is refused, and the check agrees
+``test_spend_*``, ``test_guard_spend``  the ranking's allowance share: zero      Timing guard, "Allowances and floors"; design
+                                    without timing effect, finite when none    review E3
+                                    is left
+``test_slew_*``, ``test_stages_*``,  a slew change carried one stage through   Timing guard, "Delay and slew model";
+``test_read_stages``                a driver to the nets it drives            design review R11
+``test_record_result``,             every check's database hashed against the  Timing guard, "Views"
+``test_verify_*``                   change list it was built from; a swapped
+                                    or changed one is an internal error
+``test_typ_*``                      the typical corner's limits in the ledger  Timing guard, "Parasitics"
+                                    and the check, and its configuration
 ``test_limit_floor``,               a net past a limit at the start takes at   Timing guard, "Nets past a limit";
 ``test_past_*``,                    most its allowance in admission and in     design review D8
 ``test_guard_floors_past_nets``,    the check, and any other net none past
@@ -241,8 +252,8 @@ Test                                Pins                                       S
                                     delays
 ``test_check_of_start_is_clean``    the check of the start database itself     Timing guard, "Check loop"
                                     finds no endpoint below its floor          (``needs_build``)
-``test_unknown_corner_refused``,    fix refuses a corner named neither slow    Timing guard, "Views" and "Parasitics";
-``test_sdc_without_derate_*``       nor fast and an SDC without the derates,   Inputs, "Checks against the
+``test_unknown_corner_refused``,    fix refuses a corner named neither slow,   Timing guard, "Views" and "Parasitics";
+``test_sdc_without_derate_*``       fast nor typ and an SDC without derates,   Inputs, "Checks against the
                                     with one line and nothing written, and     database" (``needs_build``)
                                     ``check`` refuses them as well
 ==================================  =========================================  ========================================
@@ -394,3 +405,43 @@ failures, and each was mended in the code, not in the test:
   ``pardalote check`` passed them. The configuration now refuses a corner
   other than slow and fast, and ``check`` refuses an SDC without the 5%
   derate, before the database is read.
+
+Remedies after the first release
+--------------------------------
+
+These tests come from the plan's section on the second round of remedies
+and from design review rows E1 to E5 and I1 to I9, written by someone who
+did not write the code. Each was seen to fail on a copy of the code with the
+fault it names planted.
+
+==========================================  =========================================  ==================================
+Test                                        Pins                                       Source
+==========================================  =========================================  ==================================
+``test_batches_not_seconds``,               the selection ends on its batch budget     Selection, "Budget"
+``test_hard_stop_leaves_open_hot_spots``    whatever the clock reads, and a hard stop
+                                            leaves open hot spots with its reason
+``test_same_change_list_twice``             two passes on the reduced block write the  Selection, "Budget" (``needs_build``)
+                                            same change list byte for byte
+``test_rules_pass_*``,                      a candidate that the rules pass removes    Selection, "Budget"
+``test_checked_selection_records_figures``  reopens its hot spot, and the solver's
+                                            figures are kept after each pass
+``test_pattern_*``, ``test_refused_*``,     one batch lays the whole pattern with one  Selection, "Dense pattern";
+``test_tile_moves_on_after_poor_yield``     solve, refused pieces are counted, a tile  design review E1, I4
+                                            gets it once, and a poor yield moves on
+``test_variant*``                           narrower, moved and split variants, none   Selection, "Variants of a refused
+                                            of a variant, at most 24 a batch           strap"; design review E3, I7
+``test_no_rip_*``, ``test_net_margin``,     rip-ups only with reroute on, a margin in  Selection, "Stacks behind signal
+``test_rip_*``                              every view and room in the count; blame    wires"; design review E2, E4, I2
+                                            of the candidate whose rerouted net lies
+                                            on a failing path, in either spelling
+``test_e4_rip_up_on_failing_path_dropped``  with a stand-in guard that fails a path   Selection, "Rerouting"; design
+                                            through a rerouted net, the candidate     review E4, E5 (``needs_build``)
+                                            that ripped it is dropped and each route
+                                            starts from a fresh replay
+``test_reroute.py``                         a route of a ripped net with no marker,    Selection, "Rerouting"; design
+                                            every pin connected and no clock net      review E5 (``needs_build`` for the
+                                            moved; a planted moved clock wire, open,  block's cases)
+                                            antenna and short are caught; the replay
+                                            of a list with rip-ups routes alike
+==========================================  =========================================  ==================================
+

@@ -423,9 +423,9 @@ examples, from mac and from the E3 unit case (see Test cases)::
    func/slow/setup would lose 4.800 ps of TNS, more than half its allowance (4.100 ps),
    on 60 endpoints through nets n0, most at r51/D
 
-After 24 commits the guard retimes, but never sooner after the last retime
-than four times that retime's duration, so retimes take at most a fifth of
-the selection's time. It writes, for each corner, a SPEF of only the touched
+A batch of the selection starts with a retime once 24 candidates have been
+committed since the last one. The count, not the clock, decides, so the
+same inputs retime at the same points on any machine. The guard writes, for each corner, a SPEF of only the touched
 nets, each with its added load as a capacitor at its driver, and reads it
 into every live session. OpenSTA replaces the parasitics of those nets
 and keeps every other net, so the timer then holds the load of every
