@@ -141,18 +141,18 @@ checks/timing.py, on each judge run.
 ### Reduced block
 
 The reduced block's configuration now asks for 2.5 mV with rip-ups on, so
-CI's pass reaches stack sites that need a route, and the figures below are
-from the first release's settings. CI's run on a fresh clone of commit fd032ad, with lanes permitted on both
-TopMetals: worst drop 4.89 to 3.26 mV on VDD (−33%) and 3.69 to 2.54 mV on
-VSS (−31%) as judged in that run, every instance under target and budget,
-current at 20% of the limit at worst, and checks/timing.py passing against
-the start with the reduced block's noise band. The pass added 154 shapes in
-4.5 minutes. CI took 23 minutes beside the release run's flow, with all 471
-tests that need no build and the 18 that need the built block passing, and
-4 of 4 planted faults caught. On a fresh clone of 32e8389 (records only
-since fd032ad) it passed again in 25.5 minutes with the machine otherwise
-idle (known issue 13). The owner's baseline at 18.9 um takes the same start
-to 2.17 mV (run `memctl_small-baseline-18.9`, baseline record).
+that CI's pass reaches stack sites that need a route. CI's run on a fresh
+clone of commit ba6997c: worst drop 4.89 to 2.62 mV on VDD (−46%) and 3.69
+to 2.72 mV on VSS (−26%) as judged in that run, every instance under
+budget, checks/timing.py passing against the start with the reduced block's
+noise band, two routes of 68 and 28 ripped nets, 437 shapes in 7.4
+minutes. All 579 tests that need no build and the 29 that need the built
+block passed (the router's, the remedies' and the determinism test among
+them), the ECC datapath's small bench passed, and 5 of 5 planted faults
+were caught. CI took 19 minutes. The owner's baseline at 18.9 um takes the
+same start to 2.17 mV (run `memctl_small-baseline-18.9`, baseline record);
+the reduced block's target of 2.5 mV is set for CI's time, not from that
+figure.
 
 Solver against the judge's analyze_power_grid on the same feed points: within
 0.9% on the worst drop and 0.1 mV on each instance on the cases of the grid
@@ -231,11 +231,10 @@ here with its reason.
     not been run at full size. The pass takes 27 minutes without its routes
     at full size and 54 minutes with them (attempt 6, two passes side by
     side on one machine).
-13. CI takes 19.5 minutes (e4803de) to 25.5 minutes (32e8389) on this
-    machine against the aim of about 20 minutes. Most of it is the reduced
-    block's flow (routing alone 6.5 to 8 minutes) and the built-block tests.
-    The same flow's routing took 395 s in one run and 475 s in another, with
-    no change to the flow between them.
+13. CI took 19 minutes on a fresh clone of ba6997c on this machine, inside
+    the aim of about 20, but earlier runs took 19.5 to 25.5 minutes, and
+    the remedies' block tests (11 minutes) and the determinism test (7
+    minutes) now run beside the rest, so a slower machine will pass the aim.
 14. Release 1.1 has not been made: `make memctl-all` has not been run from
     a clean checkout of the current code, nor twice. The second round's
     runs used the start rebuilt byte for byte from the committed flow in a
