@@ -234,7 +234,7 @@ here with its reason.
 13. CI took 19 minutes on a fresh clone of ba6997c on this machine, inside
     the aim of about 20, but earlier runs took 19.5 to 25.5 minutes, and
     the remedies' block tests (11 minutes) and the determinism test (7
-    minutes) now run beside the rest, so a slower machine will pass the aim.
+    minutes) now run beside the rest, so a slower machine will go past it.
 14. Release 1.1 has not been made: `make memctl-all` has not been run from
     a clean checkout of the current code, nor twice. The second round's
     runs used the start rebuilt byte for byte from the committed flow in a
