@@ -482,3 +482,72 @@ failing case, its severity, the fix and the test or run that covers it.
      - Size the die from the area after the flow and the ring's margin,
        and rebuild the pad plan.
      - not made yet (netlist drop not started)
+   * - C1
+     - Periodic host writes starve the scrubber: with write-backs dropped
+       whenever a host write uses the port, a host writing every 17 cycles
+       against a scrub step of 17 dropped 301 of 302 write-backs, and a
+       planted single error was never corrected.
+     - high
+     - The scrubber holds its read in the cycle that a write's last beat is
+       taken and the next one, so no write-back is ever dropped.
+     - bench run ``starve`` (seen to fail on the old drop rule)
+   * - C2
+     - The specification and the RTL disagreed on the host port (word width,
+       depth, frame lengths, status byte, return timing), so the
+       specification's own example frame was misparsed.
+     - high
+     - The specification states the four-lane word, and the bench sends its
+       example frame byte for byte.
+     - bench run ``single``
+   * - C3
+     - The clock period was 8 ns in the specification and 10 ns in the
+       design file, the judge's limits and the bench, which moves power and
+       drop by about 20%.
+     - medium
+     - One period, 10 ns, everywhere.
+     - ``make ecc-period``, which compares 13 statements of it
+   * - C4
+     - The cell count, and with it the pad count and utilization, was taken
+       from a rough synthesis; the flow's synthesis gave 33,072 cells at 8
+       words against the planned 24,000.
+     - medium
+     - The store holds 4 words (22,331 cells), and the pad slots follow from
+       the flow's area.
+     - the start record (cells, utilization, pads)
+   * - C5
+     - The error location, syndrome and kind registers are read as separate
+       frames and the record is rewritten nearly every cycle, so the three
+       reads describe one word in 0.33% of cycles.
+     - medium
+     - The first error is held until its status bit is cleared.
+     - bench run ``regs``
+   * - C6
+     - Counters recount persistent errors, wrap, tear across two byte reads
+       and lose events on clear.
+     - medium
+     - Counters saturate, a low-byte read latches the count, a write clears
+       only what was read, and an uncorrectable word counts once.
+     - bench runs ``regs`` and ``workload``; saturation itself is not reached
+       by any run
+   * - C7
+     - The workload does not make the correction logic switch every cycle
+       (about 2% of cycles carry a correction).
+     - low
+     - The specification gives the measured rates and says that the port
+       cannot keep the correction busy.
+     - the workload run's figures
+   * - C8
+     - A triple error cannot be reached from the ports and its outcome was
+       unstated, so a decoder that takes every odd syndrome as single would
+       survive.
+     - low
+     - The outcome table is in the specification, and a unit bench of the
+       checker applies every syndrome and every error of up to three bits.
+     - ``make ecc-check-bench``
+   * - C9
+     - The host's obligation after a reset was unstated, so a frame resumed
+       after a reset misaligns every later frame.
+     - low
+     - Both masters restart with a header or address beat after a reset.
+     - bench run ``reset`` (reset in mid-write and mid-register frame)
+

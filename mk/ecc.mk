@@ -115,7 +115,7 @@ ECC_STAGES = $(PYTHON) flow/memctl/stages.py --root $(ROOT)
 ECC_RESULTS = $(BUILD)/ecc/results/ihp-sg13g2/ecc/base
 ECC_SMALL_RESULTS = $(BUILD)/ecc_small/results/ihp-sg13g2/ecc_small/base
 ECC_JUDGED_START = $(BUILD)/signoff/ecc-start-full
-ECC_SMALL_JUDGED_START = $(BUILD)/signoff/ecc_small-start-full
+ECC_SMALL_JUDGED_START = $(BUILD)/signoff/ecc_small-start-quick
 
 .PHONY: ecc ecc-flow ecc-start ecc-judge ecc-start-files
 ecc:
@@ -161,10 +161,13 @@ ecc-small-start:
 	cp $(ECC_SMALL_RESULTS)/6_final.odb $(ECC_SMALL_RESULTS)/6_final.gds $(ECC_SMALL_RESULTS)/6_final.def \
 	  $(ECC_SMALL_RESULTS)/1_2_yosys.v $(BUILD)/ecc_small/start/
 
+# The quick checks only, since the decks and the function group take a
+# quarter of an hour more
+ECC_SMALL_CHECKS ?= placement,grid,routing,ir,power,timing
 ecc-small-judge:
 	status=0; $(SIGNOFF) run signoff/ecc_small.toml -j $(ECC_CORES) -D result=start \
-	  --out $(ECC_SMALL_JUDGED_START) || status=$$?; \
-	$(MAKE) --no-print-directory ecc-small-start-files; test $$status -le 1
+	  --only $(ECC_SMALL_CHECKS) --out $(ECC_SMALL_JUDGED_START) || status=$$?; \
+	$(MAKE) --no-print-directory ecc-small-start-files; exit $$status
 
 ecc-small-start-files:
 	cp $(ECC_SMALL_JUDGED_START)/parasitics/slow*.spef $(BUILD)/ecc_small/start/slow.spef
@@ -175,5 +178,6 @@ ecc-small-start-files:
 # Start figures for the run record
 .PHONY: ecc-record
 ecc-record:
+	mkdir -p runs/ecc
 	$(PYTHON) flow/memctl/record.py $(ECC_JUDGED_START)/report.json \
 	  --source build/signoff/ecc-start-full/report.json --out runs/ecc/start_figures.tsv

@@ -212,11 +212,9 @@ module ecc_tb;
     returned  = reg_seen;
   endtask
 
-  // ---------------------------------------------------------------------
   // Cycle model. At each rising edge it takes the cycle that has just ended
   // as the RTL does: the host frame parser, the read issue, the scrubber and
   // its write-back, and the register file with its counters.
-  // ---------------------------------------------------------------------
   stored_t    store_m [DEPTH];
   logic       known_bad_m [DEPTH];
   logic       enable_m;

@@ -1,6 +1,6 @@
 # ecc, full size, on ihp-sg13g2
-# The memory controller's stage runner, pin script and tree hook serve this
-# block too, and read the project root, pad plan and SDC under these names.
+# The memory controller's stage runner and pin script serve this block too,
+# and read the project root, design, pad plan and SDC under these names.
 export MEMCTL_FLOW := $(patsubst %/,%,$(dir $(realpath $(DESIGN_CONFIG))))
 export MEMCTL_ROOT := $(realpath $(MEMCTL_FLOW)/../..)
 
