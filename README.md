@@ -51,6 +51,7 @@ result with hot spots left, each with its reason in the report.
 | doc/pardalote/tests.rst | unit test plan |
 | doc/design_review.rst | faults found in the plan, fixes and covering tests |
 | doc/memctl.rst, doc/memctl_ordering.rst, doc/memctl_floorplan.rst | memory controller specification, ordering models, floorplan and budgets |
+| doc/ecc.rst | ECC datapath specification, floorplan and budgets |
 
 ## Build and test
 
@@ -63,13 +64,16 @@ result with hot spots left, each with its reason in the report.
 | `make memctl-baseline` | the owner's fixed-pitch script on the full start, each pitch judged, and the unedited round |
 | `make memctl-small`, `make memctl-baseline-small` | the same for the reduced block |
 | `make model` | the Murphi models of the memory controller's ordering rules (outside CI) |
+| `make ecc`, `make ecc-small` | the ECC datapath's start, judged (not frozen yet) |
+| `make ecc-bench-small`, `make ecc-bench`, `make ecc-check-bench` | the ECC datapath's benches |
 
 The test command is `make ci`, which `bash .ci/run` calls after installing
 the Python environment. It runs the unit tests, builds and judges the reduced
 memory controller once, runs `pardalote fix` on it, judges the result
 (placement, grid, routing, ir, power, frozen, timing), runs the project's own
 drop, current and timing checks on the judged result against the start, runs
-the unit tests that need the built block, and plants the faults of
+the unit tests that need the built block and the ECC datapath's small
+bench, and plants the faults of
 faults/table.tsv, failing unless each is caught.
 
 build/ is not part of the repository; make it a link to a cache folder if you
@@ -240,9 +244,14 @@ here with its reason.
     runs used the start rebuilt byte for byte from the committed flow in a
     new checkout, and the determinism of the pass was shown by two passes
     from two clean clones (known issue 9).
-15. The ECC datapath is not frozen: its start is built and judged, but its
-    hash list, start record and baseline series are not committed, and the
-    tool has not run on it. The memory controller's netlist drop (pipelined
+15. The ECC datapath is not frozen: its start is built and judged (ECC
+    start record: 22,331 cells, 60.4% utilization, 14.1 and 12.9 mV, every
+    check but `record` passing), but its hash list and baseline series are
+    not committed, its drop target is a provisional 0.70 of the start and its
+    noise allowance is borrowed from the reduced memory controller, and the
+    tool has not run on it. `make ecc-fix` and `make ecc-all` do not exist
+    yet. Three of its 30 mutants survive at full size, two argued unreachable
+    but not proved, and no run takes a counter to saturation. The memory controller's netlist drop (pipelined
     pick, registered SRAM ports, a wait bound, the read FIFO's depth, the die
     at 65%) is not started; its review found five faults in the plan (rows
     M1 to M5 of the design review).
