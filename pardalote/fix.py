@@ -210,8 +210,9 @@ def main(args):
             else:
                 guard = timing.Guard(config, design.dump, work / "timing", odb_sha256=odb_sha256)
 
+        protected = protected_nets(config, design.dump, guard)
         with steps("tracks"):
-            tracks = TrackMaps(design.tech, design.dump, config, protected_nets(config, design.dump, guard))
+            tracks = TrackMaps(design.tech, design.dump, config, protected)
 
         figures = []
         with steps("selection"):
@@ -222,8 +223,7 @@ def main(args):
         router = None
         extras = []
         if config.policy.reroute:
-            router = reroute.Router(config, work / "route", protected_nets(config, design.dump, guard), log_line,
-                                    cores=ROUTE_CORES)
+            router = reroute.Router(config, work / "route", protected, log_line, cores=ROUTE_CORES)
             extras.append(router.route_settings())
         routed = None
         route_seconds = 0.0

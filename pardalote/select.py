@@ -461,7 +461,6 @@ class Selector:
         self._coupling = None
         self._strap_cache = {}
         self._lane_cache = {}
-        self._slots = {}
         self._batch_rips = set()
         self.tile_tried = {}
         self.avoided = {}
@@ -995,25 +994,6 @@ class Selector:
             found += self._macro(spot, net, region)
         return found
 
-    def _pattern_slots(self, layer):
-        """Track indices of a layer's dense pattern for each net: narrow straps
-        of the two nets in turn, each as close to the next as the spacing
-        allows. Every tile uses the same phase, so the pieces of two nets never
-        clash and those of one net never fall under the spacing."""
-        if layer not in self._slots:
-            centres = self._track_centres(layer)
-            width = int(round(self.layers[layer].width_um * self.tech.dbu))
-            info = self.tech.layers[layer]
-            step = max(int(info.pitch), 1)
-            if len(centres) > 1:
-                step = int(np.min(np.diff(centres)))
-            gap = width + info.spacing(width, self.frame.pitch)
-            apart = max(1, -(-gap // step))
-            nets = sorted(self.networks)
-            self._slots[layer] = {net: list(range(position * apart, len(centres), len(nets) * apart))
-                                  for position, net in enumerate(nets)}
-        return self._slots[layer]
-
     def _pattern(self, net, tiles):
         """The baseline's pattern laid over the batch's tiles and a margin
         around them: narrow upright straps at the finest pitch with a stack
@@ -1037,11 +1017,14 @@ class Selector:
         for layer in self._permitted(self.tech.routing[1:-1]):
             if not self.layers[layer].direction.startswith("v") or self._build_strap() is None:
                 continue
-            centres = self._track_centres(layer)
-            half = int(round(self.layers[layer].width_um * self.tech.dbu)) // 2
-            for track in self._pattern_slots(layer)[net]:
-                centre = int(centres[track])
-                if not region[0] <= centre <= region[2]:
+            width = int(round(self.layers[layer].width_um * self.tech.dbu))
+            half = width // 2
+            # The two nets take the finest-pitch tracks in turn, with one phase
+            # for every tile; a track belongs to the region when its centre does
+            nets = sorted(self.networks)
+            across = (region[0] - half, region[1], region[2] + half, region[3])
+            for track, centre, slot in self.tracks.pitch_tracks(layer, width, across, self.frame.pitch):
+                if slot % len(nets) != nets.index(net):
                     continue
                 for start, end in self.tracks.free(net, layer, track, (region[1], region[3])):
                     if end - start < shortest:
