@@ -1175,11 +1175,9 @@ class Selector:
         reach = int(self.tech.layers[wire.layer].pitch) * 2
         band = _grow(wire.rect, reach)
         cuts = []
-        for layer, entry in self.dump.shapes.items():
-            rects, owners = entry if isinstance(entry, tuple) else (entry, getattr(self.dump, "shape_owners", {}).get(layer))
+        for layer, rects, owners in self._layer_shapes():
             if owners is None:
                 continue
-            rects = np.asarray(rects, dtype=np.int64).reshape(-1, 4)
             hit = np.flatnonzero((rects[:, 0] < band[2]) & (rects[:, 2] > band[0]) &
                                  (rects[:, 1] < band[3]) & (rects[:, 3] > band[1]))
             for index in hit:
@@ -1407,16 +1405,21 @@ class Selector:
                 return other.edge
         return None
 
+    def _layer_shapes(self):
+        """Each layer's shapes of the dump as (layer, rectangles, owners),
+        owners None where the dump names none."""
+        for layer, entry in self.dump.shapes.items():
+            if isinstance(entry, tuple):
+                rects, owners = entry
+            else:
+                rects, owners = entry, getattr(self.dump, "shape_owners", {}).get(layer)
+            yield layer, np.asarray(rects, dtype=np.int64).reshape(-1, 4), owners
+
     def _coupling_index(self):
         if self._coupling is None:
             index = {}
             clocks = {name for name, info in self.dump.nets.items() if getattr(info, "clock", False)}
-            for layer, entry in self.dump.shapes.items():
-                if isinstance(entry, tuple):
-                    rects, owners = entry
-                else:
-                    rects, owners = entry, getattr(self.dump, "shape_owners", {}).get(layer)
-                rects = np.asarray(rects, dtype=np.int64).reshape(-1, 4)
+            for layer, rects, owners in self._layer_shapes():
                 clock = np.zeros(len(rects), dtype=bool)
                 if owners is not None:
                     clock = np.array([owner in clocks for owner in owners], dtype=bool)
@@ -1907,14 +1910,9 @@ class Selector:
         if self._avoid_index is None:
             found = []
             owners = []
-            for layer, entry in self.dump.shapes.items():
-                if isinstance(entry, tuple):
-                    rects, names = entry
-                else:
-                    rects, names = entry, getattr(self.dump, "shape_owners", {}).get(layer)
+            for layer, rects, names in self._layer_shapes():
                 if names is None:
                     continue
-                rects = np.asarray(rects, dtype=np.int64).reshape(-1, 4)
                 keep = [i for i, name in enumerate(names) if timer_name(name) in self.avoided]
                 found.append(rects[keep])
                 owners += [names[i] for i in keep]
