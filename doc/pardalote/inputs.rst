@@ -64,6 +64,8 @@ Key                                Type        Default   Rule
 ``policy.timing_slew_noise_ns``    number      0         0 or more, for nets past their slew limit
 ``policy.timing_cap_noise_pf``     number      0         0 or more, for nets past their capacitance limit
 ``policy.past_limit``              string      noise     ``noise`` or ``timing``
+``policy.past_limit_band_pf``      number      0         0 or more
+``policy.past_limit_band_ns``      number      0         0 or more
 ``policy.dont_touch``              strings     ``[]``    net names, ``*`` and ``?`` allowed
 ``policy.keepout_um``              number      1.0       0 or more
 ``policy.max_pass_minutes``        number      30        above 0, a hard stop in wall time
