@@ -22,13 +22,21 @@ SIGNOFF ?= signoff
 
 BASELINE_RUN_CORES ?= $(shell echo $$(( $(BASELINE_CORES) / $(BASELINE_PARALLEL) > 0 ? $(BASELINE_CORES) / $(BASELINE_PARALLEL) : 1 )))
 
-# Start's judge runs, as make memctl-judge and make memctl-small-judge write them
+# Start's judge runs, as make memctl-judge, memctl-small-judge and ecc-judge write them
 BASELINE_START_memctl = $(BUILD)/signoff/memctl-start-full
 BASELINE_START_memctl_small = $(BUILD)/signoff/memctl_small-start-quick
+BASELINE_START_ecc = $(BUILD)/signoff/ecc-start-full
 
 # Flow settings that the layout step reads
 BASELINE_GDS_CONFIG_memctl = flow/memctl/config.mk
 BASELINE_GDS_CONFIG_memctl_small = flow/memctl/config.mk flow/memctl/config_small.mk
+BASELINE_GDS_CONFIG_ecc = flow/ecc/config.mk
+
+# Limits and constraints that the judge reads, and the ECO round's global-route settings
+BASELINE_JUDGE_FILES_memctl = signoff/memctl.limits.toml flow/memctl/func.sdc flow/memctl/bypass.sdc
+BASELINE_JUDGE_FILES_memctl_small = $(BASELINE_JUDGE_FILES_memctl)
+BASELINE_JUDGE_FILES_ecc = signoff/ecc.limits.toml flow/ecc/constraint.sdc
+BASELINE_FASTROUTE = flow/memctl/fastroute.tcl
 
 # Judge's checks of a pitch, empty for a whole run
 BASELINE_ONLY_memctl ?=
@@ -92,13 +100,13 @@ endef
 define baseline_block
 $(BUILD)/baseline/$(1)/straps.sha256: FORCE
 	$$(call baseline_keep,openroad -version && $(PYTHON) baseline/baseline.py blocks/$(1).toml --layers \
-	  && sha256sum $(BUILD)/$(1)/start/6_final.odb baseline/baseline.py baseline/straps.tcl flow/memctl/fastroute.tcl)
+	  && sha256sum $(BUILD)/$(1)/start/6_final.odb baseline/baseline.py baseline/straps.tcl $(BASELINE_FASTROUTE))
 
 $(BUILD)/baseline/$(1)/judge.sha256: FORCE
 	$$(call baseline_keep,$(SIGNOFF) --version && sha256sum baseline/judge_config.py \
-	  signoff/$(1).toml signoff/memctl.limits.toml signoff/$(1).sources.toml designs/$(1).json \
+	  signoff/$(1).toml $(BASELINE_JUDGE_FILES_$(1)) signoff/$(1).sources.toml designs/$(1).json \
 	  $(BUILD)/$(1)/start/1_2_yosys.v $(BUILD)/$(1)/start/6_final.def \
-	  flow/memctl/func.sdc flow/memctl/bypass.sdc flow/memctl/write_def.tcl $(BASELINE_GDS_CONFIG_$(1)))
+	  flow/memctl/write_def.tcl $(BASELINE_GDS_CONFIG_$(1)))
 
 $(BUILD)/baseline/$(1)/checks.sha256: FORCE
 	$$(call baseline_keep,sha256sum checks/timing.py checks/timing.tcl checks/drop.py checks/current.py \
@@ -115,7 +123,7 @@ $(BUILD)/baseline/$(1)/start/timing.tsv: $(BASELINE_START_$(1))/report.json $(BU
 
 $(2:%=$(BUILD)/baseline/$(1)/%/6_final.odb): $(BUILD)/baseline/$(1)/%/6_final.odb: $(BUILD)/baseline/$(1)/straps.sha256
 	$(PYTHON) baseline/baseline.py blocks/$(1).toml --db $(BUILD)/$(1)/start/6_final.odb \
-	  --out $$(@D) --fastroute flow/memctl/fastroute.tcl --cores $$(BASELINE_RUN_CORES) $$(call baseline_edit,$$*)
+	  --out $$(@D) --fastroute $(BASELINE_FASTROUTE) --cores $$(BASELINE_RUN_CORES) $$(call baseline_edit,$$*)
 
 $(2:%=$(BUILD)/baseline/$(1)/%/judged): $(BUILD)/baseline/$(1)/%/judged: \
   $(BUILD)/baseline/$(1)/%/6_final.odb $(BUILD)/baseline/$(1)/judge/$(1).toml
@@ -129,6 +137,7 @@ endef
 
 $(eval $(call baseline_block,memctl,$(BASELINE_PITCHES:%=pitch_%) noise))
 $(eval $(call baseline_block,memctl_small,pitch_$(BASELINE_SMALL_PITCH) noise))
+$(eval $(call baseline_block,ecc,$(BASELINE_PITCHES:%=pitch_%) noise))
 
 # Full size
 MEMCTL_BASELINE_RUNS = $(addprefix memctl-baseline-,$(BASELINE_PITCHES))
@@ -170,3 +179,25 @@ memctl-baseline-small: $(BUILD)/baseline/memctl_small/pitch_$(BASELINE_SMALL_PIT
 memctl-noise-small: $(BUILD)/baseline/memctl_small/noise/checked
 	$(PYTHON) baseline/summary.py $(BUILD)/baseline/memctl_small --start $(BASELINE_START_memctl_small) \
 	  noise=$(call baseline_judged,memctl_small,noise)
+
+# ECC datapath, at the same pitches, since its permitted layers and strap
+# widths are the memory controller's
+ECC_BASELINE_RUNS = $(addprefix ecc-baseline-,$(BASELINE_PITCHES))
+ECC_BASELINE_JUDGED = $(foreach pitch,$(BASELINE_PITCHES),pitch_$(pitch)=$(call baseline_judged,ecc,pitch_$(pitch)))
+.PHONY: ecc-baseline ecc-baseline-results ecc-noise $(ECC_BASELINE_RUNS)
+ecc-baseline:
+	$(MAKE) --no-print-directory -k -j $(BASELINE_PARALLEL) $(BASELINE_PITCHES:%=$(BUILD)/baseline/ecc/pitch_%/checked)
+	$(MAKE) --no-print-directory BASELINE_PARALLEL=1 $(BUILD)/baseline/ecc/noise/checked
+	$(PYTHON) baseline/summary.py $(BUILD)/baseline/ecc --start $(BASELINE_START_ecc) $(ECC_BASELINE_JUDGED) \
+	  noise=$(call baseline_judged,ecc,noise)
+
+$(ECC_BASELINE_RUNS) ecc-noise: BASELINE_PARALLEL = 1
+$(ECC_BASELINE_RUNS): ecc-baseline-%: $(BUILD)/baseline/ecc/pitch_%/checked
+
+ecc-baseline-results:
+	$(MAKE) --no-print-directory -k -j $(BASELINE_PARALLEL) \
+	  $(BASELINE_PITCHES:%=$(BUILD)/baseline/ecc/pitch_%/6_final.odb) $(BUILD)/baseline/ecc/noise/6_final.odb
+
+ecc-noise: $(BUILD)/baseline/ecc/noise/checked
+	$(PYTHON) baseline/summary.py $(BUILD)/baseline/ecc --start $(BASELINE_START_ecc) \
+	  noise=$(call baseline_judged,ecc,noise)

@@ -175,9 +175,60 @@ ecc-small-start-files:
 	cp $(ECC_SMALL_JUDGED_START)/parasitics/typ*.spef $(BUILD)/ecc_small/start/typ.spef
 	cp $(ECC_SMALL_JUDGED_START)/power/instances.tsv $(BUILD)/ecc_small/start/instances.tsv
 
+# DEF and GDS of a changed routed database, by the flow's own scripts:
+#   make ecc-gds ODB=build/ecc/fix/6_final.odb OUT=build/ecc/fix
+.PHONY: ecc-gds
+ecc-gds:
+	$(MAKE) --no-print-directory memctl-gds MEMCTL_GDS_CONFIG=$(ROOT)/flow/ecc/config.mk MEMCTL_GDS_NICKNAME=ecc \
+	  ODB=$(ODB) OUT=$(OUT)
+
 # Start figures for the run record
 .PHONY: ecc-record
 ecc-record:
 	mkdir -p runs/ecc
 	$(PYTHON) flow/memctl/record.py $(ECC_JUDGED_START)/report.json \
 	  --source build/signoff/ecc-start-full/report.json --out runs/ecc/start_figures.tsv
+
+# Placement pictures of the start and of the tool's result
+.PHONY: ecc-picture ecc-fix-picture
+ecc-picture:
+	MEMCTL_DATABASE=$(BUILD)/ecc/start/6_final.odb MEMCTL_PICTURE=$(ROOT)/runs/ecc/start_placement.png \
+	  MEMCTL_UM_PER_PIXEL=2.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/memctl/picture.tcl
+
+ecc-fix-picture:
+	MEMCTL_DATABASE=$(BUILD)/ecc/fix/6_final.odb MEMCTL_PICTURE=$(ROOT)/runs/ecc/fix_placement.png \
+	  MEMCTL_CHANGES=$(BUILD)/ecc/fix_pass/changes.json \
+	  MEMCTL_UM_PER_PIXEL=2.2 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/memctl/picture.tcl
+
+# Hashes that freeze the start, its settings and its record
+ECC_FROZEN = $(sort $(wildcard rtl/ecc/*.sv)) designs/ecc.json \
+  flow/ecc/config.mk flow/ecc/constraint.sdc flow/ecc/post_cts.tcl \
+  flow/memctl/make_tracks.tcl flow/memctl/fastroute.tcl flow/memctl/pins.tcl flow/memctl/stages.py \
+  blocks/make_pads.py blocks/ecc.pads \
+  signoff/ecc.toml signoff/ecc.limits.toml signoff/ecc.sources.toml \
+  runs/ecc/start_figures.tsv runs/ecc/start.md
+.PHONY: ecc-freeze ecc-frozen
+ecc-freeze:
+	$(call block_freeze,ecc,$(ECC_FROZEN))
+
+ecc-frozen:
+	sha256sum --check --strict runs/ecc/frozen.sha256
+
+# The tool's pass on the full-size start, its judge run and the own checks,
+# with the noise bands of the unedited ECO round on this start (baseline
+# record)
+.PHONY: ecc-fix ecc-fix-pass ecc-fix-judge ecc-fix-checks ecc-all
+FIX_MODES_ecc = func
+ecc-fix: ecc-fix-pass ecc-fix-judge ecc-fix-checks
+
+ecc-fix-pass:
+	$(call pardalote_pass,ecc)
+
+ecc-fix-judge:
+	$(call pardalote_judge,ecc,$(ECC_FLOW_CORES))
+
+ecc-fix-checks:
+	$(call pardalote_checks,ecc,$(ECC_NOISE_NS),$(ECC_TNS_NOISE_NS))
+
+ecc-all: venv
+	$(call block_all,ecc)

@@ -119,7 +119,6 @@ memctl-fix-picture:
 # report lists, and the result is still judged.
 .PHONY: memctl-fix memctl-fix-pass memctl-fix-judge memctl-fix-checks
 MEMCTL_JUDGED_START = $(BUILD)/signoff/memctl-start-full
-MEMCTL_JUDGED_FIX = $(BUILD)/signoff/memctl-fix
 # Bar 3 allows the noise of an unedited rerun. The unedited ECO round on the
 # full start moved a WNS by up to 0.48 ps and a TNS by up to 8.2 ps (the
 # noise record).
@@ -127,48 +126,64 @@ MEMCTL_NOISE_NS = 0.00048
 MEMCTL_TNS_NOISE_NS = 0.0082
 memctl-fix: memctl-fix-pass memctl-fix-judge memctl-fix-checks
 
+FIX_MODES_memctl = func bypass
+FIX_MODES_memctl_small = func bypass
+
 # One block's pass into BUILD/block/fix_pass, and its result as the judge
 # reads it in BUILD/block/fix, with the flow's DEF and GDS. CI uses it too.
 define pardalote_pass
 	rm -rf $(BUILD)/$(1)/fix_pass $(BUILD)/$(1)/fix
 	status=0; bin/pardalote fix blocks/$(1).toml --out $(BUILD)/$(1)/fix_pass || status=$$?; \
 	  echo $$status > $(BUILD)/$(1)/fix_pass/status; test $$status -eq 0 -o $$status -eq 3
-	$(PYTHON) checks/fix_report.py $(BUILD)/$(1)/fix_pass/report.json --modes func bypass
+	$(PYTHON) checks/fix_report.py $(BUILD)/$(1)/fix_pass/report.json --modes $(FIX_MODES_$(1))
 	mkdir -p $(BUILD)/$(1)/fix
 	cp $(BUILD)/$(1)/fix_pass/result.odb $(BUILD)/$(1)/fix/6_final.odb
 	$(MAKE) -j1 --no-print-directory $(subst _,-,$(1))-gds ODB=$(BUILD)/$(1)/fix/6_final.odb OUT=$(BUILD)/$(1)/fix
+endef
+
+# Judge run of a block's result and the own checks against its start:
+# block, cores, WNS and TNS noise bands
+define pardalote_judge
+	status=0; $(SIGNOFF) run signoff/$(1).toml -j $(2) -D result=fix \
+	  --out $(BUILD)/signoff/$(1)-fix || status=$$?; test $$status -le 1
+endef
+
+define pardalote_checks
+	$(PYTHON) checks/drop.py $(BUILD)/signoff/$(1)-fix blocks/$(1).toml
+	$(PYTHON) checks/current.py $(BUILD)/signoff/$(1)-fix --lef $(TECH_LEF)
+	$(PYTHON) checks/timing.py $(BUILD)/signoff/$(1)-start-full blocks/$(1).toml --out $(BUILD)/$(1)/start_timing.tsv
+	$(PYTHON) checks/timing.py $(BUILD)/signoff/$(1)-fix blocks/$(1).toml --out $(BUILD)/$(1)/fix_timing.tsv \
+	  --against $(BUILD)/$(1)/start_timing.tsv --noise-ns $(2) --tns-noise-ns $(3)
 endef
 
 memctl-fix-pass:
 	$(call pardalote_pass,memctl)
 
 memctl-fix-judge:
-	status=0; $(SIGNOFF) run signoff/memctl.toml -j $(MEMCTL_CORES) -D result=fix \
-	  --out $(MEMCTL_JUDGED_FIX) || status=$$?; test $$status -le 1
+	$(call pardalote_judge,memctl,$(MEMCTL_CORES))
 
 memctl-fix-checks:
-	$(PYTHON) checks/drop.py $(MEMCTL_JUDGED_FIX) blocks/memctl.toml
-	$(PYTHON) checks/current.py $(MEMCTL_JUDGED_FIX) --lef $(TECH_LEF)
-	$(PYTHON) checks/timing.py $(MEMCTL_JUDGED_START) blocks/memctl.toml --out $(BUILD)/memctl/start_timing.tsv
-	$(PYTHON) checks/timing.py $(MEMCTL_JUDGED_FIX) blocks/memctl.toml --out $(BUILD)/memctl/fix_timing.tsv \
-	  --against $(BUILD)/memctl/start_timing.tsv --noise-ns $(MEMCTL_NOISE_NS) --tns-noise-ns $(MEMCTL_TNS_NOISE_NS)
+	$(call pardalote_checks,memctl,$(MEMCTL_NOISE_NS),$(MEMCTL_TNS_NOISE_NS))
 
 # Every full-size result from committed files: the start and its judge run,
 # the baseline's pitches with the noise round, and the tool's pass. The
 # baseline's straps and ECO rounds read only the start's database, so they
 # run beside the start's judge run, and the baseline's judge runs then run
 # beside the tool's pass. Each phase's end is logged with its time.
-MEMCTL_ALL_LOG ?= $(BUILD)/memctl-all.times
+define block_all
+	mkdir -p $(BUILD) && echo "start $$(date +%s)" > $(BUILD)/$(1)-all.times
+	$(MAKE) --no-print-directory $(1)-flow
+	$(MAKE) --no-print-directory $(1)-start
+	echo "flow $$(date +%s)" >> $(BUILD)/$(1)-all.times
+	$(MAKE) --no-print-directory -j 2 $(1)-judge $(1)-baseline-results
+	echo "judge $$(date +%s)" >> $(BUILD)/$(1)-all.times
+	$(MAKE) --no-print-directory -j 2 $(1)-baseline $(1)-fix
+	echo "end $$(date +%s)" >> $(BUILD)/$(1)-all.times
+endef
+
 .PHONY: memctl-all
 memctl-all: venv
-	mkdir -p $(BUILD) && echo "start $$(date +%s)" > $(MEMCTL_ALL_LOG)
-	$(MAKE) --no-print-directory memctl-flow
-	$(MAKE) --no-print-directory memctl-start
-	echo "flow $$(date +%s)" >> $(MEMCTL_ALL_LOG)
-	$(MAKE) --no-print-directory -j 2 memctl-judge memctl-baseline-results
-	echo "judge $$(date +%s)" >> $(MEMCTL_ALL_LOG)
-	$(MAKE) --no-print-directory -j 2 memctl-baseline memctl-fix
-	echo "end $$(date +%s)" >> $(MEMCTL_ALL_LOG)
+	$(call block_all,memctl)
 
 # Start figures, and the hashes that freeze the start once recorded
 MEMCTL_FROZEN = $(sort $(wildcard rtl/memctl/*.sv)) designs/memctl.json \
@@ -184,9 +199,13 @@ memctl-record:
 	$(PYTHON) flow/memctl/record.py $(BUILD)/signoff/memctl-start-full/report.json \
 	  --source build/signoff/memctl-start-full/report.json --out runs/memctl/start_figures.tsv
 
+define block_freeze
+	{ echo "# start of $(1), frozen; check with: make $(1)-frozen (sha256sum --check runs/$(1)/frozen.sha256)"; \
+	  sha256sum $(2); } > runs/$(1)/frozen.sha256
+endef
+
 memctl-freeze:
-	{ echo "# start of memctl, frozen; check with: make memctl-frozen (sha256sum --check runs/memctl/frozen.sha256)"; \
-	  sha256sum $(MEMCTL_FROZEN); } > runs/memctl/frozen.sha256
+	$(call block_freeze,memctl,$(MEMCTL_FROZEN))
 
 memctl-frozen:
 	sha256sum --check --strict runs/memctl/frozen.sha256
