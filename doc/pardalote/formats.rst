@@ -201,7 +201,7 @@ JSON, written by ``pardalote fix`` and read by ``pardalote apply``.
 .. code-block:: json
 
    {"format": "pardalote-changes/1",
-    "tool_version": "1.0.0",
+    "tool_version": "1.1.0",
     "dbu": 1000,
     "inputs": {"odb": "<sha256>", "config": "<sha256>", "pad_plan": "<sha256>",
                "power": "<sha256>", "spef_slow": "<sha256>", "spef_fast": "<sha256>",

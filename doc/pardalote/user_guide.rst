@@ -529,7 +529,7 @@ it:
 
 .. code-block:: text
 
-   pardalote 1.0.0 report for block memctl_small: open
+   pardalote 1.1.0 report for block memctl_small: open
 
    Working targets (mV)
    net  class    target
