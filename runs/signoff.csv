@@ -1,4 +1,25 @@
 name,figure,value
+ecc-start,bench_cycles,33385
+ecc-start,bench_cycles_with_correction,149
+ecc-start,bench_data_beats,29056
+ecc-start,bench_host_reads,146
+ecc-start,bench_scrub_reads,32331
+ecc-start,bench_scrub_reads_held,908
+ecc-start,bench_scrub_reads_with_single,142
+ecc-start,bench_scrub_reads_with_syndrome,17456
+ecc-start,cell_area_um2,458806
+ecc-start,core_area_um2,759925
+ecc-start,die_area_um2,828100
+ecc-start,excepted_endpoints,6
+ecc-start,exceptions,2
+ecc-start,hold_slack_ns,0.08461
+ecc-start,max_delays_ns,10
+ecc-start,period_ns,10
+ecc-start,power_mw,53.312
+ecc-start,setup_slack_ns,0.841491
+ecc-start,synth_cells,30200
+ecc-start,timed_endpoints,8117
+ecc-start,wire_length_um,1.06208e+06
 memctl-fix,bench_cycles,12068
 memctl-fix,cell_area_um2,642807
 memctl-fix,core_area_um2,1.37579e+06

@@ -50,10 +50,14 @@ store into the read stage at the fast corner
 corner, judged for its limits, has 2.76 ns of setup slack and no
 electrical miss.
 
-The judge's verdict is FAIL on one check, record, because runs/signoff.csv
-has no row for `ecc-start` yet (`run once with --record, and commit it`).
-All 27 other checks pass, and lock, macros, rebuilt, levels, goals and
-faults have nothing to judge.
+The first judge run's verdict was FAIL on one check, record, because
+runs/signoff.csv had no row for `ecc-start`. The start was then judged again
+in full with `--record` (6 cores, 7 minutes), which wrote its 21 figures to
+runs/signoff.csv and gave SIGNOFF PASS: 27 checks passed, and lock, macros,
+rebuilt, levels, goals, faults and record had nothing to judge. Every figure
+of start_figures.tsv is the first run's but the bench's simulation time.
+The placement picture of the start is
+start_placement.png (`make ecc-picture`).
 
 The prover left the three surviving mutants undecided. Two sit in the
 host port's end-of-field tests (`ecc_host.sv:81` and `:94`), where we found
@@ -105,8 +109,8 @@ core supply pad a net.
 Not checked
 -----------
 
-No owner's baseline or unedited ECO round has run on this start, so the
-drop target is the provisional 0.70 of the start's and the timing noise
-allowance is the reduced memory controller's. The IO supply pads carry no
-judged current. The start's rows in runs/signoff.csv and the hash list that
-freezes it are not written.
+The IO supply pads carry no judged current. The drop target and the timing
+noise allowance of the block's configuration come from the owner's baseline
+and the unedited ECO round on this start, which have their own record
+(baseline.md). This record, the figures and the sources that made the start
+are frozen by runs/ecc/frozen.sha256 (`make ecc-frozen`).
