@@ -411,8 +411,11 @@ failing case, its severity, the fix and the test or run that covers it.
        half of the rip-ups, which is not a bisection, and failed routes use
        up the timing rounds.
      - medium
-     - Not fixed: the fault is not placed back on a candidate.
-     - known issues
+     - The rip-ups whose ripped nets lie within 10 µm of the failed net's
+       wiring at the start are taken out, the later half only when none
+       does, every rip-up at the third failed route, and failed routes are
+       counted apart from the timing rounds.
+     - unit tests of the blame; not yet run at full size
    * - I6
      - Retimes counted in commits with no spacing can make the selection
        longer than its hard stop at full size, so the stop would decide the

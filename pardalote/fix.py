@@ -7,6 +7,8 @@ import time
 import traceback
 from pathlib import Path
 
+import numpy as np
+
 from pardalote import changes, check, report, reroute, timing
 from pardalote import config as config_module
 from pardalote.analyze import Steps, discard, log_line, prepare
@@ -29,6 +31,12 @@ RULES_ROUNDS = 2
 # Cores of the router step; the change list records them, so that a replay
 # routes alike
 ROUTE_CORES = 4
+
+# A route that fails on a net moved unasked blames the rip-ups whose ripped
+# nets lie this close to that net's wiring at the start. After this many
+# failed routes every rip-up is taken out.
+BLAME_MARGIN_UM = 10.0
+ROUTE_FAILURES = 3
 
 
 class NoTiming:
@@ -176,6 +184,56 @@ def rip_owners(selector, result, rows):
     return found & held
 
 
+def net_wires(selector, names):
+    """Rectangles of each named net's wiring in the grid dump, on every
+    layer, by the timer's spelling of its name."""
+    wires = {}
+    for _, rects, owners in selector._layer_shapes():
+        if owners is None or not len(rects):
+            continue
+        for rect, owner in zip(rects, owners):
+            name = timing._plain(owner)
+            if name in names:
+                wires.setdefault(name, []).append(rect)
+    return {name: np.array(found, dtype=np.int64).reshape(-1, 4) for name, found in wires.items()}
+
+
+def within(first, second, grow):
+    """Whether any rectangle of one set lies within grow of any of the other,
+    in plan view."""
+    if not len(first) or not len(second):
+        return False
+    a = first[:, None, :]
+    b = second[None, :, :]
+    return bool(np.any((a[..., 0] - grow <= b[..., 2]) & (b[..., 0] <= a[..., 2] + grow) &
+                       (a[..., 1] - grow <= b[..., 3]) & (b[..., 1] <= a[..., 3] + grow)))
+
+
+def failed_route_blame(selector, rips, failed_nets, dbu):
+    """Rip-up candidates to take out after a failed route: those that ripped
+    a net the route failed on, else those whose ripped nets lie within the
+    blame margin of a failed net that the router moved unasked, else the
+    later half of them."""
+    failed = {timing._plain(net) for net in failed_nets}
+    named = {cid for cid, nets in rips.items() if {timing._plain(net) for net in nets} & failed}
+    if named:
+        return named, "ripped a net that failed"
+    ripped = {timing._plain(net) for nets in rips.values() for net in nets}
+    wires = net_wires(selector, failed | ripped) if failed else {}
+    grow = BLAME_MARGIN_UM * dbu
+    targets = [wires[net] for net in sorted(failed) if net in wires]
+    for cid, nets in rips.items():
+        for net in nets:
+            found = wires.get(timing._plain(net))
+            if found is not None and any(within(found, target, grow) for target in targets):
+                named.add(cid)
+                break
+    if named:
+        return named, f"ripped a net within {BLAME_MARGIN_UM:g} um of a failed net"
+    order = sorted(rips)
+    return (set(order[len(order) // 2:]) if len(order) > 1 else set(order)), "the later half of the rip-ups"
+
+
 def drop_rips(selector, ids, log, why):
     """Take out rip-up candidates without reworking their hot spots."""
     if not ids:
@@ -229,6 +287,8 @@ def main(args):
         route_seconds = 0.0
         odb = None
         rounds = 0
+        timing_rounds = 0
+        failures = 0
         notes = []
         while True:
             rounds += 1
@@ -248,17 +308,16 @@ def main(args):
                     try:
                         routed = router.route(work / f"pre-route-{rounds}.odb", rips, odb)
                     except reroute.RouteFailed as failure:
-                        # A fault on a ripped net takes out the candidates that
-                        # ripped it; one on a net that the router moved unasked
-                        # takes out the later half of the rip-ups, so that a
-                        # few routes find the ones that can stay
-                        named = {cid for cid, nets in rips.items() if set(nets) & set(failure.nets)}
-                        if not named:
-                            order = sorted(rips)
-                            named = set(order[len(order) // 2:]) if len(order) > 1 else set(order)
+                        # Failed routes are counted apart from the timing
+                        # rounds, so that they never use up the rework
+                        failures += 1
+                        if failures >= ROUTE_FAILURES:
+                            named, blame = set(rips), f"the route failed {failures} times"
+                        else:
+                            named, blame = failed_route_blame(selector, rips, failure.nets, design.dump.dbu)
                         drop_rips(selector, named, log_line, f"the route failed ({failure.reason})")
                         notes.append(f"round {rounds}: the route failed ({failure.reason}); "
-                                     f"{len(named)} rip-up candidates taken out")
+                                     f"{len(named)} rip-up candidates taken out ({blame})")
                         route_seconds += time.monotonic() - route_started
                         continue
                 route_seconds += time.monotonic() - route_started
@@ -266,6 +325,7 @@ def main(args):
                          f"{len(routed.moved)} moved unasked, {routed.seconds:.0f} s")
             if timing_off:
                 break
+            timing_rounds += 1
             timing.record_result(listing, odb)
             with steps("timing check"):
                 offenders = set(guard.verify(odb, list(selector.taken), listing))
@@ -305,13 +365,13 @@ def main(args):
             # ripped it, and after the last rework round every rip-up goes
             if routed is not None:
                 blamed = rip_owners(selector, routed, rows)
-                if rounds > REWORK_ROUNDS:
+                if timing_rounds > REWORK_ROUNDS:
                     blamed = {candidate.id for candidate in selector.taken if candidate.rip}
                 offenders |= blamed
             learned = selector.avoid(learned_rows(rows, guard.clock_nets))
             if learned:
                 log_line(f"timing round {rounds}: {learned} nets on failing paths are kept clear from now on")
-            rework = rounds <= REWORK_ROUNDS and not selector.hard_stopped
+            rework = timing_rounds <= REWORK_ROUNDS and not selector.hard_stopped
             removed = selector.remove(offenders, rework=rework)
             log_line(f"timing round {rounds}: removed {len(removed)} candidates"
                      f"{', reworking their hot spots' if rework else ''}")
@@ -328,7 +388,7 @@ def main(args):
             shutil.copyfile(odb, out / "result.odb")
 
         elapsed = time.monotonic() - started
-        extra = {"timing_rounds": rounds, "candidates": len(selector.taken),
+        extra = {"timing_rounds": timing_rounds, "failed_routes": failures, "candidates": len(selector.taken),
                  "shapes": sum(len(c.shapes) for c in selector.taken), "solves": selector.solves,
                  "pass_seconds": round(elapsed, 1), "pass_budget_seconds": budget, "notes": notes,
                  "batches": selector.batches, "solver_figures": figures,
@@ -355,5 +415,5 @@ def main(args):
             (out / name).unlink(missing_ok=True)
         return 1
     log_line(f"status {record['status']}: {record['candidates']} candidates, {record['shapes']} shapes, "
-             f"{rounds} timing rounds, {elapsed / 60:.1f} min; report in {out}")
+             f"{timing_rounds} timing rounds, {failures} failed routes, {elapsed / 60:.1f} min; report in {out}")
     return 0 if record["status"] == "met" and not timing_off else 3

@@ -428,14 +428,18 @@ there stops the pass. Every other net whose routing differs from the start
 is listed in the report with the candidate that ripped it, or as moved by
 the router unasked, and its endpoints are timed like the rest.
 
-A failed route takes out the candidates whose rip-ups named the faulty net,
-or the later half of the rip-up candidates when the fault lies on a net
-that the router moved unasked, and the round is made again from a fresh
-replay of the start, never by putting old wires back over new ones (design
-review, E5). After a timing check, a rerouted net on a failing path blames
-the candidate that ripped it, and after the third round every rip-up goes,
-so the last resort is the routing of the start. The report gives the pass
-time with and without the route.
+A failed route takes out the candidates whose rip-ups named the faulty net.
+When the fault lies on a net that the router moved unasked, it takes out
+the candidates whose ripped nets lie within 10 µm of that net's wiring at
+the start, since the router moves a net to make room for a rerouted
+neighbour, and only when none does, the later half of the rip-up candidates.
+The third failed route takes out every rip-up. Failed routes are counted
+apart from the timing rounds. The round is made again from a fresh replay
+of the start, never by putting old wires back over new ones (design review,
+E5). After a timing check, a rerouted net on a failing path blames the
+candidate that ripped it, and after the third timing round every rip-up
+goes, so the last resort is the routing of the start. The report gives the
+pass time with and without the route.
 
 Since removal only ever shrinks the set, this ends at the start grid at
 worst, so a result is always written and never with an endpoint below its
@@ -605,7 +609,7 @@ of the report format (``status``, ``target``, ``hotspots``, ``current``,
 ``timing``, ``steps``), the JSON carries ``worst`` (worst drop and instance
 per net, before and after, with the count of instances still above target),
 ``block`` and ``tool_version``, and after ``fix`` also ``timing_rounds``,
-``candidates``, ``shapes``, ``solves``, ``pass_seconds``,
+``failed_routes``, ``candidates``, ``shapes``, ``solves``, ``pass_seconds``,
 ``pass_budget_seconds`` and ``notes`` (such as a timing check that flagged
 the unchanged start).
 

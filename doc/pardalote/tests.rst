@@ -443,5 +443,15 @@ Test                                        Pins                                
                                             moved; a planted moved clock wire, open,  block's cases)
                                             antenna and short are caught; the replay
                                             of a list with rip-ups routes alike
+``test_route_blame.py``                     a failed route takes out the rip-ups of    Selection, "Rerouting"; design
+                                            the failed net, else those within 10 µm    review I5
+                                            of a net moved unasked, else the later
+                                            half; the third failure takes every
+                                            rip-up; failed routes and timing rounds
+                                            counted apart
+``test_limit_band.py``                      with ``past_limit = "timing"``, a net      Timing, limits at the typical
+                                            past its limit by less than the band is    corner
+                                            held by the noise allowance, one further
+                                            past follows the timing bar alone
 ==========================================  =========================================  ==================================
 
