@@ -394,9 +394,12 @@ failing case, its severity, the fix and the test or run that covers it.
        the router moved unasked, is never blamed, so the check removes
        candidates near the path and keeps the rip-up, round after round.
      - high
-     - Not fixed. After the third round every rip-up is taken out, so the
-       result falls back to the start's routing of those nets.
-     - known issues; reduced-block test of a rip-up on a failing path
+     - A rerouted net within 2.52 µm of a failing path's wire on its own
+       layer, or crossing one on a neighbouring layer, blames the candidate
+       that ripped it, and a net moved unasked on or beside the path blames
+       the rip-ups within 10 µm of it. After the third round every rip-up is
+       still taken out.
+     - unit tests of the beside blame; not yet run at full size
    * - I4
      - The quarter-yield rule fell back to the same causes, and a second
        cause needed a quarter of the drop alone, so a tile with feed 3.31,

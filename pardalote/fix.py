@@ -234,6 +234,82 @@ def failed_route_blame(selector, rips, failed_nets, dbu):
     return (set(order[len(order) // 2:]) if len(order) > 1 else set(order)), "the later half of the rip-ups"
 
 
+# Routing layers in order, for wires that cross on neighbouring layers
+LAYER_ORDER = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
+
+# A changed net this close to a path's wire on its own layer couples to it;
+# the extraction rules' tables stop at 2.52 um on Metal2 to Metal5
+BESIDE_UM = 2.52
+
+
+def routed_wires(routing, names):
+    """Each named net's wires and patches in a routing file, by layer, keyed
+    by the timer's spelling of the net's name."""
+    found = {}
+    for net, rows in routing.rows.items():
+        name = timing._plain(net)
+        if name not in names:
+            continue
+        layers = found.setdefault(name, {})
+        for row in rows:
+            if row[0] in "SR":
+                layers.setdefault(row[1], []).append(row[2:6])
+    return {name: {layer: np.array(rects, dtype=np.int64).reshape(-1, 4) for layer, rects in layers.items()}
+            for name, layers in found.items()}
+
+
+def coupled(first, second, grow):
+    """Whether two nets' wires by layer run within grow of each other on one
+    layer, or cross on neighbouring layers."""
+    for layer, rects in first.items():
+        if within(rects, second.get(layer, np.zeros((0, 4), dtype=np.int64)), grow):
+            return True
+        if layer not in LAYER_ORDER:
+            continue
+        position = LAYER_ORDER.index(layer)
+        for other in LAYER_ORDER[position - 1:position] + LAYER_ORDER[position + 1:position + 2]:
+            if within(rects, second.get(other, np.zeros((0, 4), dtype=np.int64)), 0):
+                return True
+    return False
+
+
+def beside_owners(selector, result, rows, routing=None):
+    """Candidates whose rip-ups changed a net that runs beside a failing
+    path's nets without being one of them: a rerouted net blames the
+    candidates that ripped it, and a net that the router moved unasked, on
+    the path or beside it, blames those whose rerouted nets lie within the
+    blame margin of it."""
+    if result is None:
+        return set()
+    changed = {timing._plain(net): set(ids) for net, ids in result.owners().items()}
+    on_path = {timing._plain(net) for _, _, _, data, capture in rows for net in set(data) | set(capture)}
+    off_path = set(changed) - on_path
+    moved_on_path = {net for net in set(changed) & on_path if not changed[net]}
+    if not (off_path or moved_on_path) or not on_path:
+        return set()
+    routing = routing if routing is not None else reroute.read_routing(Path(result.folder) / "routing.tsv")
+    wires = routed_wires(routing, on_path | set(changed))
+    grow = round(BESIDE_UM * routing.dbu)
+    margin = round(BLAME_MARGIN_UM * routing.dbu)
+    paths = [wires[net] for net in sorted(on_path) if net in wires]
+    rerouted = {net: ids for net, ids in changed.items() if ids}
+    found = set()
+    for net in sorted(off_path | moved_on_path):
+        if net not in wires:
+            continue
+        if net in off_path and not any(coupled(wires[net], path, grow) for path in paths):
+            continue
+        if changed[net]:
+            found |= changed[net]
+            continue
+        moved = np.concatenate(list(wires[net].values()))
+        for other, ids in rerouted.items():
+            if other in wires and within(np.concatenate(list(wires[other].values())), moved, margin):
+                found |= ids
+    held = {candidate.id for candidate in selector.taken}
+    return found & held
+
+
 def drop_rips(selector, ids, log, why):
     """Take out rip-up candidates without reworking their hot spots."""
     if not ids:
@@ -361,10 +437,15 @@ def main(args):
                 log_line(f"timing round {rounds}: {len(narrowed)} of the {len(offenders)} candidates named "
                          f"load the losing side of a failing path")
                 offenders = narrowed
-            # A rerouted net on a failing path blames the candidate that
-            # ripped it, and after the last rework round every rip-up goes
+            # A rerouted net on or beside a failing path blames the candidate
+            # that ripped it, and after the last rework round every rip-up goes
             if routed is not None:
                 blamed = rip_owners(selector, routed, rows)
+                beside = beside_owners(selector, routed, rows) - blamed
+                if beside:
+                    log_line(f"timing round {rounds}: {len(beside)} rip-up candidates changed nets beside "
+                             f"a failing path")
+                blamed |= beside
                 if timing_rounds > REWORK_ROUNDS:
                     blamed = {candidate.id for candidate in selector.taken if candidate.rip}
                 offenders |= blamed

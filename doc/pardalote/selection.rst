@@ -437,8 +437,14 @@ The third failed route takes out every rip-up. Failed routes are counted
 apart from the timing rounds. The round is made again from a fresh replay
 of the start, never by putting old wires back over new ones (design review,
 E5). After a timing check, a rerouted net on a failing path blames the
-candidate that ripped it, and after the third timing round every rip-up
-goes, so the last resort is the routing of the start. The report gives the
+candidate that ripped it. So does a rerouted net beside such a path, that
+is within 2.52 µm of one of the path's wires on its own layer (where the
+extraction tables stop) or crossing one on a neighbouring layer. A net that
+the router moved unasked and that lies on a failing path or beside it
+blames the candidates whose rerouted nets lie within 10 µm of it, since
+the router moves a net to make room for a rerouted neighbour. The wires are read
+from the route's own listing of the routed database. After the third timing
+round every rip-up goes, so the last resort is the routing of the start. The report gives the
 pass time with and without the route.
 
 Since removal only ever shrinks the set, this ends at the start grid at

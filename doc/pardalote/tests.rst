@@ -449,6 +449,12 @@ Test                                        Pins                                
                                             half; the third failure takes every
                                             rip-up; failed routes and timing rounds
                                             counted apart
+``test_beside_blame.py``                    a rerouted net within 2.52 µm of a         Selection, "Rerouting"; design
+                                            failing path's wire on its layer, or       review I3
+                                            crossing one on a neighbouring layer,
+                                            blames its ripper; a net moved unasked
+                                            beside the path blames the rip-ups
+                                            within 10 µm
 ``test_limit_band.py``                      with ``past_limit = "timing"``, a net      Timing, limits at the typical
                                             past its limit by less than the band is    corner
                                             held by the noise allowance, one further
