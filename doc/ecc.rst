@@ -686,9 +686,13 @@ through its single pad, whose share is 0.87 mV, which leaves 59.1 mV. These
 are the class budgets of the block configurations (``blocks/ecc.toml``,
 ``blocks/ecc_small.toml``, ``policy.budget``).
 
-The bar asks for a worst drop at least 25% below the start's. Until the
-owner's baseline has run on this start, both configurations work to 0.70
-of their start's worst drop on each net (``policy.target_share``).
+The bar asks for a worst drop at least 25% below the start's and below the
+owner's baseline. The baseline's best pitch reached 5.55 mV on this start
+(baseline record), and the tool's solver agrees with the judge to within
+5%, so the full-size configuration works to 5.55 / 1.05 = 5.29 mV less a
+margin, 5.2 mV on both nets (``policy.target_mv``). The reduced block has
+no baseline of its own and works to 0.70 of its start's worst drop on each
+net (``policy.target_share``).
 
 Verification
 ------------

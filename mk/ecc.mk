@@ -206,7 +206,7 @@ ECC_FROZEN = $(sort $(wildcard rtl/ecc/*.sv)) designs/ecc.json \
   flow/memctl/make_tracks.tcl flow/memctl/fastroute.tcl flow/memctl/pins.tcl flow/memctl/stages.py \
   blocks/make_pads.py blocks/ecc.pads \
   signoff/ecc.toml signoff/ecc.limits.toml signoff/ecc.sources.toml \
-  runs/ecc/start_figures.tsv runs/ecc/start.md
+  runs/ecc/start_figures.tsv runs/ecc/start.md runs/ecc/baseline.md
 .PHONY: ecc-freeze ecc-frozen
 ecc-freeze:
 	$(call block_freeze,ecc,$(ECC_FROZEN))
@@ -219,6 +219,8 @@ ecc-frozen:
 # record)
 .PHONY: ecc-fix ecc-fix-pass ecc-fix-judge ecc-fix-checks ecc-all
 FIX_MODES_ecc = func
+ECC_NOISE_NS = 0.00017
+ECC_TNS_NOISE_NS = 0
 ecc-fix: ecc-fix-pass ecc-fix-judge ecc-fix-checks
 
 ecc-fix-pass:
