@@ -456,7 +456,7 @@ Test                                        Pins                                
                                             beside the path blames the rip-ups
                                             within 10 µm
 ``test_limit_band.py``                      with ``past_limit = "timing"``, a net      Timing, limits at the typical
-                                            past its limit by less than the band is    corner
+                                            past its limit by at most the band is      corner
                                             held by the noise allowance, one further
                                             past follows the timing bar alone
 ==========================================  =========================================  ==================================

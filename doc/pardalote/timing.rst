@@ -264,7 +264,7 @@ start and past at the result (65.49 and 67.17 fF). The judge's readings of
 the other SRAM outputs equal ours to the attofarad, so the difference lies
 in where the judge starts to count a pin as past, which its manual does not
 state. ``policy.past_limit_band_pf`` and ``policy.past_limit_band_ns`` are
-therefore a band below each limit. A net past its limit by less than the
+therefore a band past each limit. A net past its limit by no more than the
 band is held as one past it under ``"noise"``: it may lose no more of its
 margin than the noise allowance. Only a net further past follows the timing
 bar alone. The full memory controller sets 2 fF, twice the largest gap

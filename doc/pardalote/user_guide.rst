@@ -359,7 +359,7 @@ Key                         Default  Use
                                      may gain
 ``past_limit``              noise    ``timing`` lets a net past its limit follow the
                                      floors of its endpoints alone
-``past_limit_band_pf``      0        with ``timing``, a net less than this past its
+``past_limit_band_pf``      0        with ``timing``, a net at most this past its
                                      capacitance limit is still held by the noise
                                      allowance
 ``past_limit_band_ns``      0        the same band for slew
