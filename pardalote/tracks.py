@@ -295,6 +295,17 @@ class _Pieces:
         return self.rects[items], self.owners[items], self.kinds[items], self.ids[items]
 
 
+class _Joined:
+    """Two tables of pieces read as one."""
+
+    def __init__(self, *tables):
+        self.tables = [table for table in tables if table is not None]
+
+    def subset(self, box, margin=0, exclude=None):
+        parts = [table.subset(box, margin, exclude) for table in self.tables]
+        return tuple(np.concatenate([part[column] for part in parts]) for column in range(4))
+
+
 class _Claims:
     """Claimed pieces of one layer. A base with its index is rebuilt only once
     enough claims have come since, and released candidates are filtered out by
@@ -967,10 +978,13 @@ class TrackMaps:
             for rect, owner in self._landings(net, other, wire.rect):
                 bottom, top = (rect, wire.rect) if below else (wire.rect, rect)
                 via = self._via(net, cut.name, bottom, top, vias, skip)
-                if via is not None:
-                    vias.append(via)
-                    if owner is not None:
-                        depends.add(owner)
+                # A via is left out when a claimed shape would end too close
+                # to its pad, as the rules pass would then remove that shape
+                if via is None or self._faults_beside(Candidate(0, net, "strap", wire.layer, [wire, via])):
+                    continue
+                vias.append(via)
+                if owner is not None:
+                    depends.add(owner)
         if not vias and not self._merges(net, wire):
             return None
         candidate = Candidate(self._new_id(), net, "strap", wire.layer, [wire] + vias, depends)
@@ -988,7 +1002,8 @@ class TrackMaps:
 
     def fits(self, candidate):
         """True if no shape of the candidate breaks a rule against the
-        database and the claimed shapes, those of its own net included."""
+        database and the claimed shapes, those of its own net included, and
+        no claimed shape would break one against the candidate's via pads."""
         return not self._faults(candidate, first=True)
 
     def _merges(self, net, wire):
@@ -1361,7 +1376,8 @@ class TrackMaps:
     def claim(self, candidate):
         """Reserve the candidate's shapes. Returns False, and reserves nothing,
         if the candidate now breaks a rule against the database or the claimed
-        shapes, those of its own net included. Shapes of the nets in
+        shapes, those of its own net included, or a claimed shape would break
+        one against the candidate's via pads. Shapes of the nets in
         candidate.rip are left out of its check, as they will be rerouted, but
         every other candidate still sees them."""
         if id(candidate) in self._keys:
@@ -1467,9 +1483,66 @@ class TrackMaps:
                 faults.append((shape, fault))
                 if first:
                     return faults
+        if table is None:
+            faults += self._faults_beside(candidate)
+            if first and faults:
+                return faults
         if first and self._density_refused(candidate):
             faults.append((candidate.shapes[0], "metal density over the deck's maximum"))
         return faults
+
+    def _faults_beside(self, candidate):
+        """Faults that claimed metal would gain against the candidate's via
+        pads, as the rules pass finds them from the claimed side.
+
+        A pad held by metal of its own net adds no edge, so the candidate's
+        own check passes over it. The rules pass still checks a claimed shape
+        that overlaps the holding metal and ends short of the pad against it,
+        and then removes the claimed candidate. Only faults that the pads
+        bring count, since the candidate's own check covers its wires."""
+        pads = {}
+        for shape in candidate.shapes:
+            if isinstance(shape, Via):
+                for layer, rect in ((shape.bottom, shape.bottom_rect), (shape.top, shape.top_rect)):
+                    pads.setdefault(layer, set()).add(rect)
+        claims = self._claims()
+        code = self._code(candidate.net)
+        mine = self._keys.get(id(candidate))
+        extra = None
+        for layer in sorted(pads):
+            table = claims.get(layer)
+            if table is None:
+                continue
+            near = set()
+            for rect in sorted(pads[layer]):
+                rects, owners, _, keys = table.subset(rect, self._reach(layer), mine)
+                if not len(rects):
+                    continue
+                gap, need = self._gaps(layer, rect, min(rect[2] - rect[0], rect[3] - rect[1]), rects)
+                close = (gap < need) & ((gap > 0) | (owners != code))
+                near.update(zip(keys[close].tolist(), map(tuple, rects[close].tolist())))
+            if not near:
+                continue
+            if extra is None:
+                wires = Candidate(0, candidate.net, candidate.kind, candidate.layer,
+                                  [shape for shape in candidate.shapes if isinstance(shape, Wire)])
+                extra = (self._table([(0, candidate)]), self._table([(0, wires)]))
+            joined = {layer: _Joined(table, extra[0].get(layer))}
+            unpadded = {layer: _Joined(table, extra[1].get(layer))}
+            for key, piece in sorted(near):
+                held = self.claimed[key]
+                shape = next((shape for shape in held.shapes
+                              if any(where == layer and rect == piece for where, rect, _ in _pieces(shape))), None)
+                if shape is None:
+                    continue
+                own = self._own_table(held, shape)
+                skip = self._ignored(getattr(held, "rip", ()))
+                held_code = self._code(held.net)
+                is_wire = isinstance(shape, Wire)
+                after = self._metal_faults(held_code, layer, piece, is_wire, own, (joined, key), skip)
+                if after and not self._metal_faults(held_code, layer, piece, is_wire, own, (unpadded, key), skip):
+                    return [(candidate.shapes[0], f"claimed candidate {held.id} would have {after[0]}")]
+        return []
 
     def _own_pieces(self, candidate):
         """Pieces of every shape of the candidate by layer, each tagged with
@@ -1482,10 +1555,10 @@ class TrackMaps:
                 items.setdefault(layer, []).append((rect, number, isinstance(shape, Wire)))
         return tag, items, {}
 
-    def _shape_faults(self, candidate, shape, others, own=None, skip=None):
-        tech = self.tech
+    def _own_table(self, candidate, shape, own=None):
+        """The candidate's pieces as added metal of its net, with the given
+        shape's own left out."""
         code = self._code(shape.net)
-        # The candidate's other pieces count as added metal of the same net.
         if own is None:
             own = self._own_pieces(candidate)
         tag, items, tables = own
@@ -1494,7 +1567,13 @@ class TrackMaps:
                                            [SUPPLY_WIRE if item[2] else SUPPLY_PAD for item in found],
                                            [item[1] for item in found])
                             for layer, found in items.items()}
-        own = (tables[code], tag[id(shape)])
+        return tables[code], tag[id(shape)]
+
+    def _shape_faults(self, candidate, shape, others, own=None, skip=None):
+        tech = self.tech
+        code = self._code(shape.net)
+        # The candidate's other pieces count as added metal of the same net.
+        own = self._own_table(candidate, shape, own)
         if isinstance(shape, Wire):
             info = tech.layers.get(shape.layer)
             if info is None or info.kind != "routing":

@@ -449,6 +449,10 @@ Test                                        Pins                                
                                             half; the third failure takes every
                                             rip-up; failed routes and timing rounds
                                             counted apart
+``test_own_net_claims.py``                  a claim or a built strap is refused when   Tracks, "Claims"; the rules
+                                            a claimed piece would end within spacing   pass's own-net removals of the
+                                            of its via pads (the 1.01 and 1.81 um      full memory controller
+                                            gaps of the full block's rules pass)
 ``test_beside_blame.py``                    a rerouted net within 2.52 µm of a         Selection, "Rerouting"; design
                                             failing path's wire on its layer, or       review I3
                                             crossing one on a neighbouring layer,

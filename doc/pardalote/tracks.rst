@@ -156,6 +156,15 @@ included. Only shapes that overlap or touch merge. So a TopMetal1 strap 870 nm
 beside a claimed strap of its net is refused (the spacing is 1.64 um), and so
 is a TopMetal2 lane 1.81 um beside a pad of its net (2 um).
 
+A pad held by metal of its own net adds no edge, so a candidate's own check
+passes over it. The rules pass still checks every claimed shape beside such
+a pad against it, and on the full memory controller it removed lane pieces
+that ended 1.01 um short of the next piece's TopVia1 pad, or 1.81 um from
+the TopVia2 pad of a strap that crossed the piece beside them. So ``claim``
+and ``fits`` also check the claimed metal within reach of a candidate's via
+pads as the rules pass will, and a strap that is built leaves out any via
+whose pad would give such a fault.
+
 A claim is kept under a key of the maps' own rather than under the
 candidate's id. The selection numbers some candidates itself, and its copies
 of a candidate keep the id, so two different candidates can carry one id. A
