@@ -221,7 +221,8 @@ ecc-frozen:
 FIX_MODES_ecc = func
 ECC_NOISE_NS = 0.00017
 ECC_TNS_NOISE_NS = 0
-ecc-fix: ecc-fix-pass ecc-fix-judge ecc-fix-checks
+ecc-fix:
+	$(call block_fix,ecc)
 
 ecc-fix-pass:
 	$(call pardalote_pass,ecc)
@@ -231,6 +232,10 @@ ecc-fix-judge:
 
 ecc-fix-checks:
 	$(call pardalote_checks,ecc,$(ECC_NOISE_NS),$(ECC_TNS_NOISE_NS))
+
+.PHONY: ecc-density
+ecc-density:
+	$(call block_density,ecc,ecc)
 
 ecc-all: venv
 	$(call block_all,ecc)

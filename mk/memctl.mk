@@ -124,7 +124,16 @@ MEMCTL_JUDGED_START = $(BUILD)/signoff/memctl-start-full
 # noise record).
 MEMCTL_NOISE_NS = 0.00048
 MEMCTL_TNS_NOISE_NS = 0.0082
-memctl-fix: memctl-fix-pass memctl-fix-judge memctl-fix-checks
+# The steps run in turn, also when make runs this beside the baseline with -j
+define block_fix
+	$(MAKE) --no-print-directory $(1)-fix-pass
+	$(MAKE) --no-print-directory $(1)-fix-judge
+	$(MAKE) --no-print-directory $(1)-fix-checks
+	$(MAKE) --no-print-directory $(1)-density
+endef
+
+memctl-fix:
+	$(call block_fix,memctl)
 
 FIX_MODES_memctl = func bypass
 FIX_MODES_memctl_small = func bypass
@@ -164,6 +173,27 @@ memctl-fix-judge:
 
 memctl-fix-checks:
 	$(call pardalote_checks,memctl,$(MEMCTL_NOISE_NS),$(MEMCTL_TNS_NOISE_NS))
+
+# The kit's density deck on the start and on the tool's result, since the
+# judge's DRC leaves density out: block, top cell. The deck exits 1 on any
+# marker, and the start has markers for want of fill, so its status is not
+# read and the comparison fails on a missing report instead.
+DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_THREADS ?= 4
+define block_density
+	for result in start fix; do \
+	  rm -rf $(BUILD)/density/$(1)-$$result; mkdir -p $(BUILD)/density/$(1)-$$result; \
+	  python3 $(DENSITY_DECK) --path=$(BUILD)/$(1)/$$result/6_final.gds --topcell=$(2) --density_only \
+	    --density_thr=$(DENSITY_THREADS) --run_dir=$(BUILD)/density/$(1)-$$result \
+	    > $(BUILD)/density/$(1)-$$result.log 2>&1 || true; \
+	done
+	$(PYTHON) checks/density.py $(BUILD)/density/$(1)-start/6_final_$(2)_density.lyrdb \
+	  $(BUILD)/density/$(1)-fix/6_final_$(2)_density.lyrdb
+endef
+
+.PHONY: memctl-density
+memctl-density:
+	$(call block_density,memctl,memctl)
 
 # Every full-size result from committed files: the start and its judge run,
 # the baseline's pitches with the noise round, and the tool's pass. The
