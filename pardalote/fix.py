@@ -125,6 +125,24 @@ def failed_paths(guard):
     return rows
 
 
+def critical_rows(guard, margin):
+    """Setup paths of the start, in the rows of the timing check, to the
+    endpoints within margin of their view's WNS. The guard holds those
+    endpoints at their start slack less half the noise band, which is finer
+    than the coupling estimate, so the selection keeps their data nets clear
+    from the start."""
+    rows = []
+    for key in sorted(getattr(guard, "start", {}) or {}):
+        table = guard.start[key]
+        slack = np.asarray(table["setup"], dtype=float)
+        finite = slack[np.isfinite(slack)]
+        if not finite.size:
+            continue
+        bound = float(finite.min()) + margin
+        rows += [row for row in table.get("paths", []) if row[0] == "setup" and row[2] <= bound]
+    return rows
+
+
 def learned_rows(rows, clock_nets):
     """Failing paths as the selection should learn them: the losing side of
     each, and every clock net of its launch and capture paths.
@@ -351,6 +369,12 @@ def main(args):
         figures = []
         with steps("selection"):
             selector = Selector(design, tracks, guard, log_line)
+            margin = getattr(config.policy, "timing_guard_ns", 0.0)
+            critical = critical_rows(guard, margin)
+            if critical:
+                kept = selector.avoid(critical)
+                log_line(f"{kept} data nets of {len({row[1] for row in critical})} setup endpoints within "
+                         f"{margin * 1000:g} ps of their view's WNS are kept clear")
         checked_selection(selector, tracks, steps, log_line, config.policy.selection_batches,
                           started + SELECTION_STOP * budget, figures, "first")
 

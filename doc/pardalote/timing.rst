@@ -271,6 +271,19 @@ bar alone. The full memory controller sets 2 fF, twice the largest gap
 seen, and 10 ps of slew, which no result has tested yet (about 2% of the
 SRAM inputs' 0.595 ns limit at the slow corner).
 
+Critical paths kept clear
+-------------------------
+
+An endpoint within ``timing_guard_ns`` of its view's setup WNS is held at
+its start slack less half the noise band, a few tenths of a picosecond on
+our blocks. That is finer than the coupling estimate. On the ECC datapath
+the estimate admitted straps beside the data nets of the paths that set
+the WNS at both corners, and the check then measured 0.21 to 0.46 ps of
+loss against a 0.17 ps band, round after round. So before the selection
+starts, the data nets of the setup paths to those endpoints, as the guard
+wrote them from the start, are kept clear like the nets of a path that a
+check found failing. On the ECC datapath that is 64 nets of 10 endpoints.
+
 Coupling model
 --------------
 
