@@ -126,11 +126,10 @@ def failed_paths(guard):
 
 
 def critical_rows(guard, margin):
-    """Setup paths of the start, in the rows of the timing check, to the
-    endpoints within margin of their view's WNS. The guard holds those
-    endpoints at their start slack less half the noise band, which is finer
-    than the coupling estimate, so the selection keeps their data nets clear
-    from the start."""
+    """Every setup path of the start, in the rows of the timing check, to
+    the endpoints within margin of their view's WNS. Those endpoints set the
+    view's WNS, whose allowance is finer than the coupling estimate, so the
+    selection keeps their data nets clear from the start."""
     rows = []
     for key in sorted(getattr(guard, "start", {}) or {}):
         table = guard.start[key]
@@ -139,7 +138,9 @@ def critical_rows(guard, margin):
         if not finite.size:
             continue
         bound = float(finite.min()) + margin
-        rows += [row for row in table.get("paths", []) if row[0] == "setup" and row[2] <= bound]
+        paths = [row for row in table.get("paths", []) if row[0] == "setup"]
+        critical = {row[1] for row in paths if row[2] <= bound}
+        rows += [row for row in paths if row[1] in critical]
     return rows
 
 

@@ -459,6 +459,15 @@ Test                                        Pins                                
                                             blames its ripper; a net moved unasked
                                             beside the path blames the rip-ups
                                             within 10 µm
+``test_critical_clear.py``                  the data side of every setup path to an    Timing, "Critical paths kept
+                                            endpoint within the guard of its view's    clear"
+                                            WNS is kept clear before the selection,
+                                            per view, never hold paths or the
+                                            capture clock
+``test_density_check.py``                   a marker of the density deck on the        the bars (density deck)
+                                            result that the start lacks fails, new
+                                            measured figures alone do not, an
+                                            unreadable report fails
 ``test_limit_band.py``                      with ``past_limit = "timing"``, a net      Timing, limits at the typical
                                             past its limit by at most the band is      corner
                                             held by the noise allowance, one further

@@ -274,15 +274,19 @@ SRAM inputs' 0.595 ns limit at the slow corner).
 Critical paths kept clear
 -------------------------
 
-An endpoint within ``timing_guard_ns`` of its view's setup WNS is held at
-its start slack less half the noise band, a few tenths of a picosecond on
-our blocks. That is finer than the coupling estimate. On the ECC datapath
-the estimate admitted straps beside the data nets of the paths that set
-the WNS at both corners, and the check then measured 0.21 to 0.46 ps of
-loss against a 0.17 ps band, round after round. So before the selection
-starts, the data nets of the setup paths to those endpoints, as the guard
-wrote them from the start, are kept clear like the nets of a path that a
-check found failing. On the ECC datapath that is 64 nets of 10 endpoints.
+The endpoints within ``timing_guard_ns`` of their view's setup WNS set
+that view's WNS after any change, and the view may lose no more WNS than
+its allowance, a few tenths of a picosecond on our blocks. That is finer
+than the coupling estimate. On the ECC datapath the estimate admitted
+straps beside the data nets of the paths that set the WNS at both corners,
+and the check then measured 0.21 to 0.47 ps of loss against a 0.17 ps band,
+round after round. So before the selection starts, the data nets of every
+setup path to those endpoints that the guard wrote at the start, the launch
+clock's nets among them, take no new metal near them, as the losing side of
+a path that a check found failing does. Their capture clock nets stay
+open, since load there only adds setup slack. On the ECC datapath that is
+35 nets of 8 endpoints, all on the paths from the register bus input
+``reg_valid``.
 
 Coupling model
 --------------
