@@ -97,6 +97,11 @@ CACHE_MARGIN_UM = 10.0
 # Ids of candidates made here rather than by the track maps
 OWN_IDS = 10 ** 6
 
+# A net within this of a limit that the guard holds is never ripped up, since
+# a reroute changes its load by femtofarads
+REROUTE_CAP_PF = 0.005
+REROUTE_SLEW_NS = 0.02
+
 
 class Network:
     """One supply net: its start grid, the grid with the taken shapes, and
@@ -668,11 +673,30 @@ class Selector:
         fresh = set(nets) - ripped
         if len(ripped) + len(fresh) > policy.reroute_max_nets:
             return None
-        if any(self.net_margin(name) < policy.reroute_margin_ns for name in fresh):
+        if any(self.net_margin(name) < policy.reroute_margin_ns or self.near_limit(name) for name in fresh):
             return None
         self._batch_rips |= fresh
         stack.rip = frozenset(nets)
         return stack
+
+    def near_limit(self, net):
+        """True if the guard holds the net to a slew or capacitance limit at
+        some corner and its margin there is too small to survive a reroute.
+        A net that follows the timing bar alone past its limit has no
+        limit floor and is not held."""
+        ledger = getattr(self.guard, "ledger", None)
+        if ledger is None:
+            return False
+        net = timer_name(net)
+        for nets in ledger.nets.values():
+            entry = nets.get(net)
+            if entry is None:
+                continue
+            if np.isfinite(entry.cap_floor) and entry.cap_margin - entry.cap_floor < REROUTE_CAP_PF:
+                return True
+            if np.isfinite(entry.slew_floor) and entry.slew_margin - entry.slew_floor < REROUTE_SLEW_NS:
+                return True
+        return False
 
     def net_margin(self, net):
         """Least slack above its floor, after the charges so far, of the
