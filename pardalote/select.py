@@ -673,7 +673,9 @@ class Selector:
         fresh = set(nets) - ripped
         if len(ripped) + len(fresh) > policy.reroute_max_nets:
             return None
-        if any(self.net_margin(name) < policy.reroute_margin_ns or self.near_limit(name) for name in fresh):
+        if any(self.net_margin(name) < policy.reroute_margin_ns for name in fresh):
+            return None
+        if any(self.near_limit(name) for name in nets):
             return None
         self._batch_rips |= fresh
         stack.rip = frozenset(nets)
@@ -681,20 +683,22 @@ class Selector:
 
     def near_limit(self, net):
         """True if the guard holds the net to a slew or capacitance limit at
-        some corner and its margin there is too small to survive a reroute.
-        A net that follows the timing bar alone past its limit has no
+        some corner and its margin there, after the load added so far, is too
+        small to survive a reroute. A net that follows the timing bar alone past its limit has no
         limit floor and is not held."""
         ledger = getattr(self.guard, "ledger", None)
         if ledger is None:
             return False
         net = timer_name(net)
-        for nets in ledger.nets.values():
+        added = getattr(ledger, "added", {})
+        for corner, nets in ledger.nets.items():
             entry = nets.get(net)
             if entry is None:
                 continue
-            if np.isfinite(entry.cap_floor) and entry.cap_margin - entry.cap_floor < REROUTE_CAP_PF:
+            cap, slew, _ = added.get(corner, {}).get(net, (0.0, 0.0, 0.0))
+            if np.isfinite(entry.cap_floor) and entry.cap_margin - entry.cap_floor - cap < REROUTE_CAP_PF:
                 return True
-            if np.isfinite(entry.slew_floor) and entry.slew_margin - entry.slew_floor < REROUTE_SLEW_NS:
+            if np.isfinite(entry.slew_floor) and entry.slew_margin - entry.slew_floor - slew < REROUTE_SLEW_NS:
                 return True
         return False
 

@@ -310,8 +310,10 @@ the charges so far, and the pass's count of ripped nets stays within
 ``reroute_max_nets``, the stack is kept and its nets go into its candidate's
 rip-up set. The pass then routes those nets again (Rerouting, below). A net
 that the guard holds to a slew or capacitance limit at some corner must
-also keep 5 fF and 20 ps above its floor there, since a route moves its
-load by femtofarads, far more than the noise allowance of a held net.
+also keep 5 fF and 20 ps above its floor there after the load added so
+far, whether or not another stack has ripped it already, since a route
+moves its load by femtofarads, far more than the noise allowance of a held
+net.
 
 Then the next hot spot is picked on the fresh solution. A hot spot is
 closed only on its solved drop. One that is left gets exactly one reason:

@@ -468,6 +468,11 @@ Test                                        Pins                                
                                             result that the start lacks fails, new
                                             measured figures alone do not, an
                                             unreadable report fails
+``test_rip_limits.py``                       a net held to a limit with under 5 fF or   Selection, "Stacks behind signal
+                                            20 ps of room above its floor at any       wires"
+                                            corner is never ripped; a net that
+                                            follows timing alone past its limit is
+                                            not held back
 ``test_limit_band.py``                      with ``past_limit = "timing"``, a net      Timing, limits at the typical
                                             past its limit by at most the band is      corner
                                             held by the noise allowance, one further
