@@ -131,6 +131,7 @@ def critical_rows(guard, margin):
     view's WNS, whose allowance is finer than the coupling estimate, so the
     selection keeps their data nets clear from the start."""
     rows = []
+    clocks = getattr(guard, "clock_nets", set())
     for key in sorted(getattr(guard, "start", {}) or {}):
         table = guard.start[key]
         slack = np.asarray(table["setup"], dtype=float)
@@ -140,7 +141,10 @@ def critical_rows(guard, margin):
         bound = float(finite.min()) + margin
         paths = [row for row in table.get("paths", []) if row[0] == "setup"]
         critical = {row[1] for row in paths if row[2] <= bound}
-        rows += [row for row in paths if row[1] in critical]
+        # Clock nets reach far beyond the path, so their load is charged to
+        # the endpoints rather than kept off them
+        rows += [(check, endpoint, slack, [net for net in data if net not in clocks], capture)
+                 for check, endpoint, slack, data, capture in paths if endpoint in critical]
     return rows
 
 

@@ -281,12 +281,29 @@ than the coupling estimate. On the ECC datapath the estimate admitted
 straps beside the data nets of the paths that set the WNS at both corners,
 and the check then measured 0.21 to 0.47 ps of loss against a 0.17 ps band,
 round after round. So before the selection starts, the data nets of every
-setup path to those endpoints that the guard wrote at the start, the launch
-clock's nets among them, take no new metal near them, as the losing side of
-a path that a check found failing does. Their capture clock nets stay
-open, since load there only adds setup slack. On the ECC datapath that is
+setup path to those endpoints that the guard wrote at the start take no
+new metal near them, as the losing side of a path that a check found
+failing does. Their clock nets stay open, since a clock net reaches far
+beyond the path, and their load is charged to the endpoints instead. On the ECC datapath that is
 35 nets of 8 endpoints, all on the paths from the register bus input
 ``reg_valid``.
+
+Port paths and the mean clock arrival
+-------------------------------------
+
+Both blocks set their port delays at the mean clock arrival of the
+registers (the judge's ``at_mean_arrival``), which hangs each delay on the
+clock pin of the register whose arrival lies closest to the mean. Load on
+that pin's clock path then moves every port path of the clock, although no
+net of those paths changes. On the ECC datapath this moved the WNS of the
+paths from ``reg_valid`` by 0.44 to 0.48 ps while their own nets took 2 aF,
+because the trunk nets to the reference pin took 19 to 67 aF. The guard
+therefore adds the nets from each reference pin back to its clock root to
+the launch side of every path from an input port, and to the capture side
+of every path to an output port, so that their delay is charged to those
+endpoints. The reference pins are those that the judge's helper chose when
+the constraints were read. A port delay given with another
+``-reference_pin`` is not followed.
 
 Coupling model
 --------------

@@ -153,9 +153,9 @@ def test_every_path_to_critical_endpoint():
 
 
 # Nets kept clear
-# The selection learns the side of each row that loses setup slack: the data
-# nets and the launch clock net clk_a. The capture clock clk_b, and clk_root,
-# which both sides share, stay free. The selector below holds only what
+# The selection learns the data nets of each row. Every clock net stays free,
+# the launch clock clk_a too, since the guard charges clock load to the
+# endpoints instead. The selector below holds only what
 # avoid() and the clearance test use, with one wire of each net.
 
 WIRES = {
@@ -190,13 +190,13 @@ def strap_at(y):
 def test_data_side_kept():
     keeper = Keeper()
     rows = fix.critical_rows(start_guard({("func", "slow"): SLOW, ("func", "fast"): FAST}), GUARD)
-    assert keeper.avoid(rows) == 4
-    assert set(keeper.avoided) == {"clk_a", "n1a", "n1b", "n2"}
+    assert keeper.avoid(rows) == 3
+    assert set(keeper.avoided) == {"n1a", "n1b", "n2"}
     assert keeper.avoided["n2"].startswith("r2/D (setup")
 
 
 @pytest.mark.parametrize("net, y, clear", [
-    ("n1a", 10, False), ("n2", 30, False), ("clk_a", 110, False),
+    ("n1a", 10, False), ("n2", 30, False), ("clk_a", 110, True),
     ("clk_b", 50, True), ("clk_root", 90, True), ("n3", 70, True),
 ])
 def test_strap_beside_net(net, y, clear):
@@ -252,7 +252,7 @@ def pass_until_selection(tmp_path, monkeypatch, guard, timing_off=False):
 def test_pass_keeps_critical_clear(tmp_path, monkeypatch):
     guard = start_guard({("func", "slow"): SLOW, ("func", "fast"): FAST})
     selector = pass_until_selection(tmp_path, monkeypatch, guard)
-    assert set(selector.avoided) == {"clk_a", "n1a", "n1b", "n2"}
+    assert set(selector.avoided) == {"n1a", "n1b", "n2"}
 
 
 def test_pass_timing_off_keeps_nothing(tmp_path, monkeypatch):
