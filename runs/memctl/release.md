@@ -106,3 +106,44 @@ Not run
 The reduced block is not part of this target. CI built and judged it on its
 own clean clone of the same commit (23 minutes, 4 of 4 planted faults
 caught).
+
+Release 1.1 run: not released
+=============================
+
+We cloned commit a5647cf (version 1.1.0) into a fresh folder, linked its
+build/ to an empty folder and ran `make memctl-all MEMCTL_CORES=9` on the
+15-core machine, beside the ECC datapath's baseline series and passes.
+
+| Phase | Time |
+|---|---|
+| Python environment and stock flow to the start | 53 min |
+| start's judge run beside the baseline's straps and ECO rounds | 25 min |
+| baseline's judge runs and the noise round, beside the tool's pass | 61 min (pass 60.2 min) |
+
+The rebuilt start's DEF and database are again identical to the frozen
+start's (SHA-256 e3d7bcea… and 58e7a42d…), and its judge run gave the same
+verdict (slack and electrical fail, 27 checks pass). The baseline's four
+pitches gave the figures of release 1.0 to the hundredth of a millivolt
+(2.83 and 2.87 mV at 8.4 um), and the unedited round the same band.
+
+The tool's pass ended open with 2 candidates and 76 shapes, 7.14 and 6.87
+mV in its solver, against 5.21 and 4.85 mV judged for release 1.0. Its
+solver figures and log show why:
+
+- The first selection stopped at 5.78 and 6.08 mV, since the new band past
+  a limit held the SRAM read-data nets less than 2 fF past their 64 fF
+  limit, and 588 candidates were refused on them.
+- Every timing check failed on a net newly past a limit (`net21861` past
+  its slew limit in rounds 1 and 2, `u_host.g_rob[1].u_sram.rdata[17]` past
+  its capacitance limit in round 3), and each round took out the candidates
+  near it with their dependants: 4, 265 and 179 candidates.
+- The selection had reached its hard stop, so the reworks were short.
+
+The make target then failed in a way of its own. `memctl-fix` listed its
+pass, judge and checks as prerequisites, so under `memctl-all`'s `-j 2` the
+judge started once the baseline's slot came free, while the pass was still
+running, found no result and failed. The target has since been changed to
+run its steps in turn. The judge was not run again on this result, and no
+second pass was made, because the pass had already fallen behind release
+1.0 on bar 1. Release 1.1 is therefore not made, and the README keeps
+release 1.0's figures.
