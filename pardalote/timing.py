@@ -613,6 +613,8 @@ class View:
     start: np.ndarray = None    # start slack, where it differs from slack
     wns_budget: float = 0.0     # what the estimate may spend, half of each allowance
     tns_budget: float = 0.0
+    weights: dict = field(default_factory=dict)   # (net, endpoint index) to a share below one
+    shares: dict = field(default_factory=dict)    # net to the frozen weights of its endpoints
 
     def __post_init__(self):
         self.index = {name: i for i, name in enumerate(self.endpoints)}
@@ -628,15 +630,26 @@ class View:
     def name(self):
         return f"{self.mode}/{self.corner}/{self.check}"
 
-    def link(self, endpoint, nets):
+    def link(self, endpoint, nets, weight=1.0):
+        """Charge the delay added on each net to the endpoint, times the weight."""
         i = self.index.get(endpoint)
         if i is None:
             return
         for net in nets:
-            self.nets.setdefault(net, set()).add(i)
+            found = self.nets.setdefault(net, set())
+            if i not in found or weight > self.weights.get((net, i), 1.0):
+                self.weights[(net, i)] = weight
+            found.add(i)
 
     def freeze(self):
-        self.nets = {net: np.array(sorted(indices), dtype=np.int64) for net, indices in self.nets.items()}
+        frozen = {}
+        self.shares = {}
+        for net, indices in self.nets.items():
+            frozen[net] = np.array(sorted(indices), dtype=np.int64)
+            found = np.array([self.weights.get((net, i), 1.0) for i in frozen[net]])
+            if np.any(found != 1.0):
+                self.shares[net] = found
+        self.nets = frozen
 
     def settle(self):
         now = self.slack - self.charge
@@ -717,7 +730,8 @@ class Ledger:
             if indices is None or effect.delay <= 0:
                 continue
             parts.append(indices)
-            values.append(np.full(len(indices), effect.delay))
+            shares = view.shares.get(net)
+            values.append(np.full(len(indices), effect.delay) if shares is None else effect.delay * shares)
             touched.append(net)
         if not parts:
             return None
@@ -968,6 +982,26 @@ def read_nets(path):
             except ValueError:
                 raise RuntimeError(f"{path}: line {number}: a margin is not a number") from None
     return found
+
+
+def read_mean_shares(path):
+    """Clock to net to the share of the clock's registers behind the net."""
+    shares = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                shares.setdefault(fields[0], {})[fields[1]] = float(fields[2])
+            except (IndexError, ValueError):
+                raise RuntimeError(f"{path}: line {number}: cannot read mean share row") from None
+            if len(fields) != 3:
+                raise RuntimeError(f"{path}: line {number}: cannot read mean share row")
+    return shares
+
+
+# A path row names this for the mean register arrival of a clock, which a
+# port delay set at that arrival follows
+MEAN_TOKEN = "@mean:"
 
 
 def read_paths(path):
@@ -1372,6 +1406,12 @@ class Guard:
             run_all([session for session, _ in timed], commands)
             for session, folder in timed:
                 tables[session.key]["paths"] = read_paths(folder / "paths.tsv")
+        if first:
+            timed = [(session, folder) for session, folder in zip(sessions, folders) if session.key[1] in self.timed]
+            run_all([session for session, _ in timed],
+                    [f"pardalote::write_mean_shares {_tcl_word(folder / 'mean.tsv')}" for _, folder in timed])
+            for session, folder in timed:
+                tables[session.key]["mean"] = read_mean_shares(folder / "mean.tsv")
         return tables
 
     def _dont_touch(self):
@@ -1487,11 +1527,16 @@ class Guard:
                 view = View(mode, corner, check, [names[i] for i in keep],
                             np.where(np.isfinite(slack), slack, 1e9), floor[keep], start=start[keep],
                             wns_budget=self.noise / 2, tns_budget=self.tns_noise / 2)
+                means = (self.start.get((mode, corner)) or {}).get("mean", {})
                 for row_check, endpoint, _, data, capture in table.get("paths", []):
                     if row_check == check:
                         # Added load on the capture clock helps setup and hurts hold, and on
                         # the data and launch clock the other way round.
-                        view.link(endpoint, data if check == "setup" else capture)
+                        side = data if check == "setup" else capture
+                        view.link(endpoint, [net for net in side if not net.startswith(MEAN_TOKEN)])
+                        for token in (net for net in side if net.startswith(MEAN_TOKEN)):
+                            for net, share in means.get(token[len(MEAN_TOKEN):], {}).items():
+                                view.link(endpoint, [net], share)
                 view.freeze()
                 views.append(view)
         return Ledger(views, nets)

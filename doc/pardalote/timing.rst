@@ -293,17 +293,27 @@ Port paths and the mean clock arrival
 
 Both blocks set their port delays at the mean clock arrival of the
 registers (the judge's ``at_mean_arrival``), which hangs each delay on the
-clock pin of the register whose arrival lies closest to the mean. Load on
-that pin's clock path then moves every port path of the clock, although no
-net of those paths changes. On the ECC datapath this moved the WNS of the
-paths from ``reg_valid`` by 0.44 to 0.48 ps while their own nets took 2 aF,
-because the trunk nets to the reference pin took 19 to 67 aF. The guard
-therefore adds the nets from each reference pin back to its clock root to
-the launch side of every path from an input port, and to the capture side
-of every path to an output port, so that their delay is charged to those
-endpoints. The reference pins are those that the judge's helper chose when
-the constraints were read. A port delay given with another
-``-reference_pin`` is not followed.
+clock pin of the register whose arrival lies closest to the mean. That
+choice is made again each time the constraints are read, so a port path
+follows the mean arrival of its clock's registers, although no net of the
+path changes. On the ECC datapath the tool's clock loading moved the paths
+from ``reg_valid`` by 0.44 to 0.48 ps while their own nets took 2 aF. The
+trunk and leaf nets to the reference pin of the start had taken 1.13 fF,
+and a first fix that charged only those nets still lost 0.46 ps
+(attempts 3 and 4 of the ECC datapath's record).
+
+So the guard models the mean itself. When the constraints are first read,
+each clock net gets its share of the clock's registers, the part of them
+whose clock path runs through it (1 for the root, about a half for each of
+the first two branches, 1/4,000 for a leaf of one register). A delay added
+on a clock net moves the mean arrival by its share of that delay. Paths
+from an input port carry a token for the mean on their launch side, and
+paths to an output port on their capture side, and the ledger charges each
+such endpoint the shares of the clock nets' added delay. A setup path from
+an input port therefore loses the mean's shift, and a hold path to an
+output port likewise. Only clocks that ``at_mean_arrival`` has served are
+modelled this way, and a port delay given with another ``-reference_pin`` is
+not followed.
 
 Coupling model
 --------------

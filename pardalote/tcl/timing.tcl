@@ -197,58 +197,75 @@ proc pardalote::write_nets {path} {
     close $file
 }
 
-# Clock nets from a pin back to its clock's root, through buffers and
-# inverters; a cell with more than one input ends the trace
-proc pardalote::clock_path_nets {pin} {
-    set nets {}
-    set current $pin
-    while {1} {
-        set net [pardalote::net_of $current]
-        if {$net eq "NULL"} {
-            break
+# Clock nets from a net back to its clock's root, kept by net
+proc pardalote::clock_chain {net} {
+    set name [get_full_name $net]
+    if {[dict exists $::pardalote::chains $name]} {
+        return [dict get $::pardalote::chains $name]
+    }
+    set chain [list $name]
+    set driver ""
+    foreach other [get_pins -quiet -of_objects $net] {
+        if {[$other is_driver]} {
+            set driver $other
         }
-        lappend nets [get_full_name $net]
-        set driver ""
-        foreach other [get_pins -quiet -of_objects $net] {
-            if {[$other is_driver]} {
-                set driver $other
-            }
-        }
-        if {$driver eq "" || [llength $nets] > 64} {
-            break
-        }
+    }
+    if {$driver ne ""} {
         set inputs {}
         foreach other [get_pins -quiet -of_objects [$driver instance]] {
             if {[get_property $other direction] eq "input"} {
                 lappend inputs $other
             }
         }
-        if {[llength $inputs] != 1} {
-            break
-        }
-        set current [lindex $inputs 0]
-    }
-    return $nets
-}
-
-# Port delays set at the mean register arrival (the judge's at_mean_arrival)
-# hang on one register's clock pin, so load on that pin's clock path moves
-# every port path of the clock. Its nets join the launch side of paths from
-# an input port and the capture side of paths to an output port.
-proc pardalote::reference_nets {clock} {
-    if {![info exists ::pardalote::references]} {
-        set ::pardalote::references {}
-        if {[array exists ::clock_arrival::chosen]} {
-            foreach {key pin} [array get ::clock_arrival::chosen] {
-                set name [lindex [split $key ,] 0]
-                dict lappend ::pardalote::references $name {*}[pardalote::clock_path_nets $pin]
+        if {[llength $inputs] == 1} {
+            set upstream [pardalote::net_of [lindex $inputs 0]]
+            if {$upstream ne "NULL" && [dict size $::pardalote::chains] < 1000000} {
+                lappend chain {*}[pardalote::clock_chain $upstream]
             }
         }
     }
-    if {$clock eq "" || ![dict exists $::pardalote::references $clock]} {
-        return {}
+    dict set ::pardalote::chains $name $chain
+    return $chain
+}
+
+# Port delays set at the mean register arrival (the judge's at_mean_arrival)
+# move with the mean clock arrival of the clock's registers. Each clock net's
+# share is the part of those registers whose clock path runs through it, so
+# a delay added on the net moves the mean by that share of it.
+proc pardalote::write_mean_shares {path} {
+    set ::pardalote::chains {}
+    set file [open $path w]
+    set clocks {}
+    if {[array exists ::clock_arrival::chosen]} {
+        foreach key [array names ::clock_arrival::chosen] {
+            lappend clocks [lindex [split $key ,] 0]
+        }
     }
-    return [lsort -unique [dict get $::pardalote::references $clock]]
+    foreach name [lsort -unique $clocks] {
+        set counts {}
+        set total 0
+        foreach pin [all_registers -clock [get_clocks $name] -clock_pins] {
+            set net [pardalote::net_of $pin]
+            if {$net eq "NULL"} {
+                continue
+            }
+            incr total
+            foreach member [pardalote::clock_chain $net] {
+                dict incr counts $member
+            }
+        }
+        dict for {net count} $counts {
+            puts $file [join [list $name $net [format %.6g [expr {double($count) / $total}]]] "\t"]
+        }
+    }
+    close $file
+}
+
+proc pardalote::mean_token {clock} {
+    if {$clock ne "" && [array exists ::clock_arrival::chosen] && [llength [array names ::clock_arrival::chosen "$clock,*"]]} {
+        return [list "@mean:$clock"]
+    }
+    return {}
 }
 
 # One row a path: check, endpoint, slack, the launch clock and data nets,
@@ -257,15 +274,16 @@ proc pardalote::write_path_row {file check path_end} {
     set row [list $check [get_full_name [$path_end pin]] [format %.6f [expr {[$path_end slack] * 1e9}]]]
     set clock [$path_end target_clk]
     set clock [expr {$clock eq "NULL" ? "" : [get_name $clock]}]
-    set path [$path_end path]
-    lappend row {*}[pardalote::path_nets $path]
-    if {$path ne "NULL" && [[lindex [$path pins] end] is_top_level_port]} {
-        lappend row {*}[pardalote::reference_nets $clock]
+    lappend row {*}[pardalote::path_nets [$path_end path]]
+    # A path's own pins run back through the launch clock to its port, so
+    # the path end's startpoint tells a port path
+    if {[[get_property $path_end startpoint] is_top_level_port]} {
+        lappend row {*}[pardalote::mean_token $clock]
     }
     lappend row |
     lappend row {*}[pardalote::path_nets [$path_end target_clk_path]]
     if {[[$path_end pin] is_top_level_port]} {
-        lappend row {*}[pardalote::reference_nets $clock]
+        lappend row {*}[pardalote::mean_token $clock]
     }
     puts $file [join $row "\t"]
 }
