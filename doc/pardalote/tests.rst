@@ -473,6 +473,12 @@ Test                                        Pins                                
                                             corner is never ripped; a net that
                                             follows timing alone past its limit is
                                             not held back
+``test_mean_arrival.py``                     a delay on a clock net charges a port      Timing, "Port paths and the mean
+                                            endpoint its share; shares from a small    clock arrival"
+                                            built design, the token on the right side
+                                            of port paths only; two strict expected
+                                            failures: a clock mux ends a chain, and
+                                            the launch token names the capture clock
 ``test_limit_band.py``                      with ``past_limit = "timing"``, a net      Timing, limits at the typical
                                             past its limit by at most the band is      corner
                                             held by the noise allowance, one further
