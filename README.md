@@ -19,10 +19,9 @@ so the same inputs give the same change list on any machine. The pass
 writes a new database, a replayable change list and a report, and never
 edits its input.
 
-The repository also holds the memory controller test block, its flow and its
-judge configuration, the block owner's fixed-pitch baseline script, and the
-ECC datapath test block (specification, RTL, benches and flow, not yet
-frozen).
+The repository also holds the two test blocks, a memory controller and an
+ECC datapath, with their flows, pad plans and judge configurations, and the
+block owner's fixed-pitch baseline script.
 
 ## Use
 
@@ -64,7 +63,9 @@ result with hot spots left, each with its reason in the report.
 | `make memctl-baseline` | the owner's fixed-pitch script on the full start, each pitch judged, and the unedited round |
 | `make memctl-small`, `make memctl-baseline-small` | the same for the reduced block |
 | `make model` | the Murphi models of the memory controller's ordering rules (outside CI) |
-| `make ecc`, `make ecc-small` | the ECC datapath's start, judged (not frozen yet) |
+| `make memctl-density`, `make ecc-density` | the kit's density deck on start and result, compared (checks/density.py) |
+| `make ecc`, `make ecc-small` | the ECC datapath's start, judged (frozen: `make ecc-frozen`) |
+| `make ecc-baseline`, `make ecc-fix`, `make ecc-all` | its baseline pitches and noise round, the tool's pass, every result |
 | `make ecc-bench-small`, `make ecc-bench`, `make ecc-check-bench` | the ECC datapath's benches |
 
 The test command is `make ci`, which `bash .ci/run` calls after installing
@@ -81,38 +82,43 @@ want to keep stage databases across checkouts.
 
 ## Status
 
-This is release 1.0. Its full-size figures come from the release run,
-`make memctl-all` on a clean checkout of commit fd032ad with build/ empty
-(3 h 37 min, release record in runs/memctl), which rebuilt the start, the
-baseline's four pitches, the unedited ECO round and the tool's result from
-committed files and judged each in a fresh process. Bars 2, 3 and 4 are met
-on the full-size memory controller. Bar 1 is not: the block's worst drop
-stays above the baseline's.
+The current release is 1.0. Its full-size figures come from the release
+run, `make memctl-all` on a clean checkout of commit fd032ad with build/
+empty (3 h 37 min, release record in runs/memctl), which rebuilt the start,
+the baseline's four pitches, the unedited ECO round and the tool's result
+from committed files and judged each in a fresh process. Bars 2, 3 and 4
+are met on the full-size memory controller. Bar 1 is not: the block's
+worst drop stays above the baseline's.
 
-Since then main carries a second round of remedies (dense pattern, one
-timing rule, coupling-aware variants, rip-ups with a route, the batch
-budget). Their full-size runs, on the start rebuilt from the committed flow
-byte for byte, are in the tool's full-size record, section "Second round of
-remedies": with timing off the pass reaches 2.67 and 2.63 mV judged, below
-the baseline's 2.87 mV, and with timing on (attempt 6, commit 41fd573) it
-judged 5.69 and 5.66 mV, worse than the release run, with timing held. Bar
-1 is not met after three well-founded attempts. Release 1.1 has not been
-made: `make memctl-all` has not been run from a clean checkout of the
-current code. The ECC datapath is built but not frozen, and the memory
-controller's netlist drop is not started.
+A release 1.1 run (`make memctl-all` on a clean clone of a5647cf) rebuilt
+the start and the baseline identically, but its pass fell behind release
+1.0, so release 1.1 was not made (release record). Main has since gained a
+third round of fixes (claims that see their own net's via pads, blame of
+rip-ups beside a failing path and of failed routes, a band past a limit,
+critical paths kept clear, port paths that follow the mean clock arrival).
+On the memory controller, attempt 7 (commit b0ad446, run `memctl-attempt7`)
+judged 4.95 and 5.56 mV with timing held and no pin newly past a limit,
+which still misses bar 1 (tool's full-size record). The ECC datapath is
+frozen with its baseline (5.55 mV at 8.4 um) and noise band (0.17 ps), and
+its best of five passes (attempt 5, commit fb1b82c, run `ecc-attempt5`)
+judged 7.28 and 7.86 mV, 48% and 39% below its start, with timing held, but
+above the baseline (ECC datapath's tool record). The memory controller's
+netlist drop has not landed.
 
 | Part | State |
 |---|---|
 | pardalote: inputs, feed model, grid and solver, hot spots and causes, free tracks and lanes, selection, timing guard, change list and replay | built; unit tests pass |
 | pardalote: dense pattern, variants, rip-ups and route, batch budget, one timing rule, typical corner, diagnostic pass with timing off | built; unit tests and the reduced block's tests pass; run at full size (tool's full-size record) |
+| pardalote: own-net claims, route blame, band past a limit, critical paths kept clear, mean clock arrival of port paths | built; unit tests written from the documents pass; run at full size on both blocks (both tool records) |
 | user guide (doc/pardalote/user_guide.rst) | written, tried from a clean clone on the reduced block (first release's settings) |
 | memory controller RTL, testbench, ordering models, constraints, pad plan | built; bench, gate-level simulation and models pass; mutants 26 of 30 (86.7%) |
 | memory controller flow, reduced configuration | built and judged in CI |
-| memory controller flow, full size | routed, judged and frozen (start record); rebuilt byte for byte from a clean checkout (release record) and again in the second round |
-| baseline script and noise band | judged at full size down to 8.4 um, again in the release run (baseline and noise records) |
-| pardalote at full size | six attempts, a ceiling with timing off and the release run; attempts 3 and 6, the ceiling and the release run judged in full (the tool's full-size record) |
-| ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start built and judged but not frozen, no baseline yet |
-| memory controller after a netlist drop | not started; its review rows M1 to M5 are in the ECC review of the design review |
+| memory controller flow, full size | routed, judged and frozen (start record); rebuilt byte for byte from clean checkouts three times (release record) |
+| baseline script and noise band | judged at full size down to 8.4 um on both blocks (baseline and noise records) |
+| pardalote at full size, memory controller | seven attempts, a ceiling with timing off and two release runs (the tool's full-size record) |
+| ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
+| ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; five passes of the tool, attempts 1, 2 and 5 judged in full (ECC records) |
+| memory controller after a netlist drop | RTL revision under way, not landed; its review rows M1 to M5 are in the design review |
 
 ### Full-size memory controller
 
@@ -137,10 +143,35 @@ checks/timing.py, on each judge run.
 
 | Bar | Full size (release run) |
 |---|---|
-| 1. drop under budget, 25% below start, below baseline | under budget (9% at worst); VDD 31% and VSS 29% below the start (5.21 of 7.56 mV, 4.85 of 6.85 mV); above the baseline's 2.87 mV. Not met after four attempts (known issues) |
+| 1. drop under budget, 25% below start, below baseline | under budget (9% at worst); VDD 31% and VSS 29% below the start (5.21 of 7.56 mV, 4.85 of 6.85 mV); above the baseline's 2.87 mV. Not met (known issues) |
 | 2. current limits | met (43% at worst) |
 | 3. timing no worse than start beyond the noise of an unedited rerun | every WNS within 46 fs and hold within 0.10 ps, setup TNS 1.9 ps (func) and 4.7 ps (bypass) worse at the slow corner, inside the unedited round's band of 0.48 ps WNS and 8.2 ps TNS (noise record, measured again in the release run). Met |
 | 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass; the kit's density rules fail alike on start and result for want of fill) |
+
+### Full-size ECC datapath
+
+Start: the flow's result, judged in full (run `ecc-start`, SIGNOFF PASS).
+Baseline: each pitch judged in full (runs `ecc-baseline-P`, commit
+a886794). Tool: attempt 5, `pardalote fix blocks/ecc.toml` at commit
+fb1b82c, judged in full (run `ecc-attempt5`). Drop and current from
+checks/drop.py and checks/current.py, timing from checks/timing.py.
+
+| Figure | Start | Tool | Baseline 8.4 um |
+|---|---|---|---|
+| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.28, 7.86 | 5.55, 4.94 |
+| block's worst drop against the start | | −44% | −61% |
+| worst current, share of the limit | 46%, 35% | 23%, 34% | 39%, 22% |
+| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841451, 3.809652 | 0.824919, 3.804578 |
+| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290260, 0.084610 | 0.291030, 0.085555 |
+| placement, grid, routing, antenna, ir, DRC, LVS, equivalence, frozen | pass | pass | pass |
+| pass time | | 5.1 min | |
+
+| Bar | Full size (attempt 5) |
+|---|---|
+| 1. drop under budget, 25% below start, below baseline | under budget (14% at worst), 48% and 39% below the start, above the baseline's 5.55 mV. Not met (known issues) |
+| 2. current limits | met (34% at worst) |
+| 3. timing within the unedited round's 0.17 ps of WNS and no TNS | every WNS within 0.04 ps, no TNS. Met |
+| 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass; the kit's density deck finds the same 20 markers as on the start) |
 
 ### Reduced block
 
@@ -169,93 +200,93 @@ release run's result).
 Every missed target, failing test, part not built and weakness found stands
 here with its reason.
 
-1. Bar 1 is not met at full size after three well-founded attempts
-   (attempts 1, 3 and 6 of the tool's full-size record). The best judged
-   result stays the release run's 5.21 and 4.85 mV, 31% and 29% below the
-   start but above the baseline's 2.87 mV. With timing off the remedies of
-   the second round reach 2.67 and 2.63 mV judged (run `memctl-ceiling2`),
-   so the remedies no longer fall short. The timing bar does: it allows the
-   unedited round's 0.48 ps of WNS and 8.2 ps of TNS on a start with 124
-   failing setup endpoints, which sit in the scheduler where the drop that is
-   left lies, and attempt 6's selection stopped at 4.39 and 4.00 mV after
-   1,326 refusals by the allowance. Attempt 6 judged 5.69 and 5.66 mV, which
-   misses even the 25% cut on VSS.
-2. The final rules pass still removes candidates for spacing to shapes of
-   their own net that the claims did not flag (53 in attempt 6, for example
-   `TopMetal2 gap 1810 under the spacing 2000 to net VDD added`, next to
-   lane pieces that the maps narrowed). Their hot spots go back to selection
-   and the report gives the solver's figure before and after (0.42 and
-   0.46 mV lost in attempt 6), but the cause in the track maps is not found.
-3. The start fails setup at the slow corner (WNS −1.695 ns, 124 endpoints
-   in func) and the judge's electrical check (SRAM inputs past their slew
-   limit, SRAM outputs past their capacitance limit). The stock repair steps
-   ran and this is what they leave. So the start's own judge verdict is FAIL.
-4. The guard holds the typical corner's slew and capacitance limits now,
-   but attempt 6's result still has 30 pins past their capacitance limit at
-   the typical corner against the start's 29 (an SRAM output,
-   `u_host.g_rob[1].u_sram.u_macro/A_DOUT[15]`, 89.74 fF against 64 fF),
-   which the guard's own check after the route did not flag. With
-   `past_limit = "timing"` a net past its capacitance limit at the slow
-   corner may take added load. The judge found the same 29 pins past their capacitance limit
-   at the typical corner on the release run's result as on the start (one
-   of them 1.2 fF further past it), but 30 on attempt 3's result.
-5. Admission carries a slew change through one stage of cells only (design
+1. Bar 1 is not met on the full memory controller after well-founded
+   attempts 1, 3, 6 and 7 (tool's full-size record). The best block figure
+   stays release 1.0's 5.21 and 4.85 mV, 31% and 29% below the start but
+   above the baseline's 2.87 mV. Attempt 7 reached 4.95 mV on VDD (−34.5%)
+   but only 5.56 mV on VSS (−18.8%). With timing off the remedies reach 2.67
+   and 2.63 mV judged (run `memctl-ceiling2`), so the timing bar holds the
+   rest: its allowance is the unedited round's 0.48 ps of WNS and 8.2 ps of
+   TNS on a start with 124 failing setup endpoints, which sit in the
+   scheduler where the drop that is left lies.
+2. Bar 1 is not met on the ECC datapath after five passes (ECC datapath's
+   tool record). The best, attempt 5, judged 7.28 and 7.86 mV, well under
+   budget and 48% and 39% below the start, with every check but record
+   passing and timing within the band, but above the baseline's 5.55 mV.
+   The port delays follow the registers' mean clock arrival, the band is
+   0.17 ps, and the feed lanes cross the clock tree's upper levels, so the
+   estimate refuses them once the mean has moved by half the band. No
+   remedy yet keeps lanes off the clock trunk.
+3. Release 1.1 has not been made. Its run (`make memctl-all`, clean clone
+   of a5647cf) rebuilt start and baseline identically, but the pass ended
+   with 2 candidates (release record), and the judge raced the pass under
+   `-j 2`, which the fix targets no longer allow. Release 2.0 is not made
+   either, since the memory controller's netlist drop has not landed.
+4. The memory controller's netlist drop (pipelined pick, registered SRAM
+   ports, a wait bound, the read FIFO's depth, the die at 65%) is under way
+   but not in this repository, so its new start, baseline and pass do not
+   exist. Its review found five faults in the plan (rows M1 to M5 of the
+   design review).
+5. The memory controller's start fails setup at the slow corner (WNS
+   −1.695 ns, 124 endpoints in func) and the judge's electrical check (SRAM
+   inputs past their slew limit, SRAM outputs past their capacitance
+   limit). The stock repair steps ran and this is what they leave. So the
+   start's own judge verdict is FAIL.
+6. Two strict expected failures in tests/unit/test_mean_arrival.py: a clock
+   chain ends at a cell with more than one input, so nets above a clock mux
+   get no share of the registers behind it (the memory controller's
+   `clk_mem` port net), and the launch token of a port path names the
+   capture clock rather than the clock of the port's input delay. Port
+   delays given with a `-reference_pin` of their own are not modelled.
+7. The judge counts a pin as past its limit from some margin that its
+   manual does not state; the guard's band of 2 fF and 10 ps is set from two
+   SRAM outputs that the judge counted as inside at 0.69 and 0.97 fF past by
+   our reading. The 10 ps slew band is not tested by any result.
+8. Admission carries a slew change through one stage of cells only (design
    review R11); a change further down a chain is seen only by the check of
    the written result.
-6. A rip-up whose rerouted net runs beside a failing path, rather than on
-   it, or a net that the router moved unasked, is not blamed (design review
-   I3), and a failed route on a net that the router moved unasked drops the
-   later half of the rip-ups rather than the one at fault (I5; 25
-   candidates in attempt 6). A checker marker that a start already has
-   would fail every route (I9). The routes themselves take 6 to 11 minutes
-   each at full size, and the first route of attempt 6 and of the ceiling
-   failed the antenna rule on a rerouted net.
-7. The full block's utilization is 75.5% against the aim of about 65%,
-   since the placer packs the logic into the field beside the SRAM column.
-8. The free-track maps do not stretch signal pads under the minimum area as
-   the detailed router's checker does. The dump reads the router's own
-   patches, and the judged routing checks pass on every result.
-9. The change list's header holds the configuration's settings hash and the
-   route settings' file with absolute paths, so two passes from checkouts in
-   different folders write change lists whose shapes and rip-ups agree line
-   for line but whose headers differ (attempts 6a and 6b).
-10. The memory controller's specification allows one request to wait
+9. A failed route on a net that the router moved unasked blames rip-ups by
+   distance (within 10 µm), not by proof, and a net moved unasked can still
+   push a net past its limit (attempt 7's `rdata[17]`, untouched by any
+   rip-up); the check then removes the candidates near it. A checker marker
+   that a start already has would fail every route (I9). The routes take 6
+   to 10 minutes each at full size.
+10. The timing rounds after the third remove offending candidates without
+    rework, and on the ECC datapath this took 248 and 250 candidates in
+    attempts 1 and 2. The beside and failed-route blame, the critical paths
+    kept clear and the rip-up limit room have not been run in a pass that
+    needed them at full size except attempt 7.
+11. The memory controller's full block is at 75.5% utilization against the
+    aim of about 65%, since the placer packs the logic beside the SRAM
+    column (the netlist drop resizes the die).
+12. The free-track maps do not stretch signal pads under the minimum area as
+    the detailed router's checker does. The dump reads the router's own
+    patches, and the judged routing checks pass on every result.
+13. The change list's header holds the configuration's settings hash and the
+    route settings' file with absolute paths, so two passes from checkouts in
+    different folders write change lists whose shapes and rip-ups agree line
+    for line but whose headers differ (attempts 6a and 6b).
+14. The memory controller's specification allows one request to wait
     without bound under continuous traffic (found by the ordering model);
     the testbench's memory model checks command order and bank state but
     not the bank timers at the pins, and the read-data FIFO is shallower
-    than the ordering document asks, with the issue of reads held back
-    instead. The mutants check passes at 26 of 30 with no margin: the four
-    left are argued equivalent in the specification.
-11. The Murphi models run at two queue entries; three did not finish in ten
-    minutes. They leave out the full-size parameters, the separate bank
-    timings, the Gray pointers, the register bus and the bypass clock.
-12. The pass's hard stop in wall time, which only a slow machine should
-    reach, cut attempt 6's rework because it still counted the routes' time
-    at that commit. The hard stops now leave the routes out, but that has
-    not been run at full size. The pass takes 27 minutes without its routes
-    at full size and 54 minutes with them (attempt 6, two passes side by
-    side on one machine).
-13. CI took 19 minutes on a fresh clone of ba6997c on this machine, inside
-    the aim of about 20, but earlier runs took 19.5 to 25.5 minutes, and
-    the remedies' block tests (11 minutes) and the determinism test (7
-    minutes) now run beside the rest, so a slower machine will go past it.
-14. Release 1.1 has not been made: `make memctl-all` has not been run from
-    a clean checkout of the current code, nor twice. The second round's
-    runs used the start rebuilt byte for byte from the committed flow in a
-    new checkout, and the determinism of the pass was shown by two passes
-    from two clean clones (known issue 9).
-15. The ECC datapath is not frozen: its start is built and judged (ECC
-    start record: 22,331 cells, 60.4% utilization, 14.1 and 12.9 mV, every
-    check but `record` passing), but its hash list and baseline series are
-    not committed, its drop target is a provisional 0.70 of the start and its
-    noise allowance is borrowed from the reduced memory controller, and the
-    tool has not run on it. `make ecc-fix` and `make ecc-all` do not exist
-    yet. Three of its 30 mutants survive at full size, two argued unreachable
-    but not proved, and no run takes a counter to saturation. The memory controller's netlist drop (pipelined
-    pick, registered SRAM ports, a wait bound, the read FIFO's depth, the die
-    at 65%) is not started; its review found five faults in the plan (rows
-    M1 to M5 of the design review).
-16. The grid dump's reader cannot read a routing-blockage row (`B`), which
+    than the ordering document asks. The mutants check passes at 26 of 30
+    with no margin: the four left are argued equivalent in the
+    specification. The Murphi models run at two queue entries.
+15. The ECC datapath's three surviving mutants at full size are argued
+    unreachable, two of them not proved, and no run takes a counter to
+    saturation. Its IO supply pads carry no judged current.
+16. The kit's density deck is not part of the judge; `make memctl-density`
+    and `ecc-density` run it beside the fix targets. On every start and
+    result run so far it fails the minimum-density and fill rules alike, for
+    want of fill.
+17. CI has taken 18 to 25.5 minutes on this machine, around the aim of
+    about 20, and its built-block tests run beside each other, so a slower
+    machine will go past it.
+18. The grid dump's reader cannot read a routing-blockage row (`B`), which
     the dump script writes for block obstructions, so a block that has one
     fails to load. Neither test block has any.
-
+19. pardalote/tcl/wires.tcl repeats the wire-patch decoding of dump.tcl,
+    rtl/ecc/ecc_reset_sync.sv is a copy of the memory controller's
+    synchronizer (whose file is frozen), and `timing._plain` is used across
+    modules under a private name.

@@ -83,4 +83,89 @@ The estimate had admitted each strap with at most half the band on those
 endpoints, and the check measured 0.21 to 0.47 ps. Each rework put metal
 back beside the same paths, and after the third round the removal took 250
 of the 296 candidates. The pass ended open after 24.1 minutes with 46
-candidates, 13.28 and 11.24 mV in the solver.
+candidates, 13.28 and 11.24 mV in the solver. Its judge run (`ecc-attempt2`,
+every check but record passing) read 13.13 and 11.15 mV, with every WNS
+and hold within the band.
+
+## Attempt 3: critical paths kept clear
+
+Commit c2797d8: before the selection, the data nets of the setup paths to
+the endpoints within 10 ps of their view's WNS take no new metal near them
+(35 nets of 8 endpoints, all on the `reg_valid` paths). The first selection
+reached 5.92 and 5.57 mV, and the checks still found the same paths
+0.44 to 0.48 ps down:
+
+```
+timing round 2: outside the noise bands at func/slow/setup WNS 0.841491 -> 0.841013 ns, past its allowance of 0.170 ps
+```
+
+The data nets of that path had taken 2 aF in all, and its capture clock
+nets up to 67 aF, which only adds setup slack. The loss came from the port
+budget. The constraints set the host and register ports' delays at the
+mean clock arrival of the registers (`at_mean_arrival`), which hangs each
+delay on the clock pin of the register closest to the mean, here a leaf
+under `clknet_1_1_0_clk`. The trunk and leaf nets to that pin had taken
+1.13 fF (193 aF on `clknet_3_7_0_clk`, 359 aF on `clknet_4_15_0_clk`, 267 aF
+on `clknet_7_124__leaf_clk`), so the launch of every port path came later,
+and neither the estimate nor the path rows knew that clock path. The pass
+ended open with 44 candidates, 13.74 and 11.12 mV in its solver (20.8
+minutes).
+
+## Attempt 4: the reference pin's clock path charged
+
+Commit b0ad446: the nets from the start's reference pin back to the clock
+root were added to the launch side of every path from an input port, so
+that their added delay was charged to those endpoints. The first selection
+reached only about 6.0 mV, since more candidates were refused, and every
+one of ten timing rounds still found the slow-corner WNS 0.2 to 0.48 ps
+down. The pass ended open with 241 candidates, 10.18 and 7.68 mV in its
+solver (25.0 minutes). The cause: `at_mean_arrival` chooses its reference
+pin again whenever the constraints are read, as the register closest to the
+mean, so the port paths follow the mean arrival of all 4,051 registers and
+not one pin's clock path.
+
+## Attempt 5: the mean clock arrival modelled
+
+Commit fb1b82c: each clock net gets its share of the registers behind it,
+and a port path's endpoint is charged the shares of the clock nets' added
+delay (timing document, "Port paths and the mean clock arrival"). Now the
+estimate saw the loss coming. The selection stopped after 14 batches at
+7.53 and 7.92 mV, every further candidate refused by the WNS endpoint's
+floor through the clock nets it would load (1,000 refusals by a floor):
+
+```
+VSS-1 left: no further candidate lowers the solved drop, and others were refused for timing, the first because endpoint u_regs.count[17]$_DFF_PN0_/D in func/slow/setup would reach 0.8414 ns, below its floor 0.8414 ns, through clock nets clknet_4_8_0_clk, clknet_5_16_0_clk, ...
+timing: verify 1: 0 views outside their allowance, 0 endpoints traced, 0 nets newly past their limits, 0 candidates to remove
+```
+
+The first check passed, and the pass ended open after 5.1 minutes with 81
+candidates and 365 shapes. Its result was judged in full (run
+`ecc-attempt5`, picture attempt5_placement.png):
+
+| Figure | Start | Attempt 5 |
+|---|---|---|
+| worst drop VDD, VSS, judged (mV) | 14.12, 12.90 | 7.28 (−48%), 7.86 (−39%) |
+| worst drop VDD, VSS, tool's solver (mV) | 14.16, 12.92 | 7.53, 7.92 |
+| worst current, share of the limit | 46%, 35% | 23%, 34% |
+| setup WNS slow, fast (ns) | 0.841491, 3.809661 | 0.841451, 3.809652 |
+| hold WNS slow, fast (ns) | 0.290262, 0.084610 | 0.290260, 0.084610 |
+| verdict | PASS | every check but record passes |
+
+checks/timing.py passes against the start with the band. The kit's density
+deck (`run_drc.py --density_only`) found the same 20 markers under the same
+twelve minimum-density and fill rules on the result as on the start, and
+checks/density.py passes. Bars 2, 3 and 4 are met, and the 25% cut of bar
+1, but not the baseline's 5.55 mV.
+
+## What is left
+
+The ECC datapath's bar 1 asks for less than the baseline's 5.55 mV. With
+the timing bar held to the unedited round's 0.17 ps, the tool's estimate
+now allows about 0.085 ps of shift in the registers' mean clock arrival,
+and the metal that takes the drop from 14.1 to 7.5 mV uses it up. The
+refusals name nets of the clock tree's fourth and fifth levels, which the
+feed lanes cross. The baseline,
+which is judged whatever its timing, costs 16.6 ps. The next remedy is
+placement that keeps clear of the clock tree's trunk nets (variants moved
+off the trunk, lanes routed between branches), which the selection does
+not yet try.

@@ -238,3 +238,42 @@ allowance of an unedited round they stop near 4 mV in the selection, since
 the drop that is left lies under the scheduler, whose 124 failing setup
 endpoints take the whole TNS allowance.
 
+
+Third round: claims, blame and limits
+-------------------------------------
+
+The ECC datapath's passes and the release 1.1 run showed faults that also
+bear on this block: candidates lost in the final rules pass to their own
+net's via pads, rip-ups never blamed when beside a failing path, failed
+routes using up the timing rounds, the band past a limit that the judge
+counts as inside it, and the port budgets that follow the mean clock
+arrival. Attempt 7 ran the pass of commit b0ad446, which holds the fixes of
+all but the last (it charged the reference pin's clock path only), from a
+clean clone on the frozen start, judged in full as run `memctl-attempt7`.
+
+| Figure | Start | Attempt 7 |
+|---|---|---|
+| worst drop VDD, VSS, judged (mV) | 7.56, 6.85 | 4.95 (−34.5%), 5.56 (−18.8%) |
+| worst drop VDD, VSS, tool's solver (mV) | 7.54, 6.87 | 5.00, 5.61 |
+| worst current, share of the limit | 38%, 54% | 28%, 50% |
+| setup WNS at slow, both modes (ns) | −1.695407 | −1.695408 |
+| setup TNS at slow, func and bypass (ns) | −38.538, −36.710 | −38.531, −36.703 |
+| hold WNS, worst view (ns) | 0.058288 | 0.058304 |
+| pins past a slew or capacitance limit, every mode and corner | as the start | the same pins, none new |
+| verdict | slack, electrical fail | slack, electrical fail; the rest pass |
+| pass time (route) | | 38.9 min (14.8 min of two routes), 24.1 min without |
+
+The first selection reached 4.66 and 4.78 mV in the solver, the best of any
+timed attempt, and its rules pass removed nothing. The check after the
+first route found `u_host.g_rob[1].u_sram.rdata[17]` past its capacitance
+limit in bypass at the slow corner, a net that no rip-up had touched, and
+took out 57 candidates with rework, after which VSS stood at 5.61 mV. The
+second route's check passed and the pass wrote its result. checks/timing.py
+passes against the start with the bands, and for the first time no pin is
+newly past a limit at any of the judge's three corners.
+
+Bar 1 is still missed: VDD is 34.5% below the start, but VSS only 18.8%,
+and the block's worst drop, 5.56 mV, is above the baseline's 2.87 mV and
+above release 1.0's 5.21 mV. The selection again ended on refusals by the
+scheduler's failing endpoints (335 by a floor, 530 by the paths that the
+check had found), so the cause stays the one of attempt 6.
