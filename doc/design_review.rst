@@ -12,7 +12,9 @@ attempt added R19. A reviewer of the remedies planned after the first release
 rerouting) found E1 to E5 in the plan, and a reviewer who had no part in
 their implementation found I1 to I9 in what it added beyond them. A
 reviewer of the ECC datapath's plan and of the memory controller's netlist
-drop found C1 to C9 and M1 to M5. Each row gives the
+drop found C1 to C9 and M1 to M5. The full-size passes on the ECC datapath
+and the second release run on the memory controller added F1 to F6. Each
+row gives the
 failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
@@ -445,6 +447,53 @@ failing case, its severity, the fix and the test or run that covers it.
      - low
      - Not fixed; the memory controller's start has no marker.
      - known issues
+   * - F1
+     - A via pad held by metal of its own net adds no edge to its own
+       candidate's check, but the rules pass measures claimed pieces
+       against it, so a lane piece claimed first loses to the next piece's
+       TopVia1 pad 1.01 um away (53 candidates in memory controller attempt
+       6, 26 in ECC attempt 1).
+     - high
+     - Claims and built straps check the claimed metal near their via pads
+       as the rules pass does.
+     - test_own_net_claims.py; no rules-pass removal in ECC attempts 2 to 5
+       and memory controller attempt 7
+   * - F2
+     - Port delays set at the registers' mean clock arrival move with any
+       load on the clock tree, and neither the estimate nor the path rows
+       saw that: ECC paths from reg_valid lost 0.44 to 0.48 ps against a
+       0.17 ps band while their own nets took 2 aF.
+     - high
+     - Each clock net gets its share of the registers behind it, and port
+       endpoints are charged the shares of clock delay.
+     - test_mean_arrival.py; ECC attempt 5, whose check passed first time
+   * - F3
+     - With ``past_limit = "timing"`` a net 0.69 to 0.97 fF past its limit by
+       our reading, which the judge counts as inside it, was freed and went
+       past at the judge.
+     - medium
+     - A band past each limit is held like a net under it.
+     - test_limit_band.py; memory controller attempt 7, no pin newly past
+   * - F4
+     - After the third timing round every offending candidate goes without
+       rework, and when the loss is not on any candidate's nets (F2) that is
+       nearly all of them (248 and 250 on the ECC datapath).
+     - high
+     - Not fixed beyond F2, which removes the case seen.
+     - known issues
+   * - F5
+     - ``memctl-fix`` listed pass, judge and checks as prerequisites, so under
+       ``memctl-all``'s ``-j 2`` the judge started before the pass ended and
+       the release run failed.
+     - medium
+     - The fix targets run their steps in turn.
+     - release record (release 1.1 run); make -n of the targets
+   * - F6
+     - A rip-up of a net held to a limit moves its load by femtofarads, far
+       past the noise allowance.
+     - medium
+     - A net held to a limit needs 5 fF and 20 ps of room to be ripped.
+     - test_rip_limits.py
    * - M1
      - A read-data FIFO at the ordering document's depth (64 words of 135
        bits) costs about 28,000 cells in flip-flops, more than the rest of
