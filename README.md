@@ -117,7 +117,7 @@ netlist drop has not landed.
 | baseline script and noise band | judged at full size down to 8.4 um on both blocks (baseline and noise records) |
 | pardalote at full size, memory controller | seven attempts, a ceiling with timing off and two release runs (the tool's full-size record) |
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
-| ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; five passes of the tool, attempts 1, 2 and 5 judged in full (ECC records) |
+| ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; five passes of the tool, each judged in full (ECC records) |
 | memory controller after a netlist drop | RTL revision under way, not landed; its review rows M1 to M5 are in the design review |
 
 ### Full-size memory controller
@@ -175,19 +175,19 @@ checks/drop.py and checks/current.py, timing from checks/timing.py.
 
 ### Reduced block
 
-The reduced block's configuration now asks for 2.5 mV with rip-ups on, so
-that CI's pass reaches stack sites that need a route. CI's run on a fresh
-clone of commit ba6997c: worst drop 4.89 to 2.62 mV on VDD (−46%) and 3.69
-to 2.72 mV on VSS (−26%) as judged in that run, every instance under
-budget, checks/timing.py passing against the start with the reduced block's
-noise band, two routes of 68 and 28 ripped nets, 437 shapes in 7.4
-minutes. All 579 tests that need no build and the 29 that need the built
-block passed (the router's, the remedies' and the determinism test among
-them), the ECC datapath's small bench passed, and 5 of 5 planted faults
-were caught. CI took 19 minutes. The owner's baseline at 18.9 um takes the
-same start to 2.17 mV (run `memctl_small-baseline-18.9`, baseline record);
-the reduced block's target of 2.5 mV is set for CI's time, not from that
-figure.
+CI's run on a fresh clone of commit 5b33981, with an empty HOME, beside
+other full-size runs on this machine: worst drop 4.89 to 3.27 mV on VDD
+(−33%) and 3.69 to 3.53 mV on VSS (−4%) as judged in that run, every
+instance under budget, checks/timing.py passing against the start with the
+reduced block's noise band, 269 shapes in 9.0 minutes. All 746 tests that
+need no build (two strict expected failures among them, known issues) and
+the 29 that need the built block passed, the ECC datapath's small bench
+passed, and 5 of 5 planted faults were caught. CI took 22.4 minutes. The
+owner's baseline at 18.9 um takes the same start to 2.17 mV (run
+`memctl_small-baseline-18.9`, baseline record); the reduced block's target
+of 2.5 mV is set for CI's time, not from that figure. Its VSS figure fell
+from 2.72 mV at commit ba6997c, since the mean clock arrival of its port
+paths is now charged and its critical paths kept clear.
 
 Solver against the judge's analyze_power_grid on the same feed points: within
 0.9% on the worst drop and 0.1 mV on each instance on the cases of the grid
@@ -281,12 +281,16 @@ here with its reason.
     result run so far it fails the minimum-density and fill rules alike, for
     want of fill.
 17. CI has taken 18 to 25.5 minutes on this machine, around the aim of
-    about 20, and its built-block tests run beside each other, so a slower
-    machine will go past it.
-18. The grid dump's reader cannot read a routing-blockage row (`B`), which
+    about 20 (22.4 minutes at 5b33981 beside other runs), and its built-block
+    tests run beside each other, so a slower machine will go past it.
+18. On the reduced block the pass now lowers VSS by only 4% (3.53 mV
+    judged in CI at 5b33981, against 2.72 mV at ba6997c), since the mean
+    clock arrival of its port paths is charged; CI asserts that hot spots
+    are found, shapes added and both modes timed, not the figure.
+19. The grid dump's reader cannot read a routing-blockage row (`B`), which
     the dump script writes for block obstructions, so a block that has one
     fails to load. Neither test block has any.
-19. pardalote/tcl/wires.tcl repeats the wire-patch decoding of dump.tcl,
+20. pardalote/tcl/wires.tcl repeats the wire-patch decoding of dump.tcl,
     rtl/ecc/ecc_reset_sync.sv is a copy of the memory controller's
     synchronizer (whose file is frozen), and `timing._plain` is used across
     modules under a private name.

@@ -109,7 +109,8 @@ under `clknet_1_1_0_clk`. The trunk and leaf nets to that pin had taken
 on `clknet_7_124__leaf_clk`), so the launch of every port path came later,
 and neither the estimate nor the path rows knew that clock path. The pass
 ended open with 44 candidates, 13.74 and 11.12 mV in its solver (20.8
-minutes).
+minutes). Its judge run (`ecc-attempt3`) read 13.64 and 11.02 mV, with
+timing within the band.
 
 ## Attempt 4: the reference pin's clock path charged
 
@@ -122,7 +123,8 @@ down. The pass ended open with 241 candidates, 10.18 and 7.68 mV in its
 solver (25.0 minutes). The cause: `at_mean_arrival` chooses its reference
 pin again whenever the constraints are read, as the register closest to the
 mean, so the port paths follow the mean arrival of all 4,051 registers and
-not one pin's clock path.
+not one pin's clock path. Its judge run (`ecc-attempt4`) read 9.90 and
+7.58 mV, with timing within the band, since the last check had passed.
 
 ## Attempt 5: the mean clock arrival modelled
 
@@ -169,3 +171,15 @@ which is judged whatever its timing, costs 16.6 ps. The next remedy is
 placement that keeps clear of the clock tree's trunk nets (variants moved
 off the trunk, lanes routed between branches), which the selection does
 not yet try.
+
+| Attempt | Commit | Judged VDD, VSS (mV) | Candidates | Pass time, route |
+|---|---|---|---|---|
+| 1, rip-ups on | 910ef71 | 13.48, 11.23 | 36 | 27.7 min, 20.9 min |
+| 2, own-net claims, no rip-ups | 21e1006 | 13.13, 11.15 | 46 | 24.1 min |
+| 3, critical paths kept clear | c2797d8 | 13.64, 11.02 | 44 | 20.8 min |
+| 4, reference pin's clock path charged | b0ad446 | 9.90, 7.58 | 241 | 25.0 min |
+| 5, mean clock arrival modelled | fb1b82c | 7.28, 7.86 | 81 | 5.1 min |
+
+Every attempt's judge run passed every check but record, and checks/timing.py
+passed on each against the start with the band.
+
