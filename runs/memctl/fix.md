@@ -270,7 +270,9 @@ limit in bypass at the slow corner, a net that no rip-up had touched, and
 took out 57 candidates with rework, after which VSS stood at 5.61 mV. The
 second route's check passed and the pass wrote its result. checks/timing.py
 passes against the start with the bands, and for the first time no pin is
-newly past a limit at any of the judge's three corners.
+newly past a limit at any of the judge's three corners. The kit's density
+deck found the same 38 markers on the result as on the start (checks/density.py
+passes).
 
 Bar 1 is still missed: VDD is 34.5% below the start, but VSS only 18.8%,
 and the block's worst drop, 5.56 mV, is above the baseline's 2.87 mV and
