@@ -143,9 +143,9 @@ def critical_rows(guard, margin):
         critical = {row[1] for row in paths if row[2] <= bound}
         # Clock nets reach far beyond the path, so their load is charged to
         # the endpoints rather than kept off them
-        rows += [(check, endpoint, slack,
+        rows += [(check, endpoint, path_slack,
                   [net for net in data if net not in clocks and not net.startswith(timing.MEAN_TOKEN)], capture)
-                 for check, endpoint, slack, data, capture in paths if endpoint in critical]
+                 for check, endpoint, path_slack, data, capture in paths if endpoint in critical]
     return rows
 
 

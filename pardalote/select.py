@@ -684,21 +684,21 @@ class Selector:
     def near_limit(self, net):
         """True if the guard holds the net to a slew or capacitance limit at
         some corner and its margin there, after the load added so far, is too
-        small to survive a reroute. A net that follows the timing bar alone past its limit has no
-        limit floor and is not held."""
+        small to survive a reroute. A net that follows the timing bar alone
+        past its limit has no limit floor and is not held."""
         ledger = getattr(self.guard, "ledger", None)
         if ledger is None:
             return False
         net = timer_name(net)
-        added = getattr(ledger, "added", {})
         for corner, nets in ledger.nets.items():
             entry = nets.get(net)
             if entry is None:
                 continue
-            cap, slew, _ = added.get(corner, {}).get(net, (0.0, 0.0, 0.0))
-            if np.isfinite(entry.cap_floor) and entry.cap_margin - entry.cap_floor - cap < REROUTE_CAP_PF:
+            cap, slew, _ = ledger.added.get(corner, {}).get(net, (0.0, 0.0, 0.0))
+            cap_room, slew_room = ledger.room(corner, net)
+            if np.isfinite(entry.cap_floor) and cap_room - cap < REROUTE_CAP_PF:
                 return True
-            if np.isfinite(entry.slew_floor) and entry.slew_margin - entry.slew_floor - slew < REROUTE_SLEW_NS:
+            if np.isfinite(entry.slew_floor) and slew_room - slew < REROUTE_SLEW_NS:
                 return True
         return False
 

@@ -613,7 +613,7 @@ class View:
     start: np.ndarray = None    # start slack, where it differs from slack
     wns_budget: float = 0.0     # what the estimate may spend, half of each allowance
     tns_budget: float = 0.0
-    weights: dict = field(default_factory=dict)   # (net, endpoint index) to a share below one
+    weights: dict = field(default_factory=dict)   # (net, endpoint index) to a share below one, while linking
     shares: dict = field(default_factory=dict)    # net to the frozen weights of its endpoints
 
     def __post_init__(self):
@@ -635,10 +635,14 @@ class View:
         i = self.index.get(endpoint)
         if i is None:
             return
+        # Only links below one are kept in weights, and a plain link wins
         for net in nets:
             found = self.nets.setdefault(net, set())
-            if i not in found or weight > self.weights.get((net, i), 1.0):
-                self.weights[(net, i)] = weight
+            plain = i in found and (net, i) not in self.weights
+            if weight >= 1.0:
+                self.weights.pop((net, i), None)
+            elif not plain:
+                self.weights[(net, i)] = max(weight, self.weights.get((net, i), 0.0))
             found.add(i)
 
     def freeze(self):
@@ -746,6 +750,12 @@ class Ledger:
         others = [net for net in nets if net not in clock_nets]
         return "; ".join(part for part in (_listing("clock nets", clocks), _listing("nets", others)) if part)
 
+    def room(self, corner, net):
+        """(capacitance, slew) that the net may still take at the corner
+        above its floors, before what was added since the last retime."""
+        timing = self.nets[corner][net]
+        return timing.cap_margin - timing.cap_floor, timing.slew_margin - timing.slew_floor
+
     def check(self, caps, clock_nets=frozenset()):
         """(True, None) or (False, reason) for a candidate that adds caps (pF by net)."""
         effects = self.effects(caps)
@@ -753,12 +763,13 @@ class Ledger:
             for net, effect in sorted(here.items()):
                 timing = self.nets[corner][net]
                 cap, slew, delay = self.added[corner].get(net, (0.0, 0.0, 0.0))
+                cap_room, slew_room = self.room(corner, net)
                 if effect.cap > 0:
-                    room = timing.cap_margin - timing.cap_floor
+                    room = cap_room
                     if cap + effect.cap > room:
                         return False, (f"net {net} at {corner}: {(cap + effect.cap) * 1e3:.2f} fF added against "
                                        f"{room * 1e3:.2f} fF left {_limit_words(timing.cap_floor, 'capacitance')}")
-                room = timing.slew_margin - timing.slew_floor
+                room = slew_room
                 if slew + effect.slew > room or room < 0:
                     how = f" through the cells on {effect.through}" if effect.through else ""
                     return False, (f"net {net} at {corner}: slew would rise {(slew + effect.slew) * 1e3:.2f} ps{how} "
@@ -991,11 +1002,11 @@ def read_mean_shares(path):
         for number, line in enumerate(file, 1):
             fields = line.rstrip("\n").split("\t")
             try:
+                if len(fields) != 3:
+                    raise ValueError
                 shares.setdefault(fields[0], {})[fields[1]] = float(fields[2])
-            except (IndexError, ValueError):
+            except ValueError:
                 raise RuntimeError(f"{path}: line {number}: cannot read mean share row") from None
-            if len(fields) != 3:
-                raise RuntimeError(f"{path}: line {number}: cannot read mean share row")
     return shares
 
 
