@@ -100,9 +100,9 @@ On the memory controller, attempt 7 (commit b0ad446, run `memctl-attempt7`)
 judged 4.95 and 5.56 mV with timing held and no pin newly past a limit,
 which still misses bar 1 (tool's full-size record). The ECC datapath is
 frozen with its baseline (5.55 mV at 8.4 um) and noise band (0.17 ps), and
-its best of five passes (attempt 5, commit fb1b82c, run `ecc-attempt5`)
-judged 7.28 and 7.86 mV, 48% and 39% below its start, with timing held, but
-above the baseline (ECC datapath's tool record). The memory controller's
+its best of six passes (attempt 6, commit bca31f1, run `ecc-attempt6`)
+judged 7.31 and 7.51 mV, 48% and 42% below its start, with timing held, but
+above the baseline, so bar 1 is not met there (ECC datapath's tool record). The memory controller's
 netlist drop has not landed.
 
 | Part | State |
@@ -117,7 +117,7 @@ netlist drop has not landed.
 | baseline script and noise band | judged at full size down to 8.4 um on both blocks (baseline and noise records) |
 | pardalote at full size, memory controller | seven attempts, a ceiling with timing off and two release runs (the tool's full-size record) |
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
-| ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; five passes of the tool, each judged in full (ECC records) |
+| ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; six passes of the tool, each judged in full (ECC records) |
 | memory controller after a netlist drop | RTL revision under way, not landed; its review rows M1 to M5 are in the design review |
 
 ### Full-size memory controller
@@ -152,25 +152,25 @@ checks/timing.py, on each judge run.
 
 Start: the flow's result, judged in full (run `ecc-start`, SIGNOFF PASS).
 Baseline: each pitch judged in full (runs `ecc-baseline-P`, commit
-a886794). Tool: attempt 5, `pardalote fix blocks/ecc.toml` at commit
-fb1b82c, judged in full (run `ecc-attempt5`). Drop and current from
+a886794). Tool: attempt 6, `pardalote fix blocks/ecc.toml` at commit
+bca31f1, judged in full (run `ecc-attempt6`). Drop and current from
 checks/drop.py and checks/current.py, timing from checks/timing.py.
 
 | Figure | Start | Tool | Baseline 8.4 um |
 |---|---|---|---|
-| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.28, 7.86 | 5.55, 4.94 |
-| block's worst drop against the start | | −44% | −61% |
+| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.31, 7.51 | 5.55, 4.94 |
+| block's worst drop against the start | | −47% | −61% |
 | worst current, share of the limit | 46%, 35% | 23%, 34% | 39%, 22% |
-| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841451, 3.809652 | 0.824919, 3.804578 |
-| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290260, 0.084610 | 0.291030, 0.085555 |
+| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841400, 3.809638 | 0.824919, 3.804578 |
+| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290352, 0.084583 | 0.291030, 0.085555 |
 | placement, grid, routing, antenna, ir, DRC, LVS, equivalence, frozen | pass | pass | pass |
-| pass time | | 5.1 min | |
+| pass time | | 7.1 min | |
 
-| Bar | Full size (attempt 5) |
+| Bar | Full size (attempt 6) |
 |---|---|
-| 1. drop under budget, 25% below start, below baseline | under budget (14% at worst), 48% and 39% below the start, above the baseline's 5.55 mV. Not met (known issues) |
+| 1. drop under budget, 25% below start, below baseline | under budget (13% at worst), 48% and 42% below the start, above the baseline's 5.55 mV. Not met after six attempts (known issues) |
 | 2. current limits | met (34% at worst) |
-| 3. timing within the unedited round's 0.17 ps of WNS and no TNS | every WNS within 0.04 ps, no TNS. Met |
+| 3. timing within the unedited round's 0.17 ps of WNS and no TNS | every view within the band by checks/timing.py, no TNS. Met |
 | 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass; the kit's density deck finds the same 20 markers as on the start) |
 
 ### Reduced block
@@ -209,14 +209,15 @@ here with its reason.
    rest: its allowance is the unedited round's 0.48 ps of WNS and 8.2 ps of
    TNS on a start with 124 failing setup endpoints, which sit in the
    scheduler where the drop that is left lies.
-2. Bar 1 is not met on the ECC datapath after five passes (ECC datapath's
-   tool record). The best, attempt 5, judged 7.28 and 7.86 mV, well under
-   budget and 48% and 39% below the start, with every check but record
-   passing and timing within the band, but above the baseline's 5.55 mV.
-   The port delays follow the registers' mean clock arrival, the band is
-   0.17 ps, and the feed lanes cross the clock tree's upper levels, so the
-   estimate refuses them once the mean has moved by half the band. No
-   remedy yet keeps lanes off the clock trunk.
+2. Bar 1 is not met on the ECC datapath after six passes, each a different
+   method (ECC datapath's tool record). The best, attempt 6, judged 7.31
+   and 7.51 mV, well under budget and 48% and 42% below the start, with
+   every check but record passing and timing within the band, but above the
+   baseline's 5.55 mV. The port delays follow the registers' mean clock
+   arrival, the band is 0.17 ps, and the feed lanes cross the clock tree,
+   so the estimate refuses them once the mean has moved by half the band
+   against the `reg_valid` paths' own branch. Crediting the capture clock
+   did not change that. No remedy yet keeps lanes off the clock nets.
 3. Release 1.1 has not been made. Its run (`make memctl-all`, clean clone
    of a5647cf) rebuilt start and baseline identically, but the pass ended
    with 2 candidates (release record), and the judge raced the pass under

@@ -142,7 +142,7 @@ timing: verify 1: 0 views outside their allowance, 0 endpoints traced, 0 nets ne
 
 The first check passed, and the pass ended open after 5.1 minutes with 81
 candidates and 365 shapes. Its result was judged in full (run
-`ecc-attempt5`, picture attempt5_placement.png):
+`ecc-attempt5`):
 
 | Figure | Start | Attempt 5 |
 |---|---|---|
@@ -159,18 +159,62 @@ twelve minimum-density and fill rules on the result as on the start, and
 checks/density.py passes. Bars 2, 3 and 4 are met, and the 25% cut of bar
 1, but not the baseline's 5.55 mV.
 
+## Attempt 6: capture clock credited, common path removed
+
+Commit bca31f1 is the next one after the credit's own commit, 0a7ff73, and
+changes only the version. A setup path now gets back the delay that a strap
+adds to its capture clock, at the early derate over the late one (0.905), and
+nets that the launch and capture clocks share cost nothing (timing document,
+"Capture clock and common path"). A lane over the tree's upper levels
+therefore costs the share of the mean that lies outside the endpoint's own
+branch, and no longer the whole share.
+
+It did not free the selection. After 17 batches (256 s) it stopped at 7.55
+and 7.59 mV in the solver, with 603 refusals by an endpoint's floor, nearly
+all at the two ends of the `reg_valid` paths that set the WNS:
+
+```
+VDD-1: 187 candidates refused for timing, the last because endpoint u_regs.count[20]$_DFF_PN0_/D in func/slow/setup would reach 0.8507 ns, below its floor 0.8509 ns, through clock nets clknet_1_1_0_clk, clknet_1_1_1_clk, clknet_7_31__leaf_clk, clknet_7_74__leaf_clk, clknet_7_98__leaf_clk and 15 more (2 endpoints in all)
+VDD-1 left: no further candidate lowers the solved drop, and others were refused for timing, the first because endpoint stage_word[224]$_DFF_PN0_/D in func/slow/hold would reach 0.2988 ns, below its floor 0.2990 ns, through clock nets clknet_4_8_0_clk, ...
+timing: verify 1: 0 views outside their allowance, 0 endpoints traced, 0 nets newly past their limits, 0 candidates to remove (extraction 8 s, all 35 s)
+```
+
+The counters under `u_regs` hang on one branch of the tree, so a lane over
+any of the other three quarters of it still moves the mean against them,
+and the estimate may spend 0.085 ps. The hold floor that stopped VDD comes
+from the same loading seen from the capture side, and hold takes no credit.
+The pass ended open after 7.1 minutes with 132 candidates and 557 shapes,
+and its result was judged in full (run `ecc-attempt6`, picture
+attempt6_placement.png):
+
+| Figure | Start | Attempt 5 | Attempt 6 |
+|---|---|---|---|
+| worst drop VDD, VSS, judged (mV) | 14.12, 12.90 | 7.28, 7.86 | 7.31 (−48%), 7.51 (−42%) |
+| worst drop VDD, VSS, tool's solver (mV) | 14.16, 12.92 | 7.53, 7.92 | 7.55, 7.59 |
+| worst current, share of the limit | 46%, 35% | 23%, 34% | 23%, 34% |
+| setup WNS slow, fast (ns) | 0.8415, 3.8097 | 0.8415, 3.8097 | 0.8414, 3.8096 |
+| hold WNS slow, fast (ns) | 0.2903, 0.0846 | 0.2903, 0.0846 | 0.2904, 0.0846 |
+| verdict | PASS | every check but record passes | every check but record passes |
+
+checks/timing.py passes against the start with the band, and the kit's
+density deck finds the same 20 markers on the result as on the start. The
+block's worst drop, 7.51 mV, is the best of the six attempts, but still
+above the baseline's 5.55 mV.
+
 ## What is left
 
-The ECC datapath's bar 1 asks for less than the baseline's 5.55 mV. With
-the timing bar held to the unedited round's 0.17 ps, the tool's estimate
-now allows about 0.085 ps of shift in the registers' mean clock arrival,
-and the metal that takes the drop from 14.1 to 7.5 mV uses it up. The
-refusals name nets of the clock tree's fourth and fifth levels, which the
-feed lanes cross. The baseline,
-which is judged whatever its timing, costs 16.6 ps. The next remedy is
-placement that keeps clear of the clock tree's trunk nets (variants moved
-off the trunk, lanes routed between branches), which the selection does
-not yet try.
+The ECC datapath's bar 1 asks for less than the baseline's 5.55 mV, and it
+is not met. Six passes, each a different method and each judged in full,
+ended between 7.3 and 13.6 mV. Five of them were held by the same
+constraint: with the timing bar at the unedited round's 0.17 ps of WNS, the
+paths from `reg_valid` may see about 0.085 ps of shift in the registers'
+mean clock arrival in the estimate, and the feed lanes that take the drop
+from 14.1 to 7.5 mV cross the clock tree everywhere. Crediting the capture
+clock (attempt 6) did not widen that, since those endpoints sit under one
+branch of the tree. The baseline, which is judged whatever its timing,
+costs 16.6 ps of WNS, a hundred times the band. A remedy that keeps the
+lanes off the clock nets altogether (variants moved off the trunk wires,
+lanes routed between branches) is the one not yet tried.
 
 | Attempt | Commit | Judged VDD, VSS (mV) | Candidates | Pass time, route |
 |---|---|---|---|---|
@@ -179,6 +223,7 @@ not yet try.
 | 3, critical paths kept clear | c2797d8 | 13.64, 11.02 | 44 | 20.8 min |
 | 4, reference pin's clock path charged | b0ad446 | 9.90, 7.58 | 241 | 25.0 min |
 | 5, mean clock arrival modelled | fb1b82c | 7.28, 7.86 | 81 | 5.1 min |
+| 6, capture clock credited | bca31f1 | 7.31, 7.51 | 132 | 7.1 min |
 
 Every attempt's judge run passed every check but record, and checks/timing.py
 passed on each against the start with the band.
