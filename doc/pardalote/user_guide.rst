@@ -659,3 +659,148 @@ noise allowance. Both remedies of the table apply. A second VSS pad would feed t
 core without crossing that path, and a target above 2.60 mV accepts the
 result as it is. The reduced block keeps its share of 0.70, since CI needs a
 hot spot to work on.
+
+Second example: the ECC datapath
+--------------------------------
+
+The ECC datapath is the second test block (ECC datapath specification). It
+holds four words in flip-flops, each four 137-bit SECDED codewords wide,
+corrects every word that it reads, and has a scrubber that writes back one
+corrected word in every cycle the host leaves free. It has one clock
+(``clk``, 10 ns), one mode and no macros. The start has 26,148 placed
+instances at 60.4% utilization and draws 53.3 mW at the workload, 19.1 mW of
+it in the clock tree.
+
+Its drop comes from dense, busy logic over the whole core, with no SRAM grid
+or macro blockage to work around. Each net has two core supply pads on
+opposite sides of the ring, and most of the current crosses half the core
+ring to reach them, so the drop lies in the feed. The tool's solver put
+11.61 mV of the worst VDD cell's 14.16 mV and 11.45 of 12.92 mV on VSS in
+the feed (the ECC datapath's tool record, attempt 1). The remedy is feed
+lanes on the TopMetals, and these cross the clock tree everywhere, which is
+where timing stops them.
+
+Running it
+~~~~~~~~~~
+
+The commands are those of the full-size runs in the ECC datapath's start,
+baseline and tool records. This section was not itself run step by step as a
+tutorial on this block, and the records hold no run of ``make ecc-all``.
+
+======================  =======================================================
+Target                  What it does
+======================  =======================================================
+``make ecc``            the flow, the start's copy in ``build/ecc/start``, the
+                        judge's power sources, and a whole judge run whose SPEF
+                        and instance power are copied next to the database
+``make ecc-baseline``   after ``make ecc``, the owner's straps and ECO round at
+                        18.9, 12.6, 9.45 and 8.4 um, each judged in full, then
+                        the unedited round and the summary table
+``make ecc-noise``      the unedited ECO round alone, judged for timing only
+``make ecc-fix``        the pass, the result's DEF and GDS, a whole judge run,
+                        the project's own checks, and ``make ecc-density``
+``make ecc-density``    the kit's density deck on the start and the result,
+                        failing on any marker that the start does not have
+``make ecc-all``        all of these from committed files, the judge beside the
+                        baseline's straps and the baseline beside the pass
+======================  =======================================================
+
+Its block configuration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``blocks/ecc.toml`` follows ``blocks/memctl.toml`` key by key. These differ:
+
+================================  ==========================  ==============
+Key                               Memory controller           ECC datapath
+================================  ==========================  ==============
+``block.lefs``, ``liberty``       cells and SRAM              cells only
+``[[mode]]``                      ``func``, ``bypass``        ``func``
+``policy.budget`` (mV)            58.8 cells, 48.8 SRAM       57.6 cells
+``policy.target_mv``              2.7                         5.2
+``policy.timing_noise_ns``        0.00048                     0.00017
+``policy.timing_tns_noise_ns``    0.0082                      0
+slew and capacitance allowances   5 fs, 1.25 aF               defaults
+``past_limit`` and its bands      ``timing``, 2 fF, 10 ps     defaults
+``policy.reroute``                true                        false
+================================  ==========================  ==============
+
+The cell budget is the specification's 60 mV limit less the chip level's
+2.34 mV, which is 22.2 mA a pad through 0.1054 Ω of pad and joint (ECC
+datapath specification, section "Supply pads and drop budget"). ``check``
+refuses a budget that no instance matches first, so the SRAM budgets go with
+the SRAM files. The bar asks for a worst drop 25% below the start's and
+below the baseline's 5.55 mV, the 8.4 um pitch's figure on VDD. The solver
+agrees with the judge to within 5%, so the target is 5.55 / 1.05 = 5.29 mV
+less a margin, 5.2 mV on both nets (the ECC datapath's baseline record,
+section "Targets").
+
+The unedited ECO round on this start (run ``ecc-noise``) moved the
+fast corner's setup WNS from 3.809661 to 3.809493 ns, the largest loss of
+any view, and TNS was zero in every view. So each view may lose 0.17 ps of
+WNS and no TNS, and ``make ecc-fix`` judges the result against the same
+band. The start has no net past a slew or capacitance limit, so those keys
+keep their defaults. Rip-ups are off because no route fits in the band. With
+them on (attempt 1), every route of the 121, 55, 53 and 53 ripped nets moved
+a setup WNS by 0.19 to 0.46 ps, and the fourth timing round removed 248
+candidates with their rip-ups. ``selection_batches`` stays at 80, which took
+1,280 s and 825 s in attempts 1 and 2. Attempts 5 and 6 stopped after 14
+and 17 batches, held by timing, so the budget did not bind.
+
+Reading its report
+~~~~~~~~~~~~~~~~~~
+
+The hot spots of this block are left for timing, not for want of tracks.
+Attempt 6 printed these lines, and its report gives the same reasons:
+
+.. code-block:: text
+
+   VDD-1: 187 candidates refused for timing, the last because endpoint u_regs.count[20]$_DFF_PN0_/D in func/slow/setup would reach 0.8507 ns, below its floor 0.8509 ns, through clock nets clknet_1_1_0_clk, clknet_1_1_1_clk, clknet_7_31__leaf_clk, clknet_7_74__leaf_clk, clknet_7_98__leaf_clk and 15 more (2 endpoints in all)
+   VDD-1 left: no further candidate lowers the solved drop, and others were refused for timing, the first because endpoint stage_word[224]$_DFF_PN0_/D in func/slow/hold would reach 0.2988 ns, below its floor 0.2990 ns, through clock nets clknet_4_8_0_clk, ...
+   timing: verify 1: 0 views outside their allowance, 0 endpoints traced, 0 nets newly past their limits, 0 candidates to remove (extraction 8 s, all 35 s)
+
+"Through clock nets" means that the candidate would load the clock tree, not
+the path's own data nets, which the guard keeps clear of new metal. Both
+endpoints lie within the 10 ps guard of their view's WNS, so the estimate
+may spend only half the allowance, 0.085 ps, on them.
+
+The setup loss comes from the port budget. The constraints set every host
+and register port delay at the registers' mean clock arrival
+(``at_mean_arrival``), which hangs the delay on the clock pin of the
+register closest to the mean and picks that pin again whenever the
+constraints are read. A strap on a clock net therefore delays the launch of
+every input port path by the net's share of the registers times its added
+delay, although no net of the path changes. The guard charges that shift to
+the port path's endpoint and gives a setup path back 0.905 of what its own
+capture clock gains. Most of the tree lies outside the
+capture clock of the ``u_regs`` counters at the end of the ``reg_valid``
+paths, so a lane over it still moves the mean against them with no credit. Hold takes no credit,
+and the refusal on ``stage_word[224]`` is the same loading seen from the
+capture side. The Timing guard document explains both (sections "Port paths
+and the mean clock arrival" and "Capture clock and common path"). Neither
+reason points at a setting, since the allowance is the measured band.
+
+Result
+~~~~~~
+
+The best pass is attempt 6 of the ECC datapath's tool record (commit
+bca31f1, judged in full as run ``ecc-attempt6``), which ended open after 7.1
+minutes with 132 candidates and 557 shapes.
+
+=======================================  ==============  ===============  ==============
+Figure                                   Start           Baseline 8.4 um  Attempt 6
+=======================================  ==============  ===============  ==============
+worst drop VDD, VSS, judged (mV)         14.12, 12.90    5.55, 4.94       7.31, 7.51
+worst drop VDD, VSS, tool's solver (mV)  14.16, 12.92                     7.55, 7.59
+worst current, share of the limit        46%, 35%        39%, 22%         23%, 34%
+setup WNS slow, fast (ns)                0.8415, 3.8097  0.825, 3.805     0.8414, 3.8096
+hold WNS slow, fast (ns)                 0.2903, 0.0846  fast 0.086       0.2904, 0.0846
+=======================================  ==============  ===============  ==============
+
+The drop fell by 48% on VDD and 42% on VSS, which meets the 25% cut, and
+timing stayed within the band in every view. Every check of the judge run
+passed but record, and the density deck found the same 20 markers on the
+result as on the start. The block's worst drop of 7.51 mV is still above
+the baseline's 5.55 mV, so bar 1 is not met on the ECC datapath. The
+baseline is judged whatever its timing and costs 16.6 ps of setup WNS at
+the slow corner, about a hundred times the band. Lanes kept off the clock
+nets altogether are the one remedy in the tool record not yet built.

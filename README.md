@@ -216,7 +216,7 @@ here with its reason.
    baseline's 5.55 mV. The port delays follow the registers' mean clock
    arrival, the band is 0.17 ps, and the feed lanes cross the clock tree,
    so the estimate refuses them once the mean has moved by half the band
-   against the `reg_valid` paths' own branch. Crediting the capture clock
+   against the `reg_valid` paths' own capture clock. Crediting the capture clock
    did not change that. No remedy yet keeps lanes off the clock nets.
 3. Release 1.1 has not been made. Its run (`make memctl-all`, clean clone
    of a5647cf) rebuilt start and baseline identically, but the pass ended

@@ -7,7 +7,9 @@ round's band of 0.17 ps of WNS and no TNS as each view's allowance, a
 selection budget of 80 batches, and the typical corner for the limits. Each
 pass ran from a clean clone of the commit named, beside other full-size
 runs on the 15-core machine, and its result was judged in full in a fresh
-process (`make ecc-fix`, run `ecc-fix`). Drop and current come from
+process by `make ecc-fix`, whose judge folder `ecc-fix` was then kept
+under the attempt's own run name (`ecc-attempt2` and on; attempt 1's run
+kept its own name). Drop and current come from
 checks/drop.py and checks/current.py, timing from checks/timing.py against
 the start with the band.
 
@@ -41,7 +43,7 @@ timing round 4: removed 248 candidates
   0.19 to 0.46 ps, more than the band, although each removed the candidates
   named. The band is as small as the noise that one route brings, so no
   route could stay.
-- After the third timing round every rip-up goes, and with them the
+- In the fourth timing round every rip-up goes, and with them the
   candidates whose vias land on them: 248 of the 284 left. The pass had also
   reached its hard stop in wall time, so nothing was reworked.
 
@@ -179,13 +181,13 @@ VDD-1 left: no further candidate lowers the solved drop, and others were refused
 timing: verify 1: 0 views outside their allowance, 0 endpoints traced, 0 nets newly past their limits, 0 candidates to remove (extraction 8 s, all 35 s)
 ```
 
-The counters under `u_regs` hang on one branch of the tree, so a lane over
-any of the other three quarters of it still moves the mean against them,
-and the estimate may spend 0.085 ps. The hold floor that stopped VDD comes
+Most of the tree lies outside the capture clock of the counters under
+`u_regs`, so a lane over it still moves the mean against them, and the
+estimate may spend 0.085 ps. The hold floor that stopped VDD comes
 from the same loading seen from the capture side, and hold takes no credit.
 The pass ended open after 7.1 minutes with 132 candidates and 557 shapes,
 and its result was judged in full (run `ecc-attempt6`, picture
-attempt6_placement.png):
+fix_placement.png from `make ecc-fix-picture`):
 
 | Figure | Start | Attempt 5 | Attempt 6 |
 |---|---|---|---|
@@ -210,8 +212,8 @@ constraint: with the timing bar at the unedited round's 0.17 ps of WNS, the
 paths from `reg_valid` may see about 0.085 ps of shift in the registers'
 mean clock arrival in the estimate, and the feed lanes that take the drop
 from 14.1 to 7.5 mV cross the clock tree everywhere. Crediting the capture
-clock (attempt 6) did not widen that, since those endpoints sit under one
-branch of the tree. The baseline, which is judged whatever its timing,
+clock (attempt 6) did not widen that, since most of the tree lies outside
+those endpoints' own capture clock. The baseline, which is judged whatever its timing,
 costs 16.6 ps of WNS, a hundred times the band. A remedy that keeps the
 lanes off the clock nets altogether (variants moved off the trunk wires,
 lanes routed between branches) is the one not yet tried.
