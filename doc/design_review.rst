@@ -494,6 +494,55 @@ failing case, its severity, the fix and the test or run that covers it.
      - medium
      - A net held to a limit needs 5 fF and 20 ps of room to be ripped.
      - test_rip_limits.py
+   * - G1
+     - Crediting the capture clock at 0.905 from the coupling estimate, which
+       is an upper bound (3 to 4 times OpenRCX on the calibration's trials),
+       lets a credit cancel another net's charge: a leaf credit of 4.40 ps
+       estimated against 3.01 ps measured admitted a path that lost
+       0.789 ps against a 0.48 ps allowance, and a credit pooled in TNS
+       let 24 ps of data charge through at a 2.3 ps spend.
+     - high
+     - The credit was withdrawn. Setup stays charged on the launch side
+       alone, which can only overstate.
+     - test_mean_arrival.py (the one-sided charge); ECC attempt 6, judged
+       with the credit, gained nothing from it
+   * - G2
+     - A net common to the launch and capture clocks still costs setup
+       through the clock slew, which changes clock-to-output and setup time
+       and which common-path removal leaves: 0.567 ps/fF measured on a
+       shared leaf where the credit's rule charged nothing.
+     - medium
+     - Withdrawn with G1. Common nets keep their full charge.
+     - test_mean_arrival.py
+   * - G3
+     - Where the reference pin of ``at_mean_arrival`` stays put, an input
+       path's launch moves with the whole clock path of that pin and gets no
+       common-path removal, so a branch with a share of 0.5 that holds the
+       pin weighs about +0.1 and not 0.5 - 0.905. An output's credit on a
+       net off that pin's path is likewise a phantom.
+     - high
+     - Withdrawn with G1. The shares charge the launch side only, as
+       before.
+     - test_mean_arrival.py
+   * - G4
+     - The clock chain stops at a clock mux or gating cell, so the port net
+       above it has no share and a capture credit on it is never offset
+       (the memory controller's ``mem_*`` inputs in func), and a port-driven
+       net takes the worst slopes of any driver.
+     - high
+     - Withdrawn with G1. The chain through a mux is a listed miss (strict
+       expected failure in test_mean_arrival.py).
+     - test_shares_through_clock_mux (expected failure)
+   * - G5
+     - A credit taken on eight tracked paths survives where a ninth,
+       untracked path to the same endpoint shares the leaf, and where a
+       second clock reaches the endpoint through a mux (the largest weight
+       is taken only over paths that name the net). Generated clocks,
+       bounds set with ``-ignore_clock_latency`` and a rise launch against a
+       fall capture break the rule likewise.
+     - medium
+     - Withdrawn with G1.
+     - none needed while no credit is taken
    * - M1
      - A read-data FIFO at the ordering document's depth (64 words of 135
        bits) costs about 28,000 cells in flip-flops, more than the rest of

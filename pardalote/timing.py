@@ -613,7 +613,7 @@ class View:
     start: np.ndarray = None    # start slack, where it differs from slack
     wns_budget: float = 0.0     # what the estimate may spend, half of each allowance
     tns_budget: float = 0.0
-    weights: dict = field(default_factory=dict)   # (net, endpoint index) to a weight other than one, while linking
+    weights: dict = field(default_factory=dict)   # (net, endpoint index) to a share below one, while linking
     shares: dict = field(default_factory=dict)    # net to the frozen weights of its endpoints
 
     def __post_init__(self):
@@ -635,16 +635,14 @@ class View:
         i = self.index.get(endpoint)
         if i is None:
             return
-        # Paths to one endpoint are linked one by one, and each net keeps the
-        # largest weight that any of them gives it. Only weights other than
-        # one are stored.
+        # Only links below one are kept in weights, and a plain link wins
         for net in nets:
             found = self.nets.setdefault(net, set())
-            here = max(weight, self.weights.get((net, i), 1.0)) if i in found else weight
-            if here == 1.0:
+            plain = i in found and (net, i) not in self.weights
+            if weight >= 1.0:
                 self.weights.pop((net, i), None)
-            else:
-                self.weights[(net, i)] = here
+            elif not plain:
+                self.weights[(net, i)] = max(weight, self.weights.get((net, i), 0.0))
             found.add(i)
 
     def freeze(self):
@@ -1015,53 +1013,6 @@ def read_mean_shares(path):
 # A path row names this for the mean register arrival of a clock, which a
 # port delay set at that arrival follows
 MEAN_TOKEN = "@mean:"
-
-# A delay added on the capture clock is timed at the early derate and the
-# launch's at the late one, so setup gets back this part of it.
-CAPTURE_CREDIT = (1.0 - DERATE) / (1.0 + DERATE)
-
-
-def path_weights(check, data, capture, means):
-    """Net to the part of a delay added on it that one path's slack loses.
-
-    Setup loses the delay on the launch clock and data nets, and the share of
-    it that moves the mean arrival where an input's delay hangs on it. It
-    gets back the capture clock's part at CAPTURE_CREDIT. Nets that the launch
-    and capture clock paths share add nothing, since sign-off removes the
-    common path's pessimism. On an output's capture side the clock nets lead
-    to the reference pin, which is chosen again at the mean, so only the
-    mean's shares are credited there. Hold is charged on the capture side
-    alone: only two of an endpoint's hold paths are tracked, and an untracked
-    one may share neither its launch nets nor its common path with them."""
-    weights = defaultdict(float)
-
-    def add(nets, sign):
-        for net in nets:
-            if net.startswith(MEAN_TOKEN):
-                for clock_net, share in means.get(net[len(MEAN_TOKEN):], {}).items():
-                    weights[clock_net] += sign * share
-            else:
-                weights[net] += sign
-
-    if check != "setup":
-        # A plain capture net keeps its whole delay beside the mean's share
-        for net in capture:
-            if net.startswith(MEAN_TOKEN):
-                for clock_net, share in means.get(net[len(MEAN_TOKEN):], {}).items():
-                    weights[clock_net] = max(weights.get(clock_net, 0.0), share)
-            else:
-                weights[net] = 1.0
-        return dict(weights)
-
-    add(data, 1.0)
-    tokens = [net for net in capture if net.startswith(MEAN_TOKEN)]
-    if tokens:
-        add(tokens, -CAPTURE_CREDIT)
-        return dict(weights)
-    add(capture, -CAPTURE_CREDIT)
-    for net in set(data) & set(capture):
-        weights[net] = 0.0
-    return dict(weights)
 
 
 def read_paths(path):
@@ -1590,8 +1541,13 @@ class Guard:
                 means = (self.start.get((mode, corner)) or {}).get("mean", {})
                 for row_check, endpoint, _, data, capture in table.get("paths", []):
                     if row_check == check:
-                        for net, weight in path_weights(check, data, capture, means).items():
-                            view.link(endpoint, [net], weight)
+                        # Added load on the capture clock helps setup and hurts hold, and on
+                        # the data and launch clock the other way round.
+                        side = data if check == "setup" else capture
+                        view.link(endpoint, [net for net in side if not net.startswith(MEAN_TOKEN)])
+                        for token in (net for net in side if net.startswith(MEAN_TOKEN)):
+                            for net, share in means.get(token[len(MEAN_TOKEN):], {}).items():
+                                view.link(endpoint, [net], share)
                 view.freeze()
                 views.append(view)
         return Ledger(views, nets)

@@ -310,59 +310,22 @@ on a clock net moves the mean arrival by its share of that delay. Paths
 from an input port carry a token for the mean on their launch side, and
 paths to an output port on their capture side, and the ledger charges each
 such endpoint the shares of the clock nets' added delay. A setup path from
-an input port therefore loses the mean's shift, less what its own capture
-clock takes (next section), and a hold path to an output port loses it
-likewise. Only clocks that ``at_mean_arrival`` has served are
+an input port therefore loses the mean's shift, and a hold path to an
+output port likewise. Only clocks that ``at_mean_arrival`` has served are
 modelled this way, and a port delay given with another ``-reference_pin`` is
 not followed.
 
-Capture clock and common path
------------------------------
-
-A clock net loaded by a strap does not only delay the launch. On a setup
-path it also delays the capture, which gives slack back, and on a path
-whose launch and capture clocks share the net the two delays cancel, since
-sign-off removes the common path's pessimism. Charging the launch side
-alone made every clock net a cost. On the ECC datapath that refused the
-lanes that cross the clock tree's upper levels, although a delay there
-moves most registers and the mean together (attempt 5 of the ECC
-datapath's record).
-
-So a setup path's weight for each net is summed over the path's two sides:
-
-=============================================  ==========================
-Net on the setup path                          Weight
-=============================================  ==========================
-launch clock or data net                       +1
-capture clock net                              -c
-launch and capture clock net alike             0
-clock net, through an input's mean token       +share
-clock net, through an output's mean token      -c × share
-=============================================  ==========================
-
-Here c = (1 - 0.05) / (1 + 0.05) = 0.905, because sign-off times the
-capture clock at the early derate and the launch at the late one, while
-the ledger estimates a late delay. A net takes the sum of its rows on one
-path, so a clock net with a share of 0.25 that also lies on the capture
-clock of an input's endpoint weighs 0.25 - 0.905 = -0.655, and a strap on
-it raises that endpoint's slack in the estimate. On an output's capture
-side the clock nets lead to the reference pin, which the constraints choose
-again at the mean, so only the mean's shares count there, and a launch clock
-net that the reference pin's path shares keeps its full weight less the
-credit of its share (1 - 0.905 × 0.75 for a branch over three quarters of
-the registers). An endpoint keeps
-the largest weight that any of its tracked paths gives a net, which is the
-cautious choice where paths disagree.
-
-Hold keeps its charge on the capture side alone and takes no credit. A
-plain capture clock net weighs 1 and a net reached only through an
-output's mean token weighs its share, as before. Only two hold paths are tracked for each
-endpoint, and an untracked path to it may share neither their launch nets
-nor their common path, so a credit could hide its loss.
-
-A credit is as good as the coupling estimate on the capture clock. The
-check after extraction times every view as before, and a credit that the
-timer does not find shows up there as a loss.
+A strap on a setup path's capture clock gives slack back, and one on the
+common part of its launch and capture clocks costs less than its delay,
+yet neither is credited. We tried crediting both (attempt 6 of the ECC
+datapath's record), and a review of that rule with OpenSTA runs on small
+trees found it optimistic in every case it tried (design review, G1 to
+G5). The coupling estimate is an upper bound, so a credit taken from it
+can cancel a real loss elsewhere. A load on a common net still slows the
+clock edge, which changes clock-to-output and setup time. A reference pin
+that stays put moves an input's launch by its whole clock path. So the
+ledger keeps charging the launch side only, which can cost candidates but
+not the allowance.
 
 Coupling model
 --------------
@@ -507,17 +470,17 @@ signal net near its shapes and refuses it if any of the following holds.
 
 Charges add up along a path as they will in sign-off. For each view we
 track the paths whose slack is within ``guard + max(0, WNS) + HORIZON_NS``
-(``HORIZON_NS`` is 50 ps), from ``find_timing_paths``. Up to eight setup
-paths to each endpoint are tracked, each weighted as the section "Capture
-clock and common path" gives: its data and launch clock nets in full, its
-capture clock nets as a credit, and the nets common to both as nothing. A
-hold path is charged the added delay of its capture clock nets alone, and
-two hold paths an endpoint are enough because they share the capture
-clock. The launch clock's help to hold is never credited. A net's weight
-is charged to every endpoint whose tracked paths use it, even where those
-are different paths. A strap over a clock net is so charged to every
-tracked endpoint that the clock reaches in every view, and credited where
-it is that endpoint's own capture clock (design review D7). Endpoints outside the horizon have at least 50 ps to
+(``HORIZON_NS`` is 50 ps), from ``find_timing_paths``. A setup path is
+charged the added delay of its data nets and its launch clock nets, and up to
+eight setup paths to each endpoint are tracked. A hold path is charged that
+of its capture clock nets alone, since added delay on the data or the launch
+clock only helps hold, and two hold paths an endpoint are enough because
+they share the capture clock. The capture clock's help to setup and the
+launch clock's help to hold are never credited. Each net's added delay is charged in full to every
+endpoint whose tracked paths use it, even where those are different paths,
+which can only overstate. A strap over a clock net is so charged to every
+tracked endpoint that the clock reaches, launch and capture, in every view
+(design review D7). Endpoints outside the horizon have at least 50 ps to
 spare, and rule 3 keeps any single net from spending that between retimes.
 
 ``commit(candidate)`` adds its charges and its load. ``remove(candidate)``

@@ -180,39 +180,24 @@ def test_read_mean_shares_bad_row(tmp_path, row):
 
 
 # Tokens in the guard's ledger
-# The rows are those that the small design below gives at the slow corner. A
-# setup path takes an input's token on its launch side and an output's on
-# its capture side, and a hold path only the output's. clk_b has no shares
-# here, as if at_mean_arrival had not served it.
-
-RIGHT = ["ca_right", "ca_trunk", "clk_a"]
+# The rows are those that the small design below gives at the slow corner.
+# Setup is charged on the data and launch side, so it takes the token of a
+# path from an input port. Hold is charged on the capture side, so it takes
+# the token of a path to an output port. clk_b has no shares here, as if
+# at_mean_arrival had not served it.
 
 PORT_ROWS = [
     ("setup", "r_a0/D", 7.82, ["in_a", "@mean:clk_a"], LAUNCH),
     ("setup", "out_a", 7.65, ["out_a", "q2"] + LAUNCH, LAUNCH + ["@mean:clk_a"]),
-    ("setup", "out_b", 5.94, ["out_b", "in_b", "@mean:clk_a"], LAUNCH + ["@mean:clk_a"]),
     ("setup", "r_a1/D", 9.52, ["d1", "q0"] + LAUNCH, LAUNCH),
-    ("setup", "r_a3/D", 9.53, ["q2"] + LAUNCH, RIGHT),
     ("setup", "r_b0/D", 7.68, ["in_x", "@mean:clk_b"], ["cb_leaf", "clk_b"]),
     ("hold", "r_a0/D", 0.53, ["in_a", "@mean:clk_a"], LAUNCH),
     ("hold", "out_a", 0.35, ["out_a", "q2"] + LAUNCH, LAUNCH + ["@mean:clk_a"]),
-    ("hold", "out_b", 0.56, ["out_b", "in_b", "@mean:clk_a"], LAUNCH + ["@mean:clk_a"]),
-    ("hold", "r_a3/D", 0.32, ["q2"] + LAUNCH, RIGHT),
+    ("hold", "r_a3/D", 0.32, ["q2"] + LAUNCH, ["ca_right", "ca_trunk", "clk_a"]),
     ("hold", "r_b0/D", 0.67, ["in_x", "@mean:clk_b"], ["cb_leaf", "clk_b"]),
 ]
-
-# Two rows that the design does not have, written by hand (the ledger reads
-# no slack): an input captured on ca_right, and a path from clk_b into r_a3/D
-# whose launch clock shares no net with its capture clock
-INPUT_ON_RIGHT = ("setup", "r_a4/D", 7.80, ["in_y", "@mean:clk_a"], RIGHT)
-FROM_CLOCK_B = ("setup", "r_a3/D", 7.70, ["qb", "cb_leaf", "clk_b"], RIGHT)
-
-PORT_ENDPOINTS = ["r_a0/D", "r_a1/D", "r_a3/D", "r_a4/D", "out_a", "out_b", "r_b0/D"]
-PORT_NETS = ["in_a", "in_b", "in_x", "in_y", "out_a", "out_b", "q0", "q2", "qb", "d1", "cb_leaf", "clk_b",
-             *SHARES]
-
-# Sign-off times the capture clock early and the launch late
-CREDIT = (1 - 0.05) / (1 + 0.05)
+PORT_ENDPOINTS = ["r_a0/D", "r_a1/D", "r_a3/D", "out_a", "r_b0/D"]
+PORT_NETS = ["in_a", "in_x", "out_a", "q0", "q2", "d1", "cb_leaf", "clk_b", *SHARES]
 
 
 class Slopes:
@@ -223,7 +208,7 @@ class Slopes:
         return (2.0, 0.0)
 
 
-def port_guard(rows=PORT_ROWS):
+def port_guard():
     guard = object.__new__(timing.Guard)
     guard.config = type("Config", (), {"corners": {"slow": None}})()
     guard.drives = {"slow": Slopes()}
@@ -238,7 +223,7 @@ def port_guard(rows=PORT_ROWS):
         "endpoints": (PORT_ENDPOINTS, np.full(count, 1.0), np.full(count, 1.0)),
         "setup": np.full(count, 1.0), "hold": np.full(count, 1.0),
         "nets": {net: driver for net in PORT_NETS},
-        "paths": list(rows),
+        "paths": PORT_ROWS,
         "mean": {"clk_a": dict(SHARES)},
     }}
     return guard
@@ -248,191 +233,34 @@ def port_guard(rows=PORT_ROWS):
 GUARD_DELAY = timing.DELAY_SCALE * 2.0 * timing.CAP_SCALE["slow"] * 1 * FF
 
 
-def charges(net, rows=PORT_ROWS):
+def charges(net):
     """Charge on each endpoint of the setup and hold views after 1 fF on the net."""
-    guard = port_guard(rows)
+    guard = port_guard()
     ledger = guard._ledger(guard.start)
     ledger.commit("strap", {net: 1 * FF})
     return {view.check: {name: view.charge[view.index[name]] for name in view.endpoints} for view in ledger.views}
 
 
-def weights(net, rows=PORT_ROWS):
-    """The same charges as parts of the net's added delay."""
-    return {check: {name: charge / GUARD_DELAY for name, charge in found.items()}
-            for check, found in charges(net, rows).items()}
-
-
-def test_capture_credit():
-    assert timing.CAPTURE_CREDIT == pytest.approx(CREDIT)
-    assert CREDIT == pytest.approx(0.905, abs=5e-4)
-
-
 def test_token_expanded_by_check():
-    found = weights("ca_right")
-    assert found["setup"] == pytest.approx({"r_a0/D": 0.25, "r_a1/D": 0.0, "r_a3/D": -CREDIT, "r_a4/D": 0.0,
-                                            "out_a": -0.25 * CREDIT, "out_b": 0.25 - 0.25 * CREDIT,
-                                            "r_b0/D": 0.0})
-    assert found["hold"] == pytest.approx({"r_a0/D": 0.0, "r_a1/D": 0.0, "r_a3/D": 1.0, "r_a4/D": 0.0,
-                                           "out_a": 0.25, "out_b": 0.25, "r_b0/D": 0.0})
+    found = charges("ca_right")
+    assert found["setup"] == pytest.approx({"r_a0/D": 0.25 * GUARD_DELAY, "r_a1/D": 0.0, "r_a3/D": 0.0,
+                                            "out_a": 0.0, "r_b0/D": 0.0})
+    assert found["hold"] == pytest.approx({"r_a0/D": 0.0, "r_a1/D": 0.0, "r_a3/D": GUARD_DELAY,
+                                           "out_a": 0.25 * GUARD_DELAY, "r_b0/D": 0.0})
 
 
 def test_token_keeps_plain_nets_whole():
-    # in_a beside the token, and ca_left and ca_trunk on the capture clock
-    assert weights("in_a")["setup"]["r_a0/D"] == pytest.approx(1.0)
-    assert weights("ca_left")["setup"]["r_a0/D"] == pytest.approx(0.75 - CREDIT)
-    assert weights("ca_trunk")["setup"]["r_a0/D"] == pytest.approx(1.0 - CREDIT)
-    assert weights("q2")["setup"]["out_a"] == pytest.approx(1.0)
+    found = charges("ca_left")
+    assert found["setup"]["r_a0/D"] == pytest.approx(0.75 * GUARD_DELAY)
+    assert found["setup"]["out_a"] == pytest.approx(GUARD_DELAY)
+    assert found["hold"]["out_a"] == pytest.approx(GUARD_DELAY)
+    assert charges("in_a")["setup"]["r_a0/D"] == pytest.approx(GUARD_DELAY)
 
 
 def test_token_of_unserved_clock():
-    # clk_b's token adds nothing, and its capture clock still gives credit
-    for net in ("cb_leaf", "clk_b"):
-        found = weights(net)
-        assert found["setup"]["r_b0/D"] == pytest.approx(-CREDIT), net
-        assert found["hold"]["r_b0/D"] == pytest.approx(1.0), net
-    assert weights("in_x")["setup"]["r_b0/D"] == pytest.approx(1.0)
-    for net in SHARES:
-        assert weights(net)["setup"]["r_b0/D"] == 0.0, net
-
-
-# Setup weights
-# One case for each row of the table in the timing document's section on
-# the capture clock and common path
-
-@pytest.mark.parametrize("net, endpoint, weight", [
-    ("ca_left", "r_a3/D", 1.0),
-    ("q2", "r_a3/D", 1.0),
-    ("d1", "r_a1/D", 1.0),
-    ("ca_right", "r_a3/D", -CREDIT),
-    ("ca_trunk", "r_a3/D", 0.0),
-    ("ca_left", "r_a1/D", 0.0),
-    ("clk_a", "r_a1/D", 0.0),
-    ("ca_right", "r_a0/D", 0.25),
-    ("ca_right", "out_a", -0.25 * CREDIT),
-], ids=["launch clock", "data", "data through a cell", "capture clock", "common trunk", "common leaf",
-        "common root", "input token", "output token"])
-def test_setup_weight_of_each_row(net, endpoint, weight):
-    assert weights(net)["setup"][endpoint] == pytest.approx(weight, abs=1e-9)
-
-
-def test_output_capture_side_by_share_alone():
-    # The plain clock nets on an output's capture side lead to the reference
-    # pin, so only the token's shares are credited there
-    for net, share in SHARES.items():
-        found = weights(net)["setup"]
-        launch = 1.0 if net in LAUNCH else 0.0
-        assert found["out_a"] == pytest.approx(launch - CREDIT * share), net
-        assert found["out_b"] == pytest.approx(share - CREDIT * share), net
-
-
-def test_rows_of_one_path_add():
-    # The document's example: share 0.25 on the capture clock of an input's endpoint
-    found = weights("ca_right", PORT_ROWS + [INPUT_ON_RIGHT])["setup"]["r_a4/D"]
-    assert found == pytest.approx(0.25 - CREDIT)
-    assert found == pytest.approx(-0.655, abs=5e-4)
-    assert weights("ca_left", PORT_ROWS + [INPUT_ON_RIGHT])["setup"]["r_a4/D"] == pytest.approx(0.75)
-
-
-@pytest.mark.parametrize("order", ["in order", "reversed"])
-def test_endpoint_keeps_largest_weight(order):
-    # ca_trunk and clk_a are common to launch and capture on the path from
-    # r_a2 and on the capture clock alone on the path from clk_b
-    rows = PORT_ROWS + [FROM_CLOCK_B]
-    if order == "reversed":
-        rows = rows[::-1]
-    nets = ["ca_trunk", "clk_a", "ca_right", "ca_left", "cb_leaf", "q2", "qb"]
-    found = {net: weights(net, rows)["setup"]["r_a3/D"] for net in nets}
-    assert found == pytest.approx({"ca_trunk": 0.0, "clk_a": 0.0, "ca_right": -CREDIT, "ca_left": 1.0,
-                                   "cb_leaf": 1.0, "q2": 1.0, "qb": 1.0}, abs=1e-9)
-
-
-# Credit and admission
-# r_a3/D is left 3 ps above its floor. 2 fF on q2 costs it 4.9 ps, and 2 fF
-# on its capture clock ca_right gives 4.5 ps back in setup. Every endpoint
-# starts at the view's WNS, so the WNS allowance is opened to 20 ps to leave
-# the floors to decide.
-
-def tight_ledger(check):
-    guard = port_guard()
-    guard.noise = 20 * PS
-    guard.floors[("func", "slow", check)][2][PORT_ENDPOINTS.index("r_a3/D")] = 1.0 - 3 * PS
-    ledger = guard._ledger(guard.start)
-    return ledger, {view.check: view for view in ledger.views}
-
-
-def test_credit_admits_past_floor():
-    ledger, views = tight_ledger("setup")
-    admitted, reason = ledger.check({"q2": 2 * FF})
-    assert not admitted
-    assert "r_a3/D" in reason and "func/slow/setup" in reason and "below its floor" in reason
-
-    ledger.commit("capture", {"ca_right": 2 * FF})
-    setup = views["setup"]
-    assert setup.charge[setup.index["r_a3/D"]] == pytest.approx(-2 * CREDIT * GUARD_DELAY)
-    admitted, reason = ledger.check({"q2": 2 * FF})
-    assert admitted, reason
-
-
-def test_credit_within_one_candidate():
-    ledger, _ = tight_ledger("setup")
-    admitted, reason = ledger.check({"q2": 2 * FF, "ca_right": 2 * FF})
-    assert admitted, reason
-
-
-def test_hold_takes_no_credit():
-    # The launch clock and data nets of a hold path would only help it
-    for net in PORT_NETS:
-        assert min(weights(net)["hold"].values()) >= 0.0, net
-    assert weights("ca_left")["hold"]["r_a3/D"] == 0.0
-    assert weights("q2")["hold"]["r_a3/D"] == 0.0
-    assert weights("in_a")["hold"]["r_a0/D"] == 0.0
-
-
-def test_hold_refusal_kept_after_launch_load():
-    ledger, views = tight_ledger("hold")
-    ledger.commit("launch", {"ca_left": 1.5 * FF})
-    hold = views["hold"]
-    assert hold.charge[hold.index["r_a3/D"]] == 0.0
-    admitted, reason = ledger.check({"ca_right": 2 * FF})
-    assert not admitted
-    assert "r_a3/D" in reason and "func/slow/hold" in reason and "below its floor" in reason
-
-
-def test_hold_plain_net_beside_token():
-    # Hold keeps its earlier charge on an output's capture side: a plain
-    # clock net in full, a net that only the token reaches at its share
-    for endpoint in ("out_a", "out_b"):
-        for net, share in SHARES.items():
-            expected = 1.0 if net in LAUNCH else share
-            assert weights(net)["hold"][endpoint] == pytest.approx(expected), (endpoint, net)
-
-
-# path_weights on one path at a time
-MEANS = {"clk_a": dict(SHARES)}
-
-
-@pytest.mark.parametrize("check, launch, capture, expected", [
-    ("setup", ["in_y", "@mean:clk_a"], RIGHT,
-     {"in_y": 1.0, "clk_a": 1 - CREDIT, "ca_trunk": 1 - CREDIT, "ca_left": 0.75, "ca_right": 0.25 - CREDIT}),
-    ("setup", ["q2"] + LAUNCH, RIGHT, {"q2": 1.0, "ca_left": 1.0, "ca_trunk": 0.0, "clk_a": 0.0, "ca_right": -CREDIT}),
-    ("setup", ["d1", "q0"] + LAUNCH, LAUNCH, {"d1": 1.0, "q0": 1.0}),
-    ("setup", ["out_a", "q2"] + LAUNCH, LAUNCH + ["@mean:clk_a"],
-     {"out_a": 1.0, "q2": 1.0, "ca_left": 1 - 0.75 * CREDIT, "ca_trunk": 1 - CREDIT, "clk_a": 1 - CREDIT,
-      "ca_right": -0.25 * CREDIT}),
-    ("setup", ["out_b", "in_b", "@mean:clk_a"], LAUNCH + ["@mean:clk_a"],
-     {"out_b": 1.0, "in_b": 1.0, **{net: share * (1 - CREDIT) for net, share in SHARES.items()}}),
-    ("setup", ["in_x", "@mean:clk_b"], ["cb_leaf", "clk_b"], {"in_x": 1.0, "cb_leaf": -CREDIT, "clk_b": -CREDIT}),
-    ("hold", ["q2"] + LAUNCH, RIGHT, {"ca_right": 1.0, "ca_trunk": 1.0, "clk_a": 1.0}),
-    ("hold", ["in_a", "@mean:clk_a"], LAUNCH, {"ca_left": 1.0, "ca_trunk": 1.0, "clk_a": 1.0}),
-    ("hold", ["in_x", "@mean:clk_b"], ["cb_leaf", "clk_b"], {"cb_leaf": 1.0, "clk_b": 1.0}),
-], ids=["setup from input", "setup between registers", "setup on one leaf", "setup to output",
-        "setup from input to output", "setup from unserved input", "hold between registers", "hold from input",
-        "hold from unserved input"])
-def test_path_weights(check, launch, capture, expected):
-    found = timing.path_weights(check, launch, capture, MEANS)
-    assert set(found) <= set(PORT_NETS), sorted(set(found) - set(PORT_NETS))
-    whole = {net: found.get(net, 0.0) for net in PORT_NETS}
-    assert whole == pytest.approx({net: expected.get(net, 0.0) for net in PORT_NETS}, abs=1e-9)
+    found = charges("cb_leaf")
+    assert found["setup"]["r_b0/D"] == 0.0
+    assert found["hold"]["r_b0/D"] == pytest.approx(GUARD_DELAY)
 
 
 # A small design timed by the tool's own session

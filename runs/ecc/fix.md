@@ -201,7 +201,10 @@ fix_placement.png from `make ecc-fix-picture`):
 checks/timing.py passes against the start with the band, and the kit's
 density deck finds the same 20 markers on the result as on the start. The
 block's worst drop, 7.51 mV, is the best of the six attempts, but still
-above the baseline's 5.55 mV.
+above the baseline's 5.55 mV. A review of the credit with OpenSTA runs on small
+clock trees then found it optimistic (design review, G1 to G5), so it was
+withdrawn, and the tool charges setup on the launch side only, as in
+attempt 5.
 
 ## What is left
 
