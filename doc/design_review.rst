@@ -552,7 +552,13 @@ failing case, its severity, the fix and the test or run that covers it.
      - high
      - Keep the 4-word FIFO with its read credit, amend the ordering
        document, and model the credit with a planted overflow.
-     - not made yet (netlist drop not started)
+     - ``make model``: messages with the credit and a one-word read data
+       FIFO (4.9 million states, 90 s) finds no error, and
+       messages_no_credit and messages_credit_at_push report the overflow.
+       Bench read_burst_room passes at both sizes, but a copy of the RTL
+       with the credit counted from the push passed it too, because the ROB
+       pops the FIFO almost every cycle, so only the model shows the
+       overflow
    * - M2
      - An age cap alone cannot bound a request's wait: with a refresh
        interval of 1 and tRFC 8, tRCD from 7 up completed no read in 3,000
@@ -562,14 +568,33 @@ failing case, its severity, the fix and the test or run that covers it.
      - Enforce register ranges (every run passed at tRFC + tRCD at most
        16 refresh intervals less 3), let the cap override the pending-hit
        rule for the oldest entry's bank, and state the bound as a formula.
-     - not made yet (netlist drop not started)
+       As built, the register file clamps TRFC + TRCD + 8 ≤ 16 · REFI (3
+       cycles of pipeline, 5 for the FIFO's room behind the REF), and the
+       override covers only a row that has served a column command, since
+       a capped miss otherwise closed a row before its opener's column
+       command.
+     - ``make model``: pipeline (3.6 million states, 165 s) with a wait
+       limit of 27 cycles, exact by pipeline_wait_bound, and
+       pipeline_no_cap and pipeline_cap_closes_unused_row fail as they
+       must. The bench checks every request against the specification's
+       bound in all runs at both sizes (longest wait 27% of its bound), and
+       write_starved_by_reads fails on a copy with the cap disabled;
+       capped_beside_opener, capped_beside_write_opener and the clamp
+       checks of ``+test=regs`` pass. Reduced block judged with
+       ``--only function,logic``: pass, mutants 28 of 30
    * - M3
      - Pipelining the pick behind the one-stage bypass issues ACT twice to
        one bank, and REF with a bank just opened by a pick in the new stage.
      - high
      - Hide the entries and banks of both stages, issue REF and PREA only
        when both are empty, and run the pipeline model with three stages.
-     - not made yet (netlist drop not started)
+     - ``make model``: the three-stage pipeline model passes, and
+       pipeline_no_stage2_hide (a second ACT inside the first one's timer)
+       and pipeline_ref_beside_pick (REF with a bank open) fail as they
+       must. Bench act_bypass and refresh_beside_pick fail on copies of the
+       RTL without those rules. Full block routed and judged (start
+       record, run ``memctl-start``): setup WNS +0.224 ns and TNS 0 at the
+       slow corner with 5% derates in both modes
    * - M4
      - Registering the SRAM ports adds a stage that the command FIFO's room
        and the read credit do not count, so a full FIFO can take one more
@@ -577,15 +602,27 @@ failing case, its severity, the fix and the test or run that covers it.
      - medium
      - One in-flight count for room and credit, the return load delayed by
        the added latency, and a push-while-full assertion.
-     - not made yet (netlist drop not started)
+     - ``make model``: messages_room_at_push reports a push into a full
+       command FIFO. The bench passes at both sizes, and fails on copies of
+       the RTL whose room leaves out the push stages (the FIFO's assertion
+       reports a push into a full FIFO) or whose ROB loads its line a cycle
+       early (the host gets the previous line). Reduced block's timing
+       judged with ``--only timing``, and the full block's start judged in
+       full: no SRAM pin past a slew or capacitance limit at the three
+       corners (start record; six logic pins fail at the slow corner)
    * - M5
      - About 65% utilization needs 14 pad slots a side, not 13, since the
        start grew 39.7% over its synthesis area and the sizing rule leaves
        out the core ring's margin.
      - medium
      - Size the die from the area after the flow and the ring's margin,
-       and rebuild the pad plan.
-     - not made yet (netlist drop not started)
+       and rebuild the pad plan. The rule takes the N nearest 65%, because
+       rounding up gives 15 slots and 57%.
+     - ``make memctl-pads`` with 14 slots. The routed start comes to
+       67.1% of the core (start record), derived in the floorplan
+       document. ``make memctl-sources`` on the routed start wrote the same
+       sources as the clock-tree database had, and the reduced block's
+       came out unchanged
    * - C1
      - Periodic host writes starve the scrubber: with write-backs dropped
        whenever a host write uses the port, a host writing every 17 cycles

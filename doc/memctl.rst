@@ -26,9 +26,10 @@ buffer (ROB), which is allocated in order.
 The scheduler looks at every queued entry each cycle. An entry whose
 dependency bits are clear and whose bank is ready is eligible. Among those it
 prefers row hits, then reads (or writes once the write queue has reached its
-watermark), then the oldest. The chosen entry's next command (ACT, PRE, RD or
-WR) goes through an asynchronous FIFO to the memory side, which sends it on
-the ``mem_*`` pins. The memory device runs commands in the order it gets them
+watermark), then the oldest, and an entry that has been the oldest for a set
+number of cycles goes ahead of all of them, which bounds every request's
+wait. The chosen entry's next command (ACT, PRE, RD or WR) goes through an
+asynchronous FIFO to the memory side, which sends it on the ``mem_*`` pins. The memory device runs commands in the order it gets them
 and returns read data a fixed number of cycles after each RD. That data comes
 back through a second asynchronous FIFO into the entry's ROB slot, and the
 ROB hands lines to the host strictly in slot order.
@@ -45,10 +46,12 @@ ROB hands lines to the host strictly in slot order.
    * - ``memctl_sched``
      - clk_ctl
      - read and write queues, dependency and age matrices, bank state and
-       timers, refresh, the two scheduler stages and the push stage
+       timers, refresh, the age cap, the three scheduler stages and the
+       three push stages
    * - ``memctl_regs``
      - clk_reg, clk_ctl
-     - register bus, four-phase handshake, register file
+     - register bus, four-phase handshake, register file and its refresh
+       range
    * - ``memctl_memside``
      - memory-side clock
      - command frames, read spacing, read capture
@@ -57,19 +60,21 @@ ROB hands lines to the host strictly in slot order.
      - command FIFO and read data FIFO, Gray pointers
    * - ``memctl_sram``
      - clk_ctl
-     - one ``RM_IHPSG13_1P_256x32_c2_bm_bist`` with its BIST port parked
+     - one ``RM_IHPSG13_1P_256x32_c2_bm_bist`` with a flip-flop on every
+       pin and its BIST port parked
 
 Ports
 -----
 
-The die is pad-limited with 13 pad slots a side. Of its 52 slots 12 carry
-supplies, so the block has exactly 40 signal ports. Six data paths of 8 bits
+The die is pad-limited with 14 pad slots a side (derived in the floorplan
+document). Of its 56 slots 12 carry supplies and 40 the signal ports, and
+four on the left side stay empty. The ports were sized when the die had 13
+slots a side and 40 signal pads, and are kept. Six data paths of 8 bits
 (host in and out, memory in and out, register bus in and out) would alone
 take 48 pads, more than the 33 left after the clocks, resets and ``bypass``,
 so every data path is a nibble wide and carries its addresses and data in
-beats. The pad count comes from the die and is kept; the 8-bit words of the
-register bus and the line data keep their width and move in two or more
-beats.
+beats. The 8-bit words of the register bus and the line data keep their
+width and move in two or more beats.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -206,8 +211,9 @@ configuration.
      - writes only: the line, lowest nibble first (L = line bits / 4)
 
 At full size H is 4 and L is 32, so a read takes 4 beats and a write 36. The
-request is accepted with its last beat. ``host_ready`` is low for beat 0
-while the read queue, the write queue or the ROB is full, so that a frame
+request is accepted with its last beat and enters its queue one cycle later.
+``host_ready`` is low for beat 0 while the read queue, the write queue or the
+ROB is full, counting a request that has not entered yet, so that a frame
 once started always finishes. It is also low for a write data beat that
 completes a 32-bit word in a cycle where the scheduler reads the write data
 SRAMs, because those SRAMs have a single port.
@@ -273,12 +279,45 @@ four macros and the ROB rows 0 to 63 of four more. The reduced configuration
 has one macro for each. We tie A_DLY to 1 as the datasheet asks, hold A_BM
 at all ones, and park the BIST port with A_BIST_EN low.
 
-Each store has one port, so its two users take turns. In the write data
-store the scheduler's read for a WR wins, and the host port holds off the
-beat that would write a word in that cycle. In the ROB the read of the head
-line for the host wins, and the read data FIFO waits a cycle. The data of a
-read is taken into flip-flops in the cycle after it, so neither store relies
-on the macro holding its output between accesses.
+Every pin of a macro has its own flip-flop (``memctl_sram``). The enables,
+address and write data are registered beside the macro, and A_DOUT drives one
+flip-flop and nothing else. Without them the start broke the kit's limits:
+A_DIN, driven from the read data FIFO's word mux and from ``host_data``
+across the die, reached 1.556 ns of slew against 0.595 ns at the slow
+corner, and A_DOUT, which fed the command FIFO's words and the ROB's return
+register, drove up to 99 fF against its 64 fF. The macros of one store get
+the same address and enables, so synthesis would merge their input
+flip-flops, and a ``keep`` attribute holds one set for each macro.
+
+The flip-flops cost two cycles. An access asked for in cycle t reaches the
+macro at the end of cycle t + 1, and its read data is in the output
+flip-flop in cycle t + 3.
+
+.. list-table:: SRAM latency
+   :header-rows: 1
+
+   * - Store
+     - Read asked for
+     - Data used
+   * - write data
+     - when stage 3 issues a WR (cycle t)
+     - pushed with the WR into the command FIFO in cycle t + 3
+   * - ROB
+     - when the head line is due (cycle t)
+     - loaded into the return shift register in cycle t + 3, first beat on
+       ``host_rdata`` in cycle t + 4
+
+Each store has one port, so its two users take turns, decided in the cycle
+in which the access is asked for. In the write data store the scheduler's
+read for a WR wins, and the host port holds off the beat that would write a
+word in that cycle. In the ROB the read of the head line for the host wins,
+and the read data FIFO waits a cycle. The ROB starts the next head read when
+the line before has four beats left and no read is on its way, so lines
+still leave back to back, and it frees the slot when the line is loaded, one
+cycle before its first beat. The output flip-flops are loaded in every
+cycle, so no store relies on the macro holding its output between accesses.
+A write and a later read of the same row stay in order, because both pass
+the same input flip-flops.
 
 Register bus
 ------------
@@ -371,6 +410,27 @@ leaves at least one cycle more than the value between the two commands.
 Writes to read-only registers are ignored. The counters wrap at 16 bits and
 a 16-bit value is read in two accesses, so it can change between them.
 
+While refresh runs (REFI not 0) the register file keeps
+
+    TRFC + TRCD + 8 ≤ 16 · REFI
+
+A write that would break it is clamped to the nearest value that keeps it:
+TRCD or TRFC down to 16 · REFI − 8 less the other one, and REFI up to
+⌈(TRFC + TRCD + 8) / 16⌉. A read returns the clamped value. With REFI at 1
+and the reset values of TRCD and TRFC, for example, REFI reads 2, and a TRCD
+of 200 written after that reads 16. While REFI is 0 the range does not
+apply.
+
+Without the range, refresh can close every new row before its column
+command, and no read completes at all (REFI 1, TRFC 8 and TRCD 7 or more
+did so before the range). After a REF, an entry's ACT can be ready TRFC + 1
+cycles later, it is issued two cycles after that, and its column command is
+ready TRCD + 1 cycles after the ACT, so the column command needs
+TRFC + TRCD + 3 ≤ 16 · REFI before the next refresh falls due. The other 5
+cycles let the command FIFO make room for the ACT behind the REF and the
+precharges before it, with the memory side at its own period or faster than
+clk_ctl.
+
 Clocks and modes
 ----------------
 
@@ -399,9 +459,14 @@ asynchronous in bypass mode, and their crossings then join two branches of
 one clock, which are timed as ordinary paths.
 
 We chose the periods for the slow corner (1.08 V, 125 °C) with the stock
-flow. The clk_ctl paths that bind are the SRAM reads, whose clock-to-output
-is about 5.2 ns at that corner, and the scheduler's pick over all queue
-entries. Both fit in 10 ns with room for the clock tree and the 5% derate.
+flow. The clk_ctl paths that bind are the scheduler's stages 1 and 2, each
+of which looks at all queue entries once, and ``host_ready``, which the room
+of the queues drives. The SRAM reads, whose clock-to-output is about 5.2 ns
+at that corner, end at the output flip-flop beside each macro. In the first
+release stage 1 also picked, and that path missed 10 ns by 1.7 ns at the
+slow corner. Split as now, with the flow's repair holding 1 ns of setup
+slack, the full block leaves 1.08 ns at the slow corner with the 5% derate
+in both modes after the clock tree, on the placement's wire estimate.
 The memory side holds only shift registers and small counters, so 8 ns is
 ample, and it is kept faster than clk_ctl so that the command FIFO drains
 faster than the scheduler fills it. The register bus is slow by nature and
@@ -500,13 +565,13 @@ Murphi. The document Memory controller ordering rules gives the models,
 their findings and the directed cases, and the queues and the scheduler
 follow its decisions. In short:
 
-1. Same-address order. When a request is accepted its address is compared
-   with every valid entry of both queues. A new read takes a dependency bit
-   on each older write to its line, and a new write on each older read and
-   write to its line. Reads never wait for reads. A bit is cleared when the
-   older entry issues its RD or WR, and the entry that issues in the cycle
-   of the acceptance is left out of the compare. There is no forwarding from
-   the write queue.
+1. Same-address order. When a request enters its queue its address is
+   compared with every valid entry of both queues. A new read takes a
+   dependency bit on each older write to its line, and a new write on each
+   older read and write to its line. Reads never wait for reads. A bit is
+   cleared when stage 3 issues the older entry's RD or WR, and the entry
+   that stage 3 issues in the cycle of the compare is left out of it. There
+   is no forwarding from the write queue.
 2. Return order. Each read takes the next ROB slot when it is accepted, its
    RD carries the slot, and the ROB returns lines in slot order.
 3. No deadlock. ``host_ready`` is low while the read queue, the write queue
@@ -514,57 +579,141 @@ follow its decisions. In short:
    oldest entry of all is never blocked by one. Writes are preferred once
    the write queue holds WMARK entries.
 
-The priority has no age cap, so under continuous traffic the wait of one
-request has no bound. A write below the watermark waits as long as reads
-keep coming, and an older miss waits while row hits to its bank keep coming.
-Both end once the host stops. When a read of the waiting line is queued, the
-ROB bounds the wait too, because that read's slot keeps the ROB from
-draining and the host stops when the ROB is full.
+The age cap (below) bounds every request's wait, which the priority alone
+does not: a write below the watermark would wait as long as reads keep
+coming, and an older miss while row hits to its bank keep coming.
 
-The RTL departs from two of the document's decisions, with the same effect
-on order:
-
-* The document has the read data FIFO at least RDEPTH words deep. We keep
-  it at FIFO words and instead let a RD go out only while the reads in
-  flight, counted from the push of the RD to the pop of its line, are fewer
-  than the FIFO's depth. A 64-word FIFO of 129-bit words would cost more
-  flip-flops than the whole scheduler.
-* The document reads the write data for a WR in stage 1. We read it in
-  stage 2 and push the command a cycle later, so the SRAM address does not
-  hang off stage 1's pick. A dependency bit is then cleared one cycle before
-  its RD or WR enters the FIFO. Order is kept, because every later command
-  passes the same push stage after it.
+A dependency bit is cleared in stage 3, three cycles before the command
+enters the FIFO. Order is kept, because every later command passes the same
+push stages behind it.
 
 Scheduler
 ---------
 
-Stage 1 works on registered state only. For each entry it finds the bank's
-state and the command the entry needs next: RD or WR on a row hit once TRCD
-has passed, PRE on a row miss once TRAS, TWR and TRCD have passed, and ACT on
-a closed bank once TRP or TRFC has passed. An entry is eligible when it is
-valid, has no dependency bit set, its command is ready, and neither it nor
-its bank is in stage 2. Among the eligible entries it takes the first
-nonempty class of: row hits in the preferred direction, row hits, the
-preferred direction, and all; and within that class the oldest, from an age
-matrix. Reads are preferred unless the write queue holds WMARK entries or
-more.
+The scheduler is a pipeline of three stages on registered state.
 
-Stage 2 issues the command and updates the bank and its timers. A RD or WR
-frees the entry and clears its column in every dependency vector. Keeping
-stage 2's entry and bank out of stage 1's pick is the one bypass between the
-stages. Stage 2 keeps its entry and bank one-hot, so stage 1 has no encoder
-on its path. A push stage one cycle later puts the command into the FIFO,
-with the line read from the write data SRAMs for a WR.
+.. list-table:: Scheduler stages
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Registers at its end
+   * - 1
+     - For each entry, the bank's state and the command the entry needs
+       next, the pending hits of each bank, and the room and credits.
+       Marks the entries that are ready, or proposes a refresh PRE, a REF or
+       the PREA after a flush.
+     - ``cand``, ``cand_hit`` (one bit an entry), ``cand_cmd_*``
+   * - 2
+     - Picks one ready entry: a capped oldest entry first, then the first
+       nonempty class of row hits in the preferred direction, row hits, the
+       preferred direction and all, and within it the oldest from the age
+       matrix. Or it passes stage 1's refresh command on.
+     - ``s3_pick``, ``s3_banks``, ``s3_code`` (one-hot), ``s3_hide``
+   * - 3
+     - Issues the command. Updates the bank and its timers, and for a RD or
+       WR frees the entry and clears its column in every dependency vector.
+       A WR also reads its line from the write data SRAMs.
+     - three push stages, the last of which pushes into the command FIFO
+
+An entry's next command is ready when RD or WR finds its row open and TRCD
+passed (a RD also needs a read credit), when PRE finds TRAS, TWR and TRCD
+passed, and when ACT finds TRP or TRFC passed. An entry is ready when it is
+valid, did not enter its queue in the cycle before, has no dependency bit
+set, and its command is ready.
+
+Two rules keep the stages from acting on the same bank twice. Stage 1 hides
+the entry in stage 3 and every entry of its bank (``s3_hide``), because
+stage 3 changes that bank at the end of the cycle. Stage 2 hides them once
+more, because stage 1 found its candidates a cycle earlier, before stage 3
+took its present command. Without the second rule a read to an idle bank
+gets two ACTs. REF and PREA are proposed only while stages 2 and 3 are
+empty, so that no ACT picked beside them opens a bank behind them.
 
 A miss may close its bank's row only when no entry without dependency bits
-hits that row, and once TRCD has passed. A hit that waits for room in the
-read data FIFO then keeps its row, and the entry that opened a row gets its
-column command before a younger miss can close it, even with TRAS set below
-TRCD.
+hits that row, and once TRCD has passed. A hit that waits for a read credit
+then keeps its row, and the entry that opened a row gets its column command
+before a younger miss can close it, even with TRAS set below TRCD.
 
 Refresh runs from a counter of REFI × 16 cycles. When it is due, stage 1
-picks no entry, every open bank is precharged as its timers allow, and REF
+marks no entry, every open bank is precharged as its timers allow, and REF
 is sent once all banks are closed and rested.
+
+The command FIFO's room and the read credit count every command from its
+pick to its push, and one more for a candidate that stage 2 may pick in the
+same cycle. A RD goes out only while the reads so counted and those in
+flight, from the push to the pop of the line, are fewer than the read data
+FIFO's depth. The FIFO asserts that nothing is pushed while it is full.
+
+Age cap
+-------
+
+The scheduler counts the cycles for which the same entry has been the
+oldest of all (``oldest_wait``). After AGE_CAP cycles (64) the entry is
+capped until it leaves:
+
+* it goes ahead of every other ready entry in stage 2;
+* its bank takes no other entry, except a hit on a row that has served no
+  column command yet, so that the entry that opened the row still gets its
+  column command first;
+* its own miss may close a row that has served a column command, however
+  many hits wait for it.
+
+Other banks go on as before whenever the capped entry is not ready. A
+request enters its queue with at most 2 · QDEPTH − 1 entries ahead of it,
+each of which is capped in turn when it becomes the oldest, which gives the
+bound below.
+
+Wait bound
+----------
+
+A request's wait runs from the clk_ctl edge that takes its last beat to the
+first beat of its RD or WR on the ``mem_*`` pins. It is at most
+
+    W = min(n, 2 · QDEPTH) · T + D
+
+clk_ctl cycles, where n − 1 is the number of requests taken before it whose
+RD or WR has not reached the pins when it is taken, and
+
+.. list-table:: Terms of the wait bound
+   :header-rows: 1
+
+   * - Term
+     - Value
+     - What it covers
+   * - m
+     - ⌈memory-side period / clk_ctl period⌉
+     - 1 in bypass mode and at the stated periods
+   * - D
+     - m · (FIFO · (2 + COLN + L) + RL + L + 8) + 8
+     - the command FIFO full of the longest frames, and the last read's line
+       back through the read data FIFO
+   * - C
+     - max(TRAS, TRCD + TWR)
+     - a row's earliest close after its ACT
+   * - B
+     - 2 · TRCD + C + TRP + 16
+     - the capped entry's bank: a row just opened by another entry serves
+       its column command and closes, then the entry opens its own row
+   * - F
+     - C + TRP + TRFC + TRCD + m · (NBANK + 2) + 16
+     - one refresh, which closes the entry's row again
+   * - T
+     - AGE_CAP + 4 + B + F + 5 · D
+     - the longest that one entry stays the oldest
+
+The timers are the largest values that the registers hold while the request
+waits, within the refresh range above. The term 5 · D covers the entry's
+PRE, ACT and column command, the column command on an unused row, and the
+refresh commands, each of which may find the command FIFO full or the read
+credits taken by other banks. The constants cover the pipeline and the
+cycle that the counter lags.
+
+With the reset values at full size (m = 1) D is 191 cycles, B 32, F 47 and
+T 1,102, so a request taken into empty queues waits at most 1,293 cycles
+(12.9 µs). In the reduced configuration D is 49 and T 386. The bound is a
+sum of worst cases. The longest wait in the bench's runs is 27% of its
+bound, in the reduced configuration's directed run.
 
 Clock crossings
 ---------------
@@ -649,14 +798,17 @@ Configurations and size
    * - FIFO depth
      - 4
      - 2
+   * - AGE_CAP (cycles)
+     - 64
+     - 64
    * - SRAMs
      - 8
      - 2
 
 The size comes from the queues. Each of the 2 × QDEPTH entries keeps a
-dependency vector and a row of the age matrix over all entries, and stage 1
-compares and ranks every entry each cycle, so the scheduler grows with the
-square of QDEPTH. We set QDEPTH to 16 to reach the planned size.
+dependency vector and a row of the age matrix over all entries, and stages
+1 and 2 compare and rank every entry each cycle, so the scheduler grows with
+the square of QDEPTH. We set QDEPTH to 16 to reach the planned size.
 
 The cell counts come from the flow's synthesis step alone
 (``make -f $FLOW_HOME/Makefile DESIGN_CONFIG=config.mk synth`` on
@@ -671,31 +823,30 @@ and tie cells.
      - memctl
      - memctl_small
    * - standard cells
-     - 32,310
-     - 4,462
+     - 34,324
+     - 5,148
    * - of which flip-flops
-     - 4,797
-     - 840
+     - 5,776
+     - 1,094
    * - buffers left by synthesis
-     - 9,697
-     - 320
+     - 10,142
+     - 406
    * - standard-cell area
-     - 480,557 µm²
-     - 72,308 µm²
+     - 533,551 µm²
+     - 88,349 µm²
    * - SRAMs
      - 8 × 49,488.5 µm² = 395,908 µm²
      - 2 × 49,488.5 µm² = 98,977 µm²
    * - total area A
-     - 876,465 µm²
-     - 171,285 µm²
+     - 929,459 µm²
+     - 187,326 µm²
 
-At 65% utilization the full block needs a core of A / 0.65 = 1.348 mm², a
-square of 1,161 µm. With N pad slots a side the outline side is
-100 · N − 90 µm, so N = ceil((1,161 + 90) / 100) = 13, which gives the 52
-pad slots and 40 signal ports above. The 1,210 µm outline of 13 slots holds
-0.952 mm² of cells at 65%, which leaves room for the standard cells to grow
-by 15.7% in the flow. The clock tree and timing repair usually add 15% to
-20%, so that margin is tight.
+The second release adds 979 flip-flops at full size, 600 of them on the
+SRAM pins, the rest in the scheduler's stages and the age cap.
+
+The standard cells grow by about 30% in the flow, most of it at the clock
+tree, and the floorplan document sizes the die from the area after the flow:
+14 pad slots a side for about 67% utilization.
 
 Verification
 ------------
@@ -720,6 +871,16 @@ takes one more than RDEPTH. After a flush it marks as unknown every line
 whose last write the device had not yet received, until that write arrives
 or the line is written again. A watchdog ends a run that stops making
 progress, and so does a wait of a case that sees no progress.
+
+Every run checks the wait bound. The bench follows each request from the
+edge that takes its last beat to the first beat of its RD or WR on the pins,
+and fails the run if it waits longer than W (section Wait bound), computed
+with n from the requests that it still follows, the largest timer values
+written while the request waits, and the slowest memory-side period it has
+met. A request still waiting a frame past its bound fails the run as well,
+so one that never issues is caught too. Its model of the register file
+clamps the timers as the RTL does, and every read-back is checked against
+it. Each run prints its longest wait and the highest share of a bound.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -749,8 +910,9 @@ progress, and so does a wait of a case that sees no progress.
        and a register access in the first cycle after it, then one reset
        from idle after which ``reg_ready`` must rise on time
    * - ``+test=regs``
-     - every read-write register, then the command counters against the
-       device's own counts
+     - every read-write register with random values, the refresh range's
+       clamp of REFI, TRFC and TRCD against hand-worked values, then the
+       command counters against the device's own counts
    * - ``+test=directed``
      - the directed cases of the ordering rules (below) that need no reset,
        and the scheduler cases below
@@ -762,10 +924,11 @@ Every directed case of the document Memory controller ordering rules is a
 case of the bench under its own name, and prints ``CASE`` with it. Each
 checks the command order on the ``mem_*`` pins from the device's log, and the
 data through the reference model. A case whose stimulus must meet a given
-cycle (accept_beside_retire, raw_same_cycle, refresh_after_activate) sweeps
-TRCD or its start over a range, so one of its rounds meets that cycle. In
-write_starved_by_reads and hit_stream the stream is kept shorter than the
-ROB, and some reads of the stream are queued ahead of the write.
+cycle (accept_beside_retire, raw_same_cycle, refresh_after_activate,
+refresh_beside_pick) sweeps TRCD or its start over a range, so one of its
+rounds meets that cycle. In hit_stream the stream is kept shorter than the
+ROB. In write_starved_by_reads nothing depends on the write, so the stream
+of 400 reads is not stopped by the ROB and outlasts the write's bound.
 ctl_reset_mid_traffic runs clk_mem twenty times slower until its reset, so
 that two writes wait in the command FIFO behind two reads, and it asserts
 ``rst_ctl_n`` once ``write_fill`` reads zero. The case fails unless at most
@@ -783,93 +946,105 @@ Four more cases aim at single slots and bits of the scheduler and the ROB:
   must have its PRE on the pins before the last of those reads.
 - match_beside_leave holds bank 0 for about 770 cycles (a read of row 1
   with tRAS, tRCD and tRP at 255) and fills the write queue with writes to
-  one line of row 2 behind it, followed by reads of that line. With
-  clk_mem at a thirty-second of its period the writes leave one every two
-  cycles and a read is taken every four. A second round pauses its first
-  read for two cycles, so between them write slots 2 to 15 each leave in
-  the cycle in which a read of their line is taken. A read that kept a
-  bit on its leaving write would never issue.
+  one line of row 2 behind it, followed by QDEPTH reads of that line, with
+  clk_mem at a thirty-second of its period once they are in. Four rounds
+  pause the first read for 0 to 3 cycles. Between them, write slots 2 to
+  15 at full size, and 1 and 2 in the reduced configuration, each leave in
+  the cycle in which a read of their line enters its queue (counted with a
+  copy of the RTL that prints those cycles). A read that kept a bit on its
+  leaving write would never issue.
 - rob_full_reset runs clk_mem at half its period, so lines come back
   faster than the host takes them and the ROB fills. It asserts
   ``rst_mem_n`` in the middle of a returning line, with every slot taken,
   and expects ``host_ready`` back on the third edge.
 
+Further cases check the scheduler's rules for one bank and one slot at a
+time: rd_bypass, read_burst_room and refresh_beside_pick (the model's
+counterexamples), capped_beside_opener on banks 0 and 1 and
+capped_beside_write_opener (a capped miss beside a row that no column
+command has used, with a read and with a write in write slot 2 as the
+opener), write_starved_by_reads on banks 0 and 1, and
+read_passes_older_write, in which a read in read slot 3 passes an older
+write to the same row.
+
 .. list-table:: Results
    :header-rows: 1
 
-   * - Check (``signoff run --only``)
+   * - Check
      - memctl
      - memctl_small
-   * - design, bench
-     - pass, 16 of 16 items
+   * - bench, all 11 runs (Verilator, the judge's flags)
+     - pass
+     - pass
+   * - longest wait, share of its bound
+     - 742 cycles, 19%
+     - 766 cycles, 27%
+   * - design, bench (``signoff run --only function,logic``)
+     - not run
      - pass, 16 of 16 items
    * - coverage
-     - lines 98.5%, branches 95.7%
-     - lines 98.5%, branches 95.6%
-   * - mutants
-     - 26 of 30 caught, and 16 of 20 in control logic
-     - 29 of 30 caught, and 16 of 20 in control logic
-   * - gatesim
-     - pass, 22 of 22 items (synthesised and final netlist)
      - not run
+     - lines 98.6%, branches 95.7%
+   * - mutants
+     - not run
+     - 28 of 30 caught (one more proved equivalent and replaced), and 16 of
+       20 in control logic
+   * - gatesim
+     - not run
+     - pass, 22 of 22 items (synthesised and final netlist)
+   * - equiv, rtl, structure, crossings, frozen
+     - not run
+     - pass
+   * - timing (``--only timing``): slack, electrical, corners
+     - not run
+     - pass; setup slack 2.69 ns, hold 0.043 ns, no pin past a slew or
+       capacitance limit at the three corners
 
-The five survivors of the reduced run sit in one dependency bit of read
-slot 3, the frame length of a WR, the register read-back during a write
-frame, one bit of TRP after PREA and the capture of register write data.
+The full block's judge was not run for the netlist drop, because its start
+has not been built yet.
 
-The four survivors of the full block's main draw, and one of its control
-draw, change nothing that a port can show, so they stay listed with the
-reason. The judge's proof starts from zeros and does not find the
-invariants below, which hold in every state that a reset leads to.
+The reduced run's survivors change nothing that a port shows, or only in
+states that no short test reaches:
 
-.. list-table:: Survivors of the full block that are equivalent
+.. list-table:: Survivors of the reduced block's mutants
    :header-rows: 1
 
    * - Mutant (place in the RTL)
-     - Why no bench can catch it
-   * - ``depends[10][29]`` read as 0 in the pending-hit test
-       (memctl_sched.sv:167)
-     - A dependency bit only points at an older valid entry of the same
-       line. The oldest valid entry of a line therefore has no bit set, and
-       it hits whenever entry 10 does, so the bank's pending-hit bit is set
-       with or without entry 10.
-   * - bit 0 of the ROB tag gathered before read slot 11 stuck at 0
-       (memctl_sched.sv:132)
-     - The age matrix orders every pair of valid entries, so stage 2 holds
-       one entry at most, and nothing is gathered before slot 11 when slot
-       11 is picked.
-   * - ``older[3][19]`` inverted, the age of write slot 3 as seen by read
-       slot 3 (memctl_sched.sv:302)
-     - The mask never holds a read and a write together. Each class is
-       either of the preferred direction or used only when that direction
-       has no candidate, so no age bit between a read and a write is read.
-   * - ``return_load`` without reset (memctl_host.sv:152)
-     - A flush lasts at least two edges of clk_ctl, because the reset
-       synchronisers release on the second. The ROB's filled bits are
-       cleared at once, so ``start_read`` is low and the flop loads 0 before
-       the flush ends.
-   * - ``beat_index != 0`` stuck at 1 in ``accept``, from the control
-       draw (memctl_host.sv:111)
-     - ``last_beat`` already needs a beat index of HB − 1 or FB − 1, and
-       neither is 0.
-
-The other three survivors of the control draw are real but out of reach of
-a short test. ``read_hold`` loaded in every cycle differs only when the
-register being read changes in the few cycles between the acknowledge and
-its capture on clk_reg. A WR that always sets tWR as the bank's PRE wait
-only moves a PRE earlier, and the device does not time commands (see Known
-limits). Clearing the age bits of the next read slot in every cycle matters
-only while the read queue is full, when that slot is read slot 0, and only
-if the read in slot 0 then meets a younger read at the head of the mask.
-
-Equivalence, the crossing check and the reduced block's gate-level
-simulation need the flow's netlists and were not run for this document.
+     - Why the bench does not catch it
+   * - ``depends[1][3]`` stuck at 0 in ``depends[i] & ~leaving``
+       (memctl_sched.sv:463)
+     - Equivalent. Entry 1 is a read slot and entry 3 another, and a read
+       never depends on a read: the compare that fills a read's vector sets
+       bits on write slots only, so the bit is 0 in every state that a reset
+       leads to.
+   * - the constant FIFO in the read credit read as 3 instead of 2
+       (memctl_sched.sv:204)
+     - Real, but out of the bench's reach. The ROB pops the read data FIFO
+       in every cycle but the one in which it starts a head read, so the
+       FIFO never holds two lines, let alone three, even with the memory
+       side 64 times faster (read_burst_room). The message model shows the
+       overflow when the pop is slow (``messages_no_credit``), and the FIFO's
+       assertion would report it.
+   * - a WR that does not mark its row as used, from the control draw
+       (memctl_sched.sv:528)
+     - Real. A capped read miss then waits behind a stream of write hits to
+       its bank's row until the stream ends. No case sends such a stream.
+   * - every frame given the length of a WR, from the control draw
+       (memctl_memside.sv:66)
+     - PRE, PREA and REF frames then last as long as a WR frame, and the
+       extra beats carry NOP on ``mem_cmd``, which the device takes as idle.
+       It only delays the commands behind them.
+   * - the register read-back loaded on writes too, from the control draw
+       (memctl_regs.sv:145)
+     - Equivalent. The value loaded on a write is never returned, because
+       every read loads ``read_hold`` again before its acknowledge.
+   * - bit 4 of TRP dropped in the wait after PREA, from the control draw
+       (memctl_sched.sv:536)
+     - Only a TRP of 16 or more at the PREA after a flush is shortened, and
+       the device does not time commands (see Known limits).
 
 Known limits
 ------------
-
-The wait of one request has no bound under continuous traffic, as the
-ordering rules state.
 
 The bank timers pace commands at the scheduler. The command FIFO can only
 delay a command, but when it is backed up by long WR frames, two commands

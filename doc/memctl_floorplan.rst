@@ -11,36 +11,50 @@ and the judge's run on the result is the start, recorded in ``runs/memctl``.
 Size
 ----
 
-The area A is the standard-cell area after synthesis, without the buffers
-that ABC adds and the flow removes, plus the SRAMs. The flow's synthesis
-gives these figures (``synth_stat.txt`` of the synthesis step).
-
-.. list-table:: Area after synthesis
-   :header-rows: 1
-
-   * - Figure
-     - memctl
-     - memctl_small
-   * - standard cells, without buffers
-     - 459,966 µm²
-     - 71,358 µm²
-   * - SRAMs (RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 × 118.78 µm)
-     - 8 × 49,488.5 µm² = 395,908 µm²
-     - 2 × 49,488.5 µm² = 98,977 µm²
-   * - A
-     - 855,874 µm²
-     - 170,335 µm²
+The die is sized from the area that the block has after the flow, standard
+cells and SRAMs, over the core that the outline leaves inside the core
+ring. The area after synthesis is not enough: in the first release the
+standard cells grew from 480,557 µm² after synthesis (without the buffers
+that ABC adds and the flow removes) to 642,807 µm² after the flow, by 34%,
+most of it in timing repair at the clock tree (636,912 µm² after that
+stage). Sized from the synthesis area, that start came to 75.5%.
 
 Each side of the die holds N pad slots of 100 µm and a 180 µm corner cell at
 each end. The IO cells are 180 µm deep and the core ring lies 45 µm inside
-them, so the block outline is a square of 100 · N − 90 µm. At 65%
-utilization the core needs a side of √(A / 0.65), and
+them, so the block outline is a square of 100 · N − 90 µm. The core keeps
+the platform's margin for the TopMetal core ring, 17.76 µm at the sides and
+18.9 µm at the bottom and top, snapped to the 0.48 µm sites and the 3.78 µm
+rows. We take the N whose core gives the utilization nearest 65%:
 
-    N = ceil((√(A / 0.65) + 90) / 100)
+    utilization(N) = A / ((100 · N − 125.5) · (100 · N − 127.8))
 
-For the full block √(855,874 / 0.65) = 1,147 µm, so N = ceil(12.37) = 13.
-The specification sizes the ports from the same figure: 13 slots a side give
-52 pads, of which 40 are signal ports and 12 are supplies.
+which is A over the core less a few tenths of a percent for the snapping.
+
+The second release's RTL, run through the flow up to the clock tree on the
+14-slot die (``flow/memctl/stages.py --until cts``), gives:
+
+.. list-table:: Area of the full block
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells after synthesis, without buffers
+     - 533,551 µm²
+   * - standard cells after placement
+     - 593,004 µm²
+   * - standard cells after the clock tree and its repair
+     - 681,042 µm²
+   * - standard cells after the flow, estimated
+     - 687,200 µm², 0.9% over the clock tree as in the first release
+   * - SRAMs (RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 × 118.78 µm)
+     - 8 × 49,488.5 µm² = 395,908 µm²
+   * - A, estimated after the flow
+     - 1,083,100 µm²
+
+With that A, 14 slots give 66.9% and 15 slots 57.4%, so N is 14. The first
+release's A after the flow (1,038,715 µm²) gives 64.2% at 14 slots, where
+its 13 slots gave 75.5%. The slots give 56 pads, of which 40 are signal
+ports and 12 are supplies, and four stay empty.
 
 .. list-table:: Die, outline and core of the full block
    :header-rows: 1
@@ -48,21 +62,17 @@ The specification sizes the ports from the same figure: 13 slots a side give
    * - Figure
      - Value
    * - die (IO ring and corners)
-     - 1,660 × 1,660 µm
+     - 1,760 × 1,760 µm
    * - inner edge of the IO ring
-     - 1,300 × 1,300 µm
+     - 1,400 × 1,400 µm
    * - block outline (the flow's DIE_AREA)
-     - 1,210 × 1,210 µm
+     - 1,310 × 1,310 µm
    * - core (the flow's CORE_AREA)
-     - (17.76, 18.9) to (1,192.24, 1,191.1) µm, 1,375,787 µm² in rows
-   * - utilization after synthesis, A over the core
-     - 62.2%
-
-The core keeps the platform's margin of about 18 µm on each side for the
-TopMetal core ring, which runs along the outline. Its corners sit on the
-0.48 µm site grid and the 3.78 µm row grid. The tree and timing repair add
-15% to 20% to the cell area, so the start's utilization ends a few points
-above 65% (see the start record).
+     - (17.76, 18.9) to (1,292.16, 1,288.98) µm, 1,618,589 µm²
+   * - utilization after the clock tree, A over the core
+     - 66.5% (1,076,950 µm²)
+   * - utilization of the routed start (start record)
+     - 67.1% (1,085,500 µm², SRAMs 395,908 µm²)
 
 SRAM placement
 --------------
@@ -82,36 +92,44 @@ back:
      - Lower left (µm)
    * - g_wdata[0]
      - R0
-     - (77.76, 1,069.74)
+     - (77.76, 1,168.02)
    * - g_wdata[1]
      - MX
-     - (77.76, 899.64)
+     - (77.76, 979.02)
    * - g_wdata[2]
      - R0
-     - (77.76, 778.68)
+     - (77.76, 858.06)
    * - g_wdata[3]
      - MX
-     - (77.76, 608.58)
+     - (77.76, 669.06)
    * - u_host.g_rob[0]
      - R0
-     - (77.76, 487.62)
+     - (77.76, 548.10)
    * - u_host.g_rob[1]
      - MX
-     - (77.76, 317.52)
+     - (77.76, 359.10)
    * - u_host.g_rob[2]
      - R0
-     - (77.76, 196.56)
+     - (77.76, 238.14)
    * - u_host.g_rob[3]
      - MX
-     - (77.76, 26.46)
+     - (77.76, 49.14)
 
-Each band is about 51 µm high and opens on the right into the logic, which
-fills the 715 µm wide field to the right of the column, and on the left
+The column hangs from the top of the core and leaves 30 µm of rows below
+it. Each band is 70 µm high and opens on the right into the logic,
+which fills the 798 µm wide field to the right of the column, and on the left
 into the 60 µm channel that takes the pins of the left side to the bands. A
 placement blockage of 15 µm around each macro keeps cells clear of its pins.
 The macros are placed before the grid, on the row grid, by
 ``flow/memctl/place_srams.tcl``. The reduced block has two macros, one above
 and one below a 120 µm band in the middle of its core.
+
+The bands were 51 µm high until every SRAM pin got its own flip-flop. With
+them the global route after the timing repair stopped with GRT-0232, on
+horizontal edges one track over capacity at the two ends of a band (x from
+100.8 to 108 µm and from 252 to 259.2 µm), where those flip-flops' nets
+leave the band. At 70 µm the same flow routes with no overflow, and the
+column still fits the 14-slot core.
 
 We came to the column after two layouts in rows of two macros, flush with
 the core's left and right edges. There every band between two rows was
@@ -144,16 +162,16 @@ interface: host port, memory side, register bus, then clocks, resets and
      - Signal pads
    * - top
      - IOVSS1, VSS3, VDD0
-     - host_data, host_rdata, host_ready, host_rvalid
+     - host_data, host_rdata, host_ready, host_rvalid, host_valid
    * - right
      - IOVDD0, VSS0, VDD1
-     - host_valid, mem_cmd, mem_data, mem_rdata[1:0]
+     - mem_cmd, mem_data, mem_rdata
    * - bottom
      - IOVSS0, VSS1, VDD2
-     - mem_rdata[3:2], reg_data, reg_rdata
+     - reg_data, reg_rdata, reg_ready, reg_valid, reg_write
    * - left
      - IOVDD1, VSS2, VDD3
-     - the clocks, resets, bypass, reg_write, reg_valid, reg_ready
+     - the clocks, resets and bypass, and four empty slots
 
 Each signal pin is placed on the outline facing the centre of its pad, on
 Metal2 at the top and bottom and on Metal3 at the sides
@@ -173,8 +191,11 @@ whether four are enough. We assume a core supply pad (sg13g2_IOPadVdd or
 sg13g2_IOPadVss) may carry 50 mA (assumed; the IO library's documents give
 no rating).
 
-The start draws 55.0 mW at the workload (judge's power check of the start,
-``make memctl-judge``), so 45.8 mA a net enter the core. One pad would carry
+The figures of this section and the next two come from the first
+release's start, on 13 slots a side. The netlist drop's start has not been
+built yet, and they are to be taken again from it. That start draws 55.0 mW
+at the workload (judge's power check of the start, ``make memctl-judge``),
+so 45.8 mA a net enter the core. One pad would carry
 that within its assumed rating, but at 92% of it, and a single feed would
 leave the far side of the ring 1,100 µm of core ring away from its supply.
 With one pad of each net on every side each carries 11.5 mA, 23% of the
@@ -235,8 +256,8 @@ together they cannot move TNS further (timing guard document, section
 Reduced configuration
 ---------------------
 
-``memctl_small`` has the same 40 ports. Its area alone would need only
-N = ceil((√(170,335 / 0.65) + 90) / 100) = 7, but 40 signal pads and at
+``memctl_small`` has the same 40 ports. Its area after synthesis
+(187,326 µm²) would need only 7 slots a side, but 40 signal pads and at
 least one pad for each of VDD, VSS, IOVDD and IOVSS need 44 slots, so its
 ring has 11 slots a side and an outline of 1,010 µm. Its core is mostly
 empty, which CI does not mind. It has one core supply pad a net, so its

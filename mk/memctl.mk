@@ -9,7 +9,7 @@ MEMCTL_SMALL_RESULTS = $(BUILD)/memctl_small/results/ihp-sg13g2/memctl_small/bas
 SIGNOFF ?= signoff
 
 # Pad plans. The slot and supply counts are derived in the floorplan document.
-MEMCTL_PAD_SLOTS = 13
+MEMCTL_PAD_SLOTS = 14
 MEMCTL_CORE_SUPPLY_PADS = 4
 MEMCTL_IO_SUPPLY_PADS = 2
 MEMCTL_SMALL_PAD_SLOTS = 11

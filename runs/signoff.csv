@@ -34,17 +34,17 @@ memctl-fix,setup_slack_ns,-1.69541
 memctl-fix,synth_cells,42009
 memctl-fix,timed_endpoints,17582
 memctl-fix,wire_length_um,2.72541e+06
-memctl-start,bench_cycles,12068
-memctl-start,cell_area_um2,642807
-memctl-start,core_area_um2,1.37579e+06
-memctl-start,die_area_um2,1.4641e+06
-memctl-start,excepted_endpoints,1106
+memctl-start,bench_cycles,12059
+memctl-start,cell_area_um2,689592
+memctl-start,core_area_um2,1.61859e+06
+memctl-start,die_area_um2,1.7161e+06
+memctl-start,excepted_endpoints,1114
 memctl-start,exceptions,18
-memctl-start,hold_slack_ns,0.058288
+memctl-start,hold_slack_ns,0.01333
 memctl-start,max_delays_ns,8
 memctl-start,period_ns,10
-memctl-start,power_mw,55.0089
-memctl-start,setup_slack_ns,-1.69541
-memctl-start,synth_cells,42009
-memctl-start,timed_endpoints,17582
-memctl-start,wire_length_um,2.72541e+06
+memctl-start,power_mw,66.6963
+memctl-start,setup_slack_ns,0.223556
+memctl-start,synth_cells,44468
+memctl-start,timed_endpoints,20350
+memctl-start,wire_length_um,2.73689e+06

@@ -5,10 +5,11 @@
 module memctl_tb;
 
 `ifdef MEMCTL_SMALL
-  localparam int ROW_W = 2, BANK_W = 1, COL_W = 4, QDEPTH = 4, RDEPTH = 8, LINE = 32;
+  localparam int ROW_W = 2, BANK_W = 1, COL_W = 4, QDEPTH = 4, RDEPTH = 8, LINE = 32, FIFO = 2;
 `else
-  localparam int ROW_W = 8, BANK_W = 3, COL_W = 4, QDEPTH = 16, RDEPTH = 64, LINE = 128;
+  localparam int ROW_W = 8, BANK_W = 3, COL_W = 4, QDEPTH = 16, RDEPTH = 64, LINE = 128, FIFO = 4;
 `endif
+  localparam int AGE_CAP = 64, RL = 3, REFRESH_MARGIN = 8;
   localparam int AW     = ROW_W + BANK_W + COL_W;
   localparam int NBANK  = 1 << BANK_W;
   localparam int HB     = (AW + 1) / 4;
@@ -101,9 +102,9 @@ module memctl_tb;
   int              accepted = 0, returned = 0, flushed_reads = 0;
 
   // Reads holding a ROB slot, from their last beat to the first beat of
-  // their line on host_rdata. The RTL frees a slot two cycles before that
-  // first beat, and a two-beat frame can take it in the same cycle in which
-  // the bench sees the beat, so the count is checked once both are done.
+  // their line on host_rdata. The RTL frees a slot one cycle before that
+  // first beat, so a new frame's first beat can meet it, and the count is
+  // checked once both are done.
   int              rob_live = 0;
 
   // memory device
@@ -114,7 +115,7 @@ module memctl_tb;
   logic            closed_unused = 0;
   int              device_count [8];
   int              mem_cycle = 0;
-  int              frame_beats = 0, frame_index = 0;
+  int              frame_beats = 0, frame_index = 0, frame_start = 0;
   logic [2:0]      frame_code;
   logic [3:0]      frame_nibble [64];
   int              burst_start = -1000, next_start = -1000;
@@ -148,6 +149,8 @@ module memctl_tb;
       default: ;
     endcase
     device_count[frame_code]++;
+    if (frame_code == RD || frame_code == WR)
+      wait_done(frame_code == WR, (bank_row[bank] << (BANK_W + COL_W)) | (bank << COL_W) | field);
     begin
       command_t entry;
       entry.code = frame_code;
@@ -218,6 +221,7 @@ module memctl_tb;
         frame_index++;
       end else if (mem_cmd != NOP) begin
         frame_code = mem_cmd;
+        frame_start = ctl_cycle;
         frame_nibble[0] = mem_data;
         frame_index = 1;
         case (mem_cmd)
@@ -255,6 +259,126 @@ module memctl_tb;
       mem_rdata <= 4'hx;
   end
 
+  // Register file model. The RTL clamps a write that would leave the
+  // refresh range (tRFC + tRCD + REFRESH_MARGIN <= 16 REFI while refresh
+  // runs), and read-backs are checked against the clamped value.
+  localparam int REG_RESET [7] = '{3, 3, 6, 4, 8, 32, QDEPTH * 3 / 4};
+  int reg_value [7] = REG_RESET;
+  int reg_before [7] = REG_RESET;
+
+  function automatic int reg_stored(input int addr, input int value);
+    int cycles;
+    cycles = 16 * reg_value[5];
+    case (addr)
+      0: if (reg_value[5] != 0 && value > cycles - reg_value[4] - REFRESH_MARGIN)
+           return cycles - reg_value[4] - REFRESH_MARGIN;
+      4: if (reg_value[5] != 0 && value > cycles - reg_value[0] - REFRESH_MARGIN)
+           return cycles - reg_value[0] - REFRESH_MARGIN;
+      5: if (value != 0 && 16 * value < reg_value[0] + reg_value[4] + REFRESH_MARGIN)
+           return (reg_value[0] + reg_value[4] + REFRESH_MARGIN + 15) / 16;
+      6: return value % (2 * QDEPTH);
+      default: ;
+    endcase
+    return value;
+  endfunction
+
+  function automatic void reg_model_write(input int addr, input int value);
+    if (addr > 6) return;
+    reg_before[addr] = reg_value[addr];
+    reg_value[addr]  = reg_stored(addr, value);
+  endfunction
+
+  function automatic void reg_model_reset();
+    reg_value  = REG_RESET;
+    reg_before = REG_RESET;
+  endfunction
+
+  // Wait bound. Each request is followed from the edge that takes its last
+  // beat to the first beat of its RD or WR on the pins, and fails the run if
+  // it waits longer than the specification's bound for the register values
+  // and the memory clock that it met.
+  typedef struct {
+    int   accepted_at;
+    logic write;
+    int   addr;
+    int   behind;
+    int   timer [5];
+    real  mem_period;
+  } waiter_t;
+
+  waiter_t waiting [$];
+  int      longest_wait = 0, longest_bound = 0;
+  real     closest = 0.0;
+
+  function automatic real memory_period();
+    return bypass ? ctl_ns : mem_ns;
+  endfunction
+
+  function automatic int wait_bound(input waiter_t w);
+    int m, drain, bank, refresh, turn, rcd, rp, ras, wr, rfc, close;
+    m       = int'($ceil(w.mem_period / ctl_ns - 1e-9));
+    rcd     = w.timer[0];
+    rp      = w.timer[1];
+    ras     = w.timer[2];
+    wr      = w.timer[3];
+    rfc     = w.timer[4];
+    close   = ras > rcd + wr ? ras : rcd + wr;
+    drain   = m * (FIFO * (2 + COLN + BEATS) + RL + BEATS + 8) + 8;
+    bank    = 2 * rcd + close + rp + 16;
+    refresh = close + rp + rfc + rcd + m * (NBANK + 2) + 16;
+    turn    = AGE_CAP + 4 + bank + refresh + 5 * drain;
+    return (w.behind < 2 * QDEPTH ? w.behind : 2 * QDEPTH) * turn + drain;
+  endfunction
+
+  task automatic wait_start(input logic write, input int addr);
+    waiter_t w;
+    w.accepted_at = ctl_cycle;
+    w.write       = write;
+    w.addr        = addr;
+    w.behind      = waiting.size() + 1;
+    for (int i = 0; i < 5; i++)
+      w.timer[i] = reg_value[i] > reg_before[i] ? reg_value[i] : reg_before[i];
+    w.mem_period  = memory_period();
+    waiting.push_back(w);
+  endtask
+
+  task automatic wait_done(input logic write, input int addr);
+    foreach (waiting[i])
+      if (waiting[i].write == write && waiting[i].addr == addr) begin
+        int waited, bound;
+        waited = frame_start - waiting[i].accepted_at;
+        bound  = wait_bound(waiting[i]);
+        if (waited > bound)
+          fail($sformatf("%s of line %0h waited %0d cycles, past its bound of %0d",
+                         write ? "write" : "read", addr, waited, bound));
+        if (waited > longest_wait) begin
+          longest_wait  = waited;
+          longest_bound = bound;
+        end
+        if (real'(waited) / bound > closest) closest = real'(waited) / bound;
+        waiting.delete(i);
+        return;
+      end
+  endtask
+
+  // A timer raised later, or a slower memory clock, raises the bound of
+  // every request still waiting. A request whose RD or WR is still not on
+  // the pins a frame after its bound has waited too long.
+  always @(negedge clk_ctl)
+    foreach (waiting[i]) begin
+      for (int k = 0; k < 5; k++)
+        if (reg_value[k] > waiting[i].timer[k]) waiting[i].timer[k] = reg_value[k];
+      if (memory_period() > waiting[i].mem_period) waiting[i].mem_period = memory_period();
+      if (ctl_cycle - waiting[i].accepted_at
+          > wait_bound(waiting[i]) + int'($ceil(waiting[i].mem_period / ctl_ns)) * (2 + COLN + BEATS) + 2) begin
+        fail($sformatf("%s of line %0h accepted at cycle %0d is still waiting past its bound of %0d",
+                       waiting[i].write ? "write" : "read", waiting[i].addr, waiting[i].accepted_at,
+                       wait_bound(waiting[i])));
+        waiting.delete(i);
+        break;
+      end
+    end
+
   function automatic logic [LINE-1:0] shadow_read(input int addr);
     if (shadow.exists(addr)) return shadow[addr];
     return fresh_line(addr);
@@ -264,6 +388,7 @@ module memctl_tb;
 
   task automatic model_accept(input request_t request);
     accepted++;
+    wait_start(request.write, request.addr);
     if (trace) $display("%0t accept %s %0h %h", $realtime, request.write ? "W" : "R", request.addr, request.line);
     if (request.write) begin
       shadow[request.addr] = request.line;
@@ -284,6 +409,7 @@ module memctl_tb;
     if (trace) $display("%0t flush", $realtime);
     flushed_reads += expected.size();
     expected.delete();
+    waiting.delete();
     rob_live = 0;
     foreach (shadow[addr])
       if (device_read(addr) !== shadow[addr]) unknown[addr] = 1;
@@ -483,6 +609,7 @@ module memctl_tb;
 
   task automatic reg_post(input logic write, input logic [3:0] addr, input logic [7:0] data);
     reg_op_t op;
+    if (write) reg_model_write(addr, data);
     op.write = write;
     op.addr  = addr;
     op.data  = data;
@@ -586,7 +713,10 @@ module memctl_tb;
       model_flush();
       if (pending.size() == 0) send(random_request());
     end
-    if (which == 0) reg_post(1, 4'h1, 8'd7);
+    if (which == 0) begin
+      reg_model_reset();
+      reg_post(1, 4'h1, 8'd7);
+    end
     ctl_cycles(cycles);
 
     // Releases fall between the edges of each synchroniser's clock, so that
@@ -632,6 +762,39 @@ module memctl_tb;
     if (commands.size() != mark + 2 || commands[mark].code != ACT || commands[mark + 1].code != RD
         || commands[mark + 1].addr != a)
       fail("one read to an idle bank did not give exactly one ACT and one RD");
+  endtask
+
+  // Reads of one open row, each taken while the RD before it issues. Stage 2
+  // must not pick an entry that stage 3 holds.
+  task automatic rd_bypass();
+    int reads;
+    begin_case("rd_bypass");
+    send(make_request(0, line_at(1, 0, 0)));
+    wait_idle();
+    mark = commands.size();
+    for (int i = 1; i < QDEPTH; i++) send(make_request(0, line_at(1, 0, i)));
+    wait_idle();
+    reads = 0;
+    for (int i = mark; i < commands.size(); i++)
+      if (commands[i].code == RD) reads++;
+    if (reads != QDEPTH - 1)
+      fail($sformatf("%0d reads gave %0d RDs", QDEPTH - 1, reads));
+  endtask
+
+  // RDEPTH reads of one open row with the memory side 64 times faster than
+  // clk_ctl, so that lines arrive faster than the ROB takes them. Only the
+  // read credit keeps the read data FIFO from overflowing, which its
+  // assertion reports.
+  task automatic read_burst_room();
+    real normal_ns;
+    begin_case("read_burst_room");
+    send(make_request(0, line_at(1, 1, 0)));
+    wait_idle();
+    normal_ns = mem_ns;
+    mem_ns = ctl_ns / 64;
+    for (int i = 0; i < RDEPTH; i++) send(make_request(0, line_at(1, 1, i % 16)));
+    wait_idle();
+    mem_ns = normal_ns;
   endtask
 
   // The read's RD is moved across the write's acceptance by its tRCD.
@@ -736,7 +899,7 @@ module memctl_tb;
   localparam int STREAM = RDEPTH - 4 < 12 ? RDEPTH - 4 : 12;
 
   task automatic hit_stream();
-    int miss, last;
+    int miss, first_hit;
     begin_case("hit_stream");
     miss = line_at(2, 1, 5);
     open_row_held(1, 1);
@@ -744,40 +907,107 @@ module memctl_tb;
     for (int i = 0; i < STREAM; i++) send(make_request(0, line_at(1, 1, i + 1)));
     wait_idle();
     reg_set(4'h2, 8'd6);
-    last = -1;
-    for (int i = mark; i < commands.size(); i++)
-      if (commands[i].code == RD && commands[i].addr != miss) last = i;
-    if (find(mark, RD, miss) < last)
-      fail("the miss issued before the row hits stopped");
+    first_hit = find(mark, RD, line_at(1, 1, 1));
+    if (find(mark, RD, miss) < first_hit)
+      fail("no row hit passed the older miss");
   endtask
 
-  // Some reads of the stream are queued ahead of the write, so that the
-  // open row always has a hit waiting when the write looks for its PRE.
-  task automatic write_starved_by_reads();
-    int a, last, write_at, read_at;
+  // A write miss waits behind a stream of read hits to the open row of its
+  // bank. Nothing in the stream depends on the write, so the ROB keeps
+  // draining and the host keeps sending. The stream lasts several times the
+  // write's bound, and the age cap must let the write out before it ends.
+  localparam int LONG_STREAM = 400;
+
+  task automatic write_starved_by_reads(input int bank);
+    int a, write_at, passed, last;
     begin_case("write_starved_by_reads");
-    a = line_at(2, 0, 1);
-    send(make_request(0, line_at(1, 0, 0)));
+    a = line_at(2, bank, 1);
+    send(make_request(0, line_at(1, bank, 0)));
     wait_idle();
     mark = commands.size();
-    for (int i = 0; i < STREAM * 2 / 3; i++) send(make_request(0, line_at(1, 0, 2 + i)));
+    for (int i = 0; i < 4; i++) send(make_request(0, line_at(1, bank, 2 + i)));
     send(make_request(1, a));
+    for (int i = 0; i < LONG_STREAM; i++) send(make_request(0, line_at(1, bank, 2 + i % 14)));
     send(make_request(0, a));
-    for (int i = STREAM * 2 / 3; i < STREAM - 1; i++) send(make_request(0, line_at(1, 0, 2 + i % 14)));
     wait_idle();
+    write_at = find(mark, WR, a);
+    passed = 0;
     last = -1;
     for (int i = mark; i < commands.size(); i++)
-      if (commands[i].code == RD && commands[i].addr != a) last = i;
-    write_at = find(mark, WR, a);
-    read_at  = find(mark, RD, a);
-    if (write_at < last) fail("the write did not wait for the read stream");
-    if (read_at < write_at) fail("the read of the written line went out before its write");
-    if (write_at > last + 3 || read_at > write_at + 1)
-      fail("the write and its read did not issue right after the stream");
+      if (commands[i].code == RD && commands[i].addr != a) begin
+        last = i;
+        if (i < write_at) passed++;
+      end
+    if (passed <= 4) fail("no read of the stream passed the write");
+    if (write_at > last) fail("the write waited for the whole read stream");
+    if (find(mark, RD, a) < write_at) fail("the read of the written line went out before its write");
+  endtask
+
+  // A read opens the row of the oldest entry's bank ahead of it, because
+  // reads are preferred, and waits out a tRCD longer than the age cap. The
+  // capped oldest entry, a write to another row, must leave the row to the
+  // read's RD before it closes it, which the device checks.
+  task automatic capped_beside_opener(input int bank);
+    begin_case("capped_beside_opener");
+    send(make_request(0, line_at(1, bank, 0)));
+    wait_idle();
+    reg_set(4'h0, 8'(AGE_CAP + 60));
+    send(make_request(1, line_at(2, bank, 0)));
+    send(make_request(0, line_at(3, bank, 1)));
+    wait_idle();
+    reg_set(4'h0, 8'd3);
+  endtask
+
+  // The same with a write as the opener, in write slot 2, and the capped
+  // oldest entry a read. Two writes to the read's line hold write slots 0
+  // and 1. A TRP of 40 makes the read's ACT wait until the opener is in,
+  // and with WMARK at 1 the opener's ACT goes first, before the read is
+  // capped.
+  task automatic capped_beside_write_opener();
+    begin_case("capped_beside_write_opener");
+    send(make_request(0, line_at(1, 0, 0)));
+    wait_idle();
+    reg_set(4'h6, 8'd1);
+    reg_set(4'h1, 8'd40);
+    reg_set(4'h0, 8'(AGE_CAP + 60));
+    send(make_request(0, line_at(2, 0, 0)));
+    for (int i = 0; i < 2; i++) send(make_request(1, line_at(2, 0, 0)));
+    send(make_request(1, line_at(3, 0, 1)));
+    wait (pending.size() == 0 && !busy);
+    reg_set(4'h1, 8'd3);
+    reg_set(4'h0, 8'd3);
+    wait_idle();
+    reg_set(4'h6, 8'(QDEPTH * 3 / 4));
+  endtask
+
+  // Two reads of a new row of bank 1 hold read slots 0 and 1 behind a TRCD
+  // of 250. A read opens a row of bank 0 with a TRCD of 100 in slot 2, and a
+  // write and then a read hit that row, the read in slot 3. When bank 0 is
+  // ready, the younger read must go before the older write, because reads
+  // are preferred.
+  task automatic read_passes_older_write();
+    int write_line, read_line;
+    begin_case("read_passes_older_write");
+    write_line = line_at(1, 0, 5);
+    read_line  = line_at(1, 0, 6);
+    reg_set(4'h0, 8'd250);
+    for (int i = 0; i < 2; i++) send(make_request(0, line_at(0, 1, i)));
+    wait_device(mark, ACT);
+    reg_set(4'h0, 8'd100);
+    send(make_request(0, line_at(1, 0, 0)));
+    send(make_request(1, write_line));
+    send(make_request(0, read_line));
+    wait (pending.size() == 0 && !busy);
+    reg_set(4'h0, 8'd3);
+    wait_idle();
+    if (find(mark, RD, read_line) < 0 || find(mark, WR, write_line) < find(mark, RD, read_line))
+      fail("the older write went out before the younger read");
   endtask
 
   // With the write queue at its watermark, writes go first until it falls
-  // below it. One bank, so stage 1 never picks beside stage 2.
+  // below it. One bank, so stage 2 never picks beside stage 3. The writes
+  // are sent first, because the oldest entry reaches the age cap while the
+  // timers run and goes first whatever its direction.
   task automatic watermark_drain();
     int marks, writes, seen;
     begin_case("watermark_drain");
@@ -789,9 +1019,8 @@ module memctl_tb;
     reg_set(4'h6, 8'(marks));
     reg_set(4'h1, 8'd255);
     reg_set(4'h0, 8'd255);
-    send(make_request(0, line_at(3, 0, 0)));
-    for (int i = 1; i <= 2; i++) send(make_request(0, line_at(3, 0, i)));
     for (int i = 0; i < writes; i++) send(make_request(1, line_at(3, 0, 4 + i)));
+    for (int i = 0; i <= 2; i++) send(make_request(0, line_at(3, 0, i)));
     wait (pending.size() == 0 && !busy);
     reg_set(4'h1, 8'd3);
     reg_set(4'h0, 8'd3);
@@ -836,6 +1065,21 @@ module memctl_tb;
     reg_set(4'h5, 8'd0);
     reg_set(4'h0, 8'd3);
     if (found == 0) fail("refresh never closed two freshly opened rows");
+  endtask
+
+  // Refresh falls due in the cycle in which stage 2 picks an ACT. REF must
+  // wait until that row is closed again, which the device checks. Each
+  // round starts a read a cycle later after the last REF on the pins.
+  task automatic refresh_beside_pick();
+    begin_case("refresh_beside_pick");
+    reg_set(4'h5, 8'd2);
+    for (int delay = 0; delay < 48; delay++) begin
+      wait_device(commands.size(), REF);
+      ctl_cycles(delay);
+      send(make_request(0, line_at(1 + delay % 2, delay % NBANK, 2)));
+      wait_idle(5000);
+    end
+    reg_set(4'h5, 8'd0);
   endtask
 
   // The oldest read waits out long tRP and tRCD while younger reads and
@@ -943,14 +1187,14 @@ module memctl_tb;
     request_t read;
     begin_case("match_beside_leave");
     normal_ns = mem_ns;
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 4; round++) begin
       a = line_at(2, 0, 9 + round);
       hold_bank_zero();
       taken = accepted;
       for (int i = 0; i < QDEPTH; i++) send(make_request(1, a));
-      for (int i = 0; i < QDEPTH / 2 + 2; i++) begin
+      for (int i = 0; i < QDEPTH; i++) begin
         read = make_request(0, a);
-        if (i == 0) read.pause = 2 * round;
+        if (i == 0) read.pause = round;
         send(read);
       end
       while (accepted < taken + QDEPTH + 1) @(posedge clk_ctl);
@@ -1210,9 +1454,29 @@ module memctl_tb;
         for (int addr = 0; addr < 7; addr++) begin
           value = 8'($urandom_range(1, addr == 6 ? QDEPTH : 20));
           reg_post(1, 4'(addr), value);
-          reg_post(0, 4'(addr), value);
+          reg_post(0, 4'(addr), 8'(reg_value[addr]));
         end
         reg_wait();
+
+        // The refresh range clamps each of REFI, TRFC and TRCD in turn, and
+        // does not apply while refresh is off.
+        reg_set(4'h0, 8'd3);
+        reg_set(4'h4, 8'd8);
+        reg_set(4'h5, 8'd1);
+        reg_check(4'h5, 8'd2);
+        reg_set(4'h4, 8'd200);
+        reg_check(4'h4, 8'd21);
+        reg_set(4'h4, 8'd4);
+        reg_set(4'h0, 8'd200);
+        reg_check(4'h0, 8'd20);
+        reg_set(4'h5, 8'd0);
+        reg_set(4'h0, 8'd200);
+        reg_check(4'h0, 8'd200);
+        reg_set(4'h5, 8'd1);
+        reg_check(4'h5, 8'd14);
+        reg_set(4'h5, 8'd0);
+        reg_set(4'h0, 8'd3);
+        reg_set(4'h4, 8'd8);
         reg_set(4'h5, 8'd4);
         window = 64;
         traffic(100, 0);
@@ -1233,6 +1497,8 @@ module memctl_tb;
       "directed": begin
         reg_set(4'h5, 8'd0);
         act_bypass();
+        rd_bypass();
+        read_burst_room();
         accept_beside_retire();
         raw_queued();
         war_queued();
@@ -1240,9 +1506,15 @@ module memctl_tb;
         raw_same_cycle();
         reads_out_of_order();
         hit_stream();
-        write_starved_by_reads();
+        write_starved_by_reads(0);
+        write_starved_by_reads(1);
+        capped_beside_opener(0);
+        capped_beside_opener(1);
+        capped_beside_write_opener();
+        read_passes_older_write();
         watermark_drain();
         refresh_after_activate();
+        refresh_beside_pick();
         full_oldest_timer();
         rob_full_in_flight();
         opener_keeps_row();
@@ -1267,6 +1539,7 @@ module memctl_tb;
     $display("accepted %0d requests, %0d reads returned, device %0d ACT %0d RD %0d WR %0d PRE %0d REF",
              accepted, returned, device_count[ACT], device_count[RD], device_count[WR],
              device_count[PRE], device_count[REF]);
+    $display("WAIT longest %0d cycles (bound %0d), closest to its bound %.3f", longest_wait, longest_bound, closest);
     if (errors == 0) $display("BENCH PASS");
     $finish;
   end

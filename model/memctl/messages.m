@@ -6,7 +6,12 @@ const
   QDEPTH: 2;
   RDEPTH: 2;
   CDEPTH: 2;
-  DDEPTH: 2;
+  DDEPTH: 1;
+
+  -- Commands wait in STAGED stages between their issue and the command FIFO
+  -- (stage 3 and the write data read). The room and the read credit count
+  -- them from their issue.
+  STAGED: 2;
 
   -- After a controller reset, host_ready stays low until every read issued
   -- before the reset has come back and been dropped. Set it false to see
@@ -25,9 +30,11 @@ type
   seq_t: 0..RDEPTH;
   cmd_index_t: 0..CDEPTH-1;
   cmd_count_t: 0..CDEPTH;
+  staged_index_t: 0..STAGED-1;
+  staged_count_t: 0..STAGED;
   ret_index_t: 0..DDEPTH-1;
   ret_count_t: 0..DDEPTH;
-  flight_t: 0..CDEPTH+DDEPTH;
+  flight_t: 0..CDEPTH+DDEPTH+STAGED;
   epoch_t: 0..1;
   kind_t: enum { READ, WRITE };
   rob_state_t: enum { WAITING, FILLED };
@@ -75,6 +82,8 @@ var
   rob_count: rob_count_t;
   epoch: epoch_t;
   draining: boolean;
+  staged: array[staged_index_t] of command_t;
+  staged_count: staged_count_t;
 
   -- crossing, reset only by the memory side
   cmd: array[cmd_index_t] of command_t;
@@ -192,13 +201,43 @@ begin
   undefine ret[ret_count];
 end;
 
--- Drop every accepted request. A queued write never reaches the memory, so
--- the ghost no longer knows what its address holds.
+function staged_reads(): staged_count_t;
+var n: staged_count_t;
+begin
+  n := 0;
+  for i: staged_index_t do
+    if i < staged_count then
+      if staged[i].kind = READ then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function room(): boolean;
+begin
+  return cmd_count + staged_count < CDEPTH;
+end;
+
+function read_credit(): boolean;
+begin
+  return in_flight + staged_reads() < DDEPTH;
+end;
+
+-- Drop every accepted request, the staged commands too. A queued write
+-- never reaches the memory, so the ghost no longer knows what its address
+-- holds.
 procedure flush_controller();
 begin
   for s: slot_t do
     if entry[s].valid & is_write(s) then known[entry[s].addr] := false; endif;
   endfor;
+  for i: staged_index_t do
+    if i < staged_count then
+      if staged[i].kind = WRITE then known[staged[i].addr] := false; endif;
+    endif;
+  endfor;
+  undefine staged;
+  staged_count := 0;
   for s: slot_t do clear_entry(s); endfor;
   for i: slot_t do undefine age[i]; endfor;
   age_count := 0;
@@ -225,6 +264,8 @@ begin
   rob_count := 0;
   epoch := 0;
   draining := false;
+  undefine staged;
+  staged_count := 0;
   undefine cmd;
   cmd_count := 0;
   undefine ret;
@@ -289,29 +330,47 @@ ruleset k: kind_t; a: addr_t; d: data_t do
   end;
 endruleset;
 
--- Scheduler: any entry without a dependency bit may issue
+-- Scheduler: any entry without a dependency bit may issue, while the
+-- command FIFO has room and, for a read, the read data FIFO has a credit
 
 ruleset s: slot_t do
   rule "issue"
-    entry[s].valid & !blocked(s) & cmd_count < CDEPTH & !ctl_sees_mem_reset
+    entry[s].valid & !blocked(s) & staged_count < STAGED & room()
+    & (is_write(s) | read_credit()) & !ctl_sees_mem_reset
   ==>
   begin
-    cmd[cmd_count].addr := entry[s].addr;
-    cmd[cmd_count].epoch := epoch;
-    cmd[cmd_count].stale := false;
+    staged[staged_count].addr := entry[s].addr;
+    staged[staged_count].epoch := epoch;
+    staged[staged_count].stale := false;
     if is_write(s) then
-      cmd[cmd_count].kind := WRITE;
-      cmd[cmd_count].data := wdata[s - QDEPTH];
+      staged[staged_count].kind := WRITE;
+      staged[staged_count].data := wdata[s - QDEPTH];
     else
-      cmd[cmd_count].kind := READ;
-      cmd[cmd_count].rob := entry[s].rob;
-      in_flight := in_flight + 1;
+      staged[staged_count].kind := READ;
+      staged[staged_count].rob := entry[s].rob;
     endif;
-    cmd_count := cmd_count + 1;
+    staged_count := staged_count + 1;
     remove_age(s);
     clear_entry(s);
   end;
 endruleset;
+
+-- The oldest staged command is pushed into the command FIFO. A read is
+-- counted in flight from its push to the pop of its data.
+rule "push"
+  staged_count > 0
+==>
+begin
+  if cmd_count = CDEPTH then error "push into a full command FIFO"; endif;
+  cmd[cmd_count] := staged[0];
+  if staged[0].kind = READ then in_flight := in_flight + 1; endif;
+  cmd_count := cmd_count + 1;
+  for i: staged_index_t do
+    if i + 1 < staged_count then staged[i] := staged[i + 1]; endif;
+  endfor;
+  staged_count := staged_count - 1;
+  undefine staged[staged_count];
+end;
 
 -- Memory side executes in order
 
@@ -446,6 +505,13 @@ begin
       if entry[s].rob = r then n := n + 1; endif;
     endif;
   endfor;
+  for i: staged_index_t do
+    if i < staged_count then
+      if staged[i].kind = READ then
+        if staged[i].rob = r then n := n + 1; endif;
+      endif;
+    endif;
+  endfor;
   for i: cmd_index_t do
     if i < cmd_count then
       if cmd[i].kind = READ & !cmd[i].stale then
@@ -520,8 +586,10 @@ invariant "oldest entry is never blocked"
 function traffic_can_move(): boolean;
 begin
   return (exists j: slot_t do
-            entry[j].valid & !blocked(j) & cmd_count < CDEPTH & !ctl_sees_mem_reset
+            entry[j].valid & !blocked(j) & staged_count < STAGED & room()
+            & (is_write(j) | read_credit()) & !ctl_sees_mem_reset
           endexists)
+    | staged_count > 0
     | (cmd_count > 0 & !mem_reset)
     | (ret_count > 0 & !ctl_sees_mem_reset)
     | (rob_count > 0 & rob[rob_head].state = FILLED)
@@ -529,4 +597,5 @@ begin
 end;
 
 invariant "held traffic can always move"
-  (age_count > 0 | rob_count > 0 | cmd_count > 0 | ret_count > 0) -> traffic_can_move();
+  (age_count > 0 | rob_count > 0 | staged_count > 0 | cmd_count > 0 | ret_count > 0)
+  -> traffic_can_move();

@@ -3,7 +3,8 @@
 const
   NBANK: 2;
   NROW: 2;
-  QDEPTH: 2;
+  READ_SLOTS: 2;
+  WRITE_SLOTS: 2;
   WATERMARK: 2;
 
   -- bank timer loads, in cycles
@@ -14,32 +15,41 @@ const
   TIMER_MAX: 1;
 
   REFRESH: true;
-  REFRESH_INTERVAL: 6;
+  REFRESH_INTERVAL: 8;
 
-  -- Stage 2 hands its entry and bank to stage 1 in the same cycle.
-  BYPASS: true;
+  -- Stage 1 hides the entry and bank that stage 3 holds. Stage 2 hides
+  -- them once more from the candidates that stage 1 found a cycle earlier.
+  HIDE_IN_STAGE1: true;
+  HIDE_IN_STAGE2: true;
 
-  -- The accept compare ignores the entry that stage 2 retires in the same
-  -- cycle. Without it the new entry keeps a dependency bit on a freed slot.
+  -- REF waits until stages 2 and 3 are empty.
+  REF_WAITS_FOR_PIPE: true;
+
+  -- The new entry's dependency bits ignore the entry that stage 3 retires
+  -- in the cycle in which they are found.
   ACCEPT_MASK: true;
 
-  -- While anything is queued some entry must retire every STALL_LIMIT
-  -- cycles. The oldest entry has no bound of its own while requests keep
-  -- coming (row hits and the write watermark go first), so its wait is
-  -- only checked when STARVATION_CHECK is set.
-  STALL_LIMIT: 16;
-  STARVATION_CHECK: false;
-  WAIT_LIMIT: 16;
+  -- An entry that has been the oldest for AGE_CAP cycles goes first, its
+  -- bank takes no other entry but a hit on a row still unused, and it may
+  -- close a used row whatever hits wait.
+  AGE_CAP: 4;
+  CAP_KEEPS_UNUSED_ROW: true;
+
+  -- No entry stays the oldest for longer than WAIT_LIMIT cycles, and while
+  -- anything is queued some entry retires every STALL_LIMIT cycles.
+  WAIT_LIMIT: 27;
+  STALL_LIMIT: 23;
 
 type
   bank_t: 0..NBANK-1;
   row_t: 0..NROW-1;
   addr_t: 0..NBANK*NROW-1;
-  slot_t: 0..2*QDEPTH-1;
-  count_t: 0..2*QDEPTH;
-  queue_count_t: 0..QDEPTH;
+  slot_t: 0..READ_SLOTS+WRITE_SLOTS-1;
+  count_t: 0..READ_SLOTS+WRITE_SLOTS;
+  queue_count_t: 0..READ_SLOTS+WRITE_SLOTS;
   timer_t: 0..TIMER_MAX;
   refresh_t: 0..REFRESH_INTERVAL;
+  age_wait_t: 0..AGE_CAP;
   wait_t: 0..WAIT_LIMIT;
   stall_t: 0..STALL_LIMIT;
   kind_t: enum { READ, WRITE };
@@ -47,21 +57,39 @@ type
 
   entry_t: record
     valid: boolean;
+    entered: boolean;
     addr: addr_t;
   end;
 
   bank_state_t: record
     open: boolean;
+    used: boolean;
     row: row_t;
     timer: timer_t;
+  end;
+
+  -- what stage 1 hands to stage 2: ready entries, or one refresh command
+  candidates_t: record
+    ready: array[slot_t] of boolean;
+    hit: array[slot_t] of boolean;
+    refresh: boolean;
+    command: command_t;
+    bank: bank_t;
   end;
 
   stage_t: record
     valid: boolean;
     command: command_t;
+    refresh: boolean;
     slot: slot_t;
     bank: bank_t;
     row: row_t;
+  end;
+
+  oldest_t: record
+    valid: boolean;
+    slot: slot_t;
+    bank: bank_t;
   end;
 
 var
@@ -71,15 +99,18 @@ var
   age_count: count_t;
   bank: array[bank_t] of bank_state_t;
   refresh_timer: refresh_t;
-  stage2: stage_t;
+  stage2: candidates_t;
+  stage3: stage_t;
+  oldest: oldest_t;
+  oldest_wait: age_wait_t;
 
   -- ghost
   stall: stall_t;
-  oldest_wait: wait_t;
+  turn: wait_t;
 
 function is_write(s: slot_t): boolean;
 begin
-  return s >= QDEPTH;
+  return s >= READ_SLOTS;
 end;
 
 function bank_of(a: addr_t): bank_t;
@@ -105,7 +136,7 @@ begin
       if age[i] = s then return i; endif;
     endif;
   endfor;
-  return 2*QDEPTH;
+  return READ_SLOTS + WRITE_SLOTS;
 end;
 
 function blocked(s: slot_t): boolean;
@@ -123,34 +154,59 @@ begin
   return n;
 end;
 
-function excluded_slot(s: slot_t): boolean;
-begin
-  return BYPASS & stage2.valid & (stage2.command = RD | stage2.command = WR)
-         & stage2.slot = s;
-end;
-
-function excluded_bank(b: bank_t): boolean;
-begin
-  return BYPASS & stage2.valid & (stage2.command = REF | stage2.bank = b);
-end;
-
 function row_hit(s: slot_t): boolean;
 begin
   return bank[bank_of(entry[s].addr)].open
          & bank[bank_of(entry[s].addr)].row = row_of(entry[s].addr);
 end;
 
-function eligible(s: slot_t): boolean;
+-- whatever stage 3 holds is hidden: its entry and its bank, or every bank
+-- for REF
+function stage3_hides_slot(s: slot_t): boolean;
 begin
-  return entry[s].valid & !blocked(s) & !excluded_slot(s)
-         & !excluded_bank(bank_of(entry[s].addr))
-         & bank[bank_of(entry[s].addr)].timer = 0;
+  if !stage3.valid then return false; endif;
+  if stage3.command = REF then return true; endif;
+  if (stage3.command = RD | stage3.command = WR) & stage3.slot = s then return true; endif;
+  return entry[s].valid & stage3.bank = bank_of(entry[s].addr);
 end;
 
--- first-ready, first-come: hits, then the preferred kind, then age
+function stage3_hides_bank(b: bank_t): boolean;
+begin
+  return stage3.valid & (stage3.command = REF | stage3.bank = b);
+end;
+
+function pending_hit(b: bank_t): boolean;
+begin
+  return exists s: slot_t do
+    entry[s].valid & !blocked(s) & bank_of(entry[s].addr) = b & row_hit(s)
+  endexists;
+end;
+
+function capped(): boolean;
+begin
+  return oldest.valid & oldest_wait = AGE_CAP;
+end;
+
+function ready(s: slot_t): boolean;
+var b: bank_t;
+begin
+  if !entry[s].valid | entry[s].entered | blocked(s) then return false; endif;
+  if HIDE_IN_STAGE1 & stage3_hides_slot(s) then return false; endif;
+  b := bank_of(entry[s].addr);
+  if bank[b].timer != 0 then return false; endif;
+  if capped() & oldest.slot != s & oldest.bank = b & !(row_hit(s) & !bank[b].used) then
+    return false;
+  endif;
+  if bank[b].open & !row_hit(s) & pending_hit(b) then
+    return capped() & oldest.slot = s & (bank[b].used | !CAP_KEEPS_UNUSED_ROW);
+  endif;
+  return true;
+end;
+
+-- row hits, then the preferred kind, then age
 function better(a: slot_t; b: slot_t; writes_first: boolean): boolean;
 begin
-  if row_hit(a) != row_hit(b) then return row_hit(a); endif;
+  if stage2.hit[a] != stage2.hit[b] then return stage2.hit[a]; endif;
   if is_write(a) != is_write(b) then return is_write(a) = writes_first; endif;
   return age_position(a) < age_position(b);
 end;
@@ -159,43 +215,84 @@ procedure clear_stage(var stage: stage_t);
 begin
   stage.valid := false;
   undefine stage.command;
+  undefine stage.refresh;
   undefine stage.slot;
   undefine stage.bank;
   undefine stage.row;
 end;
 
--- Stage 1 reads the tables as they stand at the clock edge, apart from what
--- the bypass hides.
-procedure stage1_pick(var pick: stage_t);
-var found: boolean; best: slot_t; writes_first: boolean; b: bank_t;
-    all_idle: boolean;
+procedure clear_candidates(var c: candidates_t);
 begin
-  clear_stage(pick);
+  for s: slot_t do
+    c.ready[s] := false;
+    c.hit[s] := false;
+  endfor;
+  c.refresh := false;
+  undefine c.command;
+  undefine c.bank;
+end;
+
+function stage2_empty(): boolean;
+begin
+  return !stage2.refresh & forall s: slot_t do !stage2.ready[s] endforall;
+end;
+
+-- Stage 1 reads the tables as they stand at the clock edge.
+procedure stage1(var next: candidates_t);
+var all_idle: boolean;
+begin
+  clear_candidates(next);
 
   if REFRESH & refresh_timer = 0 then
     all_idle := true;
     for i: bank_t do
-      if bank[i].open | bank[i].timer != 0 | excluded_bank(i) then all_idle := false; endif;
+      if bank[i].open | bank[i].timer != 0 then all_idle := false; endif;
     endfor;
     if all_idle then
-      pick.valid := true;
-      pick.command := REF;
+      if !REF_WAITS_FOR_PIPE | (!stage3.valid & stage2_empty()) then
+        next.refresh := true;
+        next.command := REF;
+      endif;
     else
       for i: bank_t do
-        if !pick.valid & bank[i].open & bank[i].timer = 0 & !excluded_bank(i) then
-          pick.valid := true;
-          pick.command := PRE;
-          pick.bank := i;
+        if !next.refresh & bank[i].open & bank[i].timer = 0 & !stage3_hides_bank(i) then
+          next.refresh := true;
+          next.command := PRE;
+          next.bank := i;
         endif;
       endfor;
     endif;
     return;
   endif;
 
+  for s: slot_t do
+    if ready(s) then
+      next.ready[s] := true;
+      next.hit[s] := row_hit(s);
+    endif;
+  endfor;
+end;
+
+-- Stage 2 picks from what stage 1 found a cycle earlier, a capped oldest
+-- entry first.
+procedure stage2_pick(var pick: stage_t);
+var found: boolean; best: slot_t; writes_first: boolean; b: bank_t;
+begin
+  clear_stage(pick);
+
+  if stage2.refresh then
+    if stage2.command = PRE & HIDE_IN_STAGE2 & stage3_hides_bank(stage2.bank) then return; endif;
+    pick.valid := true;
+    pick.refresh := true;
+    pick.command := stage2.command;
+    if stage2.command = PRE then pick.bank := stage2.bank; endif;
+    return;
+  endif;
+
   writes_first := queue_count(true) >= WATERMARK;
   found := false;
   for s: slot_t do
-    if eligible(s) then
+    if stage2.ready[s] & !(HIDE_IN_STAGE2 & stage3_hides_slot(s)) then
       if !found then
         best := s;
         found := true;
@@ -205,13 +302,29 @@ begin
     endif;
   endfor;
   if !found then return; endif;
+  if capped() then
+    if stage2.ready[oldest.slot] & !(HIDE_IN_STAGE2 & stage3_hides_slot(oldest.slot)) then
+      best := oldest.slot;
+    endif;
+  endif;
+
+  -- Only a missing hide can leave a retired entry among the candidates.
+  -- Its column command goes on, and stage 3 reports it.
+  if !entry[best].valid then
+    pick.valid := true;
+    pick.refresh := false;
+    pick.slot := best;
+    pick.command := is_write(best) ? WR : RD;
+    return;
+  endif;
 
   b := bank_of(entry[best].addr);
   pick.valid := true;
+  pick.refresh := false;
   pick.slot := best;
   pick.bank := b;
   pick.row := row_of(entry[best].addr);
-  if row_hit(best) then
+  if stage2.hit[best] then
     pick.command := is_write(best) ? WR : RD;
   elsif bank[b].open then
     pick.command := PRE;
@@ -221,15 +334,15 @@ begin
   endif;
 end;
 
--- Stage 2 issues one command and updates the bank and the entry.
-procedure stage2_issue(var retired: boolean; var loaded: array[bank_t] of boolean);
+-- Stage 3 issues one command and updates the bank and the entry.
+procedure stage3_issue(var retired: boolean; var loaded: array[bank_t] of boolean);
 var b: bank_t; s: slot_t;
 begin
   retired := false;
   for i: bank_t do loaded[i] := false; endfor;
-  if !stage2.valid then return; endif;
+  if !stage3.valid then return; endif;
 
-  if stage2.command = REF then
+  if stage3.command = REF then
     for i: bank_t do
       if bank[i].open then error "REF with a bank open"; endif;
       if bank[i].timer != 0 then error "REF before a bank timer expired"; endif;
@@ -240,62 +353,87 @@ begin
     return;
   endif;
 
-  b := stage2.bank;
+  if (stage3.command = RD | stage3.command = WR) & !entry[stage3.slot].valid then
+    error "entry issued twice";
+  endif;
+
+  b := stage3.bank;
   if bank[b].timer != 0 then error "command before the bank timer expired"; endif;
   loaded[b] := true;
 
-  switch stage2.command
+  switch stage3.command
   case ACT:
     if bank[b].open then error "ACT to an open bank"; endif;
     bank[b].open := true;
-    bank[b].row := stage2.row;
+    bank[b].used := false;
+    bank[b].row := stage3.row;
     bank[b].timer := T_ACT;
   case PRE:
     if !bank[b].open then error "PRE to an idle bank"; endif;
+    if !stage3.refresh & !bank[b].used then
+      error "row closed before its first column command";
+    endif;
     bank[b].open := false;
+    undefine bank[b].used;
     undefine bank[b].row;
     bank[b].timer := T_PRE;
   case RD, WR:
-    s := stage2.slot;
-    if !entry[s].valid then error "entry issued twice"; endif;
-    if (stage2.command = WR) != is_write(s) then error "wrong command for the entry"; endif;
+    s := stage3.slot;
+    if (stage3.command = WR) != is_write(s) then error "wrong command for the entry"; endif;
     if !bank[b].open then error "RD or WR to an idle bank"; endif;
-    if bank[b].row != stage2.row then error "RD or WR to a row that is not open"; endif;
+    if bank[b].row != stage3.row then error "RD or WR to a row that is not open"; endif;
     for j: slot_t do
       if conflict(s, j) & age_position(j) < age_position(s) then
         error "same-address order broken";
       endif;
     endfor;
-    if stage2.command = WR then bank[b].timer := T_WR; endif;
+    bank[b].used := true;
+    if stage3.command = WR then bank[b].timer := T_WR; endif;
     retired := true;
   endswitch;
 end;
 
 procedure clock(offer: boolean; kind: kind_t; a: addr_t);
-var pick: stage_t; retired: boolean; retiring: slot_t; oldest: slot_t;
-    accept: boolean; s: slot_t; new_dep: array[slot_t] of boolean;
-    loaded: array[bank_t] of boolean; position: count_t;
+var next2: candidates_t; next3: stage_t; retired: boolean; retiring: slot_t;
+    head: slot_t; enter: boolean; s: slot_t; new_dep: array[slot_t] of boolean;
+    loaded: array[bank_t] of boolean; position: count_t; oldest_now: oldest_t;
 begin
   -- decisions from the state at the clock edge
-  stage1_pick(pick);
+  stage1(next2);
+  stage2_pick(next3);
 
-  accept := false;
-  if offer & queue_count(false) < QDEPTH & queue_count(true) < QDEPTH then
-    accept := true;
+  oldest_now.valid := age_count > 0;
+  if age_count > 0 then
+    head := age[0];
+    oldest_now.slot := head;
+    oldest_now.bank := bank_of(entry[head].addr);
+  else
+    undefine oldest_now.slot;
+    undefine oldest_now.bank;
+  endif;
+
+  -- A request enters its queue in the cycle after the host port took it,
+  -- which the model folds into one step: the offer of this cycle is the
+  -- request that the port took a cycle earlier. Frames have two beats at
+  -- least, so no request enters right after another. Its dependency bits
+  -- leave out the entry that stage 3 retires in this cycle.
+  enter := offer & queue_count(kind = WRITE) < (kind = WRITE ? WRITE_SLOTS : READ_SLOTS)
+           & !exists i: slot_t do entry[i].entered endexists;
+  if enter then
     for i: slot_t do
       if !entry[i].valid & is_write(i) = (kind = WRITE) then s := i; endif;
     endfor;
     for j: slot_t do
-      new_dep[j] := entry[j].valid & entry[j].addr = a & (kind = WRITE | is_write(j))
-                    & !(ACCEPT_MASK & stage2.valid & (stage2.command = RD | stage2.command = WR)
-                        & stage2.slot = j);
+      new_dep[j] := entry[j].valid & entry[j].addr = a
+                    & (kind = WRITE | is_write(j))
+                    & !(ACCEPT_MASK & stage3.valid & (stage3.command = RD | stage3.command = WR)
+                        & stage3.slot = j);
     endfor;
   endif;
-
-  if age_count > 0 then oldest := age[0]; endif;
+  for i: slot_t do entry[i].entered := false; endfor;
 
   if REFRESH & refresh_timer > 0 then refresh_timer := refresh_timer - 1; endif;
-  stage2_issue(retired, loaded);
+  stage3_issue(retired, loaded);
 
   -- a timer loaded this cycle starts counting at the next edge
   for i: bank_t do
@@ -303,7 +441,7 @@ begin
   endfor;
 
   if retired then
-    retiring := stage2.slot;
+    retiring := stage3.slot;
     position := age_position(retiring);
     entry[retiring].valid := false;
     undefine entry[retiring].addr;
@@ -320,15 +458,27 @@ begin
     undefine age[age_count];
   endif;
 
-  if accept then
+  if enter then
     entry[s].valid := true;
+    entry[s].entered := true;
     entry[s].addr := a;
     for j: slot_t do dep[s][j] := new_dep[j]; endfor;
     age[age_count] := s;
     age_count := age_count + 1;
   endif;
 
-  stage2 := pick;
+  -- age cap, from the oldest entry at the edge
+  if !oldest_now.valid | !oldest.valid then
+    oldest_wait := 0;
+  elsif oldest_now.slot != oldest.slot then
+    oldest_wait := 0;
+  elsif oldest_wait < AGE_CAP then
+    oldest_wait := oldest_wait + 1;
+  endif;
+  oldest := oldest_now;
+
+  stage2 := next2;
+  stage3 := next3;
 
   -- ghost drain and wait counters
   if age_count = 0 | retired then
@@ -339,14 +489,14 @@ begin
     stall := stall + 1;
   endif;
 
-  if !STARVATION_CHECK | age_count = 0 then
-    oldest_wait := 0;
-  elsif retired & retiring = oldest then
-    oldest_wait := 0;
-  elsif oldest_wait = WAIT_LIMIT then
+  if !oldest_now.valid | age_count = 0 then
+    turn := 0;
+  elsif retired & retiring = oldest_now.slot then
+    turn := 0;
+  elsif turn = WAIT_LIMIT then
     error "oldest entry waited past the limit";
   else
-    oldest_wait := oldest_wait + 1;
+    turn := turn + 1;
   endif;
 end;
 
@@ -354,6 +504,7 @@ startstate
 begin
   for s: slot_t do
     entry[s].valid := false;
+    entry[s].entered := false;
     undefine entry[s].addr;
     for j: slot_t do dep[s][j] := false; endfor;
     undefine age[s];
@@ -361,13 +512,19 @@ begin
   age_count := 0;
   for b: bank_t do
     bank[b].open := false;
+    undefine bank[b].used;
     undefine bank[b].row;
     bank[b].timer := 0;
   endfor;
   refresh_timer := REFRESH_INTERVAL;
-  clear_stage(stage2);
-  stall := 0;
+  clear_candidates(stage2);
+  clear_stage(stage3);
+  oldest.valid := false;
+  undefine oldest.slot;
+  undefine oldest.bank;
   oldest_wait := 0;
+  stall := 0;
+  turn := 0;
 end;
 
 rule "clock, no request"
@@ -402,4 +559,3 @@ invariant "oldest entry is never blocked"
 invariant "age list holds exactly the queued entries"
   forall s: slot_t do entry[s].valid = (age_position(s) < age_count) endforall
   & age_count = queue_count(false) + queue_count(true);
-

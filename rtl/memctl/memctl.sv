@@ -1,14 +1,15 @@
 // Memory controller top: clock mux, reset synchronisers, the two clock
 // crossings and the units of each domain
 module memctl #(
-  parameter int ROW_W  = 8,
-  parameter int BANK_W = 3,
-  parameter int COL_W  = 4,
-  parameter int QDEPTH = 16,
-  parameter int RDEPTH = 64,
-  parameter int LW     = 4,
-  parameter int RL     = 3,
-  parameter int FIFO   = 4
+  parameter int ROW_W   = 8,
+  parameter int BANK_W  = 3,
+  parameter int COL_W   = 4,
+  parameter int QDEPTH  = 16,
+  parameter int RDEPTH  = 64,
+  parameter int LW      = 4,
+  parameter int RL      = 3,
+  parameter int FIFO    = 4,
+  parameter int AGE_CAP = 64
 ) (
   input  logic       clk_ctl,
   input  logic       clk_mem,
@@ -116,7 +117,7 @@ module memctl #(
 
   memctl_sched #(
     .ROW_W(ROW_W), .BANK_W(BANK_W), .COL_W(COL_W), .QDEPTH(QDEPTH), .RW(RW),
-    .FN(FN), .FIFO(FIFO)
+    .FN(FN), .FIFO(FIFO), .AGE_CAP(AGE_CAP)
   ) u_sched (
     .clk(clk_ctl), .flush_n(ctl_flush_n), .link_rst_n,
     .t_rcd, .t_rp, .t_ras, .t_wr, .t_rfc, .refresh_interval, .watermark, .write_fill,
@@ -127,7 +128,8 @@ module memctl #(
     .count_read, .count_write, .count_activate, .count_refresh
   );
 
-  // write data store, one macro per 32-bit chunk of a line
+  // Write data store, one macro per 32-bit chunk of a line. A WR's line is
+  // on wdata_line three cycles after stage 3 issues it, when it is pushed.
   for (genvar k = 0; k < LW; k++) begin : g_wdata
     memctl_sram u_sram (
       .clk   (clk_ctl),

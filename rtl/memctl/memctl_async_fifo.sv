@@ -49,6 +49,12 @@ module memctl_async_fifo #(
     if (push)
       store[wbin[PW-1:0]] <= wdata;
 
+  // A push while full would overwrite the oldest word. The writer must have
+  // counted the room, because wfree only ever errs low.
+  always @(posedge wclk)
+    if (wrst_n && push)
+      assert (wfree != 0) else $error("push into a full FIFO");
+
   memctl_sync #(.WIDTH(PW + 1)) u_rptr_sync (
     .clk(wclk), .rst_n(wrst_n), .d(rgray), .q(rgray_sync)
   );

@@ -135,6 +135,7 @@ module memctl_host #(
   logic [RW:0]     count;
   logic [RDEPTH-1:0] filled;
   logic            start_read, return_load, take;
+  logic [2:0]      loading;
   logic [LFW-1:0]  return_left;
   logic [LINE-1:0] return_shift;
   logic [LINE-1:0] rob_dout;
@@ -142,12 +143,17 @@ module memctl_host #(
   logic [RW-1:0]   word_slot;
   logic [LINE-1:0] word_line;
 
+  // The head line is read three cycles before it is loaded into the shift
+  // register (see memctl_sram), so a read starts once the line before it
+  // has at most four beats left and no other load is on its way. Its slot
+  // is freed with the load, so that the host cannot fill it earlier.
   assign {word_epoch, word_slot, word_line} = read_word;
-  assign rob_room   = count != (RW+1)'(RDEPTH);
-  assign accept_rob = tail;
-  assign start_read = filled[head] && !return_load && return_left <= 2;
-  assign read_pop   = !read_empty && !start_read;
-  assign take       = read_pop && !draining && word_epoch == epoch;
+  assign rob_room    = count != (RW+1)'(RDEPTH);
+  assign accept_rob  = tail;
+  assign return_load = loading[2];
+  assign start_read  = filled[head] && loading == '0 && return_left <= 4;
+  assign read_pop    = !read_empty && !start_read;
+  assign take        = read_pop && !draining && word_epoch == epoch;
 
   always_ff @(posedge clk or negedge flush_n)
     if (!flush_n) begin
@@ -155,20 +161,20 @@ module memctl_host #(
       tail         <= '0;
       count        <= '0;
       filled       <= '0;
-      return_load  <= 1'b0;
+      loading      <= '0;
       return_left  <= '0;
       return_shift <= '0;
     end else begin
       if (accept && !accept_write)
         tail <= tail + 1'b1;
-      count <= count + (RW+1)'(accept && !accept_write) - (RW+1)'(start_read);
+      count <= count + (RW+1)'(accept && !accept_write) - (RW+1)'(return_load);
       if (take)
         filled[word_slot] <= 1'b1;
       if (start_read) begin
         filled[head] <= 1'b0;
         head         <= head + 1'b1;
       end
-      return_load <= start_read;
+      loading <= {loading[1:0], start_read};
       if (return_load) begin
         return_shift <= rob_dout;
         return_left  <= LFW'(BEATS);

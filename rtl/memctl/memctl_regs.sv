@@ -114,6 +114,20 @@ module memctl_regs #(
     .clk(clk_ctl), .rst_n(ctl_rst_n), .d(request), .q(request_seen)
   );
 
+  // Refresh range. While refresh runs, tRFC + tRCD + REFRESH_MARGIN must
+  // not exceed 16 REFI, or refresh could close every new row before its
+  // column command. A write that would break the range is clamped to the
+  // nearest value that keeps it, so the range holds after every write.
+  localparam int REFRESH_MARGIN = 8;
+
+  logic [12:0] refresh_cycles, rcd_limit, rfc_limit;
+  logic [9:0]  refresh_need;
+
+  assign refresh_cycles = {1'b0, refresh_interval, 4'd0};
+  assign refresh_need   = 10'(t_rfc) + 10'(t_rcd) + 10'(REFRESH_MARGIN);
+  assign rcd_limit      = refresh_cycles - 13'(t_rfc) - 13'(REFRESH_MARGIN);
+  assign rfc_limit      = refresh_cycles - 13'(t_rcd) - 13'(REFRESH_MARGIN);
+
   always_ff @(posedge clk_ctl or negedge ctl_rst_n)
     if (!ctl_rst_n) begin
       acknowledge      <= 1'b0;
@@ -129,12 +143,15 @@ module memctl_regs #(
       acknowledge <= 1'b1;
       if (access_write)
         case (access_addr)
-          4'h0: t_rcd            <= access_wdata;
+          4'h0: t_rcd            <= refresh_interval != 0 && 13'(access_wdata) > rcd_limit
+                                      ? 8'(rcd_limit) : access_wdata;
           4'h1: t_rp             <= access_wdata;
           4'h2: t_ras            <= access_wdata;
           4'h3: t_wr             <= access_wdata;
-          4'h4: t_rfc            <= access_wdata;
-          4'h5: refresh_interval <= access_wdata;
+          4'h4: t_rfc            <= refresh_interval != 0 && 13'(access_wdata) > rfc_limit
+                                      ? 8'(rfc_limit) : access_wdata;
+          4'h5: refresh_interval <= access_wdata != 0 && {access_wdata, 4'd0} < 12'(refresh_need)
+                                      ? 8'((refresh_need + 10'd15) >> 4) : access_wdata;
           4'h6: watermark        <= access_wdata[QW:0];
           default: ;
         endcase

@@ -1,19 +1,22 @@
-// Read and write queues, bank state and the two-stage scheduler.
+// Read and write queues, bank state and the three-stage scheduler.
 // Each accepted request takes a queue entry whose dependency bits name every
-// older entry it must follow to the memory. Stage 1 picks one eligible entry,
-// row hits first, then the preferred direction, then the oldest; stage 2
-// issues its next command (ACT, PRE, RD or WR) and updates the bank. The entry
-// and bank in stage 2 are kept out of stage 1's pick in the same cycle.
+// older entry it must follow to the memory. Stage 1 marks the entries whose
+// next command (ACT, PRE, RD or WR) is ready, stage 2 picks one of them, row
+// hits first, then the preferred direction, then the oldest, and stage 3
+// issues the command and updates the bank. An entry that stays the oldest
+// for AGE_CAP cycles then goes ahead of every other, and its bank serves no
+// other entry, which bounds every request's wait.
 module memctl_sched #(
-  parameter int ROW_W  = 8,
-  parameter int BANK_W = 3,
-  parameter int COL_W  = 4,
-  parameter int QDEPTH = 16,
-  parameter int RW     = 6,
-  parameter int FN     = 2,
-  parameter int FIFO   = 4,
-  parameter int QW     = $clog2(QDEPTH),
-  parameter int AW     = ROW_W + BANK_W + COL_W
+  parameter int ROW_W   = 8,
+  parameter int BANK_W  = 3,
+  parameter int COL_W   = 4,
+  parameter int QDEPTH  = 16,
+  parameter int RW      = 6,
+  parameter int FN      = 2,
+  parameter int FIFO    = 4,
+  parameter int AGE_CAP = 64,
+  parameter int QW      = $clog2(QDEPTH),
+  parameter int AW      = ROW_W + BANK_W + COL_W
 ) (
   input  logic              clk,
   input  logic              flush_n,
@@ -60,30 +63,47 @@ module memctl_sched #(
   localparam int NW    = $clog2(N);
   localparam int NBANK = 1 << BANK_W;
   localparam int CW    = $clog2(FIFO) + 1;
+  localparam int KW    = $clog2(FIFO + 8) + 1;
+  localparam int AGEW  = $clog2(AGE_CAP + 1);
 
   localparam logic [2:0] CMD_ACT = 3'd1, CMD_RD = 3'd2, CMD_WR = 3'd3,
                          CMD_PRE = 3'd4, CMD_PREA = 3'd5, CMD_REF = 3'd6;
 
   // entries: reads first, then writes
-  logic [N-1:0]      valid;
+  logic [N-1:0]      valid, entered;
   logic [AW-1:0]     addr [N];
   logic [RW-1:0]     rob [QDEPTH];
   logic [N-1:0]      depends [N];
   logic [N-1:0]      older [N];
 
   // bank state
-  logic [NBANK-1:0]  open;
+  logic [NBANK-1:0]  open, used;
   logic [ROW_W-1:0]  open_row [NBANK];
   logic [7:0]        act_wait [NBANK];
   logic [7:0]        col_wait [NBANK];
   logic [7:0]        pre_wait [NBANK];
 
-  // Stage 2 holds its entry and bank one-hot, so that stage 1 needs no
-  // encoder or wide mux on its path.
-  logic              s2_valid;
-  logic [N-1:0]      s2_pick;
-  logic [NBANK-1:0]  s2_banks;
-  logic [2:0]        s2_code;
+  // Stage 2 holds the entries that stage 1 found ready, or one refresh or
+  // precharge-all command. Stage 3 holds one command, its entry and bank
+  // one-hot, so that neither of the earlier stages needs an encoder, and
+  // s3_hide marks each entry that is in stage 3 or shares its bank.
+  logic [N-1:0]      cand, cand_hit;
+  logic              cand_cmd_valid;
+  logic [2:0]        cand_cmd_code;
+  logic [NBANK-1:0]  cand_cmd_banks;
+
+  logic              s3_valid;
+  logic [N-1:0]      s3_pick, s3_hide;
+  logic [NBANK-1:0]  s3_banks;
+  logic [2:0]        s3_code;
+
+  // Two stages between stage 3 and the push, while a WR's line is read from
+  // the write data SRAMs
+  logic [1:0]        late_valid;
+  logic [2:0]        late_code [2];
+  logic [BANK_W-1:0] late_bank [2];
+  logic [4*FN-1:0]   late_field [2];
+  logic [RW:0]       late_tag [2];
 
   logic [QW:0]       read_fill;
   logic [CW-1:0]     in_flight;
@@ -98,6 +118,29 @@ module memctl_sched #(
     return a[AW-1 -: ROW_W];
   endfunction
 
+  // A request enters its queue in the cycle after its last beat, from
+  // registered copies, so that the host port's pins reach no more than
+  // these flops. The room and the free write slot already count it.
+  logic           enter, enter_write;
+  logic [AW-1:0]  enter_addr;
+  logic [QW-1:0]  enter_slot;
+  logic [RW-1:0]  enter_rob;
+
+  always_ff @(posedge clk or negedge flush_n)
+    if (!flush_n) begin
+      enter       <= 1'b0;
+      enter_write <= 1'b0;
+      enter_addr  <= '0;
+      enter_slot  <= '0;
+      enter_rob   <= '0;
+    end else begin
+      enter       <= accept;
+      enter_write <= accept_write;
+      enter_addr  <= accept_addr;
+      enter_slot  <= accept_slot;
+      enter_rob   <= accept_rob;
+    end
+
   // room and free slots
   logic [QW-1:0] read_slot;
 
@@ -105,113 +148,141 @@ module memctl_sched #(
     read_slot  = '0;
     write_slot = '0;
     for (int i = QDEPTH - 1; i >= 0; i--) begin
-      if (!valid[i])          read_slot  = QW'(i);
-      if (!valid[QDEPTH + i]) write_slot = QW'(i);
+      if (!valid[i]) read_slot = QW'(i);
+      if (!valid[QDEPTH + i] && !(enter && enter_write && enter_slot == QW'(i)))
+        write_slot = QW'(i);
     end
   end
 
-  assign read_room  = read_fill != (QW+1)'(QDEPTH);
-  assign write_room = write_fill != (QW+1)'(QDEPTH);
+  assign read_room  = read_fill + (QW+1)'(enter && !enter_write) != (QW+1)'(QDEPTH);
+  assign write_room = write_fill + (QW+1)'(enter && enter_write) != (QW+1)'(QDEPTH);
 
-  // stage 2 decode
-  logic              s2_column, s2_read;
+  // stage 3 decode
+  logic              s3_column, s3_read;
   logic [N-1:0]      leaving;
-  logic [AW-1:0]     s2_addr;
-  logic [RW-1:0]     s2_rob;
-  logic [BANK_W-1:0] s2_bank;
-  logic [ROW_W-1:0]  s2_row;
+  logic [AW-1:0]     s3_addr;
+  logic [RW-1:0]     s3_rob;
+  logic [BANK_W-1:0] s3_bank;
+  logic [ROW_W-1:0]  s3_row;
 
   always_comb begin
-    s2_addr         = '0;
-    s2_rob          = '0;
-    s2_bank         = '0;
+    s3_addr         = '0;
+    s3_rob          = '0;
+    s3_bank         = '0;
     wdata_read_slot = '0;
     for (int i = 0; i < N; i++)
-      if (s2_pick[i]) s2_addr = s2_addr | addr[i];
+      if (s3_pick[i]) s3_addr = s3_addr | addr[i];
     for (int i = 0; i < QDEPTH; i++) begin
-      if (s2_pick[i])          s2_rob          = s2_rob | rob[i];
-      if (s2_pick[QDEPTH + i]) wdata_read_slot = wdata_read_slot | QW'(i);
+      if (s3_pick[i])          s3_rob          = s3_rob | rob[i];
+      if (s3_pick[QDEPTH + i]) wdata_read_slot = wdata_read_slot | QW'(i);
     end
     for (int b = 0; b < NBANK; b++)
-      if (s2_banks[b]) s2_bank = s2_bank | BANK_W'(b);
+      if (s3_banks[b]) s3_bank = s3_bank | BANK_W'(b);
   end
 
-  assign s2_row    = row_of(s2_addr);
-  assign s2_column = s2_valid && (s2_code == CMD_RD || s2_code == CMD_WR);
-  assign s2_read   = s2_valid && s2_code == CMD_RD;
-  assign leaving   = s2_column ? s2_pick : '0;
-  assign wdata_busy = s2_valid && s2_code == CMD_WR;
+  assign s3_row     = row_of(s3_addr);
+  assign s3_column  = s3_valid && (s3_code == CMD_RD || s3_code == CMD_WR);
+  assign s3_read    = s3_valid && s3_code == CMD_RD;
+  assign leaving    = s3_column ? s3_pick : '0;
+  assign wdata_busy = s3_valid && s3_code == CMD_WR;
 
-  // stage 1: eligibility
-  logic [N-1:0]     hit, opened, eligible, prefer, mask, pick;
+  // Room and credit count every command from its pick to its push, and the
+  // one that stage 2 may pick in this cycle. The command FIFO then always
+  // has room for a push, and the read data FIFO for every read in flight.
+  logic [KW-1:0] in_pipe, reads_in_pipe;
+  logic          cand_any, cand_read, room, read_credit, write_mode;
+
+  always_comb begin
+    in_pipe       = KW'(s3_valid) + KW'(late_valid[0]) + KW'(late_valid[1]) + KW'(cmd_push);
+    reads_in_pipe = KW'(s3_read) + KW'(late_valid[0] && late_code[0] == CMD_RD)
+                    + KW'(late_valid[1] && late_code[1] == CMD_RD) + KW'(cmd_push && cmd_code == CMD_RD);
+  end
+
+  assign cand_any    = |cand || cand_cmd_valid;
+  assign cand_read   = |(cand[QDEPTH-1:0] & cand_hit[QDEPTH-1:0]);
+  assign room        = KW'(cmd_free) > in_pipe + KW'(cand_any);
+  assign read_credit = KW'(in_flight) + reads_in_pipe + KW'(cand_read) < KW'(FIFO);
+
+  // The direction that stage 2 prefers is taken from the fill levels a
+  // cycle earlier, to keep the compare off its path.
+  always_ff @(posedge clk or negedge flush_n)
+    if (!flush_n) write_mode <= 1'b0;
+    else          write_mode <= write_fill >= watermark;
+
+  // age cap
+  logic [N-1:0]     oldest, oldest_now;
+  logic [NBANK-1:0] oldest_banks, oldest_banks_now;
+  logic [AGEW-1:0]  oldest_wait;
+  logic             capped;
   logic [NBANK-1:0] bank_of_entry [N];
-  logic             room, read_credit, write_mode;
 
-  // A RD goes out only while the read data FIFO has room for every read in
-  // flight, those in stage 2 and the push stage included.
-  logic push_read;
+  always_comb begin
+    oldest_banks_now = '0;
+    for (int i = 0; i < N; i++) begin
+      bank_of_entry[i] = NBANK'(1) << bank_of(addr[i]);
+      oldest_now[i]    = valid[i] && (valid & older[i]) == '0;
+      if (oldest_now[i]) oldest_banks_now = oldest_banks_now | bank_of_entry[i];
+    end
+  end
 
-  assign push_read   = cmd_push && cmd_code == CMD_RD;
-  assign room        = cmd_free > CW'(s2_valid) + CW'(cmd_push);
-  assign read_credit = in_flight + CW'(s2_read) + CW'(push_read) < CW'(FIFO);
-  assign write_mode  = write_fill >= watermark;
+  always_ff @(posedge clk or negedge flush_n)
+    if (!flush_n) begin
+      oldest       <= '0;
+      oldest_banks <= '0;
+      oldest_wait  <= '0;
+      capped       <= 1'b0;
+    end else begin
+      oldest       <= oldest_now;
+      oldest_banks <= oldest_banks_now;
+      if (oldest_now != oldest || oldest == '0) begin
+        oldest_wait <= '0;
+        capped      <= 1'b0;
+      end else if (!capped) begin
+        oldest_wait <= oldest_wait + 1'b1;
+        capped      <= oldest_wait == AGEW'(AGE_CAP - 1);
+      end
+    end
 
+  // stage 1: entries whose next command is ready
+  logic [N-1:0]     hit, ready_now;
   logic [NBANK-1:0] pending_hit;
 
   always_comb begin
     pending_hit = '0;
     for (int i = 0; i < N; i++) begin
-      bank_of_entry[i] = NBANK'(1) << bank_of(addr[i]);
-      opened[i]        = open[bank_of(addr[i])];
-      hit[i]           = opened[i] && open_row[bank_of(addr[i])] == row_of(addr[i]);
+      hit[i] = open[bank_of(addr[i])] && open_row[bank_of(addr[i])] == row_of(addr[i]);
       if (valid[i] && depends[i] == '0 && hit[i])
         pending_hit = pending_hit | bank_of_entry[i];
     end
   end
 
   // A miss may close a row only when no free entry hits it and tRCD has
-  // passed. A hit that waits for read credits then keeps its row, and the
-  // entry that opened the row gets its column command first.
+  // passed, so the entry that opened a row gets its column command first.
+  // Once capped, the oldest entry closes a row that has served a column
+  // command whatever hits wait, and its bank takes no other entry but a hit
+  // on a row still unused.
   always_comb
     for (int i = 0; i < N; i++) begin
       logic [BANK_W-1:0] bank;
-      logic              ready, is_write;
+      logic              ready, is_write, allowed;
       bank     = bank_of(addr[i]);
       is_write = i >= QDEPTH;
       if (hit[i])
         ready = col_wait[bank] == 0 && (is_write || read_credit);
       else if (open[bank])
-        ready = pre_wait[bank] == 0 && col_wait[bank] == 0 && !pending_hit[bank];
+        ready = pre_wait[bank] == 0 && col_wait[bank] == 0
+                && !(pending_hit[bank] && !(capped && oldest[i] && used[bank]));
       else
         ready = act_wait[bank] == 0;
-      eligible[i] = valid[i] && depends[i] == '0 && ready && room && !refresh_due && !init_due
-                    && !(s2_valid && (s2_pick[i] || (s2_banks & bank_of_entry[i]) != '0));
-      prefer[i]   = is_write == write_mode;
+      allowed = !capped || oldest[i] || (oldest_banks & bank_of_entry[i]) == '0
+                || (hit[i] && !used[bank]);
+      ready_now[i] = valid[i] && !entered[i] && depends[i] == '0 && ready && allowed && room
+                     && !refresh_due && !init_due && !s3_hide[i];
     end
 
-  always_comb begin
-    if      (|(eligible & hit & prefer)) mask = eligible & hit & prefer;
-    else if (|(eligible & hit))          mask = eligible & hit;
-    else if (|(eligible & prefer))       mask = eligible & prefer;
-    else                                 mask = eligible;
-    for (int i = 0; i < N; i++)
-      pick[i] = mask[i] && (mask & older[i]) == '0;
-  end
-
-  logic             pick_hit, pick_write, pick_open;
-  logic [NBANK-1:0] pick_banks;
-
-  always_comb begin
-    pick_hit   = |(pick & hit);
-    pick_write = |(pick[N-1:QDEPTH]);
-    pick_open  = |(pick & opened);
-    pick_banks = '0;
-    for (int i = 0; i < N; i++)
-      if (pick[i]) pick_banks = pick_banks | bank_of_entry[i];
-  end
-
-  // stage 1: refresh and the precharge after a flush
-  logic             any_open, banks_rested;
+  // stage 1: refresh and the precharge after a flush. REF and PREA wait
+  // until stages 2 and 3 are empty, so that no bank opens behind them.
+  logic             any_open, banks_rested, pipe_busy;
   logic [NBANK-1:0] refresh_banks;
 
   always_comb begin
@@ -220,84 +291,162 @@ module memctl_sched #(
     refresh_banks = '0;
     for (int b = NBANK - 1; b >= 0; b--) begin
       if (act_wait[b] != 0) banks_rested = 1'b0;
-      if (open[b] && pre_wait[b] == 0 && col_wait[b] == 0 && !(s2_valid && s2_banks[b]))
+      if (open[b] && pre_wait[b] == 0 && col_wait[b] == 0 && !(s3_valid && s3_banks[b]))
         refresh_banks = NBANK'(1) << b;
     end
   end
 
-  logic             next_valid;
-  logic [2:0]       next_code;
-  logic [N-1:0]     next_pick;
-  logic [NBANK-1:0] next_banks;
+  assign pipe_busy = s3_valid || cand_any;
+
+  logic             cmd_next_valid;
+  logic [2:0]       cmd_next_code;
+  logic [NBANK-1:0] cmd_next_banks;
 
   always_comb begin
-    next_valid = 1'b0;
-    next_code  = CMD_ACT;
-    next_pick  = '0;
-    next_banks = '0;
+    cmd_next_valid = 1'b0;
+    cmd_next_code  = CMD_PREA;
+    cmd_next_banks = '0;
     if (init_due) begin
-      next_valid = !s2_valid && room;
-      next_code  = CMD_PREA;
+      cmd_next_valid = !pipe_busy && room;
     end else if (refresh_due) begin
       if (any_open) begin
-        next_valid = refresh_banks != '0 && room;
-        next_code  = CMD_PRE;
-        next_banks = refresh_banks;
+        cmd_next_valid = refresh_banks != '0 && room;
+        cmd_next_code  = CMD_PRE;
+        cmd_next_banks = refresh_banks;
       end else begin
-        next_valid = !s2_valid && banks_rested && room;
-        next_code  = CMD_REF;
+        cmd_next_valid = !pipe_busy && banks_rested && room;
+        cmd_next_code  = CMD_REF;
       end
-    end else if (|pick) begin
-      next_valid = 1'b1;
-      next_pick  = pick;
-      next_banks = pick_banks;
-      if (pick_hit)
-        next_code = pick_write ? CMD_WR : CMD_RD;
-      else
-        next_code = pick_open ? CMD_PRE : CMD_ACT;
     end
   end
 
-  // stage 2 registers
   always_ff @(posedge clk or negedge flush_n)
     if (!flush_n) begin
-      s2_valid <= 1'b0;
-      s2_pick  <= '0;
-      s2_banks <= '0;
-      s2_code  <= CMD_ACT;
+      cand           <= '0;
+      cand_hit       <= '0;
+      cand_cmd_valid <= 1'b0;
+      cand_cmd_code  <= CMD_PREA;
+      cand_cmd_banks <= '0;
     end else begin
-      s2_valid <= next_valid;
-      s2_pick  <= next_pick;
-      s2_banks <= next_banks;
-      s2_code  <= next_code;
+      cand           <= ready_now;
+      cand_hit       <= hit;
+      cand_cmd_valid <= cmd_next_valid;
+      cand_cmd_code  <= cmd_next_code;
+      cand_cmd_banks <= cmd_next_banks;
     end
 
-  // push stage, one cycle behind so that write data can be read from SRAM
+  // Stage 2: the pick. Stage 1 read the tables before stage 3 took its
+  // command, so whatever stage 3 now holds is hidden here once more. A
+  // capped oldest entry goes first.
+  logic [N-1:0]     avail, prefer, mask, pick;
+  logic             cmd_ok;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      avail[i]  = cand[i] && !s3_hide[i];
+      prefer[i] = (i >= QDEPTH) == write_mode;
+    end
+    if      (capped && |(avail & oldest))  mask = avail & oldest;
+    else if (|(avail & cand_hit & prefer)) mask = avail & cand_hit & prefer;
+    else if (|(avail & cand_hit))          mask = avail & cand_hit;
+    else if (|(avail & prefer))            mask = avail & prefer;
+    else                                   mask = avail;
+    for (int i = 0; i < N; i++)
+      pick[i] = mask[i] && (mask & older[i]) == '0;
+  end
+
+  assign cmd_ok = cand_cmd_valid && !(s3_valid && (s3_banks & cand_cmd_banks) != '0);
+
+  logic             pick_hit, pick_write;
+  logic [NBANK-1:0] pick_banks;
+
+  always_comb begin
+    pick_hit   = |(pick & cand_hit);
+    pick_write = |(pick[N-1:QDEPTH]);
+    pick_banks = '0;
+    for (int i = 0; i < N; i++)
+      if (pick[i]) pick_banks = pick_banks | bank_of_entry[i];
+  end
+
+  // stage 3 registers
+  logic [N-1:0] hide_next;
+
+  always_comb
+    for (int i = 0; i < N; i++)
+      hide_next[i] = cmd_ok ? (cand_cmd_banks & bank_of_entry[i]) != '0
+                            : pick[i] || (pick_banks & bank_of_entry[i]) != '0;
+
   always_ff @(posedge clk or negedge flush_n)
     if (!flush_n) begin
+      s3_valid <= 1'b0;
+      s3_pick  <= '0;
+      s3_hide  <= '0;
+      s3_banks <= '0;
+      s3_code  <= CMD_ACT;
+    end else if (cmd_ok) begin
+      s3_valid <= 1'b1;
+      s3_pick  <= '0;
+      s3_hide  <= hide_next;
+      s3_banks <= cand_cmd_banks;
+      s3_code  <= cand_cmd_code;
+    end else begin
+      s3_valid <= |pick;
+      s3_pick  <= pick;
+      s3_hide  <= hide_next;
+      s3_banks <= pick_banks;
+      if (pick_hit)
+        s3_code <= pick_write ? CMD_WR : CMD_RD;
+      else
+        s3_code <= (pick_banks & open) != '0 ? CMD_PRE : CMD_ACT;
+    end
+
+  // push stages
+  always_ff @(posedge clk or negedge flush_n)
+    if (!flush_n) begin
+      late_valid <= '0;
+      for (int k = 0; k < 2; k++) begin
+        late_code[k]  <= '0;
+        late_bank[k]  <= '0;
+        late_field[k] <= '0;
+        late_tag[k]   <= '0;
+      end
       cmd_push  <= 1'b0;
       cmd_code  <= '0;
       cmd_bank  <= '0;
       cmd_field <= '0;
       cmd_tag   <= '0;
     end else begin
-      cmd_push  <= s2_valid;
-      cmd_code  <= s2_code;
-      cmd_bank  <= s2_bank;
-      cmd_field <= s2_code == CMD_ACT ? (4*FN)'(s2_row) : (4*FN)'(s2_addr[COL_W-1:0]);
-      cmd_tag   <= s2_read ? {epoch, s2_rob} : '0;
+      late_valid    <= {late_valid[0], s3_valid};
+      late_code[0]  <= s3_code;
+      late_bank[0]  <= s3_bank;
+      late_field[0] <= s3_code == CMD_ACT ? (4*FN)'(s3_row) : (4*FN)'(s3_addr[COL_W-1:0]);
+      late_tag[0]   <= s3_read ? {epoch, s3_rob} : '0;
+      late_code[1]  <= late_code[0];
+      late_bank[1]  <= late_bank[0];
+      late_field[1] <= late_field[0];
+      late_tag[1]   <= late_tag[0];
+      cmd_push      <= late_valid[1];
+      cmd_code      <= late_code[1];
+      cmd_bank      <= late_bank[1];
+      cmd_field     <= late_field[1];
+      cmd_tag       <= late_tag[1];
     end
 
-  // queue entries
+  // Queue entries. An entry is not ready in the cycle after it enters,
+  // because s3_hide was found before its bank was known.
   logic [N-1:0]  match;
   logic [NW-1:0] new_entry;
 
-  assign new_entry = accept_write ? NW'(QDEPTH) + NW'(accept_slot) : NW'(read_slot);
+  assign new_entry = enter_write ? NW'(QDEPTH) + NW'(enter_slot) : NW'(read_slot);
+
+  always_ff @(posedge clk or negedge flush_n)
+    if (!flush_n) entered <= '0;
+    else          entered <= enter ? N'(1) << new_entry : '0;
 
   always_comb
     for (int j = 0; j < N; j++)
-      match[j] = valid[j] && !leaving[j] && addr[j] == accept_addr
-                 && (accept_write || j >= QDEPTH);
+      match[j] = valid[j] && !leaving[j] && addr[j] == enter_addr
+                 && (enter_write || j >= QDEPTH);
 
   always_ff @(posedge clk or negedge flush_n)
     if (!flush_n) begin
@@ -312,17 +461,17 @@ module memctl_sched #(
     end else begin
       for (int i = 0; i < N; i++) begin
         depends[i] <= depends[i] & ~leaving;
-        if (accept)
+        if (enter)
           older[i][new_entry] <= 1'b0;
       end
       valid <= valid & ~leaving;
-      if (accept) begin
+      if (enter) begin
         valid[new_entry]   <= 1'b1;
-        addr[new_entry]    <= accept_addr;
+        addr[new_entry]    <= enter_addr;
         depends[new_entry] <= match;
         older[new_entry]   <= valid & ~leaving;
-        if (!accept_write)
-          rob[read_slot] <= accept_rob;
+        if (!enter_write)
+          rob[read_slot] <= enter_rob;
       end
     end
 
@@ -332,12 +481,16 @@ module memctl_sched #(
       read_fill  <= '0;
       write_fill <= '0;
     end else begin
-      read_fill  <= read_fill + (QW+1)'(accept && !accept_write) - (QW+1)'(s2_column && s2_code == CMD_RD);
-      write_fill <= write_fill + (QW+1)'(accept && accept_write) - (QW+1)'(s2_column && s2_code == CMD_WR);
+      read_fill  <= read_fill + (QW+1)'(enter && !enter_write) - (QW+1)'(s3_read);
+      write_fill <= write_fill + (QW+1)'(enter && enter_write) - (QW+1)'(s3_column && s3_code == CMD_WR);
     end
 
   // Reads in flight, from the push of the RD to the pop of its line. The
   // count lives through a controller reset, which the drain relies on.
+  logic push_read;
+
+  assign push_read = cmd_push && cmd_code == CMD_RD;
+
   always_ff @(posedge clk or negedge link_rst_n)
     if (!link_rst_n) in_flight <= '0;
     else             in_flight <= in_flight + CW'(push_read) - CW'(read_pop);
@@ -348,6 +501,7 @@ module memctl_sched #(
   always_ff @(posedge clk or negedge flush_n)
     if (!flush_n) begin
       open <= '0;
+      used <= '0;
       for (int b = 0; b < NBANK; b++) begin
         open_row[b] <= '0;
         act_wait[b] <= '0;
@@ -360,19 +514,24 @@ module memctl_sched #(
         if (col_wait[b] != 0) col_wait[b] <= col_wait[b] - 1'b1;
         if (pre_wait[b] != 0) pre_wait[b] <= pre_wait[b] - 1'b1;
       end
-      if (s2_valid)
-        case (s2_code)
+      if (s3_valid)
+        case (s3_code)
           CMD_ACT: begin
-            open[s2_bank]     <= 1'b1;
-            open_row[s2_bank] <= s2_row;
-            col_wait[s2_bank] <= t_rcd;
-            pre_wait[s2_bank] <= t_ras;
+            open[s3_bank]     <= 1'b1;
+            used[s3_bank]     <= 1'b0;
+            open_row[s3_bank] <= s3_row;
+            col_wait[s3_bank] <= t_rcd;
+            pre_wait[s3_bank] <= t_ras;
           end
-          CMD_WR:
-            if (pre_wait[s2_bank] < t_wr) pre_wait[s2_bank] <= t_wr;
+          CMD_RD:
+            used[s3_bank] <= 1'b1;
+          CMD_WR: begin
+            used[s3_bank] <= 1'b1;
+            if (pre_wait[s3_bank] < t_wr) pre_wait[s3_bank] <= t_wr;
+          end
           CMD_PRE: begin
-            open[s2_bank]     <= 1'b0;
-            act_wait[s2_bank] <= t_rp;
+            open[s3_bank]     <= 1'b0;
+            act_wait[s3_bank] <= t_rp;
           end
           CMD_PREA: begin
             open <= '0;
@@ -395,9 +554,9 @@ module memctl_sched #(
       count_activate <= '0;
       count_refresh  <= '0;
     end else begin
-      if (s2_valid && s2_code == CMD_PREA)
+      if (s3_valid && s3_code == CMD_PREA)
         init_due <= 1'b0;
-      if (s2_valid && s2_code == CMD_REF) begin
+      if (s3_valid && s3_code == CMD_REF) begin
         refresh_due   <= 1'b0;
         refresh_count <= {refresh_interval, 4'd0};
       end else if (refresh_count != 0) begin
@@ -405,10 +564,10 @@ module memctl_sched #(
       end else if (refresh_interval != 0 && !init_due) begin
         refresh_due <= 1'b1;
       end
-      if (s2_valid && s2_code == CMD_RD)  count_read     <= count_read + 1'b1;
-      if (s2_valid && s2_code == CMD_WR)  count_write    <= count_write + 1'b1;
-      if (s2_valid && s2_code == CMD_ACT) count_activate <= count_activate + 1'b1;
-      if (s2_valid && s2_code == CMD_REF) count_refresh  <= count_refresh + 1'b1;
+      if (s3_valid && s3_code == CMD_RD)  count_read     <= count_read + 1'b1;
+      if (s3_valid && s3_code == CMD_WR)  count_write    <= count_write + 1'b1;
+      if (s3_valid && s3_code == CMD_ACT) count_activate <= count_activate + 1'b1;
+      if (s3_valid && s3_code == CMD_REF) count_refresh  <= count_refresh + 1'b1;
     end
 
 endmodule

@@ -1,67 +1,77 @@
 memctl start
 ============
 
-The start is the full-size memory controller built by the stock flow with its
-own grid and repair steps (`make memctl-flow`), copied to
-`build/memctl/start` (`make memctl-start`) and judged by a whole
-`signoff run signoff/memctl.toml -D result=start` in a fresh process
-(`make memctl-judge`). The judge's parasitics and instance power are
-then copied next to the start database for pardalote. Tools: OpenROAD 26Q2,
-Yosys 0.69 with read_slang, signoff 1.6d, on the ihp-sg13g2 kit as installed.
+The start is the full-size memory controller after the netlist drop, built
+by the stock flow with its own grid and repair steps (`make memctl-flow`),
+copied to `build/memctl/start` (`make memctl-start`) and judged by a whole
+`signoff run signoff/memctl.toml -D result=start --record` in a fresh
+process. The judge's parasitics and instance power are then copied next to
+the start database for pardalote (`make memctl-start-files`). Tools:
+OpenROAD 26Q2, Yosys 0.69 with read_slang, signoff 1.6d, on the ihp-sg13g2
+kit as installed. The first release's start, its figures and this record's
+earlier text are those of tag v1.0.0 (commit fd032ad); the netlist drop
+record says what changed and why.
 
 Figures
 -------
 
-Judge run `memctl-start` (signoff 1.6d, every check, 7 cores, 19 minutes),
-on the start built with the flow settings of commit 739b883. The table of figures
-that `make memctl-record` writes from its report is start_figures.tsv.
+Judge run `memctl-start` (signoff 1.6d, every check, 10 cores, 11 minutes),
+on the start built with the flow settings of the commit that adds this
+record. The table of figures that `make memctl-record` writes from its
+report is start_figures.tsv. Drop and current come from checks/drop.py and
+checks/current.py on the same run.
 
 | Figure | Start |
 |---|---|
-| cells after synthesis, logic and registers | 42,009 (32,310 logic, 4,797 registers) |
-| placed instances, with fill and the 8 SRAMs | 44,387 |
-| die, core | 1,210 × 1,210 µm, 1,174 × 1,172 µm |
-| cell and SRAM area, utilization | 642,807 µm² (SRAMs 395,908), 75.5% |
-| wire length, vias, router violations | 2.73 m, 313,869, 0 |
-| power at the workload | 55.0 mW |
-| worst drop VDD | 7.56 mV at the core's centre (576.96, 778.68 µm), 13% of the budget |
-| worst drop VSS | 6.85 mV at (512.88, 631.26 µm), 12% of the budget |
+| cells after synthesis, logic and registers | 44,468 (34,323 logic, 5,776 registers) |
+| placed instances, with fill and the 8 SRAMs | 45,875 |
+| die, core | 1,310 × 1,310 µm, 1,274 × 1,270 µm |
+| cell and SRAM area, utilization | 689,592 µm² (SRAMs 395,908), 67.1% |
+| wire length, vias, router violations | 2.74 m, 325,422, 0 |
+| power at the workload | 66.7 mW, 32.1 mW of it in the clock tree |
+| worst drop VDD | 7.98 mV at clkbuf_4_10_0_clk_mem_int, 14% of the budget |
+| worst drop VSS | 7.71 mV at clkbuf_5_25_0_clk_mem_int, 13% of the budget |
 | instances over budget | none (checks/drop.py) |
-| worst current, share of the limit | VDD 77%, VSS 96%, none over (checks/current.py) |
+| worst current, share of the limit | VDD 52%, VSS 43%, none over (checks/current.py) |
 | DRC, LVS, antenna, routing | pass, pass, pass, pass (no opens or shorts) |
-| equivalence, gate-level simulation, frozen | pass |
+| equivalence, gate-level simulation, mutants, frozen | pass (mutants 90%, 95% in control logic) |
 
 Timing from the judge's parasitics (checks/timing.py, ns):
 
 | Mode | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS |
 |---|---|---|---|---|---|
-| func | slow | −1.6954 | −38.538 | 0.2052 | 0 |
-| func | fast | 3.5869 | 0 | 0.0583 | 0 |
-| bypass | slow | −1.6954 | −36.710 | 0.1785 | 0 |
-| bypass | fast | 3.6088 | 0 | 0.0583 | 0 |
+| func | slow | 0.2535 | 0 | 0.1899 | 0 |
+| func | fast | 3.9159 | 0 | 0.0515 | 0 |
+| bypass | slow | 0.2236 | 0 | 0.1374 | 0 |
+| bypass | fast | 3.9003 | 0 | 0.0133 | 0 |
 
-124 of 5,113 setup endpoints fail at the slow corner in func and 106 in
-bypass, all in the scheduler's pick and dependency logic
-(`u_sched.init_due` to `u_sched.s2_code[0]` is the worst path). The stock
-repair at global routing took the worst slack from −1.378 to −0.669 ns by
-its own estimate, and the extracted figure is −1.695 ns. Closing it is not
-part of the start.
+Every view meets setup and hold at both corners with the 5% derates, and
+the clock slew at every register is within 150 ps at the typical corner.
 
-The judge's verdict is FAIL on four checks. Slack fails as above.
-Electrical fails on SRAM pins (A_DIN[19] of u_host.g_rob[2] reaches 1.556 ns
-of slew against 0.595 ns at the slow corner, and A_DOUT pins drive up to
-99 fF against 64 fF) and on one gate at 362 fF against 300 fF. Mutants fails
-with 19 of 30 caught (63% against 85%): the bench does not see a stuck reset
-synchroniser stage, an unreset mem_cmd, or two faults in the scheduler's
-match logic. Record fails because runs/signoff.csv has no row for the start.
+The judge's verdict is FAIL on one check. Electrical finds six pins of
+general logic past a Liberty limit at the slow corner, the same in both
+modes, and none at the fast or typical corner:
+
+```
+fail slew/func/slow_1p08V_125C: 4 pins over; worst place15834/A 2.622 ns (at most 2.507), _50212_/A2 2.622 ns (at most 2.507)
+fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_host.chunk[8]$_DFFE_PN0P_/Q 306.3 fF (at most 300), place15462/X 302.3 fF (at most 300)
+```
+
+No SRAM pin is among them. The flow's repair keeps slews and loads 15%
+inside the limits on global routing's estimate, and extraction read these
+two nets up to 20% heavier. We stopped there, since every earlier build of
+this netlist moved the misses to other nets (netlist drop record), and we
+record them as the start's. The tool's bar asks that no pin be newly past a
+limit, so these six are held to the noise allowance.
 
 Run times
 ---------
 
-Each stage of `make memctl-flow` on a shared machine (10 to 12 cores from
-global routing on): synthesis 259 s, floorplan 15 s, placement 204 s, clock
-tree 713 s, global routing with its repair 1,721 s, detailed routing with
-antenna repair 2,846 s, finishing 175 s, in all 99 minutes.
+Each stage of the last `make memctl-flow` on a shared machine (10 cores):
+synthesis 49 s (from the first build of this netlist), floorplan 11 s,
+placement 417 s, clock tree 109 s, global routing with its repair 229 s,
+detailed routing with antenna repair 1,625 s, finishing 131 s, in all about
+43 minutes.
 
 How the floorplan came about
 ----------------------------
@@ -137,13 +147,5 @@ Frozen
 `make memctl-freeze` wrote runs/memctl/frozen.sha256 with the hashes of the
 block's RTL, design file, flow settings and scripts, pad plan, judge
 configuration and power sources, and of this record and its figures.
-`make memctl-frozen` checks them.
-
-After the start the bench gained reset-release, ROB and match-logic checks,
-which bring the mutants check to 26 of 30. The bench is not part of the
-layout, so the start's database, DEF, constraints and figures are unchanged.
-The start was then judged whole again with `--record` (run `memctl-start`,
-signoff 1.6d): 26 checks pass and it fails only slack and electrical, with
-the figures above, and its rows in runs/signoff.csv come from that run. The
-judge configuration later gained a result-folder variable, which judges the
-same files, and the hash list was written again for it.
+`make memctl-frozen` checks them. The rows of runs/signoff.csv for
+`memctl-start` come from the judge run above.
