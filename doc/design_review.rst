@@ -13,9 +13,10 @@ rerouting) found E1 to E5 in the plan, and a reviewer who had no part in
 their implementation found I1 to I9 in what it added beyond them. A
 reviewer of the ECC datapath's plan and of the memory controller's netlist
 drop found C1 to C9 and M1 to M5. The full-size passes on the ECC datapath
-and the second release run on the memory controller added F1 to F6. Each
-row gives the
-failing case, its severity, the fix and the test or run that covers it.
+and the second release run on the memory controller added F1 to F6, and a
+reviewer of the capture clock credit tried in ECC attempt 6 found G1 to G5.
+Each row gives the failing case, its severity, the fix and the test or run
+that covers it.
 
 .. list-table::
    :header-rows: 1

@@ -102,8 +102,13 @@ which still misses bar 1 (tool's full-size record). The ECC datapath is
 frozen with its baseline (5.55 mV at 8.4 um) and noise band (0.17 ps), and
 its best of six passes (attempt 6, commit bca31f1, run `ecc-attempt6`)
 judged 7.31 and 7.51 mV, 48% and 42% below its start, with timing held, but
-above the baseline, so bar 1 is not met there (ECC datapath's tool record). The memory controller's
-netlist drop has not landed.
+above the baseline, so bar 1 is not met there (ECC datapath's tool record).
+The memory controller's netlist drop has landed with its new start (start
+record, run `memctl-start`): setup and hold met in both modes at both
+corners with the 5% derates (WNS +0.224 ns, hold +13 ps), every SRAM pin
+within its limits, 67.1% utilization, and worst drops of 7.98 and 7.71 mV.
+Its baseline series and unedited round are being taken, and the tool has
+not been run on it.
 
 | Part | State |
 |---|---|
@@ -118,7 +123,7 @@ netlist drop has not landed.
 | pardalote at full size, memory controller | seven attempts, a ceiling with timing off and two release runs (the tool's full-size record) |
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
 | ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; six passes of the tool, each judged in full (ECC records) |
-| memory controller after a netlist drop | RTL revision under way, not landed; its review rows M1 to M5 are in the design review |
+| memory controller after a netlist drop | RTL, bench, models and flow landed; start built, judged in full and frozen (start and netlist drop records); baseline, noise round and tool pass not yet committed |
 
 ### Full-size memory controller
 
@@ -222,17 +227,20 @@ here with its reason.
    of a5647cf) rebuilt start and baseline identically, but the pass ended
    with 2 candidates (release record), and the judge raced the pass under
    `-j 2`, which the fix targets no longer allow. Release 2.0 is not made
-   either, since the memory controller's netlist drop has not landed.
-4. The memory controller's netlist drop (pipelined pick, registered SRAM
-   ports, a wait bound, the read FIFO's depth, the die at 65%) is under way
-   but not in this repository, so its new start, baseline and pass do not
-   exist. Its review found five faults in the plan (rows M1 to M5 of the
-   design review).
-5. The memory controller's start fails setup at the slow corner (WNS
-   −1.695 ns, 124 endpoints in func) and the judge's electrical check (SRAM
-   inputs past their slew limit, SRAM outputs past their capacitance
-   limit). The stock repair steps ran and this is what they leave. So the
-   start's own judge verdict is FAIL.
+   either, since the netlist drop's baseline and the tool's pass on it are
+   not committed.
+4. After the netlist drop the memory controller's baseline series, its
+   unedited round and the tool's pass on the new start are not committed
+   yet, so the bars have not been measured on it. The figures in the
+   section "Full-size memory controller" are the first release's start
+   (tag v1.0.0).
+5. The netlist drop's start fails the judge's electrical check on six
+   pins of general logic at the slow corner (2.622 ns of slew against
+   2.507 ns on four inputs, 306.3 and 302.3 fF against 300 fF on two
+   outputs), none of them SRAM pins (start record). The flow's repair keeps
+   15% of margin on global routing's estimate, and extraction read those
+   two nets up to 20% heavier. The first release's start failed setup
+   (WNS −1.695 ns) and electrical on SRAM pins, which the drop fixed.
 6. Two strict expected failures in tests/unit/test_mean_arrival.py: a clock
    chain ends at a cell with more than one input, so nets above a clock mux
    get no share of the registers behind it (the memory controller's
@@ -257,9 +265,9 @@ here with its reason.
     attempts 1 and 2. The beside and failed-route blame, the critical paths
     kept clear and the rip-up limit room have not been run in a pass that
     needed them at full size except attempt 7.
-11. The memory controller's full block is at 75.5% utilization against the
-    aim of about 65%, since the placer packs the logic beside the SRAM
-    column (the netlist drop resizes the die).
+11. The first release's memory controller was at 75.5% utilization against
+    the aim of about 65%. The netlist drop's start is at 67.1% on a 14-slot
+    die.
 12. The free-track maps do not stretch signal pads under the minimum area as
     the detailed router's checker does. The dump reads the router's own
     patches, and the judged routing checks pass on every result.
