@@ -608,9 +608,10 @@ that covers it.
        the RTL whose room leaves out the push stages (the FIFO's assertion
        reports a push into a full FIFO) or whose ROB loads its line a cycle
        early (the host gets the previous line). Reduced block's timing
-       judged with ``--only timing``, and the full block's start judged in
-       full: no SRAM pin past a slew or capacitance limit at the three
-       corners (start record; six logic pins fail at the slow corner)
+       judged with ``--only timing``: no SRAM pin past a limit at the three
+       corners. The full block's start judged in full has one SRAM input
+       (A_DIN[11] of u_host.g_rob[0]) and five logic pins past their limits
+       at the slow corner (start record, known issues)
    * - M5
      - About 65% utilization needs 14 pad slots a side, not 13, since the
        start grew 39.7% over its synthesis area and the sizing rule leaves

@@ -105,10 +105,10 @@ judged 7.31 and 7.51 mV, 48% and 42% below its start, with timing held, but
 above the baseline, so bar 1 is not met there (ECC datapath's tool record).
 The memory controller's netlist drop has landed with its new start (start
 record, run `memctl-start`): setup and hold met in both modes at both
-corners with the 5% derates (WNS +0.224 ns, hold +13 ps), every SRAM pin
-within its limits, 67.1% utilization, and worst drops of 7.98 and 7.71 mV.
-Its baseline series and unedited round are being taken, and the tool has
-not been run on it.
+corners with the 5% derates (WNS +0.224 ns, hold +13 ps), six pins past a
+limit at the slow corner (one an SRAM input), 67.1% utilization, and worst
+drops of 7.98 and 7.71 mV. Its baseline series and unedited round are
+being taken, and the tool has not been run on it.
 
 | Part | State |
 |---|---|
@@ -235,12 +235,14 @@ here with its reason.
    section "Full-size memory controller" are the first release's start
    (tag v1.0.0).
 5. The netlist drop's start fails the judge's electrical check on six
-   pins of general logic at the slow corner (2.622 ns of slew against
-   2.507 ns on four inputs, 306.3 and 302.3 fF against 300 fF on two
-   outputs), none of them SRAM pins (start record). The flow's repair keeps
-   15% of margin on global routing's estimate, and extraction read those
-   two nets up to 20% heavier. The first release's start failed setup
-   (WNS −1.695 ns) and electrical on SRAM pins, which the drop fixed.
+   pins at the slow corner (start record): three pins of one logic net at
+   2.622 ns of slew against 2.507 ns, the SRAM input A_DIN[11] of
+   `u_host.g_rob[0]` at 0.637 ns against 0.595 ns, and two outputs at
+   306.3 and 302.3 fF against 300 fF. So the netlist drop's aim of no SRAM
+   pin past a limit is missed by one pin. The flow's repair keeps 15% of
+   margin on global routing's estimate, and extraction read those nets up
+   to 20% heavier. The first release's start failed setup (WNS −1.695 ns)
+   and electrical on 9 SRAM inputs and 45 SRAM outputs.
 6. Two strict expected failures in tests/unit/test_mean_arrival.py: a clock
    chain ends at a cell with more than one input, so nets above a clock mux
    get no share of the registers behind it (the memory controller's

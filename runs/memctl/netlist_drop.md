@@ -98,18 +98,20 @@ margin, keeps loads 15% inside their limits (`CAP_MARGIN`) as it keeps
 slews, and buffers clock wires longer than 300 µm after the tree
 (`repair_clock_nets -max_wire_length 300`, 55 buffers on 33 nets).
 
-The third build is the start (start record). Slack, clocks and every SRAM
-pin pass, with setup WNS +0.224 ns and hold WNS +13 ps at the worst views.
-Electrical still finds six pins of general logic past their limits at the
-slow corner (2.622 ns of slew against 2.507 ns, and 306.3 fF against 300 fF),
-on two nets that extraction read up to 20% heavier than the repair's
-estimate. They are recorded with the start.
+The third build is the start (start record). Slack and clocks pass, with
+setup WNS +0.224 ns and hold WNS +13 ps at the worst views. Electrical
+still finds six pins past their limits at the slow corner on four nets that
+extraction read up to 20% heavier than the repair's estimate: three pins of
+one logic net at 2.622 ns of slew against 2.507 ns, one SRAM data input
+(A_DIN[11] of `u_host.g_rob[0]`) at 0.637 ns against 0.595 ns, and two
+outputs at 306.3 and 302.3 fF against 300 fF. They are recorded with the
+start.
 
 | Figure | Clock tree only (above) | Second build | Start |
 |---|---|---|---|
 | setup WNS at slow, worst mode (ns) | +1.08 (estimate) | −0.006 | +0.224 |
 | hold WNS, worst view (ns) | | +0.003 | +0.013 |
-| pins past a limit, any corner | none (estimate) | 1 SRAM output, 4 clock pins | 6 logic pins at slow |
+| pins past a limit, any corner | none (estimate) | 1 SRAM output, 4 clock pins | 5 logic pins and 1 SRAM input at slow |
 | utilization | 66.5% | | 67.1% |
 | power at the workload | | 65.7 mW | 66.7 mW |
 

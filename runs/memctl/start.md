@@ -48,21 +48,25 @@ Timing from the judge's parasitics (checks/timing.py, ns):
 Every view meets setup and hold at both corners with the 5% derates, and
 the clock slew at every register is within 150 ps at the typical corner.
 
-The judge's verdict is FAIL on one check. Electrical finds six pins of
-general logic past a Liberty limit at the slow corner, the same in both
-modes, and none at the fast or typical corner:
+The judge's verdict is FAIL on one check. Electrical finds six pins past
+a Liberty limit at the slow corner, the same in both modes, and none at the
+fast or typical corner (max_slew.rpt and max_capacitance.rpt of the judge
+run):
 
-```
-fail slew/func/slow_1p08V_125C: 4 pins over; worst place15834/A 2.622 ns (at most 2.507), _50212_/A2 2.622 ns (at most 2.507)
-fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_host.chunk[8]$_DFFE_PN0P_/Q 306.3 fF (at most 300), place15462/X 302.3 fF (at most 300)
-```
+| Pin | Limit | Value |
+|---|---|---|
+| place15834/A, _50212_/A2, _50135_/Y (one net) | 2.507 ns slew | 2.622 ns |
+| u_host.g_rob[0].u_sram.u_macro/A_DIN[11] | 0.595 ns slew | 0.637 ns |
+| u_host.chunk[8]$_DFFE_PN0P_/Q | 300 fF | 306.3 fF |
+| place15462/X | 300 fF | 302.3 fF |
 
-No SRAM pin is among them. The flow's repair keeps slews and loads 15%
+One of them is an SRAM input, so the netlist drop's aim of no SRAM pin past
+a limit is missed by that pin. The flow's repair keeps slews and loads 15%
 inside the limits on global routing's estimate, and extraction read these
-two nets up to 20% heavier. We stopped there, since every earlier build of
-this netlist moved the misses to other nets (netlist drop record), and we
-record them as the start's. The tool's bar asks that no pin be newly past a
-limit, so these six are held to the noise allowance.
+nets up to 20% heavier. We stopped there, since every earlier build of this
+netlist moved the misses to other nets (netlist drop record), and we record
+them as the start's. The tool's bar asks that no pin be newly past a
+limit.
 
 Run times
 ---------
