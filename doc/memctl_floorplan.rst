@@ -227,31 +227,29 @@ of the block configuration (``policy.budget``).
 
 A grid that only just meets its budget has no margin, and the bar asks for a
 worst drop at least 25% below the start's and below the baseline's. The
-owner's baseline on the final start fell with every finer pitch down to
-8.4 µm, the finest at which its 2.2 µm TopMetal2 straps keep the 2 µm
-spacing, where the judge gave 2.87 mV (run ``memctl-baseline-8.4``, baseline
-record). That is far below 0.75 of the start (5.67 mV on VDD). The full
-block's working target is therefore 2.7 mV on each net
-(``policy.target_mv``), the baseline's figure less 5% for the difference
-between the tool's solver and the judge's. The reduced block keeps 0.70 of
-its start's worst drop (``policy.target_share``), which is enough for CI to
-find hot spots and add shapes.
+owner's baseline on the netlist drop's start fell with every finer pitch down
+to 8.4 µm, the finest at which its 2.2 µm TopMetal2 straps keep the 2 µm
+spacing, where the judge gave 2.49 mV (run ``memctl-baseline-8.4``, baseline
+record). That is far below 0.75 of the start (5.99 mV on VDD). The full
+block's working target is therefore 2.3 mV on each net
+(``policy.target_mv``), the baseline's figure divided by 1.05 for the
+difference between the tool's solver and the judge's, less a margin. On the
+first release's start the same rule gave 2.7 mV from 2.87 mV. The reduced
+block keeps 0.70 of its start's worst drop (``policy.target_share``), which
+is enough for CI to find hot spots and add shapes.
 
 Timing noise allowance
 ----------------------
 
 The timing bar forgives the noise of an unedited rerun, and the tool's
-floors give up the same allowance (``policy.timing_noise_ns``, timing guard
-document, section "Floors"). On the reduced block an unedited ECO round
-moved setup WNS by up to 0.7 ps (noise record), and its allowance is 0.5 ps.
-Its start passes every view, so no endpoint below zero can add up a TNS
-loss. The full block's start fails setup at the slow corner. We set 0.2 ps,
-which covers the 4 to 13 fs that a single long strap's clock crossings moved
-the provisional start's endpoints and lies inside the 0.48 ps WNS band of
-the noise round on the final start (noise record). Its failing endpoints
-share that round's 8.2 ps TNS band (``policy.timing_tns_noise_ns``), so
-together they cannot move TNS further (timing guard document, section
-"Floors").
+allowances equal it (``policy.timing_noise_ns`` and
+``policy.timing_tns_noise_ns``, timing guard document, section "Allowances
+and floors"). On the netlist drop's start the unedited ECO round moved a
+hold WNS by 2.17 ps and no TNS (noise record), so each view may lose
+2.17 ps of WNS and no TNS. The start passes every view, so no endpoint may
+fall below zero. On the first release's start, which failed setup at the
+slow corner, the round gave 0.48 ps and 8.2 ps. On the reduced block an
+unedited round moved setup WNS by up to 0.7 ps, and its allowance is 0.5 ps.
 
 Reduced configuration
 ---------------------

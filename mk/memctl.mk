@@ -120,10 +120,10 @@ memctl-fix-picture:
 .PHONY: memctl-fix memctl-fix-pass memctl-fix-judge memctl-fix-checks
 MEMCTL_JUDGED_START = $(BUILD)/signoff/memctl-start-full
 # Bar 3 allows the noise of an unedited rerun. The unedited ECO round on the
-# full start moved a WNS by up to 0.48 ps and a TNS by up to 8.2 ps (the
-# noise record).
-MEMCTL_NOISE_NS = 0.00048
-MEMCTL_TNS_NOISE_NS = 0.0082
+# netlist drop's start moved a WNS by up to 2.17 ps and no TNS (the noise
+# record).
+MEMCTL_NOISE_NS = 0.002168
+MEMCTL_TNS_NOISE_NS = 0
 # The steps run in turn, also when make runs this beside the baseline with -j
 define block_fix
 	$(MAKE) --no-print-directory $(1)-fix-pass

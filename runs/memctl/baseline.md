@@ -22,7 +22,39 @@ On the reduced block we tried pitches of 37.8, 25.2, 18.9 and 12.6 um, a half, a
 
 A result is made again only when the content of something it reads changes. The straps read the start's database, the two baseline scripts, the permitted layers and the global-route settings. The judge reads its configuration, the start's netlist and DEF, the constraints and the flow settings, and the checks read their own scripts, the block configuration and the LEF. Their hashes are kept in build/baseline/memctl/*.sha256, which are rewritten only when a hash changes. A sweep that stopped therefore goes on with the results it lacks, and a copied but unchanged start costs nothing. A result's folder can be removed to make it again. The straps and ECO rounds run beside the start's own judge run, the checks wait for the start's figures from it, and a missing input stops the run with its name.
 
-## Full-size results
+## Full-size results after the netlist drop
+
+`make memctl-baseline BASELINE_CORES=8` ran the four pitches on the netlist
+drop's frozen start, two at a time on 4 cores each, beside the release 1.1
+passes and CI on the 15-core machine, in 54 minutes: 8 to 9 minutes of
+straps and ECO round a pitch, 14 minutes of judge run a pitch, and the
+unedited round (noise record). Every pitch was judged in full in a fresh
+process (runs `memctl-baseline-P`). Drop and current come from
+checks/drop.py and checks/current.py, timing from checks/timing.py against
+the start's judge run.
+
+| Figure | Start | 18.9 um | 12.6 um | 9.45 um | 8.4 um |
+|---|---|---|---|---|---|
+| worst drop VDD, VSS (mV) | 7.98, 7.71 | 3.84, 4.16 | 3.05, 3.62 | 2.79, 2.71 | 2.41, 2.49 |
+| block's worst drop against the start | | −48% | −55% | −65% | −69% |
+| worst current, share of the limit | 52%, 43% | 34%, 29% | 24%, 27% | 28%, 25% | 26%, 23% |
+| setup WNS at slow, func and bypass (ns) | 0.253, 0.224 | 0.154, 0.154 | 0.072, 0.072 | 0.011, 0.011 | 0.002, 0.002 |
+| setup TNS, every view | 0 | 0 | 0 | 0 | 0 |
+| hold WNS, worst view (ns) | 0.013 | 0.018 | 0.020 | 0.021 | 0.021 |
+| metal added, Metal5, TopMetal1, TopMetal2 (mm) | | 104, 132, 131 | 155, 218, 218 | 204, 306, 306 | 232, 349, 349 |
+| verdict | electrical fails | electrical fails | electrical fails | electrical fails | electrical fails |
+
+The drop falls with every pitch, so the baseline's figure is 2.49 mV at
+8.4 um, 69% below the start. Placement, grid, routing, antenna, ir, DRC,
+LVS, equivalence and frozen pass at every pitch. Electrical fails on the
+start's pins at the slow corner, and record fails because
+runs/signoff.csv holds no baseline rows. The straps cost up to 251 ps of
+setup WNS at the slow corner, with no endpoint failing.
+
+The tool's working target follows from that figure as before: 2.49 / 1.05
+= 2.37 mV, less a margin, so `target_mv = 2.3` in blocks/memctl.toml.
+
+## Full-size results on the first release's start
 
 The first sweep ran 18.9 and 12.6 um side by side on 3 cores each, beside
 the start's own judge run and the tool's pass. The drop was still falling at

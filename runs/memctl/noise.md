@@ -8,7 +8,31 @@ The round is the same one that the baseline runs after its straps (baseline/stra
 make memctl-noise            # build/baseline/memctl/noise/, judge in build/signoff/memctl-noise/
 ```
 
-## Full-size memory controller
+## Full-size memory controller after the netlist drop
+
+`make memctl-baseline` ran the round on the netlist drop's frozen start
+after the four pitches (185 s of ECO round) and judged it for timing alone
+(run `memctl-noise`, 105 s). checks/timing.py read both judge runs'
+parasitics (ns):
+
+| View | Setup WNS start | after | Hold WNS start | after |
+|---|---|---|---|---|
+| func, slow | 0.253470 | 0.253482 | 0.189858 | 0.189872 |
+| func, fast | 3.915926 | 3.916371 | 0.051527 | 0.051525 |
+| bypass, slow | 0.223556 | 0.223905 | 0.137421 | 0.135253 |
+| bypass, fast | 3.900270 | 3.900241 | 0.013330 | 0.015785 |
+
+Setup and hold TNS are zero in every view before and after. The band on the
+worse side is 2.17 ps of hold WNS (bypass at the slow corner), and setup
+lost at most 29 fs. So every WNS is held to 2.17 ps and every TNS to zero
+(`timing_noise_ns = 0.002168`, `timing_tns_noise_ns = 0`).
+
+The judge's limit reports list the same six pins past a limit before and
+after, with the same slews, and the capacitance of `place15462/X` fell by
+5.4 aF. No pin went further past a limit, so the slew and capacitance
+allowances are zero.
+
+## Full-size memory controller, first release's start
 
 `make memctl-baseline` ran the round on the frozen start after the two
 pitches (12 minutes, all of it in the ECO round on 6 cores) and judged it
