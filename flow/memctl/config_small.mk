@@ -6,7 +6,10 @@ export MEMCTL_PADS ?= $(realpath $(dir $(realpath $(DESIGN_CONFIG)))/../..)/bloc
 
 # Two SRAMs face one band of logic in the middle of the core.
 export MEMCTL_SRAM_BAND ?= 120
-export PLACE_DENSITY ?= 0.60
+# At 0.60 the router took one net of a single-strength gate 560 um round a
+# crowded patch, and its slew reached 2.72 ns against Liberty's 2.507 ns at
+# the slow corner. At 0.55 the start passes electrical.
+export PLACE_DENSITY ?= 0.55
 export MEMCTL_SRAM_HALO ?= 20
 
 include $(dir $(realpath $(DESIGN_CONFIG)))config.mk
