@@ -82,20 +82,17 @@ want to keep stage databases across checkouts.
 
 ## Status
 
-The current release is 1.0. Its full-size figures come from the release
-run, `make memctl-all` on a clean checkout of commit fd032ad with build/
-empty (3 h 37 min, release record in runs/memctl), which rebuilt the start,
-the baseline's four pitches, the unedited ECO round and the tool's result
-from committed files and judged each in a fresh process. Bars 2, 3 and 4
-are met on the full-size memory controller. Bar 1 is not: the block's
-worst drop stays above the baseline's.
+The current release is 1.1 (commit 610a286, tag v1.1.0), on the first
+release's start of the memory controller. Its release run, `make
+memctl-all` on a clean checkout with build/ empty, rebuilt the start byte
+for byte for the third time and the baseline's four pitches and unedited
+round to the same figures, and two passes of the tool on that start wrote
+identical change lists on a loaded machine. The judged pass (run
+`memctl-fix`) holds bars 2, 3 and 4, with no pin newly past a limit at any
+corner, but reaches only 6.00 and 5.43 mV, behind release 1.0's 5.21 and
+4.85 mV, so bar 1 is not met on that start (release record). Release 1.0
+(commit fd032ad, tag v1.0.0) was the first such run.
 
-A release 1.1 run (`make memctl-all` on a clean clone of a5647cf) rebuilt
-the start and the baseline identically, but its pass fell behind release
-1.0, so release 1.1 was not made (release record). Main has since gained a
-third round of fixes (claims that see their own net's via pads, blame of
-rip-ups beside a failing path and of failed routes, a band past a limit,
-critical paths kept clear, port paths that follow the mean clock arrival).
 On the memory controller, attempt 7 (commit b0ad446, run `memctl-attempt7`)
 judged 4.95 and 5.56 mV with timing held and no pin newly past a limit,
 which still misses bar 1 (tool's full-size record). The ECC datapath is
@@ -107,8 +104,9 @@ The memory controller's netlist drop has landed with its new start (start
 record, run `memctl-start`): setup and hold met in both modes at both
 corners with the 5% derates (WNS +0.224 ns, hold +13 ps), six pins past a
 limit at the slow corner (one an SRAM input), 67.1% utilization, and worst
-drops of 7.98 and 7.71 mV. Its baseline series and unedited round are
-being taken, and the tool has not been run on it.
+drops of 7.98 and 7.71 mV. Its baseline reaches 2.49 mV at 8.4 um, and
+its unedited round moves a WNS by 2.17 ps and no TNS (baseline and noise
+records, committed before the tool's first pass on it).
 
 | Part | State |
 |---|---|
@@ -125,11 +123,13 @@ being taken, and the tool has not been run on it.
 | ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; six passes of the tool, each judged in full (ECC records) |
 | memory controller after a netlist drop | RTL, bench, models and flow landed; start built, judged in full and frozen (start and netlist drop records); baseline, noise round and tool pass not yet committed |
 
-### Full-size memory controller
+### Full-size memory controller, first release's start
 
-Every figure in this section comes from the release run. Start: the flow's
+Every figure in this section comes from the release 1.0 run. Start: the flow's
 result, judged in full (run `memctl-start`). Tool: `pardalote fix
 blocks/memctl.toml` at commit fd032ad, judged in full (run `memctl-fix`).
+Release 1.1's pass (commit 610a286) judged 6.00 and 5.43 mV with the same
+timing and limits (release record).
 Baseline: each pitch judged in full (runs `memctl-baseline-P`). Drop and
 current from checks/drop.py and checks/current.py, timing from
 checks/timing.py, on each judge run.
@@ -223,17 +223,13 @@ here with its reason.
    so the estimate refuses them once the mean has moved by half the band
    against the `reg_valid` paths' own capture clock. Crediting the capture clock
    did not change that. No remedy yet keeps lanes off the clock nets.
-3. Release 1.1 has not been made. Its run (`make memctl-all`, clean clone
-   of a5647cf) rebuilt start and baseline identically, but the pass ended
-   with 2 candidates (release record), and the judge raced the pass under
-   `-j 2`, which the fix targets no longer allow. Release 2.0 is not made
-   either, since the netlist drop's baseline and the tool's pass on it are
-   not committed.
-4. After the netlist drop the memory controller's baseline series, its
-   unedited round and the tool's pass on the new start are not committed
-   yet, so the bars have not been measured on it. The figures in the
-   section "Full-size memory controller" are the first release's start
-   (tag v1.0.0).
+3. Release 2.0 is not made. Its `make ecc-all` and `make memctl-all` from a
+   clean checkout have not been run since the netlist drop's start was
+   frozen.
+4. The tool's pass on the netlist drop's start is not judged in this
+   commit, so the bars have not been measured on it. The section
+   "Full-size memory controller, first release's start" holds the first
+   release's figures (tag v1.0.0).
 5. The netlist drop's start fails the judge's electrical check on six
    pins at the slow corner (start record): three pins of one logic net at
    2.622 ns of slew against 2.507 ns, the SRAM input A_DIN[11] of

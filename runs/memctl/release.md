@@ -147,3 +147,91 @@ run its steps in turn. The judge was not run again on this result, and no
 second pass was made, because the pass had already fallen behind release
 1.0 on bar 1. Release 1.1 is therefore not made, and the README keeps
 release 1.0's figures.
+
+Release 1.1 run, second: the hard stop
+======================================
+
+We cloned commit cc39b0d (version 1.1.0) into a fresh folder, linked its
+build/ to an empty folder and ran `make memctl-all MEMCTL_CORES=5` on the
+15-core machine, beside the netlist drop's flow, the ECC datapath's pass and
+CI. A second pass of the same commit ran on the rebuilt start beside the
+first, into a folder of its own.
+
+| Phase | Time |
+|---|---|
+| Python environment and stock flow to the start | 68 min |
+| start's judge run beside the baseline's straps and ECO rounds | 32 min |
+| baseline's judge runs and the noise round, beside the tool's pass, its judge run and the density deck | 61 min |
+| whole target | 2 h 41 min |
+
+The rebuilt start's DEF and database are identical to the frozen start's
+for the third time (SHA-256 e3d7bcea… and 58e7a42d…), its judge run gave
+the same verdict (slack and electrical fail, 27 checks pass), and the
+baseline's four pitches and the unedited round gave release 1.0's figures
+again (2.83 and 2.87 mV at 8.4 um, 0.48 ps and 8.2 ps of band).
+
+Both passes reached the hard stop in wall time. The selection ends at 24 of
+the configuration's 30 minutes, and on the loaded machine the first pass
+got there after 29 of its 80 batches and the second after 31, so their
+change lists part at batch 30. Their reports say so:
+
+```
+the pass reached its hard stop in wall time, so its result is open and not the one that its budget of batches sets
+```
+
+The first pass (239 candidates, 1,098 shapes, one route of 165 nets, 27.6
+minutes without the route and 37.6 with it) was judged in full as run
+`memctl-fix`: 6.04 and 5.46 mV, timing within the band by checks/timing.py,
+27 checks passing and slack and electrical failing as on the start, and the
+kit's density deck the same 38 markers as on the start. That is behind
+release 1.0's 5.21 and 4.85 mV.
+
+A hard stop that a shared machine reaches makes the result depend on the
+machine, which the batch budget exists to avoid. So release 1.1 is commit
+610a286, which differs from cc39b0d only in the memory controller's hard
+stop, now 60 minutes. No stage of the flow or the baseline reads that key,
+so the start and baseline of this run stand for it as well.
+
+Release 1.1
+-----------
+
+Two passes of commit 610a286 ran side by side on the rebuilt start above,
+each into a folder of its own, beside the netlist drop's baseline and CI.
+Neither reached the hard stop: each ended on its budget of batches after
+31.6 and 31.3 minutes (24.4 without the route), and their change lists are
+identical byte for byte (SHA-256 f4fe5f51…). The first was judged in full
+as run `memctl-fix`.
+
+| Figure | Start | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| worst drop VDD, VSS, judged (mV) | 7.56, 6.85 | 5.21, 4.85 | 6.00 (−21%), 5.43 (−21%) |
+| worst drop VDD, VSS, tool's solver (mV) | 7.54, 6.87 | 5.26, 4.92 | 6.03, 5.48 |
+| worst current, share of the limit | 38%, 54% | 31%, 43% | 30%, 41% |
+| setup WNS at slow, both modes (ns) | −1.695407 | −1.695407 | −1.695407 |
+| setup TNS at slow, func and bypass (ns) | −38.538, −36.710 | −38.540, −36.715 | −38.539, −36.710 |
+| hold WNS, worst view (ns) | 0.058288 | 0.058288 | 0.058288 |
+| pins past a limit, slow, fast and typical | 55, 13, 34 | | 55, 13, 34, the same pins |
+| candidates, shapes | | 283, 1,299 | 275, 1,251 |
+| pass time, route | | 19.4 min, none | 24.4 min, 7.1 min |
+
+checks/timing.py passes against the start with the 0.48 ps and 8.2 ps
+bands, and no pin is newly past a limit at any of the judge's three
+corners. The judge passed 27 checks and failed slack and electrical as on
+the start.
+
+The selection reached 5.02 and 4.83 mV in the solver. The check after the
+route found `u_host.g_rob[1].u_sram.rdata[17]` newly past its capacitance
+limit in bypass at the slow corner, and its round took out 75 candidates
+with their dependants and kept the 204 nets of the failing paths clear
+from then on:
+
+```
+timing round 1: outside the noise bands at net u_host.g_rob[1].u_sram.rdata[17] went past its capacitance limit in bypass/slow
+timing round 1: removed 75 candidates, reworking their hot spots
+```
+
+The rework found almost nothing near those nets (5.479 to 5.478 mV on
+VSS), so the pass ended at 6.03 and 5.48 mV. So release 1.1 reproduces from a clean checkout and on
+a loaded machine, and holds timing and the limits, but its drop is behind
+release 1.0's and misses bar 1 (25% below the start and below the
+baseline's 2.87 mV), as the tool's record already says of this start.
