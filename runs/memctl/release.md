@@ -217,7 +217,8 @@ as run `memctl-fix`.
 checks/timing.py passes against the start with the 0.48 ps and 8.2 ps
 bands, and no pin is newly past a limit at any of the judge's three
 corners. The judge passed 27 checks and failed slack and electrical as on
-the start.
+the start, and the kit's density deck (`make memctl-density`) found the
+same 38 markers on the result as on the start.
 
 The selection reached 5.02 and 4.83 mV in the solver. The check after the
 route found `u_host.g_rob[1].u_sram.rdata[17]` newly past its capacitance
