@@ -180,19 +180,19 @@ checks/drop.py and checks/current.py, timing from checks/timing.py.
 
 ### Reduced block
 
-CI's run on a fresh clone of commit 5b33981, with an empty HOME, beside
-other full-size runs on this machine: worst drop 4.89 to 3.27 mV on VDD
-(−33%) and 3.69 to 3.53 mV on VSS (−4%) as judged in that run, every
-instance under budget, checks/timing.py passing against the start with the
-reduced block's noise band, 269 shapes in 9.0 minutes. All 746 tests that
-need no build (two strict expected failures among them, known issues) and
-the 29 that need the built block passed, the ECC datapath's small bench
-passed, and 5 of 5 planted faults were caught. CI took 22.4 minutes. The
-owner's baseline at 18.9 um takes the same start to 2.17 mV (run
-`memctl_small-baseline-18.9`, baseline record); the reduced block's target
-of 2.5 mV is set for CI's time, not from that figure. Its VSS figure fell
-from 2.72 mV at commit ba6997c, since the mean clock arrival of its port
-paths is now charged and its critical paths kept clear.
+CI's run on a fresh clone of commit 46536ce (the netlist drop's RTL), with
+an empty HOME, beside full-size runs on this machine: worst drop 7.11 to
+5.86 mV on VDD (−18%) and 5.81 to 3.77 mV on VSS (−35%) as judged in that
+run, every instance under budget, checks/timing.py passing against the
+start with the reduced block's noise band, 659 shapes in 6.4 minutes. All
+746 tests that need no build (two strict expected failures among them,
+known issues) and the 29 that need the built block passed, the ECC
+datapath's small bench passed, and 5 of 5 planted faults were caught. CI
+took 21.3 minutes. The reduced block's target of 0.70 of its start is set
+for CI's time. Its start changed with the netlist drop, so the owner's
+baseline figure of 2.17 mV at 18.9 um (run `memctl_small-baseline-18.9`,
+baseline record) belongs to the first release's reduced block and was not
+taken again.
 
 Solver against the judge's analyze_power_grid on the same feed points: within
 0.9% on the worst drop and 0.1 mV on each instance on the cases of the grid
