@@ -106,7 +106,12 @@ corners with the 5% derates (WNS +0.224 ns, hold +13 ps), six pins past a
 limit at the slow corner (one an SRAM input), 67.1% utilization, and worst
 drops of 7.98 and 7.71 mV. Its baseline reaches 2.49 mV at 8.4 um, and
 its unedited round moves a WNS by 2.17 ps and no TNS (baseline and noise
-records, committed before the tool's first pass on it).
+records, committed before the tool's first pass on it). The tool's first
+pass on it (commit ee92d02, run `memctl-fix`) judged 4.88 and 5.57 mV, 39%
+and 28% below the start, with every view within the band, no pin newly
+past a limit and the density deck clean, but above the baseline's 2.49 mV
+and in 36 minutes without its routes, so bar 1 and the time aim are missed
+there (tool's full-size record, "Netlist drop start, attempt 1").
 
 | Part | State |
 |---|---|
@@ -121,7 +126,7 @@ records, committed before the tool's first pass on it).
 | pardalote at full size, memory controller | seven attempts, a ceiling with timing off and two release runs (the tool's full-size record) |
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
 | ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; six passes of the tool, each judged in full (ECC records) |
-| memory controller after a netlist drop | RTL, bench, models and flow landed; start built, judged in full and frozen (start and netlist drop records); baseline, noise round and tool pass not yet committed |
+| memory controller after a netlist drop | RTL, bench, models and flow landed; start built, judged in full and frozen (start and netlist drop records); baseline to 8.4 um and noise round judged in full; one pass of the tool judged in full (tool record) |
 
 ### Full-size memory controller, first release's start
 
@@ -226,10 +231,15 @@ here with its reason.
 3. Release 2.0 is not made. Its `make ecc-all` and `make memctl-all` from a
    clean checkout have not been run since the netlist drop's start was
    frozen.
-4. The tool's pass on the netlist drop's start is not judged in this
-   commit, so the bars have not been measured on it. The section
-   "Full-size memory controller, first release's start" holds the first
-   release's figures (tag v1.0.0).
+4. On the netlist drop's start, one pass of the tool has been made (tool's
+   full-size record, "Netlist drop start, attempt 1"). It meets bars 2, 3
+   and 4 and the 25% cut, but its worst drop (5.57 mV on VSS) is above the
+   baseline's 2.49 mV, and it took 36 minutes without its routes against
+   the 30-minute aim. Its selection was held by the nets kept clear on the
+   fast corner's worst paths (host inputs that cross the core) and by the
+   50 ps delay horizon, and a route that sent one net past its capacitance
+   limit took 156 candidates out. Fewer than three attempts have been made
+   on this start.
 5. The netlist drop's start fails the judge's electrical check on six
    pins at the slow corner (start record): three pins of one logic net at
    2.622 ns of slew against 2.507 ns, the SRAM input A_DIN[11] of

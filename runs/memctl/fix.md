@@ -120,7 +120,7 @@ straps that the guard refuses are mostly those over the scheduler's failing
 paths. Of attempt 3's timing refusals, 438 were an endpoint's floor, 67
 the delay horizon and 13 a net's margin (525, 44 and 13 in the release
 run). The lanes taken lie mainly between the pads on the left side and the
-SRAM column (picture `fix_placement.png` of the release run's result, added
+SRAM column (picture `fix_placement.png` of the release run's result at tag v1.0.0, added
 shapes in green), while the worst cells sit in the scheduler in the
 middle of the core. The baseline gets 2.87 mV at 204 ps of setup WNS and
 24 ns of TNS.
@@ -279,3 +279,68 @@ and the block's worst drop, 5.56 mV, is above the baseline's 2.87 mV and
 above release 1.0's 5.21 mV. The selection again ended on refusals by the
 scheduler's failing endpoints (335 by a floor, 530 by the paths that the
 check had found), so the cause stays the one of attempt 6.
+
+
+Netlist drop start, attempt 1
+-----------------------------
+
+The tool's first pass on the netlist drop's frozen start ran commit ee92d02
+(whose tool code is that of the capture clock's withdrawal, b120453) from a
+clean clone
+with `make memctl-fix`, after the start, its baseline (2.49 mV at 8.4 um)
+and its noise round (2.17 ps of WNS, no TNS) were committed. The block
+configuration holds the target of 2.3 mV, those allowances, rip-ups on and
+the hard stop at 60 minutes. The pass ended on its budget, not the hard
+stop, and was judged in full (run `memctl-fix`, picture fix_placement.png).
+
+| Figure | Start | Attempt 1 | Baseline 8.4 um |
+|---|---|---|---|
+| worst drop VDD, VSS, judged (mV) | 7.98, 7.71 | 4.88 (−39%), 5.57 (−28%) | 2.41, 2.49 |
+| worst drop VDD, VSS, tool's solver (mV) | 7.96, 7.72 | 4.92, 5.63 | |
+| worst current, share of the limit | 52%, 43% | 39%, 33% | 26%, 23% |
+| setup WNS at slow, func and bypass (ns) | 0.253470, 0.223556 | 0.252640, 0.223225 | 0.002, 0.002 |
+| setup WNS at fast, func and bypass (ns) | 3.915926, 3.900270 | 3.915782, 3.900140 | 3.888, 3.871 |
+| hold WNS, worst view (ns) | 0.013330 | 0.013092 | 0.021 |
+| TNS, every view | 0 | 0 | 0 |
+| pins past a limit, slow, fast, typical | 6, 0, 0 | the same 6, 0, 0 | the same 6, 0, 0 |
+| candidates, shapes, rerouted nets | | 488, 2,095, 69 | |
+| pass time, route | | 36.0 min, 14.6 min (two routes) | |
+
+checks/timing.py passes against the start with 2.17 ps and no TNS, every
+instance is under budget, and the judge passes 27 checks. It fails
+electrical on the start's six pins, three of which moved a little further
+past their limits (the logic net's slew from 2.622 to 2.649 ns, and the
+two loads by 1.4 and 0.1 fF), which `past_limit = "timing"` allows for nets
+further past than its band. Record fails because runs/signoff.csv holds
+the first release's rows for `memctl-fix`. The kit's density deck
+(`make memctl-density`) finds 42 markers on the result, every one of them
+on the start, and the start's TopMetal1 and TopMetal2 minimum-density
+markers (TM1.c, TM2.c) are gone, so bar 4 is met.
+
+Both bars on the drop are missed: VSS is only 28% below the start, above
+the baseline's 2.49 mV, and the pass took 36 minutes without the routes,
+over the 30-minute aim. The log gives three causes:
+
+- The first selection stopped at 4.69 and 4.23 mV after 40 batches, with
+  340 refusals by nets kept clear (the 40 data nets of the paths to 3
+  endpoints within 10 ps of a view's WNS, among them `host_valid` and the
+  other host inputs of the fast corner's worst paths, which cross the
+  core), 198 by an endpoint's floor and 146 by the 50 ps delay horizon.
+- The check after the first route (523 nets rerouted, 47 moved unasked)
+  found `net16277` newly past its capacitance limit in bypass at the slow
+  corner, and the round took out 156 candidates with their dependants:
+
+  ```
+  timing round 1: outside the noise bands at net net16277 went past its capacitance limit in bypass/slow
+  timing round 1: 53 rip-up candidates changed nets beside a failing path
+  timing round 1: removed 156 candidates, reworking their hot spots
+  ```
+
+  The rework's 12 batches brought VSS back only to 5.63 mV.
+- Each batch took about 40 s on the loaded machine, so the 40 batches and
+  their retimes alone took 27 minutes.
+
+This is one attempt on the new start. The remedies that the first
+release's record names still apply: the fast corner's WNS paths hold lanes
+away from the host port's inputs, and a rip-up's route that sends a net
+past its limit costs every candidate near the failing path.
