@@ -1828,7 +1828,8 @@ class Selector:
         """Timing refusals of the pass counted by what refused them."""
         kinds = (("endpoint", "an endpoint's floor"), ("past its", "a net past its limit at the start"),
                  ("left below", "a net's slew or capacitance margin"), ("untracked", "the delay horizon"),
-                 ("dont-touch", "a dont-touch net"), ("after a timing check", "a path that failed a check"))
+                 ("dont-touch", "a dont-touch net"), ("after a timing check", "a path that failed a check"),
+                 ("kept clear", "a critical path kept clear"))
         tally = {}
         for spot in self.hotspots:
             for reason in spot.refused:
@@ -1917,7 +1918,7 @@ class Selector:
 
     # Paths that a timing check found below their floors
 
-    def avoid(self, rows):
+    def avoid(self, rows, why="below its floor after a timing check"):
         """Learn the nets of paths that the timing check found below their
         floors, as rows of (check, endpoint, slack, data nets, capture nets).
 
@@ -1928,7 +1929,7 @@ class Selector:
         for check, endpoint, slack, data, capture in rows:
             for net in losing_side(check, data, capture):
                 if net not in self.avoided:
-                    self.avoided[net] = f"{endpoint} ({check}, {slack:.4f} ns)"
+                    self.avoided[net] = f"{endpoint} ({check}, {slack:.4f} ns), {why}"
                     learned += 1
         if learned:
             self._avoid_index = None
@@ -1968,7 +1969,7 @@ class Selector:
             if hit.size:
                 net = timer_name(owners[int(hit[0])])
                 return False, (f"net {net} lies within {AVOID_REACH_UM:g} um of the new {shape.layer} metal "
-                               f"and is on the path to {self.avoided[net]}, below its floor after a timing check")
+                               f"and is on the path to {self.avoided[net]}")
         return True, None
 
     # Reasons

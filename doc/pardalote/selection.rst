@@ -462,9 +462,9 @@ files.
 Budget
 ------
 
-A pass on the 32,000-cell block must fit in ``max_pass_minutes`` (30). The
-selection's share of it is counted in batches, never in seconds, so the same
-inputs give the same change list on any machine. ``selection_batches`` sets
+A pass on the 32,000-cell block should take under 30 minutes without its
+routes. The selection's share of that is counted in batches, never in
+seconds, so the same inputs give the same change list on any machine. ``selection_batches`` sets
 the first selection, ``rework_batches`` each rework round after a timing
 check, and a quarter of the current budget each rework after the rules pass.
 The timing guard retimes at the start of a batch once 24 candidates have been
@@ -474,7 +474,10 @@ gives, against the 30 minutes.
 
 Wall time is only a hard stop: the selection ends at 24/30 of
 ``max_pass_minutes`` and a rework at 27/30, the time of the routes not
-counted. A pass that reaches a hard stop
+counted. On a shared machine two release passes of the memory controller
+both reached the stop at 30 minutes before their budget of batches, so
+the block now sets 60 and its report's pass time is read against the aim
+(release record). A pass that reaches a hard stop
 leaves its open hot spots with that reason, does no further rework, writes a
 checked result with status ``open`` and says in its notes that the result is
 not the one that its budget sets. The timing checks themselves are never cut

@@ -286,7 +286,9 @@ new metal near them, as the losing side of a path that a check found
 failing does. Their clock nets stay open, since a clock net reaches far
 beyond the path, and their load is charged to the endpoints instead. On the ECC datapath that is
 35 nets of 8 endpoints, all on the paths from the register bus input
-``reg_valid``.
+``reg_valid``. A candidate refused by such a net names the endpoint with
+"kept clear" in its reason, and the pass's tally of refusals counts these
+apart from the nets of paths that a check found below their floors.
 
 Port paths and the mean clock arrival
 -------------------------------------

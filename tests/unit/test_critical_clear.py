@@ -258,3 +258,47 @@ def test_pass_keeps_critical_clear(tmp_path, monkeypatch):
 def test_pass_timing_off_keeps_nothing(tmp_path, monkeypatch):
     selector = pass_until_selection(tmp_path, monkeypatch, None, timing_off=True)
     assert selector.avoided == {}
+
+
+# Refusal reasons
+# A strap refused by a net that the pass kept clear names the endpoint as
+# kept clear, and one refused by a net of a failed check keeps the floor
+# wording. The refusal tally counts the two apart.
+
+CLOCK_NETS = {"clk_root", "clk_a", "clk_b"}
+
+
+def kept_by_pass(tmp_path, monkeypatch):
+    selector = pass_until_selection(tmp_path, monkeypatch, start_guard({("func", "slow"): SLOW}))
+    keeper = Keeper()
+    keeper.avoided = dict(selector.avoided)
+    return keeper
+
+
+def learn_failed(keeper, endpoint, slack, net):
+    keeper.avoid(fix.learned_rows([setup_path(endpoint, slack, net)], CLOCK_NETS))
+
+
+def test_kept_clear_reason(tmp_path, monkeypatch):
+    keeper = kept_by_pass(tmp_path, monkeypatch)
+    admitted, reason = keeper._clear_of_failed(strap_at(30))
+    assert not admitted
+    assert "r2/D" in reason and "kept clear" in reason
+    assert "after a timing check" not in reason
+
+
+def test_failed_check_reason():
+    keeper = Keeper()
+    learn_failed(keeper, "r3/D", -0.0625, "n3")
+    admitted, reason = keeper._clear_of_failed(strap_at(70))
+    assert not admitted
+    assert "r3/D" in reason and "below its floor after a timing check" in reason
+    assert "kept clear" not in reason
+
+
+def test_refusals_counted_apart(tmp_path, monkeypatch):
+    keeper = kept_by_pass(tmp_path, monkeypatch)
+    learn_failed(keeper, "r3/D", -0.0625, "n3")
+    reasons = [keeper._clear_of_failed(strap_at(y))[1] for y in (10, 30, 70)]
+    spots = SimpleNamespace(hotspots=[SimpleNamespace(refused=reasons)])
+    assert Selector.refusals(spots) == {"a critical path kept clear": 2, "a path that failed a check": 1}
