@@ -118,7 +118,7 @@ there (tool's full-size record, "Netlist drop start, attempt 1").
 | pardalote: inputs, feed model, grid and solver, hot spots and causes, free tracks and lanes, selection, timing guard, change list and replay | built; unit tests pass |
 | pardalote: dense pattern, variants, rip-ups and route, batch budget, one timing rule, typical corner, diagnostic pass with timing off | built; unit tests and the reduced block's tests pass; run at full size (tool's full-size record) |
 | pardalote: own-net claims, route blame, band past a limit, critical paths kept clear, mean clock arrival of port paths | built; unit tests written from the documents pass; run at full size on both blocks (both tool records) |
-| user guide (doc/pardalote/user_guide.rst) | written, tried from a clean clone on the reduced block (first release's settings) |
+| user guide (doc/pardalote/user_guide.rst) | written; its first example tried from a clean clone on the reduced block (first release's settings); its ECC datapath example gives the commands and figures of the full-size records and was not run as a tutorial |
 | memory controller RTL, testbench, ordering models, constraints, pad plan | built; bench, gate-level simulation and models pass; mutants 26 of 30 (86.7%) |
 | memory controller flow, reduced configuration | built and judged in CI |
 | memory controller flow, full size | routed, judged and frozen (start record); rebuilt byte for byte from clean checkouts three times (release record) |
@@ -185,15 +185,16 @@ checks/drop.py and checks/current.py, timing from checks/timing.py.
 
 ### Reduced block
 
-CI's run on a fresh clone of commit 46536ce (the netlist drop's RTL), with
-an empty HOME, beside full-size runs on this machine: worst drop 7.11 to
+CI's run on a fresh clone of commit 1eea220 (the netlist drop's RTL), with
+an empty HOME: worst drop 7.11 to
 5.86 mV on VDD (−18%) and 5.81 to 3.77 mV on VSS (−35%) as judged in that
 run, every instance under budget, checks/timing.py passing against the
-start with the reduced block's noise band, 659 shapes in 6.4 minutes. All
-746 tests that need no build (two strict expected failures among them,
+start with the reduced block's noise band, 659 shapes in 5.2 minutes. All
+749 tests that need no build (two strict expected failures among them,
 known issues) and the 29 that need the built block passed, the ECC
 datapath's small bench passed, and 5 of 5 planted faults were caught. CI
-took 21.3 minutes. The reduced block's target of 0.70 of its start is set
+took 18.4 minutes. An earlier run on 46536ce, beside full-size runs, gave
+the same drop figures and change count in 21.3 minutes. The reduced block's target of 0.70 of its start is set
 for CI's time. Its start changed with the netlist drop, so the owner's
 baseline figure of 2.17 mV at 18.9 um (run `memctl_small-baseline-18.9`,
 baseline record) belongs to the first release's reduced block and was not
