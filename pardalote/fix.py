@@ -378,7 +378,8 @@ def main(args):
             margin = getattr(config.policy, "timing_guard_ns", 0.0)
             critical = critical_rows(guard, margin)
             if critical:
-                kept = selector.avoid(critical, why="within the guard of its view's WNS, kept clear")
+                kept = selector.avoid(critical, why="within the guard of its view's WNS, kept clear",
+                                      crossings=True)
                 log_line(f"{kept} data nets of {len({row[1] for row in critical})} setup endpoints within "
                          f"{margin * 1000:g} ps of their view's WNS are kept clear")
         checked_selection(selector, tracks, steps, log_line, config.policy.selection_batches,

@@ -90,6 +90,12 @@ CLOCK_WEIGHT = 10.0
 # path that failed a timing check refuses the candidate
 AVOID_REACH_UM = 4.0
 
+# A net kept clear from the start, before any check failed, refuses only a
+# wire that runs alongside it. Where its metal spans no more than this along
+# the new wire, it crosses the wire, and the guard charges that crossing like
+# any other load (um)
+CROSSING_SPAN_UM = 1.0
+
 # Kept answers of the track maps are dropped within this distance of a claim
 # or a release, which covers the spacing of every permitted layer
 CACHE_MARGIN_UM = 10.0
@@ -98,9 +104,13 @@ CACHE_MARGIN_UM = 10.0
 OWN_IDS = 10 ** 6
 
 # A net within this of a limit that the guard holds is never ripped up, since
-# a reroute changes its load by femtofarads
+# a reroute changes its load. A detour can add a quarter of the net's own load
+# (63 fF on 257 fF in one memory controller pass), so the room must also
+# cover the shares below
 REROUTE_CAP_PF = 0.005
 REROUTE_SLEW_NS = 0.02
+REROUTE_CAP_SHARE = 0.3
+REROUTE_SLEW_SHARE = 0.3
 
 
 class Network:
@@ -391,6 +401,13 @@ def _overlap(a, b):
 
 def _grow(rect, margin):
     return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
+
+
+def _span_along(rect, wire):
+    """Length of rect's projection on the long axis of wire, within the
+    wire's own extent."""
+    axis = 0 if wire[2] - wire[0] >= wire[3] - wire[1] else 1
+    return max(0, min(rect[axis + 2], wire[axis + 2]) - max(rect[axis], wire[axis]))
 
 
 def _kind(candidate):
@@ -696,9 +713,12 @@ class Selector:
                 continue
             cap, slew, _ = ledger.added.get(corner, {}).get(net, (0.0, 0.0, 0.0))
             cap_room, slew_room = ledger.room(corner, net)
-            if np.isfinite(entry.cap_floor) and cap_room - cap < REROUTE_CAP_PF:
+            load = getattr(entry, "load", 0.0)
+            transition = getattr(entry, "slew", 0.0)
+            if np.isfinite(entry.cap_floor) and cap_room - cap < max(REROUTE_CAP_PF, REROUTE_CAP_SHARE * load):
                 return True
-            if np.isfinite(entry.slew_floor) and slew_room - slew < REROUTE_SLEW_NS:
+            if np.isfinite(entry.slew_floor) and \
+                    slew_room - slew < max(REROUTE_SLEW_NS, REROUTE_SLEW_SHARE * transition):
                 return True
         return False
 
@@ -1918,19 +1938,30 @@ class Selector:
 
     # Paths that a timing check found below their floors
 
-    def avoid(self, rows, why="below its floor after a timing check"):
-        """Learn the nets of paths that the timing check found below their
-        floors, as rows of (check, endpoint, slack, data nets, capture nets).
+    def avoid(self, rows, why="below its floor after a timing check", crossings=False):
+        """Learn the nets of paths to keep clear, as rows of (check, endpoint,
+        slack, data nets, capture nets): those that a timing check found below
+        their floors, or with crossings allowed, those kept clear from the
+        start.
 
         Added load on a net that both sides of a path share cancels out, so
         only the side that hurts is kept: the data side for setup, the
-        capture clock for hold."""
+        capture clock for hold. A net that fails a check after it was kept
+        clear from the start loses its crossings."""
+        crossable = getattr(self, "crossable", None)
+        if crossable is None:
+            crossable = self.crossable = set()
         learned = 0
         for check, endpoint, slack, data, capture in rows:
             for net in losing_side(check, data, capture):
-                if net not in self.avoided:
-                    self.avoided[net] = f"{endpoint} ({check}, {slack:.4f} ns), {why}"
-                    learned += 1
+                if net in self.avoided and not (net in crossable and not crossings):
+                    continue
+                self.avoided[net] = f"{endpoint} ({check}, {slack:.4f} ns), {why}"
+                if crossings:
+                    crossable.add(net)
+                else:
+                    crossable.discard(net)
+                learned += 1
         if learned:
             self._avoid_index = None
         return learned
@@ -1953,21 +1984,27 @@ class Selector:
         """Refuse a candidate whose metal comes within AVOID_REACH_UM, in plan
         view and on any layer, of a net on a path that a timing check found
         below its floor. The guard's own estimate missed those nets once, so
-        a wider and layer-blind test is used for them."""
+        a wider and layer-blind test is used for them. A net kept clear from
+        the start refuses only a wire that runs alongside it, and a crossing
+        is left to the guard's charge."""
         if not self.avoided:
             return True, None
         rects, owners = self._avoid_rects()
         if not len(rects):
             return True, None
         reach = AVOID_REACH_UM * self.tech.dbu
+        crossable = getattr(self, "crossable", set())
+        span = CROSSING_SPAN_UM * self.tech.dbu
         for shape in candidate.shapes:
             if not isinstance(shape, Wire):
                 continue
             box = _grow(shape.rect, reach)
             hit = np.flatnonzero((rects[:, 0] < box[2]) & (rects[:, 2] > box[0]) &
                                  (rects[:, 1] < box[3]) & (rects[:, 3] > box[1]))
-            if hit.size:
-                net = timer_name(owners[int(hit[0])])
+            for index in hit:
+                net = timer_name(owners[int(index)])
+                if net in crossable and _span_along(rects[index], shape.rect) <= span:
+                    continue
                 return False, (f"net {net} lies within {AVOID_REACH_UM:g} um of the new {shape.layer} metal "
                                f"and is on the path to {self.avoided[net]}")
         return True, None

@@ -589,6 +589,8 @@ class NetTiming:
     cap_floor: float = 0.0
     stages: tuple = ()          # (driven net, transition gain) through each cell on the net
     slew_delay: float = SLEW_WEIGHT     # delay added at the net's sinks per ns of added slew
+    load: float = 0.0           # pF, worst mode at the start
+    slew: float = 0.0           # ns, worst mode at the start
 
 
 @dataclass
@@ -1521,6 +1523,8 @@ class Guard:
             for name, entry in merged.items():
                 entry.stages = stages.get(name, ())
                 entry.slew_delay = slew_delay.get(name, SLEW_WEIGHT)
+                entry.load = loads.get(name, 0.0)
+                entry.slew = slews.get(name, 0.0)
             nets[corner] = merged
 
         views = []
