@@ -310,10 +310,13 @@ the charges so far, and the pass's count of ripped nets stays within
 ``reroute_max_nets``, the stack is kept and its nets go into its candidate's
 rip-up set. The pass then routes those nets again (Rerouting, below). A net
 that the guard holds to a slew or capacitance limit at some corner must
-also keep 5 fF and 20 ps above its floor there after the load added so
-far, whether or not another stack has ripped it already, since a route
-moves its load by femtofarads, far more than the noise allowance of a held
-net.
+also keep room above its floor there after the load added so far, whether
+or not another stack has ripped it already, since a route moves its load
+far more than the noise allowance of a held net. The room is the larger
+of 5 fF and 30% of the net's load at the start, and of 20 ps and 30% of
+its slew at the start. The shares come from the memory controller after
+the netlist drop, where a rerouted net came back 63 fF heavier (257 fF at
+the start, 43 fF below its limit) and went past its limit.
 
 Then the next hot spot is picked on the fresh solution. A hot spot is
 closed only on its solved drop. One that is left gets exactly one reason:

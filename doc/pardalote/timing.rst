@@ -290,6 +290,16 @@ beyond the path, and their load is charged to the endpoints instead. On the ECC 
 "kept clear" in its reason, and the pass's tally of refusals counts these
 apart from the nets of paths that a check found below their floors.
 
+Such a net refuses only a new wire that runs alongside it. Where the net's
+metal within 4 µm spans no more than 1 µm along the new wire, measured
+inside the wire's own length, the net crosses the wire, and the guard
+charges that crossing to the endpoints like any other load. On the
+memory controller after the netlist drop the paths that set the fast
+corner's WNS start at the host inputs and cross the core, and while
+crossings were refused too, those nets refused 340 straps in the first
+pass. A net that later fails a check loses this allowance and refuses
+every wire within 4 µm on any layer, as any net of a failing path does.
+
 Port paths and the mean clock arrival
 -------------------------------------
 
