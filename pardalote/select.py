@@ -403,11 +403,30 @@ def _grow(rect, margin):
     return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
 
 
-def _span_along(rect, wire):
-    """Length of rect's projection on the long axis of wire, within the
-    wire's own extent."""
+def _interval_along(rect, wire):
+    """rect's projection on the long axis of wire, within the wire's own
+    extent, as (low, high) with high below low when they miss."""
     axis = 0 if wire[2] - wire[0] >= wire[3] - wire[1] else 1
-    return max(0, min(rect[axis + 2], wire[axis + 2]) - max(rect[axis], wire[axis]))
+    return max(rect[axis], wire[axis]), min(rect[axis + 2], wire[axis + 2])
+
+
+def _near_reason(avoided, net, shape):
+    return (f"net {net} lies within {AVOID_REACH_UM:g} um of the new {shape.layer} metal "
+            f"and is on the path to {avoided[net]}")
+
+
+def _union_length(intervals):
+    total = 0
+    reach = None
+    for low, high in sorted(intervals):
+        if high <= low:
+            continue
+        if reach is not None and low < reach:
+            low = reach
+        if high > low:
+            total += high - low
+            reach = high if reach is None else max(reach, high)
+    return total
 
 
 def _kind(candidate):
@@ -2001,12 +2020,16 @@ class Selector:
             box = _grow(shape.rect, reach)
             hit = np.flatnonzero((rects[:, 0] < box[2]) & (rects[:, 2] > box[0]) &
                                  (rects[:, 1] < box[3]) & (rects[:, 3] > box[1]))
+            pieces = {}
             for index in hit:
                 net = timer_name(owners[int(index)])
-                if net in crossable and _span_along(rects[index], shape.rect) <= span:
+                if net in crossable:
+                    pieces.setdefault(net, []).append(_interval_along(rects[index], shape.rect))
                     continue
-                return False, (f"net {net} lies within {AVOID_REACH_UM:g} um of the new {shape.layer} metal "
-                               f"and is on the path to {self.avoided[net]}")
+                return False, _near_reason(self.avoided, net, shape)
+            for net, intervals in pieces.items():
+                if _union_length(intervals) > span:
+                    return False, _near_reason(self.avoided, net, shape)
         return True, None
 
     # Reasons

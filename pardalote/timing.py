@@ -1520,11 +1520,12 @@ class Guard:
                                           slew_floor, cap_floor)
                     merged[name] = entry
             stages, slew_delay = self._stages(corner, loads, slews)
+            # A retime keeps each net's load and slew of the start
+            known = self.__dict__.setdefault("start_sizes", {}).setdefault(corner, {})
             for name, entry in merged.items():
                 entry.stages = stages.get(name, ())
                 entry.slew_delay = slew_delay.get(name, SLEW_WEIGHT)
-                entry.load = loads.get(name, 0.0)
-                entry.slew = slews.get(name, 0.0)
+                entry.load, entry.slew = known.setdefault(name, (loads.get(name, 0.0), slews.get(name, 0.0)))
             nets[corner] = merged
 
         views = []

@@ -170,12 +170,12 @@ class Keeper:
     _layer_shapes = Selector._layer_shapes
     _clear_of_failed = Selector._clear_of_failed
 
-    def __init__(self):
+    def __init__(self, layout=WIRES):
         self.avoided = {}
         self._avoid_index = None
         self.tech = SimpleNamespace(dbu=DBU)
         shapes = {}
-        for layer, wires in WIRES.items():
+        for layer, wires in layout.items():
             rects = np.array([[round(value * DBU) for value in rect] for _, rect in wires], dtype=np.int64)
             shapes[layer] = (rects, [net for net, _ in wires])
         self.dump = SimpleNamespace(shapes=shapes)
@@ -225,12 +225,12 @@ class Recorder:
         self._avoid_index = None
 
 
-def pass_until_selection(tmp_path, monkeypatch, guard, timing_off=False):
+def pass_until_selection(tmp_path, monkeypatch, guard, timing_off=False, selector=None):
     policy = SimpleNamespace(diagnostic_timing_off=timing_off, max_pass_minutes=30, selection_batches=1,
                              timing_guard_ns=GUARD, timing_noise_ns=0.0, dont_touch=[])
     config = SimpleNamespace(policy=policy, block=SimpleNamespace(odb=tmp_path / "start.odb"))
     design = SimpleNamespace(tech=None, dump=SimpleNamespace(dbu=DBU, nets={}, all_nets=[]))
-    selector = Recorder()
+    selector = Recorder() if selector is None else selector
 
     def first_selection(*args):
         raise Stop()
@@ -302,3 +302,116 @@ def test_refusals_counted_apart(tmp_path, monkeypatch):
     reasons = [keeper._clear_of_failed(strap_at(y))[1] for y in (10, 30, 70)]
     spots = SimpleNamespace(hotspots=[SimpleNamespace(refused=reasons)])
     assert Selector.refusals(spots) == {"a critical path kept clear": 2, "a path that failed a check": 1}
+
+
+# Crossings
+# A net kept clear from the start refuses only a strap that runs alongside
+# it. Where its metal within 4 um spans no more than 1 um along the strap,
+# inside the strap's own length, the net crosses the strap and is left to the
+# guard's charge. Each case is one wire of n2, which the pass keeps clear for
+# r2/D, near a 2 um TopMetal1 strap from x = 0 to 20 um at y = 40 to 42 um.
+# The vertical cases turn the whole layout about the diagonal.
+
+STRAP = (0, 40, 20, 42)
+
+
+def turned(rect, vertical):
+    return (rect[1], rect[0], rect[3], rect[2]) if vertical else rect
+
+
+def strap(vertical=False):
+    rect = turned(STRAP, vertical)
+    return SimpleNamespace(shapes=[Wire("VDD", "TopMetal1", *[round(value * DBU) for value in rect])])
+
+
+def kept_with(tmp_path, monkeypatch, layout):
+    keeper = Keeper(layout)
+    pass_until_selection(tmp_path, monkeypatch, start_guard({("func", "slow"): SLOW}), selector=keeper)
+    return keeper
+
+
+SPANS = [
+    pytest.param("Metal3", (8, 30, 8.25, 52), True, id="crossing"),
+    pytest.param("Metal5", (8, 30, 9, 52), True, id="crossing_1um_wide"),
+    pytest.param("Metal5", (8, 30, 9.125, 52), False, id="crossing_1.125um_wide"),
+    pytest.param("Metal2", (0, 37.75, 20, 38), False, id="alongside_below"),
+    pytest.param("Metal5", (4, 45.75, 12, 46), False, id="alongside_3.75um_above"),
+    pytest.param("Metal2", (19.125, 38, 23, 38.25), True, id="stub_0.875um_inside_end"),
+    pytest.param("Metal2", (19, 38, 23, 38.25), True, id="stub_1um_inside_end"),
+    pytest.param("Metal2", (18.999, 38, 23, 38.25), False, id="stub_1.001um_inside_end"),
+    pytest.param("Metal2", (18.875, 38, 23, 38.25), False, id="stub_1.125um_inside_end"),
+    pytest.param("Metal2", (20.5, 38, 23.5, 38.25), True, id="stub_past_end"),
+    pytest.param("Metal2", (-3, 38, 1, 38.25), True, id="stub_1um_inside_start"),
+    pytest.param("Metal2", (-3, 38, 1.125, 38.25), False, id="stub_1.125um_inside_start"),
+]
+
+
+@pytest.mark.parametrize("vertical", [False, True], ids=["horizontal", "vertical"])
+@pytest.mark.parametrize("layer, rect, clear", SPANS)
+def test_kept_net_crossing(tmp_path, monkeypatch, layer, rect, clear, vertical):
+    keeper = kept_with(tmp_path, monkeypatch, {layer: [("n2", turned(rect, vertical))]})
+    admitted, reason = keeper._clear_of_failed(strap(vertical))
+    assert admitted == clear, reason
+    if not clear:
+        assert "net n2 " in reason and "r2/D" in reason and "kept clear" in reason
+
+
+# A net alongside in pieces
+# n2 runs 1.5 um alongside the strap as two abutting pieces of 0.75 um, so
+# its metal spans more than 1 um along the strap although neither piece does.
+
+def test_kept_net_alongside_in_pieces(tmp_path, monkeypatch):
+    pieces = [("n2", (5, 38, 5.75, 38.25)), ("n2", (5.75, 38, 6.5, 38.25))]
+    keeper = kept_with(tmp_path, monkeypatch, {"Metal2": pieces})
+    admitted, reason = keeper._clear_of_failed(strap())
+    assert not admitted
+
+
+# Crossings after a failed check
+# n2 crosses the strap. Once a check finds a path through n2 below its floor,
+# n2 refuses every wire within 4 um like any net of a failing path, and the
+# tally counts it there. A failure on another net leaves the crossing open.
+
+CROSSING = {"Metal3": [("n2", (8, 30, 8.25, 52))], "Metal2": [("n3", (0, 90, 20, 90.25))]}
+
+
+@pytest.mark.parametrize("vertical", [False, True], ids=["horizontal", "vertical"])
+def test_kept_net_failing_loses_crossing(tmp_path, monkeypatch, vertical):
+    layout = {layer: [(net, turned(rect, vertical)) for net, rect in wires] for layer, wires in CROSSING.items()}
+    keeper = kept_with(tmp_path, monkeypatch, layout)
+    admitted, reason = keeper._clear_of_failed(strap(vertical))
+    assert admitted, reason
+
+    learn_failed(keeper, "r2/D", -0.0625, "n2")
+    admitted, reason = keeper._clear_of_failed(strap(vertical))
+    assert not admitted
+    assert "net n2 " in reason and "below its floor after a timing check" in reason
+    assert "kept clear" not in reason
+    spots = SimpleNamespace(hotspots=[SimpleNamespace(refused=[reason])])
+    assert Selector.refusals(spots) == {"a path that failed a check": 1}
+
+
+def test_other_net_failing_keeps_crossing(tmp_path, monkeypatch):
+    keeper = kept_with(tmp_path, monkeypatch, CROSSING)
+    learn_failed(keeper, "r3/D", -0.0625, "n3")
+    admitted, reason = keeper._clear_of_failed(strap())
+    assert admitted, reason
+    assert not keeper._clear_of_failed(strap_at(90))[0]
+
+
+# Nets of a failed check alone
+# n3 was never kept clear, so after its check fails it refuses every strap
+# within 4 um, the crossings and stubs that a kept net lets pass included.
+
+@pytest.mark.parametrize("vertical", [False, True], ids=["horizontal", "vertical"])
+@pytest.mark.parametrize("layer, rect", [
+    pytest.param("Metal3", (8, 30, 8.25, 52), id="crossing"),
+    pytest.param("Metal2", (19.125, 38, 23, 38.25), id="stub_0.875um_inside_end"),
+    pytest.param("Metal2", (20.5, 38, 23.5, 38.25), id="stub_past_end"),
+])
+def test_failed_net_refuses_crossing(layer, rect, vertical):
+    keeper = Keeper({layer: [("n3", turned(rect, vertical))]})
+    learn_failed(keeper, "r3/D", -0.0625, "n3")
+    admitted, reason = keeper._clear_of_failed(strap(vertical))
+    assert not admitted
+    assert "net n3 " in reason and "below its floor after a timing check" in reason

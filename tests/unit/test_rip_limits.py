@@ -6,6 +6,7 @@ from pardalote import lef
 from pardalote.timing import NetTiming
 from test_remedies import (BLOCKED, DENSE, PATTERN, RAIL, Guard, centre, dense_selector, margin_ledger,
                            only_spot, reroute_policy)
+from test_limit_band import band_guard, table
 
 # The dense case of the rip-up tests, whose stack at track 52 is blocked by
 # s3 and s4 alone. Its ledger leaves both nets 0.2 ns over their endpoint
@@ -14,10 +15,12 @@ from test_remedies import (BLOCKED, DENSE, PATTERN, RAIL, Guard, centre, dense_s
 AMPLE = 0.5
 
 
-def limits(cap_room=AMPLE, slew_room=AMPLE, cap_floor=0.0, slew_floor=0.0):
-    """A net's limit entry at one corner, by what is left above each floor (pF, ns)."""
+def limits(cap_room=AMPLE, slew_room=AMPLE, cap_floor=0.0, slew_floor=0.0, load=0.0, slew=0.0):
+    """A net's limit entry at one corner, by what is left above each floor,
+    and its load and slew at the start (pF, ns)."""
     return NetTiming(delay=1.0, transition=1.0, slew_margin=slew_floor + slew_room,
-                     cap_margin=cap_floor + cap_room, slew_floor=slew_floor, cap_floor=cap_floor)
+                     cap_margin=cap_floor + cap_room, slew_floor=slew_floor, cap_floor=cap_floor,
+                     load=load, slew=slew)
 
 
 def past_timing(cap_margin=-0.003, slew_margin=-0.05):
@@ -197,3 +200,111 @@ def test_step_rips_when_margins_kept(tmp_path, tech):
     assert [centre(candidate) for candidate in ripping] == [BLOCKED]
     assert ripping[0].rip == {"s3", "s4"}
     assert spot.ripped_sites == 1
+
+
+# Room as a share of the start
+# The room must also cover 30% of the net's load and of its slew at the
+# start. A 64 fF net needs 19.2 fF and a 250 ps slew needs 75 ps, both above
+# the fixed 5 fF and 20 ps. An 8 fF net or a 40 ps slew keeps the fixed room.
+# A share of the load never counts against the slew room, nor the other way.
+
+@pytest.mark.parametrize("entry, held", [
+    pytest.param(limits(cap_room=0.018, load=0.064), True, id="cap-18fF-of-64fF"),
+    pytest.param(limits(cap_room=0.0205, load=0.064), False, id="cap-20.5fF-of-64fF"),
+    pytest.param(limits(cap_floor=-0.010, cap_room=0.018, load=0.064), True, id="cap-18fF-of-64fF-past"),
+    pytest.param(limits(cap_room=0.0049, load=0.008), True, id="cap-4.9fF-of-8fF"),
+    pytest.param(limits(cap_room=0.0051, load=0.008), False, id="cap-5.1fF-of-8fF"),
+    pytest.param(limits(slew_room=0.070, slew=0.25), True, id="slew-70ps-of-250ps"),
+    pytest.param(limits(slew_room=0.080, slew=0.25), False, id="slew-80ps-of-250ps"),
+    pytest.param(limits(slew_floor=-0.030, slew_room=0.070, slew=0.25), True, id="slew-70ps-of-250ps-past"),
+    pytest.param(limits(slew_room=0.0199, slew=0.04), True, id="slew-19.9ps-of-40ps"),
+    pytest.param(limits(slew_room=0.0201, slew=0.04), False, id="slew-20.1ps-of-40ps"),
+    pytest.param(limits(cap_room=0.1, slew_room=0.05, load=0.25, slew=0.125), False, id="shares-apart"),
+])
+def test_room_share(tmp_path, tech, entry, held):
+    selector = limits_selector(tmp_path, tech, {"slow": {"s4": entry}})
+    assert selector.near_limit("s4") is held
+    assert (rip_at_blocked(selector) is None) is held
+
+
+# The memory controller's net after the netlist drop
+# It had 257 fF at the start and 43 fF of room, under its share of 77.1 fF.
+
+@pytest.mark.parametrize("corner", ["slow", "fast", "typ"])
+def test_example_net_held(tmp_path, tech, corner):
+    selector = limits_selector(tmp_path, tech, {corner: {"s4": limits(cap_room=0.043, load=0.257)}})
+    assert selector.near_limit("s4")
+    assert rip_at_blocked(selector) is None
+
+
+# The share after added load
+# s4 starts at 100 fF with 40 fF of room. A strap of 12.5 fF, 14 fF at the
+# slow corner, leaves 26 fF, under the 30 fF share though far above 5 fF.
+
+def test_share_after_added_load(tmp_path, tech):
+    ledger = ledger_with({"slow": {"s4": limits(cap_room=0.040, load=0.1)}})
+    selector = limits_selector(tmp_path, tech, {}, guard=Guard(ledger=ledger))
+    assert not selector.near_limit("s4")
+
+    ledger.commit("strap", {"s4": 0.0125})
+    assert selector.near_limit("s4")
+    assert rip_at_blocked(selector) is None
+
+
+# Load and slew from the start tables
+# The guard fills each net's load and slew into its ledger from the rows that
+# the timer sessions write at the start: driver pin, cell, port, load, load
+# margin, slew and slew margin. s4 is near its limits at the slow corner
+# only.
+
+def start_row(load, load_margin, transition, slew_margin):
+    return ("u_drive/X", "sg13g2_buf_4", "X", load, load_margin, transition, slew_margin)
+
+
+QUIET = start_row(0.02, 0.5, 0.1, 0.5)
+
+
+def tables(guard, slow):
+    return {("func", corner): table({"s4": slow if corner == "slow" else QUIET}) for corner in guard.timed}
+
+
+def timed_guard(config_folder, monkeypatch, slow):
+    guard = band_guard(config_folder, monkeypatch, "")
+    guard.start = tables(guard, slow)
+    guard.limit_floors = guard._limit_floors()
+    return guard
+
+
+@pytest.mark.parametrize("row, held", [
+    pytest.param(start_row(0.257, 0.043, 0.1, 0.5), True, id="cap-43fF-of-257fF"),
+    pytest.param(start_row(0.257, 0.080, 0.1, 0.5), False, id="cap-80fF-of-257fF"),
+    pytest.param(start_row(0.02, 0.5, 0.25, 0.0625), True, id="slew-62.5ps-of-250ps"),
+    pytest.param(start_row(0.02, 0.5, 0.25, 0.0875), False, id="slew-87.5ps-of-250ps"),
+])
+def test_start_tables_fill_share(tmp_path, tech, config_folder, monkeypatch, row, held):
+    guard = timed_guard(config_folder, monkeypatch, row)
+    ledger = guard._ledger(guard.start)
+    selector = limits_selector(tmp_path / "selector", tech, {}, guard=Guard(ledger=ledger))
+    assert selector.near_limit("s4") is held
+    assert (rip_at_blocked(selector) is None) is held
+
+
+# After a retime
+# The share stays 30% of the load at the start. s4 starts at 100 fF with
+# 62 fF of room and takes 28 fF at the slow corner, which leaves 34 fF
+# against a 30 fF share before and after the timer reads the load back.
+
+def test_share_kept_through_retime(tmp_path, tech, config_folder, monkeypatch):
+    guard = timed_guard(config_folder, monkeypatch, start_row(0.1, 0.062, 0.1, 0.5))
+    guard.ledger = guard._ledger(guard.start)
+    guard.sessions, guard.annotated, guard.retimes = [], {}, 0
+    selector = limits_selector(tmp_path / "selector", tech, {}, guard=guard)
+
+    guard.ledger.commit("strap", {"s4": 0.025})
+    assert not selector.near_limit("s4")
+
+    retimed = tables(guard, start_row(0.128, 0.034, 0.1, 0.5))
+    guard._views = lambda sessions, folder: retimed
+    guard.retime()
+    assert guard.ledger.nets["slow"]["s4"].cap_margin == pytest.approx(0.034)
+    assert not selector.near_limit("s4")
