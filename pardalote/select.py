@@ -56,8 +56,10 @@ PATTERN_TILES = 4
 PATTERN_MARGIN = 0.25
 
 # A tile moves on to the remedy of its next cause when a batch gave it less
-# than this share of the gain predicted for it
+# than this share of the gain predicted for it, unless the batch still took
+# the second share of the tile's excess over its target
 REMEDY_YIELD = 0.25
+REMEDY_KEEP_SHARE = 0.1
 
 # Shortest stretch of an upright pattern strap (um)
 PATTERN_MIN_UM = 10.0
@@ -1823,14 +1825,18 @@ class Selector:
 
     def _judge_yield(self, spot, predicted, before, dense):
         """A tile whose batch gave it under a quarter of the gain predicted
-        for it moves on to the remedy of its next cause. A dense pattern is
-        laid once a tile."""
+        for it moves on to the remedy of its next cause. First-order
+        predictions of parallel straps overlap, so a batch that still took a
+        tenth of the tile's excess keeps its remedy. A dense pattern is laid
+        once a tile."""
         for key, gain in predicted.items():
             tile = spot.open_tiles.get(key)
             realized = before.get(key, 0.0) - (tile.drop if tile is not None else before.get(key, 0.0))
             if tile is None:
                 continue
-            if dense or gain <= 0.0 or realized < REMEDY_YIELD * gain:
+            excess = before.get(key, 0.0) - tile.target
+            strong = excess > 0.0 and realized >= REMEDY_KEEP_SHARE * excess
+            if dense or gain <= 0.0 or (realized < REMEDY_YIELD * gain and not strong):
                 names = spot.worked.get(key, set())
                 self.tile_tried.setdefault((spot.net, key), set()).update(names)
                 if not dense:

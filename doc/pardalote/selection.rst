@@ -260,7 +260,13 @@ follows:
 5. Every instance and edge is scanned again, and hot spots are opened,
    reopened or closed. Each worked tile's solved gain is compared with the
    gain predicted for its worst node, and a tile that got less than a
-   quarter of it moves on to the remedy of its next cause.
+   quarter of it moves on to the remedy of its next cause, unless the
+   batch still lowered that node by a tenth of its excess over the target.
+   First-order predictions of parallel straps overlap, so a strong remedy
+   can fall short of its prediction. On the memory controller after the
+   netlist drop, a feed batch that gained 0.91 of 3.93 mV predicted sent
+   its tile on to rail and macro remedies that gained nothing, and the hot
+   spot was left at 5.5 mV after four stalls.
 6. If the hot spot is still open and its worst drop fell by less than 2%
    of its excess, the round counts as a stall, and after four stalls in a
    row the hot spot is left. A batch that gained less than 0.5% of the
