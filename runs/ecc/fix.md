@@ -206,20 +206,86 @@ clock trees then found it optimistic (design review, G1 to G5), so it was
 withdrawn, and the tool charges setup on the launch side only, as in
 attempt 5.
 
+## Attempt 7: crossings of kept nets charged, rip-up room as a share
+
+The tool of commit d06d355 (the crossing allowance and the rip-up room,
+made for the memory controller's netlist drop) ran from a clone of
+4eeae24, which adds only documents to it, with `make ecc-fix`, as attempt
+7 on this start. The nets kept clear
+for the `reg_valid` paths now refuse only straps that run alongside them,
+so kept nets refused 15 straps where the release run of the same start
+(runs/ecc/release.md) counted 210 in its first batch alone. The
+selection still ended on the WNS endpoint's floor through the clock
+nets, with 767 refusals by a floor:
+
+```
+VSS-1 left: no further candidate lowers the solved drop, and others were refused for timing, the first because endpoint u_regs.count[17]$_DFF_PN0_/D in func/slow/setup would reach 0.8414 ns, below its floor 0.8414 ns, through clock nets clknet_4_8...
+timing refusals: 767 by an endpoint's floor, 15 by a critical path kept clear, 11 by the delay horizon
+timing: verify 1: 0 views outside their allowance, 0 endpoints traced, 0 nets newly past their limits, 0 candidates to remove
+```
+
+The pass ended open after 6.2 minutes with 94 candidates and 447 shapes
+and no route. Judged in full (run `ecc-fix`, kept as
+build/signoff/ecc-attempt7):
+
+| Figure | Start | Attempt 5 (release 2.0) | Attempt 7 |
+|---|---|---|---|
+| worst drop VDD, VSS, judged (mV) | 14.12, 12.90 | 7.28, 7.86 | 6.97 (−51%), 7.38 (−43%) |
+| worst drop VDD, VSS, tool's solver (mV) | 14.16, 12.92 | 7.53, 7.92 | 7.24, 7.46 |
+| worst current, share of the limit | 46%, 35% | 23%, 34% | 23%, 31% |
+| setup WNS slow, fast (ns) | 0.841491, 3.809661 | 0.841451, 3.809652 | 0.841435, 3.809644 |
+| hold WNS slow, fast (ns) | 0.290262, 0.084610 | 0.290260, 0.084610 | 0.290237, 0.084607 |
+| verdict | PASS | every check but record | every check but record |
+
+checks/timing.py passes against the start within the 0.17 ps band, and the
+density deck finds 20 markers on the result, all of them on the start.
+Attempt 7 is the best judged block figure so far (7.38 mV), still above
+the baseline's 5.55 mV. Its log also shows a feed batch that gained 0.36
+of 1.90 mV predicted sending its tile on to other remedies, the case that
+the next commit's remedy rule changes.
+
+## Attempt 8: a strong remedy kept
+
+Commit 925f8b1 adds the selection's rule that a tile keeps its remedy when
+a batch lowered its worst node by a tenth of its excess, whatever the
+prediction (selection document, step 5). It ran from the same clone with
+`make ecc-fix`. The tiles stayed on their feed remedies, and the pass took
+135 candidates before every further one was refused by a floor (1,091
+refusals by a floor, 30 by kept nets, 11 by the delay horizon). The first
+check passed, and the pass ended open after 7.1 minutes with 572 shapes
+and no route. Judged in full (run `ecc-fix` of that run, picture
+fix_placement.png):
+
+| Figure | Start | Attempt 7 | Attempt 8 |
+|---|---|---|---|
+| worst drop VDD, VSS, judged (mV) | 14.12, 12.90 | 6.97, 7.38 | 6.92 (−51%), 7.19 (−44%) |
+| worst drop VDD, VSS, tool's solver (mV) | 14.16, 12.92 | 7.24, 7.46 | 7.18, 7.28 |
+| worst current, share of the limit | 46%, 35% | 23%, 31% | 23%, 32% |
+| setup WNS slow, fast (ns) | 0.841491, 3.809661 | 0.841435, 3.809644 | 0.841426, 3.809643 |
+| hold WNS slow, fast (ns) | 0.290262, 0.084610 | 0.290237, 0.084607 | 0.290236, 0.084607 |
+| verdict | PASS | every check but record | every check but record |
+
+checks/timing.py passes within the band, and the density deck finds 19
+markers on the result, all of them on the start. Attempt 8 is the best
+judged figure on this block, 7.19 mV, and still above the baseline's 5.55
+mV. The floor of the slow corner's WNS endpoint holds it, as before.
+
 ## What is left
 
 The ECC datapath's bar 1 asks for less than the baseline's 5.55 mV, and it
-is not met. Six passes, each a different method and each judged in full,
-ended between 7.3 and 13.6 mV. Five of them were held by the same
-constraint: with the timing bar at the unedited round's 0.17 ps of WNS, the
-paths from `reg_valid` may see about 0.085 ps of shift in the registers'
-mean clock arrival in the estimate, and the feed lanes that take the drop
-from 14.1 to 7.5 mV cross the clock tree everywhere. Crediting the capture
-clock (attempt 6) did not widen that, since most of the tree lies outside
-those endpoints' own capture clock. The baseline, which is judged whatever its timing,
-costs 16.6 ps of WNS, a hundred times the band. A remedy that keeps the
-lanes off the clock nets altogether (variants moved off the trunk wires,
-lanes routed between branches) is the one not yet tried.
+is not met. Eight passes, each a different method and each judged in full,
+ended between 7.2 and 13.6 mV, the best being attempt 8 (6.92 and 7.19 mV,
+51% and 44% below the start). From attempt 5 on they were held by the
+same constraint: with the timing bar at the unedited round's 0.17 ps of
+WNS, the paths from `reg_valid` may see about 0.085 ps of shift in the
+registers' mean clock arrival in the estimate, and the feed lanes that
+take the drop from 14.1 to 7.2 mV cross the clock tree everywhere.
+Crediting the capture clock (attempt 6) did not widen that, since most of
+the tree lies outside those endpoints' own capture clock. The baseline,
+which is judged whatever its timing, costs 16.6 ps of WNS, a hundred times
+the band. A remedy that keeps the lanes off the clock nets altogether
+(variants moved off the trunk wires, lanes routed between branches) is
+the one not yet tried.
 
 | Attempt | Commit | Judged VDD, VSS (mV) | Candidates | Pass time, route |
 |---|---|---|---|---|
@@ -229,6 +295,8 @@ lanes routed between branches) is the one not yet tried.
 | 4, reference pin's clock path charged | b0ad446 | 9.90, 7.58 | 241 | 25.0 min |
 | 5, mean clock arrival modelled | fb1b82c | 7.28, 7.86 | 81 | 5.1 min |
 | 6, capture clock credited | bca31f1 | 7.31, 7.51 | 132 | 7.1 min |
+| 7, crossings of kept nets charged | d06d355 | 6.97, 7.38 | 94 | 6.2 min |
+| 8, strong remedy kept | 925f8b1 | 6.92, 7.19 | 135 | 7.1 min |
 
 Every attempt's judge run passed every check but record, and checks/timing.py
 passed on each against the start with the band.
