@@ -167,6 +167,16 @@ def learned_rows(rows, clock_nets):
     return found
 
 
+def limit_rows(guard):
+    """Nets that the last check found newly past a slew or capacitance
+    limit: as setup rows whose data side is the net alone, for the route's
+    blame, and by name with the limit, for the selection to keep clear."""
+    past = {}
+    for key, name, what in getattr(guard, "last_nets", None) or []:
+        past.setdefault(name, f"{what} in {key[0]}/{key[1]}")
+    return [("setup", name, 0.0, [name], []) for name in sorted(past)], past
+
+
 def narrow(guard, selector, offenders, rows):
     """The offenders whose estimated load lies on the side of a failing path
     that loses slack, or all of them when none does.
@@ -469,18 +479,22 @@ def main(args):
                          f"load the losing side of a failing path")
                 offenders = narrowed
             # A rerouted net on or beside a failing path blames the candidate
-            # that ripped it, and after the last rework round every rip-up goes
+            # that ripped it, and after the last rework round every rip-up goes.
+            # A net newly past a limit counts as a path of its own wire, since
+            # a rerouted neighbour loads it as much as a strap does.
+            limits, past = limit_rows(guard)
             if routed is not None:
-                blamed = rip_owners(selector, routed, rows)
-                beside = beside_owners(selector, routed, rows) - blamed
+                blamed = rip_owners(selector, routed, rows + limits)
+                beside = beside_owners(selector, routed, rows + limits) - blamed
                 if beside:
                     log_line(f"timing round {rounds}: {len(beside)} rip-up candidates changed nets beside "
-                             f"a failing path")
+                             f"a failing path or a net past its limit")
                 blamed |= beside
                 if timing_rounds > REWORK_ROUNDS:
                     blamed = {candidate.id for candidate in selector.taken if candidate.rip}
                 offenders |= blamed
             learned = selector.avoid(learned_rows(rows, guard.clock_nets))
+            learned += selector.avoid_nets(past)
             if learned:
                 log_line(f"timing round {rounds}: {learned} nets on failing paths are kept clear from now on")
             rework = timing_rounds <= REWORK_ROUNDS and not selector.hard_stopped

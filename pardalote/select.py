@@ -1991,6 +1991,21 @@ class Selector:
             self._avoid_index = None
         return learned
 
+    def avoid_nets(self, past):
+        """Keep clear, like the nets of a failing path, each net that a check
+        found newly past a limit, given as {net: limit and view}."""
+        crossable = getattr(self, "crossable", set())
+        learned = 0
+        for net, limit in sorted(past.items()):
+            if net in self.avoided and net not in crossable:
+                continue
+            self.avoided[net] = f"{net} itself, past its {limit} after a timing check"
+            crossable.discard(net)
+            learned += 1
+        if learned:
+            self._avoid_index = None
+        return learned
+
     def _avoid_rects(self):
         if self._avoid_index is None:
             found = []

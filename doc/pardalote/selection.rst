@@ -456,7 +456,15 @@ is within 2.52 µm of one of the path's wires on its own layer (where the
 extraction tables stop) or crossing one on a neighbouring layer. A net that
 the router moved unasked and that lies on a failing path or beside it
 blames the candidates whose rerouted nets lie within 10 µm of it, since
-the router moves a net to make room for a rerouted neighbour. The wires are read
+the router moves a net to make room for a rerouted neighbour. A net that
+the check found newly past a slew or capacitance limit counts here as a
+path of its own wires, and from then on it is kept clear as the nets of a
+failing path are. Without that, a rerouted neighbour beside such a net went
+unblamed. In the second pass on the memory controller's netlist drop, an
+SRAM output (`g_wdata[0].u_sram.dout[15]`, 2.07 fF inside its limit at the
+start, routed as at the start) stayed 0.63 fF past its limit through three
+rounds, each taking out only the one or two straps that the estimate put
+near it. The wires are read
 from the route's own listing of the routed database. After the third timing
 round every rip-up goes, so the last resort is the routing of the start. The report gives the
 pass time with and without the route.

@@ -206,6 +206,9 @@ class Selector:
     def avoid(self, rows):
         return 0
 
+    def avoid_nets(self, past):
+        return 0
+
     def finish(self):
         pass
 
