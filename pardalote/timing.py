@@ -1779,8 +1779,15 @@ class Guard:
                              "its paths, so every candidate is removed")
                     found = {candidate.id for candidate in candidates}
                 offenders |= found
+        # With no strap near it, only a route can have moved a net's load, so
+        # the rip-ups go before the rest
+        ripped = {candidate.id for candidate in candidates if getattr(candidate, "rip", None)}
         for key, name, what in nets:
             found = near.get(name) or self._wide(candidates, {name})
+            if not found and ripped:
+                self.log(f"net {name} in {key[0]}/{key[1]} passed its {what} limit with no candidate near it, "
+                         "so every rip-up candidate is removed")
+                found = ripped
             if not found:
                 self.log(f"net {name} in {key[0]}/{key[1]} passed its {what} limit with no candidate near it, "
                          "so every candidate is removed")

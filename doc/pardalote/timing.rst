@@ -552,7 +552,11 @@ port budget set from the mean clock arrival (``at_mean_arrival``) moves with
 any load on the clock network, far from the path. On memctl_small that was
 the only cause seen: a path from the input ``host_valid`` lost 12 fs. If no
 candidate loads a clock net either, every candidate is returned and the log
-says so. The traced endpoints and the nets are written to ``below.tsv``, and
+says so. A net newly past its limit with no candidate near it returns the
+candidates with rip-ups instead, when there are any, because only a route
+can then have changed its load. In the second pass on the netlist drop an
+SRAM output routed as at the start went past its limit in this way, and
+the old rule took out all 511 candidates. The traced endpoints and the nets are written to ``below.tsv``, and
 the paths to ``failing.tsv`` in each view's folder. The fix pass keeps the
 selection clear of the losing side of each path and of every clock net on
 it from then on (hot spots and selection document, section "The fix pass").
