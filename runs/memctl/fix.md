@@ -344,3 +344,54 @@ This is one attempt on the new start. The remedies that the first
 release's record names still apply: the fast corner's WNS paths hold lanes
 away from the host port's inputs, and a rip-up's route that sends a net
 past its limit costs every candidate near the failing path.
+
+Netlist drop start, attempt 2
+-----------------------------
+
+Commit d06d355 changed two rules, each from a cause of attempt 1. A net
+kept clear from the start now refuses only a strap that runs alongside it,
+and a crossing is charged by the guard like any load (timing document,
+"Critical paths kept clear"). A net is ripped up only with room for a detour
+of 30% of its own load and slew (selection document, "Stacks behind signal
+wires"). It ran from a clean clone with `make memctl-fix` on the frozen
+start, with the same block configuration.
+
+The first selection went further on VSS and stopped short on VDD. Refusals
+by kept nets fell from 340 to 96. VSS reached 3.29 mV in 30 batches, but
+VDD was left at 5.51 mV after 14, since its tile gained 0.91 of a predicted
+3.93 mV on a feed batch and the quarter rule sent it on to rail and macro
+remedies that gained nothing:
+
+```
+VDD-1: tile (3, 6) gained 0.911 of 3.931 mV predicted, so it moves on from feed, stack
+VDD-1: 6.418 mV -> 5.507 mV with 19 candidates (117 taken, 10 solves, batch 9)
+VDD-1 left: no further candidate lowers the solved drop, and others were refused for timing, ...
+```
+
+Then the timing rounds undid the pass. After the first route the check
+found the SRAM output `g_wdata[0].u_sram.dout[15]` 2.7 fF heavier (61.93
+to 64.63 fF against 64 fF) and func/slow setup 3.5 ps down. The net was
+routed exactly as at the start, so its load came from three rerouted
+neighbours (`net15984`, `wdata[23]` and `wdata[26]`), which the route blame
+did not look at for a net past its limit. Each of the next three rounds
+took out only the one or two straps that the estimate put near it, and the
+fourth found none near it, so every candidate went:
+
+```
+timing round 3: outside the noise bands at net g_wdata[0].u_sram.dout[15] went past its capacitance limit in bypass/slow
+timing: net g_wdata[0].u_sram.dout[15] in bypass/slow passed its capacitance limit with no candidate near it, so every candidate is removed
+timing round 4: removed 511 candidates
+status open: 0 candidates, 0 shapes, 5 timing rounds, 0 failed routes, 84.0 min
+```
+
+The result is the start grid, so it was not judged (`make memctl-fix`
+stopped at checks/fix_report.py, "no shape was added", as it should). The
+pass took 84 minutes, 52 without its four routes. The fixes went into
+commits 2af0963 (a tile keeps a remedy that took a tenth of its excess),
+2fbea15 (a net newly past a limit counts as a path of its own wires for
+the route blame, and is kept clear after) and 8f8408e (with no strap near
+such a net, the rip-ups go rather than every candidate).
+
+A run of 925f8b1, which has the first of these but not the other two, was
+stopped during its first route once attempt 2 showed the limit net's
+cause. Its first selection had reached 3.75 and 3.25 mV in 41 batches.
