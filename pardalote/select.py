@@ -1999,7 +1999,7 @@ class Selector:
         for net, limit in sorted(past.items()):
             if net in self.avoided and net not in crossable:
                 continue
-            self.avoided[net] = f"{net} itself, past its {limit} after a timing check"
+            self.avoided[net] = f"{net} itself, whose {limit} went over the limit after a timing check"
             crossable.discard(net)
             learned += 1
         if learned:
