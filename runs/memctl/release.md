@@ -236,3 +236,74 @@ VSS), so the pass ended at 6.03 and 5.48 mV. So release 1.1 reproduces from a cl
 a loaded machine, and holds timing and the limits, but its drop is behind
 release 1.0's and misses bar 1 (25% below the start and below the
 baseline's 2.87 mV), as the tool's record already says of this start.
+
+Release 2.0: the netlist drop's start
+=====================================
+
+Release 2.0 is commit 2961d3f (tag v2.0.0). We cloned it into a fresh
+folder, linked build/ to an empty folder, ran `make venv`, then `make
+ecc-all` and, a minute later, `make memctl-all` beside it on the 15-core
+machine (the ECC datapath's release record has its half). Two passes of the
+tool on this start and several judge runs shared the machine for most of
+the run.
+
+The memory controller's target ran from 12:45 to 14:56 (2 h 11 min): 30
+minutes of flow to the start, 28 minutes of the start's judge run beside
+the baseline's straps and ECO rounds, then the baseline's judge runs, the
+pass, its judge run and the density deck. One baseline judge run (12.6 um)
+was killed by the kernel for want of memory 220 s in, while eleven other
+jobs were running, so the target stopped with an error once the rest was
+done. `make memctl-baseline` in the same clone then made that judge run
+and the unedited round's checks again and left every other result as it
+was, since the stages are keyed by content (17 minutes).
+
+Start
+-----
+
+The rebuilt start's DEF and database are identical, byte for byte, to the
+frozen start's (SHA-256 30d2b73e… of 6_final.def and d41dd12e… of
+6_final.odb). Its judge run (`memctl-start`) passed 28 checks, record
+among them, and failed electrical on the six pins of the start record.
+
+Results
+-------
+
+Drop and current come from checks/drop.py and checks/current.py, timing
+from checks/timing.py, each on the judge run of its column.
+
+| Figure | Start | Tool `memctl-fix` | Baseline 18.9 um | 12.6 um | 9.45 um | 8.4 um |
+|---|---|---|---|---|---|---|
+| worst drop VDD, VSS (mV) | 7.98, 7.71 | 4.88, 5.57 | 3.84, 4.16 | 3.05, 3.62 | 2.79, 2.71 | 2.41, 2.49 |
+| block's worst drop against the start | | −28% | −46% | −53% | −65% | −69% |
+| instances over budget | 0 | 0 | 0 | 0 | 0 | 0 |
+| worst current, share of the limit | 52%, 43% | 39%, 33% | 34%, 29% | 24%, 27% | 28%, 25% | 26%, 23% |
+| setup WNS at slow, func and bypass (ns) | 0.2535, 0.2236 | 0.2526, 0.2232 | 0.154, 0.154 | 0.072, 0.072 | 0.011, 0.011 | 0.002, 0.002 |
+| setup WNS at fast, func and bypass (ns) | 3.9159, 3.9003 | 3.9158, 3.9001 | 3.901, 3.884 | 3.895, 3.879 | 3.889, 3.872 | 3.888, 3.871 |
+| hold WNS, worst view (ns) | 0.0133 | 0.0131 | 0.018 | 0.020 | 0.021 | 0.021 |
+| TNS, every view | 0 | 0 | 0 | 0 | 0 | 0 |
+
+Every baseline figure equals the frozen record's, and the unedited round
+moved the bypass mode's hold WNS at the slow corner by 2.1 ps (0.1374 to
+0.1353 ns) and no TNS, inside the recorded 2.17 ps. The pass wrote the same
+shapes and rip-ups as attempt 1 (the change lists differ only in their
+headers, which hold the checkout's path), ended on its budget in 54.8
+minutes, 38.6 without its two routes, and was judged to attempt 1's
+figures. checks/timing.py passes against the start within 2.17 ps, the
+judge fails electrical on the start's six pins and record (runs/signoff.csv
+holds rows for the start only), and the density deck finds 42 markers on
+the result, all of them on the start.
+
+Bars
+----
+
+| Bar | Result |
+|---|---|
+| 1, every instance under budget | met (9% of the budget at worst) |
+| 1, block's worst drop at least 25% below the start | met (−28%) |
+| 1, below the baseline's 2.49 mV | **not met** (5.57 mV) |
+| 2, current limits | met (39% at worst) |
+| 3, timing within the unedited round's band | met |
+| 4, placement, DRC, LVS, routing, equivalence, density | met |
+| pass under 30 minutes without the route | **not met** (38.6 min) |
+
+Later attempts on this start are in the tool's full-size record.
