@@ -41,7 +41,7 @@ from checks/timing.py, each on the judge run of its column.
 | Figure | Start | Tool `ecc-fix` | Baseline 18.9 um | 12.6 um | 9.45 um | 8.4 um |
 |---|---|---|---|---|---|---|
 | worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.28, 7.86 | 7.79, 7.37 | 6.77, 5.95 | 5.67, 5.36 | 5.55, 4.94 |
-| block's worst drop against the start | | −44% | −45% | −52% | −60% | −61% |
+| against the start, VDD and VSS | | −48%, −39% | −45%, −43% | −52%, −54% | −60%, −58% | −61%, −62% |
 | instances over budget | 0 | 0 | 0 | 0 | 0 | 0 |
 | worst current, share of the limit | 46%, 35% | 23%, 34% | 51%, 29% | 46%, 24% | 39%, 23% | 39%, 22% |
 | setup WNS slow, fast (ns) | 0.841491, 3.809661 | 0.841451, 3.809652 | 0.831, 3.807 | 0.829, 3.806 | 0.826, 3.805 | 0.825, 3.805 |
@@ -66,7 +66,7 @@ Bars
 | Bar | Result |
 |---|---|
 | 1, every instance under budget | met (13% and 14% of the 57.6 mV budget at worst) |
-| 1, block's worst drop at least 25% below the start | met (−44%) |
+| 1, worst drop at least 25% below the start on each net | met (−48% and −39%) |
 | 1, below the baseline's 5.55 mV | **not met** (7.86 mV) |
 | 2, current limits | met (34% at worst) |
 | 3, timing within the unedited round's band | met |

@@ -274,7 +274,7 @@ from checks/timing.py, each on the judge run of its column.
 | Figure | Start | Tool `memctl-fix` | Baseline 18.9 um | 12.6 um | 9.45 um | 8.4 um |
 |---|---|---|---|---|---|---|
 | worst drop VDD, VSS (mV) | 7.98, 7.71 | 4.88, 5.57 | 3.84, 4.16 | 3.05, 3.62 | 2.79, 2.71 | 2.41, 2.49 |
-| block's worst drop against the start | | −28% | −46% | −53% | −65% | −69% |
+| against the start, VDD and VSS | | −39%, −28% | −52%, −46% | −62%, −53% | −65%, −65% | −70%, −68% |
 | instances over budget | 0 | 0 | 0 | 0 | 0 | 0 |
 | worst current, share of the limit | 52%, 43% | 39%, 33% | 34%, 29% | 24%, 27% | 28%, 25% | 26%, 23% |
 | setup WNS at slow, func and bypass (ns) | 0.2535, 0.2236 | 0.2526, 0.2232 | 0.154, 0.154 | 0.072, 0.072 | 0.011, 0.011 | 0.002, 0.002 |
@@ -299,7 +299,7 @@ Bars
 | Bar | Result |
 |---|---|
 | 1, every instance under budget | met (9% of the budget at worst) |
-| 1, block's worst drop at least 25% below the start | met (−28%) |
+| 1, worst drop at least 25% below the start on each net | met (−39% and −28%) |
 | 1, below the baseline's 2.49 mV | **not met** (5.57 mV) |
 | 2, current limits | met (39% at worst) |
 | 3, timing within the unedited round's band | met |
