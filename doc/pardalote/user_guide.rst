@@ -782,24 +782,24 @@ reason points at a setting, since the allowance is the measured band.
 Result
 ~~~~~~
 
-The best pass is attempt 6 of the ECC datapath's tool record (commit
-bca31f1, judged in full as run ``ecc-attempt6``), which ended open after 7.1
-minutes with 132 candidates and 557 shapes.
+The best pass is attempt 8 of the ECC datapath's tool record (commit
+925f8b1, judged in full as run ``ecc-fix`` of that attempt), which ended
+open after 7.1 minutes with 135 candidates and 572 shapes.
 
 =======================================  ==============  ===============  ==============
-Figure                                   Start           Baseline 8.4 um  Attempt 6
+Figure                                   Start           Baseline 8.4 um  Attempt 8
 =======================================  ==============  ===============  ==============
-worst drop VDD, VSS, judged (mV)         14.12, 12.90    5.55, 4.94       7.31, 7.51
-worst drop VDD, VSS, tool's solver (mV)  14.16, 12.92                     7.55, 7.59
-worst current, share of the limit        46%, 35%        39%, 22%         23%, 34%
+worst drop VDD, VSS, judged (mV)         14.12, 12.90    5.55, 4.94       6.92, 7.19
+worst drop VDD, VSS, tool's solver (mV)  14.16, 12.92                     7.18, 7.28
+worst current, share of the limit        46%, 35%        39%, 22%         23%, 32%
 setup WNS slow, fast (ns)                0.8415, 3.8097  0.825, 3.805     0.8414, 3.8096
-hold WNS slow, fast (ns)                 0.2903, 0.0846  fast 0.086       0.2904, 0.0846
+hold WNS slow, fast (ns)                 0.2903, 0.0846  0.291, 0.086     0.2902, 0.0846
 =======================================  ==============  ===============  ==============
 
-The drop fell by 48% on VDD and 42% on VSS, which meets the 25% cut, and
+The drop fell by 51% on VDD and 44% on VSS, which meets the 25% cut, and
 timing stayed within the band in every view. Every check of the judge run
-passed but record, and the density deck found the same 20 markers on the
-result as on the start. The block's worst drop of 7.51 mV is still above
+passed but record, and the density deck found 19 markers on the result,
+all of them on the start. The block's worst drop of 7.19 mV is still above
 the baseline's 5.55 mV, so bar 1 is not met on the ECC datapath. The
 baseline is judged whatever its timing and costs 16.6 ps of setup WNS at
 the slow corner, about a hundred times the band. Lanes kept off the clock
