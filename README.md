@@ -82,51 +82,70 @@ want to keep stage databases across checkouts.
 
 ## Status
 
-The current release is 1.1 (commit 610a286, tag v1.1.0), on the first
-release's start of the memory controller. Its release run, `make
-memctl-all` on a clean checkout with build/ empty, rebuilt the start byte
-for byte for the third time and the baseline's four pitches and unedited
-round to the same figures, and two passes of the tool on that start wrote
-identical change lists on a loaded machine. The judged pass (run
-`memctl-fix`) holds bars 2, 3 and 4, with no pin newly past a limit at any
-corner, but reaches only 6.00 and 5.43 mV, behind release 1.0's 5.21 and
-4.85 mV, so bar 1 is not met on that start (release record). Release 1.0
-(commit fd032ad, tag v1.0.0) was the first such run.
+The current release is 2.0 (commit 2961d3f, tag v2.0.0), on the ECC
+datapath and on the memory controller after its netlist drop. Its release
+run, `make ecc-all` and `make memctl-all` side by side on a clean checkout
+with build/ empty, rebuilt both frozen starts byte for byte and their
+baselines and unedited rounds to the frozen figures, and the tool's passes
+wrote the same shapes as the earlier passes of the same code (release
+records). One baseline judge run was killed for want of memory and made
+again by its own target. Bars 2, 3 and 4 are met on both blocks, with
+every view within its unedited round's band and no new density marker,
+and every instance is far under budget with the 25% cut met on each net.
+The baseline's part of bar 1 is not met on either block: the ECC
+datapath's pass judged 7.28 and 7.86 mV against the baseline's 5.55 mV,
+and the memory controller's 4.88 and 5.57 mV against 2.49 mV, in 38.6
+minutes without its routes, over the 30-minute aim.
 
-On the memory controller, attempt 7 (commit b0ad446, run `memctl-attempt7`)
-judged 4.95 and 5.56 mV with timing held and no pin newly past a limit,
-which still misses bar 1 (tool's full-size record). The ECC datapath is
-frozen with its baseline (5.55 mV at 8.4 um) and noise band (0.17 ps), and
-its best of six passes (attempt 6, commit bca31f1, run `ecc-attempt6`)
-judged 7.31 and 7.51 mV, 48% and 42% below its start, with timing held, but
-above the baseline, so bar 1 is not met there (ECC datapath's tool record).
-The memory controller's netlist drop has landed with its new start (start
-record, run `memctl-start`): setup and hold met in both modes at both
-corners with the 5% derates (WNS +0.224 ns, hold +13 ps), six pins past a
-limit at the slow corner (one an SRAM input), 67.1% utilization, and worst
-drops of 7.98 and 7.71 mV. Its baseline reaches 2.49 mV at 8.4 um, and
-its unedited round moves a WNS by 2.17 ps and no TNS (baseline and noise
-records, committed before the tool's first pass on it). The tool's first
-pass on it (commit ee92d02, run `memctl-fix`) judged 4.88 and 5.57 mV, 39%
-and 28% below the start, with every view within the band, no pin newly
-past a limit and the density deck clean, but above the baseline's 2.49 mV
-and in 36 minutes without its routes, so bar 1 and the time aim are missed
-there (tool's full-size record, "Netlist drop start, attempt 1").
+Work on main after the release (version 2.1.0.dev0) has gone further but
+not past the baselines. On the ECC datapath, attempt 8 (commit 925f8b1)
+judged 6.92 and 7.19 mV. On the memory controller's new start, attempt 2
+(commit d06d355) ended at the start grid after an SRAM output went past its
+capacitance limit through four timing rounds, and attempt 3 (commit
+8f8408e) judged 4.01 and 3.94 mV, half the start's drop, with every view within the band, but above the baseline's 2.49 mV and in 50.9 minutes without its routes (tool records). The first release's start of the
+memory controller stays reproducible from tag v1.0.0, and release 1.1
+(tag v1.1.0) was its last release.
 
 | Part | State |
 |---|---|
 | pardalote: inputs, feed model, grid and solver, hot spots and causes, free tracks and lanes, selection, timing guard, change list and replay | built; unit tests pass |
 | pardalote: dense pattern, variants, rip-ups and route, batch budget, one timing rule, typical corner, diagnostic pass with timing off | built; unit tests and the reduced block's tests pass; run at full size (tool's full-size record) |
-| pardalote: own-net claims, route blame, band past a limit, critical paths kept clear, mean clock arrival of port paths | built; unit tests written from the documents pass; run at full size on both blocks (both tool records) |
+| pardalote: own-net claims, route blame, band past a limit, critical paths kept clear with crossings charged, mean clock arrival of port paths, rip-up room as a share, remedies kept, limit nets blamed by route | built; unit tests written from the documents pass; run at full size on both blocks (both tool records), the limit-net rules in attempt 3 only |
 | user guide (doc/pardalote/user_guide.rst) | written; its first example tried from a clean clone on the reduced block (first release's settings); its ECC datapath example gives the commands and figures of the full-size records and was not run as a tutorial |
-| memory controller RTL, testbench, ordering models, constraints, pad plan | built; bench, gate-level simulation and models pass; mutants 26 of 30 (86.7%) |
+| memory controller RTL, testbench, ordering models, constraints, pad plan | netlist drop landed; bench, gate-level simulation and models pass; mutants 90% pass |
 | memory controller flow, reduced configuration | built and judged in CI |
-| memory controller flow, full size | routed, judged and frozen (start record); rebuilt byte for byte from clean checkouts three times (release record) |
-| baseline script and noise band | judged at full size down to 8.4 um on both blocks (baseline and noise records) |
-| pardalote at full size, memory controller | seven attempts, a ceiling with timing off and two release runs (the tool's full-size record) |
+| memory controller flow, full size | netlist drop's start routed, judged and frozen (start record), rebuilt byte for byte by the release 2.0 run; the first release's start rebuilt three times from its own commits |
+| baseline script and noise band | judged at full size down to 8.4 um on both blocks and both memory controller starts (baseline and noise records), and again in release 2.0 |
+| pardalote at full size, memory controller | seven attempts and a ceiling on the first release's start, three attempts on the netlist drop's start, four release runs (tool's full-size and release records) |
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
-| ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; six passes of the tool, each judged in full (ECC records) |
-| memory controller after a netlist drop | RTL, bench, models and flow landed; start built, judged in full and frozen (start and netlist drop records); baseline to 8.4 um and noise round judged in full; one pass of the tool judged in full (tool record) |
+| ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; eight passes of the tool and the release run, each judged in full (ECC records) |
+
+### Full-size memory controller, netlist drop's start
+
+Start: the frozen start, judged in full (run `memctl-start`). Baseline:
+each pitch judged in full (runs `memctl-baseline-P`). Release 2.0: `make
+memctl-all` at commit 2961d3f (run `memctl-fix` of the release run).
+Attempt 3: `pardalote fix blocks/memctl.toml` at commit 8f8408e on the same
+start, judged in full. Drop and current from checks/drop.py and
+checks/current.py, timing from checks/timing.py, on each judge run.
+
+| Figure | Start | Release 2.0 | Attempt 3 | Baseline 8.4 um |
+|---|---|---|---|---|
+| worst drop VDD, VSS (mV) | 7.98, 7.71 | 4.88, 5.57 | 4.01, 3.94 | 2.41, 2.49 |
+| against the start, VDD and VSS | | −39%, −28% | −50%, −49% | −70%, −68% |
+| worst current, share of the limit | 52%, 43% | 39%, 33% | 33%, 29% | 26%, 23% |
+| setup WNS at slow, func and bypass (ns) | 0.2535, 0.2236 | 0.2526, 0.2232 | 0.2531, 0.2224 | 0.002, 0.002 |
+| setup WNS at fast, func and bypass (ns) | 3.9159, 3.9003 | 3.9158, 3.9001 | 3.9155, 3.8999 | 3.888, 3.871 |
+| hold WNS, worst view (ns) | 0.0133 | 0.0131 | 0.0131 | 0.021 |
+| TNS, every view | 0 | 0 | 0 | 0 |
+| pass time without routes | | 38.6 min | 50.9 min | |
+
+| Bar | Release 2.0 and attempt 3 |
+|---|---|
+| 1. drop under budget, 25% below start, below baseline | under budget (9% at worst) and the 25% cut met on each net; above the baseline's 2.49 mV. Not met after three attempts (known issues) |
+| 2. current limits | met |
+| 3. timing within the unedited round's 2.17 ps of WNS and no TNS | met by checks/timing.py; no pin newly past a limit at slow, fast or typical |
+| 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass; the density deck finds no marker that the start lacks) |
 
 ### Full-size memory controller, first release's start
 
@@ -161,44 +180,44 @@ checks/timing.py, on each judge run.
 ### Full-size ECC datapath
 
 Start: the flow's result, judged in full (run `ecc-start`, SIGNOFF PASS).
-Baseline: each pitch judged in full (runs `ecc-baseline-P`, commit
-a886794). Tool: attempt 6, `pardalote fix blocks/ecc.toml` at commit
-bca31f1, judged in full (run `ecc-attempt6`). Drop and current from
+Baseline: each pitch judged in full (runs `ecc-baseline-P`, commit a886794,
+and again in release 2.0). Release 2.0: `make ecc-all` at commit 2961d3f
+(run `ecc-fix` of the release run). Attempt 8: `pardalote fix
+blocks/ecc.toml` at commit 925f8b1, judged in full. Drop and current from
 checks/drop.py and checks/current.py, timing from checks/timing.py.
 
-| Figure | Start | Tool | Baseline 8.4 um |
-|---|---|---|---|
-| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.31, 7.51 | 5.55, 4.94 |
-| block's worst drop against the start | | −47% | −61% |
-| worst current, share of the limit | 46%, 35% | 23%, 34% | 39%, 22% |
-| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841400, 3.809638 | 0.824919, 3.804578 |
-| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290352, 0.084583 | 0.291030, 0.085555 |
-| placement, grid, routing, antenna, ir, DRC, LVS, equivalence, frozen | pass | pass | pass |
-| pass time | | 7.1 min | |
+| Figure | Start | Release 2.0 | Attempt 8 | Baseline 8.4 um |
+|---|---|---|---|---|
+| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.28, 7.86 | 6.92, 7.19 | 5.55, 4.94 |
+| against the start, VDD and VSS | | −48%, −39% | −51%, −44% | −61%, −62% |
+| worst current, share of the limit | 46%, 35% | 23%, 34% | 23%, 32% | 39%, 22% |
+| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841451, 3.809652 | 0.841426, 3.809643 | 0.824919, 3.804578 |
+| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290260, 0.084610 | 0.290236, 0.084607 | 0.291030, 0.085555 |
+| placement, grid, routing, antenna, ir, DRC, LVS, equivalence, frozen | pass | pass | pass | pass |
+| pass time (no route) | | 6.8 min | 7.1 min | |
 
-| Bar | Full size (attempt 6) |
+| Bar | Release 2.0 and attempt 8 |
 |---|---|
-| 1. drop under budget, 25% below start, below baseline | under budget (13% at worst), 48% and 42% below the start, above the baseline's 5.55 mV. Not met after six attempts (known issues) |
+| 1. drop under budget, 25% below start, below baseline | under budget (14% at worst), the 25% cut met on each net, above the baseline's 5.55 mV. Not met after eight attempts (known issues) |
 | 2. current limits | met (34% at worst) |
 | 3. timing within the unedited round's 0.17 ps of WNS and no TNS | every view within the band by checks/timing.py, no TNS. Met |
-| 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass; the kit's density deck finds the same 20 markers as on the start) |
+| 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass; the kit's density deck finds no marker that the start lacks) |
 
 ### Reduced block
 
-CI's run on a fresh clone of commit 1eea220 (the netlist drop's RTL), with
-an empty HOME: worst drop 7.11 to
-5.86 mV on VDD (−18%) and 5.81 to 3.77 mV on VSS (−35%) as judged in that
-run, every instance under budget, checks/timing.py passing against the
-start with the reduced block's noise band, 659 shapes in 5.2 minutes. All
-749 tests that need no build (two strict expected failures among them,
-known issues) and the 29 that need the built block passed, the ECC
-datapath's small bench passed, and 5 of 5 planted faults were caught. CI
-took 18.4 minutes. An earlier run on 46536ce, beside full-size runs, gave
-the same drop figures and change count in 21.3 minutes. The reduced block's target of 0.70 of its start is set
-for CI's time. Its start changed with the netlist drop, so the owner's
-baseline figure of 2.17 mV at 18.9 um (run `memctl_small-baseline-18.9`,
-baseline record) belongs to the first release's reduced block and was not
-taken again.
+CI's run on a fresh clone of commit c5f0dfb, with an empty HOME (the tool
+of ae45a15): worst drop 7.11 to 3.87 mV on VDD (−46%) and 5.81 to 3.89 mV
+on VSS (−33%) as judged in that run, every instance under budget,
+checks/timing.py passing against the start with the reduced block's noise
+band, 883 shapes in 6.7 minutes. All 851 tests that need no build (two
+strict expected failures among them, known issues) and the 29 that need
+the built block passed, the ECC datapath's small bench passed, and 5 of 5
+planted faults were caught. CI took 21.4 minutes beside a full-size pass
+of the tool. A run on c5ced12 gave the same figures in 20.7 minutes. The
+reduced block's target of 0.70 of its start is set for CI's time. Its
+start changed with the netlist drop, so the owner's baseline figure of
+2.17 mV at 18.9 um (run `memctl_small-baseline-18.9`, baseline record)
+belongs to the first release's reduced block and was not taken again.
 
 Solver against the judge's analyze_power_grid on the same feed points: within
 0.9% on the worst drop and 0.1 mV on each instance on the cases of the grid
@@ -220,27 +239,38 @@ here with its reason.
    rest: its allowance is the unedited round's 0.48 ps of WNS and 8.2 ps of
    TNS on a start with 124 failing setup endpoints, which sit in the
    scheduler where the drop that is left lies.
-2. Bar 1 is not met on the ECC datapath after six passes, each a different
-   method (ECC datapath's tool record). The best, attempt 6, judged 7.31
-   and 7.51 mV, well under budget and 48% and 42% below the start, with
-   every check but record passing and timing within the band, but above the
-   baseline's 5.55 mV. The port delays follow the registers' mean clock
-   arrival, the band is 0.17 ps, and the feed lanes cross the clock tree,
-   so the estimate refuses them once the mean has moved by half the band
-   against the `reg_valid` paths' own capture clock. Crediting the capture clock
-   did not change that. No remedy yet keeps lanes off the clock nets.
-3. Release 2.0 is not made. Its `make ecc-all` and `make memctl-all` from a
-   clean checkout have not been run since the netlist drop's start was
-   frozen.
-4. On the netlist drop's start, one pass of the tool has been made (tool's
-   full-size record, "Netlist drop start, attempt 1"). It meets bars 2, 3
-   and 4 and the 25% cut, but its worst drop (5.57 mV on VSS) is above the
-   baseline's 2.49 mV, and it took 36 minutes without its routes against
-   the 30-minute aim. Its selection was held by the nets kept clear on the
-   fast corner's worst paths (host inputs that cross the core) and by the
-   50 ps delay horizon, and a route that sent one net past its capacitance
-   limit took 156 candidates out. Fewer than three attempts have been made
-   on this start.
+2. Bar 1 is not met on the ECC datapath after eight passes, each a
+   different method (ECC datapath's tool record). The best, attempt 8
+   (commit 925f8b1), judged 6.92 and 7.19 mV, well under budget and 51% and
+   44% below the start, with every check but record passing and timing
+   within the band, but above the baseline's 5.55 mV. Release 2.0's pass
+   (the tool of attempt 5) judged 7.28 and 7.86 mV. The port delays follow
+   the registers' mean clock arrival, the band is 0.17 ps, and the feed
+   lanes cross the clock tree, so the estimate refuses them once the mean
+   has moved by half the band against the `reg_valid` paths' own capture
+   clock. No remedy yet keeps lanes off the clock nets.
+3. Release 2.0's `make memctl-all` stopped with an error once one baseline
+   judge run (12.6 um) was killed by the kernel for want of memory, with
+   eleven other jobs on the machine; `make memctl-baseline` made it again
+   and the figures equal the frozen ones (release record). The target does
+   not retry a killed judge run. Release 2.0's pass on the memory
+   controller took 38.6 minutes without its routes on the loaded machine,
+   over the 30-minute aim.
+4. Bar 1 is not met on the netlist drop's start after three attempts
+   (tool's full-size record). Attempt 1 (the release's tool) judged 4.88
+   and 5.57 mV, held by the nets kept clear on the fast corner's worst
+   paths and by a route that sent a net past its capacitance limit.
+   Attempt 2 charged crossings and sized the rip-up room by the net's load,
+   and ended at the start grid, because an SRAM output loaded by rerouted
+   neighbours went past its limit in four timing rounds that blamed only
+   straps. Attempt 3 (commit 8f8408e) added the three fixes that attempt 2 called
+   for and judged 4.01 and 3.94 mV, 50% and 49% below the start, with
+   timing in the band and no new density marker, but above the baseline's
+   2.49 mV and in 50.9 minutes without its routes. Its selection ended on
+   the floors of the two endpoints that set the slow corner's WNS, and the
+   check found the coupling estimate 2.5 ps short on one of them, which
+   took 86 candidates out. The baseline reaches 2.49 mV by giving up 251
+   ps of that slack, a hundred times the band.
 5. The netlist drop's start fails the judge's electrical check on six
    pins at the slow corner (start record): three pins of one logic net at
    2.622 ns of slew against 2.507 ns, the SRAM input A_DIN[11] of
@@ -271,9 +301,12 @@ here with its reason.
    to 10 minutes each at full size.
 10. The timing rounds after the third remove offending candidates without
     rework, and on the ECC datapath this took 248 and 250 candidates in
-    attempts 1 and 2. The beside and failed-route blame, the critical paths
-    kept clear and the rip-up limit room have not been run in a pass that
-    needed them at full size except attempt 7.
+    attempts 1 and 2. A hot spot that is left stays left for the rest of
+    the pass, although later batches on the other net may change what
+    refused it. Attempt 3 on the netlist drop ran before the refusal text of
+    a net kept clear after passing its limit was reworded, so its log counts
+    such refusals as "a net past its limit at the start"; the decisions do
+    not read that text.
 11. The first release's memory controller was at 75.5% utilization against
     the aim of about 65%. The netlist drop's start is at 67.1% on a 14-slot
     die.
@@ -299,12 +332,12 @@ here with its reason.
     result run so far it fails the minimum-density and fill rules alike, for
     want of fill.
 17. CI has taken 18 to 25.5 minutes on this machine, around the aim of
-    about 20 (22.4 minutes at 5b33981 beside other runs), and its built-block
-    tests run beside each other, so a slower machine will go past it.
-18. On the reduced block the pass now lowers VSS by only 4% (3.53 mV
-    judged in CI at 5b33981, against 2.72 mV at ba6997c), since the mean
-    clock arrival of its port paths is charged; CI asserts that hot spots
-    are found, shapes added and both modes timed, not the figure.
+    about 20 (21.4 minutes at c5f0dfb beside a full-size pass), and its
+    built-block tests run beside each other, so a slower machine will go
+    past it.
+18. CI asserts that hot spots are found, shapes added and both modes
+    timed on the reduced block, not its figure. The reduced block's start
+    changed with the netlist drop and has no baseline of its own.
 19. The grid dump's reader cannot read a routing-blockage row (`B`), which
     the dump script writes for block obstructions, so a block that has one
     fails to load. Neither test block has any.

@@ -395,3 +395,63 @@ such a net, the rip-ups go rather than every candidate).
 A run of 925f8b1, which has the first of these but not the other two, was
 stopped during its first route once attempt 2 showed the limit net's
 cause. Its first selection had reached 3.75 and 3.25 mV in 41 batches.
+
+Netlist drop start, attempt 3
+-----------------------------
+
+Commit 8f8408e adds the three fixes that attempt 2's log called for: a
+tile keeps a remedy that took a tenth of its excess, a net newly past a
+limit counts as a path of its own wires for the route's blame and is kept
+clear after, and with no strap near such a net only the rip-ups go. It ran
+`pardalote fix blocks/memctl.toml` on the frozen start from a clean clone,
+and its result was written, judged and checked with the targets that
+`make memctl-fix` runs after the pass (run `memctl-fix`, picture
+fix_placement.png).
+
+The first selection stopped at 3.75 and 3.24 mV after 56 batches (33.5
+minutes), both hot spots left on the floors of the slow corner's WNS
+endpoints (693 refusals by a floor, 243 by the delay horizon, 201 by kept
+nets). The first route failed on an antenna ratio of a rerouted net, which
+took its one rip-up candidate out. After the second route the check found
+func/slow setup WNS 3.6 ps down (0.253470 to 0.249825 ns), past the
+2.17 ps band, where the estimate held it within 1.1 ps. The round took out
+86 candidates and reworked to 4.10 and 3.99 mV, and the check after the
+third route passed:
+
+```
+timing round 2: outside the noise bands at func/slow/setup WNS 0.253470 -> 0.249825 ns, past its allowance of 2.168 ps
+timing round 2: removed 86 candidates, reworking their hot spots
+timing: verify 2: 0 views outside their allowance, 0 endpoints traced, 0 nets newly past their limits, 0 candidates to remove
+status open: 685 candidates, 3972 shapes, 2 timing rounds, 1 failed routes, 74.7 min
+```
+
+| Figure | Start | Attempt 1 (release 2.0) | Attempt 3 | Baseline 8.4 um |
+|---|---|---|---|---|
+| worst drop VDD, VSS, judged (mV) | 7.98, 7.71 | 4.88, 5.57 | 4.01 (−50%), 3.94 (−49%) | 2.41, 2.49 |
+| worst drop VDD, VSS, tool's solver (mV) | 7.96, 7.72 | 4.92, 5.63 | 4.10, 3.99 | |
+| worst current, share of the limit | 52%, 43% | 39%, 33% | 33%, 29% | 26%, 23% |
+| setup WNS at slow, func and bypass (ns) | 0.253470, 0.223556 | 0.252640, 0.223225 | 0.253078, 0.222405 | 0.002, 0.002 |
+| setup WNS at fast, func and bypass (ns) | 3.915926, 3.900270 | 3.915782, 3.900140 | 3.915482, 3.899893 | 3.888, 3.871 |
+| hold WNS, worst view (ns) | 0.013330 | 0.013092 | 0.013081 | 0.021 |
+| TNS, every view | 0 | 0 | 0 | 0 |
+| candidates, shapes, rerouted nets | | 488, 2,095, 69 | 685, 3,972, 229 | |
+| pass time, routes | | 36.0 min, 14.6 min | 50.9 min, 23.8 min (three routes) | |
+
+checks/timing.py passes against the start with 2.17 ps and no TNS. The
+judge passes 27 checks and fails electrical and record. Electrical counts
+the start's pins at the slow corner, four by slew and two by load with the
+same worst pins, none at the fast or typical corner, and the worst of them
+moved a little further past (2.622 to 2.641 ns, 306.3 to 310.4 fF), which
+`past_limit = "timing"` allows. Record fails because runs/signoff.csv holds
+the first release's rows for `memctl-fix`. The kit's density deck
+(`make memctl-density`) finds 42 markers on the result, all of them on the
+start, and the start's TM1.c and TM2.c markers are gone, so bar 4 is met.
+
+Attempt 3 is the best figure on this start, 4.01 mV, half the start's
+drop, but bar 1 is still missed against the baseline's 2.49 mV, and the
+pass took 50.9 minutes without its routes, over the 30-minute aim. Its
+selection ended on the floors of the two endpoints that set the slow
+corner's WNS, and the check then found the estimate 2.5 ps short on one
+of them. The baseline reaches its figure by giving up 251 ps of that
+slack, a hundred times the band. After three attempts on this start, bar 1
+stays listed with this figure and cause.
