@@ -102,9 +102,11 @@ not past the baselines. On the ECC datapath, attempt 8 (commit 925f8b1)
 judged 6.92 and 7.19 mV. On the memory controller's new start, attempt 2
 (commit d06d355) ended at the start grid after an SRAM output went past its
 capacitance limit through four timing rounds, and attempt 3 (commit
-8f8408e) judged 4.01 and 3.94 mV, half the start's drop, with every view within the band, but above the baseline's 2.49 mV and in 50.9 minutes without its routes (tool records). The first release's start of the
-memory controller stays reproducible from tag v1.0.0, and release 1.1
-(tag v1.1.0) was its last release.
+8f8408e) judged 4.01 and 3.94 mV, half the start's drop, with every view
+within the band, but above the baseline's 2.49 mV and in 50.9 minutes
+without its routes (tool records). The first release's start of the memory
+controller stays reproducible from tag v1.0.0, and release 1.1 (tag v1.1.0)
+was its last release.
 
 | Part | State |
 |---|---|
