@@ -419,16 +419,31 @@ def _near_reason(avoided, net, shape):
 
 def _union_length(intervals):
     total = 0
-    reach = None
+    end = None
     for low, high in sorted(intervals):
-        if high <= low:
-            continue
-        if reach is not None and low < reach:
-            low = reach
+        if end is not None:
+            low = max(low, end)
         if high > low:
             total += high - low
-            reach = high if reach is None else max(reach, high)
+            end = high
     return total
+
+
+def _keep_clear(selector, net, text, crossings):
+    """Record net as kept clear with its refusal text, and return whether it
+    was recorded. A net kept clear already keeps its first reason, unless it
+    had a crossing allowance and the new entry takes it away."""
+    crossable = getattr(selector, "crossable", None)
+    if crossable is None:
+        crossable = selector.crossable = set()
+    if net in selector.avoided and (crossings or net not in crossable):
+        return False
+    selector.avoided[net] = text
+    if crossings:
+        crossable.add(net)
+    else:
+        crossable.discard(net)
+    return True
 
 
 def _kind(candidate):
@@ -507,6 +522,7 @@ class Selector:
         self._batch_rips = set()
         self.tile_tried = {}
         self.avoided = {}
+        self.crossable = set()
         self._avoid_index = None
         for net in self.networks:
             self.rescan(net, first=True)
@@ -734,12 +750,11 @@ class Selector:
                 continue
             cap, slew, _ = ledger.added.get(corner, {}).get(net, (0.0, 0.0, 0.0))
             cap_room, slew_room = ledger.room(corner, net)
-            load = getattr(entry, "load", 0.0)
-            transition = getattr(entry, "slew", 0.0)
-            if np.isfinite(entry.cap_floor) and cap_room - cap < max(REROUTE_CAP_PF, REROUTE_CAP_SHARE * load):
+            if np.isfinite(entry.cap_floor) and \
+                    cap_room - cap < max(REROUTE_CAP_PF, REROUTE_CAP_SHARE * entry.load):
                 return True
             if np.isfinite(entry.slew_floor) and \
-                    slew_room - slew < max(REROUTE_SLEW_NS, REROUTE_SLEW_SHARE * transition):
+                    slew_room - slew < max(REROUTE_SLEW_NS, REROUTE_SLEW_SHARE * entry.slew):
                 return True
         return False
 
@@ -1973,20 +1988,10 @@ class Selector:
         only the side that hurts is kept: the data side for setup, the
         capture clock for hold. A net that fails a check after it was kept
         clear from the start loses its crossings."""
-        crossable = getattr(self, "crossable", None)
-        if crossable is None:
-            crossable = self.crossable = set()
         learned = 0
         for check, endpoint, slack, data, capture in rows:
             for net in losing_side(check, data, capture):
-                if net in self.avoided and not (net in crossable and not crossings):
-                    continue
-                self.avoided[net] = f"{endpoint} ({check}, {slack:.4f} ns), {why}"
-                if crossings:
-                    crossable.add(net)
-                else:
-                    crossable.discard(net)
-                learned += 1
+                learned += _keep_clear(self, net, f"{endpoint} ({check}, {slack:.4f} ns), {why}", crossings)
         if learned:
             self._avoid_index = None
         return learned
@@ -1994,14 +1999,10 @@ class Selector:
     def avoid_nets(self, past):
         """Keep clear, like the nets of a failing path, each net that a check
         found newly past a limit, given as {net: limit and view}."""
-        crossable = getattr(self, "crossable", set())
         learned = 0
         for net, limit in sorted(past.items()):
-            if net in self.avoided and net not in crossable:
-                continue
-            self.avoided[net] = f"{net} itself, whose {limit} went over the limit after a timing check"
-            crossable.discard(net)
-            learned += 1
+            text = f"{net} itself, whose {limit} went over the limit after a timing check"
+            learned += _keep_clear(self, net, text, crossings=False)
         if learned:
             self._avoid_index = None
         return learned
