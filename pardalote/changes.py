@@ -17,6 +17,9 @@ FORMAT = "pardalote-changes/1"
 # A list that rips up signal nets needs a reader that routes them again, so
 # it carries the next format and an older reader refuses it.
 ROUTED_FORMAT = "pardalote-changes/2"
+# A list whose nets were first given room by the headroom step replays that
+# route before its shapes, which the two formats above cannot say.
+ROOM_FORMAT = "pardalote-changes/3"
 SCRIPT = Path(__file__).parent / "tcl" / "apply.tcl"
 
 # Shape types of special wires that a change list may name
@@ -52,6 +55,15 @@ class RouteSettings:
 
 
 @dataclass
+class RoomRecord:
+    nets: list             # rerouted with the room rule, as the database names them
+    spacing: list          # (layer, um)
+    blockages: list        # (layer, x1, y1, x2, y2)
+    routing_sha256: str    # the rerouted nets' routing rows
+    sha256: str            # the database after the room route
+
+
+@dataclass
 class ChangeList:
     path: str
     tool_version: str
@@ -61,6 +73,7 @@ class ChangeList:
     records: list = field(default_factory=list)
     rips: list = field(default_factory=list)
     route: RouteSettings = None
+    room: RoomRecord = None
 
     @property
     def shapes(self):
@@ -148,6 +161,7 @@ def write(path, *args):
     dump = next((arg for arg in args if hasattr(arg, "pg_wires")), None)
     items = next((arg for arg in args if isinstance(arg, (list, tuple))), [])
     route = next((arg for arg in args if isinstance(arg, RouteSettings)), None)
+    room = next((arg for arg in args if isinstance(arg, RoomRecord)), None)
     if config is None and "odb" not in hashes:
         raise TypeError("changes.write needs the configuration or the database hash")
     inputs = input_hashes(config) if config is not None else {}
@@ -157,17 +171,23 @@ def write(path, *args):
     entries = [_entry(number, candidate, hotspot, shape)
                for number, (candidate, hotspot, shape) in enumerate(_records(items), 1)]
     rips = _rips(items)
-    if rips and route is None:
-        raise TypeError("changes.write needs the router's RouteSettings for a list with rip-ups")
-    document = {"format": ROUTED_FORMAT if rips else FORMAT, "tool_version": __version__, "dbu": dbu,
+    if (rips or room) and route is None:
+        raise TypeError("changes.write needs the router's RouteSettings for a list with rip-ups or room")
+    form = ROOM_FORMAT if room else ROUTED_FORMAT if rips else FORMAT
+    document = {"format": form, "tool_version": __version__, "dbu": dbu,
                 "inputs": inputs, "settings": settings}
     keys = ["format", "tool_version", "dbu", "inputs", "settings"]
-    if rips:
+    if rips or room:
         document["reroute"] = {"settings": route.settings, "settings_sha256": route.settings_sha256,
                                "cores": route.cores, "held": sorted(route.held)}
         document["rips"] = [{"candidate": rip.candidate, "hotspot": rip.hotspot, "nets": list(rip.nets)}
                             for rip in rips]
         keys.append("reroute")
+    if room:
+        document["room"] = {"nets": sorted(room.nets), "spacing": [list(pair) for pair in room.spacing],
+                            "blockages": [list(row) for row in room.blockages],
+                            "routing_sha256": room.routing_sha256, "sha256": room.sha256}
+        keys.append("room")
     path = Path(path)
     path.parent.mkdir(parents=True, exist_ok=True)
     scratch = path.with_name(path.name + ".part")
@@ -175,7 +195,7 @@ def write(path, *args):
         # One shape or rip-up a line keeps the list readable and easy to compare.
         stream.write("{" + ",\n ".join(f"{json.dumps(key)}: {json.dumps(document[key])}" for key in keys))
         stream.write(',\n "shapes": [\n  ' + ",\n  ".join(json.dumps(entry) for entry in entries) + "\n ]")
-        if rips:
+        if rips or room:
             stream.write(',\n "rips": [\n  ' + ",\n  ".join(json.dumps(entry) for entry in document["rips"])
                          + "\n ]")
         stream.write("}\n")
@@ -212,8 +232,9 @@ def read(path):
         raise InputError(path, f"cannot be read ({error})")
     except json.JSONDecodeError as error:
         raise InputError(path, f"is not valid JSON (line {error.lineno}: {error.msg})")
-    if not isinstance(document, dict) or document.get("format") not in (FORMAT, ROUTED_FORMAT):
-        raise InputError(path, f"is not a change list (format must be {FORMAT} or {ROUTED_FORMAT})")
+    if not isinstance(document, dict) or document.get("format") not in (FORMAT, ROUTED_FORMAT, ROOM_FORMAT):
+        raise InputError(path, f"is not a change list (format must be {FORMAT}, {ROUTED_FORMAT} "
+                               f"or {ROOM_FORMAT})")
     for key in ("tool_version", "dbu", "inputs", "settings", "shapes"):
         if key not in document:
             raise InputError(path, f"has no {key}")
@@ -266,14 +287,40 @@ def read(path):
             raise InputError(path, f"shape {number}: candidate must be an integer and hotspot a string")
         record_id = entry.get("id", number)
         changes.records.append(Record(record_id if _integer(record_id) else number, candidate, hotspot, shape))
-    if document["format"] == ROUTED_FORMAT:
-        changes.route, changes.rips = _read_rips(document, path)
+    if document["format"] in (ROUTED_FORMAT, ROOM_FORMAT):
+        changes.route, changes.rips = _read_rips(document, path, empty=document["format"] == ROOM_FORMAT)
     elif "rips" in document or "reroute" in document:
         raise InputError(path, f"has rip-ups, which format {FORMAT} cannot carry")
+    if document["format"] == ROOM_FORMAT:
+        changes.room = _read_room(document, path, changes.route)
+    elif "room" in document:
+        raise InputError(path, f"has a room step, which format {document['format']} cannot carry")
     return changes
 
 
-def _read_rips(document, path):
+def _read_room(document, path, route):
+    room = document.get("room")
+    if not isinstance(room, dict):
+        raise InputError(path, "has no room section")
+    nets, spacing, blockages = room.get("nets"), room.get("spacing"), room.get("blockages")
+    if not (isinstance(nets, list) and nets and all(isinstance(net, str) and net for net in nets)):
+        raise InputError(path, "room.nets must be a list of at least one net name")
+    if not (isinstance(spacing, list) and spacing and all(
+            isinstance(pair, list) and len(pair) == 2 and isinstance(pair[0], str)
+            and isinstance(pair[1], (int, float)) and pair[1] > 0 for pair in spacing)):
+        raise InputError(path, "room.spacing must be a list of [layer, spacing in um] pairs")
+    if not (isinstance(blockages, list) and all(
+            isinstance(row, list) and len(row) == 5 and isinstance(row[0], str)
+            and all(_integer(value) for value in row[1:]) for row in blockages)):
+        raise InputError(path, "room.blockages must be a list of [layer, x1, y1, x2, y2]")
+    for key in ("routing_sha256", "sha256"):
+        if not (isinstance(room.get(key), str) and len(room[key]) == 64):
+            raise InputError(path, f"room.{key} must be a SHA-256 hash")
+    return RoomRecord(list(nets), [tuple(pair) for pair in spacing], [tuple(row) for row in blockages],
+                      room["routing_sha256"], room["sha256"])
+
+
+def _read_rips(document, path, empty=False):
     route = document.get("reroute")
     if not isinstance(route, dict):
         raise InputError(path, "has no reroute settings")
@@ -285,7 +332,7 @@ def _read_rips(document, path):
             and _integer(cores) and cores > 0):
         raise InputError(path, "reroute must give settings, settings_sha256, cores and the held nets")
     entries = document.get("rips")
-    if not isinstance(entries, list) or not entries:
+    if not isinstance(entries, list) or not (entries or empty):
         raise InputError(path, "rips must be a list of at least one rip-up")
     rips = []
     for number, entry in enumerate(entries, 1):
@@ -322,7 +369,10 @@ def apply(changes, db_in, db_out, def_out=None, route=True):
     if db_in == db_out:
         raise InputError(db_out, "is the input database; apply never writes its input")
     found = sha256(db_in)
-    if found != changes.inputs["odb"]:
+    # A list with a room step is replayed onto the start, whose room route
+    # runs first, or onto the database that the pass's room route wrote
+    room_given = changes.room is not None and found == changes.room.sha256
+    if found != changes.inputs["odb"] and not room_given:
         raise InputError(changes.path, f"was made for a database with hash {changes.inputs['odb'][:12]}, "
                                        f"and {db_in} has {found[:12]}")
     openroad = shutil.which("openroad")
@@ -331,6 +381,8 @@ def apply(changes, db_in, db_out, def_out=None, route=True):
 
     db_out.parent.mkdir(parents=True, exist_ok=True)
     with tempfile.TemporaryDirectory(prefix="apply-", dir=db_out.parent) as folder:
+        if changes.room is not None and not room_given:
+            db_in = _room_route(changes, db_in, Path(folder))
         shapes = Path(folder) / "shapes.tsv"
         shapes.write_text("".join(_line(shape) + "\n" for shape in changes.shapes))
         partial = Path(folder) / db_out.name
@@ -360,7 +412,7 @@ def apply(changes, db_in, db_out, def_out=None, route=True):
     return db_out
 
 
-def _route(changes, start, pre_route, db_out, folder):
+def _router(changes, start, folder, held=None):
     from . import reroute
 
     settings = Path(changes.route.settings)
@@ -368,8 +420,35 @@ def _route(changes, start, pre_route, db_out, folder):
         raise InputError(changes.path, f"names the route settings {settings}, which do not exist")
     if sha256(settings) != changes.route.settings_sha256:
         raise InputError(changes.path, f"was routed with other settings than {settings} holds now")
-    router = reroute.Router(None, folder / "route", changes.route.held, cores=changes.route.cores,
-                            settings=settings, start=start)
+    return reroute.Router(None, folder, changes.route.held if held is None else held, cores=changes.route.cores,
+                          settings=settings, start=start)
+
+
+def _room_route(changes, start, folder):
+    """The headroom step's route on the start, checked against the pass's
+    routing of the same nets."""
+    from . import reroute, room, timing
+
+    # The room nets are held in the later route only
+    router = _router(changes, start, folder / "room", sorted(set(changes.route.held) - set(changes.room.nets)))
+    rule = reroute.RoomRule(tuple(changes.room.nets), tuple(changes.room.spacing), tuple(changes.room.blockages))
+    out = folder / "room.odb"
+    try:
+        result = router.route(start, {0: list(changes.room.nets)}, out, room=rule)
+    except (reroute.RouteFailed, reroute.ProtectedNetMoved) as error:
+        raise RuntimeError(f"replay of {changes.path}, room route: {error}") from None
+    routing = reroute.read_routing(result.folder / "routing.tsv")
+    digest = room.routing_digest(routing, {timing._plain(name) for name in changes.room.nets})
+    if digest != changes.room.routing_sha256:
+        raise RuntimeError(f"replay of {changes.path}: the room route gave other wires than the pass's "
+                           f"(routing hash {digest[:12]}, recorded {changes.room.routing_sha256[:12]})")
+    return out
+
+
+def _route(changes, start, pre_route, db_out, folder):
+    from . import reroute
+
+    router = _router(changes, start, folder / "route")
     rips = {}
     for rip in changes.rips:
         rips.setdefault(rip.candidate, set()).update(rip.nets)

@@ -111,6 +111,10 @@ class Policy:
     reroute: bool = False
     reroute_margin_ns: float = 0.05
     reroute_max_nets: int = 200
+    room: bool = False
+    room_spacing: float = 2.0
+    room_rounds: int = 3
+    room_max_nets: int = 200
 
 
 @dataclass
@@ -352,6 +356,13 @@ def _read_policy(path, table, supply):
     reroute = reader.take("reroute", "bool", False)
     reroute_margin = reader.positive("reroute_margin_ns", 0.05, zero=True)
     reroute_nets = reader.take("reroute_max_nets", "count", 200)
+    room = reader.take("room", "bool", False)
+    room_spacing = reader.positive("room_spacing", 2.0)
+    if room_spacing < 1.0:
+        reader.fault("room_spacing", f"is {room_spacing:g}, and the room rule never spaces nets closer than the "
+                                     "layer's minimum")
+    room_rounds = reader.take("room_rounds", "count", 3)
+    room_nets = reader.take("room_max_nets", "count", 200)
 
     layers = []
     for index, body in enumerate(reader.take("layer", "tables")):
@@ -397,7 +408,8 @@ def _read_policy(path, table, supply):
                   past_limit=past_limit, past_limit_band_pf=band_pf, past_limit_band_ns=band_ns,
                   selection_batches=batches, rework_batches=rework,
                   diagnostic_timing_off=timing_off, reroute=reroute, reroute_margin_ns=reroute_margin,
-                  reroute_max_nets=reroute_nets)
+                  reroute_max_nets=reroute_nets, room=room, room_spacing=room_spacing,
+                  room_rounds=room_rounds, room_max_nets=room_nets)
 
 
 def load(path, derived=True):

@@ -5,11 +5,12 @@ import shutil
 import sys
 import time
 import traceback
+from collections import defaultdict
 from pathlib import Path
 
 import numpy as np
 
-from pardalote import changes, check, report, reroute, timing
+from pardalote import changes, check, report, reroute, room, timing
 from pardalote import config as config_module
 from pardalote.analyze import Steps, discard, log_line, prepare
 from pardalote.errors import InputError
@@ -279,15 +280,7 @@ BESIDE_UM = 2.52
 def routed_wires(routing, names):
     """Each named net's wires and patches in a routing file, by layer, keyed
     by the timer's spelling of the net's name."""
-    found = {}
-    for net, rows in routing.rows.items():
-        name = timing._plain(net)
-        if name not in names:
-            continue
-        layers = found.setdefault(name, {})
-        for row in rows:
-            if row[0] in "SR":
-                layers.setdefault(row[1], []).append(row[2:6])
+    found = room.net_wires(routing, names, vias=False)
     return {name: {layer: np.array(rects, dtype=np.int64).reshape(-1, 4) for layer, rects in layers.items()}
             for name, layers in found.items()}
 
@@ -344,6 +337,42 @@ def beside_owners(selector, result, rows, routing=None):
     return found & held
 
 
+# A room net's extracted load may rise this far above the room step's and
+# the candidates' estimate before the route is blamed for it (pF)
+ROOM_LOAD_TOLERANCE_PF = 0.0005
+
+
+def room_rows(guard, selector, routed, kept):
+    """Nets given room by the headroom step that the last route moved, or
+    whose extracted load rose above the room step's by more than the
+    estimate of the candidates beside them, as rows of their own wire for
+    the route's blame, with the reason for each."""
+    if not kept:
+        return [], {}
+    found = {}
+    moved = {timing._plain(net) for net in (routed.moved if routed is not None else ())}
+    for net in sorted(moved & kept):
+        found[net] = "the route moved its wires"
+    base = getattr(guard, "base", None) or {}
+    result = guard.result or {}
+    estimate = defaultdict(float)
+    for candidate in selector.taken:
+        for net, cap in guard.estimate(candidate)[0].items():
+            if net in kept:
+                estimate[net] += cap
+    for key, table in sorted(result.items()):
+        before = base.get(key, {}).get("nets", {})
+        scale = timing.CAP_SCALE.get(key[1], 1.0)
+        for net in sorted(kept - set(found)):
+            if net not in table["nets"] or net not in before:
+                continue
+            rise = table["nets"][net][3] - before[net][3]
+            if rise > estimate[net] * scale + ROOM_LOAD_TOLERANCE_PF:
+                found[net] = (f"its load rose {rise * 1e3:.2f} fF in {key[0]}/{key[1]}, "
+                              f"{estimate[net] * scale * 1e3:.2f} fF by the estimate")
+    return [("setup", net, 0.0, [net], []) for net in sorted(found)], found
+
+
 def drop_rips(selector, ids, log, why):
     """Take out rip-up candidates without reworking their hot spots."""
     if not ids:
@@ -382,11 +411,67 @@ def main(args):
         with steps("tracks"):
             tracks = TrackMaps(design.tech, design.dump, config, protected)
 
+        # Headroom step: room on the protected data nets before any metal
+        route_seconds = 0.0
+        base_odb = Path(config.block.odb)
+        room_record = None
+        room_kept = set()
+        room_held = set()
+        room_removed = {}
+        room_extra = {}
+        if getattr(config.policy, "room", False) and not timing_off:
+            names = {timing._plain(name): name for name in design.dump.all_nets}
+            with steps("room plan"):
+                planner = Selector(design, tracks, guard, lambda text: None)
+                room_router = reroute.Router(config, work / "room", protected, log_line, cores=ROUTE_CORES)
+                plan = room.plan(planner, guard, room_router.start_routing(), protected,
+                                 config.policy.room_max_nets, log_line)
+                del planner
+            outcome = None
+            if plan.chosen:
+                with steps("room"):
+                    outcome = room.step(plan, guard, room_router, base_odb, work / "room-step", design.tech, names,
+                                        config.policy.room_spacing, config.policy.room_rounds, log_line)
+                route_seconds += outcome.route_seconds
+            room_extra = {"protected_endpoints": len(plan.charge), "protected_nets": len(plan.nets),
+                          "planned_tiles": len(plan.tiles), "priced_shapes": plan.shapes,
+                          "left_out": dict(sorted(plan.left.items())),
+                          "rounds": outcome.rounds if outcome else [],
+                          "removed": dict(sorted(outcome.removed.items())) if outcome else {},
+                          "rerouted": outcome.nets if outcome else {}}
+            if outcome is not None and outcome.kept:
+                with steps("room adopt"):
+                    routing = reroute.read_routing(outcome.result.folder / "routing.tsv")
+                    moved = set(outcome.result.rerouted) | set(outcome.result.moved)
+                    shapes = room.update_dump(design.dump, routing, moved)
+                    guard.adopt(outcome.measured, design.dump)
+                    base_odb = outcome.result.odb
+                    room_kept = set(outcome.kept)
+                    db_names = sorted(names.get(net, net) for net in outcome.kept)
+                    room_record = changes.RoomRecord(db_names, list(outcome.rule.spacing), [],
+                                                     room.routing_digest(routing, room_kept),
+                                                     changes.sha256(base_odb, cached=False))
+                    room_held = set(db_names)
+                    tracks = TrackMaps(design.tech, design.dump, config, protected | room_held)
+                log_line(f"room: {len(room_kept)} nets kept on the room rule, {len(outcome.removed)} taken out, "
+                         f"{len(outcome.result.moved)} moved unasked; {shapes} dump shapes replaced")
+            if outcome is not None:
+                room_removed = dict(outcome.removed)
+
         figures = []
         with steps("selection"):
             selector = Selector(design, tracks, guard, log_line)
             margin = getattr(config.policy, "timing_guard_ns", 0.0)
             critical = critical_rows(guard, margin)
+            if room_kept:
+                # The room route's measured slack guards those nets now, so
+                # metal may come alongside them as the ledger allows
+                critical = [(check, endpoint, slack, [net for net in data if net not in room_kept], capture)
+                            for check, endpoint, slack, data, capture in critical]
+            if room_removed:
+                kept = selector.avoid([("setup", net, 0.0, [net], []) for net in sorted(room_removed)],
+                                      why="its room route was taken out, kept clear", crossings=True)
+                log_line(f"{kept} nets taken out of the room step are kept clear")
             if critical:
                 kept = selector.avoid(critical, why="within the guard of its view's WNS, kept clear",
                                       crossings=True)
@@ -398,10 +483,16 @@ def main(args):
         router = None
         extras = []
         if config.policy.reroute:
-            router = reroute.Router(config, work / "route", protected, log_line, cores=ROUTE_CORES)
+            # The room nets are held like clock nets, so that the router's
+            # repairs cannot give their room back
+            router = reroute.Router(config, work / "route", protected | room_held, log_line, cores=ROUTE_CORES,
+                                    start=base_odb)
             extras.append(router.route_settings())
+        if room_record is not None:
+            if router is None:
+                extras.append(room_router.route_settings())
+            extras.append(room_record)
         routed = None
-        route_seconds = 0.0
         odb = None
         rounds = 0
         timing_rounds = 0
@@ -416,7 +507,7 @@ def main(args):
                 odb = work / f"result-{rounds}.odb"
                 # The database before a route is kept as it is, so that a
                 # rejected rip-up goes back to it rather than to the start's wires
-                changes.apply(listing, config.block.odb, work / f"pre-route-{rounds}.odb" if rips else odb,
+                changes.apply(listing, base_odb, work / f"pre-route-{rounds}.odb" if rips else odb,
                               route=False)
             routed = None
             if rips:
@@ -483,6 +574,10 @@ def main(args):
             # A net newly past a limit counts as a path of its own wire, since
             # a rerouted neighbour loads it as much as a strap does.
             limits, past = limit_rows(guard)
+            roomed, changed_room = room_rows(guard, selector, routed, room_kept)
+            for net, why in changed_room.items():
+                log_line(f"timing round {rounds}: room net {net}: {why}")
+            limits += roomed
             if routed is not None:
                 blamed = rip_owners(selector, routed, rows + limits)
                 beside = beside_owners(selector, routed, rows + limits) - blamed
@@ -523,6 +618,8 @@ def main(args):
                  "pass_seconds_without_route": round(elapsed - route_seconds, 1),
                  "rerouted_nets": ({net: sorted(owners) for net, owners in sorted(routed.owners().items())}
                                    if routed is not None else {})}
+        if room_extra:
+            extra["room"] = room_extra
         if timing_off:
             extra["diagnostic"] = DIAGNOSTIC
         if selector.hard_stopped:

@@ -257,6 +257,23 @@ def text(record):
                      f"({record.get('pass_seconds_without_route', 0.0):.0f} s without it)")
         lines.append("")
 
+    if record.get("room"):
+        room = record["room"]
+        lines.append(f"Headroom step: {room['protected_endpoints']} setup endpoints protected over "
+                     f"{room['planned_tiles']} planned tiles, {room['protected_nets']} data nets")
+        lines += [f"  {line}" for line in room["rounds"]]
+        rows = []
+        for net, row in room["rerouted"].items():
+            slack = "; ".join(f"{view} {_fmt(old, 4)} -> {_fmt(new, 4)}" for view, (old, new)
+                              in row["worst_slack_ns"].items())
+            rows.append((net, *row["length_um"], *row["load_ff"], slack))
+        lines.append(f"Nets rerouted on the room rule ({len(rows)})")
+        lines += (_table(["net", "length um", "after", "load fF", "after", "worst protected slack (ns)"], rows)
+                  if rows else ["none"])
+        left = {**room["left_out"], **room["removed"]}
+        lines.append(f"Protected nets not rerouted ({len(left)})")
+        lines += (_table(["net", "reason"], sorted(left.items())) if left else ["none"]) + [""]
+
     lines.append("Steps (s)")
     lines += _table(["step", "seconds"], list(record["steps"].items()))
     lines.append(f"total {sum(record['steps'].values()):.1f} s")

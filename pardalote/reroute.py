@@ -259,6 +259,15 @@ def read_markers(path):
     return [Marker(" ".join(words), tuple(nets)) for words, nets in markers]
 
 
+@dataclass
+class RoomRule:
+    """Nets routed with a wider spacing (layer, um) and kept out of the
+    blockages (layer, x1, y1, x2, y2 in database units)."""
+    nets: tuple
+    spacing: tuple
+    blockages: tuple = ()
+
+
 class Router:
     """The router step of the pass: rip up signal nets, route them again
     with the flow's settings, and check the result against the start."""
@@ -360,9 +369,11 @@ class Router:
 
     # Route
 
-    def route(self, pre_route_odb, rips, out_odb):
+    def route(self, pre_route_odb, rips, out_odb, room=None):
         """Rip up the nets of `rips` ({candidate id: nets}) in pre_route_odb,
-        route them again and write out_odb. pre_route_odb is never written."""
+        route them again and write out_odb. pre_route_odb is never written.
+        With room (a RoomRule), its nets are routed at its spacing and kept
+        out of its blockages."""
         started = time.monotonic()
         pre_route = Path(pre_route_odb).resolve()
         out = Path(out_odb).resolve()
@@ -397,6 +408,13 @@ class Router:
             "PARDALOTE_CORES": self.cores, "PARDALOTE_ROUTING": folder / "routing.tsv",
             "PARDALOTE_DRC": folder / "route_drc.rpt", "PARDALOTE_CHECK_DRC": folder / "check_drc.rpt",
             "PARDALOTE_SUMMARY": folder / "summary.tsv"}
+        if room is not None:
+            environment["PARDALOTE_ROOM_NETS"] = _names_file(folder / "room_nets.txt", room.nets)
+            environment["PARDALOTE_ROOM_RULE"] = " ".join(f"{layer} {spacing:g}"
+                                                          for layer, spacing in room.spacing)
+            if room.blockages:
+                environment["PARDALOTE_BLOCKAGES"] = _names_file(
+                    folder / "blockages.txt", [" ".join(str(value) for value in row) for row in room.blockages])
         self.log(f"reroute: {len(owners)} nets for {len(rips)} candidates, work in {folder}")
         code, text, log_path = self._run(TCL / "reroute.tcl", environment, folder, "route.log", ROUTE_TIMEOUT)
         if changes.sha256(pre_route, cached=False) != saved:

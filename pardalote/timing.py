@@ -1256,6 +1256,22 @@ def _finite(value, default=0.0):
     return value if math.isfinite(value) else default
 
 
+@dataclass
+class Measured:
+    """A database extracted and timed in every view, its sessions still open."""
+    odb: Path
+    sha256: str
+    spef: dict
+    sessions: list
+    tables: dict
+    seconds: float
+
+    def close(self):
+        for session in self.sessions:
+            session.close()
+        self.sessions = []
+
+
 class Guard:
     """Start views, floors, admission of candidates and the check after OpenRCX."""
 
@@ -1754,6 +1770,49 @@ class Guard:
                  f"traced, {len(nets)} nets newly past their limits, {len(offenders)} candidates to remove "
                  f"(extraction {extraction:.0f} s, all {time.monotonic() - started:.0f} s)")
         return sorted(offenders)
+
+    # room step
+
+    def measure(self, odb, label):
+        """Extract and time a database in every view, with the tracked paths.
+        The sessions stay open, so that adopt() can make it the base of the
+        pass; close() them otherwise."""
+        folder = self.folder / label
+        started = time.monotonic()
+        copy, digest = timer_copy(odb, folder)
+        spef, extraction = extract(self.config, copy, folder)
+        sessions = self._open(copy, spef, label)
+        copy.unlink()
+        try:
+            tables = self._views(sessions, folder)
+        except Exception:
+            for session in sessions:
+                session.close()
+            raise
+        seconds = time.monotonic() - started
+        self.seconds[label] = seconds
+        self.log(f"{label}: extraction {extraction:.0f} s, all {seconds:.0f} s")
+        return Measured(Path(odb), digest, spef, sessions, tables, seconds)
+
+    def adopt(self, measured, dump=None):
+        """Make a measured database the base that retimes annotate. The
+        floors and the start's loads and slews stay those of the start, so
+        slack that the base gained is room that later metal may take."""
+        self.close()
+        self.sessions = measured.sessions
+        measured.sessions = []
+        first = Parasitics(next(iter(measured.spef.values())))
+        self.parasitics = {corner: Parasitics(path, first) for corner, path in measured.spef.items()}
+        self.base = {key: table for key, table in measured.tables.items()}
+        self.ledger = self._ledger(measured.tables)
+        self._last_totals = {}
+        self.annotated = {}
+        self.caps = {}
+        self.wide = {}
+        self.pending = 0
+        if dump is not None:
+            self.dump = dump
+        self.coupling = None
 
     def _offenders(self, candidates, failing, nets, paths):
         near = defaultdict(set)

@@ -77,6 +77,10 @@ One TOML file a block. Unknown keys are an error.
    reroute = false              # rip up signal wires that block a stack site
    reroute_margin_ns = 0.05
    reroute_max_nets = 200
+   room = false                 # headroom step before the first batch
+   room_spacing = 2.0           # room rule's spacing, times the layer's minimum
+   room_rounds = 3              # routes of the headroom step at most
+   room_max_nets = 200          # nets rerouted by it at most
    diagnostic_timing_off = false  # diagnostic only; its result is never one to sign off
 
    [[policy.layer]]
@@ -259,6 +263,43 @@ whose settings file is missing or whose hash has changed, and fails when
 the route leaves a marker, an open or a moved held net. A rip-up may not
 name a held net, and a format 1 list may not carry ``reroute`` or
 ``rips``.
+
+A pass whose headroom step kept nets (timing document, section "Headroom
+step") writes format ``pardalote-changes/3``. It carries ``reroute`` even
+when no candidate ripped a net, a ``rips`` list that may be empty, and a
+``room`` key after ``reroute``:
+
+.. code-block:: json
+
+   {"format": "pardalote-changes/3",
+    "...": "header as above",
+    "reroute": {"...": "as above, the room nets among the held ones"},
+    "room": {"nets": ["_0119_", "net1223"],
+             "spacing": [["Metal2", 0.42], ["Metal3", 0.42], ["Metal4", 0.42], ["Metal5", 0.42]],
+             "blockages": [],
+             "routing_sha256": "<sha256>", "sha256": "<sha256>"},
+    "shapes": ["..."],
+    "rips": []}
+
+==================  ========================================================
+Key                 Meaning
+==================  ========================================================
+``nets``            nets routed again under the room rule, as the database
+                    names them, sorted
+``spacing``         the rule's spacing by layer (µm)
+``blockages``       routing blockages of the room route, [layer, x1, y1, x2,
+                    y2] in DBU, taken out after it
+``routing_sha256``  hash of the room nets' routing rows after the route
+``sha256``          hash of the database after the room route
+==================  ========================================================
+
+``apply`` given the start routes the room nets first, with the same router
+step, and fails when the hash of their routing rows differs from
+``routing_sha256``. Given the database whose hash is ``sha256``, it skips
+that route. It then adds the shapes and routes the rip-ups as for format 2,
+comparing the result with the room step's database. The room nets are
+among ``held``, since the later route holds them as FIXED wires, and they
+are ripped up in the room route alone.
 
 Routing file
 ------------

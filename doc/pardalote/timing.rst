@@ -300,6 +300,98 @@ crossings were refused too, those nets refused 340 straps in the first
 pass. A net that later fails a check loses this allowance and refuses
 every wire within 4 µm on any layer, as any net of a failing path does.
 
+Headroom step
+-------------
+
+On both second-release starts the selection stopped on the floors of the
+few endpoints that set a view's WNS, while the baseline buys its figure by
+giving up that slack. Kept clear or not, those data nets run through the
+hot tiles, so the straps and stacks that would cure the drop there couple
+to them. With ``policy.room`` set, the pass first makes room on those nets,
+measures it, and only then lays metal beside them.
+
+Protected paths. Before the first batch the pass plans the dense pattern
+(hot spots and selection document, section "Dense pattern") over every open
+tile whose drop lies for at least a quarter in its rails and stacks. Each
+upright strap of the plan gets a 0.38 µm pad on every metal between it and
+each rail it crosses, in place of the stack that a batch would build. The
+admission estimate prices the whole plan at once, and every setup endpoint
+that it would take below its floor is protected. Its charge is the sum over
+every tile that its paths cross, so an endpoint well above the view's WNS
+whose path crosses two planned tiles is caught too. Hold views are never
+protected, because delay on a data net only helps hold. The data nets of
+the tracked setup paths to the protected endpoints are the protected nets.
+Clock and dont-touch nets are never among them, and the clock nets of those
+paths stay open to the guard's charge as before.
+
+A protected net is rerouted only when its wires cross a planned tile or the
+pattern's margin around it, and when its speed-up leaves every hold
+endpoint that it reaches at the fast corner above its floor. We bound the
+speed-up by the net's whole coupling capacitance in the start's fast SPEF,
+at its delay slope. A net that fails this is left out, with the hold
+endpoint and both figures in the report. The nets are ranked by the summed
+charge of their protected endpoints, and at most ``policy.room_max_nets``
+are taken.
+
+Room by routing. One route for all planned tiles rips the chosen nets up
+on the start and routes them again under a non-default rule,
+``pardalote_room``, of ``policy.room_spacing`` times the minimum spacing on
+Metal2 to Metal5 (0.42 µm on SG13G2 at the default of 2). The rule stays on
+the nets, so every later route keeps their neighbours at that distance as
+well. The result is extracted and timed in all eight views and compared
+with the start, since it is the first change of the pass. A net is kept
+when
+
+- no protected endpoint of its paths lost slack and at least one gained,
+- every hold endpoint that it reaches keeps its floor at both corners,
+- every view keeps its WNS and TNS within the allowance of the start, and
+- no net went newly past a slew or capacitance limit.
+
+A view outside its allowance is blamed on the rerouted nets that lie on the
+paths to the endpoints that lost the most in it, that run within 2.52 µm of
+those paths' wires, or that lie within 10 µm of a net which the router moved
+unasked on or beside those paths. Only when none is found do all the nets
+go. A net past a limit blames itself, or the rerouted nets beside it. A net
+that the router left as it was gained nothing and goes too. The nets that
+fail are taken out, the pass goes back to the start and routes the rest
+again, for at most ``policy.room_rounds`` rounds. A net taken out is kept
+clear with crossings allowed, like a critical net (section "Critical paths
+kept clear").
+
+The kept result becomes the pass's base. Its database is where every later
+round's change list is applied, its extraction is what retimes annotate,
+and its routing replaces the start's signal shapes in the grid dump, so the
+track maps and the coupling estimate see the rerouted nets where they now
+run. Floors stay those of the start. The slack that a rerouted net gained
+is therefore room that later metal beside it may take, and nothing is
+credited before it is measured. The kept nets are no longer kept clear as
+critical nets, the remedies' own rip-ups never take them, and the router
+compares later routes with the room step's database instead of the start.
+
+After every later route a kept net whose wires moved, or whose extracted
+load in any view rose above the room step's by more than the estimate of
+the candidates beside it and 0.5 fF, is treated like a net newly past a
+limit: the rip-ups that changed a net beside it are blamed. So a neighbour
+routed into the free track next to it is found and taken out.
+
+The change list records the room step (data formats document, section
+"Change list"), and ``pardalote apply`` routes it again on the start before
+it adds the shapes, failing when the replayed wires of the room nets differ
+from the pass's.
+
+On the reduced block (the tool of this change, run ``small3`` below) the
+plan covered 78 tiles and 40,667 priced shapes, and protected 50 setup
+endpoints (2 in each slow view, 23 in each fast one) through 72 data nets.
+The first route rerouted all 72 and moved 78 more unasked. Every protected
+endpoint gained, by up to 403 ps, but bypass/slow hold WNS fell from 24.597
+to 23.207 ps against a 0.5 ps allowance, and 44 nets beside the losing hold
+paths went out. The second route of the other 28 held every view and was
+kept::
+
+   room 1: protected endpoints gained 50, lost 0, unchanged 0; largest gain 402.86 ps, largest loss 0.00 ps
+   room 1: round 1: 72 nets rerouted, 78 moved unasked, 44 fail, route 289 s, timing 10 s
+   room 2: round 2: 28 nets rerouted, 34 moved unasked, 0 fail, route 78 s, timing 8 s
+
 Port paths and the mean clock arrival
 -------------------------------------
 

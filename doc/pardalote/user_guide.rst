@@ -374,6 +374,11 @@ Key                         Default  Use
 ``reroute_margin_ns``       0.05     slack above its floor that every endpoint of a
                                      ripped net must keep, in every view
 ``reroute_max_nets``        200      most nets ripped up in one pass
+``room``                    false    headroom step: reroute the protected data nets
+                                     with wider spacing before any metal
+``room_spacing``            2.0      the room rule's spacing, times each layer's minimum
+``room_rounds``             3        routes of the headroom step at most
+``room_max_nets``           200      most nets that the headroom step reroutes
 ``diagnostic_timing_off``   false    diagnostic only, see below
 ==========================  =======  ===================================================
 

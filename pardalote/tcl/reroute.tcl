@@ -52,6 +52,41 @@ foreach name [read_names $::env(PARDALOTE_HELD)] {
 }
 puts "reroute: [llength $rips] nets to rip, [dict size $held] protected nets held"
 
+# Room rule of the headroom step
+# Nets named in PARDALOTE_ROOM_NETS are routed with a wider spacing, given
+# as layer and spacing pairs in um in PARDALOTE_ROOM_RULE. The rule stays on
+# the nets, so later routes keep their neighbours at that distance too.
+set room_nets {}
+if {[info exists ::env(PARDALOTE_ROOM_NETS)] && $::env(PARDALOTE_ROOM_NETS) ne ""} {
+    if {![info exists ::env(PARDALOTE_ROOM_RULE)] || [llength $::env(PARDALOTE_ROOM_RULE)] == 0} {
+        fail 2 "the room nets are given without the room rule's spacing"
+    }
+    set rule [$block findNonDefaultRule pardalote_room]
+    if {$rule eq "NULL"} {
+        create_ndr -name pardalote_room -spacing $::env(PARDALOTE_ROOM_RULE)
+    }
+    foreach name [read_names $::env(PARDALOTE_ROOM_NETS)] {
+        if {[lsearch -exact $rips [$block findNet $name]] < 0} {
+            fail 2 "$name takes the room rule but is not ripped up"
+        }
+        assign_ndr -ndr pardalote_room -net $name
+        lappend room_nets $name
+    }
+}
+
+# Blockages that keep the room nets off the planned pattern, taken out after the route
+set obstructions {}
+if {[info exists ::env(PARDALOTE_BLOCKAGES)] && $::env(PARDALOTE_BLOCKAGES) ne ""} {
+    set tech [ord::get_db_tech]
+    foreach line [read_names $::env(PARDALOTE_BLOCKAGES)] {
+        lassign $line layer_name x1 y1 x2 y2
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} { fail 2 "blockage on unknown layer $layer_name" }
+        lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+    }
+}
+puts "reroute: [llength $room_nets] nets on the room rule, [llength $obstructions] blockages"
+
 # Route
 global_route -start_incremental
 foreach net $rips {
@@ -61,6 +96,9 @@ global_route -end_incremental
 detailed_route -verbose 1 -droute_end_iter 64 -output_drc $::env(PARDALOTE_DRC)
 set markers [detailed_route_num_drvs]
 set route_ms [expr {[clock milliseconds] - $started}]
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # Protected nets back to ROUTED
 # A held wire that the router changed is left as the router wrote it, so

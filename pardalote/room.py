@@ -1,0 +1,579 @@
+"""Headroom step: protected paths, the room route and its check."""
+
+import hashlib
+import math
+import time
+from collections import defaultdict
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from . import reroute, timing
+from .select import PATTERN_MARGIN, SECOND_CAUSE_SHARE, _grow, _signature
+from .shapes import Wire
+
+# Layers whose spacing the room rule widens, and by how much
+ROOM_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
+
+# Half the side of the via pads that a planned stack adds on every metal it
+# passes, for pricing only; the batch builds the real stacks later
+STACK_PAD_UM = 0.19
+
+# Slack changes below this are the timer's rounding
+GAIN_TOLERANCE_NS = 1e-6
+
+# Names of the reasons a net is left out or taken out
+HOLD_REASON = "its speed-up at the fast corner would take a hold endpoint below its floor"
+
+
+@dataclass
+class Plan:
+    """The protected endpoints and nets of the planned pattern."""
+    tiles: list = field(default_factory=list)        # (supply net, tile key)
+    regions: list = field(default_factory=list)      # pattern regions, dbu
+    shapes: int = 0
+    charge: dict = field(default_factory=dict)       # (mode, corner, endpoint) to the whole pattern's charge, ns
+    nets: dict = field(default_factory=dict)         # data net to its protected (mode, corner, endpoint)
+    hold: dict = field(default_factory=dict)         # data net to the hold (mode, corner, endpoint) it reaches
+    speedup: dict = field(default_factory=dict)      # data net to its assumed speed-up at fast, ns
+    left: dict = field(default_factory=dict)         # data net to the reason it is not rerouted
+    chosen: list = field(default_factory=list)       # nets to reroute, largest charge first
+
+
+@dataclass
+class Outcome:
+    """What the room step kept, and why it took nets out."""
+    kept: list = field(default_factory=list)
+    removed: dict = field(default_factory=dict)      # net to reason
+    rounds: list = field(default_factory=list)       # one line a round
+    measured: object = None                          # timing.Measured of the kept routing
+    result: object = None                            # reroute.RouteResult of the kept routing
+    rule: object = None
+    nets: dict = field(default_factory=dict)         # net to its report row
+    route_seconds: float = 0.0
+
+
+def planned_tiles(selector):
+    """Every open drop tile whose drop lies largely in its rails and stacks,
+    by supply net, in a fixed order."""
+    found = []
+    for spot in sorted((s for s in selector.hotspots if s.kind == "drop"), key=lambda s: s.id):
+        network = selector.networks[spot.net]
+        for key in sorted(spot.open_tiles):
+            tile = spot.open_tiles[key]
+            if not tile.shares:
+                selector._tile_causes(network, tile)
+            below = tile.shares.get("rail", 0.0) + tile.shares.get("stack", 0.0)
+            if below >= SECOND_CAUSE_SHARE * max(tile.drop, 1e-12):
+                found.append((spot.net, tile))
+    return found
+
+
+def stack_pads(candidate, tech):
+    """Pads on the metals between a pattern strap and the rails it crosses."""
+    rails = getattr(candidate, "rails", None) or []
+    wires = [shape for shape in candidate.shapes if isinstance(shape, Wire)]
+    if not rails or not wires:
+        return []
+    wire = wires[0]
+    half = int(round(STACK_PAD_UM * tech.dbu))
+    x = (wire.x1 + wire.x2) // 2
+    layers = list(tech.routing)
+    top = layers.index(wire.layer) if wire.layer in layers else 0
+    return [Wire(candidate.net, layer, x - half, y - half, x + half, y + half)
+            for y in rails for layer in layers[1:top]]
+
+
+def pattern_shapes(selector, tiles):
+    """The dense pattern over every planned tile, each piece once, with the
+    pads of its stacks."""
+    unique = {}
+    regions = []
+    core = selector.frame.core
+    for net, tile in tiles:
+        for candidate in selector._pattern(net, [tile]):
+            unique.setdefault(_signature(candidate), candidate)
+        box = _grow(selector.frame.rect(tile.key), int(selector.frame.pitch * PATTERN_MARGIN))
+        regions.append((max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3])))
+    shapes = []
+    for key in sorted(unique):
+        candidate = unique[key]
+        shapes += list(candidate.shapes) + stack_pads(candidate, selector.tech)
+    return shapes, regions
+
+
+def coupling_caps(parasitics, net):
+    """Coupling capacitance of a net in its SPEF section (pF, the file's unit)."""
+    body = parasitics.section(net)
+    if body is None or "*CAP" not in body:
+        return 0.0
+    start = body.index("*CAP")
+    end = body.index("*RES") if "*RES" in body else body.index("*END")
+    total = 0.0
+    for line in body[start:end].splitlines()[1:]:
+        fields = line.split()
+        if len(fields) == 4:
+            total += float(fields[3])
+    return total
+
+
+def _rows_of(table, check):
+    return [row for row in table.get("paths", []) if row[0] == check]
+
+
+def protect(guard, shapes, held):
+    """Price the whole pattern's shapes by the admission estimate and find the
+    setup endpoints that it would take below their floors, with the data
+    nets of their paths. Returns (charge by endpoint, nets by endpoint)."""
+    caps, _ = guard._coupling().estimate(shapes)
+    effects = guard.ledger.effects(caps)
+    charge = {}
+    nets = defaultdict(set)
+    clocks = guard.clock_nets | guard.dont_touch | set(held)
+    for view in guard.ledger.views:
+        if view.check != "setup":
+            continue
+        trial = guard.ledger._trial(view, effects.get(view.corner, {}))
+        if trial is None:
+            continue
+        indices, now, after, _ = trial
+        below = view.passing[indices] & (after < view.floor[indices] - timing.TOLERANCE_NS)
+        protected = {view.endpoints[i]: float(now[j] - after[j])
+                     for j, i in enumerate(indices) if below[j]}
+        for name, value in protected.items():
+            charge[(view.mode, view.corner, name)] = value
+        table = guard.start[(view.mode, view.corner)]
+        for _, endpoint, _, data, _ in _rows_of(table, "setup"):
+            if endpoint in protected:
+                for net in data:
+                    if net.startswith(timing.MEAN_TOKEN) or net in clocks:
+                        continue
+                    nets[net].add((view.mode, view.corner, endpoint))
+    return charge, nets, caps
+
+
+def hold_reach(guard, net_names):
+    """For each named net, the hold endpoints at the fast corner whose
+    tracked paths have it on their data side."""
+    reach = defaultdict(set)
+    for (mode, corner), table in sorted(guard.start.items()):
+        if corner != "fast":
+            continue
+        for _, endpoint, _, data, _ in _rows_of(table, "hold"):
+            for net in data:
+                if net in net_names:
+                    reach[net].add((mode, corner, endpoint))
+    return reach
+
+
+def hold_margin(guard, key, endpoint):
+    """Start slack less floor of a hold endpoint, or infinity if it has none."""
+    names, slack, floor = guard.floors[(key[0], key[1], "hold")]
+    index = getattr(guard, "_hold_index", {}).get(key)
+    if index is None:
+        index = {name: i for i, name in enumerate(names)}
+        guard.__dict__.setdefault("_hold_index", {})[key] = index
+    i = index.get(endpoint)
+    if i is None or not math.isfinite(slack[i]) or not math.isfinite(floor[i]):
+        return math.inf
+    return float(slack[i] - floor[i])
+
+
+def speedups(guard, net_names):
+    """Largest speed-up a reroute can give each net at the fast corner: its
+    whole coupling capacitance gone, at its delay slope."""
+    table = guard.ledger.nets.get("fast", {})
+    parasitics = guard.parasitics.get("fast")
+    scale = timing.CAP_SCALE["fast"]
+    found = {}
+    for net in net_names:
+        entry = table.get(net)
+        if entry is None or parasitics is None:
+            found[net] = math.inf
+            continue
+        found[net] = entry.delay * coupling_caps(parasitics, net) * scale
+    return found
+
+
+def net_wires(routing, names, vias=True):
+    """Rectangles of each named net's wires and patches, and with vias its
+    vias too, by layer, keyed by the timer's spelling of the net's name."""
+    found = {}
+    for net, rows in routing.rows.items():
+        name = timing._plain(net)
+        if name not in names:
+            continue
+        layers = found.setdefault(name, {})
+        for row in rows:
+            if row[0] in "SR":
+                layers.setdefault(row[1], []).append(row[2:6])
+            elif row[0] == "V" and vias:
+                for layer, rect in routing.vias.get(row[1], []):
+                    x, y = row[2], row[3]
+                    layers.setdefault(layer, []).append((rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y))
+    return found
+
+
+def crosses(wires, regions):
+    for rects in wires.values():
+        for rect in rects:
+            for region in regions:
+                if rect[0] <= region[2] and region[0] <= rect[2] and rect[1] <= region[3] and region[1] <= rect[3]:
+                    return True
+    return False
+
+
+def plan(selector, guard, routing, held, most, log):
+    """The protected endpoints of the whole planned pattern, and the data nets
+    of their paths that cross a planned tile and may be rerouted."""
+    found = Plan()
+    tiles = planned_tiles(selector)
+    found.tiles = [(net, tile.key) for net, tile in tiles]
+    if not tiles:
+        log("room: no tile has a rail or stack cause, so nothing is protected")
+        return found
+    shapes, found.regions = pattern_shapes(selector, tiles)
+    found.shapes = len(shapes)
+    found.charge, nets, _ = protect(guard, shapes, held)
+    found.nets = dict(nets)
+    wires = net_wires(routing, set(nets))
+    reach = hold_reach(guard, set(nets))
+    found.speedup = speedups(guard, nets)
+    for net in sorted(nets):
+        if net not in wires:
+            found.left[net] = "it has no routing of its own in the start"
+            continue
+        if not crosses(wires[net], found.regions):
+            found.left[net] = "it crosses no planned tile"
+            continue
+        found.hold[net] = sorted(reach.get(net, ()))
+        short = [(key, endpoint, hold_margin(guard, key, endpoint)) for *key, endpoint in found.hold[net]]
+        short = [row for row in short if row[2] < found.speedup[net]]
+        if short:
+            key, endpoint, margin = min(short, key=lambda row: row[2])
+            found.left[net] = (f"{HOLD_REASON} ({endpoint} in {key[0]}/{key[1]}/hold has {margin * 1e3:.2f} ps "
+                               f"against {found.speedup[net] * 1e3:.2f} ps)")
+            continue
+        found.chosen.append(net)
+    weight = {net: sum(found.charge.get(key, 0.0) for key in nets[net]) for net in found.chosen}
+    found.chosen.sort(key=lambda net: (-weight[net], net))
+    for net in found.chosen[most:]:
+        found.left[net] = f"more than {most} nets would be rerouted"
+    found.chosen = found.chosen[:most]
+    views = defaultdict(int)
+    for mode, corner, _ in found.charge:
+        views[f"{mode}/{corner}"] += 1
+    log(f"room: pattern over {len(tiles)} tiles, {found.shapes} shapes priced; "
+        f"{len(found.charge)} setup endpoints protected ("
+        + ", ".join(f"{count} in {name}" for name, count in sorted(views.items()))
+        + f"), {len(nets)} data nets, {len(found.chosen)} to reroute, {len(found.left)} left out")
+    return found
+
+
+def min_spacing(layer):
+    """A layer's minimum spacing (dbu): its plain rule, or the first entry of
+    its spacing table, which is for the narrowest wires."""
+    if layer.plain_spacing:
+        return layer.plain_spacing
+    if layer.spacing_rows and layer.spacing_rows[0][1]:
+        return min(layer.spacing_rows[0][1])
+    return 0
+
+
+def room_rule(tech, nets, factor):
+    spacing = tuple((name, round(factor * min_spacing(tech.layers[name]) / tech.dbu, 4))
+                    for name in ROOM_LAYERS if name in tech.layers)
+    if not spacing or any(value <= 0 for _, value in spacing):
+        raise RuntimeError(f"the technology gives no minimum spacing on {', '.join(ROOM_LAYERS)}, "
+                           "so the room rule cannot be set")
+    return reroute.RoomRule(tuple(sorted(nets)), spacing)
+
+
+def _slacks(tables, key, check):
+    names, setup, hold = tables[key]["endpoints"]
+    values = setup if check == "setup" else hold
+    return {name: float(value) for name, value in zip(names, values)}
+
+
+def judge(plan, guard, tables, nets, routing=None, moved=()):
+    """Nets of the room route to take out, with the reason for each. A net
+    stays when every protected endpoint of its paths kept its start slack and
+    one gained, every hold endpoint it reaches kept its floor, every view
+    stayed within its allowance of the start, and no net went newly past a
+    limit."""
+    failing = {}
+    slacks = {}
+
+    def slack(mode, corner, check, endpoint):
+        key = (mode, corner, check)
+        if key not in slacks:
+            slacks[key] = _slacks(tables, (mode, corner), check)
+        return slacks[key].get(endpoint)
+
+    start = {}
+    for (mode, corner, check), (names, values, floors) in guard.floors.items():
+        start[(mode, corner, check)] = {name: (float(v), float(f)) for name, v, f in zip(names, values, floors)}
+
+    for net in sorted(nets):
+        lost, gained = None, False
+        for mode, corner, endpoint in sorted(plan.nets.get(net, ())):
+            before = start[(mode, corner, "setup")].get(endpoint, (None, None))[0]
+            after = slack(mode, corner, "setup", endpoint)
+            if before is None or after is None or not math.isfinite(after):
+                continue
+            if after < before - GAIN_TOLERANCE_NS:
+                lost = lost or f"protected endpoint {endpoint} in {mode}/{corner}/setup went from {before:.6f} to {after:.6f} ns"
+            elif after > before + GAIN_TOLERANCE_NS:
+                gained = True
+        if lost:
+            failing[net] = lost
+            continue
+        if not gained:
+            failing[net] = "no protected endpoint of its paths gained"
+            continue
+        for mode, corner, endpoint in plan.hold.get(net, ()):
+            for view_corner in ("fast", "slow"):
+                before, floor = start.get((mode, view_corner, "hold"), {}).get(endpoint, (None, None))
+                after = slack(mode, view_corner, "hold", endpoint)
+                if floor is None or after is None or not math.isfinite(floor):
+                    continue
+                if after < floor - timing.TOLERANCE_NS:
+                    failing[net] = (f"hold endpoint {endpoint} in {mode}/{view_corner}/hold reached {after:.6f} ns, "
+                                    f"below its floor {floor:.6f} ns")
+                    break
+            if net in failing:
+                break
+
+    # Views against the start, and nets newly past a limit
+    outside = []
+    for (mode, corner, check), names, before, after, change in guard._changes(
+            {key: table for key, table in tables.items() if key[1] in guard.timed}):
+        if not change.held:
+            outside.append(((mode, corner, check), names, before, after, change))
+    rows = defaultdict(set)
+    for source in (guard.start, tables):
+        for key, table in source.items():
+            for check, endpoint, _, data, capture in table.get("paths", []):
+                rows[(key[0], key[1], check, endpoint)].update(
+                    net for net in list(data) + list(capture) if not net.startswith(timing.MEAN_TOKEN))
+    for (mode, corner, check), names, before, after, change in outside:
+        on_path = set()
+        for i in timing.losers(before, after, change, timing.LOSERS_PER_VIEW):
+            on_path |= rows.get((mode, corner, check, names[i]), set())
+        blamed = _blame(routing, on_path, set(nets), moved) if on_path else set()
+        for net in sorted(blamed or nets):
+            failing.setdefault(net, f"{change.words()}, and the net lies on or beside a path that lost"
+                               if blamed else f"{change.words()}, and no path that lost names a cause")
+    for key, name, what in guard._past_nets(tables):
+        if name in nets:
+            failing.setdefault(name, f"it went past its {what} limit in {key[0]}/{key[1]}")
+            continue
+        near = _blame(routing, {name}, set(nets), moved) if routing is not None else set()
+        for net in sorted(near or nets):
+            failing.setdefault(net, f"net {name} beside it went past its {what} limit in {key[0]}/{key[1]}")
+    return failing
+
+
+def gain_counts(plan, guard, tables, nets):
+    """(gained, lost, unchanged, largest gain, largest loss) over the
+    protected endpoints of the rerouted nets."""
+    keys = set().union(*(plan.nets.get(net, set()) for net in nets)) if nets else set()
+    counts = [0, 0, 0, 0.0, 0.0]
+    for mode, corner, endpoint in keys:
+        before = _start_slack(guard, mode, corner, endpoint)
+        after = _slacks(tables, (mode, corner), "setup").get(endpoint)
+        if before is None or after is None:
+            continue
+        delta = after - before
+        if delta > GAIN_TOLERANCE_NS:
+            counts[0] += 1
+            counts[3] = max(counts[3], delta)
+        elif delta < -GAIN_TOLERANCE_NS:
+            counts[1] += 1
+            counts[4] = max(counts[4], -delta)
+        else:
+            counts[2] += 1
+    return tuple(counts)
+
+
+def _start_slack(guard, mode, corner, endpoint):
+    cache = guard.__dict__.setdefault("_setup_index", {})
+    if (mode, corner) not in cache:
+        names, values, _ = guard.floors[(mode, corner, "setup")]
+        cache[(mode, corner)] = {name: float(value) for name, value in zip(names, values)}
+    return cache[(mode, corner)].get(endpoint)
+
+
+def _arrays(wires):
+    return {net: {layer: np.array(rects, dtype=np.int64).reshape(-1, 4) for layer, rects in layers.items()}
+            for net, layers in wires.items()}
+
+
+def _blame(routing, on_path, nets, moved):
+    """Rerouted nets to blame for a loss on the given path nets: those on the
+    paths, those that run beside them, and those near a net that the router
+    moved unasked on or beside them."""
+    from .fix import BESIDE_UM, BLAME_MARGIN_UM, coupled, within
+
+    found = set(on_path) & nets
+    if routing is None:
+        return found
+    wires = _arrays(net_wires(routing, on_path | nets | set(moved)))
+    grow = round(BESIDE_UM * routing.dbu)
+    margin = round(BLAME_MARGIN_UM * routing.dbu)
+    paths = [wires[net] for net in sorted(on_path) if net in wires]
+    for net in sorted(nets - found):
+        if net in wires and any(coupled(wires[net], path, grow) for path in paths):
+            found.add(net)
+    for other in sorted(set(moved) - nets):
+        if other not in wires or not (other in on_path or any(coupled(wires[other], path, grow) for path in paths)):
+            continue
+        flat = np.concatenate(list(wires[other].values()))
+        for net in sorted(nets - found):
+            if net in wires and within(np.concatenate(list(wires[net].values())), flat, margin):
+                found.add(net)
+    return found
+
+
+def _plain_rows(routing, nets):
+    return {timing._plain(net): rows for net, rows in routing.rows.items() if timing._plain(net) in nets}
+
+
+def routing_digest(routing, nets):
+    """Hash of the named nets' routing rows, to match a replayed room route."""
+    digest = hashlib.sha256()
+    found = _plain_rows(routing, set(nets))
+    for net in sorted(nets):
+        for row in sorted(found.get(net, {}).elements()):
+            digest.update(("\t".join(str(value) for value in (net, *row)) + "\n").encode())
+    return digest.hexdigest()
+
+
+def lengths(routing, nets):
+    """Wire length of each net (um), its segments' long sides summed."""
+    found = {}
+    rows = _plain_rows(routing, set(nets))
+    for net in nets:
+        total = 0
+        for row, count in rows.get(net, {}).items():
+            if row[0] == "S":
+                total += count * max(row[4] - row[2], row[5] - row[3])
+        found[net] = total / routing.dbu
+    return found
+
+
+def _worst(tables, keys):
+    worst = {}
+    for mode, corner, endpoint in keys:
+        value = _slacks(tables, (mode, corner), "setup").get(endpoint)
+        if value is not None:
+            name = f"{mode}/{corner}"
+            worst[name] = min(worst.get(name, math.inf), value)
+    return worst
+
+
+def loads(tables, net):
+    """Largest load of a net over the timed views (pF)."""
+    values = [table["nets"][net][3] for table in tables.values() if net in table.get("nets", {})]
+    values = [value for value in values if math.isfinite(value)]
+    return max(values) if values else None
+
+
+def report_rows(plan, guard, start_routing, routing, tables, nets):
+    """The report's row of each rerouted net: length, load and worst slack
+    of its protected endpoints in each view, at the start and after."""
+    before = lengths(start_routing, nets)
+    after = lengths(routing, nets)
+    rows = {}
+    for net in sorted(nets):
+        keys = plan.nets.get(net, ())
+        old, new = _worst(guard.start, keys), _worst(tables, keys)
+        start_load, load = loads(guard.start, net), loads(tables, net)
+        rows[net] = {
+            "length_um": [round(before.get(net, 0.0), 2), round(after.get(net, 0.0), 2)],
+            "load_ff": [None if start_load is None else round(start_load * 1e3, 3),
+                        None if load is None else round(load * 1e3, 3)],
+            "worst_slack_ns": {name: [round(old[name], 6), round(new.get(name, math.nan), 6)] for name in sorted(old)},
+            "protected_endpoints": len(keys),
+        }
+    return rows
+
+
+def step(plan, guard, router, start_odb, work, tech, names, factor, rounds, log):
+    """Reroute the chosen nets with the room rule from the start, time the
+    result against the start, and take out the nets that fail until the rest
+    pass or the rounds are spent. Nothing is credited before it is measured.
+    names maps the timer's spelling of a net to the database's."""
+    outcome = Outcome()
+    nets = list(plan.chosen)
+    start_routing = router.start_routing()
+    work.mkdir(parents=True, exist_ok=True)
+    for number in range(1, rounds + 1):
+        if not nets:
+            break
+        rule = room_rule(tech, [names.get(net, net) for net in nets], factor)
+        odb = work / f"room-{number}.odb"
+        started = time.monotonic()
+        try:
+            result = router.route(start_odb, {0: [names.get(net, net) for net in nets]}, odb, room=rule)
+        except reroute.RouteFailed as failure:
+            outcome.route_seconds += time.monotonic() - started
+            named = sorted({timing._plain(net) for net in failure.nets} & set(nets)) or list(nets)
+            for net in named:
+                outcome.removed[net] = f"the room route failed ({failure.reason})"
+            outcome.rounds.append(f"round {number}: the route of {len(nets)} nets failed; {len(named)} taken out")
+            log(f"room {number}: {outcome.rounds[-1]}")
+            nets = [net for net in nets if net not in outcome.removed]
+            continue
+        outcome.route_seconds += time.monotonic() - started
+        routing = reroute.read_routing(result.folder / "routing.tsv")
+        measured = guard.measure(odb, f"room-{number}")
+        failing = judge(plan, guard, measured.tables, nets, routing,
+                        {timing._plain(net) for net in result.moved})
+        gains = gain_counts(plan, guard, measured.tables, nets)
+        log(f"room {number}: protected endpoints gained {gains[0]}, lost {gains[1]}, unchanged {gains[2]}; "
+            f"largest gain {gains[3] * 1e3:.2f} ps, largest loss {gains[4] * 1e3:.2f} ps")
+        # A net that the router left where it was gained nothing
+        for net in result.unchanged:
+            failing.setdefault(timing._plain(net), "the router left it as it was")
+        outcome.rounds.append(f"round {number}: {len(nets)} nets rerouted, {len(result.moved)} moved unasked, "
+                              f"{len(failing)} fail, route {result.route_seconds:.0f} s, "
+                              f"timing {measured.seconds:.0f} s")
+        log(f"room {number}: {outcome.rounds[-1]}")
+        for net, why in sorted(failing.items())[:20]:
+            log(f"room {number}: {net} taken out, since {why}")
+        if not failing:
+            outcome.kept = list(nets)
+            outcome.measured, outcome.result, outcome.rule = measured, result, rule
+            outcome.nets = report_rows(plan, guard, start_routing, routing, measured.tables, nets)
+            return outcome
+        measured.close()
+        outcome.removed.update(failing)
+        nets = [net for net in nets if net not in failing]
+    if nets:
+        for net in nets:
+            outcome.removed.setdefault(net, f"the room step's {rounds} rounds were spent")
+    return outcome
+
+
+def update_dump(dump, routing, nets):
+    """Put the routing of the named nets (database spelling) into the grid
+    dump's signal shapes in place of their start wires, so that the track
+    maps and the coupling estimate see where the room route put them."""
+    plain = {timing._plain(net): net for net in nets}
+    wires = net_wires(routing, set(plain))
+    changed = 0
+    for layer in sorted(set(dump.shapes) | {layer for layers in wires.values() for layer in layers}):
+        rects = np.asarray(dump.shapes.get(layer, np.zeros((0, 4), dtype=np.int64))).reshape(-1, 4)
+        owners = list(dump.shape_owners.get(layer, []))
+        keep = [i for i, owner in enumerate(owners) if timing._plain(owner) not in plain]
+        added = [(plain[net], rect) for net in sorted(wires) for rect in wires[net].get(layer, [])]
+        if len(keep) == len(owners) and not added:
+            continue
+        new = rects[keep] if keep else np.zeros((0, 4), dtype=np.int64)
+        if added:
+            new = np.concatenate([new, np.array([rect for _, rect in added], dtype=np.int64).reshape(-1, 4)])
+        dump.shapes[layer] = new
+        dump.shape_owners[layer] = [owners[i] for i in keep] + [owner for owner, _ in added]
+        changed += len(owners) - len(keep) + len(added)
+    return changed
