@@ -475,10 +475,15 @@ Test                                        Pins                                
                                             not held back
 ``test_mean_arrival.py``                     a delay on a clock net charges a port      Timing, "Port paths and the mean
                                             endpoint its share; shares from a small    clock arrival"
-                                            built design, the token on the right side
-                                            of port paths only; two strict expected
-                                            failures: a clock mux ends a chain, and
-                                            the launch token names the capture clock
+                                            built design, through a clock mux by the
+                                            selected input or by both, the token on
+                                            the right side of port paths only and
+                                            named for the port's own clock; a port
+                                            delay on a reference pin of its own
+                                            charged whole, as the timer moves it, a
+                                            picked pin reused both ways, and one
+                                            without a clock or inside the design
+                                            refused with the SDC named
 ``test_limit_band.py``                      with ``past_limit = "timing"``, a net      Timing, limits at the typical
                                             past its limit by at most the band is      corner
                                             held by the noise allowance, one further

@@ -416,8 +416,8 @@ paths to an output port on their capture side, and the ledger charges each
 such endpoint the shares of the clock nets' added delay. A setup path from
 an input port therefore loses the mean's shift, and a hold path to an
 output port likewise. Only clocks that ``at_mean_arrival`` has served are
-modelled this way, and a port delay given with another ``-reference_pin`` is
-not followed.
+modelled this way. A port delay on a reference pin of its own is followed
+through that pin's clock path instead (see Port delays below).
 
 A strap on a setup path's capture clock gives slack back, and one on the
 common part of its launch and capture clocks costs less than its delay,
@@ -430,6 +430,148 @@ clock edge, which changes clock-to-output and setup time. A reference pin
 that stays put moves an input's launch by its whole clock path. So the
 ledger keeps charging the launch side only, which can cost candidates but
 not the allowance.
+
+Shares
+~~~~~~
+
+The registers of a clock are those that the judge's helper averages over
+(``::clock_arrival::measure``), which are the register clock pins that the
+clock reaches, macros left out. For each register the guard walks back
+from the net on its clock pin. At each net it takes the cell that drives
+the net and goes on through every input pin of that cell that the clock
+reaches. The walk ends at a net driven by a port, or at a cell none of whose
+inputs the clock reaches. A net's share is the number of registers whose
+walk passes it, divided by the number of registers. A register counts once
+on a net even where its clock reaches the net by two ways.
+
+Whether the clock reaches a pin is the timer's answer (``get_property PIN
+clocks``) after the mode's case analysis and the constants of tie cells. A
+clock mux therefore passes the walk on by the input that the mode selects,
+a clock gate by its clock pin, since its enable carries no clock, and a mux
+whose select is not constant by both inputs, each for its own clock. In the
+small design of ``test_mean_arrival.py`` the mux ``u_cm`` has clk_b on A0
+and clk_a on A1. With the select tied low, clk_b's one register gives a
+share of 1 to ``cb_leaf``, ``clk_mux`` and ``clk_b``. With the select
+driven from an input, that register is also one of clk_a's five, and
+``clk_mux`` and ``cb_leaf`` get 0.2 of clk_a.
+
+The earlier rule stopped the walk at any cell with more than one input, so
+the nets above a clock mux had no share of the registers behind it. On the
+memory controller the mux is ``u_clk_mux``. In func mode ``bypass`` is held
+low, the mux passes clk_mem at A0, and every register of clk_mem lies behind
+it. In bypass mode it passes clk_ctl at A1. We wrote the shares of the
+netlist drop's frozen start (``6_final.odb``, SHA-256 d41dd12e…, with the
+start's ``slow.spef``) at the slow corner with the slow Liberty files of
+``blocks/memctl.toml``, once with the tool of commit 6abde72 and once with
+that commit and the walk above. Each was one session of
+``openroad -threads 1 -no_init -no_splash -exit`` on these commands, with
+``START`` the start's folder and ``SLOW`` the two Liberty files, and
+``bypass.sdc`` in place of ``func.sdc`` for the second mode::
+
+   source pardalote/tcl/timing.tcl
+   pardalote::load $START/6_final.odb $SLOW $START/slow.spef flow/memctl/func.sdc .
+   pardalote::write_mean_shares mean.tsv
+
+These are the shares that changed. A net that had no row in 6abde72's
+file had no share at all, so a load on it was never charged to a port path.
+
+======  =======  ==============================================  =========  ============
+Mode    Clock    Net                                             6abde72    present rule
+======  =======  ==============================================  =========  ============
+func    clk_mem  ``clk_mem``, the port                           none       1
+func    clk_mem  ``net18831`` and ``net18830``, two buffers on   none       1
+                 to ``u_clk_mux/A0``
+bypass  clk_ctl  ``clk_ctl``, the port, and ``net18784`` after   0.849756   1
+                 its first buffer
+bypass  clk_ctl  seven nets from ``net18783`` through            none       0.150244
+                 ``clknet_0_clk_ctl`` and
+                 ``clknet_1_0_1_clk_ctl`` to ``net18811`` at
+                 ``u_clk_mux/A1``
+======  =======  ==============================================  =========  ============
+
+Every other share stayed as it was, on the rest of 6abde72's 1,083 clk_ctl,
+215 clk_mem and 16 clk_reg nets in func and of its 1,298 clk_ctl and 16
+clk_reg nets in bypass. In func a load on the clk_mem port net is now
+charged whole to the memory port's paths, where the estimate charged them
+nothing before. The same sessions wrote the tracked paths of each view
+(``write_paths`` at the view's horizon, 54 rows in func and 8 in bypass),
+and those came out the same before and after. The reduced block changed
+the same way on its own start (in func ``clk_mem`` gained a share of 1, and
+in bypass ``clk_ctl`` went from 0.77104 to 1 and two nets gained 0.22896).
+On the ECC datapath's frozen start, which has no mux, ``mean.tsv`` and
+``paths.tsv`` were identical byte for byte at both corners.
+
+Port delays
+~~~~~~~~~~~
+
+The session notes each port delay as the SDC sets it, by direction, port
+and clock, and sorts it into one of three kinds.
+
+=================  ==========================================================
+Kind               Delay
+=================  ==========================================================
+plain              no ``-reference_pin``
+at the mean        a reference pin that ``at_mean_arrival`` picked for the
+                   delay's clock just before the command. The last pick
+                   before the ``set_input_delay`` or ``set_output_delay``
+                   began names that clock and that pin, and no other such
+                   command came in between. ``{*}[at_mean_arrival CLOCK]``
+                   in the command gives exactly this.
+own pin            any other reference pin
+=================  ==========================================================
+
+A path from an input port is launched by the clock of the port's input
+delay (the path end's startpoint clock), which need not be its capture
+clock. In the small design ``in_x`` hangs on clk_a and is captured by
+``r_b0`` on clk_b, so its paths carry the token of clk_a. A path to an
+output port goes by its capture clock, which is the clock of the output
+delay. Taking all of the port's delays on that clock together, ``-max``
+and ``-min``, rise and fall alike, the launch side of an input port's path
+and the capture side of an output port's path get:
+
+* the token ``@mean:CLOCK`` if any of them is at the mean,
+* the nets of the walk above from the net of each own pin, for that clock,
+  as plain nets.
+
+A plain delay adds nothing, because the timer starts it at the clock's
+source edge, which no load on the tree moves. A path from a port with no
+delay on a clock (a reset under ``set_max_delay``, for example) carries
+nothing either. A later command that replaces a delay does not take back
+what the earlier one noted.
+
+A delay on an own pin follows that pin's clock arrival in full, now and
+whenever sign-off reads the constraints again. On the input side the
+ledger charges each net of the pin's clock path whole to the path's setup
+endpoint. On the output side the timer's capture path of the port already
+runs through its reference pin, so the row has those nets and hold is
+charged with them. The unit case ``tests/cases/timing/reference_pin.sdc``
+hangs ``in_c`` and ``out_c`` on ``r_a3/CLK`` at the end of ``ca_right``,
+while ``at_mean_arrival`` picks ``r_a0/CLK`` on ``ca_left``. 5 fF more on
+``ca_right`` moved the arrival at ``r_a3/CLK`` by 2.815 ps in the timer,
+the setup slack of ``r_c0/D`` (from ``in_c``) by 2.814 ps and the hold
+slack of ``out_c`` by 2.816 ps, and left ``r_a0/D`` (from ``in_a``, at the
+mean) where it was (``test_reference_pin_moves_with_timer`` holds the
+three to 0.01 ps). The ledger charges both endpoints the whole delay of
+``ca_right`` and ``r_a0/D`` a quarter of it.
+
+A pin that ``at_mean_arrival`` picked can also reach a command by another
+way, as a pick kept in a variable and used by a second command, or as the
+picked pin written out by hand. We cannot tell the two apart, so such a
+delay counts as both at the mean and an own pin. The path carries the
+token and the pin's nets, the ledger charges the nets of the pin's clock
+path whole and the rest of the tree by share, and either reading is
+covered. In the unit case ``in_b`` names ``r_a0/CLK`` by hand, and its
+path to ``out_b`` takes 1 fF on ``ca_left`` whole and 1 fF on ``ca_right``
+at a quarter.
+
+Two port delays cannot be followed, and the session refuses them as it
+reads the SDC: a reference pin on a delay without ``-clock``, and a
+reference pin on a delay set on a pin inside the design rather than on a
+port. The session stops with an input error before it writes any view,
+and the error names the SDC, its line and the port or pin. With the unit
+case's ``in_c`` lines left without ``-clock`` it gave::
+
+   noclock.sdc: the timer cannot use it (line 22: port in_c has an input delay with a reference pin but no clock, which the timing guard cannot follow)
 
 Coupling model
 --------------
@@ -823,3 +965,8 @@ What is not covered
 * Slew is carried one stage past the loaded net. At a flip-flop's data pin
   the setup and hold move with the slew by ``SLEW_WEIGHT``, not by the
   constraint tables.
+* The walk of a clock's registers ends at the source pin of a generated
+  clock, because the divider's inputs carry the master clock and not the
+  generated one. A load on the master's tree above a divider is therefore
+  not charged to port paths at the mean of the divided clock. Neither test
+  block has a generated clock.

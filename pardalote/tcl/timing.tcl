@@ -2,6 +2,10 @@
 
 namespace eval pardalote {
     variable here [pwd]
+    variable chains {}
+    variable port_delays {}
+    variable fresh ""
+    variable feeding ""
 }
 
 # A SPEF may use | as divider where names hold a slash, so take it from the file
@@ -51,6 +55,25 @@ proc pardalote::load {odb libs spef sdcs root} {
                 ::sta::pardalote_%s $port {*}$args
             }
         } $command]
+    }
+
+    # Port delays by direction, port and clock, so that a port path can tell
+    # a delay at the mean arrival from one with a reference pin of its own
+    foreach command {set_input_delay_cmd set_output_delay_cmd} {
+        rename ::sta::$command ::sta::pardalote_$command
+        proc ::sta::$command {pin edge clock args} [format {
+            ::pardalote::record_delay %s $pin $clock [lindex $args 1]
+            ::sta::pardalote_%s $pin $edge $clock {*}$args
+        } [lindex [split $command _] 1] $command]
+    }
+
+    # The judge's at_mean_arrival notes each pin that it picks in chosen. Only
+    # the pick made just before a port delay command counts as feeding it,
+    # because a pin that the SDC names by hand can be the same one.
+    namespace eval ::clock_arrival {}
+    trace add variable ::clock_arrival::chosen write ::pardalote::picked
+    foreach command {set_input_delay set_output_delay} {
+        trace add execution $command {enter leave} ::pardalote::delay_command
     }
 
     cd $root
@@ -197,12 +220,17 @@ proc pardalote::write_nets {path} {
     close $file
 }
 
-# Clock nets from a net back to its clock's root, kept by net
-proc pardalote::clock_chain {net} {
+# Clock nets from a net back to its clock's root, kept by clock and net. The
+# chain goes on through every input of the driving cell that the clock
+# reaches, so a clock mux passes it on by the input that case analysis leaves
+# open, and a clock gate by its clock input.
+proc pardalote::clock_chain {clock net} {
     set name [get_full_name $net]
-    if {[dict exists $::pardalote::chains $name]} {
-        return [dict get $::pardalote::chains $name]
+    if {[dict exists $::pardalote::chains $clock $name]} {
+        return [dict get $::pardalote::chains $clock $name]
     }
+    # Held early, so a loop in the clock network ends where it closes
+    dict set ::pardalote::chains $clock $name [list $name]
     set chain [list $name]
     set driver ""
     foreach other [get_pins -quiet -of_objects $net] {
@@ -210,22 +238,33 @@ proc pardalote::clock_chain {net} {
             set driver $other
         }
     }
-    if {$driver ne ""} {
-        set inputs {}
+    if {$driver ne "" && ![$driver is_top_level_port]} {
         foreach other [get_pins -quiet -of_objects [$driver instance]] {
-            if {[get_property $other direction] eq "input"} {
-                lappend inputs $other
+            if {[get_property $other direction] ne "input" || ![pardalote::reaches $clock $other]} {
+                continue
             }
-        }
-        if {[llength $inputs] == 1} {
-            set upstream [pardalote::net_of [lindex $inputs 0]]
-            if {$upstream ne "NULL" && [dict size $::pardalote::chains] < 1000000} {
-                lappend chain {*}[pardalote::clock_chain $upstream]
+            set upstream [pardalote::net_of $other]
+            if {$upstream eq "NULL"} {
+                continue
+            }
+            foreach member [pardalote::clock_chain $clock $upstream] {
+                if {$member ni $chain} {
+                    lappend chain $member
+                }
             }
         }
     }
-    dict set ::pardalote::chains $name $chain
+    dict set ::pardalote::chains $clock $name $chain
     return $chain
+}
+
+proc pardalote::reaches {clock pin} {
+    foreach other [get_property $pin clocks] {
+        if {[get_name $other] eq $clock} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Port delays set at the mean register arrival (the judge's at_mean_arrival)
@@ -252,7 +291,7 @@ proc pardalote::write_mean_shares {path} {
                 continue
             }
             incr total
-            foreach member [pardalote::clock_chain $net] {
+            foreach member [pardalote::clock_chain $name $net] {
                 dict incr counts $member
             }
         }
@@ -263,11 +302,73 @@ proc pardalote::write_mean_shares {path} {
     close $file
 }
 
-proc pardalote::mean_token {clock} {
-    if {$clock ne "" && [array exists ::clock_arrival::chosen] && [llength [array names ::clock_arrival::chosen "$clock,*"]]} {
-        return [list "@mean:$clock"]
+proc pardalote::picked {array key operation} {
+    set ::pardalote::fresh $key
+}
+
+proc pardalote::delay_command {command args} {
+    if {[lindex $args end] eq "enter"} {
+        set ::pardalote::feeding $::pardalote::fresh
+        set ::pardalote::fresh ""
+    } else {
+        set ::pardalote::feeding ""
     }
-    return {}
+}
+
+# A delay is at the mean arrival when at_mean_arrival picked its clock and
+# reference pin just before the command. Any other reference pin is followed
+# as the port's own. One that at_mean_arrival picked at some other time is
+# taken both ways, because a reused pick and a pin written by hand look the
+# same from here.
+proc pardalote::record_delay {direction pin clock reference} {
+    set port [get_full_name $pin]
+    if {$reference eq "NULL"} {
+        dict set ::pardalote::port_delays $direction $port [expr {$clock eq "NULL" ? "" : [get_name $clock]}] plain 1
+        return
+    }
+    if {![$pin is_top_level_port]} {
+        error "pin $port has an $direction delay with a reference pin, which the timing guard follows on ports only"
+    }
+    if {$clock eq "NULL"} {
+        error "port $port has an $direction delay with a reference pin but no clock, which the timing guard cannot follow"
+    }
+    set name [get_name $clock]
+    set key $name,[get_full_name $reference]
+    if {$key eq $::pardalote::feeding} {
+        dict set ::pardalote::port_delays $direction $port $name mean 1
+        return
+    }
+    if {[info exists ::clock_arrival::chosen($key)]} {
+        dict set ::pardalote::port_delays $direction $port $name mean 1
+    }
+    dict set ::pardalote::port_delays $direction $port $name pins [get_full_name $reference] $reference
+}
+
+# What a port path carries for its port's delays on one clock: the token of
+# the mean arrival, and the clock nets up to each reference pin of its own
+proc pardalote::port_nets {direction port clock} {
+    set nets {}
+    if {$clock eq "" || ![dict exists $::pardalote::port_delays $direction $port $clock]} {
+        return $nets
+    }
+    set delays [dict get $::pardalote::port_delays $direction $port $clock]
+    if {[dict exists $delays mean]} {
+        lappend nets "@mean:$clock"
+    }
+    if {[dict exists $delays pins]} {
+        foreach reference [dict values [dict get $delays pins]] {
+            set net [pardalote::net_of $reference]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach member [pardalote::clock_chain $clock $net] {
+                if {$member ni $nets} {
+                    lappend nets $member
+                }
+            }
+        }
+    }
+    return $nets
 }
 
 # One row a path: check, endpoint, slack, the launch clock and data nets,
@@ -276,17 +377,30 @@ proc pardalote::write_path_row {file check path_end} {
     set row [list $check [get_full_name [$path_end pin]] [format %.6f [expr {[$path_end slack] * 1e9}]]]
     set clock [$path_end target_clk]
     set clock [expr {$clock eq "NULL" ? "" : [get_name $clock]}]
-    lappend row {*}[pardalote::path_nets [$path_end path]]
+    set data [pardalote::path_nets [$path_end path]]
     # A path's own pins run back through the launch clock to its port, so
-    # the path end's startpoint tells a port path
-    if {[[get_property $path_end startpoint] is_top_level_port]} {
-        lappend row {*}[pardalote::mean_token $clock]
+    # the path end's startpoint tells a port path. It is launched by the
+    # clock of the port's input delay, which need not be the capture clock.
+    set start [get_property $path_end startpoint]
+    if {[$start is_top_level_port]} {
+        set launch [get_property $path_end startpoint_clock]
+        set launch [expr {$launch in {"" NULL} ? "" : [get_name $launch]}]
+        foreach net [pardalote::port_nets input [get_full_name $start] $launch] {
+            if {$net ni $data} {
+                lappend data $net
+            }
+        }
     }
-    lappend row |
-    lappend row {*}[pardalote::path_nets [$path_end target_clk_path]]
+    lappend row {*}$data |
+    set capture [pardalote::path_nets [$path_end target_clk_path]]
     if {[[$path_end pin] is_top_level_port]} {
-        lappend row {*}[pardalote::mean_token $clock]
+        foreach net [pardalote::port_nets output [get_full_name [$path_end pin]] $clock] {
+            if {$net ni $capture} {
+                lappend capture $net
+            }
+        }
     }
+    lappend row {*}$capture
     puts $file [join $row "\t"]
 }
 

@@ -5,7 +5,9 @@ from pathlib import Path
 import numpy as np
 import pytest
 
+from conftest import CASES
 from pardalote import timing
+from pardalote.errors import InputError
 
 PS = 1e-3     # ns
 FF = 1e-3     # pF
@@ -365,13 +367,13 @@ SPEF = """*SPEF "IEEE 1481-1998"
 """
 
 
-def time_design(folder, flow_home, clock_b, case=""):
+def time_design(folder, flow_home, clock_b, case="", constraints=CONSTRAINTS):
     """Shares and path rows of the small design, from the tool's session at the slow corner."""
     if not SIGNOFF_SDC.is_file():
         pytest.fail(f"{SIGNOFF_SDC} is missing, and the constraints need its at_mean_arrival", pytrace=False)
     folder.mkdir(parents=True)
     (folder / "design.v").write_text(NETLIST.replace("CLOCK_B", clock_b))
-    (folder / "design.sdc").write_text(CONSTRAINTS.replace("CASE", case))
+    (folder / "design.sdc").write_text(constraints.replace("CASE", case))
     (folder / "design.spef").write_text(SPEF)
     (folder / "build.tcl").write_text(BUILD)
     built = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "build.tcl"], cwd=folder,
@@ -468,18 +470,207 @@ def test_tokens_on_port_sides(buffered):
             assert set(tokens(launch + capture)) == {timing.MEAN_TOKEN + CLOCKS[endpoint]}, where
 
 
-@pytest.mark.xfail(strict=True, reason="write_path_row names the capture clock in the launch token, "
-                                       "not the clock that the input delay hangs on")
 def test_launch_token_names_port_clock(buffered):
     _, rows = buffered
     found = [tokens(launch) for _, endpoint, _, launch, _ in rows if endpoint == "r_b0/D"]
     assert found and all(names == [timing.MEAN_TOKEN + "clk_a"] for names in found), found
 
 
-@pytest.mark.xfail(strict=True, reason="write_mean_shares counts the registers that case analysis cuts off, "
-                                       "and a clock chain stops at a cell with more than one input")
 def test_shares_through_clock_mux(muxed):
     shares, _ = muxed
     assert shares["clk_a"]["clk_a"] == pytest.approx(1.0, abs=1e-6)
     assert shares["clk_a"]["ca_left"] == pytest.approx(0.75, abs=1e-6)
     assert shares["clk_b"].get("clk_b") == pytest.approx(1.0, abs=1e-6)
+
+
+def test_shares_through_open_mux(tmp_path, flow_home):
+    # With the select driven from in_c in place of the tie cell, both clocks
+    # pass the mux. r_b0 is then one of clk_a's five registers, and its chain
+    # for clk_a runs in by A1.
+    opened = MUXED.replace("sg13g2_tielo u_sel (.L_LO(sel));", "sg13g2_buf_1 u_sel (.A(in_c), .X(sel));")
+    assert opened != MUXED
+    shares, _ = time_design(tmp_path / "open", flow_home, opened)
+    assert shares["clk_a"] == pytest.approx({"clk_a": 1.0, "ca_trunk": 0.8, "ca_left": 0.6, "ca_right": 0.2,
+                                             "clk_mux": 0.2, "cb_leaf": 0.2}, abs=1e-6)
+    assert shares["clk_b"] == pytest.approx({"clk_b": 1.0, "clk_mux": 1.0, "cb_leaf": 1.0}, abs=1e-6)
+
+
+# Port delays on a reference pin of their own
+# The case's SDC hangs in_c and out_c on the clock pin of r_a3 (clk_a, at the
+# end of ca_right), while at_mean_arrival picks r_a0 on ca_left. Such a delay
+# follows that pin's clock path in full, so in_c's launch side and out_c's
+# capture side list the nets up to r_a3/CLK and carry no token of the mean.
+# in_b names r_a0/CLK by hand, the pin that at_mean_arrival picked, so its
+# paths carry the token and the nets up to r_a0/CLK.
+
+REFERENCE_SDC = CASES / "timing" / "reference_pin.sdc"
+REFERENCE_CHAIN = ["ca_right", "ca_trunk", "clk_a"]
+PICKED_CHAIN = ["ca_left", "ca_trunk", "clk_a"]
+
+
+@pytest.fixture(scope="module")
+def referenced(tmp_path_factory, flow_home):
+    folder = tmp_path_factory.mktemp("mean") / "referenced"
+    shares, rows = time_design(folder, flow_home, BUFFERED, constraints=REFERENCE_SDC.read_text())
+    return folder, shares, rows
+
+
+def sides(rows, endpoint, side):
+    found = {check: (launch if side == "launch" else capture)
+             for check, name, _, launch, capture in rows if name == endpoint}
+    assert set(found) == {"setup", "hold"}, f"{endpoint}: {sorted(found)}"
+    return found
+
+
+def test_reference_pin_on_launch(referenced):
+    _, _, rows = referenced
+    for check, launch in sides(rows, "r_c0/D", "launch").items():
+        assert launch == ["in_c"] + REFERENCE_CHAIN, check
+
+
+def test_reference_pin_on_capture(referenced):
+    _, _, rows = referenced
+    for check, capture in sides(rows, "out_c", "capture").items():
+        assert capture == REFERENCE_CHAIN, check
+
+
+def test_reference_pin_beside_mean(referenced):
+    _, shares, rows = referenced
+    assert shares["clk_a"] == pytest.approx(SHARES, abs=1e-6)
+    for check, launch in sides(rows, "r_a0/D", "launch").items():
+        assert launch == ["in_a", timing.MEAN_TOKEN + "clk_a"], check
+    for check, capture in sides(rows, "out_a", "capture").items():
+        assert capture == PICKED_CHAIN + [timing.MEAN_TOKEN + "clk_a"], check
+
+
+def test_picked_pin_by_hand_taken_both_ways(referenced):
+    _, _, rows = referenced
+    for check, launch in sides(rows, "out_b", "launch").items():
+        assert launch == ["out_b", "in_b", timing.MEAN_TOKEN + "clk_a"] + PICKED_CHAIN, check
+
+
+def test_reused_pick_taken_both_ways(tmp_path, flow_home):
+    # The pick is made once and fed to two commands, so only the first is
+    # known to be at the mean.
+    text = REFERENCE_SDC.read_text()
+    old = ("set_input_delay {*}[at_mean_arrival clk_a] -max 2.0 [get_ports {in_a in_x}]\n"
+           "set_input_delay {*}[at_mean_arrival clk_a] -min 0.5 [get_ports {in_a in_x}]\n")
+    assert old in text
+    text = text.replace(old, "set pick [at_mean_arrival clk_a]\n"
+                             "set_input_delay {*}$pick -max 2.0 [get_ports {in_a in_x}]\n"
+                             "set_input_delay {*}$pick -min 0.5 [get_ports {in_a in_x}]\n")
+    _, rows = time_design(tmp_path / "reused", flow_home, BUFFERED, constraints=text)
+    for check, launch in sides(rows, "r_a0/D", "launch").items():
+        assert launch == ["in_a", timing.MEAN_TOKEN + "clk_a"] + PICKED_CHAIN, check
+
+
+def row_guard(rows, shares):
+    """port_guard() over the rows and shares of a timed design."""
+    guard = port_guard()
+    endpoints = sorted({endpoint for _, endpoint, *_ in rows})
+    nets = {net for *_, launch, capture in rows for net in launch + capture if not net.startswith(timing.MEAN_TOKEN)}
+    nets |= {net for table in shares.values() for net in table}
+    count = len(endpoints)
+    guard.floors = {("func", "slow", check): (endpoints, np.full(count, 10.0), np.full(count, 0.0))
+                    for check in ("setup", "hold")}
+    driver = ("u_drive/X", "sg13g2_buf_4", "X", 0.01, math.inf, 0.1, math.inf)
+    guard.start = {("func", "slow"): {
+        "endpoints": (endpoints, np.full(count, 10.0), np.full(count, 10.0)),
+        "setup": np.full(count, 10.0), "hold": np.full(count, 10.0),
+        "nets": {net: driver for net in nets},
+        "paths": rows,
+        "mean": shares,
+    }}
+    return guard
+
+
+def test_reference_pin_charged_in_full(referenced):
+    _, shares, rows = referenced
+    guard = row_guard(rows, shares)
+    ledger = guard._ledger(guard.start)
+    ledger.commit("strap", {"ca_right": 1 * FF})
+    found = {view.check: {name: view.charge[view.index[name]] for name in view.endpoints} for view in ledger.views}
+    assert found["setup"]["r_c0/D"] == pytest.approx(GUARD_DELAY)
+    assert found["hold"]["out_c"] == pytest.approx(GUARD_DELAY)
+    assert found["setup"]["r_a0/D"] == pytest.approx(0.25 * GUARD_DELAY)
+    assert found["setup"]["out_b"] == pytest.approx(0.25 * GUARD_DELAY)
+    assert found["hold"]["r_c0/D"] == 0.0
+
+
+def test_picked_pin_by_hand_charged_in_full(referenced):
+    _, shares, rows = referenced
+    guard = row_guard(rows, shares)
+    ledger = guard._ledger(guard.start)
+    ledger.commit("strap", {"ca_left": 1 * FF})
+    view = next(view for view in ledger.views if view.check == "setup")
+    assert view.charge[view.index["out_b"]] == pytest.approx(GUARD_DELAY)
+    assert view.charge[view.index["r_a0/D"]] == pytest.approx(0.75 * GUARD_DELAY)
+
+
+# 5 fF more on ca_right, where the timer reads it
+LOADED = SPEF.replace("""*D_NET ca_trunk 0.001
+*CONN
+*I u_ca0:X O
+*I u_ca1:A I
+*I u_ca2:A I
+*CAP
+1 u_ca0:X 0.001
+*END""", """*D_NET ca_right 0.005
+*CONN
+*I u_ca2:X O
+*I r_a3:CLK I
+*CAP
+1 u_ca2:X 0.005
+*END""")
+
+
+def test_reference_pin_moves_with_timer(referenced, flow_home):
+    # The timer moves in_c's setup and out_c's hold by the whole shift of
+    # r_a3/CLK, and leaves in_a, hung on ca_left, where it was.
+    folder, _, _ = referenced
+    (folder / "loaded.spef").write_text(LOADED)
+    liberty = flow_home / "platforms" / "ihp-sg13g2" / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"
+    probes = [("r_c0/D", "slack_max"), ("out_c", "slack_min"), ("r_a0/D", "slack_max"), ("r_a3/CLK", "arrival_max_rise")]
+    report = "puts \"@@probe " + " ".join(f"[get_property [sta::find_pin {pin}] {name}]" for pin, name in probes) + "\""
+    session = timing.Session("referenced", folder / "loaded.log")
+    try:
+        session.send("pardalote::load " + " ".join(timing._tcl_word(item) for item in [
+            folder / "design.odb", liberty, folder / "design.spef", folder / "design.sdc", folder]))
+        session.wait(300)
+        readings = []
+        for command in ["", f"pardalote::read_parasitics {timing._tcl_word(folder / 'loaded.spef')}"]:
+            if command:
+                session.send(command)
+                session.wait(300)
+            session.send(report)
+            line = next(line for line in session.wait(300).splitlines() if line.startswith("@@probe "))
+            readings.append([float(word) for word in line.split()[1:]])
+    finally:
+        session.close()
+    before, after = readings
+    shift = after[3] - before[3]
+    assert shift > 1 * PS
+    assert before[0] - after[0] == pytest.approx(shift, abs=0.01 * PS)
+    assert before[1] - after[1] == pytest.approx(shift, abs=0.01 * PS)
+    assert after[2] == pytest.approx(before[2], abs=1e-6 * PS)
+
+
+# Each case changes the case's SDC in one place. The judge's own helper
+# refuses a second reference pin on a port, so every case keeps to ports
+# and pins that have no delay before it.
+@pytest.mark.parametrize("old, new, name", [
+    ("set_input_delay -clock clk_a -reference_pin [get_pins r_a3/CLK]",
+     "set_input_delay -reference_pin [get_pins r_a3/CLK]", "port in_c"),
+    ("set_output_delay -clock clk_a -reference_pin", "set_output_delay -reference_pin", "port out_c"),
+    ("-max 2.0 [get_ports in_c]", "-max 2.0 [get_pins u_d1/A]", "pin u_d1/A"),
+], ids=["input without clock", "output without clock", "inside the design"])
+def test_reference_pin_refused(tmp_path, flow_home, old, new, name):
+    text = REFERENCE_SDC.read_text()
+    assert old in text
+    folder = tmp_path / "refused"
+    with pytest.raises(InputError) as caught:
+        time_design(folder, flow_home, BUFFERED, constraints=text.replace(old, new))
+    assert caught.value.path == str(folder / "design.sdc")
+    assert name in caught.value.fault and "reference pin" in caught.value.fault
+    assert "timing guard" in caught.value.fault
+    assert not (folder / "mean.tsv").exists()

@@ -282,12 +282,13 @@ here with its reason.
    margin on global routing's estimate, and extraction read those nets up
    to 20% heavier. The first release's start failed setup (WNS −1.695 ns)
    and electrical on 9 SRAM inputs and 45 SRAM outputs.
-6. Two strict expected failures in tests/unit/test_mean_arrival.py: a clock
-   chain ends at a cell with more than one input, so nets above a clock mux
-   get no share of the registers behind it (the memory controller's
-   `clk_mem` port net), and the launch token of a port path names the
-   capture clock rather than the clock of the port's input delay. Port
-   delays given with a `-reference_pin` of their own are not modelled.
+6. The timing guard's walk of a clock's registers goes through a clock mux
+   but ends at the source pin of a generated clock, so a load on the
+   master's tree above a divider is not charged to port paths at the
+   divided clock's mean (Timing guard, "What is not covered"). Neither test
+   block has a generated clock. A port delay on a reference pin without
+   `-clock`, or on a pin inside the design, is refused rather than
+   modelled.
 7. The judge counts a pin as past its limit from some margin that its
    manual does not state; the guard's band of 2 fF and 10 ps is set from two
    SRAM outputs that the judge counted as inside at 0.69 and 0.97 fF past by
