@@ -105,6 +105,8 @@ class Policy:
     past_limit: str = "noise"
     past_limit_band_pf: float = 0.0
     past_limit_band_ns: float = 0.0
+    past_limit_move_pf: float = 0.0
+    past_limit_move_ns: float = 0.0
     selection_batches: int = 60
     rework_batches: int = 12
     diagnostic_timing_off: bool = False
@@ -347,6 +349,8 @@ def _read_policy(path, table, supply):
         reader.fault("past_limit", f"must be noise or timing, not {past_limit!r}")
     band_pf = reader.positive("past_limit_band_pf", 0.0, zero=True)
     band_ns = reader.positive("past_limit_band_ns", 0.0, zero=True)
+    move_pf = reader.positive("past_limit_move_pf", 0.0, zero=True)
+    move_ns = reader.positive("past_limit_move_ns", 0.0, zero=True)
     dont_touch = reader.take("dont_touch", "strings", [])
     keepout = reader.positive("keepout_um", 1.0, zero=True)
     minutes = reader.positive("max_pass_minutes", 30.0)
@@ -406,6 +410,7 @@ def _read_policy(path, table, supply):
     return Policy(target_mv, target_share, guard, dont_touch, keepout, minutes, layers, budgets, noise,
                   timing_tns_noise_ns=tns_noise, timing_slew_noise_ns=slew_noise, timing_cap_noise_pf=cap_noise,
                   past_limit=past_limit, past_limit_band_pf=band_pf, past_limit_band_ns=band_ns,
+                  past_limit_move_pf=move_pf, past_limit_move_ns=move_ns,
                   selection_batches=batches, rework_batches=rework,
                   diagnostic_timing_off=timing_off, reroute=reroute, reroute_margin_ns=reroute_margin,
                   reroute_max_nets=reroute_nets, room=room, room_spacing=room_spacing,

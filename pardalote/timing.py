@@ -647,6 +647,19 @@ class View:
                 self.weights[(net, i)] = max(weight, self.weights.get((net, i), 0.0))
             found.add(i)
 
+    def carry(self, earlier):
+        """Keep every link of the same view in an earlier ledger, before freezing."""
+        if earlier.endpoints != self.endpoints:
+            raise RuntimeError(f"{self.name}: the endpoints differ from the earlier ledger's")
+        weighted = {net for net, _ in self.weights}
+        for net, indices in earlier.nets.items():
+            shares = earlier.shares.get(net)
+            if shares is None and net not in weighted:
+                self.nets.setdefault(net, set()).update(indices.tolist())
+                continue
+            for i, weight in zip(indices.tolist(), shares if shares is not None else np.ones(len(indices))):
+                self.link(self.endpoints[i], [net], float(weight))
+
     def freeze(self):
         frozen = {}
         self.shares = {}
@@ -1289,6 +1302,8 @@ class Guard:
         self.past_limit = getattr(config.policy, "past_limit", "noise")
         self.cap_band = float(getattr(config.policy, "past_limit_band_pf", 0.0))
         self.slew_band = float(getattr(config.policy, "past_limit_band_ns", 0.0))
+        self.cap_move = float(getattr(config.policy, "past_limit_move_pf", 0.0))
+        self.slew_move = float(getattr(config.policy, "past_limit_move_ns", 0.0))
         self.timed = [name for name in config.corners if name in TIMED_CORNERS]
         self.seconds = {}
         self.rounds = 0
@@ -1463,14 +1478,16 @@ class Guard:
                     if math.isfinite(value):
                         file.write(f"{mode}\t{corner}\t{check}\t{name}\t{value:.6f}\t{low:.6f}\n")
 
-    def _past_floor(self, start_margin, allowance, band=0.0):
-        # With past_limit = "timing" a net past its limit at the start is held
-        # by the endpoints it reaches alone, like the timing bar. One past it
-        # by less than the band is held like a net under it, because the
-        # judge counted such pins as within their limit (SRAM outputs 0.7 to
-        # 1 fF past it by our reading) and then newly past once they grew.
+    def _past_floor(self, start_margin, allowance, band=0.0, move=0.0):
+        # With past_limit = "timing" a net past its limit at the start may end
+        # past it by its start figure plus the largest move that the unedited
+        # round made on any such pin, either way, so that an unchanged start
+        # passes. One past it by less than the band is held like a net under it,
+        # because the judge counted such pins as within their limit (SRAM
+        # outputs 0.7 to 1 fF past it by our reading) and then newly past once
+        # they grew.
         if start_margin < -band and getattr(self, "past_limit", "noise") == "timing":
-            return -math.inf
+            return start_margin - move
         return limit_floor(start_margin, allowance)
 
     def _start_nets(self):
@@ -1484,8 +1501,10 @@ class Guard:
         for (mode, corner), table in self._start_nets().items():
             for name, row in table["nets"].items():
                 cap, slew = found[corner].get(name, (0.0, 0.0))
-                cap = min(cap, self._past_floor(row[4], self.cap_noise, getattr(self, "cap_band", 0.0)))
-                slew = min(slew, self._past_floor(row[6], self.slew_noise, getattr(self, "slew_band", 0.0)))
+                cap = min(cap, self._past_floor(row[4], self.cap_noise, getattr(self, "cap_band", 0.0),
+                                                getattr(self, "cap_move", 0.0)))
+                slew = min(slew, self._past_floor(row[6], self.slew_noise, getattr(self, "slew_band", 0.0),
+                                                  getattr(self, "slew_move", 0.0)))
                 if cap < 0 or slew < 0:
                     found[corner][name] = (cap, slew)
         return found
@@ -1545,6 +1564,7 @@ class Guard:
             nets[corner] = merged
 
         views = []
+        earlier = {view.name: view for view in getattr(getattr(self, "ledger", None), "views", [])}
         for (mode, corner), table in tables.items():
             if corner not in self.timed:
                 continue
@@ -1569,6 +1589,11 @@ class Guard:
                         for token in (net for net in side if net.startswith(MEAN_TOKEN)):
                             for net, share in means.get(token[len(MEAN_TOKEN):], {}).items():
                                 view.link(endpoint, [net], share)
+                # The timer's search for the worst paths to an endpoint can drop a
+                # path that it found at an earlier retime while returning milder
+                # ones, so a net once linked to an endpoint stays linked.
+                if view.name in earlier:
+                    view.carry(earlier[view.name])
                 view.freeze()
                 views.append(view)
         return Ledger(views, nets)
@@ -1683,9 +1708,10 @@ class Guard:
                 before = start.get(name)
                 if before is None:
                     continue
-                for position, what, allowance, band in ((4, "capacitance", self.cap_noise, getattr(self, "cap_band", 0.0)),
-                                                        (6, "slew", self.slew_noise, getattr(self, "slew_band", 0.0))):
-                    limit = self._past_floor(before[position], allowance, band)
+                for position, what, allowance, band, move in (
+                        (4, "capacitance", self.cap_noise, getattr(self, "cap_band", 0.0), getattr(self, "cap_move", 0.0)),
+                        (6, "slew", self.slew_noise, getattr(self, "slew_band", 0.0), getattr(self, "slew_move", 0.0))):
+                    limit = self._past_floor(before[position], allowance, band, move)
                     if row[position] < limit - TOLERANCE_NS:
                         nets.append((key, name, what))
         return nets
@@ -1983,6 +2009,56 @@ def calibrate_coupling(config, dump, work, per_layer=8):
     return straps, rows
 
 
+def near_wns_loads(config, work, changes_path, check, margin=None):
+    """Estimated against extracted added load (nominal pF) on the nets of the
+    start's setup paths to the endpoints within margin of their view's WNS,
+    as rows of (net, clock net, endpoints, estimate, extracted)."""
+    from . import dump as dump_module
+
+    work = Path(work)
+    folder = work / "timing"
+    result = folder / f"verify-{check}"
+    for path in (folder / "start", result, work / "dump"):
+        if not path.is_dir():
+            raise InputError(path, "no such folder in the pass's work folder")
+    margin = float(config.policy.timing_guard_ns) if margin is None else margin
+
+    # Endpoints near each view's WNS, and the nets of their setup paths
+    found = {}
+    clocks = set()
+    for mode in config.modes:
+        for corner in TIMED_CORNERS:
+            view = folder / "start" / f"{mode.name}_{corner}"
+            _, setup, _ = read_endpoints(view / "endpoints.tsv")
+            clocks |= set((view / "clock_nets.txt").read_text().split())
+            finite = setup[np.isfinite(setup)]
+            if not finite.size:
+                continue
+            bound = float(finite.min()) + margin
+            rows = [row for row in read_paths(view / "paths.tsv") if row[0] == "setup"]
+            near = {row[1] for row in rows if row[2] <= bound}
+            for _, endpoint, _, data, _ in rows:
+                if endpoint in near:
+                    for net in data:
+                        if not net.startswith(MEAN_TOKEN):
+                            views = found.setdefault(net, {}).setdefault(endpoint, set())
+                            views.add(f"{mode.name}/{corner}")
+
+    tech = lef.read_tech(config.block.tech_lef)
+    coupling = Coupling(Rules(config.block.rcx_rules), dump_module.read(work / "dump"), tech.routing)
+    estimate, _ = coupling.estimate(changes.read(changes_path).shapes)
+    before = _spef_totals(folder / "start" / f"{TIMED_CORNERS[0]}.spef")
+    after = _spef_totals(result / f"{TIMED_CORNERS[0]}.spef")
+    rows = []
+    for net, endpoints in sorted(found.items()):
+        if net not in before or net not in after:
+            raise RuntimeError(f"net {net} of a path near the WNS is missing from the parasitics of "
+                               f"{folder / 'start'} or {result}")
+        named = [f"{endpoint} ({', '.join(sorted(views))})" for endpoint, views in sorted(endpoints.items())]
+        rows.append((net, net in clocks, named, estimate.get(net, 0.0), after[net] - before[net]))
+    return rows
+
+
 def calibrate_delay(guard, work, per_view=40, added_pf=0.005, seed=1):
     """Slack change of tracked endpoints as single nets take a known extra load."""
     work = Path(work).resolve()
@@ -2075,18 +2151,38 @@ def _delay_figures(rows):
           f"90% {np.quantile(ratio, 0.9):.2f}, largest {ratio.max():.2f}")
 
 
+def _near_wns_figures(rows):
+    # Changes under 1 aF are the extraction's rounding
+    loaded = [row for row in rows if max(abs(row[3]), abs(row[4])) >= 1e-6]
+    print(f"{'net':<36}{'estimate fF':>12}{'extracted fF':>14}{'short fF':>10}  endpoints")
+    for net, clock, endpoints, estimate, extracted in sorted(loaded, key=lambda row: row[3] - row[4]):
+        print(f"{net + (' (clock)' if clock else ''):<36}{estimate * 1e3:>12.3f}{extracted * 1e3:>14.3f}"
+              f"{max(0.0, extracted - estimate) * 1e3:>10.3f}  {'; '.join(endpoints)}")
+    short = [row for row in loaded if row[4] > row[3] + 1e-6]
+    print(f"nets {len(rows)}, loaded by the estimate or the extraction {len(loaded)}, "
+          f"extracted above the estimate {len(short)}")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python -m pardalote.timing")
-    parser.add_argument("command", choices=("start", "verify", "compare", "delay", "coupling"))
+    parser.add_argument("command", choices=("start", "verify", "compare", "delay", "coupling", "near-wns"))
     parser.add_argument("config")
-    parser.add_argument("--work", required=True)
+    parser.add_argument("--work", required=True, help="work folder, or the fix pass's own (near-wns)")
     parser.add_argument("--dump", help="grid dump folder (coupling)")
     parser.add_argument("--odb", help="database to verify (default: the block's own)")
-    parser.add_argument("--changes", help="the change list that the database to verify was built from")
+    parser.add_argument("--changes", help="the change list that the database to verify was built from, "
+                                          "or that the check compared with was made from (near-wns)")
     parser.add_argument("--trials", type=int, default=40, help="nets a view (delay) or straps a layer (coupling)")
+    parser.add_argument("--check", type=int, help="number of the pass's check to compare with (near-wns)")
     arguments = parser.parse_args(argv)
     config, work, dump = _load(arguments)
     started = time.monotonic()
+    if arguments.command == "near-wns":
+        if not arguments.changes or arguments.check is None:
+            raise SystemExit("near-wns takes --changes and --check, the change list of a pass and the "
+                             "number of the check that timed it")
+        _near_wns_figures(near_wns_loads(config, work, arguments.changes, arguments.check))
+        return 0
     if arguments.command == "coupling":
         if dump is None:
             raise SystemExit("coupling needs --dump")

@@ -66,9 +66,11 @@ One TOML file a block. Unknown keys are an error.
    timing_tns_noise_ns = 0.0    # rerun's TNS band, shared by the endpoints below zero
    timing_slew_noise_ns = 0.0   # slew a net past its limit may still gain
    timing_cap_noise_pf = 0.0    # capacitance a net past its limit may still gain
-   past_limit = "noise"         # or "timing": a net past its limit follows the timing floors alone
+   past_limit = "noise"         # or "timing": a net past its limit may move by the unedited round's move
    past_limit_band_pf = 0.0     # with "timing", nets at most this past their capacitance limit are held
-   past_limit_band_ns = 0.0     # and nets at most this past their slew limit
+   past_limit_band_ns = 0.0     # and nets at most this past their slew limit, by the noise allowances
+   past_limit_move_pf = 0.0     # with "timing", the unedited round's largest load move on a pin past a limit
+   past_limit_move_ns = 0.0     # and its largest slew move, either way
    dont_touch = []              # net names, * allowed
    keepout_um = 1.0             # around protected nets, on their own layer
    max_pass_minutes = 30        # a hard stop in wall time

@@ -66,6 +66,8 @@ Key                                Type        Default   Rule
 ``policy.past_limit``              string      noise     ``noise`` or ``timing``
 ``policy.past_limit_band_pf``      number      0         0 or more
 ``policy.past_limit_band_ns``      number      0         0 or more
+``policy.past_limit_move_pf``      number      0         0 or more
+``policy.past_limit_move_ns``      number      0         0 or more
 ``policy.dont_touch``              strings     ``[]``    net names, ``*`` and ``?`` allowed
 ``policy.keepout_um``              number      1.0       0 or more
 ``policy.max_pass_minutes``        number      30        above 0, a hard stop in wall time

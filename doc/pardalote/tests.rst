@@ -310,8 +310,8 @@ Test                                Pins                                       S
 ``test_batch_grows_with_tiles``     3, 5 and 24 candidates a batch for 8, 60   Hot spots and selection, "Selection"
                                     and 400 open tiles
 ``test_bar_held``,                  views inside and outside each noise band   Timing, "Check loop"; design
-``test_past_limit_follows_timing``  kept or not; nets past a limit held by     review R19, R4
-                                    their endpoints alone
+``test_past_limit_timing_holds_*``  kept or not; nets past a limit held by     review R19, R4, H5
+                                    their start figure and move
 ``test_current_segment_*``,         the own checks: fillers left out, a        the judge's ir files
 ``test_drop_*``,                    zigzag or joined segment held to its
 ``test_current_*``                  wire, bad input fails
@@ -487,6 +487,19 @@ Test                                        Pins                                
 ``test_limit_band.py``                      with ``past_limit = "timing"``, a net      Timing, limits at the typical
                                             past its limit by at most the band is      corner
                                             held by the noise allowance, one further
-                                            past follows the timing bar alone
+                                            past by the unedited round's move
+``test_past_limit_move.py``                 attempt 3's 2.622 to 2.641 ns and 306.3    Timing, "Nets past a limit";
+                                            to 310.4 fF refused in admission and the   design review H5
+                                            check, the unedited start's 5.4 aF either
+                                            way accepted; bad moves refused
+``test_tracked_links.py``                   a link of an earlier ledger is kept when   Timing, "The estimate near the
+                                            a retime's paths drop it, with its share   WNS endpoints"
+                                            below one; attempt 3's strap on
+                                            ``_09616_`` is refused once kept
+``test_near_wns.py``                        the nets of the setup paths to endpoints   Timing, "The estimate near the
+                                            within the guard of each view's WNS, the   WNS endpoints"
+                                            admission estimate and the extracted
+                                            change on each; a missing check or net
+                                            fails
 ==========================================  =========================================  ==================================
 

@@ -226,24 +226,62 @@ corner, with what earlier candidates added, would take the net's margin
 below its floor, and the check compares each net's margin in every mode and
 corner with the same floor.
 
-On the full memory controller the unedited round raised the capacitance of
-a net past its limit by at most 1.25 aF and its slew by at most 5 fs (noise
-record), so the block sets ``timing_cap_noise_pf = 0.00000125`` and
-``timing_slew_noise_ns = 0.000005``. A strap beside such a net adds
-femtofarads, a thousand times more, so on this start the rule refuses about
-what the blanket refusal did. The reduced block's start breaks no limit, so
-its configuration leaves both keys out.
+On the first release's start of the full memory controller the unedited
+round raised the capacitance of a net past its limit by at most 1.25 aF and
+its slew by at most 5 fs (noise record). A strap beside such a net adds
+femtofarads, a thousand times more, so on that start the rule refused about
+what the blanket refusal did. On the netlist drop's start the round raised
+no such pin, so the block leaves both keys at zero. The reduced block's
+start breaks no limit, so its configuration leaves them out.
 
 The bars judge setup and hold slack, and a net past its limit fails the
-judge's electrical check on the start and the result alike. So
-``policy.past_limit = "timing"`` lets such a net follow the timing bar
-alone: its margin is not tested, in admission or in the check, and its
-added load is charged to the endpoints it reaches like any other net's,
-which keep the view's allowances. The default, ``"noise"``, is the rule
-above. The full memory controller sets ``"timing"``, because with
-``"noise"`` every whole lane that crosses one of its 45 SRAM data outputs
-was refused. Its worst electrical figures can then change where a lane
-crosses such a net.
+judge's electrical check on the start and the result alike. So under
+``policy.past_limit = "timing"`` such a net may end no further past its
+limit than its start figure plus the largest move that the unedited round
+made on any pin past a limit, up or down::
+
+   margin floor = start margin - move   (past the limit by more than the band)
+
+The moves are ``policy.past_limit_move_pf`` for capacitance and
+``policy.past_limit_move_ns`` for slew, both zero by default, and the band
+is described below. Admission and the check use this floor as they use the
+one above, and the net's added load is charged to the endpoints it reaches
+like any other net's. The default, ``"noise"``, is the rule above. The full
+memory controller sets ``"timing"``, because with ``"noise"`` every whole
+lane that crosses one of the first release's 45 SRAM data outputs was
+refused.
+
+Before this rule ``"timing"`` did not test such a net's margin at all, and
+attempt 3 on the netlist drop (run ``memctl-fix``) moved the worst pins a
+little further past, the slew of ``_16359_`` from 2.622 to 2.641 ns and the
+load of the SRAM data net driven by ``u_host.chunk[8]$_DFFE_PN0P_/Q`` from
+306.3 to 310.4 fF (fix record). A bound at the figure that the unedited
+round leaves would be tighter than the start itself. That round left
+``place15462/X`` 5.4 aF below its start load of 302.3 fF, so the unchanged
+start would fail it and no candidate could load the net. Taking the move
+both ways avoids that. The judge's limit reports of the start and of the
+unedited round (runs ``memctl-start`` and ``memctl-noise``) list the same
+six pins at the slow corner and none at the fast or typical one. The worst
+pin of each of their four nets reads, in the unit of its limit:
+
+==============================================  ==============  ==========  ==========
+Pin                                             Limit           Start       Unedited
+==============================================  ==============  ==========  ==========
+``place15834/A`` (net ``_16359_``)              2.5074 ns       2.621830    2.621830
+``u_host.g_rob[0].u_sram.u_macro/A_DIN[11]``    0.5952 ns       0.637393    0.637393
+``u_host.chunk[8]$_DFFE_PN0P_/Q``               300 fF          306.272614  306.272614
+``place15462/X``                                300 fF          302.320953  302.315552
+==============================================  ==============  ==========  ==========
+
+The largest moves are therefore 5.4 aF and no slew, and the block sets
+``past_limit_move_pf = 0.0000054`` and ``past_limit_move_ns = 0``. The
+guard's own extraction of the start agrees with these figures to its print
+resolution of 1 aF and 1 fs. With no slew move allowed, every candidate
+that would add load to ``_16359_`` or to the SRAM input's net is refused,
+and the SRAM data net and ``place15462/X`` may take 5.4 aF at the slow
+corner. The ECC datapath has no pin past a limit at its start (baseline
+record) or after its unedited round (the judge's limit reports), so both
+moves are zero there, and its configuration keeps ``"noise"``.
 
 A net past its capacitance limit at the slow corner may still be inside it
 at the typical one, where ``"timing"`` does not apply. Before the guard held
@@ -266,8 +304,8 @@ in where the judge starts to count a pin as past, which its manual does not
 state. ``policy.past_limit_band_pf`` and ``policy.past_limit_band_ns`` are
 therefore a band past each limit. A net past its limit by no more than the
 band is held as one past it under ``"noise"``: it may lose no more of its
-margin than the noise allowance. Only a net further past follows the timing
-bar alone. The full memory controller sets 2 fF, twice the largest gap
+margin than the noise allowance. Only a net further past is held by the
+moves above. The full memory controller sets 2 fF, twice the largest gap
 seen, and 10 ps of slew, which no result has tested yet (about 2% of the
 SRAM inputs' 0.595 ns limit at the slow corner).
 
@@ -391,6 +429,73 @@ kept::
    room 1: protected endpoints gained 50, lost 0, unchanged 0; largest gain 402.86 ps, largest loss 0.00 ps
    room 1: round 1: 72 nets rerouted, 78 moved unasked, 44 fail, route 289 s, timing 10 s
    room 2: round 2: 28 nets rerouted, 34 moved unasked, 0 fail, route 78 s, timing 8 s
+
+The estimate near the WNS endpoints
+-----------------------------------
+
+In attempt 3 on the memory controller's netlist drop (run ``memctl-fix``)
+the check after the second route found ``u_sched.cand[27]$_DFF_PN0_/D``,
+which sets func/slow's setup WNS, at 0.249825 ns. That is 3.6 ps below its
+start and 2.5 ps more than the half allowance that the estimate may spend
+(fix record). We compared the estimate with the extraction on the nets of
+every start path to the three endpoints within 10 ps of a view's WNS. The
+command reads the pass's own work folder::
+
+   python -m pardalote.timing near-wns blocks/memctl.toml --work build/memctl/fix_pass/work --changes build/memctl/fix_pass/work/changes-2.json --check 1
+
+For each of those nets it prints the capacitance that ``Coupling.estimate``
+puts on it over every shape of the change list, and what OpenRCX added
+between the start and that check, both nominal. Of the 60 nets, 19 were
+loaded by one or the other. Those of the failing endpoint's data path and
+the two where the extraction came out higher read (fF):
+
+==============================  ========  =========  ========================
+Net                             Estimate  Extracted  Path
+==============================  ========  =========  ========================
+``net15011``                    0.721     0.399      data
+``_09616_``                     0.705     0.108      data
+``delaynet_36_clk_ctl``         0.525     0.078      common clock
+``delaynet_35_clk_ctl``         0.228     0.584      common clock
+``_25560_``                     0.024     0.045      data, ``g_wdata[3]``
+==============================  ========  =========  ========================
+
+So the estimate was not short on the data path. Both nets that gained more
+than the estimate gained it from the route. With change list 2's shapes
+added and nothing routed, OpenRCX gave ``delaynet_35_clk_ctl`` 0.042 fF and
+``_25560_`` 0.007 fF, and ``_09616_`` and ``net15011`` exactly the check's
+figures. The second route had moved ``net19604`` and
+``u_host.g_rob[0].u_sram.wdata_q[17]``, rip-ups of candidate 15164 (a strap
+with stacks), to the Metal3 track next to the clock net, 0.64 µm from it
+for 35 µm where they had been 1.06 and 1.9 µm away. That clock net is
+common to the launch and capture clocks of the path, and ``report_checks``
+on the start and on the check's database shows ``delaybuf_35_clk_ctl``
+0.18 ps slower at launch and 0.17 ps at capture, which cancels.
+
+The 3.6 ps came from ``_09616_`` (1.3 ps with the slew that it passes on),
+``net15011`` (2.1 ps) and the clock (0.15 ps), and the ledger had stopped
+charging the two data nets to the endpoint. From retime 15 on, the timer's
+tracked paths to it were four paths through ``u_sched.addr[334]`` (0.251850
+to 0.310257 ns), while the start's worst path, through ``_43047_/Y``, stood
+at 0.252579 ns. A session on the start with retime 15's annotation returned
+the same four paths with ``-unique_paths_to_endpoint`` and an
+``-endpoint_path_count`` of 8 or 32, and the path through ``_43047_/Y``
+without that option. Three straps whose TopMetal1 crosses the Metal5 of the
+two nets (candidates 12541, 12547 and 12566, estimated at 0.69, 0.33 and
+0.33 fF) were then admitted, and retime 22 timed the endpoint at 0.241387 ns
+with the estimated loads. A retime that finds an endpoint below its floor
+refuses further load on it but takes nothing out, so only the check caught
+it. The ledger now keeps every earlier link (see Admission). Rebuilt from
+attempt 3's start and retime 21 tables, it refuses all three straps, for
+example::
+
+   endpoint u_sched.cand[27]$_DFF_PN0_/D in func/slow/setup would reach 0.2419 ns, below its floor
+   0.2524 ns, through nets _09616_, _28007_
+
+No margin is added to the floors of these endpoints. What a rerouted
+neighbour adds is what the half of the allowance that the estimate never
+spends is for. In the same check ``g_wdata[3]``'s endpoint, whose data net
+``_25560_`` took a neighbour's load, lost 0.656 ps in bypass/slow against
+the 2.168 ps allowance. A whole pass with the kept links has not been run.
 
 Port paths and the mean clock arrival
 -------------------------------------
@@ -706,7 +811,7 @@ signal net near its shapes and refuses it if any of the following holds.
    net one stage on would pass its slew limit by the added slew, at any
    corner, counting what earlier candidates added. A net that already
    breaks a limit at the start may go no further past it than its allowance
-   (see Nets past a limit).
+   or the unedited round's move (see Nets past a limit).
 3. A touched net would take more added delay than the horizon (below), at
    a timed corner.
 4. A passing endpoint that a touched net reaches would fall below its floor
@@ -753,6 +858,13 @@ and charging starts afresh from the new slacks against the same floors and
 the start's WNS and TNS, so what the timer measured counts as spent. The
 port budgets that the SDC set at the start are kept, so only the check loop
 sees them move.
+
+Every link between a net and an endpoint that an earlier ledger held is
+kept in the new one, because the timer's search can drop a path that it
+returned before. With ``-unique_paths_to_endpoint`` OpenSTA may return
+milder paths to an endpoint and leave out a worse one, so a net of that
+path would charge the endpoint nothing from then on (see The estimate near
+the WNS endpoints). Keeping a link can only overstate a charge.
 
 Check loop
 ----------
@@ -958,6 +1070,11 @@ What is not covered
   lose more than 50 ps before the next retime. The retime and the check loop
   catch it.
 * The timer does not model crosstalk, so neither does the guard.
+* The estimate reads the start's signal wires, so it does not see a
+  neighbour that a route moves beside a net (0.54 fF on
+  ``delaynet_35_clk_ctl`` in attempt 3 on the netlist drop).
+* A retime that times an endpoint below its floor takes no candidate out.
+  Only the check does.
 * The full memory controller's figures (views, extraction, one verify, and
   the rate of refusals) have not been measured yet.
 * At the typical corner the guard holds Liberty's and the SDC's slew and

@@ -357,12 +357,16 @@ Key                         Default  Use
 ``timing_slew_noise_ns``    0        slew that a net already past its limit may gain
 ``timing_cap_noise_pf``     0        capacitance that a net already past its limit
                                      may gain
-``past_limit``              noise    ``timing`` lets a net past its limit follow the
-                                     floors of its endpoints alone
+``past_limit``              noise    ``timing`` holds a net past its limit to its start
+                                     figure and the unedited round's move
 ``past_limit_band_pf``      0        with ``timing``, a net at most this past its
                                      capacitance limit is still held by the noise
                                      allowance
 ``past_limit_band_ns``      0        the same band for slew
+``past_limit_move_pf``      0        with ``timing``, the largest load move that the
+                                     unedited round made on a pin past a limit, up or
+                                     down
+``past_limit_move_ns``      0        the same move for slew
 ``dont_touch``              ``[]``   net patterns that no shape may come near
 ``keepout_um``              1.0      keep-out around clock and dont-touch nets on their
                                      own layer
@@ -725,7 +729,8 @@ Key                               Memory controller           ECC datapath
 ``policy.timing_noise_ns``        0.00048                     0.00017
 ``policy.timing_tns_noise_ns``    0.0082                      0
 slew and capacitance allowances   5 fs, 1.25 aF               defaults
-``past_limit`` and its bands      ``timing``, 2 fF, 10 ps     defaults
+``past_limit``, bands and moves   ``timing``, 2 fF, 10 ps,    defaults
+                                  5.4 aF, 0
 ``policy.reroute``                true                        false
 ================================  ==========================  ==============
 

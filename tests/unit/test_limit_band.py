@@ -1,4 +1,3 @@
-import math
 import re
 
 import numpy as np
@@ -17,11 +16,14 @@ AF = 1e-6     # pF
 CAP_LIMIT = 64 * FF
 SLEW_LIMIT = 0.595
 
-# Noise allowances and bands of the full memory controller
+# Noise allowances, bands and the unedited round's moves of the full memory
+# controller
 CAP_NOISE = 1.25 * AF
 SLEW_NOISE = 5 * FS
 CAP_BAND = 2 * FF
 SLEW_BAND = 10 * PS
+CAP_MOVE = 5.4 * AF
+SLEW_MOVE = 0.0
 
 
 # Reading the keys
@@ -158,13 +160,14 @@ def floors(guard, name):
 
 
 TIMING = (f'past_limit = "timing"\ntiming_cap_noise_pf = {CAP_NOISE!r}\ntiming_slew_noise_ns = {SLEW_NOISE!r}\n'
-          f"past_limit_band_pf = {CAP_BAND!r}\npast_limit_band_ns = {SLEW_BAND!r}")
+          f"past_limit_band_pf = {CAP_BAND!r}\npast_limit_band_ns = {SLEW_BAND!r}\n"
+          f"past_limit_move_pf = {CAP_MOVE!r}\npast_limit_move_ns = {SLEW_MOVE!r}")
 
 
 # Capacitance band with past_limit = "timing"
 # rdata_0 and rdata_17 are 0.97 and 0.69 fF past, inside the 2 fF band, so
 # each may gain no more than the 1.25 aF noise allowance. rdata_far is 3 fF
-# past and follows the timing floors alone.
+# past and may gain no more than the unedited round's 5.4 aF move.
 
 def test_cap_inside_band_floor(config_folder, monkeypatch):
     guard = band_guard(config_folder, monkeypatch, TIMING)
@@ -196,18 +199,23 @@ def test_cap_inside_band_check(config_folder, monkeypatch, past, expected):
     assert flagged(guard, rdata_0=(cap_row, past)) == expected
 
 
-def test_cap_past_band_free(config_folder, monkeypatch):
+def test_cap_past_band_held_to_move(config_folder, monkeypatch):
     guard = band_guard(config_folder, monkeypatch, TIMING)
-    assert floors(guard, "rdata_far") == (-math.inf, 0.0)
+    assert floors(guard, "rdata_far") == (pytest.approx(-3 * FF - CAP_MOVE, abs=1e-9), 0.0)
     ledger = guard._ledger(guard.start)
-    admitted, reason = ledger.check({"rdata_far": 5 * FF})
+    assert not ledger.check({"rdata_far": 5 * FF})[0]
+
+    # 4 aF nominal is 4.48 aF at the slow corner, inside the move
+    admitted, reason = ledger.check({"rdata_far": 4 * AF})
     assert admitted, reason
-    assert flagged(guard, rdata_far=(cap_row, 20 * FF)) == []
+    assert flagged(guard, rdata_far=(cap_row, 3 * FF + 5 * AF)) == []
+    assert flagged(guard, rdata_far=(cap_row, 20 * FF)) == [("rdata_far", "capacitance")]
 
 
 # Slew band with past_limit = "timing"
 # addr_3 is 4 ps past its 0.595 ns limit, inside the 10 ps band, so it may
-# gain no more than the 5 fs noise allowance. addr_far is 12 ps past. The
+# gain no more than the 5 fs noise allowance. addr_far is 12 ps past, and
+# the unedited round moved no slew past a limit, so it may gain none. The
 # stand-in driver makes 10 ps of slew per pF, 11.2 ps at the slow corner.
 
 def test_slew_inside_band_floor(config_folder, monkeypatch):
@@ -238,31 +246,33 @@ def test_slew_inside_band_check(config_folder, monkeypatch, past, expected):
     assert flagged(guard, addr_3=(slew_row, past)) == expected
 
 
-def test_slew_past_band_free(config_folder, monkeypatch):
+def test_slew_past_band_held_to_move(config_folder, monkeypatch):
     guard = band_guard(config_folder, monkeypatch, TIMING)
-    assert floors(guard, "addr_far") == (0.0, -math.inf)
+    assert floors(guard, "addr_far") == (0.0, pytest.approx(-12 * PS, abs=1e-9))
     ledger = guard._ledger(guard.start)
-    admitted, reason = ledger.check({"addr_far": 1 * FF})
-    assert admitted, reason
-    assert flagged(guard, addr_far=(slew_row, 60 * PS)) == []
+    assert not ledger.check({"addr_far": 0.3 * AF})[0]
+    assert flagged(guard, addr_far=(slew_row, 12 * PS)) == []
+    assert flagged(guard, addr_far=(slew_row, 60 * PS)) == [("addr_far", "slew")]
 
 
 # Near the band's edge
 # A net exactly at the edge is left out, since load less limit rounds to
-# either side of it.
+# either side of it. Inside the band the noise allowance holds the net, and
+# beyond it the unedited round's move, so either way it may not grow by
+# 0.5 fF or 1 ps.
 
-@pytest.mark.parametrize("name, row, what, past, grown, held", [
-    ("rdata_far", cap_row, "capacitance", 1.99 * FF, 2.49 * FF, True),
-    ("rdata_far", cap_row, "capacitance", 2.01 * FF, 2.51 * FF, False),
-    ("addr_far", slew_row, "slew", 9.9 * PS, 10.9 * PS, True),
-    ("addr_far", slew_row, "slew", 10.1 * PS, 11.1 * PS, False),
+@pytest.mark.parametrize("name, row, what, past, grown, allowance", [
+    ("rdata_far", cap_row, "capacitance", 1.99 * FF, 2.49 * FF, CAP_NOISE),
+    ("rdata_far", cap_row, "capacitance", 2.01 * FF, 2.51 * FF, CAP_MOVE),
+    ("addr_far", slew_row, "slew", 9.9 * PS, 10.9 * PS, SLEW_NOISE),
+    ("addr_far", slew_row, "slew", 10.1 * PS, 11.1 * PS, SLEW_MOVE),
 ], ids=["cap_1.99fF", "cap_2.01fF", "slew_9.9ps", "slew_10.1ps"])
-def test_near_band_edge(config_folder, monkeypatch, name, row, what, past, grown, held):
+def test_near_band_edge(config_folder, monkeypatch, name, row, what, past, grown, allowance):
     guard = band_guard(config_folder, monkeypatch, TIMING)
     guard.start[("func", "slow")]["nets"][name] = row(past)
     guard.limit_floors = guard._limit_floors()
-    assert math.isfinite(min(floors(guard, name))) is held
-    assert flagged(guard, **{name: (row, grown)}) == ([(name, what)] if held else [])
+    assert min(floors(guard, name)) == pytest.approx(-past - allowance, abs=1e-10)
+    assert flagged(guard, **{name: (row, grown)}) == [(name, what)]
 
 
 # The band under "noise" and a band of zero
@@ -281,20 +291,24 @@ def test_band_unused_under_noise(config_folder, monkeypatch):
         ("addr_far", "slew"), ("rdata_far", "capacitance")]
 
 
+# With no band every net past a limit is held to the unedited round's move,
+# which defaults to zero.
+
 @pytest.mark.parametrize("lines", [
     "",
     "past_limit_band_pf = 0.0\npast_limit_band_ns = 0.0",
 ], ids=["absent", "zero"])
-def test_zero_band_frees_every_net_past(config_folder, monkeypatch, lines):
+def test_zero_band_holds_every_net_past_to_move(config_folder, monkeypatch, lines):
     guard = band_guard(config_folder, monkeypatch,
                        f'past_limit = "timing"\ntiming_cap_noise_pf = {CAP_NOISE!r}\n'
                        f"timing_slew_noise_ns = {SLEW_NOISE!r}\n{lines}")
-    for name in ("rdata_0", "rdata_17", "rdata_far"):
-        assert floors(guard, name) == (-math.inf, 0.0)
-    for name in ("addr_3", "addr_far"):
-        assert floors(guard, name) == (0.0, -math.inf)
+    for name, past in (("rdata_0", 0.97 * FF), ("rdata_17", 0.69 * FF), ("rdata_far", 3 * FF)):
+        assert floors(guard, name) == (pytest.approx(-past, abs=1e-10), 0.0)
+    for name, past in (("addr_3", 4 * PS), ("addr_far", 12 * PS)):
+        assert floors(guard, name) == (0.0, pytest.approx(-past, abs=1e-10))
     assert floors(guard, "quiet") == (0.0, 0.0)
-    admitted, reason = guard._ledger(guard.start).check({"rdata_0": 1 * FF, "addr_3": 1 * FF})
-    assert admitted, reason
+    assert not guard._ledger(guard.start).check({"rdata_0": 1 * FF})[0]
+    assert not guard._ledger(guard.start).check({"addr_3": 1 * FF})[0]
     assert flagged(guard, rdata_0=(cap_row, 1.49 * FF), addr_3=(slew_row, 9 * PS),
-                   quiet=(cap_row, 0.1 * FF)) == [("quiet", "capacitance")]
+                   quiet=(cap_row, 0.1 * FF)) == [("addr_3", "slew"), ("quiet", "capacitance"),
+                                                  ("rdata_0", "capacitance")]

@@ -634,14 +634,21 @@ def test_timer_copy_corrupt(tmp_path, monkeypatch):
     assert "copy" in str(caught.value)
 
 
-def test_past_limit_follows_timing():
+# With past_limit = "timing" and no band, n_slew and n_cap may move past
+# their start figures by the unedited round's moves of 0.2 ps and 0.01 fF
+# instead of the noise allowances.
+
+def test_past_limit_timing_holds_start_move():
     guard = past_guard()
     guard.past_limit = "timing"
+    guard.slew_move, guard.cap_move = 0.2 * PS, 0.01 * FF
     guard.limit_floors = guard._limit_floors()
-    assert guard.limit_floors["slow"]["n_slew"][1] == -math.inf
-    assert guard.limit_floors["slow"]["n_cap"][0] == -math.inf
-    failing, nets = guard._compare({("func", "slow"): past_table(-50 * PS, -5 * FF, (-0.1 * PS, 1 * FF))})
+    assert guard.limit_floors["slow"] == {"n_slew": (0.0, pytest.approx(-1.2 * PS)),
+                                          "n_cap": (pytest.approx(-0.11 * FF), 0.0)}
+    failing, nets = guard._compare({("func", "slow"): past_table(-1.1 * PS, -0.105 * FF, (-0.1 * PS, 1 * FF))})
     assert sorted((name, what) for _, name, what in nets) == [("n_good", "slew")]
+    failing, nets = guard._compare({("func", "slow"): past_table(-50 * PS, -5 * FF)})
+    assert sorted((name, what) for _, name, what in nets) == [("n_cap", "capacitance"), ("n_slew", "slew")]
 
 
 # Slew through the driver
