@@ -5,6 +5,14 @@ BUILD := $(ROOT)/build
 PYTHON ?= $(BUILD)/venv/bin/python
 NUM_CORES ?= $(shell nproc)
 
+# Judge runs of the full-size blocks wait for one of JUDGE_SLOTS slots, which
+# every make on this build folder shares. memctl-all and ecc-all run side by
+# side at a release, and release 2.0 lost one judge run to the kernel for
+# want of memory. flow/judge.py also fails a run that gives no result, with
+# one line naming it. The reduced blocks take no slot: $(call judge,BLOCK).
+JUDGE_SLOTS ?= 2
+judge = $(PYTHON) flow/judge.py --locks $(BUILD)/judge-slots --slots $(if $(filter %_small,$(1)),0,$(JUDGE_SLOTS))
+
 .PHONY: all help
 all: help
 help:

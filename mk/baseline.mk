@@ -59,17 +59,18 @@ define baseline_keep
 endef
 
 # Result's layout and judge run: block, result folder. A FAIL verdict is a
-# figure of the baseline and is kept; a judge that cannot run (exit 2)
-# stops the result.
+# figure of the baseline and is kept; a judge run that gives no result
+# (killed, or exit 2) stops the result, and the last line of its log names
+# it.
 define baseline_judge
 	rm -f $(BUILD)/baseline/$(1)/$(2)/judged
 	$(MAKE) --no-print-directory $(subst _,-,$(1))-gds ODB=$(BUILD)/baseline/$(1)/$(2)/6_final.odb \
 	  OUT=$(BUILD)/baseline/$(1)/$(2) > $(BUILD)/baseline/$(1)/$(2)/gds.log 2>&1 \
 	  || { tail -5 $(BUILD)/baseline/$(1)/$(2)/gds.log; exit 1; }
-	status=0; /usr/bin/time -f "%e" -o $(BUILD)/baseline/$(1)/$(2)/judge.seconds \
+	status=0; $(call judge,$(1)) --out $(call baseline_judged,$(1),$(2)) -- \
+	  /usr/bin/time -f "%e" -o $(BUILD)/baseline/$(1)/$(2)/judge.seconds \
 	  $(SIGNOFF) run $(BUILD)/baseline/$(1)/judge/$(1).toml -j $(BASELINE_RUN_CORES) -D result=$(2) \
-	  $(call baseline_only,$(1),$(2)) --out $(call baseline_judged,$(1),$(2)) \
-	  > $(BUILD)/baseline/$(1)/$(2)/judge.log 2>&1 || status=$$?; \
+	  $(call baseline_only,$(1),$(2)) > $(BUILD)/baseline/$(1)/$(2)/judge.log 2>&1 || status=$$?; \
 	  tail -1 $(BUILD)/baseline/$(1)/$(2)/judge.log; test $$status -le 1
 	touch $(BUILD)/baseline/$(1)/$(2)/judged
 endef

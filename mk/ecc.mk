@@ -133,11 +133,12 @@ ecc-start:
 	  $(ECC_RESULTS)/1_2_yosys.v $(BUILD)/ecc/start/
 
 # A later judge run empties its folder, so the start's parasitics and power
-# are copied out even when the verdict is not a pass.
+# are copied out even when the verdict is not a pass, but never from a run
+# that gave no result.
 ecc-judge:
-	status=0; $(SIGNOFF) run signoff/ecc.toml -j $(ECC_FLOW_CORES) -D result=start \
-	  --out $(ECC_JUDGED_START) || status=$$?; \
-	$(MAKE) --no-print-directory ecc-start-files; test $$status -le 1
+	status=0; $(call judge,ecc) --out $(ECC_JUDGED_START) -- \
+	  $(SIGNOFF) run signoff/ecc.toml -j $(ECC_FLOW_CORES) -D result=start || status=$$?; \
+	test $$status -le 1 && $(MAKE) --no-print-directory ecc-start-files
 
 ecc-start-files:
 	cp $(ECC_JUDGED_START)/parasitics/slow*.spef $(BUILD)/ecc/start/slow.spef

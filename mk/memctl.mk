@@ -45,11 +45,12 @@ memctl-start:
 	  $(MEMCTL_RESULTS)/1_2_yosys.v $(BUILD)/memctl/start/
 
 # A later judge run empties its folder, so the start's parasitics and power
-# are copied out even when the verdict is not a pass.
+# are copied out even when the verdict is not a pass, but never from a run
+# that gave no result.
 memctl-judge:
-	status=0; $(SIGNOFF) run signoff/memctl.toml -j $(MEMCTL_CORES) -D result=start \
-	  --out $(BUILD)/signoff/memctl-start-full || status=$$?; \
-	$(MAKE) --no-print-directory memctl-start-files; test $$status -le 1
+	status=0; $(call judge,memctl) --out $(BUILD)/signoff/memctl-start-full -- \
+	  $(SIGNOFF) run signoff/memctl.toml -j $(MEMCTL_CORES) -D result=start || status=$$?; \
+	test $$status -le 1 && $(MAKE) --no-print-directory memctl-start-files
 
 memctl-start-files:
 	cp $(BUILD)/signoff/memctl-start-full/parasitics/slow*.spef $(BUILD)/memctl/start/slow.spef
@@ -150,13 +151,19 @@ define pardalote_pass
 	$(MAKE) -j1 --no-print-directory $(subst _,-,$(1))-gds ODB=$(BUILD)/$(1)/fix/6_final.odb OUT=$(BUILD)/$(1)/fix
 endef
 
-# Judge run of a block's result and the own checks against its start:
-# block, cores, WNS and TNS noise bands
+# Judge run of a block's result, held to its start: block, cores. The
+# tool changes no logic, size or clock, so the result's record rows are the
+# start's, and the run fails when the result fails a check that the start
+# passes.
 define pardalote_judge
-	status=0; $(SIGNOFF) run signoff/$(1).toml -j $(2) -D result=fix \
-	  --out $(BUILD)/signoff/$(1)-fix || status=$$?; test $$status -le 1
+	$(PYTHON) flow/record_rows.py --from $(1)-start --to $(1)-fix
+	status=0; $(call judge,$(1)) --out $(BUILD)/signoff/$(1)-fix \
+	  --against $(BUILD)/signoff/$(1)-start-full/report.json -- \
+	  $(SIGNOFF) run signoff/$(1).toml -j $(2) -D result=fix || status=$$?; test $$status -le 1
 endef
 
+# Own checks of a block's result against its start: block, WNS and TNS
+# noise bands
 define pardalote_checks
 	$(PYTHON) checks/drop.py $(BUILD)/signoff/$(1)-fix blocks/$(1).toml
 	$(PYTHON) checks/current.py $(BUILD)/signoff/$(1)-fix --lef $(TECH_LEF)

@@ -10,6 +10,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 from . import __version__
+from .config import portable_path
 from .errors import InputError
 from .shapes import Candidate, Via, Wire
 
@@ -52,6 +53,7 @@ class RouteSettings:
     settings_sha256: str
     cores: int
     held: list             # clock and dont-touch nets, held as they are
+    text: str = None       # the settings' own text, as a change list carries them
 
 
 @dataclass
@@ -155,7 +157,8 @@ def write(path, *args):
     shapes (candidates in the order they were taken, or bare shapes, and Rip
     records), the configuration, the dump or a dict of input hashes that
     replaces or adds to those of the configuration's files, and the router's
-    RouteSettings, which a list with rip-ups must have."""
+    RouteSettings, which a list with rip-ups must have. The header names no
+    folder of the checkout."""
     config = next((arg for arg in args if hasattr(arg, "policy")), None)
     hashes = next((arg for arg in args if isinstance(arg, dict)), {})
     dump = next((arg for arg in args if hasattr(arg, "pg_wires")), None)
@@ -178,7 +181,8 @@ def write(path, *args):
                 "inputs": inputs, "settings": settings}
     keys = ["format", "tool_version", "dbu", "inputs", "settings"]
     if rips or room:
-        document["reroute"] = {"settings": route.settings, "settings_sha256": route.settings_sha256,
+        name, text = _settings_text(route, config)
+        document["reroute"] = {"settings": name, "settings_sha256": route.settings_sha256, "settings_tcl": text,
                                "cores": route.cores, "held": sorted(route.held)}
         document["rips"] = [{"candidate": rip.candidate, "hotspot": rip.hotspot, "nets": list(rip.nets)}
                             for rip in rips]
@@ -201,6 +205,28 @@ def write(path, *args):
         stream.write("}\n")
     os.replace(scratch, path)
     return path
+
+
+def _settings_text(route, config):
+    """The route settings as the header gives them: a name without the
+    checkout's folder, and the text itself, so that a replay needs no file."""
+    if route.text is not None:
+        return route.settings, route.text
+    try:
+        data = Path(route.settings).read_bytes()
+    except OSError:
+        raise InputError(route.settings, "cannot be read (the flow's global-route settings)")
+    if hashlib.sha256(data).hexdigest() != route.settings_sha256:
+        raise InputError(route.settings, "changed while the pass routed with it")
+    written = getattr(config.block, "route_settings", None) if config is not None else None
+    if written and os.path.realpath(written) == os.path.realpath(route.settings):
+        name = portable_path(written, config.folder)
+    else:
+        name = os.path.basename(route.settings)
+    try:
+        return name, data.decode()
+    except UnicodeDecodeError:
+        raise InputError(route.settings, "is not UTF-8 text (the flow's global-route settings)") from None
 
 
 def _pair(entry, key, path, number):
@@ -331,6 +357,14 @@ def _read_rips(document, path, empty=False):
             and isinstance(held, list) and all(isinstance(name, str) and name for name in held)
             and _integer(cores) and cores > 0):
         raise InputError(path, "reroute must give settings, settings_sha256, cores and the held nets")
+    # A list from version 2.0 names the settings by their absolute path and
+    # carries no text, and is replayed from that file.
+    text = route.get("settings_tcl")
+    if text is not None:
+        if not isinstance(text, str) or hashlib.sha256(text.encode()).hexdigest() != route["settings_sha256"]:
+            raise InputError(path, "reroute.settings_tcl does not match reroute.settings_sha256")
+    elif not os.path.isabs(route["settings"]):
+        raise InputError(path, "reroute has no settings_tcl, and its settings are not an absolute path")
     entries = document.get("rips")
     if not isinstance(entries, list) or not (entries or empty):
         raise InputError(path, "rips must be a list of at least one rip-up")
@@ -343,7 +377,7 @@ def _read_rips(document, path, empty=False):
         if set(nets) & set(held):
             raise InputError(path, f"rip {number} names the held net {sorted(set(nets) & set(held))[0]}")
         rips.append(Rip(entry["candidate"], entry.get("hotspot", ""), tuple(nets)))
-    return RouteSettings(route["settings"], route["settings_sha256"], cores, list(held)), rips
+    return RouteSettings(route["settings"], route["settings_sha256"], cores, list(held), text), rips
 
 
 def _line(shape):
@@ -415,11 +449,16 @@ def apply(changes, db_in, db_out, def_out=None, route=True):
 def _router(changes, start, folder, held=None):
     from . import reroute
 
-    settings = Path(changes.route.settings)
-    if not settings.is_file():
-        raise InputError(changes.path, f"names the route settings {settings}, which do not exist")
-    if sha256(settings) != changes.route.settings_sha256:
-        raise InputError(changes.path, f"was routed with other settings than {settings} holds now")
+    if changes.route.text is not None:
+        folder.mkdir(parents=True, exist_ok=True)
+        settings = folder / "route_settings.tcl"
+        settings.write_bytes(changes.route.text.encode())
+    else:
+        settings = Path(changes.route.settings)
+        if not settings.is_file():
+            raise InputError(changes.path, f"names the route settings {settings}, which do not exist")
+        if sha256(settings) != changes.route.settings_sha256:
+            raise InputError(changes.path, f"was routed with other settings than {settings} holds now")
     return reroute.Router(None, folder, changes.route.held if held is None else held, cores=changes.route.cores,
                           settings=settings, start=start)
 

@@ -160,8 +160,31 @@ class Config:
 
     @property
     def sha256(self):
-        text = json.dumps(self.settings(), sort_keys=True, separators=(",", ":"))
+        # Paths are hashed as the configuration could spell them, so that two
+        # checkouts in different folders hash alike.
+        text = json.dumps(_portable(self.settings(), self.folder), sort_keys=True, separators=(",", ":"))
         return hashlib.sha256(text.encode()).hexdigest()
+
+
+def portable_path(path, folder):
+    """A resolved path as a folder-free name: under $PDK_ROOT or $FLOW_HOME
+    by that variable, else relative to `folder`."""
+    roots = sorted(((os.path.abspath(os.environ[name]), name) for name in _EXPANDED if os.environ.get(name)),
+                   key=lambda pair: -len(pair[0]))
+    for root, name in roots:
+        if os.path.commonpath([root, path]) == root:
+            return "$" + name + "/" + os.path.relpath(path, root)
+    return os.path.relpath(path, folder)
+
+
+def _portable(value, folder):
+    if isinstance(value, dict):
+        return {key: _portable(item, folder) for key, item in value.items()}
+    if isinstance(value, list):
+        return [_portable(item, folder) for item in value]
+    if isinstance(value, str) and os.path.isabs(value):
+        return portable_path(value, folder)
+    return value
 
 
 def _show(value):

@@ -1,4 +1,25 @@
 name,figure,value
+ecc-fix,bench_cycles,33385
+ecc-fix,bench_cycles_with_correction,149
+ecc-fix,bench_data_beats,29056
+ecc-fix,bench_host_reads,146
+ecc-fix,bench_scrub_reads,32331
+ecc-fix,bench_scrub_reads_held,908
+ecc-fix,bench_scrub_reads_with_single,142
+ecc-fix,bench_scrub_reads_with_syndrome,17456
+ecc-fix,cell_area_um2,458806
+ecc-fix,core_area_um2,759925
+ecc-fix,die_area_um2,828100
+ecc-fix,excepted_endpoints,6
+ecc-fix,exceptions,2
+ecc-fix,hold_slack_ns,0.08461
+ecc-fix,max_delays_ns,10
+ecc-fix,period_ns,10
+ecc-fix,power_mw,53.312
+ecc-fix,setup_slack_ns,0.841491
+ecc-fix,synth_cells,30200
+ecc-fix,timed_endpoints,8117
+ecc-fix,wire_length_um,1.06208e+06
 ecc-start,bench_cycles,33385
 ecc-start,bench_cycles_with_correction,149
 ecc-start,bench_data_beats,29056
@@ -20,20 +41,20 @@ ecc-start,setup_slack_ns,0.841491
 ecc-start,synth_cells,30200
 ecc-start,timed_endpoints,8117
 ecc-start,wire_length_um,1.06208e+06
-memctl-fix,bench_cycles,12068
-memctl-fix,cell_area_um2,642807
-memctl-fix,core_area_um2,1.37579e+06
-memctl-fix,die_area_um2,1.4641e+06
-memctl-fix,excepted_endpoints,1106
+memctl-fix,bench_cycles,12059
+memctl-fix,cell_area_um2,689592
+memctl-fix,core_area_um2,1.61859e+06
+memctl-fix,die_area_um2,1.7161e+06
+memctl-fix,excepted_endpoints,1114
 memctl-fix,exceptions,18
-memctl-fix,hold_slack_ns,0.058288
+memctl-fix,hold_slack_ns,0.01333
 memctl-fix,max_delays_ns,8
 memctl-fix,period_ns,10
-memctl-fix,power_mw,55.0116
-memctl-fix,setup_slack_ns,-1.69541
-memctl-fix,synth_cells,42009
-memctl-fix,timed_endpoints,17582
-memctl-fix,wire_length_um,2.72541e+06
+memctl-fix,power_mw,66.6963
+memctl-fix,setup_slack_ns,0.223556
+memctl-fix,synth_cells,44468
+memctl-fix,timed_endpoints,20350
+memctl-fix,wire_length_um,2.73689e+06
 memctl-start,bench_cycles,12059
 memctl-start,cell_area_um2,689592
 memctl-start,core_area_um2,1.61859e+06

@@ -46,7 +46,7 @@ and ``policy`` (``target_mv``, ``target_share``, ``timing_guard_ns``,
 ``dont_touch``, ``keepout_um``, ``max_pass_minutes``, ``layers``,
 ``budgets``). Paths are absolute after loading. ``budget_for(master, net)``
 gives the first matching budget, and ``sha256`` hashes the resolved
-settings.
+settings with each path made folder-free by ``portable_path``.
 
 Dump
 ----

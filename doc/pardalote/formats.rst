@@ -226,6 +226,14 @@ JSON, written by ``pardalote fix`` and read by ``pardalote apply``.
 Shapes are listed in the order in which they were applied. ``apply`` refuses a
 list whose ``odb`` hash differs from the database given to it.
 
+The header holds no absolute path, so passes from two checkouts in
+different folders write the same list byte for byte. ``settings`` hashes
+every resolved setting with each path spelled as the configuration could
+spell it: under ``$PDK_ROOT`` or ``$FLOW_HOME`` by that variable, and
+otherwise relative to the folder that holds the configuration. A path
+outside both that the configuration gives as absolute is hashed relative
+to that folder too, so it will differ between checkouts at different depths.
+
 A candidate that needed signal wires out of its way carries a rip-up: the
 signal nets that the pass ripped up and routed again for it. A list with
 rip-ups has format ``pardalote-changes/2``, so that a reader without the
@@ -236,9 +244,10 @@ route refuses it, and two more keys, ``reroute`` after ``settings`` and
 
    {"format": "pardalote-changes/2",
     "...": "header and shapes as above",
-    "reroute": {"settings": "<checkout>/flow/memctl/fastroute.tcl",
-                "settings_sha256": "<sha256>", "cores": 4,
-                "held": ["clk_ctl", "clknet_0_clk_ctl", "..."]},
+    "reroute": {"settings": "../flow/memctl/fastroute.tcl",
+                "settings_sha256": "<sha256>",
+                "settings_tcl": "# Global routing layers and capacity\n...",
+                "cores": 4, "held": ["clk_ctl", "clknet_0_clk_ctl", "..."]},
     "shapes": ["..."],
     "rips": [
       {"candidate": 7, "hotspot": "VDD-2", "nets": ["_0234_", "_1586_"]}
@@ -247,9 +256,12 @@ route refuses it, and two more keys, ``reroute`` after ``settings`` and
 =====================  ====================================================
 Key                    Meaning
 =====================  ====================================================
-``settings``           the flow's global-route settings, sourced before the
-                       route
+``settings``           the file of the flow's global-route settings,
+                       relative to the configuration's folder (its name
+                       alone when the list was written without a
+                       configuration)
 ``settings_sha256``    their hash when the pass routed
+``settings_tcl``       their text, sourced before the route
 ``cores``              router threads in the pass
 ``held``               clock and dont-touch nets, held as FIXED wires during
                        the route
@@ -260,11 +272,16 @@ Key                    Meaning
 ``apply`` replays such a list in two steps. It adds every shape as for a
 format 1 list, then rips up the union of the nets in ``rips`` and routes
 them with the same router step and checks as the pass, from the same
-inputs, so the replay gives the same signal routing. It refuses a list
-whose settings file is missing or whose hash has changed, and fails when
-the route leaves a marker, an open or a moved held net. A rip-up may not
-name a held net, and a format 1 list may not carry ``reroute`` or
-``rips``.
+inputs, so the replay gives the same signal routing. The settings are
+sourced from ``settings_tcl``, so the replay needs no file of the
+checkout. It refuses a list whose ``settings_tcl`` does not match
+``settings_sha256``, and fails when the route leaves a marker, an open or a
+moved held net. A rip-up may not name a held net, and a format 1 list may
+not carry ``reroute`` or ``rips``.
+
+Lists written by version 2.0 have no ``settings_tcl`` and give
+``settings`` as an absolute path. ``apply`` replays them from that file,
+and refuses them when the file is missing or its hash has changed.
 
 A pass whose headroom step kept nets (timing document, section "Headroom
 step") writes format ``pardalote-changes/3``. It carries ``reroute`` even

@@ -109,7 +109,10 @@ power net's voltage, and ``config.budget_for(master, net)`` returns the first
 matching ``Budget`` or ``None``. ``config.sha256`` is the SHA-256 of the
 resolved settings (every key after defaults, variables and paths are applied,
 written as JSON with sorted keys), so two configurations that differ only in
-spelling, comments or order but resolve alike hash alike.
+spelling, comments or order but resolve alike hash alike. Each path is
+hashed in a form without the checkout's folder, under ``$PDK_ROOT`` or
+``$FLOW_HOME`` by that variable and otherwise relative to the
+configuration's folder, so that two checkouts hash alike.
 
 Pad plan
 --------

@@ -49,8 +49,9 @@ Test                                Pins                                       S
                                     keep-out, a share of 1.0, integers
 ``test_drop_limit_follows_supply``  the limit is 5% of the power net's volts   Inputs, "Block configuration"
 ``test_budget_*``                   first match, per net, case-sensitive       Inputs, "Block configuration"
-``test_hash_*``                     the settings hash ignores comments,        Inputs, "Block configuration"
-                                    order, spelling and written-out defaults
+``test_hash_*``,                    the settings hash ignores comments,        Inputs, "Block configuration"
+``test_portable_paths``             order, spelling, written-out defaults and
+                                    the checkout's folder
 ``test_noise_bands_*``              the TNS, slew and capacitance noise bands  Inputs, "Block configuration"
                                     are read, and a negative or non-number
                                     value is refused with its key named
@@ -282,8 +283,8 @@ Test                                Pins                                       S
                                     keep-out, table spacing, density, grid,
                                     adjacent cuts
 ``test_document``,                  the change list's fields, round trip,      Data formats, "Change list"
-``test_round_trip``,                header hashes, refusals
-``test_header_*``,
+``test_round_trip``,                header hashes, a header that is the same
+``test_header_*``,                  from two folders, refusals
 ``test_read_refuses``
 ``test_apply_refuses_*``            a list made for another database gives     Data formats, "Change list"
                                     status 2, one line, and nothing written
@@ -420,8 +421,10 @@ Test                                        Pins                                
 ``test_batches_not_seconds``,               the selection ends on its batch budget     Selection, "Budget"
 ``test_hard_stop_leaves_open_hot_spots``    whatever the clock reads, and a hard stop
                                             leaves open hot spots with its reason
-``test_same_change_list_twice``             two passes on the reduced block write the  Selection, "Budget" (``needs_build``)
-                                            same change list byte for byte
+``test_same_change_list_twice``             two passes on the reduced block, the       Selection, "Budget"; Data formats,
+                                            second from a copy of the checkout in      "Change list" (``needs_build``)
+                                            another folder, write the same change
+                                            list byte for byte
 ``test_rules_pass_*``,                      a candidate that the rules pass removes    Selection, "Budget"
 ``test_checked_selection_records_figures``  reopens its hot spot, and the solver's
                                             figures are kept after each pass
@@ -501,5 +504,13 @@ Test                                        Pins                                
                                             admission estimate and the extracted
                                             change on each; a missing check or net
                                             fails
+``test_judge.py``                           a judge run that is killed, exits 2 or     the judge's record check and the
+                                            leaves no report, or whose tool was        full-size targets
+                                            killed, fails with one line and leaves
+                                            no folder under its name; a result
+                                            failing a check that its start passes
+                                            fails; slots are waited for; record rows
+                                            copied, refused on a bad file, and the
+                                            fix rows equal the starts'
 ==========================================  =========================================  ==================================
 

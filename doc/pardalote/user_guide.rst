@@ -706,8 +706,10 @@ Target                  What it does
                         18.9, 12.6, 9.45 and 8.4 um, each judged in full, then
                         the unedited round and the summary table
 ``make ecc-noise``      the unedited ECO round alone, judged for timing only
-``make ecc-fix``        the pass, the result's DEF and GDS, a whole judge run,
-                        the project's own checks, and ``make ecc-density``
+``make ecc-fix``        the pass, the result's DEF and GDS, a whole judge run
+                        held to the start (the start's record rows, and no
+                        check failing that the start passes), the project's
+                        own checks, and ``make ecc-density``
 ``make ecc-density``    the kit's density deck on the start and the result,
                         failing on any marker that the start does not have
 ``make ecc-all``        all of these from committed files, the judge beside the

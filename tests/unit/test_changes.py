@@ -97,6 +97,34 @@ def test_header_follows_inputs(tmp_path):
         {key: value for key, value in b.items() if key != "spef_fast"}
 
 
+# Two checkouts in different folders, one deeper than the other, write the
+# same list byte for byte. The route settings are named relative to the
+# configuration and carried as text.
+
+def listing_in(folder, name):
+    block = ConfigFolder(folder, "square.pads")
+    (block.folder / "route.tcl").write_text("set_routing_layers -signal Metal2-Metal5\n")
+    block.replace('supply = { VDD = 1.2, VSS = 0.0 }', 'supply = { VDD = 1.2, VSS = 0.0 }\nroute_settings = "route.tcl"')
+    config = config_module.load(block.path)
+    route = changes.RouteSettings(config.block.route_settings, changes.sha256(config.block.route_settings), 4,
+                                  ["clk"])
+    ripped = Candidate(7, "VDD", "stack", "TopMetal1", [STRAP], hotspot="VDD-2", rip=frozenset({"n1"}))
+    return changes.write(folder / name, [ripped], config, route)
+
+
+def test_header_free_of_folder(tmp_path):
+    first_folder, second_folder = tmp_path / "a", tmp_path / "checkouts" / "b" / "c"
+    first_folder.mkdir()
+    second_folder.mkdir(parents=True)
+    first, second = listing_in(first_folder, "changes.json"), listing_in(second_folder, "changes.json")
+
+    assert first.read_bytes() == second.read_bytes()
+    assert str(tmp_path) not in first.read_text()
+    route = changes.read(first).route
+    assert route.settings == "route.tcl"
+    assert route.text == "set_routing_layers -signal Metal2-Metal5\n"
+
+
 READ_FAULTS = {
     "not json": lambda text: text[:-3],
     "other format": lambda text: text.replace("pardalote-changes/1", "pardalote-changes/9"),

@@ -350,6 +350,21 @@ def test_hash_follows_tns_noise(config_folder):
     assert config_module.load(config_folder.path).sha256 != first
 
 
+def test_hash_free_of_folder(tmp_path):
+    # The same configuration in a folder three levels deeper hashes alike.
+    deeper = tmp_path / "one" / "two" / "three"
+    deeper.mkdir(parents=True)
+    first = config_module.load(ConfigFolder(tmp_path, "square.pads").path).sha256
+    assert config_module.load(ConfigFolder(deeper, "square.pads").path).sha256 == first
+
+
+def test_portable_paths(tmp_path, flow_home):
+    folder = tmp_path / "blocks"
+    assert config_module.portable_path(str(tmp_path / "build" / "start.odb"), str(folder)) == "../build/start.odb"
+    lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
+    assert config_module.portable_path(lef, str(folder)) == "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
+
+
 def test_hash_follows_defaults(config_folder):
     # Writing out a default changes nothing.
     first = config_module.load(config_folder.path).sha256

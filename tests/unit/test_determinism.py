@@ -1,11 +1,12 @@
 import os
+import shutil
 import subprocess
 import time
 from pathlib import Path
 
 import pytest
 
-from conftest import PARDALOTE, built, built_config
+from conftest import PARDALOTE, ROOT, built, built_config
 from pardalote import lef, select
 from pardalote.shapes import Candidate, Wire
 from test_selection import D6_FEEDS, DUMPS, selector_on, via2
@@ -118,13 +119,34 @@ def test_hard_stop_leaves_open_hot_spots(tmp_path, tech, monkeypatch):
         assert spot.status == "left" and spot.reason.startswith(HARD_STOP), spot.reason
 
 
-# The whole pass on the reduced block, twice side by side. CI's own pass of
-# the same configuration, when it is given, serves as the first.
+# The whole pass on the reduced block, twice side by side, the second from
+# a copy of the checkout in another folder, so that a path written into the
+# list shows as a difference. CI's own pass of the same configuration, when
+# it is given, serves as the first.
 
-def pass_on(config, out, log):
+def pass_on(tool, config, out, log):
     stream = open(log, "w")
-    return subprocess.Popen([str(PARDALOTE), "fix", str(config), "--out", str(out)],
+    return subprocess.Popen([str(tool), "fix", str(config), "--out", str(out)],
                             stdout=stream, stderr=subprocess.STDOUT), stream
+
+
+def checkout_copy(folder, config):
+    """The checkout's files copied under `folder`, with its venv and built
+    start linked in as a build folder that is a link would be. Returns the
+    copy's tool and configuration."""
+    def left_out(where, names):
+        top = Path(where) == ROOT
+        return [name for name in names
+                if name in ("__pycache__", ".pytest_cache") or top and name in ("build", ".git")]
+
+    copy = folder / "checkout"
+    shutil.copytree(ROOT, copy, symlinks=True, ignore=left_out)
+    start = copy / "build" / "memctl_small" / "start"
+    start.parent.mkdir(parents=True)
+    start.symlink_to((ROOT / "build" / "memctl_small" / "start").resolve())
+    if (ROOT / "build" / "venv").exists():
+        (copy / "build" / "venv").symlink_to((ROOT / "build" / "venv").resolve())
+    return copy / "bin" / "pardalote", copy / Path(config).relative_to(ROOT)
 
 
 def first_difference(first, second):
@@ -145,10 +167,11 @@ def test_same_change_list_twice(tmp_path):
         status = int((Path(shared) / "status").read_text())
         assert status in (0, 3), f"CI's pass in {shared} ended with status {status}"
         outs.append(Path(shared))
+    passes = [("first", PARDALOTE, config), ("second", *checkout_copy(tmp_path, config))][len(outs):]
     runs = []
-    for name in ("first", "second")[len(outs):]:
+    for name, tool, source in passes:
         out = tmp_path / name
-        runs.append((out, tmp_path / f"{name}.log", *pass_on(config, out, tmp_path / f"{name}.log")))
+        runs.append((out, tmp_path / f"{name}.log", *pass_on(tool, source, out, tmp_path / f"{name}.log")))
 
     started = time.monotonic()
     for out, log, process, stream in runs:

@@ -235,7 +235,7 @@ def test_rewritten_held_wire_fails(router, tmp_path, monkeypatch):
 
 # Change list with rip-ups
 
-ROUTE = changes.RouteSettings(str(SETTINGS), "0" * 64, 4, ["clk"])
+ROUTE = changes.RouteSettings(str(SETTINGS), changes.sha256(SETTINGS), 4, ["clk"])
 STRAP = Wire("VDD", "Metal3", 1000, 1000, 3000, 1200)
 
 
@@ -251,12 +251,13 @@ def test_rips_written_and_read(tmp_path):
     document = json.loads(path.read_text())
     assert document["format"] == "pardalote-changes/2"
     assert document["rips"] == [{"candidate": 3, "hotspot": "VDD-1", "nets": ["n1", "n2"]}]
-    assert document["reroute"] == {"settings": str(SETTINGS), "settings_sha256": "0" * 64, "cores": 4,
-                                   "held": ["clk"]}
+    assert document["reroute"] == {"settings": "fastroute.tcl", "settings_sha256": ROUTE.settings_sha256,
+                                   "settings_tcl": SETTINGS.read_text(), "cores": 4, "held": ["clk"]}
 
     listing = changes.read(path)
     assert listing.rips == [changes.Rip(3, "VDD-1", ("n1", "n2"))]
-    assert listing.route == ROUTE
+    assert listing.route == changes.RouteSettings("fastroute.tcl", ROUTE.settings_sha256, 4, ["clk"],
+                                                  SETTINGS.read_text())
     again = tmp_path / "again.json"
     changes.write(again, listing.records + listing.rips, {"odb": "a" * 64}, listing.route)
     assert again.read_bytes() == path.read_bytes()
@@ -280,6 +281,9 @@ RIP_FAULTS = {
     "held net ripped": lambda document: document["rips"][0]["nets"].append("clk"),
     "empty rip": lambda document: document["rips"][0].update(nets=[]),
     "cores missing": lambda document: document["reroute"].pop("cores"),
+    "settings text edited": lambda document: document["reroute"].update(
+        settings_tcl=document["reroute"]["settings_tcl"].replace("0.65", "0.6")),
+    "no text, relative settings": lambda document: document["reroute"].pop("settings_tcl"),
 }
 
 

@@ -77,12 +77,29 @@ the unit tests that need the built block and the ECC datapath's small
 bench, and plants the faults of
 faults/table.tsv, failing unless each is caught.
 
+Full-size judge runs wait for one of `JUDGE_SLOTS` slots (2 unless set),
+which every make on the same build/ folder shares, so that `make
+memctl-all` and `make ecc-all` can run side by side. flow/judge.py runs
+each of them. A run that is killed or leaves no report fails its target
+with one line naming it, and its folder is moved aside to NAME.dead so that
+no later step reads it. CI's runs on the reduced block take no slot.
+
+The tool's result is held to its start. `make memctl-fix` and `make
+ecc-fix` first give the result the start's rows of runs/signoff.csv
+(flow/record_rows.py), so the judge's record check compares the result's
+main figures (size, slack, power, wire length) with the start's, and their
+judge step fails when the result fails a check that the start passes.
+
 build/ is not part of the repository; make it a link to a cache folder if you
 want to keep stage databases across checkouts.
 
 ## Status
 
-The current release is 2.0 (commit 2961d3f, tag v2.0.0), on the ECC
+Releases are named by their commits, since a clone holds no tags: release
+1.0 is commit fd032ad, release 1.1 is commit 610a286 and release 2.0 is
+commit 2961d3f.
+
+The current release is 2.0 (commit 2961d3f), on the ECC
 datapath and on the memory controller after its netlist drop. Its release
 run, `make ecc-all` and `make memctl-all` side by side on a clean checkout
 with build/ empty, rebuilt both frozen starts byte for byte and their
@@ -105,8 +122,8 @@ capacitance limit through four timing rounds, and attempt 3 (commit
 8f8408e) judged 4.01 and 3.94 mV, half the start's drop, with every view
 within the band, but above the baseline's 2.49 mV and in 50.9 minutes
 without its routes (tool records). The first release's start of the memory
-controller stays reproducible from tag v1.0.0, and release 1.1 (tag v1.1.0)
-was its last release.
+controller stays reproducible from commit fd032ad, and release 1.1 (commit
+610a286) was its last release.
 
 | Part | State |
 |---|---|
@@ -254,10 +271,14 @@ here with its reason.
 3. Release 2.0's `make memctl-all` stopped with an error once one baseline
    judge run (12.6 um) was killed by the kernel for want of memory, with
    eleven other jobs on the machine; `make memctl-baseline` made it again
-   and the figures equal the frozen ones (release record). The target does
-   not retry a killed judge run. Release 2.0's pass on the memory
-   controller took 38.6 minutes without its routes on the loaded machine,
-   over the 30-minute aim.
+   and the figures equal the frozen ones (release record). Full-size judge
+   runs now wait for a slot, and a killed run fails its target with one
+   line, but no release run has yet been made with the slots, the default
+   of two is not derived from a measured memory figure, and a killed run is
+   still not retried. When signoff itself is killed, the tools that it
+   started run on to their end (seen on the reduced block). Release 2.0's
+   pass on the memory controller took 38.6 minutes without its routes on
+   the loaded machine, over the 30-minute aim.
 4. Bar 1 is not met on the netlist drop's start after three attempts
    (tool's full-size record). Attempt 1 (the release's tool) judged 4.88
    and 5.57 mV, held by the nets kept clear on the fast corner's worst
@@ -316,10 +337,6 @@ here with its reason.
 12. The free-track maps do not stretch signal pads under the minimum area as
     the detailed router's checker does. The dump reads the router's own
     patches, and the judged routing checks pass on every result.
-13. The change list's header holds the configuration's settings hash and the
-    route settings' file with absolute paths, so two passes from checkouts in
-    different folders write change lists whose shapes and rip-ups agree line
-    for line but whose headers differ (attempts 6a and 6b).
 14. The memory controller's specification allows one request to wait
     without bound under continuous traffic (found by the ordering model);
     the testbench's memory model checks command order and bank state but

@@ -1,7 +1,7 @@
 Release 2.0 on the ECC datapath
 ===============================
 
-Release 2.0 is commit 2961d3f (tag v2.0.0), the tool as it stood once both
+Release 2.0 is commit 2961d3f, the tool as it stood once both
 second-release starts were frozen with their baselines. We cloned it into a
 fresh folder, linked its build/ to an empty folder and ran `make venv`,
 then `make ecc-all` and, a minute later, `make memctl-all` beside it (the

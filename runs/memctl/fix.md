@@ -120,7 +120,7 @@ straps that the guard refuses are mostly those over the scheduler's failing
 paths. Of attempt 3's timing refusals, 438 were an endpoint's floor, 67
 the delay horizon and 13 a net's margin (525, 44 and 13 in the release
 run). The lanes taken lie mainly between the pads on the left side and the
-SRAM column (picture `fix_placement.png` of the release run's result at tag v1.0.0, added
+SRAM column (picture `fix_placement.png` of the release run's result at commit fd032ad, added
 shapes in green), while the worst cells sit in the scheduler in the
 middle of the core. The baseline gets 2.87 mV at 204 ps of setup WNS and
 24 ns of TNS.

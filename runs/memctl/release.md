@@ -240,7 +240,7 @@ baseline's 2.87 mV), as the tool's record already says of this start.
 Release 2.0: the netlist drop's start
 =====================================
 
-Release 2.0 is commit 2961d3f (tag v2.0.0). We cloned it into a fresh
+Release 2.0 is commit 2961d3f. We cloned it into a fresh
 folder, linked build/ to an empty folder, ran `make venv`, then `make
 ecc-all` and, a minute later, `make memctl-all` beside it on the 15-core
 machine (the ECC datapath's release record has its half). Two passes of the
@@ -256,6 +256,10 @@ jobs were running, so the target stopped with an error once the rest was
 done. `make memctl-baseline` in the same clone then made that judge run
 and the unedited round's checks again and left every other result as it
 was, since the stages are keyed by content (17 minutes).
+
+This target builds only the netlist drop's start. The first release's
+start stays reproducible from commit fd032ad, the commit from which the
+release 1.0 run above rebuilt it.
 
 Start
 -----
