@@ -19,6 +19,11 @@ FILES = ("block.tsv", "pg.tsv", "insts.tsv", "nets.txt", "shapes.tsv")
 
 NetInfo = namedtuple("NetInfo", "sigtype clock dont_touch")
 Inst = namedtuple("Inst", "name master kind bbox orient status")
+Blockage = namedtuple("Blockage", "layer rect spacing width kinds")
+
+# Blockage kinds that leave supply wiring free: metal fill, slots, and
+# signal routing alone (EXCEPTPGNET in DEF)
+BLOCKAGE_KINDS = ("fills", "slots", "except_pg")
 
 
 @dataclass
@@ -39,7 +44,9 @@ class Dump:
     pin_terms: list = field(default_factory=list)      # terminal of each pin shape
     shapes: dict = field(default_factory=dict)
     shape_owners: dict = field(default_factory=dict)
-    blockages: dict = field(default_factory=dict)
+    blockage_rows: list = field(default_factory=list)
+    blockages: dict = field(default_factory=dict)        # layer to rects that bar supply shapes
+    blockage_rules: dict = field(default_factory=dict)   # layer to (spacing, width) of those, -1 if none
     seconds: float = 0.0
 
 
@@ -207,7 +214,6 @@ def _read_shapes(dump, path):
     # several times faster than converting each row.
     texts = {}
     owners = {}
-    blockages = {}
     try:
         stream = open(path)
     except FileNotFoundError:
@@ -223,9 +229,7 @@ def _read_shapes(dump, path):
                 texts.setdefault(layer, []).append(fields[3])
                 owners.setdefault(layer, []).append(fields[1] if kind == "S" else "inst:" + fields[1])
             elif kind == "B":
-                if len(fields) != 3 or fields[2].count("\t") != 3:
-                    raise InputError(path, f"line {number}: B row does not have 6 fields")
-                blockages.setdefault(fields[1], []).append(fields[2])
+                dump.blockage_rows.append(_blockage(line.rstrip("\n").split("\t"), path, number))
             elif line.strip():
                 raise InputError(path, f"line {number}: unknown row kind {kind!r}")
 
@@ -242,5 +246,31 @@ def _read_shapes(dump, path):
         return values.reshape(-1, 4)
 
     dump.shapes = {layer: convert(chunks) for layer, chunks in texts.items()}
-    dump.blockages = {layer: convert(chunks) for layer, chunks in blockages.items()}
     dump.shape_owners = owners
+    barring = {}
+    for row in dump.blockage_rows:
+        if not row.kinds:
+            barring.setdefault(row.layer, []).append(row)
+    dump.blockages = {layer: np.array([row.rect for row in rows], dtype=np.int64).reshape(-1, 4)
+                      for layer, rows in barring.items()}
+    dump.blockage_rules = {layer: np.array([(row.spacing, row.width) for row in rows], dtype=np.int64).reshape(-1, 2)
+                           for layer, rows in barring.items()}
+
+
+def _blockage(fields, path, number):
+    """One B row: layer, rectangle, spacing and design-rule width (DBU or -),
+    and its kinds (a comma list of BLOCKAGE_KINDS, or -)."""
+    if len(fields) != 9:
+        raise InputError(path, f"line {number}: B row has {len(fields)} fields, expected 9")
+    rect = tuple(_int(value, path, number) for value in fields[2:6])
+    rules = []
+    for value, what in ((fields[6], "spacing"), (fields[7], "width")):
+        amount = -1 if value == "-" else _int(value, path, number)
+        if value != "-" and amount < 0:
+            raise InputError(path, f"line {number}: blockage {what} {value} is negative")
+        rules.append(amount)
+    kinds = () if fields[8] == "-" else tuple(fields[8].split(","))
+    unknown = [word for word in kinds if word not in BLOCKAGE_KINDS]
+    if unknown:
+        raise InputError(path, f"line {number}: unknown blockage kind {unknown[0]!r}")
+    return Blockage(fields[1], rect, rules[0], rules[1], kinds)

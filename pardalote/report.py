@@ -81,7 +81,7 @@ def hotspot_records(selector):
                 "opened": spot.opened,
             })
         record.update({"candidates": len(spot.taken), "shapes_added": shapes,
-                       "status": spot.status, "reason": spot.reason})
+                       "status": spot.status, "reason": spot.reason, "reopened": spot.reopened})
         records.append(record)
     return records
 
@@ -226,6 +226,8 @@ def text(record):
                              f"{tile['instances_over']} over, cause {tile['cause']}")
         if spot["reason"]:
             lines.append(f"  reason: {spot['reason']}")
+        if spot.get("reopened"):
+            lines.append(f"  reopened {spot['reopened']} time{'s' if spot['reopened'] > 1 else ''}")
     lines.append("")
 
     lines.append("Segments and vias over their current limit (mA)")

@@ -105,6 +105,12 @@ CACHE_MARGIN_UM = 10.0
 # Ids of candidates made here rather than by the track maps
 OWN_IDS = 10 ** 6
 
+# A hot spot left for timing or for room is opened again at most this many
+# times in a pass, so that it cannot swing between left and open. It keeps
+# this many of its refusals that still stand, the earliest, to ask again.
+REOPEN_LIMIT = 2
+REOPEN_ASKS = 24
+
 # A net within this of a limit that the guard holds is never ripped up, since
 # a reroute changes its load. A detour can add a quarter of the net's own load
 # (63 fF on 257 fF in one memory controller pass), so the room must also
@@ -362,6 +368,11 @@ class HotSpot:
     ripped_sites: int = 0
     worked: dict = field(default_factory=dict)  # tile key to the remedies of the last batch
     retry: bool = False                        # the last batch took nothing but another remedy is left
+    refusals: list = field(default_factory=list)  # (candidate, reason) of the first standing refusals
+    left_for: str = ""                         # timing or room, when the reason may lift later
+    left_at: int = 0                           # batch count when it was left
+    reopened: int = 0
+    lifted: list = field(default_factory=list)  # refused candidates that the guard now admits
 
     @property
     def worst(self):
@@ -524,6 +535,8 @@ class Selector:
         self.avoided = {}
         self.crossable = set()
         self._avoid_index = None
+        self._seen_taken = {}
+        self._seen_retimes = 0
         for net in self.networks:
             self.rescan(net, first=True)
 
@@ -1446,6 +1459,12 @@ class Selector:
                         for candidate in self._remedy(spot, tile, cause):
                             candidate.remedy = cause
                             found.append(candidate)
+        # Refusals that a later change lifted come back once, as ordinary candidates
+        for candidate in spot.lifted:
+            if self._fresh(candidate):
+                candidate.pattern = None
+                found.append(candidate)
+        spot.lifted = []
         unique = {}
         for candidate in found:
             unique.setdefault(_signature(candidate), candidate)
@@ -1737,6 +1756,8 @@ class Selector:
                         if variant.benefit > 0.0:
                             heapq.heappush(queue, (-variant.benefit / variant.cost, len(ranked) + variants, variant))
                 spot.refused.append(reason)
+                if len(spot.refusals) < REOPEN_ASKS:
+                    spot.refusals.append((candidate, reason))
                 refused += 1
                 if getattr(candidate, "remedy", "") == "feed":
                     spot.feed_refused += 1
@@ -1915,14 +1936,22 @@ class Selector:
             if spot.status == "open":
                 spot.status = "left"
                 spot.reason = reason_taken if spot.taken else reason_none
+                spot.left_for = ""
 
     def _run(self, batches, hard_stop):
         spent = 0
+        # Changes made between two selections, such as removals after a
+        # timing check, come after every batch so far
+        changed_in = self.batches + 1
         while True:
+            stopped = hard_stop is not None and time.monotonic() > hard_stop
+            released, retimed = self._changes()
+            if spent < batches and not stopped:
+                self._reopen(changed_in, released, retimed)
             spot = self.next_spot()
             if spot is None:
                 return True
-            if hard_stop is not None and time.monotonic() > hard_stop:
+            if stopped:
                 self.hard_stopped = True
                 self._close_open("the pass reached its hard stop in wall time before this hot spot was closed",
                                  "the pass reached its hard stop in wall time before this hot spot was worked")
@@ -1933,6 +1962,7 @@ class Selector:
                 return False
             spent += 1
             self.batches += 1
+            changed_in = self.batches
             # A batch is judged on the excess summed over the open tiles, the
             # same objective that ranked it, since on a hot spot of hundreds
             # of tiles its worst node alone can hardly move while the rest fall
@@ -2058,37 +2088,129 @@ class Selector:
 
     def leave(self, spot):
         spot.status = "left"
-        spot.reason = self.reason(spot)
+        spot.reason, spot.left_for = self._reason(spot)
+        spot.left_at = self.batches
         self.log(f"{spot.id} left: {spot.reason}")
 
     def reason(self, spot):
+        return self._reason(spot)[0]
+
+    def _reason(self, spot):
+        """The reason a hot spot is left, and timing or room when a later
+        change can lift it."""
         names = ", ".join(self.layers) or "none"
         if spot.kind == "current":
             finding = spot.finding
             if spot.generated == 0:
                 return (f"current limit on the {finding.layer} {finding.kind} at "
                         f"({finding.xy[0] / self.tech.dbu:.1f}, {finding.xy[1] / self.tech.dbu:.1f}) um, "
-                        f"a shape the tool may not change")
+                        f"a shape the tool may not change"), ""
         elif spot.open_tiles:
             feed = self._feed_limit(spot)
             if feed:
-                return feed
+                return feed, ""
         if spot.refused and not spot.taken:
             count = len(spot.refused)
             return (f"{count} candidate{'s' if count > 1 else ''} refused for timing, the first because "
-                    f"{spot.refused[0]}")
+                    f"{spot.refused[0]}"), "timing"
         if spot.rejected and not spot.taken:
-            return "every candidate pushes a passing place over its limit: " + spot.rejected[0]
+            return "every candidate pushes a passing place over its limit: " + spot.rejected[0], ""
         if spot.generated == 0:
             if spot.blocked_sites:
                 cuts = [layer.name for layer in self.tech.layers.values()
                         if getattr(layer, "kind", "") == "cut"]
-                return f"via sites blocked on {', '.join(cuts) or 'the cut layers'}"
-            return f"no free stretch within reach on the permitted layers ({names})"
+                return f"via sites blocked on {', '.join(cuts) or 'the cut layers'}", "room"
+            return f"no free stretch within reach on the permitted layers ({names})", "room"
         if spot.refused:
             return ("no further candidate lowers the solved drop, and others were refused for timing, "
-                    f"the first because {spot.refused[0]}")
-        return "no further candidate lowers the solved drop"
+                    f"the first because {spot.refused[0]}"), "timing"
+        return "no further candidate lowers the solved drop", ""
+
+    # Reopening
+
+    def _changes(self):
+        """Candidates released since the last look, in the order they were
+        taken, and whether the guard retimed meanwhile. A candidate dropped
+        and taken again in between does not count."""
+        now = {id(candidate): candidate for candidate in self.taken}
+        released = [candidate for key, candidate in self._seen_taken.items() if key not in now]
+        retimes = getattr(self.guard, "retimes", 0)
+        retimed = retimes != self._seen_retimes
+        self._seen_taken = now
+        self._seen_retimes = retimes
+        return released, retimed
+
+    def _reopen(self, changed_in, released, retimed):
+        """Open again every hot spot left for timing or room before batch
+        changed_in, whose changes may have lifted its reason."""
+        for spot in self.hotspots:
+            if spot.status != "left" or spot.left_for not in ("timing", "room") or spot.left_at >= changed_in \
+                    or spot.reopened >= REOPEN_LIMIT or not spot.is_open:
+                continue
+            why = None
+            if spot.left_for == "timing" and (released or retimed):
+                lifted = self._lifted(spot)
+                if lifted:
+                    events = [f"{len(released)} removed candidate{'s' if len(released) > 1 else ''}"] if released else []
+                    events += ["a retime"] if retimed else []
+                    why = f"after {' and '.join(events)} the guard admits {len(lifted)} of its refused candidates"
+            elif spot.left_for == "room":
+                near = self._released_near(spot, released)
+                if near is not None:
+                    why = f"candidate {near.id} was removed within its reach"
+            if why is None:
+                continue
+            spot.status = "open"
+            spot.reason = ""
+            spot.left_for = ""
+            spot.stalls = 0
+            spot.retry = False
+            spot.reopened += 1
+            self.log(f"{spot.id} reopened ({spot.reopened} of {REOPEN_LIMIT}): {why}")
+
+    def _lifted(self, spot):
+        """The hot spot's kept refusals that the test against failed paths
+        and the guard admit now. They are struck from its refusals,
+        unbarred and offered to its next batch."""
+        lifted = []
+        for item in list(spot.refusals):
+            candidate, reason = item
+            admitted, _ = self._clear_of_failed(candidate)
+            if admitted:
+                admitted, _ = self.guard.admit(candidate)
+            if not admitted:
+                continue
+            lifted.append(candidate)
+            spot.refusals.remove(item)
+            if reason in spot.refused:
+                spot.refused.remove(reason)
+            if getattr(candidate, "remedy", "") == "feed":
+                spot.feed_refused = max(0, spot.feed_refused - 1)
+            self.banned.discard(_signature(candidate))
+        spot.lifted += lifted
+        return lifted
+
+    def _reach(self, spot):
+        """Where a drop hot spot's last search for candidates looked, grown
+        by the cache margin: the box of its worked tiles' regions, or the
+        whole die once a feed remedy was among them, since those straps
+        leave the ring and the lanes run across the core."""
+        margin = int(CACHE_MARGIN_UM * self.tech.dbu)
+        if any("feed" in remedies for remedies in spot.worked.values()):
+            return tuple(self.dump.die)
+        rects = [self.frame.region(key) for key in spot.worked] or [_grow(self.region_of(spot), self.frame.pitch // 2)]
+        box = (min(r[0] for r in rects), min(r[1] for r in rects), max(r[2] for r in rects), max(r[3] for r in rects))
+        return _grow(box, margin)
+
+    def _released_near(self, spot, released):
+        """The first released candidate with a shape inside the hot spot's reach, or None."""
+        if not released:
+            return None
+        reach = self._reach(spot)
+        for candidate in released:
+            if any(_overlap(rect, reach) for shape in candidate.shapes for _, rect in _layer_rects(shape)):
+                return candidate
+        return None
 
     def _feed_limit(self, spot):
         """The feed reason, when it holds: in the last solve the feed has the
@@ -2143,6 +2265,7 @@ class Selector:
                 else:
                     spot.status = "left"
                     spot.reason = reason
+                    spot.left_for = ""
         return removing
 
     def finish(self):

@@ -16,7 +16,7 @@ NO_NET = -1
 ADDED = -3
 
 # Shape kinds in the index
-OTHER, SUPPLY_WIRE, SUPPLY_PAD, SUPPLY_PIN = 0, 1, 2, 3
+OTHER, SUPPLY_WIRE, SUPPLY_PAD, SUPPLY_PIN, BLOCKAGE = 0, 1, 2, 3, 4
 
 # Density rules of the kit's DRC deck as (window, step, maximum share). A
 # window of None is the whole die (rules Mn.k, TM1.d and TM2.d), and the
@@ -452,7 +452,10 @@ class TrackMaps:
             codes = [NO_NET if name.startswith("inst:") else self._code(name) for name in names]
             put(layer, rects, codes, OTHER)
         for layer, rects in dump.blockages.items():
-            put(layer, rects, NO_NET, OTHER)
+            rules = getattr(dump, "blockage_rules", {}).get(layer)
+            if rules is not None:
+                rects = self._blockage_rects(layer, rects, rules)
+            put(layer, rects, NO_NET, BLOCKAGE)
 
         grouped = {}
         # The grid generator writes the middle landings of its stacks as DRCFILL
@@ -483,6 +486,33 @@ class TrackMaps:
                                        np.concatenate([item[2] for item in items]))
             count += sum(len(item[0]) for item in items)
         self.stats["shapes"] = count
+
+    def _blockage_rects(self, layer, rects, rules):
+        """Blockages grown so that the layer's ordinary spacing to the grown
+        rectangle covers their own SPACING or DESIGNRULEWIDTH. Every
+        spacing the maps use is at least the plain one, so a blockage
+        with its own spacing s grows by s less that, and one with a
+        design-rule width w by the table's spacing for w at the longest
+        run less that. This errs on the safe side."""
+        rects = np.array(rects, dtype=np.int64).reshape(-1, 4)
+        rules = np.asarray(rules, dtype=np.int64).reshape(-1, 2)
+        if not (rules >= 0).any():
+            return rects
+        info = self.tech.layers.get(layer)
+        where = getattr(self.dump, "folder", "grid dump")
+        if info is None:
+            raise InputError(where, f"a routing blockage with its own spacing or width lies on {layer}, "
+                                    f"which {self.tech.path} lacks")
+        if info.kind == "cut" and (rules[:, 1] >= 0).any():
+            raise InputError(where, f"a routing blockage on the cut layer {layer} gives a design-rule width, "
+                                    "which the track maps do not support")
+        longest = max(self.die[2] - self.die[0], self.die[3] - self.die[1])
+        grow = np.where(rules[:, 0] >= 0, np.maximum(rules[:, 0] - info.plain_spacing, 0), 0)
+        if info.kind != "cut":
+            widths = np.maximum(rules[:, 1], 0)
+            by_width = self._spacing(layer, widths, np.full(len(widths), longest)) - info.plain_spacing
+            grow = np.maximum(grow, np.where(rules[:, 1] >= 0, by_width, 0))
+        return rects + grow[:, None] * np.array([-1, -1, 1, 1], dtype=np.int64)
 
     def _layer_index(self, layer):
         found = self.index.get(layer)
@@ -1825,8 +1855,9 @@ class TrackMaps:
             rows = max(1, -(-(die[3] - die[1]) // DENSITY_CELL))
             index = self._layer_index(layer)
             # Overlapping shapes count once. An obstruction counts as solid
-            # metal, which errs high inside a macro.
-            metal = _union_cells(index.rects, die, columns, rows)
+            # metal, which errs high inside a macro. A routing blockage
+            # holds no metal.
+            metal = _union_cells(index.rects[index.kinds != BLOCKAGE], die, columns, rows)
             found = self.density[layer] = {"metal": metal, "added": np.zeros_like(metal),
                                            "cell_area": _cell_areas(die, columns, rows), "origin": die[:2],
                                            "rules": self._density_rules(layer)}

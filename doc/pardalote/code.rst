@@ -58,8 +58,11 @@ count)``), ``nets`` (name to ``NetInfo(sigtype, clock, dont_touch)``),
 ``Via``), ``insts`` (name to ``Inst(name, master, kind, bbox, orient,
 status)``), ``pins`` (list of ``(inst, net, layer, rect)``), ``shapes``
 (layer to an ``(k, 4)`` integer array of rectangles with a parallel list of
-owners, net names for ``S`` rows and ``inst:NAME`` for ``O`` rows) and
-``blockages`` (layer to an array of rectangles).
+owners, net names for ``S`` rows and ``inst:NAME`` for ``O`` rows),
+``blockage_rows`` (every ``B`` row as ``Blockage(layer, rect, spacing,
+width, kinds)``, with -1 for a spacing or width not given), and
+``blockages`` and ``blockage_rules`` (layer to arrays of the rectangles,
+and of their spacing and width, of the blockages that bar supply shapes).
 
 Tech
 ----

@@ -136,8 +136,8 @@ Grid dump
 ---------
 
 ``pardalote/tcl/dump.tcl`` runs in OpenROAD on the routed database and writes
-four tab-separated files into ``WORK/dump/``. The first field of each row is
-its kind.
+five files into ``WORK/dump/``, four of them tab-separated. The first field
+of each row is its kind.
 
 ``block.tsv``
 
@@ -189,8 +189,33 @@ Row    Fields
 =====  ===============================================================
 ``S``  net, layer, x1, y1, x2, y2 (a signal wire, or one layer of a signal via)
 ``O``  instance, layer, x1, y1, x2, y2 (an obstruction or a non-supply pin shape)
-``B``  layer, x1, y1, x2, y2 (a routing blockage)
+``B``  layer, x1, y1, x2, y2, spacing, design-rule width, kinds (a routing
+       blockage of the block)
 =====  ===============================================================
+
+A macro's own obstructions (the SRAMs' Metal1 to Metal4, for instance) come
+from its LEF ``OBS`` and are written as ``O`` rows of its instance, placed
+and oriented like its pins. ``B`` rows hold the block's own routing
+blockages, the ``BLOCKAGES`` with a ``LAYER`` of its DEF (OpenDB's
+``dbObstruction``), on routing and cut layers alike. Placement blockages
+are not written. The spacing and the design-rule width are the blockage's
+``SPACING`` and ``DESIGNRULEWIDTH`` in DBU, or ``-`` when it has none. The
+kinds field is ``-`` for a blockage of all routing, or a comma list of
+``fills`` (it bars metal fill only), ``slots`` (slots only) and
+``except_pg`` (signal routing only, ``EXCEPTPGNET``). For example, this row
+bars every shape from a 6 um strip of TopMetal1:
+
+.. code-block:: text
+
+   B	TopMetal1	60000	20000	66000	180000	-	-	-
+
+A ``B`` row must have exactly nine fields, integer coordinates, a spacing
+and a width that are ``-`` or a non-negative integer, and known kinds. Any
+other row stops the read with an error that names the file and the line.
+The starts of both test blocks and of the reduced memory controller hold no
+routing blockage (OpenDB's count on each start database), so their dumps
+have no ``B`` row. The free-track maps read the blockages as the tracks page
+describes (section "Track maps").
 
 The ``S`` rows include the detailed router's patches (``RECT`` in a DEF
 net), which pad a short wire or a via's landing up to the layer's minimum
@@ -358,7 +383,8 @@ Key                Content
 ``target``         working target per net and class, in mV
 ``hotspots``       one record each: id, net, region (um), class, worst
                    instance, drop before and after (mV), cause shares,
-                   shapes added, status (``closed`` or ``left``), reason
+                   shapes added, status (``closed`` or ``left``), reason,
+                   and the number of times it was reopened after it was left
 ``current``        every segment and via over its limit, before and after
 ``timing``         WNS, TNS and worst hold per mode and corner, start and result
 ``steps``          wall time of each step in seconds

@@ -353,6 +353,72 @@ the pass reached its hard stop in wall time       the wall-time stop came first 
                                                   open and says so)
 ================================================  =============================================
 
+Reopening a hot spot that was left
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A closed hot spot opens again on its own when a rescan finds its tiles
+above target. A left one does not, so two of the reasons above are looked
+at again as the pass goes on, because later batches can lift them. A hot
+spot is left for timing when its reason is "candidates refused for timing"
+or "no further candidate lowers the solved drop, and others were refused
+for timing". It is left for room when its reason is "no free stretch within
+reach" or "via sites blocked". No other reason is ever lifted, since a feed
+beyond reach, a harmed neighbour, a fixed shape or a removal after the
+timing check stays as it was.
+
+The selection looks for changes before each of its batches. Two kinds of
+change count, on either net:
+
+* a release, which is a candidate that was taken at the last look and is
+  not taken now. Within a selection a batch only takes back its own
+  candidates (step 4, a batch undone, a pattern taken back), which were not
+  there at the last look, so releases come from the removals between
+  selections: after a timing check, after the rules pass, or after a failed
+  route.
+* a retime of the guard, which happens at the start of a batch once enough
+  candidates were committed (section "Budget").
+
+A commit never counts. It only adds load and delay, and every test of the
+guard only gets harder with more of either. A change counts for a hot spot
+only when it was made after the batch in which the hot spot was left,
+since a retime at the start of that batch came before its refusals. What
+the first look of a selection finds was made between selections, so it
+counts for every hot spot left by then. Everything is counted in batches,
+so the pass stays the same on any machine.
+
+A hot spot keeps up to 24 of its timing refusals, in the order they were
+made, and one made while 24 are kept is not kept. When it is left for
+timing, any release or retime sends each kept refusal through the test
+against failed paths and the guard again. If one or more are admitted now,
+the hot spot is reopened. Each one admitted is struck from its refusals
+(and so from its reason), is no longer barred, and is offered to the hot
+spot's next batch beside its usual candidates, as an ordinary candidate
+even if it was a pattern piece. It still has to rank, fit, claim and pass
+the guard in that batch. The refusals that still hold stay barred.
+On d6 in the unit tests, S2 is refused on endpoint e1 while a stub strap
+taken elsewhere is committed. Removing the stub before the next selection
+reopens VDD-1, which takes S2 down to 5.44 mV and is then left with the
+feed reason, since no refusal is left to name.
+
+A hot spot left for room is reopened by a release with a wire or a via pad
+inside its reach. The reach is the box of the regions of the tiles that
+its last batch worked (each tile grown by half a pitch, as for its
+candidates), grown by 10 um to cover every permitted layer's spacing. When
+a feed remedy was among them, the reach is the whole die, since the span
+straps start at the ring and the lanes cross the core. On the strap case
+of the unit tests the tile (132, 0) worked the dense pattern, so its reach
+runs from x = 9931.4 to 10102.6 um. A 5 um Metal1 piece released from x =
+9927 um reopens it, one from x = 9920 um does not.
+
+A hot spot is reopened at most twice in a pass, and each time only for a
+change made after it was last left, so it cannot swing between left and
+open. It is reopened only while the selection has batches left and before
+the hard stop. Once open it competes by its worst drop like any other, its
+stalls count from zero, and a later leave gives it a fresh reason. The
+report gives the count as ``reopened``. A hot spot opened for rework after
+a removal of its own candidates (section "Removal") is no reopening and
+does not count.
+
 Removal
 -------
 
@@ -662,6 +728,7 @@ Hot spot key        Content
 ``shapes_added``    shapes of the candidates taken for it
 ``status``          ``closed`` or ``left``
 ``reason``          one reason when left
+``reopened``        times it was reopened after it was left
 ==================  ==========================================================
 
 A current hot spot gives ``layer``, ``shape``, ``at_um``, ``limit_ma``,

@@ -200,6 +200,18 @@ Test                                Pins                                       S
 ``test_r2_written_drop_*``          the same pass: its drop after the pass     Hot spots and selection, "The fix
                                     is that of ``analyze`` on the written      pass"; design review R2
                                     database, within 0.2 uV                    (``needs_build``)
+``test_removal_reopens``,           on d6, removing the stub that held S2's    Hot spots and selection, "Reopening a
+``test_change_that_keeps_*``,       refusal reopens VDD-1, which takes S2      hot spot that was left"
+``test_commit_asks_nothing``,       (5.44 mV); a removal that lifts nothing,
+``test_retime_reopens``             and a commit, leave it; a retime reopens
+                                    it
+``test_reopenings_capped``,         at most two reopenings, each for a change  Hot spots and selection, "Reopening a
+``test_room_reopenings_capped``,    after the batch that left the hot spot     hot spot that was left"
+``test_change_before_leaving_*``
+``test_release_in_reach_*``,        on the strap case a release from x = 9927  Hot spots and selection, "Reopening a
+``test_other_reasons_stay_left``    um reopens the hot spot left for room,     hot spot that was left"
+                                    one from 9920 um does not; the feed
+                                    reason stays left
 ==================================  =========================================  ========================================
 
 Timing
@@ -316,6 +328,26 @@ Test                                Pins                                       S
 ``test_current_segment_*``,         the own checks: fillers left out, a        the judge's ir files
 ``test_drop_*``,                    zigzag or joined segment held to its
 ``test_current_*``                  wire, bad input fails
+``test_case_is_the_dump_of_*``      the blockage case's dump is what dump.tcl  Data formats, "Grid dump"
+                                    writes for its block, a TopMetal1 and a
+                                    TopVia2 blockage as ``B`` rows
+``test_rows_*``,                    ``B`` rows read with their spacing, width  Data formats, "Grid dump"
+``test_bad_row_names_*``            and kinds; a short, long or non-integer
+                                    row, a negative width or an unknown kind
+                                    is refused with the file and line named
+``test_no_strap_in_*``,             no strap within 1.64 um of the TopMetal1   Free tracks, "Track maps"
+``test_no_via_in_cut_blockage``,    blockage (tracks 25 to 29) and no TopVia2
+``test_tracks_free_without_*``      cut within 1.06 um of the cut blockage
+                                    (tracks 52 to 55), all offered without
+                                    them
+``test_rules_pass_names_*``         a strap laid in the blockage is a short    Free tracks, "Rules pass"
+                                    to it
+``test_blockage_of_other_*``,       fill, slot and signal-only blockages       Free tracks, "Track maps" and "Density"
+``test_own_spacing``,               leave the tracks free; ``SPACING 5``
+``test_design_rule_width``,         takes tracks 23 and 30 as well; a 6 um
+``test_width_on_cut_*``,            design-rule width on TopMetal2 grows it
+``test_blockage_holds_no_*``        by 3 um; a width on a cut layer is
+                                    refused; a blockage adds no density
 ==================================  =========================================  ========================================
 
 Seen to fail
@@ -354,9 +386,9 @@ test_padplan.py     the outline test's plan left as the block's own      1 faile
 test_fix.py         the clock cut to 1.5 ns after the start views        1 failed (0 before)
 ==================  ==================================================  ================================
 
-The checks of the TNS band, of nets past a limit, of the timer's copy and
-of the learned clock nets were also run with the code broken instead of the
-test:
+The checks of the TNS band, of nets past a limit, of the timer's copy, of
+the learned clock nets, of routing blockages and of reopened hot spots were
+also run with the code broken instead of the test:
 
 ==================  ==================================================  ================================
 File                Change in the code                                  Result
@@ -369,6 +401,17 @@ test_timing.py      admission ignoring a net's capacitance floor         1 faile
 test_timing.py      the hash of the timer's copy left unchecked          2 failed (0 before)
 test_fix.py         the path's clock nets left out of what is learned    2 failed (0 before)
 test_config.py      a negative ``timing_tns_noise_ns`` accepted          2 failed (0 before)
+test_blockages.py   a blockage's own spacing and width not grown        3 failed (0 before)
+test_blockages.py   fill, slot and signal-only blockages kept           4 failed (0 before)
+test_blockages.py   blockages left out of the track maps                5 failed (0 before)
+test_blockages.py   blockages counted as metal in density               1 failed (0 before)
+test_reopen.py      changes made before the leaving batch counted       1 failed (0 before)
+test_reopen.py      reopenings not capped                               2 failed (0 before)
+test_reopen.py      any release reopens a hot spot left for room        2 failed (0 before)
+test_reopen.py      a lifted refusal left barred                        3 failed (0 before)
+test_reopen.py      a lifted refusal kept in the hot spot's record      2 failed (0 before)
+test_reopen.py      a retime not counted as a change                    1 failed (0 before)
+test_reopen.py      the timing reasons never reopened                   6 failed (0 before)
 ==================  ==================================================  ================================
 
 The ``needs_build`` tests were also run on a scratch copy whose built block

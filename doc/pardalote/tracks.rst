@@ -30,6 +30,29 @@ the strap closer to it than the required spacing, along the obstacle's length
 plus that spacing at either end. The blocked stretches of each track are
 merged, and the free stretches are the rest of the core.
 
+A routing blockage of the block bars every shape on its layer, as a wire of
+its own size would, unless its kinds say that it bars only fill, slots or
+signal routing (Data formats, section "Grid dump"). Every shape we add is
+supply metal, so such a blockage is left out. A blockage on a cut layer
+counts as a cut there, so no added cut comes within the cut spacing of it,
+and one on a metal layer blocks the via pads as well as the straps. A
+blockage with its own ``SPACING`` s is grown by s less the layer's plain
+spacing, and one with a ``DESIGNRULEWIDTH`` w by the layer's spacing for
+width w at the longest run less the plain spacing. The grown blockage then
+gets the ordinary spacing, which is never below the plain one, so the gap
+it keeps is at least what its own rule asks and errs on the safe side. A
+design-rule width on a cut layer is refused as unsupported, with the dump
+named.
+
+In the blockage case of the unit tests, a TopMetal1 blockage covers x = 60
+to 66 um and a TopVia2 blockage the crossing of the VDD stripe with the
+tracks from 120 to 126 um. A 2.2 um TopMetal1 strap keeps 1.64 um from the
+first, so track 24 (56.36 um) and track 30 (70.04 um) are offered and the
+five between are not. With ``SPACING 5`` the blockage grows by 3.36 um and
+tracks 23 and 30 go as well. Each strap on tracks 52 to 55 would have its
+one TopVia2 cut within 1.06 um of the second blockage, so they are not
+offered.
+
 The required spacing comes from the technology LEF. For Metal1 to Metal5 it
 is the ``SPACINGTABLE PARALLELRUNLENGTH`` entry for the wider of the two
 shapes, taken at the obstacle's own length. That is the longest run the two
@@ -308,9 +331,9 @@ them the tool adds only via pads, and a 200 um window that holds part of a
 macro (its obstruction counted as solid) would refuse every stack near it.
 
 Density is kept on a 100 um grid of cells. The metal of a cell is the union
-of every shape on the layer (wires, pins, obstructions and via pads), taken
-from a raster of 0.2 um steps with edges rounded to the nearest step, so
-shapes that overlap count once. An SRAM's obstructions count as solid metal,
+of every shape on the layer (wires, pins, obstructions and via pads, but not
+routing blockages, which hold no metal), taken from a raster of 0.2 um steps
+with edges rounded to the nearest step, so shapes that overlap count once. An SRAM's obstructions count as solid metal,
 which errs high. Claimed metal is added on top, overlaps counted twice. A
 via pad inside metal of its own net adds nothing. A candidate that would
 take a window over its limit is refused.

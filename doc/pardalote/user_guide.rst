@@ -658,6 +658,12 @@ the selection's share of the pass time was     ``max_pass_minutes``, or a target
 spent                                          do
 =============================================  ====================================================
 
+The pass itself reopens a hot spot left for timing or for want of room when
+a later removal or retime lifts that reason (Hot spots and selection,
+section "Reopening a hot spot that was left"). The report
+counts this as ``reopened``, and the reason given is the one from its last
+leave.
+
 In our run VSS-1 was left at 2.60 mV against a target of 2.58 mV, with 18
 instances above target and every instance far below its budget. Most of its
 drop lies in the feed from the single VSS pad on the left side, and most of

@@ -259,12 +259,22 @@ foreach inst [$block getInsts] {
 close $out
 puts "dump: instances [expr {[clock milliseconds] - $start}] ms"
 
-# Routing blockages
+# Routing blockages of the block itself (a macro's own are O rows above)
 foreach blockage [$block getObstructions] {
     set box [$blockage getBBox]
     set layer [$box getTechLayer]
-    if {$layer eq "NULL"} continue
-    row $shapes B [$layer getName] {*}[rect $box]
+    if {$layer eq "NULL"} {
+        puts stderr "dump.tcl: routing blockage at [rect $box] has no layer"
+        exit 3
+    }
+    set spacing [expr {[$blockage hasMinSpacing] ? [$blockage getMinSpacing] : "-"}]
+    set width [expr {[$blockage hasEffectiveWidth] ? [$blockage getEffectiveWidth] : "-"}]
+    set kinds {}
+    if {[$blockage isFillObstruction]} { lappend kinds fills }
+    if {[$blockage isSlotObstruction]} { lappend kinds slots }
+    if {[$blockage isExceptPGNetsObstruction]} { lappend kinds except_pg }
+    if {$kinds eq ""} { set kinds - }
+    row $shapes B [$layer getName] {*}[rect $box] $spacing $width [join $kinds ,]
 }
 
 # Signal wires

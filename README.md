@@ -358,10 +358,7 @@ here with its reason.
 18. CI asserts that hot spots are found, shapes added and both modes
     timed on the reduced block, not its figure. The reduced block's start
     changed with the netlist drop and has no baseline of its own.
-19. The grid dump's reader cannot read a routing-blockage row (`B`), which
-    the dump script writes for block obstructions, so a block that has one
-    fails to load. Neither test block has any.
-20. pardalote/tcl/wires.tcl repeats the wire-patch decoding of dump.tcl,
+19. pardalote/tcl/wires.tcl repeats the wire-patch decoding of dump.tcl,
     rtl/ecc/ecc_reset_sync.sv is a copy of the memory controller's
     synchronizer (whose file is frozen), and `timing._plain` is used across
     modules under a private name.
