@@ -15,6 +15,8 @@ reviewer of the ECC datapath's plan and of the memory controller's netlist
 drop found C1 to C9 and M1 to M5. The full-size passes on the ECC datapath
 and the second release run on the memory controller added F1 to F6, and a
 reviewer of the capture clock credit tried in ECC attempt 6 found G1 to G5.
+A reviewer of the plan for timing headroom and pass time after the second
+release, who read the whole plan and the project's records, found H1 to H6.
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it.
 
@@ -693,4 +695,65 @@ that covers it.
      - low
      - Both masters restart with a header or address beat after a reset.
      - bench run ``reset`` (reset in mid-write and mid-register frame)
-
+   * - H1
+     - The room step was to be kept only if every view stayed at least as good
+       as at the start. The unedited round on the netlist drop already loses
+       2.168 ps of bypass/slow hold WNS, so a step that gains 4 ps in
+       func/slow alone is refused and the method never acts.
+     - high
+     - The step is measured against its own saved database. A net is kept
+       when its protected endpoints gained and every view stays within its
+       allowance of the start's WNS and TNS, and failing nets are taken out
+       one round at a time.
+     - ``test_room.py`` (one slower net taken out, the rest routed again
+       from the start); the room rounds in the full-size attempts' logs
+   * - H2
+     - Protecting hold views works against hold. Rerouting the data nets of
+       endpoints just above the 50 ps hold margin with double spacing makes
+       data arrive earlier, and one such net refused the whole step.
+     - high
+     - Setup views only are protected. A net's speed-up, bounded by its whole
+       coupling capacitance at its fast-corner delay slope, is charged to the
+       hold endpoints it reaches, and a net without that margin is left out.
+     - ``test_room.py`` (hold charge); the report's list of nets left out
+   * - H3
+     - A fixed window misses the endpoints that stop the pattern. With
+       func/slow WNS at 253.5 ps and a 20 ps window, an endpoint at 290 ps
+       whose path crosses two tiles is not protected, and selection stops on
+       it as release 2.0 stopped on the first tier.
+     - medium
+     - Every setup endpoint that the whole planned pattern would take below
+       its floor is protected, its charge summed over every tile.
+     - ``test_room.py`` (a path across two tiles); the count of protected
+       endpoints in the full-size records
+   * - H4
+     - With a room step per tile, the fixed steps, three checks after routes
+       and seven room steps leave about 2 minutes for selection, against
+       56 batches of 36 s in attempt 3.
+     - high
+     - One room step for all planned tiles before the first batch; a retime
+       reads back only the fanout cones of the changed nets; the batch
+       budget is set from measured step times with the room step counted.
+     - the step times in the full-size record, timed with no other full-size
+       job on the machine
+   * - H5
+     - The unedited round left ``place15462/X`` 5.4 aF below its start load
+       of 302.3 fF. Holding start pins to what the round leaves makes the
+       unchanged start fail and refuses every candidate that loads the net.
+     - medium
+     - A pin past a limit at the start is bounded by its start figure plus
+       the largest move that the round made on any such pin, in either
+       direction (``past_limit_move_pf`` and ``past_limit_move_ns``).
+     - ``test_past_limit_move.py`` (2.622 to 2.641 ns and 306.3 to 310.4 fF
+       refused, 5.4 aF either way accepted)
+   * - H6
+     - Comparing a protected net's wires after a later route cannot see a
+       neighbour that moves into the free track beside it, so its load
+       returns and the check removes candidates far from the cause.
+     - medium
+     - The room nets are held as fixed wires in later routes and keep their
+       spacing rule. After every later route their wires and their extracted
+       load are compared with the room step's, and a change is blamed on the
+       rip-ups beside them.
+     - ``test_room.py`` (a load rise past the estimate and 0.5 fF, moved
+       wires)

@@ -613,6 +613,7 @@ def main(args):
                  "shapes": sum(len(c.shapes) for c in selector.taken), "solves": selector.solves,
                  "pass_seconds": round(elapsed, 1), "pass_budget_seconds": budget, "notes": notes,
                  "batches": selector.batches, "solver_figures": figures,
+                 "lanes_clear_of_clocks": getattr(selector, "clock_gave_way", 0),
                  "hard_stop": selector.hard_stopped,
                  "route_seconds": round(route_seconds, 1),
                  "pass_seconds_without_route": round(elapsed - route_seconds, 1),

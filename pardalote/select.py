@@ -87,6 +87,10 @@ METAL_COST_UM2 = 2000.0
 COUPLING_COST_UM = 200.0
 CLOCK_WEIGHT = 10.0
 
+# A lane piece beside clock wires is dropped when one clear of them gains at
+# least this share of its gain
+CLOCK_CLEAR_SHARE = 0.9
+
 
 # Plan-view reach around a new wire, on every layer, within which a net on a
 # path that failed a timing check refuses the candidate
@@ -534,6 +538,7 @@ class Selector:
         self.tile_tried = {}
         self.avoided = {}
         self.crossable = set()
+        self.clock_gave_way = 0
         self._avoid_index = None
         self._seen_taken = {}
         self._seen_retimes = 0
@@ -1533,6 +1538,7 @@ class Selector:
     def cost(self, candidate):
         metal = 0.0
         coupled = 0.0
+        clocked = 0.0
         index = self._coupling_index()
         dbu = self.tech.dbu
         for shape in candidate.shapes:
@@ -1561,6 +1567,8 @@ class Selector:
                 lengths = np.maximum(rects[hit, 2] - rects[hit, 0], rects[hit, 3] - rects[hit, 1]) / dbu
                 weight = np.where(clock[hit], CLOCK_WEIGHT, 1.0)
                 coupled += float((lengths * weight).sum())
+                clocked += float(lengths[clock[hit]].sum())
+        candidate.clock_um = clocked
         # The share of the timing allowance that the candidate would take
         spend = getattr(self.guard, "spend", None)
         allowance = spend(candidate) if spend is not None else 0.0
@@ -1606,8 +1614,29 @@ class Selector:
                 continue
             candidate.cost = self.cost(candidate)
             scored.append(candidate)
+        scored = self._clear_of_clocks(scored)
         scored.sort(key=lambda c: -c.benefit / c.cost)
         return scored
+
+    def _clear_of_clocks(self, scored):
+        """Lane pieces that run beside clock wires give way where a lane piece
+        on the same net and layer, clear of every clock wire, gains at least
+        CLOCK_CLEAR_SHARE as much by the adjoint. A clock net carries the
+        port budgets of the mean arrival and both sides of many paths, so its
+        load costs far more than the coupling cost says."""
+        best = {}
+        for candidate in scored:
+            if candidate.lane is not None and not getattr(candidate, "clock_um", 0.0):
+                key = (candidate.net, candidate.layer)
+                best[key] = max(best.get(key, 0.0), candidate.benefit)
+        kept = []
+        for candidate in scored:
+            if candidate.lane is not None and getattr(candidate, "clock_um", 0.0) > 0.0 \
+                    and best.get((candidate.net, candidate.layer), 0.0) >= CLOCK_CLEAR_SHARE * candidate.benefit:
+                self.clock_gave_way = getattr(self, "clock_gave_way", 0) + 1
+                continue
+            kept.append(candidate)
+        return kept
 
     # Selection
 

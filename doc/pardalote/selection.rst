@@ -222,6 +222,14 @@ the length of signal shapes within one track pitch of its wires, on its own
 layer and the layers above and below, over 200 um. Clock shapes count ten
 times. Candidates are ranked by gain over cost.
 
+A lane piece whose wires come within one pitch of a clock wire is dropped
+from the ranking when another lane piece of the same net and layer, clear of
+every clock wire, gains at least 0.9 of what it gains. On the ECC datapath
+the lanes run over the clock tree, and a clock net's load moves both sides
+of many paths and the port budgets that follow the mean clock arrival, far
+more than its tenfold coupling cost says. The report counts the pieces
+dropped this way (``lanes_clear_of_clocks``).
+
 Selection
 ---------
 
