@@ -478,7 +478,7 @@ def main(args):
                 log_line(f"{kept} data nets of {len({row[1] for row in critical})} setup endpoints within "
                          f"{margin * 1000:g} ps of their view's WNS are kept clear")
         checked_selection(selector, tracks, steps, log_line, config.policy.selection_batches,
-                          started + SELECTION_STOP * budget, figures, "first")
+                          started + route_seconds + SELECTION_STOP * budget, figures, "first")
 
         router = None
         extras = []
