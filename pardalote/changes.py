@@ -3,6 +3,7 @@
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import tempfile
@@ -340,7 +341,7 @@ def _read_room(document, path, route):
             and all(_integer(value) for value in row[1:]) for row in blockages)):
         raise InputError(path, "room.blockages must be a list of [layer, x1, y1, x2, y2]")
     for key in ("routing_sha256", "sha256"):
-        if not (isinstance(room.get(key), str) and len(room[key]) == 64):
+        if not (isinstance(room.get(key), str) and re.fullmatch(r"[0-9a-f]{64}", room[key])):
             raise InputError(path, f"room.{key} must be a SHA-256 hash")
     return RoomRecord(list(nets), [tuple(pair) for pair in spacing], [tuple(row) for row in blockages],
                       room["routing_sha256"], room["sha256"])

@@ -1,6 +1,7 @@
 """Grid dump: written by OpenROAD, read into plain Python and numpy."""
 
 import os
+import re
 import shutil
 import subprocess
 import time
@@ -88,10 +89,10 @@ def write(config, folder):
 
 
 def _int(value, path, number):
-    try:
-        return int(value)
-    except ValueError:
+    # int() also takes "60_000", "+6" and padded text, which the dump never writes
+    if not re.fullmatch(r"-?\d+", value):
         raise InputError(path, f"line {number}: expected an integer, found {value!r}")
+    return int(value)
 
 
 def _rows(path):

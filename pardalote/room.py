@@ -247,7 +247,8 @@ def plan(selector, guard, routing, held, most, log):
             found.left[net] = "it crosses no planned tile"
             continue
         found.hold[net] = sorted(reach.get(net, ()))
-        short = [(key, endpoint, hold_margin(guard, key, endpoint)) for *key, endpoint in found.hold[net]]
+        short = [((mode, corner), endpoint, hold_margin(guard, (mode, corner), endpoint))
+                 for mode, corner, endpoint in found.hold[net]]
         short = [row for row in short if row[2] < found.speedup[net]]
         if short:
             key, endpoint, margin = min(short, key=lambda row: row[2])

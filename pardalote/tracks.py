@@ -507,10 +507,14 @@ class TrackMaps:
             raise InputError(where, f"a routing blockage on the cut layer {layer} gives a design-rule width, "
                                     "which the track maps do not support")
         longest = max(self.die[2] - self.die[0], self.die[3] - self.die[1])
-        grow = np.where(rules[:, 0] >= 0, np.maximum(rules[:, 0] - info.plain_spacing, 0), 0)
+        # Metal1 to Metal5 give only a spacing table, whose narrowest entry
+        # is the spacing that the maps keep anyway
+        plain = info.plain_spacing or (min(info.spacing_rows[0][1]) if info.spacing_rows and info.spacing_rows[0][1]
+                                       else 0)
+        grow = np.where(rules[:, 0] >= 0, np.maximum(rules[:, 0] - plain, 0), 0)
         if info.kind != "cut":
             widths = np.maximum(rules[:, 1], 0)
-            by_width = self._spacing(layer, widths, np.full(len(widths), longest)) - info.plain_spacing
+            by_width = self._spacing(layer, widths, np.full(len(widths), longest)) - plain
             grow = np.maximum(grow, np.where(rules[:, 1] >= 0, by_width, 0))
         return rects + grow[:, None] * np.array([-1, -1, 1, 1], dtype=np.int64)
 

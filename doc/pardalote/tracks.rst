@@ -38,7 +38,9 @@ counts as a cut there, so no added cut comes within the cut spacing of it,
 and one on a metal layer blocks the via pads as well as the straps. A
 blockage with its own ``SPACING`` s is grown by s less the layer's plain
 spacing, and one with a ``DESIGNRULEWIDTH`` w by the layer's spacing for
-width w at the longest run less the plain spacing. The grown blockage then
+width w at the longest run less the plain spacing. On Metal1 to Metal5,
+which give only a spacing table, the plain spacing is the table's narrowest
+entry (0.21 µm). The grown blockage then
 gets the ordinary spacing, which is never below the plain one, so the gap
 it keeps is at least what its own rule asks and errs on the safe side. A
 design-rule width on a cut layer is refused as unsupported, with the dump
