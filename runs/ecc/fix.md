@@ -270,12 +270,65 @@ markers on the result, all of them on the start. Attempt 8 is the best
 judged figure on this block, 7.19 mV, and still above the baseline's 5.55
 mV. The floor of the slow corner's WNS endpoint holds it, as before.
 
+## Attempt 9: headroom step, and the guard's new inputs
+
+Commit 89264fa brought the headroom step (tool's timing document, section
+"Headroom step"), the bound on pins past a limit, kept ledger links, clock
+chains through muxes and the blockage rows. On the ECC datapath every hot
+spot tile has a feed cause, so the plan found nothing to protect:
+
+```
+room: no tile has a rail or stack cause, so nothing is protected
+timing refusals: 1091 by an endpoint's floor, 30 by a critical path kept clear, 11 by the delay horizon
+```
+
+The pass wrote 572 shapes in 9.3 min (beside a full-size pass of the
+memory controller) and judged 6.92 and 7.19 mV, the figures of attempt 8,
+with SIGNOFF PASS, record included, checks/timing.py passing with the band
+and the density markers all on the start. So the new inputs changed
+nothing on this block, as expected, and the headroom step has no room to
+make here.
+
+## Attempt 10: lanes clear of the clock tree
+
+The refusals of attempt 9 name one endpoint, `u_regs.count[17]$_DFF_PN0_/D`
+in func/slow, on the paths from `reg_valid` whose launch follows the mean
+clock arrival, and they run through the clock nets under the lanes:
+
+```
+endpoint u_regs.count[17]$_DFF_PN0_/D in func/slow/setup would reach 0.8295 ns, below its floor 0.8414 ns, through clock nets clk, clknet_0_clk (7 endpoints in all)
+```
+
+So the limit is the port paths measured from the mean clock arrival, with
+the clock tree under the feed lanes as the load that moves it. Commit
+af70b45 drops a lane piece that runs within a pitch of a clock wire when a
+piece on the same net and layer, clear of every clock wire, gains at least
+0.9 as much (hot spots and selection document, section "Ranking"). 190
+pieces gave way. The pass took 6.1 min with 446 shapes, and the refusals
+by a floor fell from 1091 to 854, still all at the same endpoint.
+
+| Figure | Start | Attempt 8 | Attempt 10 |
+|---|---|---|---|
+| worst drop VDD, VSS (mV) | 14.12, 12.90 | 6.92, 7.19 | 7.05, 6.83 |
+| against the start | | −51%, −44% | −50%, −47% |
+| worst current, share of the limit | 46%, 35% | 23%, 32% | 26%, 27% |
+| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841426, 3.809643 | 0.841452, 3.809649 |
+| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290236, 0.084607 | 0.290309, 0.084610 |
+| density markers | 19 | all on the start | all on the start (19) |
+| pass time | | 7.1 min | 6.1 min |
+
+The block's worst drop fell from 7.19 to 7.05 mV, the best judged so far,
+and the judge run passed every check, record included. It is still above
+the baseline's 5.55 mV. What stops it is the same endpoint's floor, now
+charged through the clock nets that the lanes still cross where no clear
+piece was near as good.
+
 ## What is left
 
 The ECC datapath's bar 1 asks for less than the baseline's 5.55 mV, and it
-is not met. Eight passes, each a different method and each judged in full,
-ended between 7.2 and 13.6 mV, the best being attempt 8 (6.92 and 7.19 mV,
-51% and 44% below the start). From attempt 5 on they were held by the
+is not met. Ten passes, each a different method and each judged in full,
+ended between 7.05 and 13.6 mV, the best being attempt 10 (7.05 and 6.83 mV,
+50% and 47% below the start). From attempt 5 on they were held by the
 same constraint: with the timing bar at the unedited round's 0.17 ps of
 WNS, the paths from `reg_valid` may see about 0.085 ps of shift in the
 registers' mean clock arrival in the estimate, and the feed lanes that
@@ -283,9 +336,10 @@ take the drop from 14.1 to 7.2 mV cross the clock tree everywhere.
 Crediting the capture clock (attempt 6) did not widen that, since most of
 the tree lies outside those endpoints' own capture clock. The baseline,
 which is judged whatever its timing, costs 16.6 ps of WNS, a hundred times
-the band. A remedy that keeps the lanes off the clock nets altogether
-(variants moved off the trunk wires, lanes routed between branches) is
-the one not yet tried.
+the band. Attempt 10 kept lane pieces off the clock wires where a clear
+piece served almost as well, and the floor of the same endpoint still
+holds it. The headroom step finds no rail or stack tile here, so it makes
+no room.
 
 | Attempt | Commit | Judged VDD, VSS (mV) | Candidates | Pass time, route |
 |---|---|---|---|---|
@@ -297,7 +351,10 @@ the one not yet tried.
 | 6, capture clock credited | bca31f1 | 7.31, 7.51 | 132 | 7.1 min |
 | 7, crossings of kept nets charged | d06d355 | 6.97, 7.38 | 94 | 6.2 min |
 | 8, strong remedy kept | 925f8b1 | 6.92, 7.19 | 135 | 7.1 min |
+| 9, headroom step (nothing to protect) | 89264fa | 6.92, 7.19 | 135 | 9.3 min |
+| 10, lanes clear of clock wires | af70b45 | 7.05, 6.83 | 94 | 6.1 min |
 
-Every attempt's judge run passed every check but record, and checks/timing.py
+Every attempt's judge run passed every check but record (attempts 9 and 10
+passed record too, with the fix rows of the start), and checks/timing.py
 passed on each against the start with the band.
 
