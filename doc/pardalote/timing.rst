@@ -380,7 +380,9 @@ well. The result is extracted and timed in all eight views and compared
 with the start, since it is the first change of the pass. A net is kept
 when
 
-- no protected endpoint of its paths lost slack and at least one gained,
+- no protected endpoint of its paths lost slack and at least one gained
+  (an endpoint that the room route's timing no longer reports, or reports
+  unconstrained, counts as neither),
 - every hold endpoint that it reaches keeps its floor at both corners,
 - every view keeps its WNS and TNS within the allowance of the start, and
 - no net went newly past a slew or capacitance limit.
@@ -417,7 +419,8 @@ The change list records the room step (data formats document, section
 it adds the shapes, failing when the replayed wires of the room nets differ
 from the pass's.
 
-On the reduced block (the tool of this change, run ``small3`` below) the
+On the reduced block, in a pass at commit 974de77 with that block's first
+settings for the step (no cap on the nets, three rounds), the
 plan covered 78 tiles and 40,667 priced shapes, and protected 50 setup
 endpoints (2 in each slow view, 23 in each fast one) through 72 data nets.
 The first route rerouted all 72 and moved 78 more unasked. Every protected

@@ -588,6 +588,51 @@ timing to 10 ps, so read the exact figures in ``report.json``. In our run
 every view moved by less than 0.25 ps (func at the slow corner went from
 1.060046 to 1.059803 ns of setup WNS), and TNS stayed at zero.
 
+The headroom step
+-----------------
+
+With ``policy.room = true`` the pass first gives room to the data nets of
+the setup paths that the planned dense pattern would take below their
+floors, by routing them again with double spacing, and keeps only the nets
+whose timing was measured to gain (Timing guard, section "Headroom step").
+It needs ``block.route_settings`` but not ``policy.reroute``. Four settings
+steer it:
+
+========================  =======  ===============================================
+Key                       Default  Meaning
+========================  =======  ===============================================
+``room``                  false    run the headroom step before the first batch
+``room_spacing``          2.0      the room rule's spacing, times the layer's minimum
+``room_rounds``           3        routes at most, each from the start
+``room_max_nets``         200      nets rerouted at most, largest charge first
+========================  =======  ===============================================
+
+The report's section "Headroom step" lists the protected endpoints and
+nets, one line for each route, the nets rerouted on the room rule with
+their length, load and the worst slack of their protected endpoints before
+and after, and every protected net that was not rerouted with its reason.
+On the reduced block (the pass at commit 974de77 of the Timing guard, section
+"Headroom step") it reads:
+
+.. code-block:: text
+
+   Headroom step: 50 setup endpoints protected over 78 planned tiles, 72 data nets
+     round 1: 72 nets rerouted, 78 moved unasked, 44 fail, route 340 s, timing 13 s
+     round 2: 28 nets rerouted, 34 moved unasked, 0 fail, route 126 s, timing 14 s
+   Nets rerouted on the room rule (28)
+   net      length um  after   load fF  after  worst protected slack (ns)
+   -------  ---------  ------  -------  -----  ----------------------------------------------------
+   _0119_   12.40      13.20   3.44     2.85   bypass/fast 4.0148 -> 4.0548; func/fast 4.0234 -> 4.0633
+
+A net that went out names the view or the endpoint that failed, for
+example ``bypass/slow/hold WNS 0.024597 -> 0.023207 ns, past its allowance
+of 0.500 ps, and the net lies on or beside a path that lost``. Such nets are
+kept clear from then on, like the critical nets. The routes of the step are
+counted in the report's route time, and its extraction and timing in the
+pass time. On the full memory controller two routes took 15 minutes
+(tool's full-size record), so leave the step off while you try settings on
+a block without rail or stack tiles, where it finds nothing to protect.
+
 Replaying a change list
 -----------------------
 
