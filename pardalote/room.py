@@ -348,7 +348,7 @@ def judge(plan, guard, tables, nets, routing=None, moved=()):
     # Views against the start, and nets newly past a limit
     outside = []
     for (mode, corner, check), names, before, after, change in guard._changes(
-            {key: table for key, table in tables.items() if key[1] in guard.timed}):
+            {key: table for key, table in tables.items() if key[1] in guard.timed}, missing_ok=True):
         if not change.held:
             outside.append(((mode, corner, check), names, before, after, change))
     rows = defaultdict(set)

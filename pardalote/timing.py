@@ -1680,20 +1680,22 @@ class Guard:
 
     # check after OpenRCX
 
-    def _changes(self, tables):
+    def _changes(self, tables, missing_ok=False):
         """The measured change of every view against the start, with the
-        start's and the result's slacks of its endpoints, aligned."""
+        start's and the result's slacks of its endpoints, aligned. With
+        missing_ok an endpoint that the result no longer reports counts as
+        unchanged, as the room step reads it."""
         found = []
         for (mode, corner, check), (names, slack, _) in sorted(self.floors.items()):
             result = tables[(mode, corner)]
             index = {name: i for i, name in enumerate(result["endpoints"][0])}
             keep = [i for i, value in enumerate(slack) if math.isfinite(value)]
             missing = [names[i] for i in keep if names[i] not in index]
-            if missing:
+            if missing and not missing_ok:
                 raise RuntimeError(f"endpoint {missing[0]} of the start is missing from the result "
                                    f"in {mode}/{corner}")
             start = np.array([slack[i] for i in keep])
-            values = np.array([result[check][index[names[i]]] for i in keep])
+            values = np.array([result[check][index[names[i]]] if names[i] in index else np.nan for i in keep])
             change = compare_view(f"{mode}/{corner}/{check}", start, values, self.noise, self.tns_noise)
             found.append(((mode, corner, check), [names[i] for i in keep], start, values, change))
         return found

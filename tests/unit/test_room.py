@@ -942,3 +942,62 @@ def test_kept_nets_gained(fixed_block):
     assert listing.room is not None, f"{out / 'changes.json'} does not record the headroom step"
     assert sorted(timing._plain(net) for net in listing.room.nets) == sorted(kept)
     assert not set(kept) & set(report["room"]["removed"])
+
+
+
+# Endpoints the room route does not report
+# r1 protects p1/D and p2/D, r3 protects p3/D. The room route's timing can
+# drop an endpoint that it finds unconstrained, or report it with infinite
+# slack, and either counts as neither a gain nor a loss.
+
+
+def unreported(measured, endpoint, corner="slow"):
+    """The tables with the endpoint dropped from one corner's report."""
+    table = measured[("func", corner)]
+    names, setup, hold = table["endpoints"]
+    keep = [i for i, name in enumerate(names) if name != endpoint]
+    table["endpoints"] = ([names[i] for i in keep], setup[keep], hold[keep])
+    table["setup"], table["hold"] = table["endpoints"][1:]
+    return measured
+
+
+def unconstrained(measured, endpoint, corner="slow"):
+    table = measured[("func", corner)]
+    table["setup"][table["endpoints"][0].index(endpoint)] = math.inf
+    return measured
+
+
+SILENT = [pytest.param(unreported, id="unreported"),
+          pytest.param(unconstrained, id="unconstrained")]
+
+
+def shared_plan():
+    protected = {"r1": {"p1/D", "p2/D"}, "r3": {"p3/D"}}
+    return room.Plan(nets={net: {("func", "slow", name) for name in names} for net, names in protected.items()},
+                     hold={"r1": [("func", "fast", "h1/D")], "r3": [("func", "fast", "h3/D")]},
+                     charge={("func", "slow", name): 10 * PS for names in protected.values() for name in names},
+                     chosen=["r1", "r3"])
+
+
+@pytest.mark.parametrize("silence", SILENT)
+def test_silent_endpoint_beside_gain_kept(tmp_path, silence):
+    start = tmp_path / "start.odb"
+    start.write_text("start\n")
+    router = Router(tmp_path / "routes")
+    measured = silence(tables(slow={"p1/D": 0.305, "p3/D": 0.325}), "p2/D")
+    outcome = room.step(shared_plan(), Measuring([measured]), router, start, tmp_path / "room", step_tech(), {},
+                        2.0, 3, lambda text: None)
+    assert outcome.kept == ["r1", "r3"]
+    assert outcome.removed == {}
+    assert len(router.calls) == 1
+
+
+@pytest.mark.parametrize("silence", SILENT)
+def test_only_endpoint_silent_has_no_gain(tmp_path, silence):
+    first = silence(tables(slow=GAINED), "p2/D")
+    second = silence(tables(slow={"p1/D": 0.305, "p3/D": 0.325}), "p2/D")
+    outcome, router, _, _ = run_step(tmp_path, [first, second])
+    assert set(outcome.removed) == {"r2"}
+    assert "no protected endpoint" in outcome.removed["r2"]
+    assert outcome.kept == ["r1", "r3"]
+    assert routed_nets(router.calls[1]) == ["r1", "r3"]
