@@ -14,6 +14,7 @@ from pardalote import check, feeds, hotspots, lef, report
 from pardalote import grid as grid_module
 from pardalote import solve as solver
 from pardalote.errors import InputError
+from pardalote.names import timer_name
 
 
 class Steps:
@@ -59,10 +60,10 @@ def read_power(path, dump, volts):
     """Instance currents in amperes from the sign-off power table, keyed by
     the database's own spelling of each instance."""
     watts = check.instance_power(path)
-    spelling = {check._plain(name): name for name in dump.insts}
+    spelling = {timer_name(name): name for name in dump.insts}
     currents = {}
     for number, (name, power) in enumerate(watts.items(), 2):
-        inst = spelling.get(check._plain(name))
+        inst = spelling.get(timer_name(name))
         if inst is None:
             raise InputError(path, f"line {number}: instance {name} is not in the database")
         currents[inst] = power / volts

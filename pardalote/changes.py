@@ -13,6 +13,7 @@ from pathlib import Path
 from . import __version__
 from .config import portable_path
 from .errors import InputError
+from .names import timer_name
 from .shapes import Candidate, Via, Wire
 
 FORMAT = "pardalote-changes/1"
@@ -467,7 +468,7 @@ def _router(changes, start, folder, held=None):
 def _room_route(changes, start, folder):
     """The headroom step's route on the start, checked against the pass's
     routing of the same nets."""
-    from . import reroute, room, timing
+    from . import reroute, room
 
     # The room nets are held in the later route only
     router = _router(changes, start, folder / "room", sorted(set(changes.route.held) - set(changes.room.nets)))
@@ -478,7 +479,7 @@ def _room_route(changes, start, folder):
     except (reroute.RouteFailed, reroute.ProtectedNetMoved) as error:
         raise RuntimeError(f"replay of {changes.path}, room route: {error}") from None
     routing = reroute.read_routing(result.folder / "routing.tsv")
-    digest = room.routing_digest(routing, {timing._plain(name) for name in changes.room.nets})
+    digest = room.routing_digest(routing, {timer_name(name) for name in changes.room.nets})
     if digest != changes.room.routing_sha256:
         raise RuntimeError(f"replay of {changes.path}: the room route gave other wires than the pass's "
                            f"(routing hash {digest[:12]}, recorded {changes.room.routing_sha256[:12]})")

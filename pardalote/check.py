@@ -10,14 +10,10 @@ from . import config as config_module
 from . import dump as dump_module
 from . import feeds, lef, padplan, tracks
 from .errors import InputError
+from .names import timer_name
 
 # Manufacturing grid of IHP SG13G2, the tolerance on the outline.
 GRID_UM = 0.005
-
-
-def _plain(name):
-    """A name without escapes, as the judge and the timer spell it."""
-    return name.replace("\\", "")
 
 
 def _readable(path):
@@ -220,17 +216,17 @@ def _check_dump(config, plan, spans, dump):
         if not found.get(net):
             raise InputError(plan.path, f"no feed span of {net} meets the core ring")
 
-    all_nets = {_plain(name) for name in dump.all_nets}
+    all_nets = {timer_name(name) for name in dump.all_nets}
     for corner in config.corners.values():
-        missing = sorted(_plain(name) for name in spef_nets(corner.spef) if _plain(name) not in all_nets)
+        missing = sorted(timer_name(name) for name in spef_nets(corner.spef) if timer_name(name) not in all_nets)
         if missing:
             listed = ", ".join(missing[:3]) + (" and others" if len(missing) > 3 else "")
             raise InputError(corner.spef, f"{len(missing)} of its nets are not in the database ({listed})")
 
     power = instance_power(config.power.instances)
-    instances = {_plain(name) for name in dump.insts}
+    instances = {timer_name(name) for name in dump.insts}
     for number, name in enumerate(power, 2):
-        if _plain(name) not in instances:
+        if timer_name(name) not in instances:
             raise InputError(config.power.instances, f"line {number}: instance {name} is not in the database")
     _check_budgets(config, dump)
 

@@ -19,6 +19,7 @@ from . import grid as grid_module
 from . import lef
 from . import solve as solver
 from .errors import InputError
+from .names import timer_name
 
 SCRIPT = Path(__file__).parent / "tcl" / "psm.tcl"
 ROUNDS = 4
@@ -159,7 +160,7 @@ def read_voltages(path, net_volts):
     drops = {}
     with open(path) as stream:
         for row in csv.DictReader(stream):
-            name = row["Instance"].replace("\\", "")
+            name = timer_name(row["Instance"])
             drop = abs(float(row["Voltage"]) - net_volts)
             drops[name] = max(drops.get(name, 0.0), drop)
     return drops
@@ -218,7 +219,7 @@ def our_via_currents(grid, solution):
 
 def compare_net(grid, solution, judge_drops, watts, dbu):
     # The judge's voltage file drops the escapes of instance names.
-    plain = {name.replace("\\", ""): name for name in solution.inst_drop}
+    plain = {timer_name(name): name for name in solution.inst_drop}
     judge_drops = {plain.get(name, name): value for name, value in judge_drops.items()}
     shared = sorted(set(solution.inst_drop) & set(judge_drops))
     ours = np.array([solution.inst_drop[name] for name in shared])

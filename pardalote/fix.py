@@ -14,6 +14,7 @@ from pardalote import changes, check, report, reroute, room, timing
 from pardalote import config as config_module
 from pardalote.analyze import Steps, discard, log_line, prepare
 from pardalote.errors import InputError
+from pardalote.names import timer_name
 from pardalote.select import Selector, losing_side
 from pardalote.tracks import TrackMaps
 
@@ -210,11 +211,11 @@ def rip_owners(selector, result, rows):
     (check, endpoint, slack, data nets, capture nets)."""
     owners = {}
     for net, ids in (result.owners() if result is not None else {}).items():
-        owners.setdefault(timing._plain(net), set()).update(ids)
+        owners.setdefault(timer_name(net), set()).update(ids)
     found = set()
     for check_name, endpoint, slack, data, capture in rows:
         for net in set(data) | set(capture):
-            found |= owners.get(timing._plain(net), set())
+            found |= owners.get(timer_name(net), set())
     held = {candidate.id for candidate in selector.taken}
     return found & held
 
@@ -227,7 +228,7 @@ def net_wires(selector, names):
         if owners is None or not len(rects):
             continue
         for rect, owner in zip(rects, owners):
-            name = timing._plain(owner)
+            name = timer_name(owner)
             if name in names:
                 wires.setdefault(name, []).append(rect)
     return {name: np.array(found, dtype=np.int64).reshape(-1, 4) for name, found in wires.items()}
@@ -249,17 +250,17 @@ def failed_route_blame(selector, rips, failed_nets, dbu):
     a net the route failed on, else those whose ripped nets lie within the
     blame margin of a failed net that the router moved unasked, else the
     later half of them."""
-    failed = {timing._plain(net) for net in failed_nets}
-    named = {cid for cid, nets in rips.items() if {timing._plain(net) for net in nets} & failed}
+    failed = {timer_name(net) for net in failed_nets}
+    named = {cid for cid, nets in rips.items() if {timer_name(net) for net in nets} & failed}
     if named:
         return named, "ripped a net that failed"
-    ripped = {timing._plain(net) for nets in rips.values() for net in nets}
+    ripped = {timer_name(net) for nets in rips.values() for net in nets}
     wires = net_wires(selector, failed | ripped) if failed else {}
     grow = BLAME_MARGIN_UM * dbu
     targets = [wires[net] for net in sorted(failed) if net in wires]
     for cid, nets in rips.items():
         for net in nets:
-            found = wires.get(timing._plain(net))
+            found = wires.get(timer_name(net))
             if found is not None and any(within(found, target, grow) for target in targets):
                 named.add(cid)
                 break
@@ -308,8 +309,8 @@ def beside_owners(selector, result, rows, routing=None):
     blame margin of it."""
     if result is None:
         return set()
-    changed = {timing._plain(net): set(ids) for net, ids in result.owners().items()}
-    on_path = {timing._plain(net) for _, _, _, data, capture in rows for net in set(data) | set(capture)}
+    changed = {timer_name(net): set(ids) for net, ids in result.owners().items()}
+    on_path = {timer_name(net) for _, _, _, data, capture in rows for net in set(data) | set(capture)}
     off_path = set(changed) - on_path
     moved_on_path = {net for net in set(changed) & on_path if not changed[net]}
     if not (off_path or moved_on_path) or not on_path:
@@ -350,7 +351,7 @@ def room_rows(guard, selector, routed, kept):
     if not kept:
         return [], {}
     found = {}
-    moved = {timing._plain(net) for net in (routed.moved if routed is not None else ())}
+    moved = {timer_name(net) for net in (routed.moved if routed is not None else ())}
     for net in sorted(moved & kept):
         found[net] = "the route moved its wires"
     base = getattr(guard, "base", None) or {}
@@ -420,7 +421,7 @@ def main(args):
         room_removed = {}
         room_extra = {}
         if getattr(config.policy, "room", False) and not timing_off:
-            names = {timing._plain(name): name for name in design.dump.all_nets}
+            names = {timer_name(name): name for name in design.dump.all_nets}
             with steps("room plan"):
                 planner = Selector(design, tracks, guard, lambda text: None)
                 room_router = reroute.Router(config, work / "room", protected, log_line, cores=ROUTE_CORES)

@@ -9,6 +9,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from . import reroute, timing
+from .names import timer_name
 from .select import PATTERN_MARGIN, SECOND_CAUSE_SHARE, _grow, _signature
 from .shapes import Wire
 
@@ -200,7 +201,7 @@ def net_wires(routing, names, vias=True):
     vias too, by layer, keyed by the timer's spelling of the net's name."""
     found = {}
     for net, rows in routing.rows.items():
-        name = timing._plain(net)
+        name = timer_name(net)
         if name not in names:
             continue
         layers = found.setdefault(name, {})
@@ -437,7 +438,7 @@ def _blame(routing, on_path, nets, moved):
 
 
 def _plain_rows(routing, nets):
-    return {timing._plain(net): rows for net, rows in routing.rows.items() if timing._plain(net) in nets}
+    return {timer_name(net): rows for net, rows in routing.rows.items() if timer_name(net) in nets}
 
 
 def routing_digest(routing, nets):
@@ -519,7 +520,7 @@ def step(plan, guard, router, start_odb, work, tech, names, factor, rounds, log)
             result = router.route(start_odb, {0: [names.get(net, net) for net in nets]}, odb, room=rule)
         except reroute.RouteFailed as failure:
             outcome.route_seconds += time.monotonic() - started
-            named = sorted({timing._plain(net) for net in failure.nets} & set(nets)) or list(nets)
+            named = sorted({timer_name(net) for net in failure.nets} & set(nets)) or list(nets)
             for net in named:
                 outcome.removed[net] = f"the room route failed ({failure.reason})"
             outcome.rounds.append(f"round {number}: the route of {len(nets)} nets failed; {len(named)} taken out")
@@ -530,13 +531,13 @@ def step(plan, guard, router, start_odb, work, tech, names, factor, rounds, log)
         routing = reroute.read_routing(result.folder / "routing.tsv")
         measured = guard.measure(odb, f"room-{number}")
         failing = judge(plan, guard, measured.tables, nets, routing,
-                        {timing._plain(net) for net in result.moved})
+                        {timer_name(net) for net in result.moved})
         gains = gain_counts(plan, guard, measured.tables, nets)
         log(f"room {number}: protected endpoints gained {gains[0]}, lost {gains[1]}, unchanged {gains[2]}; "
             f"largest gain {gains[3] * 1e3:.2f} ps, largest loss {gains[4] * 1e3:.2f} ps")
         # A net that the router left where it was gained nothing
         for net in result.unchanged:
-            failing.setdefault(timing._plain(net), "the router left it as it was")
+            failing.setdefault(timer_name(net), "the router left it as it was")
         outcome.rounds.append(f"round {number}: {len(nets)} nets rerouted, {len(result.moved)} moved unasked, "
                               f"{len(failing)} fail, route {result.route_seconds:.0f} s, "
                               f"timing {measured.seconds:.0f} s")
@@ -561,13 +562,13 @@ def update_dump(dump, routing, nets):
     """Put the routing of the named nets (database spelling) into the grid
     dump's signal shapes in place of their start wires, so that the track
     maps and the coupling estimate see where the room route put them."""
-    plain = {timing._plain(net): net for net in nets}
+    plain = {timer_name(net): net for net in nets}
     wires = net_wires(routing, set(plain))
     changed = 0
     for layer in sorted(set(dump.shapes) | {layer for layers in wires.values() for layer in layers}):
         rects = np.asarray(dump.shapes.get(layer, np.zeros((0, 4), dtype=np.int64))).reshape(-1, 4)
         owners = list(dump.shape_owners.get(layer, []))
-        keep = [i for i, owner in enumerate(owners) if timing._plain(owner) not in plain]
+        keep = [i for i, owner in enumerate(owners) if timer_name(owner) not in plain]
         added = [(plain[net], rect) for net in sorted(wires) for rect in wires[net].get(layer, [])]
         if len(keep) == len(owners) and not added:
             continue

@@ -10,8 +10,8 @@ from scipy.spatial import cKDTree
 
 from pardalote import hotspots
 from pardalote import solve as solver
+from pardalote.names import timer_name
 from pardalote.shapes import Candidate, Via, Wire
-from pardalote.timing import _plain as timer_name
 from pardalote.tracks import SIGNALS
 
 # Candidates taken for one hot spot before the network is solved again

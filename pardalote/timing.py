@@ -19,6 +19,7 @@ import numpy as np
 
 from . import changes, lef
 from .errors import InputError
+from .names import timer_name
 from .shapes import Wire
 
 TCL = Path(__file__).parent / "tcl"
@@ -194,7 +195,7 @@ class Coupling:
             keep = [i for i, owner in enumerate(owners) if not owner.startswith("inst:")]
             if not keep:
                 continue
-            ids = np.array([number.setdefault(_plain(owners[i]), len(number)) for i in keep],
+            ids = np.array([number.setdefault(timer_name(owners[i]), len(number)) for i in keep],
                            dtype=np.int64)
             self.layers[layer] = self._index(np.asarray(rects)[keep], ids)
         self.names = [None] * len(number)
@@ -1144,7 +1145,7 @@ class Parasitics:
         self.by_name = {}
         for key in self.sections:
             name = self.names.get(key[1:], key) if key.startswith("*") else key
-            self.by_name[_plain(name)] = key
+            self.by_name[timer_name(name)] = key
 
     def section(self, net):
         key = self.by_name.get(net)
@@ -1236,11 +1237,6 @@ def recorded_result(listing):
         raise RuntimeError(f"change list {listing} has hash {found[:12]}, not the {rows[0][0][:12]} "
                            f"recorded when its database was built")
     return rows[1][0]
-
-
-def _plain(name):
-    """A net name as the timer spells it: the database escapes brackets that are not bus bits."""
-    return name.replace("\\", "")
 
 
 def _project_root(path):
@@ -1335,7 +1331,7 @@ class Guard:
         self.start = {key: table for key, table in tables.items() if key[1] in self.timed}
         self.start_limits = {key: table for key, table in tables.items() if key[1] not in self.timed}
         self.clock_nets = set().union(*(table["clock_nets"] for table in self.start.values()))
-        self.clock_nets |= {_plain(name) for name, info in (getattr(dump, "nets", None) or {}).items()
+        self.clock_nets |= {timer_name(name) for name, info in (getattr(dump, "nets", None) or {}).items()
                             if getattr(info, "clock", False)}
         self.dont_touch = self._dont_touch()
 
@@ -1459,11 +1455,11 @@ class Guard:
         return tables
 
     def _dont_touch(self):
-        names = {_plain(name) for name, info in (getattr(self.dump, "nets", None) or {}).items()
+        names = {timer_name(name) for name, info in (getattr(self.dump, "nets", None) or {}).items()
                  if getattr(info, "dont_touch", False)}
         patterns = list(self.config.policy.dont_touch)
         if patterns:
-            every = {_plain(name) for name in getattr(self.dump, "all_nets", None) or ()}
+            every = {timer_name(name) for name in getattr(self.dump, "all_nets", None) or ()}
             for table in self.start.values():
                 every |= set(table["nets"])
             names |= {name for name in every if any(fnmatch.fnmatchcase(name, p) for p in patterns)}
@@ -1942,7 +1938,7 @@ def _spef_totals(path):
     for match in re.finditer(r"^\*D_NET (\S+) (\S+)", parasitics.text, re.M):
         key = match.group(1)
         name = parasitics.names.get(key[1:], key) if key.startswith("*") else key
-        totals[_plain(name)] = float(match.group(2))
+        totals[timer_name(name)] = float(match.group(2))
     return totals
 
 

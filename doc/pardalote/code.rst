@@ -14,6 +14,7 @@ Module                 Interface
 =====================  ===========================================================
 ``errors``             ``InputError(path, fault)``: bad or unsupported input
 ``shapes``             ``Wire``, ``Via`` (DBU) and ``Candidate``
+``names``              ``timer_name(name)``: a name as the timer spells it
 ``config``             ``load(path) -> Config``
 ``padplan``            ``read(path)``, ``die_size``, ``outline``, ``pads``, ``feed_spans``
 ``feeds``              ``points(config, dump)``, ``write_sources(points, path)``

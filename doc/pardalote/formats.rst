@@ -222,7 +222,10 @@ net), which pad a short wire or a via's landing up to the layer's minimum
 area. OpenDB's path walker skips them, so the dump reads them from the
 wire's own encoding. A patch whose layer cannot be told from that encoding
 (one that follows a junction) stops the dump, because leaving it out would
-let an added shape sit closer to it than the spacing rule allows.
+let an added shape sit closer to it than the spacing rule allows. The
+decoding is ``pardalote/tcl/wires.tcl``, which also gives the ``R`` rows of
+the routing file (section "Routing file"), so the two files always agree on
+the patches.
 
 Change list
 -----------

@@ -6,6 +6,8 @@ foreach name {PARDALOTE_ODB PARDALOTE_DUMP} {
         exit 2
     }
 }
+source [file join [file dirname [info script]] wires.tcl]
+
 set folder $::env(PARDALOTE_DUMP)
 file mkdir $folder
 
@@ -18,7 +20,6 @@ if {[catch {read_db $::env(PARDALOTE_ODB)} fault]} {
 }
 set db [ord::get_db]
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 if {[info exists ::env(PARDALOTE_LEFS)]} {
     foreach lef [split $::env(PARDALOTE_LEFS) \n] {
         if {$lef eq ""} continue
@@ -279,53 +280,19 @@ foreach blockage [$block getObstructions] {
 
 # Signal wires
 # The path walker leaves out the router's patches (RECT in DEF), which fill a
-# short wire or pad up to the layer's minimum area, so they are read from the
-# wire's opcodes: PATH, SHORT and VWIRE name the layer, X and Y move the
-# point, a via moves to its other layer, and RECT holds four offsets from the
-# point. A patch whose layer cannot be told stops the dump.
-set layer_of {}
-foreach layer [$tech getLayers] { dict set layer_of [$layer getId] $layer }
-set tech_via_of {}
-foreach via [$tech getVias] { dict set tech_via_of [$via getId] $via }
-set block_via_of {}
-foreach via [$block getVias] { dict set block_via_of [$via getId] $via }
+# short wire or pad up to the layer's minimum area, so they are decoded from
+# the wire's opcodes as wires.tcl does for the reroute. A patch whose layer
+# cannot be told stops the dump.
+wires_init $block
 
 proc patches {net wire} {
-    global shapes layer_of tech_via_of block_via_of
-    set layer ""
-    set x 0
-    set y 0
-    set count [$wire length]
-    for {set index 0} {$index < $count} {incr index} {
-        set code [expr {[$wire getOpcode $index] & 0x1f}]
-        switch -- $code {
-            0 - 1 - 13 { set layer [dict get $layer_of [$wire getData $index]] }
-            2 { set layer "" }
-            4 { set x [$wire getData $index] }
-            5 { set y [$wire getData $index] }
-            7 - 8 {
-                set table [expr {$code == 8 ? $tech_via_of : $block_via_of}]
-                set via [dict get $table [$wire getData $index]]
-                if {$layer eq [$via getBottomLayer]} {
-                    set layer [$via getTopLayer]
-                } elseif {$layer eq [$via getTopLayer]} {
-                    set layer [$via getBottomLayer]
-                } else {
-                    set layer ""
-                }
-            }
-            14 {
-                if {$layer eq ""} {
-                    error "net [$net getName]: a patch after a junction or an unknown via, whose layer the dump cannot tell"
-                }
-                set offsets {}
-                for {set item 0} {$item < 4} {incr item} { lappend offsets [$wire getData [expr {$index + $item}]] }
-                lassign $offsets x1 y1 x2 y2
-                row $shapes S [$net getName] [$layer getName] [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] \
-                    [expr {$x + max($x1, $x2)}] [expr {$y + max($y1, $y2)}]
-                incr index 3
-            }
+    global shapes
+    foreach patch [wires_patches $wire] {
+        set layer [lindex $patch 0]
+        if {$layer eq "-"} {
+            error "net [$net getName]: a patch after a junction or an unknown via, whose layer the dump cannot tell"
         }
+        row $shapes S [$net getName] $layer {*}[wires_patch_rect $patch]
     }
 }
 

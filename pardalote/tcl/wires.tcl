@@ -1,4 +1,4 @@
-# Signal wires as rows, and wires held as FIXED for a reroute
+# Signal wires as rows, router patches, and wires held as FIXED for a reroute
 
 proc wires_init {block} {
     global wires_layers wires_tech_vias wires_block_vias
@@ -59,6 +59,13 @@ proc wires_patches {wire} {
     return $found
 }
 
+# A patch from wires_patches as a rectangle, lower left corner first
+proc wires_patch_rect {patch} {
+    lassign $patch layer x y x1 y1 x2 y2
+    list [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] \
+        [expr {$x + max($x1, $x2)}] [expr {$y + max($y1, $y2)}]
+}
+
 # Rows of one net: S (segment), V (via at its point), R (patch)
 proc wires_rows {net} {
     global wires_used
@@ -87,12 +94,11 @@ proc wires_rows {net} {
         }
     }
     foreach patch [wires_patches $wire] {
-        lassign $patch layer x y x1 y1 x2 y2
+        set layer [lindex $patch 0]
         if {$layer eq "-"} {
             error "net $name: a patch after a junction, whose layer cannot be told"
         }
-        lappend rows [list R $name $layer [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] \
-                          [expr {$x + max($x1, $x2)}] [expr {$y + max($y1, $y2)}]]
+        lappend rows [list R $name $layer {*}[wires_patch_rect $patch]]
     }
     return $rows
 }

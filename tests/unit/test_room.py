@@ -14,6 +14,7 @@ import pytest
 from conftest import CASES
 from pardalote import changes, dump, fix, lef, reroute, room, timing
 from pardalote.errors import InputError
+from pardalote.names import timer_name
 from pardalote.shapes import Candidate, Wire
 
 from test_beside_blame import route_result, routing_of
@@ -940,7 +941,7 @@ def test_kept_nets_gained(fixed_block):
             assert after >= before - room.GAIN_TOLERANCE_NS, f"{net} in {view}: {before} -> {after} ns"
     listing = changes.read(out / "changes.json")
     assert listing.room is not None, f"{out / 'changes.json'} does not record the headroom step"
-    assert sorted(timing._plain(net) for net in listing.room.nets) == sorted(kept)
+    assert sorted(timer_name(net) for net in listing.room.nets) == sorted(kept)
     assert not set(kept) & set(report["room"]["removed"])
 
 

@@ -358,7 +358,5 @@ here with its reason.
 18. CI asserts that hot spots are found, shapes added and both modes
     timed on the reduced block, not its figure. The reduced block's start
     changed with the netlist drop and has no baseline of its own.
-19. pardalote/tcl/wires.tcl repeats the wire-patch decoding of dump.tcl,
-    rtl/ecc/ecc_reset_sync.sv is a copy of the memory controller's
-    synchronizer (whose file is frozen), and `timing._plain` is used across
-    modules under a private name.
+19. rtl/ecc/ecc_reset_sync.sv is a copy of the memory controller's
+    synchronizer, whose file is frozen.
