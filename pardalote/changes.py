@@ -479,7 +479,7 @@ def _room_route(changes, start, folder):
     except (reroute.RouteFailed, reroute.ProtectedNetMoved) as error:
         raise RuntimeError(f"replay of {changes.path}, room route: {error}") from None
     routing = reroute.read_routing(result.folder / "routing.tsv")
-    digest = room.routing_digest(routing, {timer_name(name) for name in changes.room.nets})
+    digest = room.routing_digest(routing, room.signal_nets(routing))
     if digest != changes.room.routing_sha256:
         raise RuntimeError(f"replay of {changes.path}: the room route gave other wires than the pass's "
                            f"(routing hash {digest[:12]}, recorded {changes.room.routing_sha256[:12]})")

@@ -425,6 +425,7 @@ def main(args):
             with steps("room plan"):
                 planner = Selector(design, tracks, guard, lambda text: None)
                 room_router = reroute.Router(config, work / "room", protected, log_line, cores=ROUTE_CORES)
+                room_router.max_nets = config.policy.room_max_nets
                 plan = room.plan(planner, guard, room_router.start_routing(), protected,
                                  config.policy.room_max_nets, log_line)
                 del planner
@@ -450,7 +451,7 @@ def main(args):
                     room_kept = set(outcome.kept)
                     db_names = sorted(names.get(net, net) for net in outcome.kept)
                     room_record = changes.RoomRecord(db_names, list(outcome.rule.spacing), [],
-                                                     room.routing_digest(routing, room_kept),
+                                                     room.routing_digest(routing, room.signal_nets(routing)),
                                                      changes.sha256(base_odb, cached=False))
                     room_held = set(db_names)
                     tracks = TrackMaps(design.tech, design.dump, config, protected | room_held)
@@ -466,7 +467,8 @@ def main(args):
             critical = critical_rows(guard, margin)
             if room_kept:
                 # The room route's measured slack guards those nets now, so
-                # metal may come alongside them as the ledger allows
+                # metal may come alongside them as the ledger allows, outside
+                # the keep-out that the track maps give every held net
                 critical = [(check, endpoint, slack, [net for net in data if net not in room_kept], capture)
                             for check, endpoint, slack, data, capture in critical]
             if room_removed:
@@ -614,7 +616,7 @@ def main(args):
                  "shapes": sum(len(c.shapes) for c in selector.taken), "solves": selector.solves,
                  "pass_seconds": round(elapsed, 1), "pass_budget_seconds": budget, "notes": notes,
                  "batches": selector.batches, "solver_figures": figures,
-                 "lanes_clear_of_clocks": getattr(selector, "clock_gave_way", 0),
+                 "lanes_clear_of_clocks": len(getattr(selector, "clock_gave_way", ())),
                  "hard_stop": selector.hard_stopped,
                  "route_seconds": round(route_seconds, 1),
                  "pass_seconds_without_route": round(elapsed - route_seconds, 1),

@@ -437,6 +437,11 @@ def _blame(routing, on_path, nets, moved):
     return found
 
 
+def signal_nets(routing):
+    """Every net of a routing file, by the timer's spelling."""
+    return {timer_name(net) for net in routing.rows}
+
+
 def _plain_rows(routing, nets):
     return {timer_name(net): rows for net, rows in routing.rows.items() if timer_name(net) in nets}
 
@@ -535,9 +540,12 @@ def step(plan, guard, router, start_odb, work, tech, names, factor, rounds, log)
         gains = gain_counts(plan, guard, measured.tables, nets)
         log(f"room {number}: protected endpoints gained {gains[0]}, lost {gains[1]}, unchanged {gains[2]}; "
             f"largest gain {gains[3] * 1e3:.2f} ps, largest loss {gains[4] * 1e3:.2f} ps")
-        # A net that the router left where it was gained nothing
-        for net in result.unchanged:
-            failing.setdefault(timer_name(net), "the router left it as it was")
+        # A net that the router left where it was gained nothing, and its
+        # wires are the start's, so it leaves the step without costing the round
+        unchanged = {timer_name(net) for net in result.unchanged} & set(nets)
+        for net in sorted(unchanged):
+            outcome.removed[net] = "the router left it as it was"
+            failing.pop(net, None)
         outcome.rounds.append(f"round {number}: {len(nets)} nets rerouted, {len(result.moved)} moved unasked, "
                               f"{len(failing)} fail, route {result.route_seconds:.0f} s, "
                               f"timing {measured.seconds:.0f} s")
@@ -545,13 +553,14 @@ def step(plan, guard, router, start_odb, work, tech, names, factor, rounds, log)
         for net, why in sorted(failing.items())[:20]:
             log(f"room {number}: {net} taken out, since {why}")
         if not failing:
+            nets = [net for net in nets if net not in unchanged]
             outcome.kept = list(nets)
             outcome.measured, outcome.result, outcome.rule = measured, result, rule
             outcome.nets = report_rows(plan, guard, start_routing, routing, measured.tables, nets)
             return outcome
         measured.close()
         outcome.removed.update(failing)
-        nets = [net for net in nets if net not in failing]
+        nets = [net for net in nets if net not in failing and net not in unchanged]
     if nets:
         for net in nets:
             outcome.removed.setdefault(net, f"the room step's {rounds} rounds were spent")

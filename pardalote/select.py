@@ -538,7 +538,7 @@ class Selector:
         self.tile_tried = {}
         self.avoided = {}
         self.crossable = set()
-        self.clock_gave_way = 0
+        self.clock_gave_way = set()
         self._avoid_index = None
         self._seen_taken = {}
         self._seen_retimes = 0
@@ -1625,15 +1625,18 @@ class Selector:
         port budgets of the mean arrival and both sides of many paths, so its
         load costs far more than the coupling cost says."""
         best = {}
+        banned = getattr(self, "banned", set())
         for candidate in scored:
-            if candidate.lane is not None and not getattr(candidate, "clock_um", 0.0):
+            # Only a clear piece that the batch could take counts
+            if candidate.lane is not None and not getattr(candidate, "clock_um", 0.0) \
+                    and _signature(candidate) not in banned and not self._lane_clash(candidate):
                 key = (candidate.net, candidate.layer)
                 best[key] = max(best.get(key, 0.0), candidate.benefit)
         kept = []
         for candidate in scored:
             if candidate.lane is not None and getattr(candidate, "clock_um", 0.0) > 0.0 \
                     and best.get((candidate.net, candidate.layer), 0.0) >= CLOCK_CLEAR_SHARE * candidate.benefit:
-                self.clock_gave_way = getattr(self, "clock_gave_way", 0) + 1
+                self.clock_gave_way = getattr(self, "clock_gave_way", set()) | {_signature(candidate)}
                 continue
             kept.append(candidate)
         return kept

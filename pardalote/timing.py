@@ -1676,6 +1676,11 @@ class Guard:
 
     # check after OpenRCX
 
+    def _missing_ok(self):
+        # The room step counts an endpoint that its route leaves unreported
+        # as unchanged, and every later check on its base must count it so too
+        return getattr(self, "base", None) is not None
+
     def _changes(self, tables, missing_ok=False):
         """The measured change of every view against the start, with the
         start's and the result's slacks of its endpoints, aligned. With
@@ -1720,7 +1725,7 @@ class Guard:
         (mode, corner, check, endpoint, start slack, result slack)."""
         failing = []
         for (mode, corner, check), names, start, values, change in self._changes(
-                {key: table for key, table in tables.items() if key[1] in self.timed}):
+                {key: table for key, table in tables.items() if key[1] in self.timed}, self._missing_ok()):
             if change.held:
                 continue
             for i in losers(start, values, change, LOSERS_PER_VIEW):
@@ -1773,7 +1778,7 @@ class Guard:
         finally:
             for session in sessions:
                 session.close()
-        changes_found = self._changes(self.result)
+        changes_found = self._changes(self.result, self._missing_ok())
         with open(folder / "views.tsv", "w") as file:
             file.write("# mode\tcorner\tcheck\tstart WNS (ns)\tresult WNS (ns)\tstart TNS (ns)\t"
                        "result TNS (ns)\tWNS allowance (ns)\tTNS allowance (ns)\theld\n")
@@ -1906,7 +1911,7 @@ class Guard:
         if self.last_nets:
             (mode, corner), name, what = self.last_nets[0]
             return False, f"net {name} went past its {what} limit in {mode}/{corner}"
-        for *_, change in self._changes(self.result):
+        for *_, change in self._changes(self.result, self._missing_ok()):
             if not change.held:
                 return False, change.words()
         return True, None

@@ -336,12 +336,12 @@ Key                 Meaning
 ``spacing``         the rule's spacing by layer (µm)
 ``blockages``       routing blockages of the room route, [layer, x1, y1, x2,
                     y2] in DBU, taken out after it
-``routing_sha256``  hash of the room nets' routing rows after the route
+``routing_sha256``  hash of every signal net's routing rows after the route
 ``sha256``          hash of the database after the room route
 ==================  ========================================================
 
 ``apply`` given the start routes the room nets first, with the same router
-step, and fails when the hash of their routing rows differs from
+step, and fails when the hash of every signal net's routing rows differs from
 ``routing_sha256``. Given the database whose hash is ``sha256``, it skips
 that route. It then adds the shapes and routes the rip-ups as for format 2,
 comparing the result with the room step's database. The room nets are

@@ -392,7 +392,8 @@ paths to the endpoints that lost the most in it, that run within 2.52 µm of
 those paths' wires, or that lie within 10 µm of a net which the router moved
 unasked on or beside those paths. Only when none is found do all the nets
 go. A net past a limit blames itself, or the rerouted nets beside it. A net
-that the router left as it was gained nothing and goes too. The nets that
+that the router left as it was gained nothing and goes too, but it does not
+fail the round, since its wires are the start's. The nets that
 fail are taken out, the pass goes back to the start and routes the rest
 again, for at most ``policy.room_rounds`` rounds. A net taken out is kept
 clear with crossings allowed, like a critical net (section "Critical paths
@@ -405,7 +406,8 @@ track maps and the coupling estimate see the rerouted nets where they now
 run. Floors stay those of the start. The slack that a rerouted net gained
 is therefore room that later metal beside it may take, and nothing is
 credited before it is measured. The kept nets are no longer kept clear as
-critical nets, the remedies' own rip-ups never take them, and the router
+critical nets, although the track maps give them the keep-out of a held
+net on their own layer, the remedies' own rip-ups never take them, and the router
 compares later routes with the room step's database instead of the start.
 
 After every later route a kept net whose wires moved, or whose extracted
@@ -416,8 +418,9 @@ routed into the free track next to it is found and taken out.
 
 The change list records the room step (data formats document, section
 "Change list"), and ``pardalote apply`` routes it again on the start before
-it adds the shapes, failing when the replayed wires of the room nets differ
-from the pass's.
+it adds the shapes, failing when the replayed wires of any signal net
+differ from the pass's. The room step's router takes at most
+``policy.room_max_nets`` nets, apart from ``policy.reroute_max_nets``.
 
 On the reduced block, in a pass at commit 974de77 with that block's first
 settings for the step (no cap on the nets, three rounds), the
