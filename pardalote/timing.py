@@ -54,6 +54,10 @@ HOLD_PATHS_PER_ENDPOINT = 2
 BATCH = 24
 RETIME_PENDING = BATCH
 
+# A retime reads back the fanout cone of the nets whose load changed, but a
+# cone of more than this share of the nets reads slower than every net.
+CONE_SHARE = 0.5
+
 # Delay model, fitted to the timer: added delay is
 # DELAY_SCALE * (delay slope + SLEW_WEIGHT * transition slope) * added load
 DELAY_SCALE = 1.1
@@ -470,6 +474,16 @@ class Drives:
             found[is_transition] = max(found[is_transition], gain)
         self.gains[key] = None if found is None else (found[True], found[False])
         return self.gains[key]
+
+    def passes(self, cell, pin, output):
+        """Whether a change at the input pin can reach the output: a timing
+        arc relates them, or the output has no arc that we read, in which
+        case any input may."""
+        arcs = self.arcs.get((cell, output)) or self.arcs.get((cell, re.sub(r"\[\d+\]$", "", output or "")))
+        if not arcs:
+            return True
+        base = re.sub(r"\[\d+\]$", "", pin or "")
+        return any(not related or pin in related or base in related for *_, related in arcs)
 
     def worst(self):
         delay = transition = 0.0
@@ -1046,6 +1060,25 @@ def read_paths(path):
     return rows
 
 
+_REFERENCE = re.compile(r"^set_(input|output)_delay\s.*-reference_pin \[get_pins \{([^{}]*)\}\] "
+                        r"\[get_ports \{([^{}]*)\}\]$")
+
+
+def read_references(path):
+    """(reference pin, input or output, ports) of every port delay that the
+    constraints, as the timer writes them back, hang on a reference pin."""
+    rows = []
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            if "-reference_pin" not in line:
+                continue
+            match = _REFERENCE.match(line.strip())
+            if match is None:
+                raise RuntimeError(f"{path}: line {number}: cannot read the reference pin of a port delay")
+            rows.append((match.group(2), match.group(1), match.group(3).split()))
+    return rows
+
+
 _DERATE = re.compile(r"^set_timing_derate\s+(.*)$", re.M)
 
 
@@ -1345,6 +1378,7 @@ class Guard:
 
         self.drives = {corner: Drives(self.config.corners[corner].liberty) for corner in config.corners}
         self.ledger = self._ledger(tables)
+        self.tables = tables
         self.coupling = None
         self.pending = 0
         self.annotated = {}
@@ -1435,12 +1469,7 @@ class Guard:
             timed = [(session, folder) for session, folder in zip(sessions, folders) if session.key[1] in self.timed]
             commands = []
             for session, folder in timed:
-                bounds = []
-                for check in ("setup", "hold"):
-                    slack = tables[session.key][check]
-                    finite = slack[np.isfinite(slack)]
-                    wns = float(finite.min()) if finite.size else 0.0
-                    bounds.append(self.guard + max(0.0, wns) + HORIZON_NS)
+                bounds = self._path_bounds(tables[session.key])
                 commands.append(f"pardalote::write_paths {_tcl_word(folder / 'paths.tsv')} "
                                 f"{bounds[0]:.6f} {PATHS_PER_ENDPOINT} {bounds[1]:.6f} {HOLD_PATHS_PER_ENDPOINT}")
             run_all([session for session, _ in timed], commands)
@@ -1453,6 +1482,16 @@ class Guard:
             for session, folder in timed:
                 tables[session.key]["mean"] = read_mean_shares(folder / "mean.tsv")
         return tables
+
+    def _path_bounds(self, table):
+        """Slack up to which setup and hold paths are tracked in a view."""
+        bounds = []
+        for check in ("setup", "hold"):
+            slack = table[check]
+            finite = slack[np.isfinite(slack)]
+            wns = float(finite.min()) if finite.size else 0.0
+            bounds.append(self.guard + max(0.0, wns) + HORIZON_NS)
+        return bounds
 
     def _dont_touch(self):
         names = {timer_name(name) for name, info in (getattr(self.dump, "nets", None) or {}).items()
@@ -1505,13 +1544,28 @@ class Guard:
                     found[corner][name] = (cap, slew)
         return found
 
-    def _stages(self, corner, loads, slews):
+    def _stage_index(self):
+        """Stage rows by input net, and the input nets of the cells that drive each net."""
+        if getattr(self, "stage_index", None) is None:
+            rows, sources = defaultdict(list), defaultdict(set)
+            for row in getattr(self, "stages", ()):
+                rows[row[0]].append(row)
+                sources[row[4]].add(row[0])
+            self.stage_index = rows, sources
+        return self.stage_index
+
+    def _stages(self, corner, loads, slews, names=None):
         """For one corner: the driven nets and transition gain of each net's
-        sink cells, and the delay that the net's sinks add per ns of added slew."""
+        sink cells, and the delay that the net's sinks add per ns of added
+        slew, for every net or for the named ones."""
         drives = self.drives[corner]
         stages = defaultdict(dict)
         slew_delay = {}
-        for net, cell, pin, output, driven in getattr(self, "stages", ()):
+        rows = getattr(self, "stages", ())
+        if names is not None:
+            by_net = self._stage_index()[0]
+            rows = [row for name in names for row in by_net.get(name, ())]
+        for net, cell, pin, output, driven in rows:
             gains = drives.slew_gains(cell, pin, output, loads.get(driven, 0.0), slews.get(net, 0.0))
             if gains is None:
                 # A data pin of a flip-flop or a macro: its setup and hold move
@@ -1523,7 +1577,16 @@ class Guard:
                 stages[net][driven] = gains[0]
         return {net: tuple(found.items()) for net, found in stages.items()}, slew_delay
 
-    def _ledger(self, tables):
+    def _ledger(self, tables, previous=None, moved=None):
+        """A fresh ledger on the tables. Given the previous ledger and the
+        nets whose rows changed since (moved), only those nets and the nets
+        whose cells drive them are worked out again, since a net's slopes,
+        margins and stages come from its own row and the rows of the nets
+        that its cells drive."""
+        names = None
+        if previous is not None and moved is not None:
+            sources = self._stage_index()[1]
+            names = set(moved).union(*(sources.get(name, ()) for name in moved))
         nets = {}
         for corner in self.config.corners:
             drives = self.drives[corner]
@@ -1537,6 +1600,8 @@ class Guard:
                 for name, (pin, cell, port, load, load_margin, transition, slew_margin) in table["nets"].items():
                     loads[name] = max(loads.get(name, 0.0), _finite(load))
                     slews[name] = max(slews.get(name, 0.0), _finite(transition))
+                    if names is not None and name not in names:
+                        continue
                     if pin == "-":
                         slopes = (0.0, 0.0)
                     else:
@@ -1550,14 +1615,14 @@ class Guard:
                                           min(old.slew_margin, slew_margin), min(old.cap_margin, load_margin),
                                           slew_floor, cap_floor)
                     merged[name] = entry
-            stages, slew_delay = self._stages(corner, loads, slews)
+            stages, slew_delay = self._stages(corner, loads, slews, names)
             # A retime keeps each net's load and slew of the start
             known = self.__dict__.setdefault("start_sizes", {}).setdefault(corner, {})
             for name, entry in merged.items():
                 entry.stages = stages.get(name, ())
                 entry.slew_delay = slew_delay.get(name, SLEW_WEIGHT)
                 entry.load, entry.slew = known.setdefault(name, (loads.get(name, 0.0), slews.get(name, 0.0)))
-            nets[corner] = merged
+            nets[corner] = merged if names is None else {**previous.nets[corner], **merged}
 
         views = []
         earlier = {view.name: view for view in getattr(getattr(self, "ledger", None), "views", [])}
@@ -1645,7 +1710,8 @@ class Guard:
         self.ledger.remove(candidate.id)
 
     def retime(self):
-        """Annotate the added load of every committed candidate and time the views afresh."""
+        """Annotate the added load of every committed candidate and read back
+        what the nets whose load changed since the last retime can move."""
         started = time.monotonic()
         live = dict(self.ledger.records)
         live.update(self.annotated)
@@ -1653,26 +1719,192 @@ class Guard:
         for caps in live.values():
             for net, cap in caps.items():
                 totals[net] += cap
-        touched = set(totals) | set(getattr(self, "_last_totals", {}))
-        commands = []
+        last = getattr(self, "_last_totals", {})
+        # A net has changed when the capacitor that the SPEF puts at its
+        # driver is written differently, so the timer's other nets hold
+        # exactly what they held at the last retime.
+        changed = {net for net in set(totals) | set(last)
+                   if f"{totals.get(net, 0.0):.6g}" != f"{last.get(net, 0.0):.6g}"}
         folder = self.folder / f"retime-{self.retimes + 1}"
         folder.mkdir(parents=True, exist_ok=True)
-        for session in self.sessions:
-            corner = session.key[1]
-            spef = folder / f"{session.key[0]}_{corner}.spef"
-            self.parasitics[corner].write(spef, {net: totals.get(net, 0.0) for net in touched})
-            commands.append(f"pardalote::read_parasitics {_tcl_word(spef)}")
-        run_all(self.sessions, commands)
-        tables = self._views(self.sessions, folder)
+        if changed:
+            spefs = {}
+            for corner in sorted({session.key[1] for session in self.sessions}):
+                spefs[corner] = folder / f"{corner}.spef"
+                self.parasitics[corner].write(spefs[corner], {net: totals.get(net, 0.0) for net in changed})
+            run_all(self.sessions, [f"pardalote::read_parasitics {_tcl_word(spefs[session.key[1]])}"
+                                    for session in self.sessions])
+        kept = getattr(self, "tables", None)
+        cone, endpoints = (None, None) if kept is None else self._cone(changed)
+        if cone is None or len(cone) > CONE_SHARE * len(next(iter(kept.values()))["nets"]):
+            tables = self._views(self.sessions, folder)
+            read = "every net" if cone is None else f"every net for a cone of {len(cone)} nets"
+        else:
+            tables = self._read_cone(folder, cone, endpoints)
+            read = f"a cone of {len(cone)} nets and {len(endpoints)} endpoints"
+        moved = None if kept is None else self._moved(kept, tables)
         self._last_totals = dict(totals)
         self.annotated = live
-        self.ledger = self._ledger(tables)
+        self.ledger = self._ledger(tables, self.ledger, moved)
+        self.tables = tables
         self.pending = 0
         self.retimes += 1
         self.last_retime = (time.monotonic(), time.monotonic() - started)
         self.seconds["retimes"] = self.seconds.get("retimes", 0.0) + time.monotonic() - started
-        self.log(f"retime {self.retimes}: {len(live)} candidates on {len(totals)} nets in "
-                 f"{time.monotonic() - started:.1f} s")
+        self.log(f"retime {self.retimes}: {len(live)} candidates on {len(totals)} nets, {len(changed)} changed, "
+                 f"{read} read back, {'every' if moved is None else len(moved)} net rows moved, "
+                 f"in {time.monotonic() - started:.1f} s")
+
+    def _cone_graph(self):
+        """What a retime follows from a changed net: the nets that each net's
+        cells drive through a timing arc, the endpoints that each net moves
+        without a cell between, and, for each pin that port delays are hung
+        on, its net, the nets of those input ports and the output ports."""
+        if getattr(self, "cone_graph", None) is not None:
+            return self.cone_graph
+        passes = {}
+        fanout = defaultdict(set)
+        for net, cell, pin, output, driven in getattr(self, "stages", ()):
+            key = (cell, pin, output)
+            if key not in passes:
+                passes[key] = any(drives.passes(cell, pin, output) for drives in self.drives.values())
+            if passes[key]:
+                fanout[net].add(driven)
+
+        # The reference pins differ by mode and corner, since each session
+        # chose the register nearest its own mean arrival
+        hung = defaultdict(lambda: {"input": set(), "output": set()})
+        for key in self.start:
+            for pin, direction, ports in read_references(self._view_folder(self.folder / "start", key)
+                                                         / "constraints.sdc"):
+                hung[pin][direction].update(ports)
+        folder = self.folder / "cone"
+        folder.mkdir(parents=True, exist_ok=True)
+        (folder / "references.txt").write_text("".join(f"{pin}\n" for pin in sorted(hung)))
+        run_all(self.sessions[:1], [f"pardalote::write_endpoint_nets {_tcl_word(folder / 'endpoints.tsv')} "
+                                    f"{_tcl_word(folder / 'references.txt')}"])
+
+        reached = defaultdict(set)
+        pin_nets, port_nets = {}, {}
+        with open(folder / "endpoints.tsv") as file:
+            for number, line in enumerate(file, 1):
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "endpoint" and len(fields) >= 2:
+                    for net in fields[2:]:
+                        reached[net].add(fields[1])
+                elif fields[0] in ("reference", "port") and len(fields) == 3:
+                    (pin_nets if fields[0] == "reference" else port_nets)[fields[1]] = fields[2]
+                else:
+                    raise RuntimeError(f"{folder / 'endpoints.tsv'}: line {number}: cannot read cone row")
+        references = []
+        for pin, ports in sorted(hung.items()):
+            missing = sorted(port for port in ports["input"] if port not in port_nets)
+            if missing:
+                raise RuntimeError(f"input port {missing[0]} with a delay on {pin} has no net")
+            references.append((pin_nets[pin], {port_nets[port] for port in ports["input"]}, ports["output"]))
+        self.cone_graph = fanout, reached, references
+        return self.cone_graph
+
+    def _cone(self, changed):
+        """(nets, endpoints) that a change in the parasitics of the changed
+        nets can move: every net in their fanout through timing arcs, the
+        input ports whose delays hang on a pin in it, and every endpoint
+        that one of those nets reaches or whose port delay hangs there."""
+        if not changed:
+            return set(), set()
+        fanout, reached, references = self._cone_graph()
+        nets, endpoints = set(), set()
+        seeds = set(changed)
+        fired = set()
+        while seeds:
+            stack = list(seeds - nets)
+            nets.update(stack)
+            while stack:
+                for driven in fanout.get(stack.pop(), ()):
+                    if driven not in nets:
+                        nets.add(driven)
+                        stack.append(driven)
+            seeds = set()
+            for number, (net, inputs, outputs) in enumerate(references):
+                if number not in fired and net in nets:
+                    fired.add(number)
+                    seeds |= inputs - nets
+                    endpoints |= outputs
+        for net in nets:
+            endpoints |= reached.get(net, set())
+        return nets, endpoints
+
+    @staticmethod
+    def _moved(before, after):
+        """Nets whose row in some session differs between two sets of tables."""
+        return {name for key, table in after.items() for name, row in table["nets"].items()
+                if before[key]["nets"].get(name) != row}
+
+    def _read_cone(self, folder, nets, endpoints):
+        """The kept tables with the rows of the cone's nets and endpoints read
+        again, and the tracked paths to those endpoints."""
+        tables = {key: dict(table) for key, table in self.tables.items()}
+        if not nets:
+            return tables
+        net_names = folder / "cone_nets.txt"
+        net_names.write_text("".join(f"{name}\n" for name in sorted(nets)))
+        endpoint_names = folder / "cone_endpoints.txt"
+        endpoint_names.write_text("".join(f"{name}\n" for name in sorted(endpoints)))
+        folders = {session.key: self._view_folder(folder, session.key) for session in self.sessions}
+        timed = [session for session in self.sessions if session.key[1] in self.timed]
+        run_all(self.sessions, [
+            f"pardalote::cone {_tcl_word(folders[session.key])} "
+            f"{_tcl_word(endpoint_names if endpoints and session in timed else '')} {_tcl_word(net_names)}"
+            for session in self.sessions])
+
+        for session in self.sessions:
+            table = tables[session.key]
+            table["nets"] = {**table["nets"], **read_nets(folders[session.key] / "nets.tsv")}
+            if session not in timed or not endpoints:
+                continue
+            names, setup, hold = table["endpoints"]
+            index = {name: i for i, name in enumerate(names)}
+            setup, hold = setup.copy(), hold.copy()
+            for name, late, early in zip(*read_endpoints(folders[session.key] / "endpoints.tsv")):
+                # An endpoint that the session's own start did not list has no view
+                if name in index:
+                    setup[index[name]], hold[index[name]] = late, early
+            table.update({"endpoints": (names, setup, hold), "setup": setup, "hold": hold})
+
+        # A path to an endpoint outside the cone keeps its slack, so it stays
+        # tracked while it is within the bound. When a bound rises, paths
+        # that the last read left out may come in, so that view's paths are
+        # read in full. A path within rounding of the bound is read again.
+        commands, partial = [], {}
+        for session in timed:
+            old = self._path_bounds(self.tables[session.key])
+            new = self._path_bounds(tables[session.key])
+            words = f"{new[0]:.6f} {PATHS_PER_ENDPOINT} {new[1]:.6f} {HOLD_PATHS_PER_ENDPOINT}"
+            path = folders[session.key] / "paths.tsv"
+            if any(float(f"{b:.6f}") > float(f"{a:.6f}") for a, b in zip(old, new)):
+                commands.append(f"pardalote::write_paths {_tcl_word(path)} {words}")
+                continue
+            bound = {"setup": float(f"{new[0]:.6f}"), "hold": float(f"{new[1]:.6f}")}
+            again = set(endpoints)
+            kept = []
+            for row in tables[session.key]["paths"]:
+                check, endpoint, slack = row[:3]
+                if abs(slack - bound[check]) <= 10 * TOLERANCE_NS:
+                    again.add(endpoint)
+                elif slack < bound[check]:
+                    kept.append(row)
+            partial[session.key] = kept, again
+            names = folders[session.key] / "path_endpoints.txt"
+            names.write_text("".join(f"{name}\n" for name in sorted(again)))
+            commands.append(f"pardalote::write_paths {_tcl_word(path)} {words} {_tcl_word(names)}")
+        run_all(timed, commands)
+        for session in timed:
+            rows = read_paths(folders[session.key] / "paths.tsv")
+            if session.key in partial:
+                kept, again = partial[session.key]
+                rows = [row for row in kept if row[1] not in again] + rows
+            tables[session.key]["paths"] = rows
+        return tables
 
     # check after OpenRCX
 
@@ -1833,6 +2065,8 @@ class Guard:
         first = Parasitics(next(iter(measured.spef.values())))
         self.parasitics = {corner: Parasitics(path, first) for corner, path in measured.spef.items()}
         self.base = {key: table for key, table in measured.tables.items()}
+        # Later retimes read cones back into the base's tables
+        self.tables = dict(measured.tables)
         self.ledger = self._ledger(measured.tables)
         self._last_totals = {}
         self.annotated = {}

@@ -853,17 +853,108 @@ examples, from mac and from the E3 unit case (see Test cases)::
    func/slow/setup would lose 4.800 ps of TNS, more than half its allowance (4.100 ps),
    on 60 endpoints through nets n0, most at r51/D
 
+Retime
+------
+
 A batch of the selection starts with a retime once 24 candidates have been
 committed since the last one. The count, not the clock, decides, so the
-same inputs retime at the same points on any machine. The guard writes, for each corner, a SPEF of only the touched
-nets, each with its added load as a capacitor at its driver, and reads it
-into every live session. OpenSTA replaces the parasitics of those nets
-and keeps every other net, so the timer then holds the load of every
-committed candidate. The views, margins and tracked paths are written again,
-and charging starts afresh from the new slacks against the same floors and
-the start's WNS and TNS, so what the timer measured counts as spent. The
-port budgets that the SDC set at the start are kept, so only the check loop
-sees them move.
+same inputs retime at the same points on any machine. The retime puts the
+added load of every committed candidate into the timer, reads back what
+that load can move, and starts charging afresh from the new slacks against
+the same floors and the start's WNS and TNS, so what the timer measured
+counts as spent. The port budgets that the SDC set at the start are kept,
+so only the check loop sees them move.
+
+A net's added load is the sum of the nominal capacitance that the committed
+candidates and those already annotated put on it. The net has changed when
+that sum, written as ``%.6g`` pF, differs from what the last retime wrote
+(a net that had none counts as 0). For each corner the guard writes
+``WORK/timing/retime-N/CORNER.spef`` with the changed nets alone, each
+with its added load as a capacitor at its driver, and reads it into every
+session of that corner. OpenSTA replaces the parasitics of those nets and
+keeps every other net, so the timer holds exactly what it held at the last
+retime apart from the changed nets. Note that OpenSTA then times the whole
+design again, whatever the number of nets.
+
+The guard keeps the tables of the last read (endpoint slacks, net rows and
+tracked paths of every session) and reads back only the fanout cone of the
+changed nets. The cone is built as follows.
+
+1. Every changed net is in the cone.
+2. A net driven by a cell with an input on a net of the cone is in the
+   cone, when Liberty gives the cell an arc from that input to the output
+   (or the output has no arc that we read). The rows of ``stages.tsv``
+   give the cells. This is repeated until no net is added, so the cone
+   runs through every stage and through registers, from the clock pin to
+   the output.
+3. Port delays hung on a reference pin (``at_mean_arrival``) move with the
+   clock arrival at that pin. For every such pin in the constraints that a
+   timed session wrote back at the start, if the pin's net is in the cone,
+   the nets of the input ports whose delays hang on it join the cone (and
+   step 2 runs again), and the output ports whose delays hang on it are
+   endpoints of the cone.
+4. An endpoint is in the cone when its own net, or the net of any input pin
+   of its cell, is in the cone. That covers the capture clock of a
+   register and the clock of a gating check.
+
+Each session then writes the rows of ``nets.tsv`` for the nets of the cone,
+and each timed session the slacks of the endpoints of the cone, and these
+replace the kept rows. Paths to the endpoints of the cone are found again
+with the view's new bound (``guard + max(0, WNS) + HORIZON_NS``, from the
+merged slacks). A path to any other endpoint keeps its slack, so it stays
+tracked while its slack is below the new bound. An endpoint with a path
+within 20 fs of the bound has its paths found again, since the rows are
+rounded to 1 fs. When a view's bound rises, paths that the last read left
+out may come in, so all of that view's paths are found again. Clock nets,
+constraints and the mean arrival shares cannot change and are not read.
+
+A cone of more than half of the block's nets (``CONE_SHARE``) is read in
+full, as at the start, because on memctl_small a cone of 5,170 of its 5,776
+nets took longer to read than all of them. Either way the ledger is
+then built on the new tables. Its views are built afresh. A net's slopes,
+margins and stages come from its own row and the rows of the nets that its
+cells drive, so only the nets whose row differs from the kept one in some
+session, and the nets whose cells drive those, are worked out again. The
+other entries are kept. The result is the ledger that a full read of every
+session gives, which the reduced-block case below checks to 1e-6 ns and
+1e-9 pF.
+
+The cone must run through every stage. Reading back only the changed nets
+and the nets one stage on gave the same ledger on memctl_small for loads on
+a data net, a clock leaf, an input port and an output port, but with 2 fF on
+a clock net near the root, 11 to 13 nets a corner two or more stages on
+moved their slew margin by 1 to 6 fs, which a full read sees.
+
+The pins of the limit report are mapped to their nets, and each net's
+driver is found, once a session, when the start writes ``nets.tsv``. Before,
+every read of the nets did that again. On the full block one session's
+first write of the nets took 11.7 s, which includes timing the design, and
+a later write of every net 2.1 s, the same as for a cone of 19,507 nets,
+because the limit report covers the whole design either way. So the cone
+saves its time in the endpoints, the paths and above all the ledger.
+
+On the netlist drop's frozen start, with the added loads that a full-size
+pass had annotated at its third, fourth and fifth retimes replayed in turn,
+one retime took the times below (six sessions pinned to four cores, with
+other jobs on the machine at a load average of 5 to 7). Before is the full
+read of every session with the SPEF of every net touched so far.
+
+==========================  =======  =======  ======  ===========  ==========
+Loads of the pass's retime  Nets     Changed  Cone    Before (s)   After (s)
+==========================  =======  =======  ======  ===========  ==========
+3                           15,763   15,763   43,609  44.8         22.2
+4                           17,373   2,842    19,507  39.5         13.6
+5                           21,008   5,049    40,510  49.9         16.4
+==========================  =======  =======  ======  ===========  ==========
+
+The block has 45,412 nets, so the first and third cones were read in full.
+In a run with the steps timed, the fourth took 16.0 s, of which 9.5 s went
+to the sessions timing the design again and writing their rows, 1.7 s to
+reading the SPEF and 3.0 s to the ledger. In another run, a full read after
+each of the three retimes gave the same ledger as the retime. The first six
+retimes of that pass changed 86 to 475 clock nets each, and five of their
+six cones held more than half of the nets, so most retimes of a pass on
+this block are read in full.
 
 Every link between a net and an endpoint that an earlier ledger held is
 kept in the new one, because the timer's search can drop a path that it
@@ -1017,6 +1108,20 @@ ledger a typical capacitance margin refuses a candidate that slow and fast
 admit, and a net inside its limit at the typical corner at the start and
 past it in the result is reported by the check.
 
+*Cone against full read.* On memctl_small the guard is started, and
+candidates put 4, 3, 2 and 2 fF on a data net of a tracked setup path, the
+clock net of a pin that port delays hang on, the input port ``host_valid``
+and the net of a host output port. After the retime the same sessions are
+read in full and a ledger is built from scratch. Every view's slacks,
+floors, start slacks and links, and every net's slopes, margins, floors and
+stages, must agree to 1e-6 ns and 1e-9 pF, and the retime must have read a
+cone. A second case retimes 5 fF on a data net, then takes that candidate
+out and puts 3 fF on another net, so that two nets have changed and one is
+back at its extracted load. A third puts 2 fF on the clock net with the
+widest cone, which must hold more than half of the nets and so be read in
+full. With step 2 of the cone stopped after one stage, the first two cases
+found differences and the third found its cone too small.
+
 *On a real database.* The 40 calibration straps of each design were offered
 as single candidates in order, then the check loop ran as the pass runs it:
 verify, remove what it names, verify again. These figures were taken with
@@ -1081,6 +1186,9 @@ What is not covered
   ``delaynet_35_clk_ctl`` in attempt 3 on the netlist drop).
 * A retime that times an endpoint below its floor takes no candidate out.
   Only the check does.
+* OpenSTA times the whole design again after every SPEF it reads, whatever
+  the number of nets in it, and on the full memory controller that is now
+  most of a retime.
 * The full memory controller's figures (views, extraction, one verify, and
   the rate of refusals) have not been measured yet.
 * At the typical corner the guard holds Liberty's and the SDC's slew and

@@ -6,6 +6,8 @@ namespace eval pardalote {
     variable port_delays {}
     variable fresh ""
     variable feeding ""
+    variable pin_nets [dict create]
+    variable drivers [dict create]
 }
 
 # A SPEF may use | as divider where names hold a slash, so take it from the file
@@ -129,9 +131,31 @@ proc pardalote::path_nets {path} {
     return $nets
 }
 
-proc pardalote::write_endpoints {path} {
+proc pardalote::read_names {path} {
+    set file [open $path]
+    set names [split [read -nonewline $file] "\n"]
+    close $file
+    return $names
+}
+
+# By name and not by pattern, since names hold brackets
+proc pardalote::find_endpoints {path} {
+    set pins {}
+    foreach name [pardalote::read_names $path] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            error "endpoint $name is not in the design"
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Every endpoint, or those in a file of names
+proc pardalote::write_endpoints {path {names ""}} {
+    set pins [expr {$names eq "" ? [sta::endpoints] : [pardalote::find_endpoints $names]}]
     set file [open $path w]
-    foreach pin [sta::endpoints] {
+    foreach pin $pins {
         puts $file "[get_full_name $pin]\t[get_property $pin slack_max]\t[get_property $pin slack_min]"
     }
     close $file
@@ -146,28 +170,39 @@ proc pardalote::write_clock_nets {path} {
 }
 
 # Margins come from the timer's own limit checks, so Liberty's and the
-# SDC's limits are combined exactly as sign-off combines them.
-proc pardalote::write_nets {path} {
-    set drivers [dict create]
-    foreach net [get_nets *] {
-        set driver [list - - -]
-        foreach pin [sta::net_driver_pins $net] {
-            set port [$pin liberty_port]
-            if {$port eq "NULL"} {
-                set driver [list [get_full_name $pin] - -]
-            } else {
-                set driver [list [get_full_name $pin] [get_name [$port cell]] [$port name]]
-            }
-            break
+# SDC's limits are combined exactly as sign-off combines them. Given a file
+# of net names, only those nets are written.
+proc pardalote::write_nets {path {names ""}} {
+    variable pin_nets
+    variable drivers
+    set wanted [dict create]
+    if {$names ne ""} {
+        foreach name [pardalote::read_names $names] {
+            dict set wanted $name 1
         }
-        dict set drivers [get_full_name $net] $driver
+    }
+
+    # Drivers are kept for the session, as the netlist never changes in it
+    if {![dict size $drivers]} {
+        foreach net [get_nets *] {
+            set driver [list - - -]
+            foreach pin [sta::net_driver_pins $net] {
+                set port [$pin liberty_port]
+                if {$port eq "NULL"} {
+                    set driver [list [get_full_name $pin] - -]
+                } else {
+                    set driver [list [get_full_name $pin] [get_name [$port cell]] [$port name]]
+                }
+                break
+            }
+            dict set drivers [get_full_name $net] $driver
+        }
     }
 
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -max_count 100000000 -digits 6
     set text [sta::redirect_string_end]
 
-    set pin_net [dict create]
     set slew [dict create]
     set cap [dict create]
     set section ""
@@ -180,10 +215,20 @@ proc pardalote::write_nets {path} {
             set section cap
             continue
         }
-        if {$section eq "" || ![regexp {^(\S+)\s+(-?[0-9.eE+-]+)\s+(-?[0-9.eE+-]+)\s+(-?[0-9.eE+-]+)} $line -> pin limit value slack]} {
+        # A row is a pin at the start of its line and three numbers. It is
+        # read with scan, because a pattern takes seconds on a full block.
+        if {$section eq "" || [scan $line {%s %s %s %s} pin limit value slack] != 4
+            || ![string equal -length [string length $pin] $pin $line]
+            || ![string is double -strict $limit] || ![string is double -strict $value]
+            || ![string is double -strict $slack]} {
             continue
         }
-        if {![dict exists $pin_net $pin]} {
+        # The pins are mapped to their nets once a session, so a retime that
+        # asks for a few nets passes over the other pins at once
+        if {$names ne "" && [dict exists $pin_nets $pin] && ![dict exists $wanted [dict get $pin_nets $pin]]} {
+            continue
+        }
+        if {![dict exists $pin_nets $pin]} {
             set name ""
             set found [sta::find_pin $pin]
             if {$found ne "NULL"} {
@@ -195,9 +240,9 @@ proc pardalote::write_nets {path} {
             if {$name eq "" && [get_nets -quiet $pin] ne ""} {
                 set name $pin
             }
-            dict set pin_net $pin $name
+            dict set pin_nets $pin $name
         }
-        set name [dict get $pin_net $pin]
+        set name [dict get $pin_nets $pin]
         if {$name eq ""} {
             continue
         }
@@ -212,6 +257,9 @@ proc pardalote::write_nets {path} {
 
     set file [open $path w]
     dict for {name driver} $drivers {
+        if {$names ne "" && ![dict exists $wanted $name]} {
+            continue
+        }
         lassign $driver pin cell port
         lassign [expr {[dict exists $cap $name] ? [dict get $cap $name] : {- inf}}] load load_margin
         lassign [expr {[dict exists $slew $name] ? [dict get $slew $name] : {- inf}}] transition slew_margin
@@ -404,10 +452,20 @@ proc pardalote::write_path_row {file check path_end} {
     puts $file [join $row "\t"]
 }
 
-proc pardalote::write_paths {path setup_bound setup_count hold_bound hold_count} {
+# Paths to every endpoint, or to those in a file of names
+proc pardalote::write_paths {path setup_bound setup_count hold_bound hold_count {names ""}} {
+    set to {}
+    if {$names ne ""} {
+        set pins [pardalote::find_endpoints $names]
+        if {![llength $pins]} {
+            close [open $path w]
+            return
+        }
+        set to [list -to $pins]
+    }
     set file [open $path w]
     foreach {check bound count} [list max $setup_bound $setup_count min $hold_bound $hold_count] {
-        set ends [find_timing_paths -path_delay $check -group_path_count 100000000 \
+        set ends [find_timing_paths -path_delay $check {*}$to -group_path_count 100000000 \
                       -endpoint_path_count $count -unique_paths_to_endpoint -slack_max $bound]
         foreach path_end $ends {
             pardalote::write_path_row $file [expr {$check eq "max" ? "setup" : "hold"}] $path_end
@@ -448,6 +506,60 @@ proc pardalote::views {folder} {
 proc pardalote::limits {folder} {
     file mkdir $folder
     pardalote::write_nets $folder/nets.tsv
+}
+
+# What a retime reads back: the endpoints and nets named in two files, and
+# at a corner held to its limits only the nets
+proc pardalote::cone {folder endpoints nets} {
+    file mkdir $folder
+    if {$endpoints ne ""} {
+        pardalote::write_endpoints $folder/endpoints.tsv $endpoints
+    }
+    pardalote::write_nets $folder/nets.tsv $nets
+}
+
+# The nets whose parasitics move an endpoint's slack without a cell between:
+# its own net and the nets on every input of its cell, the clock among them.
+# Then the net of each reference pin named in a file, and of every port.
+proc pardalote::write_endpoint_nets {path references} {
+    set file [open $path w]
+    foreach pin [sta::endpoints] {
+        set row [list endpoint [get_full_name $pin]]
+        set net [pardalote::net_of $pin]
+        if {$net ne "NULL"} {
+            lappend row [get_full_name $net]
+        }
+        if {![$pin is_top_level_port]} {
+            set others [[$pin instance] pin_iterator]
+            while {[$others has_next]} {
+                set other [$others next]
+                set net [pardalote::net_of $other]
+                if {[$other is_load] && $net ne "NULL"} {
+                    lappend row [get_full_name $net]
+                }
+            }
+            $others finish
+        }
+        puts $file [join $row "\t"]
+    }
+    foreach name [pardalote::read_names $references] {
+        set pin [sta::find_pin $name]
+        set net [expr {$pin eq "NULL" ? "NULL" : [pardalote::net_of $pin]}]
+        if {$net eq "NULL"} {
+            error "reference pin $name has no net"
+        }
+        puts $file "reference\t$name\t[get_full_name $net]"
+    }
+    set ports [[sta::top_instance] pin_iterator]
+    while {[$ports has_next]} {
+        set port [$ports next]
+        set net [pardalote::net_of $port]
+        if {$net ne "NULL"} {
+            puts $file "port\t[get_full_name $port]\t[get_full_name $net]"
+        }
+    }
+    $ports finish
+    close $file
 }
 
 # One row for each input pin of a cell and each output of that cell: the

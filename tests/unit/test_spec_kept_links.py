@@ -152,6 +152,9 @@ def test_share_becomes_whole_when_path_runs_through():
 def test_retime_keeps_links(tmp_path, monkeypatch):
     # Two retimes that read the timer's tables of FIRST_ROWS and SECOND_ROWS
     guard = kept_guard(tmp_path)
+    # Both retimes read every view, as a retime does when its cone is the
+    # whole block; a cone read would not see SECOND_ROWS
+    monkeypatch.setattr(guard, "_cone", lambda changed: (None, None), raising=False)
     for rows in (FIRST_ROWS, SECOND_ROWS):
         monkeypatch.setattr(guard, "_views", lambda sessions, folder, rows=rows: tables(rows), raising=False)
         guard.retime()
