@@ -16,7 +16,9 @@ drop found C1 to C9 and M1 to M5. The full-size passes on the ECC datapath
 and the second release run on the memory controller added F1 to F6, and a
 reviewer of the capture clock credit tried in ECC attempt 6 found G1 to G5.
 A reviewer of the plan for timing headroom and pass time after the second
-release, who read the whole plan and the project's records, found H1 to H6.
+release, who read the whole plan and the project's records, found H1 to H6,
+and a reviewer who had no part in their implementation found K1 to K10 in
+what it added.
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it.
 
@@ -731,9 +733,10 @@ that covers it.
        and seven room steps leave about 2 minutes for selection, against
        56 batches of 36 s in attempt 3.
      - high
-     - One room step for all planned tiles before the first batch; a retime
-       reads back only the fanout cones of the changed nets; the batch
-       budget is set from measured step times with the room step counted.
+     - One room step for all planned tiles before the first batch, and the
+       batch budget set from measured step times with the room step
+       counted. A retime that reads back only the fanout cones of the
+       changed nets is not built yet (known issues).
      - the step times in the full-size record, timed with no other full-size
        job on the machine
    * - H5
@@ -757,3 +760,73 @@ that covers it.
        rip-ups beside them.
      - ``test_room.py`` (a load rise past the estimate and 0.5 fF, moved
        wires)
+   * - K1
+     - The room route's timing drops an endpoint, the step counts it as
+       unchanged and keeps the route, and the first later check raises on the
+       same endpoint, so the pass dies after its whole selection.
+     - high
+     - Once a room base is adopted, every check counts an unreported endpoint
+       as unchanged.
+     - ``test_room.py`` (endpoints left unreported or unconstrained)
+   * - K2
+     - A retime still writes every endpoint, every net's limits and every
+       tracked path and rebuilds the ledger, which is the cost that H4
+       measured.
+     - high
+     - None yet; the fanout-cone read-back is listed in the known issues, and
+       the budget is set from the measured batch time instead.
+     - the step times in the netlist drop's record
+   * - K3
+     - Endpoints that fail at the start have no floor, so the plan never
+       protects them, although the view's WNS budget refuses the pattern beside
+       them (the first release's start had 124).
+     - high
+     - None; neither second-release start has a failing endpoint. Listed in the
+       known issues.
+     - none
+   * - K4
+     - A clear lane piece that clashes with a taken lane or is banned still
+       hides the clocked piece beside it, batch after batch.
+     - medium
+     - Only a clear piece that the batch could take hides a clocked one, and
+       each hidden piece is counted once.
+     - ECC datapath attempt 10 was run before this fix; no test
+   * - K5
+     - A Metal5 strap along a rail is priced with one stack of pads at its
+       middle, against the 20 stacks that its batch builds, so coupling on
+       Metal2 to Metal4 is under-priced.
+     - medium
+     - None yet (known issues).
+     - none
+   * - K6
+     - The replay checks the room nets' wires only, so a neighbour that the
+       replayed route put elsewhere goes unseen.
+     - medium
+     - The replay hashes every signal net's routing rows after the room route.
+     - ``test_room.py`` (format 3 round trip); no replay was run at full size
+   * - K7
+     - ``room_max_nets`` above ``reroute_max_nets`` makes the router refuse the
+       room route with an uncaught error.
+     - medium
+     - The room step's router takes its own limit.
+     - configuration of both blocks (200 and 800)
+   * - K8
+     - One router marker between two nets that were moved unasked takes out
+       every room net.
+     - low
+     - None yet; the main loop's blame by distance is not used here (known
+       issues).
+     - none
+   * - K9
+     - A net that the router left as it was failed a round in which every view
+       held.
+     - low
+     - Such a net leaves the step without failing the round.
+     - ``test_room.py`` (a net left as it was)
+   * - K10
+     - Planned tiles one above the other price the overlap of their margins
+       twice.
+     - low
+     - None; the charge is an upper bound, so it protects more endpoints than
+       needed.
+     - none
