@@ -733,10 +733,10 @@ that covers it.
        and seven room steps leave about 2 minutes for selection, against
        56 batches of 36 s in attempt 3.
      - high
-     - One room step for all planned tiles before the first batch, and the
-       batch budget set from measured step times with the room step
-       counted. A retime that reads back only the fanout cones of the
-       changed nets is not built yet (known issues).
+     - One room step for all planned tiles before the first batch, a
+       retime that reads back only the fanout cones of the changed nets, and
+       the batch budget set from measured step times with the room step
+       counted.
      - the step times in the full-size record, timed with no other full-size
        job on the machine
    * - H5
@@ -773,9 +773,10 @@ that covers it.
        tracked path and rebuilds the ledger, which is the cost that H4
        measured.
      - high
-     - None yet; the fanout-cone read-back is listed in the known issues, and
-       the budget is set from the measured batch time instead.
-     - the step times in the netlist drop's record
+     - A retime reads back only the fanout cone of the nets whose load
+       changed; on the netlist drop most cones hold more than half the nets
+       and are read in full, and a retime still takes 14 to 22 s.
+     - ``test_retime_cone.py``; the retime times in the timing document
    * - K3
      - Endpoints that fail at the start have no floor, so the plan never
        protects them, although the view's WNS budget refuses the pattern beside
