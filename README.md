@@ -114,30 +114,41 @@ datapath's pass judged 7.28 and 7.86 mV against the baseline's 5.55 mV,
 and the memory controller's 4.88 and 5.57 mV against 2.49 mV, in 38.6
 minutes without its routes, over the 30-minute aim.
 
-Work on main after the release (version 2.1.0.dev0) has gone further but
-not past the baselines. On the ECC datapath, attempt 8 (commit 925f8b1)
-judged 6.92 and 7.19 mV. On the memory controller's new start, attempt 2
-(commit d06d355) ended at the start grid after an SRAM output went past its
-capacitance limit through four timing rounds, and attempt 3 (commit
-8f8408e) judged 4.01 and 3.94 mV, half the start's drop, with every view
-within the band, but above the baseline's 2.49 mV and in 50.9 minutes
-without its routes (tool records). The first release's start of the memory
-controller stays reproducible from commit fd032ad, and release 1.1 (commit
-610a286) was its last release.
+Work on main after the release (version 2.1.0.dev0) adds a headroom step
+(Timing guard, section "Headroom step"): before any metal is laid, the
+data nets of the setup paths that the planned dense pattern would take
+below their floors are routed again with double spacing, and kept only
+where the timer measures a gain. It also bounds the start's pins past a
+limit by the unedited round's move, keeps every link of earlier ledgers,
+reads back only the fanout cone of a retime's changed nets, follows clock
+chains through the clock mux, reads routing blockages, reopens hot spots
+and writes a change list that names no folder. Bar 1 is still not met on
+either block. On the ECC datapath, attempt 10 (commit af70b45) judged 7.05
+and 6.83 mV, the best block figure there, against the baseline's 5.55 mV.
+The headroom step finds no rail or stack tile on that block. On the memory
+controller's netlist drop the best figure stays attempt 3's 4.01 and 3.94
+mV (commit 8f8408e) against 2.49 mV. Attempt 5 (commit b1724b8), the
+first judged pass with the headroom step, raised every setup view's WNS
+above the start's (func/slow by 2.2 ps, bypass/slow by 32 ps) and judged
+4.95 and 4.98 mV in 31.3 minutes without its routes, with the batch budget
+set for the 30-minute aim (tool records). The first release's start of the
+memory controller stays reproducible from commit fd032ad, and release 1.1
+(commit 610a286) was its last release.
 
 | Part | State |
 |---|---|
 | pardalote: inputs, feed model, grid and solver, hot spots and causes, free tracks and lanes, selection, timing guard, change list and replay | built; unit tests pass |
 | pardalote: dense pattern, variants, rip-ups and route, batch budget, one timing rule, typical corner, diagnostic pass with timing off | built; unit tests and the reduced block's tests pass; run at full size (tool's full-size record) |
 | pardalote: own-net claims, route blame, band past a limit, critical paths kept clear with crossings charged, mean clock arrival of port paths, rip-up room as a share, remedies kept, limit nets blamed by route | built; unit tests written from the documents pass; run at full size on both blocks (both tool records), the limit-net rules in attempt 3 only |
+| pardalote: headroom step, bound on start pins past a limit, kept ledger links, fanout-cone retime, clock chains through muxes, port delays on their own pins, routing blockages, reopened hot spots, folder-free change list, lane pieces clear of clock wires | built; unit tests written from the documents pass (six strict expected failures, known issues); the headroom step run at full size on both blocks and judged (attempts 9 and 10 on the ECC datapath, 5 on the netlist drop); the fanout-cone retime timed on the frozen start but not yet in a full pass |
 | user guide (doc/pardalote/user_guide.rst) | written; its first example tried from a clean clone on the reduced block (first release's settings); its ECC datapath example gives the commands and figures of the full-size records and was not run as a tutorial |
 | memory controller RTL, testbench, ordering models, constraints, pad plan | netlist drop landed; bench, gate-level simulation and models pass; mutants 90% pass |
 | memory controller flow, reduced configuration | built and judged in CI |
 | memory controller flow, full size | netlist drop's start routed, judged and frozen (start record), rebuilt byte for byte by the release 2.0 run; the first release's start rebuilt three times from its own commits |
 | baseline script and noise band | judged at full size down to 8.4 um on both blocks and both memory controller starts (baseline and noise records), and again in release 2.0 |
-| pardalote at full size, memory controller | seven attempts and a ceiling on the first release's start, three attempts on the netlist drop's start, four release runs (tool's full-size and release records) |
+| pardalote at full size, memory controller | seven attempts and a ceiling on the first release's start, five attempts on the netlist drop's start (the fourth stopped unjudged), four release runs (tool's full-size and release records) |
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
-| ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; eight passes of the tool and the release run, each judged in full (ECC records) |
+| ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; ten passes of the tool and the release run, each judged in full (ECC records) |
 
 ### Full-size memory controller, netlist drop's start
 
@@ -145,23 +156,24 @@ Start: the frozen start, judged in full (run `memctl-start`). Baseline:
 each pitch judged in full (runs `memctl-baseline-P`). Release 2.0: `make
 memctl-all` at commit 2961d3f (run `memctl-fix` of the release run).
 Attempt 3: `pardalote fix blocks/memctl.toml` at commit 8f8408e on the same
-start, judged in full. Drop and current from checks/drop.py and
+start, judged in full. Attempt 5: `make memctl-fix` at commit b1724b8 from a
+clean clone on the same start. Drop and current from checks/drop.py and
 checks/current.py, timing from checks/timing.py, on each judge run.
 
-| Figure | Start | Release 2.0 | Attempt 3 | Baseline 8.4 um |
-|---|---|---|---|---|
-| worst drop VDD, VSS (mV) | 7.98, 7.71 | 4.88, 5.57 | 4.01, 3.94 | 2.41, 2.49 |
-| against the start, VDD and VSS | | −39%, −28% | −50%, −49% | −70%, −68% |
-| worst current, share of the limit | 52%, 43% | 39%, 33% | 33%, 29% | 26%, 23% |
-| setup WNS at slow, func and bypass (ns) | 0.2535, 0.2236 | 0.2526, 0.2232 | 0.2531, 0.2224 | 0.002, 0.002 |
-| setup WNS at fast, func and bypass (ns) | 3.9159, 3.9003 | 3.9158, 3.9001 | 3.9155, 3.8999 | 3.888, 3.871 |
-| hold WNS, worst view (ns) | 0.0133 | 0.0131 | 0.0131 | 0.021 |
-| TNS, every view | 0 | 0 | 0 | 0 |
-| pass time without routes | | 38.6 min | 50.9 min | |
+| Figure | Start | Release 2.0 | Attempt 3 | Attempt 5 | Baseline 8.4 um |
+|---|---|---|---|---|---|
+| worst drop VDD, VSS (mV) | 7.98, 7.71 | 4.88, 5.57 | 4.01, 3.94 | 4.95, 4.98 | 2.41, 2.49 |
+| against the start, VDD and VSS | | −39%, −28% | −50%, −49% | −38%, −35% | −70%, −68% |
+| worst current, share of the limit | 52%, 43% | 39%, 33% | 33%, 29% | 39%, 31% | 26%, 23% |
+| setup WNS at slow, func and bypass (ns) | 0.2535, 0.2236 | 0.2526, 0.2232 | 0.2531, 0.2224 | 0.2556, 0.2556 | 0.002, 0.002 |
+| setup WNS at fast, func and bypass (ns) | 3.9159, 3.9003 | 3.9158, 3.9001 | 3.9155, 3.8999 | 3.9583, 3.9427 | 3.888, 3.871 |
+| hold WNS, worst view (ns) | 0.0133 | 0.0131 | 0.0131 | 0.0127 | 0.021 |
+| TNS, every view | 0 | 0 | 0 | 0 | 0 |
+| pass time without routes | | 38.6 min | 50.9 min | 31.3 min | |
 
-| Bar | Release 2.0 and attempt 3 |
+| Bar | Release 2.0, attempts 3 and 5 |
 |---|---|
-| 1. drop under budget, 25% below start, below baseline | under budget (9% at worst) and the 25% cut met on each net; above the baseline's 2.49 mV. Not met after three attempts (known issues) |
+| 1. drop under budget, 25% below start, below baseline | under budget (9% at worst) and the 25% cut met on each net; above the baseline's 2.49 mV. Not met after five attempts (known issues) |
 | 2. current limits | met |
 | 3. timing within the unedited round's 2.17 ps of WNS and no TNS | met by checks/timing.py; no pin newly past a limit at slow, fast or typical |
 | 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass; the density deck finds no marker that the start lacks) |
@@ -202,22 +214,23 @@ Start: the flow's result, judged in full (run `ecc-start`, SIGNOFF PASS).
 Baseline: each pitch judged in full (runs `ecc-baseline-P`, commit a886794,
 and again in release 2.0). Release 2.0: `make ecc-all` at commit 2961d3f
 (run `ecc-fix` of the release run). Attempt 8: `pardalote fix
-blocks/ecc.toml` at commit 925f8b1, judged in full. Drop and current from
+blocks/ecc.toml` at commit 925f8b1, judged in full. Attempt 10: `make
+ecc-fix` at commit af70b45 from a clean clone. Drop and current from
 checks/drop.py and checks/current.py, timing from checks/timing.py.
 
-| Figure | Start | Release 2.0 | Attempt 8 | Baseline 8.4 um |
-|---|---|---|---|---|
-| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.28, 7.86 | 6.92, 7.19 | 5.55, 4.94 |
-| against the start, VDD and VSS | | −48%, −39% | −51%, −44% | −61%, −62% |
-| worst current, share of the limit | 46%, 35% | 23%, 34% | 23%, 32% | 39%, 22% |
-| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841451, 3.809652 | 0.841426, 3.809643 | 0.824919, 3.804578 |
-| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290260, 0.084610 | 0.290236, 0.084607 | 0.291030, 0.085555 |
-| placement, grid, routing, antenna, ir, DRC, LVS, equivalence, frozen | pass | pass | pass | pass |
-| pass time (no route) | | 6.8 min | 7.1 min | |
+| Figure | Start | Release 2.0 | Attempt 8 | Attempt 10 | Baseline 8.4 um |
+|---|---|---|---|---|---|
+| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.28, 7.86 | 6.92, 7.19 | 7.05, 6.83 | 5.55, 4.94 |
+| against the start, VDD and VSS | | −48%, −39% | −51%, −44% | −50%, −47% | −61%, −62% |
+| worst current, share of the limit | 46%, 35% | 23%, 34% | 23%, 32% | 26%, 27% | 39%, 22% |
+| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841451, 3.809652 | 0.841426, 3.809643 | 0.841452, 3.809649 | 0.824919, 3.804578 |
+| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290260, 0.084610 | 0.290236, 0.084607 | 0.290309, 0.084610 | 0.291030, 0.085555 |
+| placement, grid, routing, antenna, ir, DRC, LVS, equivalence, frozen | pass | pass | pass | pass | pass |
+| pass time (no route) | | 6.8 min | 7.1 min | 6.1 min | |
 
-| Bar | Release 2.0 and attempt 8 |
+| Bar | Release 2.0, attempts 8 and 10 |
 |---|---|
-| 1. drop under budget, 25% below start, below baseline | under budget (14% at worst), the 25% cut met on each net, above the baseline's 5.55 mV. Not met after eight attempts (known issues) |
+| 1. drop under budget, 25% below start, below baseline | under budget (14% at worst), the 25% cut met on each net, above the baseline's 5.55 mV. Not met after ten attempts (known issues) |
 | 2. current limits | met (34% at worst) |
 | 3. timing within the unedited round's 0.17 ps of WNS and no TNS | every view within the band by checks/timing.py, no TNS. Met |
 | 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass; the kit's density deck finds no marker that the start lacks) |
@@ -258,16 +271,16 @@ here with its reason.
    rest: its allowance is the unedited round's 0.48 ps of WNS and 8.2 ps of
    TNS on a start with 124 failing setup endpoints, which sit in the
    scheduler where the drop that is left lies.
-2. Bar 1 is not met on the ECC datapath after eight passes, each a
-   different method (ECC datapath's tool record). The best, attempt 8
-   (commit 925f8b1), judged 6.92 and 7.19 mV, well under budget and 51% and
-   44% below the start, with every check but record passing and timing
-   within the band, but above the baseline's 5.55 mV. Release 2.0's pass
-   (the tool of attempt 5) judged 7.28 and 7.86 mV. The port delays follow
-   the registers' mean clock arrival, the band is 0.17 ps, and the feed
-   lanes cross the clock tree, so the estimate refuses them once the mean
-   has moved by half the band against the `reg_valid` paths' own capture
-   clock. No remedy yet keeps lanes off the clock nets.
+2. Bar 1 is not met on the ECC datapath after ten passes, each a
+   different method (ECC datapath's tool record). The best block figure,
+   attempt 10 (commit af70b45), judged 7.05 and 6.83 mV, 50% and 47% below
+   the start, with SIGNOFF PASS and timing within the band, but above the
+   baseline's 5.55 mV. Its refusals name one endpoint,
+   `u_regs.count[17]$_DFF_PN0_/D`, on the paths from `reg_valid` whose
+   launch follows the mean clock arrival, charged through the clock nets
+   under the feed lanes; the band is 0.17 ps. Lane pieces clear of clock
+   wires (attempt 10) helped VSS but not enough, and the headroom step
+   finds no rail or stack tile on this block, so it makes no room.
 3. Release 2.0's `make memctl-all` stopped with an error once one baseline
    judge run (12.6 um) was killed by the kernel for want of memory, with
    eleven other jobs on the machine; `make memctl-baseline` made it again
@@ -279,21 +292,19 @@ here with its reason.
    started run on to their end (seen on the reduced block). Release 2.0's
    pass on the memory controller took 38.6 minutes without its routes on
    the loaded machine, over the 30-minute aim.
-4. Bar 1 is not met on the netlist drop's start after three attempts
-   (tool's full-size record). Attempt 1 (the release's tool) judged 4.88
-   and 5.57 mV, held by the nets kept clear on the fast corner's worst
-   paths and by a route that sent a net past its capacitance limit.
-   Attempt 2 charged crossings and sized the rip-up room by the net's load,
-   and ended at the start grid, because an SRAM output loaded by rerouted
-   neighbours went past its limit in four timing rounds that blamed only
-   straps. Attempt 3 (commit 8f8408e) added the three fixes that attempt 2 called
-   for and judged 4.01 and 3.94 mV, 50% and 49% below the start, with
-   timing in the band and no new density marker, but above the baseline's
-   2.49 mV and in 50.9 minutes without its routes. Its selection ended on
-   the floors of the two endpoints that set the slow corner's WNS, and the
-   check found the coupling estimate 2.5 ps short on one of them, which
-   took 86 candidates out. The baseline reaches 2.49 mV by giving up 251
-   ps of that slack, a hundred times the band.
+4. Bar 1 is not met on the netlist drop's start after five attempts
+   (tool's full-size record). The best stays attempt 3 (commit 8f8408e),
+   4.01 and 3.94 mV, against the baseline's 2.49 mV, which gives up 251 ps
+   of WNS. Attempt 3's check found 2.5 ps more loss than the estimate; the
+   cause was a ledger link lost at a retime, now kept. Attempt 5 (commit
+   b1724b8), the headroom step's judged pass, kept two rerouted nets that
+   raised func/slow WNS by 2.2 ps and bypass/slow by 32 ps, but 24 of the
+   26 nets it rerouted first were taken out because two neighbours went
+   past a limit, the new bound on the start's pins past a limit refused 451
+   candidates, and the batch budget set for the 30-minute aim stopped the
+   selection at 26 batches, so it judged 4.95 and 4.98 mV. Attempt 4 was
+   stopped unjudged after its hard stop counted the room step's routes
+   (fixed in b1724b8).
 5. The netlist drop's start fails the judge's electrical check on six
    pins at the slow corner (start record): three pins of one logic net at
    2.622 ns of slew against 2.507 ns, the SRAM input A_DIN[11] of
@@ -303,13 +314,16 @@ here with its reason.
    margin on global routing's estimate, and extraction read those nets up
    to 20% heavier. The first release's start failed setup (WNS −1.695 ns)
    and electrical on 9 SRAM inputs and 45 SRAM outputs.
-6. The timing guard's walk of a clock's registers goes through a clock mux
-   but ends at the source pin of a generated clock, so a load on the
-   master's tree above a divider is not charged to port paths at the
-   divided clock's mean (Timing guard, "What is not covered"). Neither test
-   block has a generated clock. A port delay on a reference pin without
-   `-clock`, or on a pin inside the design, is refused rather than
-   modelled.
+6. The timing guard's walk of a clock's registers follows every input
+   that the timer says the clock reaches, and OpenSTA lists a clock on a
+   mux input that case analysis switched off when the same clock reaches
+   it by another route, so such a mux passes the walk on by both inputs
+   and overstates the shares. Six tests from the timing document fail on it
+   and are kept as strict expected failures (`test_spec_clock_chains.py`);
+   the memory controller's mux has a different clock on each input. The
+   walk ends at a generated clock's source pin, and neither block has one.
+   A port delay on a reference pin without `-clock`, or on a pin inside the
+   design, is refused rather than modelled.
 7. The judge counts a pin as past its limit from some margin that its
    manual does not state; the guard's band of 2 fF and 10 ps is set from two
    SRAM outputs that the judge counted as inside at 0.69 and 0.97 fF past by
@@ -325,9 +339,9 @@ here with its reason.
    to 10 minutes each at full size.
 10. The timing rounds after the third remove offending candidates without
     rework, and on the ECC datapath this took 248 and 250 candidates in
-    attempts 1 and 2. A hot spot that is left stays left for the rest of
-    the pass, although later batches on the other net may change what
-    refused it. Attempt 3 on the netlist drop ran before the refusal text of
+    attempts 1 and 2. A hot spot left for timing or room is reopened only
+    by a removal or a retime after it was left, at most twice, and within
+    one selection only a retime can reopen it. Attempt 3 on the netlist drop ran before the refusal text of
     a net kept clear after passing its limit was reworded, so its log counts
     such refusals as "a net past its limit at the start"; the decisions do
     not read that text.
@@ -351,12 +365,36 @@ here with its reason.
     and `ecc-density` run it beside the fix targets. On every start and
     result run so far it fails the minimum-density and fill rules alike, for
     want of fill.
-17. CI has taken 18 to 25.5 minutes on this machine, around the aim of
-    about 20 (21.4 minutes at c5f0dfb beside a full-size pass), and its
-    built-block tests run beside each other, so a slower machine will go
-    past it.
+17. CI took about 24 minutes at commit 5d5c3ff beside a full-size judge
+    run, over the aim of about 20, since the reduced block's pass and the
+    determinism test's second pass now run the headroom step with two
+    routes. That run failed on one test whose stub router did not take the
+    room rule; the fix (that test's pass leaves the step out) was run alone
+    and not in a whole CI run.
 18. CI asserts that hot spots are found, shapes added and both modes
     timed on the reduced block, not its figure. The reduced block's start
     changed with the netlist drop and has no baseline of its own.
 19. rtl/ecc/ecc_reset_sync.sv is a copy of the memory controller's
     synchronizer, whose file is frozen.
+20. The headroom step's weaknesses (design review K3, K5, K8, K10):
+    endpoints that fail at the start are never protected; a Metal5 strap
+    along a rail is priced with one stack of pads; a router marker in the
+    room route takes out every room net that it does not name; overlapping
+    tile margins are priced twice. Its fallback of routing around the
+    pattern sites with blockages is supported by the route but never used.
+    Whether the detailed router keeps later neighbours at the room rule's
+    spacing from held room nets is not tested. The routes of the step took
+    15.6 minutes on the full memory controller.
+21. The memory controller's pass took 31.3 minutes without its routes in
+    attempt 5, over the 30-minute aim; that pass ran before the
+    fanout-cone retime, which was timed only on replayed loads (14 to 22 s
+    against 40 to 50 s), not in a full pass. Most cones there hold more
+    than half the nets and are read in full.
+22. The bound on the start's pins past a limit (5.4 aF, no slew) leaves
+    the nets of those pins no room for rip-ups or lanes beside them; on the
+    netlist drop it refused 451 candidates in attempt 5.
+23. runs/memctl/start.md still names release 1.0 by its old tag, since it
+    is in the start's frozen hash list. doc/pardalote/tests.rst has two
+    tables that docutils does not parse.
+24. Release 2.1 has not been run: no `make ecc-all` or `make memctl-all`
+    from a clean checkout for it yet, and the version stays 2.1.0.dev0.

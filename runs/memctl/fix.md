@@ -455,3 +455,120 @@ corner's WNS, and the check then found the estimate 2.5 ps short on one
 of them. The baseline reaches its figure by giving up 251 ps of that
 slack, a hundred times the band. After three attempts on this start, bar 1
 stays listed with this figure and cause.
+
+Netlist drop start, attempt 4
+-----------------------------
+
+The shortfall that attempt 3's check found was not in the coupling
+estimate. A retime's unique-path search dropped the start's worst path to
+`u_sched.cand[27]$_DFF_PN0_/D`, the ledger lost the link from that
+endpoint to its data nets `net15011` and `_09616_`, and three straps that
+cross them were admitted (tool's timing document, section "The estimate
+near the WNS endpoints"). Commit 2a51fc5 keeps every link of earlier
+ledgers, and bounds the start's pins past a limit by their start figure
+plus the unedited round's largest move (5.4 aF, no slew).
+
+Commit 89264fa adds the headroom step. Its plan priced the dense pattern
+over 136 tiles (72,397 shapes), and 12 setup endpoints came out protected,
+5 in func/slow, 3 in bypass/slow and 2 in each fast view, through 83 data
+nets. 26 of them cross a planned tile. The first route of those 26 under
+the room rule moved 180 more, and every protected endpoint gained, some by
+more than 1 ns, but two nets beside them went past a limit, and the step
+took out the 24 rerouted nets beside those two. The second route of the
+other two held every view:
+
+```
+room 1: protected endpoints gained 12, lost 0, unchanged 0; largest gain 1218.23 ps, largest loss 0.00 ps
+room 1: round 1: 26 nets rerouted, 180 moved unasked, 24 fail, route 509 s, timing 79 s
+room 1: net15011 taken out, since net _16359_ beside it went past its slew limit in bypass/slow
+room 2: protected endpoints gained 10, lost 0, unchanged 0; largest gain 108.14 ps, largest loss 0.00 ps
+room 2: round 2: 2 nets rerouted, 3 moved unasked, 0 fail, route 371 s, timing 57 s
+```
+
+The kept routing gave this room at the slowest endpoints of each view
+(start and room step's WNS, from the guard's tables):
+
+| View | Start WNS (ns) | After the room step (ns) |
+|---|---|---|
+| func/slow | 0.2535 | 0.2565 |
+| bypass/slow | 0.2236 | 0.2565 |
+| func/fast | 3.9159 | 3.9594 |
+| bypass/fast | 3.9003 | 3.9438 |
+
+`_16359_` is one of the start's pins past its slew limit, which the new
+bound holds to its start figure, so any load that a neighbour adds fails
+it. The same bound refused 516 candidates in the selection ("a net past its
+limit at the start"), against 132 by kept nets, 95 by the delay horizon and
+only 52 by an endpoint's floor. So the floors that held attempt 3 no longer
+held the selection. It was stopped instead by its hard stop in wall time,
+which still counted from the pass's start and so charged the room step's
+15 minutes of routes to it, at batch 30 with 4.75 and 4.63 mV in the
+solver. The pass was stopped during its first route, since a result after
+a hard stop is open by rule, and it was not judged. Commit b1724b8 counts
+the hard stop from the end of the room step's routes and sets the batch
+budget from this attempt's step times (20 and 3 batches).
+
+| Step (attempt 4) | Time |
+|---|---|
+| check, dump, solve, start timing, tracks | 3.2 min |
+| room plan | 1.5 min |
+| room step: routes / extraction and timing | 14.7 min / 2.3 min |
+| one batch, first selection (30 batches) | 47 s (candidates 25 s, retime 43 s each 24 commits) |
+
+Netlist drop start, attempt 5
+-----------------------------
+
+Commit b1724b8 ran `make memctl-fix` from a clean clone with the hard stop
+counted after the room step's routes and the batch budget set from
+attempt 4's step times (20 batches, 3 in each rework). The room step made
+the same choices as in attempt 4 and kept `_28065_` and `host_valid` (every
+one of the 57 protected nets left out crosses no planned tile). The report
+lists them:
+
+| Net | Length (um) | Load (fF) | Worst protected slack (ns) |
+|---|---|---|---|
+| `_28065_` | 8.2 → 12.4 | 4.32 → 4.43 | func/slow 0.25347 → 0.25649 |
+| `host_valid` | 1036.0 → 1027.2 | 177.0 → 121.8 | bypass/slow 0.22356 → 0.33169, func/fast 3.91593 → 3.95944 |
+
+The selection ran 26 batches and wrote 360 candidates, 1,966 shapes, with
+the refusals now led by the bound on the start's pins past a limit:
+
+```
+timing refusals: 451 by a net past its limit at the start, 106 by a critical path kept clear, 92 by the delay horizon, 64 by an endpoint's floor, 34 by a path that failed a check
+timing round 1: outside the noise bands at net net15461 went past its capacitance limit in bypass/slow
+timing: verify 3: 0 views outside their allowance, 0 endpoints traced, 0 nets newly past their limits, 0 candidates to remove
+status open: 360 candidates, 1966 shapes, 3 timing rounds, 0 failed routes, 76.5 min
+```
+
+| Figure | Start | Attempt 3 | Attempt 5 | Baseline 8.4 um |
+|---|---|---|---|---|
+| worst drop VDD, VSS, judged (mV) | 7.98, 7.71 | 4.01, 3.94 | 4.95 (−38%), 4.98 (−35%) | 2.41, 2.49 |
+| worst drop VDD, VSS, tool's solver (mV) | 7.96, 7.72 | 4.10, 3.99 | 5.02, 5.06 | |
+| worst current, share of the limit | 52%, 43% | 33%, 29% | 39%, 31% | 26%, 23% |
+| setup WNS at slow, func and bypass (ns) | 0.253470, 0.223556 | 0.253078, 0.222405 | 0.255630, 0.255630 | 0.002, 0.002 |
+| setup WNS at fast, func and bypass (ns) | 3.915926, 3.900270 | 3.915482, 3.899893 | 3.958347, 3.942694 | 3.888, 3.871 |
+| hold WNS, worst view (ns) | 0.013330 | 0.013081 | 0.012740 | 0.021 |
+| TNS, every view | 0 | 0 | 0 | 0 |
+| pass time without routes, routes | | 50.9 min, 23.8 min | 31.3 min, 45.3 min | |
+
+checks/timing.py passes against the start with the 2.17 ps band and no
+TNS. The judge passes 28 checks, record among them, and fails only
+electrical, as the start does. The kit's density deck finds 43 markers on
+the result, all of them on the start. Every setup view ends above its start, by
+2.2 ps in func/slow and 32 ps in bypass/slow, so the room that the step
+made was not spent. The batch budget for the 30-minute aim stopped the
+selection at 5.02 and 5.06 mV in the solver, while attempt 3 had 56
+batches. The pass took 31.3 minutes without its routes (room step's
+extraction and timing included), over the aim by 1.3 minutes. Its retimes
+ran before the fanout-cone read-back of commit 09b1a00, which took a
+retime on this start from 40 to 50 s down to 14 to 22 s when replayed on
+the frozen start (tool's timing document, section "Retime"), so about ten
+retimes would save some 4 minutes. A reduced-block pass was running niced
+beside it for 15 minutes and CI's run started during its last route. The
+routes took 45.3 minutes, 15.6 of them in the room step.
+
+So the headroom step does make room at the WNS endpoints, and the check
+after every route held, but on this start the limit moved to the bound on
+the six pins past a limit at the start, which refused 451 candidates, and
+to the batch budget. Bar 1 stays missed: the best figure on this start is
+attempt 3's 4.01 mV, against the baseline's 2.49 mV.
