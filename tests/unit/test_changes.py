@@ -199,7 +199,7 @@ def test_replay_matches_fix(tmp_path, fixed_block):
     assert result.returncode in (0, 3), result.stderr
 
     lists = [path for path in out.glob("*.json")
-             if json.loads(path.read_text()).get("format") in ("pardalote-changes/1", "pardalote-changes/2")]
+             if json.loads(path.read_text()).get("format") in (changes.FORMAT, changes.ROUTED_FORMAT, changes.ROOM_FORMAT)]
     assert len(lists) == 1, f"expected one change list in {out}, found {lists}"
     results = sorted(out.glob("*.odb"))
     assert len(results) == 1, f"expected one database in {out}, found {results}"
