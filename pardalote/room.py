@@ -5,6 +5,7 @@ import math
 import time
 from collections import defaultdict
 from dataclasses import dataclass, field
+from types import SimpleNamespace
 
 import numpy as np
 
@@ -54,14 +55,17 @@ class Outcome:
     route_seconds: float = 0.0
 
 
-def planned_tiles(selector):
+def planned_tiles(selector, every=False):
     """Every open drop tile whose drop lies largely in its rails and stacks,
-    by supply net, in a fixed order."""
+    or with every, each open drop tile, by supply net, in a fixed order."""
     found = []
     for spot in sorted((s for s in selector.hotspots if s.kind == "drop"), key=lambda s: s.id):
         network = selector.networks[spot.net]
         for key in sorted(spot.open_tiles):
             tile = spot.open_tiles[key]
+            if every:
+                found.append((spot.net, tile))
+                continue
             if not tile.shares:
                 selector._tile_causes(network, tile)
             below = tile.shares.get("rail", 0.0) + tile.shares.get("stack", 0.0)
@@ -122,11 +126,32 @@ def _rows_of(table, check):
     return [row for row in table.get("paths", []) if row[0] == check]
 
 
-def protect(guard, shapes, held):
-    """Price the whole pattern's shapes by the admission estimate and find the
-    setup endpoints that it would take below their floors, with the data
-    nets of their paths. Returns (charge by endpoint, nets by endpoint)."""
-    caps, _ = guard._coupling().estimate(shapes)
+def clock_caps(guard, shapes):
+    """The admission estimate's added load on the clock nets alone, from an
+    index of the clock nets' own wires, which is far quicker over a large
+    pattern than the index of every net."""
+    dump = getattr(guard, "dump", None)
+    if dump is None:
+        caps, _ = guard._coupling().estimate(shapes)
+        return {net: cap for net, cap in caps.items() if net in guard.clock_nets}
+    rects, owners = {}, {}
+    for layer, names in (getattr(dump, "shape_owners", None) or {}).items():
+        keep = [i for i, owner in enumerate(names) if timer_name(owner) in guard.clock_nets]
+        if keep:
+            rects[layer] = np.asarray(dump.shapes[layer])[keep]
+            owners[layer] = [names[i] for i in keep]
+    clocks = SimpleNamespace(shapes=rects, shape_owners=owners, dbu=dump.dbu)
+    caps, _ = timing.Coupling(guard.rules, clocks, guard._coupling().routing).estimate(shapes)
+    return caps
+
+
+def protect(guard, shapes, held, caps=None):
+    """Price the whole pattern's shapes by the admission estimate, or take
+    the given caps, and find the setup endpoints that it would take below
+    their floors, with the data nets of their paths. Returns (charge by
+    endpoint, nets by endpoint, the estimate)."""
+    if caps is None:
+        caps, _ = guard._coupling().estimate(shapes)
     effects = guard.ledger.effects(caps)
     charge = {}
     nets = defaultdict(set)
@@ -226,16 +251,41 @@ def crosses(wires, regions):
 
 def plan(selector, guard, routing, held, most, log):
     """The protected endpoints of the whole planned pattern, and the data nets
-    of their paths that cross a planned tile and may be rerouted."""
+    of their paths that cross a planned tile and may be rerouted. Endpoints
+    that metal over any hot tile would take below their floors through the
+    clock nets alone are protected too, and their data nets may be rerouted
+    wherever they run."""
     found = Plan()
     tiles = planned_tiles(selector)
     found.tiles = [(net, tile.key) for net, tile in tiles]
-    if not tiles:
-        log("room: no tile has a rail or stack cause, so nothing is protected")
+    nets = defaultdict(set)
+    if tiles:
+        shapes, found.regions = pattern_shapes(selector, tiles)
+        found.shapes = len(shapes)
+        found.charge, tile_nets, _ = protect(guard, shapes, held)
+        for net, keys in tile_nets.items():
+            nets[net] |= keys
+    else:
+        log("room: no tile has a rail or stack cause")
+
+    # A clock net's added delay reaches an endpoint wherever the metal lies,
+    # so slack gained on the endpoint's data nets pays for it anywhere
+    every = planned_tiles(selector, every=True)
+    clocked = set()
+    if every and guard.clock_nets:
+        shapes, _ = pattern_shapes(selector, every)
+        charge, clock_nets, _ = protect(guard, shapes, held, caps=clock_caps(guard, shapes))
+        for key, value in charge.items():
+            found.charge[key] = max(found.charge.get(key, 0.0), value)
+        for net, keys in clock_nets.items():
+            nets[net] |= keys
+            clocked.add(net)
+        log(f"room: the pattern over all {len(every)} hot tiles, {len(shapes)} shapes, would take "
+            f"{len(charge)} setup endpoints below their floors through the clock nets alone")
+    if not nets:
+        log("room: nothing is protected")
         return found
-    shapes, found.regions = pattern_shapes(selector, tiles)
-    found.shapes = len(shapes)
-    found.charge, nets, _ = protect(guard, shapes, held)
+
     found.nets = dict(nets)
     wires = net_wires(routing, set(nets))
     reach = hold_reach(guard, set(nets))
@@ -244,7 +294,7 @@ def plan(selector, guard, routing, held, most, log):
         if net not in wires:
             found.left[net] = "it has no routing of its own in the start"
             continue
-        if not crosses(wires[net], found.regions):
+        if net not in clocked and not crosses(wires[net], found.regions):
             found.left[net] = "it crosses no planned tile"
             continue
         found.hold[net] = sorted(reach.get(net, ()))

@@ -362,9 +362,23 @@ the tracked setup paths to the protected endpoints are the protected nets.
 Clock and dont-touch nets are never among them, and the clock nets of those
 paths stay open to the guard's charge as before.
 
-A protected net is rerouted only when its wires cross a planned tile or the
-pattern's margin around it, and when its speed-up leaves every hold
-endpoint that it reaches at the fast corner above its floor. We bound the
+Endpoints charged through the clock tree. A lane or strap over any hot tile
+loads the clock nets beneath it, and that delay reaches every endpoint
+behind those nets, and every port path timed from the mean clock arrival,
+wherever the metal lies. So the pass also plans the dense pattern over every
+open drop tile, whatever its cause, prices only the load that it adds to
+the clock nets, and protects every setup endpoint that this load alone
+would take below its floor. That estimate uses an index of the clock nets'
+own wires, which gives the same figures for those nets as the full index
+in a fraction of the time. On the ECC datapath, which has no tile of a rail
+or stack cause, this protects the counter endpoints behind ``reg_valid``.
+
+A protected net is rerouted only when its speed-up leaves every hold
+endpoint that it reaches at the fast corner above its floor and, unless one
+of its endpoints is charged through the clock tree, when its wires cross a
+planned tile or the pattern's margin around it. Slack gained anywhere on
+the path of an endpoint charged through the clock tree pays for that
+charge, so such a net is taken wherever it runs. We bound the
 speed-up by the net's whole coupling capacitance in the start's fast SPEF,
 at its delay slope. A net that fails this is left out, with the hold
 endpoint and both figures in the report. The nets are ranked by the summed

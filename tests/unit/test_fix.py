@@ -93,6 +93,13 @@ def late_removal(tmp_path_factory):
     LateOffenders.hotspots = []
     work = tmp_path_factory.mktemp("late_removal")
     out = work / "fix"
+
+    # The headroom step's two routes add minutes and nothing that the removal
+    # rounds read, so this pass leaves it out
+    config = relocated_config(config, work)
+    text = config.read_text()
+    assert "\nroom = true\n" in text, f"{config} no longer turns the headroom step on"
+    config.write_text(text.replace("\nroom = true\n", "\nroom = false\n"))
     with pytest.MonkeyPatch.context() as patch:
         patch.setattr(timing, "Guard", LateOffenders)
         status = fix.main(Namespace(config=str(config), out=str(out)))
