@@ -831,3 +831,73 @@ that covers it.
      - None; the charge is an upper bound, so it protects more endpoints than
        needed.
      - none
+
+Endpoints charged through the clock tree
+----------------------------------------
+
+A reviewer who had no part in the headroom step's rule for endpoints charged
+through the clock tree (the tool's timing document, section "Headroom
+step") worked cases through ``room.plan`` and found L1 to L4. The unit
+cases are in ``test_review_clock_room.py``. No pass was run for this
+review. On a random index of 240,000 signal wires the clock nets' own index
+priced 5,000 straps in 1.4 s, against 3.6 s for the full index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - An endpoint that both patterns reach gets the larger of its two
+       charges, never their sum. ``e_both/D`` lies 5 ps above its floor and
+       takes 3 ps on its data net ``nA`` in a rail tile and 3 ps on its
+       launch clock under a strap tile. Neither charge alone protects it, so
+       ``nA`` is not rerouted, although together they take the endpoint 1 ps
+       below its floor and the selection stops there as it did before the
+       step.
+     - medium
+     - Open.
+     - ``test_review_clock_room.py`` (data and clock charge add, expected
+       failure)
+   * - L2
+     - The hold rule reads only the fast corner's tracked hold paths, while a
+       net of a clock-charged endpoint is now taken anywhere, including on
+       register paths whose slow hold endpoints lie within the guard of the
+       view's hold WNS and so only half the allowance above their floors
+       (0.085 ps on the ECC datapath). ``hB`` reaches ``h_slow/D`` only in
+       the slow corner's paths and is chosen with no hold endpoint listed,
+       against a speed-up bound of 8.8 ps. The room check tests the floors
+       of listed endpoints only, so ``h_slow/D`` can end below its floor
+       inside the view's allowance. Once the room result is adopted, the
+       ledger then refuses every candidate that loads its capture clock,
+       the root clock nets included.
+     - high
+     - Open.
+     - ``test_review_clock_room.py`` (slow hold endpoint, expected failure)
+   * - L3
+     - The plan prices the clock load of the pattern over every hot tile
+       for setup views only, and the hold rule weighs a net's speed-up
+       against the start's margin alone. ``h_cap/D`` is 12 ps above its
+       floor at the fast corner and captures on ``clk_a``, which that
+       pattern loads by 10 ps at the fast corner. ``hB`` and its 8.8 ps
+       speed-up pass, which can leave 3.2 ps for the 10 ps of clock load, so
+       the room step uses up the hold room that the metal over ``clk_a``
+       needs later.
+     - medium
+     - Open.
+     - ``test_review_clock_room.py`` (capture charge reaches the hold
+       endpoint, and counts against its room, expected failure)
+   * - L4
+     - When no tile has a rail or stack cause, the plan records 0 tiles and
+       0 priced shapes even though the pattern over every hot tile protected
+       endpoints. The case's one strap tile protects ``e_clk/D`` and
+       ``hB`` is chosen. On the ECC datapath the log and the report
+       therefore read "protected over 0 planned tiles", and the size of the
+       pattern that was priced is recorded nowhere.
+     - low
+     - Open.
+     - ``test_review_clock_room.py`` (plan figures, expected failure)
