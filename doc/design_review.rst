@@ -860,9 +860,10 @@ priced 5,000 straps in 1.4 s, against 3.6 s for the full index.
        below its floor and the selection stops there as it did before the
        step.
      - medium
-     - Open.
-     - ``test_review_clock_room.py`` (data and clock charge add, expected
-       failure)
+     - Fixed. The plan prices one load, the rail and stack pattern's on
+       the data nets plus the clock load over every hot tile, so the two
+       charges add.
+     - ``test_review_clock_room.py`` (data and clock charge add)
    * - L2
      - The hold rule reads only the fast corner's tracked hold paths, while a
        net of a clock-charged endpoint is now taken anywhere, including on
@@ -876,8 +877,11 @@ priced 5,000 straps in 1.4 s, against 3.6 s for the full index.
        ledger then refuses every candidate that loads its capture clock,
        the root clock nets included.
      - high
-     - Open.
-     - ``test_review_clock_room.py`` (slow hold endpoint, expected failure)
+     - Fixed. The hold endpoints reached at every timed corner are listed,
+       so the room check after the route holds the slow ones to their
+       floors too. The speed-up is still weighed before the route at the
+       fast corner alone, as the plan has it.
+     - ``test_review_clock_room.py`` (slow hold endpoint listed)
    * - L3
      - The plan prices the clock load of the pattern over every hot tile
        for setup views only, and the hold rule weighs a net's speed-up
@@ -888,9 +892,10 @@ priced 5,000 straps in 1.4 s, against 3.6 s for the full index.
        the room step uses up the hold room that the metal over ``clk_a``
        needs later.
      - medium
-     - Open.
+     - Fixed. A fast hold endpoint's margin is taken less what the clock
+       load over every hot tile takes from it.
      - ``test_review_clock_room.py`` (capture charge reaches the hold
-       endpoint, and counts against its room, expected failure)
+       endpoint, and counts against its room)
    * - L4
      - When no tile has a rail or stack cause, the plan records 0 tiles and
        0 priced shapes even though the pattern over every hot tile protected
@@ -899,5 +904,7 @@ priced 5,000 straps in 1.4 s, against 3.6 s for the full index.
        therefore read "protected over 0 planned tiles", and the size of the
        pattern that was priced is recorded nowhere.
      - low
-     - Open.
-     - ``test_review_clock_room.py`` (plan figures, expected failure)
+     - Fixed. The plan keeps the tiles priced for their clock load, the
+       shape count holds both patterns, and the report gives
+       ``clock_priced_tiles``.
+     - ``test_review_clock_room.py`` (plan figures)

@@ -436,7 +436,8 @@ def main(args):
                                         config.policy.room_spacing, config.policy.room_rounds, log_line)
                 route_seconds += outcome.route_seconds
             room_extra = {"protected_endpoints": len(plan.charge), "protected_nets": len(plan.nets),
-                          "planned_tiles": len(plan.tiles), "priced_shapes": plan.shapes,
+                          "planned_tiles": len(plan.tiles), "clock_priced_tiles": len(plan.priced),
+                          "priced_shapes": plan.shapes,
                           "left_out": dict(sorted(plan.left.items())),
                           "rounds": outcome.rounds if outcome else [],
                           "removed": dict(sorted(outcome.removed.items())) if outcome else {},

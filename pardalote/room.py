@@ -31,9 +31,10 @@ HOLD_REASON = "its speed-up at the fast corner would take a hold endpoint below 
 @dataclass
 class Plan:
     """The protected endpoints and nets of the planned pattern."""
-    tiles: list = field(default_factory=list)        # (supply net, tile key)
+    tiles: list = field(default_factory=list)        # (supply net, tile key) of a rail or stack cause
     regions: list = field(default_factory=list)      # pattern regions, dbu
-    shapes: int = 0
+    priced: list = field(default_factory=list)       # (supply net, tile key) priced for their clock load
+    shapes: int = 0                                  # shapes priced, both patterns
     charge: dict = field(default_factory=dict)       # (mode, corner, endpoint) to the whole pattern's charge, ns
     nets: dict = field(default_factory=dict)         # data net to its protected (mode, corner, endpoint)
     hold: dict = field(default_factory=dict)         # data net to the hold (mode, corner, endpoint) it reaches
@@ -145,6 +146,18 @@ def clock_caps(guard, shapes):
     return caps
 
 
+def _trials(guard, caps, check):
+    """(view, endpoint indices, slack now, slack after) of every view of a
+    check that the load reaches."""
+    effects = guard.ledger.effects(caps)
+    for view in guard.ledger.views:
+        if view.check != check:
+            continue
+        trial = guard.ledger._trial(view, effects.get(view.corner, {}))
+        if trial is not None:
+            yield view, trial[0], trial[1], trial[2]
+
+
 def protect(guard, shapes, held, caps=None):
     """Price the whole pattern's shapes by the admission estimate, or take
     the given caps, and find the setup endpoints that it would take below
@@ -152,17 +165,10 @@ def protect(guard, shapes, held, caps=None):
     endpoint, nets by endpoint, the estimate)."""
     if caps is None:
         caps, _ = guard._coupling().estimate(shapes)
-    effects = guard.ledger.effects(caps)
     charge = {}
     nets = defaultdict(set)
     clocks = guard.clock_nets | guard.dont_touch | set(held)
-    for view in guard.ledger.views:
-        if view.check != "setup":
-            continue
-        trial = guard.ledger._trial(view, effects.get(view.corner, {}))
-        if trial is None:
-            continue
-        indices, now, after, _ = trial
+    for view, indices, now, after in _trials(guard, caps, "setup"):
         below = view.passing[indices] & (after < view.floor[indices] - timing.TOLERANCE_NS)
         protected = {view.endpoints[i]: float(now[j] - after[j])
                      for j, i in enumerate(indices) if below[j]}
@@ -179,11 +185,11 @@ def protect(guard, shapes, held, caps=None):
 
 
 def hold_reach(guard, net_names):
-    """For each named net, the hold endpoints at the fast corner whose
+    """For each named net, the hold endpoints of every timed corner whose
     tracked paths have it on their data side."""
     reach = defaultdict(set)
     for (mode, corner), table in sorted(guard.start.items()):
-        if corner != "fast":
+        if (mode, corner, "hold") not in guard.floors:
             continue
         for _, endpoint, _, data, _ in _rows_of(table, "hold"):
             for net in data:
@@ -205,12 +211,12 @@ def hold_margin(guard, key, endpoint):
     return float(slack[i] - floor[i])
 
 
-def speedups(guard, net_names):
-    """Largest speed-up a reroute can give each net at the fast corner: its
-    whole coupling capacitance gone, at its delay slope."""
-    table = guard.ledger.nets.get("fast", {})
-    parasitics = guard.parasitics.get("fast")
-    scale = timing.CAP_SCALE["fast"]
+def speedups(guard, net_names, corner="fast"):
+    """Largest speed-up a reroute can give each net at a corner: its whole
+    coupling capacitance gone, at its delay slope."""
+    table = guard.ledger.nets.get(corner, {})
+    parasitics = guard.parasitics.get(corner)
+    scale = timing.CAP_SCALE.get(corner, 1.0)
     found = {}
     for net in net_names:
         entry = table.get(net)
@@ -218,6 +224,17 @@ def speedups(guard, net_names):
             found[net] = math.inf
             continue
         found[net] = entry.delay * coupling_caps(parasitics, net) * scale
+    return found
+
+
+def hold_charges(guard, caps):
+    """What the given load takes from each hold endpoint, by (mode, corner,
+    endpoint), where it takes anything."""
+    found = {}
+    for view, indices, now, after in _trials(guard, caps, "hold"):
+        for j, i in enumerate(indices):
+            if now[j] - after[j] > 0:
+                found[(view.mode, view.corner, view.endpoints[i])] = float(now[j] - after[j])
     return found
 
 
@@ -251,37 +268,39 @@ def crosses(wires, regions):
 
 def plan(selector, guard, routing, held, most, log):
     """The protected endpoints of the whole planned pattern, and the data nets
-    of their paths that cross a planned tile and may be rerouted. Endpoints
-    that metal over any hot tile would take below their floors through the
-    clock nets alone are protected too, and their data nets may be rerouted
-    wherever they run."""
+    of their paths that cross a planned tile and may be rerouted. The clock
+    load is priced over every hot tile, and an endpoint that it alone takes
+    below its floor has its data nets rerouted wherever they run."""
     found = Plan()
     tiles = planned_tiles(selector)
     found.tiles = [(net, tile.key) for net, tile in tiles]
-    nets = defaultdict(set)
+    caps = {}
     if tiles:
         shapes, found.regions = pattern_shapes(selector, tiles)
         found.shapes = len(shapes)
-        found.charge, tile_nets, _ = protect(guard, shapes, held)
-        for net, keys in tile_nets.items():
-            nets[net] |= keys
+        estimate, _ = guard._coupling().estimate(shapes)
+        caps = {net: cap for net, cap in estimate.items() if net not in guard.clock_nets}
     else:
         log("room: no tile has a rail or stack cause")
 
     # A clock net's added delay reaches an endpoint wherever the metal lies,
     # so slack gained on the endpoint's data nets pays for it anywhere
-    every = planned_tiles(selector, every=True)
-    clocked = set()
-    if every and guard.clock_nets:
+    clock = {}
+    every = planned_tiles(selector, every=True) if guard.clock_nets else []
+    if every:
         shapes, _ = pattern_shapes(selector, every)
-        charge, clock_nets, _ = protect(guard, shapes, held, caps=clock_caps(guard, shapes))
-        for key, value in charge.items():
-            found.charge[key] = max(found.charge.get(key, 0.0), value)
-        for net, keys in clock_nets.items():
-            nets[net] |= keys
-            clocked.add(net)
+        found.priced = [(net, tile.key) for net, tile in every]
+        found.shapes += len(shapes)
+        clock = clock_caps(guard, shapes)
+        for net, cap in clock.items():
+            caps[net] = caps.get(net, 0.0) + cap
+    found.charge, nets, _ = protect(guard, [], held, caps=caps)
+    clocked = set()
+    if clock:
+        alone, clock_nets, _ = protect(guard, [], held, caps=clock)
+        clocked = {net for net, keys in clock_nets.items() if keys & set(alone)}
         log(f"room: the pattern over all {len(every)} hot tiles, {len(shapes)} shapes, would take "
-            f"{len(charge)} setup endpoints below their floors through the clock nets alone")
+            f"{len(alone)} setup endpoints below their floors through the clock nets alone")
     if not nets:
         log("room: nothing is protected")
         return found
@@ -289,7 +308,9 @@ def plan(selector, guard, routing, held, most, log):
     found.nets = dict(nets)
     wires = net_wires(routing, set(nets))
     reach = hold_reach(guard, set(nets))
-    found.speedup = speedups(guard, nets)
+    held_back = hold_charges(guard, clock) if clock else {}
+    speed = {"fast": speedups(guard, nets)}
+    found.speedup = speed["fast"]
     for net in sorted(nets):
         if net not in wires:
             found.left[net] = "it has no routing of its own in the start"
@@ -297,14 +318,22 @@ def plan(selector, guard, routing, held, most, log):
         if net not in clocked and not crosses(wires[net], found.regions):
             found.left[net] = "it crosses no planned tile"
             continue
+
+        # Every hold endpoint reached is checked after the route, and those
+        # of the fast corner are weighed now, less the hold room that the
+        # clock load will take later
         found.hold[net] = sorted(reach.get(net, ()))
-        short = [((mode, corner), endpoint, hold_margin(guard, (mode, corner), endpoint))
-                 for mode, corner, endpoint in found.hold[net]]
-        short = [row for row in short if row[2] < found.speedup[net]]
+        short = []
+        for mode, corner, endpoint in found.hold[net]:
+            if corner != "fast":
+                continue
+            margin = hold_margin(guard, (mode, corner), endpoint) - held_back.get((mode, corner, endpoint), 0.0)
+            if margin < speed[corner][net]:
+                short.append(((mode, corner), endpoint, margin, speed[corner][net]))
         if short:
-            key, endpoint, margin = min(short, key=lambda row: row[2])
+            key, endpoint, margin, gain = min(short, key=lambda row: row[2] - row[3])
             found.left[net] = (f"{HOLD_REASON} ({endpoint} in {key[0]}/{key[1]}/hold has {margin * 1e3:.2f} ps "
-                               f"against {found.speedup[net] * 1e3:.2f} ps)")
+                               f"against {gain * 1e3:.2f} ps)")
             continue
         found.chosen.append(net)
     weight = {net: sum(found.charge.get(key, 0.0) for key in nets[net]) for net in found.chosen}
@@ -315,8 +344,8 @@ def plan(selector, guard, routing, held, most, log):
     views = defaultdict(int)
     for mode, corner, _ in found.charge:
         views[f"{mode}/{corner}"] += 1
-    log(f"room: pattern over {len(tiles)} tiles, {found.shapes} shapes priced; "
-        f"{len(found.charge)} setup endpoints protected ("
+    log(f"room: pattern over {len(tiles)} tiles of a rail or stack cause and clock load over {len(every)}, "
+        f"{found.shapes} shapes priced; {len(found.charge)} setup endpoints protected ("
         + ", ".join(f"{count} in {name}" for name, count in sorted(views.items()))
         + f"), {len(nets)} data nets, {len(found.chosen)} to reroute, {len(found.left)} left out")
     return found

@@ -365,25 +365,33 @@ paths stay open to the guard's charge as before.
 Endpoints charged through the clock tree. A lane or strap over any hot tile
 loads the clock nets beneath it, and that delay reaches every endpoint
 behind those nets, and every port path timed from the mean clock arrival,
-wherever the metal lies. So the pass also plans the dense pattern over every
-open drop tile, whatever its cause, prices only the load that it adds to
-the clock nets, and protects every setup endpoint that this load alone
-would take below its floor. That estimate uses an index of the clock nets'
-own wires, which gives the same figures for those nets as the full index
-in a fraction of the time. On the ECC datapath, which has no tile of a rail
-or stack cause, this protects the counter endpoints behind ``reg_valid``.
+wherever the metal lies. So the pass also lays the dense pattern over every
+open drop tile, whatever its cause, and takes from it only the load that it
+adds to the clock nets. The plan prices one load: the rail and stack
+pattern's on the data nets plus this clock load, so an endpoint that both
+reach is charged the sum. An endpoint that the clock load alone would take
+below its floor is said to be charged through the clock tree. The clock
+load is estimated on an index of the clock nets' own wires, which gives the
+same figures for those nets as the full index in a fraction of the time.
+On the ECC datapath, which has no tile of a rail or stack cause, this
+protects the counter endpoints behind ``reg_valid``.
 
 A protected net is rerouted only when its speed-up leaves every hold
-endpoint that it reaches at the fast corner above its floor and, unless one
+endpoint that it reaches at the fast corner above its floor, less what the
+clock load over every hot tile takes from that endpoint, and, unless one
 of its endpoints is charged through the clock tree, when its wires cross a
 planned tile or the pattern's margin around it. Slack gained anywhere on
 the path of an endpoint charged through the clock tree pays for that
-charge, so such a net is taken wherever it runs. We bound the
-speed-up by the net's whole coupling capacitance in the start's fast SPEF,
-at its delay slope. A net that fails this is left out, with the hold
-endpoint and both figures in the report. The nets are ranked by the summed
-charge of their protected endpoints, and at most ``policy.room_max_nets``
-are taken.
+charge, so such a net is taken wherever it runs. We bound the speed-up by
+the net's whole coupling capacitance in the start's fast SPEF, at its
+delay slope. A net that fails this is left out, with the hold endpoint and
+both figures in the report. The hold endpoints that a net reaches at the
+slow corner are not weighed before the route, but they are listed with the
+fast ones and held to their floors by the check after it. The nets are
+ranked by the summed charge of their protected endpoints, and at most
+``policy.room_max_nets`` are taken. The report gives the count of tiles of
+a rail or stack cause, of tiles priced for their clock load, and of the
+shapes priced.
 
 Room by routing. One route for all planned tiles rips the chosen nets up
 on the start and routes them again under a non-default rule,
