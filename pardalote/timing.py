@@ -1626,10 +1626,13 @@ class Guard:
 
         views = []
         earlier = {view.name: view for view in getattr(getattr(self, "ledger", None), "views", [])}
+        measured = getattr(self, "base", None) or getattr(self, "start", None) or {}
         for (mode, corner), table in tables.items():
             if corner not in self.timed:
                 continue
             index = {name: i for i, name in enumerate(table["endpoints"][0])}
+            base = measured.get((mode, corner))
+            base_index = {name: i for i, name in enumerate(base["endpoints"][0])} if base else {}
             for check in ("setup", "hold"):
                 names, start, floor = self.floors[(mode, corner, check)]
                 keep = np.flatnonzero(np.isfinite(start))
@@ -1637,6 +1640,14 @@ class Guard:
                 # The timer drops endpoints that turn out unconstrained once it has
                 # timed the design, so the views follow the start's names.
                 slack = np.array([now[index[names[i]]] if names[i] in index else start[i] for i in keep])
+
+                # A retime may take an endpoint below its measured slack but
+                # never above it. Its estimated loads overstate both sides of
+                # a path, so a gain from loading the other clock is not banked.
+                if base is not None and base is not table and len(keep):
+                    ceiling = np.array([base[check][base_index[names[i]]] if names[i] in base_index else np.nan
+                                        for i in keep], dtype=float)
+                    slack = np.fmin(slack, ceiling)
                 view = View(mode, corner, check, [names[i] for i in keep],
                             np.where(np.isfinite(slack), slack, 1e9), floor[keep], start=start[keep],
                             wns_budget=self.noise / 2, tns_budget=self.tns_noise / 2)

@@ -887,6 +887,17 @@ the same floors and the start's WNS and TNS, so what the timer measured
 counts as spent. The port budgets that the SDC set at the start are kept,
 so only the check loop sees them move.
 
+A retime can lower an endpoint's slack but never raise it above the slack
+measured on the base (the start, or the room route once the headroom step
+has kept nets). The estimate overstates the load on every net, so on a
+register path it overstates the delay that it adds to the launch clock as
+much as the delay that it adds to the capture clock, and the timer then
+shows a gain that extraction does not. On the ECC datapath a retime put
+hold endpoint ``stage_word[66]$_DFF_PN0_/D`` at the slow corner 0.87 ps
+above its start slack, the selection spent that, and extraction of the
+written result found the endpoint 0.25 ps below its start, past the view's
+band. Only gains that the room route measured are room to spend.
+
 A net's added load is the sum of the nominal capacitance that the committed
 candidates and those already annotated put on it. The net has changed when
 that sum, written as ``%.6g`` pF, differs from what the last retime wrote
