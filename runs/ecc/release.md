@@ -1,3 +1,54 @@
+Release 2.1 on the ECC datapath
+===============================
+
+Release 2.1 is commit 797317e. As for release 2.0, we cloned it into a
+fresh folder, linked its build/ to an empty folder, ran `make venv`, then
+`make ecc-all` and, a minute later, `make memctl-all` beside it. The
+target ended with exit status 0. Every judge run is a fresh `signoff run`
+process, and at most two of them ran at once (`JUDGE_SLOTS`); none was
+killed.
+
+| Phase | Time |
+|---|---|
+| Python environment and stock flow to the start | 21.0 min |
+| Start's judge run beside the baseline's straps and ECO rounds | 21.4 min |
+| Baseline's judge runs, the unedited round, the pass, its judge run and the density deck | 51.3 min |
+
+The machine also ran the memory controller's target, a CI run of the
+reduced block and two further passes of the tool for most of that time.
+
+The rebuilt start's DEF and database are again identical, byte for byte,
+to the frozen start's (SHA-256 8a43fca9… of 6_final.def and 7a1d3da7… of
+6_final.odb), and its judge run passed all 28 checks. Every baseline and
+noise figure equals the frozen record's.
+
+| Figure | Start | Tool `ecc-fix` | Baseline 8.4 um |
+|---|---|---|---|
+| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.03, 6.84 | 5.55, 4.94 |
+| against the start, VDD and VSS | | −50%, −47% | −61%, −62% |
+| instances over budget | 0 | 0 | 0 |
+| worst current, share of the limit | 46%, 35% | 26%, 27% | 39%, 22% |
+| setup WNS slow, fast (ns) | 0.841491, 3.809661 | 0.841452, 3.809649 | 0.825, 3.805 |
+| hold WNS slow, fast (ns) | 0.290262, 0.084610 | 0.290309, 0.084610 | 0.291, 0.086 |
+| verdict | PASS | PASS (28 checks, record among them) | every check but record |
+
+The pass ended open after 8.5 minutes with no route, 98 candidates and 439
+shapes. Its headroom step found no tile with a rail or stack cause, so it
+protected nothing, as in attempts 9 and 10 of the tool's record.
+checks/timing.py passes against the start within the 0.17 ps band, and the
+density deck finds 20 markers on the result, every one of them on the
+start.
+
+| Bar | Result |
+|---|---|
+| 1, every instance under budget | met (12% of the 57.6 mV budget at worst) |
+| 1, worst drop at least 25% below the start on each net | met (−50% and −47%) |
+| 1, below the baseline's 5.55 mV | **not met** (7.03 mV) |
+| 2, current limits | met (27% at worst) |
+| 3, timing within the unedited round's band | met |
+| 4, placement, DRC, LVS, routing, equivalence, density | met |
+| pass under 30 minutes without the route | met (8.5 min) |
+
 Release 2.0 on the ECC datapath
 ===============================
 
