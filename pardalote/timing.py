@@ -1644,9 +1644,11 @@ class Guard:
                 # A retime may take an endpoint below its measured slack but
                 # never above it. Its estimated loads overstate both sides of
                 # a path, so a gain from loading the other clock is not banked.
-                if base is not None and base is not table and len(keep):
+                # Where the base has no figure of its own, the start's counts.
+                if base is not None and len(keep):
                     ceiling = np.array([base[check][base_index[names[i]]] if names[i] in base_index else np.nan
                                         for i in keep], dtype=float)
+                    ceiling = np.where(np.isfinite(ceiling), ceiling, start[keep])
                     slack = np.fmin(slack, ceiling)
                 view = View(mode, corner, check, [names[i] for i in keep],
                             np.where(np.isfinite(slack), slack, 1e9), floor[keep], start=start[keep],

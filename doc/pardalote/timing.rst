@@ -896,7 +896,9 @@ shows a gain that extraction does not. On the ECC datapath a retime put
 hold endpoint ``stage_word[66]$_DFF_PN0_/D`` at the slow corner 0.87 ps
 above its start slack, the selection spent that, and extraction of the
 written result found the endpoint 0.25 ps below its start, past the view's
-band. Only gains that the room route measured are room to spend.
+band. Only gains that the room route measured are room to spend. An
+endpoint that the room route no longer reports, or reports unconstrained,
+is held at its start slack.
 
 A net's added load is the sum of the nominal capacitance that the committed
 candidates and those already annotated put on it. The net has changed when

@@ -210,23 +210,17 @@ def test_silent_endpoint_on_room(tmp_path, monkeypatch, silence, check, endpoint
 # unconstrained as neither gained nor lost, so the slack that the base
 # stands for is still the start's, and no later retime may lift it.
 
-ROOM_SILENT = ("an endpoint that the room route drops or reports unconstrained gets no finite ceiling, "
-               "so a later retime lifts it above its start slack")
-UNCONSTRAINED_ROOM = "an endpoint that the room route reports unconstrained is given infinite slack on the base"
 SETUP_AND_HOLD = [pytest.param("setup", "acc[3]/D", id="setup"), pytest.param("hold", WORD, id="hold")]
 
 
 @pytest.mark.parametrize("silence", SILENT)
 @pytest.mark.parametrize("check, endpoint", SETUP_AND_HOLD)
-def test_room_silent_endpoint_not_credited(tmp_path, request, silence, check, endpoint):
-    if silence is unconstrained:
-        request.applymarker(pytest.mark.xfail(reason=UNCONSTRAINED_ROOM, strict=True))
+def test_room_silent_endpoint_not_credited(tmp_path, silence, check, endpoint):
     guard = start_guard(tmp_path)
     ledger = adopt_room(guard, tmp_path, silence(endpoint, check, {}))
     assert slack(ledger, check, endpoint) == pytest.approx(measured_slack({}, check, endpoint), abs=1e-12)
 
 
-@pytest.mark.xfail(reason=ROOM_SILENT, strict=True)
 @pytest.mark.parametrize("silence", SILENT)
 @pytest.mark.parametrize("check, endpoint", SETUP_AND_HOLD)
 def test_rise_after_silent_room_held_at_start(tmp_path, monkeypatch, silence, check, endpoint):
