@@ -49,9 +49,12 @@ class Buckets:
                 self.bins[(bx, by)].append((rect, item))
 
     def near(self, point, reach=0):
+        return self.over((point[0], point[1], point[0], point[1]), reach)
+
+    def over(self, box, reach=0):
         found = {}
-        for bx in range((point[0] - reach) // self.size, (point[0] + reach) // self.size + 1):
-            for by in range((point[1] - reach) // self.size, (point[1] + reach) // self.size + 1):
+        for bx in range((box[0] - reach) // self.size, (box[2] + reach) // self.size + 1):
+            for by in range((box[1] - reach) // self.size, (box[3] + reach) // self.size + 1):
                 for rect, item in self.bins.get((bx, by), ()):
                     found[rect] = item
         return found.items()
@@ -127,7 +130,9 @@ def segment_width(wires, vias, a, b, dbu, min_width):
     span = (min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1]))
     middle = ((a[0] + b[0]) // 2, (a[1] + b[1]) // 2)
     reach = round(LANDING_UM * dbu)
-    shapes = list({rect for point in (a, middle, b) for rect, _ in wires.near(point, reach)})
+    # Every wire along the segment, since a long one can run through pieces
+    # that lie near neither its ends nor its middle
+    shapes = list({rect for rect, _ in wires.over(span, reach)})
 
     holding = [width(rect) for rect in shapes if inside(a, rect) and inside(b, rect)]
     if holding:
@@ -136,7 +141,7 @@ def segment_width(wires, vias, a, b, dbu, min_width):
     # Wires of the net that touch, directly or through a via's pad, are one
     # piece of metal (pieces of a wide strap meet over the strap that crosses
     # them), so a segment from one into another is held to the narrowest
-    pads = list({rect for cut in vias for point in (a, middle, b) for rect, _ in cut.near(point, reach)})
+    pads = list({rect for cut in vias for rect, _ in cut.over(span, reach)})
     joined = _joined_width(shapes, pads, a, b)
     if joined:
         return joined
