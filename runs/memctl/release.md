@@ -311,3 +311,50 @@ Bars
 | pass under 30 minutes without the route | **not met** (38.6 min) |
 
 Later attempts on this start are in the tool's full-size record.
+
+Release 2.1
+===========
+
+Release 2.1 is commit 797317e. We cloned it into a fresh folder, linked
+build/ to an empty folder, ran `make venv`, then `make ecc-all` and, a
+minute later, `make memctl-all` beside it (the ECC datapath's release
+record has its half). A CI run of the reduced block and two passes of the
+tool on the ECC datapath shared the machine for much of the run. At most
+two judge runs of each target ran at once (`JUDGE_SLOTS`), and none was
+killed. The target ended with exit status 0.
+
+| Phase | Time |
+|---|---|
+| Python environment and stock flow to the start | 47.3 min |
+| Start's judge run beside the baseline's straps and ECO rounds | 27.3 min |
+| Baseline's judge runs, the unedited round, the pass, its judge run and the density deck | 103.6 min |
+| whole target | 2 h 58 min |
+
+The rebuilt start's DEF and database are identical, byte for byte, to the
+frozen start's (SHA-256 30d2b73e… of 6_final.def and d41dd12e… of
+6_final.odb). Its judge run passed 28 checks and failed electrical on the
+six pins of the start record, as before. Every baseline figure equals the
+frozen record's.
+
+| Figure | Start | Tool `memctl-fix` | Baseline 8.4 um |
+|---|---|---|---|
+| worst drop VDD, VSS (mV) | 7.98, 7.71 | 4.86, 4.90 | 2.41, 2.49 |
+| against the start, VDD and VSS | | −39%, −36% | −70%, −68% |
+| instances over budget | 0 | 0 | 0 |
+| worst current, share of the limit | 52%, 43% | 38%, 31% | 26%, 23% |
+| setup WNS at slow, func and bypass (ns) | 0.2535, 0.2236 | 0.2555, 0.2555 | 0.002, 0.002 |
+| setup WNS at fast, func and bypass (ns) | 3.9159, 3.9003 | 3.9583, 3.9427 | 3.888, 3.871 |
+| hold WNS at slow, func and bypass (ns) | 0.1899, 0.1374 | 0.1895, 0.1393 | 0.186, 0.117 |
+| hold WNS at fast, func and bypass (ns) | 0.0515, 0.0133 | 0.0515, 0.0130 | 0.051, 0.021 |
+| TNS, every view | 0 | 0 | 0 |
+
+The pass ended open after 75.9 minutes, 28.5 of them without its routes,
+with 353 candidates, 1945 shapes and three timing rounds. Its headroom step
+protected 12 setup endpoints and rerouted 26 of their 83 data nets. It took
+24 of them out because neighbours went past a slew or capacitance limit,
+routed the other two again and kept them, and those two gained the
+protected endpoints up to 108 ps, so every setup view at slow ended above
+its start. The judge run failed electrical on the start's six pins alone
+and passed record with the start's rows. checks/timing.py passes against
+the start within 2.17 ps, and the density deck finds 43 markers on the
+result, every one of them on the start.
