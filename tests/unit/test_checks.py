@@ -175,3 +175,34 @@ def test_current_segment_found_from_its_ends():
     wires.add((75920, 825200, 100280, 903000), "piece")
     wires.add((75920, 900800, 100280, 978600), "next piece")
     assert current.segment_width(wires, [], (97710, 885260), (97710, 907060), 1000, 160) == 24360
+
+
+# A long TopMetal1 segment through four overlapping pieces of one strap
+# The third piece lies in no bucket near the segment's ends or middle, so only
+# a search along the whole segment finds it.
+
+STRAP = [(454605, 636200, 478555, 714000), (454605, 711800, 478555, 789600),
+         (454605, 787400, 478555, 865200), (454605, 863000, 478555, 897800)]
+
+
+def strap_width(pieces):
+    sys.path.insert(0, str(ROOT / "checks"))
+    import current
+    wires = current.Buckets(20 * 1000)
+    for rect in pieces:
+        wires.add(rect, "piece")
+    return current.segment_width(wires, [], (473440, 894320), (475400, 653520), 1000, 1640)
+
+
+def test_current_segment_through_strap_pieces():
+    assert strap_width(STRAP) == 23950
+
+
+def test_current_segment_not_bridged_across_gap():
+    third = (454605, 790600, 478555, 865200)
+    assert strap_width([STRAP[0], STRAP[1], third, STRAP[3]]) is None
+
+
+def test_current_segment_held_to_narrow_middle_piece():
+    third = (458555, 787400, 478555, 865200)
+    assert strap_width([STRAP[0], STRAP[1], third, STRAP[3]]) == 20000
