@@ -96,42 +96,34 @@ want to keep stage databases across checkouts.
 ## Status
 
 Releases are named by their commits, since a clone holds no tags: release
-1.0 is commit fd032ad, release 1.1 is commit 610a286 and release 2.0 is
-commit 2961d3f.
+1.0 is commit fd032ad, release 1.1 is commit 610a286, release 2.0 is
+commit 2961d3f and release 2.1 is commit 797317e.
 
-The current release is 2.0 (commit 2961d3f), on the ECC
-datapath and on the memory controller after its netlist drop. Its release
-run, `make ecc-all` and `make memctl-all` side by side on a clean checkout
-with build/ empty, rebuilt both frozen starts byte for byte and their
-baselines and unedited rounds to the frozen figures, and the tool's passes
-wrote the same shapes as the earlier passes of the same code (release
-records). One baseline judge run was killed for want of memory and made
-again by its own target. Bars 2, 3 and 4 are met on both blocks, with
-every view within its unedited round's band and no new density marker,
-and every instance is far under budget with the 25% cut met on each net.
-The baseline's part of bar 1 is not met on either block: the ECC
-datapath's pass judged 7.28 and 7.86 mV against the baseline's 5.55 mV,
-and the memory controller's 4.88 and 5.57 mV against 2.49 mV, in 38.6
-minutes without its routes, over the 30-minute aim.
+The current release is 2.1 (commit 797317e), on the ECC datapath and on
+the memory controller after its netlist drop. Its release run, `make
+ecc-all` and `make memctl-all` side by side on a clean checkout with build/
+empty, ended with status 0 on both targets. It rebuilt both frozen starts
+byte for byte and their baselines and unedited rounds to the frozen
+figures, and no judge run was killed (release records). Bars 2, 3 and 4
+are met on both blocks, every instance is far under budget and the 25% cut
+is met on each net. The baseline's part of bar 1 is not met by the release
+on either block: the ECC datapath's pass judged 7.03 and 6.84 mV (SIGNOFF
+PASS, 8.5 minutes) against the baseline's 5.55 mV, and the memory
+controller's 4.86 and 4.90 mV against 2.49 mV, in 28.5 minutes without its
+routes on the loaded machine.
 
-Work on main after the release (version 2.1.0.dev0) adds a headroom step
-(Timing guard, section "Headroom step"): before any metal is laid, the
-data nets of the setup paths that the planned dense pattern would take
-below their floors are routed again with double spacing, and kept only
-where the timer measures a gain. It also bounds the start's pins past a
-limit by the unedited round's move, keeps every link of earlier ledgers,
-reads back only the fanout cone of a retime's changed nets, follows clock
-chains through the clock mux, reads routing blockages, reopens hot spots
-and writes a change list that names no folder. Bar 1 is still not met on
-either block. On the ECC datapath, attempt 10 (commit af70b45) judged 7.05
-and 6.83 mV, the best block figure there, against the baseline's 5.55 mV.
-The headroom step finds no rail or stack tile on that block. On the memory
-controller's netlist drop the best figure stays attempt 3's 4.01 and 3.94
-mV (commit 8f8408e) against 2.49 mV. Attempt 5 (commit b1724b8), the
-first judged pass with the headroom step, raised every setup view's WNS
-above the start's (func/slow by 2.2 ps, bypass/slow by 32 ps) and judged
-4.95 and 4.98 mV in 31.3 minutes without its routes, with the batch budget
-set for the 30-minute aim (tool records). The first release's start of the
+Work on main after release 2.1 (version 2.2.0.dev0) protects the setup
+endpoints that the clock load of metal over any hot tile would take below
+their floors and reroutes their data nets wherever they run, and lets a
+retime lower an endpoint's slack but never raise it above what was
+measured (Timing guard, sections "Headroom step" and "Retime"). On the ECC
+datapath, attempt 12 (commit c0eda8d, from a clean clone) judged 5.36 and
+5.53 mV, below the baseline's 5.55 mV, with SIGNOFF PASS, every view at or
+above the start (setup WNS at slow up by 98 ps) and no new density marker.
+So bar 1 is met on the ECC datapath by that attempt, with 0.02 mV to spare,
+though not yet by a release. On the memory controller's netlist drop the
+best figure stays attempt 3's 4.01 and 3.94 mV (commit 8f8408e) against
+2.49 mV, and bar 1 is not met there. The first release's start of the
 memory controller stays reproducible from commit fd032ad, and release 1.1
 (commit 610a286) was its last release.
 
@@ -212,28 +204,29 @@ checks/timing.py, on each judge run.
 
 Start: the flow's result, judged in full (run `ecc-start`, SIGNOFF PASS).
 Baseline: each pitch judged in full (runs `ecc-baseline-P`, commit a886794,
-and again in release 2.0). Release 2.0: `make ecc-all` at commit 2961d3f
-(run `ecc-fix` of the release run). Attempt 8: `pardalote fix
-blocks/ecc.toml` at commit 925f8b1, judged in full. Attempt 10: `make
-ecc-fix` at commit af70b45 from a clean clone. Drop and current from
-checks/drop.py and checks/current.py, timing from checks/timing.py.
+and again in releases 2.0 and 2.1). Release 2.1: `make ecc-all` at commit
+797317e (run `ecc-fix` of the release run). Attempts 10 and 12: `make
+ecc-fix` at commits af70b45 and c0eda8d, each from a clean clone on the
+same start. Drop and current from checks/drop.py and checks/current.py,
+timing from checks/timing.py, on each judge run.
 
-| Figure | Start | Release 2.0 | Attempt 8 | Attempt 10 | Baseline 8.4 um |
+| Figure | Start | Release 2.1 | Attempt 10 | Attempt 12 | Baseline 8.4 um |
 |---|---|---|---|---|---|
-| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.28, 7.86 | 6.92, 7.19 | 7.05, 6.83 | 5.55, 4.94 |
-| against the start, VDD and VSS | | −48%, −39% | −51%, −44% | −50%, −47% | −61%, −62% |
-| worst current, share of the limit | 46%, 35% | 23%, 34% | 23%, 32% | 26%, 27% | 39%, 22% |
-| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841451, 3.809652 | 0.841426, 3.809643 | 0.841452, 3.809649 | 0.824919, 3.804578 |
-| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290260, 0.084610 | 0.290236, 0.084607 | 0.290309, 0.084610 | 0.291030, 0.085555 |
-| placement, grid, routing, antenna, ir, DRC, LVS, equivalence, frozen | pass | pass | pass | pass | pass |
-| pass time (no route) | | 6.8 min | 7.1 min | 6.1 min | |
+| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.03, 6.84 | 7.05, 6.83 | 5.36, 5.53 | 5.55, 4.94 |
+| against the start, VDD and VSS | | −50%, −47% | −50%, −47% | −62%, −57% | −61%, −62% |
+| worst current, share of the limit | 46%, 35% | 26%, 27% | 26%, 27% | 21%, 23% | 39%, 22% |
+| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841452, 3.809649 | 0.841452, 3.809649 | 0.939822, 3.839403 | 0.824919, 3.804578 |
+| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290309, 0.084610 | 0.290309, 0.084610 | 0.290717, 0.084720 | 0.291030, 0.085555 |
+| placement, grid, routing, antenna, ir, DRC, LVS, equivalence, frozen, record | pass | pass | pass | pass | pass but record |
+| pass time without the room route | | 8.5 min | 6.1 min | 25.1 min | |
 
-| Bar | Release 2.0, attempts 8 and 10 |
-|---|---|
-| 1. drop under budget, 25% below start, below baseline | under budget (14% at worst), the 25% cut met on each net, above the baseline's 5.55 mV. Not met after ten attempts (known issues) |
-| 2. current limits | met (34% at worst) |
-| 3. timing within the unedited round's 0.17 ps of WNS and no TNS | every view within the band by checks/timing.py, no TNS. Met |
-| 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass; the kit's density deck finds no marker that the start lacks) |
+| Bar | Release 2.1 | Attempt 12 |
+|---|---|---|
+| 1. drop under budget, 25% below start, below baseline | under budget (12% at worst) and the 25% cut met; above the baseline's 5.55 mV, not met | under budget (10% at worst), the 25% cut met, and 5.53 mV below the baseline's 5.55 mV. Met |
+| 2. current limits | met (27% at worst) | met (23% at worst) |
+| 3. timing within the unedited round's 0.17 ps of WNS and no TNS | met by checks/timing.py | met, every view at or above the start |
+| 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met, and the density deck finds no marker that the start lacks | met, and the density deck finds no marker that the start lacks |
+| time, under 30 minutes without routes | met | met (25.1 min on a loaded machine) |
 
 ### Reduced block
 

@@ -323,23 +323,102 @@ the baseline's 5.55 mV. What stops it is the same endpoint's floor, now
 charged through the clock nets that the lanes still cross where no clear
 piece was near as good.
 
+## Attempt 11: room on the paths charged through the clock tree
+
+Every attempt from 5 on stopped at the floor of `u_regs.count[17]$_DFF_PN0_/D`,
+charged through the clock nets under the lanes, and the headroom step found
+no tile with a rail or stack cause to plan over. Commit efda23a (with
+c954b8a) prices the clock load of the dense pattern over every hot tile,
+protects every setup endpoint that this load alone takes below its floor,
+and reroutes the data nets of their paths wherever they run (timing
+document, section "Headroom step"). The worst path runs from `reg_valid`
+through `net14` (56 fF at slow) and a chain of about 25 gates into the
+counter, so there was coupling to take off:
+
+```
+room: the pattern over all 291 hot tiles, 119664 shapes, would take 48 setup endpoints below their floors through the clock nets alone
+room 1: protected endpoints gained 48, lost 0, unchanged 0; largest gain 113.25 ps, largest loss 0.00 ps
+room 1: round 1: 157 nets rerouted, 117 moved unasked, 0 fail, route 538 s, timing 37 s
+```
+
+The room route kept 150 nets, and func/slow's setup WNS went from 0.8415 to
+0.9388 ns in the judged result. The selection then ran to 5.63 mV in the
+solver, but the check of the written result found the hold view at slow
+outside its band, on a register path whose launch and capture clocks part
+below the root:
+
+```
+timing round 1: outside the noise bands at func/slow/hold WNS 0.290262 -> 0.289771 ns, past its allowance of 0.170 ps
+timing round 1: removed 114 candidates, reworking their hot spots
+```
+
+A retime had shown `stage_word[66]$_DFF_PN0_/D` 0.87 ps above its start
+slack, because the estimate's load on the launch branch of the clock tree
+was worth more than on the capture branch, and the selection spent that
+gain. Extraction of the written result found the endpoint 0.25 ps below
+its start. The pass ended after 37.2 minutes (27.5 without the room route)
+with 370 candidates, and its result was judged in full (run `ecc-fix` of
+the attempt's clone).
+
+## Attempt 12: no estimated gain is banked
+
+Commit c0eda8d lets a retime lower an endpoint's slack but never raise it
+above the slack measured on the base, the start or the room route (timing
+document, section "Retime"). Everything else is attempt 11's. The room
+route gave the same 48 gains, the selection stopped at batch 65 with both
+hot spots left on the hold floors at slow, and the first check of the
+written result was clean:
+
+```
+VSS-1 left: no further candidate lowers the solved drop, and others were refused for timing, the first because endpoint stage_word[224]$_DFF_PN0_/D in func/slow/hold would reach 0.2962 ns, below its floor 0.2990 ns, through clock nets clk, clknet_0_clk (3 endpoints in all)
+timing: verify 1: 0 views outside their allowance, 0 endpoints traced, 0 nets newly past their limits, 0 candidates to remove (extraction 9 s, all 50 s)
+status open: 366 candidates, 1925 shapes, 1 timing rounds, 0 failed routes, 34.8 min
+```
+
+The pass took 34.8 minutes, 25.1 without the room route, on a machine that
+also ran the memory controller's release target and attempt 11. The first
+judge run of both attempts failed gatesim, size, equiv and record because
+the attempts' build folders lacked the start's synthesized netlist; with it
+copied in, each judge run was made again in full. checks/current.py then
+failed on a 240 um TopMetal1 segment that runs through four overlapping
+pieces of one strap, which it did not gather (fixed in 1bff5e2, and run
+again on both results).
+
+| Figure | Start | Attempt 10 | Attempt 11 | Attempt 12 |
+|---|---|---|---|---|
+| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.05, 6.83 | 6.38, 5.79 | **5.36, 5.53** |
+| against the start | | −50%, −47% | −55%, −55% | −62%, −57% |
+| worst current, share of the limit | 46%, 35% | 26%, 27% | 31%, 23% | 21%, 23% |
+| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841452, 3.809649 | 0.938844, 3.839070 | 0.939822, 3.839403 |
+| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290309, 0.084610 | 0.290670, 0.084695 | 0.290717, 0.084720 |
+| verdict | PASS | PASS | PASS (28 checks) | PASS (28 checks) |
+| pass time, without the room route | | 6.1 min | 27.5 min | 25.1 min |
+
+Attempt 12's block worst, 5.53 mV on VSS, is below the baseline's 5.55 mV,
+every instance is under 10% of its budget and both nets are more than 25%
+below the start, so bar 1 is met. checks/timing.py passes against the start
+within the band with every view at or above the start, the judge run
+passed every check, record included, and the kit's density deck finds 18
+markers on the result, every one of them on the start (attempt 11's the
+same). The limit now is the hold floor of the
+`stage_word` registers at slow, whose capture clock parts from the launch
+clock below the root. The placement picture fix_placement.png is attempt
+12's (`make ecc-fix-picture`).
+
 ## What is left
 
-The ECC datapath's bar 1 asks for less than the baseline's 5.55 mV, and it
-is not met. Ten passes, each a different method and each judged in full,
-ended between 7.05 and 13.6 mV, the best being attempt 10 (7.05 and 6.83 mV,
-50% and 47% below the start). From attempt 5 on they were held by the
-same constraint: with the timing bar at the unedited round's 0.17 ps of
-WNS, the paths from `reg_valid` may see about 0.085 ps of shift in the
-registers' mean clock arrival in the estimate, and the feed lanes that
-take the drop from 14.1 to 7.2 mV cross the clock tree everywhere.
-Crediting the capture clock (attempt 6) did not widen that, since most of
-the tree lies outside those endpoints' own capture clock. The baseline,
-which is judged whatever its timing, costs 16.6 ps of WNS, a hundred times
-the band. Attempt 10 kept lane pieces off the clock wires where a clear
-piece served almost as well, and the floor of the same endpoint still
-holds it. The headroom step finds no rail or stack tile here, so it makes
-no room.
+Attempt 12 (commit c0eda8d) meets bar 1 with 5.36 and 5.53 mV, below the
+baseline's 5.55 mV, after eleven attempts that ended between 5.79 and
+13.6 mV. From attempt 5 to 10 they were held by one constraint: with the
+timing bar at the unedited round's 0.17 ps of WNS, the paths from
+`reg_valid` could see about 0.085 ps of shift in the registers' mean clock
+arrival, and the feed lanes cross the clock tree everywhere. The headroom
+step of attempt 11 took that limit away by rerouting the data nets of those
+paths, which gave them up to 113 ps, and attempt 12 stopped the retimes
+from banking the estimate's gains on hold. The margin is small (0.02 mV),
+and the pass has not yet been run from a release, nor on an idle machine.
+What stops the selection now is the hold floor at slow of the registers
+whose capture clock parts from the launch clock below the root.
 
 | Attempt | Commit | Judged VDD, VSS (mV) | Candidates | Pass time, route |
 |---|---|---|---|---|
@@ -353,8 +432,10 @@ no room.
 | 8, strong remedy kept | 925f8b1 | 6.92, 7.19 | 135 | 7.1 min |
 | 9, headroom step (nothing to protect) | 89264fa | 6.92, 7.19 | 135 | 9.3 min |
 | 10, lanes clear of clock wires | af70b45 | 7.05, 6.83 | 94 | 6.1 min |
+| 11, room on paths charged through the clock tree | efda23a | 6.38, 5.79 | 370 | 27.5 min, 9.7 min |
+| 12, no estimated gain banked | c0eda8d | **5.36, 5.53** | 366 | 25.1 min, 9.7 min |
 
-Every attempt's judge run passed every check but record (attempts 9 and 10
+Every attempt's judge run passed every check but record (attempts 9 to 12
 passed record too, with the fix rows of the start), and checks/timing.py
 passed on each against the start with the band.
 
