@@ -264,27 +264,20 @@ here with its reason.
    rest: its allowance is the unedited round's 0.48 ps of WNS and 8.2 ps of
    TNS on a start with 124 failing setup endpoints, which sit in the
    scheduler where the drop that is left lies.
-2. Bar 1 is not met on the ECC datapath after ten passes, each a
-   different method (ECC datapath's tool record). The best block figure,
-   attempt 10 (commit af70b45), judged 7.05 and 6.83 mV, 50% and 47% below
-   the start, with SIGNOFF PASS and timing within the band, but above the
-   baseline's 5.55 mV. Its refusals name one endpoint,
-   `u_regs.count[17]$_DFF_PN0_/D`, on the paths from `reg_valid` whose
-   launch follows the mean clock arrival, charged through the clock nets
-   under the feed lanes; the band is 0.17 ps. Lane pieces clear of clock
-   wires (attempt 10) helped VSS but not enough, and the headroom step
-   finds no rail or stack tile on this block, so it makes no room.
+2. Bar 1 is met on the ECC datapath by attempt 12 (commit c0eda8d) with
+   5.53 mV against the baseline's 5.55 mV, a margin of 0.02 mV, but not by
+   a release: release 2.1's pass (commit 797317e) judged 7.03 and 6.84 mV.
+   Attempt 12 was run once, on a loaded machine. The selection now stops
+   on the hold floors at slow of the `stage_word` registers, whose capture
+   clock parts from the launch clock below the root, through the
+   estimate's load on the clock tree.
 3. Release 2.0's `make memctl-all` stopped with an error once one baseline
-   judge run (12.6 um) was killed by the kernel for want of memory, with
-   eleven other jobs on the machine; `make memctl-baseline` made it again
-   and the figures equal the frozen ones (release record). Full-size judge
-   runs now wait for a slot, and a killed run fails its target with one
-   line, but no release run has yet been made with the slots, the default
-   of two is not derived from a measured memory figure, and a killed run is
-   still not retried. When signoff itself is killed, the tools that it
-   started run on to their end (seen on the reduced block). Release 2.0's
-   pass on the memory controller took 38.6 minutes without its routes on
-   the loaded machine, over the 30-minute aim.
+   judge run was killed by the kernel for want of memory. Release 2.1's run
+   with two judge slots per target ended with status 0 and no run killed,
+   but the default of two slots is not derived from a measured memory
+   figure, and a killed run is still not retried. When signoff itself is
+   killed, the tools that it started run on to their end (seen on the
+   reduced block).
 4. Bar 1 is not met on the netlist drop's start after five attempts
    (tool's full-size record). The best stays attempt 3 (commit 8f8408e),
    4.01 and 3.94 mV, against the baseline's 2.49 mV, which gives up 251 ps
@@ -389,5 +382,17 @@ here with its reason.
 23. runs/memctl/start.md still names release 1.0 by its old tag, since it
     is in the start's frozen hash list. doc/pardalote/tests.rst has two
     tables that docutils does not parse.
-24. Release 2.1 has not been run: no `make ecc-all` or `make memctl-all`
-    from a clean checkout for it yet, and the version stays 2.1.0.dev0.
+24. The design review rows L1 to L4 of the rule for endpoints charged
+    through the clock tree are fixed, but the hold endpoints that a
+    rerouted net reaches at the slow corner are checked only after the
+    route, not weighed before it as those at the fast corner are, and
+    pricing the
+    clock load over every hot tile took 170 s on the full memory
+    controller (475 tiles, 216,000 shapes) against 109 s for the plan
+    without it.
+25. The first judge runs of ECC attempts 11 and 12 failed gatesim, size,
+    equivalence and record because the attempts' build folders lacked the
+    start's synthesized netlist; the judge runs were made again in full
+    with it. checks/current.py failed on a long TopMetal1 segment through
+    overlapping strap pieces until commit 1bff5e2, and was run again on
+    both results.
