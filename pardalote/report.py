@@ -262,7 +262,8 @@ def text(record):
     if record.get("room"):
         room = record["room"]
         lines.append(f"Headroom step: {room['protected_endpoints']} setup endpoints protected over "
-                     f"{room['planned_tiles']} planned tiles, {room['protected_nets']} data nets")
+                     f"{room['planned_tiles']} planned tiles and the clock load of "
+                     f"{room.get('clock_priced_tiles', 0)} hot tiles, {room['protected_nets']} data nets")
         lines += [f"  {line}" for line in room["rounds"]]
         rows = []
         for net, row in room["rerouted"].items():

@@ -595,6 +595,11 @@ With ``policy.room = true`` the pass first gives room to the data nets of
 the setup paths that the planned dense pattern would take below their
 floors, by routing them again with double spacing, and keeps only the nets
 whose timing was measured to gain (Timing guard, section "Headroom step").
+Paths that metal over any hot tile would take below their floors through
+the clock nets alone, such as port paths timed from the mean clock
+arrival, are protected too, and their data nets are rerouted wherever they
+run. On the ECC datapath this gave the counter paths behind ``reg_valid``
+up to 113 ps (ECC datapath's tool record, attempt 12).
 It needs ``block.route_settings`` but not ``policy.reroute``. Four settings
 steer it:
 
@@ -611,7 +616,8 @@ The report's section "Headroom step" lists the protected endpoints and
 nets, one line for each route, the nets rerouted on the room rule with
 their length, load and the worst slack of their protected endpoints before
 and after, and every protected net that was not rerouted with its reason.
-On the reduced block (the pass at commit 974de77 of the Timing guard, section
+Since version 2.2 its first line also gives the count of hot tiles whose
+clock load was priced. On the reduced block (the pass at commit 974de77 of the Timing guard, section
 "Headroom step") it reads:
 
 .. code-block:: text
