@@ -572,3 +572,24 @@ after every route held, but on this start the limit moved to the bound on
 the six pins past a limit at the start, which refused 451 candidates, and
 to the batch budget. Bar 1 stays missed: the best figure on this start is
 attempt 3's 4.01 mV, against the baseline's 2.49 mV.
+
+## Netlist drop, attempt 6: room on the paths charged through the clock tree, stopped
+
+Attempt 6 ran `make memctl-fix-pass` at commit 529b371 from a clean clone,
+with the headroom step's rule for endpoints charged through the clock tree
+and the retime ceiling that gave the ECC datapath its attempt 12. Pricing
+the clock load over all 475 hot tiles (216,324 shapes) on top of the 136
+tiles of a rail or stack cause took the plan from 109 to 170 s. It
+protected the same 12 setup endpoints as release 2.1's pass, but since most
+of their paths are charged through the clock tree, all 83 of their data nets
+were chosen, where the crossing rule had left 26:
+
+```
+room: pattern over 136 tiles of a rail or stack cause and clock load over 475, 288721 shapes priced; 12 setup endpoints protected (2 in bypass/fast, 3 in bypass/slow, 2 in func/fast, 5 in func/slow), 83 data nets, 83 to reroute, 0 left out
+```
+
+The detailed router could not place the 83 nets under the room rule among
+the SRAM columns. After 28 minutes it was in its 14th round of stubborn
+tiles with 13 violations left, and we stopped the pass so that the
+release's second pass could be timed alone. It was not run again, so this
+rule has no judged figure on the memory controller.
