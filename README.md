@@ -278,7 +278,7 @@ here with its reason.
    figure, and a killed run is still not retried. When signoff itself is
    killed, the tools that it started run on to their end (seen on the
    reduced block).
-4. Bar 1 is not met on the netlist drop's start after five attempts
+4. Bar 1 is not met on the netlist drop's start after six attempts
    (tool's full-size record). The best stays attempt 3 (commit 8f8408e),
    4.01 and 3.94 mV, against the baseline's 2.49 mV, which gives up 251 ps
    of WNS. Attempt 3's check found 2.5 ps more loss than the estimate; the
@@ -290,7 +290,12 @@ here with its reason.
    candidates, and the batch budget set for the 30-minute aim stopped the
    selection at 26 batches, so it judged 4.95 and 4.98 mV. Attempt 4 was
    stopped unjudged after its hard stop counted the room step's routes
-   (fixed in b1724b8).
+   (fixed in b1724b8). Release 2.1's pass judged 4.86 and 4.90 mV the same
+   way. Attempt 6 (commit 529b371), with the rule that met bar 1 on the
+   ECC datapath, chose all 83 data nets of the protected endpoints for the
+   room route, which the router had not finished after 28 minutes among
+   the SRAM columns (13 violations left), and it was stopped unjudged.
+   The room route has no cap on its time and no fallback to fewer nets.
 5. The netlist drop's start fails the judge's electrical check on six
    pins at the slow corner (start record): three pins of one logic net at
    2.622 ns of slew against 2.507 ns, the SRAM input A_DIN[11] of
