@@ -132,15 +132,16 @@ memory controller stays reproducible from commit fd032ad, and release 1.1
 | pardalote: inputs, feed model, grid and solver, hot spots and causes, free tracks and lanes, selection, timing guard, change list and replay | built; unit tests pass |
 | pardalote: dense pattern, variants, rip-ups and route, batch budget, one timing rule, typical corner, diagnostic pass with timing off | built; unit tests and the reduced block's tests pass; run at full size (tool's full-size record) |
 | pardalote: own-net claims, route blame, band past a limit, critical paths kept clear with crossings charged, mean clock arrival of port paths, rip-up room as a share, remedies kept, limit nets blamed by route | built; unit tests written from the documents pass; run at full size on both blocks (both tool records), the limit-net rules in attempt 3 only |
-| pardalote: headroom step, bound on start pins past a limit, kept ledger links, fanout-cone retime, clock chains through muxes, port delays on their own pins, routing blockages, reopened hot spots, folder-free change list, lane pieces clear of clock wires | built; unit tests written from the documents pass (six strict expected failures, known issues); the headroom step run at full size on both blocks and judged (attempts 9 and 10 on the ECC datapath, 5 on the netlist drop); the fanout-cone retime timed on the frozen start but not yet in a full pass |
+| pardalote: headroom step, bound on start pins past a limit, kept ledger links, fanout-cone retime, clock chains through muxes, port delays on their own pins, routing blockages, reopened hot spots, folder-free change list, lane pieces clear of clock wires | built; unit tests written from the documents pass (six strict expected failures, known issues); run at full size on both blocks and judged (release 2.1, attempts 9 and 10 on the ECC datapath, 5 on the netlist drop) |
+| pardalote: endpoints charged through the clock tree protected, retime ceiling | built; unit tests written from the documents and a review's cases pass; judged at full size on the ECC datapath (attempts 11 and 12); on the netlist drop attempt 6 was stopped in its room route |
 | user guide (doc/pardalote/user_guide.rst) | written; its first example tried from a clean clone on the reduced block (first release's settings); its ECC datapath example gives the commands and figures of the full-size records and was not run as a tutorial |
 | memory controller RTL, testbench, ordering models, constraints, pad plan | netlist drop landed; bench, gate-level simulation and models pass; mutants 90% pass |
 | memory controller flow, reduced configuration | built and judged in CI |
-| memory controller flow, full size | netlist drop's start routed, judged and frozen (start record), rebuilt byte for byte by the release 2.0 run; the first release's start rebuilt three times from its own commits |
-| baseline script and noise band | judged at full size down to 8.4 um on both blocks and both memory controller starts (baseline and noise records), and again in release 2.0 |
-| pardalote at full size, memory controller | seven attempts and a ceiling on the first release's start, five attempts on the netlist drop's start (the fourth stopped unjudged), four release runs (tool's full-size and release records) |
+| memory controller flow, full size | netlist drop's start routed, judged and frozen (start record), rebuilt byte for byte by the release 2.0 and 2.1 runs; the first release's start rebuilt three times from its own commits |
+| baseline script and noise band | judged at full size down to 8.4 um on both blocks and both memory controller starts (baseline and noise records), and again in releases 2.0 and 2.1 |
+| pardalote at full size, memory controller | seven attempts and a ceiling on the first release's start, six attempts on the netlist drop's start (the fourth and sixth stopped unjudged), five release runs (tool's full-size and release records) |
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
-| ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; ten passes of the tool and the release run, each judged in full (ECC records) |
+| ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; twelve passes of the tool and two release runs, each judged in full (ECC records); bar 1 met by attempt 12 |
 
 ### Full-size memory controller, netlist drop's start
 
