@@ -146,27 +146,27 @@ memory controller stays reproducible from commit fd032ad, and release 1.1
 ### Full-size memory controller, netlist drop's start
 
 Start: the frozen start, judged in full (run `memctl-start`). Baseline:
-each pitch judged in full (runs `memctl-baseline-P`). Release 2.0: `make
-memctl-all` at commit 2961d3f (run `memctl-fix` of the release run).
+each pitch judged in full (runs `memctl-baseline-P`). Release 2.1: `make
+memctl-all` at commit 797317e (run `memctl-fix` of the release run).
 Attempt 3: `pardalote fix blocks/memctl.toml` at commit 8f8408e on the same
 start, judged in full. Attempt 5: `make memctl-fix` at commit b1724b8 from a
 clean clone on the same start. Drop and current from checks/drop.py and
 checks/current.py, timing from checks/timing.py, on each judge run.
 
-| Figure | Start | Release 2.0 | Attempt 3 | Attempt 5 | Baseline 8.4 um |
+| Figure | Start | Release 2.1 | Attempt 3 | Attempt 5 | Baseline 8.4 um |
 |---|---|---|---|---|---|
-| worst drop VDD, VSS (mV) | 7.98, 7.71 | 4.88, 5.57 | 4.01, 3.94 | 4.95, 4.98 | 2.41, 2.49 |
-| against the start, VDD and VSS | | −39%, −28% | −50%, −49% | −38%, −35% | −70%, −68% |
-| worst current, share of the limit | 52%, 43% | 39%, 33% | 33%, 29% | 39%, 31% | 26%, 23% |
-| setup WNS at slow, func and bypass (ns) | 0.2535, 0.2236 | 0.2526, 0.2232 | 0.2531, 0.2224 | 0.2556, 0.2556 | 0.002, 0.002 |
-| setup WNS at fast, func and bypass (ns) | 3.9159, 3.9003 | 3.9158, 3.9001 | 3.9155, 3.8999 | 3.9583, 3.9427 | 3.888, 3.871 |
-| hold WNS, worst view (ns) | 0.0133 | 0.0131 | 0.0131 | 0.0127 | 0.021 |
+| worst drop VDD, VSS (mV) | 7.98, 7.71 | 4.86, 4.90 | 4.01, 3.94 | 4.95, 4.98 | 2.41, 2.49 |
+| against the start, VDD and VSS | | −39%, −36% | −50%, −49% | −38%, −35% | −70%, −68% |
+| worst current, share of the limit | 52%, 43% | 38%, 31% | 33%, 29% | 39%, 31% | 26%, 23% |
+| setup WNS at slow, func and bypass (ns) | 0.2535, 0.2236 | 0.2555, 0.2555 | 0.2531, 0.2224 | 0.2556, 0.2556 | 0.002, 0.002 |
+| setup WNS at fast, func and bypass (ns) | 3.9159, 3.9003 | 3.9583, 3.9427 | 3.9155, 3.8999 | 3.9583, 3.9427 | 3.888, 3.871 |
+| hold WNS, worst view (ns) | 0.0133 | 0.0130 | 0.0131 | 0.0127 | 0.021 |
 | TNS, every view | 0 | 0 | 0 | 0 | 0 |
-| pass time without routes | | 38.6 min | 50.9 min | 31.3 min | |
+| pass time without routes | | 28.5 min (loaded) | 50.9 min | 31.3 min | |
 
-| Bar | Release 2.0, attempts 3 and 5 |
+| Bar | Release 2.1, attempts 3 and 5 |
 |---|---|
-| 1. drop under budget, 25% below start, below baseline | under budget (9% at worst) and the 25% cut met on each net; above the baseline's 2.49 mV. Not met after five attempts (known issues) |
+| 1. drop under budget, 25% below start, below baseline | under budget (9% at worst) and the 25% cut met on each net; above the baseline's 2.49 mV. Not met after six attempts (known issues) |
 | 2. current limits | met |
 | 3. timing within the unedited round's 2.17 ps of WNS and no TNS | met by checks/timing.py; no pin newly past a limit at slow, fast or typical |
 | 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met (placement, drc, lvs, routing, equiv and frozen pass; the density deck finds no marker that the start lacks) |
