@@ -908,3 +908,67 @@ priced 5,000 straps in 1.4 s, against 3.6 s for the full index.
        shape count holds both patterns, and the report gives
        ``clock_priced_tiles``.
      - ``test_review_clock_room.py`` (plan figures)
+
+Retime ceiling
+--------------
+
+A reviewer who had no part in the retime ceiling (the tool's timing
+document, section "Retime") worked cases through ``Guard._ledger`` and the
+check loop and found N1 and N2. The unit cases are in
+``test_review_retime_ceiling.py``. No pass was run for this review, and the
+cone cases on memctl_small were not run because they need its build.
+
+Several cases held. An endpoint whose annotated candidate a failed check
+took out comes back to its base slack at the next retime and no further,
+which is right, since the base holds no candidate. The floors come from the
+start and lie at or below it, so with the start as the base every endpoint
+keeps the room between its floor and its start slack. Each endpoint is
+capped on its own, so a view's WNS and TNS are built from capped slacks and
+one endpoint's gain cannot offset another's loss. The views keep the
+start's endpoints, so ``View.carry`` still finds the same list. An endpoint
+unconstrained at the start gets no view, and one that the base lacks is
+held at the start. The fast corner's views are capped like the slow ones,
+and the typical corner has none. On 20,000 endpoints in eight views the
+ceiling takes 0.09 s a retime on one core, against 16 to 19 s for a retime
+on mac. Load on a setup path's capture clock is never charged at admission
+and never lifts the endpoint above the base at a retime, so it is not
+counted twice. N1 shows how it can still pay for the path's data load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The ceiling caps a retime's whole figure, so a gain that the timer
+       shows on the side of a path that helps the check still pays for load
+       charged on the other side, one retime later. Hold endpoint ``w/D``
+       starts at 12.5 ps with its floor 10 ps lower. Its launch clock shows
+       0.87 ps of gain at a retime, held at the start. 9.5 ps of capture
+       clock load then leaves 0.5 ps, and 1 ps more is refused. At the next
+       retime the timer gives 3.87 ps, below the ceiling, and the 1 ps is
+       admitted, so 10.5 ps is charged against 10 ps of measured room, as
+       before the change. Setup behaves the same with a capture clock gain
+       and data load, and a candidate that loads a setup path's capture
+       clock more than its data is charged at admission and not at all
+       after the retime. With ``w/D`` setting the hold WNS and the ECC
+       datapath's 0.17 ps budget, 0.25 ps is admitted.
+     - high
+     - Open.
+     - ``test_review_retime_ceiling.py`` (phantom gain spent across
+       retimes, and from the WNS budget), expected to fail
+   * - N2
+     - The timing document's reason for the ceiling does not hold. If the
+       estimate overstated the delay added to the launch and capture clocks
+       by the same factor k, the timer's gain k(L − C) would have the sign
+       of the extracted gain L − C, and extraction would show a gain as
+       well. The ECC datapath's run record (attempt 11) gives the cause
+       that was seen, the estimate's load on the launch branch being worth
+       more than on the capture branch.
+     - low
+     - Open.
+     - none
