@@ -970,5 +970,5 @@ counted twice. N1 shows how it can still pay for the path's data load.
        that was seen, the estimate's load on the launch branch being worth
        more than on the capture branch.
      - low
-     - Open.
+     - Fixed. The timing document now gives the cause that was seen.
      - none

@@ -889,13 +889,17 @@ so only the check loop sees them move.
 
 A retime can lower an endpoint's slack but never raise it above the slack
 measured on the base (the start, or the room route once the headroom step
-has kept nets). The estimate overstates the load on every net, so on a
-register path it overstates the delay that it adds to the launch clock as
-much as the delay that it adds to the capture clock, and the timer then
-shows a gain that extraction does not. On the ECC datapath a retime put
-hold endpoint ``stage_word[66]$_DFF_PN0_/D`` at the slow corner 0.87 ps
-above its start slack, the selection spent that, and extraction of the
-written result found the endpoint 0.25 ps below its start, past the view's
+has kept nets). The estimate's error differs from net to net, so on a
+register path whose launch and capture clocks run through different
+branches of the tree it can put more delay on the launch branch than on
+the capture branch where extraction finds the opposite, and the timer then
+shows a gain that extraction does not. The ceiling keeps such a gain from
+lifting an endpoint above its measured slack, but a gain that offsets a
+loss below it is still counted (design review, N1), and only the check of
+the written result catches what that spends. On the ECC datapath a retime put hold endpoint
+``stage_word[66]$_DFF_PN0_/D`` at the slow corner 0.87 ps above its start
+slack, the selection spent that, and extraction of the written result
+found the endpoint 0.25 ps below its start, past the view's
 band. Only gains that the room route measured are room to spend. An
 endpoint that the room route no longer reports, or reports unconstrained,
 is held at its start slack.

@@ -402,3 +402,9 @@ here with its reason.
     with it. checks/current.py failed on a long TopMetal1 segment through
     overlapping strap pieces until commit 1bff5e2, and was run again on
     both results.
+26. A retime may not lift an endpoint above its measured slack, but a gain
+    that the estimate shows on one side of a path still offsets a loss
+    charged on the other side below that slack (design review, N1; three
+    strict expected failures in `test_review_retime_ceiling.py`). The
+    check of the written result catches what that spends, by removing
+    candidates, as it did in ECC attempt 11.
