@@ -132,8 +132,8 @@ memory controller stays reproducible from commit fd032ad, and release 1.1
 | pardalote: inputs, feed model, grid and solver, hot spots and causes, free tracks and lanes, selection, timing guard, change list and replay | built; unit tests pass |
 | pardalote: dense pattern, variants, rip-ups and route, batch budget, one timing rule, typical corner, diagnostic pass with timing off | built; unit tests and the reduced block's tests pass; run at full size (tool's full-size record) |
 | pardalote: own-net claims, route blame, band past a limit, critical paths kept clear with crossings charged, mean clock arrival of port paths, rip-up room as a share, remedies kept, limit nets blamed by route | built; unit tests written from the documents pass; run at full size on both blocks (both tool records), the limit-net rules in attempt 3 only |
-| pardalote: headroom step, bound on start pins past a limit, kept ledger links, fanout-cone retime, clock chains through muxes, port delays on their own pins, routing blockages, reopened hot spots, folder-free change list, lane pieces clear of clock wires | built; unit tests written from the documents pass (six strict expected failures, known issues); run at full size on both blocks and judged (release 2.1, attempts 9 and 10 on the ECC datapath, 5 on the netlist drop) |
-| pardalote: endpoints charged through the clock tree protected, retime ceiling | built; unit tests written from the documents and a review's cases pass; judged at full size on the ECC datapath (attempts 11 and 12); on the netlist drop attempt 6 was stopped in its room route |
+| pardalote: headroom step, bound on start pins past a limit, kept ledger links, fanout-cone retime, clock chains through muxes, port delays on their own pins, routing blockages, reopened hot spots, folder-free change list, lane pieces clear of clock wires | built; unit tests written from the documents pass (six strict expected failures, known issue 6); run at full size on both blocks and judged (release 2.1, attempts 9 and 10 on the ECC datapath, 5 on the netlist drop) |
+| pardalote: endpoints charged through the clock tree protected, retime ceiling | built; unit tests written from the documents and a review's cases pass (three strict expected failures, known issue 26); judged at full size on the ECC datapath (attempts 11 and 12); on the netlist drop attempt 6 was stopped in its room route |
 | user guide (doc/pardalote/user_guide.rst) | written; its first example tried from a clean clone on the reduced block (first release's settings); its ECC datapath example gives the commands and figures of the full-size records and was not run as a tutorial |
 | memory controller RTL, testbench, ordering models, constraints, pad plan | netlist drop landed; bench, gate-level simulation and models pass; mutants 90% pass |
 | memory controller flow, reduced configuration | built and judged in CI |
