@@ -109,8 +109,10 @@ are met on both blocks, every instance is far under budget and the 25% cut
 is met on each net. The baseline's part of bar 1 is not met by the release
 on either block: the ECC datapath's pass judged 7.03 and 6.84 mV (SIGNOFF
 PASS, 8.5 minutes) against the baseline's 5.55 mV, and the memory
-controller's 4.86 and 4.90 mV against 2.49 mV, in 28.5 minutes without its
-routes on the loaded machine.
+controller's 4.86 and 4.90 mV against 2.49 mV. A second pass of the same
+commit on the rebuilt start, with no other job on the machine, took 24.9
+minutes without its routes, under the 30-minute aim, and wrote a change
+list identical byte for byte to the release run's.
 
 Work on main after release 2.1 (version 2.2.0.dev0) protects the setup
 endpoints that the clock load of metal over any hot tile would take below
@@ -162,7 +164,7 @@ checks/current.py, timing from checks/timing.py, on each judge run.
 | setup WNS at fast, func and bypass (ns) | 3.9159, 3.9003 | 3.9583, 3.9427 | 3.9155, 3.8999 | 3.9583, 3.9427 | 3.888, 3.871 |
 | hold WNS, worst view (ns) | 0.0133 | 0.0130 | 0.0131 | 0.0127 | 0.021 |
 | TNS, every view | 0 | 0 | 0 | 0 | 0 |
-| pass time without routes | | 28.5 min (loaded) | 50.9 min | 31.3 min | |
+| pass time without routes | | 24.9 min (alone) | 50.9 min | 31.3 min | |
 
 | Bar | Release 2.1, attempts 3 and 5 |
 |---|---|
@@ -377,11 +379,12 @@ here with its reason.
     Whether the detailed router keeps later neighbours at the room rule's
     spacing from held room nets is not tested. The routes of the step took
     15.6 minutes on the full memory controller.
-21. The memory controller's pass took 31.3 minutes without its routes in
-    attempt 5, over the 30-minute aim; that pass ran before the
-    fanout-cone retime, which was timed only on replayed loads (14 to 22 s
-    against 40 to 50 s), not in a full pass. Most cones there hold more
-    than half the nets and are read in full.
+21. The memory controller's pass time aim is met by release 2.1's second
+    pass, 24.9 minutes without its routes timed alone, but only by 5.1
+    minutes, and the rule for endpoints charged through the clock tree
+    adds about a minute of pricing to the plan there (attempt 6). Most
+    retime cones on that block hold more than half the nets and are read
+    in full.
 22. The bound on the start's pins past a limit (5.4 aF, no slew) leaves
     the nets of those pins no room for rip-ups or lanes beside them; on the
     netlist drop it refused 451 candidates in attempt 5.

@@ -358,3 +358,27 @@ its start. The judge run failed electrical on the start's six pins alone
 and passed record with the start's rows. checks/timing.py passes against
 the start within 2.17 ps, and the density deck finds 43 markers on the
 result, every one of them on the start.
+
+A second pass of the same commit on the rebuilt start, from another clean
+clone, then ran with no other job on the machine. It took 67.6 minutes,
+24.9 of them without its routes (the room step's extraction and timing
+counted), in 5.2 GB, and wrote a change list identical byte for byte to
+the release run's (SHA-256 8a1ab447…). Its steps, without routes:
+
+| Step | Time |
+|---|---|
+| check, dump, solve and the start's timing | 3.2 min |
+| headroom step's plan, extraction and timing (route left out) | 3.9 min |
+| selection, 26 batches | 13.7 min |
+| timing checks of the written result, three rounds | 3.4 min |
+| the rest | 0.8 min |
+
+| Bar | Result |
+|---|---|
+| 1, every instance under budget | met (8% of the budget at worst) |
+| 1, worst drop at least 25% below the start on each net | met (−39% and −36%) |
+| 1, below the baseline's 2.49 mV | **not met** (4.90 mV) |
+| 2, current limits | met (38% at worst) |
+| 3, timing within the unedited round's band | met, every setup view at slow above its start |
+| 4, placement, DRC, LVS, routing, equivalence, density | met |
+| pass under 30 minutes without the route, timed alone | met (24.9 min) |
