@@ -48,7 +48,7 @@ ci-checks: ci-judge-fix ci-judge-start
 test-built-fix: ci-start-files
 test-built-rest: ci-fix
 test-built-removal: ci-start-files
-test-built-determinism: ci-fix
+test-built-determinism: ci-start-files
 test-built-reroute: ci-start-files
 test-built-remedies: ci-start-files
 faults: ci-start-files
@@ -89,10 +89,10 @@ test-built-remedies:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_remedies.py -m needs_build
 
 # A second pass on the same start must write the same change list as CI's
-# own, byte for byte
+# own, byte for byte. It runs beside CI's pass and waits for it at the end.
 test-built-determinism:
-	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_determinism.py \
-	  -m needs_build
+	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass PARDALOTE_FIXED_WAIT=1 $(PYTHON) -m pytest -q -p no:cacheprovider \
+	  tests/unit/test_determinism.py -m needs_build
 
 test-built-removal:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_fix.py -m needs_build -k r2_

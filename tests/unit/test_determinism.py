@@ -161,19 +161,16 @@ def first_difference(first, second):
 def test_same_change_list_twice(tmp_path):
     built("memctl_small")
     config = built_config("memctl_small")
-    outs = []
+    begun = time.time()
     shared = os.environ.get("PARDALOTE_FIXED")
-    if shared:
-        status = int((Path(shared) / "status").read_text())
-        assert status in (0, 3), f"CI's pass in {shared} ended with status {status}"
-        outs.append(Path(shared))
-    passes = [("first", PARDALOTE, config), ("second", *checkout_copy(tmp_path, config))][len(outs):]
+    passes = [("first", PARDALOTE, config), ("second", *checkout_copy(tmp_path, config))][1 if shared else 0:]
     runs = []
     for name, tool, source in passes:
         out = tmp_path / name
         runs.append((out, tmp_path / f"{name}.log", *pass_on(tool, source, out, tmp_path / f"{name}.log")))
 
     started = time.monotonic()
+    outs = []
     for out, log, process, stream in runs:
         try:
             status = process.wait(timeout=3600)
@@ -187,6 +184,20 @@ def test_same_change_list_twice(tmp_path):
         assert status in (0, 3), f"the pass in {out} ended with status {status}:\n{tail}"
         outs.append(out)
     print(f"{len(runs)} passes side by side in {time.monotonic() - started:.0f} s")
+
+    # CI's own pass may still be running beside this one; with
+    # PARDALOTE_FIXED_WAIT set, its status must be written after this test began
+    if shared:
+        marker = Path(shared) / "status"
+        wait = os.environ.get("PARDALOTE_FIXED_WAIT") == "1"
+        deadline = time.monotonic() + (3600 if wait else 0)
+        while wait and not (marker.exists() and marker.stat().st_mtime >= begun):
+            if time.monotonic() > deadline:
+                pytest.fail(f"CI's pass wrote no status in {shared} within an hour", pytrace=False)
+            time.sleep(5)
+        status = int(marker.read_text())
+        assert status in (0, 3), f"CI's pass in {shared} ended with status {status}"
+        outs.insert(0, Path(shared))
 
     first, second = (out / "changes.json" for out in outs)
     assert first.read_bytes() == second.read_bytes(), first_difference(first, second)
