@@ -15,7 +15,7 @@ TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CI_NOISE_NS = 0.0007
 
 .PHONY: ci ci-steps ci-build ci-start-files ci-judge-start unit test-built ci-fix ci-judge-fix ci-checks faults
-CI_JOBS ?= 6
+CI_JOBS ?= 8
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) CI_CHAIN=1 ci-steps
 
@@ -47,6 +47,8 @@ ci-judge-fix: ci-fix
 ci-checks: ci-judge-fix ci-judge-start
 test-built-fix: ci-start-files
 test-built-rest: ci-fix
+test-built-replay: ci-fix
+test-built-cone: ci-fix
 test-built-removal: ci-start-files
 test-built-determinism: ci-start-files
 test-built-reroute: ci-start-files
@@ -76,9 +78,9 @@ ci-checks:
 # whole pass of their own, so they start with the pass of CI rather than
 # after it.
 .PHONY: test-built-fix test-built-rest test-built-removal test-built-determinism test-built-reroute \
-  test-built-remedies
+  test-built-remedies test-built-replay test-built-cone
 test-built: test-built-fix test-built-rest test-built-removal test-built-determinism test-built-reroute \
-  test-built-remedies
+  test-built-remedies test-built-replay test-built-cone
 
 # The router's tests and the rip-up test on a failing path each route the
 # reduced block several times, so they run beside the rest
@@ -101,10 +103,21 @@ test-built-fix:
 	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_fix.py \
 	  -m needs_build -k "not r2_"
 
+# The replay routes the room nets again, and the cone and room tests time the
+# block, so each runs beside the rest
+test-built-replay:
+	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_changes.py \
+	  -m needs_build
+
+test-built-cone:
+	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_retime_cone.py \
+	  tests/unit/test_room.py -m needs_build
+
 test-built-rest:
 	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit -m needs_build \
 	  --ignore tests/unit/test_fix.py --ignore tests/unit/test_determinism.py \
-	  --ignore tests/unit/test_reroute.py --ignore tests/unit/test_remedies.py
+	  --ignore tests/unit/test_reroute.py --ignore tests/unit/test_remedies.py \
+	  --ignore tests/unit/test_changes.py --ignore tests/unit/test_retime_cone.py --ignore tests/unit/test_room.py
 
 faults:
 	$(PYTHON) faults/run.py
