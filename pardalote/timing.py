@@ -1642,9 +1642,10 @@ class Guard:
                 slack = np.array([now[index[names[i]]] if names[i] in index else start[i] for i in keep])
 
                 # A retime may take an endpoint below its measured slack but
-                # never above it. Its estimated loads overstate both sides of
-                # a path, so a gain from loading the other clock is not banked.
-                # Where the base has no figure of its own, the start's counts.
+                # never above it. The estimate errs differently on the two
+                # clock branches of a path, so a gain that the timer shows
+                # from loading the other branch is not banked. Where the base
+                # has no figure of its own, the start's counts.
                 if base is not None and len(keep):
                     ceiling = np.array([base[check][base_index[names[i]]] if names[i] in base_index else np.nan
                                         for i in keep], dtype=float)
