@@ -233,18 +233,15 @@ timing from checks/timing.py, on each judge run.
 
 ### Reduced block
 
-CI's run on a fresh clone of commit c5f0dfb, with an empty HOME (the tool
-of ae45a15): worst drop 7.11 to 3.87 mV on VDD (−46%) and 5.81 to 3.89 mV
-on VSS (−33%) as judged in that run, every instance under budget,
+CI's run on a fresh clone of commit d303716, with an empty HOME and no
+other job on the machine: worst drop 7.09 to 3.72 mV on VDD and 5.80 to
+4.39 mV on VSS as judged in that run, every instance under budget,
 checks/timing.py passing against the start with the reduced block's noise
-band, 883 shapes in 6.7 minutes. All 851 tests that need no build (two
-strict expected failures among them, known issues) and the 29 that need
-the built block passed, the ECC datapath's small bench passed, and 5 of 5
-planted faults were caught. CI took 21.4 minutes beside a full-size pass
-of the tool. A run on c5ced12 gave the same figures in 20.7 minutes. The
-reduced block's target of 0.70 of its start is set for CI's time. Its
-start changed with the netlist drop, so the owner's baseline figure of
-2.17 mV at 18.9 um (run `memctl_small-baseline-18.9`, baseline record)
+band, 965 shapes in 13.2 minutes. Every test passed (the strict expected
+failures among them, known issues), the ECC datapath's small bench passed,
+and 6 of 6 planted faults were caught. CI took 22 minutes. The reduced
+block's start changed with the netlist drop, so the owner's baseline figure
+of 2.17 mV at 18.9 um (run `memctl_small-baseline-18.9`, baseline record)
 belongs to the first release's reduced block and was not taken again.
 
 Solver against the judge's analyze_power_grid on the same feed points: within
@@ -359,12 +356,10 @@ here with its reason.
     and `ecc-density` run it beside the fix targets. On every start and
     result run so far it fails the minimum-density and fill rules alike, for
     want of fill.
-17. CI took about 24 minutes at commit 5d5c3ff beside a full-size judge
-    run, over the aim of about 20, since the reduced block's pass and the
-    determinism test's second pass now run the headroom step with two
-    routes. That run failed on one test whose stub router did not take the
-    room rule; the fix (that test's pass leaves the step out) was run alone
-    and not in a whole CI run.
+17. CI took 22 minutes on a fresh clone of commit d303716 with an empty
+    HOME and nothing else on the machine, over the aim of about 20. The
+    reduced block's own pass (13.2 minutes, with the headroom step's two
+    routes) and the tests that read its result lie on the critical path.
 18. CI asserts that hot spots are found, shapes added and both modes
     timed on the reduced block, not its figure. The reduced block's start
     changed with the netlist drop and has no baseline of its own.
