@@ -181,6 +181,23 @@ memctl-fix-judge:
 memctl-fix-checks:
 	$(call pardalote_checks,memctl,$(MEMCTL_NOISE_NS),$(MEMCTL_TNS_NOISE_NS))
 
+# Diagnostic only: how far the remedies reach with the timing guard, the
+# batch budget and the hard stop off, judged for drop and current. Exit 3 is
+# the pass's status for a diagnostic.
+.PHONY: memctl-ceiling
+memctl-ceiling:
+	rm -rf $(BUILD)/memctl/ceiling_pass $(BUILD)/memctl/ceiling
+	status=0; bin/pardalote fix blocks/memctl.toml --diagnostic-ceiling --out $(BUILD)/memctl/ceiling_pass \
+	  || status=$$?; test $$status -eq 3
+	mkdir -p $(BUILD)/memctl/ceiling
+	cp $(BUILD)/memctl/ceiling_pass/result.odb $(BUILD)/memctl/ceiling/6_final.odb
+	$(MAKE) -j1 --no-print-directory memctl-gds ODB=$(BUILD)/memctl/ceiling/6_final.odb OUT=$(BUILD)/memctl/ceiling
+	status=0; $(call judge,memctl) --out $(BUILD)/signoff/memctl-ceiling -- \
+	  $(SIGNOFF) run signoff/memctl.toml -j $(MEMCTL_CORES) -D result=ceiling --only placement,grid,routing,ir,power \
+	  || status=$$?; test $$status -le 1
+	$(PYTHON) checks/drop.py $(BUILD)/signoff/memctl-ceiling blocks/memctl.toml
+	$(PYTHON) checks/current.py $(BUILD)/signoff/memctl-ceiling --lef $(TECH_LEF)
+
 # The kit's density deck on the start and on the tool's result, since the
 # judge's DRC leaves density out: block, top cell. The deck exits 1 on any
 # marker, and the start has markers for want of fill, so its status is not

@@ -43,6 +43,9 @@ def parser():
     command.add_argument("--diagnostic-timing-off", action="store_true",
                          help="diagnostic only: admit every candidate without timing, to show how far the "
                               "remedies reach; the result is never one to sign off")
+    command.add_argument("--diagnostic-ceiling", action="store_true",
+                         help="diagnostic only: the timing guard, the batch budget and the hard stop off, so the "
+                              "selection runs until no hot spot has a candidate left")
 
     command = commands.add_parser("apply", help="replay a change list on a database")
     command.add_argument("changes", metavar="CHANGES")

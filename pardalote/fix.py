@@ -64,6 +64,10 @@ class NoTiming:
         return {}
 
 
+# Bounds of the ceiling diagnostic, far past any pass so far
+CEILING_BATCHES = 100000
+CEILING_MINUTES = 24 * 60
+
 DIAGNOSTIC = ("the timing guard was off (policy.diagnostic_timing_off), so no candidate was timed and the "
               "result shows the remedies' reach, not a result to sign off")
 
@@ -391,8 +395,13 @@ def main(args):
     try:
         with steps("check"):
             config = config_module.load(args.config)
-            if getattr(args, "diagnostic_timing_off", False):
+            ceiling = getattr(args, "diagnostic_ceiling", False)
+            if getattr(args, "diagnostic_timing_off", False) or ceiling:
                 config.policy.diagnostic_timing_off = True
+            if ceiling:
+                # Nothing but the hot spots' own candidates may end the selection
+                config.policy.selection_batches = CEILING_BATCHES
+                config.policy.max_pass_minutes = CEILING_MINUTES
             odb_sha256 = changes.sha256(config.block.odb, cached=False)
             work = out / "work"
             shutil.rmtree(work / "dump", ignore_errors=True)
@@ -627,6 +636,9 @@ def main(args):
             extra["room"] = room_extra
         if timing_off:
             extra["diagnostic"] = DIAGNOSTIC
+        if ceiling:
+            extra["diagnostic"] += ("; ceiling: the batch budget and the hard stop were off, so the selection ran "
+                                    "until no hot spot had a candidate left")
         if selector.hard_stopped:
             notes.append("the pass reached its hard stop in wall time, so its result is open and not the "
                          "one that its budget of batches sets")
