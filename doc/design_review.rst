@@ -18,7 +18,8 @@ reviewer of the capture clock credit tried in ECC attempt 6 found G1 to G5.
 A reviewer of the plan for timing headroom and pass time after the second
 release, who read the whole plan and the project's records, found H1 to H6,
 and a reviewer who had no part in their implementation found K1 to K10 in
-what it added.
+what it added. Later sections keep the rows of the reviews that followed
+(L, N and P).
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it.
 
@@ -972,3 +973,84 @@ counted twice. N1 shows how it can still pay for the path's data load.
      - low
      - Fixed. The timing document now gives the cause that was seen.
      - none
+
+Bar 1 in a release and a held-out block
+---------------------------------------
+
+A reviewer who had only the requirements and the plan for the work after
+release 2.1 (bar 1 in a release, and a block that the tool was never tuned
+on) worked cases through it and found P1 to P5. Four were accepted as
+stated and P1 in part. The rows are kept here as the work on them lands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The bar compares the block's worst drop over both nets with the
+       baseline's worst, so a result can pass while one net stays above its
+       own baseline figure. On the memory controller's netlist drop the
+       baseline judged 2.41 mV on VDD and 2.49 mV on VSS, and 2.45 and
+       2.40 mV would pass the gate of 2.49 mV. On the ECC datapath the pass
+       at c0eda8d judged 5.53 mV on VSS against that net's 4.94 mV.
+     - high (accepted in part)
+     - The bar keeps the reading that every release has used, the block's
+       worst drop over both nets against the baseline's lowest judged worst
+       drop. Every record and the README show each net beside its own
+       baseline figure as well, so the stricter reading is never hidden.
+     - The ceiling's record and the release tables, with both readings
+   * - P2
+     - Bar 1 on the ECC datapath rests on 0.02 mV. The pass at c0eda8d
+       judged 5.53 mV against 5.55 mV, a fourteenth of the solver's 5%
+       agreement, and stopped on hold floors at the slow corner of
+       registers 9 ps above that view's WNS, each allowed 0.085 ps. A
+       bounded room route may keep fewer protected nets, and the retime
+       ceiling refuses a strap over both clock branches for its capture
+       side's charge.
+     - high
+     - Bar 1 on the ECC datapath is claimed only from a pass of the
+       release's own commit from a clean checkout, judged again after the
+       route, floor and retime changes. In a view that passes with no TNS
+       the guard near WNS comes from the estimate's measured error instead
+       of a fixed 10 ps.
+     - The ECC datapath's judged pass after those changes, and its
+       release run
+   * - P3
+     - A ceiling run before the budget changes keeps the 20 batches and the
+       451 refusals of the bound on the start's pins past a limit, stops on
+       its budget near 2.7 mV, and the remedies are then changed though none
+       ran out of candidates.
+     - medium
+     - ``pardalote fix --diagnostic-ceiling`` turns the timing guard (with
+       that bound), the batch budget and the hard stop off, so only the hot
+       spots' own candidates end the selection. Its record gives each open
+       tile's reason and the batches used, and only tiles that stopped
+       because nothing helped change their remedy.
+     - ``make memctl-ceiling`` and its record in the tool's full-size record
+   * - P4
+     - A wall-time cap on the room route makes the change list depend on
+       the machine. A cap that allows three routes of 8 minutes cuts the
+       third group where each takes 10 minutes, its nets keep their
+       neighbours, and the selection refuses straps beside them.
+     - medium
+     - The room route's bound is counted in groups and router iterations,
+       set once from a measured route and recorded in the settings. Wall
+       time stays the pass's hard stop only, with status open.
+     - The determinism test with the room route on, and a reduced-block
+       test in which one group does not finish and only it is undone
+   * - P5
+     - A hand-set batch budget cannot be written for a block that the tool
+       has not seen. The third block would carry the 20 batches derived from
+       the memory controller's own passes, and a miss there could not be
+       told from its budget.
+     - medium
+     - The tool sizes its batch budget from the plan that it prices before
+       the first batch, counted in batches, by the rule that the user guide
+       gives, and no block file sets a figure.
+     - The memory controller's pass with the rule, and the third block's
+       held-out pass
