@@ -536,6 +536,7 @@ class Selector:
         self._lane_cache = {}
         self._batch_rips = set()
         self.tile_tried = {}
+        self.spent_tiles = set()
         self.avoided = {}
         self.crossable = set()
         self.clock_gave_way = set()
@@ -1143,6 +1144,52 @@ class Selector:
         self._strap_cache[key] = built
         return self._fresh_copies(key)
 
+    def _feed_pattern(self, net, tiles):
+        """Narrow straps at the finest pitch on the top permitted layers over
+        each tile's feed band, from the tile to the side of the core that
+        faces its nearest feed point, as the baseline lays them there."""
+        if self._build_strap() is None or not tiles:
+            return []
+        nets = sorted(self.networks)
+        built = []
+        for tile in tiles:
+            region = self.frame.region(tile.key)
+            for layer in self._permitted(self.tech.routing[-2:]):
+                area = self._feed_region(net, region, layer)
+                key = (f"feed pattern {layer}", net, area)
+                if key not in self._strap_cache:
+                    self._strap_cache[key] = self._band_straps(net, layer, area, nets, tile.key)
+                built += self._fresh_copies(key)
+        return built
+
+    def _band_straps(self, net, layer, area, nets, tile_key):
+        width = int(round(self.layers[layer].width_um * self.tech.dbu))
+        half = width // 2
+        vertical = self.layers[layer].direction.startswith("v")
+        if vertical:
+            across, span = (area[0] - half, area[1], area[2] + half, area[3]), (area[1], area[3])
+        else:
+            across, span = (area[0], area[1] - half, area[2], area[3] + half), (area[0], area[2])
+        shortest = int(PATTERN_MIN_UM * self.tech.dbu)
+        found = []
+        for track, centre, slot in self.tracks.pitch_tracks(layer, width, across, span[1] - span[0]):
+            if slot % len(nets) != nets.index(net):
+                continue
+            for start, end in self.tracks.free(net, layer, track, span):
+                if end - start < shortest:
+                    continue
+                if vertical:
+                    wire = Wire(net, layer, centre - half, start, centre + half, end)
+                else:
+                    wire = Wire(net, layer, start, centre - half, end, centre + half)
+                candidate = self._build_strap()(net, wire, check=False)
+                if candidate is None:
+                    continue
+                candidate.unchecked = ("rail", net, wire.rect)
+                candidate.pattern = tile_key
+                found.append(candidate)
+        return found
+
     def _rail_straps(self, spot, net, region):
         """Upright straps that will take stacks down to the rails. The stacks
         are only built for candidates that rank well, since each one costs a
@@ -1419,9 +1466,12 @@ class Selector:
     def _dense(self, net, tile):
         """A tile whose drop lies largely below the top straps, in its rails
         and stacks together, gets the dense pattern once."""
+        if "pattern" in self.tile_tried.get((net, tile.key), ()):
+            return False
+        if (net, tile.key) in self.spent_tiles:
+            return True
         below = tile.shares.get("rail", 0.0) + tile.shares.get("stack", 0.0)
-        return below >= SECOND_CAUSE_SHARE * max(tile.drop, 1e-12) \
-            and "pattern" not in self.tile_tried.get((net, tile.key), ())
+        return below >= SECOND_CAUSE_SHARE * max(tile.drop, 1e-12)
 
     def candidates(self, spot):
         network = self.networks[spot.net]
@@ -1435,6 +1485,11 @@ class Selector:
             for tile in first:
                 self._tile_causes(network, tile)
             dense = [tile for tile in first if self._dense(spot.net, tile)]
+            if not dense:
+                # Spent tiles take the pattern in order of drop, since the
+                # worst tiles may have had theirs already
+                dense = [tile for tile in ordered if (spot.net, tile.key) in self.spent_tiles
+                         and self._dense(spot.net, tile)][:1]
             if dense:
                 # Tiles of a rail or stack cause share the batch, its solve and its retime
                 for tile in ordered[TILES_PER_ROUND:2 * PATTERN_TILES]:
@@ -1446,6 +1501,10 @@ class Selector:
                 for tile in dense:
                     spot.worked[tile.key] = {"pattern"}
                 for candidate in self._pattern(spot.net, dense):
+                    candidate.remedy = "pattern"
+                    found.append(candidate)
+                spent = [tile for tile in dense if (spot.net, tile.key) in self.spent_tiles]
+                for candidate in self._feed_pattern(spot.net, spent):
                     candidate.remedy = "pattern"
                     found.append(candidate)
             else:
@@ -2007,7 +2066,7 @@ class Selector:
             if not batch:
                 if spot.retry:
                     spot.retry = False
-                elif spot.status == "open":
+                elif spot.status == "open" and not self._widen(spot):
                     self.leave(spot)
                 continue
             if spot.kind == "drop":
@@ -2025,7 +2084,7 @@ class Selector:
                 if gain < UNDO_SHARE * max(excess, 1e-9):
                     self.undo(spot, batch)
                 spot.stalls += 1
-                if spot.stalls >= STALL_LIMIT:
+                if spot.stalls >= STALL_LIMIT and not self._widen(spot):
                     self.leave(spot)
             else:
                 spot.stalls = 0
@@ -2117,6 +2176,24 @@ class Selector:
         return True, None
 
     # Reasons
+
+    def _widen(self, spot):
+        """When no remedy of its own causes helps a hot spot any more, every
+        open tile of it gets the baseline's pattern once, with the top
+        straps of its feed band. The baseline lowers such a drop with metal
+        over the whole region, each strap worth too little alone to pass the
+        stall rule."""
+        fresh = [tile for tile in spot.open_tiles.values() if (spot.net, tile.key) not in self.spent_tiles]
+        if spot.kind != "drop" or not fresh:
+            return False
+        # A spot that timing or the room step holds back waits for them instead
+        if self._reason(spot)[1]:
+            return False
+        self.spent_tiles.update((spot.net, tile.key) for tile in fresh)
+        spot.stalls = 0
+        self.log(f"{spot.id}: no remedy of its causes helps, so its {len(fresh)} open tiles get the "
+                 f"baseline's pattern and their feed bands next")
+        return True
 
     def leave(self, spot):
         spot.status = "left"
