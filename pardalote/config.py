@@ -107,8 +107,8 @@ class Policy:
     past_limit_band_ns: float = 0.0
     past_limit_move_pf: float = 0.0
     past_limit_move_ns: float = 0.0
-    selection_batches: int = 60
-    rework_batches: int = 12
+    selection_batches: int | str = "auto"
+    rework_batches: int | str = "auto"
     diagnostic_timing_off: bool = False
     reroute: bool = False
     reroute_margin_ns: float = 0.05
@@ -230,6 +230,12 @@ class _Reader:
         if kind == "count":
             if isinstance(value, bool) or not isinstance(value, int) or value < 1:
                 self.fault(key, f"must be a whole number of one or more, not {_show(value)}")
+            return value
+        if kind == "budget":
+            if value == "auto":
+                return value
+            if isinstance(value, bool) or not isinstance(value, int) or value < 1:
+                self.fault(key, f"must be \"auto\" or a whole number of one or more, not {_show(value)}")
             return value
         if kind == "table":
             if not isinstance(value, dict):
@@ -377,8 +383,8 @@ def _read_policy(path, table, supply):
     dont_touch = reader.take("dont_touch", "strings", [])
     keepout = reader.positive("keepout_um", 1.0, zero=True)
     minutes = reader.positive("max_pass_minutes", 30.0)
-    batches = reader.take("selection_batches", "count", 60)
-    rework = reader.take("rework_batches", "count", 12)
+    batches = reader.take("selection_batches", "budget", "auto")
+    rework = reader.take("rework_batches", "budget", "auto")
     timing_off = reader.take("diagnostic_timing_off", "bool", False)
     reroute = reader.take("reroute", "bool", False)
     reroute_margin = reader.positive("reroute_margin_ns", 0.05, zero=True)

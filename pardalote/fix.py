@@ -10,6 +10,7 @@ from pathlib import Path
 
 import numpy as np
 
+from pardalote import budget as batch_budget
 from pardalote import changes, check, report, reroute, room, timing
 from pardalote import config as config_module
 from pardalote.analyze import Steps, discard, log_line, prepare
@@ -20,7 +21,7 @@ from pardalote.tracks import TrackMaps
 
 # Hard stops in wall time, as shares of the pass time, not counting the
 # route. The selection's own budget is counted in batches, so these are only
-# reached on a machine much slower than the one the budget was set on.
+# reached on a slow or heavily loaded machine.
 SELECTION_STOP = 24 / 30
 REWORK_STOP = 27 / 30
 
@@ -106,7 +107,7 @@ def checked_selection(selector, tracks, steps, log, batches, hard_stop, figures,
     candidates the rules pass removed, until a rules pass removes nothing or
     the rounds are spent. The solver's worst drops are kept after each."""
     with steps("selection"):
-        selector.run(batches, hard_stop)
+        selector.run(batches, hard_stop, label=f"{label} selection")
     figures.append({"after": f"{label} selection", **selector.worst_mv()})
     for round_number in range(RULES_ROUNDS + 1):
         rework = round_number < RULES_ROUNDS and not selector.hard_stopped
@@ -118,7 +119,8 @@ def checked_selection(selector, tracks, steps, log, batches, hard_stop, figures,
             return
         log(f"rules pass {round_number + 1}: {len(removed)} candidates removed, reworking their hot spots")
         with steps("selection"):
-            selector.run(max(1, batches // 4), hard_stop)
+            selector.run(max(1, batches // batch_budget.RULES_SHARE), hard_stop,
+                         label=f"{label} rules pass {round_number + 1}")
 
 
 def failed_paths(guard):
@@ -400,7 +402,6 @@ def main(args):
                 config.policy.diagnostic_timing_off = True
             if ceiling:
                 # Nothing but the hot spots' own candidates may end the selection
-                config.policy.selection_batches = CEILING_BATCHES
                 config.policy.max_pass_minutes = CEILING_MINUTES
             odb_sha256 = changes.sha256(config.block.odb, cached=False)
             work = out / "work"
@@ -490,7 +491,18 @@ def main(args):
                                       crossings=True)
                 log_line(f"{kept} data nets of {len({row[1] for row in critical})} setup endpoints within "
                          f"{margin * 1000:g} ps of their view's WNS are kept clear")
-        checked_selection(selector, tracks, steps, log_line, config.policy.selection_batches,
+
+        # Batch budget from the hot spots before the first batch
+        sizing = batch_budget.size(selector.hotspots)
+        budget_record = batch_budget.record(sizing, config.policy, off=ceiling)
+        selection_batches = CEILING_BATCHES if ceiling else batch_budget.figure(config.policy.selection_batches,
+                                                                                sizing.selection)
+        rework_batches = batch_budget.figure(config.policy.rework_batches, sizing.rework)
+        log_line(f"budget: {selection_batches} batches for the selection ({budget_record['selection_set_by']}), "
+                 f"{rework_batches} for each timing round ({budget_record['rework_set_by']}); the rule gives "
+                 f"{sizing.selection} for {sizing.counts['hot_spots']} hot spots, {sizing.counts['tiles']} tiles, "
+                 f"{sizing.counts['pattern_tiles']} of them pattern tiles")
+        checked_selection(selector, tracks, steps, log_line, selection_batches,
                           started + route_seconds + SELECTION_STOP * budget, figures, "first")
 
         router = None
@@ -610,7 +622,7 @@ def main(args):
             log_line(f"timing round {rounds}: removed {len(removed)} candidates"
                      f"{', reworking their hot spots' if rework else ''}")
             if rework:
-                checked_selection(selector, tracks, steps, log_line, config.policy.rework_batches,
+                checked_selection(selector, tracks, steps, log_line, rework_batches,
                                   started + route_seconds + REWORK_STOP * budget, figures,
                                   f"timing round {rounds}")
 
@@ -625,7 +637,9 @@ def main(args):
         extra = {"timing_rounds": timing_rounds, "failed_routes": failures, "candidates": len(selector.taken),
                  "shapes": sum(len(c.shapes) for c in selector.taken), "solves": selector.solves,
                  "pass_seconds": round(elapsed, 1), "pass_budget_seconds": budget, "notes": notes,
-                 "batches": selector.batches, "solver_figures": figures,
+                 "batches": selector.batches, "budget": budget_record, "selections": selector.selections,
+                 "selection_end": selector.selections[0]["end"] if selector.selections else None,
+                 "solver_figures": figures,
                  "lanes_clear_of_clocks": len(getattr(selector, "clock_gave_way", ())),
                  "hard_stop": selector.hard_stopped,
                  "route_seconds": round(route_seconds, 1),

@@ -277,10 +277,37 @@ def text(record):
         lines.append(f"Protected nets not rerouted ({len(left)})")
         lines += (_table(["net", "reason"], sorted(left.items())) if left else ["none"]) + [""]
 
+    if record.get("budget"):
+        lines += budget_text(record) + [""]
+
     lines.append("Steps (s)")
     lines += _table(["step", "seconds"], list(record["steps"].items()))
     lines.append(f"total {sum(record['steps'].values()):.1f} s")
     return "\n".join(lines) + "\n"
+
+
+def budget_text(record):
+    budget = record["budget"]
+    rule = budget["rule"]
+    selection = "off" if budget["selection_set_by"] == "off" else \
+        f"{budget['selection']} ({'by hand' if budget['selection_set_by'] == 'hand' else 'by the rule'})"
+    lines = ["Batch budget",
+             f"selection {selection}, each timing round {budget['rework']} "
+             f"({'by hand' if budget['rework_set_by'] == 'hand' else 'by the rule'}), "
+             f"rework after a rules pass {budget['rules_rework_share']:g} of its round",
+             f"rule: {rule['tile_batches']} for {rule['tiles']} tiles, {rule['pattern_batches']} for "
+             f"{rule['pattern_tiles']} pattern tiles, {rule['current_batches']} for current hot spots, "
+             f"{rule['reopen_batches']} for reopening, {rule['selection']} in all; "
+             f"{rule['rework']} for each timing round"]
+    rows = [(row["id"], row.get("tiles", "-"), row.get("pattern_tiles", "-"),
+             ", ".join(f"{name} {count}" for name, count in row.get("causes", {}).items()) or "current",
+             row["batches"]) for row in budget["hot_spots"]]
+    lines += _table(["hot spot", "tiles", "pattern tiles", "tiles by cause", "batches"], rows) if rows else []
+    rows = [(row["after"], row["budget"], row["batches"], row["end"]) for row in record.get("selections", [])]
+    if rows:
+        lines += ["", f"Selections ({record.get('batches', 0)} batches)"]
+        lines += _table(["selection", "budget", "batches", "ended"], rows)
+    return lines
 
 
 def write(folder, record):

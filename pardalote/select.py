@@ -525,6 +525,8 @@ class Selector:
         self.solves = 0
         self.batches = 0
         self.hard_stopped = False
+        self.end = None
+        self.selections = []
         self.own_ids = OWN_IDS
         self._stack_ohms = None
         self.efficiency = {}
@@ -2009,14 +2011,18 @@ class Selector:
                 tally[kind] = tally.get(kind, 0) + 1
         return tally
 
-    def run(self, batches, hard_stop=None):
+    def run(self, batches, hard_stop=None, label="selection"):
         """Work the open hot spots for at most the given number of batches.
         Returns True when none is left open. The hard stop is a wall time
         that ends the selection early on a slow machine; the pass then says
         so, since its result is no longer the one that the budget sets."""
+        first = self.batches
+        self.end = None
         try:
             return self._run(batches, hard_stop)
         finally:
+            self.selections.append({"after": label, "budget": batches, "batches": self.batches - first,
+                                    "end": self.end})
             tally = self.refusals()
             if tally:
                 self.log("timing refusals: " + ", ".join(f"{count} by {kind}" for kind, count in
@@ -2041,13 +2047,16 @@ class Selector:
                 self._reopen(changed_in, released, retimed)
             spot = self.next_spot()
             if spot is None:
+                self.end = "no candidate left"
                 return True
             if stopped:
                 self.hard_stopped = True
+                self.end = "hard stop"
                 self._close_open("the pass reached its hard stop in wall time before this hot spot was closed",
                                  "the pass reached its hard stop in wall time before this hot spot was worked")
                 return False
             if spent >= batches:
+                self.end = "budget"
                 self._close_open("the selection's budget of batches was spent before this hot spot was closed",
                                  "the selection's budget of batches was spent before this hot spot was reached")
                 return False

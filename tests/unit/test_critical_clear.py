@@ -173,6 +173,7 @@ class Keeper:
     def __init__(self, layout=WIRES):
         self.avoided = {}
         self._avoid_index = None
+        self.hotspots = []
         self.tech = SimpleNamespace(dbu=DBU)
         shapes = {}
         for layer, wires in layout.items():
@@ -223,11 +224,12 @@ class Recorder:
     def __init__(self, *args):
         self.avoided = {}
         self._avoid_index = None
+        self.hotspots = []
 
 
 def pass_until_selection(tmp_path, monkeypatch, guard, timing_off=False, selector=None):
     policy = SimpleNamespace(diagnostic_timing_off=timing_off, max_pass_minutes=30, selection_batches=1,
-                             timing_guard_ns=GUARD, timing_noise_ns=0.0, dont_touch=[])
+                             rework_batches=1, timing_guard_ns=GUARD, timing_noise_ns=0.0, dont_touch=[])
     config = SimpleNamespace(policy=policy, block=SimpleNamespace(odb=tmp_path / "start.odb"))
     design = SimpleNamespace(tech=None, dump=SimpleNamespace(dbu=DBU, nets={}, all_nets=[]))
     selector = Recorder() if selector is None else selector

@@ -193,6 +193,8 @@ class Selector:
         self.batches = 0
         self.solves = 0
         self.removals = []
+        self.hotspots = []
+        self.selections = []
 
     def _layer_shapes(self):
         return iter(())
