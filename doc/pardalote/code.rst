@@ -28,7 +28,9 @@ Module                 Interface
 ``changes``            change list read, write and ``apply`` (with rip-ups, the route too)
 ``reroute``            ``Router(config, folder, protected).route(pre_route_odb, rips, out_odb)``,
                        ``RouteFailed``, ``ProtectedNetMoved``
-``select``             ``Selector(design, tracks, guard).run(batches, hard_stop)``
+``select``             ``Selector(design, tracks, guard).run(batches, hard_stop, label)``
+``budget``             ``size(hotspots) -> Sizing``, ``figure(setting, sized)``,
+                       ``record(sizing, policy, off)``
 ``fix``                the whole pass
 ``report``             ``report.json`` and ``report.txt``
 ``cli``                ``pardalote check|analyze|fix|apply|feeds``

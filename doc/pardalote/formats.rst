@@ -74,8 +74,8 @@ One TOML file a block. Unknown keys are an error.
    dont_touch = []              # net names, * allowed
    keepout_um = 1.0             # around protected nets, on their own layer
    max_pass_minutes = 30        # a hard stop in wall time
-   selection_batches = 60       # the selection's budget, counted in batches
-   rework_batches = 12
+   selection_batches = "auto"   # the selection's budget in batches, by the rule or a whole number
+   rework_batches = "auto"      # each timing round's rework, likewise
    reroute = false              # rip up signal wires that block a stack site
    reroute_margin_ns = 0.05
    reroute_max_nets = 200
@@ -391,7 +391,39 @@ Key                Content
 ``current``        every segment and via over its limit, before and after
 ``timing``         WNS, TNS and worst hold per mode and corner, start and result
 ``steps``          wall time of each step in seconds
+``budget``         the batch budget of ``fix`` and how it was sized (below)
+``batches``        batches used by every selection of the pass together
+``selections``     one record for each call of the selection, in order:
+                   ``after`` (``first selection``, ``first rules pass 1``,
+                   ``timing round 2 selection`` and so on), ``budget``,
+                   ``batches`` used and ``end``
+``selection_end``  ``end`` of the first selection: ``no candidate left``,
+                   ``budget`` or ``hard stop``
 =================  ==========================================================
+
+The ``budget`` record:
+
+======================  =====================================================
+Key                     Content
+======================  =====================================================
+``selection``           the first selection's budget in batches, or ``null``
+                        when the ceiling diagnostic turned it off
+``selection_set_by``    ``rule``, ``hand`` (an integer in the block
+                        configuration) or ``off``
+``rework``              each timing round's rework budget in batches
+``rework_set_by``       ``rule`` or ``hand``
+``rules_rework_share``  share of its round's budget that the rework after a
+                        rules pass gets (0.25)
+``rule``                what the rule gives whatever the settings say:
+                        ``selection``, ``rework``, ``hot_spots``, ``tiles``,
+                        ``pattern_tiles``, ``tile_batches``,
+                        ``pattern_batches``, ``current_batches`` and
+                        ``reopen_batches``
+``hot_spots``           one record for each hot spot open before the first
+                        batch: ``id``, ``net``, ``kind``, ``batches``, and for
+                        a drop hot spot ``tiles``, ``pattern_tiles``,
+                        ``causes`` (tiles by main cause) and the three terms
+======================  =====================================================
 
 Exit status
 -----------

@@ -71,8 +71,8 @@ Key                                Type        Default   Rule
 ``policy.dont_touch``              strings     ``[]``    net names, ``*`` and ``?`` allowed
 ``policy.keepout_um``              number      1.0       0 or more
 ``policy.max_pass_minutes``        number      30        above 0, a hard stop in wall time
-``policy.selection_batches``       integer     60        1 or more
-``policy.rework_batches``          integer     12        1 or more
+``policy.selection_batches``       integer     auto      ``"auto"`` or 1 or more
+``policy.rework_batches``          integer     auto      ``"auto"`` or 1 or more
 ``policy.diagnostic_timing_off``   boolean     false     diagnostic only
 ``policy.reroute``                 boolean     false     needs ``block.route_settings``
 ``policy.reroute_margin_ns``       number      0.05      0 or more

@@ -6,8 +6,9 @@ too weak, why, and which of the shapes that the track maps can offer will
 fix it for the least timing risk. This document covers those decisions: the
 working targets, the tiles and hot spots, the split of a drop into causes,
 the candidates and their ranking, the selection loop with its fresh solves,
-the whole ``fix`` pass with its time budget, and the report. The code is in
-``hotspots.py``, ``select.py``, ``analyze.py``, ``fix.py`` and ``report.py``.
+the whole ``fix`` pass with its batch budget, and the report. The code is in
+``hotspots.py``, ``select.py``, ``budget.py``, ``analyze.py``, ``fix.py`` and
+``report.py``.
 
 Working targets
 ---------------
@@ -553,26 +554,53 @@ files.
 Budget
 ------
 
-A pass on the 32,000-cell block should take under 30 minutes without its
-routes. The selection's share of that is counted in batches, never in
-seconds, so the same inputs give the same change list on any machine. ``selection_batches`` sets
-the first selection, ``rework_batches`` each rework round after a timing
-check, and a quarter of the current budget each rework after the rules pass.
-The timing guard retimes at the start of a batch once 24 candidates have been
-committed since its last retime, which is again a count. The block owner sets
-the batch budgets from the solve, retime and batch times that the report
-gives, against the 30 minutes.
+The selection is bounded by a count of batches, never by seconds, so the
+same inputs give the same change list on any machine. With
+``selection_batches`` and ``rework_batches`` at ``auto`` (the default) the
+pass sizes both in ``budget.py`` from the hot spots that are open once the
+selector is built, before the first batch. Every tile's cause shares are
+known by then, because the rescan that opens a hot spot describes each of
+its tiles. The rule adds up, for every open hot spot:
+
+* one batch for every four of its tiles over target
+  (``TILES_PER_BATCH``), whatever their cause;
+* one batch for every four of those tiles whose rails and stacks together
+  hold at least a quarter of the tile's drop, since the dense pattern is
+  laid over up to four such tiles in one batch (``PATTERN_TILES``);
+* two batches for a current hot spot (``CURRENT_BATCHES``);
+* four batches for each of the two times that it may be opened again
+  after a change (``REOPEN_BATCHES`` times ``REOPEN_LIMIT``).
+
+A pattern tile counts in both of the first two terms, because once its
+pattern is laid it goes on to the remedy of its next cause like any other
+tile. Each timing round's rework gets six batches for every hot spot that
+was open at the start (``REWORK_BATCHES``), and the rework after a rules
+pass gets a quarter of its own round's budget. The timing guard retimes at
+the start of a batch once 24 candidates have been committed since its last
+retime, which is again a count.
+
+An integer in the block configuration overrides either figure, and the
+report then marks it as set by hand. ``pardalote fix --diagnostic-ceiling``
+turns the budget off (reported as ``off``), so that only the hot spots'
+own candidates end its selection. The user guide gives the reasoning
+behind the four counts and works the rule on each block (section "Batch
+budget").
 
 Wall time is only a hard stop: the selection ends at 24/30 of
 ``max_pass_minutes`` and a rework at 27/30, the time of the routes not
-counted. On a shared machine two release passes of the memory controller
-both reached the stop at 30 minutes before their budget of batches, so
-the block now sets 60 and its report's pass time is read against the aim
-(release record). A pass that reaches a hard stop
+counted. Both full-size blocks set 60 minutes, so that the budget decides
+and the stop catches only a machine that is far too slow or loaded. A
+pass that reaches a hard stop
 leaves its open hot spots with that reason, does no further rework, writes a
 checked result with status ``open`` and says in its notes that the result is
 not the one that its budget sets. The timing checks themselves are never cut
 short, because a result must never be written unchecked.
+
+Every call of the selection is recorded with its budget, the batches it
+used and how it ended. It ends with no candidate left when every hot spot
+is closed, or left because nothing more lowers its drop or timing refused
+the rest. It ends on budget when its batches are spent with a hot spot
+still open, and on the hard stop when the wall time ran out first.
 
 After each selection the final rules pass runs. A candidate that it still
 removes sends its hot spot back to selection, for two rounds, and the
@@ -715,8 +743,10 @@ of the report format (``status``, ``target``, ``hotspots``, ``current``,
 per net, before and after, with the count of instances still above target),
 ``block`` and ``tool_version``, and after ``fix`` also ``timing_rounds``,
 ``failed_routes``, ``candidates``, ``shapes``, ``solves``, ``pass_seconds``,
-``pass_budget_seconds`` and ``notes`` (such as a timing check that flagged
-the unchanged start).
+``pass_budget_seconds``, ``notes`` (such as a timing check that flagged
+the unchanged start) and the batch budget's keys (``budget``,
+``selections``, ``selection_end``, ``batches``), which the report format
+describes.
 
 ==================  ==========================================================
 Hot spot key        Content

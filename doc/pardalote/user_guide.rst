@@ -371,8 +371,9 @@ Key                         Default  Use
 ``keepout_um``              1.0      keep-out around clock and dont-touch nets on their
                                      own layer
 ``max_pass_minutes``        30       the pass's time budget, a hard stop in wall time
-``selection_batches``       60       the first selection's budget in batches
-``rework_batches``          12       each rework round's budget in batches
+``selection_batches``       auto     the first selection's budget in batches, by the
+                                     rule below, or a whole number set by hand
+``rework_batches``          auto     each timing round's rework budget, likewise
 ``reroute``                 false    rip up signal wires that block a stack site, and
                                      route those nets again
 ``reroute_margin_ns``       0.05     slack above its floor that every endpoint of a
@@ -388,11 +389,10 @@ Key                         Default  Use
 
 The estimate may spend half of each view's allowance, and the check after
 extraction, and after a route, holds the result to the whole of it. The
-batch budgets, not the clock, decide how far the selection goes, so the
-same inputs give the same change list on any machine. Set them from the
-report's batch count and step times against the pass's 30 minutes. A pass
-that reaches ``max_pass_minutes`` before its budget is spent stops, writes a
-checked result with status ``open`` and says so in its notes.
+batch budgets, not the clock, decide how far the selection goes (section
+"Batch budget" below). A pass that reaches ``max_pass_minutes`` before its
+budget is spent stops, writes a checked result with status ``open`` and
+says so in its notes.
 
 ``diagnostic_timing_off`` (or ``pardalote fix --diagnostic-timing-off``)
 admits every candidate without timing it and skips the timing check. It
@@ -413,6 +413,83 @@ memctl-noise-small``, ``make memctl-noise``). With them all at zero an
 endpoint that fails at the start, or a net past its slew or capacitance
 limit, may not get worse at all. The Timing guard document explains the
 floors (sections "Floors" and "Nets past a limit").
+
+Batch budget
+~~~~~~~~~~~~
+
+The selection stops after a number of batches that the pass works out for
+itself before the first batch, from the hot spots that it finds. A count
+rather than a time keeps the change list the same on every machine, and a
+rule rather than a figure in the block file lets a block that the tool has
+never seen get a budget that fits it. Leave ``selection_batches`` and
+``rework_batches`` out, and the pass adds up, for every hot spot open at
+the start:
+
+* one batch for every four tiles over target;
+* one batch for every four pattern tiles, the tiles whose rails and stacks
+  hold at least a quarter of the drop, because the dense pattern is laid
+  over up to four of them in one batch;
+* two batches for a current hot spot;
+* eight batches for reopening, four for each of the two times that a hot
+  spot may be opened again after a change.
+
+Each timing round's rework gets six batches for every hot spot open at the
+start, and the rework after a rules pass gets a quarter of its round's
+budget.
+
+The counts come from the passes that we have logs of. The ECC datapath's
+two feed hot spots (145 and 146 tiles) took 23 and 53 batches in attempt
+11's first selection and 28 and 36 in attempt 12's (tool's record of the
+ECC datapath) before nothing more helped or timing refused the rest. Over
+the block that is one batch for 3.7 and 4.5 tiles, so we count four. The
+budget is one pool for all hot spots, so a slow hot spot can use what a
+quick one left. A pattern tile counts twice, once among the tiles and once
+for its pattern, because after the pattern it goes on to the remedy of its
+next cause like any other tile. In attempt 12 a hot spot that was reopened
+once after a retime took 8 more batches, which the reopening allowance of
+two hot spots covers. After attempt 11's first timing round took out 114
+candidates, its rework used 12 batches on two hot spots, hence six a hot
+spot. No block has had a current hot spot yet, so its two batches are a
+guess that allows one batch after a stall.
+
+On each block the rule gives these budgets (tiles and causes as the pass
+reports them at the start):
+
+=============================  ===============  ================  ===========
+Count                          ECC datapath     Memory            Reduced
+                                                controller        memory
+                                                (netlist drop)    controller
+=============================  ===============  ================  ===========
+hot spots                      2                2                 2
+tiles over target              145, 146         242, 239          152, 156
+pattern tiles                  0, 0             39, 97            46, 68
+batches for tiles              37 + 37          61 + 60           38 + 39
+batches for patterns           0                10 + 25           12 + 17
+batches for reopening          16               16                16
+selection budget               90               172               122
+each timing round              12               12                12
+=============================  ===============  ================  ===========
+
+On the ECC datapath 90 covers the 65 batches of attempt 12, its best pass,
+and the 78 of attempt 11's first selection. On the memory controller 172
+covers the 56 batches of attempt 3's first selection. The figure of 20
+that replaced it stopped attempt 5's selection with both hot spots still
+open (tool's full-size record). Bar 1 comes
+before the 30-minute aim, so the rule does not shrink the budget to fit
+the aim. Attempt 4's batches took about 47 s each, so a selection that used
+all 172 would run well past 30 minutes. The report gives the pass time
+without the routes against the aim, and a miss stays a known issue with
+its step times.
+
+A whole number in the block file overrides the rule, and the report marks
+that figure as set by hand. Only the reduced memory controller does this,
+for CI's time, and its block file gives the reason. Keep ``max_pass_minutes``
+well above the time the budget takes, 60 on a full-size block as on both
+test blocks, so that the batches decide and the stop only catches a
+machine that is far too slow or loaded. The report's ``budget`` record
+gives the figures and the counts that made them, ``selections`` each
+selection's batches and how it ended (no candidate left, on budget or on
+the hard stop), and ``report.txt`` has the same under "Batch budget".
 
 Running the tool
 ----------------
@@ -811,9 +888,11 @@ band. The start has no net past a slew or capacitance limit, so those keys
 keep their defaults. Rip-ups are off because no route fits in the band. With
 them on (attempt 1), every route of the 121, 55, 53 and 53 ripped nets moved
 a setup WNS by 0.19 to 0.46 ps, and the fourth timing round removed 248
-candidates with their rip-ups. ``selection_batches`` stays at 80, which took
-1,280 s and 825 s in attempts 1 and 2. Attempts 5 and 6 stopped after 14
-and 17 batches, held by timing, so the budget did not bind.
+candidates with their rip-ups. The batch budget is the rule's, 90 batches
+on this start (section "Batch budget"), and ``max_pass_minutes`` is 60 as on
+the memory controller. At attempt 12's 19 s a batch the whole budget would
+take 28 minutes, past the selection's stop of 24 minutes under the 30 that
+the block set before.
 
 Reading its report
 ~~~~~~~~~~~~~~~~~~
