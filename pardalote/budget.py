@@ -7,9 +7,9 @@ from pardalote.select import PATTERN_TILES, REOPEN_LIMIT, SECOND_CAUSE_SHARE
 
 AUTO = "auto"
 
-# Tiles over target that one batch of the ordinary remedies works. On the
-# ECC datapath's feed hot spots of 145 tiles a batch closed 2.9 to 5.4
-# tiles (tool's record of the ECC datapath, attempts 11 and 12).
+# Tiles over target for each batch. The ECC datapath's feed hot spots used
+# one batch for every 3.7 and 4.5 of their tiles before nothing more helped
+# (tool's record of the ECC datapath, batches by hot spot).
 TILES_PER_BATCH = 4
 
 # A current hot spot is one shape over its limit, relieved by a strap on
@@ -23,8 +23,8 @@ REOPEN_BATCHES = 4
 # Rework after each timing round, for every hot spot open at the start
 REWORK_BATCHES = 6
 
-# The rework after a rules pass gets this share of its round's budget
-RULES_SHARE = 4
+# The rework after a rules pass gets its round's budget divided by this
+RULES_DIVISOR = 4
 
 
 @dataclass
@@ -103,6 +103,6 @@ def record(sizing, policy, off=False):
     rework = figure(policy.rework_batches, sizing.rework)
     return {"selection": None if off else selection, "selection_set_by": source(policy.selection_batches),
             "rework": rework, "rework_set_by": source(policy.rework_batches),
-            "rules_rework_share": 1 / RULES_SHARE,
+            "rules_rework_share": 1 / RULES_DIVISOR,
             "rule": {"selection": sizing.selection, "rework": sizing.rework, **sizing.counts},
             "hot_spots": sizing.hot_spots}

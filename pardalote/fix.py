@@ -119,7 +119,7 @@ def checked_selection(selector, tracks, steps, log, batches, hard_stop, figures,
             return
         log(f"rules pass {round_number + 1}: {len(removed)} candidates removed, reworking their hot spots")
         with steps("selection"):
-            selector.run(max(1, batches // batch_budget.RULES_SHARE), hard_stop,
+            selector.run(max(1, batches // batch_budget.RULES_DIVISOR), hard_stop,
                          label=f"{label} rules pass {round_number + 1}")
 
 

@@ -440,7 +440,7 @@ budget.
 The counts come from the passes that we have logs of. The ECC datapath's
 two feed hot spots (145 and 146 tiles) took 23 and 53 batches in attempt
 11's first selection and 28 and 36 in attempt 12's (tool's record of the
-ECC datapath) before nothing more helped or timing refused the rest. Over
+ECC datapath, section "Batches by hot spot in attempts 11 and 12"). Over
 the block that is one batch for 3.7 and 4.5 tiles, so we count four. The
 budget is one pool for all hot spots, so a slow hot spot can use what a
 quick one left. A pattern tile counts twice, once among the tiles and once

@@ -439,3 +439,25 @@ Every attempt's judge run passed every check but record (attempts 9 to 12
 passed record too, with the fix rows of the start), and checks/timing.py
 passed on each against the start with the band.
 
+
+## Batches by hot spot in attempts 11 and 12
+
+The batch budget's rule (user guide, section "Batch budget") is sized from
+these counts, read again from the two passes' logs. Both starts have the
+same two hot spots, each a feed hot spot over the whole core with no
+pattern tile (the rails and stacks hold under a quarter of every tile's
+drop).
+
+| Hot spot | Tiles over target | Attempt 11, first selection | Attempt 12 |
+|---|---|---|---|
+| VDD-1 | 145 | 23 batches | 28 batches |
+| VSS-1 | 146 | 53 batches | 36 batches |
+| both, with batches that took nothing | 291 | 78 | 65 |
+
+That is one batch for every 3.7 tiles in attempt 11 and 4.5 in attempt 12.
+In attempt 12 VSS-1 was left at batch 43, reopened after a retime at batch
+49 and took 8 more batches. Attempt 11's rework after its first timing
+round (114 candidates taken out) used its whole budget of 12 batches.
+Attempt 12's report gives VSS-1 the hard stop's reason: the selection
+reached 24 of the block's 30 minutes (the room route not counted) at batch
+65 with VSS-1 still open, so 65 is a lower bound for that pass.
