@@ -472,7 +472,9 @@ each timing round              12               12                12
 
 On the ECC datapath 90 covers the 65 batches of attempt 12, its best pass,
 and the 78 of attempt 11's first selection. On the memory controller 172
-covers the 56 batches of attempt 3's first selection. The figure of 20
+covers the 56 batches of attempt 3's first selection, and the 50 that the
+ceiling diagnostic's selection used on the same start before no candidate
+was left (timing and budget off). The figure of 20
 that replaced it stopped attempt 5's selection with both hot spots still
 open (tool's full-size record). Bar 1 comes
 before the 30-minute aim, so the rule does not shrink the budget to fit

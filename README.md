@@ -15,7 +15,9 @@ stacks, a tile gets the owner's fixed-pitch pattern in one batch, and a
 stack site that signal wires block can be freed by ripping those wires up
 and routing them again, with clock and dont-touch nets held and compared
 wire by wire with the start. The selection's budget is counted in batches,
-so the same inputs give the same change list on any machine. The pass
+so the same inputs give the same change list on any machine, and the pass
+sizes it by one rule from the hot spots that it finds before the first
+batch. The pass
 writes a new database, a replayable change list and a report, and never
 edits its input.
 
@@ -136,6 +138,7 @@ memory controller stays reproducible from commit fd032ad, and release 1.1
 | pardalote: own-net claims, route blame, band past a limit, critical paths kept clear with crossings charged, mean clock arrival of port paths, rip-up room as a share, remedies kept, limit nets blamed by route | built; unit tests written from the documents pass; run at full size on both blocks (both tool records), the limit-net rules in attempt 3 only |
 | pardalote: headroom step, bound on start pins past a limit, kept ledger links, fanout-cone retime, clock chains through muxes, port delays on their own pins, routing blockages, reopened hot spots, folder-free change list, lane pieces clear of clock wires | built; unit tests written from the documents pass (six strict expected failures, known issue 6); run at full size on both blocks and judged (release 2.1, attempts 9 and 10 on the ECC datapath, 5 on the netlist drop) |
 | pardalote: endpoints charged through the clock tree protected, retime ceiling | built; unit tests written from the documents and a review's cases pass (three strict expected failures, known issue 26); judged at full size on the ECC datapath (attempts 11 and 12); on the netlist drop attempt 6 was stopped in its room route |
+| pardalote: batch budget sized by a rule from the start's hot spots and their tile causes, reported with its counts and each selection's end | built; the existing unit suite passes, with the rule's own tests still to be written from the documents; run on the reduced block only (known issue 27) |
 | user guide (doc/pardalote/user_guide.rst) | written; its first example tried from a clean clone on the reduced block (first release's settings); its ECC datapath example gives the commands and figures of the full-size records and was not run as a tutorial |
 | memory controller RTL, testbench, ordering models, constraints, pad plan | netlist drop landed; bench, gate-level simulation and models pass; mutants 90% pass |
 | memory controller flow, reduced configuration | built and judged in CI |
@@ -406,3 +409,15 @@ here with its reason.
     strict expected failures in `test_review_retime_ceiling.py`). The
     check of the written result catches what that spends, by removing
     candidates, as it did in ECC attempt 11.
+27. The batch budget's rule has run on the reduced block only. At full size
+    it gives 172 batches on the netlist drop's start and 90 on the ECC
+    datapath (user guide, section "Batch budget"), counted from the tiles
+    that release 2.1's passes reported, and neither block has run a pass
+    with it. The 30-minute aim on the memory controller was met with 20
+    batches, and attempt 3's selection took 33.5 minutes for its 56, so the
+    aim will likely be missed again (known issue 21). The reduced block
+    keeps its hand-set 16 and 4 because the rule's 122 made its pass 8.7
+    minutes longer on CI's critical path, so one block file still carries
+    a figure. The counts for a current hot spot and for reopening rest on
+    no block with a current hot spot and on two reopenings only. The rule's
+    own unit tests are not yet written.

@@ -1,5 +1,38 @@
 # pardalote on the reduced memory controller, as CI runs it
 
+## The batch budget's rule on the reduced block
+
+The rule that sizes the batch budget (user guide, section "Batch budget")
+gives this start 122 batches for the selection and 12 for each timing
+round, against the 16 and 4 that its block file set by hand. We ran the
+pass of commit bc9908e with the rule, from a copy of the block file
+without the two figures, on the start that CI built at d303716, and
+compared it with CI's own pass at d303716:
+
+```
+budget: 122 batches for the selection (rule), 12 for each timing round (rule); the rule gives 122 for 2 hot spots, 308 tiles, 114 of them pattern tiles
+VDD-1 left: no further candidate lowers the solved drop, and others were refused for timing, the first because net net407 at slow: 169.6 ps added, ...
+timing: verify 1: 0 views outside their allowance, 0 endpoints traced, 0 nets newly past their limits, 0 candidates to remove (extraction 3 s, all 16 s)
+status open: 196 candidates, 1516 shapes, 1 timing rounds, 0 failed routes, 21.8 min
+```
+
+| Figure | Hand-set, CI at d303716 | Rule, bc9908e |
+|---|---|---|
+| selection budget, batches used | 16, 16 (on budget) | 122, 43 (no candidate left) |
+| selection step | 267 s | 773 s |
+| pass, without the routes | 13.2 min, 7.5 min | 21.8 min, 16.2 min |
+| worst drop VDD, VSS, tool's solver (mV) | 3.77, 4.40 | 3.44, 4.28 |
+| candidates, shapes | 119, 965 | 196, 1,516 |
+
+With the rule the selection ran until both hot spots were left for
+timing, after VSS-1 had been reopened twice. It gained 0.33 mV on VDD and
+0.11 mV on VSS in the solver, and the pass took 8.7 minutes longer. CI's
+pass lies on its critical path and CI already took 22 minutes, so the
+reduced block keeps its hand-set figures, and its report marks them as set
+by hand. The rule's pass ran beside the memory controller's ceiling
+diagnostic, so its times are high by an unknown amount. Its result was not
+judged, and its change list was not compared with a second pass.
+
 ## CI's runs at commits a95d2ea and e4803de
 
 `bash .ci/run` on a fresh clone, with an empty HOME and an empty build
