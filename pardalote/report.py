@@ -286,14 +286,16 @@ def text(record):
     return "\n".join(lines) + "\n"
 
 
+SET_BY = {"rule": "by the rule", "hand": "by hand", "off": "off"}
+
+
 def budget_text(record):
     budget = record["budget"]
     rule = budget["rule"]
     selection = "off" if budget["selection_set_by"] == "off" else \
-        f"{budget['selection']} ({'by hand' if budget['selection_set_by'] == 'hand' else 'by the rule'})"
+        f"{budget['selection']} ({SET_BY[budget['selection_set_by']]})"
     lines = ["Batch budget",
-             f"selection {selection}, each timing round {budget['rework']} "
-             f"({'by hand' if budget['rework_set_by'] == 'hand' else 'by the rule'}), "
+             f"selection {selection}, each timing round {budget['rework']} ({SET_BY[budget['rework_set_by']]}), "
              f"rework after a rules pass {budget['rules_rework_share']:g} of its round",
              f"rule: {rule['tile_batches']} for {rule['tiles']} tiles, {rule['pattern_batches']} for "
              f"{rule['pattern_tiles']} pattern tiles, {rule['current_batches']} for current hot spots, "

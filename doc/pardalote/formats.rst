@@ -411,7 +411,7 @@ Key                     Content
 ``selection_set_by``    ``rule``, ``hand`` (an integer in the block
                         configuration) or ``off``
 ``rework``              each timing round's rework budget in batches
-``rework_set_by``       ``rule`` or ``hand``
+``rework_set_by``       ``rule``, ``hand`` or ``off``, as for the selection
 ``rules_rework_share``  share of its round's budget that the rework after a
                         rules pass gets (0.25)
 ``rule``                what the rule gives whatever the settings say:
