@@ -588,9 +588,9 @@ budget").
 
 Wall time is only a hard stop: the selection ends at 24/30 of
 ``max_pass_minutes`` and a rework at 27/30, the time of the routes not
-counted. Both full-size blocks set 60 minutes, so that the budget decides
-and the stop catches only a machine that is far too slow or loaded. A
-pass that reaches a hard stop
+counted. Both full-size blocks set 60 minutes, and the user guide gives
+the arithmetic against their budgets (section "Batch budget"). A pass that
+reaches a hard stop
 leaves its open hot spots with that reason, does no further rework, writes a
 checked result with status ``open`` and says in its notes that the result is
 not the one that its budget sets. The timing checks themselves are never cut

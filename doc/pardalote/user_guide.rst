@@ -474,21 +474,25 @@ On the ECC datapath 90 covers the 65 batches of attempt 12, its best pass,
 and the 78 of attempt 11's first selection. On the memory controller 172
 covers the 56 batches of attempt 3's first selection, and the 50 that the
 ceiling diagnostic's selection used on the same start before no candidate
-was left (timing and budget off). The figure of 20
-that replaced it stopped attempt 5's selection with both hot spots still
-open (tool's full-size record). Bar 1 comes
-before the 30-minute aim, so the rule does not shrink the budget to fit
-the aim. Attempt 4's batches took about 47 s each, so a selection that used
-all 172 would run well past 30 minutes. The report gives the pass time
-without the routes against the aim, and a miss stays a known issue with
-its step times.
+was left (timing and budget off). The hand-set 20 that the block carried
+before stopped attempt 5's selection with both hot spots still open
+(tool's full-size record). Bar 1 comes before the 30-minute aim, so the
+rule does not shrink the budget to fit the aim. The report gives the pass
+time without the routes against the aim, and a miss stays a known issue
+with its step times.
 
 A whole number in the block file overrides the rule, and the report marks
 that figure as set by hand. Only the reduced memory controller does this,
-for CI's time, and its block file gives the reason. Keep ``max_pass_minutes``
-well above the time the budget takes, 60 on a full-size block as on both
-test blocks, so that the batches decide and the stop only catches a
-machine that is far too slow or loaded. The report's ``budget`` record
+for CI's time, and its block file gives the reason.
+
+Set ``max_pass_minutes`` to 60 on a full-size block, as on both test
+blocks. The selection's stop then falls 48 minutes into the pass, the
+routes not counted. That is not enough for a whole budget of 172 batches
+at attempt 4's 47 s a batch, but a selection ends as soon as no hot spot
+has a candidate left, and attempt 3's took 33.5 minutes for its 56
+batches. A pass that does reach the stop says so in its notes and ends
+open, and its change list may then differ from machine to machine. The
+report's ``budget`` record
 gives the figures and the counts that made them, ``selections`` each
 selection's batches and how it ended (no candidate left, on budget or on
 the hard stop), and ``report.txt`` has the same under "Batch budget".
