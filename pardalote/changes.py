@@ -65,6 +65,8 @@ class RoomRecord:
     blockages: list        # (layer, x1, y1, x2, y2)
     routing_sha256: str    # the rerouted nets' routing rows
     sha256: str            # the database after the room route
+    groups: list = None    # nets of each route in turn, each on the last one's database
+    iterations: int = None # the detailed router's last iteration in those routes
 
 
 @dataclass
@@ -193,6 +195,9 @@ def write(path, *args):
         document["room"] = {"nets": sorted(room.nets), "spacing": [list(pair) for pair in room.spacing],
                             "blockages": [list(row) for row in room.blockages],
                             "routing_sha256": room.routing_sha256, "sha256": room.sha256}
+        if room.groups is not None:
+            document["room"]["groups"] = [list(group) for group in room.groups]
+            document["room"]["iterations"] = room.iterations
         keys.append("room")
     path = Path(path)
     path.parent.mkdir(parents=True, exist_ok=True)
@@ -344,8 +349,23 @@ def _read_room(document, path, route):
     for key in ("routing_sha256", "sha256"):
         if not (isinstance(room.get(key), str) and re.fullmatch(r"[0-9a-f]{64}", room[key])):
             raise InputError(path, f"room.{key} must be a SHA-256 hash")
+    # A list without groups was routed in one route to the router's own last iteration
+    groups, iterations = room.get("groups"), room.get("iterations")
+    if (groups is None) != (iterations is None):
+        raise InputError(path, "room.groups and room.iterations must come together")
+    if groups is not None:
+        if not (isinstance(groups, list) and groups and all(
+                isinstance(group, list) and group and all(isinstance(net, str) and net for net in group)
+                for group in groups)):
+            raise InputError(path, "room.groups must be a list of lists of net names")
+        missing = sorted(set(nets) - {net for group in groups for net in group})
+        if missing:
+            raise InputError(path, f"room net {missing[0]} is in none of room.groups")
+        if not (_integer(iterations) and iterations >= 1):
+            raise InputError(path, "room.iterations must be a whole number of one or more")
+        groups = [list(group) for group in groups]
     return RoomRecord(list(nets), [tuple(pair) for pair in spacing], [tuple(row) for row in blockages],
-                      room["routing_sha256"], room["sha256"])
+                      room["routing_sha256"], room["sha256"], groups, iterations)
 
 
 def _read_rips(document, path, empty=False):
@@ -471,13 +491,18 @@ def _room_route(changes, start, folder):
     from . import reroute, room
 
     # The room nets are held in the later route only
-    router = _router(changes, start, folder / "room", sorted(set(changes.route.held) - set(changes.room.nets)))
-    rule = reroute.RoomRule(tuple(changes.room.nets), tuple(changes.room.spacing), tuple(changes.room.blockages))
-    out = folder / "room.odb"
-    try:
-        result = router.route(start, {0: list(changes.room.nets)}, out, room=rule)
-    except (reroute.RouteFailed, reroute.ProtectedNetMoved) as error:
-        raise RuntimeError(f"replay of {changes.path}, room route: {error}") from None
+    groups = changes.room.groups or [list(changes.room.nets)]
+    routed = set(changes.room.nets) | {net for group in groups for net in group}
+    router = _router(changes, start, folder / "room", sorted(set(changes.route.held) - routed))
+    router.iterations = changes.room.iterations
+    out = Path(start)
+    for number, group in enumerate(groups, 1):
+        rule = reroute.RoomRule(tuple(group), tuple(changes.room.spacing), tuple(changes.room.blockages))
+        previous, out = out, folder / f"room-{number}.odb"
+        try:
+            result = router.route(previous, {0: list(group)}, out, room=rule)
+        except (reroute.RouteFailed, reroute.ProtectedNetMoved) as error:
+            raise RuntimeError(f"replay of {changes.path}, room route {number}: {error}") from None
     routing = reroute.read_routing(result.folder / "routing.tsv")
     digest = room.routing_digest(routing, room.signal_nets(routing))
     if digest != changes.room.routing_sha256:

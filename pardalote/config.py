@@ -16,6 +16,10 @@ DROP_LIMIT = 0.05
 
 DIRECTIONS = ("horizontal", "vertical")
 
+# The detailed router's schedule ends here, and every other route of the pass
+# runs to it
+ROUTER_ITERATIONS = 64
+
 
 @dataclass
 class Block:
@@ -117,6 +121,8 @@ class Policy:
     room_spacing: float = 2.0
     room_rounds: int = 3
     room_max_nets: int = 200
+    room_group_nets: int = 26
+    room_route_iterations: int = 24
 
 
 @dataclass
@@ -396,6 +402,11 @@ def _read_policy(path, table, supply):
                                      "layer's minimum")
     room_rounds = reader.take("room_rounds", "count", 3)
     room_nets = reader.take("room_max_nets", "count", 200)
+    group_nets = reader.take("room_group_nets", "count", 26)
+    route_iterations = reader.take("room_route_iterations", "count", 24)
+    if route_iterations > ROUTER_ITERATIONS:
+        reader.fault("room_route_iterations", f"is {route_iterations}, past the detailed router's last "
+                                              f"iteration ({ROUTER_ITERATIONS})")
 
     layers = []
     for index, body in enumerate(reader.take("layer", "tables")):
@@ -443,7 +454,8 @@ def _read_policy(path, table, supply):
                   selection_batches=batches, rework_batches=rework,
                   diagnostic_timing_off=timing_off, reroute=reroute, reroute_margin_ns=reroute_margin,
                   reroute_max_nets=reroute_nets, room=room, room_spacing=room_spacing,
-                  room_rounds=room_rounds, room_max_nets=room_nets)
+                  room_rounds=room_rounds, room_max_nets=room_nets, room_group_nets=group_nets,
+                  room_route_iterations=route_iterations)
 
 
 def load(path, derived=True):

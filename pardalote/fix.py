@@ -380,6 +380,28 @@ def room_rows(guard, selector, routed, kept):
     return [("setup", net, 0.0, [net], []) for net in sorted(found)], found
 
 
+def room_counts(plan, outcome, policy):
+    """The report's counts of the headroom step, its nets past a limit and
+    the cause of every net taken out."""
+    taken = {}
+    for net, cause in sorted(outcome.causes.items()) if outcome else ():
+        taken[net] = {"cause": cause.kind, "reason": cause.text}
+        if cause.neighbour:
+            taken[net]["neighbour"] = cause.neighbour
+    return {"chosen_nets": len(plan.chosen),
+            "chosen_protected": sum(1 for net in plan.chosen if net in plan.nets),
+            "chosen_limit": len(plan.limits),
+            "limit_nets": dict(sorted(plan.limits.items())),
+            "routed_nets": len(outcome.routed) if outcome else 0,
+            "kept_nets": len(outcome.kept) if outcome else 0,
+            "taken_out_nets": len(taken),
+            "taken_out": taken,
+            "group_nets": policy.room_group_nets,
+            "route_iterations": policy.room_route_iterations,
+            "routes": outcome.routes if outcome else 0,
+            "kept_routes": len(outcome.groups) if outcome else 0}
+
+
 def drop_rips(selector, ids, log, why):
     """Take out rip-up candidates without reworking their hot spots."""
     if not ids:
@@ -436,6 +458,7 @@ def main(args):
                 planner = Selector(design, tracks, guard, lambda text: None)
                 room_router = reroute.Router(config, work / "room", protected, log_line, cores=ROUTE_CORES)
                 room_router.max_nets = config.policy.room_max_nets
+                room_router.iterations = config.policy.room_route_iterations
                 plan = room.plan(planner, guard, room_router.start_routing(), protected,
                                  config.policy.room_max_nets, log_line)
                 del planner
@@ -443,7 +466,8 @@ def main(args):
             if plan.chosen:
                 with steps("room"):
                     outcome = room.step(plan, guard, room_router, base_odb, work / "room-step", design.tech, names,
-                                        config.policy.room_spacing, config.policy.room_rounds, log_line)
+                                        config.policy.room_spacing, config.policy.room_rounds, log_line,
+                                        group_nets=config.policy.room_group_nets)
                 route_seconds += outcome.route_seconds
             room_extra = {"protected_endpoints": len(plan.charge), "protected_nets": len(plan.nets),
                           "planned_tiles": len(plan.tiles), "clock_priced_tiles": len(plan.priced),
@@ -451,7 +475,8 @@ def main(args):
                           "left_out": dict(sorted(plan.left.items())),
                           "rounds": outcome.rounds if outcome else [],
                           "removed": dict(sorted(outcome.removed.items())) if outcome else {},
-                          "rerouted": outcome.nets if outcome else {}}
+                          "rerouted": outcome.nets if outcome else {},
+                          **room_counts(plan, outcome, config.policy)}
             if outcome is not None and outcome.kept:
                 with steps("room adopt"):
                     routing = reroute.read_routing(outcome.result.folder / "routing.tsv")
@@ -463,7 +488,10 @@ def main(args):
                     db_names = sorted(names.get(net, net) for net in outcome.kept)
                     room_record = changes.RoomRecord(db_names, list(outcome.rule.spacing), [],
                                                      room.routing_digest(routing, room.signal_nets(routing)),
-                                                     changes.sha256(base_odb, cached=False))
+                                                     changes.sha256(base_odb, cached=False),
+                                                     [[names.get(net, net) for net in group]
+                                                      for group in outcome.groups],
+                                                     config.policy.room_route_iterations)
                     room_held = set(db_names)
                     tracks = TrackMaps(design.tech, design.dump, config, protected | room_held)
                 log_line(f"room: {len(room_kept)} nets kept on the room rule, {len(outcome.removed)} taken out, "

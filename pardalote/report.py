@@ -264,6 +264,12 @@ def text(record):
         lines.append(f"Headroom step: {room['protected_endpoints']} setup endpoints protected over "
                      f"{room['planned_tiles']} planned tiles and the clock load of "
                      f"{room.get('clock_priced_tiles', 0)} hot tiles, {room['protected_nets']} data nets")
+        if "chosen_nets" in room:
+            lines.append(f"  {room['chosen_nets']} nets chosen ({room['chosen_protected']} protected, "
+                         f"{room['chosen_limit']} past a limit at the start), {room['routed_nets']} routed in "
+                         f"{room['routes']} routes of at most {room['group_nets']} nets to iteration "
+                         f"{room['route_iterations']}, {room['kept_nets']} kept, {room['taken_out_nets']} taken out")
+            lines += [f"  {net} chosen, since {why}" for net, why in room["limit_nets"].items()]
         lines += [f"  {line}" for line in room["rounds"]]
         rows = []
         for net, row in room["rerouted"].items():
@@ -273,9 +279,12 @@ def text(record):
         lines.append(f"Nets rerouted on the room rule ({len(rows)})")
         lines += (_table(["net", "length um", "after", "load fF", "after", "worst protected slack (ns)"], rows)
                   if rows else ["none"])
+        causes = {net: row["cause"] for net, row in room.get("taken_out", {}).items()}
         left = {**room["left_out"], **room["removed"]}
-        lines.append(f"Protected nets not rerouted ({len(left)})")
-        lines += (_table(["net", "reason"], sorted(left.items())) if left else ["none"]) + [""]
+        lines.append(f"Nets left out or taken out ({len(left)})")
+        lines += (_table(["net", "cause", "reason"], [(net, causes.get(net, "left out"), why)
+                                                       for net, why in sorted(left.items())])
+                  if left else ["none"]) + [""]
 
     if record.get("budget"):
         lines += budget_text(record) + [""]

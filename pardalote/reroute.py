@@ -39,6 +39,11 @@ class RouteFailed(Exception):
         super().__init__(reason)
 
 
+class RouteUnfinished(RouteFailed):
+    """The route ran to its end but left router markers, checker markers,
+    opens or antenna faults."""
+
+
 @dataclass
 class RouteResult:
     odb: Path
@@ -288,6 +293,8 @@ class Router:
         if not self.settings.is_file():
             raise InputError(self.settings, "no such file (the flow's global-route settings)")
         self.max_nets = config.policy.reroute_max_nets if config else None
+        # Last iteration of the detailed router, or its own default
+        self.iterations = None
         self.calls = 0
         self._start_routing = None
 
@@ -408,6 +415,8 @@ class Router:
             "PARDALOTE_CORES": self.cores, "PARDALOTE_ROUTING": folder / "routing.tsv",
             "PARDALOTE_DRC": folder / "route_drc.rpt", "PARDALOTE_CHECK_DRC": folder / "check_drc.rpt",
             "PARDALOTE_SUMMARY": folder / "summary.tsv"}
+        if self.iterations is not None:
+            environment["PARDALOTE_ITERATIONS"] = int(self.iterations)
         if room is not None:
             environment["PARDALOTE_ROOM_NETS"] = _names_file(folder / "room_nets.txt", room.nets)
             environment["PARDALOTE_ROOM_RULE"] = " ".join(f"{layer} {spacing:g}"
@@ -448,13 +457,13 @@ class Router:
             raise RouteFailed(f"the router counts {markers} markers and its report lists {len(reported)} "
                               f"({folder / 'route_drc.rpt'})", folder)
         if markers:
-            raise RouteFailed(f"{markers} router marker{'s' if markers > 1 else ''} left after the route, "
+            raise RouteUnfinished(f"{markers} router marker{'s' if markers > 1 else ''} left after the route, "
                               f"first {reported[0].text} "
                               f"({folder / 'route_drc.rpt'})", folder,
                               [net for marker in reported for net in marker.nets])
         checked = read_markers(folder / "check_drc.rpt")
         if checked:
-            raise RouteFailed(f"the router's checker finds {len(checked)} marker{'s' if len(checked) > 1 else ''} "
+            raise RouteUnfinished(f"the router's checker finds {len(checked)} marker{'s' if len(checked) > 1 else ''} "
                               f"in the result, first "
                               f"{checked[0].text} ({folder / 'check_drc.rpt'})", folder,
                               [net for marker in checked for net in marker.nets])
@@ -463,7 +472,7 @@ class Router:
         faults = self._faults(partial, set(changed) | set(owners), folder)
         if faults:
             more = f" and {len(faults) - 1} more" if len(faults) > 1 else ""
-            raise RouteFailed(f"{faults[0][1]}{more} ({folder / 'check.tsv'})", folder,
+            raise RouteUnfinished(f"{faults[0][1]}{more} ({folder / 'check.tsv'})", folder,
                               [net for net, _ in faults])
 
         out.parent.mkdir(parents=True, exist_ok=True)

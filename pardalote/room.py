@@ -3,8 +3,9 @@
 import hashlib
 import math
 import time
-from collections import defaultdict
+from collections import Counter, defaultdict
 from dataclasses import dataclass, field
+from pathlib import Path
 from types import SimpleNamespace
 
 import numpy as np
@@ -40,7 +41,18 @@ class Plan:
     hold: dict = field(default_factory=dict)         # data net to the hold (mode, corner, endpoint) it reaches
     speedup: dict = field(default_factory=dict)      # data net to its assumed speed-up at fast, ns
     left: dict = field(default_factory=dict)         # data net to the reason it is not rerouted
-    chosen: list = field(default_factory=list)       # nets to reroute, largest charge first
+    chosen: list = field(default_factory=list)       # nets to reroute, in the order of their groups
+    limits: dict = field(default_factory=dict)       # net past a limit at the start to why it is chosen
+    past: dict = field(default_factory=dict)         # such a net to its worst share past the limit
+
+
+@dataclass
+class Cause:
+    """Why the room step took a net out: the report's text, a short kind and
+    the neighbour that the net pushed past a limit, if that was it."""
+    text: str
+    kind: str
+    neighbour: str = None
 
 
 @dataclass
@@ -48,12 +60,20 @@ class Outcome:
     """What the room step kept, and why it took nets out."""
     kept: list = field(default_factory=list)
     removed: dict = field(default_factory=dict)      # net to reason
+    causes: dict = field(default_factory=dict)       # net to its Cause
     rounds: list = field(default_factory=list)       # one line a round
     measured: object = None                          # timing.Measured of the kept routing
     result: object = None                            # reroute.RouteResult of the kept routing
     rule: object = None
     nets: dict = field(default_factory=dict)         # net to its report row
+    groups: list = field(default_factory=list)       # nets of each finished route of the kept round, in order
+    routed: set = field(default_factory=set)         # nets that a finished route rerouted, any round
+    routes: int = 0                                  # router calls, finished or not
     route_seconds: float = 0.0
+
+    def take_out(self, net, text, kind, neighbour=None):
+        self.removed[net] = text
+        self.causes[net] = Cause(text, kind, neighbour)
 
 
 def planned_tiles(selector, every=False):
@@ -266,11 +286,30 @@ def crosses(wires, regions):
     return False
 
 
+def limit_nets(guard):
+    """Nets past a slew or capacitance limit at the start, in any mode and
+    corner, each with its worst share past the limit and the words for it."""
+    found = {}
+    for (mode, corner), table in sorted(_start_nets(guard).items()):
+        for net, row in sorted(table.get("nets", {}).items()):
+            for value_at, margin_at, what, unit in ((3, 4, "capacitance", "fF"), (5, 6, "slew", "ps")):
+                margin = row[margin_at]
+                if not math.isfinite(margin) or margin >= 0:
+                    continue
+                limit = row[value_at] + margin
+                share = -margin / limit if limit > 0 else math.inf
+                if net not in found or share > found[net][0]:
+                    found[net] = (share, f"its {what} is {-margin * 1e3:.3f} {unit} past its limit in "
+                                         f"{mode}/{corner} at the start ({share * 100:.2f}% of the limit)")
+    return found
+
+
 def plan(selector, guard, routing, held, most, log):
     """The protected endpoints of the whole planned pattern, and the data nets
     of their paths that cross a planned tile and may be rerouted. The clock
     load is priced over every hot tile, and an endpoint that it alone takes
-    below its floor has its data nets rerouted wherever they run."""
+    below its floor has its data nets rerouted wherever they run. Nets past a
+    limit at the start join them wherever they run."""
     found = Plan()
     tiles = planned_tiles(selector)
     found.tiles = [(net, tile.key) for net, tile in tiles]
@@ -301,21 +340,31 @@ def plan(selector, guard, routing, held, most, log):
         clocked = {net for net, keys in clock_nets.items() if keys & set(alone)}
         log(f"room: the pattern over all {len(every)} hot tiles, {len(shapes)} shapes, would take "
             f"{len(alone)} setup endpoints below their floors through the clock nets alone")
-    if not nets:
-        log("room: nothing is protected")
+    limits = limit_nets(guard)
+    if not nets and not limits:
+        log("room: nothing is protected and no net is past a limit at the start")
         return found
 
     found.nets = dict(nets)
-    wires = net_wires(routing, set(nets))
-    reach = hold_reach(guard, set(nets))
+    candidates = set(nets) | set(limits)
+    wires = net_wires(routing, candidates)
+    kinds = {timer_name(net): kind for net, kind in routing.types.items()}
+    barred = guard.clock_nets | guard.dont_touch | {timer_name(net) for net in held}
+    reach = hold_reach(guard, candidates)
     held_back = hold_charges(guard, clock) if clock else {}
-    speed = {"fast": speedups(guard, nets)}
+    speed = {"fast": speedups(guard, candidates)}
     found.speedup = speed["fast"]
-    for net in sorted(nets):
+    for net in sorted(candidates):
+        if net in barred:
+            found.left[net] = "it is a clock or dont-touch net"
+            continue
+        if net not in nets and kinds.get(net, "SIGNAL") != "SIGNAL":
+            found.left[net] = f"it is a {kinds[net].lower()} net, not a plain signal net"
+            continue
         if net not in wires:
             found.left[net] = "it has no routing of its own in the start"
             continue
-        if net not in clocked and not crosses(wires[net], found.regions):
+        if net not in limits and net not in clocked and not crosses(wires[net], found.regions):
             found.left[net] = "it crosses no planned tile"
             continue
 
@@ -336,18 +385,31 @@ def plan(selector, guard, routing, held, most, log):
                                f"against {gain * 1e3:.2f} ps)")
             continue
         found.chosen.append(net)
-    weight = {net: sum(found.charge.get(key, 0.0) for key in nets[net]) for net in found.chosen}
-    found.chosen.sort(key=lambda net: (-weight[net], net))
+        if net in limits:
+            found.past[net], found.limits[net] = limits[net]
+
+    # Nets past a limit go first, worst first, so that every later group
+    # keeps the room rule's distance from them
+    weight = {net: sum(found.charge.get(key, 0.0) for key in nets.get(net, ())) for net in found.chosen}
+    found.chosen.sort(key=lambda net: (0, -found.past[net], net) if net in found.limits else (1, -weight[net], net))
     for net in found.chosen[most:]:
         found.left[net] = f"more than {most} nets would be rerouted"
+        found.limits.pop(net, None)
+        found.past.pop(net, None)
     found.chosen = found.chosen[:most]
+    for net in sorted(limits):
+        if net in found.limits:
+            log(f"room: {net} is chosen, since {found.limits[net]}")
+        elif net in found.left:
+            log(f"room: {net} is past a limit at the start but left out, since {found.left[net]}")
     views = defaultdict(int)
     for mode, corner, _ in found.charge:
         views[f"{mode}/{corner}"] += 1
     log(f"room: pattern over {len(tiles)} tiles of a rail or stack cause and clock load over {len(every)}, "
         f"{found.shapes} shapes priced; {len(found.charge)} setup endpoints protected ("
         + ", ".join(f"{count} in {name}" for name, count in sorted(views.items()))
-        + f"), {len(nets)} data nets, {len(found.chosen)} to reroute, {len(found.left)} left out")
+        + f"), {len(nets)} data nets and {len(limits)} nets past a limit at the start, {len(found.chosen)} "
+        f"to reroute, {len(found.left)} left out")
     return found
 
 
@@ -376,12 +438,14 @@ def _slacks(tables, key, check):
     return {name: float(value) for name, value in zip(names, values)}
 
 
-def judge(plan, guard, tables, nets, routing=None, moved=()):
-    """Nets of the room route to take out, with the reason for each. A net
-    stays when every protected endpoint of its paths kept its start slack and
-    one gained, every hold endpoint it reaches kept its floor, every view
-    stayed within its allowance of the start, and no net went newly past a
-    limit."""
+def judge(plan, guard, tables, nets, routing=None, moved=(), start_routing=None, notes=None):
+    """Nets of the room route to take out, each with its Cause. A protected
+    net stays when every protected endpoint of its paths kept its start slack
+    and one gained. A net past a limit at the start stays when none of its
+    slew and capacitance margins fell and each one past its limit gained.
+    Either stays only while every hold endpoint it reaches kept its floor,
+    every view stayed within its allowance of the start, and no net went
+    newly past a limit. Lines for the log go to notes."""
     failing = {}
     slacks = {}
 
@@ -396,22 +460,30 @@ def judge(plan, guard, tables, nets, routing=None, moved=()):
         start[(mode, corner, check)] = {name: (float(v), float(f)) for name, v, f in zip(names, values, floors)}
 
     for net in sorted(nets):
-        lost, gained = None, False
-        for mode, corner, endpoint in sorted(plan.nets.get(net, ())):
-            before = start[(mode, corner, "setup")].get(endpoint, (None, None))[0]
-            after = slack(mode, corner, "setup", endpoint)
-            if before is None or after is None or not math.isfinite(after):
+        keys = plan.nets.get(net, ())
+        if keys or net not in plan.limits:
+            lost, gained = None, False
+            for mode, corner, endpoint in sorted(keys):
+                before = start[(mode, corner, "setup")].get(endpoint, (None, None))[0]
+                after = slack(mode, corner, "setup", endpoint)
+                if before is None or after is None or not math.isfinite(after):
+                    continue
+                if after < before - GAIN_TOLERANCE_NS:
+                    lost = lost or (f"protected endpoint {endpoint} in {mode}/{corner}/setup went from "
+                                    f"{before:.6f} to {after:.6f} ns")
+                elif after > before + GAIN_TOLERANCE_NS:
+                    gained = True
+            if lost:
+                failing[net] = Cause(lost, "lost_slack")
                 continue
-            if after < before - GAIN_TOLERANCE_NS:
-                lost = lost or f"protected endpoint {endpoint} in {mode}/{corner}/setup went from {before:.6f} to {after:.6f} ns"
-            elif after > before + GAIN_TOLERANCE_NS:
-                gained = True
-        if lost:
-            failing[net] = lost
-            continue
-        if not gained:
-            failing[net] = "no protected endpoint of its paths gained"
-            continue
+            if not gained:
+                failing[net] = Cause("no protected endpoint of its paths gained", "no_gain")
+                continue
+        if net in plan.limits:
+            cause = margin_change(guard, tables, net)
+            if cause is not None:
+                failing[net] = cause
+                continue
         for mode, corner, endpoint in plan.hold.get(net, ()):
             for view_corner in ("fast", "slow"):
                 before, floor = start.get((mode, view_corner, "hold"), {}).get(endpoint, (None, None))
@@ -419,8 +491,8 @@ def judge(plan, guard, tables, nets, routing=None, moved=()):
                 if floor is None or after is None or not math.isfinite(floor):
                     continue
                 if after < floor - timing.TOLERANCE_NS:
-                    failing[net] = (f"hold endpoint {endpoint} in {mode}/{view_corner}/hold reached {after:.6f} ns, "
-                                    f"below its floor {floor:.6f} ns")
+                    failing[net] = Cause(f"hold endpoint {endpoint} in {mode}/{view_corner}/hold reached "
+                                         f"{after:.6f} ns, below its floor {floor:.6f} ns", "lost_slack")
                     break
             if net in failing:
                 break
@@ -443,16 +515,115 @@ def judge(plan, guard, tables, nets, routing=None, moved=()):
             on_path |= rows.get((mode, corner, check, names[i]), set())
         blamed = _blame(routing, on_path, set(nets), moved) if on_path else set()
         for net in sorted(blamed or nets):
-            failing.setdefault(net, f"{change.words()}, and the net lies on or beside a path that lost"
-                               if blamed else f"{change.words()}, and no path that lost names a cause")
+            failing.setdefault(net, Cause(f"{change.words()}, and the net lies on or beside a path that lost"
+                                          if blamed else f"{change.words()}, and no path that lost names a cause",
+                                          "lost_slack"))
+
+    # A neighbour past a limit takes out the one net whose new wires run
+    # longest beside it, and only when none can be named every net near it
     for key, name, what in guard._past_nets(tables):
+        where = f"{key[0]}/{key[1]}"
         if name in nets:
-            failing.setdefault(name, f"it went past its {what} limit in {key[0]}/{key[1]}")
+            failing.setdefault(name, Cause(f"it went past its {what} limit in {where}", "own_limit"))
+            continue
+        pusher = None
+        if routing is not None and start_routing is not None:
+            pusher = _pusher(routing, start_routing, name, set(nets))
+        if pusher is not None:
+            net, length = pusher
+            failing.setdefault(net, Cause(f"net {name} went past its {what} limit in {where}, and the net's new "
+                                          f"wires run {length:.1f} um beside it", "neighbour_limit", name))
             continue
         near = _blame(routing, {name}, set(nets), moved) if routing is not None else set()
+        if notes is not None:
+            notes.append(f"no single rerouted net can be named for {name}, which went past its {what} limit "
+                         f"in {where}, so the {len(near or nets)} rerouted nets beside it or near a net moved "
+                         f"unasked are taken out")
         for net in sorted(near or nets):
-            failing.setdefault(net, f"net {name} beside it went past its {what} limit in {key[0]}/{key[1]}")
+            failing.setdefault(net, Cause(f"net {name} beside it went past its {what} limit in {where}",
+                                          "neighbour_limit", name))
     return failing
+
+
+def _start_nets(guard):
+    tables = dict(getattr(guard, "start_limits", None) or {})
+    tables.update(guard.start)
+    return tables
+
+
+def margin_change(guard, tables, net):
+    """The Cause to take out a net past a limit at the start, or None when
+    none of its slew and capacitance margins fell in any view and each margin
+    past its limit gained."""
+    starts = _start_nets(guard)
+    gained = False
+    for key in sorted(tables):
+        row = tables[key].get("nets", {}).get(net)
+        before = starts.get(key, {}).get("nets", {}).get(net)
+        if row is None or before is None:
+            continue
+        where = f"{key[0]}/{key[1]}"
+        for at, what, unit in ((4, "capacitance", "fF"), (6, "slew", "ps")):
+            old, new = before[at] * 1e3, row[at] * 1e3
+            if row[at] < before[at] - timing.TOLERANCE_NS:
+                return Cause(f"its {what} margin in {where} fell from {old:.3f} to {new:.3f} {unit}", "lost_margin")
+            if before[at] < 0:
+                if row[at] <= before[at] + timing.TOLERANCE_NS:
+                    return Cause(f"its {what} margin in {where} did not gain ({old:.3f} to {new:.3f} {unit})",
+                                 "no_gain")
+                gained = True
+    if not gained:
+        return Cause("the route's timing reports none of its margins past a limit", "no_gain")
+    return None
+
+
+def _new_wires(routing, start_routing, names):
+    """Wires and patches of each named net that the start does not have, by
+    layer, keyed by the timer's spelling."""
+    before = {timer_name(net): rows for net, rows in start_routing.rows.items() if timer_name(net) in names}
+    found = {}
+    for net, rows in routing.rows.items():
+        name = timer_name(net)
+        if name not in names:
+            continue
+        for row in (rows - before.get(name, Counter())).elements():
+            if row[0] in "SR":
+                found.setdefault(name, {}).setdefault(row[1], []).append(row[2:6])
+    return _arrays(found)
+
+
+def _run_beside(first, second, grow):
+    """Length (dbu) over which rectangles of one set run within grow of the
+    other's, summed over every pair."""
+    if second is None or not len(first) or not len(second):
+        return 0
+    a = first[:, None, :]
+    b = second[None, :, :]
+    along_x = np.minimum(a[..., 2], b[..., 2]) - np.maximum(a[..., 0], b[..., 0])
+    along_y = np.minimum(a[..., 3], b[..., 3]) - np.maximum(a[..., 1], b[..., 1])
+    near = (along_x >= -grow) & (along_y >= -grow)
+    return int(np.maximum(np.maximum(along_x, along_y), 0)[near].sum())
+
+
+def _pusher(routing, start_routing, neighbour, nets):
+    """The rerouted net whose new wires run longest beside a neighbour's
+    wires on their own layer, with that length (um). None when no new wire
+    comes within reach, or when two nets run alike."""
+    from .fix import BESIDE_UM
+
+    theirs = _arrays(net_wires(routing, {neighbour}, vias=False)).get(neighbour)
+    if not theirs:
+        return None
+    grow = round(BESIDE_UM * routing.dbu)
+    runs = {}
+    for net, layers in _new_wires(routing, start_routing, nets).items():
+        length = sum(_run_beside(rects, theirs.get(layer), grow) for layer, rects in layers.items())
+        if length > 0:
+            runs[net] = length
+    ranked = sorted(runs.items(), key=lambda item: (-item[1], item[0]))
+    if not ranked or (len(ranked) > 1 and ranked[1][1] == ranked[0][1]):
+        return None
+    return ranked[0][0], ranked[0][1] / routing.dbu
 
 
 def gain_counts(plan, guard, tables, nets):
@@ -582,14 +753,34 @@ def report_rows(plan, guard, start_routing, routing, tables, nets):
             "worst_slack_ns": {name: [round(old[name], 6), round(new.get(name, math.nan), 6)] for name in sorted(old)},
             "protected_endpoints": len(keys),
         }
+        if net in plan.limits:
+            rows[net]["limit_margin"] = limit_margins(guard, tables, net)
     return rows
 
 
-def step(plan, guard, router, start_odb, work, tech, names, factor, rounds, log):
-    """Reroute the chosen nets with the room rule from the start, time the
-    result against the start, and take out the nets that fail until the rest
-    pass or the rounds are spent. Nothing is credited before it is measured.
-    names maps the timer's spelling of a net to the database's."""
+def limit_margins(guard, tables, net):
+    """Each margin of a net that is past its limit at the start, by view and
+    kind, at the start and after (fF or ps)."""
+    found = {}
+    for key, table in sorted(_start_nets(guard).items()):
+        before = table.get("nets", {}).get(net)
+        after = tables.get(key, {}).get("nets", {}).get(net)
+        if before is None:
+            continue
+        for at, what in ((4, "capacitance_ff"), (6, "slew_ps")):
+            if before[at] < 0:
+                found[f"{key[0]}/{key[1]}/{what}"] = [round(before[at] * 1e3, 3),
+                                                      None if after is None else round(after[at] * 1e3, 3)]
+    return found
+
+
+def step(plan, guard, router, start_odb, work, tech, names, factor, rounds, log, group_nets=None):
+    """Reroute the chosen nets with the room rule in groups of group_nets
+    (all at once without it), each group on the database that the groups
+    before it left, time the whole result against the start, and take out
+    the nets that fail until the rest pass or the rounds are spent. Nothing
+    is credited before it is measured. names maps the timer's spelling of a
+    net to the database's."""
     outcome = Outcome()
     nets = list(plan.chosen)
     start_routing = router.start_routing()
@@ -597,53 +788,127 @@ def step(plan, guard, router, start_odb, work, tech, names, factor, rounds, log)
     for number in range(1, rounds + 1):
         if not nets:
             break
-        rule = room_rule(tech, [names.get(net, net) for net in nets], factor)
-        odb = work / f"room-{number}.odb"
-        started = time.monotonic()
-        try:
-            result = router.route(start_odb, {0: [names.get(net, net) for net in nets]}, odb, room=rule)
-        except reroute.RouteFailed as failure:
-            outcome.route_seconds += time.monotonic() - started
-            named = sorted({timer_name(net) for net in failure.nets} & set(nets)) or list(nets)
-            for net in named:
-                outcome.removed[net] = f"the room route failed ({failure.reason})"
-            outcome.rounds.append(f"round {number}: the route of {len(nets)} nets failed; {len(named)} taken out")
+        groups, result = route_groups(router, start_odb, work, number, nets, group_nets or len(nets), tech, names,
+                                      factor, outcome, log)
+        nets = [net for net in nets if net not in outcome.removed]
+        if result is None:
+            outcome.rounds.append(f"round {number}: no group of {len(plan.chosen)} nets finished its route")
             log(f"room {number}: {outcome.rounds[-1]}")
-            nets = [net for net in nets if net not in outcome.removed]
             continue
-        outcome.route_seconds += time.monotonic() - started
+
         routing = reroute.read_routing(result.folder / "routing.tsv")
-        measured = guard.measure(odb, f"room-{number}")
-        failing = judge(plan, guard, measured.tables, nets, routing,
-                        {timer_name(net) for net in result.moved})
+        measured = guard.measure(result.odb, f"room-{number}")
+        notes = []
+        failing = judge(plan, guard, measured.tables, nets, routing, {timer_name(net) for net in result.moved},
+                        start_routing, notes)
         gains = gain_counts(plan, guard, measured.tables, nets)
         log(f"room {number}: protected endpoints gained {gains[0]}, lost {gains[1]}, unchanged {gains[2]}; "
             f"largest gain {gains[3] * 1e3:.2f} ps, largest loss {gains[4] * 1e3:.2f} ps")
+        for note in notes:
+            log(f"room {number}: {note}")
+
         # A net that the router left where it was gained nothing, and its
         # wires are the start's, so it leaves the step without costing the round
         unchanged = {timer_name(net) for net in result.unchanged} & set(nets)
         for net in sorted(unchanged):
-            outcome.removed[net] = "the router left it as it was"
+            outcome.take_out(net, "the router left it as it was", "unchanged")
             failing.pop(net, None)
         outcome.rounds.append(f"round {number}: {len(nets)} nets rerouted, {len(result.moved)} moved unasked, "
                               f"{len(failing)} fail, route {result.route_seconds:.0f} s, "
                               f"timing {measured.seconds:.0f} s")
         log(f"room {number}: {outcome.rounds[-1]}")
-        for net, why in sorted(failing.items())[:20]:
-            log(f"room {number}: {net} taken out, since {why}")
+        for net, cause in sorted(failing.items())[:20]:
+            log(f"room {number}: {net} taken out, since {cause.text}")
         if not failing:
             nets = [net for net in nets if net not in unchanged]
             outcome.kept = list(nets)
-            outcome.measured, outcome.result, outcome.rule = measured, result, rule
+            outcome.groups = groups
+            outcome.measured, outcome.result = measured, result
             outcome.nets = report_rows(plan, guard, start_routing, routing, measured.tables, nets)
             return outcome
         measured.close()
-        outcome.removed.update(failing)
+        for net, cause in failing.items():
+            outcome.take_out(net, cause.text, cause.kind, cause.neighbour)
         nets = [net for net in nets if net not in failing and net not in unchanged]
-    if nets:
-        for net in nets:
-            outcome.removed.setdefault(net, f"the room step's {rounds} rounds were spent")
+    for net in nets:
+        if net not in outcome.removed:
+            outcome.take_out(net, f"the room step's {rounds} rounds were spent", "rounds_spent")
     return outcome
+
+
+def route_groups(router, start_odb, work, number, nets, size, tech, names, factor, outcome, log):
+    """One round's routes: the nets in groups of size, in order, each group
+    on the database that the finished groups before it left. A group that
+    leaves markers goes back to that database, the nets its markers name are
+    taken out and the rest are routed once more, and a group that fails
+    again, or whose markers name none of its nets, is taken out whole.
+    Returns the nets of each finished route and the RouteResult of the whole
+    round, or None when no route finished."""
+    base = Path(start_odb)
+    finished = []
+    for index, start in enumerate(range(0, len(nets), size), 1):
+        group = list(nets[start:start + size])
+        for attempt in (1, 2):
+            rule = room_rule(tech, [names.get(net, net) for net in group], factor)
+            odb = work / f"room-{number}-{index}-{attempt}.odb"
+            started = time.monotonic()
+            outcome.routes += 1
+            try:
+                result = router.route(base, {0: [names.get(net, net) for net in group]}, odb, room=rule)
+            except reroute.RouteUnfinished as failure:
+                outcome.route_seconds += time.monotonic() - started
+                named = sorted({timer_name(net) for net in failure.nets} & set(group))
+                where = f"room {number}: group {index} of {len(group)} nets"
+                if attempt == 1 and named:
+                    for net in named:
+                        outcome.take_out(net, f"a marker of its group's route named it ({failure.reason})", "marker")
+                    group = [net for net in group if net not in named]
+                    log(f"{where} did not finish ({failure.reason}); {len(named)} nets named by its markers "
+                        f"taken out, {len(group)} to route again")
+                    if group:
+                        continue
+                    break
+
+                # A second route of the same nets on the same database would
+                # repeat the first, so a group whose markers name none of its
+                # nets goes at once
+                why = "twice" if attempt == 2 else "and its markers name none of its nets"
+                for net in group:
+                    outcome.take_out(net, f"its group's route did not finish {why} ({failure.reason})",
+                                     "unfinished_group")
+                log(f"{where} did not finish {why} ({failure.reason}); the group is taken out")
+                break
+            except reroute.RouteFailed as failure:
+                raise RuntimeError(f"the room route of group {index} did not run to its end, so the nets it "
+                                   f"keeps would depend on the machine: {failure.reason}") from None
+            outcome.route_seconds += time.monotonic() - started
+            outcome.rule = rule
+            outcome.routed.update(group)
+            finished.append((group, result))
+            base = result.odb
+            break
+    if not finished:
+        return [], None
+    return [group for group, _ in finished], merged(finished)
+
+
+def merged(finished):
+    """The RouteResult of a chain of routes, each on the last one's database,
+    as one route from the start: the last database and routing file, every
+    route's nets, the nets moved unasked by the end, and those that their own
+    route left as they were and no later route moved."""
+    last = finished[-1][1]
+    rerouted, unchanged = {}, set()
+    for index, (_, result) in enumerate(finished):
+        rerouted.update(result.rerouted)
+        later = set().union(*(set(other.moved) for _, other in finished[index + 1:]))
+        unchanged |= set(result.unchanged) - later
+    return reroute.RouteResult(
+        odb=last.odb, rerouted=dict(sorted(rerouted.items())),
+        moved=sorted(net for net in last.moved if net not in rerouted), markers=0,
+        seconds=sum(result.seconds for _, result in finished),
+        route_seconds=sum(result.route_seconds for _, result in finished), folder=last.folder,
+        unchanged=sorted(unchanged))
 
 
 def update_dump(dump, routing, nets):

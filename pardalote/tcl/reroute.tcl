@@ -93,7 +93,14 @@ foreach net $rips {
     odb::dbWire_destroy [$net getWire]
 }
 global_route -end_incremental
-detailed_route -verbose 1 -droute_end_iter 64 -output_drc $::env(PARDALOTE_DRC)
+
+# The headroom step stops its routes at a set iteration, so that a group
+# that cannot finish leaves its markers after the same work on any machine
+set iterations 64
+if {[info exists ::env(PARDALOTE_ITERATIONS)] && $::env(PARDALOTE_ITERATIONS) ne ""} {
+    set iterations $::env(PARDALOTE_ITERATIONS)
+}
+detailed_route -verbose 1 -droute_end_iter $iterations -output_drc $::env(PARDALOTE_DRC)
 set markers [detailed_route_num_drvs]
 set route_ms [expr {[clock milliseconds] - $started}]
 foreach obstruction $obstructions {
