@@ -76,6 +76,12 @@ CONFIG_FAULTS = {
     "dont touch is a string": ('dont_touch = ["scan_*"]', 'dont_touch = "scan_*"'),
     "keepout negative": ("keepout_um = 1.0", "keepout_um = -1.0"),
     "pass minutes zero": ("max_pass_minutes = 30", "max_pass_minutes = 0"),
+    "room group of no nets": ("keepout_um = 1.0\n", "keepout_um = 1.0\nroom_group_nets = 0\n"),
+    "room group as a float": ("keepout_um = 1.0\n", "keepout_um = 1.0\nroom_group_nets = 26.0\n"),
+    "room route iterations zero": ("keepout_um = 1.0\n", "keepout_um = 1.0\nroom_route_iterations = 0\n"),
+    "room route iterations past the router's": ("keepout_um = 1.0\n",
+                                                "keepout_um = 1.0\nroom_route_iterations = 65\n"),
+    "room route iterations a string": ("keepout_um = 1.0\n", 'keepout_um = 1.0\nroom_route_iterations = "24"\n'),
     "no layer": ('[[policy.layer]]\nname = "TopMetal1"\ndirection = "vertical"\nwidth_um = 2.2\n'
                  '[[policy.layer]]\nname = "TopMetal2"\ndirection = "horizontal"\nwidth_um = 2.2\n', ""),
     "layer without a name": ('name = "TopMetal1"\n', ""),
