@@ -83,6 +83,8 @@ One TOML file a block. Unknown keys are an error.
    room_spacing = 2.0           # room rule's spacing, times the layer's minimum
    room_rounds = 3              # routes of the headroom step at most
    room_max_nets = 200          # nets rerouted by it at most
+   room_group_nets = 26         # nets in each of its routes
+   room_route_iterations = 24   # the detailed router's last iteration in them
    diagnostic_timing_off = false  # diagnostic only; its result is never one to sign off
 
    [[policy.layer]]
@@ -324,7 +326,8 @@ when no candidate ripped a net, a ``rips`` list that may be empty, and a
     "room": {"nets": ["_0119_", "net1223"],
              "spacing": [["Metal2", 0.42], ["Metal3", 0.42], ["Metal4", 0.42], ["Metal5", 0.42]],
              "blockages": [],
-             "routing_sha256": "<sha256>", "sha256": "<sha256>"},
+             "routing_sha256": "<sha256>", "sha256": "<sha256>",
+             "groups": [["_0119_", "net1223"]], "iterations": 24},
     "shapes": ["..."],
     "rips": []}
 
@@ -338,10 +341,18 @@ Key                 Meaning
                     y2] in DBU, taken out after it
 ``routing_sha256``  hash of every signal net's routing rows after the route
 ``sha256``          hash of the database after the room route
+``groups``          the nets of each route of the kept round, in order, as
+                    the database names them, each route on the last one's
+                    database
+``iterations``      the detailed router's last iteration in those routes
 ==================  ========================================================
 
-``apply`` given the start routes the room nets first, with the same router
-step, and fails when the hash of every signal net's routing rows differs from
+``groups`` and ``iterations`` come together. Lists written before version
+2.2 have neither, and ``apply`` routes their ``nets`` in one route to the
+router's own last iteration, as the pass did then.
+
+``apply`` given the start routes the room groups first, one after the
+other with the same router step, and fails when the hash of every signal net's routing rows differs from
 ``routing_sha256``. Given the database whose hash is ``sha256``, it skips
 that route. It then adds the shapes and routes the rip-ups as for format 2,
 comparing the result with the room step's database. The room nets are
@@ -390,6 +401,7 @@ Key                Content
                    and the number of times it was reopened after it was left
 ``current``        every segment and via over its limit, before and after
 ``timing``         WNS, TNS and worst hold per mode and corner, start and result
+``room``           the headroom step, when it ran (below)
 ``steps``          wall time of each step in seconds
 ``budget``         the batch budget of ``fix`` and how it was sized (below)
 ``batches``        batches used by every selection of the pass together
@@ -424,6 +436,51 @@ Key                     Content
                         a drop hot spot ``tiles``, ``pattern_tiles``,
                         ``causes`` (tiles by main cause) and the three terms
 ======================  =====================================================
+
+Besides the protected endpoints, tiles, rounds and rerouted nets, the
+``room`` section counts the step's nets and says why each one went:
+
+=====================  =====================================================
+Key                    Content
+=====================  =====================================================
+``chosen_nets``        nets chosen for the room route
+``chosen_protected``   of those, nets with a protected endpoint
+``chosen_limit``       of those, nets past a limit at the start (a net can be
+                       both)
+``limit_nets``         each net past a limit that was chosen, with the words
+                       that chose it
+``routed_nets``        nets that a finished route rerouted, in any round
+``kept_nets``          nets kept on the room rule
+``taken_out_nets``     nets taken out after the plan chose them
+``taken_out``          each such net's ``cause``, ``reason`` and, for
+                       ``neighbour_limit``, the ``neighbour``
+``group_nets``         ``policy.room_group_nets``
+``route_iterations``   ``policy.room_route_iterations``
+``routes``             router calls of the step, finished or not
+``kept_routes``        finished routes of the kept round
+=====================  =====================================================
+
+A rerouted net past a limit at the start also has ``limit_margin`` in its
+row of ``rerouted``, its margins past the limit by view and kind at the
+start and after (fF or ps). The causes are:
+
+====================  ======================================================
+Cause                 Meaning
+====================  ======================================================
+``unfinished_group``  its group's route did not finish twice, or its markers
+                      named none of the group's nets
+``marker``            a marker of its group's route named it
+``lost_slack``        a protected endpoint lost slack, a hold endpoint fell
+                      below its floor, or a view outside its allowance was
+                      blamed on it
+``no_gain``           no protected endpoint gained, or a margin past its
+                      limit did not gain
+``lost_margin``       one of its slew or capacitance margins fell
+``own_limit``         it went newly past a limit itself
+``neighbour_limit``   it pushed ``neighbour`` past a limit
+``unchanged``         the router left it as it was
+``rounds_spent``      the step's rounds were spent
+====================  ======================================================
 
 Exit status
 -----------

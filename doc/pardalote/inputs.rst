@@ -77,6 +77,12 @@ Key                                Type        Default   Rule
 ``policy.reroute``                 boolean     false     needs ``block.route_settings``
 ``policy.reroute_margin_ns``       number      0.05      0 or more
 ``policy.reroute_max_nets``        integer     200       1 or more
+``policy.room``                    boolean     false     needs ``block.route_settings``
+``policy.room_spacing``            number      2.0       1 or more
+``policy.room_rounds``             integer     3         1 or more
+``policy.room_max_nets``           integer     200       1 or more
+``policy.room_group_nets``         integer     26        1 or more
+``policy.room_route_iterations``   integer     24        1 to 64
 ``policy.layer[i].name``           string      required  at least one layer, names unique
 ``policy.layer[i].direction``      string      required  ``horizontal`` or ``vertical``
 ``policy.layer[i].width_um``       number      required  above 0

@@ -309,6 +309,13 @@ moves above. The full memory controller sets 2 fF, twice the largest gap
 seen, and 10 ps of slew, which no result has tested yet (about 2% of the
 SRAM inputs' 0.595 ns limit at the slow corner).
 
+With the bound at the start figure plus the move, a pin past its limit
+refuses almost every candidate that loads its net. In attempt 5 on the
+netlist drop that bound refused 451 candidates. So the headroom step
+(section "Headroom step") routes these nets again under its room rule,
+which lowers their own coupling load. Their bound does not move, so what
+the route gains is room under it for metal laid beside the net later.
+
 Critical paths kept clear
 -------------------------
 
@@ -393,14 +400,42 @@ ranked by the summed charge of their protected endpoints, and at most
 a rail or stack cause, of tiles priced for their clock load, and of the
 shapes priced.
 
-Room by routing. One route for all planned tiles rips the chosen nets up
-on the start and routes them again under a non-default rule,
-``pardalote_room``, of ``policy.room_spacing`` times the minimum spacing on
-Metal2 to Metal5 (0.42 µm on SG13G2 at the default of 2). The rule stays on
-the nets, so every later route keeps their neighbours at that distance as
-well. The result is extracted and timed in all eight views and compared
-with the start, since it is the first change of the pass. A net is kept
-when
+Nets past a limit at the start. Every net that the start has past a slew
+or capacitance limit, in any mode and corner that the guard reads, joins
+the chosen nets wherever it runs, provided it is a plain signal net with
+routing of its own. Clock and dont-touch nets never join. Such a net is
+weighed against hold like a protected net, and it is kept when none of its
+slew and capacitance margins fell in any view and every margin that was
+past its limit gained, with the other rules below unchanged. A net that is
+both protected and past a limit must pass both tests. On the netlist
+drop's start the guard's own tables (release 2.1's pass) hold four such
+nets, all at the slow corner in both modes. They are the nets of the six
+pins in the table of section "Nets past a limit":
+
+==============================  =================================  =========  ===========  =====
+Net                             Driver                             Limit      Start        Past
+==============================  =================================  =========  ===========  =====
+``net19122``                    ``hold19123/X``                    595.2 ps   637.393 ps   7.09%
+``_16359_``                     ``_50135_/Y``                      2507.4 ps  2621.830 ps  4.56%
+``g_wdata[0].u_sram.wdata[8]``  ``u_host.chunk[8]$_DFFE_PN0P_/Q``  300 fF     306.273 fF   2.09%
+``net15461``                    ``place15462/X``                   300 fF     302.321 fF   0.77%
+==============================  =================================  =========  ===========  =====
+
+These nets are routed first, worst share first, and the protected nets
+follow by charge. The rule stays on a routed net, so every later group
+keeps its neighbours at the rule's distance from it. The plan's log names
+each of them with the figure that chose it, and the report lists them
+under ``limit_nets``.
+
+Room by routing. The chosen nets are ripped up and routed again under a
+non-default rule, ``pardalote_room``, of ``policy.room_spacing`` times the
+minimum spacing on Metal2 to Metal5 (0.42 µm on SG13G2 at the default of
+2). The rule stays on the nets, so every later route keeps their
+neighbours at that distance as well. The route runs in groups, each on
+the database that the groups before it left (see Groups below). The whole
+result is then extracted and timed once in all eight views and compared
+with the start, since it is the first change of the pass. A protected net
+is kept when
 
 - no protected endpoint of its paths lost slack and at least one gained
   (an endpoint that the room route's timing no longer reports, or reports
@@ -413,13 +448,36 @@ A view outside its allowance is blamed on the rerouted nets that lie on the
 paths to the endpoints that lost the most in it, that run within 2.52 µm of
 those paths' wires, or that lie within 10 µm of a net which the router moved
 unasked on or beside those paths. Only when none is found do all the nets
-go. A net past a limit blames itself, or the rerouted nets beside it. A net
-that the router left as it was gained nothing and goes too, but it does not
-fail the round, since its wires are the start's. The nets that
-fail are taken out, the pass goes back to the start and routes the rest
-again, for at most ``policy.room_rounds`` rounds. A net taken out is kept
-clear with crossings allowed, like a critical net (section "Critical paths
-kept clear").
+go. A net newly past a limit blames itself when it was rerouted.
+Otherwise it blames the one rerouted net whose new wires, those that the
+start does not have, run longest within 2.52 µm of its own on one layer.
+Only when no new wire comes that close, or two nets run exactly as long,
+does it blame every rerouted net beside it or near a net moved unasked,
+and the log says that no single net could be named. Before this rule, the
+route of 26 nets in attempt 4 on the netlist drop lost 24 of them to two
+neighbours, ``net15011`` among them for ``_16359_``. A net that the router
+left as it was gained nothing and goes too, but it does not fail the
+round, since its wires are the start's. The nets that fail are taken out,
+the pass goes back to the start and routes the rest again, in groups, for
+at most ``policy.room_rounds`` rounds. A net taken out is kept clear with
+crossings allowed, like a critical net (section "Critical paths kept
+clear").
+
+Groups. The chosen nets are routed in their order in groups of
+``policy.room_group_nets``, and the detailed router stops after iteration
+``policy.room_route_iterations`` (its ``-droute_end_iter``). A group whose
+route leaves router markers, an open or an antenna fault goes back to the
+database that the finished groups before it left. The nets that the faults
+name are taken out, and the rest of the group is routed once more. If that
+route fails too, or if the faults name none of the group's nets, the whole
+group is taken out, because a second route of the same nets on the same
+database would only repeat the first. A route that does not run to its end
+at all, such as a crash of the router, stops the pass with an error. The
+bound is counted in nets and iterations and never in time, so the same
+inputs keep the same nets on any machine, and the pass's hard stop stays
+its only limit in wall time. The change list records the kept round's
+groups and the limit, and ``pardalote apply`` replays the same chain of
+routes.
 
 The kept result becomes the pass's base. Its database is where every later
 round's change list is applied, its extraction is what retimes annotate,
@@ -457,6 +515,54 @@ kept::
    room 1: protected endpoints gained 50, lost 0, unchanged 0; largest gain 402.86 ps, largest loss 0.00 ps
    room 1: round 1: 72 nets rerouted, 78 moved unasked, 44 fail, route 289 s, timing 10 s
    room 2: round 2: 28 nets rerouted, 34 moved unasked, 0 fail, route 78 s, timing 8 s
+
+Sizing the room route
+~~~~~~~~~~~~~~~~~~~~~
+
+We set the group size and the iteration limit from the room routes that
+we have logged. Release 2.1's pass routed the same 26 and then 2 nets as
+attempt 4, and its router logged 4 and 3 as the last iterations. The other
+rows are read from each route's own log:
+
+===============================  ====  =================  ============  =============
+Route                            Nets  Last iteration     Markers left  Route (s)
+===============================  ====  =================  ============  =============
+netlist drop, attempt 4, first   26    4                  0             509
+netlist drop, attempt 4, second  2     3                  0             371
+netlist drop, attempt 6          83    13, stopped in 14  13            over 1680
+ECC datapath, attempt 11         157   20                 0             538
+reduced block, CI                21    21                 0             120
+===============================  ====  =================  ============  =============
+
+On the memory controller a route costs about 370 s before it adds
+anything, since the route of 2 nets took 371 s. Most of that is pin access
+and the router's first two iterations, which took about 2 minutes each
+for 2 nets and for 26. Each further net cost about
+5.5 s in the route of 26 ((509 - 371) / 24). The 83 nets of attempt 6
+never converged among the SRAM columns: 76 markers were left after
+iteration 6, and 13 from iteration 12 on. So the memory controller takes
+groups of 26, the largest room route that finished on that start. Its 83
+protected nets and 4 nets past a limit then make four groups (26, 26, 26
+and 9), about 32 minutes of routes per round when each group finishes as
+the first 26 did.
+
+The limit only matters for a route that does not finish, since the router
+stops at its first clean iteration anyway. Every logged route that
+finished did so by iteration 21. The two that ran longest carried a single
+marker from iteration 7 (ECC datapath) or 3 (reduced block) until a late
+iteration cleared it, so a limit just past the optimization iterations
+would have taken out nets whose routes the router later finished. A limit
+of 24 leaves every logged route as it was and stops a stalled group 40
+iterations short of the router's 64. In attempt 6 iterations 7 to 13 took
+13 to 50 s each for 83 nets. Note that no stubborn-tile iteration has been
+timed on the memory controller (attempt 6 was stopped in its first), so
+what a stalled group of 26 costs there is not yet known.
+
+The ECC datapath keeps one group of 157, because that route finished in
+iteration 20 and gave attempt 12 its figure. The reduced block keeps all
+of its at most 30 nets in one group, as CI has always routed them. All
+three blocks use the limit of 24. The defaults are the memory
+controller's figures, 26 nets and 24 iterations.
 
 The estimate near the WNS endpoints
 -----------------------------------

@@ -384,6 +384,9 @@ Key                         Default  Use
 ``room_spacing``            2.0      the room rule's spacing, times each layer's minimum
 ``room_rounds``             3        routes of the headroom step at most
 ``room_max_nets``           200      most nets that the headroom step reroutes
+``room_group_nets``         26       nets in each route of the headroom step
+``room_route_iterations``   24       the detailed router's last iteration in those
+                                     routes, at most 64
 ``diagnostic_timing_off``   false    diagnostic only, see below
 ==========================  =======  ===================================================
 
@@ -683,24 +686,42 @@ the clock nets alone, such as port paths timed from the mean clock
 arrival, are protected too, and their data nets are rerouted wherever they
 run. On the ECC datapath this gave the counter paths behind ``reg_valid``
 up to 113 ps (ECC datapath's tool record, attempt 12).
-It needs ``block.route_settings`` but not ``policy.reroute``. Four settings
+Nets that the start already has past a slew or capacitance limit join the
+step wherever they run, and each is kept when its margins gained.
+It needs ``block.route_settings`` but not ``policy.reroute``. Six settings
 steer it:
 
-========================  =======  ===============================================
-Key                       Default  Meaning
-========================  =======  ===============================================
-``room``                  false    run the headroom step before the first batch
-``room_spacing``          2.0      the room rule's spacing, times the layer's minimum
-``room_rounds``           3        routes at most, each from the start
-``room_max_nets``         200      nets rerouted at most, largest charge first
-========================  =======  ===============================================
+=========================  =======  ==================================================
+Key                        Default  Meaning
+=========================  =======  ==================================================
+``room``                   false    run the headroom step before the first batch
+``room_spacing``           2.0      the room rule's spacing, times the layer's minimum
+``room_rounds``            3        rounds of routes at most, each from the start
+``room_max_nets``          200      nets rerouted at most, largest charge first
+``room_group_nets``        26       nets in each route, each route on the last one
+``room_route_iterations``  24       the detailed router's last iteration in a route
+=========================  =======  ==================================================
+
+The last two bound the step's routes by work rather than time, so two
+machines keep the same nets. A group that is not finished by its last
+iteration is undone, the nets that its markers name go, and the rest are
+routed once more. Set the group to the largest room route that finished
+on the block, or leave the defaults, which come from the memory
+controller's routes (Timing guard, section "Sizing the room route"). A
+group that large has cost about 8.5 minutes of routes there. A smaller
+group finishes more often but pays about 6 minutes of the router's fixed
+cost again in every route.
 
 The report's section "Headroom step" lists the protected endpoints and
 nets, one line for each route, the nets rerouted on the room rule with
 their length, load and the worst slack of their protected endpoints before
 and after, and every protected net that was not rerouted with its reason.
 Since version 2.2 its first line also gives the count of hot tiles whose
-clock load was priced. On the reduced block (the pass at commit 974de77 of the Timing guard, section
+clock load was priced. The next line counts the nets chosen (protected,
+and past a limit at the start), routed, kept and taken out, and each net
+past a limit follows with the figure that chose it. The table of nets left
+out or taken out gives each one's cause, such as ``marker`` or
+``neighbour_limit`` (data formats document, section "Report"). On the reduced block (the pass at commit 974de77 of the Timing guard, section
 "Headroom step") it reads:
 
 .. code-block:: text
