@@ -558,6 +558,15 @@ iterations short of the router's 64. In attempt 6 iterations 7 to 13 took
 timed on the memory controller (attempt 6 was stopped in its first), so
 what a stalled group of 26 costs there is not yet known.
 
+We tried the groups with the real router on the reduced block's 21 nets,
+with a limit of 5 and groups of 12, and without the step's timing. The
+first group's route kept its lingering marker (``mem_data[0]`` against VDD
+on Metal3), so that net went out. The other 11 were routed again and
+finished, and the second group of 9 finished on their database. That took
+three routes and 365 s, against one route of 120 s with the limit at 24.
+A pass on the reduced block with its settings below routed and kept the
+same nets as before, 8 of 21.
+
 The ECC datapath keeps one group of 157, because that route finished in
 iteration 20 and gave attempt 12 its figure. The reduced block keeps all
 of its at most 30 nets in one group, as CI has always routed them. All
