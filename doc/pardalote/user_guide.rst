@@ -488,12 +488,13 @@ A whole number in the block file overrides the rule, and the report marks
 that figure as set by hand. Only the reduced memory controller does this,
 for CI's time, and its block file gives the reason.
 
-Set ``max_pass_minutes`` to 60 on a full-size block, as on both test
-blocks. The selection's stop then falls 48 minutes into the pass, the
-routes not counted. That is not enough for a whole budget of 172 batches
-at attempt 4's 47 s a batch, but a selection ends as soon as no hot spot
-has a candidate left, and attempt 3's took 33.5 minutes for its 56
-batches. A pass that does reach the stop says so in its notes and ends
+Set ``max_pass_minutes`` past the time of the whole budget, since it is
+only a hard stop and the selection stops at 80% of it. A batch took 47 s on
+the memory controller (attempt 4) and 19 s on the ECC datapath (attempt
+12), so the memory controller's 172 batches take about 135 minutes and it
+sets 180, and the ECC datapath's 90 take about 28 minutes and it sets 60.
+A selection still ends as soon as no hot spot has a candidate left, and
+attempt 3's took 33.5 minutes for its 56 batches. A pass that does reach the stop says so in its notes and ends
 open, and its change list may then differ from machine to machine. The
 report's ``budget`` record
 gives the figures and the counts that made them, ``selections`` each
@@ -919,7 +920,7 @@ candidates with their rip-ups. The batch budget is the rule's, 90 batches
 on this start (section "Batch budget"), and ``max_pass_minutes`` is 60 as on
 the memory controller. At attempt 12's 19 s a batch the whole budget would
 take 28 minutes, past the selection's stop of 24 minutes under the 30 that
-the block set before.
+the block set before, so it now sets 60.
 
 Reading its report
 ~~~~~~~~~~~~~~~~~~

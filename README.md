@@ -415,10 +415,8 @@ here with its reason.
     that release 2.1's passes reported, and neither block has run a pass
     with it. The 30-minute aim on the memory controller was met with 20
     batches, and attempt 3's selection took 33.5 minutes for its 56, so the
-    aim will likely be missed again (known issue 21). The selection's hard
-    stop at 48 of the 60 minutes would also come before the whole budget
-    at 47 s a batch, so a pass that kept finding candidates would end on
-    the stop, with status open. The reduced block
+    aim will likely be missed again (known issue 21). The memory controller's
+    hard stop is now 180 minutes, past the whole budget at 47 s a batch. The reduced block
     keeps its hand-set 16 and 4 because the rule's 122 made its pass 8.7
     minutes longer on CI's critical path, so one block file still carries
     a figure. The counts for a current hot spot and for reopening rest on
