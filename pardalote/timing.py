@@ -632,6 +632,7 @@ class View:
     tns_budget: float = 0.0
     weights: dict = field(default_factory=dict)   # (net, endpoint index) to a share below one, while linking
     shares: dict = field(default_factory=dict)    # net to the frozen weights of its endpoints
+    helped: dict = field(default_factory=dict)    # net to endpoint indices on the side of a path that it helps
 
     def __post_init__(self):
         self.index = {name: i for i, name in enumerate(self.endpoints)}
@@ -662,10 +663,20 @@ class View:
                 self.weights[(net, i)] = max(weight, self.weights.get((net, i), 0.0))
             found.add(i)
 
+    def help(self, endpoint, nets):
+        """Note nets whose added delay helps the endpoint's check and is never charged."""
+        i = self.index.get(endpoint)
+        if i is None:
+            return
+        for net in nets:
+            self.helped.setdefault(net, set()).add(i)
+
     def carry(self, earlier):
         """Keep every link of the same view in an earlier ledger, before freezing."""
         if earlier.endpoints != self.endpoints:
             raise RuntimeError(f"{self.name}: the endpoints differ from the earlier ledger's")
+        for net, indices in earlier.helped.items():
+            self.helped.setdefault(net, set()).update(int(i) for i in indices)
         weighted = {net for net, _ in self.weights}
         for net, indices in earlier.nets.items():
             shares = earlier.shares.get(net)
@@ -684,6 +695,7 @@ class View:
             if np.any(found != 1.0):
                 self.shares[net] = found
         self.nets = frozen
+        self.helped = {net: np.array(sorted(indices), dtype=np.int64) for net, indices in self.helped.items()}
 
     def settle(self):
         now = self.slack - self.charge
@@ -773,6 +785,15 @@ class Ledger:
         delta = np.bincount(inverse, weights=np.concatenate(values))
         now = view.slack[unique] - view.charge[unique]
         return unique, now, now - delta, touched
+
+    def delays(self, view, here):
+        """Delay that the effects at the view's corner charge to each of its endpoints."""
+        found = np.zeros(len(view.endpoints))
+        trial = self._trial(view, here)
+        if trial is not None:
+            indices, now, after, _ = trial
+            found[indices] = now - after
+        return found
 
     def _through(self, view, touched, endpoint, clock_nets):
         nets = sorted(net for net in touched if endpoint in set(view.nets[net].tolist()))
@@ -886,6 +907,17 @@ class Ledger:
         caps = self.records.pop(key, None)
         if caps is not None:
             self._apply(caps, -1.0)
+
+
+def _path_nets(nets, means):
+    """The nets of one side of a path, with a mean arrival token opened into its clock nets."""
+    found = set()
+    for net in nets:
+        if net.startswith(MEAN_TOKEN):
+            found.update(means.get(net[len(MEAN_TOKEN):], {}))
+        else:
+            found.add(net)
+    return found
 
 
 # OpenROAD sessions
@@ -1577,12 +1609,13 @@ class Guard:
                 stages[net][driven] = gains[0]
         return {net: tuple(found.items()) for net, found in stages.items()}, slew_delay
 
-    def _ledger(self, tables, previous=None, moved=None):
+    def _ledger(self, tables, previous=None, moved=None, annotated=None):
         """A fresh ledger on the tables. Given the previous ledger and the
         nets whose rows changed since (moved), only those nets and the nets
         whose cells drive them are worked out again, since a net's slopes,
         margins and stages come from its own row and the rows of the nets
-        that its cells drive."""
+        that its cells drive. annotated is the nominal pF by net that the
+        timer holds on top of the base, which the ceiling charges again."""
         names = None
         if previous is not None and moved is not None:
             sources = self._stage_index()[1]
@@ -1625,6 +1658,7 @@ class Guard:
             nets[corner] = merged if names is None else {**previous.nets[corner], **merged}
 
         views = []
+        ceilings = []
         earlier = {view.name: view for view in getattr(getattr(self, "ledger", None), "views", [])}
         measured = getattr(self, "base", None) or getattr(self, "start", None) or {}
         for (mode, corner), table in tables.items():
@@ -1646,6 +1680,7 @@ class Guard:
                 # clock branches of a path, so a gain that the timer shows
                 # from loading the other branch is not banked. Where the base
                 # has no figure of its own, the start's counts.
+                ceiling = None
                 if base is not None and len(keep):
                     ceiling = np.array([base[check][base_index[names[i]]] if names[i] in base_index else np.nan
                                         for i in keep], dtype=float)
@@ -1659,11 +1694,14 @@ class Guard:
                     if row_check == check:
                         # Added load on the capture clock helps setup and hurts hold, and on
                         # the data and launch clock the other way round.
-                        side = data if check == "setup" else capture
+                        side, other = (data, capture) if check == "setup" else (capture, data)
                         view.link(endpoint, [net for net in side if not net.startswith(MEAN_TOKEN)])
                         for token in (net for net in side if net.startswith(MEAN_TOKEN)):
                             for net, share in means.get(token[len(MEAN_TOKEN):], {}).items():
                                 view.link(endpoint, [net], share)
+                        # A net common to both sides moves both by the same delay
+                        charged = _path_nets(side, means)
+                        view.help(endpoint, sorted(_path_nets(other, means) - charged))
                 # The timer's search for the worst paths to an endpoint can drop a
                 # path that it found at an earlier retime while returning milder
                 # ones, so a net once linked to an endpoint stays linked.
@@ -1671,7 +1709,30 @@ class Guard:
                     view.carry(earlier[view.name])
                 view.freeze()
                 views.append(view)
-        return Ledger(views, nets)
+                ceilings.append(ceiling)
+        ledger = Ledger(views, nets)
+
+        # One-sided ceiling
+        # The timer's figure for an endpoint is the sum of what its charged
+        # side lost and what its other side gained, and the estimate can put
+        # a gain on the other side that extraction never finds. Where the
+        # timer holds load on that side, the endpoint is also held at the
+        # base less the charge of every load on its charged side.
+        if annotated:
+            effects = ledger.effects(annotated)
+            for view, ceiling in zip(views, ceilings):
+                here = effects.get(view.corner, {})
+                if ceiling is None or not here:
+                    continue
+                reached = [view.helped[net] for net, effect in here.items()
+                           if effect.delay > 0 and net in view.helped]
+                if not reached:
+                    continue
+                helped = np.unique(np.concatenate(reached))
+                held = ceiling[helped] - ledger.delays(view, here)[helped]
+                view.slack[helped] = np.minimum(view.slack[helped], held)
+                view.settle()
+        return ledger
 
     # admission
 
@@ -1759,7 +1820,7 @@ class Guard:
         moved = None if kept is None else self._moved(kept, tables)
         self._last_totals = dict(totals)
         self.annotated = live
-        self.ledger = self._ledger(tables, self.ledger, moved)
+        self.ledger = self._ledger(tables, self.ledger, moved, totals)
         self.tables = tables
         self.pending = 0
         self.retimes += 1

@@ -80,7 +80,7 @@ def differences(cone, full):
 def retime_and_compare(guard, label):
     guard.retime()
     tables = guard._views(guard.sessions, guard.folder / f"full-{label}")
-    found = differences(guard.ledger, guard._ledger(tables))
+    found = differences(guard.ledger, guard._ledger(tables, annotated=guard._last_totals))
     assert not found, f"{len(found)} differences, first {found[:5]}"
     return guard.lines[-1]
 

@@ -65,8 +65,6 @@ PHANTOM = [pytest.param("hold", "w/D", "lw", "cw", id="hold-launch-gain"),
            pytest.param("setup", "e/D", "ce", "de", id="setup-capture-gain")]
 
 
-@pytest.mark.xfail(strict=True, reason="N1: the ceiling caps a retime's total, so an unmeasured gain on one "
-                                       "side of a path still pays for charged load on the other at the next retime")
 @pytest.mark.parametrize("check, endpoint, gain_net, loss_net", PHANTOM)
 def test_phantom_gain_not_spent_across_retimes(tmp_path, monkeypatch, check, endpoint, gain_net, loss_net):
     guard = ceiling_guard(tmp_path)
@@ -93,8 +91,6 @@ def test_phantom_gain_not_spent_across_retimes(tmp_path, monkeypatch, check, end
 # is refused. At the second retime the timer gives start + 0.72 ps, the
 # ceiling gives the start, and the view has spent nothing again.
 
-@pytest.mark.xfail(strict=True, reason="N1: a retime's unmeasured gain on the launch clock hands the charged "
-                                       "capture load back to the view's WNS budget")
 def test_phantom_gain_not_spent_from_wns_budget(tmp_path, monkeypatch):
     hold = dict(START["hold"], **{"low/D": 0.020})
     monkeypatch.setitem(START, "hold", hold)
