@@ -123,6 +123,7 @@ class Policy:
     room_max_nets: int = 200
     room_group_nets: int = 26
     room_route_iterations: int = 24
+    timing_guard_min_ns: float = 0.002
 
 
 @dataclass
@@ -376,6 +377,9 @@ def _read_policy(path, table, supply):
     noise = reader.positive("timing_noise_ns", 0.0, zero=True)
     if noise > guard:
         reader.fault("timing_noise_ns", f"is {noise:g} ns, above timing_guard_ns ({guard:g} ns)")
+    guard_min = reader.positive("timing_guard_min_ns", min(0.002, guard), zero=True)
+    if guard_min > guard:
+        reader.fault("timing_guard_min_ns", f"is {guard_min:g} ns, above timing_guard_ns ({guard:g} ns)")
     tns_noise = reader.positive("timing_tns_noise_ns", 0.0, zero=True)
     slew_noise = reader.positive("timing_slew_noise_ns", 0.0, zero=True)
     cap_noise = reader.positive("timing_cap_noise_pf", 0.0, zero=True)
@@ -454,8 +458,12 @@ def _read_policy(path, table, supply):
                   selection_batches=batches, rework_batches=rework,
                   diagnostic_timing_off=timing_off, reroute=reroute, reroute_margin_ns=reroute_margin,
                   reroute_max_nets=reroute_nets, room=room, room_spacing=room_spacing,
+<<<<<<< HEAD
                   room_rounds=room_rounds, room_max_nets=room_nets, room_group_nets=group_nets,
                   room_route_iterations=route_iterations)
+=======
+                  room_rounds=room_rounds, room_max_nets=room_nets, timing_guard_min_ns=guard_min)
+>>>>>>> e6bdb90 (Timing guard: in a view that passes at the start, the guard above WNS shrinks to twice the estimate's largest measured error near it, never below policy.timing_guard_min_ns (2 ps), so endpoints between WNS + guard and WNS + 10 ps get room)
 
 
 def load(path, derived=True):

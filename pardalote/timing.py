@@ -496,17 +496,74 @@ class Drives:
 
 # Floors, allowances and charging
 
-def floors(slack, guard, wns_spend=0.0):
+def floors(slack, guard, wns_spend=0.0, near=None):
     """Floor of each endpoint that passes at the start: the lower of its start
     slack and the guard above max(0, WNS), less what the estimate may spend of
-    the view's WNS allowance, and never below zero. An endpoint that fails at
-    the start gets no floor of its own (minus infinity), because the view's
-    WNS and TNS allowances bound it."""
+    the view's WNS allowance, and never below zero. In a view with no failing
+    endpoint the measured guard near, where given and smaller, takes the
+    guard's place. An endpoint that fails at the start gets no floor of its
+    own (minus infinity), because the view's WNS and TNS allowances bound it."""
     slack = np.asarray(slack, dtype=float)
     finite = np.isfinite(slack)
     wns = float(slack[finite].min()) if finite.any() else 0.0
+    if near is not None and wns >= 0:
+        guard = min(guard, near)
     floor = np.maximum(np.minimum(slack, guard + max(0.0, wns)) - wns_spend, 0.0)
     return np.where(finite & (slack >= 0), floor, -np.inf)
+
+
+# The measured guard stays at least this many times the largest error seen
+GUARD_ERROR_FACTOR = 2.0
+
+
+@dataclass
+class NearGuard:
+    """The guard above one view's start WNS, shrunk from the estimate's
+    error measured at the endpoints within the configured guard of it."""
+    configured: float
+    minimum: float
+    passing: bool               # every endpoint passes at the start
+    endpoints: list             # within the configured guard of the start WNS
+    value: float = None         # in force
+    largest: float = 0.0
+    compared: int = 0
+    lowered: int = 0            # endpoints whose floor it lowered
+    changes: list = field(default_factory=list)
+
+    def __post_init__(self):
+        if self.value is None:
+            self.value = self.configured
+
+    @property
+    def measured(self):
+        """The guard that the errors so far support, or None before any."""
+        if not self.compared:
+            return None
+        return max(self.minimum, GUARD_ERROR_FACTOR * self.largest)
+
+    def observe(self, errors, where):
+        """Fold in one comparison's errors (ns). True when the guard shrank."""
+        if not self.passing or not len(errors):
+            return False
+        self.compared += len(errors)
+        self.largest = max(self.largest, float(max(errors)))
+        wanted = self.measured
+        if wanted >= self.value - TOLERANCE_NS:
+            return False
+        self.value = wanted
+        self.changes.append({"at": where, "guard_ns": round(wanted, 9), "largest_error_ns": round(self.largest, 9),
+                             "compared": self.compared})
+        return True
+
+
+def near_endpoints(names, slack, guard):
+    """Names of the endpoints that pass at the start within the guard of the view's start WNS."""
+    slack = np.asarray(slack, dtype=float)
+    finite = np.isfinite(slack)
+    if not finite.any():
+        return []
+    bound = float(slack[finite].min()) + guard
+    return [name for name, value in zip(names, slack) if math.isfinite(value) and 0 <= value <= bound]
 
 
 def figures(slack):
@@ -907,6 +964,15 @@ class Ledger:
         caps = self.records.pop(key, None)
         if caps is not None:
             self._apply(caps, -1.0)
+
+
+# Slack that a view holds for an endpoint the timer gives no figure
+UNTIMED = 1e9
+
+
+def _slacks(table, check):
+    """One check's slack by endpoint name in a timer table."""
+    return dict(zip(table["endpoints"][0], (float(value) for value in table[check])))
 
 
 def _path_nets(nets, means):
@@ -1401,10 +1467,15 @@ class Guard:
         self.dont_touch = self._dont_touch()
 
         self.floors = {}
+        self.near = {}
+        minimum = min(float(getattr(config.policy, "timing_guard_min_ns", self.guard)), self.guard)
         for (mode, corner), table in self.start.items():
             for check in ("setup", "hold"):
                 names, slack = table["endpoints"][0], table[check]
                 self.floors[(mode, corner, check)] = (names, slack, floors(slack, self.guard, self.noise / 2))
+                passing = bool(np.all(slack[np.isfinite(slack)] >= 0))
+                self.near[(mode, corner, check)] = NearGuard(self.guard, minimum, passing,
+                                                             near_endpoints(names, slack, self.guard))
         self._write_floors()
         self.limit_floors = self._limit_floors()
 
@@ -1687,7 +1758,7 @@ class Guard:
                     ceiling = np.where(np.isfinite(ceiling), ceiling, start[keep])
                     slack = np.fmin(slack, ceiling)
                 view = View(mode, corner, check, [names[i] for i in keep],
-                            np.where(np.isfinite(slack), slack, 1e9), floor[keep], start=start[keep],
+                            np.where(np.isfinite(slack), slack, UNTIMED), floor[keep], start=start[keep],
                             wns_budget=self.noise / 2, tns_budget=self.tns_noise / 2)
                 means = (self.start.get((mode, corner)) or {}).get("mean", {})
                 for row_check, endpoint, _, data, capture in table.get("paths", []):
@@ -1818,6 +1889,8 @@ class Guard:
             tables = self._read_cone(folder, cone, endpoints)
             read = f"a cone of {len(cone)} nets and {len(endpoints)} endpoints"
         moved = None if kept is None else self._moved(kept, tables)
+        if kept is not None:
+            self._compare_retime(kept, tables, totals, last)
         self._last_totals = dict(totals)
         self.annotated = live
         self.ledger = self._ledger(tables, self.ledger, moved, totals)
@@ -1829,6 +1902,100 @@ class Guard:
         self.log(f"retime {self.retimes}: {len(live)} candidates on {len(totals)} nets, {len(changed)} changed, "
                  f"{read} read back, {'every' if moved is None else len(moved)} net rows moved, "
                  f"in {time.monotonic() - started:.1f} s")
+
+    # guard near a view's WNS
+
+    def _compare_retime(self, before, after, totals, last):
+        """Compare the slack change that the ledger estimated for the load
+        added since the last retime with the timer's, at the endpoints near
+        each passing view's WNS."""
+        if not getattr(self, "near", None):
+            return
+        grown = {net: totals.get(net, 0.0) - last.get(net, 0.0) for net in set(totals) | set(last)}
+        added = self.ledger.effects({net: value for net, value in grown.items() if value > 0})
+        taken = self.ledger.effects({net: -value for net, value in grown.items() if value < 0})
+        errors = {}
+        for view in self.ledger.views:
+            state = self.near.get((view.mode, view.corner, view.check))
+            if state is None or not state.passing:
+                continue
+            estimate = (self.ledger.delays(view, taken.get(view.corner, {}))
+                        - self.ledger.delays(view, added.get(view.corner, {})))
+            old = _slacks(before[(view.mode, view.corner)], view.check)
+            new = _slacks(after[(view.mode, view.corner)], view.check)
+            found = []
+            for name in state.endpoints:
+                i = view.index.get(name)
+                if i is None or not (math.isfinite(old.get(name, math.nan))
+                                     and math.isfinite(new.get(name, math.nan))):
+                    continue
+                measured = new[name] - old[name]
+                if abs(estimate[i]) > TOLERANCE_NS or abs(measured) > TOLERANCE_NS:
+                    found.append(abs(estimate[i] - measured))
+            errors[(view.mode, view.corner, view.check)] = found
+        self._shrink(errors, f"retime {self.retimes + 1}")
+
+    def _compare_check(self, tables):
+        """Compare the slack that the ledger holds for each endpoint near a
+        passing view's WNS with the extracted result's."""
+        if not getattr(self, "near", None) or getattr(self, "ledger", None) is None:
+            return
+        measured = getattr(self, "base", None) or self.start
+        errors = {}
+        for view in self.ledger.views:
+            state = self.near.get((view.mode, view.corner, view.check))
+            if state is None or not state.passing or (view.mode, view.corner) not in tables:
+                continue
+            base = _slacks(measured[(view.mode, view.corner)], view.check)
+            result = _slacks(tables[(view.mode, view.corner)], view.check)
+            held = view.slack - view.charge
+            found = []
+            for name in state.endpoints:
+                i = view.index.get(name)
+                if i is None or view.slack[i] >= UNTIMED or not math.isfinite(result.get(name, math.nan)):
+                    continue
+                origin = base.get(name, view.start[i])
+                if not math.isfinite(origin):
+                    origin = view.start[i]
+                if abs(held[i] - origin) > TOLERANCE_NS or abs(result[name] - origin) > TOLERANCE_NS:
+                    found.append(abs(held[i] - result[name]))
+            errors[(view.mode, view.corner, view.check)] = found
+        self._shrink(errors, f"check {self.rounds}")
+
+    def _shrink(self, errors, where):
+        """Fold the errors by view into the guards, and lower the floors of
+        every view whose guard shrank."""
+        changed = False
+        for key, found in sorted(errors.items()):
+            state = self.near[key]
+            before = state.value
+            if state.observe(found, where):
+                self._refloor(key)
+                changed = True
+                self.log(f"{where}: guard near the WNS of {'/'.join(key)} {before * 1e3:.3f} -> "
+                         f"{state.value * 1e3:.3f} ps (largest error {state.largest * 1e3:.3f} ps over "
+                         f"{state.compared} comparisons, minimum {state.minimum * 1e3:.3f} ps), "
+                         f"{state.lowered} floors lowered")
+            elif found and state.passing and state.measured > state.value + TOLERANCE_NS and state.changes:
+                self.log(f"{where}: guard near the WNS of {'/'.join(key)} stays {state.value * 1e3:.3f} ps, "
+                         f"below the {state.measured * 1e3:.3f} ps that the largest error "
+                         f"{state.largest * 1e3:.3f} ps asks for, because floors never rise")
+        if changed:
+            self._write_floors()
+
+    def _refloor(self, key):
+        names, slack, floor = self.floors[key]
+        state = self.near[key]
+        spend = self.noise / 2
+        lowered = np.minimum(floor, floors(slack, self.guard, spend, state.value))
+        self.floors[key] = (names, slack, lowered)
+        state.lowered = int(np.count_nonzero(lowered < floors(slack, self.guard, spend) - TOLERANCE_NS))
+
+        # The check loop works on with the ledger it has
+        keep = np.flatnonzero(np.isfinite(np.asarray(slack, dtype=float)))
+        for view in getattr(getattr(self, "ledger", None), "views", []):
+            if (view.mode, view.corner, view.check) == key:
+                view.floor = lowered[keep]
 
     def _cone_graph(self):
         """What a retime follows from a changed net: the nets that each net's
@@ -2066,6 +2233,7 @@ class Guard:
         try:
             tables = self._views(sessions, folder, paths=False)
             failing, nets = self._compare(tables)
+            self._compare_check({key: table for key, table in tables.items() if key[1] in self.timed})
             self.result = {key: table for key, table in tables.items() if key[1] in self.timed}
             self.result_limits = {key: table for key, table in tables.items() if key[1] not in self.timed}
             self.last_nets = nets
@@ -2234,12 +2402,25 @@ class Guard:
         return {"wns": setup_wns if math.isfinite(setup_wns) else None, "tns": setup_tns,
                 "hold": hold_wns if math.isfinite(hold_wns) else None, "hold_tns": hold_tns}
 
+    def _near_figures(self, key):
+        state = getattr(self, "near", {}).get(key)
+        if state is None:
+            return None
+        return {"passing": state.passing, "configured_ns": state.configured, "minimum_ns": state.minimum,
+                "measured_ns": state.measured, "guard_ns": state.value,
+                "largest_error_ns": state.largest if state.compared else None, "compared": state.compared,
+                "near_endpoints": len(state.endpoints), "lowered_floors": state.lowered,
+                "changes": list(state.changes)}
+
     def summary(self):
         found = {}
         for key, table in self.start.items():
             row = {f"start_{name}": value for name, value in self._figures(table).items()}
             if self.result is not None and key in self.result:
                 row.update({f"result_{name}": value for name, value in self._figures(self.result[key]).items()})
+            guards = {check: self._near_figures((*key, check)) for check in ("setup", "hold")}
+            if all(guards.values()):
+                row["guard"] = guards
             found[f"{key[0]}/{key[1]}"] = row
         return found
 
