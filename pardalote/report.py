@@ -154,6 +154,10 @@ def error_record(steps, message):
             "steps": {name: round(seconds, 2) for name, seconds in steps.items()}, "error": message}
 
 
+def _ps(value):
+    return "-" if value is None else f"{value * 1e3:.3f}"
+
+
 def _fmt(value, digits=2):
     if value is None:
         return "-"
@@ -247,6 +251,19 @@ def text(record):
     else:
         lines.append("not timed")
     lines.append("")
+
+    guards = [(f"{view}/{check}", entry) for view, row in sorted(timing.items())
+              for check, entry in sorted((row.get("guard") or {}).items())]
+    if guards:
+        lines.append("Guard near each view's WNS (ps)")
+        rows = [(view, "yes" if entry["passing"] else "no", *[_ps(entry.get(key)) for key in
+                 ("configured_ns", "measured_ns", "guard_ns", "largest_error_ns")],
+                 entry["compared"], entry["lowered_floors"]) for view, entry in guards]
+        lines += _table(["view", "passes", "configured", "measured", "in force", "largest error", "compared",
+                         "floors lowered"], rows)
+        lines += [f"  {view}: {change['at']} set {change['guard_ns'] * 1e3:.3f} ps"
+                  for view, entry in guards for change in entry["changes"]]
+        lines.append("")
 
     if "rerouted_nets" in record:
         nets = record["rerouted_nets"]
