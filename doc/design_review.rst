@@ -959,9 +959,16 @@ counted twice. N1 shows how it can still pay for the path's data load.
        after the retime. With ``w/D`` setting the hold WNS and the ECC
        datapath's 0.17 ps budget, 0.25 ps is admitted.
      - high
-     - Open.
+     - Fixed. The ledger records, for every tracked path, the nets on the
+       side that helps the check and not on the charged side. Where the
+       timer holds load on such a net since the base, a retime holds the
+       endpoint at no more than its base slack less the ledger's charge for
+       every load on its charged side. In the case above ``w/D`` is held at
+       3.0 ps and the 1 ps is refused. An endpoint with no load on its
+       helping side keeps the timer's figure under the base.
      - ``test_review_retime_ceiling.py`` (phantom gain spent across
-       retimes, and from the WNS budget), expected to fail
+       retimes, for hold and setup, and from the WNS budget), and
+       ``test_retime_ceiling.py`` for the ceiling at the base
    * - N2
      - The timing document's reason for the ceiling does not hold. If the
        estimate overstated the delay added to the launch and capture clocks

@@ -458,12 +458,8 @@ def _read_policy(path, table, supply):
                   selection_batches=batches, rework_batches=rework,
                   diagnostic_timing_off=timing_off, reroute=reroute, reroute_margin_ns=reroute_margin,
                   reroute_max_nets=reroute_nets, room=room, room_spacing=room_spacing,
-<<<<<<< HEAD
                   room_rounds=room_rounds, room_max_nets=room_nets, room_group_nets=group_nets,
-                  room_route_iterations=route_iterations)
-=======
-                  room_rounds=room_rounds, room_max_nets=room_nets, timing_guard_min_ns=guard_min)
->>>>>>> e6bdb90 (Timing guard: in a view that passes at the start, the guard above WNS shrinks to twice the estimate's largest measured error near it, never below policy.timing_guard_min_ns (2 ps), so endpoints between WNS + guard and WNS + 10 ps get room)
+                  room_route_iterations=route_iterations, timing_guard_min_ns=guard_min)
 
 
 def load(path, derived=True):

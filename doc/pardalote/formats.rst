@@ -62,6 +62,7 @@ One TOML file a block. Unknown keys are an error.
    [policy]
    target_share = 0.70          # or target_mv; working target = min(class budget, target)
    timing_guard_ns = 0.010
+   timing_guard_min_ns = 0.002  # least that the measured guard near a passing view's WNS may reach
    timing_noise_ns = 0.0        # allowance below every floor, at most the rerun's noise
    timing_tns_noise_ns = 0.0    # rerun's TNS band, shared by the endpoints below zero
    timing_slew_noise_ns = 0.0   # slew a net past its limit may still gain
@@ -400,7 +401,8 @@ Key                Content
                    shapes added, status (``closed`` or ``left``), reason,
                    and the number of times it was reopened after it was left
 ``current``        every segment and via over its limit, before and after
-``timing``         WNS, TNS and worst hold per mode and corner, start and result
+``timing``         WNS, TNS and worst hold per mode and corner, start and
+                   result, and the guard near each view's WNS (below)
 ``room``           the headroom step, when it ran (below)
 ``steps``          wall time of each step in seconds
 ``budget``         the batch budget of ``fix`` and how it was sized (below)
@@ -481,6 +483,33 @@ Cause                 Meaning
 ``unchanged``         the router left it as it was
 ``rounds_spent``      the step's rounds were spent
 ====================  ======================================================
+
+Each mode and corner under ``timing`` has a ``guard`` entry with one record
+for ``setup`` and one for ``hold`` (timing document, section "Guard near a
+view's WNS"). Times are in ns.
+
+====================  =======================================================
+Key                   Content
+====================  =======================================================
+``passing``           every endpoint of the view passes at the start, so the
+                      measured guard may apply
+``configured_ns``     ``policy.timing_guard_ns``
+``minimum_ns``        ``policy.timing_guard_min_ns``
+``measured_ns``       the larger of the minimum and twice the largest error,
+                      or null before the first comparison
+``guard_ns``          the guard in force at the end of the pass
+``largest_error_ns``  largest error at the near endpoints, or null
+``compared``          comparisons of estimate and measurement so far
+``near_endpoints``    endpoints within ``configured_ns`` of the start WNS
+``lowered_floors``    endpoints whose floor is lower than the configured
+                      guard gives
+``changes``           each time the guard shrank: where (``retime N`` or
+                      ``check N``), the new ``guard_ns``, the
+                      ``largest_error_ns`` and ``compared`` at that point
+====================  =======================================================
+
+The text report gives the same figures in picoseconds, in a table after
+the timing figures.
 
 Exit status
 -----------

@@ -58,6 +58,8 @@ Key                                Type        Default   Rule
 ``policy.target_mv``               number      none      above 0, exactly one of the two targets
 ``policy.target_share``            number      none      above 0 and at most 1
 ``policy.timing_guard_ns``         number      0.010     0 or more
+``policy.timing_guard_min_ns``     number      0.002     0 or more, at most the guard (the default is the
+                                                         guard where that is smaller)
 ``policy.timing_noise_ns``         number      0         0 or more, at most the guard; each view's WNS
                                                          allowance
 ``policy.timing_tns_noise_ns``     number      0         0 or more, each view's TNS allowance

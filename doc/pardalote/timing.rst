@@ -178,9 +178,10 @@ An endpoint that passes at the start also keeps a floor in each view::
 
    floor = max(0, min(start slack, guard + max(0, start WNS of the view)) - WNS allowance / 2)
 
-where the guard is ``policy.timing_guard_ns``. An endpoint with slack to
-spare may lose it down to the guard above the view's WNS when the view
-passes, or down to the guard when it fails. For example, with a guard of
+where the guard is ``policy.timing_guard_ns``, or in a view that passes at
+the start the smaller guard measured near its WNS (see Guard near a view's
+WNS). An endpoint with slack to spare may lose it down to the guard above
+the view's WNS when the view passes, or down to the guard when it fails. For example, with a guard of
 10 ps, no allowance and a view whose WNS is +15 ps, the worst endpoint keeps
 15 ps and an endpoint at 35 ps may fall to 25 ps. Because the floor is never
 below zero, a passing endpoint never becomes a new WNS of a failing view and
@@ -204,6 +205,93 @@ moved about 100 of them by 4 to 13 fs, and with no allowance the check loop
 removed all but a few short straps. The reduced block's start passes every
 view, so only its WNS allowance (0.5 ps) matters there, and its
 configuration leaves the TNS allowance at zero.
+
+Guard near a view's WNS
+-----------------------
+
+With a fixed guard of 10 ps, an endpoint within 10 ps of its view's WNS
+keeps its start slack less half the allowance. On the ECC datapath that
+allowance is 0.17 ps, and the selection stops on the hold floors at the slow
+corner of ``stage_word`` registers about 9 ps above that view's WNS, each
+allowed 0.085 ps. The 10 ps is there because the estimate may be wrong by
+some amount near the WNS, so we measure that amount during the pass and
+shrink the guard to it.
+
+The measured guard applies only in a view in which every endpoint passes
+at the start (no TNS). A view with a failing endpoint keeps the configured
+guard, and so do all its floors. In a passing view the floor becomes::
+
+   floor = max(0, min(start slack, start WNS + g) - WNS allowance / 2)
+
+where g starts at ``policy.timing_guard_ns`` and can only shrink. The near
+endpoints of a view are those that pass with a start slack at most
+``timing_guard_ns`` above its start WNS. We compare the estimate with a
+measurement at those endpoints only, at two points of the pass.
+
+1. At each retime, the ledger in force before the retime gives each near
+   endpoint's estimated slack change, the charge of the load removed since
+   the last retime less the charge of the load added since. The measured
+   change is the timer's slack now less its slack at the last read, both
+   as the timer gives them, before the retime ceiling.
+2. At each check of a written result, the slack that the ledger holds for
+   the endpoint (its retimed slack less its charges) is compared with the
+   extracted result's. Here the comparison counts the coupling estimate's
+   own error, and the router's, on top of the delay model's.
+
+A comparison counts when the estimate or the measurement moved the
+endpoint by more than 2 fs from where it was (the last read for a retime,
+the base for a check). Its error is the absolute difference of the two.
+After each retime or check the view's measured guard is::
+
+   measured = max(policy.timing_guard_min_ns, 2 × largest error so far)
+
+and g takes that figure when it is lower than g. Until the first
+comparison g stays at ``timing_guard_ns``. A later, larger error cannot
+raise g again, because floors never rise once candidates have been
+admitted against them. The log then says that g stays below what the error
+asks for, and the check of the written result is what holds the view's WNS
+from there on. Each time g shrinks the floors of that view are worked out
+again, each is the lower of its old and new value, ``floors.tsv`` is
+written again, and the log gives a line such as::
+
+   retime 3: guard near the WNS of func/slow/hold 10.000 -> 2.000 ps (largest error 0.100 ps over 1 comparisons, minimum 2.000 ps), 2 floors lowered
+
+``timing_guard_min_ns`` defaults to 2 ps. That is about twice the 1.12 ps
+between what a retime showed for ``stage_word[66]$_DFF_PN0_/D`` in the ECC
+datapath's attempt 11 (0.87 ps above its start) and what extraction of the
+written result found (0.25 ps below it). Everything here comes
+from the pass's own tables, counted in retimes and checks and never in
+seconds, so the same inputs give the same guard on any machine.
+
+The bar does not move with g. The check of the written result still
+holds every view's WNS and TNS within the whole allowance, so an endpoint
+that falls further than the estimate said is caught there and its
+candidates are taken out, as before.
+
+For example, take the ECC datapath's func/slow hold view, whose start WNS
+is 290.262 ps. ``stage_word[224]$_DFF_PN0_/D`` starts about 8.8 ps above it,
+so with the configured guard its floor is its start slack less 0.085 ps
+(299.0 ps in attempt 12). If the retimes find a largest error of 0.6 ps at
+the near endpoints, the measured guard is max(2, 1.2) = 2 ps and the floor
+falls to 290.262 + 2 - 0.085 = 292.177 ps, so the endpoint may lose about
+6.9 ps where it could lose 0.085 ps. A largest error of 1.5 ps would give a
+guard of 3 ps and a floor of 293.177 ps. Endpoints less than g above the
+WNS keep their start slack less 0.085 ps as before. For such an endpoint
+to set a new WNS outside the 0.17 ps allowance, the estimate would have to
+be wrong by more than g plus 0.085 ps.
+
+The data nets of the setup paths within ``timing_guard_ns`` of a view's
+WNS, which the selection keeps clear (see Critical paths kept clear), keep
+the configured guard. That list is made once, before the first batch, when
+no comparison exists, and the small errors that the retimes then measure
+near those endpoints are small partly because no metal runs beside their
+data nets. Releasing the nets on that evidence would be circular.
+
+The guard's summary gives, for each mode and corner, a ``guard`` entry for
+setup and hold with the configured, measured and current guard, the
+largest error, the number of comparisons, the near endpoints, the number of
+floors that the measured guard lowered, and each change (see the formats
+document, section Report).
 
 Nets past a limit
 -----------------
@@ -1008,16 +1096,36 @@ has kept nets). The estimate's error differs from net to net, so on a
 register path whose launch and capture clocks run through different
 branches of the tree it can put more delay on the launch branch than on
 the capture branch where extraction finds the opposite, and the timer then
-shows a gain that extraction does not. The ceiling keeps such a gain from
-lifting an endpoint above its measured slack, but a gain that offsets a
-loss below it is still counted (design review, N1), and only the check of
-the written result catches what that spends. On the ECC datapath a retime put hold endpoint
-``stage_word[66]$_DFF_PN0_/D`` at the slow corner 0.87 ps above its start
-slack, the selection spent that, and extraction of the written result
-found the endpoint 0.25 ps below its start, past the view's
+shows a gain that extraction does not. On the ECC datapath a retime put
+hold endpoint ``stage_word[66]$_DFF_PN0_/D`` at the slow corner 0.87 ps
+above its start slack, the selection spent that, and extraction of the
+written result found the endpoint 0.25 ps below its start, past the view's
 band. Only gains that the room route measured are room to spend. An
 endpoint that the room route no longer reports, or reports unconstrained,
 is held at its start slack.
+
+Capping the timer's figure at the base is not enough on its own, because
+that figure is the sum of a loss on the charged side of a path and a gain
+on the other side (the capture clock for setup, the data path and launch
+clock for hold), and a gain can still offset a loss below the base
+(design review, N1). So the ledger also records, for every tracked path,
+the nets of the side that helps the check and not the charged side. A net
+on both sides moves both by the same delay and is left out. When the timer
+holds load on such a net since the base, the endpoint is held at no more
+than its base slack less the ledger's charge for all the load that the
+timer holds on its charged side. A selection then spends only what the
+estimate charged, whatever the timer shows on the other side.
+
+For example, hold endpoint ``w/D`` starts at 12.5 ps with its floor 10 ps
+lower. A candidate on its launch clock makes the timer show 0.87 ps of
+gain at a retime, held at 12.5 ps. 9.5 ps of capture clock load then
+leaves 0.5 ps, and at the next retime the timer gives 3.87 ps. The ledger
+takes 12.5 - 9.5 = 3.0 ps, so a further 1 ps is refused. An endpoint with
+no load on its helping side keeps the timer's figure under the base, so
+the retime still gives back what the delay model overstated (see Delay and
+slew model). The cost is that a strap over both clock branches of a hold
+path pays its capture side's charge in full, with no credit for the
+launch side.
 
 A net's added load is the sum of the nominal capacitance that the committed
 candidates and those already annotated put on it. The net has changed when
@@ -1171,7 +1279,7 @@ then includes whatever the router moved.
 
 ``summary()`` gives, for each mode and corner, WNS, TNS, worst hold and hold
 TNS of the start and of the last verified result (``start_wns``,
-``result_wns`` and so on).
+``result_wns`` and so on), and the guard near each view's WNS.
 
 Speed
 -----
@@ -1350,6 +1458,13 @@ What is not covered
 * Slew is carried one stage past the loaded net. At a flip-flop's data pin
   the setup and hold move with the slew by ``SLEW_WEIGHT``, not by the
   constraint tables.
+* The measured guard only shrinks. An error found after it shrank, at a
+  later retime or at a check, leaves it below twice that error, and only
+  the check of the written result then holds the view's WNS. No full-size
+  pass has been run with the measured guard or the one-sided ceiling yet.
+* The one-sided ceiling knows the helping side of the tracked paths only.
+  A gain on a path that the timer does not return is still credited up to
+  the base.
 * The walk of a clock's registers ends at the source pin of a generated
   clock, because the divider's inputs carry the master clock and not the
   generated one. A load on the master's tree above a divider is therefore

@@ -350,6 +350,9 @@ Key                         Default  Use
 ``timing_guard_ns``         0.010    an endpoint with slack to spare keeps this much
                                      above the view's WNS, or above zero when the view
                                      fails
+``timing_guard_min_ns``     0.002    in a view that passes at the start, the least
+                                     that the guard may shrink to from the estimate's
+                                     measured error near the WNS
 ``timing_noise_ns``         0        each view's WNS allowance, the WNS noise of an
                                      unedited rerun of the start
 ``timing_tns_noise_ns``     0        each view's TNS allowance, the TNS noise of that
