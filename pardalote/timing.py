@@ -500,15 +500,17 @@ def floors(slack, guard, wns_spend=0.0, near=None):
     """Floor of each endpoint that passes at the start: the lower of its start
     slack and the guard above max(0, WNS), less what the estimate may spend of
     the view's WNS allowance, and never below zero. In a view with no failing
-    endpoint the measured guard near, where given and smaller, takes the
-    guard's place. An endpoint that fails at the start gets no floor of its
-    own (minus infinity), because the view's WNS and TNS allowances bound it."""
+    endpoint, the endpoints within the guard of the WNS take the measured
+    guard near in its place where that is smaller. An endpoint that fails at
+    the start gets no floor of its own (minus infinity), because the view's
+    WNS and TNS allowances bound it."""
     slack = np.asarray(slack, dtype=float)
     finite = np.isfinite(slack)
     wns = float(slack[finite].min()) if finite.any() else 0.0
-    if near is not None and wns >= 0:
-        guard = min(guard, near)
-    floor = np.maximum(np.minimum(slack, guard + max(0.0, wns)) - wns_spend, 0.0)
+    top = np.minimum(slack, guard + max(0.0, wns))
+    if near is not None and wns >= 0 and near < guard:
+        top = np.where(slack <= wns + guard, np.minimum(slack, wns + near), top)
+    floor = np.maximum(top - wns_spend, 0.0)
     return np.where(finite & (slack >= 0), floor, -np.inf)
 
 
@@ -547,7 +549,9 @@ class NearGuard:
             return False
         self.compared += len(errors)
         self.largest = max(self.largest, float(max(errors)))
-        wanted = self.measured
+        # At most half the way down at a time, so that the errors at the
+        # loads that one step opens are seen before the next step
+        wanted = max(self.measured, self.value / 2)
         if wanted >= self.value - TOLERANCE_NS:
             return False
         self.value = wanted
