@@ -549,8 +549,8 @@ class NearGuard:
             return False
         self.compared += len(errors)
         self.largest = max(self.largest, float(max(errors)))
-        # At most half the way down at a time, so that the errors at the
-        # loads that one step opens are seen before the next step
+        # Never below half the present guard in one step, so that the errors
+        # at the loads that one step opens are seen before the next
         wanted = max(self.measured, self.value / 2)
         if wanted >= self.value - TOLERANCE_NS:
             return False

@@ -178,9 +178,9 @@ An endpoint that passes at the start also keeps a floor in each view::
 
    floor = max(0, min(start slack, guard + max(0, start WNS of the view)) - WNS allowance / 2)
 
-where the guard is ``policy.timing_guard_ns``, or in a view that passes at
-the start the smaller guard measured near its WNS (see Guard near a view's
-WNS). An endpoint with slack to spare may lose it down to the guard above
+where the guard is ``policy.timing_guard_ns``. In a view that passes at the
+start, the endpoints within that guard of the WNS can take a smaller guard
+measured during the pass (see Guard near a view's WNS). An endpoint with slack to spare may lose it down to the guard above
 the view's WNS when the view passes, or down to the guard when it fails. For example, with a guard of
 10 ps, no allowance and a view whose WNS is +15 ps, the worst endpoint keeps
 15 ps and an endpoint at 35 ps may fall to 25 ps. Because the floor is never
@@ -219,14 +219,17 @@ shrink the guard to it.
 
 The measured guard applies only in a view in which every endpoint passes
 at the start (no TNS). A view with a failing endpoint keeps the configured
-guard, and so do all its floors. In a passing view the floor becomes::
+guard, and so do all its floors. The near endpoints of a view are those
+with a start slack at most ``timing_guard_ns`` above its start WNS. In a
+passing view their floor becomes::
 
    floor = max(0, min(start slack, start WNS + g) - WNS allowance / 2)
 
-where g starts at ``policy.timing_guard_ns`` and can only shrink. The near
-endpoints of a view are those that pass with a start slack at most
-``timing_guard_ns`` above its start WNS. We compare the estimate with a
-measurement at those endpoints only, at two points of the pass.
+where g starts at ``policy.timing_guard_ns`` and can only shrink. An
+endpoint further from the WNS keeps its floor at WNS + ``timing_guard_ns``
+less half the allowance, because nothing was measured at it. We compare the
+estimate with a measurement at the near endpoints only, at two points of
+the pass.
 
 1. At each retime, the ledger in force before the retime gives each near
    endpoint's estimated slack change, the charge of the load removed since
@@ -241,27 +244,36 @@ measurement at those endpoints only, at two points of the pass.
 A comparison counts when the estimate or the measurement moved the
 endpoint by more than 2 fs from where it was (the last read for a retime,
 the base for a check). Its error is the absolute difference of the two.
-After each retime or check the view's measured guard is::
+After each retime or check the view's measured guard and the new g are::
 
    measured = max(policy.timing_guard_min_ns, 2 × largest error so far)
+   g = max(measured, g / 2)      when that is lower than g
 
-and g takes that figure when it is lower than g. Until the first
-comparison g stays at ``timing_guard_ns``. A later, larger error cannot
-raise g again, because floors never rise once candidates have been
-admitted against them. The log then says that g stays below what the error
-asks for, and the check of the written result is what holds the view's WNS
-from there on. Each time g shrinks the floors of that view are worked out
-again, each is the lower of its old and new value, ``floors.tsv`` is
-written again, and the log gives a line such as::
+Until the first comparison g stays at ``timing_guard_ns``. The halving
+step is there because the near endpoints are held to their start slack
+until g moves, so the first comparisons see only small loads. In our first
+pass on memctl_small without it, the first retime took every view's guard
+to the 2 ps minimum on one to six comparisons of 0.12 to 0.49 ps, and the
+second retime then measured errors of 2.2 to 4.2 ps at the endpoints that
+had just been given room. With the step, those errors are seen while g is
+still 5 ps.
 
-   retime 3: guard near the WNS of func/slow/hold 10.000 -> 2.000 ps (largest error 0.100 ps over 1 comparisons, minimum 2.000 ps), 2 floors lowered
+A later, larger error cannot raise g again, because floors never rise once
+candidates have been admitted against them. The log then says that g stays
+below what the error asks for, and the check of the written result is what
+holds the view's WNS from there on. Each time g shrinks, the floors of that
+view are worked out again, each is the lower of its old and new value,
+``floors.tsv`` is written again, and the log gives a line such as this one
+from memctl_small::
+
+   retime 1: guard near the WNS of func/fast/hold 10.000 -> 5.000 ps (largest error 0.164 ps over 6 comparisons, minimum 2.000 ps), 1 floors lowered
 
 ``timing_guard_min_ns`` defaults to 2 ps. That is about twice the 1.12 ps
 between what a retime showed for ``stage_word[66]$_DFF_PN0_/D`` in the ECC
 datapath's attempt 11 (0.87 ps above its start) and what extraction of the
-written result found (0.25 ps below it). Everything here comes
-from the pass's own tables, counted in retimes and checks and never in
-seconds, so the same inputs give the same guard on any machine.
+written result found (0.25 ps below it). Everything here comes from the
+pass's own tables, counted in retimes and checks and never in seconds, so
+the same inputs give the same guard on any machine.
 
 The bar does not move with g. The check of the written result still
 holds every view's WNS and TNS within the whole allowance, so an endpoint
@@ -271,14 +283,17 @@ candidates are taken out, as before.
 For example, take the ECC datapath's func/slow hold view, whose start WNS
 is 290.262 ps. ``stage_word[224]$_DFF_PN0_/D`` starts about 8.8 ps above it,
 so with the configured guard its floor is its start slack less 0.085 ps
-(299.0 ps in attempt 12). If the retimes find a largest error of 0.6 ps at
-the near endpoints, the measured guard is max(2, 1.2) = 2 ps and the floor
-falls to 290.262 + 2 - 0.085 = 292.177 ps, so the endpoint may lose about
-6.9 ps where it could lose 0.085 ps. A largest error of 1.5 ps would give a
-guard of 3 ps and a floor of 293.177 ps. Endpoints less than g above the
-WNS keep their start slack less 0.085 ps as before. For such an endpoint
-to set a new WNS outside the 0.17 ps allowance, the estimate would have to
-be wrong by more than g plus 0.085 ps.
+(299.0 ps in attempt 12). Say the retimes keep finding a largest error of
+0.6 ps at the near endpoints. The measured guard is then max(2, 1.2) = 2 ps,
+and g goes from 10 to 5 ps at the first retime with a comparison, to 2.5 ps
+at the second and to 2 ps at the third. The floor falls to
+290.262 + 5 - 0.085 = 295.177 ps, then to 292.677 ps and last to
+292.177 ps, so the endpoint may lose about 6.9 ps where it could lose
+0.085 ps. A largest error of
+1.5 ps would stop g at 3 ps and the floor at 293.177 ps. Endpoints less
+than g above the WNS keep their start slack less 0.085 ps as before. For
+such an endpoint to set a new WNS outside the 0.17 ps allowance, the
+estimate would have to be wrong by more than g plus 0.085 ps.
 
 The data nets of the setup paths within ``timing_guard_ns`` of a view's
 WNS, which the selection keeps clear (see Critical paths kept clear), keep
@@ -1462,6 +1477,9 @@ What is not covered
   later retime or at a check, leaves it below twice that error, and only
   the check of the written result then holds the view's WNS. No full-size
   pass has been run with the measured guard or the one-sided ceiling yet.
+* The error near the WNS is taken in absolute value, so the delay model's
+  overstatement of the timer's loss counts as error too and keeps the guard
+  larger than the estimate's shortfall alone would.
 * The one-sided ceiling knows the helping side of the tracked paths only.
   A gain on a path that the timer does not return is still credited up to
   the base.
