@@ -302,6 +302,28 @@ rules check, its claim and the timing guard alone. The pieces refused for
 timing are counted in the hot spot's record. A tile gets its pattern once
 and then moves on to the ordinary remedy of its cause.
 
+A hot spot whose drop lies in the feed and the top mesh over a wide region
+stops in a different way. Every strap of its feed remedy is worth a few
+microvolts, too little to pass the stall rule, while the owner's pattern
+over the whole region lowers it by tenths of a millivolt. So when no remedy
+of its own causes helps a drop hot spot any more (a batch with no candidate,
+or the stall rule), it is widened once instead of being left. Every open
+tile then gets the dense pattern whatever its cause, and with it narrow
+straps at the finest pitch on both top permitted layers over the tile's
+feed band, which runs from the tile to the side of the core that faces its
+nearest feed point. These straps take the two nets in turn like the
+pattern's, and are laid whole in the same batch. Tiles are worked four to
+a batch in order of drop. A hot spot that timing or the headroom step holds
+back is not widened, since a later change can still lift it, and one that
+was widened is left the next time nothing helps.
+
+On the ceiling diagnostic's result on the memory controller's netlist drop
+(its first selection without the widening), the widening took the solver's
+worst drop from 3.23 and 3.08 mV to 2.74 and 2.90 mV in 51 batches. It then
+stopped on the feed, with 1.81 of the 2.90 mV on VSS between the pads and
+the hot spot (0.48 mV in the core ring), where the owner's pattern lays
+straps over the whole die.
+
 Variants of a refused strap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
