@@ -1,9 +1,10 @@
+import json
 import math
 
 import numpy as np
 import pytest
 
-from conftest import assert_refused, run_pardalote
+from conftest import assert_refused, built_config, run_pardalote
 from pardalote import config as config_module
 from pardalote import report, timing
 from pardalote.errors import InputError
@@ -219,35 +220,43 @@ def test_move_under_two_fs_not_compared(config_folder, monkeypatch):
     assert entry(guard)["guard_ns"] == pytest.approx(10 * PS)
 
 
+# Far endpoints
+# acc3 lies 30 ps above the WNS, where nothing near the WNS is measured, so
+# an error there is not compared.
+
+def test_far_endpoint_not_compared(config_folder, monkeypatch):
+    guard = make_guard(config_folder, monkeypatch)
+    retime(guard, {ACC3: HOLD[ACC3] - 3 * PS})
+    assert entry(guard)["compared"] == 0
+    assert entry(guard)["guard_ns"] == pytest.approx(10 * PS)
+
+
 # A failing view
-# One setup endpoint fails at the start, so setup keeps the configured guard
-# and all its floors whatever the errors, while hold still shrinks.
+# word0 fails setup at the start by 2 ps and word224 passes 7 ps above it,
+# within timing_guard_ns. The timer finds word224 0.6 ps further down at
+# each retime, so a passing view would shrink its guard. Setup keeps the
+# configured guard and every floor, while hold still shrinks.
 
 def test_failing_view_unchanged(config_folder, monkeypatch):
-    setup = dict(SETUP, **{WORD0: -0.020, WORD224: -0.015, WORD5: -0.012})
+    setup = dict(SETUP, **{WORD0: -0.002, WORD224: 0.005})
     guard = make_guard(config_folder, monkeypatch, start=tables(setup=setup))
     key = ("func", "slow", "setup")
     before = guard.floors[key][2].copy()
+    expected = timing.floors(np.array([setup[name] for name in ENDPOINTS]), 10 * PS, ALLOWANCE / 2)
+    np.testing.assert_allclose(before, expected)
 
-    slack = dict(setup)
     for step in range(1, 4):
-        slack = {name: value - 0.6 * PS for name, value in slack.items()}
         guard.ledger.commit(f"c{step}", {capture(WORD224): load(0.05 * PS)})
         guard.pending += 1
         hold = {WORD224: HOLD[WORD224] - step * 0.65 * PS}
-        retime(guard, hold, setup=slack)
+        retime(guard, hold, setup={WORD0: -0.002, WORD224: 0.005 - step * 0.6 * PS})
 
     found = entry(guard, "setup")
     assert found["passing"] is False
     assert found["guard_ns"] == pytest.approx(10 * PS)
     assert found["lowered_floors"] == 0 and found["changes"] == []
     np.testing.assert_array_equal(guard.floors[key][2], before)
-    np.testing.assert_allclose(before, timing.floors(setup_array(setup), 10 * PS, ALLOWANCE / 2))
     assert entry(guard)["guard_ns"] == pytest.approx(2 * PS, abs=1e-9)
-
-
-def setup_array(setup):
-    return np.array([setup[name] for name in ENDPOINTS])
 
 
 # Never below the minimum, never more than half at once
@@ -330,6 +339,10 @@ def test_check_compares_ledger_with_extraction(config_folder, monkeypatch):
     assert found["changes"][0]["guard_ns"] == pytest.approx(5 * PS, abs=1e-9)
     assert "check 1" in found["changes"][0].values()
 
+    # The ledger in force admits against the lowered floor at once
+    assert floor(guard, WORD224) == pytest.approx(0.295177, abs=1e-9)
+    assert admits(guard, WORD224, 3.5 * PS)
+
 
 # Report entry
 
@@ -383,7 +396,7 @@ def test_text_report_in_picoseconds(config_folder, monkeypatch):
 # Configuration
 
 @pytest.mark.parametrize("lines", ["timing_guard_min_ns = 0.011", "timing_guard_min_ns = -0.001",
-                                   'timing_guard_min_ns = "0.002"', "timing_guard_min_ns = true"],
+                                   'timing_guard_min_ns = "0.002"', "timing_guard_min_ns = false"],
                          ids=["above-guard", "negative", "string", "boolean"])
 def test_bad_minimum_refused(config_folder, lines):
     path = config_folder.replace("timing_guard_ns = 0.010\n", f"timing_guard_ns = 0.010\n{lines}\n")
@@ -407,3 +420,63 @@ def test_minimum_read(config_folder, lines, expected):
 def test_minimum_defaults_to_smaller_guard(config_folder):
     path = config_folder.replace("timing_guard_ns = 0.010\n", "timing_guard_ns = 0.001\n")
     assert config_module.load(path).policy.timing_guard_min_ns == pytest.approx(0.001)
+
+
+# The reduced block's pass
+# Every floor that the pass wrote must follow from its start slack, the
+# view's start WNS and the guard that the report gives for the view.
+
+def written_floors(out):
+    views = {}
+    for line in (out / "work" / "timing" / "floors.tsv").read_text().splitlines():
+        if line.startswith("#"):
+            continue
+        mode, corner, check, name, start, low = line.split("\t")
+        views.setdefault(f"{mode}/{corner}", {}).setdefault(check, []).append((name, float(start), float(low)))
+    return views
+
+
+@pytest.mark.needs_build
+def test_reduced_block_floors_follow_guard(fixed_block):
+    _, out, result = fixed_block
+    assert result.returncode in (0, 3), result.stderr
+    policy = config_module.load(built_config("memctl_small")).policy
+    spend = policy.timing_noise_ns / 2
+    configured = policy.timing_guard_ns
+    timing_record = json.loads((out / "report.json").read_text())["timing"]
+    views = written_floors(out)
+    assert set(views) == set(timing_record)
+
+    for view, checks in views.items():
+        for check, rows in checks.items():
+            found = timing_record[view]["guard"][check]
+            start = np.array([row[1] for row in rows])
+            low = np.array([row[2] for row in rows])
+            wns = float(start.min())
+            assert found["passing"] == (wns >= 0), (view, check)
+            assert found["configured_ns"] == pytest.approx(configured)
+            assert found["minimum_ns"] == pytest.approx(policy.timing_guard_min_ns)
+
+            # How g moved
+            guard = found["guard_ns"]
+            assert found["minimum_ns"] - 1e-9 <= guard <= configured + 1e-9, (view, check)
+            steps = [configured] + [change["guard_ns"] for change in found["changes"]]
+            for before, after in zip(steps, steps[1:]):
+                assert before / 2 - 1e-9 <= after < before, (view, check, steps)
+            assert steps[-1] == pytest.approx(guard, abs=1e-9)
+            if found["passing"] and found["compared"]:
+                assert found["measured_ns"] == pytest.approx(
+                    max(found["minimum_ns"], 2 * found["largest_error_ns"]), abs=1e-9)
+            else:
+                assert guard == pytest.approx(configured), (view, check)
+
+            # The floors that g gives
+            base = np.maximum(np.minimum(start, configured + max(0.0, wns)) - spend, 0.0)
+            near = start <= wns + configured + 1e-6
+            expected = base.copy()
+            if found["passing"]:
+                expected[near] = np.maximum(np.minimum(start[near], wns + guard) - spend, 0.0)
+            expected[start < 0] = -np.inf
+            np.testing.assert_allclose(low, expected, atol=2e-6, err_msg=f"{view}/{check}")
+            assert found["near_endpoints"] == int(np.count_nonzero(near & (start >= 0)))
+            assert found["lowered_floors"] == int(np.count_nonzero(low < base - 2e-6))
