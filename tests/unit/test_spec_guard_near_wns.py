@@ -106,7 +106,7 @@ def retime(guard, hold=None, commit=None, setup=None):
 def erring_retimes(guard, errors):
     """One retime for each error (ns): a candidate that the ledger charges
     0.05 ps at word224, which the timer finds the error further down."""
-    slack = HOLD[WORD224]
+    slack = float(guard.timer.found[("func", "slow")]["hold"][ENDPOINTS.index(WORD224)])
     for error in errors:
         slack -= 0.05 * PS + error
         retime(guard, {WORD224: slack}, {capture(WORD224): load(0.05 * PS)})
@@ -144,6 +144,8 @@ def test_worked_example_floors(config_folder, monkeypatch):
                      (pytest.approx(2.5 * PS, abs=1e-9), pytest.approx(0.292677, abs=1e-9)),
                      (pytest.approx(2 * PS, abs=1e-9), pytest.approx(0.292177, abs=1e-9))]
     assert HOLD[WORD224] - floor(guard, WORD224) == pytest.approx(6.885 * PS, abs=1e-9)
+    assert entry(guard)["largest_error_ns"] == pytest.approx(0.6 * PS, abs=1e-9)
+    assert entry(guard)["compared"] == 3
 
     # Near the WNS, and beyond timing_guard_ns
     assert floor(guard, WORD17) == pytest.approx(HOLD[WORD17] - 0.085 * PS, abs=1e-9)
