@@ -1,4 +1,5 @@
 import contextlib
+import json
 import time
 from argparse import Namespace
 from pathlib import Path
@@ -6,6 +7,7 @@ from types import SimpleNamespace
 
 import pytest
 
+from conftest import built_config
 from pardalote import budget, changes, check, fix, lef, report, timing
 from pardalote import config as config_module
 from pardalote.errors import InputError
@@ -472,3 +474,46 @@ def test_report_text_budget_off():
     record = {"budget": budget.record(sized, policy(), off=True), "batches": 3, "selections": []}
     text = "\n".join(report.budget_text(record))
     assert "selection off" in text
+
+
+# CI's pass on the reduced block
+
+@pytest.mark.needs_build
+def test_built_pass_reports_budget(fixed_block):
+    _, out, _ = fixed_block
+    record = json.loads((out / "report.json").read_text())
+    settings = config_module.load(built_config("memctl_small")).policy
+    figures = record["budget"]
+
+    # Set by the block file or by the rule, as the file says
+    for key, setting in (("selection", settings.selection_batches), ("rework", settings.rework_batches)):
+        assert figures[f"{key}_set_by"] == ("rule" if setting == "auto" else "hand")
+        assert figures[key] == (figures["rule"][key] if setting == "auto" else setting)
+
+    # The rule's arithmetic on the hot spots that the pass found
+    rows = figures["hot_spots"]
+    assert rows and figures["rule"]["hot_spots"] == len(rows)
+    for row in rows:
+        if row["kind"] == "drop":
+            assert row["tile_batches"] == -(-row["tiles"] // 4)
+            assert row["pattern_batches"] == -(-row["pattern_tiles"] // 4)
+            assert row["batches"] == row["tile_batches"] + row["pattern_batches"] + 8
+            assert sum(row["causes"].values()) == row["tiles"]
+        else:
+            assert row["batches"] == 2 + 8
+    assert figures["rule"]["selection"] == sum(row["batches"] for row in rows)
+    assert figures["rule"]["rework"] == 6 * len(rows)
+
+    # Every selection within its budget, ended for a stated reason
+    selections = record["selections"]
+    assert selections[0]["after"] == "first selection"
+    assert selections[0]["budget"] == figures["selection"]
+    assert record["selection_end"] == selections[0]["end"]
+    assert sum(row["batches"] for row in selections) == record["batches"]
+    for row in selections:
+        assert row["end"] in ("no candidate left", "budget", "hard stop")
+        assert row["batches"] <= row["budget"]
+        if row["end"] == "budget":
+            assert row["batches"] == row["budget"]
+    spent = [spot["id"] for spot in record["hotspots"] if "budget of batches was spent" in spot.get("reason", "")]
+    assert not spent or any(row["end"] == "budget" for row in selections), spent
