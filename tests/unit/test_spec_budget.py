@@ -14,7 +14,7 @@ from pardalote.errors import InputError
 from pardalote.hotspots import Tile
 from test_route_blame import Guard as RoundGuard
 from test_route_blame import Selector as RoundSelector
-from test_spec_reopen import Guard, Offers, selection, spot_of, vdd_copy, vss_copy
+from test_spec_reopen import Guard, selection, spot_of, vdd_copy, vss_copy
 
 DBU = 1000
 
