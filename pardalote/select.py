@@ -1157,7 +1157,9 @@ class Selector:
         for tile in tiles:
             region = self.frame.region(tile.key)
             for layer in self._permitted(self.tech.routing[-2:]):
+                core = self.frame.core
                 area = self._feed_region(net, region, layer)
+                area = (max(area[0], core[0]), max(area[1], core[1]), min(area[2], core[2]), min(area[3], core[3]))
                 key = (f"feed pattern {layer}", net, area)
                 if key not in self._strap_cache:
                     self._strap_cache[key] = self._band_straps(net, layer, area, nets, tile.key)
@@ -1468,10 +1470,11 @@ class Selector:
     def _dense(self, net, tile):
         """A tile whose drop lies largely below the top straps, in its rails
         and stacks together, gets the dense pattern once."""
-        if "pattern" in self.tile_tried.get((net, tile.key), ()):
-            return False
+        tried = self.tile_tried.get((net, tile.key), ())
         if (net, tile.key) in self.spent_tiles:
-            return True
+            return "pattern" not in tried or "feed band" not in tried
+        if "pattern" in tried:
+            return False
         below = tile.shares.get("rail", 0.0) + tile.shares.get("stack", 0.0)
         return below >= SECOND_CAUSE_SHARE * max(tile.drop, 1e-12)
 
@@ -1500,12 +1503,20 @@ class Selector:
                     self._tile_causes(network, tile)
                     if self._dense(spot.net, tile):
                         dense.append(tile)
+                # A spent tile may have had its pattern already, and then
+                # gets only its feed band
+                plain = []
                 for tile in dense:
+                    tried = self.tile_tried.get((spot.net, tile.key), set())
                     spot.worked[tile.key] = {"pattern"}
-                for candidate in self._pattern(spot.net, dense):
+                    if (spot.net, tile.key) in self.spent_tiles:
+                        spot.worked[tile.key] = {"pattern", "feed band"} - tried
+                    if "pattern" in spot.worked[tile.key]:
+                        plain.append(tile)
+                for candidate in (self._pattern(spot.net, plain) if plain else []):
                     candidate.remedy = "pattern"
                     found.append(candidate)
-                spent = [tile for tile in dense if (spot.net, tile.key) in self.spent_tiles]
+                spent = [tile for tile in dense if "feed band" in spot.worked[tile.key]]
                 for candidate in self._feed_pattern(spot.net, spent):
                     candidate.remedy = "pattern"
                     found.append(candidate)
@@ -1871,7 +1882,7 @@ class Selector:
         if not chosen:
             if dense:
                 # The pattern was tried; its tiles go on to their next remedy
-                self._tried(spot, "pattern")
+                self._tried(spot, None)
                 spot.retry = True
             return []
         tile_gain = self._tile_predictions(spot, chosen, drop if need is not None else None)
@@ -1900,7 +1911,7 @@ class Selector:
                 self._drop(candidate)
                 self.banned.add(_signature(candidate))
             spot.rejected.append(harm[0])
-            self._tried(spot, "pattern")
+            self._tried(spot, None)
             self.rescan(spot.net)
             self.log(f"{spot.id}: pattern of {len(chosen)} pieces taken back, since {harm[0]}")
             spot.retry = True

@@ -307,13 +307,17 @@ stops in a different way. Every strap of its feed remedy is worth a few
 microvolts, too little to pass the stall rule, while the owner's pattern
 over the whole region lowers it by tenths of a millivolt. So when no remedy
 of its own causes helps a drop hot spot any more (a batch with no candidate,
-or the stall rule), it is widened once instead of being left. Every open
+or the fourth stall), it is widened once instead of being left. Every open
 tile then gets the dense pattern whatever its cause, and with it narrow
 straps at the finest pitch on both top permitted layers over the tile's
 feed band, which runs from the tile to the side of the core that faces its
 nearest feed point. These straps take the two nets in turn like the
-pattern's, and are laid whole in the same batch. Tiles are worked four to
-a batch in order of drop. A hot spot that timing or the headroom step holds
+pattern's, are cut to the core, and are laid whole in the same batch. A
+tile that had its pattern already gets its feed band alone. Tiles are
+worked four to a batch in order of drop, and each gets its widening once.
+A band strap on a track that a pattern strap already holds stops a spacing
+short of it, so over the pattern the band is only as long as its free
+stretches. A hot spot that timing or the headroom step holds
 back is not widened, since a later change can still lift it, and one that
 was widened is left the next time nothing helps.
 

@@ -195,9 +195,6 @@ def test_left_for_room_is_not_widened(tmp_path, tech, monkeypatch):
 
 # Where the band falls short
 
-@pytest.mark.xfail(strict=True, reason="A tile on the core's bottom row has a region reaching 37.8 um below "
-                   "the core, and its band straps start there (y = -27.8 um on the dense case, outside the die), "
-                   "so the rules refuse every one and no band strap is laid")
 def test_band_of_tile_at_core_edge(tmp_path, tech, monkeypatch):
     selector, _ = widen_selector(tmp_path, tech, monkeypatch, inner=False, cause="feed", remedies=nothing)
     selector.run(40)
@@ -206,9 +203,6 @@ def test_band_of_tile_at_core_edge(tmp_path, tech, monkeypatch):
         assert covers(metal_on(selector, number), EDGE_CORE[1], EDGE_CORE[3]), (number, metal_on(selector, number))
 
 
-@pytest.mark.xfail(strict=True, reason="A tile that had its own dense pattern before nothing helped is not "
-                   "offered the pattern again, and its band straps come only with that pattern, so the widening "
-                   "lays nothing and the hot spot is left one batch later (inner case, tracks 22 to 28 stay empty)")
 def test_band_of_tile_that_had_its_pattern(tmp_path, tech, monkeypatch):
     selector, _ = widen_selector(tmp_path, tech, monkeypatch)
     spot = only_spot(selector)
