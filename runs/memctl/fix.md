@@ -593,3 +593,67 @@ the SRAM columns. After 28 minutes it was in its 14th round of stubborn
 tiles with 13 violations left, and we stopped the pass so that the
 release's second pass could be timed alone. It was not run again, so this
 rule has no judged figure on the memory controller.
+
+## Netlist drop, ceiling: the remedies' reach with nothing else stopping them
+
+`make memctl-ceiling` at commit fdae6ff ran `pardalote fix
+--diagnostic-ceiling` on the frozen netlist drop's start from a clean clone,
+with the timing guard off (and with it the bound on the start's pins past
+a limit), the batch budget and the hard stop off, and rip-ups on at the
+block's 800 nets. It is a diagnostic and never a result. Its selection
+ended on its own after 50 batches, with both hot spots left for the same
+reason, at 3.23 mV on VDD and 3.08 mV on VSS in the solver:
+
+```
+VDD-1 left: no further candidate lowers the solved drop
+VSS-1 left: no further candidate lowers the solved drop
+step selection: 1949.6 s
+```
+
+The first route of 800 ripped nets failed the antenna rule on four of
+them, which took out 91 candidates with their stacks, and the second
+routed 703 nets. The judge run `memctl-ceiling` (placement, grid, routing,
+ir and power) then read:
+
+| Figure | Start | Ceiling | Baseline 8.4 um |
+|---|---|---|---|
+| worst drop VDD, VSS, judged (mV) | 7.98, 7.71 | 3.45, 4.38 | 2.41, 2.49 |
+| worst drop VDD, VSS, solver after the failed route (mV) | 7.96, 7.72 | 3.52, 4.42 | |
+| worst current, share of the limit | 52%, 43% | 31%, 35% | 26%, 23% |
+| batches, pass time, route time | | 50, 58.7 min, 23.3 min | |
+
+So the remedies did not reach the baseline's figure, on either net. We
+solved the database before its route (`pardalote analyze` on the pass's
+pre-route copy) to see where the drop was left. Every tile of the five hot
+spots above the 2.3 mV target has its drop mostly in the feed, that is the
+core ring and the top straps between the pads and the tile:
+
+| Hot spot | Worst (mV) | Tiles (main cause) | Feed | Stack | Rail |
+|---|---|---|---|---|---|
+| VDD-1 | 3.23 | 13 feed, 4 stack | 1.30 | 1.44 | 0.47 |
+| VDD-2 | 2.84 | 42 feed, 2 stack | 1.36 | 1.17 | 0.27 |
+| VSS-1 | 3.08 | 177 feed | 1.88 | 0.87 | 0.31 |
+| VSS-2 | 2.61 | 29 feed | 1.48 | 0.82 | 0.24 |
+| VSS-3 | 2.36 | 6 feed | 1.58 | 0.50 | 0.22 |
+
+The dense pattern went only to tiles of a rail or stack cause, and the
+feed remedy offers straps one at a time, each worth a few microvolts, so
+the stall rule left the hot spots while the owner's pattern over the whole
+region would still have lowered them. The remedies of those tiles were
+therefore changed first, as the plan asks: a hot spot whose own remedies
+stop helping is widened once (selection document, section "Dense
+pattern"). Replayed on the same pre-route copy with the widening (the
+selection of commit 8955725, solver only, 51 batches in 12.7 minutes, not
+routed or judged), the worst drop went from 3.23 and 3.08 mV
+to 2.74 and 2.90 mV. It then stopped on the feed again:
+
+```
+VSS-1 left: drop in the feed beyond what added straps can lower: 1.81 of 2.90 mV at g_wdata\[3\].u_sram.u_macro_1004 lies in the feed (0.48 mV in the core ring), and no free track at the feed span or toward it gives a further gain
+VDD-1 left: drop in the feed beyond what added straps can lower: 1.13 of 2.78 mV at clkbuf_4_1_0_clk_mem_int lies in the feed (0.23 mV in the core ring), and no free track at the feed span or toward it gives a further gain
+```
+
+The baseline lays 349 mm of each top layer over the whole die, and the
+tool's feed bands reach only from each hot tile to the side of the core
+that faces its nearest feed point. A second ceiling run with the widening
+(commit 6b7920f) was stopped during its selection to give the judged
+attempts the machine, so the widened ceiling has no judged figure.
