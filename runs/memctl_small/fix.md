@@ -151,3 +151,43 @@ timing table, so the table was made by hand with the command above.
 ## Not checked
 
 DRC, LVS, antenna and equivalence were not run on either result.
+
+## The guard near WNS and the one-sided retime ceiling
+
+We ran `bin/pardalote fix blocks/memctl_small.toml` three times on the same
+start, built by `make memctl-small`, on a machine with a load average of 20
+to 30: at 731fb26 (before both changes), with the first rule for the guard
+near WNS (e6bdb90, which let g fall to the 2 ps minimum at once and lowered
+the floor of every endpoint above WNS + g), and with the present rule
+(2bb4796, halving steps and the near endpoints only). The figures are the
+solver's from `report.json`. None of the three results was judged.
+
+The first rule took every view's guard from 10 to 2 ps at the first
+retime, on one to six comparisons with errors of 0.12 to 0.49 ps, and
+lowered about 1,970 floors a view. The second retime then measured errors
+of 2.2 to 4.2 ps, which the guard could no longer follow:
+
+```
+timing: retime 1: guard near the WNS of func/fast/hold 10.000 -> 2.000 ps (largest error 0.164 ps over 6 comparisons, minimum 2.000 ps), 1959 floors lowered
+timing: retime 2: guard near the WNS of func/fast/hold stays 2.000 ps, below the 8.380 ps that the largest error 4.190 ps asks for, because floors never rise
+```
+
+That led to the present rule. This block has one to six near endpoints a
+view, so the present rule lowered at most three floors in a view and the
+guard ended between 2.0 and 4.5 ps. The check of the written result found
+every view within its allowance in all three passes.
+
+| Figure | 731fb26 | first rule | present rule |
+|---|---|---|---|
+| worst drop VDD, VSS after, solver (mV) | 3.77, 4.40 | 3.72, 4.55 | 3.72, 4.60 |
+| candidates, shapes | 119, 965 | 132, 899 | 132, 968 |
+| floors lowered by the guard, a view | none | 1,959 to 1,979 | 0 to 3 |
+| views outside their allowance, check 1 | 0 | 0 | 0 |
+| pass time, without the routes (min) | 18.6, 10.9 | 18.4, 11.3 | 20.8, 11.0 |
+
+All three stopped open after the configured 16 batches (start 7.09 and
+5.80 mV). The present rule's VSS figure is 0.2 mV above the pass at
+731fb26. The one-sided ceiling is the likely cause, since the guard
+lowered almost no floor here, but no pass with one change alone was run to
+show it. The ECC datapath, where about 9 ps separates the binding hold
+endpoints from the WNS, has not been run with either change.
