@@ -52,6 +52,7 @@ test-built-cone: ci-fix
 test-built-removal: ci-start-files
 test-built-determinism: ci-start-files
 test-built-reroute: ci-start-files
+test-built-room-route: ci-start-files
 test-built-remedies: ci-start-files
 faults: ci-start-files
 endif
@@ -78,9 +79,9 @@ ci-checks:
 # whole pass of their own, so they start with the pass of CI rather than
 # after it.
 .PHONY: test-built-fix test-built-rest test-built-removal test-built-determinism test-built-reroute \
-  test-built-remedies test-built-replay test-built-cone
+  test-built-remedies test-built-replay test-built-cone test-built-room-route
 test-built: test-built-fix test-built-rest test-built-removal test-built-determinism test-built-reroute \
-  test-built-remedies test-built-replay test-built-cone
+  test-built-remedies test-built-replay test-built-cone test-built-room-route
 
 # The router's tests and the rip-up test on a failing path each route the
 # reduced block several times, so they run beside the rest
@@ -89,6 +90,10 @@ test-built-reroute:
 
 test-built-remedies:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_remedies.py -m needs_build
+
+# Two room routes stopped after iteration 1 need only the start
+test-built-room-route:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/test_spec_room_route_built.py -m needs_build
 
 # A second pass on the same start must write the same change list as CI's
 # own, byte for byte. It runs beside CI's pass and waits for it at the end.
@@ -117,7 +122,8 @@ test-built-rest:
 	PARDALOTE_FIXED=$(CI_SMALL)/fix_pass $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit -m needs_build \
 	  --ignore tests/unit/test_fix.py --ignore tests/unit/test_determinism.py \
 	  --ignore tests/unit/test_reroute.py --ignore tests/unit/test_remedies.py \
-	  --ignore tests/unit/test_changes.py --ignore tests/unit/test_retime_cone.py --ignore tests/unit/test_room.py
+	  --ignore tests/unit/test_changes.py --ignore tests/unit/test_retime_cone.py --ignore tests/unit/test_room.py \
+	  --ignore tests/unit/test_spec_room_route_built.py
 
 faults:
 	$(PYTHON) faults/run.py

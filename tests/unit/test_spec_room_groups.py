@@ -360,10 +360,17 @@ def edited(path, **values):
     return path
 
 
-@pytest.mark.parametrize("values", [dict(iterations=None), dict(groups=None), dict(iterations=0),
-                                    dict(groups=[["n1", "n2"]]), dict(groups=[]), dict(groups=[["n1"], []])],
-                         ids=["groups-alone", "iterations-alone", "no-iteration", "net-in-no-group", "no-group",
-                              "empty-group"])
+BAD_GROUPS = {
+    "groups-alone": dict(iterations=None),
+    "iterations-alone": dict(groups=None),
+    "no-iteration": dict(iterations=0),
+    "net-in-no-group": dict(groups=[["n1", "n2"]]),
+    "no-group": dict(groups=[]),
+    "empty-group": dict(groups=[["n1", "n2", "n3"], []]),
+}
+
+
+@pytest.mark.parametrize("values", list(BAD_GROUPS.values()), ids=list(BAD_GROUPS))
 def test_bad_groups_refused(tmp_path, values):
     path = edited(listing(tmp_path, groups=[["n1", "n2"], ["n3"]], iterations=24), **values)
     with pytest.raises(InputError) as caught:
