@@ -1770,11 +1770,17 @@ class Guard:
                         # Added load on the capture clock helps setup and hurts hold, and on
                         # the data and launch clock the other way round.
                         side, other = (data, capture) if check == "setup" else (capture, data)
-                        view.link(endpoint, [net for net in side if not net.startswith(MEAN_TOKEN)])
+                        # A net common to the launch and capture clocks of a register
+                        # moves both by the same delay, and the timer's common path
+                        # pessimism removal takes it out. Port paths keep it, since
+                        # their other side is a reference arrival.
+                        register = "/" in endpoint and not any(net.startswith(MEAN_TOKEN) for net in other)
+                        common = set(other) if register else set()
+                        view.link(endpoint, [net for net in side if not net.startswith(MEAN_TOKEN)
+                                             and net not in common])
                         for token in (net for net in side if net.startswith(MEAN_TOKEN)):
                             for net, share in means.get(token[len(MEAN_TOKEN):], {}).items():
                                 view.link(endpoint, [net], share)
-                        # A net common to both sides moves both by the same delay
                         charged = _path_nets(side, means)
                         view.help(endpoint, sorted(_path_nets(other, means) - charged))
                 # The timer's search for the worst paths to an endpoint can drop a
