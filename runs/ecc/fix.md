@@ -434,11 +434,54 @@ whose capture clock parts from the launch clock below the root.
 | 10, lanes clear of clock wires | af70b45 | 7.05, 6.83 | 94 | 6.1 min |
 | 11, room on paths charged through the clock tree | efda23a | 6.38, 5.79 | 370 | 27.5 min, 9.7 min |
 | 12, no estimated gain banked | c0eda8d | **5.36, 5.53** | 366 | 25.1 min, 9.7 min |
+| 13, release 2.2's rules | d0ec05d | 6.03, 6.35 | 187 | 16.7 min, 17.2 min |
 
 Every attempt's judge run passed every check but record (attempts 9 to 12
 passed record too, with the fix rows of the start), and checks/timing.py
 passed on each against the start with the band.
 
+
+## Attempt 13: the rules of release 2.2 together
+
+Attempt 13 ran `make ecc-fix` at commit d0ec05d from a clean clone, with
+the room route in groups (one group of 157 nets, stopped after iteration
+24), the guard near WNS from the estimate's measured error, the one-sided
+retime ceiling (design review N1) and the batch budget of the rule (90
+batches). The room route kept 150 of its 157 nets, as in attempt 12. The
+guard near WNS shrank to its 2 ps minimum in three views within three
+retimes and lowered the floors of the few endpoints between 2 and 10 ps
+above WNS, stage_word[224] among them (0.2990 to 0.2922 ns). But the
+selection ended after 28 batches, with no candidate left, at 6.3 and
+6.4 mV in the solver, held by the WNS endpoint of func/slow/hold itself:
+
+```
+VDD-1: 24 candidates refused for timing, the last because endpoint stage_word[158]$_DFF_PN0_/D in func/slow/hold would reach 0.2903 ns, below its floor 0.2903 ns, through clock nets clknet_2_2_0_c...
+VSS-1: 3 candidates refused for timing, the last because endpoint stage_word[66]$_DFF_PN0_/D in func/slow/hold would reach 0.2902 ns, below its floor 0.2902 ns, through clock nets clknet_2_3_1_clk...
+timing refusals: 97 by an endpoint's floor, 8 by a critical path kept clear, 3 by the delay horizon
+```
+
+Attempt 12 passed these floors because a retime gave back the charge of
+clock load that the timer showed to cancel. Under the one-sided ceiling the
+charge stays, and the ledger charged load on clock nets common to a
+register's launch and capture clocks to its hold check, which the timer's
+common path pessimism removal takes out. Commit adf3b51 stops charging
+those nets.
+
+| Figure | Start | Attempt 12 | Attempt 13 |
+|---|---|---|---|
+| worst drop VDD, VSS (mV) | 14.12, 12.90 | 5.36, 5.53 | 6.03, 6.35 |
+| against the start | | −62%, −57% | −57%, −51% |
+| worst current, share of the limit | 46%, 35% | 21%, 23% | 24%, 23% |
+| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.939822, 3.839403 | 0.946277, 3.841481 |
+| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290717, 0.084720 | 0.290402, 0.084651 |
+| verdict | PASS | PASS (28 checks) | PASS (28 checks) |
+| batches, pass time without the room route | | 65, 25.1 min | 28, 16.7 min |
+
+The judge run passed every check, checks/timing.py passed against the start
+within the band, and the density deck found 18 markers on the result, all
+on the start. Bar 1 is missed: 6.35 mV against the baseline's 5.55 mV. The
+pass ran beside the memory controller's attempt 7 and CI, at a load of
+about 30 on 15 cores.
 
 ## Batches by hot spot in attempts 11 and 12
 
