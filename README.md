@@ -118,18 +118,26 @@ list identical byte for byte to the release run's.
 
 Work on main after release 2.1 (version 2.2.0.dev0) protects the setup
 endpoints that the clock load of metal over any hot tile would take below
-their floors and reroutes their data nets wherever they run, and lets a
-retime lower an endpoint's slack but never raise it above what was
-measured (Timing guard, sections "Headroom step" and "Retime"). On the ECC
-datapath, attempt 12 (commit c0eda8d, from a clean clone) judged 5.36 and
-5.53 mV, below the baseline's 5.55 mV, with SIGNOFF PASS, every view at or
-above the start (setup WNS at slow up by 98 ps) and no new density marker.
-So bar 1 is met on the ECC datapath by that attempt, with 0.02 mV to spare,
-though not yet by a release. On the memory controller's netlist drop the
-best figure stays attempt 3's 4.01 and 3.94 mV (commit 8f8408e) against
-2.49 mV, and bar 1 is not met there. The first release's start of the
-memory controller stays reproducible from commit fd032ad, and release 1.1
-(commit 610a286) was its last release.
+their floors and reroutes their data nets wherever they run, lets a retime
+lower an endpoint's slack but never raise it above what was measured, nor
+let a gain on one side of a path pay for load on the other (Timing guard,
+sections "Headroom step" and "Retime"). The headroom step now also takes
+the nets that the start has past a limit, blames a neighbour past a limit
+on the one net whose route pushed it, and routes in groups with an
+iteration limit. The floors near a view's WNS follow the estimate's
+measured error, the pass sizes its own batch budget, a hot spot whose
+remedies stopped helping is widened once, and a ceiling diagnostic shows
+the remedies' reach. On the ECC datapath, attempt 12 (commit c0eda8d, from
+a clean clone) judged 5.36 and 5.53 mV, below the baseline's 5.55 mV, with
+SIGNOFF PASS, but attempt 13 with all of the later rules (commit d0ec05d)
+judged 6.03 and 6.35 mV, held by hold floors charged through clock nets
+common to launch and capture (ECC record). So bar 1 is not met on the ECC
+datapath by the present rules, nor by a release. On the memory controller's
+netlist drop the best figure stays attempt 3's 4.01 and 3.94 mV (commit
+8f8408e) against 2.49 mV, and the ceiling diagnostic (commit fdae6ff)
+judged 3.45 and 4.38 mV with timing off, so bar 1 is not met there. The
+first release's start of the memory controller stays reproducible from
+commit fd032ad, and release 1.1 (commit 610a286) was its last release.
 
 | Part | State |
 |---|---|
@@ -137,8 +145,11 @@ memory controller stays reproducible from commit fd032ad, and release 1.1
 | pardalote: dense pattern, variants, rip-ups and route, batch budget, one timing rule, typical corner, diagnostic pass with timing off | built; unit tests and the reduced block's tests pass; run at full size (tool's full-size record) |
 | pardalote: own-net claims, route blame, band past a limit, critical paths kept clear with crossings charged, mean clock arrival of port paths, rip-up room as a share, remedies kept, limit nets blamed by route | built; unit tests written from the documents pass; run at full size on both blocks (both tool records), the limit-net rules in attempt 3 only |
 | pardalote: headroom step, bound on start pins past a limit, kept ledger links, fanout-cone retime, clock chains through muxes, port delays on their own pins, routing blockages, reopened hot spots, folder-free change list, lane pieces clear of clock wires | built; unit tests written from the documents pass (six strict expected failures, known issue 6); run at full size on both blocks and judged (release 2.1, attempts 9 and 10 on the ECC datapath, 5 on the netlist drop) |
-| pardalote: endpoints charged through the clock tree protected, retime ceiling | built; unit tests written from the documents and a review's cases pass (three strict expected failures, known issue 26); judged at full size on the ECC datapath (attempts 11 and 12); on the netlist drop attempt 6 was stopped in its room route |
-| pardalote: batch budget sized by a rule from the start's hot spots and their tile causes, reported with its counts and each selection's end | built; the existing unit suite passes, with the rule's own tests still to be written from the documents; run on the reduced block only (known issue 27) |
+| pardalote: endpoints charged through the clock tree protected, retime ceiling, one-sided ceiling (review row N1) | built; unit tests written from the documents and a review's cases pass; judged at full size on the ECC datapath (attempts 11 to 13); on the netlist drop attempt 6 was stopped in its room route |
+| pardalote: batch budget sized by a rule from the start's hot spots and their tile causes, reported with its counts and each selection's end | built; unit tests written from the documents pass; judged at full size on the ECC datapath (attempt 13, 28 of 90 batches) (known issue 27) |
+| pardalote: headroom step with the start's limit nets, one net blamed for a neighbour past a limit, room route in groups with an iteration limit | built; unit tests written from the documents pass, one of them routing the reduced block in two groups; judged at full size on the ECC datapath (attempt 13, one group) |
+| pardalote: guard near a view's WNS from the estimate's measured error | built; unit tests written from the documents pass; judged at full size on the ECC datapath (attempt 13) |
+| pardalote: widening of a hot spot whose remedies stopped helping, ceiling diagnostic (`--diagnostic-ceiling`, `make memctl-ceiling`) | built; unit tests written from a description pass (one strict expected failure, known issue 28); the ceiling judged on the netlist drop before the widening, the widening replayed on its result in the solver only |
 | user guide (doc/pardalote/user_guide.rst) | written; its first example tried from a clean clone on the reduced block (first release's settings); its ECC datapath example gives the commands and figures of the full-size records and was not run as a tutorial |
 | memory controller RTL, testbench, ordering models, constraints, pad plan | netlist drop landed; bench, gate-level simulation and models pass; mutants 90% pass |
 | memory controller flow, reduced configuration | built and judged in CI |
@@ -211,20 +222,20 @@ checks/timing.py, on each judge run.
 Start: the flow's result, judged in full (run `ecc-start`, SIGNOFF PASS).
 Baseline: each pitch judged in full (runs `ecc-baseline-P`, commit a886794,
 and again in releases 2.0 and 2.1). Release 2.1: `make ecc-all` at commit
-797317e (run `ecc-fix` of the release run). Attempts 10 and 12: `make
-ecc-fix` at commits af70b45 and c0eda8d, each from a clean clone on the
-same start. Drop and current from checks/drop.py and checks/current.py,
-timing from checks/timing.py, on each judge run.
+797317e (run `ecc-fix` of the release run). Attempts 10, 12 and 13: `make
+ecc-fix` at commits af70b45, c0eda8d and d0ec05d, each from a clean clone
+on the same start. Drop and current from checks/drop.py and
+checks/current.py, timing from checks/timing.py, on each judge run.
 
-| Figure | Start | Release 2.1 | Attempt 10 | Attempt 12 | Baseline 8.4 um |
-|---|---|---|---|---|---|
-| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.03, 6.84 | 7.05, 6.83 | 5.36, 5.53 | 5.55, 4.94 |
-| against the start, VDD and VSS | | −50%, −47% | −50%, −47% | −62%, −57% | −61%, −62% |
-| worst current, share of the limit | 46%, 35% | 26%, 27% | 26%, 27% | 21%, 23% | 39%, 22% |
-| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841452, 3.809649 | 0.841452, 3.809649 | 0.939822, 3.839403 | 0.824919, 3.804578 |
-| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290309, 0.084610 | 0.290309, 0.084610 | 0.290717, 0.084720 | 0.291030, 0.085555 |
-| placement, grid, routing, antenna, ir, DRC, LVS, equivalence, frozen, record | pass | pass | pass | pass | pass but record |
-| pass time without the room route | | 8.5 min | 6.1 min | 25.1 min | |
+| Figure | Start | Release 2.1 | Attempt 10 | Attempt 12 | Attempt 13 | Baseline 8.4 um |
+|---|---|---|---|---|---|---|
+| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.03, 6.84 | 7.05, 6.83 | 5.36, 5.53 | 6.03, 6.35 | 5.55, 4.94 |
+| against the start, VDD and VSS | | −50%, −47% | −50%, −47% | −62%, −57% | −57%, −51% | −61%, −62% |
+| worst current, share of the limit | 46%, 35% | 26%, 27% | 26%, 27% | 21%, 23% | 24%, 23% | 39%, 22% |
+| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841452, 3.809649 | 0.841452, 3.809649 | 0.939822, 3.839403 | 0.946277, 3.841481 | 0.824919, 3.804578 |
+| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290309, 0.084610 | 0.290309, 0.084610 | 0.290717, 0.084720 | 0.290402, 0.084651 | 0.291030, 0.085555 |
+| placement, grid, routing, antenna, ir, DRC, LVS, equivalence, frozen, record | pass | pass | pass | pass | pass | pass but record |
+| pass time without the room route | | 8.5 min | 6.1 min | 25.1 min | 16.7 min | |
 
 | Bar | Release 2.1 | Attempt 12 |
 |---|---|---|
@@ -267,13 +278,17 @@ here with its reason.
    rest: its allowance is the unedited round's 0.48 ps of WNS and 8.2 ps of
    TNS on a start with 124 failing setup endpoints, which sit in the
    scheduler where the drop that is left lies.
-2. Bar 1 is met on the ECC datapath by attempt 12 (commit c0eda8d) with
-   5.53 mV against the baseline's 5.55 mV, a margin of 0.02 mV, but not by
-   a release: release 2.1's pass (commit 797317e) judged 7.03 and 6.84 mV.
-   Attempt 12 was run once, on a loaded machine. The selection now stops
-   on the hold floors at slow of the `stage_word` registers, whose capture
-   clock parts from the launch clock below the root, through the
-   estimate's load on the clock tree.
+2. Bar 1 is not met on the ECC datapath by the present rules. Attempt 12
+   (commit c0eda8d) judged 5.36 and 5.53 mV against the baseline's 5.55
+   mV, a margin of 0.02 mV, on a loaded machine and not in a release;
+   release 2.1's pass (commit 797317e) judged 7.03 and 6.84 mV. Attempt 13
+   (commit d0ec05d), with the one-sided retime ceiling, the guard near WNS,
+   the room route in groups and the batch budget's rule, judged 6.03 and
+   6.35 mV: its selection ended after 28 batches on the hold floors at slow
+   of the `stage_word` registers at the view's WNS, charged through clock
+   nets that both the launch and the capture clock use. Commit adf3b51
+   stops charging such nets, since the timer's common path pessimism
+   removal takes their delay out, and has no judged pass yet.
 3. Release 2.0's `make memctl-all` stopped with an error once one baseline
    judge run was killed by the kernel for want of memory. Release 2.1's run
    with two judge slots per target ended with status 0 and no run killed,
@@ -298,7 +313,18 @@ here with its reason.
    ECC datapath, chose all 83 data nets of the protected endpoints for the
    room route, which the router had not finished after 28 minutes among
    the SRAM columns (13 violations left), and it was stopped unjudged.
-   The room route has no cap on its time and no fallback to fewer nets.
+   The ceiling diagnostic (commit fdae6ff, timing guard, bound and batch
+   budget off) stopped by itself after 50 batches at 3.23 and 3.08 mV in
+   the solver and judged 3.45 and 4.38 mV after a failed route took out 91
+   candidates, so the remedies themselves did not reach the baseline. Its
+   hot spots were left with their drop in the feed, the top straps between
+   the pads and the tiles (1.3 to 1.9 mV of about 3 mV), where the
+   baseline lays 349 mm of each top layer over the whole die. The widening
+   took the solver's figure on its result to 2.74 and 2.90 mV (not judged),
+   still above 2.49 mV. Attempt 7 (commit d0ec05d), with the room route in
+   groups, the limit nets and the batch budget's rule, spent over an hour
+   in its room route's first two groups on a machine at a load of about 30
+   (tool's full-size record).
 5. The netlist drop's start fails the judge's electrical check on six
    pins at the slow corner (start record): three pins of one logic net at
    2.622 ns of slew against 2.507 ns, the SRAM input A_DIN[11] of
@@ -359,10 +385,12 @@ here with its reason.
     and `ecc-density` run it beside the fix targets. On every start and
     result run so far it fails the minimum-density and fill rules alike, for
     want of fill.
-17. CI took 22 minutes on a fresh clone of commit d303716 with an empty
-    HOME and nothing else on the machine, over the aim of about 20. The
-    reduced block's own pass (13.2 minutes, with the headroom step's two
-    routes) and the tests that read its result lie on the critical path.
+17. CI took 26.6 minutes at commit 33308be (its own run when the last
+    work landed) and 22 minutes in a rehearsal on a fresh clone of commit
+    d303716, over the aim of about 20. The reduced block's own pass (13.2
+    minutes, with the headroom step's two routes) and the tests that read
+    its result lie on the critical path. The room route test added in this
+    work routes the reduced block twice beside the pass.
 18. CI asserts that hot spots are found, shapes added and both modes
     timed on the reduced block, not its figure. The reduced block's start
     changed with the netlist drop and has no baseline of its own.
@@ -403,22 +431,27 @@ here with its reason.
     with it. checks/current.py failed on a long TopMetal1 segment through
     overlapping strap pieces until commit 1bff5e2, and was run again on
     both results.
-26. A retime may not lift an endpoint above its measured slack, but a gain
-    that the estimate shows on one side of a path still offsets a loss
-    charged on the other side below that slack (design review, N1; three
-    strict expected failures in `test_review_retime_ceiling.py`). The
-    check of the written result catches what that spends, by removing
-    candidates, as it did in ECC attempt 11.
-27. The batch budget's rule has run on the reduced block only. At full size
-    it gives 172 batches on the netlist drop's start and 90 on the ECC
-    datapath (user guide, section "Batch budget"), counted from the tiles
-    that release 2.1's passes reported, and neither block has run a pass
-    with it. The 30-minute aim on the memory controller was met with 20
-    batches, and attempt 3's selection took 33.5 minutes for its 56, so the
-    aim will likely be missed again (known issue 21). The memory controller's
-    hard stop is now 180 minutes, past the whole budget at 47 s a batch. The reduced block
-    keeps its hand-set 16 and 4 because the rule's 122 made its pass 8.7
-    minutes longer on CI's critical path, so one block file still carries
-    a figure. The counts for a current hot spot and for reopening rest on
-    no block with a current hot spot and on two reopenings only. The rule's
-    own unit tests are not yet written.
+26. The guard near a view's WNS never grows back once it has shrunk, so
+    when a later comparison finds a larger error (ECC attempt 13: 3.2 ps
+    at func/slow/setup against a guard of 5 ps, 1.4 ps at func/slow/hold
+    against 2 ps) only the check of the written result holds that view's
+    WNS. The one-sided ceiling knows the helping side of tracked paths
+    only, and on the reduced block it raised the solver's VSS figure from
+    4.40 to 4.60 mV (reduced block's record).
+27. The batch budget's rule gives 172 batches on the netlist drop's start
+    and 90 on the ECC datapath (user guide, section "Batch budget"),
+    counted from the tiles that release 2.1's passes reported. ECC attempt
+    13 used 28 of its 90 and ended with no candidate left; the netlist
+    drop has no finished pass with it. The memory controller's hard stop is
+    now 180 minutes, past its whole budget at 47 s a batch, so the
+    30-minute aim will likely be missed there (known issue 21). The reduced
+    block keeps its hand-set 16 and 4 because the rule's 122 made its pass
+    8.7 minutes longer on CI's critical path, so one block file still
+    carries a figure. The counts for a current hot spot and for reopening
+    rest on no block with a current hot spot and on two reopenings only.
+28. The widening's feed band stops a spacing short of a pattern strap on
+    the same track, so over the pattern the band is only as long as its
+    free stretches (one strict expected failure in
+    `test_spec_widen.py`). The widened ceiling was stopped during its
+    selection to give the judged attempts the machine, so the widening has
+    no judged figure at full size.
