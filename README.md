@@ -129,10 +129,13 @@ measured error, the pass sizes its own batch budget, a hot spot whose
 remedies stopped helping is widened once, and a ceiling diagnostic shows
 the remedies' reach. On the ECC datapath, attempt 12 (commit c0eda8d, from
 a clean clone) judged 5.36 and 5.53 mV, below the baseline's 5.55 mV, with
-SIGNOFF PASS, but attempt 13 with all of the later rules (commit d0ec05d)
+SIGNOFF PASS. Attempt 13 with all of the later rules (commit d0ec05d)
 judged 6.03 and 6.35 mV, held by hold floors charged through clock nets
-common to launch and capture (ECC record). So bar 1 is not met on the ECC
-datapath by the present rules, nor by a release. On the memory controller's
+common to launch and capture, and attempt 14 (commit adf3b51), which stops
+charging those nets, judged 4.89 and 4.98 mV, 0.57 mV below the baseline,
+with SIGNOFF PASS and every view at or above the start (ECC record). So
+bar 1 is met on the ECC datapath by attempt 14, though not yet by a
+release. On the memory controller's
 netlist drop the best figure stays attempt 3's 4.01 and 3.94 mV (commit
 8f8408e) against 2.49 mV, and the ceiling diagnostic (commit fdae6ff)
 judged 3.45 and 4.38 mV with timing off, so bar 1 is not met there. The
@@ -145,10 +148,10 @@ commit fd032ad, and release 1.1 (commit 610a286) was its last release.
 | pardalote: dense pattern, variants, rip-ups and route, batch budget, one timing rule, typical corner, diagnostic pass with timing off | built; unit tests and the reduced block's tests pass; run at full size (tool's full-size record) |
 | pardalote: own-net claims, route blame, band past a limit, critical paths kept clear with crossings charged, mean clock arrival of port paths, rip-up room as a share, remedies kept, limit nets blamed by route | built; unit tests written from the documents pass; run at full size on both blocks (both tool records), the limit-net rules in attempt 3 only |
 | pardalote: headroom step, bound on start pins past a limit, kept ledger links, fanout-cone retime, clock chains through muxes, port delays on their own pins, routing blockages, reopened hot spots, folder-free change list, lane pieces clear of clock wires | built; unit tests written from the documents pass (six strict expected failures, known issue 6); run at full size on both blocks and judged (release 2.1, attempts 9 and 10 on the ECC datapath, 5 on the netlist drop) |
-| pardalote: endpoints charged through the clock tree protected, retime ceiling, one-sided ceiling (review row N1) | built; unit tests written from the documents and a review's cases pass; judged at full size on the ECC datapath (attempts 11 to 13); on the netlist drop attempt 6 was stopped in its room route |
-| pardalote: batch budget sized by a rule from the start's hot spots and their tile causes, reported with its counts and each selection's end | built; unit tests written from the documents pass; judged at full size on the ECC datapath (attempt 13, 28 of 90 batches) (known issue 27) |
-| pardalote: headroom step with the start's limit nets, one net blamed for a neighbour past a limit, room route in groups with an iteration limit | built; unit tests written from the documents pass, one of them routing the reduced block in two groups; judged at full size on the ECC datapath (attempt 13, one group) |
-| pardalote: guard near a view's WNS from the estimate's measured error | built; unit tests written from the documents pass; judged at full size on the ECC datapath (attempt 13) |
+| pardalote: endpoints charged through the clock tree protected, retime ceiling, one-sided ceiling (review row N1) | built; unit tests written from the documents and a review's cases pass; judged at full size on the ECC datapath (attempts 11 to 14); on the netlist drop attempt 6 was stopped in its room route |
+| pardalote: batch budget sized by a rule from the start's hot spots and their tile causes, reported with its counts and each selection's end | built; unit tests written from the documents pass; judged at full size on the ECC datapath (attempts 13 and 14, 28 and 33 of 90 batches) (known issue 27) |
+| pardalote: headroom step with the start's limit nets, one net blamed for a neighbour past a limit, room route in groups with an iteration limit | built; unit tests written from the documents pass, one of them routing the reduced block in two groups; judged at full size on the ECC datapath (attempts 13 and 14, one group) |
+| pardalote: guard near a view's WNS from the estimate's measured error | built; unit tests written from the documents pass; judged at full size on the ECC datapath (attempts 13 and 14) |
 | pardalote: widening of a hot spot whose remedies stopped helping, ceiling diagnostic (`--diagnostic-ceiling`, `make memctl-ceiling`) | built; unit tests written from a description pass (one strict expected failure, known issue 28); the ceiling judged on the netlist drop before the widening, the widening replayed on its result in the solver only |
 | user guide (doc/pardalote/user_guide.rst) | written; its first example tried from a clean clone on the reduced block (first release's settings); its ECC datapath example gives the commands and figures of the full-size records and was not run as a tutorial |
 | memory controller RTL, testbench, ordering models, constraints, pad plan | netlist drop landed; bench, gate-level simulation and models pass; mutants 90% pass |
@@ -222,28 +225,28 @@ checks/timing.py, on each judge run.
 Start: the flow's result, judged in full (run `ecc-start`, SIGNOFF PASS).
 Baseline: each pitch judged in full (runs `ecc-baseline-P`, commit a886794,
 and again in releases 2.0 and 2.1). Release 2.1: `make ecc-all` at commit
-797317e (run `ecc-fix` of the release run). Attempts 10, 12 and 13: `make
-ecc-fix` at commits af70b45, c0eda8d and d0ec05d, each from a clean clone
+797317e (run `ecc-fix` of the release run). Attempts 10, 12, 13 and 14:
+`make ecc-fix` at commits af70b45, c0eda8d, d0ec05d and adf3b51, each from a clean clone
 on the same start. Drop and current from checks/drop.py and
 checks/current.py, timing from checks/timing.py, on each judge run.
 
-| Figure | Start | Release 2.1 | Attempt 10 | Attempt 12 | Attempt 13 | Baseline 8.4 um |
-|---|---|---|---|---|---|---|
-| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.03, 6.84 | 7.05, 6.83 | 5.36, 5.53 | 6.03, 6.35 | 5.55, 4.94 |
-| against the start, VDD and VSS | | −50%, −47% | −50%, −47% | −62%, −57% | −57%, −51% | −61%, −62% |
-| worst current, share of the limit | 46%, 35% | 26%, 27% | 26%, 27% | 21%, 23% | 24%, 23% | 39%, 22% |
-| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841452, 3.809649 | 0.841452, 3.809649 | 0.939822, 3.839403 | 0.946277, 3.841481 | 0.824919, 3.804578 |
-| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290309, 0.084610 | 0.290309, 0.084610 | 0.290717, 0.084720 | 0.290402, 0.084651 | 0.291030, 0.085555 |
-| placement, grid, routing, antenna, ir, DRC, LVS, equivalence, frozen, record | pass | pass | pass | pass | pass | pass but record |
-| pass time without the room route | | 8.5 min | 6.1 min | 25.1 min | 16.7 min | |
+| Figure | Start | Release 2.1 | Attempt 10 | Attempt 12 | Attempt 13 | Attempt 14 | Baseline 8.4 um |
+|---|---|---|---|---|---|---|---|
+| worst drop VDD, VSS (mV) | 14.12, 12.90 | 7.03, 6.84 | 7.05, 6.83 | 5.36, 5.53 | 6.03, 6.35 | 4.89, 4.98 | 5.55, 4.94 |
+| against the start, VDD and VSS | | −50%, −47% | −50%, −47% | −62%, −57% | −57%, −51% | −65%, −61% | −61%, −62% |
+| worst current, share of the limit | 46%, 35% | 26%, 27% | 26%, 27% | 21%, 23% | 24%, 23% | 20%, 27% | 39%, 22% |
+| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.841452, 3.809649 | 0.841452, 3.809649 | 0.939822, 3.839403 | 0.946277, 3.841481 | 0.942020, 3.840050 | 0.824919, 3.804578 |
+| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290309, 0.084610 | 0.290309, 0.084610 | 0.290717, 0.084720 | 0.290402, 0.084651 | 0.290375, 0.084662 | 0.291030, 0.085555 |
+| placement, grid, routing, antenna, ir, DRC, LVS, equivalence, frozen, record | pass | pass | pass | pass | pass | pass | pass but record |
+| pass time without the room route | | 8.5 min | 6.1 min | 25.1 min | 16.7 min | 19.7 min | |
 
-| Bar | Release 2.1 | Attempt 12 |
+| Bar | Release 2.1 | Attempt 14 |
 |---|---|---|
-| 1. drop under budget, 25% below start, below baseline | under budget (12% at worst) and the 25% cut met; above the baseline's 5.55 mV, not met | under budget (10% at worst), the 25% cut met, and 5.53 mV below the baseline's 5.55 mV. Met |
-| 2. current limits | met (27% at worst) | met (23% at worst) |
+| 1. drop under budget, 25% below start, below baseline | under budget (12% at worst) and the 25% cut met; above the baseline's 5.55 mV, not met | under budget (9% at worst), the 25% cut met, and 4.98 mV below the baseline's 5.55 mV (VDD 4.89 against its own 5.55, VSS 4.98 against its own 4.94). Met |
+| 2. current limits | met (27% at worst) | met (27% at worst) |
 | 3. timing within the unedited round's 0.17 ps of WNS and no TNS | met by checks/timing.py | met, every view at or above the start |
 | 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met, and the density deck finds no marker that the start lacks | met, and the density deck finds no marker that the start lacks |
-| time, under 30 minutes without routes | met | met (25.1 min on a loaded machine) |
+| time, under 30 minutes without routes | met | met (19.7 min on a loaded machine) |
 
 ### Reduced block
 
@@ -278,17 +281,14 @@ here with its reason.
    rest: its allowance is the unedited round's 0.48 ps of WNS and 8.2 ps of
    TNS on a start with 124 failing setup endpoints, which sit in the
    scheduler where the drop that is left lies.
-2. Bar 1 is not met on the ECC datapath by the present rules. Attempt 12
-   (commit c0eda8d) judged 5.36 and 5.53 mV against the baseline's 5.55
-   mV, a margin of 0.02 mV, on a loaded machine and not in a release;
-   release 2.1's pass (commit 797317e) judged 7.03 and 6.84 mV. Attempt 13
-   (commit d0ec05d), with the one-sided retime ceiling, the guard near WNS,
-   the room route in groups and the batch budget's rule, judged 6.03 and
-   6.35 mV: its selection ended after 28 batches on the hold floors at slow
-   of the `stage_word` registers at the view's WNS, charged through clock
-   nets that both the launch and the capture clock use. Commit adf3b51
-   stops charging such nets, since the timer's common path pessimism
-   removal takes their delay out, and has no judged pass yet.
+2. Bar 1 is met on the ECC datapath by attempt 14 (commit adf3b51), 4.89
+   and 4.98 mV against the baseline's 5.55 mV, but not by a release: release
+   2.1's pass judged 7.03 and 6.84 mV. Read net by net, VSS is 0.04 mV above
+   the baseline's figure on that net (4.94 mV). Attempt 14 ran once, on a
+   loaded machine. Attempt 13 (commit d0ec05d) judged 6.03 and 6.35 mV,
+   because the ledger charged hold checks with load on clock nets that the
+   launch and capture clocks share, which a retime could no longer give
+   back under the one-sided ceiling.
 3. Release 2.0's `make memctl-all` stopped with an error once one baseline
    judge run was killed by the kernel for want of memory. Release 2.1's run
    with two judge slots per target ended with status 0 and no run killed,
@@ -441,7 +441,7 @@ here with its reason.
 27. The batch budget's rule gives 172 batches on the netlist drop's start
     and 90 on the ECC datapath (user guide, section "Batch budget"),
     counted from the tiles that release 2.1's passes reported. ECC attempt
-    13 used 28 of its 90 and ended with no candidate left; the netlist
+    13 and 14 used 28 and 33 of its 90 and ended with no candidate left; the netlist
     drop has no finished pass with it. The memory controller's hard stop is
     now 180 minutes, past its whole budget at 47 s a batch, so the
     30-minute aim will likely be missed there (known issue 21). The reduced

@@ -402,10 +402,15 @@ passed every check, record included, and the kit's density deck finds 18
 markers on the result, every one of them on the start (attempt 11's the
 same). The limit now is the hold floor of the
 `stage_word` registers at slow, whose capture clock parts from the launch
-clock below the root. The placement picture fix_placement.png is attempt
-12's (`make ecc-fix-picture`).
+clock below the root. The placement picture of this attempt was replaced by
+attempt 14's (`make ecc-fix-picture`).
 
 ## What is left
+
+Attempt 14 (commit adf3b51) meets bar 1 with 4.89 and 4.98 mV, 0.57 mV
+below the baseline, with the rules of attempt 13 and the common clock nets
+no longer charged. It is not a release run, and the pass was not timed
+alone. What follows was written after attempt 12.
 
 Attempt 12 (commit c0eda8d) meets bar 1 with 5.36 and 5.53 mV, below the
 baseline's 5.55 mV, after eleven attempts that ended between 5.79 and
@@ -435,6 +440,7 @@ whose capture clock parts from the launch clock below the root.
 | 11, room on paths charged through the clock tree | efda23a | 6.38, 5.79 | 370 | 27.5 min, 9.7 min |
 | 12, no estimated gain banked | c0eda8d | **5.36, 5.53** | 366 | 25.1 min, 9.7 min |
 | 13, release 2.2's rules | d0ec05d | 6.03, 6.35 | 187 | 16.7 min, 17.2 min |
+| 14, common clock nets not charged | adf3b51 | **4.89, 4.98** | 138 | 19.7 min, 18.5 min |
 
 Every attempt's judge run passed every check but record (attempts 9 to 12
 passed record too, with the fix rows of the start), and checks/timing.py
@@ -482,6 +488,43 @@ within the band, and the density deck found 18 markers on the result, all
 on the start. Bar 1 is missed: 6.35 mV against the baseline's 5.55 mV. The
 pass ran beside the memory controller's attempt 7 and CI, at a load of
 about 30 on 15 cores.
+
+## Attempt 14: no charge through clock nets common to launch and capture
+
+Attempt 14 ran `make ecc-fix` at commit adf3b51 from a clean clone. The
+only change from attempt 13 is that the ledger no longer charges a
+register's check with load on a clock net that its launch and capture
+clocks share, since the timer's common path pessimism removal (on by
+default in OpenSTA, `sta_crpr_enabled` 1) takes that delay out. The room
+route kept the same 150 of 157 nets. The selection closed both hot spots
+at the 5.2 mV target in 33 of its 90 batches, and the check of the written
+result was clean:
+
+```
+timing refusals: 142 by an endpoint's floor, 10 by a critical path kept clear, 8 by the delay horizon
+status met: 138 candidates, 764 shapes, 1 timing rounds, 0 failed routes, 38.2 min
+```
+
+| Figure | Start | Attempt 12 | Attempt 13 | Attempt 14 | Baseline 8.4 um |
+|---|---|---|---|---|---|
+| worst drop VDD, VSS (mV) | 14.12, 12.90 | 5.36, 5.53 | 6.03, 6.35 | **4.89, 4.98** | 5.55, 4.94 |
+| against the start | | −62%, −57% | −57%, −51% | −65%, −61% | −61%, −62% |
+| worst current, share of the limit | 46%, 35% | 21%, 23% | 24%, 23% | 20%, 27% | 39%, 22% |
+| setup WNS at slow, fast (ns) | 0.841491, 3.809661 | 0.939822, 3.839403 | 0.946277, 3.841481 | 0.942020, 3.840050 | 0.824919, 3.804578 |
+| hold WNS at slow, fast (ns) | 0.290262, 0.084610 | 0.290717, 0.084720 | 0.290402, 0.084651 | 0.290375, 0.084662 | 0.291030, 0.085555 |
+| verdict | PASS | PASS (28 checks) | PASS (28 checks) | PASS (28 checks) | |
+| batches, pass time without the room route | | 65, 25.1 min | 28, 16.7 min | 33, 19.7 min | |
+
+The block's worst drop, 4.98 mV, is 0.57 mV below the baseline's 5.55 mV,
+with 138 straps and 626 vias where attempt 12 used 366 candidates. Every
+instance is under 9% of its budget. Read net by net, VDD is 0.66 mV below
+its own baseline figure and VSS 0.04 mV above the baseline's 4.94 mV on
+that net (design review P1). The judge run passed every check, record
+included, checks/timing.py passed against the start within the band with
+every view at or above the start, and the density deck found 18 markers on
+the result, all on the start. The pass ran beside the memory controller's
+attempt 7, a CI rehearsal and the filter bank's baseline, and it is not a
+release run. The placement picture fix_placement.png is attempt 14's.
 
 ## Batches by hot spot in attempts 11 and 12
 
