@@ -1,0 +1,518 @@
+// Testbench of the filter bank: sample and register drivers, and a reference
+// model of every filter that each output and register read is checked against
+`timescale 1ns/1ps
+
+module dsp_tb;
+
+`ifdef DSP_SMALL
+  localparam int CHANNELS = 2, BLOCK = 2;
+`else
+  localparam int CHANNELS = 3, BLOCK = 4;
+`endif
+  localparam int MAX_TAPS  = 256 - 2 * BLOCK;
+  localparam int MAX_SHIFT = 24;
+  localparam int RESULTS   = CHANNELS * BLOCK;
+
+  // clock, resets and straps
+  real  period = 10.0;
+  logic clk = 0, rst_n = 1, rst_reg_n = 1, test_mode = 0, start = 0;
+  int   cycle = 0, seed = 1;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($test$plusargs("test_mode")) test_mode = 1;
+    void'($urandom(seed));
+    forever #(period / 2) clk = !clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  logic       in_valid = 0, in_ready, out_valid;
+  logic [7:0] in_data = 0, out_data;
+  logic       reg_valid = 0, reg_write = 0, reg_ready;
+  logic [3:0] reg_data = 0, reg_rdata;
+
+`ifdef DSP_SMALL
+  dsp_small dut (.*);
+`else
+  dsp dut (.*);
+`endif
+
+  // failures
+  int    errors = 0;
+  string test = "workload";
+
+  task automatic fail(input string what);
+    $display("BENCH FAIL %s at cycle %0d: %s", test, cycle, what);
+    errors++;
+    if (errors > 5) $finish;
+  endtask
+
+  // Register clock as the ports see it: clk_half rises at the third rising
+  // edge of clk after rst_n rises and at every second edge after that, and
+  // test mode runs the bus on every edge of clk.
+  int edges = 0;
+  always @(posedge clk) edges <= rst_n ? edges + 1 : 0;
+
+  function automatic bit reg_edge_next();
+    if (!rst_n) return 0;
+    if (test_mode) return 1;
+    return edges + 1 >= 3 && (edges + 1) % 2 == 1;
+  endfunction
+
+  // reference model
+  int coef [CHANNELS][256];
+  int history [$];
+  int expected [$];
+  int expected_channel [$];
+  bit expected_clip [$];
+  int taps_m1, shift, coef_sel, coef_addr, coef_low;
+  int blocks, saturations, taken_total;
+
+  function automatic void model_reset();
+    history.delete();
+    expected.delete();
+    expected_channel.delete();
+    expected_clip.delete();
+    taps_m1 = 15;
+    shift = 15;
+    coef_sel = 0;
+    coef_addr = 0;
+    coef_low = 0;
+    blocks = 0;
+    saturations = 0;
+  endfunction
+
+  function automatic int round_clip(input longint sum, input int amount, output bit clipped);
+    longint value = sum;
+    if (amount != 0) value += longint'(1) << (amount - 1);
+    value = value >>> amount;
+    clipped = value > 32767 || value < -32768;
+    if (value > 32767) value = 32767;
+    if (value < -32768) value = -32768;
+    return int'(value);
+  endfunction
+
+  // A block's outputs, channel by channel and oldest first, once its last
+  // sample is taken
+  function automatic void model_block();
+    int n = history.size() - BLOCK;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int p = 0; p < BLOCK; p++) begin
+        longint sum = 0;
+        bit clipped;
+        for (int k = 0; k <= taps_m1; k++)
+          if (n + p - k >= 0) sum += longint'(coef[c][k]) * longint'(history[n + p - k]);
+        expected.push_back(round_clip(sum, shift, clipped));
+        expected_channel.push_back(c);
+        expected_clip.push_back(clipped);
+      end
+    blocks = (blocks + 1) % 256;
+  endfunction
+
+  // sample driver: a sample is two beats, low byte first
+  int  samples [$];
+  int  gap = 0, stall_pct = 0, since = 1000;
+  bit  high_beat = 0, ready_seen = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n && in_ready !== 1'b0) fail("in_ready high in reset");
+    if (in_valid && ready_seen && rst_n) begin
+      if (high_beat) begin
+        history.push_back(samples.pop_front());
+        taken_total++;
+        since = 0;
+        if (history.size() % BLOCK == 0) model_block();
+      end
+      high_beat = !high_beat;
+    end
+    if (!rst_n) high_beat = 0;
+    since++;
+    if (samples.size() != 0 && (high_beat || since >= gap) && $urandom_range(99) >= stall_pct) begin
+      in_valid = 1;
+      in_data  = high_beat ? samples[0][15:8] : samples[0][7:0];
+    end else begin
+      in_valid = 0;
+      in_data  = 8'($urandom);
+    end
+    ready_seen = in_ready;
+  end
+
+  // output monitor
+  bit       out_high = 0;
+  int       out_count = 0;
+  logic [7:0] out_low;
+
+  always @(negedge clk) begin
+    int value, want, channel;
+    bit clipped;
+    if (!rst_n) begin
+      if (out_valid !== 1'b0) fail("out_valid high in reset");
+      out_high = 0;
+    end else if (out_valid) begin
+      if (!out_high) begin
+        out_low = out_data;
+      end else begin
+        value = int'($signed({out_data, out_low}));
+        if (expected.size() == 0) fail($sformatf("unexpected output %0d", value));
+        else begin
+          want    = expected.pop_front();
+          channel = expected_channel.pop_front();
+          clipped = expected_clip.pop_front();
+          if (value != want) fail($sformatf("channel %0d output %0d: %0d, expected %0d", channel, out_count, value, want));
+          if (clipped && saturations != 255) saturations++;
+        end
+        out_count++;
+      end
+      out_high = !out_high;
+    end
+  end
+
+  // register driver
+  bit reg_abort = 0, cut = 0;
+
+  task automatic reg_beat(input logic write, input logic [3:0] data, output logic [3:0] seen);
+    bit taken = 0;
+    while (!taken && !reg_abort) begin
+      @(negedge clk);
+      reg_valid = 1;
+      reg_write = write;
+      reg_data  = data;
+      if (reg_edge_next() && reg_ready === 1'b1) begin
+        taken = 1;
+        seen  = reg_rdata;
+      end
+    end
+    @(posedge clk);
+  endtask
+
+  task automatic reg_idle();
+    @(negedge clk);
+    reg_valid = 0;
+    reg_data  = 4'($urandom);
+  endtask
+
+  task automatic reg_write_word(input int addr, input int value);
+    logic [3:0] seen;
+    reg_beat(1, 4'(addr), seen);
+    reg_beat(1, 4'(value), seen);
+    reg_beat(1, 4'(value >> 4), seen);
+    reg_idle();
+    case (addr)
+      0: taps_m1 = value > MAX_TAPS - 1 ? MAX_TAPS - 1 : value;
+      1: shift = value > MAX_SHIFT ? MAX_SHIFT : value & 31;
+      2: coef_addr = value;
+      3: coef_sel = value > CHANNELS - 1 ? CHANNELS - 1 : value & 3;
+      4: coef_low = value;
+      5: begin
+        coef[coef_sel][coef_addr] = int'($signed(16'((value << 8) | coef_low)));
+        coef_addr = (coef_addr + 1) % 256;
+      end
+      8: saturations = 0;
+      default: ;
+    endcase
+  endtask
+
+  task automatic reg_read_word(input int addr, output int value);
+    logic [3:0] low, high, seen;
+    reg_beat(0, 4'(addr), seen);
+    reg_beat(0, 4'($urandom), low);
+    reg_beat(0, 4'($urandom), high);
+    reg_idle();
+    value = {high, low};
+  endtask
+
+  function automatic int model_read(input int addr);
+    case (addr)
+      0: return taps_m1;
+      1: return shift;
+      2: return coef_addr;
+      3: return coef_sel;
+      4: return coef_low;
+      6: return start;
+      7: return blocks;
+      8: return saturations;
+      default: return 0;
+    endcase
+  endfunction
+
+  // A read of 0x5 returns a coefficient's high byte, leaves its low byte in
+  // 0x4 and moves the address on.
+  task automatic reg_check(input int addr);
+    int value, want;
+    reg_read_word(addr, value);
+    if (addr == 5) begin
+      want = (coef[coef_sel][coef_addr] >> 8) & 255;
+      coef_low = coef[coef_sel][coef_addr] & 255;
+      coef_addr = (coef_addr + 1) % 256;
+    end else begin
+      want = model_read(addr);
+    end
+    if (value != want) fail($sformatf("register 0x%0h read 0x%02h, expected 0x%02h", addr, value, want));
+  endtask
+
+  task automatic load_coefficients(input int channel, input int count, input int low, input int high);
+    reg_write_word(3, channel);
+    reg_write_word(2, 0);
+    for (int k = 0; k < count; k++) begin
+      int value = $urandom_range(high - low) + low;
+      reg_write_word(4, value & 255);
+      reg_write_word(5, (value >> 8) & 255);
+    end
+  endtask
+
+  task automatic load_ramp(input int channel, input int step);
+    reg_write_word(3, channel);
+    reg_write_word(2, 0);
+    for (int k = 0; k < 256; k++) begin
+      reg_write_word(4, (step * (k + 1)) & 255);
+      reg_write_word(5, ((step * (k + 1)) >> 8) & 255);
+    end
+  endtask
+
+  // sequencing
+  task automatic wait_cycles(input int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic drain(input int limit = 200000);
+    int deadline = cycle + limit;
+    while ((samples.size() != 0 || expected.size() != 0 || high_beat) && cycle < deadline) @(negedge clk);
+    wait_cycles(40);
+    if (samples.size() != 0 || expected.size() != 0 || high_beat)
+      fail($sformatf("traffic did not drain: %0d samples, %0d outputs, beat %0d", samples.size(), expected.size(), high_beat));
+  endtask
+
+  task automatic send(input int count, input int low = -32768, input int high = 32767);
+    for (int i = 0; i < count; i++) samples.push_back($urandom_range(high - low) + low);
+  endtask
+
+  task automatic send_whole_blocks(input int count, input int low = -32768, input int high = 32767);
+    send(count, low, high);
+    send((BLOCK - (history.size() + samples.size()) % BLOCK) % BLOCK, low, high);
+  endtask
+
+  // Both resets are asserted a little after a falling edge. The ports must
+  // stay closed until the logic behind them is out of reset, and an access
+  // is offered in the first cycle after each reset ends.
+  task automatic core_reset(input int length);
+    @(negedge clk);
+    #1 rst_n = 0;
+    model_reset();
+    wait_cycles(length);
+    #1 rst_n = 1;
+  endtask
+
+  task automatic reg_reset(input int length);
+    @(negedge clk);
+    #1 rst_reg_n = 0;
+    reg_abort = 1;
+    cut = 1;
+    wait_cycles(length);
+    #1 rst_reg_n = 1;
+    reg_abort = 0;
+  endtask
+
+  always @(negedge clk)
+    if ((!rst_n || !rst_reg_n) && reg_ready !== 1'b0) fail("reg_ready high in reset");
+
+  task automatic check_idle_registers();
+    for (int addr = 0; addr < 16; addr++) if (addr != 5) reg_check(addr);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int first, rate_cycles;
+    int full = CHANNELS == 3 ? 1200 : 400;
+    for (int c = 0; c < CHANNELS; c++) load_coefficients(c, 64, -1024, 1023);
+    reg_write_word(0, 63);
+    reg_write_word(1, 15);
+    // A sample every 20 cycles: the low beat is offered 19 cycles after the
+    // last high beat was taken.
+    gap = 19;
+    first = cycle;
+    send(full);
+    drain();
+    rate_cycles = cycle - first - 40;
+    $display("FIGURE cycles %0d", rate_cycles);
+    $display("FIGURE samples %0d", taken_total);
+    $display("FIGURE outputs %0d", out_count);
+    $display("FIGURE cycles_per_sample %0.2f", real'(rate_cycles) / taken_total);
+    check_idle_registers();
+  endtask
+
+  task automatic run_impulse();
+    int taps [] = '{1, 16, MAX_TAPS};
+    for (int c = 0; c < CHANNELS; c++) load_ramp(c, (c + 1) * (c % 2 ? -1 : 1));
+    reg_write_word(1, 0);
+    foreach (taps[i]) begin
+      reg_write_word(0, taps[i] - 1);
+      for (int n = 0; n < 2 * taps[i] + 300; n++) samples.push_back(n % (taps[i] + 7) == 0 ? 1 : 0);
+      send_whole_blocks(BLOCK);
+      drain();
+    end
+    for (int i = 0; i < 300; i++) samples.push_back(i % 2 ? 32767 : -32768);
+    send_whole_blocks(BLOCK);
+    drain();
+    check_idle_registers();
+  endtask
+
+  task automatic run_random();
+    for (int round = 0; round < 6; round++) begin
+      int taps = $urandom_range(MAX_TAPS + 10);
+      for (int c = 0; c < CHANNELS; c++) load_coefficients(c, taps >= MAX_TAPS ? MAX_TAPS : taps + 1, -32768, 32767);
+      reg_write_word(0, taps);
+      reg_write_word(1, $urandom_range(40));
+      reg_write_word(3, $urandom_range(CHANNELS - 1));
+      reg_write_word(2, $urandom_range(255));
+      gap = $urandom_range(24);
+      stall_pct = $urandom_range(40);
+      send(40 + $urandom_range(160));
+      // coefficient reads while the bank runs
+      for (int i = 0; i < 4; i++) reg_check(5);
+      drain();
+      check_idle_registers();
+    end
+  endtask
+
+  task automatic run_reset_core();
+    for (int c = 0; c < CHANNELS; c++) load_coefficients(c, 40, -4096, 4095);
+    for (int round = 0; round < 6; round++) begin
+      reg_write_word(0, 39);
+      reg_write_word(1, 15 + round);
+      gap = round % 3;
+      send(200);
+      wait_cycles(100 + 37 * round);
+      core_reset(1 + round);
+      // the bank starts again from an empty history, with the registers at
+      // their reset values and the coefficients kept
+      for (int addr = 0; addr < 5; addr++) reg_check(addr);
+      drain();
+      check_idle_registers();
+    end
+    samples.delete();
+    check_idle_registers();
+  endtask
+
+  task automatic run_reset_reg();
+    logic [3:0] seen;
+    for (int c = 0; c < CHANNELS; c++) load_coefficients(c, 48, -4096, 4095);
+    reg_write_word(0, 47);
+    reg_write_word(1, 12);
+    for (int round = 0; round < 5; round++) begin
+      gap = 4;
+      send(120);
+      wait_cycles(50);
+      // a register read cut short at each of its beats
+      fork
+        begin
+          cut = 0;
+          reg_beat(0, 4'h7, seen);
+          if (round > 0 && !cut) reg_beat(0, 4'h0, seen);
+          if (round > 1 && !cut) reg_beat(0, 4'h0, seen);
+        end
+        begin
+          wait_cycles(3 + 6 * round);
+          reg_reset(2 + round);
+        end
+      join
+      reg_idle();
+      // the registers keep their values, and the outputs keep coming
+      reg_check(0);
+      reg_check(1);
+      drain();
+      check_idle_registers();
+    end
+  endtask
+
+  task automatic run_regs();
+    int values [] = '{0, 1, 23, 24, 25, 31, 100, 127, 128, MAX_TAPS - 1, MAX_TAPS, 255};
+    check_idle_registers();
+    foreach (values[i]) begin
+      for (int addr = 0; addr < 16; addr++)
+        if (addr != 5 && addr != 8) begin
+          reg_write_word(addr, values[i]);
+          reg_check(addr);
+        end
+    end
+    for (int c = 0; c < CHANNELS + 2; c++) begin
+      reg_write_word(3, c);
+      reg_write_word(2, 250);
+      for (int k = 0; k < 8; k++) begin
+        reg_write_word(4, $urandom_range(255));
+        reg_write_word(5, $urandom_range(255));
+      end
+      reg_write_word(2, 250);
+      for (int k = 0; k < 8; k++) begin
+        reg_check(5);
+        reg_check(4);
+      end
+      reg_check(2);
+    end
+    start = 0;
+    wait_cycles(10);
+    reg_check(6);
+    start = 1;
+    wait_cycles(10);
+    for (int c = 0; c < CHANNELS; c++) load_coefficients(c, 8, -256, 255);
+    reg_write_word(0, 7);
+    for (int i = 0; i < 270; i++) begin
+      send_whole_blocks(BLOCK);
+      drain(4000);
+    end
+    check_idle_registers();
+  endtask
+
+  task automatic run_saturate();
+    for (int c = 0; c < CHANNELS; c++) load_coefficients(c, 16, 20000, 32767);
+    reg_write_word(0, 15);
+    reg_write_word(1, 0);
+    for (int i = 0; i < 30; i++) samples.push_back(i % 4 < 2 ? 32767 : -32768);
+    send_whole_blocks(BLOCK);
+    drain();
+    check_idle_registers();
+    reg_write_word(8, 0);
+    check_idle_registers();
+    reg_write_word(1, 24);
+    send_whole_blocks(8 * BLOCK);
+    drain();
+    reg_write_word(1, 0);
+    for (int i = 0; i < 400; i++) samples.push_back(i % 2 ? 32767 : -32768);
+    send_whole_blocks(BLOCK);
+    drain();
+    check_idle_registers();
+  endtask
+
+  // watchdog
+  initial begin
+    #(period * 3000000);
+    fail("watchdog");
+    $finish;
+  end
+
+  initial begin
+    if ($value$plusargs("test=%s", test)) ;
+    model_reset();
+    start = 1;
+    #1 rst_n = 0;
+    rst_reg_n = 0;
+    wait_cycles(3);
+    #1 rst_n = 1;
+    rst_reg_n = 1;
+    case (test)
+      "workload":   run_workload();
+      "impulse":    run_impulse();
+      "random":     run_random();
+      "reset_core": run_reset_core();
+      "reset_reg":  run_reset_reg();
+      "regs":       run_regs();
+      "saturate":   run_saturate();
+      default:      fail({"no test named ", test});
+    endcase
+    if (expected.size() != 0) fail($sformatf("%0d outputs never came", expected.size()));
+    if (errors == 0) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
