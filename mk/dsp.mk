@@ -33,3 +33,34 @@ dsp-bench:
 
 dsp-bench-small:
 	$(call dsp_bench,small,-DDSP_SMALL)
+
+# Pad plans. The slot count is derived in the specification (Floorplan).
+DSP_PAD_SLOTS = 10
+DSP_SMALL_PAD_SLOTS = 10
+
+.PHONY: dsp-pads
+dsp-pads:
+	$(PYTHON) blocks/dsp_pads.py designs/dsp.json --slots $(DSP_PAD_SLOTS) --out blocks/dsp.pads
+	$(PYTHON) blocks/dsp_pads.py designs/dsp_small.json --slots $(DSP_SMALL_PAD_SLOTS) --out blocks/dsp_small.pads
+
+# Full size: flow, the start's copy, its power sources, its judge run and
+# the judge's files for the tool
+DSP_FLOW_CORES ?= 6
+DSP_STAGES = $(PYTHON) flow/memctl/stages.py --root $(ROOT)
+DSP_RESULTS = $(BUILD)/dsp/results/ihp-sg13g2/dsp/base
+DSP_JUDGED_START = $(BUILD)/signoff/dsp-start-full
+
+.PHONY: dsp dsp-flow dsp-start dsp-sources dsp-judge dsp-start-files
+dsp:
+	$(MAKE) --no-print-directory dsp-flow
+	$(MAKE) --no-print-directory dsp-start
+	$(MAKE) --no-print-directory dsp-sources
+	$(MAKE) --no-print-directory dsp-judge
+
+dsp-flow:
+	$(DSP_STAGES) --config flow/dsp/config.mk --work $(BUILD)/dsp --cores $(DSP_FLOW_CORES) $(DSP_SETTINGS)
+
+dsp-start:
+	mkdir -p $(BUILD)/dsp/start
+	cp $(DSP_RESULTS)/6_final.odb $(DSP_RESULTS)/6_final.gds $(DSP_RESULTS)/6_final.def \
+	  $(DSP_RESULTS)/1_2_yosys.v $(BUILD)/dsp/start/

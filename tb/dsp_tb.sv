@@ -29,7 +29,8 @@ module dsp_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   logic       in_valid = 0, in_ready, out_valid;
-  logic [7:0] in_data = 0, out_data;
+  logic [7:0] in_data = 0;
+  logic [3:0] out_data;
   logic       reg_valid = 0, reg_write = 0, reg_ready;
   logic [3:0] reg_data = 0, reg_rdata;
 
@@ -139,22 +140,20 @@ module dsp_tb;
     ready_seen = in_ready;
   end
 
-  // output monitor
-  bit       out_high = 0;
-  int       out_count = 0;
-  logic [7:0] out_low;
+  // output monitor: four nibbles a result, low first
+  int          out_beat = 0, out_count = 0;
+  logic [15:0] out_word;
 
   always @(negedge clk) begin
     int value, want, channel;
     bit clipped;
     if (!rst_n) begin
       if (out_valid !== 1'b0) fail("out_valid high in reset");
-      out_high = 0;
+      out_beat = 0;
     end else if (out_valid) begin
-      if (!out_high) begin
-        out_low = out_data;
-      end else begin
-        value = int'($signed({out_data, out_low}));
+      out_word[4 * out_beat +: 4] = out_data;
+      if (out_beat == 3) begin
+        value = int'($signed(out_word));
         if (expected.size() == 0) fail($sformatf("unexpected output %0d", value));
         else begin
           want    = expected.pop_front();
@@ -165,7 +164,7 @@ module dsp_tb;
         end
         out_count++;
       end
-      out_high = !out_high;
+      out_beat = (out_beat + 1) % 4;
     end
   end
 

@@ -15,7 +15,7 @@ module dsp #(
   input  logic [7:0] in_data,
 
   output logic       out_valid,
-  output logic [7:0] out_data,
+  output logic [3:0] out_data,
 
   input  logic       reg_valid,
   input  logic       reg_write,

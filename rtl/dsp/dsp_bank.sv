@@ -4,7 +4,7 @@
 // and one coefficient from each channel's SRAM, multiplies every window entry
 // by its channel's coefficient and shifts the older sample in. After TAPS
 // steps the accumulators hold the block's outputs, which move to a result
-// chain that leaves two byte beats a result.
+// chain that leaves four nibble beats a result.
 module dsp_bank #(
   parameter int CHANNELS = 3,
   parameter int BLOCK    = 4,
@@ -18,7 +18,7 @@ module dsp_bank #(
   output logic        in_ready,
   input  logic [7:0]  in_data,
   output logic        out_valid,
-  output logic [7:0]  out_data,
+  output logic [3:0]  out_data,
 
   input  logic [7:0]  taps_m1,
   input  logic [4:0]  shift,
@@ -201,8 +201,8 @@ module dsp_bank #(
   logic [ACC_W-1:0]    chain [RESULTS];
   logic [7:0]          chain_count;
   logic [4:0]          chain_shift;
-  logic                second_beat;
-  logic [7:0]          high_byte;
+  logic [1:0]          beat;
+  logic [11:0]         rest;
   logic signed [ACC_W:0] rounded;
   logic [15:0]         result;
   logic                clipped;
@@ -213,7 +213,7 @@ module dsp_bank #(
     if (load_chain) begin
       for (int c = 0; c < CHANNELS; c++)
         for (int p = 0; p < BLOCK; p++) chain[c * BLOCK + p] <= acc[c][p];
-    end else if (second_beat) begin
+    end else if (beat == 2'd3) begin
       for (int i = 0; i + 1 < RESULTS; i++) chain[i] <= chain[i+1];
     end
 
@@ -232,8 +232,8 @@ module dsp_bank #(
     if (!rst_n) begin
       chain_count <= '0;
       chain_shift <= '0;
-      second_beat <= 1'b0;
-      high_byte   <= '0;
+      beat        <= '0;
+      rest        <= '0;
       out_valid   <= 1'b0;
       out_data    <= '0;
       saturated   <= 1'b0;
@@ -243,16 +243,17 @@ module dsp_bank #(
         chain_count <= 8'(RESULTS);
         chain_shift <= shift;
         out_valid   <= 1'b0;
-      end else if (chain_count != 8'd0 && !second_beat) begin
-        out_valid   <= 1'b1;
-        out_data    <= result[7:0];
-        high_byte   <= result[15:8];
-        saturated   <= clipped;
-        second_beat <= 1'b1;
-      end else if (second_beat) begin
-        out_data    <= high_byte;
-        second_beat <= 1'b0;
-        chain_count <= chain_count - 8'd1;
+      end else if (chain_count != 8'd0 && beat == 2'd0) begin
+        out_valid <= 1'b1;
+        out_data  <= result[3:0];
+        rest      <= result[15:4];
+        saturated <= clipped;
+        beat      <= 2'd1;
+      end else if (beat != 2'd0) begin
+        out_data <= rest[3:0];
+        rest     <= rest >> 4;
+        beat     <= beat + 2'd1;
+        if (beat == 2'd3) chain_count <= chain_count - 8'd1;
       end else begin
         out_valid <= 1'b0;
       end
