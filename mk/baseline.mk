@@ -26,16 +26,19 @@ BASELINE_RUN_CORES ?= $(shell echo $$(( $(BASELINE_CORES) / $(BASELINE_PARALLEL)
 BASELINE_START_memctl = $(BUILD)/signoff/memctl-start-full
 BASELINE_START_memctl_small = $(BUILD)/signoff/memctl_small-start-quick
 BASELINE_START_ecc = $(BUILD)/signoff/ecc-start-full
+BASELINE_START_dsp = $(BUILD)/signoff/dsp-start-full
 
 # Flow settings that the layout step reads
 BASELINE_GDS_CONFIG_memctl = flow/memctl/config.mk
 BASELINE_GDS_CONFIG_memctl_small = flow/memctl/config.mk flow/memctl/config_small.mk
 BASELINE_GDS_CONFIG_ecc = flow/ecc/config.mk
+BASELINE_GDS_CONFIG_dsp = flow/dsp/config.mk
 
 # Limits and constraints that the judge reads, and the ECO round's global-route settings
 BASELINE_JUDGE_FILES_memctl = signoff/memctl.limits.toml flow/memctl/func.sdc flow/memctl/bypass.sdc
 BASELINE_JUDGE_FILES_memctl_small = $(BASELINE_JUDGE_FILES_memctl)
 BASELINE_JUDGE_FILES_ecc = signoff/ecc.limits.toml flow/ecc/constraint.sdc
+BASELINE_JUDGE_FILES_dsp = signoff/dsp.limits.toml flow/dsp/func.sdc flow/dsp/test.sdc
 BASELINE_FASTROUTE = flow/memctl/fastroute.tcl
 
 # Judge's checks of a pitch, empty for a whole run
@@ -139,6 +142,7 @@ endef
 $(eval $(call baseline_block,memctl,$(BASELINE_PITCHES:%=pitch_%) noise))
 $(eval $(call baseline_block,memctl_small,pitch_$(BASELINE_SMALL_PITCH) noise))
 $(eval $(call baseline_block,ecc,$(BASELINE_PITCHES:%=pitch_%) noise))
+$(eval $(call baseline_block,dsp,$(BASELINE_PITCHES:%=pitch_%) noise))
 
 # Full size
 MEMCTL_BASELINE_RUNS = $(addprefix memctl-baseline-,$(BASELINE_PITCHES))
@@ -202,3 +206,24 @@ ecc-baseline-results:
 ecc-noise: $(BUILD)/baseline/ecc/noise/checked
 	$(PYTHON) baseline/summary.py $(BUILD)/baseline/ecc --start $(BASELINE_START_ecc) \
 	  noise=$(call baseline_judged,ecc,noise)
+
+# Filter bank, at the same pitches and on the same layers
+DSP_BASELINE_RUNS = $(addprefix dsp-baseline-,$(BASELINE_PITCHES))
+DSP_BASELINE_JUDGED = $(foreach pitch,$(BASELINE_PITCHES),pitch_$(pitch)=$(call baseline_judged,dsp,pitch_$(pitch)))
+.PHONY: dsp-baseline dsp-baseline-results dsp-noise $(DSP_BASELINE_RUNS)
+dsp-baseline:
+	$(MAKE) --no-print-directory -k -j $(BASELINE_PARALLEL) $(BASELINE_PITCHES:%=$(BUILD)/baseline/dsp/pitch_%/checked)
+	$(MAKE) --no-print-directory BASELINE_PARALLEL=1 $(BUILD)/baseline/dsp/noise/checked
+	$(PYTHON) baseline/summary.py $(BUILD)/baseline/dsp --start $(BASELINE_START_dsp) $(DSP_BASELINE_JUDGED) \
+	  noise=$(call baseline_judged,dsp,noise)
+
+$(DSP_BASELINE_RUNS) dsp-noise: BASELINE_PARALLEL = 1
+$(DSP_BASELINE_RUNS): dsp-baseline-%: $(BUILD)/baseline/dsp/pitch_%/checked
+
+dsp-baseline-results:
+	$(MAKE) --no-print-directory -k -j $(BASELINE_PARALLEL) \
+	  $(BASELINE_PITCHES:%=$(BUILD)/baseline/dsp/pitch_%/6_final.odb) $(BUILD)/baseline/dsp/noise/6_final.odb
+
+dsp-noise: $(BUILD)/baseline/dsp/noise/checked
+	$(PYTHON) baseline/summary.py $(BUILD)/baseline/dsp --start $(BASELINE_START_dsp) \
+	  noise=$(call baseline_judged,dsp,noise)

@@ -35,13 +35,11 @@ dsp-bench-small:
 	$(call dsp_bench,small,-DDSP_SMALL)
 
 # Pad plans. The slot count is derived in the specification (Floorplan).
-DSP_PAD_SLOTS = 10
-DSP_SMALL_PAD_SLOTS = 10
+DSP_PAD_SLOTS = 11
 
 .PHONY: dsp-pads
 dsp-pads:
 	$(PYTHON) blocks/dsp_pads.py designs/dsp.json --slots $(DSP_PAD_SLOTS) --out blocks/dsp.pads
-	$(PYTHON) blocks/dsp_pads.py designs/dsp_small.json --slots $(DSP_SMALL_PAD_SLOTS) --out blocks/dsp_small.pads
 
 # Full size: flow, the start's copy, its power sources, its judge run and
 # the judge's files for the tool
@@ -64,3 +62,79 @@ dsp-start:
 	mkdir -p $(BUILD)/dsp/start
 	cp $(DSP_RESULTS)/6_final.odb $(DSP_RESULTS)/6_final.gds $(DSP_RESULTS)/6_final.def \
 	  $(DSP_RESULTS)/1_2_yosys.v $(BUILD)/dsp/start/
+
+# Judge's power sources: the feed points of the core supply pads on the
+# start's core ring
+dsp-sources:
+	bin/pardalote feeds blocks/dsp.toml > signoff/dsp.sources.toml.new
+	mv signoff/dsp.sources.toml.new signoff/dsp.sources.toml
+
+# A later judge run empties its folder, so the start's parasitics and power
+# are copied out even when the verdict is not a pass, but never from a run
+# that gave no result.
+dsp-judge:
+	status=0; $(call judge,dsp) --out $(DSP_JUDGED_START) -- \
+	  $(SIGNOFF) run signoff/dsp.toml -j $(DSP_FLOW_CORES) -D result=start || status=$$?; \
+	test $$status -le 1 && $(MAKE) --no-print-directory dsp-start-files
+
+dsp-start-files:
+	cp $(DSP_JUDGED_START)/parasitics/slow*.spef $(BUILD)/dsp/start/slow.spef
+	cp $(DSP_JUDGED_START)/parasitics/fast*.spef $(BUILD)/dsp/start/fast.spef
+	cp $(DSP_JUDGED_START)/parasitics/typ*.spef $(BUILD)/dsp/start/typ.spef
+	cp $(DSP_JUDGED_START)/power/instances.tsv $(BUILD)/dsp/start/instances.tsv
+
+# DEF and GDS of a changed routed database, by the flow's own scripts:
+#   make dsp-gds ODB=build/dsp/fix/6_final.odb OUT=build/dsp/fix
+.PHONY: dsp-gds
+dsp-gds:
+	$(MAKE) --no-print-directory memctl-gds MEMCTL_GDS_CONFIG=$(ROOT)/flow/dsp/config.mk MEMCTL_GDS_NICKNAME=dsp \
+	  ODB=$(ODB) OUT=$(OUT)
+
+# Start figures, placement picture and the hashes that freeze the start
+DSP_FROZEN = $(sort $(wildcard rtl/dsp/*.sv)) designs/dsp.json \
+  flow/dsp/config.mk flow/dsp/flow.sdc flow/dsp/func.sdc flow/dsp/test.sdc flow/dsp/pdn.tcl flow/dsp/dont_touch.tcl \
+  flow/memctl/make_tracks.tcl flow/memctl/fastroute.tcl flow/memctl/place_srams.tcl flow/memctl/sram_halos.tcl \
+  flow/memctl/pins.tcl flow/memctl/post_cts.tcl flow/memctl/pre_global_route.tcl flow/memctl/stages.py \
+  blocks/make_pads.py blocks/dsp_pads.py blocks/dsp.pads \
+  signoff/dsp.toml signoff/dsp.limits.toml signoff/dsp.sources.toml \
+  runs/dsp/start_figures.tsv runs/dsp/start.md
+.PHONY: dsp-record dsp-picture dsp-freeze dsp-frozen
+dsp-record:
+	mkdir -p runs/dsp
+	$(PYTHON) flow/memctl/record.py $(DSP_JUDGED_START)/report.json \
+	  --source build/signoff/dsp-start-full/report.json --out runs/dsp/start_figures.tsv
+
+dsp-picture:
+	MEMCTL_DATABASE=$(BUILD)/dsp/start/6_final.odb MEMCTL_PICTURE=$(ROOT)/runs/dsp/start_placement.png \
+	  MEMCTL_UM_PER_PIXEL=2.8 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/memctl/picture.tcl
+
+dsp-freeze:
+	$(call block_freeze,dsp,$(DSP_FROZEN))
+
+dsp-frozen:
+	sha256sum --check --strict runs/dsp/frozen.sha256
+
+# The tool's pass on the full-size start, its judge run and the own checks.
+# The noise bands are the unedited ECO round's on this start (baseline
+# record).
+.PHONY: dsp-fix dsp-fix-pass dsp-fix-judge dsp-fix-checks dsp-density dsp-all
+FIX_MODES_dsp = func test
+dsp-fix:
+	$(call block_fix,dsp)
+
+dsp-fix-pass:
+	$(call pardalote_pass,dsp)
+
+dsp-fix-judge:
+	$(call pardalote_judge,dsp,$(DSP_FLOW_CORES))
+
+dsp-fix-checks:
+	@test -n "$(DSP_NOISE_NS)" -a -n "$(DSP_TNS_NOISE_NS)" \
+	  || { echo "dsp-fix-checks: no noise band of the unedited round is recorded for this start"; exit 2; }
+	$(call pardalote_checks,dsp,$(DSP_NOISE_NS),$(DSP_TNS_NOISE_NS))
+
+dsp-density:
+	$(call block_density,dsp,dsp)
+
+dsp-all: venv
+	$(call block_all,dsp)

@@ -71,9 +71,7 @@ export RTLMP_ARGS = -halo_width $(MEMCTL_SRAM_HALO) -halo_height $(MEMCTL_SRAM_H
 # judge's extraction reads SRAM pins slower than the flow's estimate.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
-# The column and its channel take a quarter of the core, so the cells fill
-# about 70% of the rest.
-export PLACE_DENSITY ?= 0.74
+export PLACE_DENSITY ?= 0.68
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
