@@ -35,7 +35,7 @@ dsp-bench-small:
 	$(call dsp_bench,small,-DDSP_SMALL)
 
 # Pad plans. The slot count is derived in the specification (Floorplan).
-DSP_PAD_SLOTS = 11
+DSP_PAD_SLOTS = 10
 
 .PHONY: dsp-pads
 dsp-pads:

@@ -71,7 +71,7 @@ export RTLMP_ARGS = -halo_width $(MEMCTL_SRAM_HALO) -halo_height $(MEMCTL_SRAM_H
 # judge's extraction reads SRAM pins slower than the flow's estimate.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
-export PLACE_DENSITY ?= 0.68
+export PLACE_DENSITY ?= 0.70
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
