@@ -456,6 +456,14 @@ module dsp_tb;
     wait_cycles(10);
     for (int c = 0; c < CHANNELS; c++) load_coefficients(c, 8, -256, 255);
     reg_write_word(0, 7);
+    // SHIFT is taken when a block's results enter the chain, so a write
+    // while they leave changes only the next block.
+    for (int amount = 4; amount < 8; amount++) begin
+      send_whole_blocks(BLOCK);
+      while (!out_valid) @(negedge clk);
+      reg_write_word(1, amount);
+      drain();
+    end
     for (int i = 0; i < 270; i++) begin
       send_whole_blocks(BLOCK);
       drain(4000);
