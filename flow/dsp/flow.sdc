@@ -17,6 +17,22 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # no edge to the clock.
 set_disable_timing -from S -to X [get_cells u_reg_clk_mux]
 
+# Once the tree is built, a path launched through one input of the mux and
+# caught through the other joins the two modes, and clk_half comes 1.4 ns
+# later than clk at the bus side. The first tree's repair chased such paths
+# (hold -2.2 ns at u_reg_reset.rst_out_n), so each input gets its own clock
+# on the mux output and the two exclude each other. The tree builder stops
+# at two generated clocks on one pin, so they are made after it.
+set bus_clocks {clk_half clk}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name bus_half -source [get_pins u_reg_clk_mux/A0] -master_clock clk_half \
+    -combinational [get_pins u_reg_clk_mux/X]
+  create_generated_clock -name bus_core -source [get_pins u_reg_clk_mux/A1] -master_clock clk \
+    -combinational -add [get_pins u_reg_clk_mux/X]
+  set_clock_groups -physically_exclusive -group bus_half -group bus_core
+  set bus_clocks {bus_half bus_core}
+}
+
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -34,16 +50,17 @@ set_output_delay {*}[at_mean_arrival clk] -max 4.0 $sample_out
 set_output_delay {*}[at_mean_arrival clk] -min 0.0 $sample_out
 
 # Register bus, on clk_half and, in test mode, on clk
+lassign $bus_clocks half core
 set reg_in [get_ports -filter "direction == input" reg_*]
 set reg_out [get_ports -filter "direction == output" reg_*]
-set_input_delay {*}[at_mean_arrival clk_half] -max 8.0 $reg_in
-set_input_delay {*}[at_mean_arrival clk_half] -min 1.0 $reg_in
-set_output_delay {*}[at_mean_arrival clk_half] -max 8.0 $reg_out
-set_output_delay {*}[at_mean_arrival clk_half] -min 0.0 $reg_out
-set_input_delay {*}[at_mean_arrival clk] -max 4.0 -add_delay $reg_in
-set_input_delay {*}[at_mean_arrival clk] -min 0.5 -add_delay $reg_in
-set_output_delay {*}[at_mean_arrival clk] -max 4.0 -add_delay $reg_out
-set_output_delay {*}[at_mean_arrival clk] -min 0.0 -add_delay $reg_out
+set_input_delay {*}[at_mean_arrival $half] -max 8.0 $reg_in
+set_input_delay {*}[at_mean_arrival $half] -min 1.0 $reg_in
+set_output_delay {*}[at_mean_arrival $half] -max 8.0 $reg_out
+set_output_delay {*}[at_mean_arrival $half] -min 0.0 $reg_out
+set_input_delay {*}[at_mean_arrival $core] -max 4.0 -add_delay $reg_in
+set_input_delay {*}[at_mean_arrival $core] -min 0.5 -add_delay $reg_in
+set_output_delay {*}[at_mean_arrival $core] -max 4.0 -add_delay $reg_out
+set_output_delay {*}[at_mean_arrival $core] -min 0.0 -add_delay $reg_out
 
 # Asynchronous inputs
 # The resets are asserted at once and released through two-flop chains, and
