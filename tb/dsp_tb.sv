@@ -360,16 +360,18 @@ module dsp_tb;
   task automatic run_random();
     for (int round = 0; round < 6; round++) begin
       int taps = $urandom_range(MAX_TAPS + 10);
-      for (int c = 0; c < CHANNELS; c++) load_coefficients(c, taps >= MAX_TAPS ? MAX_TAPS : taps + 1, -32768, 32767);
+      int loaded = taps >= MAX_TAPS ? MAX_TAPS : taps + 1;
+      for (int c = 0; c < CHANNELS; c++) load_coefficients(c, loaded, -32768, 32767);
       reg_write_word(0, taps);
       reg_write_word(1, $urandom_range(40));
       reg_write_word(3, $urandom_range(CHANNELS - 1));
-      reg_write_word(2, $urandom_range(255));
       gap = $urandom_range(24);
       stall_pct = $urandom_range(40);
       send(40 + $urandom_range(160));
-      // coefficient reads while the bank runs
-      for (int i = 0; i < 4; i++) reg_check(5);
+      // Coefficient reads while the bank runs, of written ones only, since
+      // the SRAMs start with any content
+      reg_write_word(2, loaded > 4 ? $urandom_range(loaded - 4) : 0);
+      for (int i = 0; i < 4 && i < loaded; i++) reg_check(5);
       drain();
       check_idle_registers();
     end

@@ -79,12 +79,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(MEMCTL_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(MEMCTL_ROOT)/flow/memctl/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 0.05
 export SETUP_SLACK_MARGIN ?= 0.3
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(MEMCTL_ROOT)/flow/memctl/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MEMCTL_FLOW)/pre_global_route.tcl
 # Antennas are repaired after detailed routing only, since the diodes of the
 # global-routing repair overflowed edges on the memory controller.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
