@@ -21,9 +21,10 @@ batch. The pass
 writes a new database, a replayable change list and a report, and never
 edits its input.
 
-The repository also holds the two test blocks, a memory controller and an
-ECC datapath, with their flows, pad plans and judge configurations, and the
-block owner's fixed-pitch baseline script.
+The repository also holds the test blocks, a memory controller, an ECC
+datapath and a filter bank that the tool was never tuned on, with their
+flows, pad plans and judge configurations, and the block owner's fixed-pitch
+baseline script.
 
 ## Use
 
@@ -53,6 +54,7 @@ result with hot spots left, each with its reason in the report.
 | doc/design_review.rst | faults found in the plan, fixes and covering tests |
 | doc/memctl.rst, doc/memctl_ordering.rst, doc/memctl_floorplan.rst | memory controller specification, ordering models, floorplan and budgets |
 | doc/ecc.rst | ECC datapath specification, floorplan and budgets |
+| doc/dsp.rst | filter bank specification, floorplan, pads and budgets |
 
 ## Build and test
 
@@ -69,14 +71,16 @@ result with hot spots left, each with its reason in the report.
 | `make ecc`, `make ecc-small` | the ECC datapath's start, judged (frozen: `make ecc-frozen`) |
 | `make ecc-baseline`, `make ecc-fix`, `make ecc-all` | its baseline pitches and noise round, the tool's pass, every result |
 | `make ecc-bench-small`, `make ecc-bench`, `make ecc-check-bench` | the ECC datapath's benches |
+| `make dsp`, `make dsp-bench`, `make dsp-bench-small` | the filter bank's start, judged, and its benches |
+| `make dsp-baseline`, `make dsp-fix`, `make dsp-all` | its baseline pitches and noise round, the tool's pass, every result |
 
 The test command is `make ci`, which `bash .ci/run` calls after installing
 the Python environment. It runs the unit tests, builds and judges the reduced
 memory controller once, runs `pardalote fix` on it, judges the result
 (placement, grid, routing, ir, power, frozen, timing), runs the project's own
 drop, current and timing checks on the judged result against the start, runs
-the unit tests that need the built block and the ECC datapath's small
-bench, and plants the faults of
+the unit tests that need the built block and the small benches of the ECC
+datapath and the filter bank, and plants the faults of
 faults/table.tsv, failing unless each is caught.
 
 Full-size judge runs wait for one of `JUDGE_SLOTS` slots (2 unless set),
@@ -161,6 +165,8 @@ commit fd032ad, and release 1.1 (commit 610a286) was its last release.
 | pardalote at full size, memory controller | seven attempts and a ceiling on the first release's start, six attempts on the netlist drop's start (the fourth and sixth stopped unjudged), five release runs (tool's full-size and release records) |
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
 | ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; twelve passes of the tool and two release runs, each judged in full (ECC records); bar 1 met by attempt 12 |
+| filter bank (third block, never tuned on): specification, RTL, benches, flow, pad plan, tool settings | built (doc/dsp.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (filter bank start record); pardalote not run on it but for its feed points |
+| filter bank: baseline, noise band | rows in mk/baseline.mk; see the filter bank start record for what was run |
 
 ### Full-size memory controller, netlist drop's start
 
@@ -247,6 +253,16 @@ checks/current.py, timing from checks/timing.py, on each judge run.
 | 3. timing within the unedited round's 0.17 ps of WNS and no TNS | met by checks/timing.py | met, every view at or above the start |
 | 4. placement, DRC, LVS, no opens or shorts, logic unchanged | met, and the density deck finds no marker that the start lacks | met, and the density deck finds no marker that the start lacks |
 | time, under 30 minutes without routes | met | met (19.7 min on a loaded machine) |
+
+### Full-size filter bank
+
+Start: the flow's result, judged in full (run `dsp-start`, SIGNOFF PASS),
+at commit 86a3ddf. Worst drop 5.23 mV on VDD and 5.25 mV on VSS, 9% of the
+59.0 mV budget, worst current 30% of the limit, setup WNS 0.756 ns at the
+slow corner and hold WNS 0.056 ns at the fast one in both modes (func and
+test). The tool's settings for it (blocks/dsp.toml) were written from the
+user guide before any pass, and its first judged pass will be the block's
+held-out figure.
 
 ### Reduced block
 

@@ -1,0 +1,115 @@
+dsp start
+=========
+
+The start is the full-size filter bank built by the stock flow with its own
+grid and repair steps (`make dsp-flow`, the platform's grid with a Metal5
+SRAM grid, repair at the slow and fast corners from the flow constraints of
+both modes), copied to `build/dsp/start` (`make dsp-start`), given the feed
+points of its core supply pads as power sources (`make dsp-sources`) and
+judged by a whole `signoff run signoff/dsp.toml -D result=start --record`
+in a fresh process. The judge's parasitics and instance power are then
+copied next to the start database (`make dsp-start-files`). `make dsp` runs
+the same steps without `--record`. Tools: OpenROAD 26Q2, Yosys 0.69 with
+read_slang, signoff 1.6d, on the ihp-sg13g2 kit as installed. pardalote
+itself was run on this block only as `pardalote feeds`, which writes the
+judge's power sources from the pad plan and the core ring and computes no
+figure of the block.
+
+Figures
+-------
+
+Judge run `dsp-start` (signoff 1.6d, every check, 6 cores, about 9 minutes
+on a loaded machine, most of it in rtl, drc and ir). The table of figures
+that `make dsp-record` writes from its report is start_figures.tsv. Drop and
+current come from checks/drop.py and checks/current.py on the same run.
+
+| Figure | Start |
+|---|---|
+| cells after synthesis, buffers and ties aside | 24,228 (1,878 registers), 24,000 planned |
+| placed instances, without fill, with the 4 SRAMs | 29,528 |
+| die, core | 910 × 910 µm, 874 × 869 µm |
+| cell and SRAM area, utilization | 487,252 µm² (SRAMs 112,508), 64.1% |
+| wire length, vias, router violations | 0.95 m, 173,208, 0 |
+| power at the workload | 31.8 mW (clock 10.7, sequential 11.9, combinational 7.1, SRAMs 2.1) |
+| current a net, a core pad | 26.5 mA, 8.84 mA (three pads a net) |
+| worst drop VDD | 5.23 mV at clkbuf_6_15_0_clk_regs, 9% of the 59.0 mV budget |
+| worst drop VSS | 5.25 mV at clkbuf_leaf_307_clk_regs, 9% of the budget |
+| instances over budget | none (checks/drop.py) |
+| worst current, share of the limit | VDD 30%, VSS 26%, both on Metal1 rails, none over (checks/current.py) |
+| DRC, LVS, antenna, routing | pass, pass, pass, pass (no opens or shorts) |
+| equivalence, RTL match, gate-level simulation, frozen | pass |
+| bench, coverage, mutants | pass; lines 99.2%, branches 96.1%; 29 of 30 and 20 of 20 caught |
+
+Timing from the judge's parasitics (checks/timing.py, ns):
+
+| Mode | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS |
+|---|---|---|---|---|---|
+| func | slow | 0.7562 | 0 | 0.2019 | 0 |
+| func | fast | 4.4856 | 0 | 0.0559 | 0 |
+| test | slow | 0.7562 | 0 | 0.2019 | 0 |
+| test | fast | 4.4865 | 0 | 0.0559 | 0 |
+
+The paths that bind setup are the multipliers, from a window register to a
+product register (`u_bank.window[2][6]` to `u_bank.product[2][61]` in the
+judge's report). The typical corner has 3.73 ns of setup slack. The clock
+tree's skew is 0.33 ns and its worst clock-pin slew 61 ps.
+
+The rtl check left the product registers undecided, since they sit behind
+restructured multipliers, and rests them on its random runs, as it says.
+The one surviving mutant is `product_valid` without its reset
+(`dsp_bank.sv:185`), which no output can see, because the register is
+loaded from a reset register in every cycle.
+
+The first judged start
+----------------------
+
+The first whole judge run, on the start built at commit 3bd61e7, failed five
+checks. Its lines:
+
+    FAIL  grid         fail pins: 2 supply pins are on no net of their kind: u_half_drive/VDD, u_half_drive/VSS
+    ERROR ir           error run: the current of u_half_drive cannot be counted, since their supply pins are on no supply net
+    FAIL  electrical   capacitance/func/slow_1p08V_125C: 2 pins over; worst u_bank.g_coef[1].u_coef.u_macro/A_DOUT[2] 78.33 fF (at most 64)
+                       slew/func/slow_1p08V_125C: 1 pins over; worst u_bank.u_history.u_macro/A_DIN[12] 0.6097 ns (at most 0.5952)
+    FAIL  gatesim      synth/test=random,seed=1: BENCH FAIL random at cycle 7310: register 0x5 read 0xc7, expected 0x00
+    FAIL  rtl          240 of 1873 registers' next states differ from the RTL: u_bank.chain[1][0], ...
+
+The divider's inverter `u_half_drive` had been made dont-touch at the
+floorplan, to keep the clock inverter repair from cloning it (the tree
+builder had crashed with signal 11 on a clone). That also kept
+global_connect off its supply pins. It is now made dont-touch just before
+the tree (flow/dsp/pre_cts.tcl). The placer had pulled the SRAM output
+flops towards the multipliers, up to 300 µm from the pins, and hold repair
+had left weak delay cells far from the inputs, so flow/dsp/pre_global_route.tcl
+now puts a buffer at each of the 172 SRAM signal pins. The random runs read
+back coefficients that they had never written, which the gate-level runs
+fill at random, so the bench now reads back written ones only. The result
+chain was an unpacked array whose shift synthesis made into a memory, and
+the judge could not pair its registers with the RTL, so it is now one
+packed vector. The start above was built at commit 86a3ddf.
+
+| Figure | First judged start | Start |
+|---|---|---|
+| verdict | FAIL (grid, ir, electrical, gatesim, rtl) | PASS, 28 checks |
+| cells after synthesis, buffers and ties aside | 24,564 | 24,228 |
+| cell area, utilization | 373,799 µm², 64.0% | 374,744 µm², 64.1% |
+| SRAM pins over a limit | 3 (78.33 fF, 70.02 fF, 0.610 ns) | none |
+| setup slack at slow, hold slack at fast (ns) | 0.601, 0.034 | 0.756, 0.056 |
+| power at the workload | 32.0 mW | 31.8 mW |
+
+Earlier runs that stopped
+-------------------------
+
+The first flow run stopped in the tree with signal 11, after
+repair_clock_inverters had cloned `u_half_drive`. The second was stopped
+during detailed routing, because its repair had chased paths that join the
+two modes through the register clock mux (hold −2.2 ns at
+`u_reg_reset.rst_out_n`, setup −1.6 ns on the bus side). After the tree,
+flow/dsp/flow.sdc now gives each mux input its own generated clock on the
+mux output, and the two are physically exclusive.
+
+Not checked
+-----------
+
+The kit's density deck was not run on the start, and the judge's DRC leaves
+density out. The kit's extra DRC rules were off, as for every block over
+10,000 cells. The SRAMs are black boxes to DRC and LVS.
