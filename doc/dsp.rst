@@ -316,7 +316,10 @@ and must be set before the resets end and held. The two modes have their
 own constraints, ``flow/dsp/func.sdc`` with ``test_mode`` low and
 ``flow/dsp/test.sdc`` with it high, each with case analysis on the select.
 The flow repairs both at once from ``flow/dsp/flow.sdc``, in which both
-clocks pass the mux.
+clocks pass the mux. Once the tree is built, each mux input gets its own
+generated clock on the mux output there, and the two are physically
+exclusive, so that repair leaves alone the paths that would join the two
+modes.
 
 clk_half is derived from clk, so every path between the bus side and the
 register file is timed as an ordinary path between two related clocks, in
@@ -543,7 +546,10 @@ left edge, as on the memory controller, 60 µm in from it, in two pairs
 whose pins face each other across a 70 µm band that opens into the logic.
 The 60 µm channel takes the left side's pins past the column. The macros
 are placed by ``flow/memctl/place_srams.tcl``, with a placement blockage of
-15 µm around each.
+15 µm around each. Before global routing every SRAM signal pin gets a
+buffer of its own at the pin (``flow/dsp/pre_global_route.tcl``), because
+the flops behind the pins are pulled towards the multipliers and their
+wires would otherwise load the SRAM outputs past 64 fF.
 
 .. list-table:: SRAM column, top to bottom
    :header-rows: 1
