@@ -166,7 +166,7 @@ commit fd032ad, and release 1.1 (commit 610a286) was its last release.
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
 | ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; twelve passes of the tool and two release runs, each judged in full (ECC records); bar 1 met by attempt 12 |
 | filter bank (third block, never tuned on): specification, RTL, benches, flow, pad plan, tool settings | built (doc/dsp.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (filter bank start record); pardalote not run on it but for its feed points |
-| filter bank: baseline, noise band | rows in mk/baseline.mk; see the filter bank start record for what was run |
+| filter bank: baseline, noise band | baseline to 8.4 um (2.01 mV, from 5.25 mV at the start) and noise round (0.132 ps of WNS, no TNS) judged, frozen with the start (filter bank baseline record); the tool not run on it |
 
 ### Full-size memory controller, netlist drop's start
 
@@ -260,9 +260,11 @@ Start: the flow's result, judged in full (run `dsp-start`, SIGNOFF PASS),
 at commit 86a3ddf. Worst drop 5.23 mV on VDD and 5.25 mV on VSS, 9% of the
 59.0 mV budget, worst current 30% of the limit, setup WNS 0.756 ns at the
 slow corner and hold WNS 0.056 ns at the fast one in both modes (func and
-test). The tool's settings for it (blocks/dsp.toml) were written from the
-user guide before any pass, and its first judged pass will be the block's
-held-out figure.
+test). The owner's baseline reaches 2.01 mV at 8.4 um and costs 56 ps of
+setup WNS at the slow corner, and the unedited round's band is 0.132 ps of
+WNS and no TNS (baseline record). The tool's settings for it
+(blocks/dsp.toml) were written from the user guide before any pass, and its
+first judged pass will be the block's held-out figure.
 
 ### Reduced block
 
