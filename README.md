@@ -165,7 +165,7 @@ commit fd032ad, and release 1.1 (commit 610a286) was its last release.
 | pardalote at full size, memory controller | seven attempts and a ceiling on the first release's start, six attempts on the netlist drop's start (the fourth and sixth stopped unjudged), five release runs (tool's full-size and release records) |
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
 | ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; twelve passes of the tool and two release runs, each judged in full (ECC records); bar 1 met by attempt 12 |
-| filter bank (third block, never tuned on): specification, RTL, benches, flow, pad plan, tool settings | built (doc/dsp.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (filter bank start record); pardalote not run on it but for its feed points |
+| filter bank (third block, never tuned on): specification, RTL, benches, flow, pad plan | built (doc/dsp.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (filter bank start record); pardalote not run on it but for its feed points |
 | filter bank: baseline, noise band | baseline to 8.4 um (2.01 mV, from 5.25 mV at the start) and noise round (0.132 ps of WNS, no TNS) judged, frozen with the start (filter bank baseline record); the tool not run on it |
 
 ### Full-size memory controller, netlist drop's start
@@ -263,8 +263,11 @@ slow corner and hold WNS 0.056 ns at the fast one in both modes (func and
 test). The owner's baseline reaches 2.01 mV at 8.4 um and costs 56 ps of
 setup WNS at the slow corner, and the unedited round's band is 0.132 ps of
 WNS and no TNS (baseline record). The tool's settings for it
-(blocks/dsp.toml) were written from the user guide before any pass, and its
-first judged pass will be the block's held-out figure.
+(blocks/dsp.toml) hold the block, corners, modes, pads, layers, budgets,
+the target share and the dont-touch nets, and the rest (the noise band
+among them) is still to be written from the user guide before its first
+pass, which will be the block's held-out figure. The tool has not run on
+it but to write the judge's feed points.
 
 ### Reduced block
 
@@ -473,3 +476,13 @@ here with its reason.
     `test_spec_widen.py`). The widened ceiling was stopped during its
     selection to give the judged attempts the machine, so the widening has
     no judged figure at full size.
+29. The filter bank's tool settings are not finished (its noise band and
+    the keys after it), so it has no held-out pass yet. The tool does not
+    yet compare dont-touch nets wire by wire with the start after a route,
+    as it does clock nets, and the six strict expected failures of the
+    clock walk through a mux reached by both inputs (known issue 6) stand;
+    the filter bank has such a mux and a generated clock. `make dsp` and
+    `make dsp-all` were not run as single targets: the start, baseline and
+    noise round were built step by step from the same commits. The filter
+    bank has no reduced flow, and the density deck was not run on its
+    start.
