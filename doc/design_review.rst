@@ -987,7 +987,7 @@ Bar 1 in a release and a held-out block
 A reviewer who had only the requirements and the plan for the work after
 release 2.1 (bar 1 in a release, and a block that the tool was never tuned
 on) worked cases through it and found P1 to P5. Four were accepted as
-stated and P1 in part. The rows are kept here as the work on them lands.
+stated and P1 in part.
 
 .. list-table::
    :header-rows: 1
@@ -1025,8 +1025,10 @@ stated and P1 in part. The rows are kept here as the work on them lands.
        route, floor and retime changes. In a view that passes with no TNS
        the guard near WNS comes from the estimate's measured error instead
        of a fixed 10 ps.
-     - The ECC datapath's judged pass after those changes, and its
-       release run
+     - ECC attempts 13 and 14 (ECC record): attempt 13 with the changes
+       judged 6.35 mV, and attempt 14, which also stops charging clock
+       nets common to launch and capture, judged 4.98 mV. The release run
+       is still to come
    * - P3
      - A ceiling run before the budget changes keeps the 20 batches and the
        451 refusals of the bound on the start's pins past a limit, stops on
@@ -1038,7 +1040,10 @@ stated and P1 in part. The rows are kept here as the work on them lands.
        spots' own candidates end the selection. Its record gives each open
        tile's reason and the batches used, and only tiles that stopped
        because nothing helped change their remedy.
-     - ``make memctl-ceiling`` and its record in the tool's full-size record
+     - ``make memctl-ceiling`` and its record in the tool's full-size
+       record (50 batches, both hot spots left with no candidate helping,
+       their remedies widened), and ``test_spec_budget.py`` for the
+       budget that the option turns off
    * - P4
      - A wall-time cap on the room route makes the change list depend on
        the machine. A cap that allows three routes of 8 minutes cuts the
@@ -1048,8 +1053,10 @@ stated and P1 in part. The rows are kept here as the work on them lands.
      - The room route's bound is counted in groups and router iterations,
        set once from a measured route and recorded in the settings. Wall
        time stays the pass's hard stop only, with status open.
-     - The determinism test with the room route on, and a reduced-block
-       test in which one group does not finish and only it is undone
+     - ``test_determinism.py`` (room route on, one group on the reduced
+       block), ``test_spec_room_route_built.py`` (two groups, one undone
+       alone) and ``test_spec_room_groups.py`` (a clock that jumps ten
+       hours at every reading keeps the same nets)
    * - P5
      - A hand-set batch budget cannot be written for a block that the tool
        has not seen. The third block would carry the 20 batches derived from
@@ -1059,5 +1066,6 @@ stated and P1 in part. The rows are kept here as the work on them lands.
      - The tool sizes its batch budget from the plan that it prices before
        the first batch, counted in batches, by the rule that the user guide
        gives, and no block file sets a figure.
-     - The memory controller's pass with the rule, and the third block's
-       held-out pass
+     - ``test_spec_budget.py``, ECC attempts 13 and 14 (28 and 33 of 90
+       batches). The memory controller's pass with the rule and the third
+       block's held-out pass are still to come
