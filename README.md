@@ -271,13 +271,14 @@ it but to write the judge's feed points.
 
 ### Reduced block
 
-CI's run on a fresh clone of commit d303716, with an empty HOME and no
-other job on the machine: worst drop 7.09 to 3.72 mV on VDD and 5.80 to
-4.39 mV on VSS as judged in that run, every instance under budget,
-checks/timing.py passing against the start with the reduced block's noise
-band, 965 shapes in 13.2 minutes. Every test passed (the strict expected
-failures among them, known issues), the ECC datapath's small bench passed,
-and 6 of 6 planted faults were caught. CI took 22 minutes. The reduced
+A CI rehearsal on a fresh clone of commit f9c3168, with an empty HOME,
+beside the memory controller's attempt 7: worst drop 7.09 to 4.21 mV on
+VDD and 5.80 to 3.90 mV on VSS as judged in that run, every instance under
+budget, checks/timing.py passing against the start with the reduced
+block's noise band, 703 shapes in 14.0 minutes. Every test passed (the
+strict expected failures among them, known issues), the small benches of
+the ECC datapath and the filter bank passed, and 7 of 7 planted faults
+were caught. CI took 24 minutes. The reduced
 block's start changed with the netlist drop, so the owner's baseline figure
 of 2.17 mV at 18.9 um (run `memctl_small-baseline-18.9`, baseline record)
 belongs to the first release's reduced block and was not taken again.
@@ -407,8 +408,8 @@ here with its reason.
     result run so far it fails the minimum-density and fill rules alike, for
     want of fill.
 17. CI took 26.6 minutes at commit 33308be (its own run when the last
-    work landed) and 22 minutes in a rehearsal on a fresh clone of commit
-    d303716, over the aim of about 20. The reduced block's own pass (13.2
+    work landed), and 24 minutes in a rehearsal on a fresh clone of commit
+    f9c3168 beside a full-size pass, over the aim of about 20. The reduced block's own pass (13.2
     minutes, with the headroom step's two routes) and the tests that read
     its result lie on the critical path. The room route test added in this
     work routes the reduced block twice beside the pass.
