@@ -33,10 +33,12 @@ def tables(changed=None):
                                "nets": nets, "paths": paths, "mean": {}}}
 
 
-def ceiling_guard(folder):
+def ceiling_guard(folder, start=None):
+    """A guard whose ledger starts from the given func/slow table, or from tables()."""
     guard = kept_guard(folder)
-    start = tables()[("func", "slow")]
-    guard.floors = {("func", "slow", check): (ENDPOINTS, start[check], start[check] - 10 * PS)
+    start = start or tables()[("func", "slow")]
+    endpoints = start["endpoints"][0]
+    guard.floors = {("func", "slow", check): (endpoints, start[check], start[check] - 10 * PS)
                     for check in ("setup", "hold")}
     guard.start = {("func", "slow"): start}
     guard.__dict__.pop("start_sizes", None)
