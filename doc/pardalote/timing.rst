@@ -1080,6 +1080,15 @@ tracked endpoint that the clock reaches, launch and capture, in every view
 (design review D7). Endpoints outside the horizon have at least 50 ps to
 spare, and rule 3 keeps any single net from spending that between retimes.
 
+The exception is a clock net that a register path's launch and capture
+clocks share, such as ``clknet_2_3_1_clk`` above the ``stage_word``
+registers of the ECC datapath. OpenSTA's common path pessimism removal (on
+by default) takes that net's delay out of the check, so the ledger links it
+to neither setup nor hold of an endpoint that is a register pin, and each
+branch below the split is charged to the check that it hurts. A port
+endpoint, and a path whose other side carries the mean arrival, keep every
+net of the charged side, because their other side is a reference arrival.
+
 ``commit(candidate)`` adds its charges and its load. ``remove(candidate)``
 takes them back, except for a candidate whose load the timer already holds
 (below), which stays charged until the next retime.
@@ -1480,6 +1489,13 @@ What is not covered
 * The error near the WNS is taken in absolute value, so the delay model's
   overstatement of the timer's loss counts as error too and keeps the guard
   larger than the estimate's shortfall alone would.
+* A load on a clock net common to launch and capture still moves the check
+  through the slew that it passes to the cells below, which common path
+  removal leaves. On the small tree of test_spec_common_clock_timed.py,
+  5 fF on a leaf that clocks both registers cost 2.83 ps of setup where the
+  ledger charged 0.007 ps, and 5 fF on the trunk cost 0.40 ps of hold where
+  it charged 0.27 ps (strict expected failures). This reopens design review
+  G2 for register paths.
 * The one-sided ceiling knows the helping side of the tracked paths only.
   A gain on a path that the timer does not return is still credited up to
   the base.
