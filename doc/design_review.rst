@@ -518,8 +518,13 @@ that covers it.
        and which common-path removal leaves: 0.567 ps/fF measured on a
        shared leaf where the credit's rule charged nothing.
      - medium
-     - Withdrawn with G1. Common nets keep their full charge.
-     - test_mean_arrival.py
+     - Withdrawn with G1. Common nets kept their full charge until
+       commit adf3b51, which charges a register's shared clock nets to
+       neither check. The slew case of this row then came back: on a
+       small tree the timer loses 2.83 ps of setup for 5 fF on a shared
+       leaf, against 0.007 ps charged (open, known issue in the README)
+     - test_mean_arrival.py, test_spec_common_clock_timed.py (three strict
+       expected failures)
    * - G3
      - Where the reference pin of ``at_mean_arrival`` stays put, an input
        path's launch moves with the whole clock path of that pin and gets no

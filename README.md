@@ -487,3 +487,19 @@ here with its reason.
     noise round were built step by step from the same commits. The filter
     bank has no reduced flow, and the density deck was not run on its
     start.
+30. Since commit adf3b51 a register's clock nets that its launch and
+    capture clocks share are charged to neither check, because the
+    timer's common path pessimism removal takes their delay out. It does
+    not take out the slew that such a load passes to the cells below, so
+    on a small tree with the 5% derate the timer loses 2.83 ps of setup
+    for 5 fF on a shared leaf while the ledger charges 0.007 ps, and 0.40
+    and 0.50 ps of hold and setup for load on the trunk against 0.27 and
+    0.25 ps (three strict expected failures in
+    `test_spec_common_clock_timed.py`, design review G2). Admission can
+    therefore spend more than it measures between retimes; the retimes
+    and the check of the written result catch it, and ECC attempt 14's
+    check removed nothing.
+31. In memory controller attempt 7 the room route's third and fourth
+    groups were both taken out for an antenna fault on `_30249_`, a net
+    that neither group routed, so a fault left on a net moved unasked by
+    an earlier group may take out every later group.
