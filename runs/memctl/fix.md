@@ -657,3 +657,57 @@ tool's feed bands reach only from each hot tile to the side of the core
 that faces its nearest feed point. A second ceiling run with the widening
 (commit 6b7920f) was stopped during its selection to give the judged
 attempts the machine, so the widened ceiling has no judged figure.
+
+## Netlist drop, attempt 7: limit nets, the room route in groups and the budget's rule
+
+Attempt 7 ran `make memctl-fix` at commit d0ec05d from a clean clone, with
+the start's four nets past a limit in the headroom step, one net blamed for
+a neighbour past a limit, the room route in groups of 26 nets stopped
+after iteration 24, the guard near WNS from the measured error, the
+one-sided retime ceiling and the batch budget of the rule (170 batches).
+It ran beside ECC attempts 13 and 14, two CI rehearsals and the filter
+bank's baseline, at loads of 4 to 36 on 15 cores.
+
+The plan chose 87 nets: the 83 data nets of the 12 protected endpoints and
+`_16359_`, `g_wdata[0].u_sram.wdata[8]`, `net15461` and `net19122`, the
+start's nets past a limit. The first group finished. The second left two
+markers, so the one net they named was taken out and the other 25 routed
+once more and kept. The third and fourth were each taken out whole:
+
+```
+room 1: group 3 of 26 nets did not finish and its markers name none of its nets (_30249_: antenna ratio over the rule's limit (.../route-4/check.tsv)); the group is taken out
+room 1: group 4 of 9 nets did not finish and its markers name none of its nets (_30249_: antenna ratio over the rule's limit (.../route-5/check.tsv)); the group is taken out
+room 1: protected endpoints gained 12, lost 0, unchanged 0; largest gain 1176.49 ps, largest loss 0.00 ps
+room: 51 nets kept on the room rule, 36 taken out, 361 moved unasked; 56263 dump shapes replaced
+```
+
+The bounded route did what it was built for, and no group ran to the
+router's 64 iterations, but its five routes still took 118 minutes on the
+loaded machine (one route of 26 nets took 15 to 17 minutes), and both
+groups that were taken out fell on `_30249_`, a net that neither of them
+routed (README, known issues). The selection then ended with no candidate
+left after 41 of its 170 batches, at 3.84 and 3.80 mV in the solver, with
+385 refusals by an endpoint's floor, 129 by the delay horizon and 94 by a
+critical path kept clear. The bound on the start's pins past a limit no
+longer shows among the refusals. The first route failed the antenna rule
+on one ripped net, and the first check found bypass/fast/hold outside its
+allowance (13.33 to 10.60 ps) and took out 72 candidates, whose hot spots
+were reworked; the second check was clean:
+
+```
+timing: check 1: guard near the WNS of func/slow/setup stays 2.000 ps, below the 171.815 ps that the largest error 85.908 ps asks for, because floors never rise
+timing: verify 2: 0 views outside their allowance, 0 endpoints traced, 0 nets newly past their limits, 0 candidates to remove
+status open: 501 candidates, 2577 shapes, 2 timing rounds, 1 failed routes, 191.4 min
+```
+
+The guard near WNS had shrunk to 2 ps on the retimes' small errors, and
+the check after the rip-ups' routes then found errors of up to 86 ps,
+which a guard that never grows cannot follow. Only the check of the written
+result held those views.
+
+| Figure | Start | Attempt 3 | Attempt 7 | Baseline 8.4 um |
+|---|---|---|---|---|
+| worst drop VDD, VSS, solver (mV) | 7.96, 7.72 | | 3.94, 4.31 | |
+| batches | | 56 | 54 (41 and the rework) | |
+| pass time without routes | | 50.9 min | 49.2 min (loaded) | |
+| routes, room step included | | | 142.2 min | |
