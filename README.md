@@ -318,7 +318,7 @@ here with its reason.
    figure, and a killed run is still not retried. When signoff itself is
    killed, the tools that it started run on to their end (seen on the
    reduced block).
-4. Bar 1 is not met on the netlist drop's start after six attempts
+4. Bar 1 is not met on the netlist drop's start after seven attempts
    (tool's full-size record). The best stays attempt 3 (commit 8f8408e),
    4.01 and 3.94 mV, against the baseline's 2.49 mV, which gives up 251 ps
    of WNS. Attempt 3's check found 2.5 ps more loss than the estimate; the
@@ -344,9 +344,13 @@ here with its reason.
    baseline lays 349 mm of each top layer over the whole die. The widening
    took the solver's figure on its result to 2.74 and 2.90 mV (not judged),
    still above 2.49 mV. Attempt 7 (commit d0ec05d), with the room route in
-   groups, the limit nets and the batch budget's rule, spent over an hour
-   in its room route's first two groups on a machine at a load of about 30
-   (tool's full-size record).
+   groups, the limit nets and the batch budget's rule, kept 51 of 87 room
+   nets (every protected endpoint gained, up to 1.18 ns), ended its
+   selection with no candidate left after 41 of 170 batches and wrote a
+   result at 3.94 and 4.31 mV in the solver after its check took out 72
+   candidates, held by endpoints' floors, the delay horizon and critical
+   paths kept clear (tool's full-size record). It took 191 minutes, 142 of
+   them in routes, on a loaded machine.
 5. The netlist drop's start fails the judge's electrical check on six
    pins at the slow corner (start record): three pins of one logic net at
    2.622 ns of slew against 2.507 ns, the SRAM input A_DIN[11] of
