@@ -141,8 +141,10 @@ with SIGNOFF PASS and every view at or above the start (ECC record). So
 bar 1 is met on the ECC datapath by attempt 14, though not yet by a
 release. On the memory controller's
 netlist drop the best figure stays attempt 3's 4.01 and 3.94 mV (commit
-8f8408e) against 2.49 mV, and the ceiling diagnostic (commit fdae6ff)
-judged 3.45 and 4.38 mV with timing off, so bar 1 is not met there. The
+8f8408e) against 2.49 mV, and attempt 7 (commit d0ec05d) judged 3.88
+and 4.23 mV with SIGNOFF PASS, the first result on that start to pass
+every check. The ceiling diagnostic (commit fdae6ff) judged 3.45 and 4.38
+mV with timing off, so bar 1 is not met there. The
 first release's start of the memory controller stays reproducible from
 commit fd032ad, and release 1.1 (commit 610a286) was its last release.
 
@@ -346,11 +348,12 @@ here with its reason.
    still above 2.49 mV. Attempt 7 (commit d0ec05d), with the room route in
    groups, the limit nets and the batch budget's rule, kept 51 of 87 room
    nets (every protected endpoint gained, up to 1.18 ns), ended its
-   selection with no candidate left after 41 of 170 batches and wrote a
-   result at 3.94 and 4.31 mV in the solver after its check took out 72
-   candidates, held by endpoints' floors, the delay horizon and critical
-   paths kept clear (tool's full-size record). It took 191 minutes, 142 of
-   them in routes, on a loaded machine.
+   selection with no candidate left after 41 of 170 batches, and judged
+   3.88 and 4.23 mV with SIGNOFF PASS (electrical too, the start's pins
+   past a limit now inside) and setup WNS at slow 159 ps above the start,
+   held by endpoints' floors, the delay horizon and critical paths kept
+   clear (tool's full-size record). It took 191 minutes, 142 of them in
+   routes, on a loaded machine.
 5. The netlist drop's start fails the judge's electrical check on six
    pins at the slow corner (start record): three pins of one logic net at
    2.622 ns of slew against 2.507 ns, the SRAM input A_DIN[11] of

@@ -705,9 +705,30 @@ the check after the rip-ups' routes then found errors of up to 86 ps,
 which a guard that never grows cannot follow. Only the check of the written
 result held those views.
 
+The judge run `memctl-fix` passed every check, 29 in all, electrical
+among them: the start's six pins past a limit (start record) are inside
+their limits on this result, since the room route gave their nets double
+spacing. It is the first result on this start with SIGNOFF PASS.
+checks/timing.py passed against the start within the 2.17 ps band, with
+setup WNS at slow up by 159 ps and 189 ps.
+
 | Figure | Start | Attempt 3 | Attempt 7 | Baseline 8.4 um |
 |---|---|---|---|---|
-| worst drop VDD, VSS, solver (mV) | 7.96, 7.72 | | 3.94, 4.31 | |
+| worst drop VDD, VSS (mV) | 7.98, 7.71 | 4.01, 3.94 | 3.88, 4.23 | 2.41, 2.49 |
+| against the start | | −50%, −49% | −51%, −45% | −70%, −68% |
+| worst current, share of the limit | 52%, 43% | 33%, 29% | 32%, 31% | 26%, 23% |
+| setup WNS at slow, func and bypass (ns) | 0.2535, 0.2236 | 0.2531, 0.2224 | 0.4123, 0.4123 | 0.002, 0.002 |
+| setup WNS at fast, func and bypass (ns) | 3.9159, 3.9003 | 3.9155, 3.8999 | 4.0767, 4.0922 | 3.888, 3.871 |
+| hold WNS, worst view (ns) | 0.0133 | 0.0131 | 0.0133 | 0.021 |
+| TNS, every view | 0 | 0 | 0 | 0 |
+| verdict | electrical fails | electrical fails | SIGNOFF PASS | electrical fails |
 | batches | | 56 | 54 (41 and the rework) | |
 | pass time without routes | | 50.9 min | 49.2 min (loaded) | |
 | routes, room step included | | | 142.2 min | |
+
+Bar 1 is still missed: the block's worst, 4.23 mV on VSS, is 1.74 mV above
+the baseline's 2.49 mV, though the result holds 159 ps more setup slack
+at slow than the start where the baseline gives up 251 ps. With the
+ceiling's finding, the drop that is left lies in the feed between the pads
+and the hot spots, and the selection stops on the floors of endpoints, the
+delay horizon and the critical paths kept clear before it gets there.
