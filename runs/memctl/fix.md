@@ -291,7 +291,7 @@ with `make memctl-fix`, after the start, its baseline (2.49 mV at 8.4 um)
 and its noise round (2.17 ps of WNS, no TNS) were committed. The block
 configuration holds the target of 2.3 mV, those allowances, rip-ups on and
 the hard stop at 60 minutes. The pass ended on its budget, not the hard
-stop, and was judged in full (run `memctl-fix`, picture fix_placement.png).
+stop, and was judged in full (run `memctl-fix`; its picture was later replaced by attempt 7's).
 
 | Figure | Start | Attempt 1 | Baseline 8.4 um |
 |---|---|---|---|
@@ -406,7 +406,7 @@ clear after, and with no strap near such a net only the rip-ups go. It ran
 `pardalote fix blocks/memctl.toml` on the frozen start from a clean clone,
 and its result was written, judged and checked with the targets that
 `make memctl-fix` runs after the pass (run `memctl-fix`, picture
-fix_placement.png).
+fix_placement.png, later replaced by attempt 7's).
 
 The first selection stopped at 3.75 and 3.24 mV after 56 batches (33.5
 minutes), both hot spots left on the floors of the slow corner's WNS
@@ -732,3 +732,4 @@ at slow than the start where the baseline gives up 251 ps. With the
 ceiling's finding, the drop that is left lies in the feed between the pads
 and the hot spots, and the selection stops on the floors of endpoints, the
 delay horizon and the critical paths kept clear before it gets there.
+The placement picture fix_placement.png is attempt 7's (`make memctl-fix-picture`).
