@@ -710,7 +710,9 @@ among them: the start's six pins past a limit (start record) are inside
 their limits on this result, since the room route gave their nets double
 spacing. It is the first result on this start with SIGNOFF PASS.
 checks/timing.py passed against the start within the 2.17 ps band, with
-setup WNS at slow up by 159 ps and 189 ps.
+setup WNS at slow up by 159 ps and 189 ps, and the kit's density deck
+(`make memctl-density`) found 42 markers on the result, all of them on the
+start.
 
 | Figure | Start | Attempt 3 | Attempt 7 | Baseline 8.4 um |
 |---|---|---|---|---|
