@@ -545,10 +545,9 @@ def judge(plan, guard, tables, nets, routing=None, moved=(), start_routing=None,
     return failing
 
 
-def _start_nets(guard):
-    tables = dict(getattr(guard, "start_limits", None) or {})
-    tables.update(guard.start)
-    return tables
+# The start's net rows at every corner, the typical one's limits included,
+# as the guard reads them; stand-in guards of the tests carry only the tables
+_start_nets = timing.Guard._start_nets
 
 
 def margin_change(guard, tables, net):

@@ -1118,31 +1118,10 @@ class Selector:
         for candidate in self._along_rails(net, region):
             candidate.pattern = tiles[0].key
             built.append(candidate)
-        shortest = int(PATTERN_MIN_UM * self.tech.dbu)
         for layer in self._permitted(self.tech.routing[1:-1]):
             if not self.layers[layer].direction.startswith("v") or self._build_strap() is None:
                 continue
-            width = int(round(self.layers[layer].width_um * self.tech.dbu))
-            half = width // 2
-            # The two nets take the finest-pitch tracks in turn, with one phase
-            # for every tile; a track belongs to the region when its centre does
-            nets = sorted(self.networks)
-            across = (region[0] - half, region[1], region[2] + half, region[3])
-            for track, centre, slot in self.tracks.pitch_tracks(layer, width, across, self.frame.pitch):
-                if slot % len(nets) != nets.index(net):
-                    continue
-                for start, end in self.tracks.free(net, layer, track, (region[1], region[3])):
-                    if end - start < shortest:
-                        continue
-                    wire = Wire(net, layer, centre - half, start, centre + half, end)
-                    candidate = self._build_strap()(net, wire, check=False)
-                    if candidate is None:
-                        continue
-                    candidate.unchecked = ("rail", net, wire.rect)
-                    candidate.rails = [y for y in self._rails(net, (wire.x1, start, wire.x2, end))
-                                       if start <= y <= end]
-                    candidate.pattern = tiles[0].key
-                    built.append(candidate)
+            built += self._band_straps(net, layer, region, tiles[0].key, self.frame.pitch, rails=True)
         self._strap_cache[key] = built
         return self._fresh_copies(key)
 
@@ -1152,21 +1131,25 @@ class Selector:
         faces its nearest feed point, as the baseline lays them there."""
         if self._build_strap() is None or not tiles:
             return []
-        nets = sorted(self.networks)
+        core = self.frame.core
         built = []
         for tile in tiles:
             region = self.frame.region(tile.key)
             for layer in self._permitted(self.tech.routing[-2:]):
-                core = self.frame.core
                 area = self._feed_region(net, region, layer)
                 area = (max(area[0], core[0]), max(area[1], core[1]), min(area[2], core[2]), min(area[3], core[3]))
                 key = (f"feed pattern {layer}", net, area)
                 if key not in self._strap_cache:
-                    self._strap_cache[key] = self._band_straps(net, layer, area, nets, tile.key)
+                    self._strap_cache[key] = self._band_straps(net, layer, area, tile.key)
                 built += self._fresh_copies(key)
         return built
 
-    def _band_straps(self, net, layer, area, nets, tile_key):
+    def _band_straps(self, net, layer, area, tile_key, length=None, rails=False):
+        """Straps of the pattern on one layer over the area, on the finest-pitch
+        tracks that the two nets take in turn, with one phase for every tile;
+        a track belongs to the area when its centre does. length sets the
+        pitch's run length, the area's own by default. With rails, each strap
+        notes the rails of its net that it crosses, for its stacks."""
         width = int(round(self.layers[layer].width_um * self.tech.dbu))
         half = width // 2
         vertical = self.layers[layer].direction.startswith("v")
@@ -1174,9 +1157,11 @@ class Selector:
             across, span = (area[0] - half, area[1], area[2] + half, area[3]), (area[1], area[3])
         else:
             across, span = (area[0], area[1] - half, area[2], area[3] + half), (area[0], area[2])
+        nets = sorted(self.networks)
         shortest = int(PATTERN_MIN_UM * self.tech.dbu)
         found = []
-        for track, centre, slot in self.tracks.pitch_tracks(layer, width, across, span[1] - span[0]):
+        for track, centre, slot in self.tracks.pitch_tracks(layer, width, across,
+                                                            span[1] - span[0] if length is None else length):
             if slot % len(nets) != nets.index(net):
                 continue
             for start, end in self.tracks.free(net, layer, track, span):
@@ -1190,6 +1175,9 @@ class Selector:
                 if candidate is None:
                     continue
                 candidate.unchecked = ("rail", net, wire.rect)
+                if rails:
+                    candidate.rails = [y for y in self._rails(net, (wire.x1, start, wire.x2, end))
+                                       if start <= y <= end]
                 candidate.pattern = tile_key
                 found.append(candidate)
         return found

@@ -1775,14 +1775,14 @@ class Guard:
                         # pessimism removal takes it out. Port paths keep it, since
                         # their other side is a reference arrival.
                         register = "/" in endpoint and not any(net.startswith(MEAN_TOKEN) for net in other)
-                        common = set(other) if register else set()
+                        other_nets = _path_nets(other, means)
+                        common = other_nets if register else set()
                         view.link(endpoint, [net for net in side if not net.startswith(MEAN_TOKEN)
                                              and net not in common])
                         for token in (net for net in side if net.startswith(MEAN_TOKEN)):
                             for net, share in means.get(token[len(MEAN_TOKEN):], {}).items():
                                 view.link(endpoint, [net], share)
-                        charged = _path_nets(side, means)
-                        view.help(endpoint, sorted(_path_nets(other, means) - charged))
+                        view.help(endpoint, sorted(other_nets - _path_nets(side, means)))
                 # The timer's search for the worst paths to an endpoint can drop a
                 # path that it found at an earlier retime while returning milder
                 # ones, so a net once linked to an endpoint stays linked.
