@@ -98,19 +98,21 @@ Operation
 The store holds DEPTH words. A word has LANES lanes, and lane l holds one
 codeword, so a word carries LANES · DATA_W data bits and is stored in
 LANES · N flip-flops. Stored bit q of a word is bit p = q mod N of lane
-l = q div N. The store has one read port and one write port, each a whole
-word wide, and both serve the host and the scrubber.
+l = q div N, and data bit i of a word, as the host writes and reads it, is
+data bit i mod DATA_W of lane i div DATA_W. The store has one read port and
+one write port, each a whole word wide, and both serve the host and the
+scrubber.
 
 Every access to the store reads a word into the read stage, and in the next
 cycle one checker for each lane decodes the word held there. In every cycle
 in which the scrubber is free (next section) it reads the word at its
 pointer and moves the pointer on by one, wrapping after the last word. In
-the cycle after, it writes the corrected word back through the write port
-and counts what the checkers found. A lane that is uncorrectable is written
-back unchanged. A host read takes the read port for one cycle, and the
-checkers' corrected data and outcomes are returned to the host. A host write
-takes the write port for one cycle. Each of its lanes is encoded, the
-asked-for stored bits are inverted, and the word is written.
+the cycle after, it writes the corrected word back through the write port.
+A lane that is uncorrectable is written back unchanged. A host read takes
+the read port for one cycle, and the checkers' corrected data and outcomes
+are returned to the host. A host write takes the write port for one cycle.
+Each of its lanes is encoded, the asked-for stored bits are inverted, and
+the word is written.
 
 With GAP at 0 (see Registers) and no host traffic, the scrubber covers the
 whole store every DEPTH cycles, 4 at full size.
@@ -291,12 +293,13 @@ reads, never after. It does not read in these cycles:
 - the cycle in which a host write goes to the store, because the read stage
   would then hold the word as it was before the write.
 
-The pointer and the GAP count wait in those cycles. A scrub write-back
-therefore never meets a host write, and never carries a word that the host
-has written since the scrub read. No write-back is dropped, and every scrub
-read is counted. GAP = g spaces scrub reads g + 1 cycles apart, so a pass
-over the store takes at most DEPTH · (g + 1) cycles plus one for each host
-read issued and two for each host write done meanwhile. A host that writes
+The pointer waits in those cycles, and the GAP count runs on, as it also
+does while the scrubber is off. A scrub write-back therefore never meets a
+host write, and never carries a word that the host has written since the
+scrub read. No write-back is dropped, and every scrub read is counted.
+GAP = g spaces scrub reads at least g + 1 cycles apart, so a pass over the
+store takes at most DEPTH · (g + 1) cycles plus one for each host read
+issued and two for each host write done meanwhile. A host that writes
 back to back whose frame period equals the scrub period (g = 64 with plain
 65-beat writes, say) delays each scrub read by two cycles and cannot starve
 the scrubber.
@@ -357,7 +360,8 @@ the bus master sets the pace.
      - rw1c
      - 0
      - bit 0 a corrected error seen, bit 1 an uncorrectable codeword seen,
-       bit 2 a scrub pass ended; a write of 1 clears a bit
+       each by the scrubber or a host read, bit 2 a scrub pass ended; a
+       write of 1 clears a bit
    * - 0x3
      - PASSES
      - ro
@@ -422,6 +426,13 @@ the same codeword. EKIND bit 6 shows that a record is held. An error in the
 cycle of that write is recorded. When several lanes of one write-back are
 in error, the lowest of them is recorded. A clearing write does not change
 the three registers, only EKIND bit 6.
+
+The counters and STATUS bits 0 and 1 take an event at the end of the cycle
+after the checkers found it, that is the cycle after a scrub write-back or
+after the checkers' cycle of a host read. A scrub event therefore reaches
+them one cycle after ELOC, ESYN and EKIND take their record. PASSES and
+STATUS bit 2 take the end of a pass at the end of the cycle after the scrub
+read of the last word.
 
 A STATUS bit whose event comes in the cycle of a write that clears it stays
 set. Writes to read-only addresses are ignored. PASSES wraps, and software
