@@ -216,7 +216,9 @@ request is accepted with its last beat and enters its queue one cycle later.
 ROB is full, counting a request that has not entered yet, so that a frame
 once started always finishes. It is also low for a write data beat that
 completes a 32-bit word in a cycle where the scheduler reads the write data
-SRAMs, because those SRAMs have a single port.
+SRAMs, because those SRAMs have a single port. Either ``rst_ctl_n`` or
+``rst_mem_n`` drops a frame in progress, and the host starts again with
+beat 0.
 
 Read data returns on ``host_rdata`` as L consecutive beats with
 ``host_rvalid`` high, lowest nibble first, in the order in which the reads
@@ -378,7 +380,10 @@ clk_reg cycles.
      - WMARK
      - rw
      - 3/4 of QDEPTH
-     - write queue fill at which writes are preferred to reads
+     - write queue fill at which writes are preferred to reads. It holds
+       log2(QDEPTH) + 1 bits (5 at full size, 3 reduced), and higher bits
+       written are dropped, so a write of 10 reads 2 in the reduced
+       configuration.
    * - 0x7
      - WFILL
      - ro
@@ -635,9 +640,14 @@ hits that row, and once TRCD has passed. A hit that waits for a read credit
 then keeps its row, and the entry that opened a row gets its column command
 before a younger miss can close it, even with TRAS set below TRCD.
 
-Refresh runs from a counter of REFI × 16 cycles. When it is due, stage 1
-marks no entry, every open bank is precharged as its timers allow, and REF
-is sent once all banks are closed and rested.
+Refresh runs from a count that is loaded with REFI × 16 at each REF and
+then runs down by one a cycle. Refresh falls due when the count is 0 and
+REFI is not. A new REFI therefore takes effect from the next REF, and while
+REFI is 0 no refresh falls due, although one already due is still sent. The
+count is 0 after a flush, so the first refresh falls due as soon as the
+PREA has been issued. When it is due, stage 1 marks no entry, every open
+bank is precharged as its timers allow, and REF is sent once all banks are
+closed and rested.
 
 The command FIFO's room and the read credit count every command from its
 pick to its push, and one more for a candidate that stage 2 may pick in the
