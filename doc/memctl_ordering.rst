@@ -133,11 +133,13 @@ The models were written with these choices, and the RTL must follow them.
        counter and drops ``host_ready`` in the same instant, so nothing is
        accepted into a crossing that is being flushed. Reads not yet
        returned are dropped and the host gets no ``host_rvalid`` for them.
-       Writes not yet executed are lost. The controller takes the release
-       from a flag that the memory side raises once it is out of reset,
-       synchronised into ``clk_ctl``, so it never releases first, and
-       ``host_ready`` rises only then. The memory device itself keeps its
-       contents.
+       Writes not yet executed are lost. The controller leaves reset at
+       the second ``clk_ctl`` edge after ``rst_mem_n`` rises, and
+       ``host_ready`` can take a transfer after the third. The memory side
+       leaves reset at the second edge of its own clock, which is never
+       slower than ``clk_ctl`` (Memory controller, section Clocks and
+       modes), so it is out of reset before the controller can accept a
+       request. The memory device itself keeps its contents.
    * - Scheduler priority
      - As stated: row hits, then reads before writes unless the write queue
        is at or above the watermark, then the oldest. An entry that has been
@@ -607,7 +609,7 @@ runs above, and the rest are cases that the rules plainly need.
      - Memory-side reset with both queues holding entries and reads in
        flight. A request in the first cycle after ``host_ready`` rises.
      - ``host_ready`` low from the assertion of ``rst_mem_n`` until the
-       controller sees the memory side's release. Dropped reads give no
+       third ``clk_ctl`` edge after its release. Dropped reads give no
        ``host_rvalid``. The first request afterwards is accepted and
        correct.
 
