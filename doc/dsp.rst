@@ -363,13 +363,15 @@ them, since every access it makes goes to the register file on clk.
        A write whose request had already reached clk is carried out there.
 
 No port accepts a transfer while the logic behind it is in reset.
-``in_ready`` and ``out_valid`` are low during the core reset, and
-``in_ready`` rises at the fifth rising edge of clk after ``rst_n`` rises
-at the earliest, once the core reset and ``start`` have passed their
-synchronisers. ``reg_ready`` is low while either reset is asserted, and
-rises once the bus side is out of reset and the acknowledge of any access
-that a reset cut short has fallen, at the fourth rising edge of the
-register clock after both resets are high at the earliest.
+``in_ready`` and ``out_valid`` are low during the core reset. When
+``start`` is already high, ``in_ready`` rises at the fifth rising edge of
+clk after ``rst_n`` rises, once the core reset and ``start`` have passed
+their synchronisers. ``reg_ready`` is low while either reset is asserted,
+and rises once the bus side is out of reset and the acknowledge of any
+access that a reset cut short has fallen. When no access was cut short,
+that is at the fourth rising edge of the register clock after both resets
+are high. The host and the bus master can therefore count these edges and
+offer a beat in the first cycle after a reset ends.
 
 ``start`` is asynchronous and passes a two-flop synchroniser
 (``u_start_sync``). While it is low the sample bus takes nothing, and
