@@ -475,8 +475,9 @@ begin
   mem_reset := false;
 end;
 
--- The controller takes the release from a flag that the memory side raises
--- once it is out of reset, so it never releases first.
+-- Both sides leave reset two edges of their own clock after rst_mem_n rises,
+-- and the memory-side clock is never slower than clk_ctl, so the controller
+-- never releases first.
 rule "controller sees memory reset release"
   !mem_reset & ctl_sees_mem_reset
 ==>
