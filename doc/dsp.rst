@@ -360,7 +360,8 @@ them, since every access it makes goes to the register file on clk.
    * - ``rst_reg_n``
      - A frame in progress is dropped, and the bus waits for the next
        address beat. The registers keep their values and the bank runs on.
-       A write whose request had already reached clk is carried out there.
+       A write whose request had already reached clk is carried out there
+       with the whole word written.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``in_ready`` and ``out_valid`` are low during the core reset. When
@@ -407,7 +408,8 @@ Crossings
        reset
    * - access_write, access_addr, access_wdata
      - clk
-     - held from the request until the acknowledge has fallen
+     - held from the request until the acknowledge has fallen, with no
+       reset
    * - read_hold
      - register clock
      - held from the acknowledge until the request falls

@@ -48,27 +48,18 @@ module dsp_regs #(
     if (!reg_rst_n) begin
       frame        <= ADDRESS;
       request      <= 1'b0;
-      access_write <= 1'b0;
-      access_addr  <= '0;
-      access_wdata <= '0;
       access_rdata <= '0;
     end else begin
       unique case (frame)
         ADDRESS:
           if (beat) begin
-            access_write <= reg_write;
-            access_addr  <= reg_data;
-            request      <= !reg_write;
-            frame        <= reg_write ? LOW : REQUEST;
+            request <= !reg_write;
+            frame   <= reg_write ? LOW : REQUEST;
           end
         LOW:
-          if (beat) begin
-            access_wdata[3:0] <= reg_data;
-            frame <= HIGH;
-          end
+          if (beat) frame <= HIGH;
         HIGH:
           if (beat) begin
-            access_wdata[7:4] <= reg_data;
             request <= 1'b1;
             frame   <= REQUEST;
           end
@@ -86,6 +77,21 @@ module dsp_regs #(
           frame <= ADDRESS;
       endcase
     end
+
+  // The access words have no reset, because the register file reads them
+  // until it acknowledges, and a bus reset in that window would store a mix
+  // of two words. They change only on beats, which wait for the acknowledge.
+  always_ff @(posedge clk_reg)
+    if (beat)
+      unique case (frame)
+        ADDRESS: begin
+          access_write <= reg_write;
+          access_addr  <= reg_data;
+        end
+        LOW:     access_wdata[3:0] <= reg_data;
+        HIGH:    access_wdata[7:4] <= reg_data;
+        default: ;
+      endcase
 
   // A new frame waits for the last acknowledge to fall.
   always_comb
