@@ -20,7 +20,10 @@ SUPPLIES = {
 SAMPLE_SIDE = "bottom"
 SAMPLE_PREFIX = "in_"
 # The other ports fill the three supply sides clockwise in this order.
+# reg_phase goes last, to the top of the left side, across the corner from
+# the register bus that it marks the edges of.
 GROUPS = ("reg_", "out_", "")
+LAST = ("reg_phase",)
 DIRECTIONS = {"input": "in", "output": "out", "inout": "io"}
 SRAM_MODELS = ("RM_IHPSG13_1P_256x16_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 
@@ -40,6 +43,8 @@ def read_ports(design_path, root):
 
 
 def group_rank(name):
+    if name in LAST:
+        return len(GROUPS)
     return next(rank for rank, prefix in enumerate(GROUPS) if name.startswith(prefix))
 
 

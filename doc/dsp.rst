@@ -70,7 +70,8 @@ and a block whose results find the chain still busy waits for it.
    * - Unit
      - Contents
    * - ``dsp``
-     - clock divider and register clock mux, reset and start synchronisers
+     - clock divider, register clock mux and bus phase, reset and start
+       synchronisers
    * - ``dsp_bank``
      - sample beats, history writes, tap steps, window, multipliers,
        accumulators, result chain, rounding and saturation
@@ -167,6 +168,12 @@ Ports
      - 4
      - register clock
      - read data beat
+   * - reg_phase
+     - out
+     - 1
+     - clk
+     - high in every clk cycle that ends with a rising edge of the register
+       clock
 
 The register clock is clk_half in the functional mode and clk in test
 mode. The ports of a clock are sampled on, or change after, its rising
@@ -211,6 +218,23 @@ then carried to clk by a four-phase request and acknowledge, and
 two beats, low nibble first, on ``reg_rdata``, each taken as a beat of
 its own. A new frame's address beat waits until the last acknowledge has
 fallen.
+
+The register clock does not leave the block, so a master on clk finds its
+rising edges from ``reg_phase``. That output comes from a register on clk
+and is high in exactly those clk cycles that end with a rising edge of the
+register clock. The master moves a beat at each clk edge that ends a cycle
+with ``reg_phase`` high. It samples ``reg_ready`` and ``reg_rdata`` at that
+edge and drives ``reg_valid``, ``reg_write`` and ``reg_data`` right after
+it, and leaves them alone at every other edge. In the functional mode
+``reg_phase`` is high in every second cycle, the one before each rising
+edge of clk_half, and in test mode it is high in every cycle. For example,
+in the functional mode, if ``reg_phase`` is high in the cycles ending at clk
+edges 8, 10 and 12 and ``reg_ready`` is high before edge 8, an address beat
+driven after edge 6 is taken at edge 8, and the first data beat, driven after
+edge 8, can be taken at edge 10.
+
+While the core is in reset, ``reg_phase`` is high although clk_half stands
+still, and ``reg_ready`` is low, so no beat moves.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -306,9 +330,14 @@ Clocks and modes
 The divider flop ``half_n`` toggles on every clk edge once the core reset
 has been released, and the generated clock sits on the inverter
 ``u_half_drive`` after it, because the tree builder fails on a generated
-clock at a register's own output. clk_half rises at the third rising edge of
-clk after ``rst_n`` rises, and at every second edge after that. While the
-core is in reset it stays low.
+clock at a register's own output. clk_half rises at the first rising edge of
+clk after the core reset's release, and at every second edge after that.
+While the core is in reset it stays low. Because ``rst_n`` is asynchronous,
+the first rise comes at the third or the fourth rising edge of clk after
+``rst_n`` rises, and a master takes the edges from ``reg_phase`` instead of
+counting them. ``reg_phase`` comes from a second flop that toggles with
+``half_n`` and is reset with it, so that the port adds no load to the
+clock's source. In test mode ``test_mode`` holds that flop high.
 
 The kit mux ``u_reg_clk_mux`` (sg13g2_mux2_2) takes clk_half on A0 and clk
 on A1, so clk reaches it by both inputs. ``test_mode`` drives its select
@@ -335,6 +364,7 @@ Inputs may arrive up to 40% of the period after the edge and hold for 5%,
 and outputs must be valid within 40% and may change at once. That is 4.0
 and 0.5 ns on clk and 8.0 and 1.0 ns on clk_half. In test mode the register
 bus ports are budgeted on clk instead, since that is then their clock.
+``reg_phase`` is an output on clk in both modes.
 Ports are driven by ``sg13g2_buf_4`` and load 10 fF (assumed).
 
 Resets and start
@@ -513,7 +543,7 @@ the utilization nearest 65%. With 20% added in repair the area is about
 N is 10, an outline of 910 µm. The start came to 374,744 µm² of standard
 cells, 20% over synthesis, and 64.1% with the SRAMs.
 
-The ports take 31 slots and the supplies 8, and one slot stays empty. The
+The ports take 32 slots and the supplies 8, so every slot is used. The
 pad plan ``blocks/dsp.pads`` is written from the RTL's ports by
 ``blocks/dsp_pads.py`` (``make dsp-pads``), which reads the ports with
 ``blocks/make_pads.py``.
@@ -535,11 +565,12 @@ pad plan ``blocks/dsp.pads`` is written from the RTL's ports by
      - in_data, in_ready, in_valid
    * - left
      - VSSL, IOVDDL, IOVSSL, VDDL
-     - clk, rst_n, rst_reg_n, start, test_mode
+     - reg_phase, clk, rst_n, rst_reg_n, start, test_mode
 
 The bottom side carries the sample bus and no supply, so the core is fed
-from three sides. Each signal pin is placed on the outline facing its pad
-(``flow/memctl/pins.tcl``).
+from three sides. ``reg_phase`` takes the top slot of the left side, across
+the corner from the register bus. Each signal pin is placed on the outline
+facing its pad (``flow/memctl/pins.tcl``).
 
 SRAM column
 ~~~~~~~~~~~
@@ -619,9 +650,9 @@ of a group is taken, the model computes that block's results by the sum
 above, with the taps and shift of that moment, and queues them in the
 order of Results. Every result on ``out_data`` is checked against the
 queue, and every register read against the model at its address beat.
-The bench drives its inputs at the falling edge of clk and finds the edges
-of clk_half from ``rst_n`` by the rule in Clocks and modes, since it sees no
-internal clock. It checks that ``in_ready`` and ``out_valid`` are low in the
+The bench drives its inputs at the falling edge of clk and moves register
+beats at the clk edges that ``reg_phase`` marks, since it sees no internal
+clock. It checks that ``in_ready`` and ``out_valid`` are low in the
 core reset and ``reg_ready`` in either reset, and a watchdog ends a run
 that stops making progress.
 

@@ -31,7 +31,7 @@ module dsp_tb;
   logic       in_valid = 0, in_ready, out_valid;
   logic [7:0] in_data = 0;
   logic [3:0] out_data;
-  logic       reg_valid = 0, reg_write = 0, reg_ready;
+  logic       reg_valid = 0, reg_write = 0, reg_ready, reg_phase;
   logic [3:0] reg_data = 0, reg_rdata;
 
 `ifdef DSP_SMALL
@@ -49,18 +49,6 @@ module dsp_tb;
     errors++;
     if (errors > 5) $finish;
   endtask
-
-  // Register clock as the ports see it: clk_half rises at the third rising
-  // edge of clk after rst_n rises and at every second edge after that, and
-  // test mode runs the bus on every edge of clk.
-  int edges = 0;
-  always @(posedge clk) edges <= rst_n ? edges + 1 : 0;
-
-  function automatic bit reg_edge_next();
-    if (!rst_n) return 0;
-    if (test_mode) return 1;
-    return edges + 1 >= 3 && (edges + 1) % 2 == 1;
-  endfunction
 
   // reference model
   int coef [CHANNELS][256];
@@ -168,7 +156,8 @@ module dsp_tb;
     end
   end
 
-  // register driver
+  // Register driver. A beat moves at the clk edge that ends a cycle with
+  // reg_phase high.
   bit reg_abort = 0, cut = 0;
 
   task automatic reg_beat(input logic write, input logic [3:0] data, output logic [3:0] seen);
@@ -178,7 +167,7 @@ module dsp_tb;
       reg_valid = 1;
       reg_write = write;
       reg_data  = data;
-      if (reg_edge_next() && reg_ready === 1'b1) begin
+      if (reg_phase === 1'b1 && reg_ready === 1'b1) begin
         taken = 1;
         seen  = reg_rdata;
       end

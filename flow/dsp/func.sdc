@@ -32,11 +32,15 @@ set_output_delay {*}[at_mean_arrival clk] -min 0.0 $sample_out
 
 # Register bus on clk_half
 set reg_in [get_ports -filter "direction == input" reg_*]
-set reg_out [get_ports -filter "direction == output" reg_*]
+set reg_out [get_ports {reg_ready reg_rdata*}]
 set_input_delay {*}[at_mean_arrival clk_half] -max 8.0 $reg_in
 set_input_delay {*}[at_mean_arrival clk_half] -min 1.0 $reg_in
 set_output_delay {*}[at_mean_arrival clk_half] -max 8.0 $reg_out
 set_output_delay {*}[at_mean_arrival clk_half] -min 0.0 $reg_out
+
+# Register bus phase, from a flop on clk
+set_output_delay {*}[at_mean_arrival clk] -max 4.0 [get_ports reg_phase]
+set_output_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports reg_phase]
 
 # Asynchronous inputs
 # The resets are asserted at once and released through two-flop chains, and

@@ -29,11 +29,15 @@ set_output_delay {*}[at_mean_arrival clk] -min 0.0 $sample_out
 
 # Register bus on clk
 set reg_in [get_ports -filter "direction == input" reg_*]
-set reg_out [get_ports -filter "direction == output" reg_*]
+set reg_out [get_ports {reg_ready reg_rdata*}]
 set_input_delay {*}[at_mean_arrival clk] -max 4.0 $reg_in
 set_input_delay {*}[at_mean_arrival clk] -min 0.5 $reg_in
 set_output_delay {*}[at_mean_arrival clk] -max 4.0 $reg_out
 set_output_delay {*}[at_mean_arrival clk] -min 0.0 $reg_out
+
+# Register bus phase, from a flop on clk, held high in this mode
+set_output_delay {*}[at_mean_arrival clk] -max 4.0 [get_ports reg_phase]
+set_output_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports reg_phase]
 
 # Asynchronous inputs
 # The resets are asserted at once and released through two-flop chains, and

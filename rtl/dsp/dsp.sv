@@ -21,7 +21,8 @@ module dsp #(
   input  logic       reg_write,
   input  logic [3:0] reg_data,
   output logic       reg_ready,
-  output logic [3:0] reg_rdata
+  output logic [3:0] reg_rdata,
+  output logic       reg_phase
 );
 
   // The history keeps 256 samples, and a block's reads must stay clear of
@@ -44,6 +45,13 @@ module dsp #(
     else             half_n <= !half_n;
 
   sg13g2_inv_2 u_half_drive (.A(half_n), .Y(clk_half));
+
+  // reg_phase is high in every clk cycle that ends with a rising edge of
+  // clk_reg. A flop of its own copies half_n, so that the divider flop,
+  // which makes the clock, drives no port.
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n) reg_phase <= 1'b1;
+    else             reg_phase <= test_mode || !reg_phase;
 
   sg13g2_mux2_2 u_reg_clk_mux (
     .A0 (clk_half),

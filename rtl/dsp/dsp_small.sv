@@ -17,7 +17,8 @@ module dsp_small (
   input  logic       reg_write,
   input  logic [3:0] reg_data,
   output logic       reg_ready,
-  output logic [3:0] reg_rdata
+  output logic [3:0] reg_rdata,
+  output logic       reg_phase
 );
 
   dsp #(.CHANNELS(2), .BLOCK(2)) u_dsp (.*);
