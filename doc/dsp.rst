@@ -681,6 +681,11 @@ that stops making progress.
      - five bus resets, each cutting a register read at a later beat while
        samples flow; a register read in the first cycle after each, and
        the outputs must not notice
+   * - ``+test=reset_write``
+     - writes of CHIGH, TAPS, SHIFT and CSEL, each cut by a bus reset 0 to
+       80 ns after its last beat in steps of 1 ns; each must read back its
+       old or its new value, and CADDR must have moved on if, and only if,
+       the coefficient was written
    * - ``+test=regs``
      - every register written with values on both sides of each clamp and
        read back, coefficients written and read back across address 255 in

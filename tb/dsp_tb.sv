@@ -181,12 +181,7 @@ module dsp_tb;
     reg_data  = 4'($urandom);
   endtask
 
-  task automatic reg_write_word(input int addr, input int value);
-    logic [3:0] seen;
-    reg_beat(1, 4'(addr), seen);
-    reg_beat(1, 4'(value), seen);
-    reg_beat(1, 4'(value >> 4), seen);
-    reg_idle();
+  function automatic void model_write(input int addr, input int value);
     case (addr)
       0: taps_m1 = value > MAX_TAPS - 1 ? MAX_TAPS - 1 : value;
       1: shift = value > MAX_SHIFT ? MAX_SHIFT : value & 31;
@@ -200,6 +195,15 @@ module dsp_tb;
       8: saturations = 0;
       default: ;
     endcase
+  endfunction
+
+  task automatic reg_write_word(input int addr, input int value);
+    logic [3:0] seen;
+    reg_beat(1, 4'(addr), seen);
+    reg_beat(1, 4'(value), seen);
+    reg_beat(1, 4'(value >> 4), seen);
+    reg_idle();
+    model_write(addr, value);
   endtask
 
   task automatic reg_read_word(input int addr, output int value);
@@ -300,6 +304,23 @@ module dsp_tb;
     wait_cycles(length);
     #1 rst_reg_n = 1;
     reg_abort = 0;
+  endtask
+
+  // A write frame with a bus reset asserted a set time after its last beat.
+  // The model is left alone, since the write may or may not be done.
+  task automatic reg_write_cut(input int addr, input int value, input int delay_ns);
+    logic [3:0] seen;
+    reg_beat(1, 4'(addr), seen);
+    reg_beat(1, 4'(value), seen);
+    reg_beat(1, 4'(value >> 4), seen);
+    fork
+      reg_idle();
+      begin
+        #(delay_ns) rst_reg_n = 0;
+        wait_cycles(3);
+        #1 rst_reg_n = 1;
+      end
+    join
   endtask
 
   always @(negedge clk)
@@ -416,6 +437,53 @@ module dsp_tb;
     end
   endtask
 
+  // Writes cut by a bus reset 0 to 80 ns after their last beat. A write that
+  // had reached clk must be done whole, and CHIGH moves CADDR on only then.
+  task automatic run_reset_write();
+    int registers [3] = '{0, 1, 3};
+    int held [3] = '{8'h21, 5, CHANNELS - 2};
+    int written [3] = '{8'h5a, 19, CHANNELS - 1};
+    int address, low, high, word, value;
+
+    for (int delay = 0; delay <= 80; delay++) begin
+      reg_write_word(3, 0);
+      reg_write_word(2, 200);
+      reg_write_word(4, 8'h78);
+      reg_write_word(5, 8'h56);
+
+      reg_write_word(3, 0);
+      reg_write_word(2, 200);
+      reg_write_word(4, 8'h34);
+      reg_write_cut(5, 8'h12, delay);
+
+      reg_read_word(2, address);
+      reg_check(4);
+      reg_write_word(2, 200);
+      reg_read_word(5, high);
+      reg_read_word(4, low);
+      word = high << 8 | low;
+      if (!(word == 16'h5678 && address == 200) && !(word == 16'h1234 && address == 201))
+        fail($sformatf("reset %0d ns after the last beat of CHIGH: coefficient 200 reads 0x%04h with CADDR %0d, expected 0x5678 with 200 or 0x1234 with 201",
+                       delay, word, address));
+      coef[0][200] = int'($signed(16'(word)));
+      coef_addr = 201;
+      coef_low = low;
+    end
+    check_idle_registers();
+
+    foreach (registers[i])
+      for (int delay = 0; delay <= 80; delay++) begin
+        reg_write_word(registers[i], held[i]);
+        reg_write_cut(registers[i], written[i], delay);
+        reg_read_word(registers[i], value);
+        if (value != held[i] && value != written[i])
+          fail($sformatf("reset %0d ns after the last beat of register 0x%0h: reads 0x%02h, expected 0x%02h or 0x%02h",
+                         delay, registers[i], value, held[i], written[i]));
+        model_write(registers[i], value);
+      end
+    check_idle_registers();
+  endtask
+
   task automatic run_regs();
     int values [] = '{0, 1, 23, 24, 25, 31, 100, 127, 128, MAX_TAPS - 1, MAX_TAPS, 255};
     check_idle_registers();
@@ -499,14 +567,15 @@ module dsp_tb;
     #1 rst_n = 1;
     rst_reg_n = 1;
     case (test)
-      "workload":   run_workload();
-      "impulse":    run_impulse();
-      "random":     run_random();
-      "reset_core": run_reset_core();
-      "reset_reg":  run_reset_reg();
-      "regs":       run_regs();
-      "saturate":   run_saturate();
-      default:      fail({"no test named ", test});
+      "workload":    run_workload();
+      "impulse":     run_impulse();
+      "random":      run_random();
+      "reset_core":  run_reset_core();
+      "reset_reg":   run_reset_reg();
+      "reset_write": run_reset_write();
+      "regs":        run_regs();
+      "saturate":    run_saturate();
+      default:       fail({"no test named ", test});
     endcase
     if (expected.size() != 0) fail($sformatf("%0d outputs never came", expected.size()));
     if (errors == 0) $display("BENCH PASS");
