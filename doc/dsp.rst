@@ -650,11 +650,14 @@ of a group is taken, the model computes that block's results by the sum
 above, with the taps and shift of that moment, and queues them in the
 order of Results. Every result on ``out_data`` is checked against the
 queue, and every register read against the model at its address beat.
-The bench drives its inputs at the falling edge of clk and moves register
-beats at the clk edges that ``reg_phase`` marks, since it sees no internal
-clock. It checks that ``in_ready`` and ``out_valid`` are low in the
-core reset and ``reg_ready`` in either reset, and a watchdog ends a run
-that stops making progress.
+The bench drives its inputs at the falling edge of clk. Its register master
+moves a beat at each rising edge of clk that ends a cycle with
+``reg_phase`` high, and never counts clk edges from a reset. It checks that
+``in_ready`` and ``out_valid`` are low in the core reset and ``reg_ready``
+in either reset, and that ``reg_ready`` is low at the register clock edge
+after a beat that sends a request, so no beat is taken twice. Once the bus
+is up, ``reg_phase`` must alternate in func mode and be high in every cycle
+of test mode. A watchdog ends a run that stops making progress.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -686,6 +689,11 @@ that stops making progress.
        80 ns after its last beat in steps of 1 ns; each must read back its
        old or its new value, and CADDR must have moved on if, and only if,
        the coefficient was written
+   * - ``+test=reset_release``
+     - 40 core resets released 0 to 19.5 ns after a rising edge of clk, in
+       steps of 0.5 ns, in func mode and then 40 in test mode (set while
+       ``rst_n`` is low), each followed at once by register and coefficient
+       writes that are read back, and a read of every register
    * - ``+test=regs``
      - every register written with values on both sides of each clamp and
        read back, coefficients written and read back across address 255 in

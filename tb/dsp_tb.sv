@@ -35,9 +35,9 @@ module dsp_tb;
   logic [3:0] reg_data = 0, reg_rdata;
 
 `ifdef DSP_SMALL
-  dsp_small dut (.*);
+  dsp_small dut (.*, .reg_phase);
 `else
-  dsp dut (.*);
+  dsp dut (.*, .reg_phase);
 `endif
 
   // failures
@@ -156,8 +156,35 @@ module dsp_tb;
     end
   end
 
-  // Register driver. A beat moves at the clk edge that ends a cycle with
-  // reg_phase high.
+  // A beat that sends a request must have been taken once, and reg_ready is
+  // then low at the next register clock edge.
+  bit request_sent = 0;
+
+  always @(negedge clk)
+    if (request_sent && reg_phase === 1'b1) begin
+      if (reg_ready !== 1'b0) fail("reg_ready high at the register clock edge after a request");
+      request_sent = 0;
+    end
+
+  // reg_phase alternates in func mode and is high in every cycle of test
+  // mode once the bus is up. It is held high in the core reset, where
+  // reg_ready is low and no beat moves.
+  bit phase_before = 0, bus_up = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n) bus_up = 0;
+    else if (reg_ready === 1'b1) bus_up = 1;
+    if (bus_up) begin
+      if (reg_phase !== 1'b0 && reg_phase !== 1'b1) fail("reg_phase unknown");
+      else if (test_mode && reg_phase !== 1'b1) fail("reg_phase low in test mode");
+      else if (!test_mode && (reg_phase === 1'b1) == phase_before)
+        fail(phase_before ? "reg_phase high in two cycles running" : "reg_phase low in two cycles running");
+    end
+    phase_before = reg_phase === 1'b1;
+  end
+
+  // Register master. A beat moves at the rising edge of clk that ends a
+  // cycle with reg_phase high, so the master never counts edges from a reset.
   bit reg_abort = 0, cut = 0;
 
   task automatic reg_beat(input logic write, input logic [3:0] data, output logic [3:0] seen);
@@ -202,6 +229,7 @@ module dsp_tb;
     reg_beat(1, 4'(addr), seen);
     reg_beat(1, 4'(value), seen);
     reg_beat(1, 4'(value >> 4), seen);
+    request_sent = 1;
     reg_idle();
     model_write(addr, value);
   endtask
@@ -209,6 +237,7 @@ module dsp_tb;
   task automatic reg_read_word(input int addr, output int value);
     logic [3:0] low, high, seen;
     reg_beat(0, 4'(addr), seen);
+    request_sent = 1;
     reg_beat(0, 4'($urandom), low);
     reg_beat(0, 4'($urandom), high);
     reg_idle();
@@ -484,6 +513,36 @@ module dsp_tb;
     check_idle_registers();
   endtask
 
+  // Core resets released 0 to 19.5 ns after a rising edge of clk, so that
+  // either of two edges takes each release and the divider starts in either
+  // phase, in func mode and then in test mode. test_mode changes only while
+  // rst_n is low. A frame is offered in the first cycle after each release.
+  task automatic run_reset_release();
+    for (int mode = 0; mode < 2; mode++)
+      for (int step = 0; step < 40; step++) begin
+        @(negedge clk);
+        #1 rst_n = 0;
+        model_reset();
+        test_mode = mode;
+        wait_cycles(2 + step % 3);
+        @(posedge clk);
+        #(0.5 * step) rst_n = 1;
+
+        reg_write_word(0, 16 + step);
+        reg_check(0);
+        reg_write_word(1, 16 + step % 8);
+        reg_check(1);
+        reg_write_word(3, step % CHANNELS);
+        reg_write_word(2, 5 * step);
+        reg_write_word(4, (37 * step) & 255);
+        reg_write_word(5, (11 * step + 3) & 255);
+        reg_write_word(2, 5 * step);
+        reg_check(5);
+        reg_check(4);
+        check_idle_registers();
+      end
+  endtask
+
   task automatic run_regs();
     int values [] = '{0, 1, 23, 24, 25, 31, 100, 127, 128, MAX_TAPS - 1, MAX_TAPS, 255};
     check_idle_registers();
@@ -567,15 +626,16 @@ module dsp_tb;
     #1 rst_n = 1;
     rst_reg_n = 1;
     case (test)
-      "workload":    run_workload();
-      "impulse":     run_impulse();
-      "random":      run_random();
-      "reset_core":  run_reset_core();
-      "reset_reg":   run_reset_reg();
-      "reset_write": run_reset_write();
-      "regs":        run_regs();
-      "saturate":    run_saturate();
-      default:       fail({"no test named ", test});
+      "workload":      run_workload();
+      "impulse":       run_impulse();
+      "random":        run_random();
+      "reset_core":    run_reset_core();
+      "reset_reg":     run_reset_reg();
+      "reset_write":   run_reset_write();
+      "reset_release": run_reset_release();
+      "regs":          run_regs();
+      "saturate":      run_saturate();
+      default:         fail({"no test named ", test});
     endcase
     if (expected.size() != 0) fail($sformatf("%0d outputs never came", expected.size()));
     if (errors == 0) $display("BENCH PASS");
