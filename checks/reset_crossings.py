@@ -1,0 +1,545 @@
+#!/usr/bin/env python3
+"""Reset crossings in a block's RTL: state kept through a reset that the reset's assertion reaches."""
+
+import argparse
+import fnmatch
+import json
+import os
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+STDCELL_LIB = "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+SRAM_LIB_DIR = "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+
+# A write of the kit's single-port SRAMs is decided by these pins. With A_WEN
+# clean, a wrong A_MEN or A_REN can only drop a write or make a read, and
+# neither changes a stored word.
+SRAM_WRITE_PINS = {"A_WEN", "A_ADDR", "A_DIN", "A_BM"}
+SRAM_TYPE = re.compile(r"RM_IHPSG13_1P_\w+$")
+
+REGISTER_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe"}
+IGNORED_TYPES = {"$scopeinfo", "$check", "$print", "$assert", "$assume", "$cover", "$live", "$fair"}
+BITWISE_TYPES = {"$and", "$or", "$xor", "$xnor", "$not", "$pos", "$buf"}
+PREFIX_TYPES = {"$add", "$sub", "$neg", "$mul"}
+WHOLE_TYPES = {
+    "$reduce_and", "$reduce_or", "$reduce_xor", "$reduce_xnor", "$reduce_bool",
+    "$logic_not", "$logic_and", "$logic_or",
+    "$shl", "$shr", "$sshl", "$sshr", "$shift", "$shiftx",
+    "$lt", "$le", "$eq", "$ne", "$eqx", "$nex", "$ge", "$gt",
+    "$div", "$mod", "$divfloor", "$modfloor", "$pow", "$lut", "$sop", "$alu", "$lcu", "$macc",
+    "$_BUF_", "$_NOT_", "$_AND_", "$_NAND_", "$_OR_", "$_NOR_", "$_XOR_", "$_XNOR_",
+    "$_ANDNOT_", "$_ORNOT_", "$_MUX_", "$_NMUX_", "$_MUX4_", "$_MUX8_", "$_MUX16_",
+    "$_AOI3_", "$_OAI3_", "$_AOI4_", "$_OAI4_",
+}
+
+
+class Unclassified(Exception):
+    pass
+
+
+def read_design(path, root):
+    with open(path) as handle:
+        design = json.load(handle)
+    for key in ("top", "files"):
+        if key not in design:
+            raise Unclassified(f"{path}: no '{key}'")
+    design["files"] = [os.path.join(root, name) for name in design["files"]]
+    design["inc"] = [os.path.join(root, name) for name in design.get("inc") or []]
+    design["macros"] = design.get("macros") or []
+    design["defines"] = design.get("defines") or []
+    for name in design["files"]:
+        if not os.path.isfile(name):
+            raise Unclassified(f"{path}: {name} is missing")
+    return design
+
+
+def liberty_files(macros):
+    files = []
+    for variable in ("FLOW_HOME", "PDK_ROOT"):
+        if not os.environ.get(variable):
+            raise Unclassified(f"${variable} is not set")
+    files.append(os.path.join(os.environ["FLOW_HOME"], STDCELL_LIB))
+    for macro in macros:
+        files.append(os.path.join(os.environ["PDK_ROOT"], SRAM_LIB_DIR, f"{macro}_typ_1p20V_25C.lib"))
+    for name in files:
+        if not os.path.isfile(name):
+            raise Unclassified(f"{name} is missing")
+    return files
+
+
+def netlist(design, yosys):
+    """The flat netlist of the design's top, as yosys writes it in JSON."""
+    libraries = liberty_files(design["macros"])
+    script = [f"read_liberty -lib {name}" for name in libraries[1:]]
+    # The standard cells are read with their functions, so that a cell placed
+    # in the RTL (the clock muxes) is flattened into logic
+    script.append(f"read_liberty -ignore_miss_func {libraries[0]}")
+    options = [f"-I{name}" for name in design["inc"]] + [f"-D{name}" for name in design["defines"]]
+    script.append(f"read_slang --keep-hierarchy --top {design['top']} {' '.join(options)} {' '.join(design['files'])}")
+    script.append(f"hierarchy -top {design['top']}")
+    script.append("proc")
+
+    # Mark the synchronizers' cells before their modules disappear
+    script.append("setattr -set reset_crossings_sync 1 *_sync/c:* *_sync$*/c:*")
+    script.append("setattr -set reset_crossings_reset_sync 1 *_reset_sync/c:* *_reset_sync$*/c:*")
+    script.append("flatten")
+    script.append("memory_collect")
+    script.append("memory_map")
+
+    with tempfile.TemporaryDirectory() as scratch:
+        output = os.path.join(scratch, "netlist.json")
+        log = os.path.join(scratch, "yosys.log")
+        script.append(f"write_json {output}")
+        try:
+            result = subprocess.run([yosys, "-q", "-l", log, "-p", "; ".join(script)], capture_output=True,
+                                    text=True, cwd=scratch, timeout=600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise Unclassified(f"yosys did not run: {error}")
+        if result.returncode != 0 or not os.path.exists(output):
+            text = open(log).read() if os.path.exists(log) else result.stderr
+            lines = [line for line in text.splitlines() if "error" in line.lower()] or ["no message"]
+            raise Unclassified(f"yosys failed on {design['top']}: {lines[0].strip()}")
+        with open(output) as handle:
+            modules = json.load(handle)["modules"]
+    if design["top"] not in modules:
+        raise Unclassified(f"yosys wrote no module {design['top']}")
+    return modules[design["top"]]
+
+
+def flag(cell, name):
+    return str(cell["attributes"].get(name, "0")).strip("0") != ""
+
+
+def parameter(cell, name, default=0):
+    value = cell["parameters"].get(name)
+    if value is None:
+        return default
+    return int(value, 2) if isinstance(value, str) else int(value)
+
+
+def cell_name(name, cell):
+    """The name of the RTL variable or instance behind a cell."""
+    match = re.search(r"\$driver\$(.+)$", name)
+    if match:
+        instance = name[:match.start()].removeprefix("$flatten").rstrip(".")
+        path = [part for part in instance.replace("\\", "").split(".") if part] if instance else []
+        return ".".join(path + [match.group(1)])
+    match = re.match(r"\$memory\\(.+)\$\d+$", name)
+    if match:
+        return match.group(1)
+    if "hdlname" in cell["attributes"]:
+        return ".".join(cell["attributes"]["hdlname"].split())
+    return name.removeprefix("$flatten").replace("\\", "")
+
+
+class Netlist:
+    """Bits of the flat netlist, their drivers and the cone of each."""
+
+    def __init__(self, module, design, resets):
+        self.module = module
+        self.cells = module["cells"]
+        self.macro_types = set(design["macros"])
+        self.names = {}
+        for name, net in module["netnames"].items():
+            for index, bit in enumerate(net["bits"]):
+                if isinstance(bit, int) and not net["hide_name"]:
+                    label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
+                    self.names.setdefault(bit, []).append(label)
+
+        # leaves: input ports, register outputs, macro outputs
+        self.leaves = []
+        self.leaf_of = {}
+        self.ports = {}
+        for name, port in module["ports"].items():
+            if port["direction"] == "input":
+                self.ports[name] = port["bits"]
+                self._leaf(("port", name), port["bits"])
+            elif port["direction"] != "output":
+                raise Unclassified(f"port {name} is {port['direction']}")
+        for reset in resets:
+            if reset not in self.ports or len(self.ports[reset]) != 1:
+                raise Unclassified(f"{reset} is not a one-bit input of {design['top']}")
+
+        self.registers = {}
+        self.macros = {}
+        self.depends = {}
+        for name, cell in self.cells.items():
+            kind = cell["type"]
+            if kind in IGNORED_TYPES:
+                continue
+            if kind in REGISTER_TYPES:
+                self._register(name, cell)
+            elif kind in self.macro_types:
+                self._macro(name, cell)
+            elif kind.startswith("$"):
+                self._combinational(name, cell)
+            else:
+                raise Unclassified(f"cell {cell_name(name, cell)} of type {kind} is neither logic, "
+                                   "a register nor a listed macro")
+        self.masks = {}
+
+    def _leaf(self, key, bits):
+        index = len(self.leaves)
+        self.leaves.append(key)
+        for bit in bits:
+            if isinstance(bit, int):
+                self.leaf_of[bit] = index
+        return index
+
+    def _register(self, name, cell):
+        kind = cell["type"]
+        pins = cell["connections"]
+        if kind.startswith("$ald"):
+            if any(bit not in ("0", "1", "x") for bit in pins["AD"]):
+                raise Unclassified(f"register {cell_name(name, cell)} loads a signal asynchronously")
+            asynchronous = pins["ALOAD"]
+        elif kind.startswith("$ad"):
+            asynchronous = pins["ARST"]
+        else:
+            asynchronous = []
+        entry = {
+            "cell": name,
+            "name": cell_name(name, cell),
+            "inputs": {"D": pins["D"], "clock": pins["CLK"], "enable": pins.get("EN", [])},
+            "asynchronous": asynchronous,
+            "sync": flag(cell, "reset_crossings_sync"),
+            "reset_sync": flag(cell, "reset_crossings_reset_sync"),
+        }
+        entry["leaf"] = self._leaf(("register", name), pins["Q"])
+        self.registers[name] = entry
+
+    def _macro(self, name, cell):
+        if not SRAM_TYPE.match(cell["type"]):
+            raise Unclassified(f"macro {cell_name(name, cell)} of type {cell['type']} has no known write pins")
+        directions = cell.get("port_directions") or {}
+        inputs, outputs = {}, []
+        for pin, bits in cell["connections"].items():
+            if pin not in directions:
+                raise Unclassified(f"macro {cell_name(name, cell)}: pin {pin} has no direction")
+            if directions[pin] == "output":
+                outputs.extend(bits)
+            else:
+                inputs[pin] = bits
+        self.macros[name] = {"cell": name, "name": cell_name(name, cell), "inputs": inputs}
+        self.macros[name]["leaf"] = self._leaf(("macro", name), outputs)
+
+    def _combinational(self, name, cell):
+        kind = cell["type"]
+        pins = cell["connections"]
+        directions = cell.get("port_directions") or {}
+        outputs = [pin for pin in pins if directions.get(pin) == "output"]
+        inputs = [pin for pin in pins if directions.get(pin) == "input"]
+        if not outputs or len(outputs) + len(inputs) != len(pins):
+            raise Unclassified(f"cell {cell_name(name, cell)} of type {kind} has pins of no direction")
+
+        def extended(pin, index):
+            bits = pins.get(pin, [])
+            if index < len(bits):
+                return [bits[index]]
+            if bits and parameter(cell, f"{pin}_SIGNED"):
+                return [bits[-1]]
+            return []
+
+        every = [bit for pin in inputs for bit in pins[pin]]
+        for output in outputs:
+            width = len(pins[output])
+            for index, bit in enumerate(pins[output]):
+                if not isinstance(bit, int):
+                    continue
+                if kind in BITWISE_TYPES:
+                    sources = extended("A", index) + extended("B", index)
+                elif kind == "$mux":
+                    sources = [pins["A"][index], pins["B"][index]] + pins["S"]
+                elif kind == "$bwmux":
+                    sources = [pins["A"][index], pins["B"][index], pins["S"][index]]
+                elif kind == "$pmux":
+                    sources = [pins["A"][index]] + pins["B"][index::width] + pins["S"]
+                elif kind == "$bmux":
+                    sources = pins["A"][index::width] + pins["S"]
+                elif kind == "$demux":
+                    sources = [pins["A"][index % len(pins["A"])]] + pins["S"]
+                elif kind in PREFIX_TYPES:
+                    sources = pins["A"][:index + 1] + pins.get("B", [])[:index + 1]
+                    if parameter(cell, "A_SIGNED") or parameter(cell, "B_SIGNED"):
+                        sources += pins["A"][-1:] + pins.get("B", [])[-1:]
+                elif kind in WHOLE_TYPES:
+                    sources = every
+                else:
+                    raise Unclassified(f"cell {cell_name(name, cell)} of type {kind} is not known logic")
+                if bit in self.depends or bit in self.leaf_of:
+                    raise Unclassified(f"net {self.label(bit)} has more than one driver")
+                self.depends[bit] = [source for source in sources if isinstance(source, int)]
+
+    def label(self, bit, near=()):
+        """A net's name, from the instances of the given names if it has one there."""
+        if bit not in self.names:
+            return f"bit {bit}"
+
+        def shared(label):
+            parts = label.split(".")[:-1]
+            best = 0
+            for other in near:
+                common = 0
+                for mine, theirs in zip(parts, other.split(".")):
+                    if mine != theirs:
+                        break
+                    common += 1
+                best = max(best, common)
+            return (-best, label.count("."), label)
+
+        return min(self.names[bit], key=shared)
+
+    def mask(self, bit):
+        """The leaves that reach a bit through logic alone, as a bit mask."""
+        if not isinstance(bit, int):
+            return 0
+        if bit in self.masks:
+            return self.masks[bit]
+        stack = [bit]
+        open_bits = set()
+        while stack:
+            top = stack[-1]
+            if top in self.masks:
+                stack.pop()
+                continue
+            if top in self.leaf_of:
+                self.masks[top] = 1 << self.leaf_of[top]
+                stack.pop()
+                continue
+            if top not in self.depends:
+                # undriven or constant
+                self.masks[top] = 0
+                stack.pop()
+                continue
+            pending = [source for source in self.depends[top] if source not in self.masks]
+            if pending and top not in open_bits:
+                open_bits.add(top)
+                for source in pending:
+                    if source in open_bits:
+                        raise Unclassified(f"combinational loop through {self.label(source)}")
+                    stack.append(source)
+                continue
+            if pending:
+                raise Unclassified(f"combinational loop through {self.label(top)}")
+            value = 0
+            for source in self.depends[top]:
+                value |= self.masks[source]
+            self.masks[top] = value
+            open_bits.discard(top)
+            stack.pop()
+        return self.masks[bit]
+
+    def mask_of(self, bits):
+        value = 0
+        for bit in bits:
+            value |= self.mask(bit)
+        return value
+
+    def leaf_indices(self, mask):
+        index = 0
+        while mask:
+            if mask & 1:
+                yield index
+            mask >>= 1
+            index += 1
+
+    def path(self, bits, leaf, near=()):
+        """Named nets on one path from a leaf to any of the bits."""
+        target = 1 << leaf
+        for bit in bits:
+            if not self.mask(bit) & target:
+                continue
+            trail = []
+            while bit not in self.leaf_of:
+                trail.append(bit)
+                bit = next(source for source in self.depends[bit] if self.mask(source) & target)
+            names = []
+            for step in reversed(trail):
+                if step in self.names:
+                    name = self.label(step, near)
+                    if not names or names[-1] != name:
+                        names.append(name)
+            return names
+        return []
+
+
+def classify(netlist, resets):
+    """The resets that clear each register asynchronously."""
+    cleared = {}
+    register_of_leaf = {entry["leaf"]: entry for entry in netlist.registers.values()}
+
+    def clearing(entry, seen=()):
+        if entry["cell"] in cleared:
+            return cleared[entry["cell"]]
+        found = set()
+        for index in netlist.leaf_indices(netlist.mask_of(entry["asynchronous"])):
+            kind, name = netlist.leaves[index]
+            if kind == "port":
+                if name not in resets:
+                    raise Unclassified(f"the asynchronous reset of {entry['name']} comes from input {name}, "
+                                       "which is not a named reset")
+                found.add(name)
+            elif kind == "register" and register_of_leaf[index]["reset_sync"]:
+                source = register_of_leaf[index]
+                if source["cell"] in seen:
+                    raise Unclassified(f"reset synchronizers {source['name']} and {entry['name']} reset each other")
+                found |= clearing(source, seen + (entry["cell"],))
+            else:
+                raise Unclassified(f"the asynchronous reset of {entry['name']} comes from "
+                                   f"{netlist.leaves[index][0]} {describe(netlist, index)}, "
+                                   "which is not a reset synchronizer")
+        if entry["asynchronous"] and not found and any(bit not in ("0", "1") for bit in entry["asynchronous"]):
+            raise Unclassified(f"the asynchronous reset of {entry['name']} comes from no input")
+        cleared[entry["cell"]] = frozenset(found)
+        return cleared[entry["cell"]]
+
+    for entry in netlist.registers.values():
+        clearing(entry)
+    for reset in resets:
+        if not any(reset in found for found in cleared.values()):
+            raise Unclassified(f"{reset} clears no register")
+    return cleared
+
+
+def describe(netlist, index):
+    kind, name = netlist.leaves[index]
+    if kind == "port":
+        return name
+    if kind == "register":
+        return netlist.registers[name]["name"]
+    return netlist.macros[name]["name"]
+
+
+def pin_registers(netlist):
+    """Registers whose outputs reach macro inputs and nothing else, with the pins that they reach."""
+    reached = {name: set() for name in netlist.registers}
+    elsewhere = set()
+    register_of_leaf = {entry["leaf"]: name for name, entry in netlist.registers.items()}
+
+    for entry in netlist.registers.values():
+        for bits in list(entry["inputs"].values()) + [entry["asynchronous"]]:
+            for index in netlist.leaf_indices(netlist.mask_of(bits)):
+                if index in register_of_leaf:
+                    elsewhere.add(register_of_leaf[index])
+    for name, port in netlist.module["ports"].items():
+        if port["direction"] == "output":
+            for index in netlist.leaf_indices(netlist.mask_of(port["bits"])):
+                if index in register_of_leaf:
+                    elsewhere.add(register_of_leaf[index])
+    for macro in netlist.macros.values():
+        for pin, bits in macro["inputs"].items():
+            for index in netlist.leaf_indices(netlist.mask_of(bits)):
+                if index in register_of_leaf:
+                    reached[register_of_leaf[index]].add((macro["cell"], pin))
+    return {name: pins for name, pins in reached.items() if pins and name not in elsewhere}
+
+
+def check(netlist, resets, discards):
+    """Findings and counts for each reset."""
+    cleared = classify(netlist, resets)
+    at_pins = pin_registers(netlist)
+    register_of_leaf = {entry["leaf"]: entry for entry in netlist.registers.values()}
+
+    # Storage without a reset is kept unless the reset table says the reset loses it
+    unreset = {name for name, entry in netlist.registers.items() if not cleared[name]}
+    for reset, pattern in discards:
+        if not any(fnmatch.fnmatchcase(netlist.registers[name]["name"], pattern) for name in unreset) \
+                and not any(fnmatch.fnmatchcase(macro["name"], pattern) for macro in netlist.macros.values()):
+            raise Unclassified(f"--discard {reset}={pattern} matches no register without a reset and no macro")
+
+    def discarded(reset, name):
+        return any(fnmatch.fnmatchcase(name, pattern) for owner, pattern in discards if owner == reset)
+
+    # A synchronizer's first stage takes no register of its own instance
+    def instance(entry):
+        return entry["name"].rpartition(".")[0]
+
+    first_stages = set()
+    for name, entry in netlist.registers.items():
+        if entry["sync"]:
+            sources = [register_of_leaf[index] for index in netlist.leaf_indices(netlist.mask_of(entry["inputs"]["D"]))
+                       if index in register_of_leaf]
+            if not any(source["sync"] and instance(source) == instance(entry) for source in sources):
+                first_stages.add(name)
+
+    results = []
+    for reset in resets:
+        sources = 1 << netlist.leaf_of[netlist.ports[reset][0]]
+        for name, entry in netlist.registers.items():
+            if reset in cleared[name]:
+                sources |= 1 << entry["leaf"]
+        findings, kept = [], 0
+
+        def report(destination, pin, bits):
+            for index in netlist.leaf_indices(netlist.mask_of(bits) & sources):
+                source = describe(netlist, index)
+                findings.append((destination, source, pin, netlist.path(bits, index, (destination, source))))
+
+        for name, entry in netlist.registers.items():
+            if reset in cleared[name]:
+                continue
+            if name in unreset:
+                if discarded(reset, entry["name"]):
+                    continue
+                if name in at_pins and not any(
+                        pin in SRAM_WRITE_PINS and not discarded(reset, netlist.macros[macro]["name"])
+                        for macro, pin in at_pins[name]):
+                    continue
+            if name in first_stages:
+                continue
+            kept += 1
+            for pin, bits in entry["inputs"].items():
+                report(entry["name"], pin, bits)
+        for name, macro in netlist.macros.items():
+            if discarded(reset, macro["name"]):
+                continue
+            kept += 1
+            for pin in sorted(SRAM_WRITE_PINS & set(macro["inputs"])):
+                report(f"{macro['name']}.{pin}", "D", macro["inputs"][pin])
+        results.append((reset, kept, sum(1 for name in netlist.registers if reset in cleared[name]), findings))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", help="the block's design file (designs/BLOCK.json)")
+    parser.add_argument("resets", nargs="+", help="the block's reset inputs")
+    parser.add_argument("--discard", action="append", default=[], metavar="RESET=PATTERN",
+                        help="registers without a reset, or macros, whose contents the reset loses")
+    parser.add_argument("--root", default=str(ROOT), help="folder that the design's file names start from")
+    parser.add_argument("--yosys", default="yosys")
+    arguments = parser.parse_args()
+
+    try:
+        discards = []
+        for text in arguments.discard:
+            reset, _, pattern = text.partition("=")
+            if reset not in arguments.resets or not pattern:
+                raise Unclassified(f"--discard {text}: expected RESET=PATTERN with a named reset")
+            discards.append((reset, pattern))
+        design = read_design(arguments.design, arguments.root)
+        module = netlist(design, arguments.yosys)
+        graph = Netlist(module, design, arguments.resets)
+        results = check(graph, arguments.resets, discards)
+    except (Unclassified, OSError, json.JSONDecodeError) as error:
+        print(f"reset_crossings: {arguments.design}: {error}", file=sys.stderr)
+        return 2
+
+    total = 0
+    for reset, kept, cleared, findings in results:
+        print(f"{reset}: {cleared} registers cleared, {kept} kept registers and macros checked, "
+              f"{len(findings)} findings")
+        for destination, source, pin, path in sorted(findings):
+            via = f" via {', '.join(path)}" if path else ""
+            print(f"  {reset}  {destination} ({pin}) <- {source}{via}")
+        total += len(findings)
+    print(f"reset_crossings: {design['top']}: {'FAIL' if total else 'PASS'}, {total} findings")
+    return 1 if total else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

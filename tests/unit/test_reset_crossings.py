@@ -1,0 +1,110 @@
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CASE = ROOT / "tests" / "cases" / "reset_crossings"
+CHECK = ROOT / "checks" / "reset_crossings.py"
+SRAM = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+
+# The cases take the filter bank's synchronizers and SRAM with its pin flip-flops
+LIBRARY = ["rtl/dsp/dsp_sync.sv", "rtl/dsp/dsp_reset_sync.sv", "rtl/dsp/dsp_sram.sv"]
+
+
+def run(tmp_path, source, resets, *options, defines=(), macros=(SRAM,)):
+    design = tmp_path / "design.json"
+    design.write_text(json.dumps({"top": Path(source).stem, "files": LIBRARY + [str(CASE / source)],
+                                  "defines": list(defines), "macros": list(macros)}))
+    return subprocess.run([sys.executable, str(CHECK), str(design), *resets, *options],
+                          capture_output=True, text=True, timeout=300)
+
+
+def findings(result):
+    """(reset, destination, source) of every finding printed."""
+    found = set()
+    for line in result.stdout.splitlines():
+        match = re.match(r"\s+(\S+)\s+(\S+) \(\w+\) <- (\S+)", line)
+        if match:
+            found.add(match.groups())
+    return found
+
+
+def test_kept_register_from_cleared_register_fails(tmp_path):
+    result = run(tmp_path, "kept_from_cleared.sv", ["rst_a_n", "rst_b_n"])
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert findings(result) == {("rst_a_n", "total", "count")}
+
+
+def test_pointer_stepped_through_flush_gate_fails(tmp_path):
+    result = run(tmp_path, "fifo_pointer.sv", ["rst_ctl_n", "rst_link_n"])
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert findings(result) == {("rst_ctl_n", "write_pointer", "u_ctl_reset.rst_out_n")}
+
+
+def test_pointer_stepped_through_reset_pin_fails(tmp_path):
+    result = run(tmp_path, "fifo_pointer.sv", ["rst_ctl_n", "rst_link_n"], defines=["RESET_PIN"])
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert findings(result) == {("rst_ctl_n", "write_pointer", "rst_ctl_n")}
+
+
+def test_pointer_stepped_through_synchronized_flush_passes(tmp_path):
+    result = run(tmp_path, "fifo_pointer.sv", ["rst_ctl_n", "rst_link_n"], defines=["SYNCHRONIZED"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS, 0 findings" in result.stdout
+
+
+def test_synchronizer_first_stage_passes(tmp_path):
+    result = run(tmp_path, "request_crossing.sv", ["rst_a_n", "rst_b_n"], defines=["SYNCHRONIZER"])
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_first_stage_outside_a_synchronizer_fails(tmp_path):
+    result = run(tmp_path, "request_crossing.sv", ["rst_a_n", "rst_b_n"])
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert findings(result) == {("rst_a_n", "stage", "request")}
+
+
+def test_second_stage_from_cleared_first_stage_fails(tmp_path):
+    result = run(tmp_path, "request_crossing.sv", ["rst_a_n", "rst_b_n"], defines=["SPLIT_RESET"])
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert findings(result) == {("rst_a_n", "u_request_sync.q", "u_request_sync.stage")}
+
+
+def test_kept_sram_written_from_cleared_register_fails(tmp_path):
+    result = run(tmp_path, "sram_write.sv", ["rst_n"])
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert findings(result) == {("rst_n", "u_store.wdata_q", "held")}
+
+
+def test_sram_that_the_reset_loses_passes(tmp_path):
+    result = run(tmp_path, "sram_write.sv", ["rst_n"], "--discard", "rst_n=u_store.*")
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_discard_matching_nothing_is_refused(tmp_path):
+    result = run(tmp_path, "sram_write.sv", ["rst_n"], "--discard", "rst_n=u_other*")
+    assert result.returncode == 2
+    assert "matches no register" in result.stderr
+
+
+def test_reset_left_unnamed_is_refused(tmp_path):
+    result = run(tmp_path, "kept_from_cleared.sv", ["rst_a_n"])
+    assert result.returncode == 2
+    assert "rst_b_n, which is not a named reset" in result.stderr
+
+
+def test_macro_not_listed_is_refused(tmp_path):
+    result = run(tmp_path, "sram_write.sv", ["rst_n"], macros=())
+    assert result.returncode == 2
+    assert "unknown module 'RM_IHPSG13_1P_256x16_c2_bm_bist'" in result.stderr
+
+
+def test_yosys_failure_fails(tmp_path):
+    broken = tmp_path / "kept_from_cleared.sv"
+    broken.write_text((CASE / "kept_from_cleared.sv").read_text().replace("endmodule", ""))
+    result = run(tmp_path, broken, ["rst_a_n", "rst_b_n"])
+    assert result.returncode == 2
+    assert "yosys failed" in result.stderr
