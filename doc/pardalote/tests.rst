@@ -557,3 +557,74 @@ Test                                        Pins                                
                                             fix rows equal the starts'
 ==========================================  =========================================  ==================================
 
+
+Reset crossings of the test blocks
+----------------------------------
+
+``checks/reset_crossings.py`` looks for reset assertions that a zero-delay
+simulation cannot show. It reads a block's RTL with yosys (``read_slang``,
+``proc``, ``flatten``, memories mapped to flip-flops, the SRAM macros as black
+boxes) and, for each reset named on its command line, finds the registers
+that the reset clears asynchronously, directly or through a reset
+synchronizer. Every other register and memory word is kept through that
+reset, and must not take, through logic alone, the reset's net or the output
+of a register that it clears. An assertion inside the setup and hold window
+of such a register leaves each of its bits with its old or its new value.
+The first stage of a synchronizer (a module whose name ends in ``_sync``) is
+exempt, since it is built to sample such a change. At an SRAM whose contents
+the reset keeps, the flip-flops on A_WEN, A_ADDR, A_DIN and A_BM count as
+kept. Those on A_MEN and A_REN do not, because with A_WEN clean they can only
+drop a write or make a read.
+
+Storage without a reset counts as kept through every reset unless a
+``--discard`` names it. ``mk/rdc.mk`` takes those lists from the reset tables
+of the block specifications (the memory controller's queues, ROB and epoch,
+the filter bank's history and unsent results). For each finding the check
+prints the reset, the kept register, the source and the named nets between
+them. It exits with 1 on a finding, and with 2 on a yosys failure or on
+anything that it cannot classify: a latch, an asynchronous load of data, an
+asynchronous reset from an input that is not named or from logic other than
+a reset synchronizer, an unknown cell, a combinational loop, or a discard
+that matches nothing. ``make memctl-rdc``, ``dsp-rdc`` and ``ecc-rdc`` run it
+on the full-size RTL in 4 s together.
+
+The check follows structure, not values. Any dependence through logic
+counts, even one that the logic masks at the moment of the assertion, and
+word operators (comparisons, shifts, reductions) tie every input bit to every
+output bit. It sees the assertion only, not the release, and not a value
+that a register captures in the window and passes on a cycle later. It
+trusts the discard lists and the names of the synchronizers, and it does not
+look past the output ports.
+
+==================================================  =========================================
+Test (``test_reset_crossings.py``)                  Pins
+==================================================  =========================================
+``test_kept_register_from_cleared_register_fails``  a total kept through one reset that adds
+                                                    a count the reset clears
+``test_pointer_stepped_through_flush_gate_fails``,  a FIFO's write pointer, kept through the
+``test_pointer_stepped_through_reset_pin_fails``    controller reset, stepped by a push gated
+                                                    by the flush or by the reset pin
+``test_pointer_stepped_through_synchronized_*``     passes with the flush taken through a
+                                                    synchronizer
+``test_synchronizer_first_stage_passes``,           a request that one reset clears, sampled
+``test_first_stage_outside_a_synchronizer_fails``,  in another domain by a synchronizer, by
+``test_second_stage_from_cleared_first_stage_*``    two flip-flops of the module itself, and
+                                                    by a synchronizer whose first stage the
+                                                    same reset clears
+``test_kept_sram_written_from_cleared_*``,          an SRAM's write data flip-flop loaded
+``test_sram_that_the_reset_loses_passes``           from a cleared register, and the same
+                                                    SRAM discarded
+``test_discard_matching_nothing_is_refused``,       status 2 with one line for a stale
+``test_reset_left_unnamed_is_refused``,             discard, a reset left off the command
+``test_macro_not_listed_is_refused``,               line, a macro missing from the design
+``test_yosys_failure_fails``                        file and RTL that yosys cannot read
+==================================================  =========================================
+
+The cases are in ``tests/cases/reset_crossings`` and use the filter bank's
+synchronizers and SRAM. The tests were run against eight faults planted in
+the check one at a time, and each fault failed at least one of them: the
+synchronizer exemption dropped or given to every register of a
+synchronizer, a first stage told from a second one without regard to the
+instance, the SRAM write pins ignored, the cleared registers or the reset
+pin left out of the sources, a mux's select left out, and the clearing
+through reset synchronizers dropped.

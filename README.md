@@ -73,6 +73,7 @@ result with hot spots left, each with its reason in the report.
 | `make ecc-bench-small`, `make ecc-bench`, `make ecc-check-bench` | the ECC datapath's benches |
 | `make dsp`, `make dsp-bench`, `make dsp-bench-small` | the filter bank's start, judged, and its benches |
 | `make dsp-baseline`, `make dsp-fix`, `make dsp-all` | its baseline pitches and noise round, the tool's pass, every result |
+| `make memctl-rdc`, `make dsp-rdc`, `make ecc-rdc` | reset crossings of the block's RTL: no register kept through a reset takes, through logic alone, a value that the reset's assertion changes (checks/reset_crossings.py) |
 
 The test command is `make ci`, which `bash .ci/run` calls after installing
 the Python environment. It runs the unit tests, builds and judges the reduced
