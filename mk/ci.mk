@@ -1,7 +1,8 @@
 # What CI runs: unit tests, the reduced memory controller built and judged once,
 # pardalote end to end on it, the project's own checks on the judged result,
-# the tests that need the built block, the planted faults, and the benches of
-# the reduced ECC datapath and filter bank (the latter 30 s on a loaded machine).
+# the tests that need the built block, the planted faults, the benches of
+# the reduced ECC datapath and filter bank (the latter 30 s on a loaded machine),
+# and the reset crossings of the three blocks' RTL (4 s together).
 
 CI_SMALL = $(BUILD)/memctl_small
 CI_JUDGED_START = $(BUILD)/signoff/memctl_small-start-quick
@@ -20,7 +21,7 @@ CI_JOBS ?= 8
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) CI_CHAIN=1 ci-steps
 
-ci-steps: unit ci-checks test-built faults ecc-bench-small dsp-bench-small
+ci-steps: unit ci-checks test-built faults ecc-bench-small dsp-bench-small memctl-rdc dsp-rdc ecc-rdc
 
 # The steps run in parallel where their inputs allow: the unit tests beside
 # the flow, and the judge of the result beside the tests of the built block.

@@ -81,7 +81,8 @@ memory controller once, runs `pardalote fix` on it, judges the result
 (placement, grid, routing, ir, power, frozen, timing), runs the project's own
 drop, current and timing checks on the judged result against the start, runs
 the unit tests that need the built block and the small benches of the ECC
-datapath and the filter bank, and plants the faults of
+datapath and the filter bank, checks the three blocks' RTL for reset
+crossings, and plants the faults of
 faults/table.tsv, failing unless each is caught.
 
 Full-size judge runs wait for one of `JUDGE_SLOTS` slots (2 unless set),
