@@ -134,6 +134,7 @@ module dsp_bank #(
 
   dsp_sram u_history (
     .clk,
+    .rst_n,
     .read  (issue),
     .write (history_write),
     .addr  (history_write ? history_write_addr : base - 8'd1 - step),
@@ -146,6 +147,7 @@ module dsp_bank #(
     assign own = coef_go && coef_sel == 2'(c);
     dsp_sram u_coef (
       .clk,
+      .rst_n,
       .read  (issue || own && !coef_write),
       .write (own && coef_write),
       .addr  (coef_go ? coef_addr : step),

@@ -1,6 +1,7 @@
 // A 256 x 16 single-port SRAM of the kit, with flip-flops on its pins
 module dsp_sram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -14,12 +15,18 @@ module dsp_sram (
 
   // An access issued in cycle t reaches the macro at the end of t + 1, and a
   // read's word is on rdata during t + 3. The input flops are kept so that
-  // each macro gets its own copy beside its pins. They need no reset, since
-  // every one of them is loaded in every cycle.
+  // each macro gets its own copy beside its pins. Only the write flop has a
+  // reset: the core reset clears the address and data it is fed from, so a
+  // write that meets the reset's assertion is dropped rather than sent with
+  // half-cleared address bits to a word that the reset keeps.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) write_q <= 1'b0;
+    else        write_q <= write;
+
   (* keep *)
   always_ff @(posedge clk) begin
     read_q  <= read;
-    write_q <= write;
     addr_q  <= addr;
     wdata_q <= wdata;
   end
