@@ -496,15 +496,15 @@ controller reset.
      - What it clears
      - What it keeps
    * - rst_ctl_n
-     - the register file (back to its reset values), the queues, the ROB,
-       the bank state and the scheduler
+     - the register file (back to its reset values, counters included), the
+       queues, the ROB, the bank state and the scheduler
      - both FIFOs and the commands in them, the count of reads in flight,
        the memory side and the device
    * - rst_mem_n
      - the memory side, the device's bank state, both FIFOs on both sides,
        the count of reads in flight, and through the synchroniser the queues,
        the ROB and the bank state
-     - the register file and the device's contents
+     - the register file, counters included, and the device's contents
    * - rst_reg_n
      - the register bus and any frame in progress
      - the register file and all traffic

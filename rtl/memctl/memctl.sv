@@ -119,7 +119,7 @@ module memctl #(
     .ROW_W(ROW_W), .BANK_W(BANK_W), .COL_W(COL_W), .QDEPTH(QDEPTH), .RW(RW),
     .FN(FN), .FIFO(FIFO), .AGE_CAP(AGE_CAP)
   ) u_sched (
-    .clk(clk_ctl), .flush_n(ctl_flush_n), .link_rst_n,
+    .clk(clk_ctl), .flush_n(ctl_flush_n), .ctl_rst_n, .link_rst_n,
     .t_rcd, .t_rp, .t_ras, .t_wr, .t_rfc, .refresh_interval, .watermark, .write_fill,
     .read_room, .write_room, .write_slot,
     .accept, .accept_write, .accept_addr, .accept_slot, .accept_rob, .epoch, .read_pop, .drained,

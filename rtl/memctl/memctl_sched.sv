@@ -20,6 +20,7 @@ module memctl_sched #(
 ) (
   input  logic              clk,
   input  logic              flush_n,
+  input  logic              ctl_rst_n,
   input  logic              link_rst_n,
 
   input  logic [7:0]        t_rcd,
@@ -543,16 +544,12 @@ module memctl_sched #(
         endcase
     end
 
-  // refresh timer and counters
+  // refresh timer
   always_ff @(posedge clk or negedge flush_n)
     if (!flush_n) begin
       init_due       <= 1'b1;
       refresh_due    <= 1'b0;
       refresh_count  <= '0;
-      count_read     <= '0;
-      count_write    <= '0;
-      count_activate <= '0;
-      count_refresh  <= '0;
     end else begin
       if (s3_valid && s3_code == CMD_PREA)
         init_due <= 1'b0;
@@ -564,6 +561,17 @@ module memctl_sched #(
       end else if (refresh_interval != 0 && !init_due) begin
         refresh_due <= 1'b1;
       end
+    end
+
+  // The counters belong to the register file, which a memory-side reset
+  // keeps, so only the controller reset clears them.
+  always_ff @(posedge clk or negedge ctl_rst_n)
+    if (!ctl_rst_n) begin
+      count_read     <= '0;
+      count_write    <= '0;
+      count_activate <= '0;
+      count_refresh  <= '0;
+    end else begin
       if (s3_valid && s3_code == CMD_RD)  count_read     <= count_read + 1'b1;
       if (s3_valid && s3_code == CMD_WR)  count_write    <= count_write + 1'b1;
       if (s3_valid && s3_code == CMD_ACT) count_activate <= count_activate + 1'b1;
