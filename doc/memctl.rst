@@ -480,14 +480,24 @@ gets 20 ns.
 Resets
 ------
 
-Each domain has its own reset, asserted low asynchronously and released
-through a two-flop synchroniser in its own domain. ``rst_mem_n`` has a second
-synchroniser in clk_ctl, through which the controller learns of a
-memory-side reset. The controller state is flushed while either
-``rst_ctl_n`` or that synchronised ``rst_mem_n`` is low. The clk_ctl ends of
-both FIFOs and the count of reads in flight are cleared by the memory-side
-reset alone, because commands already in the command FIFO still run after a
-controller reset.
+Each domain has its own reset pin, asserted low asynchronously. Every
+domain takes it through a two-flop synchroniser in its own clock, and
+``rst_mem_n`` has a second one in clk_ctl, through which the controller
+learns of a memory-side reset. The memory side and the register bus assert
+their resets at once. The controller and the register file take theirs at
+the second edge of clk_ctl after the pin falls, through synchronisers that
+have no reset of their own, and meanwhile the host port stops at once on an
+asynchronously asserted copy. ``rst_ctl_n`` and ``rst_mem_n`` must therefore
+stay low for more than one cycle of clk_ctl, with that clock running.
+
+The controller state is flushed while either synchronised reset is low. The
+clk_ctl ends of both FIFOs and the count of reads in flight are cleared by
+the asynchronous copy of ``rst_mem_n`` alone, because commands already in the
+command FIFO still run after a controller reset. Because the flush asserts at
+an edge, a push into the command FIFO, a pop from the read data FIFO and a
+step of that count are each done whole or not at all, whenever the reset
+comes. For the same reason the register file and its counters never take a
+value from logic that a memory-side reset is clearing between edges.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -510,7 +520,8 @@ controller reset.
      - the register file and all traffic
 
 A controller reset loses every request still in the queues, but a command
-already in the command FIFO still reaches the memory, a write included. Read
+already in the command FIFO still reaches the memory, a write included, and
+so does one that the scheduler issues before the flush asserts. Read
 data of the old requests still comes back. A one-bit epoch, which steps at
 the end of every flush and travels with each RD, marks it as old. After the
 reset ``host_ready`` stays low until every read sent before it has come back
@@ -520,19 +531,18 @@ read carries. After a flush the scheduler first sends PREA, because the bank
 state in the device is unknown.
 
 A memory-side reset resets the device with the memory side, so a frame cut
-short does no harm. The controller may accept and issue until the reset
-reaches it through the synchroniser. It then drops its queues, the ROB and
-both FIFOs, so reads not yet returned give no ``host_rvalid`` and writes not
-yet executed are lost.
+short does no harm. The controller empties both FIFOs at once and may issue
+until the reset reaches it through the synchroniser. It then drops its
+queues and the ROB, so reads not yet returned give no ``host_rvalid`` and
+writes not yet executed are lost.
 
 No port takes a transfer while the logic behind it is in reset.
-``host_ready`` is low from the assertion of ``rst_ctl_n``, or from the
-moment the controller sees ``rst_mem_n``, until the drain after the flush
-has ended, and ``host_rvalid`` falls at once. ``reg_ready`` is low during
-``rst_reg_n`` and afterwards until the acknowledge of an aborted access has
-fallen, so that a stale acknowledge cannot complete a new access. A register
-access that waits while clk_ctl is in reset is carried out once the reset
-ends.
+``host_ready`` is low from the assertion of ``rst_ctl_n`` or ``rst_mem_n``
+until the drain after the flush has ended, and ``host_rvalid`` falls at
+once. ``reg_ready`` is low during ``rst_reg_n`` and afterwards until the
+acknowledge of an aborted access has fallen, so that a stale acknowledge
+cannot complete a new access. A register access that waits while clk_ctl is
+in reset is carried out once the reset ends.
 
 Every reset synchroniser releases its domain on the second rising edge of its
 clock after the reset pin rises, never on the first. The first cycle in which
@@ -751,7 +761,9 @@ Clock crossings
      - held stable from request to acknowledge
    * - resets
      - pins, every domain
-     - asynchronous assertion, two-flop release
+     - two-flop synchroniser, asserted at an edge in clk_ctl; at once for
+       the other domains, the host port, the FIFOs' clk_ctl ends and the
+       reads in flight
    * - bypass
      - pin, clock mux
      - static

@@ -58,18 +58,31 @@ module memctl #(
   );
 
   // resets
-  logic ctl_rst_n, link_rst_n, ctl_flush_n, reg_rst_n, mem_rst_n;
+  logic ctl_stop_n, link_rst_n, reg_rst_n, mem_rst_n;
 
-  memctl_reset_sync u_ctl_reset  (.clk(clk_ctl),     .rst_in_n(rst_ctl_n), .rst_out_n(ctl_rst_n));
+  memctl_reset_sync u_ctl_reset  (.clk(clk_ctl),     .rst_in_n(rst_ctl_n), .rst_out_n(ctl_stop_n));
   memctl_reset_sync u_link_reset (.clk(clk_ctl),     .rst_in_n(rst_mem_n), .rst_out_n(link_rst_n));
   memctl_reset_sync u_reg_reset  (.clk(clk_reg),     .rst_in_n(rst_reg_n), .rst_out_n(reg_rst_n));
   memctl_reset_sync u_mem_reset  (.clk(clk_mem_int), .rst_in_n(rst_mem_n), .rst_out_n(mem_rst_n));
+
+  // The controller and the register file take both resets at clk_ctl
+  // edges, through synchronisers that have no reset of their own. State that
+  // a reset keeps (the FIFOs and the reads in flight through a controller
+  // reset, the register file through a memory-side one) then never takes a
+  // value from logic that the reset is clearing between edges. The host port
+  // stops at once on the asynchronous copies above.
+  logic ctl_rst_n, link_flush_n, ctl_flush_n, host_stop_n;
+
+  memctl_sync #(.WIDTH(2)) u_flush_sync (
+    .clk(clk_ctl), .rst_n(1'b1), .d({rst_mem_n, rst_ctl_n}), .q({link_flush_n, ctl_rst_n})
+  );
 
   // The controller state is flushed by either reset. The crossing logic on
   // the clk_ctl side (FIFO pointers, reads in flight) only by the memory
   // side's, because commands already in the FIFO still run after a
   // controller reset.
-  assign ctl_flush_n = ctl_rst_n & link_rst_n;
+  assign ctl_flush_n = ctl_rst_n & link_flush_n;
+  assign host_stop_n = ctl_stop_n & link_rst_n;
 
   // registers
   logic [7:0]  t_rcd, t_rp, t_ras, t_wr, t_rfc, refresh_interval;
@@ -97,7 +110,7 @@ module memctl #(
   logic [TAGW+LINE-1:0] read_out;
 
   memctl_host #(.AW(AW), .QW(QW), .RW(RW), .LW(LW)) u_host (
-    .clk(clk_ctl), .flush_n(ctl_flush_n),
+    .clk(clk_ctl), .flush_n(ctl_flush_n), .stop_n(host_stop_n),
     .host_valid, .host_ready, .host_data, .host_rvalid, .host_rdata,
     .read_room, .write_room, .write_slot,
     .accept, .accept_write, .accept_addr, .accept_slot, .accept_rob, .epoch,

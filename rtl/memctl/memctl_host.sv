@@ -11,6 +11,7 @@ module memctl_host #(
 ) (
   input  logic           clk,
   input  logic           flush_n,
+  input  logic           stop_n,
 
   input  logic           host_valid,
   output logic           host_ready,
@@ -66,7 +67,7 @@ module memctl_host #(
 
   // After a flush nothing is taken until every read issued before it has
   // come back and been dropped.
-  logic draining;
+  logic draining, ready;
 
   always_ff @(posedge clk or negedge flush_n)
     if (!flush_n)     draining <= 1'b1;
@@ -74,16 +75,20 @@ module memctl_host #(
 
   always_comb begin
     if (draining)
-      host_ready = 1'b0;
+      ready = 1'b0;
     else if (beat_index == 0)
-      host_ready = read_room && write_room && rob_room;
+      ready = read_room && write_room && rob_room;
     else if (chunk_end)
-      host_ready = !wdata_busy;
+      ready = !wdata_busy;
     else
-      host_ready = 1'b1;
+      ready = 1'b1;
   end
 
-  assign beat = host_valid && host_ready;
+  // A reset stops the port at once, and the flush follows at the second
+  // clk_ctl edge. A beat in between still moves the frame, so that no flop
+  // here samples the asynchronous stop, and the flush then drops it.
+  assign host_ready = ready && stop_n;
+  assign beat       = host_valid && ready;
 
   always_ff @(posedge clk or negedge flush_n)
     if (!flush_n) begin
@@ -184,7 +189,7 @@ module memctl_host #(
       end
     end
 
-  assign host_rvalid = return_left != 0;
+  assign host_rvalid = return_left != 0 && stop_n;
   assign host_rdata  = return_shift[3:0];
 
   for (genvar k = 0; k < LW; k++) begin : g_rob
