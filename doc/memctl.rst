@@ -483,12 +483,13 @@ Resets
 Each domain has its own reset pin, asserted low asynchronously. Every
 domain takes it through a two-flop synchroniser in its own clock, and
 ``rst_mem_n`` has a second one in clk_ctl, through which the controller
-learns of a memory-side reset. The memory side and the register bus assert
-their resets at once. The controller and the register file take theirs at
-the second edge of clk_ctl after the pin falls, through synchronisers that
-have no reset of their own, and meanwhile the host port stops at once on an
-asynchronously asserted copy. ``rst_ctl_n`` and ``rst_mem_n`` must therefore
-stay low for more than one cycle of clk_ctl, with that clock running.
+learns of a memory-side reset. The memory side asserts its reset at once.
+The controller, the register file and the register bus take theirs at the
+second edge of their clock after the pin falls, through synchronisers that
+have no reset of their own, and meanwhile their ports stop at once on an
+asynchronously asserted copy. A reset pin must therefore stay low for more
+than one cycle of clk_ctl (``rst_ctl_n``, ``rst_mem_n``) or clk_reg
+(``rst_reg_n``), with that clock running.
 
 The controller state is flushed while either synchronised reset is low. The
 clk_ctl ends of both FIFOs and the count of reads in flight are cleared by
@@ -497,7 +498,7 @@ command FIFO still run after a controller reset. Because the flush asserts at
 an edge, a push into the command FIFO, a pop from the read data FIFO and a
 step of that count are each done whole or not at all, whenever the reset
 comes. For the same reason the register file and its counters never take a
-value from logic that a memory-side reset is clearing between edges.
+value from logic that a memory-side or bus reset is clearing between edges.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -509,7 +510,7 @@ value from logic that a memory-side reset is clearing between edges.
      - the register file (back to its reset values, counters included), the
        queues, the ROB, the bank state and the scheduler
      - both FIFOs and the commands in them, the count of reads in flight,
-       the memory side and the device
+       a register access in progress, the memory side and the device
    * - rst_mem_n
      - the memory side, the device's bank state, both FIFOs on both sides,
        the count of reads in flight, and through the synchroniser the queues,
@@ -543,6 +544,14 @@ once. ``reg_ready`` is low during ``rst_reg_n`` and afterwards until the
 acknowledge of an aborted access has fallen, so that a stale acknowledge
 cannot complete a new access. A register access that waits while clk_ctl is
 in reset is carried out once the reset ends.
+
+The request and acknowledge of a register access run on through a
+controller reset, and the address, data and read value that they hold have
+no reset on either side. A read that meets a controller reset therefore
+returns the value before the reset, the reset value or a later value, and a
+write that meets one is stored before the reset or after it. A write whose
+last beat the bus has taken is stored whole even if ``rst_reg_n`` follows,
+unless clk_ctl is in reset too.
 
 Every reset synchroniser releases its domain on the second rising edge of its
 clock after the reset pin rises, never on the first. The first cycle in which
@@ -761,9 +770,8 @@ Clock crossings
      - held stable from request to acknowledge
    * - resets
      - pins, every domain
-     - two-flop synchroniser, asserted at an edge in clk_ctl; at once for
-       the other domains, the host port, the FIFOs' clk_ctl ends and the
-       reads in flight
+     - two-flop synchroniser, asserted at an edge; at once for the memory
+       side, the ports, the FIFOs' clk_ctl ends and the reads in flight
    * - bypass
      - pin, clock mux
      - static

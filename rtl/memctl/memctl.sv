@@ -58,24 +58,26 @@ module memctl #(
   );
 
   // resets
-  logic ctl_stop_n, link_rst_n, reg_rst_n, mem_rst_n;
+  logic ctl_stop_n, link_rst_n, reg_stop_n, mem_rst_n;
 
   memctl_reset_sync u_ctl_reset  (.clk(clk_ctl),     .rst_in_n(rst_ctl_n), .rst_out_n(ctl_stop_n));
   memctl_reset_sync u_link_reset (.clk(clk_ctl),     .rst_in_n(rst_mem_n), .rst_out_n(link_rst_n));
-  memctl_reset_sync u_reg_reset  (.clk(clk_reg),     .rst_in_n(rst_reg_n), .rst_out_n(reg_rst_n));
+  memctl_reset_sync u_reg_reset  (.clk(clk_reg),     .rst_in_n(rst_reg_n), .rst_out_n(reg_stop_n));
   memctl_reset_sync u_mem_reset  (.clk(clk_mem_int), .rst_in_n(rst_mem_n), .rst_out_n(mem_rst_n));
 
-  // The controller and the register file take both resets at clk_ctl
-  // edges, through synchronisers that have no reset of their own. State that
-  // a reset keeps (the FIFOs and the reads in flight through a controller
-  // reset, the register file through a memory-side one) then never takes a
-  // value from logic that the reset is clearing between edges. The host port
-  // stops at once on the asynchronous copies above.
-  logic ctl_rst_n, link_flush_n, ctl_flush_n, host_stop_n;
+  // The controller, the register file and the register bus take their
+  // resets at clock edges, through synchronisers that have no reset of their
+  // own. State that a reset keeps (the FIFOs and the reads in flight through
+  // a controller reset, the register file through the others) then never
+  // takes a value from logic that the reset is clearing between edges. The
+  // ports stop at once on the asynchronous copies above.
+  logic ctl_rst_n, link_flush_n, ctl_flush_n, host_stop_n, reg_rst_n;
 
   memctl_sync #(.WIDTH(2)) u_flush_sync (
     .clk(clk_ctl), .rst_n(1'b1), .d({rst_mem_n, rst_ctl_n}), .q({link_flush_n, ctl_rst_n})
   );
+
+  memctl_sync u_bus_sync (.clk(clk_reg), .rst_n(1'b1), .d(rst_reg_n), .q(reg_rst_n));
 
   // The controller state is flushed by either reset. The crossing logic on
   // the clk_ctl side (FIFO pointers, reads in flight) only by the memory
@@ -90,7 +92,7 @@ module memctl #(
   logic [15:0] count_read, count_write, count_activate, count_refresh;
 
   memctl_regs #(.QW(QW)) u_regs (
-    .clk_reg, .reg_rst_n, .reg_valid, .reg_write, .reg_data, .reg_ready, .reg_rdata,
+    .clk_reg, .reg_rst_n, .reg_stop_n, .reg_valid, .reg_write, .reg_data, .reg_ready, .reg_rdata,
     .clk_ctl, .ctl_rst_n,
     .t_rcd, .t_rp, .t_ras, .t_wr, .t_rfc, .refresh_interval, .watermark,
     .write_fill, .count_read, .count_write, .count_activate, .count_refresh

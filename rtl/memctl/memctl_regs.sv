@@ -7,6 +7,7 @@ module memctl_regs #(
 ) (
   input  logic        clk_reg,
   input  logic        reg_rst_n,
+  input  logic        reg_stop_n,
   input  logic        reg_valid,
   input  logic        reg_write,
   input  logic [3:0]  reg_data,
@@ -38,41 +39,36 @@ module memctl_regs #(
   logic       access_write;
   logic [3:0] access_addr;
   logic [7:0] access_wdata, access_rdata, read_hold;
-  logic       beat;
+  logic       ready, beat;
 
-  assign beat = reg_valid && reg_ready;
+  // The bus side takes its reset at clk_reg edges, and reg_ready stops at
+  // once on the asynchronous copy. A beat in between still moves the state
+  // but raises no request, because the master saw it refused.
+  assign reg_ready = ready && reg_stop_n;
+  assign beat      = reg_valid && ready;
 
   // bus side
   always_ff @(posedge clk_reg or negedge reg_rst_n)
     if (!reg_rst_n) begin
       state        <= IDLE;
       request      <= 1'b0;
-      access_write <= 1'b0;
-      access_addr  <= '0;
-      access_wdata <= '0;
       access_rdata <= '0;
     end else begin
       case (state)
         IDLE:
           if (beat) begin
-            access_write <= reg_write;
-            access_addr  <= reg_data;
             if (reg_write) begin
               state <= DATA_LOW;
             end else begin
-              request <= 1'b1;
+              request <= reg_stop_n;
               state   <= WAIT_ACK;
             end
           end
         DATA_LOW:
-          if (beat) begin
-            access_wdata[3:0] <= reg_data;
-            state <= DATA_HIGH;
-          end
+          if (beat) state <= DATA_HIGH;
         DATA_HIGH:
           if (beat) begin
-            access_wdata[7:4] <= reg_data;
-            request <= 1'b1;
+            request <= reg_stop_n;
             state   <= WAIT_ACK;
           end
         WAIT_ACK:
@@ -93,15 +89,29 @@ module memctl_regs #(
   // A new frame waits until the last acknowledge has fallen.
   always_comb
     case (state)
-      IDLE:        reg_ready = !acknowledge_seen;
+      IDLE:        ready = !acknowledge_seen;
       DATA_LOW,
       DATA_HIGH,
       RETURN_LOW,
-      RETURN_HIGH: reg_ready = 1'b1;
-      default:     reg_ready = 1'b0;
+      RETURN_HIGH: ready = 1'b1;
+      default:     ready = 1'b0;
     endcase
 
   assign reg_rdata = (state == RETURN_HIGH) ? access_rdata[7:4] : access_rdata[3:0];
+
+  // The access words have no reset. A bus reset would otherwise change them
+  // under a write that clk_ctl is committing.
+  always_ff @(posedge clk_reg)
+    if (beat)
+      case (state)
+        IDLE: begin
+          access_write <= reg_write;
+          access_addr  <= reg_data;
+        end
+        DATA_LOW:  access_wdata[3:0] <= reg_data;
+        DATA_HIGH: access_wdata[7:4] <= reg_data;
+        default: ;
+      endcase
 
   // The acknowledge is taken as high out of reset, so that a new request
   // waits until the acknowledge of an aborted one has fallen.
@@ -109,10 +119,42 @@ module memctl_regs #(
     .clk(clk_reg), .rst_n(reg_rst_n), .d(acknowledge), .q(acknowledge_seen)
   );
 
-  // register side
+  // Register side. The handshake and read_hold have no reset, so that an
+  // access caught by a controller reset still completes with a whole value
+  // (the old one, if the acknowledge had already risen). An access that
+  // arrives during the reset waits for its end.
+  logic serve;
+
   memctl_sync u_req_sync (
-    .clk(clk_ctl), .rst_n(ctl_rst_n), .d(request), .q(request_seen)
+    .clk(clk_ctl), .rst_n(1'b1), .d(request), .q(request_seen)
   );
+
+  assign serve = request_seen && !acknowledge && ctl_rst_n;
+
+  always_ff @(posedge clk_ctl)
+    if (!request_seen) acknowledge <= 1'b0;
+    else if (serve)    acknowledge <= 1'b1;
+
+  always_ff @(posedge clk_ctl)
+    if (serve && !access_write)
+      case (access_addr)
+        4'h0: read_hold <= t_rcd;
+        4'h1: read_hold <= t_rp;
+        4'h2: read_hold <= t_ras;
+        4'h3: read_hold <= t_wr;
+        4'h4: read_hold <= t_rfc;
+        4'h5: read_hold <= refresh_interval;
+        4'h6: read_hold <= 8'(watermark);
+        4'h7: read_hold <= 8'(write_fill);
+        4'h8: read_hold <= count_read[7:0];
+        4'h9: read_hold <= count_read[15:8];
+        4'ha: read_hold <= count_write[7:0];
+        4'hb: read_hold <= count_write[15:8];
+        4'hc: read_hold <= count_activate[7:0];
+        4'hd: read_hold <= count_activate[15:8];
+        4'he: read_hold <= count_refresh[7:0];
+        default: read_hold <= count_refresh[15:8];
+      endcase
 
   // Refresh range. While refresh runs, tRFC + tRCD + REFRESH_MARGIN must
   // not exceed 16 REFI, or refresh could close every new row before its
@@ -130,8 +172,6 @@ module memctl_regs #(
 
   always_ff @(posedge clk_ctl or negedge ctl_rst_n)
     if (!ctl_rst_n) begin
-      acknowledge      <= 1'b0;
-      read_hold        <= '0;
       t_rcd            <= 8'd3;
       t_rp             <= 8'd3;
       t_ras            <= 8'd6;
@@ -139,8 +179,7 @@ module memctl_regs #(
       t_rfc            <= 8'd8;
       refresh_interval <= 8'd32;
       watermark        <= (QW+1)'((3 << QW) / 4);
-    end else if (request_seen && !acknowledge) begin
-      acknowledge <= 1'b1;
+    end else if (serve) begin
       if (access_write)
         case (access_addr)
           4'h0: t_rcd            <= refresh_interval != 0 && 13'(access_wdata) > rcd_limit
@@ -155,27 +194,6 @@ module memctl_regs #(
           4'h6: watermark        <= access_wdata[QW:0];
           default: ;
         endcase
-      else
-        case (access_addr)
-          4'h0: read_hold <= t_rcd;
-          4'h1: read_hold <= t_rp;
-          4'h2: read_hold <= t_ras;
-          4'h3: read_hold <= t_wr;
-          4'h4: read_hold <= t_rfc;
-          4'h5: read_hold <= refresh_interval;
-          4'h6: read_hold <= 8'(watermark);
-          4'h7: read_hold <= 8'(write_fill);
-          4'h8: read_hold <= count_read[7:0];
-          4'h9: read_hold <= count_read[15:8];
-          4'ha: read_hold <= count_write[7:0];
-          4'hb: read_hold <= count_write[15:8];
-          4'hc: read_hold <= count_activate[7:0];
-          4'hd: read_hold <= count_activate[15:8];
-          4'he: read_hold <= count_refresh[7:0];
-          default: read_hold <= count_refresh[15:8];
-        endcase
-    end else if (!request_seen) begin
-      acknowledge <= 1'b0;
     end
 
 endmodule
