@@ -890,6 +890,17 @@ and WR only to an open one, PRE only to an open one, REF only with all banks
 closed, no overlapping read bursts) and returns data after the read latency.
 It also fails a row that is closed before its first RD or WR unless a REF
 or PREA follows before any other command, since only refresh may do that.
+
+In every run the device also times each command against the bank timers
+of the register table: ACT to RD or WR at least TRCD, PRE or PREA to ACT
+and to REF at least TRP, ACT to PRE at least TRAS, WR to PRE at least TWR
+and REF to ACT at least TRFC. An interval runs between the rising edges of
+the memory-side clock that launch the two commands' first beats and is
+compared with the timer value in clk_ctl periods. A command can reach the
+pins well after the scheduler issued it, so a timer written in between is
+held to the lowest value it had since a full command FIFO of WR frames
+before the first command.
+
 The bench also checks that ``host_ready``, ``host_rvalid`` and
 ``reg_ready`` are low in reset, and that ``host_ready`` stays low after a
 controller reset while old read data is still on its way. It counts the
@@ -997,6 +1008,11 @@ opener), write_starved_by_reads on banks 0 and 1, and
 read_passes_older_write, in which a read in read slot 3 passes an older
 write to the same row.
 
+precharge_behind_write sets TRP to 8 and sends a write hit to bank 0 and
+then a read miss to bank 1, whose PRE and ACT wait behind the WR frame. The
+WR must come first on the pins, and the device's timing check must see TRP
+between the PRE and the ACT.
+
 .. list-table:: Results
    :header-rows: 1
 
@@ -1078,5 +1094,5 @@ Known limits
 
 The bank timers pace commands at the scheduler. The command FIFO can only
 delay a command, but when it is backed up by long WR frames, two commands
-can reach the pins closer together than the scheduler sent them. The bench's
-device checks command order and bank state, not the timers.
+can reach the pins closer together than the scheduler sent them, which the
+bench's device reports.

@@ -121,6 +121,13 @@ module memctl_tb;
   int              burst_start = -1000, next_start = -1000;
   logic [LINE-1:0] burst_line, next_line;
 
+  // Bank timing at the pins. A command is timed from the rising edge of the
+  // memory-side clock that launches its first beat.
+  localparam realtime NEVER = -1.0e9;
+  realtime         launched = 0, frame_at = 0, slowest_mem = 0;
+  realtime         act_at [NBANK], pre_at [NBANK], wr_at [NBANK];
+  realtime         ref_at = NEVER;
+
   // command log, for the directed cases
   typedef struct {
     logic [2:0]      code;
@@ -164,6 +171,7 @@ module memctl_tb;
     // sends nothing but PRE until its REF.
     if (closed_unused && (frame_code == ACT || frame_code == RD || frame_code == WR))
       fail("a row was closed before its first RD or WR, and no REF followed");
+    check_timing(bank);
     case (frame_code)
       ACT: begin
         if (bank_open[bank]) fail($sformatf("ACT to open bank %0d", bank));
@@ -203,6 +211,8 @@ module memctl_tb;
     endcase
   endtask
 
+  always @(posedge mem_clk) launched = $realtime;
+
   // The device samples and drives on the falling edge, half a cycle away
   // from the controller's edge. It treats the time before the first reset
   // as reset, because mem_cmd is unknown until then.
@@ -213,8 +223,16 @@ module memctl_tb;
       burst_start = -1000;
       next_start  = -1000;
       closed_unused = 0;
-      for (int b = 0; b < NBANK; b++) bank_open[b] = 0;
+      for (int b = 0; b < NBANK; b++) begin
+        bank_open[b] = 0;
+        act_at[b] = NEVER;
+        pre_at[b] = NEVER;
+        wr_at[b]  = NEVER;
+      end
+      ref_at = NEVER;
+      slowest_mem = memory_period();
     end else begin
+      if (memory_period() > slowest_mem) slowest_mem = memory_period();
       if (frame_index < frame_beats) begin
         if (mem_cmd != NOP) fail("command inside a frame");
         frame_nibble[frame_index] = mem_data;
@@ -222,6 +240,7 @@ module memctl_tb;
       end else if (mem_cmd != NOP) begin
         frame_code = mem_cmd;
         frame_start = ctl_cycle;
+        frame_at = launched;
         frame_nibble[0] = mem_data;
         frame_index = 1;
         case (mem_cmd)
@@ -282,16 +301,99 @@ module memctl_tb;
     return value;
   endfunction
 
+  // Each bank timer's values over time, for the device's timing check. A
+  // write is logged as it is posted, before it reaches clk_ctl.
+  typedef struct {
+    realtime at;
+    int      index;
+    int      value;
+  } setting_t;
+
+  setting_t settings [$];
+
+  function automatic void timer_log(input int index);
+    setting_t entry;
+    if (index > 4) return;
+    entry.at    = $realtime;
+    entry.index = index;
+    entry.value = reg_value[index];
+    settings.push_back(entry);
+  endfunction
+
+  initial for (int i = 0; i < 5; i++) timer_log(i);
+
   function automatic void reg_model_write(input int addr, input int value);
     if (addr > 6) return;
     reg_before[addr] = reg_value[addr];
     reg_value[addr]  = reg_stored(addr, value);
+    timer_log(addr);
   endfunction
 
   function automatic void reg_model_reset();
     reg_value  = REG_RESET;
     reg_before = REG_RESET;
+    for (int i = 0; i < 5; i++) timer_log(i);
   endfunction
+
+  // A command reaches the pins up to a full command FIFO of WR frames after
+  // the scheduler issued it, and a timer may have changed in between. The
+  // device asks for the lowest value that the register held from then on.
+  function automatic realtime timer_lag();
+    return (FIFO + 4) * (2 + COLN + BEATS) * slowest_mem + 16 * ctl_ns;
+  endfunction
+
+  function automatic int timer_floor(input int index, input realtime since);
+    int      low;
+    realtime from;
+    from = since - timer_lag();
+    low  = 256;
+    for (int i = settings.size() - 1; i >= 0; i--)
+      if (settings[i].index == index) begin
+        if (settings[i].value < low) low = settings[i].value;
+        if (settings[i].at <= from) break;
+      end
+    return low;
+  endfunction
+
+  localparam string TIMER_NAME [5] = '{"TRCD", "TRP", "TRAS", "TWR", "TRFC"};
+  localparam string COMMAND_NAME [8] = '{"NOP", "ACT", "RD", "WR", "PRE", "PREA", "REF", "?"};
+
+  task automatic check_gap(input string first, input realtime since, input int index, input int bank);
+    int need;
+    if (since == NEVER) return;
+    need = timer_floor(index, since);
+    if (frame_at - since < need * ctl_ns - 0.01)
+      fail($sformatf("%s to %s of bank %0d %.1f ns apart at the pins, %s %0d asks %.1f ns",
+                     first, COMMAND_NAME[frame_code], bank, frame_at - since, TIMER_NAME[index],
+                     need, need * ctl_ns));
+  endtask
+
+  // The bank timers of the register table, between first beats
+  task automatic check_timing(input int bank);
+    case (frame_code)
+      ACT: begin
+        check_gap("PRE or PREA", pre_at[bank], 1, bank);
+        check_gap("REF", ref_at, 4, bank);
+        act_at[bank] = frame_at;
+        wr_at[bank]  = NEVER;
+      end
+      RD, WR: begin
+        check_gap("ACT", act_at[bank], 0, bank);
+        if (frame_code == WR) wr_at[bank] = frame_at;
+      end
+      PRE: begin
+        check_gap("ACT", act_at[bank], 2, bank);
+        check_gap("WR", wr_at[bank], 3, bank);
+        pre_at[bank] = frame_at;
+      end
+      PREA: for (int b = 0; b < NBANK; b++) pre_at[b] = frame_at;
+      REF: begin
+        for (int b = 0; b < NBANK; b++) check_gap("PRE or PREA", pre_at[b], 1, b);
+        ref_at = frame_at;
+      end
+      default: ;
+    endcase
+  endtask
 
   // Wait bound. Each request is followed from the edge that takes its last
   // beat to the first beat of its RD or WR on the pins, and fails the run if
@@ -1338,6 +1440,32 @@ module memctl_tb;
     wait_idle();
   endtask
 
+  // A write hit holds the pins for its whole frame, and the PRE and ACT of
+  // a read miss to another bank queue behind it. The device's timing check
+  // must still see TRP between them.
+  task automatic precharge_behind_write();
+    int write_at, close_at;
+    begin_case("precharge_behind_write");
+    reg_set(4'h1, 8'd8);
+    send(make_request(0, line_at(0, 0, 0)));
+    send(make_request(0, line_at(0, 1, 0)));
+    wait_idle();
+
+    // Wait until TRP is 8 over the device's whole look-back.
+    #(timer_lag());
+    mark = commands.size();
+    send(make_request(1, line_at(0, 0, 1)));
+    send(make_request(0, line_at(1, 1, 0)));
+    wait_idle();
+    reg_set(4'h1, 8'd3);
+    write_at = find(mark, WR, line_at(0, 0, 1));
+    close_at = -1;
+    for (int i = mark; i < commands.size() && close_at < 0; i++)
+      if (commands[i].code == PRE && commands[i].bank == 1) close_at = i;
+    if (write_at < 0 || close_at < write_at)
+      fail("the PRE of bank 1 did not follow the write on the pins");
+  endtask
+
   // watchdog
   initial begin
     #50ms;
@@ -1520,6 +1648,7 @@ module memctl_tb;
         opener_keeps_row();
         miss_beside_waiting_hit();
         match_beside_leave();
+        precharge_behind_write();
       end
 
       "directed_reset": begin
