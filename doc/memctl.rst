@@ -931,11 +931,14 @@ it. Each run prints its longest wait and the highest share of a bound.
    * - ``+test=workload``
      - the workload above, func mode; prints ``FIGURE cycles``
    * - ``+test=random +seed=1``
-     - 400 random requests over 48 lines with 20% stalls, random bank timing
+     - 400 random requests over 48 lines with 20% stalls, random bank
+       timing, then refresh_limit
    * - ``+test=random +seed=2 +bypass``
      - the same in bypass mode
    * - ``+test=random +seed=3 +mem_ns=13.7``
-     - the same with the memory side slower than the controller
+     - the same with the memory side slower than the controller, without
+       refresh_limit, because the refresh range is derived for a memory
+       side at clk_ctl's period or faster
    * - ``+test=full``
      - slow bank timing fills the queues and the ROB; checks that
        ``host_ready`` fell at a frame start, then drains
@@ -1008,10 +1011,16 @@ opener), write_starved_by_reads on banks 0 and 1, and
 read_passes_older_write, in which a read in read slot 3 passes an older
 write to the same row.
 
-precharge_behind_write sets TRP to 8 and sends a write hit to bank 0 and
-then a read miss to bank 1, whose PRE and ACT wait behind the WR frame. The
-WR must come first on the pins, and the device's timing check must see TRP
-between the PRE and the ACT.
+The cases below check the refresh range and the bank timers at the pins:
+
+- refresh_limit sets TRP, TRAS and TWR to 0 and, for every REFI from 1 to
+  6 and TRCD from 0 to 2, writes TRFC as 255, so that it is clamped to the
+  range's limit. After the next REF on the pins it sends a write or a read
+  to a new row of every bank, and each must issue within its wait bound.
+- precharge_behind_write (in ``+test=directed``) sets TRP to 8 and sends a
+  write hit to bank 0 and then a read miss to bank 1, whose PRE and ACT
+  wait behind the WR frame. The WR must come first on the pins, and the
+  device's timing check must see TRP between the PRE and the ACT.
 
 .. list-table:: Results
    :header-rows: 1

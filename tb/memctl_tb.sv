@@ -746,6 +746,14 @@ module memctl_tb;
     value = reg_result;
   endtask
 
+  // A timer clamped by the refresh range is taken as the RTL holds it.
+  task automatic reg_learn(input logic [3:0] addr);
+    logic [7:0] value;
+    reg_read(addr, value);
+    reg_value[addr] = value;
+    timer_log(addr);
+  endtask
+
   // traffic
   int window = LINES;
   int base = 0;
@@ -1440,6 +1448,33 @@ module memctl_tb;
     wait_idle();
   endtask
 
+  // Refresh at the limit of its range, with misses to every bank taken
+  // just after a REF, so that their rows open together. TRFC is written as
+  // 255 and clamped. Every request must issue within its wait bound, which
+  // the bench checks, and one that never issues fails when its bound and a
+  // frame have passed. The wait below is about twice the longest bound.
+  task automatic refresh_limit();
+    begin_case("refresh_limit");
+    reg_set(4'h5, 8'd0);
+    reg_set(4'h1, 8'd0);
+    reg_set(4'h2, 8'd0);
+    reg_set(4'h3, 8'd0);
+    for (int interval = 1; interval <= 6; interval++)
+      for (int rcd = 0; rcd <= 2; rcd++) begin
+        reg_set(4'h5, 8'd0);
+        reg_set(4'h4, 8'd0);
+        reg_set(4'h0, 8'(rcd));
+        reg_set(4'h5, 8'(interval));
+        reg_set(4'h4, 8'd255);
+        reg_learn(4'h4);
+        wait_device(commands.size(), REF);
+        for (int b = 0; b < NBANK; b++)
+          send(make_request(b % 2 == 0, line_at(1 + (interval + rcd) % 3, b, rcd)));
+        wait_idle(20000);
+      end
+    reg_set(4'h5, 8'd0);
+  endtask
+
   // A write hit holds the pins for its whole frame, and the PRE and ACT of
   // a read miss to another bank queue behind it. The device's timing check
   // must still see TRP between them.
@@ -1520,6 +1555,10 @@ module memctl_tb;
         reg_set(4'h5, 8'd2);
         traffic(400, 0);
         wait_idle();
+
+        // The refresh range is derived for a memory side at clk_ctl's
+        // period or faster.
+        if (memory_period() <= ctl_ns) refresh_limit();
       end
 
       "full": begin
