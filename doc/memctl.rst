@@ -955,14 +955,15 @@ it. Each run prints its longest wait and the highest share of a bound.
        from idle after which ``reg_ready`` must rise on time
    * - ``+test=regs``
      - every read-write register with random values, the refresh range's
-       clamp of REFI, TRFC and TRCD against hand-worked values, then the
-       command counters against the device's own counts
+       clamp of REFI, TRFC and TRCD against hand-worked values, the
+       command counters against the device's own counts, then
+       counters_across_resets and read_beside_reset
    * - ``+test=directed``
      - the directed cases of the ordering rules (below) that need no reset,
        and the scheduler cases below
    * - ``+test=directed_reset``
-     - epoch_double_reset, ctl_reset_mid_traffic, mem_reset_mid_traffic and
-       rob_full_reset
+     - epoch_double_reset, ctl_reset_mid_traffic, mem_reset_mid_traffic,
+       rob_full_reset, reset_at_push and reset_at_pop
 
 Every directed case of the document Memory controller ordering rules is a
 case of the bench under its own name, and prints ``CASE`` with it. Each
@@ -1011,7 +1012,8 @@ opener), write_starved_by_reads on banks 0 and 1, and
 read_passes_older_write, in which a read in read slot 3 passes an older
 write to the same row.
 
-The cases below check the refresh range and the bank timers at the pins:
+The cases below check the refresh range, the bank timers at the pins and
+the resets of one domain:
 
 - refresh_limit sets TRP, TRAS and TWR to 0 and, for every REFI from 1 to
   6 and TRCD from 0 to 2, writes TRFC as 255, so that it is clamped to the
@@ -1021,6 +1023,23 @@ The cases below check the refresh range and the bank timers at the pins:
   write hit to bank 0 and then a read miss to bank 1, whose PRE and ACT
   wait behind the WR frame. The WR must come first on the pins, and the
   device's timing check must see TRP between the PRE and the ACT.
+- reset_at_push and reset_at_pop assert ``rst_ctl_n`` for two cycles at
+  0.2 ns before, at and 0.2 ns after each clk_ctl edge from the one that
+  takes a write (a read), until its WR is on the pins (its line on
+  ``host_rdata``), so that rounds meet the push of each of its commands
+  (and the pop of its line). After each reset ``host_ready`` must rise
+  within 2 · D + 8 cycles, and a read of the line must return the right
+  data. In zero-delay simulation every flip-flop sees a reset at an edge
+  on the same side of it, so these cases cannot show a pointer whose bits
+  split between old and new values.
+- read_beside_reset writes TRAS = 42, reads it back and asserts
+  ``rst_ctl_n`` for two clk_ctl cycles 0 to 90 ns after the read's address
+  beat, 1 ns later in each of 91 rounds. Every read must return 42 or the
+  reset value 6.
+- counters_across_resets asserts ``rst_mem_n`` alone for two cycles after
+  the traffic of ``+test=regs`` and expects NRD, NWR, NACT and NREF (both
+  bytes) to equal the device's counts, and after a controller reset to
+  count again from 0.
 
 .. list-table:: Results
    :header-rows: 1

@@ -416,6 +416,14 @@ module memctl_tb;
     return bypass ? ctl_ns : mem_ns;
   endfunction
 
+  // the command FIFO full of the longest frames, and a line back through
+  // the read data FIFO
+  function automatic int drain_cycles(input real mem_period);
+    int m;
+    m = int'($ceil(mem_period / ctl_ns - 1e-9));
+    return m * (FIFO * (2 + COLN + BEATS) + RL + BEATS + 8) + 8;
+  endfunction
+
   function automatic int wait_bound(input waiter_t w);
     int m, drain, bank, refresh, turn, rcd, rp, ras, wr, rfc, close;
     m       = int'($ceil(w.mem_period / ctl_ns - 1e-9));
@@ -425,7 +433,7 @@ module memctl_tb;
     wr      = w.timer[3];
     rfc     = w.timer[4];
     close   = ras > rcd + wr ? ras : rcd + wr;
-    drain   = m * (FIFO * (2 + COLN + BEATS) + RL + BEATS + 8) + 8;
+    drain   = drain_cycles(w.mem_period);
     bank    = 2 * rcd + close + rp + 16;
     refresh = close + rp + rfc + rcd + m * (NBANK + 2) + 16;
     turn    = AGE_CAP + 4 + bank + refresh + 5 * drain;
@@ -578,12 +586,16 @@ module memctl_tb;
   logic [LINE-1:0] gathered;
   int              gathered_beats = 0;
 
+  // A reset asserted in the time step of this falling edge may not have
+  // reached the ports yet.
+  realtime         reset_at = NEVER;
+
   always @(negedge clk_ctl) begin
     if (!started) begin
       gathered_beats = 0;
     end else if (!rst_ctl_n || !rst_mem_n) begin
-      if (host_ready) fail("host_ready high in reset");
-      if (host_rvalid) fail("host_rvalid high in reset");
+      if (host_ready && $realtime != reset_at) fail("host_ready high in reset");
+      if (host_rvalid && $realtime != reset_at) fail("host_rvalid high in reset");
       gathered_beats = 0;
     end else if (host_rvalid) begin
       if (gathered_beats == 0) rob_live--;
@@ -734,7 +746,9 @@ module memctl_tb;
     reg_wait();
   endtask
 
-  task automatic reg_read(input logic [3:0] addr, output logic [7:0] value);
+  // An unchecked read, and its value once it is done. The value stays in
+  // reg_result until the next access takes its first data beat.
+  task automatic reg_ask(input logic [3:0] addr, output int number);
     reg_op_t op;
     op.write = 0;
     op.addr  = addr;
@@ -742,8 +756,18 @@ module memctl_tb;
     op.check = 0;
     reg_ops.push_back(op);
     reg_posted++;
-    reg_wait();
+    number = reg_posted;
+  endtask
+
+  task automatic reg_answer(input int number, output logic [7:0] value);
+    while (reg_finished < number) @(posedge clk_reg);
     value = reg_result;
+  endtask
+
+  task automatic reg_read(input logic [3:0] addr, output logic [7:0] value);
+    int number;
+    reg_ask(addr, number);
+    reg_answer(number, value);
   endtask
 
   // A timer clamped by the refresh range is taken as the RTL holds it.
@@ -814,6 +838,11 @@ module memctl_tb;
       @(posedge clk_ctl);
       #1;
     end
+    hold_reset(which, cycles);
+  endtask
+
+  task automatic hold_reset(input int which, input int cycles);
+    reset_at = $realtime;
     case (which)
       0: rst_ctl_n = 0;
       1: rst_mem_n = 0;
@@ -1501,6 +1530,116 @@ module memctl_tb;
       fail("the PRE of bank 1 did not follow the write on the pins");
   endtask
 
+  // A controller reset asserted at the clk_ctl edge that pushes a command
+  // into the command FIFO or pops a line from the read data FIFO. Rounds
+  // assert it just before, at and just after each edge from the one that
+  // takes the request until its WR is on the pins or its line on
+  // host_rdata, so both the push and the pop are met. After each, the
+  // drain must end, host_ready rise within its limit, and the next read of
+  // the line return the right data.
+  task automatic reset_at_edge(input logic write);
+    int   a, taken, lines_back, start, limit;
+    logic done;
+    begin_case(write ? "reset_at_push" : "reset_at_pop");
+    a = line_at(1, 0, write ? 5 : 6);
+    limit = 2 * drain_cycles(memory_period()) + 8;
+    done = 0;
+    for (int edges = 1; !done; edges++) begin
+      if (edges > 400) begin
+        fail("the request never finished ahead of the reset");
+        return;
+      end
+      for (int shift = -1; shift <= 1; shift++) begin
+        send(make_request(0, a));
+        wait_idle();
+        mark   = commands.size();
+        taken  = accepted;
+        lines_back = returned;
+        send(make_request(write, a));
+        while (accepted == taken) @(posedge clk_ctl);
+        repeat (shift < 0 ? edges - 1 : edges) @(posedge clk_ctl);
+        if (shift < 0) #(ctl_ns - 0.2);
+        if (shift > 0) #0.2;
+        done = write ? find(mark, WR, a) >= 0 : returned > lines_back || gathered_beats != 0;
+        watch_drain = 1;
+        hold_reset(0, 2);
+        start = ctl_cycle;
+        while (!host_ready && ctl_cycle - start < limit) @(posedge clk_ctl);
+        if (!host_ready) begin
+          fail($sformatf("host_ready still low %0d cycles after a controller reset %0d edges after the request",
+                         limit, edges));
+          return;
+        end
+      end
+    end
+    send(make_request(0, a));
+    wait_idle();
+  endtask
+
+  // A read of TRAS meets a controller reset 0 to 90 ns after its address
+  // beat, 1 ns later in each round. It must return the value written before
+  // or the reset value.
+  task automatic read_beside_reset();
+    int         number, wrong, first;
+    logic [7:0] value, first_value;
+    begin_case("read_beside_reset");
+    wrong = 0;
+    for (int delay = 0; delay <= 90; delay++) begin
+      reg_set(4'h2, 8'd42);
+      reg_ask(4'h2, number);
+      do @(posedge clk_reg);
+      while (!(reg_taking && reg_index == 0 && reg_posted - reg_ops.size() == number));
+      #(delay);
+      hold_reset(0, 2);
+      reg_answer(number, value);
+      if (value != 42 && value != REG_RESET[2]) begin
+        if (wrong == 0) begin
+          first = delay;
+          first_value = value;
+        end
+        wrong++;
+      end
+      wait_idle();
+    end
+    if (wrong != 0)
+      fail($sformatf("%0d of 91 reads of TRAS returned neither 42 nor %0d, the first %0d with the reset %0d ns after the address beat",
+                     wrong, REG_RESET[2], first_value, first));
+  endtask
+
+  // The command counters against the device's counts since the last
+  // controller reset, once every command has reached the pins
+  int since_ctl_reset [8];
+
+  task automatic check_counters();
+    logic [7:0] fill;
+    logic [2:0] code [4] = '{RD, WR, ACT, REF};
+    int         count;
+
+    // Writes can still be queued after the last read has returned, and up
+    // to four commands can wait in the command FIFO after that.
+    wait_idle();
+    wait_write_queue(fill);
+    ctl_cycles(200);
+    for (int i = 0; i < 4; i++) begin
+      count = device_count[code[i]] - since_ctl_reset[code[i]];
+      reg_check(4'(8 + 2 * i), 8'(count));
+      reg_check(4'(9 + 2 * i), 8'(count >> 8));
+    end
+    reg_check(4'h7, 8'd0);
+  endtask
+
+  // A memory-side reset alone keeps the counters, and a controller reset
+  // clears them.
+  task automatic counters_across_resets();
+    begin_case("counters_across_resets");
+    pulse_reset(1, 2);
+    check_counters();
+    since_ctl_reset = device_count;
+    pulse_reset(0, 2);
+    reg_set(4'h5, 8'd0);
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #50ms;
@@ -1650,15 +1789,9 @@ module memctl_tb;
         wait_idle();
         reg_set(4'h5, 8'd0);
 
-        // Writes can still be queued after the last read has returned, and
-        // up to four commands can wait in the command FIFO after that.
-        wait_write_queue(value);
-        ctl_cycles(200);
-        reg_check(4'h8, 8'(device_count[RD]));
-        reg_check(4'ha, 8'(device_count[WR]));
-        reg_check(4'hc, 8'(device_count[ACT]));
-        reg_check(4'he, 8'(device_count[REF]));
-        reg_check(4'h7, 8'd0);
+        check_counters();
+        counters_across_resets();
+        read_beside_reset();
       end
 
       "directed": begin
@@ -1696,6 +1829,8 @@ module memctl_tb;
         ctl_reset_mid_traffic();
         mem_reset_mid_traffic();
         rob_full_reset();
+        reset_at_edge(1);
+        reset_at_edge(0);
       end
 
       default: fail({"unknown test ", test});
