@@ -19,6 +19,7 @@ SRAM_LIB_DIR = "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 # clean, a wrong A_MEN or A_REN can only drop a write or make a read, and
 # neither changes a stored word.
 SRAM_WRITE_PINS = {"A_WEN", "A_ADDR", "A_DIN", "A_BM"}
+SRAM_WORD_PINS = SRAM_WRITE_PINS - {"A_WEN"}
 SRAM_TYPE = re.compile(r"RM_IHPSG13_1P_\w+$")
 
 REGISTER_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe"}
@@ -201,11 +202,19 @@ class Netlist:
             asynchronous = pins["ARST"]
         else:
             asynchronous = []
+        if kind.startswith("$ald"):
+            reset_value = pins["AD"]
+        elif kind.startswith("$ad"):
+            reset_value = list(reversed(str(cell["parameters"]["ARST_VALUE"])))
+        else:
+            reset_value = []
         entry = {
             "cell": name,
             "name": cell_name(name, cell),
             "inputs": {"D": pins["D"], "clock": pins["CLK"], "enable": pins.get("EN", [])},
             "asynchronous": asynchronous,
+            "output": pins["Q"],
+            "reset_value": reset_value,
             "sync": flag(cell, "reset_crossings_sync"),
             "reset_sync": flag(cell, "reset_crossings_reset_sync"),
         }
@@ -466,12 +475,25 @@ def check(netlist, resets, discards):
             if not any(source["sync"] and instance(source) == instance(entry) for source in sources):
                 first_stages.add(name)
 
+    # A macro whose A_WEN flop the reset clears to 0 loses at most the write
+    # that meets the assertion, because its address, data and mask flops were
+    # loaded an edge before it. What they take later, no write uses.
+    def drops_write(reset, macro):
+        pin = macro["inputs"].get("A_WEN", [])
+        if len(pin) != 1 or pin[0] not in netlist.leaf_of:
+            return False
+        entry = register_of_leaf.get(netlist.leaf_of[pin[0]])
+        if entry is None or reset not in cleared[entry["cell"]]:
+            return False
+        return entry["reset_value"][entry["output"].index(pin[0])] == "0"
+
     results = []
     for reset in resets:
         sources = 1 << netlist.leaf_of[netlist.ports[reset][0]]
         for name, entry in netlist.registers.items():
             if reset in cleared[name]:
                 sources |= 1 << entry["leaf"]
+        dropping = {name for name, macro in netlist.macros.items() if drops_write(reset, macro)}
         findings, kept = [], 0
 
         def report(destination, pin, bits):
@@ -487,6 +509,7 @@ def check(netlist, resets, discards):
                     continue
                 if name in at_pins and not any(
                         pin in SRAM_WRITE_PINS and not discarded(reset, netlist.macros[macro]["name"])
+                        and not (pin in SRAM_WORD_PINS and macro in dropping)
                         for macro, pin in at_pins[name]):
                     continue
             if name in first_stages:
@@ -499,6 +522,8 @@ def check(netlist, resets, discards):
                 continue
             kept += 1
             for pin in sorted(SRAM_WRITE_PINS & set(macro["inputs"])):
+                if pin == "A_WEN" and name in dropping:
+                    continue
                 report(f"{macro['name']}.{pin}", "D", macro["inputs"][pin])
         results.append((reset, kept, sum(1 for name in netlist.registers if reset in cleared[name]), findings))
     return results

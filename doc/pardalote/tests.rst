@@ -574,7 +574,11 @@ The first stage of a synchronizer (a module whose name ends in ``_sync``) is
 exempt, since it is built to sample such a change. At an SRAM whose contents
 the reset keeps, the flip-flops on A_WEN, A_ADDR, A_DIN and A_BM count as
 kept. Those on A_MEN and A_REN do not, because with A_WEN clean they can only
-drop a write or make a read.
+drop a write or make a read. Where the reset clears the A_WEN flip-flop to 0,
+the A_ADDR, A_DIN and A_BM flip-flops do not count either, and neither does
+A_WEN itself. A write that meets the assertion is then dropped or done with
+the address, data and mask loaded an edge earlier, and no write uses what
+those flip-flops take after it.
 
 Storage without a reset counts as kept through every reset unless a
 ``--discard`` names it. ``mk/rdc.mk`` takes those lists from the reset tables
@@ -594,7 +598,9 @@ word operators (comparisons, shifts, reductions) tie every input bit to every
 output bit. It sees the assertion only, not the release, and not a value
 that a register captures in the window and passes on a cycle later. It
 trusts the discard lists and the names of the synchronizers, and it does not
-look past the output ports.
+look past the output ports. It takes an A_WEN that falls inside the macro's
+setup and hold window as dropping or doing the whole write, which the
+datasheet does not state.
 
 ==================================================  =========================================
 Test (``test_reset_crossings.py``)                  Pins
@@ -611,9 +617,12 @@ Test (``test_reset_crossings.py``)                  Pins
 ``test_second_stage_from_cleared_first_stage_*``    two flip-flops of the module itself, and
                                                     by a synchronizer whose first stage the
                                                     same reset clears
-``test_kept_sram_written_from_cleared_*``,          an SRAM's write data flip-flop loaded
-``test_sram_that_the_reset_loses_passes``           from a cleared register, and the same
-                                                    SRAM discarded
+``test_kept_sram_written_from_cleared_*``,          an SRAM's address and data flip-flops
+``test_sram_that_the_reset_loses_passes``           loaded from cleared registers, and the
+                                                    same SRAM discarded
+``test_sram_write_flop_cleared_by_the_reset_*``,    the same with the write flip-flop
+``test_sram_write_flop_set_by_the_reset_fails``     cleared by the reset (passes) and set
+                                                    by it
 ``test_discard_matching_nothing_is_refused``,       status 2 with one line for a stale
 ``test_reset_left_unnamed_is_refused``,             discard, a reset left off the command
 ``test_macro_not_listed_is_refused``,               line, a macro missing from the design
@@ -621,7 +630,8 @@ Test (``test_reset_crossings.py``)                  Pins
 ==================================================  =========================================
 
 The cases are in ``tests/cases/reset_crossings`` and use the filter bank's
-synchronizers and SRAM. The tests were run against eight faults planted in
+synchronizers and SRAM wrapper, and a wrapper of their own whose write
+flip-flop the reset sets. The tests were run against eight faults planted in
 the check one at a time, and each fault failed at least one of them: the
 synchronizer exemption dropped or given to every register of a
 synchronizer, a first stage told from a second one without regard to the

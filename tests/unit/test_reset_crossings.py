@@ -32,79 +32,85 @@ def findings(result):
     return found
 
 
+def expect(result, status, found=()):
+    assert result.returncode == status, result.stdout + result.stderr
+    assert findings(result) == set(found), result.stdout
+
+
+def refused(result, message):
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert message in result.stderr
+
+
 def test_kept_register_from_cleared_register_fails(tmp_path):
-    result = run(tmp_path, "kept_from_cleared.sv", ["rst_a_n", "rst_b_n"])
-    assert result.returncode == 1, result.stdout + result.stderr
-    assert findings(result) == {("rst_a_n", "total", "count")}
+    expect(run(tmp_path, "kept_from_cleared.sv", ["rst_a_n", "rst_b_n"]), 1,
+           {("rst_a_n", "total", "count")})
 
 
 def test_pointer_stepped_through_flush_gate_fails(tmp_path):
-    result = run(tmp_path, "fifo_pointer.sv", ["rst_ctl_n", "rst_link_n"])
-    assert result.returncode == 1, result.stdout + result.stderr
-    assert findings(result) == {("rst_ctl_n", "write_pointer", "u_ctl_reset.rst_out_n")}
+    expect(run(tmp_path, "fifo_pointer.sv", ["rst_ctl_n", "rst_link_n"]), 1,
+           {("rst_ctl_n", "write_pointer", "u_ctl_reset.rst_out_n")})
 
 
 def test_pointer_stepped_through_reset_pin_fails(tmp_path):
-    result = run(tmp_path, "fifo_pointer.sv", ["rst_ctl_n", "rst_link_n"], defines=["RESET_PIN"])
-    assert result.returncode == 1, result.stdout + result.stderr
-    assert findings(result) == {("rst_ctl_n", "write_pointer", "rst_ctl_n")}
+    expect(run(tmp_path, "fifo_pointer.sv", ["rst_ctl_n", "rst_link_n"], defines=["RESET_PIN"]), 1,
+           {("rst_ctl_n", "write_pointer", "rst_ctl_n")})
 
 
 def test_pointer_stepped_through_synchronized_flush_passes(tmp_path):
-    result = run(tmp_path, "fifo_pointer.sv", ["rst_ctl_n", "rst_link_n"], defines=["SYNCHRONIZED"])
-    assert result.returncode == 0, result.stdout + result.stderr
-    assert "PASS, 0 findings" in result.stdout
+    expect(run(tmp_path, "fifo_pointer.sv", ["rst_ctl_n", "rst_link_n"], defines=["SYNCHRONIZED"]), 0)
 
 
 def test_synchronizer_first_stage_passes(tmp_path):
-    result = run(tmp_path, "request_crossing.sv", ["rst_a_n", "rst_b_n"], defines=["SYNCHRONIZER"])
-    assert result.returncode == 0, result.stdout + result.stderr
+    expect(run(tmp_path, "request_crossing.sv", ["rst_a_n", "rst_b_n"], defines=["SYNCHRONIZER"]), 0)
 
 
 def test_first_stage_outside_a_synchronizer_fails(tmp_path):
-    result = run(tmp_path, "request_crossing.sv", ["rst_a_n", "rst_b_n"])
-    assert result.returncode == 1, result.stdout + result.stderr
-    assert findings(result) == {("rst_a_n", "stage", "request")}
+    expect(run(tmp_path, "request_crossing.sv", ["rst_a_n", "rst_b_n"]), 1,
+           {("rst_a_n", "stage", "request")})
 
 
 def test_second_stage_from_cleared_first_stage_fails(tmp_path):
-    result = run(tmp_path, "request_crossing.sv", ["rst_a_n", "rst_b_n"], defines=["SPLIT_RESET"])
-    assert result.returncode == 1, result.stdout + result.stderr
-    assert findings(result) == {("rst_a_n", "u_request_sync.q", "u_request_sync.stage")}
+    expect(run(tmp_path, "request_crossing.sv", ["rst_a_n", "rst_b_n"], defines=["SPLIT_RESET"]), 1,
+           {("rst_a_n", "u_request_sync.q", "u_request_sync.stage")})
 
 
 def test_kept_sram_written_from_cleared_register_fails(tmp_path):
-    result = run(tmp_path, "sram_write.sv", ["rst_n"])
-    assert result.returncode == 1, result.stdout + result.stderr
-    assert findings(result) == {("rst_n", "u_store.wdata_q", "held")}
+    expect(run(tmp_path, "sram_write.sv", ["rst_a_n", "rst_b_n"]), 1,
+           {("rst_a_n", "u_store.addr_q", "address"), ("rst_a_n", "u_store.wdata_q", "held")})
+
+
+def test_sram_write_flop_cleared_by_the_reset_passes(tmp_path):
+    expect(run(tmp_path, "sram_write.sv", ["rst_a_n", "rst_b_n"], defines=["WRITE_CLEARED"]), 0)
+
+
+def test_sram_write_flop_set_by_the_reset_fails(tmp_path):
+    expect(run(tmp_path, "sram_write.sv", ["rst_a_n", "rst_b_n"], defines=["WRITE_SET"]), 1,
+           {("rst_a_n", "u_store.addr_q", "address"), ("rst_a_n", "u_store.wdata_q", "held"),
+            ("rst_a_n", "u_store.u_macro.A_WEN", "u_store.write_q")})
 
 
 def test_sram_that_the_reset_loses_passes(tmp_path):
-    result = run(tmp_path, "sram_write.sv", ["rst_n"], "--discard", "rst_n=u_store.*")
-    assert result.returncode == 0, result.stdout + result.stderr
+    expect(run(tmp_path, "sram_write.sv", ["rst_a_n", "rst_b_n"], "--discard", "rst_a_n=u_store.*"), 0)
 
 
 def test_discard_matching_nothing_is_refused(tmp_path):
-    result = run(tmp_path, "sram_write.sv", ["rst_n"], "--discard", "rst_n=u_other*")
-    assert result.returncode == 2
-    assert "matches no register" in result.stderr
+    refused(run(tmp_path, "sram_write.sv", ["rst_a_n", "rst_b_n"], "--discard", "rst_a_n=u_other*"),
+            "matches no register")
 
 
 def test_reset_left_unnamed_is_refused(tmp_path):
-    result = run(tmp_path, "kept_from_cleared.sv", ["rst_a_n"])
-    assert result.returncode == 2
-    assert "rst_b_n, which is not a named reset" in result.stderr
+    refused(run(tmp_path, "kept_from_cleared.sv", ["rst_a_n"]),
+            "rst_b_n, which is not a named reset")
 
 
 def test_macro_not_listed_is_refused(tmp_path):
-    result = run(tmp_path, "sram_write.sv", ["rst_n"], macros=())
-    assert result.returncode == 2
-    assert "unknown module 'RM_IHPSG13_1P_256x16_c2_bm_bist'" in result.stderr
+    refused(run(tmp_path, "sram_write.sv", ["rst_a_n", "rst_b_n"], macros=()),
+            "unknown module 'RM_IHPSG13_1P_256x16_c2_bm_bist'")
 
 
 def test_yosys_failure_fails(tmp_path):
     broken = tmp_path / "kept_from_cleared.sv"
     broken.write_text((CASE / "kept_from_cleared.sv").read_text().replace("endmodule", ""))
-    result = run(tmp_path, broken, ["rst_a_n", "rst_b_n"])
-    assert result.returncode == 2
-    assert "yosys failed" in result.stderr
+    refused(run(tmp_path, broken, ["rst_a_n", "rst_b_n"]),
+            "yosys failed")
