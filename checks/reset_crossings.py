@@ -37,6 +37,16 @@ WHOLE_TYPES = {
     "$_AOI3_", "$_OAI3_", "$_AOI4_", "$_OAI4_",
 }
 
+# How an edge at an input shows at the output: as itself (1) or inverted (-1).
+# These are the cells that a clock path may take, the kit's inverters, buffers
+# and mux among them once flattened. A mux's select is left out, since it can
+# give either edge.
+UNATE_PINS = {
+    "$pos": {"A": 1}, "$buf": {"A": 1}, "$not": {"A": -1}, "$and": {"A": 1, "B": 1}, "$or": {"A": 1, "B": 1},
+    "$mux": {"A": 1, "B": 1}, "$_BUF_": {"A": 1}, "$_NOT_": {"A": -1}, "$_AND_": {"A": 1, "B": 1},
+    "$_OR_": {"A": 1, "B": 1}, "$_MUX_": {"A": 1, "B": 1},
+}
+
 
 class Unclassified(Exception):
     pass
@@ -168,6 +178,8 @@ class Netlist:
         self.registers = {}
         self.macros = {}
         self.depends = {}
+        self.signs = {}
+        self.drivers = {}
         for name, cell in self.cells.items():
             kind = cell["type"]
             if kind in IGNORED_TYPES:
@@ -215,6 +227,7 @@ class Netlist:
             "asynchronous": asynchronous,
             "output": pins["Q"],
             "reset_value": reset_value,
+            "rising": parameter(cell, "CLK_POLARITY", 1) == 1,
             "sync": flag(cell, "reset_crossings_sync"),
             "reset_sync": flag(cell, "reset_crossings_reset_sync"),
         }
@@ -254,6 +267,11 @@ class Netlist:
             return []
 
         every = [bit for pin in inputs for bit in pins[pin]]
+        unate = UNATE_PINS.get(kind, {})
+        pins_of = {}
+        for pin in inputs:
+            for bit in pins[pin]:
+                pins_of.setdefault(bit, set()).add(pin)
         for output in outputs:
             width = len(pins[output])
             for index, bit in enumerate(pins[output]):
@@ -282,6 +300,12 @@ class Netlist:
                 if bit in self.depends or bit in self.leaf_of:
                     raise Unclassified(f"net {self.label(bit)} has more than one driver")
                 self.depends[bit] = [source for source in sources if isinstance(source, int)]
+                self.drivers[bit] = kind
+                signs = {}
+                for source in self.depends[bit]:
+                    found = {unate.get(pin) for pin in pins_of[source]}
+                    signs[source] = found.pop() if len(found) == 1 else None
+                self.signs[bit] = signs
 
     def label(self, bit, near=()):
         """A net's name, from the instances of the given names if it has one there."""
@@ -341,6 +365,26 @@ class Netlist:
             open_bits.discard(top)
             stack.pop()
         return self.masks[bit]
+
+    def parities(self, bit, sources, memo, clocked):
+        """The parities of the paths to a bit from each leaf bit in sources."""
+        if not self.mask(bit) & sources:
+            return {}
+        if bit in self.leaf_of:
+            return {bit: {1}}
+        if bit not in memo:
+            found = {}
+            for source in self.depends[bit]:
+                if not self.mask(source) & sources:
+                    continue
+                sign = self.signs[bit][source]
+                if sign is None:
+                    raise Unclassified(f"the clock of {clocked} takes {self.label(source)} "
+                                       f"through a {self.drivers[bit]} cell, whose edges the check does not follow")
+                for leaf, parities in self.parities(source, sources, memo, clocked).items():
+                    found.setdefault(leaf, set()).update(sign * parity for parity in parities)
+            memo[bit] = found
+        return memo[bit]
 
     def mask_of(self, bits):
         value = 0
@@ -487,6 +531,15 @@ def check(netlist, resets, discards):
             return False
         return entry["reset_value"][entry["output"].index(pin[0])] == "0"
 
+    # A register that the reset clears moves towards its reset value, and the
+    # reset's own net may move either way
+    def assertion_edges(bit):
+        entry = register_of_leaf.get(netlist.leaf_of[bit])
+        if entry is None:
+            return (1, -1)
+        value = entry["reset_value"][entry["output"].index(bit)]
+        return {"1": (1,), "0": (-1,)}.get(value, (1, -1))
+
     results = []
     for reset in resets:
         sources = 1 << netlist.leaf_of[netlist.ports[reset][0]]
@@ -494,12 +547,22 @@ def check(netlist, resets, discards):
             if reset in cleared[name]:
                 sources |= 1 << entry["leaf"]
         dropping = {name for name, macro in netlist.macros.items() if drops_write(reset, macro)}
-        findings, kept = [], 0
+        findings, kept, memo = [], 0, {}
 
-        def report(destination, pin, bits):
-            for index in netlist.leaf_indices(netlist.mask_of(bits) & sources):
+        def report(destination, pin, bits, among=sources):
+            for index in netlist.leaf_indices(netlist.mask_of(bits) & among):
                 source = describe(netlist, index)
                 findings.append((destination, source, pin, netlist.path(bits, index, (destination, source))))
+
+        # A clock counts only where the assertion can give it an active edge
+        def report_clock(entry, bits):
+            active = 1 if entry["rising"] else -1
+            edging = 0
+            for bit in bits:
+                for source, parities in netlist.parities(bit, sources, memo, entry["name"]).items():
+                    if any(edge * parity == active for edge in assertion_edges(source) for parity in parities):
+                        edging |= 1 << netlist.leaf_of[source]
+            report(entry["name"], "clock", bits, edging)
 
         for name, entry in netlist.registers.items():
             if reset in cleared[name]:
@@ -516,7 +579,10 @@ def check(netlist, resets, discards):
                 continue
             kept += 1
             for pin, bits in entry["inputs"].items():
-                report(entry["name"], pin, bits)
+                if pin == "clock":
+                    report_clock(entry, bits)
+                else:
+                    report(entry["name"], pin, bits)
         for name, macro in netlist.macros.items():
             if discarded(reset, macro["name"]):
                 continue

@@ -580,6 +580,16 @@ A_WEN itself. A write that meets the assertion is then dropped or done with
 the address, data and mask loaded an edge earlier, and no write uses what
 those flip-flops take after it.
 
+A clock input counts only where the assertion can give it an active edge. The
+check follows each path from the reset's net or a cleared register to the
+clock through inverters, buffers, AND and OR gates and the data inputs of
+muxes, which is what the kit's inverter and mux become once flattened. A
+cleared register moves towards its reset value and the reset's net either
+way. The filter bank's register clock is an example: ``rst_n`` sets the
+divider flip-flop ``half_n``, so clk_half can only fall, and the registers
+on it take nothing. A path through any other logic, the select of a mux
+written in the RTL among it, cannot be classified.
+
 Storage without a reset counts as kept through every reset unless a
 ``--discard`` names it. ``mk/rdc.mk`` takes those lists from the reset tables
 of the block specifications (the memory controller's queues, ROB and epoch,
@@ -588,9 +598,9 @@ prints the reset, the kept register, the source and the named nets between
 them. It exits with 1 on a finding, and with 2 on a yosys failure or on
 anything that it cannot classify: a latch, an asynchronous load of data, an
 asynchronous reset from an input that is not named or from logic other than
-a reset synchronizer, an unknown cell, a combinational loop, or a discard
-that matches nothing. ``make memctl-rdc``, ``dsp-rdc`` and ``ecc-rdc`` run it
-on the full-size RTL in 4 s together.
+a reset synchronizer, an unknown cell, a combinational loop, a clock path of
+no known polarity, or a discard that matches nothing. ``make memctl-rdc``,
+``dsp-rdc`` and ``ecc-rdc`` run it on the full-size RTL in 4 s together.
 
 The check follows structure, not values. Any dependence through logic
 counts, even one that the logic masks at the moment of the assertion, and
@@ -600,7 +610,9 @@ that a register captures in the window and passes on a cycle later. It
 trusts the discard lists and the names of the synchronizers, and it does not
 look past the output ports. It takes an A_WEN that falls inside the macro's
 setup and hold window as dropping or doing the whole write, which the
-datasheet does not state.
+datasheet does not state. A clock edge of the inactive polarity counts as
+harmless, so a clock phase cut shorter than a flip-flop's minimum pulse
+width is not seen.
 
 ==================================================  =========================================
 Test (``test_reset_crossings.py``)                  Pins
@@ -623,6 +635,11 @@ Test (``test_reset_crossings.py``)                  Pins
 ``test_sram_write_flop_cleared_by_the_reset_*``,    the same with the write flip-flop
 ``test_sram_write_flop_set_by_the_reset_fails``     cleared by the reset (passes) and set
                                                     by it
+``test_clock_pulled_low_by_the_assertion_passes``,  a word on a divided clock whose divider
+``test_clock_raised_by_the_assertion_fails``,       flip-flop the reset sets, so that the
+``test_falling_edge_on_a_clock_pulled_low_fails``,  clock can only fall, or clears, the
+``test_clock_through_an_xor_is_refused``            word taken on the falling edge, and the
+                                                    clock through an XOR (status 2)
 ``test_discard_matching_nothing_is_refused``,       status 2 with one line for a stale
 ``test_reset_left_unnamed_is_refused``,             discard, a reset left off the command
 ``test_macro_not_listed_is_refused``,               line, a macro missing from the design

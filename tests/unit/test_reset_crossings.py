@@ -94,6 +94,23 @@ def test_sram_that_the_reset_loses_passes(tmp_path):
     expect(run(tmp_path, "sram_write.sv", ["rst_a_n", "rst_b_n"], "--discard", "rst_a_n=u_store.*"), 0)
 
 
+def test_clock_pulled_low_by_the_assertion_passes(tmp_path):
+    expect(run(tmp_path, "divided_clock.sv", ["rst_n"]), 0)
+
+
+def test_clock_raised_by_the_assertion_fails(tmp_path):
+    expect(run(tmp_path, "divided_clock.sv", ["rst_n"], defines=["CLEAR_LOW"]), 1, {("rst_n", "held", "half_n")})
+
+
+def test_falling_edge_on_a_clock_pulled_low_fails(tmp_path):
+    expect(run(tmp_path, "divided_clock.sv", ["rst_n"], defines=["FALLING_EDGE"]), 1, {("rst_n", "held", "half_n")})
+
+
+def test_clock_through_an_xor_is_refused(tmp_path):
+    refused(run(tmp_path, "divided_clock.sv", ["rst_n"], defines=["XOR_CLOCK"]),
+            "the clock of held takes clk_half through a $xor cell")
+
+
 def test_discard_matching_nothing_is_refused(tmp_path):
     refused(run(tmp_path, "sram_write.sv", ["rst_a_n", "rst_b_n"], "--discard", "rst_a_n=u_other*"),
             "matches no register")
