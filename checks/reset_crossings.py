@@ -595,12 +595,41 @@ def check(netlist, resets, discards):
     return results
 
 
+def waive(results, waivers):
+    """Each reset's findings split into those left and those that a waiver covers."""
+    used = set()
+    split = []
+    for reset, kept, cleared, findings in results:
+        left, waived = [], {}
+        for finding in sorted(findings):
+            destination, source = finding[:2]
+            matching = [index for index, (owner, destinations, sources, _) in enumerate(waivers)
+                        if owner == reset and fnmatch.fnmatchcase(destination, destinations)
+                        and fnmatch.fnmatchcase(source, sources)]
+            used.update(matching)
+            if matching:
+                waived.setdefault(matching[0], []).append(finding)
+            else:
+                left.append(finding)
+        split.append((reset, kept, cleared, left, waived))
+    return split, [waiver for index, waiver in enumerate(waivers) if index not in used]
+
+
+def show(reset, finding, indent="  "):
+    destination, source, pin, path = finding
+    via = f" via {', '.join(path)}" if path else ""
+    print(f"{indent}{reset}  {destination} ({pin}) <- {source}{via}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="the block's design file (designs/BLOCK.json)")
     parser.add_argument("resets", nargs="+", help="the block's reset inputs")
     parser.add_argument("--discard", action="append", default=[], metavar="RESET=PATTERN",
                         help="registers without a reset, or macros, whose contents the reset loses")
+    parser.add_argument("--waive", action="append", default=[], nargs=4,
+                        metavar=("RESET", "DESTINATION", "SOURCE", "REASON"),
+                        help="findings that are printed with the reason but do not fail")
     parser.add_argument("--root", default=str(ROOT), help="folder that the design's file names start from")
     parser.add_argument("--yosys", default="yosys")
     arguments = parser.parse_args()
@@ -612,23 +641,41 @@ def main():
             if reset not in arguments.resets or not pattern:
                 raise Unclassified(f"--discard {text}: expected RESET=PATTERN with a named reset")
             discards.append((reset, pattern))
+        for reset, destinations, sources, reason in arguments.waive:
+            if reset not in arguments.resets or not destinations or not sources or not reason.strip():
+                raise Unclassified(f"--waive {reset} {destinations} {sources}: expected a named reset, "
+                                   "two patterns and a reason")
         design = read_design(arguments.design, arguments.root)
         module = netlist(design, arguments.yosys)
         graph = Netlist(module, design, arguments.resets)
-        results = check(graph, arguments.resets, discards)
+        results, stale = waive(check(graph, arguments.resets, discards), arguments.waive)
     except (Unclassified, OSError, json.JSONDecodeError) as error:
         print(f"reset_crossings: {arguments.design}: {error}", file=sys.stderr)
         return 2
 
-    total = 0
-    for reset, kept, cleared, findings in results:
+    total = waived_total = 0
+    for reset, kept, cleared, findings, waived in results:
+        count = sum(len(covered) for covered in waived.values())
         print(f"{reset}: {cleared} registers cleared, {kept} kept registers and macros checked, "
-              f"{len(findings)} findings")
-        for destination, source, pin, path in sorted(findings):
-            via = f" via {', '.join(path)}" if path else ""
-            print(f"  {reset}  {destination} ({pin}) <- {source}{via}")
+              f"{len(findings)} findings, {count} waived")
+        for finding in findings:
+            show(reset, finding)
+        for index, covered in sorted(waived.items()):
+            _, destinations, sources, reason = arguments.waive[index]
+            print(f"  waived, {destinations} <- {sources}: {reason}")
+            for finding in covered:
+                show(reset, finding, "    waived  ")
         total += len(findings)
-    print(f"reset_crossings: {design['top']}: {'FAIL' if total else 'PASS'}, {total} findings")
+        waived_total += count
+    print(f"reset_crossings: {design['top']}: {'FAIL' if total else 'PASS'}, {total} findings, "
+          f"{waived_total} waived")
+
+    # A waiver goes with the finding that it was written for
+    for reset, destinations, sources, _ in stale:
+        print(f"reset_crossings: {arguments.design}: --waive {reset} {destinations} {sources} matches no finding",
+              file=sys.stderr)
+    if stale:
+        return 2
     return 1 if total else 0
 
 

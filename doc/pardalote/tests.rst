@@ -599,8 +599,20 @@ them. It exits with 1 on a finding, and with 2 on a yosys failure or on
 anything that it cannot classify: a latch, an asynchronous load of data, an
 asynchronous reset from an input that is not named or from logic other than
 a reset synchronizer, an unknown cell, a combinational loop, a clock path of
-no known polarity, or a discard that matches nothing. ``make memctl-rdc``,
-``dsp-rdc`` and ``ecc-rdc`` run it on the full-size RTL in 4 s together.
+no known polarity, or a discard or waiver that matches nothing. ``make
+memctl-rdc``, ``dsp-rdc`` and ``ecc-rdc`` run it on the full-size RTL in 4 s
+together.
+
+A ``--waive`` names a reset, a pattern for the kept register, one for the
+source, and a written reason. The findings that it matches are printed under
+the reason and do not fail the check. A waiver without a reason, or one that
+matches no finding, exits with 2, so that no waiver outlives its cause.
+``mk/rdc.mk`` waives the filter bank's register bus under both resets. Its
+access words have no reset, and their loads depend on the frame state and
+the synchronized acknowledge, which either reset clears. The words are held
+from the request until the acknowledge has fallen, and a reset leaves
+``reg_ready`` low until then, so no beat loads a word that the register file
+can still read.
 
 The check follows structure, not values. Any dependence through logic
 counts, even one that the logic masks at the moment of the assertion, and
@@ -612,7 +624,9 @@ look past the output ports. It takes an A_WEN that falls inside the macro's
 setup and hold window as dropping or doing the whole write, which the
 datasheet does not state. A clock edge of the inactive polarity counts as
 harmless, so a clock phase cut shorter than a flip-flop's minimum pulse
-width is not seen.
+width is not seen. Nor does it model a glitch, such as a state decode that
+passes through a third state while its flip-flops clear, and the waivers
+assume none.
 
 ==================================================  =========================================
 Test (``test_reset_crossings.py``)                  Pins
@@ -640,6 +654,11 @@ Test (``test_reset_crossings.py``)                  Pins
 ``test_falling_edge_on_a_clock_pulled_low_fails``,  clock can only fall, or clears, the
 ``test_clock_through_an_xor_is_refused``            word taken on the falling edge, and the
                                                     clock through an XOR (status 2)
+``test_waived_finding_is_printed_with_reason``,     a waived finding printed with its
+``test_waiver_leaves_findings_it_does_not_name``,   reason, a waiver that covers one
+``test_waiver_matching_no_finding_is_refused``,     finding of two, and status 2 for a
+``test_waiver_without_a_reason_is_refused``         waiver that matches nothing or has no
+                                                    reason
 ``test_discard_matching_nothing_is_refused``,       status 2 with one line for a stale
 ``test_reset_left_unnamed_is_refused``,             discard, a reset left off the command
 ``test_macro_not_listed_is_refused``,               line, a macro missing from the design

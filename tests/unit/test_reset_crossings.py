@@ -22,14 +22,15 @@ def run(tmp_path, source, resets, *options, defines=(), macros=(SRAM,)):
                           capture_output=True, text=True, timeout=300)
 
 
-def findings(result):
-    """(reset, destination, source) of every finding printed."""
-    found = set()
-    for line in result.stdout.splitlines():
-        match = re.match(r"\s+(\S+)\s+(\S+) \(\w+\) <- (\S+)", line)
-        if match:
-            found.add(match.groups())
-    return found
+def findings(result, mark=""):
+    """(reset, destination, source) of every finding printed, or of every waived one."""
+    pattern = rf"^\s+{mark}(\S+)\s+(\S+) \(\w+\) <- (\S+)"
+    return set(re.findall(pattern, result.stdout, re.MULTILINE))
+
+
+def waived(result):
+    """The waived findings and the reasons printed."""
+    return findings(result, r"waived\s+"), re.findall(r"^  waived, \S+ <- \S+: (.*)$", result.stdout, re.MULTILINE)
 
 
 def expect(result, status, found=()):
@@ -109,6 +110,30 @@ def test_falling_edge_on_a_clock_pulled_low_fails(tmp_path):
 def test_clock_through_an_xor_is_refused(tmp_path):
     refused(run(tmp_path, "divided_clock.sv", ["rst_n"], defines=["XOR_CLOCK"]),
             "the clock of held takes clk_half through a $xor cell")
+
+
+def test_waived_finding_is_printed_with_reason(tmp_path):
+    result = run(tmp_path, "kept_from_cleared.sv", ["rst_a_n", "rst_b_n"],
+                 "--waive", "rst_a_n", "t*", "count", "The count is steady at the assertion.")
+    expect(result, 0)
+    assert waived(result) == ({("rst_a_n", "total", "count")}, ["The count is steady at the assertion."])
+
+
+def test_waiver_leaves_findings_it_does_not_name(tmp_path):
+    result = run(tmp_path, "sram_write.sv", ["rst_a_n", "rst_b_n"], "--waive", "rst_a_n", "*", "address", "Reason.")
+    expect(result, 1, {("rst_a_n", "u_store.wdata_q", "held")})
+    assert waived(result) == ({("rst_a_n", "u_store.addr_q", "address")}, ["Reason."])
+
+
+def test_waiver_matching_no_finding_is_refused(tmp_path):
+    refused(run(tmp_path, "kept_from_cleared.sv", ["rst_a_n", "rst_b_n"],
+                "--waive", "rst_b_n", "total", "count", "Reason."),
+            "--waive rst_b_n total count matches no finding")
+
+
+def test_waiver_without_a_reason_is_refused(tmp_path):
+    refused(run(tmp_path, "kept_from_cleared.sv", ["rst_a_n", "rst_b_n"], "--waive", "rst_a_n", "total", "count", " "),
+            "expected a named reset, two patterns and a reason")
 
 
 def test_discard_matching_nothing_is_refused(tmp_path):
