@@ -673,4 +673,10 @@ synchronizer exemption dropped or given to every register of a
 synchronizer, a first stage told from a second one without regard to the
 instance, the SRAM write pins ignored, the cleared registers or the reset
 pin left out of the sources, a mux's select left out, and the clearing
-through reset synchronizers dropped.
+through reset synchronizers dropped. Eleven more faults, planted the same
+way, each failed at least one test too: the A_WEN flip-flop's reset value
+or its reset ignored, A_WEN always passed, the word pins kept whatever
+A_WEN does, an inverter taken as a buffer, the reset value or the clock
+polarity ignored at a clock, an unknown cell on a clock path taken as a
+buffer, a stale waiver passed, a waiver's source pattern ignored, and an
+empty reason accepted.
