@@ -178,7 +178,6 @@ class Netlist:
         self.registers = {}
         self.macros = {}
         self.depends = {}
-        self.signs = {}
         self.drivers = {}
         for name, cell in self.cells.items():
             kind = cell["type"]
@@ -267,11 +266,6 @@ class Netlist:
             return []
 
         every = [bit for pin in inputs for bit in pins[pin]]
-        unate = UNATE_PINS.get(kind, {})
-        pins_of = {}
-        for pin in inputs:
-            for bit in pins[pin]:
-                pins_of.setdefault(bit, set()).add(pin)
         for output in outputs:
             width = len(pins[output])
             for index, bit in enumerate(pins[output]):
@@ -300,12 +294,7 @@ class Netlist:
                 if bit in self.depends or bit in self.leaf_of:
                     raise Unclassified(f"net {self.label(bit)} has more than one driver")
                 self.depends[bit] = [source for source in sources if isinstance(source, int)]
-                self.drivers[bit] = kind
-                signs = {}
-                for source in self.depends[bit]:
-                    found = {unate.get(pin) for pin in pins_of[source]}
-                    signs[source] = found.pop() if len(found) == 1 else None
-                self.signs[bit] = signs
+                self.drivers[bit] = name
 
     def label(self, bit, near=()):
         """A net's name, from the instances of the given names if it has one there."""
@@ -374,13 +363,17 @@ class Netlist:
             return {bit: {1}}
         if bit not in memo:
             found = {}
+            cell = self.cells[self.drivers[bit]]
+            unate = UNATE_PINS.get(cell["type"], {})
             for source in self.depends[bit]:
                 if not self.mask(source) & sources:
                     continue
-                sign = self.signs[bit][source]
+                signs = {unate.get(pin) for pin, bits in cell["connections"].items()
+                         if cell["port_directions"][pin] == "input" and source in bits}
+                sign = signs.pop() if len(signs) == 1 else None
                 if sign is None:
                     raise Unclassified(f"the clock of {clocked} takes {self.label(source)} "
-                                       f"through a {self.drivers[bit]} cell, whose edges the check does not follow")
+                                       f"through a {cell['type']} cell, whose edges the check does not follow")
                 for leaf, parities in self.parities(source, sources, memo, clocked).items():
                     found.setdefault(leaf, set()).update(sign * parity for parity in parities)
             memo[bit] = found
