@@ -514,13 +514,17 @@ def check(netlist, resets, discards):
 
     # A macro whose A_WEN flop the reset clears to 0 loses at most the write
     # that meets the assertion, because its address, data and mask flops were
-    # loaded an edge before it. What they take later, no write uses.
+    # loaded an edge before it. What they take later, no write uses. Both
+    # hold only for flops on the macro's own clock.
+    def on_macro_clock(entry, macro):
+        return entry["inputs"]["clock"] == netlist.macros[macro]["inputs"].get("A_CLK")
+
     def drops_write(reset, macro):
-        pin = macro["inputs"].get("A_WEN", [])
+        pin = netlist.macros[macro]["inputs"].get("A_WEN", [])
         if len(pin) != 1 or pin[0] not in netlist.leaf_of:
             return False
         entry = register_of_leaf.get(netlist.leaf_of[pin[0]])
-        if entry is None or reset not in cleared[entry["cell"]]:
+        if entry is None or reset not in cleared[entry["cell"]] or not on_macro_clock(entry, macro):
             return False
         return entry["reset_value"][entry["output"].index(pin[0])] == "0"
 
@@ -539,7 +543,7 @@ def check(netlist, resets, discards):
         for name, entry in netlist.registers.items():
             if reset in cleared[name]:
                 sources |= 1 << entry["leaf"]
-        dropping = {name for name, macro in netlist.macros.items() if drops_write(reset, macro)}
+        dropping = {name for name in netlist.macros if drops_write(reset, name)}
         findings, kept, memo = [], 0, {}
 
         def report(destination, pin, bits, among=sources):
@@ -565,7 +569,7 @@ def check(netlist, resets, discards):
                     continue
                 if name in at_pins and not any(
                         pin in SRAM_WRITE_PINS and not discarded(reset, netlist.macros[macro]["name"])
-                        and not (pin in SRAM_WORD_PINS and macro in dropping)
+                        and not (pin in SRAM_WORD_PINS and macro in dropping and on_macro_clock(entry, macro))
                         for macro, pin in at_pins[name]):
                     continue
             if name in first_stages:

@@ -575,10 +575,11 @@ exempt, since it is built to sample such a change. At an SRAM whose contents
 the reset keeps, the flip-flops on A_WEN, A_ADDR, A_DIN and A_BM count as
 kept. Those on A_MEN and A_REN do not, because with A_WEN clean they can only
 drop a write or make a read. Where the reset clears the A_WEN flip-flop to 0,
-the A_ADDR, A_DIN and A_BM flip-flops do not count either, and neither does
-A_WEN itself. A write that meets the assertion is then dropped or done with
+A_WEN itself does not count, and neither do the A_ADDR, A_DIN and A_BM
+flip-flops. A write that meets the assertion is then dropped or done with
 the address, data and mask loaded an edge earlier, and no write uses what
-those flip-flops take after it.
+those flip-flops take after it. That needs the flip-flops on the macro's own
+clock, and any that are not still count.
 
 A clock input counts only where the assertion can give it an active edge. The
 check follows each path from the reset's net or a cleared register to the
@@ -647,8 +648,9 @@ Test (``test_reset_crossings.py``)                  Pins
 ``test_sram_that_the_reset_loses_passes``           loaded from cleared registers, and the
                                                     same SRAM discarded
 ``test_sram_write_flop_cleared_by_the_reset_*``,    the same with the write flip-flop
-``test_sram_write_flop_set_by_the_reset_fails``     cleared by the reset (passes) and set
-                                                    by it
+``test_sram_write_flop_set_by_the_reset_fails``,    cleared by the reset (passes), set by
+``test_sram_word_flops_on_another_clock_fail``      it, and cleared with the address and
+                                                    data flip-flops on another clock
 ``test_clock_pulled_low_by_the_assertion_passes``,  a word on a divided clock whose divider
 ``test_clock_raised_by_the_assertion_fails``,       flip-flop the reset sets, so that the
 ``test_falling_edge_on_a_clock_pulled_low_fails``,  clock can only fall, or clears, the
@@ -666,17 +668,18 @@ Test (``test_reset_crossings.py``)                  Pins
 ==================================================  =========================================
 
 The cases are in ``tests/cases/reset_crossings`` and use the filter bank's
-synchronizers and SRAM wrapper, and a wrapper of their own whose write
-flip-flop the reset sets. The tests were run against eight faults planted in
+synchronizers and SRAM wrapper, and a wrapper of their own for a write
+flip-flop that the reset sets and for address and data flip-flops on
+another clock. The tests were run against eight faults planted in
 the check one at a time, and each fault failed at least one of them: the
 synchronizer exemption dropped or given to every register of a
 synchronizer, a first stage told from a second one without regard to the
 instance, the SRAM write pins ignored, the cleared registers or the reset
 pin left out of the sources, a mux's select left out, and the clearing
-through reset synchronizers dropped. Eleven more faults, planted the same
+through reset synchronizers dropped. Twelve more faults, planted the same
 way, each failed at least one test too: the A_WEN flip-flop's reset value
 or its reset ignored, A_WEN always passed, the word pins kept whatever
-A_WEN does, an inverter taken as a buffer, the reset value or the clock
+A_WEN does or whatever their clock, an inverter taken as a buffer, the reset value or the clock
 polarity ignored at a clock, an unknown cell on a clock path taken as a
 buffer, a stale waiver passed, a waiver's source pattern ignored, and an
 empty reason accepted.

@@ -91,6 +91,11 @@ def test_sram_write_flop_set_by_the_reset_fails(tmp_path):
             ("rst_a_n", "u_store.u_macro.A_WEN", "u_store.write_q")})
 
 
+def test_sram_word_flops_on_another_clock_fail(tmp_path):
+    expect(run(tmp_path, "sram_write.sv", ["rst_a_n", "rst_b_n"], defines=["WORD_CLOCK"]), 1,
+           {("rst_a_n", "u_store.addr_q", "address"), ("rst_a_n", "u_store.wdata_q", "held")})
+
+
 def test_sram_that_the_reset_loses_passes(tmp_path):
     expect(run(tmp_path, "sram_write.sv", ["rst_a_n", "rst_b_n"], "--discard", "rst_a_n=u_store.*"), 0)
 

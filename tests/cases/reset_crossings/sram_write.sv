@@ -1,9 +1,14 @@
 // An SRAM whose contents rst_a_n keeps, written at an address and with a
 // word that rst_a_n clears. rst_b_n clears the SRAM's write flop, or rst_a_n
-// does with WRITE_CLEARED defined. With WRITE_SET rst_a_n sets the write flop
-// of a wrapper of the same shape.
-module set_write_sram (
+// does with WRITE_CLEARED defined. A wrapper of the same shape takes the
+// SRAM's place with WRITE_SET, in which rst_a_n sets the write flop, and with
+// WORD_CLOCK, in which rst_a_n clears it but the address and data flops run
+// on clk_b.
+module pin_sram #(
+  parameter bit WRITE_INIT = 1'b0
+) (
   input  logic        clk,
+  input  logic        word_clk,
   input  logic        rst_n,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -15,13 +20,13 @@ module set_write_sram (
   logic [7:0]  addr_q;
   logic [15:0] wdata_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     addr_q  <= addr;
     wdata_q <= wdata;
   end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) write_q <= 1'b1;
+    if (!rst_n) write_q <= WRITE_INIT;
     else        write_q <= write;
 
   RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
@@ -35,6 +40,7 @@ endmodule
 
 module sram_write (
   input  logic        clk,
+  input  logic        clk_b,
   input  logic        rst_a_n,
   input  logic        rst_b_n,
   input  logic        load,
@@ -66,7 +72,11 @@ module sram_write (
 `endif
 
 `ifdef WRITE_SET
-  set_write_sram u_store (.clk, .rst_n(a_rst_n), .write(load), .addr(address), .wdata(held), .rdata(dout));
+  pin_sram #(.WRITE_INIT(1'b1)) u_store (
+    .clk, .word_clk(clk), .rst_n(a_rst_n), .write(load), .addr(address), .wdata(held), .rdata(dout)
+  );
+`elsif WORD_CLOCK
+  pin_sram u_store (.clk, .word_clk(clk_b), .rst_n(a_rst_n), .write(load), .addr(address), .wdata(held), .rdata(dout));
 `else
   dsp_sram u_store (
     .clk, .rst_n(write_rst_n), .read(1'b0), .write(load), .addr(address), .wdata(held), .rdata(dout)
