@@ -18,47 +18,77 @@ figure of the block.
 Figures
 -------
 
-Judge run `dsp-start` (signoff 1.6d, every check, 6 cores, about 9 minutes
-on a loaded machine, most of it in rtl, drc and ir). The table of figures
-that `make dsp-record` writes from its report is start_figures.tsv. Drop and
-current come from checks/drop.py and checks/current.py on the same run.
+Judge run `dsp-start` (signoff 1.6d, every check, 6 cores, about 8 minutes
+beside other work, most of it in rtl, drc and ir), on the start built from
+the RTL with the register bus's `reg_phase` port and the reset mends (section
+"Start before the reset mends" below). The table of figures that `make
+dsp-record` writes from its report is start_figures.tsv. Drop and current
+come from checks/drop.py and checks/current.py on the same run.
 
 | Figure | Start |
 |---|---|
-| cells after synthesis, buffers and ties aside | 24,228 (1,878 registers), 24,000 planned |
-| placed instances, without fill, with the 4 SRAMs | 29,528 |
+| cells after synthesis, buffers and ties aside | 24,166 (1,879 registers), 24,000 planned |
+| placed instances, without fill, with the 4 SRAMs | 29,529 |
 | die, core | 910 × 910 µm, 874 × 869 µm |
-| cell and SRAM area, utilization | 487,252 µm² (SRAMs 112,508), 64.1% |
-| wire length, vias, router violations | 0.95 m, 173,208, 0 |
-| power at the workload | 31.8 mW (clock 10.7, sequential 11.9, combinational 7.1, SRAMs 2.1) |
-| current a net, a core pad | 26.5 mA, 8.84 mA (three pads a net) |
-| worst drop VDD | 5.23 mV at clkbuf_6_15_0_clk_regs, 9% of the 59.0 mV budget |
-| worst drop VSS | 5.25 mV at clkbuf_leaf_307_clk_regs, 9% of the budget |
+| cell and SRAM area, utilization | 485,648 µm² (SRAMs 112,508), 63.9% |
+| wire length, vias, router violations | 0.92 m, 171,983, 0 |
+| power at the workload | 31.8 mW (clock 10.6, sequential 11.9, combinational 7.1, SRAMs 2.1) |
+| worst drop VDD | 5.16 mV at clkbuf_leaf_225_clk_regs, 9% of the 59.0 mV budget |
+| worst drop VSS | 5.19 mV at clkbuf_leaf_313_clk_regs, 9% of the budget |
 | instances over budget | none (checks/drop.py) |
-| worst current, share of the limit | VDD 30%, VSS 26%, both on Metal1 rails, none over (checks/current.py) |
+| worst current, share of the limit | VDD 30%, VSS 23%, both on Metal1 rails, none over (checks/current.py) |
 | DRC, LVS, antenna, routing | pass, pass, pass, pass (no opens or shorts) |
 | equivalence, RTL match, gate-level simulation, frozen | pass |
-| bench, coverage, mutants | pass; lines 99.2%, branches 96.1%; 29 of 30 and 20 of 20 caught |
+| bench, coverage, mutants | pass; lines 99.2%, branches 96.4%; 28 of 30 and 20 of 20 caught |
 
 Timing from the judge's parasitics (checks/timing.py, ns):
 
 | Mode | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS |
 |---|---|---|---|---|---|
-| func | slow | 0.7562 | 0 | 0.2019 | 0 |
-| func | fast | 4.4856 | 0 | 0.0559 | 0 |
-| test | slow | 0.7562 | 0 | 0.2019 | 0 |
-| test | fast | 4.4865 | 0 | 0.0559 | 0 |
+| func | slow | 0.2637 | 0 | 0.2208 | 0 |
+| func | fast | 4.2540 | 0 | 0.0639 | 0 |
+| test | slow | 0.2637 | 0 | 0.1740 | 0 |
+| test | fast | 4.2571 | 0 | 0.0330 | 0 |
 
 The paths that bind setup are the multipliers, from a window register to a
-product register (`u_bank.window[2][6]` to `u_bank.product[2][61]` in the
-judge's report). The typical corner has 3.73 ns of setup slack. The clock
-tree's skew is 0.33 ns and its worst clock-pin slew 61 ps.
+product register (`u_bank.window[0][8]` to `u_bank.product[2][127]` in the
+judge's report). The typical corner has 3.32 ns of setup slack. The clock
+tree's skew is 0.61 ns and its worst clock-pin slew 81 ps.
 
 The rtl check left the product registers undecided, since they sit behind
 restructured multipliers, and rests them on its random runs, as it says.
-The one surviving mutant is `product_valid` without its reset
-(`dsp_bank.sv:185`), which no output can see, because the register is
-loaded from a reset register in every cycle.
+The two surviving mutants are `product_valid` without its reset
+(`dsp_bank.sv:187`), which no output can see, because the register is
+loaded from a reset register in every cycle, and the first stage of the
+core reset synchroniser without its reset (`dsp_reset_sync.sv:10`), whose
+value the second stage's reset hides until the first clk edge after the
+release.
+
+Start before the reset mends
+----------------------------
+
+The start before this one was built at commit 86a3ddf. Its register bus
+moved beats at clk_half edges that a master could find only by counting clk
+edges from the asynchronous `rst_n`, its access words were cleared by
+`rst_reg_n`, so a coefficient write cut by that reset could store a mix of
+two words, and a coefficient write that met `rst_n` could reach the SRAM
+with address bits that the reset had half cleared. The new `reg_phase`
+output takes the left side's last free pad slot, and the RTL adds one flop.
+
+| Figure | Start at 86a3ddf | Start |
+|---|---|---|
+| verdict | PASS, 28 checks | PASS, 28 checks |
+| cells after synthesis, buffers and ties aside | 24,228 | 24,166 |
+| cell area, utilization | 374,744 µm², 64.1% | 373,140 µm², 63.9% |
+| worst drop VDD, VSS | 5.23, 5.25 mV | 5.16, 5.19 mV |
+| setup slack at slow, hold slack at fast (ns) | 0.756, 0.056 | 0.264, 0.033 |
+| power at the workload | 31.8 mW | 31.8 mW |
+
+The setup slack at the slow corner fell by 0.49 ns on the multiplier paths,
+whose logic the mends did not change. The new netlist was placed and
+repaired anew, the flow's repair leaves those paths met, and we took its
+result as it came. The baseline and noise figures of the old start are in the baseline
+record under its commit.
 
 The first judged start
 ----------------------
@@ -85,7 +115,7 @@ back coefficients that they had never written, which the gate-level runs
 fill at random, so the bench now reads back written ones only. The result
 chain was an unpacked array whose shift synthesis made into a memory, and
 the judge could not pair its registers with the RTL, so it is now one
-packed vector. The start above was built at commit 86a3ddf.
+packed vector. That start was built at commit 86a3ddf.
 
 | Figure | First judged start | Start |
 |---|---|---|
