@@ -133,7 +133,7 @@ module memctl_host #(
   // The epoch has no reset on purpose: it must differ from the epoch of
   // any read still in flight when the flush ends.
   always_ff @(posedge clk)
-    if (fresh) epoch <= !epoch;
+    if (fresh && flush_n) epoch <= !epoch;
 
   // reorder buffer
   logic [RW-1:0]   head, tail;
