@@ -22,6 +22,10 @@ SRAM_WRITE_PINS = {"A_WEN", "A_ADDR", "A_DIN", "A_BM"}
 SRAM_WORD_PINS = SRAM_WRITE_PINS - {"A_WEN"}
 SRAM_TYPE = re.compile(r"RM_IHPSG13_1P_\w+$")
 
+# Cells through which a synchronizer may take reset pins. With active-low
+# resets an AND asserts when any of its resets does.
+AND_TYPES = {"$and", "$_AND_", "$reduce_and", "$pos", "$buf", "$_BUF_"}
+
 REGISTER_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe"}
 IGNORED_TYPES = {"$scopeinfo", "$check", "$print", "$assert", "$assume", "$cover", "$live", "$fair"}
 BITWISE_TYPES = {"$and", "$or", "$xor", "$xnor", "$not", "$pos", "$buf"}
@@ -176,6 +180,8 @@ class Netlist:
                 raise Unclassified(f"{reset} is not a one-bit input of {design['top']}")
 
         self.registers = {}
+        self.register_of_leaf = {}
+        self.bit_of_leaf = {}
         self.macros = {}
         self.depends = {}
         self.drivers = {}
@@ -230,7 +236,17 @@ class Netlist:
             "sync": flag(cell, "reset_crossings_sync"),
             "reset_sync": flag(cell, "reset_crossings_reset_sync"),
         }
-        entry["leaf"] = self._leaf(("register", name), pins["Q"])
+
+        # Each bit of a synchronizer may carry a reset of its own
+        if entry["sync"] and not entry["reset_sync"] and len(pins["Q"]) > 1:
+            entry["leaves"] = [self._leaf(("register", name), [bit]) for bit in pins["Q"]]
+            self.bit_of_leaf.update((index, position) for position, index in enumerate(entry["leaves"]))
+        else:
+            entry["leaves"] = [self._leaf(("register", name), pins["Q"])]
+        entry["mask"] = 0
+        for index in entry["leaves"]:
+            entry["mask"] |= 1 << index
+            self.register_of_leaf[index] = entry
         self.registers[name] = entry
 
     def _macro(self, name, cell):
@@ -379,6 +395,65 @@ class Netlist:
             memo[bit] = found
         return memo[bit]
 
+    def leaf_bits(self, bits):
+        """The leaf bits that reach any of the bits through logic alone."""
+        self.mask_of(bits)
+        found, seen = set(), set()
+        stack = [bit for bit in bits if isinstance(bit, int)]
+        while stack:
+            bit = stack.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            if bit in self.leaf_of:
+                found.add(bit)
+            elif bit in self.depends:
+                stack.extend(self.depends[bit])
+        return found
+
+    def reset_pins(self, entry, bit, resets):
+        """The reset pins that an output bit of a synchronizer takes through AND gates alone, with
+        the synchronizer's flip-flops on the way, or None if the bit takes anything else."""
+        def instance(register):
+            return register["name"].rpartition(".")[0]
+
+        chain = {entry["cell"]: entry}
+        pins = set()
+        stack = [(entry, bit)]
+        while stack:
+            register, bit = stack.pop()
+            if register is not None:
+                if register["inputs"]["enable"]:
+                    return None
+                stack.append((None, register["inputs"]["D"][register["output"].index(bit)]))
+                continue
+            if bit == "1":
+                continue
+            if not isinstance(bit, int):
+                return None
+            if bit in self.leaf_of:
+                kind, name = self.leaves[self.leaf_of[bit]]
+                stage = self.registers.get(name) if kind == "register" else None
+                if kind == "port" and name in resets:
+                    pins.add(name)
+                elif stage is not None and stage["sync"] and not stage["reset_sync"] \
+                        and instance(stage) == instance(entry) and name not in chain:
+                    chain[name] = stage
+                    stack.append((stage, bit))
+                else:
+                    return None
+                continue
+            cell = self.cells.get(self.drivers.get(bit), {})
+            if cell.get("type") not in AND_TYPES:
+                return None
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"][pin] == "input" and any(not isinstance(one, int) and one != "1"
+                                                                     for one in bits):
+                    return None
+            stack.extend((None, source) for source in self.depends[bit])
+        # A first stage alone samples the pins between edges
+        return (frozenset(pins), list(chain.values())) if pins and len(chain) > 1 else None
+
     def mask_of(self, bits):
         value = 0
         for bit in bits:
@@ -413,48 +488,96 @@ class Netlist:
         return []
 
 
+def clock_of(entry):
+    return (tuple(entry["inputs"]["clock"]), entry["rising"])
+
+
 def classify(netlist, resets):
-    """The resets that clear each register asynchronously."""
-    cleared = {}
-    register_of_leaf = {entry["leaf"]: entry for entry in netlist.registers.values()}
+    """The resets that clear each register asynchronously, those that clear it at an edge of a
+    synchronizer's clock, with the clocks, and the same for the synchronizer bits that carry them."""
+    cleared, at_edge, carried = {}, {}, {}
+
+    def merge(edges, more):
+        for reset, clocks in more.items():
+            edges[reset] = edges.get(reset, frozenset()) | clocks
+
+    # A synchronizer's output moves at its own clock edge, unless a reset
+    # clears one of its flip-flops between edges
+    def carrying(entry, bit, seen):
+        if bit not in carried:
+            chain = netlist.reset_pins(entry, bit, resets)
+            if chain is None:
+                carried[bit] = None
+                return None
+            pins, stages = chain
+            clock = frozenset({clock_of(entry)})
+            found, edges = set(), {reset: clock for reset in pins}
+            for stage in stages:
+                if stage["cell"] in seen:
+                    raise Unclassified(f"synchronizer {stage['name']} and {netlist.registers[seen[-1]]['name']} "
+                                       "reset each other")
+                more, more_edges = clearing(stage, seen)
+                found |= more
+                merge(edges, more_edges if stage is entry else {reset: clock for reset in more_edges})
+            carried[bit] = (frozenset(found), {reset: clocks for reset, clocks in edges.items() if reset not in found})
+        return carried[bit]
 
     def clearing(entry, seen=()):
         if entry["cell"] in cleared:
-            return cleared[entry["cell"]]
-        found = set()
-        for index in netlist.leaf_indices(netlist.mask_of(entry["asynchronous"])):
+            return cleared[entry["cell"]], at_edge[entry["cell"]]
+        found, edges = set(), {}
+        for bit in netlist.leaf_bits(entry["asynchronous"]):
+            index = netlist.leaf_of[bit]
             kind, name = netlist.leaves[index]
+            source = netlist.register_of_leaf.get(index)
             if kind == "port":
                 if name not in resets:
                     raise Unclassified(f"the asynchronous reset of {entry['name']} comes from input {name}, "
                                        "which is not a named reset")
                 found.add(name)
-            elif kind == "register" and register_of_leaf[index]["reset_sync"]:
-                source = register_of_leaf[index]
+            elif source is not None and source["reset_sync"]:
                 if source["cell"] in seen:
                     raise Unclassified(f"reset synchronizers {source['name']} and {entry['name']} reset each other")
-                found |= clearing(source, seen + (entry["cell"],))
+                more, more_edges = clearing(source, seen + (entry["cell"],))
+                found |= more
+                merge(edges, more_edges)
             else:
-                raise Unclassified(f"the asynchronous reset of {entry['name']} comes from "
-                                   f"{netlist.leaves[index][0]} {describe(netlist, index)}, "
-                                   "which is not a reset synchronizer")
-        if entry["asynchronous"] and not found and any(bit not in ("0", "1") for bit in entry["asynchronous"]):
+                through = None
+                if source is not None and source["sync"]:
+                    through = carrying(source, bit, seen + (entry["cell"],))
+                if through is None:
+                    raise Unclassified(f"the asynchronous reset of {entry['name']} comes from "
+                                       f"{kind} {describe(netlist, index)}, which is neither a reset synchronizer "
+                                       "nor a synchronizer of reset pins")
+                found |= through[0]
+                merge(edges, through[1])
+        edges = {reset: clocks for reset, clocks in edges.items() if reset not in found}
+        if entry["asynchronous"] and not found and not edges \
+                and any(bit not in ("0", "1") for bit in entry["asynchronous"]):
             raise Unclassified(f"the asynchronous reset of {entry['name']} comes from no input")
         cleared[entry["cell"]] = frozenset(found)
-        return cleared[entry["cell"]]
+        at_edge[entry["cell"]] = edges
+        return cleared[entry["cell"]], at_edge[entry["cell"]]
 
     for entry in netlist.registers.values():
         clearing(entry)
+        if entry["sync"] and not entry["reset_sync"]:
+            for bit in entry["output"]:
+                if isinstance(bit, int):
+                    carrying(entry, bit, ())
     for reset in resets:
-        if not any(reset in found for found in cleared.values()):
+        if not any(reset in cleared[name] or reset in at_edge[name] for name in cleared):
             raise Unclassified(f"{reset} clears no register")
-    return cleared
+    carriers = {netlist.leaf_of[bit]: value for bit, value in carried.items() if value}
+    return cleared, at_edge, carriers
 
 
 def describe(netlist, index):
     kind, name = netlist.leaves[index]
     if kind == "port":
         return name
+    if kind == "register" and index in netlist.bit_of_leaf:
+        return f"{netlist.registers[name]['name']}[{netlist.bit_of_leaf[index]}]"
     if kind == "register":
         return netlist.registers[name]["name"]
     return netlist.macros[name]["name"]
@@ -464,7 +587,7 @@ def pin_registers(netlist):
     """Registers whose outputs reach macro inputs and nothing else, with the pins that they reach."""
     reached = {name: set() for name in netlist.registers}
     elsewhere = set()
-    register_of_leaf = {entry["leaf"]: name for name, entry in netlist.registers.items()}
+    register_of_leaf = {index: entry["cell"] for index, entry in netlist.register_of_leaf.items()}
 
     for entry in netlist.registers.values():
         for bits in list(entry["inputs"].values()) + [entry["asynchronous"]]:
@@ -486,12 +609,12 @@ def pin_registers(netlist):
 
 def check(netlist, resets, discards):
     """Findings and counts for each reset."""
-    cleared = classify(netlist, resets)
+    cleared, at_edge, carriers = classify(netlist, resets)
     at_pins = pin_registers(netlist)
-    register_of_leaf = {entry["leaf"]: entry for entry in netlist.registers.values()}
+    register_of_leaf = netlist.register_of_leaf
 
     # Storage without a reset is kept unless the reset table says the reset loses it
-    unreset = {name for name, entry in netlist.registers.items() if not cleared[name]}
+    unreset = {name for name in netlist.registers if not cleared[name] and not at_edge[name]}
     for reset, pattern in discards:
         if not any(fnmatch.fnmatchcase(netlist.registers[name]["name"], pattern) for name in unreset) \
                 and not any(fnmatch.fnmatchcase(macro["name"], pattern) for macro in netlist.macros.values()):
@@ -529,40 +652,72 @@ def check(netlist, resets, discards):
         return entry["reset_value"][entry["output"].index(pin[0])] == "0"
 
     # A register that the reset clears moves towards its reset value, and the
-    # reset's own net may move either way
+    # reset's own net and a synchronizer of it may move either way
     def assertion_edges(bit):
         entry = register_of_leaf.get(netlist.leaf_of[bit])
-        if entry is None:
+        if entry is None or netlist.leaf_of[bit] in carriers:
             return (1, -1)
         value = entry["reset_value"][entry["output"].index(bit)]
         return {"1": (1,), "0": (-1,)}.get(value, (1, -1))
 
+    def clock_name(clock):
+        bits, rising = clock
+        if not bits or not isinstance(bits[0], int):
+            return "no clock"
+        return netlist.label(bits[0]) + ("" if rising else " (falling)")
+
     results = []
     for reset in resets:
+        # Sources that move between edges, and those that move just after an
+        # edge of a synchronizer's clock, with the clocks
         sources = 1 << netlist.leaf_of[netlist.ports[reset][0]]
+        edge_clocks = {}
         for name, entry in netlist.registers.items():
             if reset in cleared[name]:
-                sources |= 1 << entry["leaf"]
+                sources |= entry["mask"]
+            elif reset in at_edge[name]:
+                edge_clocks.update((index, at_edge[name][reset]) for index in entry["leaves"])
+        for index, (asynchronous, edges) in carriers.items():
+            if reset in asynchronous:
+                sources |= 1 << index
+            elif reset in edges:
+                edge_clocks[index] = edges[reset]
+        moving = sources
+        for index in edge_clocks:
+            moving |= 1 << index
         dropping = {name for name in netlist.macros if drops_write(reset, name)}
-        findings, kept, memo = [], 0, {}
+        findings, kept, memo, among = [], 0, {}, {}
 
-        def report(destination, pin, bits, among=sources):
-            for index in netlist.leaf_indices(netlist.mask_of(bits) & among):
+        # A register on the synchronizer's clock never samples a source
+        # cleared at its edge in mid-change, and one on any other clock can
+        def report(destination, pin, bits, clock):
+            if clock not in among:
+                among[clock] = sources
+                for index, clocks in edge_clocks.items():
+                    if clocks != {clock}:
+                        among[clock] |= 1 << index
+            for index in netlist.leaf_indices(netlist.mask_of(bits) & among[clock]):
                 source = describe(netlist, index)
-                findings.append((destination, source, pin, netlist.path(bits, index, (destination, source))))
+                note = ""
+                if index in edge_clocks:
+                    note = "cleared at an edge of " + " and ".join(sorted(map(clock_name, edge_clocks[index])))
+                findings.append((destination, source, pin, netlist.path(bits, index, (destination, source)), note))
 
         # A clock counts only where the assertion can give it an active edge
         def report_clock(entry, bits):
             active = 1 if entry["rising"] else -1
             edging = 0
             for bit in bits:
-                for source, parities in netlist.parities(bit, sources, memo, entry["name"]).items():
+                for source, parities in netlist.parities(bit, moving, memo, entry["name"]).items():
                     if any(edge * parity == active for edge in assertion_edges(source) for parity in parities):
                         edging |= 1 << netlist.leaf_of[source]
-            report(entry["name"], "clock", bits, edging)
+            for index in netlist.leaf_indices(edging):
+                source = describe(netlist, index)
+                path = netlist.path(bits, index, (entry["name"], source))
+                findings.append((entry["name"], source, "clock", path, ""))
 
         for name, entry in netlist.registers.items():
-            if reset in cleared[name]:
+            if reset in cleared[name] or reset in at_edge[name]:
                 continue
             if name in unreset:
                 if discarded(reset, entry["name"]):
@@ -579,16 +734,19 @@ def check(netlist, resets, discards):
                 if pin == "clock":
                     report_clock(entry, bits)
                 else:
-                    report(entry["name"], pin, bits)
+                    report(entry["name"], pin, bits, clock_of(entry))
         for name, macro in netlist.macros.items():
             if discarded(reset, macro["name"]):
                 continue
             kept += 1
+            macro_clock = (tuple(macro["inputs"].get("A_CLK", [])), True)
             for pin in sorted(SRAM_WRITE_PINS & set(macro["inputs"])):
                 if pin == "A_WEN" and name in dropping:
                     continue
-                report(f"{macro['name']}.{pin}", "D", macro["inputs"][pin])
-        results.append((reset, kept, sum(1 for name in netlist.registers if reset in cleared[name]), findings))
+                report(f"{macro['name']}.{pin}", "D", macro["inputs"][pin], macro_clock)
+        count = sum(1 for name in netlist.registers if reset in cleared[name] or reset in at_edge[name])
+        at_edges = sum(1 for name in netlist.registers if reset in at_edge[name])
+        results.append((reset, kept, (count, at_edges), findings))
     return results
 
 
@@ -613,9 +771,10 @@ def waive(results, waivers):
 
 
 def show(reset, finding, indent="  "):
-    destination, source, pin, path = finding
+    destination, source, pin, path, note = finding
     via = f" via {', '.join(path)}" if path else ""
-    print(f"{indent}{reset}  {destination} ({pin}) <- {source}{via}")
+    note = f" ({note})" if note else ""
+    print(f"{indent}{reset}  {destination} ({pin}) <- {source}{note}{via}")
 
 
 def main():
@@ -651,9 +810,10 @@ def main():
         return 2
 
     total = waived_total = 0
-    for reset, kept, cleared, findings, waived in results:
+    for reset, kept, (cleared, at_edges), findings, waived in results:
         count = sum(len(covered) for covered in waived.values())
-        print(f"{reset}: {cleared} registers cleared, {kept} kept registers and macros checked, "
+        print(f"{reset}: {cleared} registers cleared ({at_edges} at a clock edge), "
+              f"{kept} kept registers and macros checked, "
               f"{len(findings)} findings, {count} waived")
         for finding in findings:
             show(reset, finding)

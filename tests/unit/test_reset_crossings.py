@@ -161,3 +161,47 @@ def test_yosys_failure_fails(tmp_path):
     broken.write_text((CASE / "kept_from_cleared.sv").read_text().replace("endmodule", ""))
     refused(run(tmp_path, broken, ["rst_a_n", "rst_b_n"]),
             "yosys failed")
+
+
+def test_count_cleared_at_an_edge_on_the_same_clock_passes(tmp_path):
+    expect(run(tmp_path, "edge_flush.sv", ["rst_a_n", "rst_b_n"]), 0)
+
+
+def test_count_cleared_at_an_edge_of_another_clock_fails(tmp_path):
+    expect(run(tmp_path, "edge_flush.sv", ["rst_a_n", "rst_b_n"], defines=["OTHER_CLOCK"]), 1,
+           {("rst_a_n", "total", "count")})
+
+
+def test_count_cleared_at_the_other_edge_fails(tmp_path):
+    expect(run(tmp_path, "edge_flush.sv", ["rst_a_n", "rst_b_n"], defines=["FALLING_EDGE"]), 1,
+           {("rst_a_n", "total", "count")})
+
+
+def test_count_cleared_through_a_synchronizer_that_the_reset_clears_fails(tmp_path):
+    expect(run(tmp_path, "edge_flush.sv", ["rst_a_n", "rst_b_n"], defines=["SYNC_CLEARED"]), 1,
+           {("rst_a_n", "total", "count")})
+
+
+def test_count_cleared_between_edges_fails(tmp_path):
+    expect(run(tmp_path, "edge_flush.sv", ["rst_a_n", "rst_b_n"], defines=["ASYNC_FLUSH"]), 1,
+           {("rst_a_n", "total", "count")})
+
+
+def test_synchronizer_bits_carry_their_own_resets(tmp_path):
+    expect(run(tmp_path, "edge_flush.sv", ["rst_a_n", "rst_b_n"], defines=["PAIR", "OTHER_CLOCK"]), 1,
+           {("rst_a_n", "early", "u_flush_sync.q[0]")})
+
+
+def test_clear_from_a_synchronizer_of_data_is_refused(tmp_path):
+    refused(run(tmp_path, "edge_flush.sv", ["rst_a_n", "rst_b_n"], defines=["DATA_INPUT"]),
+            "the asynchronous reset of count comes from register u_flush_sync.q, which is neither")
+
+
+def test_clear_from_a_synchronizer_of_ored_resets_is_refused(tmp_path):
+    refused(run(tmp_path, "edge_flush.sv", ["rst_a_n", "rst_b_n"], defines=["OR_RESETS"]),
+            "the asynchronous reset of count comes from register u_flush_sync.q, which is neither")
+
+
+def test_clear_from_a_single_flip_flop_is_refused(tmp_path):
+    refused(run(tmp_path, "edge_flush.sv", ["rst_a_n", "rst_b_n"], defines=["ONE_FLOP"]),
+            "the asynchronous reset of count comes from register u_flush_sync.q, which is neither")
