@@ -581,6 +581,21 @@ the address, data and mask loaded an edge earlier, and no write uses what
 those flip-flops take after it. That needs the flip-flops on the macro's own
 clock, and any that are not still count.
 
+A reset can also be taken at a clock edge. The memory controller passes
+``rst_ctl_n`` and ``rst_mem_n`` into clk_ctl, and ``rst_reg_n`` into clk_reg,
+through two-flop synchronizers that have no reset of their own, and the
+synchronized resets drive the clear pins of the controller's and the bus
+side's registers. Such a register is cleared by the reset at an edge of the
+synchronizer's clock, so it is not kept through that reset. The check
+accepts this from a synchronizer of two or more flip-flops whose input is the
+reset's pin, alone or ANDed with other reset pins, and it follows each bit of
+a synchronizer on its own. As a source, a register cleared at an edge moves
+just after an edge of that clock, and so does the synchronizer's output. A
+kept register on the same clock net and edge never samples it in mid-change,
+but one on any other clock or edge gives a finding. A reset that clears one
+of the synchronizer's own flip-flops reaches the registers behind it between
+edges, as through a reset synchronizer.
+
 A clock input counts only where the assertion can give it an active edge. The
 check follows each path from the reset's net or a cleared register to the
 clock through inverters, buffers, AND and OR gates and the data inputs of
@@ -599,8 +614,10 @@ prints the reset, the kept register, the source and the named nets between
 them. It exits with 1 on a finding, and with 2 on a yosys failure or on
 anything that it cannot classify: a latch, an asynchronous load of data, an
 asynchronous reset from an input that is not named or from logic other than
-a reset synchronizer, an unknown cell, a combinational loop, a clock path of
-no known polarity, or a discard or waiver that matches nothing. ``make
+a reset synchronizer or a synchronizer of reset pins (a synchronizer of data,
+one of resets through logic other than AND gates, or a single flip-flop), an
+unknown cell, a combinational loop, a clock path of no known polarity, or a
+discard or waiver that matches nothing. ``make
 memctl-rdc``, ``dsp-rdc`` and ``ecc-rdc`` run it on the full-size RTL in 4 s
 together.
 
@@ -627,7 +644,10 @@ datasheet does not state. A clock edge of the inactive polarity counts as
 harmless, so a clock phase cut shorter than a flip-flop's minimum pulse
 width is not seen. Nor does it model a glitch, such as a state decode that
 passes through a third state while its flip-flops clear, and the waivers
-assume none.
+assume none. Clocks are compared by net, so a register whose clock comes
+through a buffer or a mux, or that takes the other edge, counts as on
+another clock than the synchronizer, although its path is timed. What takes
+a synchronizer's first stage outside the synchronizer is not looked at.
 
 ==================================================  =========================================
 Test (``test_reset_crossings.py``)                  Pins
@@ -656,6 +676,19 @@ Test (``test_reset_crossings.py``)                  Pins
 ``test_falling_edge_on_a_clock_pulled_low_fails``,  clock can only fall, or clears, the
 ``test_clock_through_an_xor_is_refused``            word taken on the falling edge, and the
                                                     clock through an XOR (status 2)
+``test_count_cleared_at_an_edge_on_the_same_*``,    a count cleared through a synchronizer of
+``test_count_cleared_at_an_edge_of_another_*``,     two reset pins and added into a total
+``test_count_cleared_at_the_other_edge_fails``,     that one of them keeps, on the
+``test_count_cleared_through_a_synchronizer_*``,    synchronizer's clock (passes), on another
+``test_count_cleared_between_edges_fails``          clock or edge, with the synchronizer
+                                                    cleared by the same reset, and cleared
+                                                    by the reset synchronizers at once
+``test_synchronizer_bits_carry_their_own_resets``   a two-bit synchronizer with a reset on
+                                                    each bit, one bit clearing the count and
+                                                    the other taken on clk_b
+``test_clear_from_a_synchronizer_of_data_*``,       status 2 for a clear from a synchronizer
+``test_clear_from_a_synchronizer_of_ored_*``,       of a data bit and a reset, of two resets
+``test_clear_from_a_single_flip_flop_is_refused``   through an OR, or of one flip-flop
 ``test_waived_finding_is_printed_with_reason``,     a waived finding printed with its
 ``test_waiver_leaves_findings_it_does_not_name``,   reason, a waiver that covers one
 ``test_waiver_matching_no_finding_is_refused``,     finding of two, and status 2 for a
@@ -670,7 +703,8 @@ Test (``test_reset_crossings.py``)                  Pins
 The cases are in ``tests/cases/reset_crossings`` and use the filter bank's
 synchronizers and SRAM wrapper, and a wrapper of their own for a write
 flip-flop that the reset sets and for address and data flip-flops on
-another clock. The tests were run against eight faults planted in
+another clock, and synchronizers of their own with two bits and with one
+flip-flop. The tests were run against eight faults planted in
 the check one at a time, and each fault failed at least one of them: the
 synchronizer exemption dropped or given to every register of a
 synchronizer, a first stage told from a second one without regard to the
@@ -682,4 +716,8 @@ or its reset ignored, A_WEN always passed, the word pins kept whatever
 A_WEN does or whatever their clock, an inverter taken as a buffer, the reset value or the clock
 polarity ignored at a clock, an unknown cell on a clock path taken as a
 buffer, a stale waiver passed, a waiver's source pattern ignored, and an
-empty reason accepted.
+empty reason accepted. Eight more in the clearing at an edge each failed at
+least one test: a source cleared at an edge taken as harmless on every clock
+or on none, the clock edge ignored, the synchronizer's own clears ignored,
+the bits of a synchronizer given one leaf, its output bits left out of the
+sources, and any logic or a single flip-flop accepted before it.
