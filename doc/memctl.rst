@@ -410,10 +410,11 @@ clk_reg cycles.
      - 0
      - REF commands issued
 
-All timer values are in clk_ctl cycles and are kept by the scheduler, which
-leaves at least one cycle more than the value between the two commands.
-Writes to read-only registers are ignored. The counters wrap at 16 bits and
-a 16-bit value is read in two accesses, so it can change between them.
+All timer values are in clk_ctl cycles. Two commands of one bank reach the
+``mem_*`` pins at least the value times the clk_ctl period apart (section
+Scheduler). Writes to read-only registers are ignored. The counters wrap at
+16 bits and a 16-bit value is read in two accesses, so it can change
+between them.
 
 While refresh runs (REFI not 0) the register file keeps
 
@@ -426,15 +427,18 @@ and the reset values of TRCD and TRFC, for example, REFI reads 2, and a TRCD
 of 200 written after that reads 16. While REFI is 0 the range does not
 apply.
 
-Without the range, refresh can close every new row before its column
-command, and no read completes at all (REFI 1, TRFC 8 and TRCD 7 or more
-did so before the range). After a REF, an entry's ACT can be ready TRFC + 1
-cycles later, it is issued two cycles after that, and its column command is
-ready TRCD + 1 cycles after the ACT, so the column command needs
-TRFC + TRCD + 3 ≤ 16 · REFI before the next refresh falls due. The other 5
-cycles let the command FIFO make room for the ACT behind the REF and the
-precharges before it, with the memory side at its own period or faster than
-clk_ctl.
+The range keeps every setting live. The refresh counter and the bank
+timers both start in the cycle after the scheduler sees the REF leave the
+command FIFO, which is then empty. The first ACT after the REF is ready TRFC
+cycles later and issued two cycles after that, with 16 · REFI − TRFC − 2
+cycles left before refresh falls due. If TRFC + TRCD + 3 ≤ 16 · REFI, more
+than TRCD cycles are left, so the ACT's row is kept through the refresh
+until its first column command (section Scheduler), and every REF is
+followed by at least one RD or WR while requests wait. The other 5 cycles
+of the range are to spare. Outside the range, refresh can close every new
+row before its column command, and no read completes at all (REFI 1, TRFC 8
+and TRCD 7, for example). The argument holds at any ratio of the two
+clocks.
 
 Clocks and modes
 ----------------
@@ -492,8 +496,8 @@ than one cycle of clk_ctl (``rst_ctl_n``, ``rst_mem_n``) or clk_reg
 (``rst_reg_n``), with that clock running.
 
 The controller state is flushed while either synchronised reset is low. The
-clk_ctl ends of both FIFOs and the count of reads in flight are cleared by
-the asynchronous copy of ``rst_mem_n`` alone, because commands already in the
+clk_ctl ends of both FIFOs, the count of reads in flight and the bank
+timers are cleared by the memory-side reset alone, because commands already in the
 command FIFO still run after a controller reset. Because the flush asserts at
 an edge, a push into the command FIFO, a pop from the read data FIFO and a
 step of that count are each done whole or not at all, whenever the reset
@@ -510,7 +514,8 @@ value from logic that a memory-side or bus reset is clearing between edges.
      - the register file (back to its reset values, counters included), the
        queues, the ROB, the bank state and the scheduler
      - both FIFOs and the commands in them, the count of reads in flight,
-       a register access in progress, the memory side and the device
+       the bank timers, a register access in progress, the memory side and
+       the device
    * - rst_mem_n
      - the memory side, the device's bank state, both FIFOs on both sides,
        the count of reads in flight, and through the synchroniser the queues,
@@ -529,7 +534,8 @@ reset ``host_ready`` stays low until every read sent before it has come back
 and been dropped, which the count of reads in flight shows. The epoch alone
 is not enough: two resets in a row bring it back to the value that an old
 read carries. After a flush the scheduler first sends PREA, because the bank
-state in the device is unknown.
+state in the device is unknown, unless no ACT has been issued since the last
+memory-side reset, which closes every bank of the device.
 
 A memory-side reset resets the device with the memory side, so a frame cut
 short does no harm. The controller empties both FIFOs at once and may issue
@@ -625,14 +631,14 @@ The scheduler is a pipeline of three stages on registered state.
    * - 1
      - For each entry, the bank's state and the command the entry needs
        next, the pending hits of each bank, and the room and credits.
-       Marks the entries that are ready, or proposes a refresh PRE, a REF or
-       the PREA after a flush.
+       Marks the entries that are ready, and proposes a refresh PRE, a REF
+       or the PREA after a flush.
      - ``cand``, ``cand_hit`` (one bit an entry), ``cand_cmd_*``
    * - 2
      - Picks one ready entry: a capped oldest entry first, then the first
        nonempty class of row hits in the preferred direction, row hits, the
        preferred direction and all, and within it the oldest from the age
-       matrix. Or it passes stage 1's refresh command on.
+       matrix, unless it passes stage 1's refresh command on.
      - ``s3_pick``, ``s3_banks``, ``s3_code`` (one-hot), ``s3_hide``
    * - 3
      - Issues the command. Updates the bank and its timers, and for a RD or
@@ -654,19 +660,40 @@ took its present command. Without the second rule a read to an idle bank
 gets two ACTs. REF and PREA are proposed only while stages 2 and 3 are
 empty, so that no ACT picked beside them opens a bank behind them.
 
+The bank timers are loaded in stage 3, but each runs only from the cycle
+after the scheduler sees the command that loaded it leave the command FIFO.
+While an ACT, PRE, PREA or REF of a bank is on its way (in stage 3, the push
+stages or the FIFO), the bank's timers stand still and count as not passed.
+A WR on its way holds them still too, and keeps PRE waiting. The scheduler
+knows the words still in the FIFO from its write pointer and the read
+pointer synchronised back into clk_ctl. This keeps the timers at the pins at
+any ratio of the two clocks. The memory side pops a command in the cycle in
+which it starts its frame, and the scheduler sees that at least two clk_ctl
+edges later. A later command of the bank is issued at least the timer's
+value after that, and it reaches the pins no earlier than it is issued. For
+example, a PRE that waits in the FIFO behind a WR frame holds its bank's
+TRP until it has left, so the ACT issued behind it follows it on the pins
+by TRP clk_ctl periods or more. The PREA after a flush waits for every
+bank's TRAS and TWR.
+
 A miss may close its bank's row only when no entry without dependency bits
 hits that row, and once TRCD has passed. A hit that waits for a read credit
 then keeps its row, and the entry that opened a row gets its column command
 before a younger miss can close it, even with TRAS set below TRCD.
 
-Refresh runs from a count that is loaded with REFI × 16 at each REF and
-then runs down by one a cycle. Refresh falls due when the count is 0 and
-REFI is not. A new REFI therefore takes effect from the next REF, and while
-REFI is 0 no refresh falls due, although one already due is still sent. The
-count is 0 after a flush, so the first refresh falls due as soon as the
-PREA has been issued. When it is due, stage 1 marks no entry, every open
-bank is precharged as its timers allow, and REF is sent once all banks are
-closed and rested.
+Refresh runs from a counter, which each REF loads with REFI × 16 and which
+counts, like the bank timers, from the cycle after the REF is seen to leave
+the command FIFO. A new REFI therefore takes effect from the next REF, and
+while REFI is 0 no refresh falls due, although one already due is still
+sent. The counter is 0 after a flush, so the first refresh falls due as soon
+as the first PREA has been issued or every bank is known to be closed. A row
+is kept when its ACT is issued with more than TRCD cycles left on the
+counter, until its first column command (``keep``). Once the counter has run
+out refresh is due. Stage 1 then marks no entry but a column command on a
+kept row, every open bank whose row is not kept is precharged as its timers
+allow, and REF is sent once all banks are closed and rested. Refresh closes a
+row that no column command has used only once no kept row is left, so that
+nothing but PRE goes out between that close and the REF.
 
 The command FIFO's room and the read credit count every command from its
 pick to its push, and one more for a candidate that stage 2 may pick in the
@@ -683,8 +710,8 @@ capped until it leaves:
 
 * it goes ahead of every other ready entry in stage 2;
 * its bank takes no other entry, except a hit on a row that has served no
-  column command yet, so that the entry that opened the row still gets its
-  column command first;
+  column command yet and that the capped entry does not hit itself, so that
+  the entry that opened the row still gets its column command first;
 * its own miss may close a row that has served a column command, however
   many hits wait for it.
 
@@ -725,24 +752,32 @@ RD or WR has not reached the pins when it is taken, and
      - the capped entry's bank: a row just opened by another entry serves
        its column command and closes, then the entry opens its own row
    * - F
-     - C + TRP + TRFC + TRCD + m · (NBANK + 2) + 16
-     - one refresh, which closes the entry's row again
+     - C + TRP + TRFC + TRCD + m · (NBANK · (3 + COLN + L) + 2) + 16
+     - one refresh: the kept rows' first column commands, every row closed,
+       REF, and the entry's row opened again
    * - T
-     - AGE_CAP + 4 + B + F + 5 · D
+     - AGE_CAP + 4 + B + F + 15 · D
      - the longest that one entry stays the oldest
 
 The timers are the largest values that the registers hold while the request
-waits, within the refresh range above. The term 5 · D covers the entry's
-PRE, ACT and column command, the column command on an unused row, and the
-refresh commands, each of which may find the command FIFO full or the read
-credits taken by other banks. The constants cover the pipeline and the
-cycle that the counter lags.
+waits, within the refresh range above. D also bounds the time from a
+command's issue until the scheduler sees it leave the command FIFO, from
+which the timers it loads run. The term 15 · D covers six waits for the
+command FIFO's room or a read credit (the entry's PRE, ACT and column
+command, the column command on an unused row, the kept rows' column
+commands and the refresh PREs) and nine commands on their way to the pins
+before a timer can run (the opener's ACT and WR, the entry's PRE and ACT,
+and in the refresh a kept row's ACT and WR, the refresh PRE, REF and the
+entry's ACT once more). At most one refresh closes the entry's row while it
+is capped, because the capped entry's ACT is the first after the REF and
+its row is kept. The constants cover the pipeline and the cycle that the
+counter lags.
 
-With the reset values at full size (m = 1) D is 191 cycles, B 32, F 47 and
-T 1,102, so a request taken into empty queues waits at most 1,293 cycles
-(12.9 µs). In the reduced configuration D is 49 and T 386. The bound is a
-sum of worst cases. The longest wait in the bench's runs is 27% of its
-bound, in the reduced configuration's directed run.
+With the reset values at full size (m = 1) D is 191 cycles, B 32, F 327
+and T 3,292, so a request taken into empty queues waits at most 3,483
+cycles (34.8 µs). In the reduced configuration D is 49, F 63 and T 898. The
+bound is a sum of worst cases. The longest wait in the bench's runs is 20%
+of its bound, in the reduced configuration's directed run.
 
 Clock crossings
 ---------------
@@ -776,8 +811,10 @@ Clock crossings
      - pin, clock mux
      - static
 
-The read FIFO's read pointer never crosses back, because room for read data
-is counted on the clk_ctl side, so synthesis removes it. The top bit of a
+The command FIFO's read pointer, brought back into clk_ctl, gives the
+scheduler both the FIFO's room and the commands still on their way to the
+pins. The read FIFO's read pointer never crosses back, because room for read
+data is counted on the clk_ctl side, so synthesis removes it. The top bit of a
 Gray pointer equals the top bit of its binary pointer, and synthesis merges
 the two flip-flops under either name (wbin[2] or wgray[2] at full size).
 
@@ -853,23 +890,23 @@ and tie cells.
      - memctl
      - memctl_small
    * - standard cells
-     - 34,324
-     - 5,148
+     - 35,839
+     - 5,429
    * - of which flip-flops
-     - 5,776
-     - 1,094
+     - 5,802
+     - 1,102
    * - buffers left by synthesis
-     - 10,142
-     - 406
+     - 10,975
+     - 425
    * - standard-cell area
-     - 533,551 µm²
-     - 88,349 µm²
+     - 550,583 µm²
+     - 91,132 µm²
    * - SRAMs
      - 8 × 49,488.5 µm² = 395,908 µm²
      - 2 × 49,488.5 µm² = 98,977 µm²
    * - total area A
-     - 929,459 µm²
-     - 187,326 µm²
+     - 946,491 µm²
+     - 190,109 µm²
 
 The second release adds 979 flip-flops at full size, 600 of them on the
 SRAM pins, the rest in the scheduler's stages and the age cap.
@@ -1051,18 +1088,17 @@ the resets of one domain:
      - pass
      - pass
    * - longest wait, share of its bound
-     - 742 cycles, 19%
-     - 766 cycles, 27%
+     - 772 cycles, 13%
+     - 796 cycles, 20%
    * - design, bench (``signoff run --only function,logic``)
      - not run
      - pass, 16 of 16 items
    * - coverage
      - not run
-     - lines 98.6%, branches 95.7%
+     - lines 98.9%, branches 96.4%
    * - mutants
      - not run
-     - 28 of 30 caught (one more proved equivalent and replaced), and 16 of
-       20 in control logic
+     - 27 of 30 caught, and 16 of 20 in control logic
    * - gatesim
      - not run
      - pass, 22 of 22 items (synthesised and final netlist)
@@ -1077,7 +1113,8 @@ the resets of one domain:
 The full block's judge was not run for the netlist drop, because its start
 has not been built yet.
 
-The reduced run's survivors change nothing that a port shows, or only in
+The reduced run's survivors change nothing that a port shows, or only what
+the bench does not check (the intervals between commands on the pins) or
 states that no short test reaches:
 
 .. list-table:: Survivors of the reduced block's mutants
@@ -1086,41 +1123,40 @@ states that no short test reaches:
    * - Mutant (place in the RTL)
      - Why the bench does not catch it
    * - ``depends[1][3]`` stuck at 0 in ``depends[i] & ~leaving``
-       (memctl_sched.sv:463)
+       (memctl_sched.sv:542)
      - Equivalent. Entry 1 is a read slot and entry 3 another, and a read
        never depends on a read: the compare that fills a read's vector sets
        bits on write slots only, so the bit is 0 in every state that a reset
        leads to.
    * - the constant FIFO in the read credit read as 3 instead of 2
-       (memctl_sched.sv:204)
+       (memctl_sched.sv:207)
      - Real, but out of the bench's reach. The ROB pops the read data FIFO
        in every cycle but the one in which it starts a head read, so the
        FIFO never holds two lines, let alone three, even with the memory
        side 64 times faster (read_burst_room). The message model shows the
        overflow when the pop is slow (``messages_no_credit``), and the FIFO's
        assertion would report it.
-   * - a WR that does not mark its row as used, from the control draw
-       (memctl_sched.sv:528)
-     - Real. A capped read miss then waits behind a stream of write hits to
-       its bank's row until the stream ends. No case sends such a stream.
+   * - ``transit_write[0]`` stuck at 0 (memctl_sched.sv:296)
+     - Real. A WR of bank 0 on its way no longer holds the bank's PRE, so
+       TWR can be cut short on the pins, and the bench's device does not
+       time commands.
    * - every frame given the length of a WR, from the control draw
        (memctl_memside.sv:66)
      - PRE, PREA and REF frames then last as long as a WR frame, and the
        extra beats carry NOP on ``mem_cmd``, which the device takes as idle.
        It only delays the commands behind them.
+   * - the REF case of ``transit_ref_next`` inverted, from the control draw
+       (memctl_sched.sv:288)
+     - Real. The refresh counter then stands still while any other command
+       is on its way and runs while the REF is, so refresh comes later under
+       traffic, and at the refresh range's limit the first ACT after a REF
+       may lose its keep. No run times refresh or works at the range's
+       limit.
    * - the register read-back loaded on writes too, from the control draw
        (memctl_regs.sv:145)
      - Equivalent. The value loaded on a write is never returned, because
        every read loads ``read_hold`` again before its acknowledge.
-   * - bit 4 of TRP dropped in the wait after PREA, from the control draw
-       (memctl_sched.sv:536)
-     - Only a TRP of 16 or more at the PREA after a flush is shortened, and
-       the device does not time commands (see Known limits).
-
-Known limits
-------------
-
-The bank timers pace commands at the scheduler. The command FIFO can only
-delay a command, but when it is backed up by long WR frames, two commands
-can reach the pins closer together than the scheduler sent them, which the
-bench's device reports.
+   * - bit 6 of bank 1's ``pre_wait`` stuck at 1 while the bank's timers
+       stand still, from the control draw (memctl_sched.sv:627)
+     - Real, but it only delays bank 1's PRE by 64 cycles or more after
+       each of its commands, which stays inside every run's wait bounds.

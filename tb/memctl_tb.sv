@@ -435,8 +435,8 @@ module memctl_tb;
     close   = ras > rcd + wr ? ras : rcd + wr;
     drain   = drain_cycles(w.mem_period);
     bank    = 2 * rcd + close + rp + 16;
-    refresh = close + rp + rfc + rcd + m * (NBANK + 2) + 16;
-    turn    = AGE_CAP + 4 + bank + refresh + 5 * drain;
+    refresh = close + rp + rfc + rcd + m * (NBANK * (3 + COLN + BEATS) + 2) + 16;
+    turn    = AGE_CAP + 4 + bank + refresh + 15 * drain;
     return (w.behind < 2 * QDEPTH ? w.behind : 2 * QDEPTH) * turn + drain;
   endfunction
 

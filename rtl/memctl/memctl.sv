@@ -127,6 +127,10 @@ module memctl #(
   logic [4*FN-1:0]      cmd_field;
   logic [TAGW-1:0]      cmd_tag;
   logic [$clog2(FIFO):0] cmd_free;
+  logic [FIFO-1:0]      cmd_held;
+  logic [FIFO-1:0][CW-1:0]     cmd_words;
+  logic [FIFO-1:0][2:0]        held_code;
+  logic [FIFO-1:0][BANK_W-1:0] held_bank;
   logic [QW-1:0]        wdata_read_slot;
   logic [LINE-1:0]      wdata_line;
 
@@ -139,7 +143,8 @@ module memctl #(
     .read_room, .write_room, .write_slot,
     .accept, .accept_write, .accept_addr, .accept_slot, .accept_rob, .epoch, .read_pop, .drained,
     .wdata_busy, .wdata_read_slot,
-    .cmd_free, .cmd_push, .cmd_code, .cmd_bank, .cmd_field, .cmd_tag,
+    .cmd_free, .cmd_held, .held_code, .held_bank,
+    .cmd_push, .cmd_code, .cmd_bank, .cmd_field, .cmd_tag,
     .count_read, .count_write, .count_activate, .count_refresh
   );
 
@@ -163,8 +168,15 @@ module memctl #(
   memctl_async_fifo #(.WIDTH(CW), .DEPTH(FIFO)) u_cmd_fifo (
     .wclk(clk_ctl), .wrst_n(link_rst_n), .push(cmd_push),
     .wdata({cmd_tag, wdata_line, cmd_field, cmd_bank, cmd_code}), .wfree(cmd_free),
+    .wheld(cmd_held), .wwords(cmd_words),
     .rclk(clk_mem_int), .rrst_n(mem_rst_n), .pop(cmd_pop), .rdata(cmd_out), .rempty(cmd_empty)
   );
+
+  // code and bank of each word, for the bank timers
+  for (genvar k = 0; k < FIFO; k++) begin : g_held
+    assign held_code[k] = cmd_words[k][2:0];
+    assign held_bank[k] = cmd_words[k][3 +: BANK_W];
+  end
 
   // memory side
   logic                 read_push;
@@ -182,6 +194,7 @@ module memctl #(
   // read data crossing
   memctl_async_fifo #(.WIDTH(TAGW+LINE), .DEPTH(FIFO)) u_read_fifo (
     .wclk(clk_mem_int), .wrst_n(mem_rst_n), .push(read_push), .wdata(read_in), .wfree(),
+    .wheld(), .wwords(),
     .rclk(clk_ctl), .rrst_n(link_rst_n), .pop(read_pop), .rdata(read_out), .rempty(read_empty)
   );
 

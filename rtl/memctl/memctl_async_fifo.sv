@@ -8,6 +8,8 @@ module memctl_async_fifo #(
   input  logic             push,
   input  logic [WIDTH-1:0] wdata,
   output logic [$clog2(DEPTH):0] wfree,
+  output logic [DEPTH-1:0] wheld,
+  output logic [DEPTH-1:0][WIDTH-1:0] wwords,
 
   input  logic             rclk,
   input  logic             rrst_n,
@@ -21,7 +23,7 @@ module memctl_async_fifo #(
   logic [WIDTH-1:0] store [DEPTH];
   logic [PW:0] wbin, wgray, rbin, rgray;
   logic [PW:0] rgray_sync, wgray_sync;
-  logic [PW:0] rbin_seen, wbin_seen;
+  logic [PW:0] rbin_seen, wbin_seen, words_held;
 
   function automatic logic [PW:0] to_gray(input logic [PW:0] value);
     return value ^ (value >> 1);
@@ -61,6 +63,20 @@ module memctl_async_fifo #(
 
   assign rbin_seen = from_gray(rgray_sync);
   assign wfree     = (PW+1)'(DEPTH) - (wbin - rbin_seen);
+
+  // words not yet seen to leave
+  assign words_held = wbin - rbin_seen;
+
+  always_comb
+    for (int k = 0; k < DEPTH; k++) begin
+      logic [PW-1:0] distance;
+      distance = PW'(k) - rbin_seen[PW-1:0];
+      wheld[k] = {1'b0, distance} < words_held;
+    end
+
+  always_comb
+    for (int k = 0; k < DEPTH; k++)
+      wwords[k] = store[k];
 
   // read side
   always_ff @(posedge rclk or negedge rrst_n)

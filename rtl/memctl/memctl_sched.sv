@@ -48,6 +48,9 @@ module memctl_sched #(
   output logic [QW-1:0]     wdata_read_slot,
 
   input  logic [$clog2(FIFO):0] cmd_free,
+  input  logic [FIFO-1:0]   cmd_held,
+  input  logic [FIFO-1:0][2:0]        held_code,
+  input  logic [FIFO-1:0][BANK_W-1:0] held_bank,
   output logic              cmd_push,
   output logic [2:0]        cmd_code,
   output logic [BANK_W-1:0] cmd_bank,
@@ -78,7 +81,7 @@ module memctl_sched #(
   logic [N-1:0]      older [N];
 
   // bank state
-  logic [NBANK-1:0]  open, used;
+  logic [NBANK-1:0]  open, used, keep;
   logic [ROW_W-1:0]  open_row [NBANK];
   logic [7:0]        act_wait [NBANK];
   logic [7:0]        col_wait [NBANK];
@@ -244,6 +247,67 @@ module memctl_sched #(
       end
     end
 
+  // Commands on their way to the pins: in stage 3, in the push stages, or
+  // in the command FIFO until its read pointer, synchronised back, shows
+  // them gone. The memory side pops a command in the cycle in which it
+  // starts its frame, so a command seen gone is already on the pins.
+  localparam int WAYS = FIFO + 4;
+
+  logic [WAYS-1:0]  way_valid;
+  logic [2:0]       way_code [WAYS];
+  logic [NBANK-1:0] way_banks [WAYS];
+  logic [NBANK-1:0] transit, transit_write, transit_next, transit_write_next;
+  logic             transit_ref, transit_ref_next;
+
+  always_comb begin
+    way_valid[0] = s3_valid;
+    way_code[0]  = s3_code;
+    way_banks[0] = s3_banks;
+    for (int k = 0; k < 2; k++) begin
+      way_valid[1 + k] = late_valid[k];
+      way_code[1 + k]  = late_code[k];
+      way_banks[1 + k] = NBANK'(1) << late_bank[k];
+    end
+    way_valid[3] = cmd_push;
+    way_code[3]  = cmd_code;
+    way_banks[3] = NBANK'(1) << cmd_bank;
+    for (int k = 0; k < FIFO; k++) begin
+      way_valid[4 + k] = cmd_held[k];
+      way_code[4 + k]  = held_code[k];
+      way_banks[4 + k] = NBANK'(1) << held_bank[k];
+    end
+
+    transit_next       = '0;
+    transit_write_next = '0;
+    transit_ref_next   = 1'b0;
+    for (int k = 0; k < WAYS; k++)
+      if (way_valid[k])
+        case (way_code[k])
+          CMD_ACT, CMD_PRE: transit_next = transit_next | way_banks[k];
+          CMD_WR:           transit_write_next = transit_write_next | way_banks[k];
+          CMD_PREA:         transit_next = '1;
+          CMD_REF: begin
+            transit_next     = '1;
+            transit_ref_next = 1'b1;
+          end
+          default: ;
+        endcase
+  end
+
+  always_ff @(posedge clk or negedge link_rst_n)
+    if (!link_rst_n) {transit, transit_write, transit_ref} <= '0;
+    else             {transit, transit_write, transit_ref} <= {transit_next, transit_write_next, transit_ref_next};
+
+  // bank readiness
+  logic [NBANK-1:0] col_ready, pre_ready, act_ready;
+
+  always_comb
+    for (int b = 0; b < NBANK; b++) begin
+      col_ready[b] = col_wait[b] == 0 && !transit[b];
+      pre_ready[b] = pre_wait[b] == 0 && col_wait[b] == 0 && !transit[b] && !transit_write[b];
+      act_ready[b] = act_wait[b] == 0 && !transit[b];
+    end
+
   // stage 1: entries whose next command is ready
   logic [N-1:0]     hit, ready_now;
   logic [NBANK-1:0] pending_hit;
@@ -261,7 +325,13 @@ module memctl_sched #(
   // passed, so the entry that opened a row gets its column command first.
   // Once capped, the oldest entry closes a row that has served a column
   // command whatever hits wait, and its bank takes no other entry but a hit
-  // on a row still unused.
+  // on a row still unused that the oldest entry does not hit itself.
+  // While refresh is due only a row kept through it serves its first
+  // column command.
+  logic oldest_hit;
+
+  assign oldest_hit = |(oldest & hit);
+
   always_comb
     for (int i = 0; i < N; i++) begin
       logic [BANK_W-1:0] bank;
@@ -269,21 +339,25 @@ module memctl_sched #(
       bank     = bank_of(addr[i]);
       is_write = i >= QDEPTH;
       if (hit[i])
-        ready = col_wait[bank] == 0 && (is_write || read_credit);
+        ready = col_ready[bank] && (is_write || read_credit);
       else if (open[bank])
-        ready = pre_wait[bank] == 0 && col_wait[bank] == 0
+        ready = pre_ready[bank]
                 && !(pending_hit[bank] && !(capped && oldest[i] && used[bank]));
       else
-        ready = act_wait[bank] == 0;
+        ready = act_ready[bank];
       allowed = !capped || oldest[i] || (oldest_banks & bank_of_entry[i]) == '0
-                || (hit[i] && !used[bank]);
+                || (hit[i] && !used[bank] && !oldest_hit);
       ready_now[i] = valid[i] && !entered[i] && depends[i] == '0 && ready && allowed && room
-                     && !refresh_due && !init_due && !s3_hide[i];
+                     && !(refresh_due && !(hit[i] && keep[bank])) && !init_due && !s3_hide[i];
     end
 
-  // stage 1: refresh and the precharge after a flush. REF and PREA wait
+  // Stage 1: refresh and the precharge after a flush. REF and PREA wait
   // until stages 2 and 3 are empty, so that no bank opens behind them.
-  logic             any_open, banks_rested, pipe_busy;
+  // Refresh closes a row that no column command has used only once every
+  // kept row has had its own, so that nothing but PRE goes between such a
+  // close and the REF. The PREA is left out while no ACT has been issued
+  // since the memory side's reset, which closes every bank of the device.
+  logic             any_open, banks_rested, pipe_busy, banks_closed;
   logic [NBANK-1:0] refresh_banks;
 
   always_comb begin
@@ -291,13 +365,18 @@ module memctl_sched #(
     banks_rested  = 1'b1;
     refresh_banks = '0;
     for (int b = NBANK - 1; b >= 0; b--) begin
-      if (act_wait[b] != 0) banks_rested = 1'b0;
-      if (open[b] && pre_wait[b] == 0 && col_wait[b] == 0 && !(s3_valid && s3_banks[b]))
+      if (!act_ready[b]) banks_rested = 1'b0;
+      if (open[b] && !keep[b] && (used[b] || keep == '0) && pre_ready[b]
+          && !(s3_valid && s3_banks[b]))
         refresh_banks = NBANK'(1) << b;
     end
   end
 
   assign pipe_busy = s3_valid || cand_any;
+
+  always_ff @(posedge clk or negedge link_rst_n)
+    if (!link_rst_n)                         banks_closed <= 1'b1;
+    else if (s3_valid && s3_code == CMD_ACT) banks_closed <= 1'b0;
 
   logic             cmd_next_valid;
   logic [2:0]       cmd_next_code;
@@ -308,7 +387,7 @@ module memctl_sched #(
     cmd_next_code  = CMD_PREA;
     cmd_next_banks = '0;
     if (init_due) begin
-      cmd_next_valid = !pipe_busy && room;
+      cmd_next_valid = !pipe_busy && room && &pre_ready && !banks_closed;
     end else if (refresh_due) begin
       if (any_open) begin
         cmd_next_valid = refresh_banks != '0 && room;
@@ -498,66 +577,92 @@ module memctl_sched #(
 
   assign drained = in_flight == 0;
 
-  // bank state and timers
+  // Bank state. A row opened while more than tRCD cycles remain before
+  // refresh falls due is kept through it until its first column command.
   always_ff @(posedge clk or negedge flush_n)
     if (!flush_n) begin
       open <= '0;
       used <= '0;
-      for (int b = 0; b < NBANK; b++) begin
+      keep <= '0;
+      for (int b = 0; b < NBANK; b++)
         open_row[b] <= '0;
+    end else if (s3_valid) begin
+      case (s3_code)
+        CMD_ACT: begin
+          open[s3_bank]     <= 1'b1;
+          used[s3_bank]     <= 1'b0;
+          keep[s3_bank]     <= refresh_count > 12'(t_rcd);
+          open_row[s3_bank] <= s3_row;
+        end
+        CMD_RD, CMD_WR: begin
+          used[s3_bank] <= 1'b1;
+          keep[s3_bank] <= 1'b0;
+        end
+        CMD_PRE: begin
+          open[s3_bank] <= 1'b0;
+          keep[s3_bank] <= 1'b0;
+        end
+        CMD_PREA: begin
+          open <= '0;
+          keep <= '0;
+        end
+        default: ;
+      endcase
+    end
+
+  // Bank timers. A bank's timers stand still while a command that loads
+  // them is on its way, so each one runs from the cycle after the command
+  // that loaded it is seen gone, and a later command, which reaches the
+  // pins no earlier than it is issued, finds the interval kept there too.
+  // The timers live through a controller reset, as the commands in the
+  // FIFO do.
+  always_ff @(posedge clk or negedge link_rst_n)
+    if (!link_rst_n) begin
+      for (int b = 0; b < NBANK; b++) begin
         act_wait[b] <= '0;
         col_wait[b] <= '0;
         pre_wait[b] <= '0;
       end
     end else begin
-      for (int b = 0; b < NBANK; b++) begin
-        if (act_wait[b] != 0) act_wait[b] <= act_wait[b] - 1'b1;
-        if (col_wait[b] != 0) col_wait[b] <= col_wait[b] - 1'b1;
-        if (pre_wait[b] != 0) pre_wait[b] <= pre_wait[b] - 1'b1;
-      end
+      for (int b = 0; b < NBANK; b++)
+        if (!transit[b] && !transit_write[b]) begin
+          if (act_wait[b] != 0) act_wait[b] <= act_wait[b] - 1'b1;
+          if (col_wait[b] != 0) col_wait[b] <= col_wait[b] - 1'b1;
+          if (pre_wait[b] != 0) pre_wait[b] <= pre_wait[b] - 1'b1;
+        end
       if (s3_valid)
         case (s3_code)
           CMD_ACT: begin
-            open[s3_bank]     <= 1'b1;
-            used[s3_bank]     <= 1'b0;
-            open_row[s3_bank] <= s3_row;
             col_wait[s3_bank] <= t_rcd;
             pre_wait[s3_bank] <= t_ras;
           end
-          CMD_RD:
-            used[s3_bank] <= 1'b1;
-          CMD_WR: begin
-            used[s3_bank] <= 1'b1;
+          CMD_WR:
             if (pre_wait[s3_bank] < t_wr) pre_wait[s3_bank] <= t_wr;
-          end
-          CMD_PRE: begin
-            open[s3_bank]     <= 1'b0;
+          CMD_PRE:
             act_wait[s3_bank] <= t_rp;
-          end
-          CMD_PREA: begin
-            open <= '0;
+          CMD_PREA:
             for (int b = 0; b < NBANK; b++) act_wait[b] <= t_rp;
-          end
           CMD_REF:
             for (int b = 0; b < NBANK; b++) act_wait[b] <= t_rfc;
           default: ;
         endcase
     end
 
-  // refresh timer
+  // Refresh timer. The interval runs from the cycle after the REF is seen
+  // gone, as the bank timers do.
   always_ff @(posedge clk or negedge flush_n)
     if (!flush_n) begin
       init_due       <= 1'b1;
       refresh_due    <= 1'b0;
       refresh_count  <= '0;
     end else begin
-      if (s3_valid && s3_code == CMD_PREA)
+      if ((s3_valid && s3_code == CMD_PREA) || banks_closed)
         init_due <= 1'b0;
       if (s3_valid && s3_code == CMD_REF) begin
         refresh_due   <= 1'b0;
         refresh_count <= {refresh_interval, 4'd0};
       end else if (refresh_count != 0) begin
-        refresh_count <= refresh_count - 1'b1;
+        if (!transit_ref) refresh_count <= refresh_count - 1'b1;
       end else if (refresh_interval != 0 && !init_due) begin
         refresh_due <= 1'b1;
       end
