@@ -97,10 +97,14 @@ The models were written with these choices, and the RTL must follow them.
        and behind younger entries that the priority prefers until the age
        cap (see Wait bound).
    * - Refresh with requests queued
-     - When refresh is due, stage 1 marks no entry. Open banks are
-       precharged as their timers allow, then REF is issued, and the queues
-       resume with every bank idle. An entry whose row was opened just
-       before refresh activates it again afterwards.
+     - A row opened while more than TRCD cycles remain before refresh falls
+       due is kept through it until its first column command. When refresh
+       is due, stage 1 marks no entry but a column command on a kept row.
+       The other open banks are precharged as their timers allow, a row
+       that no column command has used only once no kept row is left, then
+       REF is issued, and the queues resume with every bank idle. An entry
+       whose row was opened just before refresh, and not kept, activates it
+       again afterwards.
    * - ROB full with reads in flight
      - ``host_ready`` stays low until the head's data has come back and been
        given to the host, which takes it without a ready.
@@ -144,8 +148,9 @@ The models were written with these choices, and the RTL must follow them.
      - As stated: row hits, then reads before writes unless the write queue
        is at or above the watermark, then the oldest. An entry that has been
        the oldest for AGE_CAP cycles goes first, its bank takes no other
-       entry but a hit on a row that no column command has used yet, and its
-       miss may close a used row whatever hits wait (see Wait bound).
+       entry but a hit on a row that no column command has used yet and that
+       the capped entry does not hit itself, and its miss may close a used
+       row whatever hits wait (see Wait bound).
 
 Wait bound
 ----------
@@ -165,8 +170,9 @@ So the second release has three parts, all in the model:
 * a capped miss may close a row that has served a column command, whatever
   hits wait, but not a row still unused, whose opener goes first;
 * the refresh range TRFC + TRCD + 8 ≤ 16 · REFI, which the register file
-  keeps, so that after a REF an ACT and its column command fit before the
-  next refresh.
+  keeps, so that the first ACT after a REF is issued with more than TRCD
+  cycles left before the next refresh, and its row is kept through that
+  refresh until its column command.
 
 The pipeline model checks that no entry stays the oldest for more than
 WAIT_LIMIT cycles. At its sizes and timings, with AGE_CAP 4, the limit is
@@ -251,26 +257,29 @@ Pipeline model
 ``pipeline.m`` has one rule per ``clk_ctl`` cycle, with or without a host
 request, which advances all three stages together. It holds the queue
 entries with addresses, the dependency matrix, the age list, per-bank state
-(idle or one open row, whether that row has served a column command, and
-one timer), the refresh timer, the stage 2 register (the ready entries with
-their row hits, or a refresh command), the stage 3 register, and the oldest
-entry and its wait count for the age cap, one cycle behind as in the RTL.
+(idle or one open row, whether that row has served a column command, whether
+it is kept through refresh, and one timer), the refresh timer, the stage 2
+register (the ready entries with their row hits, or a refresh command), the
+stage 3 register, and the oldest entry and its wait count for the age cap,
+one cycle behind as in the RTL.
 
 Stage 1 reads the tables at the clock edge. With the refresh due it proposes
-PRE for an open bank whose timer is 0, or REF once every bank is idle and
-stages 2 and 3 are empty. Otherwise it marks every ready entry: valid, not
-entered in this cycle, without dependency bits, its bank's timer at 0, a
-miss on an open row only with no pending hit there, and within the age cap's
-rules. Stage 2 picks from the marks of a cycle earlier by the stated
-priority, a capped oldest entry first. Stage 3 issues the command, updates
-the bank and, for RD or WR, retires the entry and clears its column of
-dependency bits. Stage 1 hides the entry in stage 3 and its bank (all banks
-for REF), and stage 2 hides them once more. A request enters its queue in
-the cycle of the rule that offers it, which stands for the RTL's request
-taken a cycle earlier. Its dependency bits are found against the tables at
-the clock edge with the accept mask, it is not ready in the cycle after, and
-no request enters right after another, because every frame has at least two
-beats.
+PRE for an open bank whose timer is 0 and whose row is not kept (an unused
+row only once no kept row is left), or REF once every bank is idle and
+stages 2 and 3 are empty. It marks every ready entry: valid, not entered in
+this cycle, without dependency bits, its bank's timer at 0, a miss on an
+open row only with no pending hit there, within the age cap's rules, and
+while the refresh is due only a hit on a kept row. A row is kept when its
+ACT is issued with more than one cycle left before the refresh falls due.
+Stage 2 picks from the marks of a cycle earlier by the stated priority, a
+capped oldest entry first. Stage 3 issues the command, updates the bank and,
+for RD or WR, retires the entry and clears its column of dependency bits.
+Stage 1 hides the entry in stage 3 and its bank (all banks for REF), and
+stage 2 hides them once more. A request enters its queue in the cycle of the
+rule that offers it, which stands for the RTL's request taken a cycle
+earlier. Its dependency bits are found against the tables at the clock edge
+with the accept mask, it is not ready in the cycle after, and no request
+enters right after another, because every frame has at least two beats.
 
 The timer is one counter per bank, loaded with 1 after ACT, PRE, WR and REF
 and left at 0 after RD. A command may only go to a bank whose timer is 0.
@@ -293,7 +302,8 @@ why not shorter).
    * - command before the bank timer expired, REF before a bank timer expired
      - bank timing is kept
    * - row closed before its first column command
-     - only refresh closes a row that no RD or WR has used
+     - only refresh closes a row that no RD or WR has used, and never a
+       kept one
    * - same-address order broken
      - no RD or WR issues while an older conflicting entry is queued
    * - dependency bits exact, oldest entry never blocked, age list exact
@@ -321,9 +331,9 @@ error, so every check is seen to fire. A switch that allows more than one
 error runs on one thread, whose breadth-first search reports the shortest
 counterexample in a fixed order. The target fails on anything else,
 including a time-out or output without a verdict. The figures below are from
-one ``make model`` of the second release's models on a shared machine, which
-took 16 min 56 s for all 20 cases, builds included. The longest single case
-took 165 s.
+one ``make model`` of the models as they stand on a shared machine, which
+took 17 min 0 s for all 20 cases, builds included. The longest single case
+took 207 s.
 
 The two models as written:
 
@@ -338,17 +348,17 @@ The two models as written:
    * - messages
      - 4,869,088
      - 23,699,776
-     - 90
+     - 94
      - no error found
    * - pipeline
-     - 3,596,274
-     - 32,366,466
-     - 165
+     - 3,579,360
+     - 32,214,240
+     - 207
      - no error found
    * - pipeline_watermark_1 (writes first once one is queued)
-     - 3,494,154
-     - 31,447,386
-     - 160
+     - 3,476,716
+     - 31,290,444
+     - 197
      - no error found
 
 The switches and planted faults, each of which must stop at its own error:
@@ -367,11 +377,11 @@ The switches and planted faults, each of which must stop at its own error:
    * - messages_no_credit
      - a RD issues without a read credit
      - read data FIFO overflow
-     - 0.0
+     - 0.2
    * - messages_credit_at_push
      - the credit counts a read from its push, not its issue
      - read data FIFO overflow
-     - 0.1
+     - 0.0
    * - messages_room_at_push
      - the room leaves out the staged commands
      - push into a full command FIFO
@@ -379,7 +389,7 @@ The switches and planted faults, each of which must stop at its own error:
    * - messages_no_dependency
      - scheduler ignores dependency bits
      - read returned data other than the last earlier write
-     - 0.7
+     - 0.1
    * - messages_no_sequence
      - every read gets the same sequence number
      - read data out of host order
@@ -391,7 +401,7 @@ The switches and planted faults, each of which must stop at its own error:
    * - pipeline_no_stage1_hide
      - stage 1 does not hide stage 3's entry and bank
      - row closed before its first column command
-     - 0.3
+     - 0.4
    * - pipeline_no_stage2_hide
      - stage 2 does not hide them
      - command before the bank timer expired
@@ -399,11 +409,11 @@ The switches and planted faults, each of which must stop at its own error:
    * - pipeline_read_bypass
      - both hides dropped for RD only
      - entry issued twice
-     - 5.0
+     - 4.9
    * - pipeline_ref_beside_pick
      - REF proposed while stage 2 holds candidates
      - REF with a bank open
-     - 6.5
+     - 6.1
    * - pipeline_no_accept_mask
      - no accept mask
      - dependency bits name only older conflicting entries
@@ -411,23 +421,23 @@ The switches and planted faults, each of which must stop at its own error:
    * - pipeline_no_dependency
      - stage 1 ignores dependency bits
      - same-address order broken
-     - 88
+     - 91
    * - pipeline_no_cap
      - age cap of 40 against a limit of 39
      - oldest entry waited past the limit
-     - 137
+     - 12
    * - pipeline_cap_closes_unused_row
      - a capped miss closes a row that no column command has used
      - row closed before its first column command
-     - 83
+     - 91
    * - pipeline_wait_bound
      - wait limit 26 instead of 27
      - oldest entry waited past the limit
-     - 133
+     - 140
    * - pipeline_stall_bound
      - stall limit 22 instead of 23
      - no entry retired within the stall limit
-     - 88
+     - 95
 
 The wait limit of 27 cycles and the stall limit of 23 cycles are exact at
 the model's sizes and timings: 26 and 22 fail, 27 and 23 pass. Both grow
@@ -637,6 +647,11 @@ For the second release they also leave out:
   memory side, and the specification's bound adds them as its D terms;
 * the refresh range itself, which only the register file and the
   testbench check, and the register values that reach it;
+* the bank timers' and the refresh counter's start once a command is seen
+  to leave the command FIFO, which the pipeline model, having no FIFO,
+  folds into the issue, and with it a kept row still unused when refresh
+  falls due: at the model's timings every kept row has its column command
+  first, so the model checks only that keeping rows breaks no other rule;
 * the cycle between a request's last beat and its entry into the queue,
   which the pipeline model folds into the request, and the three push
   stages and the SRAM flip-flops, which the message model reduces to two

@@ -30,8 +30,8 @@ const
   ACCEPT_MASK: true;
 
   -- An entry that has been the oldest for AGE_CAP cycles goes first, its
-  -- bank takes no other entry but a hit on a row still unused, and it may
-  -- close a used row whatever hits wait.
+  -- bank takes no other entry but a hit on a row still unused that it does
+  -- not hit itself, and it may close a used row whatever hits wait.
   AGE_CAP: 4;
   CAP_KEEPS_UNUSED_ROW: true;
 
@@ -64,6 +64,7 @@ type
   bank_state_t: record
     open: boolean;
     used: boolean;
+    keep: boolean;
     row: row_t;
     timer: timer_t;
   end;
@@ -187,6 +188,16 @@ begin
   return oldest.valid & oldest_wait = AGE_CAP;
 end;
 
+function oldest_hits(): boolean;
+begin
+  return entry[oldest.slot].valid & row_hit(oldest.slot);
+end;
+
+function refresh_due(): boolean;
+begin
+  return REFRESH & refresh_timer = 0;
+end;
+
 function ready(s: slot_t): boolean;
 var b: bank_t;
 begin
@@ -194,9 +205,11 @@ begin
   if HIDE_IN_STAGE1 & stage3_hides_slot(s) then return false; endif;
   b := bank_of(entry[s].addr);
   if bank[b].timer != 0 then return false; endif;
-  if capped() & oldest.slot != s & oldest.bank = b & !(row_hit(s) & !bank[b].used) then
+  if capped() & oldest.slot != s & oldest.bank = b
+     & !(row_hit(s) & !bank[b].used & !oldest_hits()) then
     return false;
   endif;
+  if refresh_due() & !(row_hit(s) & bank[b].keep) then return false; endif;
   if bank[b].open & !row_hit(s) & pending_hit(b) then
     return capped() & oldest.slot = s & (bank[b].used | !CAP_KEEPS_UNUSED_ROW);
   endif;
@@ -238,15 +251,19 @@ begin
 end;
 
 -- Stage 1 reads the tables as they stand at the clock edge.
+-- While refresh is due, kept rows serve their first column command, and
+-- refresh closes an unused row only once no kept row is left.
 procedure stage1(var next: candidates_t);
-var all_idle: boolean;
+var all_idle: boolean; any_kept: boolean;
 begin
   clear_candidates(next);
 
-  if REFRESH & refresh_timer = 0 then
+  if refresh_due() then
     all_idle := true;
+    any_kept := false;
     for i: bank_t do
       if bank[i].open | bank[i].timer != 0 then all_idle := false; endif;
+      if bank[i].open & bank[i].keep then any_kept := true; endif;
     endfor;
     if all_idle then
       if !REF_WAITS_FOR_PIPE | (!stage3.valid & stage2_empty()) then
@@ -255,14 +272,14 @@ begin
       endif;
     else
       for i: bank_t do
-        if !next.refresh & bank[i].open & bank[i].timer = 0 & !stage3_hides_bank(i) then
+        if !next.refresh & bank[i].open & !bank[i].keep & (bank[i].used | !any_kept)
+           & bank[i].timer = 0 & !stage3_hides_bank(i) then
           next.refresh := true;
           next.command := PRE;
           next.bank := i;
         endif;
       endfor;
     endif;
-    return;
   endif;
 
   for s: slot_t do
@@ -280,8 +297,8 @@ var found: boolean; best: slot_t; writes_first: boolean; b: bank_t;
 begin
   clear_stage(pick);
 
-  if stage2.refresh then
-    if stage2.command = PRE & HIDE_IN_STAGE2 & stage3_hides_bank(stage2.bank) then return; endif;
+  if stage2.refresh
+     & !(stage2.command = PRE & HIDE_IN_STAGE2 & stage3_hides_bank(stage2.bank)) then
     pick.valid := true;
     pick.refresh := true;
     pick.command := stage2.command;
@@ -366,15 +383,18 @@ begin
     if bank[b].open then error "ACT to an open bank"; endif;
     bank[b].open := true;
     bank[b].used := false;
+    -- kept through refresh until its first column command
+    bank[b].keep := refresh_timer > T_ACT;
     bank[b].row := stage3.row;
     bank[b].timer := T_ACT;
   case PRE:
     if !bank[b].open then error "PRE to an idle bank"; endif;
-    if !stage3.refresh & !bank[b].used then
+    if !bank[b].used & (!stage3.refresh | bank[b].keep) then
       error "row closed before its first column command";
     endif;
     bank[b].open := false;
     undefine bank[b].used;
+    bank[b].keep := false;
     undefine bank[b].row;
     bank[b].timer := T_PRE;
   case RD, WR:
@@ -388,6 +408,7 @@ begin
       endif;
     endfor;
     bank[b].used := true;
+    bank[b].keep := false;
     if stage3.command = WR then bank[b].timer := T_WR; endif;
     retired := true;
   endswitch;
@@ -513,6 +534,7 @@ begin
   for b: bank_t do
     bank[b].open := false;
     undefine bank[b].used;
+    bank[b].keep := false;
     undefine bank[b].row;
     bank[b].timer := 0;
   endfor;
