@@ -473,13 +473,14 @@ of which looks at all queue entries once, and ``host_ready``, which the room
 of the queues drives. The SRAM reads, whose clock-to-output is about 5.2 ns
 at that corner, end at the output flip-flop beside each macro. In the first
 release stage 1 also picked, and that path missed 10 ns by 1.7 ns at the
-slow corner. Split as now, with the flow's repair holding 1 ns of setup
+slow corner. Split as now, with the flow's repair holding 1.3 ns of setup
 slack, the full block leaves 1.08 ns at the slow corner with the 5% derate
 in both modes after the clock tree, on the placement's wire estimate.
 The memory side holds only shift registers and small counters, so 8 ns is
-ample, and it is kept faster than clk_ctl so that the command FIFO drains
-faster than the scheduler fills it. The register bus is slow by nature and
-gets 20 ns.
+ample. Its clock must never be slower than clk_ctl (in func mode, the
+period of clk_mem at most that of clk_ctl), so that the command FIFO drains
+faster than the scheduler fills it, and the wait bound's m is then 1. The
+register bus is slow by nature and gets 20 ns.
 
 Resets
 ------
@@ -739,7 +740,7 @@ RD or WR has not reached the pins when it is taken, and
      - What it covers
    * - m
      - ⌈memory-side period / clk_ctl period⌉
-     - 1 in bypass mode and at the stated periods
+     - 1 within the clock limits (section Clocks and modes)
    * - D
      - m · (FIFO · (2 + COLN + L) + RL + L + 8) + 8
      - the command FIFO full of the longest frames, and the last read's line
@@ -973,9 +974,10 @@ it. Each run prints its longest wait and the highest share of a bound.
    * - ``+test=random +seed=2 +bypass``
      - the same in bypass mode
    * - ``+test=random +seed=3 +mem_ns=13.7``
-     - the same with the memory side slower than the controller, without
-       refresh_limit, because the refresh range is derived for a memory
-       side at clk_ctl's period or faster
+     - the same with the memory side slower than the controller, beyond
+       the clock limits, where W takes m = 2, and without refresh_limit,
+       because the refresh range is derived for a memory side at clk_ctl's
+       period or faster
    * - ``+test=full``
      - slow bank timing fills the queues and the ROB; checks that
        ``host_ready`` fell at a frame start, then drains
