@@ -332,8 +332,8 @@ error runs on one thread, whose breadth-first search reports the shortest
 counterexample in a fixed order. The target fails on anything else,
 including a time-out or output without a verdict. The figures below are from
 one ``make model`` of the models as they stand on a shared machine, which
-took 17 min 0 s for all 20 cases, builds included. The longest single case
-took 207 s.
+took 18 min 57 s for all 20 cases, builds included. The longest single
+case took 184 s.
 
 The two models as written:
 
@@ -348,17 +348,17 @@ The two models as written:
    * - messages
      - 4,869,088
      - 23,699,776
-     - 94
+     - 95
      - no error found
    * - pipeline
      - 3,579,360
      - 32,214,240
-     - 207
+     - 184
      - no error found
    * - pipeline_watermark_1 (writes first once one is queued)
      - 3,476,716
      - 31,290,444
-     - 197
+     - 177
      - no error found
 
 The switches and planted faults, each of which must stop at its own error:
@@ -373,27 +373,27 @@ The switches and planted faults, each of which must stop at its own error:
    * - messages_no_drain
      - no drain after a controller reset
      - stale read data reached the ROB
-     - 0.1
+     - 0.3
    * - messages_no_credit
      - a RD issues without a read credit
      - read data FIFO overflow
-     - 0.2
+     - 0.5
    * - messages_credit_at_push
      - the credit counts a read from its push, not its issue
      - read data FIFO overflow
-     - 0.0
+     - 0.4
    * - messages_room_at_push
      - the room leaves out the staged commands
      - push into a full command FIFO
-     - 0.2
+     - 0.1
    * - messages_no_dependency
      - scheduler ignores dependency bits
      - read returned data other than the last earlier write
-     - 0.1
+     - 0.2
    * - messages_no_sequence
      - every read gets the same sequence number
      - read data out of host order
-     - 0.0
+     - 0.4
    * - messages_rob_overlap
      - ROB tail does not advance
      - ROB slots used in one run from the head
@@ -401,7 +401,7 @@ The switches and planted faults, each of which must stop at its own error:
    * - pipeline_no_stage1_hide
      - stage 1 does not hide stage 3's entry and bank
      - row closed before its first column command
-     - 0.4
+     - 0.3
    * - pipeline_no_stage2_hide
      - stage 2 does not hide them
      - command before the bank timer expired
@@ -409,35 +409,35 @@ The switches and planted faults, each of which must stop at its own error:
    * - pipeline_read_bypass
      - both hides dropped for RD only
      - entry issued twice
-     - 4.9
+     - 5.1
    * - pipeline_ref_beside_pick
      - REF proposed while stage 2 holds candidates
      - REF with a bank open
-     - 6.1
+     - 5.5
    * - pipeline_no_accept_mask
      - no accept mask
      - dependency bits name only older conflicting entries
-     - 2.5
+     - 2.4
    * - pipeline_no_dependency
      - stage 1 ignores dependency bits
      - same-address order broken
-     - 91
+     - 88
    * - pipeline_no_cap
      - age cap of 40 against a limit of 39
      - oldest entry waited past the limit
-     - 12
+     - 152
    * - pipeline_cap_closes_unused_row
      - a capped miss closes a row that no column command has used
      - row closed before its first column command
-     - 91
+     - 88
    * - pipeline_wait_bound
      - wait limit 26 instead of 27
      - oldest entry waited past the limit
-     - 140
+     - 176
    * - pipeline_stall_bound
      - stall limit 22 instead of 23
      - no entry retired within the stall limit
-     - 95
+     - 96
 
 The wait limit of 27 cycles and the stall limit of 23 cycles are exact at
 the model's sizes and timings: 26 and 22 fail, 27 and 23 pass. Both grow
