@@ -63,13 +63,15 @@ export IO_CONSTRAINTS = $(MEMCTL_FLOW)/pins.tcl
 export PDN_TCL = $(MEMCTL_FLOW)/pdn.tcl
 
 # Placement
-# Repair keeps slews 15% inside Liberty's limits, which the SRAM inputs
-# (0.595 ns at the slow corner) otherwise reach after extraction.
-export SLEW_MARGIN = 15
+# Repair keeps slews 30% inside Liberty's limits. Extraction reads some
+# nets far heavier than global routing's estimate: with 15% the SRAM inputs
+# (0.595 ns at the slow corner) and, after the reset and timer mends, logic
+# nets up to 44% over the limit came out past it.
+export SLEW_MARGIN = 30
 # The judge extracts the slow corner with 12% more capacitance than nominal,
 # and an SRAM output read 64.03 fF against its 64 fF limit, so repair keeps
-# loads 15% inside the limits too.
-export CAP_MARGIN = 15
+# loads 30% inside the limits too (15% left a buffer at 380 fF of 300).
+export CAP_MARGIN = 30
 export PLACE_DENSITY ?= 0.68
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -79,7 +81,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MEMCTL_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN ?= 0.05
+# Detailed routing's clock wires cost one hold path 62 ps of a 50 ps margin
+export HOLD_SLACK_MARGIN ?= 0.1
 # Repair leaves 1.3 ns of setup slack, because sign-off's extraction has read
 # the scheduler's paths up to 1.01 ns slower than global routing's estimate.
 export SETUP_SLACK_MARGIN ?= 1.3
@@ -91,7 +94,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(MEMCTL_FLOW)/pre_global_route.tcl
 # overflowed a few edges, and its incremental route stopped with GRT-0232,
 # with or without -allow_congestion.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 10
 export SKIP_REPORT_METRICS = 1
 
 # Finishing: fill cells only, since decap breaks M1.b, and no metal fill
