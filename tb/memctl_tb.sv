@@ -1457,7 +1457,11 @@ module memctl_tb;
   // With the memory side at twice its speed, lines come back faster than
   // the host takes them and the ROB fills. The memory side is then reset in
   // the middle of a line, when no slot is being freed, so every slot is
-  // taken as the reset falls, and host_ready must still rise on time.
+  // taken as the reset falls, and host_ready must still rise on time. The
+  // ROB frees the next slot at the end of the line's last beat, and the
+  // reset falls a cycle after the state below is seen, so the line may have
+  // two beats left. In the reduced configuration the read that fills the
+  // last slot is taken as the fifth of eight beats leaves.
   task automatic rob_full_reset();
     real normal_ns;
     int  start;
@@ -1469,7 +1473,7 @@ module memctl_tb;
     do begin
       @(posedge clk_ctl);
       #1;
-    end while (!(rob_live == RDEPTH && gathered_beats >= 1 && gathered_beats <= BEATS - 5)
+    end while (!(rob_live == RDEPTH && gathered_beats >= 1 && gathered_beats <= BEATS - 3)
                && ctl_cycle - start < 20000);
     if (rob_live != RDEPTH) fail("the reorder buffer never filled");
     pulse_reset(1, 3);
