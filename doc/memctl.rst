@@ -224,9 +224,9 @@ Read data returns on ``host_rdata`` as L consecutive beats with
 ``host_rvalid`` high, lowest nibble first, in the order in which the reads
 were accepted. There is no back-pressure on read data.
 
-For example, a read of line 0x1234 at full size is the beats 0x0, 0x1, 0x2,
-0x3 and 0x4, and a write of the same line is 0x8, 0x1, 0x2, 0x3, 0x4
-followed by 32 data nibbles.
+For example, a read of line 0x1234 at full size is the beats 0x1, 0x2, 0x3
+and 0x4, and a write of the same line is 0x9, 0x2, 0x3 and 0x4 followed by
+32 data nibbles.
 
 Memory side
 -----------
@@ -416,6 +416,17 @@ Scheduler). Writes to read-only registers are ignored. The counters wrap at
 16 bits and a 16-bit value is read in two accesses, so it can change
 between them.
 
+NRD, NWR, NACT and NREF count a command in the cycle in which stage 3
+issues it (section Scheduler). A command that a reset removes before its
+frame has been sent whole stays counted. A memory-side reset keeps the
+counters, and each one can raise them above the commands that the device
+has received whole by up to FIFO + 2, of the four kinds together: the room
+check keeps at most FIFO commands between stage 2's pick and the pins, the
+reset cuts one frame short, and one more command issues when the flush
+takes the third edge. A controller reset clears the counters as its flush asserts, and the
+device can still receive up to FIFO + 1 commands that were counted before
+it, those in the command FIFO and the frame on the pins.
+
 While refresh runs (REFI not 0) the register file keeps
 
     TRFC + TRCD + 8 ≤ 16 · REFI
@@ -427,18 +438,28 @@ and the reset values of TRCD and TRFC, for example, REFI reads 2, and a TRCD
 of 200 written after that reads 16. While REFI is 0 the range does not
 apply.
 
-The range keeps every setting live. The refresh counter and the bank
-timers both start in the cycle after the scheduler sees the REF leave the
-command FIFO, which is then empty. The first ACT after the REF is ready TRFC
-cycles later and issued two cycles after that, with 16 · REFI − TRFC − 2
-cycles left before refresh falls due. If TRFC + TRCD + 3 ≤ 16 · REFI, more
-than TRCD cycles are left, so the ACT's row is kept through the refresh
-until its first column command (section Scheduler), and every REF is
-followed by at least one RD or WR while requests wait. The other 5 cycles
-of the range are to spare. Outside the range, refresh can close every new
-row before its column command, and no read completes at all (REFI 1, TRFC 8
-and TRCD 7, for example). The argument holds at any ratio of the two
-clocks.
+The range keeps every setting live from the first REF that the scheduler
+issues after the last write of REFI, TRCD or TRFC. The refresh counter and
+the bank timers both start in the cycle after the scheduler sees the REF
+leave the command FIFO, which is then empty. The first ACT after the REF is
+ready TRFC cycles later and issued two cycles after that, with
+16 · REFI − TRFC − 2 cycles left before refresh falls due. If
+TRFC + TRCD + 3 ≤ 16 · REFI, more than TRCD cycles are left, so the ACT's
+row is kept through the refresh until its first column command (section
+Scheduler), and every REF is followed by at least one RD or WR while
+requests wait. The other 5 cycles of the range are to spare. Every step
+counts from the scheduler's view of the command FIFO, so the argument holds
+at any ratio of the two clocks.
+
+The argument needs the REFI and TRFC that the REF loaded to meet the range
+with the TRCD of the ACT. A write after the REF can break that for one
+interval. With REFI 16, TRCD 3 and TRFC 245, for example, a REF loads 256
+cycles, and REFI 32 and then TRCD 255 written while TRFC runs are both in
+range, yet the first ACT issues with 9 cycles left, and refresh closes its
+row before its RD. The next REF loads 512 cycles and the argument holds
+again. Outside the range, refresh can close every new row before its column
+command, and no read completes at all (REFI 1, TRFC 8 and TRCD 7, for
+example).
 
 Clocks and modes
 ----------------
@@ -478,9 +499,11 @@ slack, the full block leaves 1.08 ns at the slow corner with the 5% derate
 in both modes after the clock tree, on the placement's wire estimate.
 The memory side holds only shift registers and small counters, so 8 ns is
 ample. Its clock must never be slower than clk_ctl (in func mode, the
-period of clk_mem at most that of clk_ctl), so that the command FIFO drains
-faster than the scheduler fills it, and the wait bound's m is then 1. The
-register bus is slow by nature and gets 20 ns.
+period of clk_mem at most that of clk_ctl), so that the wait bound's m is 1.
+The command FIFO can still fill at equal clocks, because a WR frame holds
+the pins for 34 cycles while the scheduler can issue a command every cycle,
+and the room check holds the scheduler back then. The register bus is slow
+by nature and gets 20 ns.
 
 Resets
 ------
@@ -490,20 +513,38 @@ domain takes it through a two-flop synchroniser in its own clock, and
 ``rst_mem_n`` has a second one in clk_ctl, through which the controller
 learns of a memory-side reset. The memory side asserts its reset at once.
 The controller, the register file and the register bus take theirs at the
-second edge of their clock after the pin falls, through synchronisers that
-have no reset of their own, and meanwhile their ports stop at once on an
-asynchronously asserted copy. A reset pin must therefore stay low for more
-than one cycle of clk_ctl (``rst_ctl_n``, ``rst_mem_n``) or clk_reg
-(``rst_reg_n``), with that clock running.
+second or third edge of their clock after the pin falls, through
+synchronisers that have no reset of their own, and meanwhile their ports
+stop at once on an asynchronously asserted copy. A reset pin must
+therefore stay low for at least two full cycles of clk_ctl (``rst_ctl_n``,
+``rst_mem_n``) or clk_reg (``rst_reg_n``), with that clock running, so that
+one edge samples it cleanly low. A shorter pulse can escape the
+synchroniser while the copy still stops the port for a few cycles. The
+port's logic then sees no reset, and a frame in progress is kept where the
+host or master takes it as dropped, so its next beat 0 lands in the middle
+of the old frame.
 
-The controller state is flushed while either synchronised reset is low. The
-clk_ctl ends of both FIFOs, the count of reads in flight and the bank
-timers are cleared by the memory-side reset alone, because commands already in the
-command FIFO still run after a controller reset. Because the flush asserts at
-an edge, a push into the command FIFO, a pop from the read data FIFO and a
-step of that count are each done whole or not at all, whenever the reset
-comes. For the same reason the register file and its counters never take a
-value from logic that a memory-side or bus reset is clearing between edges.
+The asynchronous copies and the flush are released by separate
+synchronisers, each at the second or third edge after the pin rises, so
+either may come first. A port still waits for both. ``host_ready`` is held
+by the drain from the flush's assertion until at least the first edge after
+its release, and ``host_rvalid`` by the return register, which the flush has
+emptied. ``reg_ready`` waits for the bus side's reset and then for the
+acknowledge to fall.
+
+The controller state is flushed while either synchronised reset is low,
+the scheduler's three stages and three push stages included. The clk_ctl
+ends of both FIFOs, the count of reads in flight, the bank timers and the
+record of commands on their way to the pins (section Scheduler) are
+cleared by the memory-side reset alone, because commands already in the
+command FIFO still run after a controller reset. The record is kept in
+registers but found again from the stages and the FIFO's words in every
+cycle, so after a controller flush it holds exactly the commands in the
+FIFO. Because the flush asserts at an edge, a push into the command FIFO, a
+pop from the read data FIFO and a step of that count are each done whole or
+not at all, whenever the reset comes. For the same reason the register file
+and its counters never take a value from logic that a memory-side or bus
+reset is clearing between edges.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -513,10 +554,11 @@ value from logic that a memory-side or bus reset is clearing between edges.
      - What it keeps
    * - rst_ctl_n
      - the register file (back to its reset values, counters included), the
-       queues, the ROB, the bank state and the scheduler
+       queues, the ROB, the bank state, the scheduler and the commands in its
+       push stages
      - both FIFOs and the commands in them, the count of reads in flight,
-       the bank timers, a register access in progress, the memory side and
-       the device
+       the bank timers and the record of commands on their way, a register
+       access in progress, the memory side and the device
    * - rst_mem_n
      - the memory side, the device's bank state, both FIFOs on both sides,
        the count of reads in flight, and through the synchroniser the queues,
@@ -526,23 +568,29 @@ value from logic that a memory-side or bus reset is clearing between edges.
      - the register bus and any frame in progress
      - the register file and all traffic
 
-A controller reset loses every request still in the queues, but a command
-already in the command FIFO still reaches the memory, a write included, and
-so does one that the scheduler issues before the flush asserts. Read
-data of the old requests still comes back. A one-bit epoch, which steps at
-the end of every flush and travels with each RD, marks it as old. After the
-reset ``host_ready`` stays low until every read sent before it has come back
-and been dropped, which the count of reads in flight shows. The epoch alone
-is not enough: two resets in a row bring it back to the value that an old
-read carries. After a flush the scheduler first sends PREA, because the bank
-state in the device is unknown, unless no ACT has been issued since the last
-memory-side reset, which closes every bank of the device.
+A controller reset loses every request still in the queues and every command
+that stage 3 has issued but not yet pushed, because the flush clears the
+push stages. A command already in the command FIFO, pushed at the latest at
+the edge at which the flush asserts, still reaches the memory, a write
+included, and its bank's timers keep the spacing to the commands after the
+reset. If an ACT still waits in the FIFO behind a WR frame, for example, the
+PREA after the flush waits until the ACT is seen to leave and TRAS has
+passed. Read data of the old requests still comes back. A one-bit epoch,
+which steps at the end of every flush and travels with each RD, marks it as
+old. After the reset ``host_ready`` stays low until every read sent before
+it has come back and been dropped, which the count of reads in flight shows.
+The epoch alone is not enough: two resets in a row bring it back to the
+value that an old read carries. After a flush the scheduler first sends
+PREA, because the bank state in the device is unknown, unless no ACT has
+been issued since the last memory-side reset, which closes every bank of the
+device.
 
 A memory-side reset resets the device with the memory side, so a frame cut
 short does no harm. The controller empties both FIFOs at once and may issue
-until the reset reaches it through the synchroniser. It then drops its
-queues and the ROB, so reads not yet returned give no ``host_rvalid`` and
-writes not yet executed are lost.
+until the reset reaches it through the synchroniser, but the command FIFO
+takes no push while it is held empty. It then drops its queues and the ROB,
+so reads not yet returned give no ``host_rvalid`` and writes not yet
+executed are lost.
 
 No port takes a transfer while the logic behind it is in reset.
 ``host_ready`` is low from the assertion of ``rst_ctl_n`` or ``rst_mem_n``
@@ -560,11 +608,14 @@ write that meets one is stored before the reset or after it. A write whose
 last beat the bus has taken is stored whole even if ``rst_reg_n`` follows,
 unless clk_ctl is in reset too.
 
-Every reset synchroniser releases its domain on the second rising edge of its
-clock after the reset pin rises, never on the first. The first cycle in which
-a port can take a transfer follows from that, and the bench checks it to the
-cycle. Edges are counted from the rise of the pin, and for ``host_ready``
-from the later of ``rst_ctl_n`` and ``rst_mem_n``.
+Every reset synchroniser releases its domain on the second rising edge of
+its clock after the reset pin rises, or on the third when the pin rises
+within its first flop's setup and hold window, never on the first. The
+table gives the first cycle in which each port can take a transfer for a
+rise clear of the window, and a rise within it adds one edge. The bench
+releases every reset between edges and checks the table to the cycle.
+Edges are counted from the rise of the pin, and for ``host_ready`` from the
+later of ``rst_ctl_n`` and ``rst_mem_n``.
 
 .. list-table:: Ports at the end of a reset
    :header-rows: 1
@@ -741,6 +792,16 @@ RD or WR has not reached the pins when it is taken, and
    * - m
      - ⌈memory-side period / clk_ctl period⌉
      - 1 within the clock limits (section Clocks and modes)
+   * - RL
+     - 3
+     - the read latency: the first data nibble comes RL + 1 memory-side
+       cycles after the RD's first beat (section Memory side)
+   * - COLN
+     - ⌈COL_W / 4⌉, 1
+     - the column beats of a RD or WR frame
+   * - NBANK
+     - 2^BANK_W, 8 (2 reduced)
+     - the banks
    * - D
      - m · (FIFO · (2 + COLN + L) + RL + L + 8) + 8
      - the command FIFO full of the longest frames, and the last read's line
@@ -761,24 +822,44 @@ RD or WR has not reached the pins when it is taken, and
      - the longest that one entry stays the oldest
 
 The timers are the largest values that the registers hold while the request
-waits, within the refresh range above. D also bounds the time from a
+waits, within the refresh range above. W holds for a request taken after the
+first REF that follows the last write of REFI, TRCD or TRFC, because until
+that REF a row may lose its keep (section Register bus), and a second
+refresh can then close the entry's row. D also bounds the time from a
 command's issue until the scheduler sees it leave the command FIFO, from
 which the timers it loads run. The term 15 · D covers six waits for the
 command FIFO's room or a read credit (the entry's PRE, ACT and column
-command, the column command on an unused row, the kept rows' column
-commands and the refresh PREs) and nine commands on their way to the pins
-before a timer can run (the opener's ACT and WR, the entry's PRE and ACT,
-and in the refresh a kept row's ACT and WR, the refresh PRE, REF and the
-entry's ACT once more). At most one refresh closes the entry's row while it
-is capped, because the capped entry's ACT is the first after the REF and
-its row is kept. The constants cover the pipeline and the cycle that the
-counter lags.
+command, the column command on an unused row, the kept rows' column commands
+and the refresh PREs) and nine commands on their way to the pins before a
+timer can run (the opener's ACT and WR, the entry's PRE and ACT, and in the
+refresh a kept row's ACT and WR, the refresh PRE, REF and the entry's ACT
+once more). At most one refresh closes the entry's row while it is capped,
+because the capped entry's ACT is the first after the REF and its row is
+kept. The constants cover the pipeline and the cycle that the counter lags.
 
 With the reset values at full size (m = 1) D is 191 cycles, B 32, F 327
 and T 3,292, so a request taken into empty queues waits at most 3,483
 cycles (34.8 µs). In the reduced configuration D is 49, F 63 and T 898. The
 bound is a sum of worst cases. The longest wait in the bench's runs is 20%
 of its bound, in the reduced configuration's directed run.
+
+Refresh has a bound of the same kind. Two REFs reach the pins at most
+
+    R = 16 · REFI + C + TRP + m · (NBANK · (3 + COLN + L) + 2) + 6 · D + 24
+
+clk_ctl cycles apart, while REFI is not 0 and no reset of the controller or
+the memory side comes between them. The scheduler sees a REF leave the FIFO at most 5 cycles after
+its first beat, its counter then runs for 16 · REFI cycles, and refresh
+falls due a cycle after it runs out. An entry picked in that cycle issues 2
+cycles later, possibly an ACT that is not kept. What follows is F's
+refresh: the kept rows' first column commands (NBANK frames at most), every
+row closed as C allows, TRP and the REF. Six terms D cover the last ACT, a
+kept row's WR, the refresh PRE and the REF on their way, and the waits for
+room or a read credit of the column commands and of the refresh PREs. The
+constant 24 covers the pipeline and the 8 cycles above. TRFC does not
+appear, because the range ends it before refresh falls due, and a write of
+REFI takes effect at the next REF. With the reset values at full size R is
+1,982 cycles (19.8 µs), and with REFI 1, TRCD 0 and TRAS 255 it is 1,734.
 
 Clock crossings
 ---------------
@@ -939,17 +1020,20 @@ pins well after the scheduler issued it, so a timer written in between is
 held to the lowest value it had since a full command FIFO of WR frames
 before the first command.
 
-The bench also checks that ``host_ready``, ``host_rvalid`` and
-``reg_ready`` are low in reset, and that ``host_ready`` stays low after a
-controller reset while old read data is still on its way. It counts the
-edges after each reset and fails a port that comes back earlier than the
-table Ports at the end of a reset allows, or later where a test knows that
-nothing else holds it, and a ``mem_cmd`` that is not NOP as ``rst_mem_n``
-falls. It counts the reads that hold a ROB slot and fails if the host port
-takes one more than RDEPTH. After a flush it marks as unknown every line
-whose last write the device had not yet received, until that write arrives
-or the line is written again. A watchdog ends a run that stops making
-progress, and so does a wait of a case that sees no progress.
+Every reset pulse of the bench lasts at least two full cycles of the clock
+that takes it, and ``rst_mem_n`` also two of the memory-side clock, because
+the device samples its reset on that clock. The bench also checks that
+``host_ready``, ``host_rvalid`` and ``reg_ready`` are low in reset, and that
+``host_ready`` stays low after a controller reset while old read data is
+still on its way. It counts the edges after each reset and fails a port that
+comes back earlier than the table Ports at the end of a reset allows, or
+later where a test knows that nothing else holds it, and a ``mem_cmd`` that
+is not NOP as ``rst_mem_n`` falls. It counts the reads that hold a ROB slot
+and fails if the host port takes one more than RDEPTH. After a flush it
+marks as unknown every line whose last write the device had not yet
+received, until that write arrives or the line is written again. A watchdog
+ends a run that stops making progress, and so does a wait of a case that
+sees no progress.
 
 Every run checks the wait bound. The bench follows each request from the
 edge that takes its last beat to the first beat of its RD or WR on the pins,
@@ -959,7 +1043,12 @@ written while the request waits, and the slowest memory-side period it has
 met. A request still waiting a frame past its bound fails the run as well,
 so one that never issues is caught too. Its model of the register file
 clamps the timers as the RTL does, and every read-back is checked against
-it. Each run prints its longest wait and the highest share of a bound.
+it. Every run also fails when no REF reaches the pins within R of the one
+before (section Wait bound), with R computed from the largest timer and
+REFI values and the slowest memory-side period since that REF, and skips
+the check across either reset or while REFI is 0. Each run prints its
+longest wait and the highest share of a bound, and its longest REF
+spacing.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -975,9 +1064,7 @@ it. Each run prints its longest wait and the highest share of a bound.
      - the same in bypass mode
    * - ``+test=random +seed=3 +mem_ns=13.7``
      - the same with the memory side slower than the controller, beyond
-       the clock limits, where W takes m = 2, and without refresh_limit,
-       because the refresh range is derived for a memory side at clk_ctl's
-       period or faster
+       the clock limits, where W and R take m = 2
    * - ``+test=full``
      - slow bank timing fills the queues and the ROB; checks that
        ``host_ready`` fell at a frame start, then drains
@@ -996,7 +1083,7 @@ it. Each run prints its longest wait and the highest share of a bound.
      - every read-write register with random values, the refresh range's
        clamp of REFI, TRFC and TRCD against hand-worked values, the
        command counters against the device's own counts, then
-       counters_across_resets and read_beside_reset
+       counters_across_resets, counters_mid_traffic and read_beside_reset
    * - ``+test=directed``
      - the directed cases of the ordering rules (below) that need no reset,
        and the scheduler cases below
@@ -1037,8 +1124,8 @@ Four more cases aim at single slots and bits of the scheduler and the ROB:
   the cycle in which a read of their line enters its queue (counted with a
   copy of the RTL that prints those cycles). A read that kept a bit on its
   leaving write would never issue.
-- rob_full_reset runs clk_mem at half its period, so lines come back
-  faster than the host takes them and the ROB fills. It asserts
+- rob_full_reset runs clk_mem at a quarter of its period, so lines come
+  back faster than the host takes them and the ROB fills. It asserts
   ``rst_mem_n`` in the middle of a returning line, with every slot taken,
   and expects ``host_ready`` back on the third edge.
 
@@ -1079,6 +1166,15 @@ the resets of one domain:
   the traffic of ``+test=regs`` and expects NRD, NWR, NACT and NREF (both
   bytes) to equal the device's counts, and after a controller reset to
   count again from 0.
+- counters_mid_traffic runs clk_mem eight times slower, so that the command
+  FIFO fills, and asserts ``rst_mem_n`` in the first beat of a command and
+  later ``rst_ctl_n``, each in mid-traffic. Once the traffic has settled it
+  reads the counters. After ``rst_mem_n`` none may be below the device's
+  count and all four together at most FIFO + 2 above, and after
+  ``rst_ctl_n`` none may be above the commands that the device has received
+  since the reset fell and all four at most FIFO + 1 below (section Register
+  bus). Each reset must have met at least one counted command on its way. At
+  full size the runs find 4 and 5, in the reduced configuration 1 and 2.
 
 .. list-table:: Results
    :header-rows: 1
@@ -1092,6 +1188,9 @@ the resets of one domain:
    * - longest wait, share of its bound
      - 772 cycles, 13%
      - 796 cycles, 20%
+   * - longest REF spacing, share of R
+     - 671 cycles, 32%
+     - 594 cycles, 60%
    * - design, bench (``signoff run --only function,logic``)
      - not run
      - pass, 16 of 16 items

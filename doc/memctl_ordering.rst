@@ -121,29 +121,33 @@ The models were written with these choices, and the RTL must follow them.
        only from the push (``messages_credit_at_push``) it reports an
        overflow.
    * - Controller reset alone
-     - The queues and the ROB are emptied and the epoch bit toggles. Commands
-       already in the command FIFO still execute, so a queued write is lost
-       but a write already in the FIFO still reaches the memory. Read data of
-       the old epoch is dropped. After release, ``host_ready`` stays low
-       until every read issued before the reset has come back and been
-       dropped. This uses an in-flight read counter in ``clk_ctl``, counted
-       up when a RD enters the command FIFO and down when its data is
-       popped, which only the synchronised memory-side reset clears. The
-       epoch bit alone is not enough, see ``epoch_double_reset``.
+     - The queues, the ROB and the staged commands are emptied and the epoch
+       bit toggles. Commands already in the command FIFO still execute, so a
+       queued or staged write is lost but a write already in the FIFO still
+       reaches the memory. Read data of the old epoch is dropped. After
+       release, ``host_ready`` stays low until every read issued before the
+       reset has come back and been dropped. This uses an in-flight read
+       counter in ``clk_ctl``, counted up when a RD enters the command FIFO
+       and down when its data is popped, which only the synchronised
+       memory-side reset clears. The epoch bit alone is not enough, see
+       ``epoch_double_reset``.
    * - Memory-side reset alone
      - ``rst_mem_n`` reaches ``clk_ctl`` through a reset synchroniser that
-       asserts at once and releases on ``clk_ctl``. Its assertion empties the
-       queues, the ROB and both FIFOs on both sides, clears the in-flight
-       counter and drops ``host_ready`` in the same instant, so nothing is
-       accepted into a crossing that is being flushed. Reads not yet
-       returned are dropped and the host gets no ``host_rvalid`` for them.
-       Writes not yet executed are lost. The controller leaves reset at
-       the second ``clk_ctl`` edge after ``rst_mem_n`` rises, and
-       ``host_ready`` can take a transfer after the third. The memory side
-       leaves reset at the second edge of its own clock, which is never
-       slower than ``clk_ctl`` (Memory controller, section Clocks and
-       modes), so it is out of reset before the controller can accept a
-       request. The memory device itself keeps its contents.
+       asserts at once and releases on ``clk_ctl``. Its assertion empties
+       both FIFOs on both sides, clears the in-flight counter and drops
+       ``host_ready`` at once, so nothing is accepted into a crossing that
+       is being emptied. The queues, the ROB and the scheduler with its push
+       stages are flushed at the second or third ``clk_ctl`` edge, once the
+       reset has passed a second synchroniser. The scheduler may issue until
+       then, but nothing it issues enters the emptied command FIFO. Reads
+       not yet returned are dropped and the host gets no ``host_rvalid`` for
+       them. Writes not yet executed are lost. The controller leaves reset
+       at the second or third ``clk_ctl`` edge after ``rst_mem_n`` rises,
+       and ``host_ready`` can take a transfer one edge later. The memory
+       side leaves reset at the second or third edge of its own clock,
+       which is never slower than ``clk_ctl`` (Memory controller, section
+       Clocks and modes), so it is out of reset before the controller can
+       accept a request. The memory device itself keeps its contents.
    * - Scheduler priority
      - As stated: row hits, then reads before writes unless the write queue
        is at or above the watermark, then the oldest. An entry that has been

@@ -128,6 +128,12 @@ module memctl_tb;
   realtime         act_at [NBANK], pre_at [NBANK], wr_at [NBANK];
   realtime         ref_at = NEVER;
 
+  // Refresh spacing, from the last REF on the pins, with the highest value
+  // of each timer and of REFI since a timer lag before it
+  realtime         refresh_from = NEVER;
+  int              refresh_timer [6];
+  int              longest_refresh = 0, longest_refresh_bound = 0;
+
   // command log, for the directed cases
   typedef struct {
     logic [2:0]      code;
@@ -230,6 +236,7 @@ module memctl_tb;
         wr_at[b]  = NEVER;
       end
       ref_at = NEVER;
+      refresh_from = NEVER;
       slowest_mem = memory_period();
     end else begin
       if (memory_period() > slowest_mem) slowest_mem = memory_period();
@@ -301,8 +308,8 @@ module memctl_tb;
     return value;
   endfunction
 
-  // Each bank timer's values over time, for the device's timing check. A
-  // write is logged as it is posted, before it reaches clk_ctl.
+  // Each bank timer's and REFI's values over time, for the device's timing
+  // checks. A write is logged as it is posted, before it reaches clk_ctl.
   typedef struct {
     realtime at;
     int      index;
@@ -313,14 +320,18 @@ module memctl_tb;
 
   function automatic void timer_log(input int index);
     setting_t entry;
-    if (index > 4) return;
+    if (index > 5) return;
     entry.at    = $realtime;
     entry.index = index;
     entry.value = reg_value[index];
     settings.push_back(entry);
+    if (refresh_from != NEVER) begin
+      if (index == 5 && entry.value == 0) refresh_from = NEVER;
+      else if (entry.value > refresh_timer[index]) refresh_timer[index] = entry.value;
+    end
   endfunction
 
-  initial for (int i = 0; i < 5; i++) timer_log(i);
+  initial for (int i = 0; i < 6; i++) timer_log(i);
 
   function automatic void reg_model_write(input int addr, input int value);
     if (addr > 6) return;
@@ -332,7 +343,7 @@ module memctl_tb;
   function automatic void reg_model_reset();
     reg_value  = REG_RESET;
     reg_before = REG_RESET;
-    for (int i = 0; i < 5; i++) timer_log(i);
+    for (int i = 0; i < 6; i++) timer_log(i);
   endfunction
 
   // A command reaches the pins up to a full command FIFO of WR frames after
@@ -342,16 +353,22 @@ module memctl_tb;
     return (FIFO + 4) * (2 + COLN + BEATS) * slowest_mem + 16 * ctl_ns;
   endfunction
 
-  function automatic int timer_floor(input int index, input realtime since);
-    int      low;
+  function automatic void timer_range(input int index, input realtime since, output int low, output int high);
     realtime from;
     from = since - timer_lag();
     low  = 256;
+    high = 0;
     for (int i = settings.size() - 1; i >= 0; i--)
       if (settings[i].index == index) begin
         if (settings[i].value < low) low = settings[i].value;
+        if (settings[i].value > high) high = settings[i].value;
         if (settings[i].at <= from) break;
       end
+  endfunction
+
+  function automatic int timer_floor(input int index, input realtime since);
+    int low, high;
+    timer_range(index, since, low, high);
     return low;
   endfunction
 
@@ -390,6 +407,7 @@ module memctl_tb;
       REF: begin
         for (int b = 0; b < NBANK; b++) check_gap("PRE or PREA", pre_at[b], 1, b);
         ref_at = frame_at;
+        refresh_watch();
       end
       default: ;
     endcase
@@ -487,6 +505,43 @@ module memctl_tb;
         waiting.delete(i);
         break;
       end
+    end
+
+  // Two REFs reach the pins at most R cycles apart while refresh stays on
+  // and no reset comes between them. A REF ends the watch of the one before
+  // and starts its own, and REFI written 0 or either reset ends it.
+  function automatic int refresh_bound();
+    int m, close;
+    m     = int'($ceil(slowest_mem / ctl_ns - 1e-9));
+    close = refresh_timer[2] > refresh_timer[0] + refresh_timer[3]
+            ? refresh_timer[2] : refresh_timer[0] + refresh_timer[3];
+    return 16 * refresh_timer[5] + close + refresh_timer[1]
+           + m * (NBANK * (3 + COLN + BEATS) + 2) + 6 * drain_cycles(slowest_mem) + 24;
+  endfunction
+
+  function automatic void refresh_watch();
+    int low;
+    if (refresh_from != NEVER) begin
+      int spacing;
+      spacing = int'((frame_at - refresh_from) / ctl_ns);
+      if (spacing > longest_refresh) begin
+        longest_refresh       = spacing;
+        longest_refresh_bound = refresh_bound();
+      end
+    end
+    refresh_from = frame_at;
+    for (int i = 0; i < 6; i++) timer_range(i, frame_at, low, refresh_timer[i]);
+
+    // REFI, the last above, was 0 at some time since the REF
+    if (low == 0) refresh_from = NEVER;
+  endfunction
+
+  always @(negedge rst_ctl_n) refresh_from = NEVER;
+
+  always @(negedge clk_ctl)
+    if (started && refresh_from != NEVER && $realtime - refresh_from > refresh_bound() * ctl_ns) begin
+      fail($sformatf("no REF on the pins within %0d cycles of the one at %.1f ns", refresh_bound(), refresh_from));
+      refresh_from = NEVER;
     end
 
   function automatic logic [LINE-1:0] shadow_read(input int addr);
@@ -856,7 +911,17 @@ module memctl_tb;
       reg_model_reset();
       reg_post(1, 4'h1, 8'd7);
     end
-    ctl_cycles(cycles);
+
+    // The pin stays low for at least two full cycles of the clock that
+    // takes it, whatever its phase to that clock, because the flush
+    // synchronisers have no reset of their own. rst_mem_n also stays low
+    // for two cycles of the memory-side clock, so that the device, which
+    // samples it on that clock, is reset too.
+    case (which)
+      0:       #((cycles > 2 ? cycles : 2) * ctl_ns);
+      1:       #(cycles * ctl_ns > 2 * memory_period() ? cycles * ctl_ns : 2 * memory_period());
+      default: #(cycles * ctl_ns > 2 * reg_ns ? cycles * ctl_ns : 2 * reg_ns);
+    endcase
 
     // Releases fall between the edges of each synchroniser's clock, so that
     // the edge counts above are exact.
@@ -1454,20 +1519,23 @@ module memctl_tb;
     if (flushed_reads == 0) fail("the reset met no read in flight");
   endtask
 
-  // With the memory side at twice its speed, lines come back faster than
-  // the host takes them and the ROB fills. The memory side is then reset in
-  // the middle of a line, when no slot is being freed, so every slot is
-  // taken as the reset falls, and host_ready must still rise on time. The
-  // ROB frees the next slot at the end of the line's last beat, and the
-  // reset falls a cycle after the state below is seen, so the line may have
-  // two beats left. In the reduced configuration the read that fills the
-  // last slot is taken as the fifth of eight beats leaves.
+  // With the memory side at four times its speed, lines come back faster
+  // than the host takes them and the ROB fills. At twice its speed the two
+  // read credits of the reduced configuration come back about as fast as
+  // the host takes a line, and with some seeds the ROB stays a slot short.
+  // The memory side is then reset in the middle of a line, when no slot is
+  // being freed, so every slot is taken as the reset falls, and host_ready
+  // must still rise on time. The ROB frees its next slot at the end of the
+  // line's last beat, and the reset falls a cycle after the state below is
+  // seen, so the line has at least two beats left at the reset. In the
+  // reduced configuration the read that takes the last slot is accepted as
+  // the fifth of eight beats leaves.
   task automatic rob_full_reset();
     real normal_ns;
     int  start;
     begin_case("rob_full_reset");
     normal_ns = mem_ns;
-    mem_ns    = normal_ns / 2;
+    mem_ns    = normal_ns / 4;
     for (int i = 0; i < 3 * RDEPTH; i++) send(make_request(0, line_at(1, i % NBANK, i % 16)));
     start = ctl_cycle;
     do begin
@@ -1614,16 +1682,21 @@ module memctl_tb;
   // controller reset, once every command has reached the pins
   int since_ctl_reset [8];
 
-  task automatic check_counters();
-    logic [7:0] fill;
-    logic [2:0] code [4] = '{RD, WR, ACT, REF};
-    int         count;
+  localparam logic [2:0] COUNTED [4] = '{RD, WR, ACT, REF};
 
-    // Writes can still be queued after the last read has returned, and up
-    // to four commands can wait in the command FIFO after that.
+  // Writes can still be queued after the last read has returned, and up to
+  // four commands can wait in the command FIFO after that.
+  task automatic settle();
+    logic [7:0] fill;
     wait_idle();
     wait_write_queue(fill);
     ctl_cycles(200);
+  endtask
+
+  task automatic check_counters();
+    logic [2:0] code [4] = COUNTED;
+    int         count;
+    settle();
     for (int i = 0; i < 4; i++) begin
       count = device_count[code[i]] - since_ctl_reset[code[i]];
       reg_check(4'(8 + 2 * i), 8'(count));
@@ -1642,6 +1715,75 @@ module memctl_tb;
     pulse_reset(0, 2);
     reg_set(4'h5, 8'd0);
     check_counters();
+  endtask
+
+  // NRD, NWR, NACT and NREF count a command when stage 3 issues it. With
+  // the memory side eight times slower the command FIFO fills, and each
+  // reset below meets commands on their way. A memory-side
+  // reset keeps counted the commands that it empties, at most FIFO + 2, and
+  // after a controller reset the device still receives up to FIFO + 1
+  // commands that were counted before it.
+  int at_ctl_reset [8];
+
+  always @(negedge rst_ctl_n) at_ctl_reset = device_count;
+
+  task automatic read_counters(output int count [4]);
+    logic [7:0] low, high;
+    for (int i = 0; i < 4; i++) begin
+      reg_read(4'(8 + 2 * i), low);
+      reg_read(4'(9 + 2 * i), high);
+      count[i] = {high, low};
+    end
+  endtask
+
+  task automatic reset_in_traffic(input int which);
+    real normal_ns;
+    normal_ns = mem_ns;
+    mem_ns = 8 * normal_ns;
+    for (int i = 0; i < 4 * NBANK; i++) send(make_request(i % 3 == 0, line_at(1 + i % 3, i, i % 16)));
+    ctl_cycles(400);
+    pulse_reset(which, 2, which == 1);
+    mem_ns = normal_ns;
+
+    // A controller reset sets REFI back to 32.
+    reg_set(4'h5, 8'd0);
+    settle();
+  endtask
+
+  // The counters against the device's counts since base. After a
+  // memory-side reset they may only be ahead, after a controller reset only
+  // behind, and gap is by how much, all four together.
+  task automatic counter_gap(input int base [8], input logic ahead, input string after, output int gap);
+    int count [4];
+    read_counters(count);
+    gap = 0;
+    for (int i = 0; i < 4; i++) begin
+      int seen, step;
+      seen = device_count[COUNTED[i]] - base[COUNTED[i]];
+      step = ahead ? count[i] - seen : seen - count[i];
+      if (step < 0)
+        fail($sformatf("%s counter %0d after %s, %s the %0d that the device received", COMMAND_NAME[COUNTED[i]],
+                       count[i], after, ahead ? "below" : "above", seen));
+      gap += step;
+      since_ctl_reset[COUNTED[i]] = device_count[COUNTED[i]] - count[i];
+    end
+  endtask
+
+  task automatic counters_mid_traffic();
+    int lost, late;
+    begin_case("counters_mid_traffic");
+
+    reset_in_traffic(1);
+    counter_gap(since_ctl_reset, 1, "a memory-side reset", lost);
+    if (lost == 0) fail("the memory-side reset emptied no counted command");
+    if (lost > FIFO + 2) fail($sformatf("the memory-side reset left %0d counted commands unsent, more than FIFO + 2", lost));
+
+    reset_in_traffic(0);
+    counter_gap(at_ctl_reset, 0, "a controller reset", late);
+    if (late == 0) fail("the controller reset left no counted command in the command FIFO");
+    if (late > FIFO + 1)
+      fail($sformatf("%0d commands counted before the controller reset reached the device, more than FIFO + 1", late));
+    $display("counters_mid_traffic: %0d counted commands emptied by rst_mem_n, %0d sent after rst_ctl_n", lost, late);
   endtask
 
   // watchdog
@@ -1698,10 +1840,7 @@ module memctl_tb;
         reg_set(4'h5, 8'd2);
         traffic(400, 0);
         wait_idle();
-
-        // The refresh range is derived for a memory side at clk_ctl's
-        // period or faster.
-        if (memory_period() <= ctl_ns) refresh_limit();
+        refresh_limit();
       end
 
       "full": begin
@@ -1795,6 +1934,7 @@ module memctl_tb;
 
         check_counters();
         counters_across_resets();
+        counters_mid_traffic();
         read_beside_reset();
       end
 
@@ -1847,6 +1987,7 @@ module memctl_tb;
              accepted, returned, device_count[ACT], device_count[RD], device_count[WR],
              device_count[PRE], device_count[REF]);
     $display("WAIT longest %0d cycles (bound %0d), closest to its bound %.3f", longest_wait, longest_bound, closest);
+    $display("REFRESH longest spacing %0d cycles (bound %0d)", longest_refresh, longest_refresh_bound);
     if (errors == 0) $display("BENCH PASS");
     $finish;
   end
