@@ -173,11 +173,13 @@ Ports
      - 1
      - clk
      - high in every clk cycle that ends with a rising edge of the register
-       clock
+       clock, and also from the fall of ``rst_n`` until the core reset's
+       release, while clk_half stands still
 
 The register clock is clk_half in the functional mode and clk in test
 mode. The ports of a clock are sampled on, or change after, its rising
-edge.
+edge. The one exception is ``reg_phase``, which is set at once when
+``rst_n`` falls.
 
 Sample bus
 ~~~~~~~~~~
@@ -221,17 +223,17 @@ fallen.
 
 The register clock does not leave the block, so a master on clk finds its
 rising edges from ``reg_phase``. That output comes from a register on clk
-and is high in exactly those clk cycles that end with a rising edge of the
-register clock. The master moves a beat at each clk edge that ends a cycle
-with ``reg_phase`` high. It samples ``reg_ready`` and ``reg_rdata`` at that
-edge and drives ``reg_valid``, ``reg_write`` and ``reg_data`` right after
-it, and leaves them alone at every other edge. In the functional mode
-``reg_phase`` is high in every second cycle, the one before each rising
-edge of clk_half, and in test mode it is high in every cycle. For example,
-in the functional mode, if ``reg_phase`` is high in the cycles ending at clk
-edges 8, 10 and 12 and ``reg_ready`` is high before edge 8, an address beat
-driven after edge 6 is taken at edge 8, and the first data beat, driven after
-edge 8, can be taken at edge 10.
+and, outside the core reset, is high in exactly those clk cycles that end
+with a rising edge of the register clock. The master moves a beat at each
+clk edge that ends a cycle with ``reg_phase`` high. It samples ``reg_ready``
+and ``reg_rdata`` at that edge and drives ``reg_valid``, ``reg_write`` and
+``reg_data`` right after it, and leaves them alone at every other edge. In
+the functional mode ``reg_phase`` is high in every second cycle, the one
+before each rising edge of clk_half, and in test mode it is high in every
+cycle. For example, in the functional mode, if ``reg_phase`` is high in the
+cycles ending at clk edges 8, 10 and 12 and ``reg_ready`` is high before
+edge 8, an address beat driven after edge 6 is taken at edge 8, and the
+first data beat, driven after edge 8, can be taken at edge 10.
 
 While the core is in reset, ``reg_phase`` is high although clk_half stands
 still, and ``reg_ready`` is low, so no beat moves.
@@ -334,10 +336,10 @@ clock at a register's own output. clk_half rises at the first rising edge of
 clk after the core reset's release, and at every second edge after that.
 While the core is in reset it stays low. Because ``rst_n`` is asynchronous,
 the first rise comes at the third or the fourth rising edge of clk after
-``rst_n`` rises, and a master takes the edges from ``reg_phase`` instead of
-counting them. ``reg_phase`` comes from a second flop that toggles with
-``half_n`` and is reset with it, so that the port adds no load to the
-clock's source. In test mode ``test_mode`` holds that flop high.
+``rst_n`` rises, and a master takes the edges from ``reg_phase``.
+``reg_phase`` comes from a second flop that toggles with ``half_n`` and is
+reset with it, so that the port adds no load to the clock's source. In test
+mode ``test_mode`` holds that flop high.
 
 The kit mux ``u_reg_clk_mux`` (sg13g2_mux2_2) takes clk_half on A0 and clk
 on A1, so clk reaches it by both inputs. ``test_mode`` drives its select
@@ -367,6 +369,40 @@ bus ports are budgeted on clk instead, since that is then their clock.
 ``reg_phase`` is an output on clk in both modes.
 Ports are driven by ``sg13g2_buf_4`` and load 10 fF (assumed).
 
+In the functional mode clk_half reaches its registers later than clk
+reaches its own, through the divider flop, ``u_half_drive`` and its own
+tree. The judge's run on the start gives these mean arrivals:
+
+.. list-table:: Clock arrival at the registers, func mode
+   :header-rows: 1
+
+   * - Corner
+     - clk
+     - clk_half
+     - Offset
+   * - slow
+     - 1.796 ns
+     - 2.876 ns
+     - 1.08 ns
+   * - typical
+     - 1.134 ns
+     - 1.809 ns
+     - 0.67 ns
+   * - fast
+     - 0.774 ns
+     - 1.217 ns
+     - 0.44 ns
+
+A master on clk times the register bus from clk's edge, as it does the
+sample bus, so the bus's budgets move by the offset. It must bring
+``reg_valid``, ``reg_write`` and ``reg_data`` within 8.0 ns plus the offset
+after the edge that launches them, and hold them until 1.0 ns plus the
+offset after the edge that takes them, that is 2.08, 1.67 and 1.44 ns at
+the three corners. ``reg_ready`` and ``reg_rdata`` are valid 8.0 ns plus
+the offset after their edge, and change no earlier than the offset after
+it. The offsets belong to the start's clock tree, and a new tree must be
+judged again.
+
 Resets and start
 ----------------
 
@@ -385,24 +421,43 @@ them, since every access it makes goes to the register file on clk.
        sample whose low byte was taken) and every result not yet sent.
        The registers return to their reset values, BLOCKS and SATS to 0,
        and the divider stops. The bus side is reset too. The coefficient
-       SRAMs keep their contents. The first outputs after the reset treat
-       every earlier sample as 0.
+       SRAMs keep their contents, except that a coefficient write that
+       meets the assertion is dropped, or, if the assertion falls within
+       the macro's setup and hold window at the edge that would write it,
+       leaves the word it addresses undefined. No other coefficient
+       changes, because the SRAM's write flip-flop is the only one of its
+       pins with a reset. The first outputs after the reset treat every
+       earlier sample as 0.
    * - ``rst_reg_n``
      - A frame in progress is dropped, and the bus waits for the next
        address beat. The registers keep their values and the bank runs on.
        A write whose request had already reached clk is carried out there
-       with the whole word written.
+       with the whole word written. A CHIGH read whose request had reached
+       clk runs on too: CADDR moves on and CLOW takes the coefficient's
+       low byte, but the high byte never reaches the master. After a bus
+       reset the master therefore writes CADDR again before its next
+       CHIGH access.
+
+``rst_reg_n`` must rise at least eight cycles of clk after the address
+beat of any access that it cuts. The access is then acknowledged before the
+bus side leaves reset, and the bus waits for that acknowledge to fall. A
+CHIGH read is acknowledged last, seven or eight cycles after its address
+beat, and a shorter reset can let its acknowledge arrive after the bus has
+taken the next address beat. The next access then ends on that
+acknowledge, and a read returns the cut read's high byte.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``in_ready`` and ``out_valid`` are low during the core reset. When
 ``start`` is already high, ``in_ready`` rises at the fifth rising edge of
-clk after ``rst_n`` rises, once the core reset and ``start`` have passed
-their synchronisers. ``reg_ready`` is low while either reset is asserted,
-and rises once the bus side is out of reset and the acknowledge of any
-access that a reset cut short has fallen. When no access was cut short,
-that is at the fourth rising edge of the register clock after both resets
-are high. The host and the bus master can therefore count these edges and
-offer a beat in the first cycle after a reset ends.
+clk after ``rst_n`` rises, or at the sixth when ``rst_n`` rises within the
+first flop's setup and hold window, once the core reset and ``start`` have
+passed their synchronisers. ``reg_ready`` is low while either reset is
+asserted, and rises once the bus side is out of reset and the acknowledge
+of any access that a reset cut short has fallen. When no access was cut
+short, that is at the fourth rising edge of the register clock after both
+resets are high, or at the fifth for a rise within that window. The host
+and the bus master need not count these edges: each offers its beat and
+waits for ``in_ready`` or ``reg_ready``.
 
 ``start`` is asynchronous and passes a two-flop synchroniser
 (``u_start_sync``). While it is low the sample bus takes nothing, and
@@ -683,7 +738,13 @@ of test mode. A watchdog ends a run that stops making progress.
    * - ``+test=reset_reg``, ``+test_mode``
      - five bus resets, each cutting a register read at a later beat while
        samples flow; a register read in the first cycle after each, and
-       the outputs must not notice
+       the outputs must not notice. Then chigh_read_cut: CHIGH reads cut
+       by a bus reset 0 to 80 ns after their address beat, in steps of
+       2 ns, each reset rising eight clk cycles after the beat or later.
+       CADDR must have moved on by one with the coefficient's low byte in
+       CLOW, or neither may have changed, and after CADDR is written again
+       the coefficient must read back whole. At least one read must have
+       reached clk (36 of 41 do in both modes and sizes)
    * - ``+test=reset_write``
      - writes of CHIGH, TAPS, SHIFT and CSEL, each cut by a bus reset 0 to
        80 ns after its last beat in steps of 1 ns; each must read back its

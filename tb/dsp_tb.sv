@@ -335,21 +335,76 @@ module dsp_tb;
     reg_abort = 0;
   endtask
 
-  // A write frame with a bus reset asserted a set time after its last beat.
-  // The model is left alone, since the write may or may not be done.
-  task automatic reg_write_cut(input int addr, input int value, input int delay_ns);
-    logic [3:0] seen;
-    reg_beat(1, 4'(addr), seen);
-    reg_beat(1, 4'(value), seen);
-    reg_beat(1, 4'(value >> 4), seen);
+  // A bus reset a set time after the last beat, with the master idle. It
+  // stays low over three falling edges of clk, and until rise_ns after the
+  // beat's edge.
+  task automatic cut_after(input int delay_ns, input real rise_ns = 0);
+    realtime beat_at;
+    beat_at = $realtime;
     fork
       reg_idle();
       begin
         #(delay_ns) rst_reg_n = 0;
         wait_cycles(3);
+        if ($realtime < beat_at + rise_ns) #(beat_at + rise_ns - $realtime);
         #1 rst_reg_n = 1;
       end
     join
+  endtask
+
+  // A write frame cut by a bus reset. The model is left alone, since the
+  // write may or may not be done.
+  task automatic reg_write_cut(input int addr, input int value, input int delay_ns);
+    logic [3:0] seen;
+    reg_beat(1, 4'(addr), seen);
+    reg_beat(1, 4'(value), seen);
+    reg_beat(1, 4'(value >> 4), seen);
+    cut_after(delay_ns);
+  endtask
+
+  // CHIGH reads cut by a bus reset 0 to 80 ns after their address beat. A
+  // read whose request has reached clk runs on there: CADDR moves on and
+  // CLOW takes the coefficient's low byte, while the master gets nothing.
+  // Otherwise neither changes. The master then writes CADDR again and
+  // reads the coefficient once more. The reset rises eight clk cycles after
+  // the address beat or later, because a shorter one can let the cut
+  // read's acknowledge complete the next access.
+  task automatic chigh_read_cut();
+    int         channel, first, address, low, want, served;
+    logic [3:0] seen;
+    channel = CHANNELS - 1;
+    served  = 0;
+    for (int delay = 0; delay <= 80; delay += 2) begin
+      first = delay % 40;
+      want  = coef[channel][first];
+      reg_write_word(3, channel);
+      reg_write_word(2, first);
+      reg_write_word(4, ~want & 255);
+      reg_beat(0, 4'h5, seen);
+      request_sent = 1;
+      cut_after(delay, 8 * period);
+
+      reg_read_word(2, address);
+      reg_read_word(4, low);
+      if (address == first + 1) begin
+        served++;
+        if (low != (want & 255))
+          fail($sformatf("CHIGH read cut %0d ns after its address beat moved CADDR on, but CLOW reads 0x%02h, expected 0x%02h",
+                         delay, low, want & 255));
+      end else if (address != first)
+        fail($sformatf("CHIGH read cut %0d ns after its address beat left CADDR at %0d, expected %0d or %0d",
+                       delay, address, first, first + 1));
+      else if (low != (~want & 255))
+        fail($sformatf("CHIGH read cut %0d ns after its address beat left CADDR alone, but CLOW reads 0x%02h, expected 0x%02h",
+                       delay, low, ~want & 255));
+      coef_low = low;
+
+      reg_write_word(2, first);
+      reg_check(5);
+      reg_check(4);
+    end
+    if (served == 0) fail("no cut CHIGH read had reached clk");
+    $display("chigh_read_cut: %0d of 41 cut reads had reached clk", served);
   endtask
 
   always @(negedge clk)
@@ -464,6 +519,10 @@ module dsp_tb;
       drain();
       check_idle_registers();
     end
+    send(120);
+    chigh_read_cut();
+    drain();
+    check_idle_registers();
   endtask
 
   // Writes cut by a bus reset 0 to 80 ns after their last beat. A write that
