@@ -19,7 +19,7 @@ A reviewer of the plan for timing headroom and pass time after the second
 release, who read the whole plan and the project's records, found H1 to H6,
 and a reviewer who had no part in their implementation found K1 to K10 in
 what it added. Later sections keep the rows of the reviews that followed
-(L, N and P).
+(L, N, P and S).
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it.
 
@@ -1074,3 +1074,189 @@ stated and P1 in part.
      - ``test_spec_budget.py``, ECC attempts 13 and 14 (28 and 33 of 90
        batches). The memory controller's pass with the rule and the third
        block's held-out pass are still to come
+
+Resets, bank timers and the register bus phase
+----------------------------------------------
+
+A reviewer who had no part in them and had only the requirements and the
+specifications reviewed the test blocks' reset scheme, the bank timers at
+the pins, the refresh keep rule and the filter bank's register bus phase,
+and found S1 to S16. The RTL was not changed for this review, because the
+blocks are laid out from it. Where a case needs an RTL change, the
+specification states what the design does and the condition under which
+its guarantee holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``rst_ctl_n`` is low for 1.02 clk_ctl periods, falling 0.1 ns before
+       one edge and rising 0.1 ns after the next. Both samples of the
+       flush synchroniser can resolve high, so no flush happens, while the
+       asynchronous copy drops ``host_ready``. The host starts again at
+       beat 0, which the unflushed frame takes as its next beat.
+     - high
+     - Every reset pin must stay low for at least two full cycles of its
+       domain's clock, with the clock running. The memory controller's
+       specification also states that the asynchronous copies and the
+       flush are released independently, each at the second or third edge,
+       and that every port waits for both.
+     - text only; no test (zero-delay simulation samples every pulse).
+       Every reset pulse of the memory controller's bench now lasts two
+       full cycles
+   * - S2
+     - The specification said that a command issued before the flush still
+       reaches the memory, while the flush clears the push stages. A RD
+       issued one edge before the flush would carry the new epoch if it
+       were kept.
+     - medium
+     - The RTL clears the push stages. The specification now says so, and
+       that only commands already in the command FIFO reach the memory.
+     - reset_at_push and reset_at_pop (``+test=directed_reset``)
+   * - S3
+     - The count point of NRD, NWR, NACT and NREF was not stated. Reads in
+       the command FIFO at a memory-side reset are counted but never reach
+       the device, and commands in the FIFO at a controller reset reach it
+       after the counters have restarted. counters_across_resets resets
+       from idle only.
+     - medium
+     - A command counts when stage 3 issues it and stays counted if a reset
+       removes it. After ``rst_mem_n`` the counters exceed the device's
+       count by at most FIFO + 2, and after ``rst_ctl_n`` the device
+       receives at most FIFO + 1 commands counted before it.
+     - counters_mid_traffic (``+test=regs``), new
+   * - S4
+     - The ordering document's row for a memory-side reset empties the
+       queues and the ROB in the same instant as the FIFOs, against the
+       specification's flush at the second clk_ctl edge.
+     - medium
+     - The row is written again: the FIFOs, the count of reads in flight
+       and ``host_ready`` at once, the flush at the second or third edge,
+       and nothing that the scheduler issues in between enters the FIFO.
+     - text only; no test. mem_reset_mid_traffic and rob_full_reset
+       (``+test=directed_reset``) cover the behaviour
+   * - S5
+     - With REFI 16, TRCD 3 and TRFC 245 a REF loads 256 cycles. REFI 32
+       and then TRCD 255 written while TRFC runs are in range, yet the
+       first ACT issues with 9 cycles left and refresh closes its row
+       before its RD.
+     - medium
+     - No RTL change, which a clamp against the loaded REFI or a reload on
+       a REFI write would need. The specification states that the range
+       keeps every setting live, and that W holds, from the first REF
+       issued after the last write of REFI, TRCD or TRFC, with this case
+       as its example.
+     - text only; no test
+   * - S6
+     - The longest REF-to-REF spacing at the pins was not given. With REFI
+       1 and TRAS 255 an ACT just before refresh falls due holds the PRE,
+       so a user cannot size REFI against a device's refresh period.
+     - medium
+     - The specification derives R = 16 · REFI + C + TRP +
+       m · (NBANK · (3 + COLN + L) + 2) + 6 · D + 24, 1,982 cycles with the
+       reset values at full size.
+     - every run of the memory controller's bench fails a spacing past R
+       (longest 671 of 2,112 cycles at full size and 594 of 996 reduced,
+       in ``+test=full``)
+   * - S7
+     - The host port's example sent line 0x1234 as five beats from 0x0,
+       but with 15 address bits the frame is four beats from 0x1 (0x9 for
+       a write).
+     - medium
+     - The example is corrected.
+     - text only; no test. The bench builds its frames from the table
+   * - S8
+     - A coefficient write issued in cycle t reaches the filter bank's SRAM
+       at the end of t + 1. ``rst_n`` clears the write flip-flop at once, so
+       an assertion just before that edge changes the enables inside the
+       macro's setup window.
+     - medium
+     - The reset table states it: a write that meets the assertion is
+       dropped, or, within the macro's setup and hold window, leaves the
+       word it addresses undefined. No other coefficient changes.
+     - text only; no test (zero-delay simulation shows no window)
+   * - S9
+     - A CHIGH read cut by ``rst_reg_n`` after its request reached clk
+       moves CADDR and overwrites CLOW, but the master gets no data, and a
+       retry returns coefficient CADDR + 1.
+     - medium
+     - The reset table states the read's effects, and the master writes
+       CADDR again after a bus reset. A cut read is acknowledged seven or
+       eight clk cycles after its address beat, and a bus reset that ends
+       sooner lets that acknowledge complete the next access with the cut
+       read's high byte. The RTL is not changed, and the specification
+       requires the reset to rise eight clk cycles after the beat or
+       later.
+     - chigh_read_cut in ``+test=reset_reg`` and ``+test=reset_reg
+       +test_mode``, both sizes, new
+   * - S10
+     - The register bus is budgeted at clk_half's arrival, but a master on
+       clk has only ``reg_phase`` and the offset of clk_half behind clk was
+       not given.
+     - medium
+     - The specification gives the arrivals from the start's judge run,
+       offsets of 1.08, 0.67 and 0.44 ns at the slow, typical and fast
+       corners, and the master's budgets from clk's edge.
+     - the start's judge run; no test of a master
+   * - S11
+     - Whether a controller flush keeps the record of commands on their way
+       was not stated. With a WR frame on the pins, an ACT in the command
+       FIFO and a two-cycle ``rst_ctl_n``, a lost record would let the PREA
+       follow the ACT too soon.
+     - medium
+     - The record is kept. It is found again every cycle from the stages
+       and the FIFO's words, so after the flush it holds the FIFO's
+       commands, and the PREA waits for the ACT and TRAS. The reset table
+       lists it.
+     - ctl_reset_mid_traffic (``+test=directed_reset``) and
+       counters_mid_traffic (``+test=regs``), with the device's timing
+       check
+   * - S12
+     - W used RL, COLN and NBANK without defining them. D of 191 and 49
+       implies RL = 3, while the fourth cycle after the RD reads as 4.
+     - low
+     - The terms table defines all three, RL as 3 with the first nibble
+       RL + 1 cycles after the RD's first beat.
+     - every run's wait-bound check, which uses the same terms
+   * - S13
+     - The refresh range held "at any ratio", yet the run at
+       ``mem_ns=13.7`` left refresh_limit out as derived for a faster
+       memory side. The command FIFO was said to drain faster than the
+       scheduler fills it, which is false at equal clocks.
+     - low
+     - The argument holds at any ratio and says why, refresh_limit runs in
+       every random run, and the clock limit's reason is m = 1 alone. The
+       room check, not the ratio, keeps the FIFO from overfilling.
+     - refresh_limit in ``+test=random +seed=3 +mem_ns=13.7``
+   * - S14
+     - Reset releases were given as exact edges, but a pin that rises
+       within the first flop's window releases an edge later, and the
+       filter bank told the master both to count edges and to take them
+       from ``reg_phase``.
+     - low
+     - Second or third edge in both specifications (``in_ready`` fifth or
+       sixth, ``reg_ready`` fourth or fifth), and no port asks for counted
+       edges.
+     - text only; no test (the benches release between edges)
+   * - S15
+     - ``reg_phase`` is high through the core reset with no edge of
+       clk_half, and it is set at once when ``rst_n`` falls, against its
+       own definition and the port timing rule.
+     - low
+     - The Ports table states the reset exception, and the timing rule
+       excepts the asynchronous set.
+     - text only; no test
+   * - S16
+     - The memory controller's table of mutant survivors is stale: it says
+       the bench's device does not time commands and no run works at the
+       range's limit.
+     - low
+     - The survivors table is written again from the next judge run of the
+       start.
+     - the next judge run's mutants check
