@@ -141,14 +141,17 @@ module dsp_regs #(
       coef_read <= {coef_read[1:0], coef_go && !coef_write};
 
       // A coefficient access holds its acknowledge until the SRAM is done.
+      // A bus reset may have dropped the request by then, and the bus side
+      // must not take a late acknowledge as its next access's, so none is
+      // raised for a request that has gone.
       if (coef_read[2]) begin
         read_hold   <= coef_rdata[15:8];
         coef_low    <= coef_rdata[7:0];
         coef_addr   <= coef_addr + 8'd1;
-        acknowledge <= 1'b1;
+        acknowledge <= request_seen;
       end else if (coef_go && coef_write) begin
         coef_addr   <= coef_addr + 8'd1;
-        acknowledge <= 1'b1;
+        acknowledge <= request_seen;
       end else if (serve && coef_access) begin
         coef_go    <= 1'b1;
         coef_write <= access_write;
