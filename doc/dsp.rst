@@ -738,13 +738,16 @@ of test mode. A watchdog ends a run that stops making progress.
    * - ``+test=reset_reg``, ``+test_mode``
      - five bus resets, each cutting a register read at a later beat while
        samples flow; a register read in the first cycle after each, and
-       the outputs must not notice. Then chigh_read_cut: CHIGH reads cut
-       by a bus reset 0 to 80 ns after their address beat, in steps of
-       2 ns, each reset rising eight clk cycles after the beat or later.
-       CADDR must have moved on by one with the coefficient's low byte in
-       CLOW, or neither may have changed, and after CADDR is written again
-       the coefficient must read back whole. At least one read must have
-       reached clk (36 of 41 do in both modes and sizes)
+       the outputs must not notice. Then chigh_read_cut and
+       chigh_write_cut: CHIGH reads and writes, each cut by a bus reset
+       of 1 to 80 ns (eight lengths) that falls 0.5 to 156.5 ns after the
+       access's last beat, in steps of 4 ns. The first access after each
+       reset reads TAPS and must return it. A cut read must have moved
+       CADDR on by one with the coefficient's low byte in CLOW, or changed
+       neither, and after CADDR is written again the coefficient must read
+       back whole. A cut write must have stored its whole word and moved
+       CADDR on, or done neither. At least one read and one write must
+       have reached clk (296 of 320 of each do in both modes and sizes)
    * - ``+test=reset_write``
      - writes of CHIGH, TAPS, SHIFT and CSEL, each cut by a bus reset 0 to
        80 ns after its last beat in steps of 1 ns; each must read back its
@@ -763,6 +766,12 @@ of test mode. A watchdog ends a run that stops making progress.
    * - ``+test=saturate``
      - results clipped both ways, SATS read, cleared and taken to its
        limit of 255
+
+Because clk_half comes from a register on clk, the simulator clocks the
+registers on clk_half after those on clk at an edge that both share, so in
+the functional mode they take what clk launches at that edge a cycle early.
+Test mode, in which the register clock is clk itself, has no such shift,
+and ``+test=reset_reg`` runs in both modes.
 
 ``make dsp-bench`` and ``make dsp-bench-small`` build the bench with
 Verilator, reading the kit's SRAM model in its functional form and

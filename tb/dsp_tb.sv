@@ -336,17 +336,13 @@ module dsp_tb;
   endtask
 
   // A bus reset a set time after the last beat, with the master idle. It
-  // stays low over three falling edges of clk, and until rise_ns after the
-  // beat's edge.
-  task automatic cut_after(input int delay_ns, input real rise_ns = 0);
-    realtime beat_at;
-    beat_at = $realtime;
+  // stays low over three falling edges of clk.
+  task automatic cut_after(input int delay_ns);
     fork
       reg_idle();
       begin
         #(delay_ns) rst_reg_n = 0;
         wait_cycles(3);
-        if ($realtime < beat_at + rise_ns) #(beat_at + rise_ns - $realtime);
         #1 rst_reg_n = 1;
       end
     join
@@ -362,49 +358,132 @@ module dsp_tb;
     cut_after(delay_ns);
   endtask
 
-  // CHIGH reads cut by a bus reset 0 to 80 ns after their address beat. A
-  // read whose request has reached clk runs on there: CADDR moves on and
-  // CLOW takes the coefficient's low byte, while the master gets nothing.
-  // Otherwise neither changes. The master then writes CADDR again and
-  // reads the coefficient once more. The reset rises eight clk cycles after
-  // the address beat or later, because a shorter one can let the cut
-  // read's acknowledge complete the next access.
+  // Short bus resets on CHIGH accesses. Each pulse starts offset_ns after
+  // the access's last beat and lasts length_ns, and both ends fall between
+  // clock edges. The sweep runs from a 1 ns pulse to eight clk cycles, at
+  // offsets over the whole of the access's service.
+  int pulse_lengths [] = '{1, 5, 10, 15, 20, 30, 50, 80};
+  localparam int PULSE_OFFSETS = 40;
+
+  function automatic real pulse_offset(input int step);
+    return 0.5 + 4.0 * step;
+  endfunction
+
+  task automatic pulse_after(input real offset_ns, input real length_ns);
+    fork
+      reg_idle();
+      begin
+        #(offset_ns) rst_reg_n = 0;
+        #(length_ns) rst_reg_n = 1;
+      end
+    join
+  endtask
+
+  // The first access after the pulse reads TAPS (0x2f). A late acknowledge
+  // would end it with the byte of the last read instead, which here is a
+  // coefficient's high byte (0xf0 to 0x0f) or, around the writes, a byte
+  // from 64 to 191.
+  task automatic first_after_pulse(input string access, input real offset_ns, input real length_ns);
+    int value;
+    reg_read_word(0, value);
+    if (value != taps_m1)
+      fail($sformatf("first read after a %0.1f ns bus reset %0.1f ns after a %s: TAPS reads 0x%02h, expected 0x%02h",
+                     length_ns, offset_ns, access, value, taps_m1));
+  endtask
+
+  // A CHIGH read whose request has reached clk runs on there: CADDR moves
+  // on and CLOW takes the coefficient's low byte, while the master gets
+  // nothing. Otherwise neither changes. The master then writes CADDR again
+  // and reads the coefficient once more.
   task automatic chigh_read_cut();
-    int         channel, first, address, low, want, served;
+    int         channel, first, address, low, want, served, cuts;
+    real        offset;
     logic [3:0] seen;
     channel = CHANNELS - 1;
     served  = 0;
-    for (int delay = 0; delay <= 80; delay += 2) begin
-      first = delay % 40;
-      want  = coef[channel][first];
-      reg_write_word(3, channel);
-      reg_write_word(2, first);
-      reg_write_word(4, ~want & 255);
-      reg_beat(0, 4'h5, seen);
-      request_sent = 1;
-      cut_after(delay, 8 * period);
+    cuts    = 0;
+    reg_write_word(3, channel);
+    foreach (pulse_lengths[i])
+      for (int step = 0; step < PULSE_OFFSETS; step++) begin
+        offset = pulse_offset(step);
+        first  = cuts % 40;
+        want   = coef[channel][first];
+        cuts++;
+        reg_write_word(2, first);
+        reg_write_word(4, ~want & 255);
+        reg_beat(0, 4'h5, seen);
+        request_sent = 1;
+        pulse_after(offset, pulse_lengths[i]);
+        first_after_pulse("CHIGH read's address beat", offset, pulse_lengths[i]);
 
-      reg_read_word(2, address);
-      reg_read_word(4, low);
-      if (address == first + 1) begin
-        served++;
-        if (low != (want & 255))
-          fail($sformatf("CHIGH read cut %0d ns after its address beat moved CADDR on, but CLOW reads 0x%02h, expected 0x%02h",
-                         delay, low, want & 255));
-      end else if (address != first)
-        fail($sformatf("CHIGH read cut %0d ns after its address beat left CADDR at %0d, expected %0d or %0d",
-                       delay, address, first, first + 1));
-      else if (low != (~want & 255))
-        fail($sformatf("CHIGH read cut %0d ns after its address beat left CADDR alone, but CLOW reads 0x%02h, expected 0x%02h",
-                       delay, low, ~want & 255));
-      coef_low = low;
+        reg_read_word(2, address);
+        reg_read_word(4, low);
+        if (address == first + 1) begin
+          served++;
+          if (low != (want & 255))
+            fail($sformatf("CHIGH read cut by a %0d ns bus reset %0.1f ns after its address beat moved CADDR on, but CLOW reads 0x%02h, expected 0x%02h",
+                           pulse_lengths[i], offset, low, want & 255));
+        end else if (address != first)
+          fail($sformatf("CHIGH read cut by a %0d ns bus reset %0.1f ns after its address beat left CADDR at %0d, expected %0d or %0d",
+                         pulse_lengths[i], offset, address, first, first + 1));
+        else if (low != (~want & 255))
+          fail($sformatf("CHIGH read cut by a %0d ns bus reset %0.1f ns after its address beat left CADDR alone, but CLOW reads 0x%02h, expected 0x%02h",
+                         pulse_lengths[i], offset, low, ~want & 255));
+        coef_low = low;
 
-      reg_write_word(2, first);
-      reg_check(5);
-      reg_check(4);
-    end
+        reg_write_word(2, first);
+        reg_check(5);
+        reg_check(4);
+      end
     if (served == 0) fail("no cut CHIGH read had reached clk");
-    $display("chigh_read_cut: %0d of 41 cut reads had reached clk", served);
+    $display("chigh_read_cut: %0d of %0d cut reads had reached clk", served, cuts);
+  endtask
+
+  // A CHIGH write cut the same way is done whole, with CADDR moved on, or
+  // not at all. It goes to coefficients past TAPS, since the bank runs.
+  task automatic chigh_write_cut();
+    int         address, moved, held, written, high, low, word, done, cuts;
+    real        offset;
+    logic [3:0] seen;
+    done = 0;
+    cuts = 0;
+    reg_write_word(3, 0);
+    reg_write_word(2, 64);
+    reg_check(2);
+    foreach (pulse_lengths[i])
+      for (int step = 0; step < PULSE_OFFSETS; step++) begin
+        offset  = pulse_offset(step);
+        address = 64 + cuts % 128;
+        held    = 16'h5a00 | address;
+        written = 16'ha500 | (~address & 255);
+        cuts++;
+        reg_write_word(2, address);
+        reg_write_word(4, held & 255);
+        reg_write_word(5, held >> 8);
+        reg_write_word(2, address);
+        reg_write_word(4, written & 255);
+        reg_beat(1, 4'h5, seen);
+        reg_beat(1, 4'(written >> 8), seen);
+        reg_beat(1, 4'(written >> 12), seen);
+        request_sent = 1;
+        pulse_after(offset, pulse_lengths[i]);
+        first_after_pulse("CHIGH write's last beat", offset, pulse_lengths[i]);
+
+        reg_read_word(2, moved);
+        reg_write_word(2, address);
+        reg_read_word(5, high);
+        reg_read_word(4, low);
+        word = high << 8 | low;
+        if (word == written && moved == address + 1) done++;
+        else if (!(word == held && moved == address))
+          fail($sformatf("CHIGH write cut by a %0d ns bus reset %0.1f ns after its last beat: coefficient %0d reads 0x%04h with CADDR %0d, expected 0x%04h with %0d or 0x%04h with %0d",
+                         pulse_lengths[i], offset, address, word, moved, held, address, written, address + 1));
+        coef[0][address] = int'($signed(16'(word)));
+        coef_addr = address + 1;
+        coef_low = low;
+      end
+    if (done == 0) fail("no cut CHIGH write was done");
+    $display("chigh_write_cut: %0d of %0d cut writes were done", done, cuts);
   endtask
 
   always @(negedge clk)
@@ -521,6 +600,7 @@ module dsp_tb;
     end
     send(120);
     chigh_read_cut();
+    chigh_write_cut();
     drain();
     check_idle_registers();
   endtask
