@@ -1184,17 +1184,19 @@ its guarantee holds.
    * - S9
      - A CHIGH read cut by ``rst_reg_n`` after its request reached clk
        moves CADDR and overwrites CLOW, but the master gets no data, and a
-       retry returns coefficient CADDR + 1.
+       retry returns coefficient CADDR + 1. A bus reset that ends within
+       eight clk cycles of the address beat also lets the cut read's
+       acknowledge, raised seven or eight cycles after the beat, end the
+       next access with the cut read's high byte.
      - medium
      - The reset table states the read's effects, and the master writes
-       CADDR again after a bus reset. A cut read is acknowledged seven or
-       eight clk cycles after its address beat, and a bus reset that ends
-       sooner lets that acknowledge complete the next access with the cut
-       read's high byte. The RTL is not changed, and the specification
-       requires the reset to rise eight clk cycles after the beat or
-       later.
-     - chigh_read_cut in ``+test=reset_reg`` and ``+test=reset_reg
-       +test_mode``, both sizes, new
+       CADDR again after a bus reset. The RTL is changed for this case
+       (commit 3d49ea3). A coefficient access raises its acknowledge only
+       while its request is still seen, so a cut access never ends the
+       next one, and the reset may be of any length.
+     - chigh_read_cut and chigh_write_cut in ``+test=reset_reg`` and
+       ``+test=reset_reg +test_mode``, both sizes, with resets of 1 to
+       80 ns. The test-mode runs fail on the RTL before the change
    * - S10
      - The register bus is budgeted at clk_half's arrival, but a master on
        clk has only ``reg_phase`` and the offset of clk_half behind clk was

@@ -431,20 +431,16 @@ them, since every access it makes goes to the register file on clk.
    * - ``rst_reg_n``
      - A frame in progress is dropped, and the bus waits for the next
        address beat. The registers keep their values and the bank runs on.
-       A write whose request had already reached clk is carried out there
-       with the whole word written. A CHIGH read whose request had reached
-       clk runs on too: CADDR moves on and CLOW takes the coefficient's
-       low byte, but the high byte never reaches the master. After a bus
-       reset the master therefore writes CADDR again before its next
-       CHIGH access.
+       An access whose request had already reached clk is carried out
+       there, and a write stores its whole word. A CHIGH read then moves
+       CADDR on and loads CLOW with the coefficient's low byte, but the
+       high byte never reaches the master. After a bus reset the master
+       therefore writes CADDR again and repeats the access that was cut.
 
-``rst_reg_n`` must rise at least eight cycles of clk after the address
-beat of any access that it cuts. The access is then acknowledged before the
-bus side leaves reset, and the bus waits for that acknowledge to fall. A
-CHIGH read is acknowledged last, seven or eight cycles after its address
-beat, and a shorter reset can let its acknowledge arrive after the bus has
-taken the next address beat. The next access then ends on that
-acknowledge, and a read returns the cut read's high byte.
+A coefficient access whose request a bus reset has dropped is still
+carried out on clk, as the table says, but raises no acknowledge. The
+access after the reset is therefore never ended by the cut one, however
+short the reset.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``in_ready`` and ``out_valid`` are low during the core reset. When
@@ -494,7 +490,8 @@ Crossings
    * - access_write, access_addr, access_wdata
      - clk
      - held from the request until the acknowledge has fallen, with no
-       reset
+       reset, and after a bus reset the next beat comes only once the
+       register file is done with them
    * - read_hold
      - register clock
      - held from the acknowledge until the request falls
