@@ -1081,8 +1081,8 @@ Resets, bank timers and the register bus phase
 A reviewer who had no part in them and had only the requirements and the
 specifications reviewed the test blocks' reset scheme, the bank timers at
 the pins, the refresh keep rule and the filter bank's register bus phase,
-and found S1 to S16. The RTL was not changed for this review, because the
-blocks are laid out from it. Where a case needs an RTL change, the
+and found S1 to S16. Only S9 changed the RTL, because it lost data with
+any short bus reset. Where another case would need an RTL change, the
 specification states what the design does and the condition under which
 its guarantee holds.
 
