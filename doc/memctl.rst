@@ -1070,15 +1070,17 @@ spacing.
        ``host_ready`` fell at a frame start, then drains
    * - ``+test=reset_ctl``
      - three controller resets in mid-traffic, a register write held over
-       the reset, requests offered in the first cycle after each reset, then
-       one reset from idle after which ``host_ready`` must rise on time
+       the reset, requests offered in the first cycle after each reset,
+       one reset from idle after which ``host_ready`` must rise on time,
+       then write_during_reset
    * - ``+test=reset_mem +bypass``
      - the same with memory-side resets, in bypass mode, each asserted in
        the first beat of a command on the pins
    * - ``+test=reset_reg``
      - a register bus reset in the middle of a write frame, with traffic,
-       and a register access in the first cycle after it, then one reset
-       from idle after which ``reg_ready`` must rise on time
+       and a register access in the first cycle after it, one reset from
+       idle after which ``reg_ready`` must rise on time, then
+       write_cut_by_reset
    * - ``+test=regs``
      - every read-write register with random values, the refresh range's
        clamp of REFI, TRFC and TRCD against hand-worked values, the
@@ -1134,9 +1136,16 @@ time: rd_bypass, read_burst_room and refresh_beside_pick (the model's
 counterexamples), capped_beside_opener on banks 0 and 1 and
 capped_beside_write_opener (a capped miss beside a row that no column
 command has used, with a read and with a write in write slot 2 as the
-opener), write_starved_by_reads on banks 0 and 1, and
+opener), write_starved_by_reads on banks 0 and 1,
 read_passes_older_write, in which a read in read slot 3 passes an older
-write to the same row.
+write to the same row, and the two below:
+
+- hit_after_other_activate takes, for every bank, a read hit to its open
+  row once an ACT of the next bank is on the pins, and then a read hit to
+  the row that ACT opens. The older hit must reach the pins first.
+- lone_write_starved takes a write miss into empty queues, followed by
+  400 read hits to the open row of its bank. The write's bound is then
+  T + D, which the stream outlasts several times.
 
 The cases below check the refresh range, the bank timers at the pins and
 the resets of one domain:
@@ -1175,6 +1184,12 @@ the resets of one domain:
   since the reset fell and all four at most FIFO + 1 below (section Register
   bus). Each reset must have met at least one counted command on its way. At
   full size the runs find 4 and 5, in the reduced configuration 1 and 2.
+- write_during_reset holds ``rst_ctl_n`` low for 30 cycles, so that the
+  register write posted with it has left the bus before the reset ends.
+  TRP must then read back as written.
+- write_cut_by_reset writes each read-write register, then cuts a second
+  write to it with ``rst_reg_n`` while its high data beat is offered. The
+  register must keep the first value.
 
 .. list-table:: Results
    :header-rows: 1
@@ -1255,8 +1270,9 @@ states that no short test reaches:
        limit.
    * - the register read-back loaded on writes too, from the control draw
        (memctl_regs.sv:145)
-     - Equivalent. The value loaded on a write is never returned, because
-       every read loads ``read_hold`` again before its acknowledge.
+     - Real, but no read shows it, because every read loads ``read_hold``
+       again before its acknowledge. It changes only ``reg_rdata`` after a
+       write frame, whose value the specification leaves open.
    * - bit 6 of bank 1's ``pre_wait`` stuck at 1 while the bank's timers
        stand still, from the control draw (memctl_sched.sv:627)
      - Real, but it only delays bank 1's PRE by 64 cycles or more after

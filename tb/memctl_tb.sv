@@ -1602,6 +1602,53 @@ module memctl_tb;
       fail("the PRE of bank 1 did not follow the write on the pins");
   endtask
 
+  // Each bank in turn has a row open and long past its timers. Once the
+  // next bank's ACT is on the pins, a read hit to the open row is sent and
+  // then a read hit to the row that ACT opens. Both are hits and reads, so
+  // the older one must reach the pins first.
+  task automatic hit_after_other_activate();
+    int other, row, older, younger;
+    begin_case("hit_after_other_activate");
+    for (int b = 0; b < NBANK; b++) begin
+      other = (b + 1) % NBANK;
+      send(make_request(0, line_at(1, b, 0)));
+      wait_idle();
+      row  = bank_row[other] == 2 ? 3 : 2;
+      mark = commands.size();
+      send(make_request(0, line_at(row, other, 0)));
+      wait_device(mark, ACT);
+      older   = line_at(1, b, 1);
+      younger = line_at(row, other, 1);
+      send(make_request(0, older));
+      send(make_request(0, younger));
+      wait_idle();
+      if (find(mark, RD, older) < 0 || find(mark, RD, younger) < find(mark, RD, older))
+        fail($sformatf("the read hit of bank %0d went out after a younger hit of bank %0d", b, other));
+    end
+  endtask
+
+  // A write miss taken into empty queues, with a stream of read hits to the
+  // open row of its bank behind it. Nothing waits ahead of the write, so its
+  // bound is T + D, which the stream outlasts several times, and the age cap
+  // must let it out within that.
+  task automatic lone_write_starved();
+    int a, write_at, passed;
+    begin_case("lone_write_starved");
+    a = line_at(2, 1, 3);
+    send(make_request(0, line_at(1, 1, 0)));
+    wait_idle();
+    mark = commands.size();
+    send(make_request(1, a));
+    for (int i = 0; i < LONG_STREAM; i++) send(make_request(0, line_at(1, 1, 1 + i % 15)));
+    wait_idle();
+    write_at = find(mark, WR, a);
+    passed = 0;
+    for (int i = mark; i < write_at; i++)
+      if (commands[i].code == RD) passed++;
+    if (write_at < 0) fail("the write was still queued after the whole read stream");
+    else if (passed == 0) fail("no read of the stream passed the write");
+  endtask
+
   // A controller reset asserted at the clk_ctl edge that pushes a command
   // into the command FIFO or pops a line from the read data FIFO. Rounds
   // assert it just before, at and just after each edge from the one that
@@ -1676,6 +1723,37 @@ module memctl_tb;
     if (wrong != 0)
       fail($sformatf("%0d of 91 reads of TRAS returned neither 42 nor %0d, the first %0d with the reset %0d ns after the address beat",
                      wrong, REG_RESET[2], first_value, first));
+  endtask
+
+  // A controller reset of 30 cycles, so that the register write posted
+  // with it crosses to clk_ctl while the reset is still on. The write must
+  // be carried out once the reset ends.
+  task automatic write_during_reset();
+    begin_case("write_during_reset");
+    pulse_reset(0, 30);
+    if (reg_finished != reg_posted) fail("the register write was still on the bus when the reset ended");
+    reg_check(4'h1, 8'd7);
+    wait_idle();
+  endtask
+
+  // A write to each read-write register is cut by rst_reg_n while its high
+  // data beat is offered. The frame is dropped, and the register keeps its
+  // value.
+  task automatic write_cut_by_reset();
+    int kept;
+    begin_case("write_cut_by_reset");
+    for (int addr = 0; addr < 7; addr++) begin
+      reg_set(4'(addr), 8'(3 + addr));
+      kept = reg_value[addr];
+      reg_post(1, 4'(addr), 8'(kept ^ 8'h5a));
+      do begin
+        @(negedge clk_reg);
+        #1;
+      end while (!(reg_busy && reg_current.write && reg_index == 2));
+      hold_reset(2, 4);
+      reg_model_write(addr, kept);
+      reg_check(4'(addr), 8'(kept));
+    end
   endtask
 
   // The command counters against the device's counts since the last
@@ -1879,6 +1957,7 @@ module memctl_tb;
         wait_idle();
         reg_check(4'h0, 8'd3);
         reg_check(4'h1, which == 0 ? 8'd7 : 8'd3);
+        if (which == 0) write_during_reset();
       end
 
       "reset_reg": begin
@@ -1897,6 +1976,7 @@ module memctl_tb;
         pulse_reset(2, 2);
         reg_ready_due = 1;
         reg_check(4'h0, 8'd5);
+        write_cut_by_reset();
       end
 
       "regs": begin
@@ -1965,6 +2045,8 @@ module memctl_tb;
         miss_beside_waiting_hit();
         match_beside_leave();
         precharge_behind_write();
+        hit_after_other_activate();
+        lone_write_starved();
       end
 
       "directed_reset": begin
