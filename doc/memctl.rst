@@ -1213,7 +1213,7 @@ the resets of one domain:
      - not run
      - lines 98.9%, branches 96.4%
    * - mutants
-     - not run
+     - 26 of 30 caught, and 19 of 20 in control logic
      - 27 of 30 caught, and 16 of 20 in control logic
    * - gatesim
      - not run
@@ -1226,8 +1226,8 @@ the resets of one domain:
      - pass; setup slack 2.69 ns, hold 0.043 ns, no pin past a slew or
        capacitance limit at the three corners
 
-The full block's judge was not run for the netlist drop, because its start
-has not been built yet.
+Apart from its mutants, the full block's judge was not run for the netlist
+drop, because its start has not been built yet.
 
 The reduced run's survivors change nothing that a port shows, or only what
 the bench does not check (the intervals between commands on the pins) or
@@ -1277,3 +1277,34 @@ states that no short test reaches:
        stand still, from the control draw (memctl_sched.sv:627)
      - Real, but it only delays bank 1's PRE by 64 cycles or more after
        each of its commands, which stays inside every run's wait bounds.
+
+The full block's survivors are either equivalent or show only where the
+specification sets no rule:
+
+.. list-table:: Survivors of the full block's mutants
+   :header-rows: 1
+
+   * - Mutant (place in the RTL)
+     - Why the bench does not catch it
+   * - the register read-back loaded on writes too (memctl_regs.sv:139)
+     - As in the reduced block, it changes only ``reg_rdata`` after a write
+       frame.
+   * - the first stage of ``u_link_reset`` stuck at 1
+       (memctl_reset_sync.sv:10)
+     - The clk_ctl copy of ``rst_mem_n`` is released one edge early, in a
+       cycle in which the flush from the same pin still holds every unit
+       that it clears. Only a pulse that no clk_ctl edge samples shows it,
+       and section Resets rules that out.
+   * - ``cand_cmd_banks`` without reset (memctl_sched.sv:403)
+     - Equivalent. Stage 2 reads it only beside ``cand_cmd_valid``, which
+       is loaded in the same cycle and cleared by the flush.
+   * - bit 29 of entry 21's dependency vector stuck at 0 in
+       ``pending_hit`` (memctl_sched.sv:319)
+     - Equivalent. A dependency bit always names a valid older entry of the
+       same address, so the chain from entry 21 ends in an entry without
+       bits that hits the same row and marks the bank itself.
+   * - the REF case of ``transit_ref_next`` inverted for one way, from the
+       control draw (memctl_sched.sv:289)
+     - Real. It moves refresh later under traffic and by a few cycles when
+       idle. A test would need an upper bound on the interval between REFs,
+       which the specification does not give.
