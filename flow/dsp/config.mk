@@ -87,9 +87,10 @@ export SETUP_SLACK_MARGIN ?= 0.3
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(MEMCTL_FLOW)/pre_global_route.tcl
 # Antennas are repaired after detailed routing only, since the diodes of the
-# global-routing repair overflowed edges on the memory controller.
+# global-routing repair overflowed edges on the memory controller. Five
+# rounds after detailed routing left one net at a ratio of 229 of 200.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 10
 export SKIP_REPORT_METRICS = 1
 
 # Finishing: fill cells only, since decap breaks M1.b, and no metal fill
