@@ -1207,27 +1207,30 @@ the resets of one domain:
      - 671 cycles, 32%
      - 594 cycles, 60%
    * - design, bench (``signoff run --only function,logic``)
-     - not run
+     - pass, 16 of 16 items
      - pass, 16 of 16 items
    * - coverage
-     - not run
+     - lines 99.5%, branches 98.0%
      - lines 98.9%, branches 96.4%
    * - mutants
-     - 26 of 30 caught, and 19 of 20 in control logic
+     - 26 of 30 caught, and 20 of 20 in control logic
      - 27 of 30 caught, and 16 of 20 in control logic
    * - gatesim
-     - not run
+     - pass, 22 of 22 items (synthesised and final netlist)
      - pass, 22 of 22 items (synthesised and final netlist)
    * - equiv, rtl, structure, crossings, frozen
-     - not run
+     - pass
      - pass
    * - timing (``--only timing``): slack, electrical, corners
-     - not run
+     - fails hold in bypass mode at the slow corner (−0.18 ns at the
+       ``mem_rdata`` registers) and 7 pins past a limit (start record)
      - pass; setup slack 2.69 ns, hold 0.043 ns, no pin past a slew or
        capacitance limit at the three corners
 
-Apart from its mutants, the full block's judge was not run for the netlist
-drop, because its start has not been built yet.
+The full block's figures are those of its start's judge run (start record).
+The reduced block's coverage, mutants, gatesim and timing were last run
+before the bench timed every command on the pins and before refresh_limit,
+and were not run again, so two of its rows below may be caught now.
 
 The reduced run's survivors change nothing that a port shows, or only what
 the bench does not check (the intervals between commands on the pins) or
@@ -1303,8 +1306,3 @@ specification sets no rule:
      - Equivalent. A dependency bit always names a valid older entry of the
        same address, so the chain from entry 21 ends in an entry without
        bits that hits the same row and marks the bank itself.
-   * - the REF case of ``transit_ref_next`` inverted for one way, from the
-       control draw (memctl_sched.sv:289)
-     - Real. It moves refresh later under traffic and by a few cycles when
-       idle. A test would need an upper bound on the interval between REFs,
-       which the specification does not give.

@@ -69,10 +69,11 @@ ports and 12 are supplies, and four stay empty.
      - 1,310 × 1,310 µm
    * - core (the flow's CORE_AREA)
      - (17.76, 18.9) to (1,292.16, 1,288.98) µm, 1,618,589 µm²
-   * - utilization after the clock tree, A over the core
+   * - utilization after the clock tree, A over the core, start before the
+       reset and timer mends
      - 66.5% (1,076,950 µm²)
    * - utilization of the routed start (start record)
-     - 67.1% (1,085,500 µm², SRAMs 395,908 µm²)
+     - 67.7% (1,096,128 µm², SRAMs 395,908 µm²)
 
 SRAM placement
 --------------

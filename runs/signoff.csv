@@ -3,19 +3,19 @@ dsp-start,bench_cycles,24101
 dsp-start,bench_cycles_per_sample,20.08
 dsp-start,bench_outputs,3600
 dsp-start,bench_samples,1200
-dsp-start,cell_area_um2,373140
+dsp-start,cell_area_um2,373599
 dsp-start,core_area_um2,759925
 dsp-start,die_area_um2,828100
 dsp-start,excepted_endpoints,20
 dsp-start,exceptions,6
-dsp-start,hold_slack_ns,0.033049
+dsp-start,hold_slack_ns,0.057443
 dsp-start,max_delays_ns,8
 dsp-start,period_ns,10
-dsp-start,power_mw,31.7862
-dsp-start,setup_slack_ns,0.263663
-dsp-start,synth_cells,30694
+dsp-start,power_mw,31.8428
+dsp-start,setup_slack_ns,0.629845
+dsp-start,synth_cells,30525
 dsp-start,timed_endpoints,4405
-dsp-start,wire_length_um,923432
+dsp-start,wire_length_um,943578
 ecc-fix,bench_cycles,33385
 ecc-fix,bench_cycles_with_correction,149
 ecc-fix,bench_data_beats,29056
@@ -72,17 +72,17 @@ memctl-fix,setup_slack_ns,0.223556
 memctl-fix,synth_cells,44468
 memctl-fix,timed_endpoints,20350
 memctl-fix,wire_length_um,2.73689e+06
-memctl-start,bench_cycles,12059
-memctl-start,cell_area_um2,689592
+memctl-start,bench_cycles,12055
+memctl-start,cell_area_um2,700221
 memctl-start,core_area_um2,1.61859e+06
 memctl-start,die_area_um2,1.7161e+06
-memctl-start,excepted_endpoints,1114
+memctl-start,excepted_endpoints,1130
 memctl-start,exceptions,18
-memctl-start,hold_slack_ns,0.01333
+memctl-start,hold_slack_ns,-0.181544
 memctl-start,max_delays_ns,8
 memctl-start,period_ns,10
-memctl-start,power_mw,66.6963
-memctl-start,setup_slack_ns,0.223556
-memctl-start,synth_cells,44468
-memctl-start,timed_endpoints,20350
-memctl-start,wire_length_um,2.73689e+06
+memctl-start,power_mw,66.1471
+memctl-start,setup_slack_ns,0.434837
+memctl-start,synth_cells,44794
+memctl-start,timed_endpoints,20420
+memctl-start,wire_length_um,3.11549e+06

@@ -150,6 +150,24 @@ mV with timing off, so bar 1 is not met there. The
 first release's start of the memory controller stays reproducible from
 commit fd032ad, and release 1.1 (commit 610a286) was its last release.
 
+The test blocks then had defects mended in their RTL: the memory
+controller's bank timers now count from the memory pins, a row opened after
+a REF keeps its column command through the next refresh, a controller reset
+takes effect at a clock edge so that no push, pop or count is split, and a
+register access or counter keeps whole values through any reset; the filter
+bank brings its register clock's phase out on `reg_phase`, and a bus or
+core reset can no longer split a register or coefficient write or complete
+an access with a late acknowledge. A reviewer found S1 to S16 in the
+changed plan (design review), and the reset crossing check stands for the
+hazards that zero-delay simulation cannot show. Both blocks were laid out
+again. The filter bank's start passes every check (commit fa2cb97 and
+after, filter bank start record). The memory controller's start (commit
+340272d's flow settings) fails electrical, hold in bypass mode and the
+bypass port skew, which signoff/pending lists (known issue 5). pardalote
+has not run on either new start, so every figure of the tool on the
+memory controller below belongs to the netlist drop's start as frozen up
+to commit 5e4a7f5 (known issue 36).
+
 | Part | State |
 |---|---|
 | pardalote: inputs, feed model, grid and solver, hot spots and causes, free tracks and lanes, selection, timing guard, change list and replay | built; unit tests pass |
@@ -162,17 +180,23 @@ commit fd032ad, and release 1.1 (commit 610a286) was its last release.
 | pardalote: guard near a view's WNS from the estimate's measured error | built; unit tests written from the documents pass; judged at full size on the ECC datapath (attempts 13 and 14) |
 | pardalote: widening of a hot spot whose remedies stopped helping, ceiling diagnostic (`--diagnostic-ceiling`, `make memctl-ceiling`) | built; unit tests written from a description pass (one strict expected failure, known issue 28); the ceiling judged on the netlist drop before the widening, the widening replayed on its result in the solver only |
 | user guide (doc/pardalote/user_guide.rst) | written; its first example tried from a clean clone on the reduced block (first release's settings); its ECC datapath example gives the commands and figures of the full-size records and was not run as a tutorial |
-| memory controller RTL, testbench, ordering models, constraints, pad plan | netlist drop landed; bench, gate-level simulation and models pass; mutants 90% pass |
+| reset crossing check of the blocks' RTL (checks/reset_crossings.py) | built; unit tests pass, each seen to fail on a bad case; in CI on all three blocks, which pass (the filter bank with 12 findings waived, each with its reason in mk/rdc.mk) |
+| memory controller RTL, testbench, ordering models, constraints, pad plan | netlist drop and the reset and bank timer mends landed; bench (every command timed at the pins), gate-level simulation and models pass; mutants 26 of 30 and 20 of 20 |
 | memory controller flow, reduced configuration | built and judged in CI |
-| memory controller flow, full size | netlist drop's start routed, judged and frozen (start record), rebuilt byte for byte by the release 2.0 and 2.1 runs; the first release's start rebuilt three times from its own commits |
-| baseline script and noise band | judged at full size down to 8.4 um on both blocks and both memory controller starts (baseline and noise records), and again in releases 2.0 and 2.1 |
+| memory controller flow, full size | the mended RTL's start routed, judged (three checks pending, known issue 5) and frozen (start record); the netlist drop's start before it was rebuilt byte for byte by the release 2.0 and 2.1 runs, and the first release's start three times from its own commits |
+| baseline script and noise band | judged at full size down to 8.4 um on the ECC datapath, the filter bank's new start and the memory controller's two starts before the mends (baseline and noise records), and again in releases 2.0 and 2.1; not yet run on the memory controller's new start |
 | pardalote at full size, memory controller | seven attempts and a ceiling on the first release's start, six attempts on the netlist drop's start (the fourth and sixth stopped unjudged), five release runs (tool's full-size and release records) |
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
 | ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; twelve passes of the tool and two release runs, each judged in full (ECC records); bar 1 met by attempt 12 |
-| filter bank (third block, never tuned on): specification, RTL, benches, flow, pad plan | built (doc/dsp.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (filter bank start record); pardalote not run on it but for its feed points |
-| filter bank: baseline, noise band | baseline to 8.4 um (2.01 mV, from 5.25 mV at the start) and noise round (0.132 ps of WNS, no TNS) judged, frozen with the start (filter bank baseline record); the tool not run on it |
+| filter bank (third block, never tuned on): specification, RTL, benches, flow, pad plan | built (doc/dsp.rst), with `reg_phase` at the boundary and the bus reset's mends; small bench in CI; start laid out again, judged (SIGNOFF PASS with its record row) and frozen (filter bank start record); pardalote not run on it but for its feed points |
+| filter bank: baseline, noise band | baseline to 8.4 um (1.86 mV, from 5.19 mV at the start) and noise round (0.284 ps of WNS, no TNS) judged on the new start, frozen with it (filter bank baseline record); the tool not run on it |
 
 ### Full-size memory controller, netlist drop's start
+
+Every figure in this section belongs to the netlist drop's start as frozen
+up to commit 5e4a7f5, before the reset and bank timer mends. The mended
+RTL's start has its own figures in the start record, and its baseline and
+unedited round have not been run.
 
 Start: the frozen start, judged in full (run `memctl-start`). Baseline:
 each pitch judged in full (runs `memctl-baseline-P`). Release 2.1: `make
@@ -260,13 +284,16 @@ checks/current.py, timing from checks/timing.py, on each judge run.
 
 ### Full-size filter bank
 
-Start: the flow's result, judged in full (run `dsp-start`, SIGNOFF PASS),
-at commit 86a3ddf. Worst drop 5.23 mV on VDD and 5.25 mV on VSS, 9% of the
-59.0 mV budget, worst current 30% of the limit, setup WNS 0.756 ns at the
-slow corner and hold WNS 0.056 ns at the fast one in both modes (func and
-test). The owner's baseline reaches 2.01 mV at 8.4 um and costs 56 ps of
-setup WNS at the slow corner, and the unedited round's band is 0.132 ps of
-WNS and no TNS (baseline record). The tool's settings for it
+Start: the flow's result from the RTL with the register bus's `reg_phase`
+and the reset mends, judged in full (run `dsp-start`, SIGNOFF PASS in 28
+checks) at commit fa2cb97. Worst drop 5.16 mV on VDD and 5.19 mV on VSS,
+9% of the 59.0 mV budget, worst current 30% of the limit, setup WNS 0.264
+ns at the slow corner and hold WNS 0.033 ns at the fast one (test mode).
+The owner's baseline reaches 1.86 mV at 8.4 um and costs 233 ps of setup
+WNS at the slow corner, and the unedited round's band is 0.284 ps of WNS
+and no TNS (baseline record, commit 7c1592f). The start before the mends
+(commit 86a3ddf) gave 5.23 and 5.25 mV, 0.756 ns of setup slack, and a
+baseline of 2.01 mV. The tool's settings for it
 (blocks/dsp.toml) hold the block, corners, modes, pads, layers, budgets,
 the target share and the dont-touch nets, and the rest (the noise band
 among them) is still to be written from the user guide before its first
@@ -356,15 +383,22 @@ here with its reason.
    held by endpoints' floors, the delay horizon and critical paths kept
    clear (tool's full-size record). It took 191 minutes, 142 of them in
    routes, on a loaded machine.
-5. The netlist drop's start fails the judge's electrical check on six
-   pins at the slow corner (start record): three pins of one logic net at
-   2.622 ns of slew against 2.507 ns, the SRAM input A_DIN[11] of
-   `u_host.g_rob[0]` at 0.637 ns against 0.595 ns, and two outputs at
-   306.3 and 302.3 fF against 300 fF. So the netlist drop's aim of no SRAM
-   pin past a limit is missed by one pin. The flow's repair keeps 15% of
-   margin on global routing's estimate, and extraction read those nets up
-   to 20% heavier. The first release's start failed setup (WNS −1.695 ns)
-   and electrical on 9 SRAM inputs and 45 SRAM outputs.
+5. The memory controller's start from the mended RTL fails three of the
+   judge's checks, which signoff/pending lists so that its runs read OPEN
+   on them (start record). In bypass mode the memory side's input
+   registers take clk_ctl through the clock mux and the memory-side tree
+   and see it 0.59 ns after the mean of the clk_ctl port registers (0.5 ns
+   allowed, 0.60 to 0.76 ns on the reduced block, which CI judges), and
+   `mem_rdata`'s hold paths miss by up to 0.18 ns at the slow corner.
+   Electrical finds four logic pins past the slew limit (up to 3.195 of
+   2.507 ns) and three loads past a limit, one of them the SRAM output
+   `u_host.g_rob[0]` A_DOUT[14] at 80.7 fF of 64, with the flow's repair
+   keeping 30% margin on global routing's estimate. The first layout of
+   the mended RTL, with the netlist drop's settings, failed antenna, hold,
+   electrical and mutants instead. No clock tree change was tried for the
+   port skew. The netlist drop's start had failed electrical alone, on six
+   pins, and the first release's start failed setup (WNS −1.695 ns) and
+   electrical on 9 SRAM inputs and 45 SRAM outputs.
 6. The timing guard's walk of a clock's registers follows every input
    that the timer says the clock reaches, and OpenSTA lists a clock on a
    mux input that case analysis switched off when the same clock reaches
@@ -397,18 +431,17 @@ here with its reason.
     such refusals as "a net past its limit at the start"; the decisions do
     not read that text.
 11. The first release's memory controller was at 75.5% utilization against
-    the aim of about 65%. The netlist drop's start is at 67.1% on a 14-slot
+    the aim of about 65%. The memory controller's start is at 67.7% on a 14-slot
     die.
 12. The free-track maps do not stretch signal pads under the minimum area as
     the detailed router's checker does. The dump reads the router's own
     patches, and the judged routing checks pass on every result.
 14. The memory controller's specification allows one request to wait
-    without bound under continuous traffic (found by the ordering model);
-    the testbench's memory model checks command order and bank state but
-    not the bank timers at the pins, and the read-data FIFO is shallower
-    than the ordering document asks. The mutants check passes at 26 of 30
-    with no margin: the four left are argued equivalent in the
-    specification. The Murphi models run at two queue entries.
+    without bound under continuous traffic (found by the ordering model),
+    and the read-data FIFO is shallower than the ordering document asks.
+    The Murphi models run at two queue entries, and at their short timings
+    a row kept through a refresh never has to wait, so they show only that
+    the keep rule breaks no other rule.
 15. The ECC datapath's three surviving mutants at full size are argued
     unreachable, two of them not proved, and no run takes a counter to
     saturation. Its IO supply pads carry no judged current.
@@ -512,3 +545,33 @@ here with its reason.
     groups were both taken out for an antenna fault on `_30249_`, a net
     that neither group routed, so a fault left on a net moved unasked by
     an earlier group may take out every later group.
+32. Zero-delay simulation cannot show a reset that asserts in a
+    register's setup and hold window: the benches' cases of a controller
+    reset at a command push and at a read FIFO pop, and of TAPS, SHIFT and
+    CSEL writes cut by a bus reset, pass on the designs before their mends
+    too. The reset crossing check stands for them, and it is structural:
+    it follows structure rather than values (the filter bank's 12 findings
+    on its access words are waived, each with its reason), sees no glitch,
+    takes an SRAM's A_WEN that changes in its window as a write done or
+    dropped, and counts a clock edge of the inactive polarity as harmless.
+33. The memory controller's flush is synchronised and then drives
+    asynchronous clear pins, so the path from those clears through the
+    cleared registers into the kept ones is not timed by the judge, whose
+    OpenSTA leaves preset and clear arcs out; it has the rest of a 10 ns
+    clk_ctl cycle after the reset tree.
+34. The memory controller's refresh range and wait bound hold from the
+    first REF after the last write of REFI, TRCD or TRFC, since the refresh
+    count keeps the interval loaded at the last REF (design review S5), so a
+    timer write can cost one interval's keep. With the bank timers counted
+    from the pins, W at the reset values grew from 1,293 to 3,483 cycles.
+35. The filter bank's reset_release case cannot tell a master that counts
+    clk edges from one that takes them from `reg_phase`, because in
+    zero-delay simulation the release always lands on the same edge; it
+    catches a wrong `reg_phase`. The memory controller's bench run at
+    `+mem_ns=13.7` runs the memory side slower than clk_ctl, beyond the
+    specification's clock limit, as a stress run.
+36. pardalote has not run on the memory controller's and the filter bank's
+    new starts. Every figure of the tool on the memory controller (release
+    2.1, attempts 3 to 7 and the ceiling) rests on the netlist drop's start
+    as frozen up to commit 5e4a7f5, whose RTL had the reset and timer
+    defects that the new start mends.

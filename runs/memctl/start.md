@@ -1,7 +1,8 @@
 memctl start
 ============
 
-The start is the full-size memory controller after the netlist drop, built
+The start is the full-size memory controller after the netlist drop and
+the reset and bank timer mends, built
 by the stock flow with its own grid and repair steps (`make memctl-flow`),
 copied to `build/memctl/start` (`make memctl-start`) and judged by a whole
 `signoff run signoff/memctl.toml -D result=start --record` in a fresh
@@ -15,67 +16,94 @@ record says what changed and why.
 Figures
 -------
 
-Judge run `memctl-start` (signoff 1.6d, every check, 10 cores, 11 minutes),
-on the start built with the flow settings of the commit that adds this
-record. The table of figures that `make memctl-record` writes from its
-report is start_figures.tsv. Drop and current come from checks/drop.py and
-checks/current.py on the same run.
+Judge run `memctl-start` (signoff 1.6d, every check, 8 cores, 18 minutes
+beside another full judge run), on the start built from the RTL with the
+reset and bank timer mends (section "Starts of the mended RTL" below) and
+the flow settings of commit 340272d. The table of figures that `make
+memctl-record` writes from its report is start_figures.tsv. Drop and
+current come from checks/drop.py and checks/current.py on the same run.
 
 | Figure | Start |
 |---|---|
-| cells after synthesis, logic and registers | 44,468 (34,323 logic, 5,776 registers) |
-| placed instances, with fill and the 8 SRAMs | 45,875 |
+| cells after synthesis, logic and registers | 44,794 (34,178 logic, 5,808 registers) |
+| placed instances, with fill and the 8 SRAMs | 46,760 |
 | die, core | 1,310 × 1,310 µm, 1,274 × 1,270 µm |
-| cell and SRAM area, utilization | 689,592 µm² (SRAMs 395,908), 67.1% |
-| wire length, vias, router violations | 2.74 m, 325,422, 0 |
-| power at the workload | 66.7 mW, 32.1 mW of it in the clock tree |
-| worst drop VDD | 7.98 mV at clkbuf_4_10_0_clk_mem_int, 14% of the budget |
-| worst drop VSS | 7.71 mV at clkbuf_5_25_0_clk_mem_int, 13% of the budget |
+| cell and SRAM area, utilization | 700,221 µm² (SRAMs 395,908), 67.7% |
+| wire length, vias, router violations | 3.12 m, 337,583, 0 |
+| power at the workload | 66.1 mW, 31.3 mW of it in the clock tree |
+| worst drop VDD | 7.34 mV at clkload111, 12% of the budget |
+| worst drop VSS | 7.05 mV at ANTENNA_251, 12% of the budget |
 | instances over budget | none (checks/drop.py) |
-| worst current, share of the limit | VDD 52%, VSS 43%, none over (checks/current.py) |
+| worst current, share of the limit | VDD 52%, VSS 50%, none over (checks/current.py) |
 | DRC, LVS, antenna, routing | pass, pass, pass, pass (no opens or shorts) |
-| equivalence, gate-level simulation, mutants, frozen | pass (mutants 90%, 95% in control logic) |
+| equivalence, gate-level simulation, frozen | pass |
+| bench, coverage, mutants | pass; lines 99.5%, branches 98.0%; 26 of 30 and 20 of 20 caught |
 
 Timing from the judge's parasitics (checks/timing.py, ns):
 
 | Mode | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS |
 |---|---|---|---|---|---|
-| func | slow | 0.2535 | 0 | 0.1899 | 0 |
-| func | fast | 3.9159 | 0 | 0.0515 | 0 |
-| bypass | slow | 0.2236 | 0 | 0.1374 | 0 |
-| bypass | fast | 3.9003 | 0 | 0.0133 | 0 |
+| func | slow | 0.4348 | 0 | 0.0637 | 0 |
+| func | fast | 4.0097 | 0 | 0.0660 | 0 |
+| bypass | slow | 0.4348 | 0 | −0.1815 | −0.5087 |
+| bypass | fast | 3.9899 | 0 | 0.0660 | 0 |
 
-Every view meets setup and hold at both corners with the 5% derates, and
-the clock slew at every register is within 150 ps at the typical corner.
+The judge's verdict is FAIL on three checks, which signoff/pending lists
+with their reasons, so that a run of the start or of a result reads OPEN
+on them:
 
-The judge's verdict is FAIL on one check. Electrical finds six pins past
-a Liberty limit at the slow corner, the same in both modes, and none at the
-fast or typical corner (max_slew.rpt and max_capacitance.rpt of the judge
-run):
+    FAIL  electrical   slew/func/slow_1p08V_125C: 4 pins over; worst _76894_/B 3.195 ns (at most 2.507), _76877_/B1 3.189 ns
+                       capacitance/func/slow_1p08V_125C: 3 pins over; worst place16192/X 340.4 fF (at most 300), u_host.g_rob[0].u_sram.u_macro/A_DOUT[14] 80.71 fF (at most 64)
+    FAIL  slack        hold/bypass/slow_1p08V_125C: -0.18154 ns (at least 0), mem_rdata[2] to u_memside.rdata_q[2]$_DFF_PN0_/D; 4 of 6118 endpoints miss
+    FAIL  clocks       port_skew/bypass/slow_1p08V_125C/clk_ctl: 0.59409 ns (at most 0.5), u_memside.rdata_q[0]$_DFF_PN0_/CLK at 2.875, mean 2.281; 4 of 135 port registers over
 
-| Pin | Limit | Value |
-|---|---|---|
-| place15834/A, _50212_/A2, _50135_/Y (one net) | 2.507 ns slew | 2.622 ns |
-| u_host.g_rob[0].u_sram.u_macro/A_DIN[11] | 0.595 ns slew | 0.637 ns |
-| u_host.chunk[8]$_DFFE_PN0P_/Q | 300 fF | 306.3 fF |
-| place15462/X | 300 fF | 302.3 fF |
+The hold misses and the port skew have one cause. In bypass mode the
+memory side's input registers take clk_ctl through the clock mux and the
+memory-side tree, whose leaves by the `mem_rdata` pins hang on two wire
+buffers, so they see the clock 0.59 ns after the mean of the clk_ctl port
+registers and the input's hold budget no longer covers it. In the reduced
+block the same registers are 0.60 to 0.76 ns late. The start before the
+mends passed both checks with 0.40 ns to spare. The electrical misses are
+the same kind as that start's: nets that extraction reads heavier than
+global routing's estimate, now with 30% margin in repair.
 
-One of them is an SRAM input, so the netlist drop's aim of no SRAM pin past
-a limit is missed by that pin. The flow's repair keeps slews and loads 15%
-inside the limits on global routing's estimate, and extraction read these
-nets up to 20% heavier. We stopped there, since every earlier build of this
-netlist moved the misses to other nets (netlist drop record), and we record
-them as the start's. The tool's bar asks that no pin be newly past a
-limit.
+Starts of the mended RTL
+------------------------
+
+The start before this one was built from the netlist drop's RTL, frozen up
+to commit 5e4a7f5. Its bank timers counted from the scheduler rather than
+the pins, refresh could close a row opened after a REF before its column
+command, a controller reset could catch a command FIFO push or a read FIFO
+pop between edges, and a register read beside a reset could return 0.
+
+The first layout of the mended RTL kept that start's flow settings (15%
+slew and load margin, 50 ps hold margin, five antenna rounds). Its judge
+run failed antenna (`net19591 ... ratio 529.35, at most 200.00`), slack
+(`hold/func/slow_1p08V_125C: -0.011777 ns ... u_memside.gathered[92] to
+u_memside.gathered[88]`, one endpoint in every view), electrical (12 pins
+over the slew limit, up to 3.611 ns, and 4 over a load limit) and mutants
+(25 of 30, since answered by four bench cases), and passed clocks with the
+bypass port registers 0.398 ns from the mean. The flow then got 30%
+margins, a 100 ps hold margin and ten antenna rounds (commit 340272d),
+which gave the start above.
+
+| Figure | Start before the mends | First layout of the mends | Start |
+|---|---|---|---|
+| verdict | FAIL (electrical) | FAIL (antenna, slack, electrical, mutants) | FAIL (electrical, slack, clocks) |
+| logic cells, registers | 34,323, 5,776 | 34,178, 5,808 | 34,178, 5,808 |
+| cell and SRAM area, utilization | 689,592 µm², 67.1% | | 700,221 µm², 67.7% |
+| worst drop VDD, VSS | 7.98, 7.71 mV | | 7.34, 7.05 mV |
+| setup WNS at slow | 0.2535 ns | | 0.4348 ns |
+| hold WNS, worst view | 0.0133 ns | −0.0118 ns | −0.1815 ns (bypass, slow) |
+| pins past a limit at slow | 6 | 16 | 7 |
 
 Run times
 ---------
 
-Each stage of the last `make memctl-flow` on a shared machine (10 cores):
-synthesis 49 s (from the first build of this netlist), floorplan 11 s,
-placement 417 s, clock tree 109 s, global routing with its repair 229 s,
-detailed routing with antenna repair 1,625 s, finishing 131 s, in all about
-43 minutes.
+Each stage of the last `make memctl-flow` (8 cores, beside other full-size
+runs): synthesis 58 s, floorplan 9 s, placement 147 s, clock tree 79 s,
+global routing with its repair 174 s, detailed routing with antenna repair
+1,643 s and finishing 148 s, about 38 minutes.
 
 How the floorplan came about
 ----------------------------
