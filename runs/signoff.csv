@@ -58,20 +58,20 @@ ecc-start,setup_slack_ns,0.841491
 ecc-start,synth_cells,30200
 ecc-start,timed_endpoints,8117
 ecc-start,wire_length_um,1.06208e+06
-memctl-fix,bench_cycles,12059
-memctl-fix,cell_area_um2,689592
+memctl-fix,bench_cycles,12055
+memctl-fix,cell_area_um2,700221
 memctl-fix,core_area_um2,1.61859e+06
 memctl-fix,die_area_um2,1.7161e+06
-memctl-fix,excepted_endpoints,1114
+memctl-fix,excepted_endpoints,1130
 memctl-fix,exceptions,18
-memctl-fix,hold_slack_ns,0.01333
+memctl-fix,hold_slack_ns,-0.181544
 memctl-fix,max_delays_ns,8
 memctl-fix,period_ns,10
-memctl-fix,power_mw,66.6963
-memctl-fix,setup_slack_ns,0.223556
-memctl-fix,synth_cells,44468
-memctl-fix,timed_endpoints,20350
-memctl-fix,wire_length_um,2.73689e+06
+memctl-fix,power_mw,66.1471
+memctl-fix,setup_slack_ns,0.434837
+memctl-fix,synth_cells,44794
+memctl-fix,timed_endpoints,20420
+memctl-fix,wire_length_um,3.11549e+06
 memctl-start,bench_cycles,12055
 memctl-start,cell_area_um2,700221
 memctl-start,core_area_um2,1.61859e+06
