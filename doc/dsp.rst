@@ -9,7 +9,7 @@ SRAMs, and the multiply and accumulate is done four outputs at a time by
 twelve multipliers. A register bus on a clock divided by two from the core
 clock loads the coefficients and sets the number of taps and the output
 scaling. A clock mux with a static select runs the register bus on the core
-clock in test mode. The flow's synthesis makes 24,166 standard cells of it,
+clock in test mode. The flow's synthesis makes 24,060 standard cells of it,
 buffers and ties aside. A reduced configuration (``dsp_small``) with the
 same ports serves for quick runs.
 
@@ -567,7 +567,7 @@ BLOCK sets the block's size. Each step of BLOCK adds three 16 × 16
 multipliers with their product and accumulator registers and three places
 in the result chain, about 5,000 cells in the flow's synthesis with Booth
 multipliers. BLOCK = 3 gave 19,597 cells in a trial synthesis and BLOCK = 4
-gives 24,166, near the middle of the planned 20,000 to 28,000.
+gives 24,060, near the middle of the planned 20,000 to 28,000.
 
 Floorplan
 ---------
@@ -575,8 +575,8 @@ Floorplan
 Size
 ~~~~
 
-The flow's synthesis (``synth_stat.txt``) gives 24,166 cells with 1,879
-flip-flops and 310,100 µm² of standard cells once ABC's buffers and the ties
+The flow's synthesis (``synth_stat.txt``) gives 24,060 cells with 1,879
+flip-flops and 309,400 µm² of standard cells once ABC's buffers and the ties
 are set aside, and the four SRAMs take 4 × 236.8 × 118.78 = 112,509 µm².
 The flow adds area in repair, so the die is sized from the area after the
 flow.
@@ -592,8 +592,8 @@ sides and 18.9 µm at the bottom and top, and we take the N whose core gives
 the utilization nearest 65%. With 20% added in repair the area is about
 488,000 µm². Ten slots give a core of 874.1 × 869.4 µm in rows
 (759,925 µm²) and about 64%, and eleven give about 945,000 µm² and 52%, so
-N is 10, an outline of 910 µm. The start came to 373,140 µm² of standard
-cells, 20% over synthesis, and 63.9% with the SRAMs.
+N is 10, an outline of 910 µm. The start came to 373,627 µm² of standard
+cells, 20% over synthesis, and 64.0% with the SRAMs.
 
 The ports take 32 slots and the supplies 8, so every slot is used. The
 pad plan ``blocks/dsp.pads`` is written from the RTL's ports by

@@ -3,7 +3,7 @@ dsp-start,bench_cycles,24101
 dsp-start,bench_cycles_per_sample,20.08
 dsp-start,bench_outputs,3600
 dsp-start,bench_samples,1200
-dsp-start,cell_area_um2,373599
+dsp-start,cell_area_um2,373627
 dsp-start,core_area_um2,759925
 dsp-start,die_area_um2,828100
 dsp-start,excepted_endpoints,20
@@ -11,11 +11,11 @@ dsp-start,exceptions,6
 dsp-start,hold_slack_ns,0.057443
 dsp-start,max_delays_ns,8
 dsp-start,period_ns,10
-dsp-start,power_mw,31.8428
+dsp-start,power_mw,31.8429
 dsp-start,setup_slack_ns,0.629845
 dsp-start,synth_cells,30525
 dsp-start,timed_endpoints,4405
-dsp-start,wire_length_um,943578
+dsp-start,wire_length_um,943603
 ecc-fix,bench_cycles,33385
 ecc-fix,bench_cycles_with_correction,149
 ecc-fix,bench_data_beats,29056

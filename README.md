@@ -160,8 +160,9 @@ core reset can no longer split a register or coefficient write or complete
 an access with a late acknowledge. A reviewer found S1 to S16 in the
 changed plan (design review), and the reset crossing check stands for the
 hazards that zero-delay simulation cannot show. Both blocks were laid out
-again. The filter bank's start passes every check (commit fa2cb97 and
-after, filter bank start record). The memory controller's start (commit
+again. The filter bank's start fails antenna on one net (known issue 37)
+and passes every other check (filter bank start record). The memory
+controller's start (commit
 340272d's flow settings) fails electrical, hold in bypass mode and the
 bypass port skew, which signoff/pending lists (known issue 5). pardalote
 has not run on either new start, so every figure of the tool on the
@@ -188,7 +189,7 @@ to commit 5e4a7f5 (known issue 36).
 | pardalote at full size, memory controller | seven attempts and a ceiling on the first release's start, six attempts on the netlist drop's start (the fourth and sixth stopped unjudged), five release runs (tool's full-size and release records) |
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
 | ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; twelve passes of the tool and two release runs, each judged in full (ECC records); bar 1 met by attempt 12 |
-| filter bank (third block, never tuned on): specification, RTL, benches, flow, pad plan | built (doc/dsp.rst), with `reg_phase` at the boundary and the bus reset's mends; small bench in CI; start laid out again, judged (SIGNOFF PASS with its record row) and frozen (filter bank start record); pardalote not run on it but for its feed points |
+| filter bank (third block, never tuned on): specification, RTL, benches, flow, pad plan | built (doc/dsp.rst), with `reg_phase` at the boundary and the bus reset's mends; small bench in CI; start laid out again, judged (antenna pending on one net, known issue 37) and frozen (filter bank start record); pardalote not run on it but for its feed points |
 | filter bank: baseline, noise band | baseline to 8.4 um (1.86 mV, from 5.19 mV at the start) and noise round (0.284 ps of WNS, no TNS) judged on the new start, frozen with it (filter bank baseline record); the tool not run on it |
 
 ### Full-size memory controller, netlist drop's start
@@ -284,16 +285,16 @@ checks/current.py, timing from checks/timing.py, on each judge run.
 
 ### Full-size filter bank
 
-Start: the flow's result from the RTL with the register bus's `reg_phase`
-and the reset mends, judged in full (run `dsp-start`, SIGNOFF PASS in 28
-checks) at commit fa2cb97. Worst drop 5.16 mV on VDD and 5.19 mV on VSS,
-9% of the 59.0 mV budget, worst current 30% of the limit, setup WNS 0.264
-ns at the slow corner and hold WNS 0.033 ns at the fast one (test mode).
-The owner's baseline reaches 1.86 mV at 8.4 um and costs 233 ps of setup
-WNS at the slow corner, and the unedited round's band is 0.284 ps of WNS
-and no TNS (baseline record, commit 7c1592f). The start before the mends
-(commit 86a3ddf) gave 5.23 and 5.25 mV, 0.756 ns of setup slack, and a
-baseline of 2.01 mV. The tool's settings for it
+Start: the flow's result from the RTL with the register bus's `reg_phase`,
+the reset mends and the late acknowledge mend, judged in full (run
+`dsp-start`) with the flow settings of commit 6295bdb. It fails antenna on
+one net, which signoff/pending lists (known issue 37), and passes the 27
+other checks. Worst drop 5.24 mV on VDD and 5.12 mV on VSS, 9% of the 59.0
+mV budget, worst current 32% of the limit, setup WNS 0.630 ns at the slow
+corner and hold WNS 0.057 ns at the fast one in both modes. Its baseline and unedited round have not been judged yet.
+The starts before (commits 86a3ddf and fa2cb97) passed every check, with
+5.23 and 5.25 mV and 5.16 and 5.19 mV, and baselines of 2.01 and 1.86 mV at
+8.4 um (filter bank start and baseline records). The tool's settings for it
 (blocks/dsp.toml) hold the block, corners, modes, pads, layers, budgets,
 the target share and the dont-touch nets, and the rest (the noise band
 among them) is still to be written from the user guide before its first
@@ -575,3 +576,8 @@ here with its reason.
     2.1, attempts 3 to 7 and the ceiling) rests on the netlist drop's start
     as frozen up to commit 5e4a7f5, whose RTL had the reset and timer
     defects that the new start mends.
+37. The filter bank's start from the RTL with the late acknowledge mend
+    fails antenna on one net (net8148 on Metal2 at `_53723_/A`, ratio
+    229.42 of 200): ten rounds of the router's antenna repair each inserted
+    a diode and left the ratio as it was. signoff/pending lists it. The two
+    starts before it passed antenna.

@@ -18,42 +18,51 @@ figure of the block.
 Figures
 -------
 
-Judge run `dsp-start` (signoff 1.6d, every check, 6 cores, about 8 minutes
+Judge run `dsp-start` (signoff 1.6d, every check, 8 cores, about 8 minutes
 beside other work, most of it in rtl, drc and ir), on the start built from
-the RTL with the register bus's `reg_phase` port and the reset mends (section
-"Start before the reset mends" below). The table of figures that `make
+the RTL with the register bus's `reg_phase`, the reset mends and the late
+acknowledge mend (section "Starts of the mended RTL" below), with the flow
+settings of commit 6295bdb. The table of figures that `make
 dsp-record` writes from its report is start_figures.tsv. Drop and current
 come from checks/drop.py and checks/current.py on the same run.
 
 | Figure | Start |
 |---|---|
-| cells after synthesis, buffers and ties aside | 24,166 (1,879 registers), 24,000 planned |
-| placed instances, without fill, with the 4 SRAMs | 29,529 |
+| cells after synthesis, buffers and ties aside | 24,060 (1,879 registers), 24,000 planned |
+| placed instances, without fill, with the 4 SRAMs | 29,534 |
 | die, core | 910 × 910 µm, 874 × 869 µm |
-| cell and SRAM area, utilization | 485,648 µm² (SRAMs 112,508), 63.9% |
-| wire length, vias, router violations | 0.92 m, 171,983, 0 |
-| power at the workload | 31.8 mW (clock 10.6, sequential 11.9, combinational 7.1, SRAMs 2.1) |
-| worst drop VDD | 5.16 mV at clkbuf_leaf_225_clk_regs, 9% of the 59.0 mV budget |
-| worst drop VSS | 5.19 mV at clkbuf_leaf_313_clk_regs, 9% of the budget |
+| cell and SRAM area, utilization | 486,135 µm² (SRAMs 112,508), 64.0% |
+| wire length, vias, router violations | 0.94 m, 172,583, 0 |
+| power at the workload | 31.8 mW (clock 10.7, sequential 11.9, combinational 7.1, SRAMs 2.1) |
+| worst drop VDD | 5.24 mV at clkbuf_leaf_171_clk_regs, 9% of the 59.0 mV budget |
+| worst drop VSS | 5.12 mV at clkload29, 9% of the budget |
 | instances over budget | none (checks/drop.py) |
-| worst current, share of the limit | VDD 30%, VSS 23%, both on Metal1 rails, none over (checks/current.py) |
-| DRC, LVS, antenna, routing | pass, pass, pass, pass (no opens or shorts) |
+| worst current, share of the limit | VDD 32%, VSS 26%, both on Metal1 rails, none over (checks/current.py) |
+| DRC, LVS, routing | pass, pass, pass (no opens or shorts) |
+| antenna | one net over (below) |
 | equivalence, RTL match, gate-level simulation, frozen | pass |
-| bench, coverage, mutants | pass; lines 99.2%, branches 96.4%; 28 of 30 and 20 of 20 caught |
+| bench, coverage, mutants | pass; lines 99.2%, branches 97.1%; 28 of 30 and 20 of 20 caught |
 
 Timing from the judge's parasitics (checks/timing.py, ns):
 
 | Mode | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS |
 |---|---|---|---|---|---|
-| func | slow | 0.2637 | 0 | 0.2208 | 0 |
-| func | fast | 4.2540 | 0 | 0.0639 | 0 |
-| test | slow | 0.2637 | 0 | 0.1740 | 0 |
-| test | fast | 4.2571 | 0 | 0.0330 | 0 |
+| func | slow | 0.6298 | 0 | 0.2021 | 0 |
+| func | fast | 4.2074 | 0 | 0.0574 | 0 |
+| test | slow | 0.6298 | 0 | 0.2021 | 0 |
+| test | fast | 4.2096 | 0 | 0.0574 | 0 |
 
 The paths that bind setup are the multipliers, from a window register to a
-product register (`u_bank.window[0][8]` to `u_bank.product[2][127]` in the
-judge's report). The typical corner has 3.32 ns of setup slack. The clock
-tree's skew is 0.61 ns and its worst clock-pin slew 81 ps.
+product register (`u_bank.window[2][7]` to `u_bank.product[2][61]` in the
+judge's report). The typical corner has 3.28 ns of setup slack. The clock
+tree's skew is 0.55 ns and its worst clock-pin slew 49 ps.
+
+The judge's verdict is FAIL on antenna alone, which signoff/pending lists:
+
+    FAIL  antenna      fail nets: 1 nets break an antenna rule: net8148 on Metal2 at _53723_/A (ratio 229.42, at most 200.00)
+
+Ten rounds of the router's antenna repair each inserted a diode on that net
+and left it at the same ratio; five rounds had done the same.
 
 The rtl check left the product registers undecided, since they sit behind
 restructured multipliers, and rests them on its random runs, as it says.
@@ -64,31 +73,33 @@ core reset synchroniser without its reset (`dsp_reset_sync.sv:10`), whose
 value the second stage's reset hides until the first clk edge after the
 release.
 
-Start before the reset mends
-----------------------------
+Starts of the mended RTL
+------------------------
 
-The start before this one was built at commit 86a3ddf. Its register bus
+The start before the mends was built at commit 86a3ddf. Its register bus
 moved beats at clk_half edges that a master could find only by counting clk
 edges from the asynchronous `rst_n`, its access words were cleared by
 `rst_reg_n`, so a coefficient write cut by that reset could store a mix of
 two words, and a coefficient write that met `rst_n` could reach the SRAM
 with address bits that the reset had half cleared. The new `reg_phase`
 output takes the left side's last free pad slot, and the RTL adds one flop.
+The start of those mends (commit fa2cb97) passed every check, and its
+baseline was run; the design review's S9 then found that a short bus reset
+let a cut coefficient read's late acknowledge end the next access, and its
+mend (commit 3d49ea3) gave the start above.
 
-| Figure | Start at 86a3ddf | Start |
-|---|---|---|
-| verdict | PASS, 28 checks | PASS, 28 checks |
-| cells after synthesis, buffers and ties aside | 24,228 | 24,166 |
-| cell area, utilization | 374,744 µm², 64.1% | 373,140 µm², 63.9% |
-| worst drop VDD, VSS | 5.23, 5.25 mV | 5.16, 5.19 mV |
-| setup slack at slow, hold slack at fast (ns) | 0.756, 0.056 | 0.264, 0.033 |
-| power at the workload | 31.8 mW | 31.8 mW |
+| Figure | Start at 86a3ddf | Start at fa2cb97 | Start |
+|---|---|---|---|
+| verdict | PASS, 28 checks | PASS, 28 checks | FAIL (antenna, one net) |
+| cells after synthesis, buffers and ties aside | 24,228 | 24,166 | 24,060 |
+| cell area, utilization | 374,744 µm², 64.1% | 373,140 µm², 63.9% | 373,627 µm², 64.0% |
+| worst drop VDD, VSS | 5.23, 5.25 mV | 5.16, 5.19 mV | 5.24, 5.12 mV |
+| setup slack at slow, hold slack at fast (ns) | 0.756, 0.056 | 0.264, 0.033 | 0.630, 0.057 |
+| baseline at 8.4 um | 2.01 mV | 1.86 mV | baseline record |
 
-The setup slack at the slow corner fell by 0.49 ns on the multiplier paths,
-whose logic the mends did not change. The new netlist was placed and
-repaired anew, the flow's repair leaves those paths met, and we took its
-result as it came. The baseline and noise figures of the old start are in the baseline
-record under its commit.
+The setup slack at the slow corner moved by up to 0.49 ns on the
+multiplier paths, whose logic the mends did not change; each netlist was
+placed and repaired anew, and we took the flow's result as it came.
 
 The first judged start
 ----------------------
