@@ -1069,8 +1069,9 @@ spacing.
      - slow bank timing fills the queues and the ROB; checks that
        ``host_ready`` fell at a frame start, then drains
    * - ``+test=reset_ctl``
-     - three controller resets in mid-traffic, a register write held over
-       the reset, requests offered in the first cycle after each reset,
+     - three controller resets in mid-traffic, each with a register write
+       posted beside it that crosses once the reset ends, requests offered
+       in the first cycle after each reset,
        one reset from idle after which ``host_ready`` must rise on time,
        then write_during_reset
    * - ``+test=reset_mem +bypass``
