@@ -303,16 +303,19 @@ it but to write the judge's feed points.
 
 ### Reduced block
 
-A CI rehearsal on a fresh clone of commit f9c3168, with an empty HOME,
-beside the memory controller's attempt 7: worst drop 7.09 to 4.21 mV on
-VDD and 5.80 to 3.90 mV on VSS as judged in that run, every instance under
-budget, checks/timing.py passing against the start with the reduced
-block's noise band, 703 shapes in 14.0 minutes. Every test passed (the
-strict expected failures among them, known issues), the small benches of
-the ECC datapath and the filter bank passed, and 7 of 7 planted faults
-were caught. CI took 24 minutes. The reduced
-block's start changed with the netlist drop, so the owner's baseline figure
-of 2.17 mV at 18.9 um (run `memctl_small-baseline-18.9`, baseline record)
+A CI rehearsal on a fresh clone of commit 470f1c8, with an empty HOME,
+beside the filter bank's flow and judge runs: the reduced block's start,
+laid out from the mended RTL, reads OPEN on the bypass port skew that
+signoff/pending lists and passes the other checks that CI runs. The tool's
+solver read 6.87 and 5.09 mV on it, and its result judged 3.60 mV on VDD
+and 3.86 mV on VSS, every instance under budget, checks/timing.py passing
+against the start with the reduced block's noise band, 1,610 shapes in
+14.2 minutes. 1,512 unit tests passed with the 10 strict expected
+failures, the small benches of the ECC datapath and the filter bank and
+the three reset crossing checks passed, and 7 of 7 planted faults were
+caught. CI took 28 minutes. The reduced block's start changed with the
+netlist drop and again with the mends, so the owner's baseline figure of
+2.17 mV at 18.9 um (run `memctl_small-baseline-18.9`, baseline record)
 belongs to the first release's reduced block and was not taken again.
 
 Solver against the judge's analyze_power_grid on the same feed points: within
@@ -450,12 +453,12 @@ here with its reason.
     and `ecc-density` run it beside the fix targets. On every start and
     result run so far it fails the minimum-density and fill rules alike, for
     want of fill.
-17. CI took 26.6 minutes at commit 33308be (its own run when the last
-    work landed), and 24 minutes in a rehearsal on a fresh clone of commit
-    f9c3168 beside a full-size pass, over the aim of about 20. The reduced block's own pass (13.2
-    minutes, with the headroom step's two routes) and the tests that read
-    its result lie on the critical path. The room route test added in this
-    work routes the reduced block twice beside the pass.
+17. CI took 26.3 minutes at commit 5e4a7f5 (its own run when the last
+    work landed), and 28 minutes in a rehearsal on a fresh clone of commit
+    470f1c8 beside full-size runs, over the aim of about 20. The reduced
+    block's own pass (14.2 minutes, with the headroom step's routes) and the
+    tests that read its result lie on the critical path. The room route
+    test routes the reduced block twice beside the pass.
 18. CI asserts that hot spots are found, shapes added and both modes
     timed on the reduced block, not its figure. The reduced block's start
     changed with the netlist drop and has no baseline of its own.
