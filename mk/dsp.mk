@@ -120,7 +120,7 @@ dsp-frozen:
 # record).
 .PHONY: dsp-fix dsp-fix-pass dsp-fix-judge dsp-fix-checks dsp-density dsp-all
 FIX_MODES_dsp = func test
-DSP_NOISE_NS = 0.000284
+DSP_NOISE_NS = 0.000018
 DSP_TNS_NOISE_NS = 0
 dsp-fix:
 	$(call block_fix,dsp)

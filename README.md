@@ -190,7 +190,7 @@ to commit 5e4a7f5 (known issue 36).
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
 | ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; twelve passes of the tool and two release runs, each judged in full (ECC records); bar 1 met by attempt 12 |
 | filter bank (third block, never tuned on): specification, RTL, benches, flow, pad plan | built (doc/dsp.rst), with `reg_phase` at the boundary and the bus reset's mends; small bench in CI; start laid out again, judged (antenna pending on one net, known issue 37) and frozen (filter bank start record); pardalote not run on it but for its feed points |
-| filter bank: baseline, noise band | baseline to 8.4 um (1.86 mV, from 5.19 mV at the start) and noise round (0.284 ps of WNS, no TNS) judged on the new start, frozen with it (filter bank baseline record); the tool not run on it |
+| filter bank: baseline, noise band | baseline to 8.4 um (2.11 mV, from 5.24 mV at the start) and noise round (0.018 ps of WNS, no TNS) judged on the new start, frozen with it (filter bank baseline record); the tool not run on it |
 
 ### Full-size memory controller, netlist drop's start
 
@@ -291,7 +291,10 @@ the reset mends and the late acknowledge mend, judged in full (run
 one net, which signoff/pending lists (known issue 37), and passes the 27
 other checks. Worst drop 5.24 mV on VDD and 5.12 mV on VSS, 9% of the 59.0
 mV budget, worst current 32% of the limit, setup WNS 0.630 ns at the slow
-corner and hold WNS 0.057 ns at the fast one in both modes. Its baseline and unedited round have not been judged yet.
+corner and hold WNS 0.057 ns at the fast one in both modes. The owner's
+baseline reaches 2.11 mV at 8.4 um and costs 142 ps of setup WNS at the
+slow corner, and the unedited round's band is 0.018 ps of WNS and no TNS
+(baseline record).
 The starts before (commits 86a3ddf and fa2cb97) passed every check, with
 5.23 and 5.25 mV and 5.16 and 5.19 mV, and baselines of 2.01 and 1.86 mV at
 8.4 um (filter bank start and baseline records). The tool's settings for it
