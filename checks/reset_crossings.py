@@ -395,22 +395,6 @@ class Netlist:
             memo[bit] = found
         return memo[bit]
 
-    def leaf_bits(self, bits):
-        """The leaf bits that reach any of the bits through logic alone."""
-        self.mask_of(bits)
-        found, seen = set(), set()
-        stack = [bit for bit in bits if isinstance(bit, int)]
-        while stack:
-            bit = stack.pop()
-            if bit in seen:
-                continue
-            seen.add(bit)
-            if bit in self.leaf_of:
-                found.add(bit)
-            elif bit in self.depends:
-                stack.extend(self.depends[bit])
-        return found
-
     def reset_pins(self, entry, bit, resets):
         """The reset pins that an output bit of a synchronizer takes through AND gates alone, with
         the synchronizer's flip-flops on the way, or None if the bit takes anything else."""
@@ -526,8 +510,7 @@ def classify(netlist, resets):
         if entry["cell"] in cleared:
             return cleared[entry["cell"]], at_edge[entry["cell"]]
         found, edges = set(), {}
-        for bit in netlist.leaf_bits(entry["asynchronous"]):
-            index = netlist.leaf_of[bit]
+        for index in netlist.leaf_indices(netlist.mask_of(entry["asynchronous"])):
             kind, name = netlist.leaves[index]
             source = netlist.register_of_leaf.get(index)
             if kind == "port":
@@ -544,6 +527,7 @@ def classify(netlist, resets):
             else:
                 through = None
                 if source is not None and source["sync"]:
+                    bit = source["output"][netlist.bit_of_leaf.get(index, 0)]
                     through = carrying(source, bit, seen + (entry["cell"],))
                 if through is None:
                     raise Unclassified(f"the asynchronous reset of {entry['name']} comes from "
