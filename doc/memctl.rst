@@ -606,7 +606,8 @@ no reset on either side. A read that meets a controller reset therefore
 returns the value before the reset, the reset value or a later value, and a
 write that meets one is stored before the reset or after it. A write whose
 last beat the bus has taken is stored whole even if ``rst_reg_n`` follows,
-unless clk_ctl is in reset too.
+unless clk_ctl is in reset too or the clk_reg period is below half the
+clk_ctl period, when it may instead be dropped.
 
 Every reset synchroniser releases its domain on the second rising edge of
 its clock after the reset pin rises, or on the third when the pin rises
