@@ -93,7 +93,7 @@ dsp-gds:
 # Start figures, placement picture and the hashes that freeze the start
 DSP_FROZEN = $(sort $(wildcard rtl/dsp/*.sv)) designs/dsp.json \
   flow/dsp/config.mk flow/dsp/flow.sdc flow/dsp/func.sdc flow/dsp/test.sdc flow/dsp/pdn.tcl flow/dsp/dont_touch.tcl \
-  flow/dsp/pre_cts.tcl flow/dsp/pre_global_route.tcl \
+  flow/dsp/pre_cts.tcl flow/dsp/pre_global_route.tcl flow/dsp/post_global_route.tcl \
   flow/memctl/make_tracks.tcl flow/memctl/fastroute.tcl flow/memctl/place_srams.tcl flow/memctl/sram_halos.tcl \
   flow/memctl/pins.tcl flow/memctl/post_cts.tcl flow/memctl/pre_global_route.tcl flow/memctl/stages.py \
   blocks/make_pads.py blocks/dsp_pads.py blocks/dsp.pads \

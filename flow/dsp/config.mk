@@ -86,10 +86,10 @@ export SETUP_SLACK_MARGIN ?= 0.3
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(MEMCTL_FLOW)/pre_global_route.tcl
-# Antennas are repaired after detailed routing only, since the diodes of the
-# global-routing repair overflowed edges on the memory controller. Five
-# rounds after detailed routing left one net at a ratio of 229 of 200.
+# Global routing inserts antenna jumpers but no diodes, which overflowed
+# edges on the memory controller. Diodes come after detailed routing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(MEMCTL_FLOW)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 10
 export SKIP_REPORT_METRICS = 1
 
