@@ -79,6 +79,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Liberty limits fanout to 8, so leaves are clustered by 8 at most.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# The tree is built without regard to the SRAMs, and the legaliser moves the
+# buffers that land on them. Built around them, its branch points crowded
+# into the bands between SRAMs, and the long legs from there took wire
+# buffers on some branches only, so the memory side's port registers were
+# clocked 0.39 ns after others of the same tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MEMCTL_FLOW)/post_cts.tcl
 # Detailed routing's clock wires cost one hold path 62 ps of a 50 ps margin
