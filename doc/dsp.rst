@@ -381,23 +381,23 @@ tree. The judge's run on the start gives these mean arrivals:
      - clk_half
      - Offset
    * - slow
-     - 1.796 ns
-     - 2.876 ns
-     - 1.08 ns
+     - 1.723 ns
+     - 3.122 ns
+     - 1.40 ns
    * - typical
-     - 1.134 ns
-     - 1.809 ns
-     - 0.67 ns
+     - 1.093 ns
+     - 1.959 ns
+     - 0.87 ns
    * - fast
-     - 0.774 ns
-     - 1.217 ns
-     - 0.44 ns
+     - 0.754 ns
+     - 1.312 ns
+     - 0.56 ns
 
 A master on clk times the register bus from clk's edge, as it does the
 sample bus, so the bus's budgets move by the offset. It must bring
 ``reg_valid``, ``reg_write`` and ``reg_data`` within 8.0 ns plus the offset
 after the edge that launches them, and hold them until 1.0 ns plus the
-offset after the edge that takes them, that is 2.08, 1.67 and 1.44 ns at
+offset after the edge that takes them, that is 2.40, 1.87 and 1.56 ns at
 the three corners. ``reg_ready`` and ``reg_rdata`` are valid 8.0 ns plus
 the offset after their edge, and change no earlier than the offset after
 it. The offsets belong to the start's clock tree, and a new tree must be
@@ -592,7 +592,7 @@ sides and 18.9 µm at the bottom and top, and we take the N whose core gives
 the utilization nearest 65%. With 20% added in repair the area is about
 488,000 µm². Ten slots give a core of 874.1 × 869.4 µm in rows
 (759,925 µm²) and about 64%, and eleven give about 945,000 µm² and 52%, so
-N is 10, an outline of 910 µm. The start came to 373,627 µm² of standard
+N is 10, an outline of 910 µm. The start came to 373,567 µm² of standard
 cells, 20% over synthesis, and 64.0% with the SRAMs.
 
 The ports take 32 slots and the supplies 8, so every slot is used. The

@@ -12,8 +12,8 @@ CI_FIX_CHECKS ?= placement,grid,routing,ir,power,frozen,timing
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # Bar 3 allows the noise of an unedited rerun. An unedited ECO round on the
-# reduced block moved setup WNS by up to 0.7 ps (the noise record), and the
-# check holds every figure to that.
+# reduced block moved setup WNS by up to 0.7 ps, and by 0.9 ps on the
+# current start (the noise record). The check holds every figure to 0.7 ps.
 CI_NOISE_NS = 0.0007
 
 .PHONY: ci ci-steps ci-build ci-start-files ci-judge-start unit test-built ci-fix ci-judge-fix ci-checks faults

@@ -160,12 +160,13 @@ core reset can no longer split a register or coefficient write or complete
 an access with a late acknowledge. A reviewer found S1 to S16 in the
 changed plan (design review), and the reset crossing check stands for the
 hazards that zero-delay simulation cannot show. Both blocks were laid out
-again. The filter bank's start fails antenna on one net (known issue 37)
-and passes every other check (filter bank start record). The memory
-controller's start (commit
-340272d's flow settings) fails electrical, hold in bypass mode and the
-bypass port skew, which signoff/pending lists (known issue 5). pardalote
-has not run on either new start, so every figure of the tool on the
+again. The filter bank's start, with antenna jumpers on the global routes
+(flow settings of commit e15c9c0), passes every check (filter bank start
+record). The memory controller's start, whose clock tree is now built
+without regard to the SRAMs (commit 1cde7bb), passes hold and the port
+skew in bypass mode and fails electrical alone, on two SRAM outputs and one
+SRAM input, which signoff/pending lists (known issue 5). pardalote has not
+run on either new start, so every figure of the tool on the
 memory controller below belongs to the netlist drop's start as frozen up
 to commit 5e4a7f5 (known issue 36).
 
@@ -184,13 +185,13 @@ to commit 5e4a7f5 (known issue 36).
 | reset crossing check of the blocks' RTL (checks/reset_crossings.py) | built; unit tests pass, each seen to fail on a bad case; in CI on all three blocks, which pass (the filter bank with 12 findings waived, each with its reason in mk/rdc.mk) |
 | memory controller RTL, testbench, ordering models, constraints, pad plan | netlist drop and the reset and bank timer mends landed; bench (every command timed at the pins), gate-level simulation and models pass; mutants 26 of 30 and 20 of 20 |
 | memory controller flow, reduced configuration | built and judged in CI |
-| memory controller flow, full size | the mended RTL's start routed, judged (three checks pending, known issue 5) and frozen (start record); the netlist drop's start before it was rebuilt byte for byte by the release 2.0 and 2.1 runs, and the first release's start three times from its own commits |
+| memory controller flow, full size | the mended RTL's start routed, judged (electrical pending, known issue 5) and frozen (start record); the netlist drop's start before it was rebuilt byte for byte by the release 2.0 and 2.1 runs, and the first release's start three times from its own commits |
 | baseline script and noise band | judged at full size down to 8.4 um on the ECC datapath, the filter bank's new start and the memory controller's two starts before the mends (baseline and noise records), and again in releases 2.0 and 2.1; not yet run on the memory controller's new start |
 | pardalote at full size, memory controller | seven attempts and a ceiling on the first release's start, six attempts on the netlist drop's start (the fourth and sixth stopped unjudged), five release runs (tool's full-size and release records) |
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
 | ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; twelve passes of the tool and two release runs, each judged in full (ECC records); bar 1 met by attempt 12 |
-| filter bank (third block, never tuned on): specification, RTL, benches, flow, pad plan | built (doc/dsp.rst), with `reg_phase` at the boundary and the bus reset's mends; small bench in CI; start laid out again, judged (antenna pending on one net, known issue 37) and frozen (filter bank start record); pardalote not run on it but for its feed points |
-| filter bank: baseline, noise band | baseline to 8.4 um (2.11 mV, from 5.24 mV at the start) and noise round (0.018 ps of WNS, no TNS) judged on the new start, frozen with it (filter bank baseline record); the tool not run on it |
+| filter bank (third block, never tuned on): specification, RTL, benches, flow, pad plan | built (doc/dsp.rst), with `reg_phase` at the boundary and the bus reset's mends; small bench in CI; start laid out again, judged (SIGNOFF PASS) and frozen (filter bank start record); pardalote not run on it but for its feed points |
+| filter bank: baseline, noise band | baseline to 8.4 um (2.11 mV, from 5.23 mV at the start) and noise round (0.018 ps of WNS, no TNS) judged on the start with antenna jumpers, frozen with it (filter bank baseline record); the tool not run on it |
 
 ### Full-size memory controller, netlist drop's start
 
@@ -287,14 +288,15 @@ checks/current.py, timing from checks/timing.py, on each judge run.
 
 Start: the flow's result from the RTL with the register bus's `reg_phase`,
 the reset mends and the late acknowledge mend, judged in full (run
-`dsp-start`) with the flow settings of commit 6295bdb. It fails antenna on
-one net, which signoff/pending lists (known issue 37), and passes the 27
-other checks. Worst drop 5.24 mV on VDD and 5.12 mV on VSS, 9% of the 59.0
-mV budget, worst current 32% of the limit, setup WNS 0.630 ns at the slow
-corner and hold WNS 0.057 ns at the fast one in both modes. The owner's
-baseline reaches 2.11 mV at 8.4 um and costs 142 ps of setup WNS at the
-slow corner, and the unedited round's band is 0.018 ps of WNS and no TNS
-(baseline record).
+`dsp-start`, SIGNOFF PASS on 28 checks) with the flow settings of commit
+e15c9c0, which put antenna jumpers on the global routes. Worst drop 5.23 mV
+on VDD and 5.12 mV on VSS, 9% of the 59.0 mV budget, worst current 32% of
+the limit, setup WNS 0.603 ns at the slow corner and hold WNS 0.058 ns at
+the fast one in both modes. The owner's baseline reaches 2.11 mV at 8.4 um
+and costs 138 ps of setup WNS at the slow corner, and the unedited round's
+band is 0.018 ps of WNS and no TNS (baseline record). The layout before the
+jumpers (commit 6295bdb's settings) failed antenna on one net, and its
+baseline gave the same 2.11 mV (commit c910780).
 The starts before (commits 86a3ddf and fa2cb97) passed every check, with
 5.23 and 5.25 mV and 5.16 and 5.19 mV, and baselines of 2.01 and 1.86 mV at
 8.4 um (filter bank start and baseline records). The tool's settings for it
@@ -390,22 +392,16 @@ here with its reason.
    held by endpoints' floors, the delay horizon and critical paths kept
    clear (tool's full-size record). It took 191 minutes, 142 of them in
    routes, on a loaded machine.
-5. The memory controller's start from the mended RTL fails three of the
-   judge's checks, which signoff/pending lists so that its runs read OPEN
-   on them (start record). In bypass mode the memory side's input
-   registers take clk_ctl through the clock mux and the memory-side tree
-   and see it 0.59 ns after the mean of the clk_ctl port registers (0.5 ns
-   allowed, 0.60 to 0.76 ns on the reduced block, which CI judges), and
-   `mem_rdata`'s hold paths miss by up to 0.18 ns at the slow corner.
-   Electrical finds four logic pins past the slew limit (up to 3.195 of
-   2.507 ns) and three loads past a limit, one of them the SRAM output
-   `u_host.g_rob[0]` A_DOUT[14] at 80.7 fF of 64, with the flow's repair
-   keeping 30% margin on global routing's estimate. The first layout of
-   the mended RTL, with the netlist drop's settings, failed antenna, hold,
-   electrical and mutants instead. No clock tree change was tried for the
-   port skew. The netlist drop's start had failed electrical alone, on six
-   pins, and the first release's start failed setup (WNS −1.695 ns) and
-   electrical on 9 SRAM inputs and 45 SRAM outputs.
+5. The memory controller's start from the mended RTL fails electrical,
+   which signoff/pending lists so that its runs read OPEN on it (start
+   record): the SRAM outputs `u_host.g_rob[0]` A_DOUT[14] and A_DOUT[12]
+   drive 86.7 and 73.2 fF against 64 at the slow corner, and its input
+   A_DIN[7] reaches 0.598 ns of slew against 0.595, though the flow's
+   repair keeps 30% margin on global routing's estimate. Extraction reads
+   these nets heavier than that estimate. The netlist drop's start had
+   failed electrical alone, on six pins, and the first release's start
+   failed setup (WNS −1.695 ns) and electrical on 9 SRAM inputs and 45
+   SRAM outputs.
 6. The timing guard's walk of a clock's registers follows every input
    that the timer says the clock reaches, and OpenSTA lists a clock on a
    mux input that case analysis switched off when the same clock reaches
@@ -582,8 +578,3 @@ here with its reason.
     2.1, attempts 3 to 7 and the ceiling) rests on the netlist drop's start
     as frozen up to commit 5e4a7f5, whose RTL had the reset and timer
     defects that the new start mends.
-37. The filter bank's start from the RTL with the late acknowledge mend
-    fails antenna on one net (net8148 on Metal2 at `_53723_/A`, ratio
-    229.42 of 200): ten rounds of the router's antenna repair each inserted
-    a diode and left the ratio as it was. signoff/pending lists it. The two
-    starts before it passed antenna.

@@ -18,28 +18,28 @@ figure of the block.
 Figures
 -------
 
-Judge run `dsp-start` (signoff 1.6d, every check, 8 cores, about 8 minutes
-beside other work, most of it in rtl, drc and ir), on the start built from
-the RTL with the register bus's `reg_phase`, the reset mends and the late
-acknowledge mend (section "Starts of the mended RTL" below), with the flow
-settings of commit 6295bdb. The table of figures that `make
-dsp-record` writes from its report is start_figures.tsv. Drop and current
-come from checks/drop.py and checks/current.py on the same run.
+Judge run `dsp-start` (signoff 1.6d, every check, 7 cores, 8 minutes
+beside another full-size flow, most of it in rtl, drc and ir), on the start
+built from the RTL with the register bus's `reg_phase`, the reset mends and
+the late acknowledge mend (section "Starts of the mended RTL" below), with
+the flow settings of commit e15c9c0 (antenna jumpers at global routing,
+section "Antenna jumpers"). The table of figures that `make dsp-record`
+writes from its report is start_figures.tsv. Drop and current come from
+checks/drop.py and checks/current.py on the same run.
 
 | Figure | Start |
 |---|---|
 | cells after synthesis, buffers and ties aside | 24,060 (1,879 registers), 24,000 planned |
-| placed instances, without fill, with the 4 SRAMs | 29,534 |
+| placed instances, without fill, with the 4 SRAMs | 29,523 |
 | die, core | 910 × 910 µm, 874 × 869 µm |
-| cell and SRAM area, utilization | 486,135 µm² (SRAMs 112,508), 64.0% |
-| wire length, vias, router violations | 0.94 m, 172,583, 0 |
+| cell and SRAM area, utilization | 486,075 µm² (SRAMs 112,508), 64.0% |
+| wire length, vias, router violations | 0.94 m, 172,677, 0 |
 | power at the workload | 31.8 mW (clock 10.7, sequential 11.9, combinational 7.1, SRAMs 2.1) |
-| worst drop VDD | 5.24 mV at clkbuf_leaf_171_clk_regs, 9% of the 59.0 mV budget |
+| worst drop VDD | 5.23 mV at clkbuf_leaf_171_clk_regs, 9% of the 59.0 mV budget |
 | worst drop VSS | 5.12 mV at clkload29, 9% of the budget |
 | instances over budget | none (checks/drop.py) |
 | worst current, share of the limit | VDD 32%, VSS 26%, both on Metal1 rails, none over (checks/current.py) |
-| DRC, LVS, routing | pass, pass, pass (no opens or shorts) |
-| antenna | one net over (below) |
+| DRC, LVS, antenna, routing | pass, pass, pass, pass (no opens or shorts) |
 | equivalence, RTL match, gate-level simulation, frozen | pass |
 | bench, coverage, mutants | pass; lines 99.2%, branches 97.1%; 28 of 30 and 20 of 20 caught |
 
@@ -47,22 +47,16 @@ Timing from the judge's parasitics (checks/timing.py, ns):
 
 | Mode | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS |
 |---|---|---|---|---|---|
-| func | slow | 0.6298 | 0 | 0.2021 | 0 |
-| func | fast | 4.2074 | 0 | 0.0574 | 0 |
-| test | slow | 0.6298 | 0 | 0.2021 | 0 |
-| test | fast | 4.2096 | 0 | 0.0574 | 0 |
+| func | slow | 0.6033 | 0 | 0.2036 | 0 |
+| func | fast | 4.2429 | 0 | 0.0577 | 0 |
+| test | slow | 0.6033 | 0 | 0.2036 | 0 |
+| test | fast | 4.2451 | 0 | 0.0577 | 0 |
 
 The paths that bind setup are the multipliers, from a window register to a
 product register (`u_bank.window[2][7]` to `u_bank.product[2][61]` in the
-judge's report). The typical corner has 3.28 ns of setup slack. The clock
-tree's skew is 0.55 ns and its worst clock-pin slew 49 ps.
-
-The judge's verdict is FAIL on antenna alone, which signoff/pending lists:
-
-    FAIL  antenna      fail nets: 1 nets break an antenna rule: net8148 on Metal2 at _53723_/A (ratio 229.42, at most 200.00)
-
-Ten rounds of the router's antenna repair each inserted a diode on that net
-and left it at the same ratio; five rounds had done the same.
+judge's report). The typical corner has 3.33 ns of setup slack. The clock
+tree's skew is 0.54 ns and its worst clock-pin slew 50 ps. The judge's
+verdict is SIGNOFF PASS on 28 checks.
 
 The rtl check left the product registers undecided, since they sit behind
 restructured multipliers, and rests them on its random runs, as it says.
@@ -72,6 +66,43 @@ loaded from a reset register in every cycle, and the first stage of the
 core reset synchroniser without its reset (`dsp_reset_sync.sv:10`), whose
 value the second stage's reset hides until the first clk edge after the
 release.
+
+Antenna jumpers
+---------------
+
+The layout before this one, with the flow settings of commit 6295bdb,
+failed antenna on one net alone:
+
+    FAIL  antenna      fail nets: 1 nets break an antenna rule: net8148 on Metal2 at _53723_/A (ratio 229.42, at most 200.00)
+
+The router had taken that net 278 µm up one Metal2 track, from its Metal3
+stretch to the gate of `_53723_`, and the run had no free site beside the
+gate. Each of the ten rounds of diode repair after detailed routing placed a
+diode 15 to 34 µm further on, which the router joined above the run through
+Metal4, so the Metal2 ratio stayed where it was. The flow now inserts
+antenna jumpers on the global routes (flow/dsp/post_global_route.tcl, one
+round of `repair_antennas -jumper_only`), and inserts no diodes there,
+since those of global routing overflowed edges on the memory controller.
+On the same global routes the jumpers took the global router's count of
+antenna violations from 15 nets to 8, net8148 among the mended ones
+(10 jumpers on 8 nets). The detailed router's first repair round then put
+13 diodes on the rest and left none. Only global and detailed routing were
+run again; synthesis, placement and the tree are those of the layout
+before.
+
+| Figure | Layout at 6295bdb | Start |
+|---|---|---|
+| verdict | FAIL (antenna, one net) | PASS, 28 checks |
+| antenna rounds after detailed routing, diodes | 10, each with one diode on net8148 | 1, 13 diodes |
+| detailed routing with its repair | 1,952 s | 764 s |
+| cell area, utilization | 373,627 µm², 64.0% | 373,567 µm², 64.0% |
+| worst drop VDD, VSS | 5.24, 5.12 mV | 5.23, 5.12 mV |
+| setup WNS at slow, hold WNS at fast (ns) | 0.630, 0.057 | 0.603, 0.058 |
+
+The 27 ps of setup at the slow corner lie on the multiplier paths and come
+from the new routes. The baseline and the unedited round of the layout at
+6295bdb were judged on it (commit c910780) and run again on this start
+(baseline record).
 
 Starts of the mended RTL
 ------------------------
@@ -86,16 +117,17 @@ output takes the left side's last free pad slot, and the RTL adds one flop.
 The start of those mends (commit fa2cb97) passed every check, and its
 baseline was run; the design review's S9 then found that a short bus reset
 let a cut coefficient read's late acknowledge end the next access, and its
-mend (commit 3d49ea3) gave the start above.
+mend (commit 3d49ea3) gave the layout at 6295bdb, and the antenna
+jumpers then gave the start above.
 
-| Figure | Start at 86a3ddf | Start at fa2cb97 | Start |
+| Figure | Start at 86a3ddf | Start at fa2cb97 | Layout at 6295bdb |
 |---|---|---|---|
 | verdict | PASS, 28 checks | PASS, 28 checks | FAIL (antenna, one net) |
 | cells after synthesis, buffers and ties aside | 24,228 | 24,166 | 24,060 |
 | cell area, utilization | 374,744 µm², 64.1% | 373,140 µm², 63.9% | 373,627 µm², 64.0% |
 | worst drop VDD, VSS | 5.23, 5.25 mV | 5.16, 5.19 mV | 5.24, 5.12 mV |
 | setup slack at slow, hold slack at fast (ns) | 0.756, 0.056 | 0.264, 0.033 | 0.630, 0.057 |
-| baseline at 8.4 um | 2.01 mV | 1.86 mV | baseline record |
+| baseline at 8.4 um | 2.01 mV | 1.86 mV | 2.11 mV (commit c910780) |
 
 The setup slack at the slow corner moved by up to 0.49 ns on the
 multiplier paths, whose logic the mends did not change; each netlist was

@@ -85,3 +85,5 @@ The same round was run on the reduced block's start while the full one was being
 All figures are in ns, and TNS is zero in every view before and after. On this block the band is under 1 ps of setup and 2 ps of hold. Note that the reduced block has 6,000 placed cells in a core that is 20% used, so its router has little to repair, and the full block's band is expected to be wider.
 
 The same steps are `make memctl-noise-small`, with the result in build/baseline/memctl_small/noise/ and the judge run in build/signoff/memctl_small-noise/.
+
+The reduced start has been laid out again since, with the mended RTL and with the clock tree built without regard to the SRAMs (flow settings of commit 1cde7bb). On that start the round (run `memctl_small-noise`, checks/timing.py against the start's judge run) moved setup WNS by −0.9 ps at func fast (4.2170 to 4.2161 ns), +0.8 ps at func slow, +0.5 ps at bypass fast and less than 0.1 ps at bypass slow, and no hold WNS or TNS. CI still holds the tool's result on the reduced block to the 0.7 ps measured above, which is the tighter of the two.

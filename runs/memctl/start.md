@@ -16,25 +16,27 @@ record says what changed and why.
 Figures
 -------
 
-Judge run `memctl-start` (signoff 1.6d, every check, 8 cores, 18 minutes
-beside another full judge run), on the start built from the RTL with the
-reset and bank timer mends (section "Starts of the mended RTL" below) and
-the flow settings of commit 340272d. The table of figures that `make
-memctl-record` writes from its report is start_figures.tsv. Drop and
-current come from checks/drop.py and checks/current.py on the same run.
+Judge run `memctl-start` (signoff 1.6d, every check, 8 cores, 16 minutes
+beside the filter bank's baseline runs), on the start built from the RTL
+with the reset and bank timer mends (section "Starts of the mended RTL"
+below) and the flow settings of commit 1cde7bb, whose clock tree is built
+without regard to the SRAMs (section "Clock tree in bypass mode"). The
+table of figures that `make memctl-record` writes from its report is
+start_figures.tsv. Drop and current come from checks/drop.py and
+checks/current.py on the same run.
 
 | Figure | Start |
 |---|---|
 | cells after synthesis, logic and registers | 44,794 (34,178 logic, 5,808 registers) |
-| placed instances, with fill and the 8 SRAMs | 46,760 |
+| placed instances, with fill and the 8 SRAMs | 46,587 |
 | die, core | 1,310 × 1,310 µm, 1,274 × 1,270 µm |
-| cell and SRAM area, utilization | 700,221 µm² (SRAMs 395,908), 67.7% |
-| wire length, vias, router violations | 3.12 m, 337,583, 0 |
-| power at the workload | 66.1 mW, 31.3 mW of it in the clock tree |
-| worst drop VDD | 7.34 mV at clkload111, 12% of the budget |
-| worst drop VSS | 7.05 mV at ANTENNA_251, 12% of the budget |
+| cell and SRAM area, utilization | 697,189 µm² (SRAMs 395,908), 67.5% |
+| wire length, vias, router violations | 3.08 m, 336,289, 0 |
+| power at the workload | 65.4 mW, 30.6 mW of it in the clock tree |
+| worst drop VDD | 7.28 mV at place18138, 12% of the budget |
+| worst drop VSS | 6.94 mV at clkbuf_5_18_0_clk_mem_int, 12% of the budget |
 | instances over budget | none (checks/drop.py) |
-| worst current, share of the limit | VDD 52%, VSS 50%, none over (checks/current.py) |
+| worst current, share of the limit | VDD 42%, VSS 50%, none over (checks/current.py) |
 | DRC, LVS, antenna, routing | pass, pass, pass, pass (no opens or shorts) |
 | equivalence, gate-level simulation, frozen | pass |
 | bench, coverage, mutants | pass; lines 99.5%, branches 98.0%; 26 of 30 and 20 of 20 caught |
@@ -43,29 +45,73 @@ Timing from the judge's parasitics (checks/timing.py, ns):
 
 | Mode | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS |
 |---|---|---|---|---|---|
-| func | slow | 0.4348 | 0 | 0.0637 | 0 |
-| func | fast | 4.0097 | 0 | 0.0660 | 0 |
-| bypass | slow | 0.4348 | 0 | −0.1815 | −0.5087 |
-| bypass | fast | 3.9899 | 0 | 0.0660 | 0 |
+| func | slow | 0.3241 | 0 | 0.2901 | 0 |
+| func | fast | 4.0839 | 0 | 0.0912 | 0 |
+| bypass | slow | 0.3241 | 0 | 0.2780 | 0 |
+| bypass | fast | 4.1175 | 0 | 0.0912 | 0 |
 
-The judge's verdict is FAIL on three checks, which signoff/pending lists
-with their reasons, so that a run of the start or of a result reads OPEN
-on them:
+The judge's verdict is OPEN on electrical, which signoff/pending lists with
+its reason:
 
-    FAIL  electrical   slew/func/slow_1p08V_125C: 4 pins over; worst _76894_/B 3.195 ns (at most 2.507), _76877_/B1 3.189 ns
-                       capacitance/func/slow_1p08V_125C: 3 pins over; worst place16192/X 340.4 fF (at most 300), u_host.g_rob[0].u_sram.u_macro/A_DOUT[14] 80.71 fF (at most 64)
+    FAIL  electrical   slew/func/slow_1p08V_125C: 1 pins over; worst u_host.g_rob[0].u_sram.u_macro/A_DIN[7] 0.5977 ns (at most 0.5952)
+                       capacitance/func/slow_1p08V_125C: 2 pins over; worst u_host.g_rob[0].u_sram.u_macro/A_DOUT[14] 86.66 fF (at most 64), u_host.g_rob[0].u_sram.u_macro/A_DOUT[12] 73.21 fF (at most 64)
+
+These are nets that extraction reads heavier than global routing's
+estimate, as on the starts before, though repair keeps 30% margin.
+
+Clock tree in bypass mode
+-------------------------
+
+The layout before this one, with the flow settings of commit 340272d,
+failed hold and the port skew in bypass mode:
+
     FAIL  slack        hold/bypass/slow_1p08V_125C: -0.18154 ns (at least 0), mem_rdata[2] to u_memside.rdata_q[2]$_DFF_PN0_/D; 4 of 6118 endpoints miss
     FAIL  clocks       port_skew/bypass/slow_1p08V_125C/clk_ctl: 0.59409 ns (at most 0.5), u_memside.rdata_q[0]$_DFF_PN0_/CLK at 2.875, mean 2.281; 4 of 135 port registers over
 
-The hold misses and the port skew have one cause. In bypass mode the
-memory side's input registers take clk_ctl through the clock mux and the
-memory-side tree, whose leaves by the `mem_rdata` pins hang on two wire
-buffers, so they see the clock 0.59 ns after the mean of the clk_ctl port
-registers and the input's hold budget no longer covers it. In the reduced
-block the same registers are 0.60 to 0.76 ns late. The start before the
-mends passed both checks with 0.40 ns to spare. The electrical misses are
-the same kind as that start's: nets that extraction reads heavier than
-global routing's estimate, now with 30% margin in repair.
+The memory side's tree (clk_mem_int, behind `u_clk_mux`) has 902 sinks,
+some in the channel left of the SRAM column and most right of it, so its
+upper branch points fell on the SRAMs. Built around the macros, as the
+flow does by default, those buffers were put in the bands between SRAMs,
+up to 600 µm from the buffers that they drive, and the repair of long clock
+wires after the tree then put one or two wire buffers on some legs and none
+on others. The four `rdata_q` registers hung on a leaf behind two of them
+(a `sg13g2_buf_2` and a `sg13g2_buf_8`, 0.48 ns), 0.39 ns after the memory
+side's other port registers. In bypass mode the whole memory side is
+already about 0.2 ns behind the mean of clk_ctl's registers, through the
+mux, so those four registers were 0.59 ns from it, and the input's
+0.5 ns hold budget no longer covered them.
+
+The flow now builds the tree without regard to the macros
+(`-no_obstruction_aware` in CTS_ARGS, commit 1cde7bb), and the legaliser
+moves the buffers that land on an SRAM, by up to 172 µm. The long-wire
+repair then found 21 long clock nets instead of 34, and hold repair at the
+tree needed 1,446 buffers instead of 1,649 and no longer reported
+endpoints that it could not repair. Only the tree and the steps after it
+were run again. We compared the two settings on the same placement before
+the run, timing the tree with placement parasitics at the slow corner
+(bypass port skew 0.536 against 0.190 ns). Branch point buffers at the
+bands' ends (`-branching_point_buffers_distance 100`) gave 0.210 ns with
+0.3 ns more insertion delay, and a buffer distance of 60 µm left these
+registers' arrivals as they were.
+
+| Figure | Layout at 340272d | Start |
+|---|---|---|
+| verdict | FAIL (electrical, slack, clocks) | OPEN (electrical) |
+| port skew, bypass, slow (at most 0.5 ns) | 0.594 ns | 0.223 ns |
+| port skew, func, slow, clk_mem | 0.303 ns | 0.099 ns |
+| hold WNS, bypass, slow | −0.1815 ns | 0.2780 ns |
+| hold WNS, worst view | −0.1815 ns | 0.0912 ns (fast) |
+| setup WNS at slow | 0.4348 ns | 0.3241 ns |
+| clock latency, clock-pin slew at typical | 2.28 ns, 124 ps | 2.08 ns, 114 ps |
+| cell and SRAM area, utilization | 700,221 µm², 67.7% | 697,189 µm², 67.5% |
+| worst drop VDD, VSS | 7.34, 7.05 mV | 7.28, 6.94 mV |
+| pins past a limit at slow | 7 | 3 |
+
+The setup WNS at the slow corner lies in the scheduler (`u_sched.valid[8]`
+to `u_sched.depends[690]`), whose logic the change did not touch. The
+reduced block, built with the same settings, went from 0.60 to 0.76 ns of
+bypass port skew to 0.270 ns (`signoff run signoff/memctl_small.toml --only
+timing`, every timing check passing).
 
 Starts of the mended RTL
 ------------------------
@@ -85,9 +131,10 @@ over the slew limit, up to 3.611 ns, and 4 over a load limit) and mutants
 (25 of 30, since answered by four bench cases), and passed clocks with the
 bypass port registers 0.398 ns from the mean. The flow then got 30%
 margins, a 100 ps hold margin and ten antenna rounds (commit 340272d),
-which gave the start above.
+which gave the layout at 340272d, and the clock tree setting then gave the
+start above.
 
-| Figure | Start before the mends | First layout of the mends | Start |
+| Figure | Start before the mends | First layout of the mends | Layout at 340272d |
 |---|---|---|---|
 | verdict | FAIL (electrical) | FAIL (antenna, slack, electrical, mutants) | FAIL (electrical, slack, clocks) |
 | logic cells, registers | 34,323, 5,776 | 34,178, 5,808 | 34,178, 5,808 |
@@ -101,9 +148,9 @@ Run times
 ---------
 
 Each stage of the last `make memctl-flow` (8 cores, beside other full-size
-runs): synthesis 58 s, floorplan 9 s, placement 147 s, clock tree 79 s,
-global routing with its repair 174 s, detailed routing with antenna repair
-1,643 s and finishing 148 s, about 38 minutes.
+runs): synthesis 58 s, floorplan 9 s, placement 147 s, clock tree 96 s,
+global routing with its repair 173 s, detailed routing with antenna repair
+1,562 s and finishing 126 s, about 36 minutes.
 
 How the floorplan came about
 ----------------------------
