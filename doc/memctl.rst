@@ -1224,9 +1224,10 @@ the resets of one domain:
      - pass
      - pass
    * - timing (``--only timing``): slack, electrical, corners
-     - fails hold in bypass mode at the slow corner (−0.18 ns at the
-       ``mem_rdata`` registers) and 7 pins past a limit (start record)
-     - pass; setup slack 2.69 ns, hold 0.043 ns, no pin past a slew or
+     - setup slack 0.324 ns, hold 0.091 ns; electrical fails on two SRAM
+       outputs past the load limit and one SRAM input past the slew limit
+       (start record)
+     - pass; setup slack 2.37 ns, hold 0.077 ns, no pin past a slew or
        capacitance limit at the three corners
 
 The full block's figures are those of its start's judge run (start record).

@@ -73,7 +73,7 @@ ports and 12 are supplies, and four stay empty.
        reset and timer mends
      - 66.5% (1,076,950 µm²)
    * - utilization of the routed start (start record)
-     - 67.7% (1,096,128 µm², SRAMs 395,908 µm²)
+     - 67.5% (1,093,097 µm², SRAMs 395,908 µm²)
 
 SRAM placement
 --------------

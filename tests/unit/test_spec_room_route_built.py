@@ -10,13 +10,13 @@ SETTINGS = ROOT / "flow" / "memctl" / "fastroute.tcl"
 CORES = 4
 
 # Two groups on the reduced block, stopped after iteration 1
-# _1319_ finishes alone by then. mem_data[0] keeps a spacing marker against
+# _0710_ finishes alone by then. mem_data[0] keeps a spacing marker against
 # VDD on Metal3 for several iterations when it is routed on the room rule
 # (timing guard, section "Sizing the room route"), so its group cannot
 # finish. It must go with cause marker, and nothing else of the first
 # group's route may be undone. The step's timing is not run.
 
-EASY = "_1319_"
+EASY = "_0710_"
 HARD = "mem_data[0]"
 
 
