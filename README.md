@@ -186,7 +186,7 @@ to commit 5e4a7f5 (known issue 36).
 | memory controller RTL, testbench, ordering models, constraints, pad plan | netlist drop and the reset and bank timer mends landed; bench (every command timed at the pins), gate-level simulation and models pass; mutants 26 of 30 and 20 of 20 |
 | memory controller flow, reduced configuration | built and judged in CI |
 | memory controller flow, full size | the mended RTL's start routed, judged (electrical pending, known issue 5) and frozen (start record); the netlist drop's start before it was rebuilt byte for byte by the release 2.0 and 2.1 runs, and the first release's start three times from its own commits |
-| baseline script and noise band | judged at full size down to 8.4 um on the ECC datapath, the filter bank's new start and the memory controller's two starts before the mends (baseline and noise records), and again in releases 2.0 and 2.1; not yet run on the memory controller's new start |
+| baseline script and noise band | judged at full size down to 8.4 um on the ECC datapath, the filter bank's start, the memory controller's start from the mended RTL (2.51 mV from 7.28 mV, band 3.19 ps of WNS) and its two starts before (baseline and noise records), and again in releases 2.0 and 2.1 |
 | pardalote at full size, memory controller | seven attempts and a ceiling on the first release's start, six attempts on the netlist drop's start (the fourth and sixth stopped unjudged), five release runs (tool's full-size and release records) |
 | ECC datapath: specification, RTL, benches, flow | built (doc/ecc.rst); small bench in CI; start judged (SIGNOFF PASS with its record row) and frozen (ECC start record) |
 | ECC datapath: baseline, noise band, tool | baseline to 8.4 um and noise round judged in full; twelve passes of the tool and two release runs, each judged in full (ECC records); bar 1 met by attempt 12 |
@@ -197,8 +197,12 @@ to commit 5e4a7f5 (known issue 36).
 
 Every figure in this section belongs to the netlist drop's start as frozen
 up to commit 5e4a7f5, before the reset and bank timer mends. The mended
-RTL's start has its own figures in the start record, and its baseline and
-unedited round have not been run.
+RTL's start (flow settings of commit 1cde7bb) has its own figures in the
+start record: 7.28 and 6.94 mV, setup WNS 0.324 ns at slow, hold WNS
+0.091 ns, OPEN on electrical alone. On it the baseline reaches 2.51 mV at
+8.4 um for 98 ps of setup WNS, and the unedited round's band is 3.19 ps of
+WNS and no TNS (baseline and noise records, judged at commit 1cde7bb's
+settings).
 
 Start: the frozen start, judged in full (run `memctl-start`). Baseline:
 each pitch judged in full (runs `memctl-baseline-P`). Release 2.1: `make
@@ -577,4 +581,6 @@ here with its reason.
     new starts. Every figure of the tool on the memory controller (release
     2.1, attempts 3 to 7 and the ceiling) rests on the netlist drop's start
     as frozen up to commit 5e4a7f5, whose RTL had the reset and timer
-    defects that the new start mends.
+    defects that the new start mends. blocks/memctl.toml still carries that
+    start's noise band (2.17 ps), while the new start's unedited round moved
+    3.19 ps (noise record).

@@ -22,6 +22,42 @@ On the reduced block we tried pitches of 37.8, 25.2, 18.9 and 12.6 um, a half, a
 
 A result is made again only when the content of something it reads changes. The straps read the start's database, the two baseline scripts, the permitted layers and the global-route settings. The judge reads its configuration, the start's netlist and DEF, the constraints and the flow settings, and the checks read their own scripts, the block configuration and the LEF. Their hashes are kept in build/baseline/memctl/*.sha256, which are rewritten only when a hash changes. A sweep that stopped therefore goes on with the results it lacks, and a copied but unchanged start costs nothing. A result's folder can be removed to make it again. The straps and ECO rounds run beside the start's own judge run, the checks wait for the start's figures from it, and a missing input stops the run with its name.
 
+## Full-size results on the start from the mended RTL
+
+`make memctl-baseline` (8 cores, two pitches at a time on 4 cores each)
+ran on the start from the mended RTL, laid out with its clock tree built
+without regard to the SRAMs (start record), beside CI rehearsals and other
+full-size runs, in 71 minutes: 7 to 9 minutes of straps and ECO round a
+pitch, 17 to 24 minutes of judge run a pitch, and 5 and 3 minutes for the
+unedited round. Drop and current come from checks/drop.py and
+checks/current.py on each judge run, and timing from checks/timing.py.
+
+| Figure | Start | 18.9 um | 12.6 um | 9.45 um | 8.4 um |
+|---|---|---|---|---|---|
+| worst drop VDD (mV) | 7.28 | 3.62 | 2.97 | 2.62 | 2.39 |
+| worst drop VSS (mV) | 6.94 | 3.59 | 2.95 | 2.89 | 2.51 |
+| block's worst drop against the start | | −50% | −59% | −60% | −66% |
+| instances over budget | 0 | 0 | 0 | 0 | 0 |
+| worst current VDD, VSS (share of the limit) | 42%, 50% | 25%, 30% | 21%, 26% | 21%, 23% | 22%, 23% |
+| setup WNS, slow, both modes (ns) | 0.324 | 0.283 | 0.263 | 0.236 | 0.226 |
+| setup WNS, fast, func and bypass (ns) | 4.084, 4.117 | 4.074, 4.106 | 4.073, 4.099 | 4.069, 4.094 | 4.068, 4.091 |
+| hold WNS, worst view (ns) | 0.091 | 0.091 | 0.091 | 0.090 | 0.090 |
+| setup and hold TNS | 0 | 0 | 0 | 0 | 0 |
+| slew of A_DIN[7], load of A_DOUT[14] at slow | 0.598 ns, 86.7 fF | 0.607, 87.5 | 0.611, 88.0 | 0.618, 88.7 | 0.620, 88.8 |
+| TopMetal1, TopMetal2, Metal5 added (mm) | | 132, 131, 94 | 218, 218, 144 | 306, 306, 191 | 349, 349, 214 |
+| rail stacks from TopMetal1, from Metal5 | | 535, 1,063 | 766, 1,405 | 861, 2,053 | 961, 2,206 |
+| signal nets in the way | | 0 | 0 | 0 | 0 |
+
+Every pitch passed every check of its judge run but record, since
+runs/signoff.csv holds no baseline rows, and electrical, which reads OPEN on
+the start's three SRAM pins that signoff/pending lists, each a little
+further past its limit at every finer pitch. The block's worst drop fell
+with every finer pitch, so the baseline's figure on this start is the 8.4
+um result, **2.51 mV**, on VSS at clkbuf_5_18_0_clk_mem_int (VDD 2.39 mV
+at place15540). It costs 98 ps of setup WNS at the slow corner and no
+endpoint fails. The tool has not run on this start, and its settings for
+the block (blocks/memctl.toml) still carry the netlist drop's noise band.
+
 ## Full-size results after the netlist drop
 
 `make memctl-baseline BASELINE_CORES=8` ran the four pitches on the netlist

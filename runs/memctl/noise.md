@@ -8,6 +8,27 @@ The round is the same one that the baseline runs after its straps (baseline/stra
 make memctl-noise            # build/baseline/memctl/noise/, judge in build/signoff/memctl-noise/
 ```
 
+## Full-size memory controller, start from the mended RTL
+
+The unedited round on the start from the mended RTL, laid out with its
+clock tree built without regard to the SRAMs (run `memctl-noise`, timing
+only, 3 minutes), against the start's judge run, from checks/timing.py
+(ns):
+
+| View | Setup WNS start | after | Hold WNS start | after |
+|---|---|---|---|---|
+| func, slow | 0.324129 | 0.324124 | 0.290061 | 0.286875 |
+| func, fast | 4.083853 | 4.080821 | 0.091196 | 0.091195 |
+| bypass, slow | 0.324129 | 0.324124 | 0.277975 | 0.277259 |
+| bypass, fast | 4.117493 | 4.119105 | 0.091196 | 0.091195 |
+
+The largest loss is 3.19 ps of hold WNS at func slow, then 3.03 ps of
+setup WNS at func fast, and TNS stays zero in every view, so this start's
+band is 3.19 ps of WNS and no TNS. The three SRAM pins past a limit stayed
+where they were (A_DIN[7] 0.5977 ns, A_DOUT[14] 86.66 fF and A_DOUT[12]
+73.21 fF at the slow corner). The tool has not run on this start, and
+blocks/memctl.toml keeps the netlist drop's band below.
+
 ## Full-size memory controller after the netlist drop
 
 `make memctl-baseline` ran the round on the netlist drop's frozen start
