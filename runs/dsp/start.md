@@ -88,7 +88,9 @@ antenna violations from 15 nets to 8, net8148 among the mended ones
 (10 jumpers on 8 nets). The detailed router's first repair round then put
 13 diodes on the rest and left none. Only global and detailed routing were
 run again; synthesis, placement and the tree are those of the layout
-before.
+before. The hook's and config.mk's comments were shortened after the run
+(commit e15c9c0); the commands that ran are those committed, and the start
+was not rebuilt from that commit.
 
 | Figure | Layout at 6295bdb | Start |
 |---|---|---|
