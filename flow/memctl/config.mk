@@ -80,10 +80,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 # The tree is built without regard to the SRAMs, and the legaliser moves the
-# buffers that land on them. Built around them, its branch points crowded
-# into the bands between SRAMs, and the long legs from there took wire
-# buffers on some branches only, so the memory side's port registers were
-# clocked 0.39 ns after others of the same tree.
+# buffers that land on them. Built around them, the memory side's tree puts
+# its branch points in the bands between SRAMs, and the long legs from there
+# take wire buffers on some branches only, which skews its port registers.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -no_obstruction_aware
