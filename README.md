@@ -584,3 +584,17 @@ here with its reason.
     defects that the new start mends. blocks/memctl.toml still carries that
     start's noise band (2.17 ps), while the new start's unedited round moved
     3.19 ps (noise record).
+37. On the reduced start laid out with the clock tree built without regard
+    to the SRAMs (commit 1cde7bb), the tool's pass in CI ends open with 210
+    shapes, judged 5.37 mV on VDD and 4.88 mV on VSS from the start's 6.69
+    and 5.03 mV. The reduced start before it (CI rehearsal at commit
+    470f1c8) judged 3.60 and 3.86 mV with 1,610 shapes. The endpoints that
+    the headroom step protects there are the `mem_rdata` input registers,
+    which set func/fast setup WNS. The step took out every net whose route
+    cost one of them up to 0.23 ps and kept none of its 25 nets, so
+    `test_kept_nets_gained` has nothing to check and stands as a strict
+    expected failure. The ECO routes then move that WNS by about 0.9 ps, as
+    the unedited round does (noise record), past the block's 0.5 ps
+    allowance, and six timing rounds took candidates back out. checks/timing.py
+    passes the result against the start within 0.7 ps, and CI asserts hot
+    spots, shapes and both modes timed, not the figure (known issue 18).
