@@ -312,17 +312,19 @@ it but to write the judge's feed points.
 
 ### Reduced block
 
-A CI rehearsal on a fresh clone of commit 470f1c8, with an empty HOME,
-beside the filter bank's flow and judge runs: the reduced block's start,
-laid out from the mended RTL, reads OPEN on the bypass port skew that
-signoff/pending lists and passes the other checks that CI runs. The tool's
-solver read 6.87 and 5.09 mV on it, and its result judged 3.60 mV on VDD
-and 3.86 mV on VSS, every instance under budget, checks/timing.py passing
-against the start with the reduced block's noise band, 1,610 shapes in
-14.2 minutes. 1,512 unit tests passed with the 10 strict expected
-failures, the small benches of the ECC datapath and the filter bank and
-the three reset crossing checks passed, and 7 of 7 planted faults were
-caught. CI took 28 minutes. The reduced block's start changed with the
+A CI rehearsal on a fresh clone of commit e71beac, with an empty HOME,
+while the full-size starts were not being built: the reduced block's start,
+laid out with its clock tree built without regard to the SRAMs, passes
+every check that CI runs (its bypass port skew 0.270 ns in a separate
+timing run), and nothing of it stands in signoff/pending. The tool's solver
+read 6.67 and 5.03 mV on it, and its result judged 5.37 mV on VDD and 4.88
+mV on VSS, every instance under budget, checks/timing.py passing against
+the start with the reduced block's noise band, 210 shapes in 20.7 minutes,
+status open (known issue 37). 1,512 unit tests passed with the 10 strict
+expected failures, the tests of the built block passed with one more
+(`test_kept_nets_gained`), the small benches of the ECC datapath and the
+filter bank and the three reset crossing checks passed, and 7 of 7 planted
+faults were caught. CI took 29.7 minutes. The reduced block's start changed with the
 netlist drop and again with the mends, so the owner's baseline figure of
 2.17 mV at 18.9 um (run `memctl_small-baseline-18.9`, baseline record)
 belongs to the first release's reduced block and was not taken again.
@@ -456,12 +458,12 @@ here with its reason.
     and `ecc-density` run it beside the fix targets. On every start and
     result run so far it fails the minimum-density and fill rules alike, for
     want of fill.
-17. CI took 26.3 minutes at commit 5e4a7f5 (its own run when the last
-    work landed), and 28 minutes in a rehearsal on a fresh clone of commit
-    470f1c8 beside full-size runs, over the aim of about 20. The reduced
-    block's own pass (14.2 minutes, with the headroom step's routes) and the
-    tests that read its result lie on the critical path. The room route
-    test routes the reduced block twice beside the pass.
+17. CI took 23.2 minutes at commit 1cd5ba0 (its own run when the last
+    work landed), and 29.7 minutes in a rehearsal on a fresh clone of
+    commit e71beac, over the aim of about 20. The reduced block's own pass
+    (20.7 minutes, six timing rounds on the current reduced start, known
+    issue 37) and the tests that read its result lie on the critical path.
+    The room route test routes the reduced block twice beside the pass.
 18. CI asserts that hot spots are found, shapes added and both modes
     timed on the reduced block, not its figure. The reduced block's start
     changed with the netlist drop and has no baseline of its own.
