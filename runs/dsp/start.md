@@ -89,8 +89,9 @@ antenna violations from 15 nets to 8, net8148 among the mended ones
 13 diodes on the rest and left none. Only global and detailed routing were
 run again; synthesis, placement and the tree are those of the layout
 before. The hook's and config.mk's comments were shortened after the run
-(commit e15c9c0); the commands that ran are those committed, and the start
-was not rebuilt from that commit.
+(commit e15c9c0). Global routing and the steps after it, run again from
+that commit's files, gave the same database and DEF byte for byte (the GDS
+differs in its header's date).
 
 | Figure | Layout at 6295bdb | Start |
 |---|---|---|
